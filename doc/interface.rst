@@ -1,0 +1,453 @@
+Interface of the dynamic queue manager
+======================================
+
+The dynamic queue manager (``dqm``) keeps one linked-list queue of cell buffers for every active flow of four 100GbE ports.
+It has four identical slices (``dqm_slice``), one per port.
+Each slice takes descriptors on its own west-edge link, returns buffer addresses and result codes on its own east-edge port, and talks to the scheduler over its own command and notification lanes on the north edge.
+This note gives what is seen at the ports of both levels, and is the reference for the testbenches.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 885 MHz (period 1.1299 ns)
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous assertion
+   * - ``sched_clk``
+     - in
+     - scheduler clock, 800 MHz (period 1.25 ns), asynchronous to ``clk``
+   * - ``sched_rst_n``
+     - in
+     - scheduler reset, active low, asynchronous assertion
+   * - ``scan_en``
+     - in
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - test mode, 0 in functional mode; forces every clock gate on and bypasses the reset synchronisers
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
+     - in, out
+     - scan chains; bits 31:0 are the slices' chains (eight a slice, slice N on bits 8N+7:8N), bits 39:32 the top's own
+
+All ports other than ``sched_clk``, ``sched_rst_n`` and the ``sch_*`` ports belong to ``clk``.
+The ``sch_*`` ports belong to ``sched_clk``.
+
+Descriptor ports (west edge)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port (N = 0 to 3)
+     - direction
+     - description
+   * - ``descN_valid``
+     - in
+     - a descriptor is offered
+   * - ``descN_ready``
+     - out
+     - the slice takes the descriptor in this cycle if ``descN_valid`` is high
+   * - ``descN_data[63:0]``
+     - in
+     - the descriptor
+
+A descriptor is transferred in a cycle in which both ``descN_valid`` and ``descN_ready`` are high.
+The sender must hold ``descN_valid`` and ``descN_data`` until the transfer.
+``descN_ready`` can be high in at most one cycle of every three, because a slice takes at most one descriptor a cell slot.
+It is low while the core reset is asserted, while the tables are being cleared after it, while the scheduler side is in reset, and until the state walk after a scheduler reset has ended.
+It is also low while the slice's notification lane is full.
+
+.. list-table:: Descriptor format
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:25
+     - flow key (39 bits)
+   * - 24:11
+     - buffer address (14 bits); bits 13:11 of the descriptor (address bits 2:0) select the link bank
+   * - 10:8
+     - class
+   * - 7:1
+     - bytes in the cell, 1 to 64
+   * - 0
+     - end of packet
+
+A key whose top seven bits (descriptor bits 63:57) are all ones is reserved, and the descriptor is a configuration write of its own slice.
+It carries no buffer.
+
+.. list-table:: Configuration write format
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:57
+     - 7'h7F
+   * - 56:53
+     - register select
+   * - 40:25
+     - value
+   * - others
+     - ignored
+
+.. list-table:: Configuration registers (per slice)
+   :header-rows: 1
+
+   * - select
+     - register
+     - reset value
+     - description
+   * - 0 to 3
+     - hash seed of way 0 to 3
+     - 16'h0000
+     - value bits 15:0; applied only while the slice holds no queue
+   * - 8 to 15
+     - queue limit of class 0 to 7
+     - 15'h7FFF
+     - value bits 14:0, in cells
+   * - others
+     - none
+     -
+     - refused
+
+Every configuration write returns exactly one result on the ``deq`` port: ``APPLIED`` when it took effect, or ``REFUSED`` for a seed write while the slice holds a queue, or for an unused select.
+A seed write is refused while any tag is allocated, because a new seed would move a live flow to another table index and split it over two tags.
+A queue limit applies to every descriptor accepted after the configuration write.
+
+Dequeue result ports (east edge)
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port (N = 0 to 3)
+     - direction
+     - description
+   * - ``deqN_valid``
+     - out
+     - a result, at most one a cycle, with no back-pressure
+   * - ``deqN_code[2:0]``
+     - out
+     - result code, below
+   * - ``deqN_addr[13:0]``
+     - out
+     - buffer address
+   * - ``deqN_bytes[6:0]``
+     - out
+     - bytes in the cell
+   * - ``deqN_eop``
+     - out
+     - end of packet
+   * - ``deqN_tag[8:0]``
+     - out
+     - queue tag
+   * - ``deq_ecc_count[15:0]``
+     - out
+     - corrected single-bit link errors since the core reset, all banks, saturating at 16'hFFFF
+
+.. list-table:: Result codes
+   :header-rows: 1
+
+   * - code
+     - name
+     - cause
+     - address, bytes, end of packet
+     - tag
+   * - 0
+     - ``CELL``
+     - a dequeue took a cell
+     - the cell's
+     - the queue's
+   * - 1
+     - ``DROP``
+     - a descriptor found no table entry and no stash slot for a new flow, or no free tag
+     - the descriptor's
+     - 0
+   * - 2
+     - ``OVER``
+     - a descriptor found its queue at or over its class limit
+     - the descriptor's
+     - the queue's, or 0 for a new flow
+   * - 3
+     - ``EMPTY``
+     - a dequeue command for a free tag or an old generation; nothing changed
+     - 0
+     - the command's
+   * - 4
+     - ``LOST``
+     - a dequeue of a queue marked broken by an uncorrectable link error
+     - 0
+     - the queue's
+   * - 5
+     - ``REFUSED``
+     - a configuration write that was not applied
+     - 0
+     - 0
+   * - 6
+     - ``APPLIED``
+     - a configuration write that was applied
+     - 0
+     - 0
+
+Every accepted descriptor gives either one enqueue report on the notification lane or one ``DROP``, ``OVER``, ``REFUSED`` or ``APPLIED`` result.
+Every dequeue command gives exactly one ``CELL``, ``EMPTY`` or ``LOST`` result.
+A dropped cell's buffer returns on the ``deq`` port, so the buffer block never loses a buffer to a drop.
+The buffer block must never present a buffer address that is still queued in any slice; the block does not check this, and two queues would then be cross-linked.
+
+Scheduler ports (north edge)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port (N = 0 to 3)
+     - direction
+     - description
+   * - ``sch_cmdN_valid``
+     - in
+     - a dequeue command for slice N is offered
+   * - ``sch_cmdN_ready``
+     - out
+     - the command lane takes it in this cycle
+   * - ``sch_cmdN_data[10:0]``
+     - in
+     - bits 10:9 generation, bits 8:0 tag
+   * - ``sch_ntfN_valid``
+     - out
+     - a notification from slice N, at most one a ``sched_clk`` cycle; the scheduler must take it, there is no back-pressure
+   * - ``sch_ntfN_data[47:0]``
+     - out
+     - the notification, below
+   * - ``sch_core_ready``
+     - out
+     - the core side is out of reset, its tables are cleared, and any state walk has ended
+
+``sch_cmdN_ready`` is low while either reset is asserted and until the lane has been resynchronised after it.
+Commands wait in the lane while the slice is busy; the lane holds at least eight.
+The slice takes at most one command a cell slot.
+
+.. list-table:: Notification format
+   :header-rows: 1
+
+   * - bits
+     - slot report (kind 0)
+     - queue state (kind 1)
+   * - 47:46
+     - kind: 0 slot report, 1 queue state, 2 end of state walk
+     - kind
+   * - 45
+     - enqueue valid
+     - tag (45:37)
+   * - 44
+     - enqueue allocated a new queue (first cell)
+     -
+   * - 43:35
+     - enqueue tag
+     - generation (36:35)
+   * - 34:33
+     - enqueue generation
+     - class (34:32)
+   * - 32:30
+     - enqueue class
+     - cell count (31:17)
+   * - 29:23
+     - enqueue bytes
+     - head cell bytes (16:10)
+   * - 22
+     - enqueue end of packet
+     - head cell end of packet (9)
+   * - 21
+     - dequeue valid
+     - 0 (8:0)
+   * - 20
+     - dequeue released the queue (last cell)
+     -
+   * - 19:11
+     - dequeue tag
+     -
+   * - 10:9
+     - dequeue generation
+     -
+   * - 8:2
+     - dequeue bytes
+     -
+   * - 1
+     - dequeue end of packet
+     -
+   * - 0
+     - dequeue was a lost cell
+     -
+
+A slice sends at most one notification a cell slot.
+A slot report carries the slot's enqueue, its dequeue, or both; a slot with neither sends nothing.
+A dequeue report is sent for ``CELL`` and ``LOST`` results only.
+Bits that a kind does not use are 0.
+
+Queue behaviour
+---------------
+
+Enqueue
+~~~~~~~
+
+A descriptor whose key is in the slice's table joins that flow's queue at its tail.
+A descriptor whose key is not in the table allocates a free tag, whose generation then advances by one (modulo 4), inserts the key into a free way of the table or else into the stash, and starts a queue of one cell.
+The enqueue report then has its first-cell flag set.
+Which free tag, way or stash slot is used is free.
+Cells of one flow leave in the order in which they were accepted.
+
+A descriptor is dropped with ``DROP`` when its flow is new and either no tag is free or none of its four table entries and no stash slot is free.
+A descriptor is dropped with ``OVER`` when its queue already holds as many cells as the limit of the queue's class (the class of the queue's first cell), or when a new flow's class limit is 0.
+
+Table hash
+~~~~~~~~~~
+
+The table index of way ``w`` (0 to 3) is an 8-bit CRC of the key mixed with that way's seed.
+The tests need it to build keys that collide.
+
+* ``m = key ^ {seed[6:0], seed[15:0], seed[15:0]}`` (39 bits)
+* ``crc`` starts at 0; for ``i`` from 38 down to 0, ``feedback = crc[7] ^ m[i]``, then ``crc = {crc[6:0], 1'b0} ^ (feedback ? P : 8'h00)``
+* ``P`` is 8'h07, 8'h1D, 8'h2F and 8'h9B for ways 0 to 3
+
+Throughput
+~~~~~~~~~~
+
+Each slice takes one descriptor and one dequeue command every three cycles (295 M of each a second at 885 MHz) for any mix of flows and tags, including back-to-back cells of one flow and back-to-back dequeues of one queue, with buffer addresses spread over the link banks.
+
+Dequeue
+~~~~~~~
+
+A dequeue command names a tag and the generation that the scheduler was given in that tag's first-cell report.
+If the tag is allocated and its generation matches, the head cell leaves as ``CELL`` and the queue's count falls by one.
+The dequeue that takes the last cell releases the queue: the dequeue report has its release flag set, the table entry is deleted, and the tag is free for the next new flow from the next slot on.
+A command for a free tag or with another generation changes nothing and gives ``EMPTY``.
+
+Enqueue latency
+~~~~~~~~~~~~~~~
+
+A cell that joins a non-empty queue writes the link entry of the old tail.
+Without contention, that link write leaves the slice at most 8 cycles after the descriptor was accepted, and is committed in its bank at most 9 cycles after, inside the 10 that the scheduler's accounting assumes.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - an enqueue and a dequeue of one tag in one slot
+     - one merged update; the dequeue takes the head as it was before the slot, and the queue is released only if the merged count is zero; a command for a tag that is free at the start of the slot gives ``EMPTY``, even if the slot's enqueue allocates that tag
+   * - a dequeue that releases a queue, and a cell of the same flow in the next slot
+     - the cell misses in the table and starts a new queue, with a new tag or the same tag at the next generation
+   * - a new flow inserted in one slot, and a cell of the same flow in the next slot
+     - the second cell hits and joins the queue
+   * - two new flows whose keys share all four table indexes, in consecutive slots
+     - both are placed, in two ways or in the stash, as long as room is left
+   * - a cell joining a queue, and a dequeue of that queue's old tail three cycles or more later
+     - the dequeue returns the cells in order; a link entry is never read older than the slice's own earlier write to it
+   * - back-to-back dequeues of one queue, with its buffers spread over the banks
+     - one ``CELL`` a slot as long as the queue holds cells
+   * - a seed write while any queue is allocated
+     - ``REFUSED``; nothing changes
+   * - a seed write with no queue allocated
+     - ``APPLIED``; later lookups use the new seed
+   * - a queue limit written while queues of that class hold more cells than the limit
+     - ``APPLIED``; queued cells stay, and later cells of those queues are dropped with ``OVER`` until their counts fall below the limit
+   * - a dequeue command with an old generation, after its tag was released and allocated again
+     - ``EMPTY``; the new queue is unchanged
+
+Link errors
+~~~~~~~~~~~
+
+Link entries carry SEC-DED.
+A single-bit error is corrected, counted in ``deq_ecc_count``, and otherwise invisible.
+An uncorrectable error on a link read marks the queue broken.
+The queue keeps its tag, because commands for it may be in flight.
+Every later dequeue of a broken queue returns ``LOST``, with a dequeue report whose lost flag is set, until its count reaches zero; the last one releases the queue as usual.
+Cells that were already in the queue's head fields when the error struck may still leave as ``CELL`` before the first ``LOST``.
+Cells enqueued to a broken queue are counted and later returned as ``LOST``.
+The buffer block rebuilds its free list from the ``LOST`` results together with its own record of the buffers it gave out.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` asserted
+     - every queue is lost; both halves of every command and notification lane are flushed; ``descN_ready``, ``sch_cmdN_ready`` and ``sch_core_ready`` fall; no ``deqN_valid`` or ``sch_ntfN_valid`` is given
+   * - ``rst_n`` released
+     - each slice clears its table (256 cycles) and contexts, then raises ``descN_ready``; all tags are free with generation 0; ``sch_core_ready`` rises once all slices are ready
+   * - ``sched_rst_n`` asserted
+     - the queues stay; both halves of every lane are flushed and notifications in flight are lost; the slices hold ``descN_ready`` low and take no command; slot reports made while the scheduler side is in reset are not sent
+   * - ``sched_rst_n`` released
+     - once the lanes are resynchronised, each slice walks its 512 tags and sends a queue state notification for every allocated queue, then an end-of-walk notification; it then raises ``descN_ready`` and takes commands again, and ``sch_core_ready`` rises
+   * - both asserted
+     - as ``rst_n``
+
+The first transfer accepted after a reset ends is handled normally.
+A port never accepts a transfer while the logic behind it is in reset.
+
+Slice ports
+-----------
+
+``dqm_slice`` has the ports below.
+Its clock is ``clk``, and its ``rst_n`` is a registered synchronous reset from the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - core clock; synchronous reset, active low
+   * - ``sched_ready``
+     - in
+     - the scheduler side is out of reset and its lanes are resynchronised
+   * - ``slice_ready``
+     - out
+     - the table clear after the core reset has ended and no state walk is running
+   * - ``desc_valid``, ``desc_ready``, ``desc_data[63:0]``
+     -
+     - descriptor link, as ``descN_*``
+   * - ``deq_valid``, ``deq_code[2:0]``, ``deq_addr[13:0]``, ``deq_bytes[6:0]``, ``deq_eop``, ``deq_tag[8:0]``
+     - out
+     - results, as ``deqN_*``
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd_data[10:0]``
+     -
+     - dequeue commands from the command lane; taken when both are high
+   * - ``ntf_valid``, ``ntf_ready``, ``ntf_data[47:0]``
+     -
+     - notifications to the notification lane; taken when both are high
+   * - ``lnk_wr_valid``, ``lnk_wr_addr[13:0]``, ``lnk_wr_data[21:0]``
+     - out
+     - link write: the entry at the address gets the data
+   * - ``lnk_wr_ack``
+     - in
+     - one pulse for each committed write, in the order of the writes
+   * - ``lnk_rd_valid``, ``lnk_rd_addr[13:0]``, ``lnk_rd_id``
+     - out
+     - link read request; at most two outstanding, with different ids
+   * - ``lnk_ret_valid``, ``lnk_ret_id``, ``lnk_ret_data[21:0]``, ``lnk_ret_err``
+     - in
+     - link read return, two or more cycles after its request, in any order between ids; ``lnk_ret_err`` marks an uncorrectable error
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     -
+     - scan
+
+A link entry holds 22 bits: the next cell's buffer address (21:8), bytes (7:1) and end of packet (0).
+The slice has four write credits: it sends a link write only while fewer than four of its writes are unacknowledged.
+The top commits a write that meets no other request at its bank in the cycle after the request, and acknowledges it in the cycle after that.
+A read returns the data of every write to that address that was acknowledged before the read was requested; the slice forwards from its unacknowledged writes itself.
