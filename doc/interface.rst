@@ -442,12 +442,17 @@ Its clock is ``clk``, and its ``rst_n`` is a registered synchronous reset from t
      - link read request; at most two outstanding, with different ids
    * - ``lnk_ret_valid``, ``lnk_ret_id``, ``lnk_ret_data[21:0]``, ``lnk_ret_err``
      - in
-     - link read return, two or more cycles after its request, in any order between ids; ``lnk_ret_err`` marks an uncorrectable error
+     - link read return, at most one a cycle, in any order between ids; ``lnk_ret_err`` marks an uncorrectable error
    * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      -
      - scan
 
 A link entry holds 22 bits: the next cell's buffer address (21:8), bytes (7:1) and end of packet (0).
 The slice has four write credits: it sends a link write only while fewer than four of its writes are unacknowledged.
-The top commits a write that meets no other request at its bank in the cycle after the request, and acknowledges it in the cycle after that.
+All link outputs of the slice come straight from registers, and the top has no register between a slice and a bank on either path.
+A read request that meets no other request at its bank is applied to the bank at the end of its own cycle, and its return is at the slice's pins in the next cycle, straight from the bank through the SEC-DED decoder and the return mux.
+The slice must capture the return in a register at once, so the data is usable in the slice two cycles after the request left the slice register.
+A read that loses arbitration waits at the top and returns later.
+A write that meets no other request at its bank is written at the end of its own cycle (committed one cycle after the request left the slice), and ``lnk_wr_ack`` is high in the next cycle.
+A write that meets another request waits in the slice's write queue at the top, which holds four.
 A read returns the data of every write to that address that was acknowledged before the read was requested; the slice forwards from its unacknowledged writes itself.
