@@ -1,0 +1,101 @@
+Design review
+=============
+
+The plan was reviewed before design work began by reviewers who had no part in it and were given only the requirements and the plan.
+Each finding below comes with a case worked through the plan that shows the fault.
+Rows 1 to 13 are the findings of the design review of the architecture, and the plan was fixed as shown.
+Rows 14 to 16 are faults found since, by the stash study and by the scan count of the plan.
+
+The last column names the test or run that checks each case.
+Results are kept with the runs, not here.
+Where no test or run exists yet, the row says "not yet covered".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 8 30 29
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - 1
+     - Four slices each drain one backlogged queue over random banks. About 1.5% of chase reads rank third or fourth at a bank and wait two or three cycles, but the chain had only one spare cycle, so the dequeue rate falls to 291 to 294 Mcells/s against 295.
+     - serious
+     - The context keeps next-but-one. A chase read is issued as soon as its address is known, up to two are outstanding, and the refill uses the slot's spare context write. The chain can fall three cycles behind and catch up.
+     - ``dqm_tb +test=workload`` (``FIGURE slice_mcells_per_s`` at least 295) and ``dqm_slice_tb +test=hazards`` (one ``CELL`` a slot on back-to-back dequeues of one queue). The pipeline Murphi model is not yet written, so that part is not yet covered.
+   * - 2
+     - One-cell flows make three reports a slot (enqueue with allocation, dequeue, release), 885 M entries/s into a lane that drains at 800 M/s, so the slice stalls at 267 Mcells/s.
+     - serious
+     - One notification a slot carries both reports, with first and release flags. Each slice has its own command and notification lanes.
+     - ``dqm_tb +test=onecell`` (fails below 295 Mcells/s)
+   * - 3
+     - A seed write while flow F holds tag T makes F's next cell miss and take tag T2, so F's cells can leave out of order and exceed the class limit.
+     - serious
+     - A seed is applied only while the slice holds no queue, and is otherwise refused with ``REFUSED``.
+     - ``dqm_slice_tb +test=config`` and ``dqm_tb +test=config``
+   * - 4
+     - A double-bit error on a chase read frees the tag at once. Commands still in flight then dequeue a new flow's cell or a stale head, and delete another flow's table entry.
+     - serious
+     - The queue is marked broken and returns ``LOST`` until its count is zero, then is released. Commands carry a two-bit generation, and a command for a free tag or an old generation changes nothing and returns ``EMPTY``.
+     - ``dqm_slice_tb +test=lost`` and ``dqm_tb +test=ecc``, with stale commands in ``dqm_slice_tb +test=hazards``, ``+test=pool`` and ``dqm_tb +test=config``. The pipeline Murphi model is not yet written, so that part is not yet covered.
+   * - 5
+     - A scheduler reset alone in mid-traffic empties the scheduler's accounting while the slices keep 300 live tags, whose buffers are then never dequeued.
+     - serious
+     - While the scheduler side is in reset and until the lanes are resynchronised, ``desc*_ready`` is low. Each slice then sends a queue state notification for every live queue.
+     - ``dqm_tb +test=sched_reset`` (every buffer must come back by the end) and ``dqm_slice_tb +test=resets``
+   * - 6
+     - Root and leaf clock gates open only on work, so registers behind a closed gate never see the synchronous reset and keep random values (free map, table clear counter, lane pointers).
+     - serious
+     - Every gate's enable includes the synchronous reset and the table clear.
+     - ``dqm_slice_tb +test=resets`` (resets from a random start with no traffic) and ``dqm_tb +test=idle_resets``. Gate-level simulation and the four-state X check after reset are not yet covered.
+   * - 7
+     - Counted as OpenROAD and sign-off count it, with macros, the planned slice is at 70%, not 52%.
+     - serious as stated
+     - Not adopted. The requirements' 52% is read as standard-cell density over the area that macros leave free, the figure that padding pushes up. The plan defines both measures and the project reports both.
+     - Both figures are printed by the floorplan step. The CI check of the placed design against the floorplan targets is not yet covered.
+   * - 8
+     - SRAM inputs need about 58 ps of hold at FF, which takes two to five buffers an input, 1,900 to 5,800 cells that had no room at the pin edges.
+     - serious
+     - SRAM clocks arrive a little early, and a 4 um strip along each SRAM pin edge is left for hold buffers, with their area in the slice outline.
+     - Hold at FF in ``signoff run`` and the placed cell count are not yet covered, since no placed run exists.
+   * - 9
+     - One IR feed point a bump at up to 1.6 W/mm² in the slices gives about 2.7% at the top, against its 2% share.
+     - serious
+     - A feed point on every M9 strap under each bump's 16 um pad, which reads about half the drop.
+     - Static IR in ``signoff run`` at both levels is not yet covered, since no routed run exists.
+   * - 10
+     - At 512 flows with turnover a 16-entry stash drops 0.44% of first cells while tags are free.
+     - minor
+     - Stash depth stays the sizing parameter, and the specification gives the flow count at which drops begin, from the model. The figure itself was wrong (row 14).
+     - ``python3 model/stash_study.py``
+   * - 11
+     - Through a registered write queue at the top, the committed link write is 10 cycles after acceptance, with no margin.
+     - minor
+     - An uncontended write bypasses the queue, so the total is at most 9.
+     - ``dqm_slice_tb +test=hazards`` (``FIGURE enqueue_latency_cycles`` at most 8). The crossbar assertion on the uncontended write is not yet covered.
+   * - 12
+     - The worst link read route is about 360 um, and the SEC-DED decoder is 340 ps in RVT, which leaves 21 ps.
+     - minor
+     - The budget uses the long route and an LVT decoder, with a raw-data read and replay as the fallback.
+     - Setup at SS on the placed top is not yet covered, since no placed run exists.
+   * - 13
+     - A buffer address presented while still queued cross-links two queues.
+     - minor
+     - None. The interface specification states that the buffer block must never do this, and the block does not check it.
+     - None, a limit of the design.
+   * - 14
+     - At 512 flows with turnover a 16-entry stash drops 1.51% of first cells while tags are free, not the 0.44% of row 10. Under a slow ramp with turnover, drops begin at about 457 live flows (447 in the worst of six runs).
+     - minor
+     - None in the design, since drops fall only on first cells and throughput is unchanged. The specification now gives the measured figures. ``STASH_DEPTH`` is still set at the first synthesis, and 24 entries would give 0.30% and 32 entries 0.003%.
+     - ``python3 model/stash_study.py`` (1.509% at depth 16 with its default settings)
+   * - 15
+     - Keys that differ by a multiple of the least common multiple of the four hash polynomials share all four table rows under every seed. Three of the four polynomials share the factor x+1, so that multiple has degree 30 and every key has 511 partners. 4 + ``STASH_DEPTH`` chosen keys fill their way entries and the whole stash, and every new flow whose four entries are taken is then dropped while tags are free. In the reference model, 20 such flows held live raised first-cell drops under turnover from 0.04% to 1.9% at 448 live flows, and from 1.4% to 4.1% at 512 (one run of 20,000 arrivals for each point).
+     - serious
+     - None yet. The hash is fixed by the interface specification and is linear in the key and the seed, so no seed can separate such keys. A fix needs a hash in which the seed enters non-linearly, which changes the specification and needs a review of its own. Until then it is written down as a limit of the design.
+     - ``dqm_slice_tb +test=table`` and ``+test=config`` (4 + ``STASH_DEPTH`` colliding keys placed and the rest dropped, also under new seeds), and the reference model's self-test ``test_collision_keys_share_indexes``
+   * - 16
+     - All scheduler-clock flops go into chain 39, the only chain of that domain. The lane and reset-control RTL holds 683 of them (169 a lane and 7 in the reset control), against the plan's limit of about 500 a chain.
+     - minor
+     - None. The interface gives the scheduler clock one chain, and the longer chain costs only shift time (6.8 us a load at 100 MHz).
+     - The scan shift simulation through every chain is not yet covered.
