@@ -53,6 +53,6 @@ package dqm_pkg;
   localparam logic [1:0] NTF_WALK_END = 2'd2;
 
   // HASH POLYNOMIALS
-  localparam logic [7:0] HASH_POLY [NUM_WAYS] = '{8'h07, 8'h1D, 8'h2F, 8'h9B};
+  localparam logic [8*NUM_WAYS-1:0] HASH_POLY = 32'h9B2F1D07;  // way 0 in bits 7:0
 
 endpackage
