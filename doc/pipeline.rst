@@ -1,0 +1,245 @@
+The slice counts its cycles in a one-hot phase register, cycle 0, 1 and 2 of every slot.
+A descriptor is taken only in cycle 0 and a dequeue command only in cycle 1.
+After that every step of both has a fixed cycle, so the two never compete for a table way, a context port or the result port, and no arbitration is needed inside the slice.
+The only variable timing is in the link chase and the link writes, which follow the top's arbiters.
+
+Slot timing
+-----------
+
+S is the cycle in which the descriptor of a slot is taken.
+The command of the same slot is taken in S+1.
+Work of the next slot starts in S+3, so each row below also holds the earlier and later slots' steps three rows up and down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - phase
+     - enqueue
+     - dequeue
+   * - S
+     - 0
+     - descriptor taken into the arrival register
+     -
+   * - S+1
+     - 1
+     - table lookup, with the four ways hashed from the arrival register and read and the stash searched
+     - command taken into the command register
+   * - S+2
+     - 2
+     - table compares the four entries, the stash and the inserts and deletes in flight
+     - context read for the command's tag
+   * - S+3
+     - 0
+     - table result, then a hit, an allocation (free pool ``alloc`` and table insert), ``DROP``, ``OVER`` of a new flow or a configuration write, and the context read for the hit tag or the free tag
+     - context compute, which gives ``EMPTY``, ``LOST`` or ``CELL``, shifts the slots, starts a chase and decides the release
+   * - S+4
+     - 1
+     - context compute, which checks the limit, sets count, tail and slot and makes the link write of the old tail, and the slot report pushed
+     - context written, result on the ``deq`` port, tag released, first chase read out (``lnk_rd_valid``)
+   * - S+5
+     - 2
+     - context written, ``lnk_wr_valid``, a ``DROP``, ``OVER``, ``APPLIED`` or ``REFUSED`` result on the ``deq`` port, ``ntf_valid``
+     - table delete of a released queue
+
+The dequeue result leaves in cycle 1 and the enqueue result in cycle 2, so the ``deq`` port never has two results for one cycle.
+Both leave from one register set.
+
+Memory access schedule
+----------------------
+
+Every memory port has one fixed user in each cycle of the slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - context read
+     - context write
+     - table
+   * - 0
+     - enqueue
+     - chase entry written back
+     - insert
+   * - 1
+     - state walk
+     - dequeue result
+     - lookup
+   * - 2
+     - dequeue
+     - enqueue result
+     - delete
+
+The eight register files form four pairs, selected by tag bits 8:7, with the row in bits 6:0.
+We read and write a whole pair at once, since the write mask is tied to all ones.
+The context layout, low half in the first register file of the pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - valid (queue allocated)
+   * - 1
+     - broken
+   * - 3:2
+     - generation, kept while the tag is free
+   * - 6:4
+     - class of the first cell
+   * - 17:7
+     - table location
+   * - 32:18
+     - cell count
+   * - 46:33
+     - tail address
+   * - 68:47
+     - slot 0, the head cell
+   * - 90:69
+     - slot 1, next
+   * - 112:91
+     - slot 2, next-but-one
+   * - 115:113
+     - pending flags of slots 2, 1 and 0
+   * - 127:116
+     - zero
+
+A slot holds a cell in the format of a link entry: address in 21:8, bytes in 7:1, end of packet in 0.
+Only as many slots as the count covers, at most three, hold cells.
+
+Context read-modify-write
+-------------------------
+
+The context loop is as long as the slot: read in one cycle, compute in the next, write in the third.
+A compute in cycle x cannot see in the SRAM the results computed in x-1 and x-2, since those are written in x and x-1.
+We keep both results in registers (``newer`` and ``older``) and forward from them.
+
+* The read cycle compares its tag with the tags that the compute cycle will hold in the chase entries and in the two result registers, and registers the outcome.
+  The data from the SRAM then passes a single AND-OR level before the compute, and the 9-bit compares stay off the SRAM path.
+* An entry allocated in the read cycle itself is missed by that compare.
+  The newer result holds the same context then, so the data is still right.
+* Priority is chase entry, then newer, then older, then the SRAM.
+
+Because the dequeue of a slot computes one cycle before its enqueue, an enqueue and a dequeue of one tag in one slot make one merged update.
+The dequeue takes the head as it was before the slot, and the enqueue sees its result through the newer register.
+A command for a tag that is free at the start of the slot gives ``EMPTY`` even when the slot's enqueue allocates that tag.
+
+The release decision is the one place where the dequeue looks ahead.
+A dequeue of a one-cell queue releases it only if no cell of the same flow joins in the slot.
+In S+3 the table's result for the slot's descriptor is already there, so the dequeue compares the hit tag with its own.
+The cell would still be turned away if the queue's class limit is 0, and the dequeue checks that too.
+
+A cell that joins a queue emptied by the same slot's dequeue still writes the link entry of the old tail, because the queue was not empty before the slot.
+That entry belongs to a buffer that has just been returned.
+It is harmless unless the buffer block hands that buffer out again and another slice links it while our write still waits at the top.
+
+Table loop
+----------
+
+Lookups are in phase 1, inserts in phase 0 and deletes in phase 2.
+
+* The insert of a new flow, in S+3, is in the way or stash before the next slot's lookup reads them in S+4.
+* The delete of a released queue, in S+5, falls in the compare cycle of the next slot's lookup, and the table forwards it, so a cell of the released flow in the next slot misses and starts a new queue.
+* The lookup of a slot (S+1) cannot see its own slot's delete (S+5).
+  That is why the dequeue keeps a one-cell queue alive when a cell of the same flow joins in the slot.
+
+The free pool takes its allocation in S+3 and the release in S+4.
+A released tag is free again three cycles later, so a new flow in the next slot may take another tag, and the tag at the next generation after that.
+
+Link chase
+----------
+
+A dequeue that leaves three or more cells needs the new next-but-one, which is the link entry of the old next-but-one.
+The compute marks slot 2 pending and starts a chain for the queue.
+While anything is pending, the queue's context lives in one of four chase entries, and the entry is the authoritative copy.
+Every compute of that tag reads the entry and writes its result back to it.
+
+* The first read of a chain goes from the compute in S+3 straight to the request register, so ``lnk_rd_valid`` is high in S+4.
+  Uncontended, the return is at the pins in S+5 and registered at once, and the entry is patched in S+6.
+  S+6 is the next slot's dequeue compute, which finds the slot filled, with no cycle to spare.
+* A return fills the first pending slot.
+  If the bank kept the read waiting, the next dequeue shifts the pending slot forward and adds a new one behind it.
+  When the late return then comes, its own address goes straight back out as the next read from the return pins (the fast path).
+  The chain then runs at one read every two cycles and gains a cycle on every read, so a wait of three cycles is made up within three reads.
+* Only a dequeue whose head is still pending has to wait.
+  Its command stays in the command register and is read again in the next slot, with ``cmd_ready`` low.
+  That needs the chain to be about six cycles behind.
+* Two read ids allow two chains of different queues in flight.
+  A waiting entry takes the first free id.
+* A cell joining a queue of one or two cells with a pending slot before its own is left pending too, and the chain reads it from its link entry.
+
+The direct start of the first read is the longest path out of the dequeue compute.
+If placed timing cannot close it, the start can wait a cycle as an ordinary waiting entry.
+With that change the top bench's workload still ran at 295.01 Mcells/s a slice, but all four entries were then in use at times.
+
+An entry is written back to the SRAM in phase 0, the slot's free write, as soon as nothing pends and no read is out.
+It is let go at the end of phase 1 if nothing became pending in between.
+When every dequeue opens a new chain and the banks keep reads waiting up to three cycles, an entry lives at most eight cycles, so three entries are busy at once.
+We keep four.
+A dequeue that needs a new chain while all four are busy waits a slot, as above.
+
+An uncorrectable error on a return marks the context broken and clears its pending flags.
+The chain stops, and every later dequeue of the queue gives ``LOST`` until the count reaches zero.
+
+Forwarding from unacknowledged link writes
+------------------------------------------
+
+Link writes leave in order and stay in a six-entry buffer until their acknowledgement.
+That is four sent and unacknowledged, plus two that the admission check may let in behind them.
+A new write goes straight to the output register when no older one waits and fewer than four are unacknowledged.
+
+While a read request is out, its address is compared with every held write, and the newest match is recorded for its read id.
+A matching return is replaced by the recorded data, its error flag is dropped, and it takes the slow path instead of the fast one.
+A chase address always has its successor in the queue already, so the write that a chase read needs is in the buffer before the read leaves.
+
+Enqueue latency
+---------------
+
+Without contention the link write of a joining cell leaves the slice register five cycles after the descriptor was taken (S to S+5 in the slot table).
+It is committed in its bank at the end of S+5, six cycles after acceptance and well inside the specification's 10.
+Only a shortage of write credits can delay it.
+
+Admission
+---------
+
+Both ready outputs come from registers set one cycle ahead, gated with the phase, ``sched_ready`` and ``rst_n``.
+
+* ``desc_ready`` is high in phase 0 when the clear has ended, no state walk is due or running, at most four link writes are held and at most two notifications are queued.
+* ``cmd_ready`` is high in phase 1 on the same walk and notification conditions, and when no command is held over from an earlier slot.
+
+The margins cover the two slots whose writes and reports are still on their way when the check is made.
+The notification queue holds four, and a transfer is followed by two idle cycles, so the lane sees at most one notification a slot.
+
+Clear after reset
+-----------------
+
+After ``rst_n`` rises the table clears its ways, one row of all four a cycle for 256 cycles, and empties the stash.
+At the same time the slice writes zeros to one row of all eight register files a cycle, so all 512 contexts are free with generation 0 after 128 cycles.
+``slice_ready`` and the admission open when both are done.
+
+State walk
+----------
+
+A fall of ``sched_ready`` seen after the core reset makes a walk due.
+From then on descriptors and commands are refused and slot reports are dropped, but work in flight finishes.
+When ``sched_ready`` is back and no stage, chase entry or read is busy, the walk starts.
+
+* It reads one tag a slot, in phase 1, the read slot that no other user has.
+* For every valid context it pushes a queue state notification in phase 2, with tag, generation, class, count and the head's bytes and end of packet.
+* After tag 511 it pushes the end-of-walk notification and waits until that has left the queue before it reopens the slice.
+
+The walk takes about 1,540 cycles when the lane keeps up.
+A new fall of ``sched_ready`` during the walk abandons it, and it starts again from tag 0.
+A reset of both sides together starts without a walk, since the fall is then never seen after the core reset.
+
+``slice_ready`` is low while a walk is due or running, and also whenever ``sched_ready`` is low.
+The top counts a slice as ready only after it has seen its ``slice_ready`` low since ``sched_ready`` last rose.
+Without the second condition, a scheduler side that comes back after the clear has ended, with no walk due, would never see it low.
+
+Clock gating
+------------
+
+The whole slice, including the phase register, runs on the output of its root gate.
+The gate is enabled by the reset, the clears, any unit with work in flight, a due walk, any request at the pins, a change of ``sched_ready``, and for three cycles after the last activity, which covers the free pool's search.
+The gate can close only in phase 2, so an idle slice parks there with both ready outputs low.
+A descriptor or command that arrives opens the gate at once, and the slot goes on from phase 0.
