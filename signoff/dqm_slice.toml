@@ -16,6 +16,101 @@ name = "shift"
 sdc = ["constraints/dqm_slice.sdc"]
 vars = { MODE = "shift" }
 
+# PORT BUDGETS
+# Time spent outside the slice on each path, from the boundary budget table of the plan.
+[[timing.port]]
+name = "desc*"
+modes = ["func"]
+input_ns = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "deq*"
+modes = ["func"]
+output_ns = [0.0, 0.68]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lnk_wr_ack"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lnk_ret*"
+modes = ["func"]
+input_ns = [0.0, 0.88]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lnk_*"
+modes = ["func"]
+output_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cmd*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ntf*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "sched_ready"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "slice_ready"
+modes = ["func"]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]

@@ -1,0 +1,283 @@
+The top joins the four slices to the eight link banks through one crossbar.
+Each slice has a write queue and a read queue at the top, each bank has an arbiter and a SEC-DED decoder, and each slice has an 8:1 return mux.
+No register sits between a slice's link registers and a bank, nor between a bank's output and the slice's pins.
+A request that meets no other request at its bank is applied to the bank at the end of its own cycle, and a read's data is at the slice's pins in the next cycle.
+
+Bids
+----
+
+Every cycle each slice makes at most one write bid and one read bid.
+
+- The write bid is the head of the slice's write queue, or its fresh ``lnk_wr_*`` request when the queue is empty.
+- The read bid is the older of the slice's reads waiting at the top, or its fresh ``lnk_rd_*`` request when none is waiting.
+- A fresh request that is not granted is put into its queue at the end of the cycle, behind any entries already there.
+- The bank is address bits 2:0 and the row is address bits 13:3.
+
+Since a slice bids one read a cycle, it is never granted two reads in one cycle and gets at most one return a cycle.
+Its reads are applied in the order in which they were requested.
+A read also waits behind its slice's own earlier read that is still at the top, even when its bank is free.
+The slice sees this as a lost arbitration, and the return comes later with its id.
+
+The queues shift on a pop to keep the head in entry 0, and a queued bid then comes straight from a register.
+The arbiters see only flop outputs of the slices and the queues, through one 2:1 select whose control is a flop too.
+
+Arbitration
+-----------
+
+Each bank has a read pointer and a write pointer.
+The first bidder at or after the pointer wins, and the pointer then moves to the slice after the winner.
+
+.. list-table:: One bank in one cycle
+   :header-rows: 1
+
+   * - bids at the bank
+     - outcome
+   * - none
+     - the bank is idle (``ce_in`` low)
+   * - one or more reads, with or without writes
+     - one read is granted by the read rotation, and the writes wait
+   * - writes only
+     - one write is granted by the write rotation
+
+A read that is its slice's read bid is granted within four cycles, because at most three other slices can win its bank ahead of it.
+A slice's second read can therefore wait up to eight cycles.
+Writes have no such bound, since a bank read in every cycle takes no writes.
+Four slices at one read a slot each ask for 4/3 of one bank, which happens only when the buffer addresses of all four sit in one bank.
+The slices then stall on their write credits until the reads stop, and nothing deadlocks, because no read waits on a write.
+
+Writes, acknowledges and ordering
+---------------------------------
+
+The write queue holds four entries, as many as the slice's credits, and never overflows.
+A write that bypasses the queue is committed at the end of its own cycle, one cycle after the request left the slice.
+With the slice's eight cycles, the committed write is then at most nine cycles after the descriptor was accepted.
+
+``lnk_wr_ack`` is high in the cycle after a write is committed, once for each write.
+Acknowledges come in write order, because the queue is first in, first out and a fresh write goes straight to a bank only while its queue is empty.
+
+A read returns the data of every write to its address that was acknowledged before the read was requested.
+A write is in its bank from the clock edge before its acknowledge, and a read is applied at the end of its grant cycle, which is never earlier than its request cycle.
+The slice forwards from its own unacknowledged writes.
+
+Returns
+-------
+
+On a grant the crossbar registers a one-hot bank select, the id and a valid bit for the slice.
+In the next cycle the bank's output goes through its decoder and the slice's 8:1 AND-OR mux straight to ``lnk_ret_data``, ``lnk_ret_err``, ``lnk_ret_id`` and ``lnk_ret_valid``.
+A return comes one cycle after its grant. With no contention it is usable in the slice two cycles after the request left the slice register, counting the slice's own capture.
+
+SEC-DED code
+------------
+
+A link word holds the data in bits 31:0 and the check bits in bits 38:32.
+Link entries fill data bits 21:0, and bits 31:22 are written 0.
+The code is a (39,32) Hsiao code, built from this rule:
+
+- Data bit i has the i-th seven-bit value of weight three, counting up from 7'h07.
+- Check bit j has the unit column 1 << j.
+- Check bit j is the XOR of the data bits whose column has bit j set.
+
+.. list-table:: Columns of the data bits
+   :header-rows: 1
+
+   * - data bits
+     - columns
+   * - 0 to 7
+     - 07, 0B, 0D, 0E, 13, 15, 16, 19
+   * - 8 to 15
+     - 1A, 1C, 23, 25, 26, 29, 2A, 2C
+   * - 16 to 23
+     - 31, 32, 34, 38, 43, 45, 46, 49
+   * - 24 to 31
+     - 4A, 4C, 51, 52, 54, 58, 61, 62
+
+Check bits 0 to 6 cover 15, 15, 14, 14, 14, 12 and 12 data bits, so a syndrome bit is an XOR of at most 16 inputs, four levels of XOR2.
+Because every column has odd weight, a double error always leaves a nonzero syndrome of even weight.
+
+.. list-table:: Decoding
+   :header-rows: 1
+
+   * - syndrome
+     - data returned
+     - ``lnk_ret_err``
+     - counted
+   * - 0
+     - as read
+     - 0
+     - no
+   * - a data bit's column
+     - that bit corrected
+     - 0
+     - yes
+   * - a unit column
+     - as read (check bit in error)
+     - 0
+     - yes
+   * - any other value
+     - not reliable
+     - 1
+     - no
+
+The three weight-three values that are not columns (7'h64, 7'h68 and 7'h70) are uncorrectable.
+A single error in bits 31:22 is corrected and counted, although the slice does not use those bits.
+As with any SEC-DED code, three errors can look like one.
+
+A data bit is flipped when the three ones of its column are all set in the syndrome, one AND3 after the tree.
+The error flag compares the syndrome with all 39 columns in parallel.
+We encode each slice's write bid before the bank mux instead of placing an encoder at each bank.
+The encoder then works beside the arbitration and is off the request path, and four encoders serve in place of eight.
+
+``deq_ecc_count`` counts corrected reads over all banks, saturates at 16'hFFFF and is cleared by the core reset.
+It moves two cycles after the return, because the per-bank corrected flags are registered before they are added.
+
+Scheduler lanes
+---------------
+
+Each slice has a command lane from ``sched_clk`` to ``clk`` (11 bits) and a notification lane from ``clk`` to ``sched_clk`` (48 bits).
+Each lane is a dual-clock FIFO of eight words with 4-bit Gray pointers through two-flop synchronisers, followed by a registered read port.
+
+- Command lane. ``sch_cmdN_ready`` is high while the FIFO has room and the lane is open. The slice takes commands from the read register, so the lane holds nine.
+- Notification lane. A word is read out in every ``sched_clk`` cycle in which one is waiting, and ``sch_ntfN_valid`` is high with it. ``ntf_ready`` is low while the FIFO is full, which stalls the slice.
+- While ``sched_ready`` is low, ``ntf_ready`` is high and words from the slice are dropped. Slot reports made during a scheduler reset are thus never sent, and the slice does not stall on them.
+
+The depth comes from the pointer round trip.
+A word written at a writer edge reaches the reader through two synchroniser edges, after up to one reader period of phase, and is loaded at the next reader edge, which also advances the read pointer.
+That pointer comes back to the writer in the same way, and the slot can be written again at most three periods of each clock after the first write, 3 × 1.25 + 3 × 1.13 = 7.1 ns.
+
+- Notifications arrive at most once a slot (3.39 ns), which puts at most three in flight over a round trip. The lane drains at 800 M words/s against 295 M, and eight words never fill in normal running.
+- A command word is written again at most 7.1 ns after it left for the read register, and the new word reaches the read register at most three ``clk`` periods (3.4 ns) later. Those 10.5 ns are 3.1 slots, which eight words cover more than twice.
+
+Resets
+------
+
+Four reset synchronisers take ``rst_n`` and ``sched_rst_n`` into both clock domains.
+Each asserts asynchronously, releases after two edges of its clock, and is bypassed when ``test_mode`` is 1.
+They hold the only asynchronous-reset flops of the design.
+
+.. list-table:: Resets and ready signals at the top
+   :header-rows: 1
+
+   * - signal
+     - clock
+     - source
+   * - ``rst_n`` of each slice, crossbar reset
+     - ``clk``
+     - the core reset, registered once (one register a slice)
+   * - ``clk`` halves of the lanes
+     - ``clk``
+     - either reset, registered once
+   * - ``sched_clk`` halves of the lanes
+     - ``sched_clk``
+     - either reset, registered once
+   * - ``sched_ready``
+     - ``clk``
+     - the ``sched_clk`` halves out of reset, seen through a synchroniser, with the ``clk`` halves out of reset
+   * - command lanes open
+     - ``sched_clk``
+     - the ``clk`` halves out of reset, seen through a synchroniser, with the ``sched_clk`` halves out of reset
+   * - ``sch_core_ready``
+     - ``sched_clk``
+     - every ``slice_ready`` with ``sched_ready``, registered and seen through a synchroniser
+
+Each side of a lane opens only after it has seen the other side out of reset, so neither half writes into a lane whose other half is still being flushed.
+
+The pins are also gated by the synchroniser outputs, which fall as soon as a reset is asserted.
+``descN_ready`` and the slice's ``desc_valid`` are gated by both resets, ``deqN_valid`` by the core reset, and ``sch_cmdN_ready``, ``sch_ntfN_valid`` and ``sch_core_ready`` by both.
+These ports close in the cycle in which a reset is asserted, ahead of the registered resets, which reach the logic at the next edge.
+
+After a release the signals follow in the order below.
+The counts are edges of each clock after the release. They follow from the synchroniser depths, and a simulation of the top with stand-in slices showed the same.
+
+.. list-table:: Release of both resets, or of ``rst_n`` alone
+   :header-rows: 1
+
+   * - event
+     - ``clk`` edges
+     - ``sched_clk`` edges
+   * - slice ``rst_n``, crossbar and ``clk`` lane halves released
+     - 3
+     -
+   * - ``sched_clk`` lane halves released
+     -
+     - 3
+   * - ``sched_ready`` high
+     - 6
+     -
+   * - ``sch_cmdN_ready`` high
+     -
+     - 6
+   * - ``descN_ready`` high
+     - after the slice's table clear
+     -
+   * - ``sch_core_ready`` high
+     - 1 after the last ``slice_ready``
+     - then 3
+
+After ``sched_rst_n`` alone the slices stay out of reset.
+``sched_ready`` falls within two ``clk`` edges, and after the release it rises again after about six.
+Each slice then walks its tags before it raises ``slice_ready``.
+A slice may still show ``slice_ready`` high from before the reset in the first cycles after ``sched_ready`` rises.
+Its ready counts toward ``sch_core_ready`` only after it has been seen low since ``sched_ready`` rose.
+
+Clock gates
+-----------
+
+.. list-table:: Root clock gates of the top
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - enable
+   * - crossbar and link banks
+     - ``clk``
+     - crossbar reset, any ``lnk_wr_valid`` or ``lnk_rd_valid``, a queued request, an acknowledge or return due, a corrected error to count
+   * - write half of each lane
+     - ``sched_clk`` (commands), ``clk`` (notifications)
+     - its reset, or a word offered
+   * - read half of each lane
+     - ``clk`` (commands), ``sched_clk`` (notifications)
+     - its reset, a word waiting, or the read register full
+
+The pointer synchronisers, the reset synchronisers and the registered resets run on the free clocks.
+``test_mode`` holds every gate open.
+The top's own scan pins (bits 39:32) are tied off in the RTL and the flow stitches its chains.
+
+Bank faults in simulation
+-------------------------
+
+The bank simulation model applies the faults of the link fault package to read data only.
+It takes its bank number from the last digit of its instance path (``g_bank[3].u_link_ram.u_ram`` is bank 3).
+We do not pass the number as a parameter, because the netlist reader of OpenROAD and a Yosys read against the kit's Liberty both reject a parameter on a macro instance.
+
+Checks
+------
+
+The unit testbenches in the testbench folder run under Verilator, and the SEC-DED and lane FIFO benches also under Icarus.
+Each one was also run against a copy of its unit with one fault planted, and failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - what it checks
+     - planted fault that it caught
+   * - SEC-DED
+     - the column rule, every single error corrected and every double error flagged on 253 words (9,867 and 187,473 cases)
+     - bit 5 given the column of bit 1
+   * - bank arbiter
+     - full rotation of reads and of writes, a lone requester each cycle, 5,000 random cycles against a rotation model
+     - read pointer that never moves
+   * - lane FIFO
+     - order, a capacity of nine, one-bit pointer steps, four flushes in mid-traffic with either side released first, at both clock ratios
+     - binary pointer across the crossing, read register not flushed
+   * - crossbar
+     - four slice agents within credits and two read ids against a shadow of the banks, acknowledge order, next-cycle timing of every lone write and read, single and double errors in every bank, count saturation, reset in mid-traffic
+     - fresh writes never bypassing the queue
+
+We did not put an assertion for the bypass in the RTL, because Yosys keeps assertion cells and their logic in the netlist.
+The crossbar bench times every lone write instead.
+
+Unplaced and with minimum-size RVT cells at SS, the read path from the bank clock to ``lnk_ret_data`` is 698 ps and to ``lnk_ret_err`` 789 ps, of which the bank takes 218 ps.
+These figures are estimates, with no wire, no buffering and a typical-only SRAM view.
+The error flag is the longest path, five levels after the syndrome tree against two for the data.
+Placed timing has not been run yet.

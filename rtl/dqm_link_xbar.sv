@@ -1,0 +1,256 @@
+// Link crossbar between the four slices and the eight link banks.
+module dqm_link_xbar
+  import dqm_pkg::*;
+  import dqm_secded_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  output logic clock_enable,
+
+  input  logic [NUM_SLICES-1:0] write_valid,
+  input  logic [NUM_SLICES-1:0][ADDR_W-1:0] write_addr,
+  input  logic [NUM_SLICES-1:0][LINK_DATA_W-1:0] write_data,
+  output logic [NUM_SLICES-1:0] write_ack,
+
+  input  logic [NUM_SLICES-1:0] read_valid,
+  input  logic [NUM_SLICES-1:0][ADDR_W-1:0] read_addr,
+  input  logic [NUM_SLICES-1:0] read_id,
+
+  output logic [NUM_SLICES-1:0] return_valid,
+  output logic [NUM_SLICES-1:0] return_id,
+  output logic [NUM_SLICES-1:0][LINK_DATA_W-1:0] return_data,
+  output logic [NUM_SLICES-1:0] return_error,
+
+  output logic [LINK_BANKS-1:0] bank_enable,
+  output logic [LINK_BANKS-1:0] bank_write,
+  output logic [LINK_BANKS-1:0][LINK_ROW_W-1:0] bank_row,
+  output logic [LINK_BANKS-1:0][SECDED_CODE_W-1:0] bank_write_data,
+  input  logic [LINK_BANKS-1:0][SECDED_CODE_W-1:0] bank_read_data,
+
+  output logic [15:0] ecc_count
+);
+
+  localparam int BANK_W = 3;
+  localparam int WRITE_ENTRY_W = ADDR_W + LINK_DATA_W;
+  localparam int READ_ENTRY_W = 1 + ADDR_W;
+
+  logic [NUM_SLICES-1:0] write_queue_busy;
+  logic [NUM_SLICES-1:0] write_bid_valid;
+  logic [ADDR_W-1:0] write_bid_addr [NUM_SLICES];
+  logic [LINK_DATA_W-1:0] write_bid_data [NUM_SLICES];
+  logic [SECDED_CODE_W-1:0] write_bid_code [NUM_SLICES];
+  logic [NUM_SLICES-1:0] write_granted;
+
+  logic [NUM_SLICES-1:0] read_queue_busy;
+  logic [NUM_SLICES-1:0] read_bid_valid;
+  logic [ADDR_W-1:0] read_bid_addr [NUM_SLICES];
+  logic [NUM_SLICES-1:0] read_bid_id;
+  logic [NUM_SLICES-1:0] read_granted;
+
+  logic [NUM_SLICES-1:0] read_request [LINK_BANKS];
+  logic [NUM_SLICES-1:0] write_request [LINK_BANKS];
+  logic [NUM_SLICES-1:0] read_grant [LINK_BANKS];
+  logic [NUM_SLICES-1:0] write_grant [LINK_BANKS];
+
+  logic [LINK_BANKS-1:0] return_select [NUM_SLICES];
+  logic [LINK_BANKS-1:0] bank_returning;
+  logic [SECDED_DATA_W-1:0] decoded_data [LINK_BANKS];
+  logic [LINK_BANKS*LINK_DATA_W-1:0] returned_data;
+  logic [LINK_BANKS-1:0] decoded_corrected;
+  logic [LINK_BANKS-1:0] decoded_error;
+  logic [LINK_BANKS-1:0] corrected_seen;
+  logic [3:0] corrected_total;
+  logic [16:0] ecc_sum;
+
+  // SLICE QUEUES
+  // A slice bids one write and one read a cycle at most. Its read bid is the oldest read waiting
+  // here, else its fresh one, so no slice is granted two reads in a cycle or gets two returns.
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_slice
+    logic [WRITE_ENTRY_W-1:0] write_bid_entry;
+    logic [READ_ENTRY_W-1:0] read_bid_entry;
+
+    dqm_link_queue #(.DEPTH(WR_CREDITS), .WIDTH(WRITE_ENTRY_W)) u_write_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request_valid(write_valid[slice]),
+      .request({write_addr[slice], write_data[slice]}),
+      .bid_valid(write_bid_valid[slice]),
+      .bid(write_bid_entry),
+      .granted(write_granted[slice]),
+      .busy(write_queue_busy[slice])
+    );
+
+    assign write_bid_addr[slice] = write_bid_entry[WRITE_ENTRY_W-1:LINK_DATA_W];
+    assign write_bid_data[slice] = write_bid_entry[LINK_DATA_W-1:0];
+
+    // The bid is encoded before the bank mux, so the encoder works beside the arbitration
+    // rather than after it. Link entries fill data bits 21:0, and bits 31:22 are written 0.
+    dqm_secded_encoder u_encoder (
+      .data({{(SECDED_DATA_W-LINK_DATA_W){1'b0}}, write_bid_data[slice]}),
+      .code(write_bid_code[slice])
+    );
+
+    dqm_link_queue #(.DEPTH(2), .WIDTH(READ_ENTRY_W)) u_read_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request_valid(read_valid[slice]),
+      .request({read_id[slice], read_addr[slice]}),
+      .bid_valid(read_bid_valid[slice]),
+      .bid(read_bid_entry),
+      .granted(read_granted[slice]),
+      .busy(read_queue_busy[slice])
+    );
+
+    assign read_bid_id[slice] = read_bid_entry[ADDR_W];
+    assign read_bid_addr[slice] = read_bid_entry[ADDR_W-1:0];
+
+    always_comb begin
+      write_granted[slice] = 1'b0;
+      read_granted[slice] = 1'b0;
+      for (int bank = 0; bank < LINK_BANKS; bank++) begin
+        write_granted[slice] = write_granted[slice] | write_grant[bank][slice];
+        read_granted[slice] = read_granted[slice] | read_grant[bank][slice];
+      end
+    end
+  end
+
+  // BANKS
+  for (genvar bank = 0; bank < LINK_BANKS; bank++) begin : g_bank
+    // REQUESTS AT THIS BANK
+    always_comb begin
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        read_request[bank][slice] = read_bid_valid[slice] && (read_bid_addr[slice][BANK_W-1:0] == BANK_W'(bank));
+        write_request[bank][slice] = write_bid_valid[slice] && (write_bid_addr[slice][BANK_W-1:0] == BANK_W'(bank));
+      end
+    end
+
+    dqm_bank_arbiter u_arbiter (
+      .clk(clk),
+      .rst_n(rst_n),
+      .read_request(read_request[bank]),
+      .write_request(write_request[bank]),
+      .read_grant(read_grant[bank]),
+      .write_grant(write_grant[bank])
+    );
+
+    // BANK MUX
+    always_comb begin
+      bank_row[bank] = '0;
+      bank_write_data[bank] = '0;
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        bank_row[bank] = bank_row[bank] | ({LINK_ROW_W{read_grant[bank][slice]}} & read_bid_addr[slice][ADDR_W-1:BANK_W]);
+        bank_row[bank] = bank_row[bank] | ({LINK_ROW_W{write_grant[bank][slice]}} & write_bid_addr[slice][ADDR_W-1:BANK_W]);
+        bank_write_data[bank] = bank_write_data[bank] | ({SECDED_CODE_W{write_grant[bank][slice]}} & write_bid_code[slice]);
+      end
+    end
+
+    // Any request wins a grant, so the enable is taken from the requests to save the grant levels
+    assign bank_enable[bank] = (|read_request[bank]) | (|write_request[bank]);
+    assign bank_write[bank] = !(|read_request[bank]) & (|write_request[bank]);
+
+    // DECODE
+    dqm_secded_decoder u_decoder (
+      .code(bank_read_data[bank]),
+      .data(decoded_data[bank]),
+      .corrected(decoded_corrected[bank]),
+      .error(decoded_error[bank])
+    );
+
+    assign returned_data[bank*LINK_DATA_W +: LINK_DATA_W] = decoded_data[bank][LINK_DATA_W-1:0];
+
+    always_comb begin
+      bank_returning[bank] = 1'b0;
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        bank_returning[bank] = bank_returning[bank] | return_select[slice][bank];
+      end
+    end
+  end
+
+  // WRITE ACKNOWLEDGE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ack <= '0;
+    end else begin
+      write_ack <= write_granted;
+    end
+  end
+
+  // RETURNS
+  // Bank data is not registered here, because the read budget leaves room for the bank's own
+  // output register only. The select, id and valid of a return are registered on the grant.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= '0;
+    end else begin
+      return_valid <= read_granted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      if (!rst_n) begin
+        return_id[slice] <= 1'b0;
+      end else if (read_granted[slice]) begin
+        return_id[slice] <= read_bid_id[slice];
+      end
+    end
+  end
+
+  // RETURN SELECT AND MUX
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_return
+    always_ff @(posedge clk) begin
+      for (int bank = 0; bank < LINK_BANKS; bank++) begin
+        if (!rst_n) begin
+          return_select[slice][bank] <= 1'b0;
+        end else begin
+          return_select[slice][bank] <= read_grant[bank][slice];
+        end
+      end
+    end
+
+    dqm_return_mux u_return_mux (
+      .select(return_select[slice]),
+      .bank_data(returned_data),
+      .bank_error(decoded_error),
+      .data(return_data[slice]),
+      .error(return_error[slice])
+    );
+  end
+
+  // CORRECTED ERROR COUNT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corrected_seen <= '0;
+    end else begin
+      corrected_seen <= bank_returning & decoded_corrected;
+    end
+  end
+
+  always_comb begin
+    corrected_total = '0;
+    for (int bank = 0; bank < LINK_BANKS; bank++) begin
+      corrected_total = corrected_total + {3'b000, corrected_seen[bank]};
+    end
+  end
+
+  assign ecc_sum = {1'b0, ecc_count} + {13'd0, corrected_total};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ecc_count <= '0;
+    end else if (|corrected_seen) begin
+      ecc_count <= ecc_sum[16] ? 16'hFFFF : ecc_sum[15:0];
+    end
+  end
+
+  // ROOT CLOCK ENABLE
+  assign clock_enable = !rst_n
+                      | (|write_valid)
+                      | (|read_valid)
+                      | (|write_queue_busy)
+                      | (|read_queue_busy)
+                      | (|write_ack)
+                      | (|return_valid)
+                      | (|corrected_seen);
+
+endmodule

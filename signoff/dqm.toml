@@ -1,0 +1,69 @@
+include = "signoff/dqm.limits.toml"
+design = "designs/dqm.json"
+patience = 3
+
+[files]
+synth = "build/dqm/1_synth.v"
+odb = "build/dqm/6_final.odb"
+gds = "build/dqm/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dqm.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dqm.sdc"]
+vars = { MODE = "shift" }
+
+# SCAN PORTS
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# MACROS
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/dqm_link_fault_pkg.sv", "tb/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "dqm_slice"
+lef = "build/dqm_slice/dqm_slice.lef"
+gds = "build/dqm_slice/6_final.gds"
+lib = { slow = "build/dqm_slice/dqm_slice_SS.lib", typical = "build/dqm_slice/dqm_slice_TT.lib", fast = "build/dqm_slice/dqm_slice_FF.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "sched_rst_n"]
+modes = ["func"]
+reason = "outside resets, each through its own synchroniser in every domain that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_command_fifo.write_gray*", "*u_command_fifo.read_gray*", "*u_notify_fifo.write_gray*", "*u_notify_fifo.read_gray*"]
+reason = "Gray-coded lane pointers, one bit changing at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_command_fifo.storage*", "*u_notify_fifo.storage*"]
+reason = "lane words are read only after the synchronised write pointer covers them, and held until the read pointer passes them"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
