@@ -58,6 +58,11 @@ from = ["*u_command_fifo.write_gray*", "*u_command_fifo.read_gray*", "*u_notify_
 reason = "Gray-coded lane pointers, one bit changing at a time"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["*u_reset_control.sched_lane_reset_n", "*u_reset_control.core_lane_reset_n", "*u_reset_control.core_ready"]
+reason = "lane reset levels and the core-ready status, each a level that holds for many cycles of the receiving clock"
+
+[[crossing]]
 scheme = "qualified"
 from = ["*u_command_fifo.storage*", "*u_notify_fifo.storage*"]
 reason = "lane words are read only after the synchronised write pointer covers them, and held until the read pointer passes them"
