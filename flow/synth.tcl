@@ -1,0 +1,88 @@
+source flow/common.tcl
+yosys -import
+set out build/$level
+file mkdir $out
+
+# LIBRARIES
+set liberty [dict get $cell_liberty SS $synth_vt]
+set gate_liberty [lindex [dict get $cell_liberty SS R] end]
+foreach lib [concat $liberty [list $gate_liberty]] {
+  read_liberty -lib $lib
+}
+
+# Every SRAM is read at both levels, because slang still parses the RTL behind a black box.
+foreach sram {fakeram_256x64 fakeregfile_128x64 fakeram7_2048x39} {
+  read_liberty -lib [dict get $macro_liberty $sram SS]
+}
+
+# RTL
+# The clock gate wrapper stays a black box until the end, so that its latch is never synthesised.
+# At the top the slice is a black box with the ports of its RTL.
+set slang_args [list --top $level --ignore-assertions --blackboxed-module dqm_clock_gate]
+if {$level eq "dqm"} {
+  lappend slang_args --blackboxed-module dqm_slice
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+hierarchy -check -top $level
+
+# Slice instances use the default stash depth, which the netlist must not repeat as a parameter,
+# because the timing tools read no parameters on a cell.
+if {$level eq "dqm"} {
+  setparam -unset STASH_DEPTH t:dqm_slice
+}
+
+# GENERIC SYNTHESIS
+synth -flatten -top $level -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# LEAF CLOCK GATES
+# clockgate skips a register whose reset wins over its enable, and a gate on the enable alone
+# would hide the reset from it. With only enable-first types allowed, dfflegalize folds the reset
+# into the enable (en | ~rst_n), so those registers are gated and still see their reset. Groups
+# under four flops keep a mux, since a gate costs about as much area as three enable muxes.
+dfflegalize -cell {$_DFF_P_} x -cell {$_DFFE_PP_} x -cell {$_SDFF_P??_} x -cell {$_SDFFCE_P??P_} x \
+  -cell {$_DFF_P??_} x
+opt_merge
+opt_clean
+clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+
+# REGISTER NAMES
+splitnets
+yosys rename -wire t:*DFF*
+
+# FLOPS
+set dont_use {}
+foreach cell $dont_use_cells {
+  lappend dont_use -dont_use $cell
+}
+dfflibmap -liberty [lindex $liberty end] {*}$dont_use
+opt
+
+# LOGIC
+# The area script maps for delay first, and closes this clock better than the speed script.
+set constraints $out/abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell $buffer_cell"
+puts $channel "set_load 3.898"
+close $channel
+set liberty_args {}
+foreach lib $liberty {
+  lappend liberty_args -liberty $lib
+}
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$liberty_args {*}$dont_use \
+  -constr $constraints -D 1130
+
+# CLEANUP
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}[split $tie_high /] -locell {*}[split $tie_low /]
+insbuf -buf $buffer_cell A Y
+
+# CLOCK GATE WRAPPERS
+techmap -map flow/clock_gate_map.v
+opt_clean -purge
+
+# REPORTS
+tee -o $out/1_synth.check check -assert -mapped
+tee -o $out/1_synth.stat stat {*}$liberty_args -liberty $gate_liberty
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
