@@ -10,6 +10,7 @@ It is closed on ASAP7 at 885 MHz.
 * The models note gives the Murphi models and what they found.
 * The design review table lists the faults found in the plan and what covers each.
 * The integration notes are for the chip team.
+* The sign-off note lists the project's own checks beside the sign-off command.
 
 .. toctree::
    :maxdepth: 2
@@ -20,3 +21,4 @@ It is closed on ASAP7 at 885 MHz.
    models
    design_review
    integration
+   signoff
