@@ -1,0 +1,150 @@
+# PARTS
+# Slices fill the corners in name order: north-west, north-east, south-west,
+# south-east. Link banks pair up in name order from west to east.
+set slices {}
+set banks {}
+foreach inst $macro_insts {
+  switch [[$inst getMaster] getName] {
+    dqm_slice { lappend slices $inst }
+    fakeram7_2048x39 { lappend banks $inst }
+  }
+}
+set slice_master [[lindex $slices 0] getMaster]
+set bank_master [[lindex $banks 0] getMaster]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+
+# SIZE
+# Two slices and a channel span the core, and two slices, two channels and a
+# link bank span its height. The die is held at 3:2, height to width.
+set channel 12.0
+set margin [expr {4 * $row_height}]
+set needed_width [expr {2 * $slice_width + $channel + 2 * $margin}]
+set needed_height [expr {2 * $slice_height + 2 * $channel + $bank_height + 2 * $margin}]
+set die_width [snap [expr {max($needed_width, $needed_height / 1.5) + 0.384}] 0.384]
+set die_height [expr {1.5 * $die_width}]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  -site [$core_site getName]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+
+# SLICES
+# Origins sit on a 0.192 um grid, a common multiple of the M4 to M7 pitches.
+# Slices keep their own tracks on the top's grid, the south ones mirrored
+# too, because the slice height was chosen for it. Each pair of slices is
+# centred on the core with channels of at most 12 um.
+set grid 0.192
+set middle_x [expr {($core_left + $core_right) / 2}]
+set middle_y [expr {($core_bottom + $core_top) / 2}]
+set spare_x [expr {min($channel, $core_width - 2 * $slice_width)}]
+set spare_y [expr {min(2 * $channel, $core_height - 2 * $slice_height - $bank_height)}]
+set west [snap [expr {$middle_x - $spare_x / 2 - $slice_width + $grid}] $grid]
+set east [snap [expr {$middle_x + $spare_x / 2}] $grid]
+set south [snap [expr {$middle_y - $bank_height / 2 - $spare_y / 2 - $slice_height + $grid}] $grid]
+set north [snap [expr {$middle_y + $bank_height / 2 + $spare_y / 2}] $grid]
+if {$west < $core_left || $south < $core_bottom || $east + $slice_width > $core_right
+    || $north + $slice_height > $core_top} {
+  error "floorplan: the slices do not fit the core"
+}
+
+foreach inst $slices x [list $west $east $west $east] y [list $north $north $south $south] \
+    orientation {R0 R0 MX MX} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+set band_bottom [expr {$south + $slice_height}]
+set band_top $north
+
+# LINK BANKS
+# Four mirrored pairs stand in the band with their pins facing a channel
+# that holds the pair's arbiters and coders.
+set pair [expr {2 * $bank_width + $channel}]
+set pairs [expr {[llength $banks] / 2}]
+set gap [expr {($core_width - $pairs * $pair) / ($pairs + 1)}]
+set y [snap [expr {($band_bottom + $band_top - $bank_height) / 2}] 0.048]
+for {set index 0} {$index < $pairs} {incr index} {
+  set x [expr {$core_left + $gap + $index * ($pair + $gap)}]
+  place_macro -macro_name [[lindex $banks [expr {2 * $index}]] getName] \
+    -location [list $x $y] -orientation MY
+  place_macro -macro_name [[lindex $banks [expr {2 * $index + 1}]] getName] \
+    -location [list [expr {$x + $bank_width + $channel}] $y] -orientation R0
+}
+
+# CHANNELS
+# Widths are measured from the placed boxes: between the slices of a row,
+# between each slice row and the band, and in every bank pair.
+proc box_um {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set band_low 1e9
+set band_high 0
+foreach inst $banks {
+  lassign [box_um $inst] x0 y0 x1 y1
+  set band_low [expr {min($band_low, $y0)}]
+  set band_high [expr {max($band_high, $y1)}]
+}
+set widths {}
+foreach {left right} $slices {
+  lassign [box_um $left] - - left_edge -
+  lassign [box_um $right] right_edge - - -
+  lappend widths "[$left getName] to [$right getName]" [expr {$right_edge - $left_edge}]
+}
+foreach inst $slices {
+  lassign [box_um $inst] - y0 - y1
+  if {$y0 > $band_high} {
+    lappend widths "band to [$inst getName]" [expr {$y0 - $band_high}]
+  } else {
+    lappend widths "[$inst getName] to band" [expr {$band_low - $y1}]
+  }
+}
+foreach {left right} $banks {
+  lassign [box_um $left] - - left_edge -
+  lassign [box_um $right] right_edge - - -
+  lappend widths "[$left getName] to [$right getName]" [expr {$right_edge - $left_edge}]
+}
+foreach {name width} $widths {
+  puts [format "floorplan: channel %-60s %6.2f um" $name $width]
+  if {$width > $channel + 0.001} {
+    error "floorplan: channel $name is [format %.2f $width] um, over $channel um"
+  }
+}
+
+# PINS
+# Descriptors enter on the west edge and results leave on the east edge, at
+# the height of the slice row that they serve. The scheduler port sits on
+# the north edge over the channel between the north slices, where the
+# crossing lies. The clock enters on the west edge at mid-height, beside the
+# resets and scan pins.
+set row_span(north) [list $north [expr {$north + $slice_height}]]
+set row_span(south) [list $south [expr {$south + $slice_height}]]
+foreach slice {0 1 2 3} row {north north south south} {
+  lassign $row_span($row) low high
+  set_io_pin_constraint -region left:$low-$high -pin_names "desc${slice}_*"
+  set_io_pin_constraint -region right:$low-$high -pin_names "deq${slice}_*"
+}
+set_io_pin_constraint -region right:$band_bottom-$band_top -pin_names deq_ecc_count*
+
+set middle [expr {($west + $slice_width + $east) / 2}]
+set_io_pin_constraint -region top:[expr {$middle - 20}]-[expr {$middle + 20}] \
+  -pin_names {sch_* sched_clk sched_rst_n}
+set_io_pin_constraint -region left:$band_bottom-$band_top \
+  -pin_names {rst_n scan_en test_mode scan_in* scan_out*}
+
+set clock_y [expr {0.012 + [snap [expr {$die_height / 2}] 0.048]}]
+place_pin -pin_name clk -layer M4 -location [list 0.096 $clock_y] -pin_size {0.192 0.024}
+
+place_pins -hor_layers M4 -ver_layers {M5 M7} -exclude bottom:*

@@ -1,0 +1,106 @@
+# TOOLS
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS := 4
+export OMP_NUM_THREADS := $(THREADS)
+YOSYS := yosys
+OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
+PYTHON := python3
+
+# DESIGN
+LEVELS := dqm_slice dqm
+RTL_FILES := rtl/dqm_pkg.sv $(filter-out rtl/dqm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export RTL_FILES
+
+# STAGES
+# $(call stage,OUTPUT,INPUTS,COMMAND) runs COMMAND unless OUTPUT exists and OUTPUT.hash holds the
+# hash of the INPUTS files. A stage thus reruns when the content of an input changes, and an
+# output that comes out unchanged keeps its date for the stages after it.
+define stage
+@mkdir -p $(dir $(1))
+@hash=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+if [ -f $(1) ] && [ "$$hash" = "$$(cat $(1).hash 2>/dev/null)" ]; then \
+  echo "$(1) is up to date"; \
+else \
+  rm -f $(1).hash && $(3) && echo $$hash > $(1).hash; \
+fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl flow/common.tcl flow/clock_gate_map.v
+
+.PHONY: $(addprefix synth-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%: build/%/1_synth.v
+
+build/%/1_synth.v: FORCE
+	$(call stage,$@,$(SYNTH_INPUTS),LEVEL=$* $(YOSYS) -q -l $(@D)/1_synth.log -c flow/synth.tcl)
+
+# CHECKS
+# check-vt-LEVEL measures the synthesized netlist unless DESIGN names a later DEF or database.
+.PHONY: $(addprefix check-vt-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+$(addprefix check-vt-,$(LEVELS)): check-vt-%:
+	$(PYTHON) flow/vt_share.py $(or $(DESIGN),build/$*/1_synth.v)
+
+$(addprefix early-,$(LEVELS)): early-%: build/%/1_synth.v
+	signoff run signoff/$*.toml --early $(or $(DESIGN),build/$*/1_synth.v)
+
+# FLOORPLAN, SCAN, POWER GRID AND PLACEMENT
+# Each stage is one OpenROAD session that reads the database of the stage before it. The top's
+# floorplan reads the slice's abstract, so the slice runs first.
+PNR_COMMON = flow/common.tcl
+PNR_RUN = LEVEL=$* $(OPENROAD)
+
+# Make would delete the netlist and the stage databases as intermediate files of the pattern chain.
+.PRECIOUS: build/%/1_synth.v build/%/2_floorplan.odb build/%/2_scan.odb build/%/2_pdn.odb \
+  build/%/3_place.odb build/%/4_groute.odb
+
+.PHONY: $(foreach step,floorplan scan pdn place groute check-floorplan,$(addprefix $(step)-,$(LEVELS)))
+.PHONY: abstract feed-points
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: build/%/2_floorplan.odb
+$(addprefix scan-,$(LEVELS)): scan-%: build/%/2_scan.odb
+$(addprefix pdn-,$(LEVELS)): pdn-%: build/%/2_pdn.odb
+$(addprefix place-,$(LEVELS)): place-%: build/%/3_place.odb
+$(addprefix groute-,$(LEVELS)): groute-%: build/%/4_groute.odb
+abstract: build/dqm_slice/dqm_slice.lef
+feed-points: build/dqm/feed_points.toml
+
+build/dqm/2_floorplan.odb build/dqm/3_place.odb: build/dqm_slice/dqm_slice.lef
+SLICE_VIEWS = $(if $(filter dqm,$*),build/dqm_slice/dqm_slice.lef $(wildcard build/dqm_slice/dqm_slice_*.lib))
+
+build/%/2_floorplan.odb: build/%/1_synth.v FORCE
+	$(call stage,$@,$(filter-out FORCE,$^) $(PNR_COMMON) flow/floorplan.tcl flow/$*.floorplan.tcl,\
+	  $(PNR_RUN) -log $(@D)/2_floorplan.log flow/floorplan.tcl >/dev/null)
+
+build/%/2_scan.odb: build/%/2_floorplan.odb FORCE
+	$(call stage,$@,$< $(PNR_COMMON) flow/scan.tcl,$(PNR_RUN) -log $(@D)/2_scan.log flow/scan.tcl >/dev/null)
+
+build/%/2_pdn.odb: build/%/2_scan.odb FORCE
+	$(call stage,$@,$< $(PNR_COMMON) flow/pdn.tcl,$(PNR_RUN) -log $(@D)/2_pdn.log flow/pdn.tcl >/dev/null)
+
+build/%/3_place.odb: build/%/2_pdn.odb FORCE
+	$(call stage,$@,$< $(SLICE_VIEWS) $(PNR_COMMON) flow/place.tcl flow/rules.tcl flow/stitch.tcl \
+	  flow/clock_slack.tcl constraints/$*.sdc scripts/layout_image.py,\
+	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/3_place.log flow/place.tcl >/dev/null)
+
+build/%/4_groute.odb: build/%/3_place.odb FORCE
+	$(call stage,$@,$< $(PNR_COMMON) flow/groute.tcl flow/rules.tcl flow/clock_slack.tcl,\
+	  $(PNR_RUN) -log $(@D)/4_groute.log flow/groute.tcl >/dev/null)
+
+# The slice's views come from its newest database, one corner a session.
+SLICE_STAGES = $(wildcard $(addprefix build/dqm_slice/,4_groute.odb 4_cts.odb 5_route.odb 6_final.odb))
+
+build/dqm_slice/dqm_slice.lef: build/dqm_slice/3_place.odb FORCE
+	$(call stage,$@,$< $(SLICE_STAGES) $(PNR_COMMON) flow/abstract.tcl constraints/dqm_slice.sdc,\
+	  for corner in SS TT FF; do \
+	    CORNER=$$corner LEVEL=dqm_slice $(OPENROAD) -log build/dqm_slice/abstract_$$corner.log \
+	      flow/abstract.tcl >/dev/null || exit 1; \
+	  done)
+
+build/dqm/feed_points.toml: build/dqm/2_pdn.odb FORCE
+	$(call stage,$@,$< $(PNR_COMMON) flow/feed_points.tcl,\
+	  LEVEL=dqm $(OPENROAD) -log build/dqm/feed_points.log flow/feed_points.tcl)
+
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%:
+	openroad -no_splash -python scripts/check_floorplan.py $* $(or $(DESIGN),build/$*/3_place.odb)

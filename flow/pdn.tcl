@@ -1,0 +1,72 @@
+source flow/common.tcl
+
+read_db build/$level/2_scan.odb
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+# Strap pitches are whole multiples of four M6 tracks and of the M5 track
+# pitch, so every strap pair covers the same reserved M6 tracks.
+if {$level eq "dqm_slice"} {
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+} else {
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.376 -offset 0.512
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# TOP MESH
+# M7 lands on the slices' M6 straps and the top's own M6. M8 and M9 form the
+# mesh under the bumps, 8 um a pair, so every 16 um bump pad covers two
+# straps of its rail. The cut pitches keep pdngen's via arrays inside the
+# V6 and V8 spacing rules of the deck.
+if {$level eq "dqm"} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.752 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+}
+
+# MACRO GRIDS
+# SRAM supplies are M4 bars. The M5 stripes of the cell grid cross them, and
+# the macro grid adds the vias.
+set srams {}
+set slices {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[string match fake* [$master getName]]} {
+    lappend srams [$master getName]
+  } else {
+    lappend slices [$master getName]
+  }
+}
+define_pdn_grid -name sram -macro -cells [lsort -unique $srams] -voltage_domains CORE \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+if {[llength $slices] > 0} {
+  define_pdn_grid -name slice -macro -cells [lsort -unique $slices] -voltage_domains CORE
+  add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
+}
+
+pdngen
+
+# CHECKS
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db build/$level/2_pdn.odb
