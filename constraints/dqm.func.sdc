@@ -65,11 +65,11 @@ set_output_delay {*}$scheduler -max 560 $scheduler_out
 set_output_delay {*}$scheduler -min 0 $scheduler_out
 
 # SCAN PORTS
-# Scan ports keep 30% of the period here too, so that no endpoint is left unconstrained. Chain 39
-# holds the scheduler-clock flops of the crossing, and chains 0 to 38 hold core flops.
+# Scan ports keep 30% of the period here too, so that no endpoint is left unconstrained. Chains 38
+# and 39 hold the scheduler-clock flops of the crossing, and chains 0 to 37 hold core flops.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 38} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -77,7 +77,7 @@ set_input_delay {*}$core -max 339 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 339 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$scheduler -max 375 [get_ports {scan_in[39]}]
-set_input_delay {*}$scheduler -min 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$scheduler -max 375 [get_ports {scan_out[39]}]
-set_output_delay {*}$scheduler -min 0 [get_ports {scan_out[39]}]
+set_input_delay {*}$scheduler -max 375 [get_ports {scan_in[38] scan_in[39]}]
+set_input_delay {*}$scheduler -min 0 [get_ports {scan_in[38] scan_in[39]}]
+set_output_delay {*}$scheduler -max 375 [get_ports {scan_out[38] scan_out[39]}]
+set_output_delay {*}$scheduler -min 0 [get_ports {scan_out[38] scan_out[39]}]

@@ -28,7 +28,7 @@ set scheduler [at_mean_arrival sched_clk]
 # CORE PORTS
 set core_in {rst_n scan_en test_mode}
 set core_out {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 38} {incr chain} {
   lappend core_in "scan_in\[$chain\]"
   lappend core_out "scan_out\[$chain\]"
 }
@@ -40,9 +40,9 @@ set_output_delay {*}$core -max 3000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # SCHEDULER PORTS
-set scheduler_in [get_ports {sched_rst_n sch_cmd*_valid sch_cmd*_data[*] scan_in[39]}]
+set scheduler_in [get_ports {sched_rst_n sch_cmd*_valid sch_cmd*_data[*] scan_in[38] scan_in[39]}]
 set scheduler_out [get_ports {sch_cmd*_ready sch_ntf*_valid sch_ntf*_data[*] sch_core_ready
-  scan_out[39]}]
+  scan_out[38] scan_out[39]}]
 set_input_delay {*}$scheduler -max 3000 $scheduler_in
 set_input_delay {*}$scheduler -min 0 $scheduler_in
 set_output_delay {*}$scheduler -max 3000 $scheduler_out

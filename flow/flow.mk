@@ -104,3 +104,12 @@ build/dqm/feed_points.toml: build/dqm/2_pdn.odb FORCE
 
 $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%:
 	openroad -no_splash -python scripts/check_floorplan.py $* $(or $(DESIGN),build/$*/3_place.odb)
+
+# CI GATE
+# The placed database fails CI on an unconstrained endpoint, a constraint that matches nothing,
+# an illegal macro or an unconnected supply pin.
+.PHONY: $(addprefix check-place-,$(LEVELS))
+$(addprefix check-place-,$(LEVELS)): check-place-%: build/%/3_place.odb
+	LEVEL=$* $(OPENROAD) -log build/$*/check_place.log flow/check_place.tcl >/dev/null || \
+	  { grep '^check_place:' build/$*/check_place.log; exit 1; }
+	grep '^check_place:' build/$*/check_place.log

@@ -102,6 +102,9 @@ puts "place: utilisation counted with macros [format %.1f [expr {100 * ($cell_ar
 puts "place: global placement [expr {$placed - $started}] s, design repair [expr {$repaired - $placed}] s,\
   timing repair [expr {$timed - $repaired}] s, legalisation [expr {$legal - $timed}] s"
 
+# Repair buffers and tie cells arrive after the power grid, so their supply pins are joined here.
+global_connect
+
 write_db build/$level/3_place.odb
 
 # PICTURE
