@@ -31,18 +31,22 @@ Work of the next slot starts in S+3, so each row below also holds the earlier an
      - context read for the command's tag
    * - S+3
      - 0
-     - table result, then a hit, an allocation (free pool ``alloc`` and table insert), ``DROP``, ``OVER`` of a new flow or a configuration write, and the context read for the hit tag or the free tag
+     - table result, then a hit, an allocation (free pool ``alloc`` and table insert), ``DROP``, ``OVER`` of a new flow or a configuration write, the queue's class limit selected, and the context read for the hit tag or the free tag
      - context compute, which gives ``EMPTY``, ``LOST`` or ``CELL``, shifts the slots, starts a chase and decides the release
    * - S+4
      - 1
-     - context compute, which checks the limit, sets count, tail and slot and makes the link write of the old tail, and the slot report pushed
+     - context compute, which sets count, tail and slot and registers the limit check and the link write of the old tail
      - context written, result on the ``deq`` port, tag released, first chase read out (``lnk_rd_valid``)
    * - S+5
      - 2
-     - context written, ``lnk_wr_valid``, a ``DROP``, ``OVER``, ``APPLIED`` or ``REFUSED`` result on the ``deq`` port, ``ntf_valid``
+     - context written unless the limit turned the cell away, link write pushed, a ``DROP``, ``OVER``, ``APPLIED`` or ``REFUSED`` result registered, slot report pushed
      - table delete of a released queue
+   * - S+6
+     - 0
+     - ``lnk_wr_valid``, the ``deq`` result of S+5, ``ntf_valid``
+     -
 
-The dequeue result leaves in cycle 1 and the enqueue result in cycle 2, so the ``deq`` port never has two results for one cycle.
+The dequeue result leaves in cycle 1 and the enqueue result in cycle 0, so the ``deq`` port never has two results for one cycle.
 Both leave from one register set.
 
 Memory access schedule
@@ -120,6 +124,14 @@ We keep both results in registers (``newer`` and ``older``) and forward from the
   The newer result holds the same context then, so the data is still right.
 * Priority is chase entry, then newer, then older, then the SRAM.
 
+Only short work is left after the SRAM data in the compute cycle.
+
+* The table keeps the queue's class with the key and tag (bits 51:49 of a way entry, and beside the tag in the stash).
+  The enqueue selects its class limit from it in S+3, so the compute compares the count against a register.
+* The enqueue compute keeps its result whatever the limit check gives, and registers the check.
+  The SRAM write and the forwarding valid bit are cleared in S+5 if the cell was turned away, since no compute follows in that cycle.
+* The enqueue outcome, its slot report and its link write all start from registers in S+5.
+
 Because the dequeue of a slot computes one cycle before its enqueue, an enqueue and a dequeue of one tag in one slot make one merged update.
 The dequeue takes the head as it was before the slot, and the enqueue sees its result through the newer register.
 A command for a tag that is free at the start of the slot gives ``EMPTY`` even when the slot's enqueue allocates that tag.
@@ -127,11 +139,7 @@ A command for a tag that is free at the start of the slot gives ``EMPTY`` even w
 The release decision is the one place where the dequeue looks ahead.
 A dequeue of a one-cell queue releases it only if no cell of the same flow joins in the slot.
 In S+3 the table's result for the slot's descriptor is already there, so the dequeue compares the hit tag with its own.
-The cell would still be turned away if the queue's class limit is 0, and the dequeue checks that too.
-
-A cell that joins a queue emptied by the same slot's dequeue still writes the link entry of the old tail, because the queue was not empty before the slot.
-That entry belongs to a buffer that has just been returned.
-It is harmless unless the buffer block hands that buffer out again and another slice links it while our write still waits at the top.
+A hit whose class limit is 0 would still be turned away, so the enqueue side leaves it out of that compare.
 
 Table loop
 ----------
@@ -155,11 +163,12 @@ While anything is pending, the queue's context lives in one of four chase entrie
 Every compute of that tag reads the entry and writes its result back to it.
 
 * The first read of a chain goes from the compute in S+3 straight to the request register, so ``lnk_rd_valid`` is high in S+4.
+  The address is loaded on every dequeue compute, and only the valid bit and the id bookkeeping wait for the late decision.
   Uncontended, the return is at the pins in S+5 and registered at once, and the entry is patched in S+6.
   S+6 is the next slot's dequeue compute, which finds the slot filled, with no cycle to spare.
 * A return fills the first pending slot.
   If the bank kept the read waiting, the next dequeue shifts the pending slot forward and adds a new one behind it.
-  When the late return then comes, its own address goes straight back out as the next read from the return pins (the fast path).
+  When the late return then comes, its own address goes straight back out as the next read of the chain (the reissue).
   The chain then runs at one read every two cycles and gains a cycle on every read, so a wait of three cycles is made up within three reads.
 * Only a dequeue whose head is still pending has to wait.
   Its command stays in the command register and is read again in the next slot, with ``cmd_ready`` low.
@@ -168,9 +177,20 @@ Every compute of that tag reads the entry and writes its result back to it.
   A waiting entry takes the first free id.
 * A cell joining a queue of one or two cells with a pending slot before its own is left pending too, and the chain reads it from its link entry.
 
-The direct start of the first read is the longest path out of the dequeue compute.
-If placed timing cannot close it, the start can wait a cycle as an ordinary waiting entry.
-With that change the top bench's workload still ran at 295.01 Mcells/s a slice, but all four entries were then in use at times.
+The return is captured in the return register in the cycle it reaches the pins, and the entry patch, the id and entry bookkeeping and the forwarding all work from that register.
+The reissue is the one exception, because it loads the request register straight from the pins.
+The return budget leaves about 200 ps inside the slice, and the pins are about 50 um from the logic band, past the context SRAMs, which leaves room for a few gates and not for the bookkeeping.
+
+* Every return at the pins loads its address and id into the request register, so the wide select is ``lnk_ret_valid`` alone.
+* The valid bit of the request comes from ``lnk_ret_valid``, ``lnk_ret_err`` and ``lnk_ret_id`` and a per-id flag settled from registers beforehand.
+* A read issued from a waiting entry or a chain start is booked in its cycle. If a return meets it at the pins, the issue is displaced, booked back in the next cycle, and its id and entry read as free meanwhile.
+* A forwarded read is not reissued.
+  Its return takes the slow path through the entry, which issues the next read two cycles later.
+
+We kept the pins path because a chain that is reissued only from the return register runs at one read a slot, the same rate as the dequeues, and never makes up a wait.
+With every slice draining one backlogged queue for the whole measurement window (a copy of the top bench's workload with the focus held on the backlog), that version ran at 291.1 and 291.7 Mcells/s a slice for two seeds, against 295.01 for the version above.
+The direct start is kept for the same reason.
+A start from a waiting entry patches the slot a cycle later, and with the registered reissue it cost one slot in 1,500 of the top bench's workload (294.81 Mcells/s).
 
 An entry is written back to the SRAM in phase 0, the slot's free write, as soon as nothing pends and no read is out.
 It is let go at the end of phase 1 if nothing became pending in between.
@@ -181,22 +201,42 @@ A dequeue that needs a new chain while all four are busy waits a slot, as above.
 An uncorrectable error on a return marks the context broken and clears its pending flags.
 The chain stops, and every later dequeue of the queue gives ``LOST`` until the count reaches zero.
 
+Returned buffers
+----------------
+
+No link write or link read may name a buffer after it has left on the ``deq`` port as a ``CELL``.
+The buffer block may hand that buffer out again at once, possibly to another slice, and a late write would overwrite the link entry of its new use, or a late read would follow it into another queue.
+The top orders writes only within a slice, so such a write can land after the new owner's own write to that entry.
+
+* A cell that joins a queue emptied by the same slot's dequeue writes no link entry.
+  The merged queue then holds only the new cell, which needs none.
+  The compute sees this case as a count of zero in a valid context.
+* A held write whose address leaves on the ``deq`` port before the write is sent is cancelled.
+  The compare with the ``deq`` register is registered, and no held write is sent in the cycle of a returned cell meanwhile.
+  A cancelled write is dropped when it reaches the head of the unsent writes, in a cycle without an acknowledgement.
+* A dequeue whose head's own link entry is still to be read (slot 1 pending behind a known head, and no read out for it) waits a slot, as a head that is still pending does.
+  A return in its own cycle counts as no read out unless it was reissued.
+
+An assertion in ``dqm_slice`` holds the last eight buffers returned as ``CELL`` and fails if ``lnk_wr_addr`` or ``lnk_rd_addr`` names one of them before a descriptor brings it back.
+It fails in the slice bench with the first rule taken out, and in the top bench's contention test without the return-cycle term of the third.
+
 Forwarding from unacknowledged link writes
 ------------------------------------------
 
-Link writes leave in order and stay in a six-entry buffer until their acknowledgement.
-That is four sent and unacknowledged, plus two that the admission check may let in behind them.
+Link writes leave in order and stay in a seven-entry buffer until their acknowledgement.
+The admission check passes with at most four held, and three more slots' writes can be on their way then.
 A new write goes straight to the output register when no older one waits and fewer than four are unacknowledged.
+``lnk_wr_ack`` is registered at the pin, so a credit comes back one cycle later than the top gives it.
 
-While a read request is out, its address is compared with every held write, and the newest match is recorded for its read id.
-A matching return is replaced by the recorded data, its error flag is dropped, and it takes the slow path instead of the fast one.
+While a read request is out, its address is compared with every held write that was not cancelled, and the newest match is recorded for its read id.
+A matching return is replaced by the recorded data, its error flag is dropped, and it takes the slow path instead of the reissue.
 A chase address always has its successor in the queue already, so the write that a chase read needs is in the buffer before the read leaves.
 
 Enqueue latency
 ---------------
 
-Without contention the link write of a joining cell leaves the slice register five cycles after the descriptor was taken (S to S+5 in the slot table).
-It is committed in its bank at the end of S+5, six cycles after acceptance and well inside the specification's 10.
+Without contention the link write of a joining cell leaves the slice register six cycles after the descriptor was taken (S to S+6 in the slot table).
+It is committed in its bank at the end of S+6, seven cycles after acceptance and inside the specification's 10.
 Only a shortage of write credits can delay it.
 
 Admission
@@ -204,11 +244,11 @@ Admission
 
 Both ready outputs come from registers set one cycle ahead, gated with the phase, ``sched_ready`` and ``rst_n``.
 
-* ``desc_ready`` is high in phase 0 when the clear has ended, no state walk is due or running, at most four link writes are held and at most two notifications are queued.
-* ``cmd_ready`` is high in phase 1 on the same walk and notification conditions, and when no command is held over from an earlier slot.
+* ``desc_ready`` is high in phase 0 when the clear has ended, no state walk is due or running, at most four link writes are held and at most one notification is queued.
+* ``cmd_ready`` is high in phase 1 on the same walk conditions, when at most two notifications are queued, and when no command is held over from an earlier slot.
 
-The margins cover the two slots whose writes and reports are still on their way when the check is made.
-The notification queue holds four, and a transfer is followed by two idle cycles, so the lane sees at most one notification a slot.
+Writes and reports are pushed in S+5, so three slots' pushes can still be on their way when the descriptor check is made in the cycle before S, and two when the command check is made a cycle later.
+The notification queue is a ring of four, and a transfer is followed by two idle cycles, so the lane sees at most one notification a slot.
 
 Clear after reset
 -----------------
@@ -226,6 +266,7 @@ When ``sched_ready`` is back and no stage, chase entry or read is busy, the walk
 
 * It reads one tag a slot, in phase 1, the read slot that no other user has.
 * For every valid context it pushes a queue state notification in phase 2, with tag, generation, class, count and the head's bytes and end of packet.
+  Slot reports are pushed in phase 2 too, but never while a walk is due.
 * After tag 511 it pushes the end-of-walk notification and waits until that has left the queue before it reopens the slice.
 
 The walk takes about 1,540 cycles when the lane keeps up.
@@ -240,6 +281,7 @@ Clock gating
 ------------
 
 The whole slice, including the phase register, runs on the output of its root gate.
-The gate is enabled by the reset, the clears, any unit with work in flight, a due walk, any request at the pins, a change of ``sched_ready``, and for three cycles after the last activity, which covers the free pool's search.
+The gate is enabled by the reset, the clears, any unit with work in flight, a due walk, a descriptor or command at the pins, a change of ``sched_ready``, and for three cycles after the last activity, which covers the free pool's search.
+Link returns and acknowledgements only come while a read or write is out, which keeps the gate open, so they are left out of the enable.
 The gate can close only in phase 2, so an idle slice parks there with both ready outputs low.
 A descriptor or command that arrives opens the gate at once, and the slot goes on from phase 0.

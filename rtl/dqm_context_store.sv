@@ -3,23 +3,23 @@ module dqm_context_store
   import dqm_pkg::*;
   import dqm_context_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 rst_n,
+  input  logic                            clk,
+  input  logic                            rst_n,
 
-  input  logic                 read_enable,
-  input  logic [TAG_W-1:0]     read_tag,
-  output logic [CONTEXT_W-1:0] read_data,
+  input  logic                            read_enable,
+  input  logic [TAG_W-1:0]                read_tag,
+  output logic [CONTEXT_W-1:0]            read_data,
+  output logic [3:0][CONTEXT_W-1:0]       pair_data,
 
-  input  logic                 write_enable,
-  input  logic                 write_every_pair,
-  input  logic [TAG_W-1:0]     write_tag,
-  input  logic [CONTEXT_W-1:0] write_data
+  input  logic                            write_enable,
+  input  logic                            write_every_pair,
+  input  logic [TAG_W-1:0]                write_tag,
+  input  logic [CONTEXT_W-1:0]            write_data
 );
 
   localparam int PAIRS = 4;
   localparam int HALF_W = CONTEXT_W / 2;
 
-  logic [PAIRS-1:0][CONTEXT_W-1:0] pair_data;
   logic [1:0]                      read_pair;
 
   // BANK PAIRS
@@ -52,6 +52,7 @@ module dqm_context_store
   end
 
   // READ SELECT
+  // The compute cycle selects a pair with its own one-hot registers, and this select serves the state walk.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pair <= '0;

@@ -28,15 +28,12 @@ module dqm_context_update
   input  cell_t                                enqueue_cell,
   input  logic [CLASS_W-1:0]                   enqueue_class,
   input  logic [LOCATION_W-1:0]                enqueue_location,
+  input  logic [COUNT_W-1:0]                   enqueue_limit,
   output logic                                 enqueue_over,
   output logic [GEN_W-1:0]                     enqueue_generation,
-  output logic                                 link_write_slot,
   output logic                                 link_write_valid,
   output logic [ADDR_W-1:0]                    link_write_address,
   output cell_t                                link_write_cell,
-
-  input  logic [7:0][COUNT_W-1:0]              limits,
-  input  logic [7:0]                           limit_zero,
 
   input  logic                                 walk_read_valid,
   input  logic [TAG_W-1:0]                     walk_tag,
@@ -53,7 +50,7 @@ module dqm_context_update
   input  logic [ENTRY_W-1:0]                   return_entry,
   input  cell_t                                return_cell,
   input  logic                                 return_error,
-  input  logic                                 return_fast,
+  input  logic                                 return_reissued,
 
   output logic                                 busy
 );
@@ -63,6 +60,7 @@ module dqm_context_update
   logic                       read_enable;
   logic [TAG_W-1:0]           read_tag;
   logic [CONTEXT_W-1:0]       stored_bits;
+  logic [3:0][CONTEXT_W-1:0]  stored_pairs;
   logic                       write_enable;
   logic [TAG_W-1:0]           write_tag;
   logic [CONTEXT_W-1:0]       write_bits;
@@ -74,14 +72,18 @@ module dqm_context_update
   logic [CHASE_ENTRIES-1:0]   entry_match;      // the compute cycle's tag was in this entry at its read
   logic                       any_entry_match;
   logic                       newer_match;
+  logic                       older_match_next;
   logic                       older_match;
   logic                       newer_hit;
   logic                       select_newer;
   logic                       select_older;
-  logic                       select_stored;
+  logic [3:0]                 stored_select;    // SRAM pair of the compute, unless a register holds the tag
+  logic [3:0]                 select_stored;
   context_t                   context_in;
 
   logic                       newer_valid;      // result of the previous cycle, written to the SRAM now
+  logic                       newer_computed;
+  logic                       newer_over;
   logic [TAG_W-1:0]           newer_tag;
   context_t                   newer_context;
   logic                       older_valid;      // result of two cycles ago, written last cycle
@@ -90,12 +92,14 @@ module dqm_context_update
   logic                       dequeue_compute;
   logic                       chase_needed;
   logic                       head_waiting;
+  logic                       head_unread;
+  logic [CHASE_ENTRIES-1:0]   read_unissued;
   logic                       kept_by_enqueue;
   logic                       dequeue_update;
   context_t                   dequeued;
 
   logic                       enqueue_compute;
-  logic [COUNT_W-1:0]         class_limit;
+  logic                       enqueue_full;
   logic                       enqueue_update;
   context_t                   enqueued;
 
@@ -191,6 +195,7 @@ module dqm_context_update
     .read_enable      (read_enable),
     .read_tag         (read_tag),
     .read_data        (stored_bits),
+    .pair_data        (stored_pairs),
     .write_enable     (write_enable),
     .write_every_pair (!clear_done),
     .write_tag        (write_tag),
@@ -227,7 +232,8 @@ module dqm_context_update
   // FORWARDING
   // The read cycle compares its tag with what the compute cycle will find in the entries and the two result
   // registers, so the data mux after the SRAM has registered selects. An entry allocated in the read cycle is
-  // not in that compare, but the newer result holds the same context then.
+  // not in that compare, but the newer result holds the same context then. The SRAM pair is selected by its own
+  // one-hot flops, which spreads the select over four drivers of 128 loads each.
   assign compute_tag = slot_cycle[0] ? dequeue_tag : enqueue_tag;
 
   always_comb begin
@@ -237,15 +243,21 @@ module dqm_context_update
     end
   end
 
+  assign older_match_next = newer_valid && (newer_tag == read_tag);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_match <= '0;
       newer_match <= 1'b0;
       older_match <= 1'b0;
+      stored_select <= '0;
     end else begin
       entry_match <= entry_match_next;
       newer_match <= compute_tag == read_tag;
-      older_match <= newer_valid && (newer_tag == read_tag);
+      older_match <= older_match_next;
+      for (int p = 0; p < 4; p++) begin
+        stored_select[p] <= (read_tag[8:7] == 2'(p)) && !older_match_next && !(|entry_match_next);
+      end
     end
   end
 
@@ -254,13 +266,15 @@ module dqm_context_update
   assign newer_hit = newer_match && newer_valid;
   assign select_newer = newer_hit && !any_entry_match;
   assign select_older = older_match && !newer_hit && !any_entry_match;
-  assign select_stored = !older_match && !newer_hit && !any_entry_match;
+  assign select_stored = stored_select & {4{!newer_hit}};
 
   always_comb begin
     logic [CONTEXT_W-1:0] merged;
-    merged = ({CONTEXT_W{select_stored}} & stored_bits)
-           | ({CONTEXT_W{select_newer}} & newer_context)
+    merged = ({CONTEXT_W{select_newer}} & newer_context)
            | ({CONTEXT_W{select_older}} & older_context);
+    for (int p = 0; p < 4; p++) begin
+      merged = merged | ({CONTEXT_W{select_stored[p]}} & stored_pairs[p]);
+    end
     for (int e = 0; e < CHASE_ENTRIES; e++) begin
       merged = merged | ({CONTEXT_W{entry_match[e]}} & entry_view[e]);
     end
@@ -275,11 +289,25 @@ module dqm_context_update
   assign dequeue_lost = dequeue_live && context_in.broken;
   assign chase_needed = dequeue_live && !context_in.broken && (context_in.count > COUNT_W'(3));
   assign head_waiting = dequeue_live && !context_in.broken && context_in.pending[0];
-  assign dequeue_stall = head_waiting || (chase_needed && !any_entry_hit && entries_full);
+
+  // A head whose own link entry is still to be read must not leave yet. Once it is back on the deq port the
+  // buffer block may hand it out again, and a read issued later could find the entry of its new use. A return
+  // that was not reissued leaves its entry with no read out, although the outstanding flag falls a cycle later.
+  always_comb begin
+    for (int e = 0; e < CHASE_ENTRIES; e++) begin
+      read_unissued[e] = !entry_outstanding[e] || (return_valid && (return_entry == ENTRY_W'(e)) && !return_reissued);
+    end
+  end
+
+  assign head_unread = dequeue_live && !context_in.broken && context_in.pending[1] && !context_in.pending[0]
+                     && (|(entry_match & read_unissued));
+
+  assign dequeue_stall = head_waiting || head_unread || (chase_needed && !any_entry_hit && entries_full);
   assign dequeue_update = dequeue_compute && dequeue_live && !dequeue_stall;
 
-  // A cell of the same flow in this slot keeps a one-cell queue alive, unless its class limit of 0 turns it away.
-  assign kept_by_enqueue = enqueue_hit_valid && (enqueue_hit_tag == dequeue_tag) && !limit_zero[context_in.queue_class];
+  // A cell of the same flow in this slot keeps a one-cell queue alive. The enqueue side has already left out a
+  // hit whose class limit of 0 would turn it away.
+  assign kept_by_enqueue = enqueue_hit_valid && (enqueue_hit_tag == dequeue_tag);
   assign dequeue_released = dequeue_live && !dequeue_stall && (context_in.count == COUNT_W'(1)) && !kept_by_enqueue;
   assign dequeue_cell = context_in.slot0;
   assign dequeue_location = context_in.location;
@@ -297,9 +325,8 @@ module dqm_context_update
 
   // ENQUEUE COMPUTE
   assign enqueue_compute = slot_cycle[1] && enqueue_valid;
-  assign class_limit = limits[context_in.queue_class];
-  assign enqueue_over = !enqueue_allocate && (context_in.count >= class_limit);
-  assign enqueue_update = enqueue_compute && !enqueue_over;
+  assign enqueue_full = !enqueue_allocate && (context_in.count >= enqueue_limit);
+  assign enqueue_update = enqueue_compute && !enqueue_full;
 
   // A slot behind a pending one is left pending too, so the chase keeps filling the slots in order.
   always_comb begin
@@ -334,13 +361,27 @@ module dqm_context_update
     end
   end
 
-  assign enqueue_generation = enqueued.generation;
+  // ENQUEUE OUTCOME
+  // Registered for the third cycle, which has no compute, so the report, the result and the link write all
+  // start from flops.
+  always_ff @(posedge clk) begin
+    if (enqueue_compute) begin
+      enqueue_over <= enqueue_full;
+      enqueue_generation <= enqueued.generation;
+      link_write_address <= context_in.tail;
+      link_write_cell <= enqueue_cell;
+    end
+  end
 
-  // The old tail is written even when this slot's dequeue took it, because the queue was not empty before the slot.
-  assign link_write_slot = enqueue_compute && !enqueue_allocate;
-  assign link_write_valid = enqueue_update && !enqueue_allocate;
-  assign link_write_address = context_in.tail;
-  assign link_write_cell = enqueue_cell;
+  // A cell that joins a queue emptied by this slot's dequeue writes no link entry. The old tail has gone back on
+  // the deq port already, so the buffer block may hand it out again before a late write lands.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_write_valid <= 1'b0;
+    end else begin
+      link_write_valid <= enqueue_update && !enqueue_allocate && (context_in.count != '0);
+    end
+  end
 
   // RESULT
   // An entry loads on its early tag match and takes the unchanged context when the compute changes nothing, so
@@ -349,15 +390,21 @@ module dqm_context_update
   assign result = slot_cycle[0] ? dequeued : enqueued;
   assign kept_context = result_valid ? result : context_in;
 
+  // An enqueue result is kept as computed, and its limit check only clears the valid bit in the next cycle,
+  // which has no compute to forward to.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      newer_valid <= 1'b0;
+      newer_computed <= 1'b0;
+      newer_over <= 1'b0;
       older_valid <= 1'b0;
     end else begin
-      newer_valid <= result_valid;
+      newer_computed <= dequeue_update || enqueue_compute;
+      newer_over <= enqueue_compute && enqueue_full;
       older_valid <= newer_valid;
     end
   end
+
+  assign newer_valid = newer_computed && !newer_over;
 
   always_ff @(posedge clk) begin
     newer_tag <= compute_tag;
@@ -395,7 +442,7 @@ module dqm_context_update
       view = entry_view[e];
       entry_complete[e] = entry_active[e] && (current.pending == '0) && !entry_outstanding[e];
       entry_settles[e] = entry_active[e] && (view.pending == '0)
-                       && (!entry_outstanding[e] || (return_valid && (return_entry == ENTRY_W'(e)) && !return_fast));
+                       && (!entry_outstanding[e] || (return_valid && (return_entry == ENTRY_W'(e))));
     end
   end
 
@@ -451,7 +498,7 @@ module dqm_context_update
       // Rewritten on every dequeue of a settled entry; it is only read once something pends.
       if (dequeue_compute && (entry_hit[e] || spare_select[e]) && (context_in.pending == '0)) begin
         entry_link_address[e] <= context_in.slot2.address;
-      end else if (return_valid && (return_entry == ENTRY_W'(e)) && !return_fast) begin
+      end else if (return_valid && (return_entry == ENTRY_W'(e))) begin
         entry_link_address[e] <= return_cell.address;
       end
     end
@@ -459,7 +506,8 @@ module dqm_context_update
 
   // CHASE REQUESTS
   // A dequeue that opens a chain hands its first address straight to the request register, which saves the
-  // cycle that an entry would otherwise spend waiting.
+  // cycle that an entry would otherwise spend waiting. The address and entry are taken on every dequeue, and
+  // only the late chain_start decides whether the request goes out.
   assign chain_start = dequeue_update && chase_needed && (context_in.pending == '0);
   assign chain_start_address = context_in.slot2.address;
 
@@ -472,8 +520,8 @@ module dqm_context_update
     end
   end
 
-  // The fast path needs to know at the return whether the chain goes on, so a dequeue of this very cycle is
-  // evaluated here from the entry's own registers.
+  // The chained reissue needs to know at the return whether the chain goes on, so a dequeue of that very cycle
+  // is evaluated here from the entry's own registers.
   always_comb begin
     /* verilator lint_off UNUSEDSIGNAL */
     context_t current;

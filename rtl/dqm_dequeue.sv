@@ -5,7 +5,9 @@ module dqm_dequeue
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]            slot_cycle,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                  cmd_take,
   input  logic [CMD_W-1:0]      cmd_data,
@@ -85,12 +87,13 @@ module dqm_dequeue
   end
 
   // SLOT REPORT
+  // Held until the third cycle, where the slot report is pushed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       report_valid <= 1'b0;
     end else if (slot_cycle[0]) begin
       report_valid <= done && dequeue_live;
-    end else if (slot_cycle[1]) begin
+    end else if (slot_cycle[2]) begin
       report_valid <= 1'b0;
     end
   end

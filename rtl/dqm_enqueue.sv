@@ -5,9 +5,7 @@ module dqm_enqueue
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]              slot_cycle,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                    desc_take,
   input  logic [DESC_W-1:0]       desc_data,
@@ -16,11 +14,13 @@ module dqm_enqueue
   output logic [KEY_W-1:0]        lookup_key,
   input  logic                    found_hit,
   input  logic [TAG_W-1:0]        found_tag,
+  input  logic [CLASS_W-1:0]      found_class,
   input  logic                    room_valid,
   input  logic [LOCATION_W-1:0]   room_loc,
   output logic                    insert_valid,
   output logic [KEY_W-1:0]        insert_key,
   output logic [TAG_W-1:0]        insert_tag,
+  output logic [CLASS_W-1:0]      insert_class,
   output logic [LOCATION_W-1:0]   insert_loc,
 
   input  logic                    free_any,
@@ -31,6 +31,7 @@ module dqm_enqueue
   output logic [3:0]              config_select,
   output logic [15:0]             config_value,
   input  logic                    config_applied,
+  input  logic [7:0][COUNT_W-1:0] limits,
   input  logic [7:0]              limit_zero,
 
   output logic                    enqueue_hit_valid,
@@ -43,6 +44,7 @@ module dqm_enqueue
   output cell_t                   enqueue_cell,
   output logic [CLASS_W-1:0]      enqueue_class,
   output logic [LOCATION_W-1:0]   enqueue_location,
+  output logic [COUNT_W-1:0]      enqueue_limit,
   input  logic                    enqueue_over,
   input  logic [GEN_W-1:0]        enqueue_generation,
 
@@ -68,6 +70,7 @@ module dqm_enqueue
   logic [CLASS_W-1:0]    arrival_class;
   logic [3:0]            arrival_select;
   logic [15:0]           arrival_value;
+  logic                  arrival_zero_limit;
 
   logic                  decide;
   logic                  is_cell;
@@ -85,6 +88,7 @@ module dqm_enqueue
   cell_t                 decided_cell;
   logic [CLASS_W-1:0]    decided_class;
   logic [LOCATION_W-1:0] decided_location;
+  logic [COUNT_W-1:0]    decided_limit;
 
   logic                  outcome;
   logic                  joined;
@@ -121,11 +125,18 @@ module dqm_enqueue
   assign lookup_valid = slot_cycle[1] && arrival_valid && !arrival_config;
   assign lookup_key = arrival_key;
 
+  // The previous slot's configuration write has taken effect by the third cycle.
+  always_ff @(posedge clk) begin
+    if (slot_cycle[2]) begin
+      arrival_zero_limit <= limit_zero[arrival_class];
+    end
+  end
+
   // DECIDE
   // A new flow of a class with a limit of 0 is turned away before it takes a tag or a table place.
   assign decide = slot_cycle[0] && arrival_valid;
   assign is_cell = !arrival_config;
-  assign new_over = !found_hit && limit_zero[arrival_class];
+  assign new_over = !found_hit && arrival_zero_limit;
   assign no_room = !found_hit && !(room_valid && free_any);
   assign allocate = is_cell && !found_hit && !new_over && !no_room;
   assign compute = is_cell && (found_hit || allocate);
@@ -134,24 +145,27 @@ module dqm_enqueue
   assign insert_valid = decide && allocate;
   assign insert_key = arrival_key;
   assign insert_tag = free_tag;
+  assign insert_class = arrival_class;
   assign insert_loc = room_loc;
 
   assign config_valid = decide && arrival_config;
   assign config_select = arrival_select;
   assign config_value = arrival_value;
 
-  assign enqueue_hit_valid = decide && is_cell && found_hit;
+  // A hit of a class with a limit of 0 is left out, since it never joins.
+  assign enqueue_hit_valid = decide && is_cell && found_hit && !limit_zero[found_class];
   assign enqueue_hit_tag = found_tag;
   assign context_read_valid = decide && compute;
   assign context_read_tag = found_hit ? found_tag : free_tag;
 
   // DECIDED STAGE
+  // Held through the third cycle, where the outcome is given.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decided_valid <= 1'b0;
     end else if (slot_cycle[0]) begin
       decided_valid <= decide;
-    end else if (slot_cycle[1]) begin
+    end else if (slot_cycle[2]) begin
       decided_valid <= 1'b0;
     end
   end
@@ -183,6 +197,7 @@ module dqm_enqueue
       decided_cell <= arrival_cell;
       decided_class <= arrival_class;
       decided_location <= room_loc;
+      decided_limit <= limits[found_class];
     end
   end
 
@@ -193,9 +208,11 @@ module dqm_enqueue
   assign enqueue_cell = decided_cell;
   assign enqueue_class = decided_class;
   assign enqueue_location = decided_location;
+  assign enqueue_limit = decided_limit;
 
   // OUTCOME
-  assign outcome = slot_cycle[1] && decided_valid;
+  // The limit check of the context update is registered, so the outcome waits for the third cycle.
+  assign outcome = slot_cycle[2] && decided_valid;
   assign joined = decided_compute && (decided_allocate || !enqueue_over);
 
   assign result_valid = outcome && !joined;

@@ -1,4 +1,4 @@
-// Link chase reads of the slice: two read ids, the return register and the chained fast path.
+// Link chase reads of the slice: two read ids, the return register at the pins and the chained reissue.
 module dqm_link_chase
   import dqm_pkg::*;
   import dqm_context_pkg::*;
@@ -29,21 +29,31 @@ module dqm_link_chase
   output logic [ENTRY_W-1:0]                   return_entry,
   output cell_t                                return_cell,
   output logic                                 return_error,
-  output logic                                 return_fast,
+  output logic                                 return_reissued,
 
   output logic                                 busy
 );
 
+  logic [READ_IDS-1:0]              id_held;
   logic [READ_IDS-1:0]              id_busy;
   logic [READ_IDS-1:0][ENTRY_W-1:0] id_entry;
   logic [READ_IDS-1:0]              forwarded;
   cell_t                            forwarded_cell [READ_IDS];
+  logic [READ_IDS-1:0]              chain_ready;
+  logic [CHASE_ENTRIES-1:0]         entry_held;
+
+  logic                             stage_valid;
+  logic                             stage_id;
+  cell_t                            stage_cell;
+  logic                             stage_error;
+  logic                             stage_reissued;
+
+  logic                             displaced;
+  logic                             displaced_id;
+  logic [ENTRY_W-1:0]               displaced_entry;
 
   logic                             returning;
-  logic [ENTRY_W-1:0]               returning_entry;
-  logic [READ_IDS-1:0]              chain_by_id;
-  logic                             chained;
-  logic                             fast;
+  logic                             reissue;
 
   logic                             id_free;
   logic                             free_id;
@@ -51,28 +61,75 @@ module dqm_link_chase
   logic [ENTRY_W-1:0]               waiting_entry;
   logic                             issue;
   logic                             issue_start;
+  logic                             issued;
+  logic                             issued_live;
   logic [ENTRY_W-1:0]               issue_entry;
 
-  logic                             stage_valid;
-  logic                             stage_id;
-  logic [ENTRY_W-1:0]               stage_entry;
-  cell_t                            stage_cell;
-  logic                             stage_error;
-  logic                             stage_fast;
-
-  // RAW RETURN
-  // A return that leaves more slots pending goes straight back out as the next read, so a chain that fell behind
-  // runs at one read every two cycles. The rest is settled per id beforehand, and the pins see only a 2:1 select.
+  // CHAINED REISSUE
+  // A return that leaves more slots pending goes straight back out as the next read of its chain, on the same id,
+  // so a chain that fell behind runs at one read every two cycles and catches up. Any return at the pins takes
+  // the address and id of the request register, so the wide select is lnk_ret_valid alone, and only the valid bit
+  // waits for the chain decision. The per-id flag is settled from registers beforehand, and a forwarded read
+  // takes the slow path through its entry.
   always_comb begin
     for (int j = 0; j < READ_IDS; j++) begin
-      chain_by_id[j] = id_busy[j] && !forwarded[j] && entry_continue[id_entry[j]];
+      chain_ready[j] = rst_n && id_busy[j] && !forwarded[j] && entry_continue[id_entry[j]];
     end
   end
 
-  assign returning = lnk_ret_valid && id_busy[lnk_ret_id];
-  assign returning_entry = id_entry[lnk_ret_id];
-  assign chained = lnk_ret_valid && chain_by_id[lnk_ret_id];
-  assign fast = chained && !lnk_ret_err;
+  assign reissue = lnk_ret_valid && !lnk_ret_err && chain_ready[lnk_ret_id];
+
+  // RETURN REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= lnk_ret_valid;
+    end
+  end
+
+  // The reissue flag is read only with stage_valid, and the reset is already in chain_ready.
+  always_ff @(posedge clk) begin
+    stage_reissued <= reissue;
+    stage_id <= lnk_ret_id;
+    stage_cell <= lnk_ret_data;
+    stage_error <= lnk_ret_err;
+  end
+
+  // RETURN
+  // A return for an idle id is left over from before a reset and is ignored. A write still held in the slice
+  // replaces whatever the bank returned.
+  assign returning = stage_valid && id_busy[stage_id];
+  assign return_valid = returning;
+  assign return_entry = id_entry[stage_id];
+  assign return_cell = forwarded[stage_id] ? forwarded_cell[stage_id] : stage_cell;
+  assign return_error = stage_error && !forwarded[stage_id];
+  assign return_reissued = stage_reissued;
+
+  // DISPLACED ISSUE
+  // An issue is booked before the pins show whether a return takes the request register. A displaced one is
+  // booked back in the next cycle, and its id and entry read as free meanwhile.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      displaced <= 1'b0;
+    end else begin
+      displaced <= issued && lnk_ret_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    displaced_id <= free_id;
+    displaced_entry <= issue_entry;
+  end
+
+  always_comb begin
+    for (int j = 0; j < READ_IDS; j++) begin
+      id_busy[j] = id_held[j] && !(displaced && (displaced_id == 1'(j)));
+    end
+    for (int e = 0; e < CHASE_ENTRIES; e++) begin
+      entry_outstanding[e] = entry_held[e] && !(displaced && (displaced_entry == ENTRY_W'(e)));
+    end
+  end
 
   // WAITING ENTRY
   assign id_free = !id_busy[0] || !id_busy[1];
@@ -88,41 +145,51 @@ module dqm_link_chase
     end
   end
 
-  assign issue = !chained && id_free && any_waiting;
-  assign issue_start = !chained && id_free && !any_waiting && chain_start;
-  assign issue_entry = issue ? waiting_entry : chain_start_entry;
+  // A waiting entry goes before a new chain, which then waits in its own entry.
+  assign issue = id_free && any_waiting;
+  assign issue_start = id_free && !any_waiting && chain_start;
+  assign issued = issue || issue_start;
+  assign issued_live = rst_n && issued;
+  assign issue_entry = any_waiting ? waiting_entry : chain_start_entry;
 
   // REQUEST REGISTER
+  // The address is loaded on the early selects alone, and only the valid bit waits for chain_start and the
+  // reissue. The reset of the valid bit is folded into its two terms, and the address has none, which keeps
+  // the pins paths a gate shorter. Nothing reads the address without the valid bit.
+  always_ff @(posedge clk) begin
+    lnk_rd_valid <= reissue || (issued_live && !lnk_ret_valid);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lnk_rd_valid <= 1'b0;
-      lnk_rd_addr <= '0;
       lnk_rd_id <= 1'b0;
     end else begin
-      lnk_rd_valid <= fast || issue || issue_start;
-      if (chained) begin
-        lnk_rd_addr <= lnk_ret_data[LINK_DATA_W-1:LINK_DATA_W-ADDR_W];
-        lnk_rd_id <= lnk_ret_id;
-      end else if (issue) begin
-        lnk_rd_addr <= entry_link_address[waiting_entry];
-        lnk_rd_id <= free_id;
-      end else if (issue_start) begin
-        lnk_rd_addr <= chain_start_address;
-        lnk_rd_id <= free_id;
-      end
+      lnk_rd_id <= lnk_ret_valid ? lnk_ret_id : free_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lnk_ret_valid) begin
+      lnk_rd_addr <= lnk_ret_data[LINK_DATA_W-1 -: ADDR_W];
+    end else if (any_waiting) begin
+      lnk_rd_addr <= entry_link_address[waiting_entry];
+    end else begin
+      lnk_rd_addr <= chain_start_address;
     end
   end
 
   // READ IDS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      id_busy <= '0;
+      id_held <= '0;
     end else begin
       for (int j = 0; j < READ_IDS; j++) begin
-        if ((issue || issue_start) && (free_id == 1'(j))) begin
-          id_busy[j] <= 1'b1;
-        end else if (stage_valid && !stage_fast && (stage_id == 1'(j))) begin
-          id_busy[j] <= 1'b0;
+        if (issued && (free_id == 1'(j))) begin
+          id_held[j] <= 1'b1;
+        end else if (!id_busy[j]) begin
+          id_held[j] <= 1'b0;
+        end else if (returning && !stage_reissued && (stage_id == 1'(j))) begin
+          id_held[j] <= 1'b0;
         end
       end
     end
@@ -131,20 +198,22 @@ module dqm_link_chase
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       id_entry <= '0;
-    end else if (issue || issue_start) begin
+    end else if (issued) begin
       id_entry[free_id] <= issue_entry;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_outstanding <= '0;
+      entry_held <= '0;
     end else begin
       for (int e = 0; e < CHASE_ENTRIES; e++) begin
-        if ((issue || issue_start) && (issue_entry == ENTRY_W'(e))) begin
-          entry_outstanding[e] <= 1'b1;
-        end else if (stage_valid && !stage_fast && (stage_entry == ENTRY_W'(e))) begin
-          entry_outstanding[e] <= 1'b0;
+        if (issued && (issue_entry == ENTRY_W'(e))) begin
+          entry_held[e] <= 1'b1;
+        end else if (!entry_outstanding[e]) begin
+          entry_held[e] <= 1'b0;
+        end else if (returning && !stage_reissued && (return_entry == ENTRY_W'(e))) begin
+          entry_held[e] <= 1'b0;
         end
       end
     end
@@ -166,30 +235,6 @@ module dqm_link_chase
       forwarded_cell[lnk_rd_id] <= forward_cell;
     end
   end
-
-  // RETURN REGISTER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid <= 1'b0;
-      stage_fast <= 1'b0;
-    end else begin
-      stage_valid <= returning;
-      stage_fast <= fast;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage_id <= lnk_ret_id;
-    stage_entry <= returning_entry;
-    stage_cell <= lnk_ret_data;
-    stage_error <= lnk_ret_err;
-  end
-
-  assign return_valid = stage_valid;
-  assign return_entry = stage_entry;
-  assign return_cell = forwarded[stage_id] ? forwarded_cell[stage_id] : stage_cell;
-  assign return_error = stage_error && !forwarded[stage_id];
-  assign return_fast = stage_fast;
 
   assign busy = (|id_busy) || lnk_rd_valid || stage_valid;
 

@@ -41,16 +41,16 @@ module dqm_notify
   localparam int DEPTH = 4;
 
   logic [NTF_W-1:0] entry [DEPTH];
+  logic [1:0]       write_index;
+  logic [1:0]       read_index;
   logic [2:0]       count;
   logic [1:0]       spacing;
   logic [23:0]      enqueue_half;
   logic [21:0]      dequeue_half;
   logic             slot_push;
   logic             push;
-  logic             push_slot;        // slot reports are pushed in cycle 1 of the slot, walk notifications in cycle 2
   logic [NTF_W-1:0] push_data;
   logic             pop;
-  logic [2:0]       count_after_pop;
 
   // SLOT REPORT
   always_comb begin
@@ -65,33 +65,38 @@ module dqm_notify
     end
   end
 
-  assign slot_push = slot_cycle[1] && report_enable && (enqueue_valid || dequeue_valid);
+  // Both kinds are pushed in the third cycle of the slot. They never meet, since slot reports are dropped while
+  // a walk is due.
+  assign slot_push = slot_cycle[2] && report_enable && (enqueue_valid || dequeue_valid);
   assign push = slot_push || walk_push;
-  assign push_slot = slot_cycle[1] || slot_cycle[2];
-  assign push_data = slot_cycle[2] ? walk_data : {NTF_SLOT, enqueue_half, dequeue_half};
+  assign push_data = report_enable ? {NTF_SLOT, enqueue_half, dequeue_half} : walk_data;
 
   // QUEUE
-  // Everything queued is dropped while the scheduler side is in reset, since its lane is flushed too.
+  // A ring, so that ntf_ready only steps the read index and the count. Everything queued is dropped while the
+  // scheduler side is in reset, since its lane is flushed too.
   assign pop = ntf_valid && ntf_ready;
-  assign count_after_pop = count - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      write_index <= '0;
+      read_index <= '0;
     end else if (!sched_ready) begin
       count <= '0;
+      write_index <= '0;
+      read_index <= '0;
     end else begin
-      count <= count_after_pop + 3'(push);
+      count <= count - 3'(pop) + 3'(push);
+      write_index <= write_index + 2'(push);
+      read_index <= read_index + 2'(pop);
     end
   end
 
+  // The free place is written in every third cycle whether or not a push follows, unless the ring is full and
+  // its oldest entry stays.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push_slot && (count_after_pop == 3'(i))) begin
-        entry[i] <= push_data;
-      end else if (pop && (i < DEPTH - 1)) begin
-        entry[i] <= entry[i + 1];
-      end
+    if (slot_cycle[2] && ((count != 3'(DEPTH)) || pop)) begin
+      entry[write_index] <= push_data;
     end
   end
 
@@ -107,9 +112,16 @@ module dqm_notify
   end
 
   assign ntf_valid = (count != 3'd0) && (spacing == 2'd0);
-  assign ntf_data = entry[0];
+  assign ntf_data = entry[read_index];
 
   assign occupancy = count;
   assign busy = (count != 3'd0) || (spacing != 2'd0);
+
+  // REQUEST RULES
+  always_ff @(posedge clk) begin
+    if (rst_n && sched_ready) begin
+      assert (!(push && !pop && (count == 3'(DEPTH))));
+    end
+  end
 
 endmodule

@@ -71,6 +71,7 @@ module dqm_slice
   logic                                 found_valid;
   logic                                 found_hit;
   logic [TAG_W-1:0]                     found_tag;
+  logic [CLASS_W-1:0]                   found_class;
   logic [LOCATION_W-1:0]                found_loc;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                                 room_valid;
@@ -78,6 +79,7 @@ module dqm_slice
   logic                                 insert_valid;
   logic [KEY_W-1:0]                     insert_key;
   logic [TAG_W-1:0]                     insert_tag;
+  logic [CLASS_W-1:0]                   insert_class;
   logic [LOCATION_W-1:0]                insert_loc;
   logic                                 delete_valid;
   logic [LOCATION_W-1:0]                delete_loc;
@@ -108,6 +110,7 @@ module dqm_slice
   cell_t                                enqueue_cell;
   logic [CLASS_W-1:0]                   enqueue_class;
   logic [LOCATION_W-1:0]                enqueue_location;
+  logic [COUNT_W-1:0]                   enqueue_limit;
   logic                                 enqueue_over;
   logic [GEN_W-1:0]                     enqueue_generation;
   logic                                 enqueue_result_valid;
@@ -149,12 +152,12 @@ module dqm_slice
   // CONTEXTS AND LINKS
   logic                                 context_clear_done;
   logic                                 context_busy;
-  logic                                 link_write_slot;
   logic                                 link_write_valid;
   logic [ADDR_W-1:0]                    link_write_address;
   cell_t                                link_write_cell;
   logic [2:0]                           link_occupancy;
   logic                                 link_write_busy;
+  logic                                 buffer_returned;   // a cell left on the deq port in this cycle
   logic                                 forward_hit;
   cell_t                                forward_cell;
   logic [CHASE_ENTRIES-1:0]             entry_waiting;
@@ -168,7 +171,7 @@ module dqm_slice
   logic [ENTRY_W-1:0]                   return_entry;
   cell_t                                return_cell;
   logic                                 return_error;
-  logic                                 return_fast;
+  logic                                 return_reissued;
   logic                                 chase_busy;
 
   // NOTIFICATIONS AND WALK
@@ -185,6 +188,11 @@ module dqm_slice
   logic                                 quiet;
   logic                                 activity;
 
+  // RETURNED BUFFERS
+  logic [7:0]                           recent_valid;
+  logic [7:0][ADDR_W-1:0]               recent_address;
+  logic [7:0]                           recent_kept;
+
   // SLOT PHASE
   // The phase stops with the gate, and the gate only closes in the third cycle of a slot, so an idle slice parks
   // there with both ready outputs low and the whole partition stays on one gated clock.
@@ -199,6 +207,8 @@ module dqm_slice
   // ROOT CLOCK GATE
   // The enable holds the reset, the clears, every unit with work in flight and every request at the pins. The
   // linger keeps the clock for three more cycles, for the one-cycle pulses and the free pool search that follow.
+  // Link returns and acknowledgements only come while a read or write is out, which keeps the gate open, so they
+  // are left out of the enable and stay off the pins' short paths.
   assign quiet = !enqueue_busy && !dequeue_busy && !context_busy && !chase_busy;
   assign activity = !quiet || link_write_busy || notify_busy || walk_busy || deq_valid || !all_clear;
 
@@ -212,8 +222,8 @@ module dqm_slice
     end
   end
 
-  assign gate_enable = !rst_n || !slot_cycle[2] || activity || (linger != 2'd0) || desc_valid || cmd_valid || lnk_ret_valid
-                     || lnk_wr_ack || sched_change;
+  assign gate_enable = !rst_n || !slot_cycle[2] || activity || (linger != 2'd0) || desc_valid || cmd_valid
+                     || sched_change;
 
   dqm_clock_gate u_root_gate (
     .clk         (clk),
@@ -223,7 +233,9 @@ module dqm_slice
   );
 
   // ADMISSION
-  // The room checks are registered a cycle ahead, with margin for the two slots whose pushes are still on the way.
+  // The room checks are registered a cycle ahead. Link writes and slot reports are pushed in the third cycle of
+  // the next slot, so a check leaves room for three slots still on the way. A command check counts three as well,
+  // because a stalled command pushes its report one slot late.
   assign all_clear = table_clear_done && context_clear_done;
 
   always_ff @(posedge gated_clk) begin
@@ -231,8 +243,8 @@ module dqm_slice
       desc_open <= 1'b0;
       cmd_open <= 1'b0;
     end else begin
-      desc_open <= all_clear && !walk_needed && (link_occupancy <= 3'd4) && (ntf_occupancy <= 3'd2);
-      cmd_open <= all_clear && !walk_needed && (ntf_occupancy <= 3'd2);
+      desc_open <= all_clear && !walk_needed && (link_occupancy <= 3'd4) && (ntf_occupancy <= 3'd1);
+      cmd_open <= all_clear && !walk_needed && (ntf_occupancy <= 3'd1);
     end
   end
 
@@ -253,12 +265,14 @@ module dqm_slice
     .found_valid  (found_valid),
     .found_hit    (found_hit),
     .found_tag    (found_tag),
+    .found_class  (found_class),
     .found_loc    (found_loc),
     .room_valid   (room_valid),
     .room_loc     (room_loc),
     .insert_valid (insert_valid),
     .insert_key   (insert_key),
     .insert_tag   (insert_tag),
+    .insert_class (insert_class),
     .insert_loc   (insert_loc),
     .delete_valid (delete_valid),
     .delete_loc   (delete_loc),
@@ -300,11 +314,13 @@ module dqm_slice
     .lookup_key         (lookup_key),
     .found_hit          (found_hit),
     .found_tag          (found_tag),
+    .found_class        (found_class),
     .room_valid         (room_valid),
     .room_loc           (room_loc),
     .insert_valid       (insert_valid),
     .insert_key         (insert_key),
     .insert_tag         (insert_tag),
+    .insert_class       (insert_class),
     .insert_loc         (insert_loc),
     .free_any           (free_any),
     .free_tag           (free_tag),
@@ -313,6 +329,7 @@ module dqm_slice
     .config_select      (config_select),
     .config_value       (config_value),
     .config_applied     (config_applied),
+    .limits             (limits),
     .limit_zero         (limit_zero),
     .enqueue_hit_valid  (enqueue_hit_valid),
     .enqueue_hit_tag    (enqueue_hit_tag),
@@ -324,6 +341,7 @@ module dqm_slice
     .enqueue_cell       (enqueue_cell),
     .enqueue_class      (enqueue_class),
     .enqueue_location   (enqueue_location),
+    .enqueue_limit      (enqueue_limit),
     .enqueue_over       (enqueue_over),
     .enqueue_generation (enqueue_generation),
     .result_valid       (enqueue_result_valid),
@@ -398,14 +416,12 @@ module dqm_slice
     .enqueue_cell       (enqueue_cell),
     .enqueue_class      (enqueue_class),
     .enqueue_location   (enqueue_location),
+    .enqueue_limit      (enqueue_limit),
     .enqueue_over       (enqueue_over),
     .enqueue_generation (enqueue_generation),
-    .link_write_slot    (link_write_slot),
     .link_write_valid   (link_write_valid),
     .link_write_address (link_write_address),
     .link_write_cell    (link_write_cell),
-    .limits             (limits),
-    .limit_zero         (limit_zero),
     .walk_read_valid    (walk_read_valid),
     .walk_tag           (walk_tag),
     .walk_context       (walk_context),
@@ -420,27 +436,30 @@ module dqm_slice
     .return_entry       (return_entry),
     .return_cell        (return_cell),
     .return_error       (return_error),
-    .return_fast        (return_fast),
+    .return_reissued    (return_reissued),
     .busy               (context_busy)
   );
 
   // LINKS
+  assign buffer_returned = deq_valid && (deq_code == CODE_CELL);
+
   dqm_link_write u_link_write (
-    .clk           (gated_clk),
-    .rst_n         (rst_n),
-    .push_slot     (link_write_slot),
-    .push_valid    (link_write_valid),
-    .push_address  (link_write_address),
-    .push_cell     (link_write_cell),
-    .lnk_wr_valid  (lnk_wr_valid),
-    .lnk_wr_addr   (lnk_wr_addr),
-    .lnk_wr_data   (lnk_wr_data),
-    .lnk_wr_ack    (lnk_wr_ack),
-    .query_address (lnk_rd_addr),
-    .query_hit     (forward_hit),
-    .query_cell    (forward_cell),
-    .occupancy     (link_occupancy),
-    .busy          (link_write_busy)
+    .clk              (gated_clk),
+    .rst_n            (rst_n),
+    .push_valid       (link_write_valid),
+    .push_address     (link_write_address),
+    .push_cell        (link_write_cell),
+    .lnk_wr_valid     (lnk_wr_valid),
+    .lnk_wr_addr      (lnk_wr_addr),
+    .lnk_wr_data      (lnk_wr_data),
+    .lnk_wr_ack       (lnk_wr_ack),
+    .returned_valid   (buffer_returned),
+    .returned_address (deq_addr),
+    .query_address    (lnk_rd_addr),
+    .query_hit        (forward_hit),
+    .query_cell       (forward_cell),
+    .occupancy        (link_occupancy),
+    .busy             (link_write_busy)
   );
 
   dqm_link_chase u_link_chase (
@@ -466,7 +485,7 @@ module dqm_slice
     .return_entry       (return_entry),
     .return_cell        (return_cell),
     .return_error       (return_error),
-    .return_fast        (return_fast),
+    .return_reissued    (return_reissued),
     .busy               (chase_busy)
   );
 
@@ -479,7 +498,7 @@ module dqm_slice
     .dequeue_code  (dequeue_result_code),
     .dequeue_cell  (dequeue_result_cell),
     .dequeue_tag   (dequeue_result_tag),
-    .enqueue_slot  (slot_cycle[1]),
+    .enqueue_slot  (slot_cycle[2]),
     .enqueue_valid (enqueue_result_valid),
     .enqueue_code  (enqueue_result_code),
     .enqueue_cell  (enqueue_result_cell),
@@ -540,6 +559,41 @@ module dqm_slice
     .sched_change    (sched_change),
     .busy            (walk_busy)
   );
+
+  // RETURNED BUFFERS
+  // The last eight cells given back on the deq port, each one forgotten when a descriptor brings its buffer back.
+  // A link request must never name one of them, because the buffer block may have handed it to another slice.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      recent_kept[i] = recent_valid[i]
+                     && !(desc_take && (recent_address[i] == desc_data[DESC_KEY_LSB-1:DESC_ADDR_LSB]));
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      recent_valid <= '0;
+    end else if (buffer_returned) begin
+      recent_valid <= {recent_kept[6:0], 1'b1};
+    end else begin
+      recent_valid <= recent_kept;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (buffer_returned) begin
+      recent_address <= {recent_address[6:0], deq_addr};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        assert (!(recent_valid[i] && lnk_wr_valid && (lnk_wr_addr == recent_address[i])));
+        assert (!(recent_valid[i] && lnk_rd_valid && (lnk_rd_addr == recent_address[i])));
+      end
+    end
+  end
 
   // SCAN
   assign scan_out = '0;

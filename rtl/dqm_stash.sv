@@ -4,29 +4,32 @@ module dqm_stash
 #(
   parameter int STASH_DEPTH = 16
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
+  input  logic                 clk,
+  input  logic                 rst_n,
 
-  input  logic             search_valid,
-  input  logic [KEY_W-1:0] search_key,
-  output logic             match_valid,
-  output logic [4:0]       match_slot,
-  output logic [TAG_W-1:0] match_tag,
+  input  logic                 search_valid,
+  input  logic [KEY_W-1:0]     search_key,
+  output logic                 match_valid,
+  output logic [4:0]           match_slot,
+  output logic [TAG_W-1:0]     match_tag,
+  output logic [CLASS_W-1:0]   match_class,
 
-  input  logic             insert_valid,
-  input  logic [4:0]       insert_slot,
-  input  logic [KEY_W-1:0] insert_key,
-  input  logic [TAG_W-1:0] insert_tag,
-  input  logic             delete_valid,
-  input  logic [4:0]       delete_slot,
+  input  logic                 insert_valid,
+  input  logic [4:0]           insert_slot,
+  input  logic [KEY_W-1:0]     insert_key,
+  input  logic [TAG_W-1:0]     insert_tag,
+  input  logic [CLASS_W-1:0]   insert_class,
+  input  logic                 delete_valid,
+  input  logic [4:0]           delete_slot,
 
-  output logic             room_valid,
-  output logic [4:0]       room_slot
+  output logic                 room_valid,
+  output logic [4:0]           room_slot
 );
 
   logic [STASH_DEPTH-1:0] slot_valid;
   logic [KEY_W-1:0]       slot_key [STASH_DEPTH];
   logic [TAG_W-1:0]       slot_tag [STASH_DEPTH];
+  logic [CLASS_W-1:0]     slot_class [STASH_DEPTH];
 
   logic [STASH_DEPTH-1:0] slot_inserted;
   logic [STASH_DEPTH-1:0] slot_deleted;
@@ -34,6 +37,7 @@ module dqm_stash
   logic [STASH_DEPTH-1:0] slot_free;
   logic [4:0]             match_slot_next;
   logic [TAG_W-1:0]       match_tag_next;
+  logic [CLASS_W-1:0]     match_class_next;
 
   // SLOT DECODE
   always_comb begin
@@ -57,6 +61,7 @@ module dqm_stash
       if (slot_inserted[i]) begin
         slot_key[i] <= insert_key;
         slot_tag[i] <= insert_tag;
+        slot_class[i] <= insert_class;
       end
     end
   end
@@ -66,10 +71,12 @@ module dqm_stash
   always_comb begin
     match_slot_next = '0;
     match_tag_next = '0;
+    match_class_next = '0;
     for (int i = 0; i < STASH_DEPTH; i++) begin
       slot_match[i] = slot_valid[i] && (slot_key[i] == search_key);
       match_slot_next = match_slot_next | ({5{slot_match[i]}} & 5'(i));
       match_tag_next = match_tag_next | ({TAG_W{slot_match[i]}} & slot_tag[i]);
+      match_class_next = match_class_next | ({CLASS_W{slot_match[i]}} & slot_class[i]);
     end
   end
 
@@ -78,6 +85,7 @@ module dqm_stash
       match_valid <= |slot_match;
       match_slot <= match_slot_next;
       match_tag <= match_tag_next;
+      match_class <= match_class_next;
     end
   end
 

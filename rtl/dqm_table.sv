@@ -13,6 +13,7 @@ module dqm_table
   output logic                            found_valid,
   output logic                            found_hit,
   output logic [TAG_W-1:0]                found_tag,
+  output logic [CLASS_W-1:0]              found_class,
   output logic [10:0]                     found_loc,
   output logic                            room_valid,
   output logic [10:0]                     room_loc,
@@ -20,6 +21,7 @@ module dqm_table
   input  logic                            insert_valid,
   input  logic [KEY_W-1:0]                insert_key,
   input  logic [TAG_W-1:0]                insert_tag,
+  input  logic [CLASS_W-1:0]              insert_class,
   input  logic [10:0]                     insert_loc,
   input  logic                            delete_valid,
   input  logic [10:0]                     delete_loc,
@@ -27,10 +29,11 @@ module dqm_table
   output logic                            clear_done
 );
 
-  // Entry layout in a way: tag 8:0, key 47:9, valid 48, bits 63:49 zero
+  // Entry layout in a way: tag 8:0, key 47:9, valid 48, queue class 51:49, bits 63:52 zero
   localparam int ENTRY_KEY_LSB = TAG_W;
   localparam int ENTRY_VALID = TAG_W + KEY_W;
-  localparam int ENTRY_PAD = 64 - ENTRY_VALID - 1;
+  localparam int ENTRY_CLASS_LSB = ENTRY_VALID + 1;
+  localparam int ENTRY_PAD = 64 - ENTRY_CLASS_LSB - CLASS_W;
 
   logic [TABLE_INDEX_W-1:0]                clear_row;
   logic [NUM_WAYS-1:0][TABLE_INDEX_W-1:0] hash_index;
@@ -44,6 +47,7 @@ module dqm_table
   logic                                    stash_match_valid;
   logic [4:0]                              stash_match_slot;
   logic [TAG_W-1:0]                        stash_match_tag;
+  logic [CLASS_W-1:0]                      stash_match_class;
   logic                                    stash_room_valid;
   logic [4:0]                              stash_room_slot;
 
@@ -51,6 +55,7 @@ module dqm_table
   logic [NUM_WAYS-1:0]                     delete_way;
   logic [NUM_WAYS-1:0][10:0]               way_loc;
   logic [NUM_WAYS-1:0][TAG_W-1:0]          way_tag;
+  logic [NUM_WAYS-1:0][CLASS_W-1:0]        way_class;
   logic [NUM_WAYS-1:0]                     way_hit;
   logic [NUM_WAYS-1:0]                     way_free;
   logic                                    insert_hit;
@@ -58,6 +63,7 @@ module dqm_table
   logic [10:0]                             stash_loc;
   logic                                    hit_next;
   logic [TAG_W-1:0]                        hit_tag_next;
+  logic [CLASS_W-1:0]                      hit_class_next;
   logic [10:0]                             hit_loc_next;
   logic                                    room_valid_next;
   logic [10:0]                             room_loc_next;
@@ -81,7 +87,7 @@ module dqm_table
 
   // WAYS
   // Deletes and the clear write an all-zero entry, since insert_valid is low then.
-  assign write_entry = insert_valid ? {{ENTRY_PAD{1'b0}}, 1'b1, insert_key, insert_tag} : 64'd0;
+  assign write_entry = insert_valid ? {{ENTRY_PAD{1'b0}}, insert_class, 1'b1, insert_key, insert_tag} : 64'd0;
 
   for (genvar w = 0; w < NUM_WAYS; w++) begin : gen_way
     logic                     ram_enable;
@@ -134,6 +140,7 @@ module dqm_table
     assign deleted_here = delete_way[w] && (delete_loc[7:0] == pending_index[w]);
     assign entry_valid = read_entry[w][ENTRY_VALID];
     assign way_tag[w] = read_entry[w][TAG_W-1:0];
+    assign way_class[w] = read_entry[w][ENTRY_CLASS_LSB +: CLASS_W];
     assign key_equal = read_entry[w][ENTRY_VALID-1:ENTRY_KEY_LSB] == pending_key;
     assign way_hit[w] = entry_valid && key_equal && !deleted_here;
     assign way_free[w] = (!entry_valid || deleted_here) && !inserted_here;
@@ -150,10 +157,12 @@ module dqm_table
     .match_valid  (stash_match_valid),
     .match_slot   (stash_match_slot),
     .match_tag    (stash_match_tag),
+    .match_class  (stash_match_class),
     .insert_valid (insert_valid && insert_loc[10]),
     .insert_slot  (insert_loc[4:0]),
     .insert_key   (insert_key),
     .insert_tag   (insert_tag),
+    .insert_class (insert_class),
     .delete_valid (delete_valid && delete_loc[10]),
     .delete_slot  (delete_loc[4:0]),
     .room_valid   (stash_room_valid),
@@ -186,9 +195,11 @@ module dqm_table
   // A key is held in at most one place, so the sources are OR-ed without priority.
   always_comb begin
     hit_tag_next = ({TAG_W{insert_hit}} & insert_tag) | ({TAG_W{stash_hit}} & stash_match_tag);
+    hit_class_next = ({CLASS_W{insert_hit}} & insert_class) | ({CLASS_W{stash_hit}} & stash_match_class);
     hit_loc_next = ({11{insert_hit}} & insert_loc) | ({11{stash_hit}} & stash_loc);
     for (int w = 0; w < NUM_WAYS; w++) begin
       hit_tag_next = hit_tag_next | ({TAG_W{way_hit[w]}} & way_tag[w]);
+      hit_class_next = hit_class_next | ({CLASS_W{way_hit[w]}} & way_class[w]);
       hit_loc_next = hit_loc_next | ({11{way_hit[w]}} & way_loc[w]);
     end
   end
@@ -227,6 +238,7 @@ module dqm_table
   always_ff @(posedge clk) begin
     if (lookup_pending) begin
       found_tag <= hit_tag_next;
+      found_class <= hit_class_next;
       found_loc <= hit_loc_next;
       room_loc <= room_loc_next;
     end
