@@ -63,7 +63,7 @@ A descriptor is transferred in a cycle in which both ``descN_valid`` and ``descN
 The sender must hold ``descN_valid`` and ``descN_data`` until the transfer.
 ``descN_ready`` can be high in at most one cycle of every three, because a slice takes at most one descriptor a cell slot.
 It is low while the core reset is asserted, while the tables are being cleared after it, while the scheduler side is in reset, and until the state walk after a scheduler reset has ended.
-It is also low while the slice's notification lane is full.
+It is also low while the slice's notification lane is full, and while four of the slice's link writes are unacknowledged.
 
 .. list-table:: Descriptor format
    :header-rows: 1
@@ -326,7 +326,8 @@ Dequeue
 
 A dequeue command names a tag and the generation that the scheduler was given in that tag's first-cell report.
 If the tag is allocated and its generation matches, the head cell leaves as ``CELL`` and the queue's count falls by one.
-The dequeue that takes the last cell releases the queue: the dequeue report has its release flag set, the table entry is deleted, and the tag is free for the next new flow from the next slot on.
+The dequeue that takes the last cell releases the queue: the dequeue report has its release flag set, the table entry is deleted in that slot, and the tag can be allocated again from the second slot after it.
+A new flow in the very next slot takes another free tag, or is dropped with ``DROP`` when the released tag was the only one.
 A command for a free tag or with another generation changes nothing and gives ``EMPTY``.
 
 Enqueue latency
@@ -346,7 +347,7 @@ Requests that meet
    * - an enqueue and a dequeue of one tag in one slot
      - one merged update; the dequeue takes the head as it was before the slot, and the queue is released only if the merged count is zero; a command for a tag that is free at the start of the slot gives ``EMPTY``, even if the slot's enqueue allocates that tag
    * - a dequeue that releases a queue, and a cell of the same flow in the next slot
-     - the cell misses in the table and starts a new queue, with a new tag or the same tag at the next generation
+     - the cell misses in the table and starts a new queue with another free tag (the released tag returns to the pool one slot later)
    * - a new flow inserted in one slot, and a cell of the same flow in the next slot
      - the second cell hits and joins the queue
    * - two new flows whose keys share all four table indexes, in consecutive slots

@@ -20,30 +20,42 @@ source $platform_dir/setRC.tcl
 source flow/rules.tcl
 set_dont_use [concat $dont_use_cells $slvt_cells]
 
+# SCAN CONTROLS
+# Repair leaves nets under case analysis alone, so scan_en and test_mode would reach every scan
+# flop and clock gate unbuffered. Their case analysis is lifted for one design repair.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+detailed_placement
+read_sdc constraints/$level.sdc
+
 # SRAM CLOCK PINS
 # The tree builder gives macro clock pins a tree of their own, whose arrival lies far from the
 # registers'. The SRAMs' clock pins are taken off before the tree and hung on it after.
-set sram_pins {}
+set srams [dict create]
+set sram_pin_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || ![string match fake* [$master getName]]} {
     continue
   }
+  set iterms {}
   foreach lib_pin [get_lib_pins -of_objects [get_lib_cells */[$master getName]]] {
-    if {![get_property $lib_pin is_clock]} {
-      continue
-    }
     set iterm [$inst findITerm [get_name $lib_pin]]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
+    if {![get_property $lib_pin is_clock] || [$iterm getNet] eq "NULL"} {
       continue
     }
     set clock [get_property [get_pins [$inst getName]/[get_name $lib_pin]] clocks]
-    lappend sram_pins [list $iterm [get_name [lindex $clock 0]]]
+    set net_name [[$iterm getNet] getName]
+    lappend iterms $iterm
     $iterm disconnect
   }
+  if {[llength $iterms] > 0} {
+    dict set srams $inst [dict create clock [get_name [lindex $clock 0]] net $net_name iterms $iterms]
+    incr sram_pin_count [llength $iterms]
+  }
 }
-puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
+puts "cts: $sram_pin_count clock pins of [dict size $srams] SRAMs taken off the tree"
 
 # CLOCK TREE
 # The buffers are LVT, since tree buffers count in the SLVT share. At the top the slices are
@@ -63,11 +75,21 @@ estimate_parasitics -placement
 set tree_built [clock seconds]
 
 # HANG THE SRAMS
-# Each SRAM clock pin joins the tree net whose driver lies within reach of the pin and whose
-# arrival at SS comes nearest to the registers' mean arrival less the SRAM lead. The early clock
-# gives the SRAM inputs hold margin at FF and the read path more time.
+# Each SRAM gets a buffer of its own beside its clock pins. The buffer is fed from the tree net of
+# the SRAM's own clock gate that brings the clock at SS nearest to the registers' mean arrival
+# less the SRAM lead. The early clock gives the SRAM inputs hold margin at FF and the read path
+# more time.
 set sram_lead 40
-set reach 30.0
+set sram_buffer BUFx4_ASAP7_75t_L
+
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+proc arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
 proc mean_register_arrival {clock} {
   set total 0.0
   set count 0
@@ -76,7 +98,7 @@ proc mean_register_arrival {clock} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} {
+    if {[finite $arrival]} {
       set total [expr {$total + $arrival}]
       incr count
     }
@@ -84,48 +106,256 @@ proc mean_register_arrival {clock} {
   return [expr {$count ? $total / $count : 0.0}]
 }
 
-set candidates {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  if {![sta::is_clock $pin]} {
-    continue
-  }
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    continue
-  }
-  lassign [$driver getAvgXY] found x y
-  lappend candidates [list $net $x $y $arrival]
-}
-
-foreach entry $sram_pins {
-  lassign $entry iterm clock
-  set target [expr {[mean_register_arrival $clock] - $sram_lead}]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_error 1e30
-  foreach candidate $candidates {
-    lassign $candidate net x y arrival
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    if {$distance > $reach} {
+# Nets that a net feeds through tree buffers, so that no SRAM moves behind another gate.
+proc tree_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+        || [string match sram_clkbuf* [$inst getName]]} {
       continue
     }
-    set error [expr {abs($arrival - $target) + $distance}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[tree_nets [$output getNet]]
+      }
     }
   }
-  if {$best eq ""} {
-    error "cts: no tree net within $reach um of [[$iterm getInst] getName]"
+  return $found
+}
+
+# Tree nets by an estimate of the arrival that they give at the SRAM, earliest first.
+proc feed_candidates {sram} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[[dict get $sram buffer] findITerm A] getAvgXY] found buffer_x buffer_y
+  set candidates {}
+  foreach net [tree_nets [$block findNet [dict get $sram net]]] {
+    set driver [$net getFirstOutput]
+    set arrival [arrival $driver]
+    if {![finite $arrival]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+    lappend candidates [list $net [expr {$arrival + $distance + 20}]]
   }
-  $iterm connect $best
+  return [lsort -real -index 1 $candidates]
+}
+
+set index 0
+foreach inst [dict keys $srams] {
+  set iterms [dict get $srams $inst iterms]
+  set buffer [odb::dbInst_create $block [$db findMaster $sram_buffer] sram_clkbuf_$index]
+  set net [odb::dbNet_create $block sram_clknet_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  dict set srams $inst buffer $buffer
+  incr index
+}
+global_connect
+detailed_placement
+
+# The feed is searched by bisection over the candidates, measuring all SRAMs after each step.
+dict for {inst sram} $srams {
+  set candidates [feed_candidates $sram]
+  set target [expr {[mean_register_arrival [dict get $sram clock]] - $sram_lead}]
+  set closest 0
+  for {set i 0} {$i < [llength $candidates]} {incr i} {
+    if {abs([lindex $candidates $i 1] - $target) < abs([lindex $candidates $closest 1] - $target)} {
+      set closest $i
+    }
+  }
+  dict set srams $inst [dict merge $sram [dict create candidates $candidates target $target \
+    low 0 high [expr {[llength $candidates] - 1}] try $closest best $closest best_error 1e30]]
+}
+for {set step 0} {$step < 5} {incr step} {
+  dict for {inst sram} $srams {
+    set input [[dict get $sram buffer] findITerm A]
+    $input disconnect
+    $input connect [lindex [dict get $sram candidates] [dict get $sram try] 0]
+  }
+  estimate_parasitics -placement
+  dict for {inst sram} $srams {
+    dict with sram {
+      set error [expr {[arrival [lindex $iterms 0]] - $target}]
+      if {abs($error) < $best_error} {
+        set best $try
+        set best_error [expr {abs($error)}]
+      }
+      if {$error > 0} {
+        set high [expr {$try - 1}]
+      } else {
+        set low [expr {$try + 1}]
+      }
+      if {$low <= $high && $best_error > 10} {
+        set try [expr {($low + $high) / 2}]
+      } else {
+        set try $best
+      }
+    }
+    dict set srams $inst $sram
+  }
+}
+dict for {inst sram} $srams {
+  set input [[dict get $sram buffer] findITerm A]
+  $input disconnect
+  $input connect [lindex [dict get $sram candidates] [dict get $sram best] 0]
 }
 estimate_parasitics -placement
+
+# TREE TRIM
+# The tree builder balances the gated branches with delay buffers and misjudges the small ones by
+# up to a buffer. While the spread of register arrivals does not grow, the branch of the latest
+# register is moved ahead of the nearest delay buffer above it, or else the leaf gate of the
+# earliest register gets a delay buffer of its own. The trim runs once the SRAMs hang on the tree
+# and again after repair.
+proc register_spread {} {
+  set low 1e30
+  set high -1e30
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[string match fake* [get_name [[$pin instance] cell]]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {abs($arrival) > 1e20} {
+      continue
+    }
+    if {$arrival < $low} {
+      set low $arrival
+      set earliest $pin
+    }
+    if {$arrival > $high} {
+      set high $arrival
+      set latest $pin
+    }
+  }
+  return [list $low $high $earliest $latest]
+}
+
+# The input pin just below the nearest delay buffer above a register clock pin.
+proc below_delay_buffer {pin} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
+  set input [$inst findITerm [get_name [$pin port]]]
+  while {1} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match delaybuf* [$inst getName]]} {
+      return $input
+    }
+    if {[string match ICG* $master] && ![string match u_root* [$inst getName]]} {
+      set input [$inst findITerm CLK]
+    } elseif {[string match BUF* $master]} {
+      set input [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+}
+
+# The leaf clock gate above a register clock pin, through tree buffers only.
+proc leaf_gate {pin} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
+  set net [[$inst findITerm [get_name [$pin port]]] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && ![string match u_root* [$inst getName]]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set trim_index 0
+proc trim_tree {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set moved 0
+  set added 0
+  for {set round 0} {$round < 60} {incr round} {
+    lassign [register_spread] low high earliest latest
+    set improved 0
+    foreach change {moved added} {
+      if {$change eq "moved"} {
+        set input [below_delay_buffer $latest]
+        if {$input eq ""} {
+          continue
+        }
+        set old_net [$input getNet]
+        $input disconnect
+        $input connect [[[[$old_net getFirstOutput] getInst] findITerm A] getNet]
+      } else {
+        set gate [leaf_gate $earliest]
+        if {$gate eq ""} {
+          continue
+        }
+        set input [$gate findITerm CLK]
+        set old_net [$input getNet]
+        incr ::trim_index
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] trim_delaybuf_$::trim_index]
+        set net [odb::dbNet_create $block trim_delaynet_$::trim_index]
+        $net setSigType CLOCK
+        $input disconnect
+        $input connect $net
+        [$buffer findITerm A] connect $old_net
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+      }
+      estimate_parasitics -placement
+      lassign [register_spread] new_low new_high
+      if {$new_high - $new_low <= $high - $low} {
+        incr $change
+        set improved 1
+        break
+      }
+      $input disconnect
+      $input connect $old_net
+      if {$change eq "added"} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      estimate_parasitics -placement
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {[string match delaybuf* [$inst getName]] && [llength [[$output getNet] getITerms]] == 1} {
+      set net [$output getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  estimate_parasitics -placement
+  lassign [register_spread] low high
+  puts "cts: $moved branches moved ahead of a delay buffer and $added gates given one,\
+    register arrivals at SS [format %.1f $low] to [format %.1f $high] ps"
+}
+
+trim_tree
 
 # TREE REPORT
 report_clock_skew
@@ -137,11 +367,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $tree_cells tree cells"
-foreach entry $sram_pins {
-  lassign $entry iterm
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  puts "cts: [get_full_name $pin] arrives at [format %.1f [get_property $pin arrival_max_rise]] ps\
-    on [[$iterm getNet] getName]"
+dict for {inst sram} $srams {
+  foreach iterm [dict get $sram iterms] {
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    puts "cts: [get_full_name $pin] arrives at [format %.1f [get_property $pin arrival_max_rise]] ps,\
+      registers at [format %.1f [mean_register_arrival [dict get $sram clock]]] ps on average"
+  }
 }
 
 # PORT BUDGETS AFTER THE TREE
@@ -156,7 +387,9 @@ source flow/clock_slack.tcl
 report_clock_slack cts
 
 # TIMING REPAIR
-# SLVT is allowed for setup repair alone. Hold buffers stay LVT and RVT.
+# SLVT is allowed for setup repair alone. Hold buffers stay LVT and RVT. Clock gates keep the
+# plan's cell, since a faster gate only moves its branch of the tree.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 detailed_placement
 estimate_parasitics -placement
 unset_dont_use $slvt_cells
@@ -168,6 +401,9 @@ set repaired [clock seconds]
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+estimate_parasitics -placement
+trim_tree
+detailed_placement
 check_placement -verbose
 
 # REPORTS

@@ -113,3 +113,56 @@ $(addprefix check-place-,$(LEVELS)): check-place-%: build/%/3_place.odb
 	LEVEL=$* $(OPENROAD) -log build/$*/check_place.log flow/check_place.tcl >/dev/null || \
 	  { grep '^check_place:' build/$*/check_place.log; exit 1; }
 	grep '^check_place:' build/$*/check_place.log
+
+# CLOCK TREE, ROUTING, FINAL DATABASE AND ECO
+# Each stage is one OpenROAD session on the database of the stage before it. The top's final
+# stage merges the slice's GDS, so the slice runs first. The ECO stage runs only when asked for,
+# on the parasitics that sign-off extracted from the final database.
+LEVEL_SDC = constraints/$*.sdc $(wildcard constraints/$*.*.sdc)
+SIGNOFF_OUT = $(or $(ECO_SIGNOFF),build/signoff/$*)
+
+.PRECIOUS: build/%/4_cts.odb build/%/5_route.odb build/%/6_final.odb build/%/7_eco.odb
+
+.PHONY: $(foreach step,cts route final eco views,$(addprefix $(step)-,$(LEVELS))) views
+$(addprefix cts-,$(LEVELS)): cts-%: build/%/4_cts.odb
+$(addprefix route-,$(LEVELS)): route-%: build/%/5_route.odb
+$(addprefix final-,$(LEVELS)): final-%: build/%/6_final.odb
+$(addprefix eco-,$(LEVELS)): eco-%: build/%/7_eco.odb
+
+build/dqm/6_final.odb: build/dqm_slice/6_final.odb
+
+build/%/4_cts.odb: build/%/3_place.odb FORCE
+	$(call stage,$@,$< $(SLICE_VIEWS) $(PNR_COMMON) flow/cts.tcl flow/rules.tcl flow/clock_slack.tcl \
+	  $(LEVEL_SDC),$(PNR_RUN) -log $(@D)/4_cts.log flow/cts.tcl >/dev/null)
+
+build/%/5_route.odb: build/%/4_cts.odb FORCE
+	$(call stage,$@,$< $(SLICE_VIEWS) $(PNR_COMMON) flow/route.tcl flow/rules.tcl flow/clock_slack.tcl \
+	  $(LEVEL_SDC),$(PNR_RUN) -log $(@D)/5_route.log flow/route.tcl >/dev/null)
+
+build/%/6_final.odb: build/%/5_route.odb FORCE
+	$(call stage,$@,$< $(SLICE_VIEWS) $(if $(filter dqm,$*),build/dqm_slice/6_final.gds) $(PNR_COMMON) \
+	  flow/final.tcl flow/gds.tcl flow/clock_slack.tcl scripts/layout_image.py $(LEVEL_SDC),\
+	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/6_final.log flow/final.tcl >/dev/null)
+
+build/%/6_final.gds: build/%/6_final.odb ;
+
+build/%/7_eco.odb: build/%/6_final.odb FORCE
+	$(call stage,$@,$< $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef) $(SLICE_VIEWS) $(PNR_COMMON) \
+	  flow/eco.tcl flow/gds.tcl flow/rules.tcl flow/clock_slack.tcl scripts/layout_image.py $(LEVEL_SDC),\
+	  ECO_SIGNOFF=$(SIGNOFF_OUT) PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) \
+	  $(PNR_RUN) -log $(@D)/7_eco.log flow/eco.tcl >/dev/null)
+
+# HAND-OFF VIEWS
+# build/views/LEVEL/ takes the GDS, LEF, netlist, a Liberty file and a SPEF file for each corner,
+# and the constraints of each mode, from the ECO database once there is one.
+views: $(addprefix views-,$(LEVELS))
+
+$(addprefix views-,$(LEVELS)): views-%: build/%/6_final.odb FORCE
+	$(call stage,build/views/$*/$*.lef,$< $(wildcard build/$*/7_eco.odb) $(SLICE_VIEWS) $(PNR_COMMON) \
+	  flow/views.tcl flow/rules.tcl $(LEVEL_SDC),\
+	  for corner in SS TT FF; do \
+	    CORNER=$$corner LEVEL=$* $(OPENROAD) -log build/views/$*/$$corner.log flow/views.tcl >/dev/null || exit 1; \
+	  done && \
+	  for mode in func shift; do \
+	    MODE=$$mode LEVEL=$* $(OPENROAD) -log build/views/$*/$$mode.log flow/views.tcl >/dev/null || exit 1; \
+	  done)

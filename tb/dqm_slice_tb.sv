@@ -915,6 +915,7 @@ module dqm_slice_tb;
       live_count[s]++;
       flow_live[f] = 1'b1;
       flow_broken[f] = 1'b0;
+      flow_class[f] = class_value;
       flow_tag[f] = tag;
       flow_gen[f] = gen;
       flow_count[f] = 0;
