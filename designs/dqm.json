@@ -74,14 +74,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=onecell +seed=1",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=config +seed=1",
-      "+test=ecc +seed=1",
-      "+test=core_reset +seed=1",
-      "+test=sched_reset +seed=1",
-      "+test=idle_resets +seed=1"
+      "+test=onecell +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=ecc +seed=5",
+      "+test=config +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=sched_reset +seed=8",
+      "+test=idle_resets +seed=9",
+      "+test=table +seed=10",
+      "+test=pool +seed=11",
+      "+test=contention +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

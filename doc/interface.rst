@@ -334,6 +334,8 @@ Enqueue latency
 ~~~~~~~~~~~~~~~
 
 A cell that joins a non-empty queue writes the link entry of the old tail.
+No link entry is written when the old tail leaves in the same slot, because the queue then holds only the new cell.
+A link write that has not left the slice when its old tail leaves is dropped, and no link write or read names a buffer after that buffer has left as ``CELL``.
 Without contention, that link write leaves the slice at most 8 cycles after the descriptor was accepted, and is committed in its bank at most 9 cycles after, inside the 10 that the scheduler's accounting assumes.
 
 Requests that meet

@@ -35,15 +35,15 @@ Work of the next slot starts in S+3, so each row below also holds the earlier an
      - context compute, which gives ``EMPTY``, ``LOST`` or ``CELL``, shifts the slots, starts a chase and decides the release
    * - S+4
      - 1
-     - context compute, which sets count, tail and slot and registers the limit check and the link write of the old tail
+     - context compute, which sets count, tail and slot, makes the link write of the old tail and registers the limit check
      - context written, result on the ``deq`` port, tag released, first chase read out (``lnk_rd_valid``)
    * - S+5
      - 2
-     - context written unless the limit turned the cell away, link write pushed, a ``DROP``, ``OVER``, ``APPLIED`` or ``REFUSED`` result registered, slot report pushed
+     - context written unless the limit turned the cell away, ``lnk_wr_valid``, a ``DROP``, ``OVER``, ``APPLIED`` or ``REFUSED`` result registered, slot report pushed
      - table delete of a released queue
    * - S+6
      - 0
-     - ``lnk_wr_valid``, the ``deq`` result of S+5, ``ntf_valid``
+     - the ``deq`` result of S+5, ``ntf_valid``
      -
 
 The dequeue result leaves in cycle 1 and the enqueue result in cycle 0, so the ``deq`` port never has two results for one cycle.
@@ -130,7 +130,8 @@ Only short work is left after the SRAM data in the compute cycle.
   The enqueue selects its class limit from it in S+3, so the compute compares the count against a register.
 * The enqueue compute keeps its result whatever the limit check gives, and registers the check.
   The SRAM write and the forwarding valid bit are cleared in S+5 if the cell was turned away, since no compute follows in that cycle.
-* The enqueue outcome, its slot report and its link write all start from registers in S+5.
+* The enqueue outcome and its slot report start from registers in S+5.
+  The link write leaves from the compute, and only its valid bit waits for the limit check.
 
 Because the dequeue of a slot computes one cycle before its enqueue, an enqueue and a dequeue of one tag in one slot make one merged update.
 The dequeue takes the head as it was before the slot, and the enqueue sees its result through the newer register.
@@ -211,20 +212,27 @@ The top orders writes only within a slice, so such a write can land after the ne
 * A cell that joins a queue emptied by the same slot's dequeue writes no link entry.
   The merged queue then holds only the new cell, which needs none.
   The compute sees this case as a count of zero in a valid context.
-* A held write whose address leaves on the ``deq`` port before the write is sent is cancelled.
-  The compare with the ``deq`` register is registered, and no held write is sent in the cycle of a returned cell meanwhile.
+* The dequeue compute compares its head with every held link write.
+  A write not yet sent (for want of credits) is cancelled when the head leaves, and is not sent in that cycle meanwhile.
   A cancelled write is dropped when it reaches the head of the unsent writes, in a cycle without an acknowledgement.
+* A write already sent and not yet acknowledged holds the dequeue back a slot, since it may still wait in the top's write queue.
+  The write popped in that cycle and the one acknowledged at the pins in that cycle do not count.
+  Uncontended, the write of a cell that joins a one-cell queue is acknowledged at the pins in S+6, the next slot's dequeue compute, so the old tail can leave then without a stall.
 * A dequeue whose head's own link entry is still to be read (slot 1 pending behind a known head, and no read out for it) waits a slot, as a head that is still pending does.
   A return in its own cycle counts as no read out unless it was reissued.
 
-An assertion in ``dqm_slice`` holds the last eight buffers returned as ``CELL`` and fails if ``lnk_wr_addr`` or ``lnk_rd_addr`` names one of them before a descriptor brings it back.
-It fails in the slice bench with the first rule taken out, and in the top bench's contention test without the return-cycle term of the third.
+Two assertions check these rules.
+
+* ``dqm_slice`` holds the last eight buffers returned as ``CELL`` and fails if ``lnk_wr_addr`` or ``lnk_rd_addr`` names one of them before a descriptor brings it back.
+  It failed in the slice bench with the first rule taken out, and in the top bench's contention test without the return-cycle term of the last rule.
+* ``dqm_link_write`` fails if a ``CELL`` on the ``deq`` port has a held write to its entry that was not cancelled.
+  It failed in the slice bench's ``lost`` run with the stall on a sent write taken out.
 
 Forwarding from unacknowledged link writes
 ------------------------------------------
 
-Link writes leave in order and stay in a seven-entry buffer until their acknowledgement.
-The admission check passes with at most four held, and three more slots' writes can be on their way then.
+Link writes leave in order and stay in a six-entry buffer until their acknowledgement.
+The admission check passes with at most three unacknowledged, and one acknowledged write not yet popped and two more slots' writes can be held behind them then.
 A new write goes straight to the output register when no older one waits and fewer than four are unacknowledged.
 ``lnk_wr_ack`` is registered at the pin, so a credit comes back one cycle later than the top gives it.
 
@@ -235,8 +243,8 @@ A chase address always has its successor in the queue already, so the write that
 Enqueue latency
 ---------------
 
-Without contention the link write of a joining cell leaves the slice register six cycles after the descriptor was taken (S to S+6 in the slot table).
-It is committed in its bank at the end of S+6, seven cycles after acceptance and inside the specification's 10.
+Without contention the link write of a joining cell leaves the slice register five cycles after the descriptor was taken (S to S+5 in the slot table).
+It is committed in its bank at the end of S+5, six cycles after acceptance and well inside the specification's 10.
 Only a shortage of write credits can delay it.
 
 Admission
@@ -244,10 +252,13 @@ Admission
 
 Both ready outputs come from registers set one cycle ahead, gated with the phase, ``sched_ready`` and ``rst_n``.
 
-* ``desc_ready`` is high in phase 0 when the clear has ended, no state walk is due or running, at most four link writes are held and at most one notification is queued.
-* ``cmd_ready`` is high in phase 1 on the same walk conditions, when at most two notifications are queued, and when no command is held over from an earlier slot.
+* ``desc_ready`` is high in phase 0 when the clear has ended, no state walk is due or running, at most three link writes are unacknowledged (counting one acknowledged at the pins in the cycle of the check) and at most one notification is queued.
+* ``cmd_ready`` is high in phase 1 on the same walk and notification conditions, and when no command is held over from an earlier slot.
 
-Writes and reports are pushed in S+5, so three slots' pushes can still be on their way when the descriptor check is made in the cycle before S, and two when the command check is made a cycle later.
+Link writes are pushed in S+4 and slot reports in S+5.
+When the descriptor check is made, in the cycle before S, two slots' writes and three slots' reports can still be on their way.
+The write check keeps ``desc_ready`` low while four writes are unacknowledged, as the interface specification states.
+The command check is made a cycle later, but a stalled command pushes its report one slot late, so it also leaves room for three reports.
 The notification queue is a ring of four, and a transfer is followed by two idle cycles, so the lane sees at most one notification a slot.
 
 Clear after reset

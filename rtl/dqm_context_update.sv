@@ -31,9 +31,14 @@ module dqm_context_update
   input  logic [COUNT_W-1:0]                   enqueue_limit,
   output logic                                 enqueue_over,
   output logic [GEN_W-1:0]                     enqueue_generation,
+  output logic                                 link_write_slot,
   output logic                                 link_write_valid,
   output logic [ADDR_W-1:0]                    link_write_address,
   output cell_t                                link_write_cell,
+  output logic                                 head_valid,
+  output logic [ADDR_W-1:0]                    head_address,
+  output logic                                 head_taken,
+  input  logic                                 head_in_flight,
 
   input  logic                                 walk_read_valid,
   input  logic [TAG_W-1:0]                     walk_tag,
@@ -302,7 +307,10 @@ module dqm_context_update
   assign head_unread = dequeue_live && !context_in.broken && context_in.pending[1] && !context_in.pending[0]
                      && (|(entry_match & read_unissued));
 
-  assign dequeue_stall = head_waiting || head_unread || (chase_needed && !any_entry_hit && entries_full);
+  // A head whose link entry write is out and unacknowledged waits too, since that write could land after the
+  // buffer block has handed the head out again. Uncontended, it is acknowledged before the head can leave.
+  assign dequeue_stall = head_waiting || head_unread || (dequeue_live && !context_in.broken && head_in_flight)
+                       || (chase_needed && !any_entry_hit && entries_full);
   assign dequeue_update = dequeue_compute && dequeue_live && !dequeue_stall;
 
   // A cell of the same flow in this slot keeps a one-cell queue alive. The enqueue side has already left out a
@@ -311,6 +319,9 @@ module dqm_context_update
   assign dequeue_released = dequeue_live && !dequeue_stall && (context_in.count == COUNT_W'(1)) && !kept_by_enqueue;
   assign dequeue_cell = context_in.slot0;
   assign dequeue_location = context_in.location;
+  assign head_valid = dequeue_compute;
+  assign head_address = context_in.slot0.address;
+  assign head_taken = dequeue_update;
 
   always_comb begin
     dequeued = context_in;
@@ -362,26 +373,23 @@ module dqm_context_update
   end
 
   // ENQUEUE OUTCOME
-  // Registered for the third cycle, which has no compute, so the report, the result and the link write all
-  // start from flops.
+  // Registered for the third cycle, which has no compute, so the report and the result start from flops.
   always_ff @(posedge clk) begin
     if (enqueue_compute) begin
       enqueue_over <= enqueue_full;
       enqueue_generation <= enqueued.generation;
-      link_write_address <= context_in.tail;
-      link_write_cell <= enqueue_cell;
     end
   end
 
-  // A cell that joins a queue emptied by this slot's dequeue writes no link entry. The old tail has gone back on
-  // the deq port already, so the buffer block may hand it out again before a late write lands.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      link_write_valid <= 1'b0;
-    end else begin
-      link_write_valid <= enqueue_update && !enqueue_allocate && (context_in.count != '0);
-    end
-  end
+  // LINK WRITE
+  // The write leaves in the compute cycle, so that uncontended it is acknowledged before the next dequeue can
+  // take its old tail. Only the valid bit waits for the limit check. A cell that joins a queue emptied by this
+  // slot's dequeue writes no link entry, because the old tail has gone back on the deq port already and the
+  // buffer block may hand it out again before a late write lands.
+  assign link_write_slot = enqueue_compute && !enqueue_allocate;
+  assign link_write_valid = enqueue_update && !enqueue_allocate && (context_in.count != '0);
+  assign link_write_address = context_in.tail;
+  assign link_write_cell = enqueue_cell;
 
   // RESULT
   // An entry loads on its early tag match and takes the unchanged context when the compute changes nothing, so

@@ -40,6 +40,7 @@ module dqm_link_chase
   logic [READ_IDS-1:0]              forwarded;
   cell_t                            forwarded_cell [READ_IDS];
   logic [READ_IDS-1:0]              chain_ready;
+  logic [READ_IDS-1:0]              chain_was_ready;
   logic [CHASE_ENTRIES-1:0]         entry_held;
 
   logic                             stage_valid;
@@ -88,9 +89,8 @@ module dqm_link_chase
     end
   end
 
-  // The reissue flag is read only with stage_valid, and the reset is already in chain_ready.
   always_ff @(posedge clk) begin
-    stage_reissued <= reissue;
+    chain_was_ready <= chain_ready;
     stage_id <= lnk_ret_id;
     stage_cell <= lnk_ret_data;
     stage_error <= lnk_ret_err;
@@ -104,6 +104,7 @@ module dqm_link_chase
   assign return_entry = id_entry[stage_id];
   assign return_cell = forwarded[stage_id] ? forwarded_cell[stage_id] : stage_cell;
   assign return_error = stage_error && !forwarded[stage_id];
+  assign stage_reissued = !stage_error && chain_was_ready[stage_id];
   assign return_reissued = stage_reissued;
 
   // DISPLACED ISSUE

@@ -6,6 +6,7 @@ module dqm_link_write
   input  logic                   clk,
   input  logic                   rst_n,
 
+  input  logic                   push_slot,
   input  logic                   push_valid,
   input  logic [ADDR_W-1:0]      push_address,
   input  cell_t                  push_cell,
@@ -14,6 +15,11 @@ module dqm_link_write
   output logic [ADDR_W-1:0]      lnk_wr_addr,
   output logic [LINK_DATA_W-1:0] lnk_wr_data,
   input  logic                   lnk_wr_ack,
+
+  input  logic                   head_valid,
+  input  logic [ADDR_W-1:0]      head_address,
+  input  logic                   head_taken,
+  output logic                   head_in_flight,
 
   input  logic                   returned_valid,
   input  logic [ADDR_W-1:0]      returned_address,
@@ -26,8 +32,9 @@ module dqm_link_write
   output logic                   busy
 );
 
-  // Four held when the admission check passes, plus the three enqueues still on their way behind them
-  localparam int DEPTH = 7;
+  // Three unacknowledged when the admission check passes, one acknowledged but not yet popped, and the two
+  // enqueues still on their way behind them
+  localparam int DEPTH = 6;
 
   logic [ADDR_W-1:0] entry_address [DEPTH];
   cell_t             entry_cell [DEPTH];
@@ -35,7 +42,7 @@ module dqm_link_write
   logic [2:0]        count;            // writes held, oldest at entry 0
   logic [2:0]        sent;             // of those, already sent
   logic              acked;
-  logic [DEPTH-1:0]  returned_match;
+  logic [DEPTH-1:0]  head_match;
   logic              held;
   logic              head_void;
   logic              pop;
@@ -57,14 +64,21 @@ module dqm_link_write
     end
   end
 
-  // CANCELLED WRITES
-  // A held write whose address has just left on the deq port as a cell is never sent, because the buffer block
-  // may hand that buffer out again and the late write would overwrite the link entry of its new use. The match
-  // is registered, and no held write is sent in the cycle of a returned cell meanwhile.
+  // HEAD CHECK
+  // A write whose old tail leaves on the deq port must never land afterwards, because the buffer block may hand
+  // that buffer out again, possibly to another slice, and the top orders writes only within a slice. The
+  // dequeue compute compares its head with every held write. A write not yet sent is cancelled when the head
+  // leaves, and is not sent in that cycle meanwhile. A write already sent holds the dequeue back until its
+  // acknowledgement. The write popped in this cycle and the one acknowledged at the pins in this cycle no longer
+  // count, which lets a cell that joined a one-cell queue be followed by the dequeue of the old tail in the next
+  // slot without a stall.
   always_comb begin
+    head_in_flight = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      returned_match[i] = returned_valid && (3'(i) >= sent) && (3'(i) < count)
-                        && (entry_address[i] == returned_address);
+      head_match[i] = head_valid && (3'(i) < count) && (entry_address[i] == head_address);
+      if (head_match[i] && (3'(i) < sent) && !((i == 0) && acked) && !((3'(i) == 3'(acked)) && lnk_wr_ack)) begin
+        head_in_flight = 1'b1;
+      end
     end
   end
 
@@ -77,7 +91,7 @@ module dqm_link_write
   assign drop = head_void && !pop;
   assign count_after = count - 3'(pop) - 3'(drop);
   assign credit = (sent - 3'(pop)) < 3'(WR_CREDITS);
-  assign send_held = credit && held && !head_void && !returned_valid;
+  assign send_held = credit && held && !head_void && !head_match[sent];
   assign send_new = credit && !held && push_valid;
 
   always_ff @(posedge clk) begin
@@ -98,9 +112,10 @@ module dqm_link_write
     end
   end
 
+  // The next free entry is written in every cycle that might push, and only the count waits for the limit check.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push_valid && (count_after == 3'(i))) begin
+      if (push_slot && (count_after == 3'(i))) begin
         entry_address[i] <= push_address;
         entry_cell[i] <= push_cell;
       end else if (shift[i] && (i < DEPTH - 1)) begin
@@ -115,12 +130,12 @@ module dqm_link_write
       entry_void <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (push_valid && (count_after == 3'(i))) begin
+        if (push_slot && (count_after == 3'(i))) begin
           entry_void[i] <= 1'b0;
         end else if (shift[i] && (i < DEPTH - 1)) begin
-          entry_void[i] <= entry_void[i + 1] || returned_match[i + 1];
+          entry_void[i] <= entry_void[i + 1] || (head_taken && head_match[i + 1] && (3'(i + 1) >= sent));
         end else begin
-          entry_void[i] <= entry_void[i] || returned_match[i];
+          entry_void[i] <= entry_void[i] || (head_taken && head_match[i] && (3'(i) >= sent));
         end
       end
     end
@@ -137,7 +152,7 @@ module dqm_link_write
       if (send_held) begin
         lnk_wr_addr <= entry_address[sent];
         lnk_wr_data <= entry_cell[sent];
-      end else if (push_valid) begin
+      end else if (push_slot) begin
         lnk_wr_addr <= push_address;
         lnk_wr_data <= push_cell;
       end
@@ -158,14 +173,20 @@ module dqm_link_write
     end
   end
 
-  assign occupancy = count;
+  // Writes still unacknowledged in the next cycle, counting the acknowledgement at the pins now.
+  assign occupancy = count_after - 3'(lnk_wr_ack);
   assign busy = (count != 3'd0) || lnk_wr_valid || acked;
 
   // REQUEST RULES
+  // A cell on the deq port has no live write to its entry left in the slice, sent or not.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(push_valid && (count_after == 3'(DEPTH))));
       assert (!(acked && (sent == 3'd0)));
+      for (int i = 0; i < DEPTH; i++) begin
+        assert (!(returned_valid && (3'(i) < count) && !entry_void[i] && !((i == 0) && acked)
+                  && (entry_address[i] == returned_address)));
+      end
     end
   end
 

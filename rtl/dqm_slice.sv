@@ -152,7 +152,12 @@ module dqm_slice
   // CONTEXTS AND LINKS
   logic                                 context_clear_done;
   logic                                 context_busy;
+  logic                                 link_write_slot;
   logic                                 link_write_valid;
+  logic                                 head_valid;
+  logic [ADDR_W-1:0]                    head_address;
+  logic                                 head_taken;
+  logic                                 head_in_flight;
   logic [ADDR_W-1:0]                    link_write_address;
   cell_t                                link_write_cell;
   logic [2:0]                           link_occupancy;
@@ -233,9 +238,9 @@ module dqm_slice
   );
 
   // ADMISSION
-  // The room checks are registered a cycle ahead. Link writes and slot reports are pushed in the third cycle of
-  // the next slot, so a check leaves room for three slots still on the way. A command check counts three as well,
-  // because a stalled command pushes its report one slot late.
+  // The room checks are registered a cycle ahead. A descriptor is taken only while fewer than four link writes are
+  // unacknowledged. Slot reports are pushed in the third cycle of the next slot, so a check leaves room for three
+  // of them, and a command check counts three as well, because a stalled command pushes its report one slot late.
   assign all_clear = table_clear_done && context_clear_done;
 
   always_ff @(posedge gated_clk) begin
@@ -243,7 +248,7 @@ module dqm_slice
       desc_open <= 1'b0;
       cmd_open <= 1'b0;
     end else begin
-      desc_open <= all_clear && !walk_needed && (link_occupancy <= 3'd4) && (ntf_occupancy <= 3'd1);
+      desc_open <= all_clear && !walk_needed && (link_occupancy <= 3'd3) && (ntf_occupancy <= 3'd1);
       cmd_open <= all_clear && !walk_needed && (ntf_occupancy <= 3'd1);
     end
   end
@@ -419,6 +424,7 @@ module dqm_slice
     .enqueue_limit      (enqueue_limit),
     .enqueue_over       (enqueue_over),
     .enqueue_generation (enqueue_generation),
+    .link_write_slot    (link_write_slot),
     .link_write_valid   (link_write_valid),
     .link_write_address (link_write_address),
     .link_write_cell    (link_write_cell),
@@ -437,6 +443,10 @@ module dqm_slice
     .return_cell        (return_cell),
     .return_error       (return_error),
     .return_reissued    (return_reissued),
+    .head_valid         (head_valid),
+    .head_address       (head_address),
+    .head_taken         (head_taken),
+    .head_in_flight     (head_in_flight),
     .busy               (context_busy)
   );
 
@@ -446,6 +456,7 @@ module dqm_slice
   dqm_link_write u_link_write (
     .clk              (gated_clk),
     .rst_n            (rst_n),
+    .push_slot        (link_write_slot),
     .push_valid       (link_write_valid),
     .push_address     (link_write_address),
     .push_cell        (link_write_cell),
@@ -453,6 +464,10 @@ module dqm_slice
     .lnk_wr_addr      (lnk_wr_addr),
     .lnk_wr_data      (lnk_wr_data),
     .lnk_wr_ack       (lnk_wr_ack),
+    .head_valid       (head_valid),
+    .head_address     (head_address),
+    .head_taken       (head_taken),
+    .head_in_flight   (head_in_flight),
     .returned_valid   (buffer_returned),
     .returned_address (deq_addr),
     .query_address    (lnk_rd_addr),

@@ -565,6 +565,7 @@ module dqm_slice_tb;
     end
     flow_cells[f].delete(position);
     held_cells[cell_slice[c]]--;
+    forget_writes_into(c);
   endfunction
 
   // ACCEPTED DESCRIPTOR
@@ -1184,14 +1185,13 @@ module dqm_slice_tb;
     end
   endfunction
 
-  // A write held back until its old tail has left may be dropped, since nothing will read that entry again.
-  function automatic int missing_write();
-    foreach (awaiting_write[i]) begin
-      if (cell_state[cell_pred[awaiting_write[i]]] == QUEUED || cell_state[cell_pred[awaiting_write[i]]] == WAITING) begin
-        return awaiting_write[i];
+  // A write still held when its old tail leaves may be dropped, since nothing will read that entry again.
+  function automatic void forget_writes_into(input int c);
+    for (int i = awaiting_write.size() - 1; i >= 0; i--) begin
+      if (cell_pred[awaiting_write[i]] == c) begin
+        awaiting_write.delete(i);
       end
     end
-    return -1;
   endfunction
 
   // The buffer block may hand a buffer out again as soon as it leaves as CELL, possibly to another slice, and the top
@@ -1655,8 +1655,8 @@ module dqm_slice_tb;
     if (waiting_cells[0].size() > 0) begin
       fail($sformatf("%s: buffer %h has no outcome long after traffic stopped", what, cell_addr[waiting_cells[0][0]]));
     end
-    if (missing_write() >= 0) begin
-      fail($sformatf("%s: the link write for buffer %h never left after traffic stopped", what, cell_addr[missing_write()]));
+    if (awaiting_write.size() > 0) begin
+      fail($sformatf("%s: the link write for buffer %h never left after traffic stopped", what, cell_addr[awaiting_write[0]]));
     end
   endtask
 
@@ -1758,8 +1758,7 @@ module dqm_slice_tb;
   task automatic finish_run();
     drain("final drain");
     idle_check(30);
-    // Without link contention no write is held back, so every joining cell's old tail must have been written.
-    if (measure_latency && awaiting_write.size() > 0) begin
+    if (awaiting_write.size() > 0) begin
       fail($sformatf("buffer %h joined a queue but its old tail's link entry was never written", cell_addr[awaiting_write[0]]));
     end
     if (measure_latency && latency_samples == 0) begin
@@ -2111,7 +2110,7 @@ module dqm_slice_tb;
     end
   endfunction
 
-  // Ways 0, 2 and 3 use polynomials of even weight, so their index parities always move together: bit k of way 1 moves
+  // Ways 0, 2 and 3 use polynomials of even weight, so their index parities always move together. Bit k of way 1 moves
   // alone, and bit k of ways 0, 2 and 3 moves as a triple.
   function automatic logic [38:0] split_difference(input int split);
     int k;
@@ -2123,7 +2122,7 @@ module dqm_slice_tb;
   endfunction
 
   // Fill one row set, count what is placed, then release the family. Family f keeps its differences clear at key bits
-  // 3f to 3f+2; a nonzero split sends every second key to rows moved by that difference.
+  // 3f to 3f+2, and a nonzero split sends every second key to rows moved by that difference.
   task automatic fill_family(input logic [38:0] base, input int family, input logic [38:0] split, input bit hits,
                              output int count);
     logic [38:0] vectors [$];

@@ -1786,7 +1786,8 @@ module dqm_tb;
     int cells_after;
     logic [15:0] count_before;
 
-    // Each round arms one entry on every slice, in banks 2s and 2s+1 by turns: data bits, check bits, then two bits.
+    // Each round arms one entry on every slice, in bank 2s or 2s+1 by turns. Rounds 0 and 1 flip a data bit, rounds 2
+    // and 3 a check bit, and the last two rounds flip two bits.
     for (int round = 0; round < 6; round++) begin
       for (int s2 = 0; s2 < NS; s2++) begin
         keys[s2] = random_key();
@@ -2113,7 +2114,7 @@ module dqm_tb;
     end
   endtask
 
-  // Ways 0, 2 and 3 use polynomials of even weight, so their index parities always move together: bit k of way 1 moves
+  // Ways 0, 2 and 3 use polynomials of even weight, so their index parities always move together. Bit k of way 1 moves
   // alone, and bit k of ways 0, 2 and 3 moves as a triple.
   function automatic logic [38:0] split_difference(input int split);
     int k;
@@ -2158,7 +2159,7 @@ module dqm_tb;
   endfunction
 
   // Fill one row set on every slice, count what each places, then release the families. Family f keeps its differences
-  // clear at key bits 3f to 3f+2; a nonzero split sends every second key to rows moved by that difference.
+  // clear at key bits 3f to 3f+2, and a nonzero split sends every second key to rows moved by that difference.
   task automatic fill_families(input logic [38:0] bases [NS], input int family, input logic [38:0] split, input bit hits,
                                output int counts [NS]);
     logic [38:0] vectors [$];
@@ -2449,7 +2450,7 @@ module dqm_tb;
     dequeue_policy = FOCUS;
     wait_cycles(600);
 
-    // Every buffer in bank 0, so four chase reads meet at one bank and the chains fall behind.
+    // Every buffer sits in bank 0, so four chase reads meet at one bank and the chains fall behind.
     bank_spread = 1;
     focus_percent = 50;
     dequeue_policy = HOLD;

@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is one flow run that decided something.
+Slack is setup slack on ``clk`` at the SS corner with OCV and uncertainty, as the stage's own timer reports it (placement and global-route parasitics are estimates, not extraction).
+Hold is not repaired before the clock tree, so it is given from the tree on.
+Area is placed standard-cell area without taps; utilisation is standard-cell area over the core left free by macros and halos.
+Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bash .ci/run``; the others were made in the working tree while the RTL was being retimed, and their RTL is the commit named or the edits that followed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells, area
+     - record
+   * - synth-1
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice 20,757 at ``STASH_DEPTH`` 16; top 15,410
+     - `synth-1 <synth-1.rst>`_
+   * - slice-p1
+     - ``dqm_slice``
+     - placement
+     - -177.1
+     - -4,468.5
+     - 
+     - 
+     - 
+     - 3,308 um2, 47.2%
+     - `slice-p1 <slice-p1.rst>`_
+   * - slice-p2
+     - ``dqm_slice``
+     - global route
+     - +38.7 placed, -218.1 routed
+     - 0 placed, -17,978.5 routed
+     - 
+     - 5
+     - 
+     - 23,025 cells, 3,175 um2, 47.4%
+     - `slice-p2 <slice-p2.rst>`_
+   * - top-p1
+     - ``dqm``
+     - placement
+     - +5.8 (``sched_clk`` +210.3)
+     - 0
+     - 
+     - 
+     - 
+     - 15,225 cells, 2,429 um2
+     - `top-p1 <top-p1.rst>`_
+   * - slice-c1
+     - ``dqm_slice``
+     - clock tree
+     - -23.4
+     - -28.8
+     - 
+     - 
+     - 
+     - 428 tree cells, SLVT 0.14%
+     - `slice-c1 <slice-c1.rst>`_
+   * - ci-3f89702
+     - ``dqm_slice``
+     - placement
+     - +1.1
+     - 0
+     - 
+     - 
+     - 
+     - 22,450 cells, 3,125 um2, 47.8% (65.1% with macros)
+     - `ci-3f89702 <ci-3f89702.rst>`_
