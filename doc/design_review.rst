@@ -23,7 +23,7 @@ Where no test or run exists yet, the row says "not yet covered".
      - Four slices each drain one backlogged queue over random banks. About 1.5% of chase reads rank third or fourth at a bank and wait two or three cycles, but the chain had only one spare cycle, so the dequeue rate falls to 291 to 294 Mcells/s against 295.
      - serious
      - The context keeps next-but-one. A chase read is issued as soon as its address is known, up to two are outstanding, and the refill uses the slot's spare context write. The chain can fall three cycles behind and catch up.
-     - ``dqm_tb +test=workload`` (``FIGURE slice_mcells_per_s`` at least 295) and ``dqm_slice_tb +test=hazards`` (one ``CELL`` a slot on back-to-back dequeues of one queue). The pipeline Murphi model is not yet written, so that part is not yet covered.
+     - ``dqm_tb +test=workload`` (``FIGURE slice_mcells_per_s`` at least 295) and ``dqm_slice_tb +test=hazards`` (one ``CELL`` a slot on back-to-back dequeues of one queue). ``make model`` (the pipeline Murphi model, with next-but-one and a bank that delays returns by up to three cycles).
    * - 2
      - One-cell flows make three reports a slot (enqueue with allocation, dequeue, release), 885 M entries/s into a lane that drains at 800 M/s, so the slice stalls at 267 Mcells/s.
      - serious
@@ -38,7 +38,7 @@ Where no test or run exists yet, the row says "not yet covered".
      - A double-bit error on a chase read frees the tag at once. Commands still in flight then dequeue a new flow's cell or a stale head, and delete another flow's table entry.
      - serious
      - The queue is marked broken and returns ``LOST`` until its count is zero, then is released. Commands carry a two-bit generation, and a command for a free tag or an old generation changes nothing and returns ``EMPTY``.
-     - ``dqm_slice_tb +test=lost`` and ``dqm_tb +test=ecc``, with stale commands in ``dqm_slice_tb +test=hazards``, ``+test=pool`` and ``dqm_tb +test=config``. The pipeline Murphi model is not yet written, so that part is not yet covered.
+     - ``dqm_slice_tb +test=lost`` and ``dqm_tb +test=ecc``, with stale commands in ``dqm_slice_tb +test=hazards``, ``+test=pool`` and ``dqm_tb +test=config``. ``make model`` (the pipeline Murphi model, with next-but-one and a bank that delays returns by up to three cycles).
    * - 5
      - A scheduler reset alone in mid-traffic empties the scheduler's accounting while the slices keep 300 live tags, whose buffers are then never dequeued.
      - serious
@@ -48,17 +48,17 @@ Where no test or run exists yet, the row says "not yet covered".
      - Root and leaf clock gates open only on work, so registers behind a closed gate never see the synchronous reset and keep random values (free map, table clear counter, lane pointers).
      - serious
      - Every gate's enable includes the synchronous reset and the table clear.
-     - ``dqm_slice_tb +test=resets`` (resets from a random start with no traffic) and ``dqm_tb +test=idle_resets``. Gate-level simulation and the four-state X check after reset are not yet covered.
+     - ``dqm_slice_tb +test=resets`` (resets from a random start with no traffic) and ``dqm_tb +test=idle_resets``. The four-state X check after reset (``scripts/check_x_after_reset.sh``) passes on both synthesized netlists. Gate-level simulation under ``signoff`` is not yet run.
    * - 7
      - Counted as OpenROAD and sign-off count it, with macros, the planned slice is at 70%, not 52%.
      - serious as stated
      - Not adopted. The requirements' 52% is read as standard-cell density over the area that macros leave free, the figure that padding pushes up. The plan defines both measures and the project reports both.
-     - Both figures are printed by the floorplan step. The CI check of the placed design against the floorplan targets is not yet covered.
+     - Both figures are printed by the floorplan and placement steps and held to their range by ``scripts/check_floorplan.py`` in CI (run ci-3f89702: 47.8% and 65.1%).
    * - 8
      - SRAM inputs need about 58 ps of hold at FF, which takes two to five buffers an input, 1,900 to 5,800 cells that had no room at the pin edges.
      - serious
      - SRAM clocks arrive a little early, and a 4 um strip along each SRAM pin edge is left for hold buffers, with their area in the slice outline.
-     - Hold at FF in ``signoff run`` and the placed cell count are not yet covered, since no placed run exists.
+     - The placed cell count is in run ci-3f89702 (22,450 cells and 3,508 taps). Hold at FF in ``signoff run`` is not yet run, since no routed slice has been signed off.
    * - 9
      - One IR feed point a bump at up to 1.6 W/mm² in the slices gives about 2.7% at the top, against its 2% share.
      - serious
@@ -78,7 +78,7 @@ Where no test or run exists yet, the row says "not yet covered".
      - The worst link read route is about 360 um, and the SEC-DED decoder is 340 ps in RVT, which leaves 21 ps.
      - minor
      - The budget uses the long route and an LVT decoder, with a raw-data read and replay as the fallback.
-     - Setup at SS on the placed top is not yet covered, since no placed run exists.
+     - Run top-p1 meets setup at placement (+5.8 ps on ``clk``), but with a slice abstract whose clock is ideal, so the link read across the boundary is not yet timed with real latency.
    * - 13
      - A buffer address presented while still queued cross-links two queues.
      - minor
@@ -97,5 +97,20 @@ Where no test or run exists yet, the row says "not yet covered".
    * - 16
      - All scheduler-clock flops go into chain 39, the only chain of that domain. The lane and reset-control RTL holds 683 of them (169 a lane and 7 in the reset control), against the plan's limit of about 500 a chain.
      - minor
-     - None. The interface gives the scheduler clock one chain, and the longer chain costs only shift time (6.8 us a load at 100 MHz).
-     - The scan shift simulation through every chain is not yet covered.
+     - The scheduler clock gets chains 38 and 39 (338 and 337 flops in run top-p1), and the constraints time both against ``sched_clk``.
+     - ``scripts/check_scan_shift.sh`` on a trial placed top (40 of 40 chains); not yet on a committed run.
+   * - 17
+     - A link write that has left the slice can wait at the top's write queue behind reads. Meanwhile its old tail is dequeued, the buffer returns, the buffer block gives it to another slice, and that slice rewrites its link entry. The old write then lands last, and the new owner's chase reads a buffer of another queue. Found by the link Murphi model (counterexample L2 in doc/models.rst).
+     - serious
+     - Open. The slice drops a write that has not left when its old tail leaves, and names no buffer after it left as ``CELL``, which covers every case that does not wait at the top. The remaining fix is to hold a buffer's ``CELL`` result until every write to its entry is acknowledged, or to bound the wait of a write at the top.
+     - ``make model`` (the link model finds it when the rule is taken out); the benches check the slice-side rule at the pins. Not yet covered at the top.
+   * - 18
+     - A queue released in one slot and a new flow in the next slot, with no other tag free: the free pool takes the released tag back three cycles later, so the new flow is dropped. Found by the pipeline Murphi model (P2).
+     - minor
+     - The interface specification now says that a released tag can be allocated again from the second slot after its release.
+     - ``make model``; ``dqm_slice_tb +test=pool``
+   * - 19
+     - The polynomials of ways 0, 2 and 3 have even weight, so those three index parities equal the key's parity, and a seed only XORs a constant into each index. Every collision is the same under every seed, so a new seed cannot be seen at the pins.
+     - minor
+     - Part of row 15. The benches check ``APPLIED`` and ``REFUSED`` and correct traffic after a seed write, not the seed's effect.
+     - ``dqm_slice_tb +test=config``

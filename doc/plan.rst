@@ -647,7 +647,7 @@ Verification plan
 
 * Two Murphi models are checked with ``make model``, which runs outside CI.
   The link model (``model/link.m``) covers the link requests and returns between two slices and two banks.
-  The pipeline model covers the slice pipeline cycle by cycle, with the table, stash, free pool, context forwarding and link chase, at two flows on one table index, and is not yet written.
+  The pipeline model covers the slice pipeline cycle by cycle, with the table, stash, free pool, context forwarding and link chase, at two flows on one table index (see the models note).
   Both check ownership of tags and buffers, data, order and deadlock.
   Their results, what they leave out and the decisions they forced are given in the note on the Murphi models.
 * The Python reference model (``model/dqm_model.py``) gives the expected result of every case, and its own self-test (``python3 model/test_dqm_model.py``) holds it to the interface specification.
