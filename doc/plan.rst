@@ -608,7 +608,9 @@ Stash depth
 ``STASH_DEPTH`` is the sizing parameter.
 It changes area, not throughput.
 16 was planned and 8 to 32 are accepted.
-It is set at the first synthesis to come nearest the cell estimates, and that puts it at 32: the slice synthesized to 20,757 cells at 16 and 22,340 at 32 (run synth-1), all below the 26,000 a slice planned as placed.
+It is set at the first synthesis to come nearest the cell estimates, and that points to 32: the slice synthesized to 20,757 cells at 16 and 22,340 at 32 (run synth-1), all below the 26,000 a slice planned as placed.
+At 32, though, the slice bench's table run passes on the RTL and fails on the RTL as Yosys reads it (a family of colliding keys placed 35 flows where 36 fit), so the synthesized slice would not match the RTL.
+Until that mismatch is found, 16 is built, and 32 stays an open item.
 
 The figures come from runs of the reference model described in *Stash sizing* (``python3 model/stash_study.py``), with random keys, all seeds at 0 and one-cell flows.
 
@@ -631,8 +633,8 @@ The figures come from runs of the reference model described in *Stash sizing* (`
      - 502
      - 0.003%
 
+With the 16 entries built, drops start at about 457 live flows (447 in the worst run, and 432 with the slowest ramp), and 1.5% of first cells are dropped at 512 flows with turnover.
 With 32 entries one ramp run in six dropped a first cell, at 502 live flows, and 3 in 100,000 first cells are dropped at 512 flows with turnover.
-With the 16 first planned, drops start at about 457 live flows (447 in the worst run, and 432 with the slowest ramp), and 1.5% of first cells are dropped at 512 flows with turnover.
 A slice that only fills never dropped a first cell below 512 flows.
 Each stash entry costs 49 flops and a 39-bit compare, about 110 cells and 23 um² (an estimate), so 32 entries cost about 1,800 cells and 370 um² more than 16.
 

@@ -9,7 +9,7 @@ With 512 tags on 1024 way entries the ways are never more than half full.
 
 A new flow that finds no free way entry and no free stash slot is dropped with ``DROP`` even though a tag is free.
 The stash depth sets how close to 512 flows a slice can run before that happens.
-Depths from 8 to 32 are accepted; 16 was planned and 32 is built, because it came nearest the planned slice size at the first synthesis.
+Depths from 8 to 32 are accepted and 16 is built. 32 came nearest the planned slice size at the first synthesis, but is held back by a mismatch between the RTL and its synthesized form at that depth (see the plan).
 The depth changes area only, not throughput.
 
 Method
@@ -75,8 +75,8 @@ Results
 Chosen depth
 ------------
 
-With ``STASH_DEPTH`` at 32, as built, one ramp run in six dropped a first cell, at 502 live flows, and 3 in 100,000 first cells are dropped at 512 flows with turnover.
-At the 16 first planned, first cells start to drop at about 457 live flows under turnover (447 in the worst run), and 1.5% of first cells are dropped at 512 flows with turnover.
+With ``STASH_DEPTH`` at 16, as built, first cells start to drop at about 457 live flows under turnover (447 in the worst run), and 1.5% of first cells are dropped at 512 flows with turnover.
+At 32 one ramp run in six dropped a first cell, at 502 live flows, and 3 in 100,000 first cells are dropped at 512 flows with turnover.
 The lowest count at which we saw a drop at this depth was 432, with the slowest ramp below.
 
 Limits of the figures
