@@ -26,4 +26,4 @@ ci:
 
 .PHONY: help
 help:
-	@echo "make ci | bench-dqm_slice | bench-dqm | reference-model | model | synth-LEVEL | place-LEVEL | signoff"
+	@echo "make ci | bench-dqm_slice | bench-dqm | reference-model | model | synth-LEVEL | place-LEVEL | groute-LEVEL"

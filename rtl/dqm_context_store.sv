@@ -4,11 +4,9 @@ module dqm_context_store
   import dqm_context_pkg::*;
 (
   input  logic                            clk,
-  input  logic                            rst_n,
 
   input  logic                            read_enable,
   input  logic [TAG_W-1:0]                read_tag,
-  output logic [CONTEXT_W-1:0]            read_data,
   output logic [3:0][CONTEXT_W-1:0]       pair_data,
 
   input  logic                            write_enable,
@@ -19,8 +17,6 @@ module dqm_context_store
 
   localparam int PAIRS = 4;
   localparam int HALF_W = CONTEXT_W / 2;
-
-  logic [1:0]                      read_pair;
 
   // BANK PAIRS
   for (genvar p = 0; p < PAIRS; p++) begin : gen_pair
@@ -50,17 +46,5 @@ module dqm_context_store
       .write_data    (write_data[CONTEXT_W-1:HALF_W])
     );
   end
-
-  // READ SELECT
-  // The compute cycle selects a pair with its own one-hot registers, and this select serves the state walk.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_pair <= '0;
-    end else if (read_enable) begin
-      read_pair <= read_tag[8:7];
-    end
-  end
-
-  assign read_data = pair_data[read_pair];
 
 endmodule

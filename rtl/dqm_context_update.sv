@@ -64,7 +64,6 @@ module dqm_context_update
 
   logic                       read_enable;
   logic [TAG_W-1:0]           read_tag;
-  logic [CONTEXT_W-1:0]       stored_bits;
   logic [3:0][CONTEXT_W-1:0]  stored_pairs;
   logic                       write_enable;
   logic [TAG_W-1:0]           write_tag;
@@ -196,10 +195,8 @@ module dqm_context_update
 
   dqm_context_store u_store (
     .clk              (clk),
-    .rst_n            (rst_n),
     .read_enable      (read_enable),
     .read_tag         (read_tag),
-    .read_data        (stored_bits),
     .pair_data        (stored_pairs),
     .write_enable     (write_enable),
     .write_every_pair (!clear_done),
@@ -207,7 +204,9 @@ module dqm_context_update
     .write_data       (write_bits)
   );
 
-  assign walk_context = stored_bits;
+  // The walk starts only when the slice is quiet, so no register holds its tag and the forwarding passes the
+  // SRAM pair straight through.
+  assign walk_context = context_in;
 
   // CHASE ENTRY VIEW
   // A chase return fills the first pending slot, or marks the queue broken on an uncorrectable error.
@@ -300,7 +299,8 @@ module dqm_context_update
   // that was not reissued leaves its entry with no read out, although the outstanding flag falls a cycle later.
   always_comb begin
     for (int e = 0; e < CHASE_ENTRIES; e++) begin
-      read_unissued[e] = !entry_outstanding[e] || (return_valid && (return_entry == ENTRY_W'(e)) && !return_reissued);
+      read_unissued[e] = !entry_outstanding[e]
+                       || (return_valid && (return_entry == ENTRY_W'(e)) && !return_reissued);
     end
   end
 
@@ -382,7 +382,7 @@ module dqm_context_update
   end
 
   // LINK WRITE
-  // The write leaves in the compute cycle, so that uncontended it is acknowledged before the next dequeue can
+  // The write is pushed in the compute cycle, so that uncontended it is acknowledged before the next dequeue can
   // take its old tail. Only the valid bit waits for the limit check. A cell that joins a queue emptied by this
   // slot's dequeue writes no link entry, because the old tail has gone back on the deq port already and the
   // buffer block may hand it out again before a late write lands.

@@ -65,13 +65,10 @@ module dqm_link_write
   end
 
   // HEAD CHECK
-  // A write whose old tail leaves on the deq port must never land afterwards, because the buffer block may hand
-  // that buffer out again, possibly to another slice, and the top orders writes only within a slice. The
-  // dequeue compute compares its head with every held write. A write not yet sent is cancelled when the head
-  // leaves, and is not sent in that cycle meanwhile. A write already sent holds the dequeue back until its
-  // acknowledgement. The write popped in this cycle and the one acknowledged at the pins in this cycle no longer
-  // count, which lets a cell that joined a one-cell queue be followed by the dequeue of the old tail in the next
-  // slot without a stall.
+  // A write must never land after its old tail has left on the deq port, because the buffer block may hand that
+  // buffer to another slice, and the top orders writes only within a slice. The dequeue compares its head with
+  // every held write. One not yet sent is cancelled if the head leaves, and one already sent holds the dequeue
+  // back until its acknowledgement, which counts when it is popped or seen at the pins in this cycle.
   always_comb begin
     head_in_flight = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin

@@ -36,6 +36,16 @@ module dqm_table_tb #(
 
   always #1 clk = ~clk;
 
+  // The class stored with an entry is the low bits of its tag here, so a hit can be checked against it
+  logic [2:0] found_class;
+
+  always @(posedge clk) begin
+    if (found_valid && found_hit && found_class !== found_tag[2:0]) begin
+      $display("BENCH FAIL class %0d returned with tag %0d", found_class, found_tag);
+      $finish;
+    end
+  end
+
   dqm_table #(
     .STASH_DEPTH (STASH_DEPTH)
   ) u_table (
@@ -47,12 +57,14 @@ module dqm_table_tb #(
     .found_valid  (found_valid),
     .found_hit    (found_hit),
     .found_tag    (found_tag),
+    .found_class  (found_class),
     .found_loc    (found_loc),
     .room_valid   (room_valid),
     .room_loc     (room_loc),
     .insert_valid (insert_valid),
     .insert_key   (insert_key),
     .insert_tag   (insert_tag),
+    .insert_class (insert_tag[2:0]),
     .insert_loc   (insert_loc),
     .delete_valid (delete_valid),
     .delete_loc   (delete_loc),
