@@ -102,8 +102,8 @@ Where no test or run exists yet, the row says "not yet covered".
    * - 17
      - A link write that has left the slice can wait at the top's write queue behind reads. Meanwhile its old tail is dequeued, the buffer returns, the buffer block gives it to another slice, and that slice rewrites its link entry. The old write then lands last, and the new owner's chase reads a buffer of another queue. Found by the link Murphi model (counterexample L2 in doc/models.rst).
      - serious
-     - Open. The slice drops a write that has not left when its old tail leaves, and names no buffer after it left as ``CELL``, which covers every case that does not wait at the top. The remaining fix is to hold a buffer's ``CELL`` result until every write to its entry is acknowledged, or to bound the wait of a write at the top.
-     - ``make model`` (the link model finds it when the rule is taken out); the benches check the slice-side rule at the pins. Not yet covered at the top.
+     - The dequeue compares its head with every held link write. A write not yet sent is cancelled, and a sent one that is not yet acknowledged holds the dequeue for a slot, so a buffer leaves as ``CELL`` only after every write to its entry is acknowledged. An assertion in ``dqm_link_write`` checks it.
+     - ``make model`` (the link model finds it when the rule is taken out); ``dqm_tb +test=contention`` and the slice benches, which check at the pins that no link request names a returned buffer.
    * - 18
      - A queue released in one slot and a new flow in the next slot, with no other tag free: the free pool takes the released tag back three cycles later, so the new flow is dropped. Found by the pipeline Murphi model (P2).
      - minor

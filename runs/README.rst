@@ -80,3 +80,23 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 22,450 cells, 3,125 um2, 47.8% (65.1% with macros)
      - `ci-3f89702 <ci-3f89702.rst>`_
+   * - ci-b68b3dd
+     - ``dqm_slice``
+     - placement
+     - +9.2
+     - 0
+     - 
+     - 
+     - 
+     - 21,821 cells, 3,042 um2, 47.4% (65.2% with macros)
+     - `ci-b68b3dd <ci-b68b3dd.rst>`_
+   * - place-355eae1
+     - both
+     - placement
+     - slice +2.1; top +3.3 (``sched_clk`` +178.5)
+     - 0
+     - 
+     - 
+     - 
+     - slice 21,781 cells, 3,033 um2, 47.3%; top 15,295 cells, 2,437 um2, 11.4% (78.1% with macros)
+     - `place-355eae1 <place-355eae1.rst>`_

@@ -4,39 +4,39 @@ The dynamic queue manager keeps one linked-list queue of cell buffers for every 
 Four identical slices (`dqm_slice`), one per 100GbE port, look flows up in a four-way hash table with a stash, keep 512 queue contexts each, and return buffer addresses; the top level (`dqm`) holds the eight SEC-DED link banks that all slices share, their crossbar, and the crossing to the scheduler clock.
 It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flow.
 
-<img src="runs/dqm_place.png" width="300" alt="placed top level, run top-p1">
+<img src="runs/dqm_place.png" width="300" alt="placed top level, run place-355eae1">
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`); runs `ci-*` come from a clean checkout of the commit named, through `bash .ci/run`. The figures in this table come from commit b68b3dd and the runs named. Nothing here is signed off yet: no level has been routed and run through `signoff` in full.
+Figures name the run that made them (records in `runs/`); runs `ci-*` and `place-*` come from a clean checkout of the commit named. The figures in this table come from commits b68b3dd and 355eae1 and the runs named. Nothing here is signed off yet: no level has been routed and run through `signoff` in full.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows) | ci-b68b3dd, `dqm_tb +test=workload` |
 | enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (9 committed, 10 assumed) | 5 cycles | ci-b68b3dd, `dqm_slice_tb` |
-| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +1.1 ps placed; -23.4 ps after the tree and repair; top +5.8 ps placed | ci-3f89702, slice-c1, top-p1 |
-| scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | +210.3 ps placed | top-p1 |
+| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +2.1 ps, top +3.3 ps at placement (slice -23.4 ps after an earlier tree and repair) | place-355eae1, slice-c1 |
+| scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | +178.5 ps at placement | place-355eae1 |
 | hold at SS and FF, 8 ps | slack at least 0 | not yet measured on a routed level | |
-| partition utilisation | 52% of the area macros leave free | 51.8% at floorplan, 47.8% placed (65.1% counted with macros) | ci-3f89702 |
-| top outline | 3:2, channels at most 12 um | 269.2 x 403.8 um, channels 11.78 to 12.00 um | top-p1 |
-| SLVT share | at most 28% at each level | slice 0.00% placed, 0.14% after the tree | ci-3f89702, slice-c1 |
+| partition utilisation | 52% of the area macros leave free | 51.8% at floorplan, 47.3% placed (65.1% counted with macros) | place-355eae1 |
+| top outline | 3:2, channels at most 12 um | 269.2 x 403.8 um, channels 11.87 to 12.00 um | place-355eae1 |
+| SLVT share | at most 28% at each level | 0.00% placed; 0.14% after the slice tree | ci-b68b3dd, slice-c1 |
 | skew | 80 ps in a slice, 100 ps across the block | not yet measured on a committed tree (register arrivals spread 349 to 413 ps in slice-c1) | slice-c1 |
 | idle standard-cell power | at most 15% of full load | 3.9%, an estimate on synthesized netlists without a tree or parasitics | `scripts/check_idle_power.py`, trial |
 | static IR drop | 3% (1% slice, 2% top) | not yet run | |
 | clock wire above the leaf stage on its layers | 100% | not yet measured (no routed level) | |
 | signal wire on reserved tracks | none | not yet measured (no routed level) | |
-| mutants caught | 85% of 30, 70% of 20 in control | slice passes; top see ci-b68b3dd | ci-b68b3dd |
-| cells | about 26,000 a slice, 17,000 top | slice 22,450 placed (plus 3,508 taps); top 15,225 placed | ci-3f89702, top-p1 |
-
+| mutants caught | 85% of 30, 70% of 20 in control | slice 26 of 30 and 18 of 20; top 27 of 30 and 16 of 20 | ci-b68b3dd |
+| cells | about 26,000 a slice, 17,000 top | slice 21,781 placed (plus 3,500 taps); top 15,295 placed | place-355eae1 |
 
 ## Status
 
 Closed (issue of the trial netlist): the specification (`doc/interface.rst`, `doc/plan.rst` with `doc/pipeline.rst` and `doc/crossbar.rst`), the design review table, the Murphi models (`make model`), the Python reference model and stash study, the full RTL of both levels, both self-checking testbenches (all runs pass), constraints by mode for both levels, synthesis with clock gates and the Vt plan, the scan swap and stitch, the floorplans, power grids, rule script and placement of both levels, and CI.
 
 Open:
-- Neither level is routed, streamed or signed off. The clock tree, routing, final and view stages are being written; `make signoff` does not yet exist.
+- Neither level is routed, streamed or signed off. The clock tree stage exists; routing, final, view and ECO stages are not yet on main, and `make signoff` does not yet exist.
 - `STASH_DEPTH` is 16: 32 came nearest the planned size but fails the table run on the RTL as Yosys reads it (`signoff/pending`).
-- A link write that waits at the top can land after its buffer was returned and reused (design review row 17).
+- The slice now holds a dequeue whose head still has a link write waiting at the top (design review row 17); the top side of that rule is not yet tested on its own.
+- The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s.
 - Hash seeds cannot separate colliding keys, because the hash is linear (design review row 15).
 - The locked `cells` figures are 52,000 for the slice and 34,000 for the top, twice the specification's 26,000 and 17,000; the size check therefore allows three times the estimate.
 - Hold, skew, IR drop, the clock-layer and reserved-track figures, gate-level simulation, coverage and equivalence have not been run on a routed design.
