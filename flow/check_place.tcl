@@ -15,6 +15,38 @@ utl::teeStringBegin
 read_sdc constraints/$level.sdc
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set sta_text [utl::teeStringEnd]
+# OpenSTA passes no rising edge through an ICG whose enable is tied high, so the registers behind
+# such a gate, and ports that they drive, read as unclocked here although sign-off times them.
+# They are counted and left out.
+set tied_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set enable [[$inst findITerm ENA] getNet]
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+      dict set tied_gates [[$inst findITerm GCLK] getNet] 1
+    }
+  }
+}
+set behind_tied_gate {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [dict exists $tied_gates [$iterm getNet]]} {
+      dict set behind_tied_gate [string map {\\ {}} [$inst getName]] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          foreach bterm [[$output getNet] getBTerms] {
+            dict set behind_tied_gate [$bterm getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+puts "check_place: [dict size $tied_gates] clock gates with a tied-high enable, [dict size $behind_tied_gate] registers and ports behind them"
+
 # In func mode scan_en is held at 0, which switches off the scan inputs' setup checks, so
 # scan-in pins of the stitched flops are listed as unconstrained and are left out here.
 set unconstrained 0
@@ -23,7 +55,8 @@ foreach line [split $sta_text \n] {
     continue
   } elseif {[regexp {^(Warning|Error)} $line]} {
     lappend failures "constraints: $line"
-  } elseif {[regexp {^\s+(\S+)$} $line -> pin] && ![string match */SI $pin]} {
+  } elseif {[regexp {^\s+(\S+)$} $line -> pin] && ![string match */SI $pin]
+      && ![dict exists $behind_tied_gate $pin] && ![dict exists $behind_tied_gate [string range $pin 0 [expr {[string last / $pin] - 1}]]]} {
     incr unconstrained
     if {$unconstrained <= 10} {
       lappend failures "constraints: unconstrained or unclocked $pin"
