@@ -100,3 +100,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - slice 21,781 cells, 3,033 um2, 47.3%; top 15,295 cells, 2,437 um2, 11.4% (78.1% with macros)
      - `place-355eae1 <place-355eae1.rst>`_
+   * - ci-355eae1
+     - ``dqm_slice``
+     - placement
+     - +2.1
+     - 0
+     - 
+     - 
+     - 
+     - 21,781 cells
+     - `ci-355eae1 <ci-355eae1.rst>`_
