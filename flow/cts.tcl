@@ -5,6 +5,12 @@ read_db build/$level/3_place.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set macro_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
 
 # TIMING SETUP
 # Setup is repaired at SS and hold at FF, so both corners are loaded.
@@ -90,20 +96,24 @@ proc arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
-proc mean_register_arrival {clock} {
-  set total 0.0
-  set count 0
+# Arrival at SS and pin of each standard-cell register of a clock, earliest first.
+proc register_arrivals {clock} {
+  set found {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    if {[string match fake* [get_name [[$pin instance] cell]]]} {
+    if {[get_name [[$pin instance] cell]] in $::macro_masters} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
     if {[finite $arrival]} {
-      set total [expr {$total + $arrival}]
-      incr count
+      lappend found [list $arrival $pin]
     }
   }
-  return [expr {$count ? $total / $count : 0.0}]
+  return [lsort -real -index 0 $found]
+}
+
+proc mean_register_arrival {clock} {
+  set arrivals [lmap entry [register_arrivals $clock] {lindex $entry 0}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
 # Nets that a net feeds through tree buffers, so that no SRAM moves behind another gate.
@@ -216,26 +226,10 @@ estimate_parasitics -placement
 # register is moved ahead of the nearest delay buffer above it, or else the leaf gate of the
 # earliest register gets a delay buffer of its own. The trim runs once the SRAMs hang on the tree
 # and again after repair.
-proc register_spread {} {
-  set low 1e30
-  set high -1e30
-  foreach pin [all_registers -clock_pins -edge_triggered] {
-    if {[string match fake* [get_name [[$pin instance] cell]]]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {abs($arrival) > 1e20} {
-      continue
-    }
-    if {$arrival < $low} {
-      set low $arrival
-      set earliest $pin
-    }
-    if {$arrival > $high} {
-      set high $arrival
-      set latest $pin
-    }
-  }
+proc register_spread {clock} {
+  set arrivals [register_arrivals $clock]
+  lassign [lindex $arrivals 0] low earliest
+  lassign [lindex $arrivals end] high latest
   return [list $low $high $earliest $latest]
 }
 
@@ -287,13 +281,13 @@ proc leaf_gate {pin} {
 }
 
 set trim_index 0
-proc trim_tree {} {
+proc trim_tree {clock} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set moved 0
   set added 0
   for {set round 0} {$round < 60} {incr round} {
-    lassign [register_spread] low high earliest latest
+    lassign [register_spread $clock] low high earliest latest
     set improved 0
     foreach change {moved added} {
       if {$change eq "moved"} {
@@ -323,7 +317,7 @@ proc trim_tree {} {
         $buffer setPlacementStatus PLACED
       }
       estimate_parasitics -placement
-      lassign [register_spread] new_low new_high
+      lassign [register_spread $clock] new_low new_high
       if {$new_high - $new_low <= $high - $low} {
         incr $change
         set improved 1
@@ -350,12 +344,14 @@ proc trim_tree {} {
     }
   }
   estimate_parasitics -placement
-  lassign [register_spread] low high
-  puts "cts: $moved branches moved ahead of a delay buffer and $added gates given one,\
+  lassign [register_spread $clock] low high
+  puts "cts: [get_name $clock] $moved branches moved ahead of a delay buffer and $added gates given one,\
     register arrivals at SS [format %.1f $low] to [format %.1f $high] ps"
 }
 
-trim_tree
+foreach clock [all_clocks] {
+  trim_tree $clock
+}
 
 # TREE REPORT
 report_clock_skew
@@ -396,13 +392,16 @@ unset_dont_use $slvt_cells
 repair_timing -setup -repair_tns 100 -max_passes 50
 set_dont_use $slvt_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 set repaired [clock seconds]
 
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
-trim_tree
+foreach clock [all_clocks] {
+  trim_tree $clock
+}
 detailed_placement
 check_placement -verbose
 

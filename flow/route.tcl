@@ -1,0 +1,86 @@
+source flow/common.tcl
+set started [clock seconds]
+
+read_db build/$level/4_cts.odb
+set block [ord::get_db_block]
+
+# TIMING SETUP
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+set MODE func
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+source flow/rules.tcl
+set_dont_use [concat $dont_use_cells $slvt_cells]
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+
+# GLOBAL ROUTE
+# M5 and M6 keep their whole capacity, because the tree above the leaf stage may use only them
+# and the reserved tracks and straps already take a share of M6. With the platform's 0.25 there,
+# the clock trunks over the context SRAMs overflowed. Without -allow_congestion the router stops
+# the stage when overflow is left.
+set lowest_clock_layer [string range [lindex $clock_layers 0] 1 end]
+set_global_routing_layer_adjustment [lindex [split $signal_layers -] 0]-M[expr {$lowest_clock_layer - 1}] 0.20
+set_global_routing_layer_adjustment [join $clock_layers -] 0.0
+global_route \
+  -congestion_iterations 20 \
+  -congestion_report_file build/$level/5_congestion.rpt \
+  -verbose
+estimate_parasitics -global_routing
+source flow/clock_slack.tcl
+report_clock_slack groute
+set routed [clock seconds]
+
+# REPAIR WITH ROUTED PARASITICS
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/$level/5_congestion.rpt
+
+estimate_parasitics -global_routing
+unset_dont_use $slvt_cells
+repair_timing -setup -repair_tns 100 -max_passes 50
+set_dont_use $slvt_cells
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/$level/5_congestion.rpt
+
+# Detailed routing starts only with setup within reach.
+estimate_parasitics -global_routing
+report_clock_slack repaired
+report_worst_slack -min
+set worst [worst_slack -max]
+if {$worst < -60} {
+  error "route: setup slack [format %.1f $worst] ps at global route, more than 60 ps short"
+}
+set repaired [clock seconds]
+
+# ANTENNAS
+repair_antennas
+check_antennas
+
+# DETAILED ROUTE
+# The router's result depends on its thread count, so the count is fixed here.
+set_thread_count 4
+detailed_route \
+  -droute_end_iter 64 \
+  -output_drc build/$level/5_route_drc.rpt \
+  -verbose 1
+check_antennas
+
+# REPORTS
+set channel [open build/$level/5_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "route: $violations violations left by the detailed router"
+puts "route: global route [expr {$routed - $started}] s, repair [expr {$repaired - $routed}] s,\
+  detailed route [expr {[clock seconds] - $repaired}] s"
+
+write_db build/$level/5_route.odb

@@ -1,0 +1,135 @@
+source flow/common.tcl
+
+# SOURCE DATABASE
+# The hand-off comes from the ECO database once there is one.
+set stage 6_final
+if {[file exists build/$level/7_eco.odb]} {
+  set stage 7_eco
+}
+read_db build/$level/$stage.odb
+set block [ord::get_db_block]
+set views build/views/$level
+file mkdir $views
+puts "views: $level from $stage"
+
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set role [dict get {SS slow TT typical FF fast} $corner]
+foreach lib $libs($role) {
+  read_liberty $lib
+}
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+
+# SDC BY MODE
+# Each mode's constraints are written as the timer holds them, with the port delays already
+# placed at the registers' mean arrival, so the copy needs neither the mode switch nor
+# /opt/signoff/sdc.tcl.
+if {[info exists ::env(MODE)]} {
+  set MODE $::env(MODE)
+  read_sdc constraints/$level.sdc
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_sdc -no_timestamp $views/${level}_$MODE.sdc
+  exit
+}
+
+# TIMING MODEL
+# One corner a session, because with several corners loaded every view gets the slow
+# clock-to-output. The SDC is read without its driving cells, which write_timing_model would
+# otherwise count into every arc.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+set MODE func
+read_sdc constraints/$level.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
+
+# ASAP7 has one set of extraction rules, so the three SPEF files carry the same RC.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views/${level}_$corner.spef
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+if {$corner ne "SS"} {
+  exit
+}
+
+# NETLIST AND GDS
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $views/$level.v
+file copy -force build/$level/$stage.gds $views/$level.gds
+
+# LEF
+# Every used layer is covered, except along the tracks that this level reserves for the level
+# above, which stay open so that the integrator's router sees exactly those.
+source flow/rules.tcl
+set lef $views/$level.lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+set dbu [$block getDbUnitsPerMicron]
+set layer [$tech findLayer $reserved_layer]
+set clearance [expr {[$layer getPitch] - [$layer getWidth] / 2}]
+set corridors {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $layer} {
+    continue
+  }
+  if {$horizontal} {
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  lappend corridors [list [expr {$middle - $clearance}] [expr {$middle + $clearance}]]
+}
+set corridors [lsort -integer -index 0 $corridors]
+
+set die [$block getDieArea]
+set across [expr {$horizontal ? [list [$die xMin] [$die xMax]] : [list [$die yMin] [$die yMax]]}]
+set along [expr {$horizontal ? [list [$die yMin] [$die yMax]] : [list [$die xMin] [$die xMax]]}]
+set bands {}
+set start [lindex $along 0]
+foreach corridor $corridors {
+  lassign $corridor low high
+  if {$low > $start} {
+    lappend bands [list $start $low]
+  }
+  set start $high
+}
+if {$start < [lindex $along 1]} {
+  lappend bands [list $start [lindex $along 1]]
+}
+set rects {}
+foreach band $bands {
+  lassign $band low high
+  if {$horizontal} {
+    set box [list [lindex $across 0] $low [lindex $across 1] $high]
+  } else {
+    set box [list $low [lindex $across 0] $high [lindex $across 1]]
+  }
+  lappend rects [format "      RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $box {expr {$value / double($dbu)}}]]
+}
+
+set channel [open $lef]
+set text [read $channel]
+close $channel
+set start [string first "\n  OBS\n" $text]
+set head [string range $text 0 $start]
+set obstructions [string range $text [expr {$start + 1}] end]
+if {$start < 0 || ![regsub "(\n\\s*LAYER $reserved_layer ;\n)(\\s*RECT\[^\n\]*\n)+" $obstructions \
+      "\\1[join $rects \n]\n" obstructions]} {
+  error "views: no $reserved_layer obstruction in $lef"
+}
+set channel [open $lef w]
+puts -nonewline $channel $head$obstructions
+close $channel
+puts "views: $reserved_layer left open along [llength $corridors] reserved tracks"
