@@ -33,7 +33,7 @@ Figures name the run that made them (records in `runs/`); runs `ci-*` and `place
 Closed (issue of the trial netlist): the specification (`doc/interface.rst`, `doc/plan.rst` with `doc/pipeline.rst` and `doc/crossbar.rst`), the design review table, the Murphi models (`make model`), the Python reference model and stash study, the full RTL of both levels, both self-checking testbenches (all runs pass), constraints by mode for both levels, synthesis with clock gates and the Vt plan, the scan swap and stitch, the floorplans, power grids, rule script and placement of both levels, and CI.
 
 Open:
-- Neither level is routed, streamed or signed off. The clock tree stage exists; routing, final, view and ECO stages are not yet on main, and `make signoff` does not yet exist.
+- Neither level is routed, streamed or signed off. The clock tree, route, final, GDS, view and ECO stage scripts are on main but none has yet taken a level to GDS, and `make signoff` does not yet exist.
 - `STASH_DEPTH` is 16: 32 came nearest the planned size but fails the table run on the RTL as Yosys reads it (`signoff/pending`).
 - The slice now holds a dequeue whose head still has a link write waiting at the top (design review row 17); the top side of that rule is not yet tested on its own.
 - The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s.
