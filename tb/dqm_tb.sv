@@ -997,6 +997,7 @@ module dqm_tb;
     int list [$];
     bit used [NUM_TAGS];
     int entry_of [NUM_TAGS];
+    bit placed [int];
     logic [31:0] entry;
     walks_seen[s]++;
     for (int i = 0; i < NUM_TAGS; i++) begin
@@ -1010,10 +1011,10 @@ module dqm_tb;
       entry_of[walk_tag[s][i]] = i;
     end
 
-    // queues released unseen
+    // Queues released unseen. Cells taken after the walk ended do not keep the old queue alive.
     for (int i = 0; i < NUM_TAGS; i++) begin
       f = tag_owner[s][i];
-      if (f >= 0 && flow_cells[f].size() == 0) begin
+      if (f >= 0 && !holds_walked_cell(f)) begin
         bit returned_in_walk;
         returned_in_walk = 1'b0;
         foreach (walk_returned[s][j]) begin
@@ -1028,74 +1029,88 @@ module dqm_tb;
       end
     end
 
-    // one state per held flow
-    foreach (flow_index[k]) begin
-      f = flow_index[k];
-      if (flow_slice[f] != s) begin
-        continue;
-      end
-      list.delete();
-      foreach (walk_returned[s][j]) begin
-        if (cell_flow[walk_returned[s][j]] == f) begin
-          list.push_back(walk_returned[s][j]);
+    // One state per held flow. A flow whose tag is reported with its generation and class keeps it. The others, whose
+    // queue was released unseen and started again, are matched in a second pass to the tags left, by count, class and
+    // head cell.
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (flow_index[k]) begin
+        f = flow_index[k];
+        if (flow_slice[f] != s || placed.exists(f)) begin
+          continue;
         end
-      end
-      foreach (flow_cells[f][j]) begin
-        if (!cell_after_walk[flow_cells[f][j]]) begin
-          list.push_back(flow_cells[f][j]);
+        list.delete();
+        foreach (walk_returned[s][j]) begin
+          if (cell_flow[walk_returned[s][j]] == f) begin
+            list.push_back(walk_returned[s][j]);
+          end
         end
-      end
-      if (list.size() == 0) begin
-        continue;
-      end
-      t = -1;
-      if (flow_live[f] && entry_of[flow_tag[f]] >= 0 && !used[flow_tag[f]]) begin
-        t = flow_tag[f];
-      end else if (!flow_live[f]) begin
-        for (int i = 0; i < NUM_TAGS; i++) begin
-          if (entry_of[i] >= 0 && !used[i] && tag_owner[s][i] < 0) begin
-            if (int'(walk_entry[s][entry_of[i]][26:12]) == list.size() &&
-                walk_entry[s][entry_of[i]][29:27] == cell_class[list[0]]) begin
-              t = i;
-              break;
+        foreach (flow_cells[f][j]) begin
+          if (!cell_after_walk[flow_cells[f][j]]) begin
+            list.push_back(flow_cells[f][j]);
+          end
+        end
+        if (list.size() == 0) begin
+          continue;
+        end
+        t = -1;
+        if (pass == 0) begin
+          entry = (flow_live[f] && entry_of[flow_tag[f]] >= 0) ? walk_entry[s][entry_of[flow_tag[f]]] : '0;
+          if (flow_live[f] && entry_of[flow_tag[f]] >= 0 && !used[flow_tag[f]] && int'(entry[31:30]) == flow_gen[f] &&
+              entry[29:27] == flow_class[f]) begin
+            t = flow_tag[f];
+          end else begin
+            continue;
+          end
+        end else begin
+          c = list[0];
+          for (int i = 0; i < NUM_TAGS; i++) begin
+            if (entry_of[i] >= 0 && !used[i]) begin
+              entry = walk_entry[s][entry_of[i]];
+              if (int'(entry[26:12]) == list.size() && entry[29:27] == cell_class[c] && entry[11:5] == cell_bytes[c] &&
+                  entry[4] == cell_eop[c]) begin
+                t = i;
+                break;
+              end
             end
           end
         end
-      end
-      if (t < 0) begin
-        fail($sformatf("state walk gave no notification for flow %h with %0d cells", flow_key[f], list.size()));
-      end
-      entry = walk_entry[s][entry_of[t]];
-      used[t] = 1'b1;
-      expected = list.size();
-      if (int'(entry[26:12]) != expected) begin
-        fail($sformatf("state walk: tag %0d count %0d, bench holds %0d cells", t, entry[26:12], expected));
-      end
-      if (entry[29:27] != flow_class[f]) begin
-        fail($sformatf("state walk: tag %0d class %0d, flow has class %0d", t, entry[29:27], flow_class[f]));
-      end
-      c = list[0];
-      if (entry[11:5] != cell_bytes[c] || entry[4] != cell_eop[c]) begin
-        fail($sformatf("state walk: tag %0d head bytes %0d eop %0d, head cell has %0d and %0d", t, entry[11:5], entry[4],
-                       cell_bytes[c], cell_eop[c]));
-      end
-      if (flow_live[f] && int'(entry[31:30]) != flow_gen[f]) begin
-        fail($sformatf("state walk: tag %0d generation %0d, queue has %0d", t, entry[31:30], flow_gen[f]));
-      end
-      if (!flow_live[f]) begin
-        tag_owner[s][t] = f;
-        flow_live[f] = 1'b1;
-        flow_tag[f] = t;
-      end
-      flow_gen[f] = int'(entry[31:30]);
-      tag_gen[s][t] = flow_gen[f];
-      flow_broken[f] = 1'b0;
-      flow_queue[f] = list;
-      flow_count[f] = expected;
-      foreach (list[j]) begin
-        if (cell_state[list[j]] == WAITING) begin
-          cell_state[list[j]] = QUEUED;
-          remove_waiting(s, list[j]);
+        if (t < 0) begin
+          fail($sformatf("state walk gave no notification for flow %h with %0d cells", flow_key[f], list.size()));
+        end
+        placed[f] = 1'b1;
+        entry = walk_entry[s][entry_of[t]];
+        used[t] = 1'b1;
+        expected = list.size();
+        if (int'(entry[26:12]) != expected) begin
+          fail($sformatf("state walk: tag %0d count %0d, bench holds %0d cells", t, entry[26:12], expected));
+        end
+        if (entry[29:27] != ((pass == 0) ? flow_class[f] : cell_class[list[0]])) begin
+          fail($sformatf("state walk: tag %0d class %0d, flow %h expects another", t, entry[29:27], flow_key[f]));
+        end
+        c = list[0];
+        if (entry[11:5] != cell_bytes[c] || entry[4] != cell_eop[c]) begin
+          fail($sformatf("state walk: tag %0d head bytes %0d eop %0d, head cell has %0d and %0d", t, entry[11:5], entry[4],
+                         cell_bytes[c], cell_eop[c]));
+        end
+        if (pass == 1) begin
+          if (flow_live[f] && tag_owner[s][flow_tag[f]] == f) begin
+            tag_owner[s][flow_tag[f]] = -1;
+          end
+          tag_owner[s][t] = f;
+          flow_live[f] = 1'b1;
+          flow_tag[f] = t;
+          flow_class[f] = entry[29:27];
+        end
+        flow_gen[f] = int'(entry[31:30]);
+        tag_gen[s][t] = flow_gen[f];
+        flow_broken[f] = 1'b0;
+        flow_queue[f] = list;
+        flow_count[f] = expected;
+        foreach (list[j]) begin
+          if (cell_state[list[j]] == WAITING) begin
+            cell_state[list[j]] = QUEUED;
+            remove_waiting(s, list[j]);
+          end
         end
       end
     end
@@ -1137,6 +1152,15 @@ module dqm_tb;
       end
     end
     view[s] = RUNNING;
+  endfunction
+
+  function automatic bit holds_walked_cell(input int f);
+    foreach (flow_cells[f][j]) begin
+      if (!cell_after_walk[flow_cells[f][j]]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic bit cell_in_queue(input int c);
