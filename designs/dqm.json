@@ -75,8 +75,8 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=onecell +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4",
+      "+test=random +seed=3 +rounds=2",
+      "+test=reuse +seed=4",
       "+test=ecc +seed=5",
       "+test=config +seed=6",
       "+test=core_reset +seed=7",

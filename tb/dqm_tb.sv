@@ -416,6 +416,22 @@ module dqm_tb;
     buffer_in_use[take_buffer] = 1'b1;
   endfunction
 
+  // The buffer block hands out a buffer that has just come back, as it may.
+  function automatic void take_given_buffer(input logic [13:0] addr);
+    int bank;
+    bank = int'(addr[2:0]);
+    if (buffer_in_use[addr]) begin
+      fail($sformatf("bench wanted buffer %h again while it is still out", addr));
+    end
+    for (int i = 0; i < free_buffers[bank].size(); i++) begin
+      if (free_buffers[bank][i] == int'(addr)) begin
+        free_buffers[bank].delete(i);
+        break;
+      end
+    end
+    buffer_in_use[addr] = 1'b1;
+  endfunction
+
   function automatic void give_back(input logic [13:0] addr);
     if (!buffer_in_use[addr]) begin
       fail($sformatf("buffer %h came back but was not handed out", addr));
@@ -1768,22 +1784,31 @@ module dqm_tb;
     generate_traffic = 1'b0;
   endtask
 
+  // Each round draws its own settings.
   task automatic test_random();
     int flows;
-    flows = 4 + int'(random_below(24));
-    descriptor_gap_percent = int'(random_below(30));
-    command_gap_percent = int'(random_below(30));
-    onecell_percent = int'(random_below(40));
-    stale_percent = 4;
-    $display("random: %0d flows a slice, gaps %0d%% %0d%%, one-cell %0d%%", flows, descriptor_gap_percent, command_gap_percent,
-             onecell_percent);
-    start_traffic(flows);
-    for (int phase = 0; phase < 6; phase++) begin
-      dequeue_policy = (phase == 2) ? HOLD : ANY;
-      wait_cycles(700);
+    int rounds;
+    rounds = 1;
+    void'($value$plusargs("rounds=%d", rounds));
+    for (int round = 0; round < rounds; round++) begin
+      if (round > 0) begin
+        drain("random round");
+      end
+      flows = 4 + int'(random_below(24));
+      descriptor_gap_percent = int'(random_below(30));
+      command_gap_percent = int'(random_below(30));
+      onecell_percent = int'(random_below(40));
+      stale_percent = 4;
+      $display("random: %0d flows a slice, gaps %0d%% %0d%%, one-cell %0d%%", flows, descriptor_gap_percent, command_gap_percent,
+               onecell_percent);
+      start_traffic(flows);
+      for (int phase = 0; phase < 6; phase++) begin
+        dequeue_policy = (phase == 2) ? HOLD : ANY;
+        wait_cycles(700);
+      end
+      stale_percent = 0;
+      generate_traffic = 1'b0;
     end
-    stale_percent = 0;
-    generate_traffic = 1'b0;
   endtask
 
   task automatic arm_fault(input logic [13:0] addr, input logic [38:0] flip);
@@ -2495,6 +2520,87 @@ module dqm_tb;
     generate_traffic = 1'b0;
   endtask
 
+  // Slices 1 to 3 drain queues held in bank 0, so bank 0 reads in every cycle and takes no write. Slice 0 dequeues
+  // cell A while the write of A's entry (B behind A) is at the top, and A goes straight to slice 1 as the fourth cell
+  // of flow G, with C behind it. Round 0 puts slice 1 ahead of slice 0 in bank 0's write rotation, so a write of
+  // slice 0 that lands after A left would leave B in the entry, and G would run on into slice 0's buffers.
+  task automatic test_reuse();
+    localparam int BACKLOG = 48;
+    logic [38:0] backlog [NS];
+    logic [38:0] primer;
+    logic [38:0] flow_f;
+    logic [38:0] flow_g;
+    logic [13:0] cell_a;
+    int f;
+    int waited;
+    longint command_cycle;
+    for (int round = 0; round < 2; round++) begin
+
+      // backlogs in bank 0, and G's first three cells elsewhere
+      for (int s = 1; s < NS; s++) begin
+        backlog[s] = random_key();
+        for (int i = 0; i < BACKLOG; i++) begin
+          send(s, backlog[s], key_class(backlog[s]), 0);
+        end
+      end
+      flow_g = random_key();
+      for (int i = 0; i < 3; i++) begin
+        send(1, flow_g, key_class(flow_g), 3 + i);
+      end
+      wait_settled("backlogs in bank 0");
+
+      // A lone write to bank 0 moves its write rotation to the slice after the writer.
+      primer = random_key();
+      send(round, primer, key_class(primer), 0);
+      send(round, primer, key_class(primer), 0);
+      wait_settled("write rotation of bank 0");
+
+      // back-to-back dequeues of the backlogs
+      for (int s = 1; s < NS; s++) begin
+        f = find_flow(s, backlog[s]);
+        for (int i = 0; i < BACKLOG; i++) begin
+          force_command(s, flow_tag[f], flow_gen[f], 1'b0);
+        end
+      end
+      wait_cycles(40);
+
+      // F holds A, and B joins
+      flow_f = random_key();
+      cell_a = take_buffer(0);
+      descriptor_fifo[0].push_back(descriptor(flow_f, cell_a, key_class(flow_f), random_bytes(), 1'b0));
+      send(0, flow_f, key_class(flow_f), 7);
+      f = -1;
+      waited = 0;
+      while (f < 0 || flow_count[f] < 2) begin
+        @(posedge clk);
+        f = find_flow(0, flow_f);
+        waited++;
+        if (waited > 200) begin
+          fail("reuse: cells A and B of flow F were not both queued");
+        end
+      end
+      wait_cycles(3);
+      force_command(0, flow_tag[f], flow_gen[f], 1'b0);
+      command_cycle = cycle;
+
+      // A to slice 1 as soon as it is back
+      waited = 0;
+      while (buffer_in_use[cell_a]) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 1000) begin
+          fail($sformatf("reuse: buffer %h never left slice 0", cell_a));
+        end
+      end
+      $display("reuse round %0d: buffer %h left slice 0 %0d cycles after its command", round, cell_a, cycle - command_cycle);
+      take_given_buffer(cell_a);
+      descriptor_fifo[1].push_back(descriptor(flow_g, cell_a, key_class(flow_g), random_bytes(), 1'(random_below(2))));
+      send(1, flow_g, key_class(flow_g), 6);
+      wait_settled("reuse of A in slice 1");
+      drain("reuse");
+    end
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2521,6 +2627,7 @@ module dqm_tb;
       "table": test_table();
       "pool": test_pool();
       "contention": test_contention();
+      "reuse": test_reuse();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
