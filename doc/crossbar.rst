@@ -59,6 +59,18 @@ A read returns the data of every write to its address that was acknowledged befo
 A write is in its bank from the clock edge before its acknowledge, and a read is applied at the end of its grant cycle, which is never earlier than its request cycle.
 The slice forwards from its own unacknowledged writes.
 
+A read that waits behind its slice's older read is not yet a bid at its bank, so a write from another slice can be applied there ahead of it.
+The waiting read can be for a buffer that has just left on the ``deq`` port, whose next use writes the same entry.
+Only timing keeps that write behind the read.
+
+* The older read is granted within four cycles, so the waiting read becomes a bid at most four cycles after its request, and from then on no write is applied at its bank ahead of it.
+* The buffer leaves at least one cycle after its read was requested.
+  A new owner takes it and a second cell at least three cycles apart, and that cell's write leaves the slice five cycles after it was taken.
+  The write therefore reaches the top at least nine cycles after the read request.
+
+The link Murphi model takes this as an assumption and fails without it (see the note on the Murphi models).
+No testbench checks the margin itself.
+
 Returns
 -------
 

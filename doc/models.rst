@@ -17,7 +17,7 @@ The logs are in ``build/model_murphi``.
 A model fails on a broken property, an assertion, a message that its receiver does not expect, a ``cover`` that is never reached, or the time limit.
 We use the Debian package ``rumur`` 2025.02.02, and ``make model`` is not part of CI.
 
-.. list-table:: Results of ``make model`` (4 threads, on the shared 15-core machine under load)
+.. list-table:: Results of the models (the shared 15-core machine under load)
    :header-rows: 1
 
    * - model
@@ -27,16 +27,16 @@ We use the Debian package ``rumur`` 2025.02.02, and ``make model`` is not part o
      - time
      - result
    * - link
-     - 128 bits
-     - 7,202,665
-     - 38,873,528
-     - 86 s
+     - 136 bits
+     - 17,150,645
+     - 86,337,420
+     - 251 s on 3 threads
      - no error, every cover reached
    * - pipeline
      - 340 bits
      - 394,545
      - 12,583,554
-     - 97 s
+     - 97 s on 4 threads
      - no error, every cover reached
 
 Both models use scalarsets with rumur's default symmetry reduction, so the counts are of states up to renaming of slices, read ids, flows and buffers.
@@ -50,7 +50,7 @@ Messages move between independent rules with no timing, so every order of arriva
 * A buffer is taken by one slice at a time (the buffer block's rule), gets one link write when a successor joins it, may get one chase read, and is returned on the ``deq`` port.
   The data of a write is the epoch of the buffer's current use, so a write left over from an earlier use shows as wrong data.
 * Each slice holds its unacknowledged writes, sends them in order within its credits, and forwards the youngest matching one to a chase read.
-  It has two read ids.
+  It has two read ids, and the top applies its reads in request order, so a read that waits behind the slice's older read is not a bid at its bank.
 * The top has a write queue per slice, and per bank an arbiter that grants reads before writes and rotates among slices, with one pointer per bank.
   A fresh write goes straight to its bank only when the slice's queue is empty and no other request is at the bank.
 * Returns and acknowledgements are messages to the slice.
@@ -64,9 +64,14 @@ The properties are these.
 * In every state with work outstanding, one of the steps that retire work (send, grant, return, acknowledge) can be taken (deadlock).
   Each such step shrinks the outstanding work, so every state can drain.
 
-The model leaves out the SEC-DED code and errors, the return mux and all cycle timing.
+The model leaves out the SEC-DED code and errors, the return mux and all cycle timing but one rule.
+A write from a newer use of a buffer is not sent to the top while a read of its entry from an older use waits behind another read of its slice.
+The crossbar does not order these two, and only timing keeps the write behind the read (the derivation is in the crossbar note).
+Without the rule the model finds counterexample L3.
 It has two credits, not four, and with two buffers a slice never has more writes than that, so the credit stall itself is checked only in the pipeline model.
-It lets a slice's two reads be granted in either order, where the crossbar applies them in request order, which only adds orders to the ones checked.
+A buffer returns only once every write to its entry is acknowledged, where the RTL cancels a write that has not left the slice and waits only for sent ones.
+A cancelled write never reaches the top.
+A version that cancelled unsent writes did not finish in five minutes with two read ids (over 66 million states, with the queue still growing), and passed with one read id (933,421 states in 10 s), both with reads in any order.
 It keeps one rotation pointer per bank, where the crossbar has one for reads and one for writes.
 Either form lets either slice's write go first, depending on the earlier grants, but a run with two pointers did not finish within five minutes, so the crossbar's own form is not checked.
 
@@ -144,7 +149,7 @@ Decisions
    * - 3
      - No link write of a buffer's entry may reach its bank after that buffer has left on the ``deq`` port. The model holds the buffer's ``CELL`` until every such write is acknowledged.
      - Counterexample L2.
-     - Open. The slice cancels writes that are not yet sent, but a sent write that waits at the top can still land late.
+     - As built. The slice cancels writes that are not yet sent and holds the dequeue while a sent one is unacknowledged (design review row 17).
    * - 4
      - Reads before writes at a bank is needed for correctness, not only for speed.
      - A buffer can leave while its own chase read waits at the top, and a later write from its next owner must not pass that read (change 3 in the table of checks).
@@ -173,6 +178,10 @@ Decisions
      - A command for a tag that is free at the start of the slot gives ``EMPTY`` even when the slot's enqueue allocates that tag, and a one-cell queue is released only if no cell of its flow joins in the slot.
      - Confirms the interface specification (changes 13 and 14).
      - As built.
+   * - 11
+     - A read that waits behind its slice's older read must be a bid at its bank before the next use of its buffer can send a write of that entry.
+     - Counterexample L3.
+     - Holds by timing, with five cycles to spare (crossbar note). Nothing in the RTL enforces it.
 
 Counterexamples
 ---------------
@@ -201,7 +210,18 @@ L2, a late write from the buffer's previous slice
   6. Slice 0's chase read of A, requested after its acknowledgement, returns B, a buffer of slice 1's queue.
 
   A's ``CELL`` must leave only after the write of entry A is acknowledged, or that write must never reach the bank.
-  A testbench can replay this with the link bank model holding bank(A) busy with reads from the other two slices.
+  ``dqm_tb +test=reuse`` replays it with reads of the other slices keeping bank(A) busy.
+
+L3, a write that passes a read held behind its slice's older read
+  Found once the model applied a slice's reads in request order, without the timing rule above.
+
+  1. Slice 1 holds buffers A and B in two banks, both with their successors written.
+  2. It requests the chase read of B, which waits at bank(B), and then the read of A, which waits behind it.
+  3. A leaves on ``deq1_*``, and the buffer block gives it to slice 0, where a cell joins behind it.
+  4. Slice 0 sends the write of entry A. No read bids at bank(A), so the write goes straight in.
+  5. The read of B is granted, then the read of A, which returns slice 0's entry.
+
+  In the design step 4 comes at least nine cycles after the read of A was requested, and that read is a bid at bank(A) four cycles after its request at the latest.
 
 P1, a link write with no credit
   1. Cells 1 to 6 of one flow come in six consecutive slots.
@@ -231,6 +251,7 @@ Checks seen to fail
 
 Every check was seen to fail on a changed copy of its model, run the same way.
 The changed copies are not kept.
+Changes 2 and 18 were run on the link model as it now stands (change 2 failed after 49 states). The others were run before the link model applied reads in request order.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +346,11 @@ The changed copies are not kept.
      - pipeline
      - tag given to two flows
      - 68
+   * - 18
+     - a newer use's write sent while an older read of its entry waits behind another read
+     - link
+     - read older than the slice's own acknowledged write
+     - 19,428
 
 Two changes did not fail, and we record them as limits of the pipeline model.
 

@@ -28,6 +28,7 @@ type
   read_t: record
     busy: boolean;
     waiting: boolean;     -- the request is at the top, not yet granted
+    behind: boolean;      -- waiting behind the slice's older read, so not yet a bid at its bank
     address: address_t;
     expected: epoch_t;
     forwarded: boolean;
@@ -64,10 +65,11 @@ begin
   return a % BANK_COUNT;
 end;
 
+-- Only a slice's oldest waiting read bids, because the crossbar applies a slice's reads in request order.
 function read_waiting_at(s: slice_t; b: bank_t): boolean;
 begin
   return exists i: read_id_t do
-    reads[s][i].busy & reads[s][i].waiting & bank_of(reads[s][i].address) = b
+    reads[s][i].busy & reads[s][i].waiting & !reads[s][i].behind & bank_of(reads[s][i].address) = b
   end;
 end;
 
@@ -93,6 +95,24 @@ begin
       (isundefined(last_grant[b]) | last_grant[b] != s |
        !(exists t: slice_t do t != s & write_waiting_at(t, b) end));
   end;
+end;
+
+-- A write from a newer use of a buffer never reaches the top while a read of its entry from an older use waits behind
+-- another read of that slice. The crossbar does not order the two, so this rests on timing. Such a read becomes a bid
+-- at most four cycles after its request, and the newer use sends its write at least nine cycles after it.
+function write_may_leave(s: slice_t): boolean;
+var a: address_t;
+begin
+  if !(sent_count[s] < CREDITS & sent_count[s] < write_count[s]) then
+    return false;
+  end;
+  a := writes[s][sent_count[s]].address;
+  return !(exists t: slice_t do
+    exists r: read_id_t do
+      reads[t][r].busy & reads[t][r].waiting & reads[t][r].behind & reads[t][r].address = a &
+      reads[t][r].expected != writes[s][sent_count[s]].data
+    end
+  end);
 end;
 
 -- The oldest acks[s] writes are committed and wait for their acks, so an in-order commit takes the write after them.
@@ -166,7 +186,8 @@ ruleset s: slice_t; a: address_t do
     use[a] := WRITTEN;
   end;
 
-  -- A buffer leaves on the deq port only after every write to its own entry is acknowledged.
+  -- A buffer leaves on the deq port only after every write to its own entry is acknowledged. The RTL cancels a write
+  -- that has not left the slice instead of waiting for it, and a cancelled write never reaches the top.
   rule "return buffer"
     use[a] != FREE & owner[a] = s &
     !(exists i: write_index_t do i < write_count[s] & writes[s][i].address = a end)
@@ -187,6 +208,7 @@ ruleset s: slice_t; a: address_t; r: read_id_t do
   begin
     reads[s][r].busy := true;
     reads[s][r].waiting := true;
+    reads[s][r].behind := exists i: read_id_t do i != r & reads[s][i].busy & reads[s][i].waiting end;
     reads[s][r].address := a;
     reads[s][r].expected := epoch[a];
     reads[s][r].forwarded := false;
@@ -210,7 +232,7 @@ end;
 ruleset s: slice_t do
 
   rule "send write"
-    sent_count[s] < CREDITS & sent_count[s] < write_count[s]
+    write_may_leave(s)
   ==>
   var i: write_index_t;
     a: address_t;
@@ -274,6 +296,7 @@ ruleset s: slice_t; r: read_id_t do
     returns[s][r] := false;
     reads[s][r].busy := false;
     undefine reads[s][r].waiting;
+    undefine reads[s][r].behind;
     undefine reads[s][r].address;
     undefine reads[s][r].expected;
     undefine reads[s][r].forwarded;
@@ -286,7 +309,7 @@ end;
 ruleset b: bank_t; s: slice_t; r: read_id_t do
 
   rule "grant read"
-    reads[s][r].busy & reads[s][r].waiting & bank_of(reads[s][r].address) = b &
+    reads[s][r].busy & reads[s][r].waiting & !reads[s][r].behind & bank_of(reads[s][r].address) = b &
     rotation_winner(s, b, true)
   ==>
   var a: address_t;
@@ -302,7 +325,13 @@ ruleset b: bank_t; s: slice_t; r: read_id_t do
     end;
     returns[s][r] := true;
     reads[s][r].waiting := false;
+    undefine reads[s][r].behind;
     undefine reads[s][r].forwarded;
+    for i: read_id_t do
+      if i != r & reads[s][i].busy & reads[s][i].waiting then
+        reads[s][i].behind := false;
+      end;
+    end;
     last_grant[b] := s;
   end;
 
@@ -347,11 +376,11 @@ invariant "queue within credits"
 invariant "no deadlock"
   quiet() |
   (exists s: slice_t do
-     (sent_count[s] < CREDITS & sent_count[s] < write_count[s]) |
+     write_may_leave(s) |
      acks[s] > 0 |
      (exists r: read_id_t do
         returns[s][r] |
-        (reads[s][r].busy & reads[s][r].waiting &
+        (reads[s][r].busy & reads[s][r].waiting & !reads[s][r].behind &
          rotation_winner(s, bank_of(reads[s][r].address), true))
       end) |
      (exists b: bank_t do
@@ -376,4 +405,9 @@ cover "a buffer moves on while its chase read waits"
       reads[s][r].busy & reads[s][r].waiting &
       (use[reads[s][r].address] = FREE | owner[reads[s][r].address] != s)
     end
+  end;
+
+cover "a read waits behind its slice's older read"
+  exists s: slice_t do
+    exists r: read_id_t do reads[s][r].busy & reads[s][r].waiting & reads[s][r].behind end
   end;
