@@ -114,3 +114,8 @@ Where no test or run exists yet, the row says "not yet covered".
      - minor
      - Part of row 15. The benches check ``APPLIED`` and ``REFUSED`` and correct traffic after a seed write, not the seed's effect.
      - ``dqm_slice_tb +test=config``
+   * - 20
+     - From a second review of the plan. Slices 1 to 3 drain long queues held in bank 0, so bank 0 reads in every cycle and takes no write. In slice 0 the write of A's entry (B behind A) waits at the top, slice 0 dequeues A from its context, and the buffer block gives A to slice 1, where C joins behind it. If bank 0's write rotation then serves slice 1 first, the entry ends up holding B, and slice 1's queue runs on into slice 0's buffers. This is the fault of row 17, reached from the top's ports.
+     - serious
+     - None needed. The rule of row 17 already holds it: A leaves as ``CELL`` only after the write of its entry is acknowledged, about 90 cycles after its command in this case.
+     - ``dqm_tb +test=reuse`` (both orders of bank 0's write rotation). With the stall on a sent write taken out of ``dqm_link_write`` it fails in every one of 30 seeds, where slice 1 returns slice 0's buffer B as ``CELL``. ``make model`` (the link model, change 2 in its table of checks).

@@ -201,6 +201,7 @@ Every accepted descriptor gives either one enqueue report on the notification la
 Every dequeue command gives exactly one ``CELL``, ``EMPTY`` or ``LOST`` result.
 A dropped cell's buffer returns on the ``deq`` port, so the buffer block never loses a buffer to a drop.
 The buffer block must never present a buffer address that is still queued in any slice; the block does not check this, and two queues would then be cross-linked.
+A buffer may be presented again, to any slice, as soon as it has left as ``CELL``.
 
 Scheduler ports (north edge)
 ----------------------------
@@ -358,6 +359,8 @@ Requests that meet
      - the dequeue returns the cells in order; a link entry is never read older than the slice's own earlier write to it
    * - back-to-back dequeues of one queue, with its buffers spread over the banks
      - one ``CELL`` a slot as long as the queue holds cells
+   * - a buffer that leaves one slice as ``CELL`` and is presented at once to another slice, while the write of its link entry from its old queue still waits at a bank that other slices keep reading
+     - the old write is committed before the ``CELL`` leaves, so the entry holds only what the new queue writes; the dequeue waits meanwhile, as long as the reads go on
    * - a seed write while any queue is allocated
      - ``REFUSED``; nothing changes
    * - a seed write with no queue allocated

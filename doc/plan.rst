@@ -686,7 +686,7 @@ Verification plan
    * - ``dqm_tb +test=onecell``
      - one-cell flows at full rate, failing below 295 Mcells/s
    * - ``dqm_tb +test=random``
-     - random traffic with stale commands
+     - random traffic with stale commands, with settings drawn again for each round (``+rounds=N``)
    * - ``dqm_tb +test=ecc``
      - single-bit and double-bit link errors injected through the SRAM model
    * - ``dqm_tb +test=config``
@@ -697,3 +697,5 @@ Verification plan
      - scheduler reset in mid-traffic, after which every buffer must come back
    * - ``dqm_tb +test=idle_resets``
      - each reset alone and both together with no traffic, and the first transfer after each
+   * - ``dqm_tb +test=reuse``
+     - A buffer leaves one slice while the write of its link entry waits behind other slices' reads, and is handed at once to another slice, under both orders of the bank's write rotation.
