@@ -1929,6 +1929,44 @@ module dqm_tb;
         fail($sformatf("slice %0d: single-bit errors during traffic gave LOST", s2));
       end
     end
+
+    // Every check bit in every bank. Slice s reads one corrupted entry in bank s or s+4 and its other entries in the
+    // bank across, so the corrupted word is the last that its bank returns, and the count must then stand still.
+    for (int round = 0; round < 14; round++) begin
+      for (int s2 = 0; s2 < NS; s2++) begin
+        keys[s2] = random_key();
+        lost_before_slice[s2] = count_lost[s2];
+        for (int i = 0; i < 8; i++) begin
+          send(s2, keys[s2], key_class(keys[s2]), (i == 4) ? s2 + 4 * (round / 7) : s2 + 4 * (1 - round / 7));
+        end
+      end
+      wait_settled("queues for the check-bit errors");
+      for (int s2 = 0; s2 < NS; s2++) begin
+        f = find_flow(s2, keys[s2]);
+        arm_fault(cell_addr[flow_queue[f][4]], 39'd1 << (32 + round % 7));
+        for (int i = 0; i < 8; i++) begin
+          force_command(s2, flow_tag[f], flow_gen[f], 1'b0);
+        end
+      end
+      count_before = deq_ecc_count;
+      wait_settled("check-bit errors");
+      disarm_faults();
+      if (deq_ecc_count - count_before < NS || deq_ecc_count - count_before > 2 * NS) begin
+        fail($sformatf("check bit %0d: %0d corrected errors counted for %0d corrupted entries", round % 7,
+                       deq_ecc_count - count_before, NS));
+      end
+      count_before = deq_ecc_count;
+      wait_cycles(40);
+      if (deq_ecc_count != count_before) begin
+        fail($sformatf("check bit %0d: deq_ecc_count moved from %0d to %0d with no link read", round % 7, count_before,
+                       deq_ecc_count));
+      end
+      for (int s2 = 0; s2 < NS; s2++) begin
+        if (count_lost[s2] != lost_before_slice[s2]) begin
+          fail($sformatf("slice %0d: an error in check bit %0d gave LOST", s2, round % 7));
+        end
+      end
+    end
   endtask
 
   task automatic test_config();
@@ -2472,6 +2510,8 @@ module dqm_tb;
 
   task automatic test_contention();
     logic [38:0] keys [NS];
+    logic [38:0] pair [NS][2];
+    int f;
 
     // Every buffer sits in banks 0 and 1, so all four slices meet at two banks.
     bank_spread = 2;
@@ -2518,6 +2558,26 @@ module dqm_tb;
     wait_cycles(900);
     stale_percent = 0;
     generate_traffic = 1'b0;
+
+    // Two chains a slice at bank 0, dequeued by turns, so each slice has both its reads waiting at the top.
+    drain("contention");
+    for (int s = 0; s < NS; s++) begin
+      for (int k = 0; k < 2; k++) begin
+        pair[s][k] = random_key();
+        for (int i = 0; i < 24; i++) begin
+          send(s, pair[s][k], key_class(pair[s][k]), 0);
+        end
+      end
+    end
+    wait_settled("two chains a slice");
+    for (int i = 0; i < 24; i++) begin
+      for (int s = 0; s < NS; s++) begin
+        for (int k = 0; k < 2; k++) begin
+          f = find_flow(s, pair[s][k]);
+          force_command(s, flow_tag[f], flow_gen[f], 1'b0);
+        end
+      end
+    end
   endtask
 
   // Slices 1 to 3 drain queues held in bank 0, so bank 0 reads in every cycle and takes no write. Slice 0 dequeues
