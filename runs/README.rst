@@ -110,3 +110,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 21,781 cells
      - `ci-355eae1 <ci-355eae1.rst>`_
+   * - link-order
+     - ``dqm``
+     - RTL: bench, coverage, mutants and the link Murphi model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `link-order <link-order.rst>`_
