@@ -19,6 +19,13 @@ bench-dqm:
 reference-model:
 	python3 model/test_dqm_model.py
 
+# SIGN-OFF
+# Every level from synthesis to GDS, the signoff command at each, then the project's own checks.
+# Each step runs even when one before it failed, and the summary lists the failures.
+.PHONY: signoff
+signoff:
+	STEP_LOGS=build/signoff/steps scripts/ci_steps.sh scripts/signoff_steps.txt
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
@@ -26,4 +33,4 @@ ci:
 
 .PHONY: help
 help:
-	@echo "make ci | bench-dqm_slice | bench-dqm | reference-model | model | synth-LEVEL | place-LEVEL | groute-LEVEL"
+	@echo "make ci | signoff | bench-dqm_slice | bench-dqm | reference-model | model | synth-LEVEL | place-LEVEL | groute-LEVEL"

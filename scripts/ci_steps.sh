@@ -1,7 +1,8 @@
 #!/bin/bash
 # Runs each CI step, keeps going after a failure, and ends with the pass and fail count.
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
+logs=${STEP_LOGS:-build/ci}
+mkdir -p "$logs"
 passed=0
 failed=0
 failures=()
@@ -9,7 +10,7 @@ failures=()
 step() {
   local name=$1
   shift
-  local log=build/ci/$name.log
+  local log=$logs/$name.log
   local start=$SECONDS
   if "$@" >"$log" 2>&1; then
     passed=$((passed + 1))
