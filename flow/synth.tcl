@@ -71,6 +71,38 @@ foreach lib $liberty {
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$liberty_args {*}$dont_use \
   -constr $constraints -D 1130
 
+# OPEN LEAF GATES
+# Optimisation can leave a leaf gate whose enable is a constant 1. Such a gate is removed and its
+# registers take the clock directly, because OpenSTA passes no edge through an ICG with ENA tied
+# high and would leave those registers untimed.
+set open_gate_map $out/open_gate_map.v
+set channel [open $open_gate_map w]
+puts $channel "module $clock_gate_cell (input CLK, input ENA, input SE, output GCLK);
+  parameter _TECHMAP_CONSTMSK_ENA_ = 0;
+  parameter _TECHMAP_CONSTVAL_ENA_ = 0;
+  generate
+    if (_TECHMAP_CONSTMSK_ENA_ == 1 && _TECHMAP_CONSTVAL_ENA_ == 1) begin
+      assign GCLK = CLK;
+    end else begin
+      wire _TECHMAP_FAIL_ = 1;
+    end
+  endgenerate
+endmodule"
+close $channel
+proc count_cells {type} {
+  tee -q -o $::out/count.txt select -count t:$type
+  set channel [open $::out/count.txt]
+  set count [lindex [read $channel] 0]
+  close $channel
+  return $count
+}
+set gates_before [count_cells $clock_gate_cell]
+techmap -map $open_gate_map
+opt_clean
+set gates_after [count_cells $clock_gate_cell]
+puts "synth: [expr {$gates_before - $gates_after}] leaf gates with a constant enable removed,\
+  $gates_after left"
+
 # CLEANUP
 setundef -zero
 splitnets
