@@ -129,7 +129,7 @@ $(addprefix route-,$(LEVELS)): route-%: build/%/5_route.odb
 $(addprefix final-,$(LEVELS)): final-%: build/%/6_final.odb
 $(addprefix eco-,$(LEVELS)): eco-%: build/%/7_eco.odb
 
-build/dqm/6_final.odb: build/dqm_slice/6_final.odb
+build/dqm/6_final.odb: build/dqm_slice/6_final.odb build/dqm/feed_points.toml
 
 build/%/4_cts.odb: build/%/3_place.odb FORCE
 	$(call stage,$@,$< $(SLICE_VIEWS) $(PNR_COMMON) flow/cts.tcl flow/rules.tcl flow/clock_slack.tcl \

@@ -1,6 +1,12 @@
-include = "signoff/dqm.limits.toml"
+# Power sources are the bump feed points of the top's grid, one on every M9 strap under each
+# bump pad. The committed copy must equal the one that make feed-points writes from the grid.
+include = ["signoff/dqm.limits.toml", "signoff/dqm.feed_points.toml"]
 design = "designs/dqm.json"
 patience = 3
+
+[[rebuilt]]
+committed = "signoff/dqm.feed_points.toml"
+built = "build/dqm/feed_points.toml"
 
 [files]
 synth = "build/dqm/1_synth.v"
