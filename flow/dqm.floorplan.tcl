@@ -41,10 +41,13 @@ set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 
 # SLICES
-# Origins sit on a 0.192 um grid, a common multiple of the M4 to M7 pitches.
-# Slices keep their own tracks on the top's grid, the south ones mirrored
-# too, because the slice height was chosen for it. Each pair of slices is
-# centred on the core with channels of at most 12 um.
+# Origins start on a 0.192 um grid, a common multiple of the M4 to M7
+# pitches, and each pair of slices is centred on the core with channels of
+# at most 12 um. place_macro then snaps every slice so that its M4 and M5
+# pins lie on the top's tracks. A mirrored slice cannot keep both its M4
+# pins and its reserved M6 tracks on the top's grid, because the two grids
+# mirror about axes 8 nm apart, so the south slices move by up to one M4
+# pitch and their M6 tracks are matched below.
 set grid 0.192
 set middle_x [expr {($core_left + $core_right) / 2}]
 set middle_y [expr {($core_bottom + $core_top) / 2}]
@@ -61,10 +64,52 @@ if {$west < $core_left || $south < $core_bottom || $east + $slice_width > $core_
 
 foreach inst $slices x [list $west $east $west $east] y [list $north $north $south $south] \
     orientation {R0 R0 MX MX} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
+set south [expr {[lindex [[lindex $slices 2] getLocation] 1] / double($dbu)}]
 set band_bottom [expr {$south + $slice_height}]
 set band_top $north
+
+# OPEN M6 TRACKS OF THE SLICES
+# The slice leaves every fourth M6 track open for the top, and its abstract
+# shows them as gaps in the M6 obstruction. Where a slice's open tracks miss
+# the top's M6 grid, the grid gets an extra pattern over that slice, one line
+# on each open track, so that the router can use them.
+set m6 [[$db getTech] findLayer M6]
+set m6_grid [$block findTrackGrid $m6]
+set m6_lines [$m6_grid getGridY]
+set m6_origin [lindex $m6_lines 0]
+set m6_pitch [expr {[lindex $m6_lines 1] - $m6_origin}]
+set edges {}
+foreach box [$slice_master getObstructions] {
+  if {[$box getTechLayer] eq $m6} {
+    lappend edges [list [$box yMin] [$box yMax]]
+  }
+}
+set edges [lsort -integer -index 0 $edges]
+set open_tracks {}
+foreach below [lrange $edges 0 end-1] above [lrange $edges 1 end] {
+  if {[lindex $above 0] > [lindex $below 1]} {
+    lappend open_tracks [expr {([lindex $below 1] + [lindex $above 0]) / 2}]
+  }
+}
+set open_step [expr {[lindex $open_tracks 1] - [lindex $open_tracks 0]}]
+set patterns {}
+foreach inst $slices {
+  set bottom [[$inst getBBox] yMin]
+  set top [[$inst getBBox] yMax]
+  set lines [lmap track $open_tracks {
+    expr {[$inst getOrient] eq "MX" ? $top - $track : $bottom + $track}
+  }]
+  set first [tcl::mathfunc::min {*}$lines]
+  if {($first - $m6_origin) % $m6_pitch == 0 || $first in $patterns} {
+    continue
+  }
+  $m6_grid addGridPatternY $first [llength $lines] $open_step
+  lappend patterns $first
+  puts "floorplan: [llength $lines] M6 tracks added over [$inst getName] from [format %.3f [expr {$first / double($dbu)}]] um,\
+    [format %.0f [expr {1000.0 * (($first - $m6_origin) % $m6_pitch) / $dbu}]] nm off the grid"
+}
 
 # LINK BANKS
 # Four mirrored pairs stand in the band with their pins facing a channel
