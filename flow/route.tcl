@@ -21,12 +21,17 @@ set_dont_use [concat $dont_use_cells $slvt_cells]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
 # GLOBAL ROUTE
-# M5 and M6 keep their whole capacity, because the tree above the leaf stage may use only them
-# and the reserved tracks and straps already take a share of M6. With the platform's 0.25 there,
-# the clock trunks over the context SRAMs overflowed. Without -allow_congestion the router stops
-# the stage when overflow is left.
+# The clock layers keep their whole capacity, because the tree above the leaf stage may use only
+# them and the reserved tracks and straps already take a share of them. With the platform's 0.25
+# there, the clock trunks over the context SRAMs overflowed. In the slice, M2 and M3 are held back
+# more, since crowded pin layers slow the detailed router most. Without -allow_congestion the
+# router stops the stage when overflow is left.
 set lowest_clock_layer [string range [lindex $clock_layers 0] 1 end]
 set_global_routing_layer_adjustment [lindex [split $signal_layers -] 0]-M[expr {$lowest_clock_layer - 1}] 0.20
+if {$level eq "dqm_slice"} {
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.3
+}
 set_global_routing_layer_adjustment [join $clock_layers -] 0.0
 global_route \
   -congestion_iterations 20 \
@@ -52,10 +57,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/$level/5_congestion.rpt
 
-# Detailed routing starts only with setup within reach.
+# Detailed routing starts only with setup within reach. The repaired database is saved first, so
+# that a run that stops here can be read.
 estimate_parasitics -global_routing
 report_clock_slack repaired
 report_worst_slack -min
+write_db build/$level/5_1_groute.odb
 set worst [worst_slack -max]
 if {$worst < -60} {
   error "route: setup slack [format %.1f $worst] ps at global route, more than 60 ps short"
@@ -67,8 +74,9 @@ repair_antennas
 check_antennas
 
 # DETAILED ROUTE
-# The router's result depends on its thread count, so the count is fixed here.
-set_thread_count 4
+# The router's result depends on its thread count, so the count is fixed here, at each level's
+# share of the machine.
+set_thread_count [expr {$level eq "dqm_slice" ? 8 : 4}]
 detailed_route \
   -droute_end_iter 64 \
   -output_drc build/$level/5_route_drc.rpt \
