@@ -169,27 +169,64 @@ foreach {name width} $widths {
 }
 
 # PINS
-# Descriptors enter on the west edge and results leave on the east edge, at
-# the height of the slice row that they serve. The scheduler port sits on
-# the north edge over the channel between the north slices, where the
-# crossing lies. The clock enters on the west edge at mid-height, beside the
-# resets and scan pins.
+# Descriptors enter on the west edge and results leave on the east edge.
+# Ports of a slice that stands on the die edge face its pins across the
+# margin. The global router sees a slice as blocked on every layer that it
+# uses, M6 too, so ports of a slice on the far side enter the channel
+# between its row and the band and reach the slice through the channel
+# between the slices. The scheduler port sits on the north edge over the
+# channel between the north slices, where the crossing lies. The clock
+# enters on the west edge at mid-height, beside the resets and scan pins.
 set row_span(north) [list $north [expr {$north + $slice_height}]]
 set row_span(south) [list $south [expr {$south + $slice_height}]]
-foreach slice {0 1 2 3} row {north north south south} {
+set channel_span(north) [list [expr {$band_top - $channel}] $band_top]
+set channel_span(south) [list $band_bottom [expr {$band_bottom + $channel}]]
+foreach slice {0 1 2 3} row {north north south south} side {west east west east} {
   lassign $row_span($row) low high
-  set_io_pin_constraint -region left:$low-$high -pin_names "desc${slice}_*"
-  set_io_pin_constraint -region right:$low-$high -pin_names "deq${slice}_*"
+  lassign $channel_span($row) channel_low channel_high
+  if {$side eq "west"} {
+    set_io_pin_constraint -region left:$low-$high -pin_names "desc${slice}_*"
+    set_io_pin_constraint -region right:$channel_low-$channel_high -pin_names "deq${slice}_*"
+  } else {
+    set_io_pin_constraint -region left:$channel_low-$channel_high -pin_names "desc${slice}_*"
+    set_io_pin_constraint -region right:$low-$high -pin_names "deq${slice}_*"
+  }
 }
-set_io_pin_constraint -region right:$band_bottom-$band_top -pin_names deq_ecc_count*
+set inner_bottom [expr {$band_bottom + $channel}]
+set inner_top [expr {$band_top - $channel}]
+set_io_pin_constraint -region right:$inner_bottom-$inner_top -pin_names deq_ecc_count*
 
-set middle [expr {($west + $slice_width + $east) / 2}]
-set_io_pin_constraint -region top:[expr {$middle - 20}]-[expr {$middle + 20}] \
+# The scheduler pins stand over the channel and 1.5 um beyond it, on M5
+# tracks side by side. M5 holds no reserved track, and a pin over a slice
+# would have to reach the channel through the 1.3 um margin above it.
+set channel_west [expr {$west + $slice_width - 1.5}]
+set channel_east [expr {$east + 1.5}]
+set_io_pin_constraint -region top:$channel_west-$channel_east \
   -pin_names {sch_* sched_clk sched_rst_n}
-set_io_pin_constraint -region left:$band_bottom-$band_top \
+set_io_pin_constraint -region left:$inner_bottom-$inner_top \
   -pin_names {rst_n scan_en test_mode scan_in* scan_out*}
 
 set clock_y [expr {0.012 + [snap [expr {$die_height / 2}] 0.048]}]
 place_pin -pin_name clk -layer M4 -location [list 0.096 $clock_y] -pin_size {0.192 0.024}
 
-place_pins -hor_layers M4 -ver_layers {M5 M7} -exclude bottom:*
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks -exclude bottom:*
+
+# STRAIGHT PORT NETS
+# A port that faces its slice pin across the margin has no rows beside it,
+# so a buffer on its net would be placed in the band, far from both ends.
+# These nets are kept as they are, and their hold stays with the slice.
+set straight 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || [[[lindex $iterms 0] getInst] getMaster] ne $slice_master} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found port_x port_y
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  if {abs($port_x - $pin_x) + abs($port_y - $pin_y) < 10 * $dbu} {
+    $net setDoNotTouch 1
+    incr straight
+  }
+}
+puts "floorplan: $straight port nets run straight to a slice pin and are kept from repair"
