@@ -50,9 +50,15 @@ foreach sram {fakeram_256x64 fakeregfile_128x64 fakeram7_2048x39} {
     dict set macro_liberty $sram $corner $lib_dir/$sram.lib
   }
 }
-dict set macro_lef dqm_slice build/dqm_slice/dqm_slice.lef
+# The top may read copies of the slice's views and GDS from the folder in SLICE_VIEWS, so that a
+# slice run that rewrites them cannot change the views under a running top stage.
+set slice_dir build/dqm_slice
+if {$level eq "dqm" && [info exists ::env(SLICE_VIEWS)]} {
+  set slice_dir $::env(SLICE_VIEWS)
+}
+dict set macro_lef dqm_slice $slice_dir/dqm_slice.lef
 foreach corner {SS TT FF} {
-  dict set macro_liberty dqm_slice $corner build/dqm_slice/dqm_slice_$corner.lib
+  dict set macro_liberty dqm_slice $corner $slice_dir/dqm_slice_$corner.lib
 }
 dict set level_macros dqm_slice {fakeram_256x64 fakeregfile_128x64}
 dict set level_macros dqm {fakeram7_2048x39 dqm_slice}

@@ -2,7 +2,7 @@
 # LEF paths of a .lyt from the DEF's folder, so a run-time copy of the platform's .lyt is
 # written there. The fakeram and fakeregfile macros have no GDS and stay empty.
 proc write_gds {stage} {
-  global level platform_dir tech_lef cell_lefs macro_lefs cell_gds
+  global level platform_dir tech_lef cell_lefs macro_lefs cell_gds slice_dir
   set folder build/$level
   exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
     --template $platform_dir/KLayout/asap7.lyt \
@@ -11,7 +11,7 @@ proc write_gds {stage} {
     --reference-dir $folder
   set gds_files $cell_gds
   if {$level eq "dqm"} {
-    lappend gds_files build/dqm_slice/[expr {[file exists build/dqm_slice/7_eco.gds] ? "7_eco" : "6_final"}].gds
+    lappend gds_files $slice_dir/[expr {[file exists $slice_dir/7_eco.gds] ? "7_eco" : "6_final"}].gds
   }
   set ::env(GDS_ALLOW_EMPTY) {fake.*}
   exec klayout -zz \
