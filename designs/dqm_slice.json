@@ -55,6 +55,8 @@
       "+test=limits +seed=1",
       "+test=config +seed=1",
       "+test=lost +seed=1",
+      "+test=packets +seed=1",
+      "+test=broken +seed=1",
       "+test=resets +seed=1"
     ]
   },

@@ -314,6 +314,8 @@ module dqm_slice_tb;
   longint cell_write [MAX_CELLS];
   logic [13:0] cell_write_addr [MAX_CELLS];
   int cell_pred [MAX_CELLS];
+  int cell_packet [MAX_CELLS];
+  int cell_index [MAX_CELLS];
   bit cell_skipped [MAX_CELLS];
   bit cell_after_walk [MAX_CELLS];
   int buffer_cell [NUM_BUFFERS];
@@ -335,6 +337,14 @@ module dqm_slice_tb;
   int flow_last [MAX_FLOWS];
   int flow_cells [MAX_FLOWS][$];
   int flow_queue [MAX_FLOWS][$];
+
+  // PACKETS AT THE RECEIVER
+  // The sender numbers each flow's packets, and the receiver builds frames per flow by the end-of-packet bit.
+  int flow_packet [MAX_FLOWS];
+  int flow_index_next [MAX_FLOWS];
+  int frame_packet [MAX_FLOWS];
+  int frame_next [MAX_FLOWS];
+  int frames_built = 0;
 
   // SLICE RECORDS
   int waiting_cells [MODEL_SLICES][$];
@@ -431,6 +441,12 @@ module dqm_slice_tb;
         flow_live[f] = 1'b0;
         flow_broken[f] = 1'b0;
         flow_count[f] = 0;
+        if (flow_index_next[f] != 0) begin
+          flow_packet[f]++;
+        end
+        flow_index_next[f] = 0;
+        frame_packet[f] = -1;
+        frame_next[f] = 0;
       end
     end
     waiting_cells[s].delete();
@@ -516,6 +532,10 @@ module dqm_slice_tb;
     flow_gen[f] = 0;
     flow_count[f] = 0;
     flow_last[f] = -1;
+    flow_packet[f] = 0;
+    flow_index_next[f] = 0;
+    frame_packet[f] = -1;
+    frame_next[f] = 0;
     return f;
   endfunction
 
@@ -568,6 +588,48 @@ module dqm_slice_tb;
     forget_writes_into(c);
   endfunction
 
+  // RECEIVER
+  // Cells of a flow must reach the receiver as whole packets. A frame may be cut short only by a result that comes in
+  // queue order: a LOST, or a cell turned away after every earlier cell of its packet has left.
+  function automatic void receive_cell(input int c);
+    int f;
+    f = cell_flow[c];
+    if (frame_packet[f] < 0) begin
+      if (cell_index[c] != 0) begin
+        fail($sformatf("buffer %h of flow %h starts a frame but is cell %0d of its packet", cell_addr[c], flow_key[f],
+                       cell_index[c]));
+      end
+      frame_packet[f] = cell_packet[c];
+      frame_next[f] = 0;
+    end
+    if (cell_packet[c] != frame_packet[f] || cell_index[c] != frame_next[f]) begin
+      fail($sformatf("buffer %h of flow %h (packet %0d, cell %0d) joins a frame of packet %0d after %0d cells", cell_addr[c],
+                     flow_key[f], cell_packet[c], cell_index[c], frame_packet[f], frame_next[f]));
+    end
+    frame_next[f]++;
+    if (cell_eop[c]) begin
+      frame_packet[f] = -1;
+      frames_built++;
+    end
+  endfunction
+
+  function automatic void receive_turned_away(input int c);
+    int f;
+    int other;
+    f = cell_flow[c];
+    foreach (flow_cells[f][i]) begin
+      other = flow_cells[f][i];
+      if (other != c && cell_packet[other] == cell_packet[c] && cell_index[other] < cell_index[c] &&
+          cell_state[other] == QUEUED) begin
+        fail($sformatf("buffer %h of flow %h turned away while buffer %h of its packet is still queued", cell_addr[c],
+                       flow_key[f], cell_addr[other]));
+      end
+    end
+    if (frame_packet[f] == cell_packet[c]) begin
+      frame_packet[f] = -1;
+    end
+  endfunction
+
   // ACCEPTED DESCRIPTOR
   function automatic void accept_descriptor(input int s, input logic [63:0] data);
     logic [38:0] key;
@@ -598,6 +660,14 @@ module dqm_slice_tb;
     cell_state[c] = WAITING;
     f = flow_of(s, key, data[10:8]);
     cell_flow[c] = f;
+    cell_packet[c] = flow_packet[f];
+    cell_index[c] = flow_index_next[f];
+    if (data[0]) begin
+      flow_packet[f]++;
+      flow_index_next[f] = 0;
+    end else begin
+      flow_index_next[f]++;
+    end
     flow_cells[f].push_back(c);
     waiting_cells[s].push_back(c);
     buffer_cell[cell_addr[c]] = c;
@@ -677,6 +747,7 @@ module dqm_slice_tb;
           end
           f = cell_flow[c];
           leave_in_order(f, c);
+          receive_cell(c);
           cell_state[c] = LEFT;
           left_cycle[addr] = cycle;
           give_back(addr);
@@ -693,6 +764,9 @@ module dqm_slice_tb;
           end
           if (view[s] != RUNNING) begin
             fail("LOST while the scheduler view is being rebuilt; the bench cannot place it");
+          end
+          if (tag_owner[s][tag] >= 0) begin
+            frame_packet[tag_owner[s][tag]] = -1;
           end
           result_fifo[s][tag].push_back(-1);
         end
@@ -738,6 +812,7 @@ module dqm_slice_tb;
             end
           end
         end
+        receive_turned_away(c);
         remove_waiting(s, c);
         remove_from_flow(f, c);
         held_cells[s]--;
@@ -1239,6 +1314,11 @@ module dqm_slice_tb;
 
   function automatic void send(input logic [38:0] key, input logic [2:0] class_value, input int bank);
     descriptor_fifo.push_back(descriptor(key, take_buffer(bank), class_value, random_bytes(), 1'(random_below(2))));
+  endfunction
+
+  function automatic void send_cell(input logic [38:0] key, input logic [2:0] class_value, input logic [6:0] bytes,
+                                    input logic eop);
+    descriptor_fifo.push_back(descriptor(key, take_buffer(-1), class_value, bytes, eop));
   endfunction
 
   function automatic void send_config(input logic [3:0] select, input logic [15:0] value);
@@ -2445,6 +2525,116 @@ module dqm_slice_tb;
     end
   endtask
 
+  // The queue limit is four and every frame is a 64-byte cell and a 1-byte end cell. A frame that starts below the
+  // limit must be queued whole, and one turned away must stay out whole even when room appears before its end.
+  task automatic test_packets();
+    logic [38:0] key;
+    int f;
+    key = random_key();
+    send_config(4'd13, 16'd4);
+    wait_settled("limit write");
+
+    // frame started below the limit
+    for (int p = 0; p < 2; p++) begin
+      send_cell(key, 3'd5, 7'd64, 1'b0);
+      send_cell(key, 3'd5, 7'd1, 1'b1);
+    end
+    wait_settled("two frames");
+    f = find_flow(0, key);
+    force_command(flow_tag[f], flow_gen[f], 1'b0);
+    wait_settled("one cell out");
+    send_cell(key, 3'd5, 7'd64, 1'b0);
+    send_cell(key, 3'd5, 7'd1, 1'b1);
+    wait_settled("third frame");
+    force_command(flow_tag[f], flow_gen[f], 1'b0);
+    force_command(flow_tag[f], flow_gen[f], 1'b0);
+    wait_settled("two cells out");
+    send_cell(key, 3'd5, 7'd64, 1'b0);
+    send_cell(key, 3'd5, 7'd1, 1'b1);
+    wait_settled("fourth frame");
+
+    // frame turned away at the limit, with room made before its end
+    while (flow_count[f] < 4) begin
+      send_cell(key, 3'd5, 7'd64, 1'b1);
+      wait_settled("fill to the limit");
+    end
+    send_cell(key, 3'd5, 7'd64, 1'b0);
+    wait_settled("first cell at the limit");
+    force_command(flow_tag[f], flow_gen[f], 1'b0);
+    force_command(flow_tag[f], flow_gen[f], 1'b0);
+    wait_settled("room before the end");
+    send_cell(key, 3'd5, 7'd64, 1'b0);
+    send_cell(key, 3'd5, 7'd9, 1'b1);
+    wait_settled("rest of the turned-away frame");
+    drain("whole frames");
+  endtask
+
+  // A flow runs at one cell a slot in and out with a backlog of six when a chase read fails. The queue must drain,
+  // be released and start again within a few hundred slots.
+  task automatic test_broken();
+    logic [38:0] key;
+    int f;
+    int tag;
+    int gen;
+    int lost_before;
+    int first_before;
+    int waited;
+    key = random_key();
+
+    // steady backlog
+    send_burst(key, 6, -1);
+    wait_settled("backlog");
+    f = find_flow(0, key);
+    focus_flow = f;
+    focus_percent = 100;
+    traffic_keys.push_back(key);
+    generate_traffic = 1'b1;
+    dequeue_policy = FOCUS;
+    wait_cycles(90);
+    tag = flow_tag[f];
+    gen = flow_gen[f];
+    lost_before = count_lost[0];
+    first_before = count_first[0];
+    poisoned[cell_addr[flow_queue[f][3]]] = 1'b1;
+
+    // released and started again
+    waited = 0;
+    while (!(count_lost[0] > lost_before && count_first[0] > first_before && flow_live[f] &&
+             (flow_tag[f] != tag || flow_gen[f] != gen))) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 900) begin
+        fail($sformatf("broken queue of flow %h not released after 300 slots of steady traffic (%0d LOST, %0d cells queued)",
+                       key, count_lost[0] - lost_before, flow_count[f]));
+      end
+    end
+    $display("broken: queue released and started again %0d cycles after the error was armed", waited);
+    wait_cycles(150);
+    generate_traffic = 1'b0;
+    focus_percent = 0;
+    drain("after the steady flow");
+
+    // A frame in progress when its queue breaks, whose queue drains before the rest of the frame arrives.
+    key = random_key();
+    for (int i = 0; i < 7; i++) begin
+      send_cell(key, 3'd2, 7'd64, 1'b0);
+    end
+    wait_settled("open frame");
+    f = find_flow(0, key);
+    poisoned[cell_addr[flow_queue[f][4]]] = 1'b1;
+    focus_flow = f;
+    dequeue_policy = FOCUS;
+    wait_cycles(60);
+    dequeue_policy = HOLD;
+    wait_settled("open frame drained");
+    send_cell(key, 3'd2, 7'd64, 1'b0);
+    send_cell(key, 3'd2, 7'd30, 1'b1);
+    send_cell(key, 3'd2, 7'd64, 1'b0);
+    send_cell(key, 3'd2, 7'd3, 1'b1);
+    wait_settled("rest of the broken frame");
+    drain("after the broken frame");
+  endtask
+
   task automatic test_resets();
     logic [38:0] held;
     int walks_before;
@@ -2579,6 +2769,8 @@ module dqm_slice_tb;
       "limits": test_limits();
       "config": test_config();
       "lost": test_lost();
+      "packets": test_packets();
+      "broken": test_broken();
       "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
