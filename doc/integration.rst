@@ -102,7 +102,11 @@ The buffer block has these duties.
 * It uses keys whose top seven bits are all ones (descriptor bits 63:57) for configuration writes only.
 * It takes every result on ``deqN_*`` in the cycle it is given, because the port has no back-pressure.
 * It takes back the buffer of every ``CELL``, ``DROP`` and ``OVER`` result.
-* It rebuilds its free list from the ``LOST`` results together with its own record of the buffers it gave out and their queues.
+* It sends the cells of each packet in order and ends every packet with a cell whose end-of-packet bit is set.
+  A queue that breaks in the middle of a packet is kept until that packet's end cell has arrived.
+* It keeps a record of every buffer it gives out, with its slice and flow key in the order given, and rebuilds its free list from the ``LOST`` results and that record, as the interface specification describes under link errors.
+* Its receiver, which builds frames from the ``CELL`` results, gives up a flow's frame in progress on a ``LOST`` of that flow's queue, and on a ``DROP`` or ``OVER`` for a cell that does not start a packet.
+  Both come in the flow's order, after every earlier cell of the packet has left.
 * After a core reset it takes back every buffer it had given out, since all queues are lost.
 
 The scheduler has these duties.

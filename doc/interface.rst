@@ -168,17 +168,17 @@ Dequeue result ports (east edge)
      - the queue's
    * - 1
      - ``DROP``
-     - a descriptor found no table entry and no stash slot for a new flow, or no free tag
+     - a new flow found no table entry and no stash slot, or no free tag; or a packet started on a broken queue (see *Packets*)
      - the descriptor's
-     - 0
+     - the queue's, or 0 for a flow with no queue
    * - 2
      - ``OVER``
-     - a descriptor found its queue at or over its class limit
+     - a packet started on a queue at or over its class limit, or a new flow's class limit is 0 (see *Packets*)
      - the descriptor's
-     - the queue's, or 0 for a new flow
+     - the queue's, or 0 for a flow with no queue
    * - 3
      - ``EMPTY``
-     - a dequeue command for a free tag or an old generation; nothing changed
+     - a dequeue command for a free tag, an old generation, or a broken queue that holds no cells; nothing changed
      - 0
      - the command's
    * - 4
@@ -290,6 +290,7 @@ A slice sends at most one notification a cell slot.
 A slot report carries the slot's enqueue, its dequeue, or both; a slot with neither sends nothing.
 A dequeue report is sent for ``CELL`` and ``LOST`` results only.
 Bits that a kind does not use are 0.
+A queue state notification of a broken queue has head cell bytes and end of packet 0, since its head is lost.
 
 Queue behaviour
 ---------------
@@ -303,8 +304,47 @@ The enqueue report then has its first-cell flag set.
 Which free tag, way or stash slot is used is free.
 Cells of one flow leave in the order in which they were accepted.
 
-A descriptor is dropped with ``DROP`` when its flow is new and either no tag is free or none of its four table entries and no stash slot is free.
-A descriptor is dropped with ``OVER`` when its queue already holds as many cells as the limit of the queue's class (the class of the queue's first cell), or when a new flow's class limit is 0.
+Packets
+~~~~~~~
+
+A packet is a run of one flow's cells that ends with a cell whose end-of-packet bit is set.
+The buffer block must send the cells of a packet in order and end every packet with such a cell.
+Cells of different flows may come in any mix.
+The slice accepts or turns away a packet whole, so that a receiver that builds frames by the end-of-packet bit never joins two packets.
+
+A cell starts a packet unless its queue's last cell has no end-of-packet bit or a packet of its flow is being turned away.
+The slice tests a packet only at its first cell, against the first of these that applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - first cell
+     - outcome for the packet
+   * - its queue is broken
+     - turned away with ``DROP``
+   * - its queue already holds as many cells as the limit of the queue's class (the class of the queue's first cell), or more
+     - turned away with ``OVER``
+   * - its flow has no queue and the class limit of the cell is 0
+     - turned away with ``OVER``
+   * - its flow has no queue and no tag is free, or none of its four table entries and no stash slot is free
+     - turned away with ``DROP``
+   * - otherwise
+     - queued
+
+The later cells of a queued packet join the queue whatever its count and limit, so a queue can hold up to its limit plus the length of one packet less one cell.
+The later cells of a packet that was turned away get the same code, even when room appears before the packet's end.
+
+The slice keeps a record of each packet that is being turned away, with its flow key and code, because the flow may have no queue.
+It has four records, and a packet's end cell frees its record.
+A new record takes the first free one, and with none free it replaces them in turn (record 0, then 1, 2, 3 and 0 again).
+The replaced flow's next cell is then taken as the first of a packet.
+A port sends one packet at a time, so only one record is in use in normal operation.
+
+A queue whose cells have all left is released, even in the middle of a packet.
+The rest of that packet then starts a new queue, or is turned away when it cannot start one.
+Every earlier cell of the packet has then left as ``CELL`` already, so the ``DROP`` or ``OVER`` follows them in that flow's order.
+The receiver must then give up the flow's frame in progress.
+It knows the flow and the packet of the turned-away cell from its buffer address, which the buffer block gave out with the flow key.
 
 Table hash
 ~~~~~~~~~~
@@ -327,8 +367,9 @@ Dequeue
 A dequeue command names a tag and the generation that the scheduler was given in that tag's first-cell report.
 If the tag is allocated and its generation matches, the head cell leaves as ``CELL`` and the queue's count falls by one.
 The dequeue that takes the last cell releases the queue: the dequeue report has its release flag set, the table entry is deleted in that slot, and the tag can be allocated again from the second slot after it.
+A broken queue is the one exception (see *Link errors*).
 A new flow in the very next slot takes another free tag, or is dropped with ``DROP`` when the released tag was the only one.
-A command for a free tag or with another generation changes nothing and gives ``EMPTY``.
+A command for a free tag, with another generation, or for a broken queue that holds no cells changes nothing and gives ``EMPTY``.
 
 Enqueue latency
 ~~~~~~~~~~~~~~~
@@ -347,7 +388,7 @@ Requests that meet
    * - case
      - outcome
    * - an enqueue and a dequeue of one tag in one slot
-     - one merged update; the dequeue takes the head as it was before the slot, and the queue is released only if the merged count is zero; a command for a tag that is free at the start of the slot gives ``EMPTY``, even if the slot's enqueue allocates that tag
+     - one merged update; the dequeue takes the head as it was before the slot, the enqueue's limit test sees the count that the dequeue leaves, and the queue is released only if the merged count is zero; a command for a tag that is free at the start of the slot gives ``EMPTY``, even if the slot's enqueue allocates that tag
    * - a dequeue that releases a queue, and a cell of the same flow in the next slot
      - the cell misses in the table and starts a new queue with another free tag (the released tag returns to the pool one slot later)
    * - a new flow inserted in one slot, and a cell of the same flow in the next slot
@@ -363,7 +404,11 @@ Requests that meet
    * - a seed write with no queue allocated
      - ``APPLIED``; later lookups use the new seed
    * - a queue limit written while queues of that class hold more cells than the limit
-     - ``APPLIED``; queued cells stay, and later cells of those queues are dropped with ``OVER`` until their counts fall below the limit
+     - ``APPLIED``; queued cells stay, packets in progress go on as they started, and later packets of those queues are turned away with ``OVER`` until their counts fall below the limit
+   * - a packet turned away whose queue is released before the packet's end
+     - the rest of the packet is still turned away with the same code, and the flow's next packet starts a new queue
+   * - a first cell turned away, and a cell of the same flow in the next slot
+     - the second cell is turned away with the same code unless the first had its end-of-packet bit set
    * - a dequeue command with an old generation, after its tag was released and allocated again
      - ``EMPTY``; the new queue is unchanged
 
@@ -374,10 +419,21 @@ Link entries carry SEC-DED.
 A single-bit error is corrected, counted in ``deq_ecc_count``, and otherwise invisible.
 An uncorrectable error on a link read marks the queue broken.
 The queue keeps its tag, because commands for it may be in flight.
-Every later dequeue of a broken queue returns ``LOST``, with a dequeue report whose lost flag is set, until its count reaches zero; the last one releases the queue as usual.
+Every later dequeue of a broken queue returns ``LOST``, with a dequeue report whose lost flag is set.
 Cells that were already in the queue's head fields when the error struck may still leave as ``CELL`` before the first ``LOST``.
-Cells enqueued to a broken queue are counted and later returned as ``LOST``.
-The buffer block rebuilds its free list from the ``LOST`` results together with its own record of the buffers it gave out.
+
+A broken queue takes no new packet: the first cell of every packet that arrives for it is turned away with ``DROP``, and the rest of that packet with it.
+The cells of a packet that was in progress when the error struck still join the queue and leave as ``LOST``.
+The queue is released by the dequeue that takes its last cell once no packet is in progress.
+Until then it is kept even when it holds no cells, so its ``LOST`` results end at a packet boundary.
+The flow's next packet then starts a new queue.
+The ``LOST`` results follow the queue's order, so a receiver gives up the frame in progress of that queue at the first one.
+
+A ``LOST`` result names no buffer, because the buffers behind the bad entry are known only from the entry that failed.
+The block does not look for them.
+The buffer block rebuilds its free list from its own record of the buffers it gave out: for each, the slice and the flow key, in the order given.
+Each ``LOST`` with tag T on a slice stands for the oldest buffer of T's flow on that slice that has not come back.
+T's flow is that of the ``CELL`` that T gave before its first ``LOST``, which every broken queue gives, since only a dequeue that takes a cell starts the link read that can fail.
 
 Resets
 ~~~~~~

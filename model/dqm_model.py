@@ -23,6 +23,7 @@ NUM_WAYS = 4
 TABLE_ROWS = 256
 NUM_CLASSES = 8
 STASH_DEPTH = 16
+DROP_RECORDS = 4
 KEY_MASK = (1 << 39) - 1
 RESERVED_KEY_TOP = 0x7F
 GENERATIONS = 4
@@ -187,7 +188,7 @@ class LinkMemory:
 # SLICE
 
 class Context:
-    __slots__ = ("allocated", "generation", "queue_class", "cells", "broken", "location")
+    __slots__ = ("allocated", "generation", "queue_class", "cells", "broken", "location", "open")
 
     def __init__(self):
         self.allocated = False
@@ -196,6 +197,10 @@ class Context:
         self.cells = deque()
         self.broken = False
         self.location = None
+        self.open = False  # the last cell that joined has no end-of-packet bit
+
+    def live(self, generation):
+        return self.allocated and self.generation == generation and not (self.broken and not self.cells)
 
 
 class Slice:
@@ -213,6 +218,8 @@ class Slice:
         self.contexts = [Context() for _ in range(NUM_TAGS)]
         self.free_tags = list(range(NUM_TAGS))
         self.live = 0
+        self.records = [None] * DROP_RECORDS
+        self.replace_index = 0
         if self._own_link:
             self.link.corrected = 0
 
@@ -278,39 +285,83 @@ class Slice:
             return Result(APPLIED, 0, 0, 0, 0)
         return Result(REFUSED, 0, 0, 0, 0)
 
+    # PACKET RECORDS
+
+    def _record_of(self, key):
+        for index, record in enumerate(self.records):
+            if record is not None and record[0] == key:
+                return index
+        return None
+
+    def _record(self, key, code):
+        """Remember a flow whose packet is turned away; return the key that a full set drops."""
+        for index, record in enumerate(self.records):
+            if record is None:
+                self.records[index] = (key, code)
+                return None
+        index = self.replace_index
+        evicted = self.records[index][0]
+        self.records[index] = (key, code)
+        self.replace_index = (index + 1) % DROP_RECORDS
+        return evicted
+
+    def _turn_away(self, code, key, cell, tag):
+        if not cell.eop:
+            self.evicted = self._record(key, code)
+        return Result(code, cell.address, cell.bytes, cell.eop, tag), None
+
     # ENQUEUE
 
-    def _enqueue(self, key, cell, cell_class):
-        indexes = self._indexes(key)
-        tag = self._lookup(key, indexes)
+    def _enqueue(self, key, cell, cell_class, tag, free_tag):
+        """Enqueue with the table result taken at the start of the slot.
+
+        tag is the hit tag or None, and free_tag the tag that a new flow
+        takes, or None when none is free.
+        """
+        record = self._record_of(key)
+        if record is not None:
+            code = self.records[record][1]
+            if cell.eop:
+                self.records[record] = None
+            return Result(code, cell.address, cell.bytes, cell.eop, 0 if tag is None else tag), None
 
         if tag is not None:
             context = self.contexts[tag]
-            if len(context.cells) >= self.limits[context.queue_class]:
-                return Result(OVER, cell.address, cell.bytes, cell.eop, tag), None
+            # Only a packet's first cell is held to the limit, and a broken
+            # queue takes no new packet. A queue released in this slot is
+            # met here only when one of those turns the cell away.
+            if not context.open:
+                if context.broken:
+                    return self._turn_away(DROP, key, cell, tag)
+                if len(context.cells) >= self.limits[context.queue_class]:
+                    return self._turn_away(OVER, key, cell, tag)
             context.cells.append(cell)
+            context.open = not cell.eop
             return None, {"first": 0, "tag": tag, "generation": context.generation,
                           "class": context.queue_class, "bytes": cell.bytes, "eop": cell.eop}
 
         # Zero limit is checked ahead of room, so a disabled class gives OVER
         # even when the table or the free pool is also exhausted.
         if self.limits[cell_class] == 0:
-            return Result(OVER, cell.address, cell.bytes, cell.eop, 0), None
+            return self._turn_away(OVER, key, cell, 0)
+        indexes = self._indexes(key)
         location = self._free_location(indexes)
-        if location is None or not self.free_tags:
-            return Result(DROP, cell.address, cell.bytes, cell.eop, 0), None
+        if location is None or free_tag is None:
+            return self._turn_away(DROP, key, cell, 0)
 
-        tag = heapq.heappop(self.free_tags)
-        context = self.contexts[tag]
+        self.free_tags.remove(free_tag)
+        heapq.heapify(self.free_tags)
+        context = self.contexts[free_tag]
         context.allocated = True
         context.generation = (context.generation + 1) % GENERATIONS
         context.queue_class = cell_class
         context.cells = deque([cell])
         context.broken = False
+        context.open = not cell.eop
         context.location = location
-        self._write_entry(location, (key, tag))
+        self._write_entry(location, (key, free_tag))
         self.live += 1
-        return None, {"first": 1, "tag": tag, "generation": context.generation,
+        return None, {"first": 1, "tag": free_tag, "generation": context.generation,
                       "class": cell_class, "bytes": cell.bytes, "eop": cell.eop}
 
     # DEQUEUE
@@ -335,19 +386,23 @@ class Slice:
             # enqueue, and no link read is made.
             if count_before >= 4 and not self.link.read(context.cells[1].address):
                 context.broken = True
+        return result, report
 
-        released = None
-        if not context.cells:
-            report["release"] = 1
-            self._write_entry(context.location, None)
-            context.allocated = False
-            context.broken = False
-            context.location = None
-            self.live -= 1
-            released = tag
-        return result, report, released
+    def _release(self, context, tag):
+        self._write_entry(context.location, None)
+        context.allocated = False
+        context.broken = False
+        context.open = False
+        context.location = None
+        self.live -= 1
 
     # CELL SLOT
+
+    def _keeps(self, context, tag, enqueue_tag, enqueue_key, cell_class):
+        """Whether the slot's enqueue joins the queue that its dequeue empties."""
+        if enqueue_tag != tag or self._record_of(enqueue_key) is not None:
+            return False
+        return context.open or (not context.broken and self.limits[context.queue_class] != 0)
 
     def step(self, descriptor=None, command=None):
         """Run one cell slot and return (results, notification).
@@ -358,6 +413,7 @@ class Slice:
         results = []
         enqueue_report = None
         dequeue_report = None
+        self.evicted = None
 
         # Commands are judged on the state at the start of the slot
         target = None
@@ -366,31 +422,48 @@ class Slice:
             tag = command & 0x1FF
             generation = (command >> 9) & 3
             context = self.contexts[tag]
-            if context.allocated and context.generation == generation:
+            if context.live(generation):
                 target = context
                 count_before = len(context.cells)
             else:
                 command_result = Result(EMPTY, 0, 0, 0, tag)
 
-        # The enqueue runs ahead of the dequeue, so a table entry or tag that
-        # this slot's dequeue frees is offered from the next slot on.
+        # The table and the free pool are read at the start of the slot, so a
+        # table entry or tag that this slot's dequeue frees is offered from the
+        # next slot on.
+        cell = None
         if descriptor is not None:
             key = (descriptor >> 25) & KEY_MASK
             if is_reserved(key):
                 results.append(self._configure((descriptor >> 53) & 0xF, (descriptor >> 25) & 0xFFFF))
             else:
                 cell = Cell((descriptor >> 11) & 0x3FFF, (descriptor >> 1) & 0x7F, descriptor & 1)
-                result, enqueue_report = self._enqueue(key, cell, (descriptor >> 8) & 7)
-                if result is not None:
-                    results.append(result)
+                cell_class = (descriptor >> 8) & 7
+                hit_tag = self._lookup(key, self._indexes(key))
+                free_tag = self.free_tags[0] if self.free_tags else None
 
+        # The dequeue goes first, and the enqueue sees its result. The queue is
+        # released when it empties, unless the slot's cell joins it or it is a
+        # broken queue still waiting for the rest of a packet.
         released = None
         if target is not None:
-            command_result, dequeue_report, released = self._dequeue(target, tag, count_before)
+            command_result, dequeue_report = self._dequeue(target, tag, count_before)
+            if not target.cells:
+                kept = cell is not None and self._keeps(target, tag, hit_tag, key, cell_class)
+                if not kept and not (target.broken and target.open):
+                    released = tag
+                    dequeue_report["release"] = 1
+
+        if cell is not None:
+            result, enqueue_report = self._enqueue(key, cell, cell_class, hit_tag, free_tag)
+            if result is not None:
+                results.append(result)
+
         if command_result is not None:
             results.append(command_result)
 
         if released is not None:
+            self._release(self.contexts[released], released)
             heapq.heappush(self.free_tags, released)
 
         notification = None

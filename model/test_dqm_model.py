@@ -73,6 +73,15 @@ def enqueue(part, key, address, cell_class=0, nbytes=64, eop=0):
     return part.step(pack_descriptor(key, address, cell_class, nbytes, eop), None)
 
 
+def enqueue_packet(part, key, addresses, cell_class=0):
+    """Send one packet, a cell for each address, the last with the end-of-packet bit."""
+    outcomes = []
+    for position, address in enumerate(addresses):
+        last = position == len(addresses) - 1
+        outcomes.append(enqueue(part, key, address, cell_class, 1 if last else 64, 1 if last else 0))
+    return outcomes
+
+
 def dequeue(part, tag, generation):
     return part.step(None, pack_command(tag, generation))
 
@@ -186,12 +195,12 @@ def test_stash_slot_reused_after_release():
     part = model.Slice(stash_depth=depth)
     keys = colliding_keys(0x44, 4 + depth + 1)
     for number, key in enumerate(keys[:-1]):
-        enqueue(part, key, number)
-    assert enqueue(part, keys[-1], 99)[0][0].code == DROP
+        enqueue(part, key, number, eop=1)
+    assert enqueue(part, keys[-1], 99, eop=1)[0][0].code == DROP
 
     # Release the flow in way 2, then the dropped key takes that entry
     dequeue(part, 2, 1)
-    results, notification = enqueue(part, keys[-1], 100)
+    results, notification = enqueue(part, keys[-1], 100, eop=1)
     assert results == []
     tag, _ = first_cell(notification)
     assert tag == 2
@@ -203,17 +212,17 @@ def test_stash_slot_reused_after_release():
 def test_over_at_class_limit():
     part = model.Slice()
     assert part.step(pack_config(8 + 2, 2), None)[0] == [Result(APPLIED, 0, 0, 0, 0)]
-    enqueue(part, 0x10, 1, 2)
-    enqueue(part, 0x10, 2, 2)
+    enqueue(part, 0x10, 1, 2, eop=1)
+    enqueue(part, 0x10, 2, 2, eop=1)
     results, notification = enqueue(part, 0x10, 3, 2, 33, 1)
     assert results == [Result(OVER, 3, 33, 1, 0)]
     assert notification is None
 
     # The queue's class counts, not the cell's
-    results, _ = enqueue(part, 0x10, 4, 0)
+    results, _ = enqueue(part, 0x10, 4, 0, eop=1)
     assert results[0].code == OVER
     dequeue(part, 0, 1)
-    assert enqueue(part, 0x10, 5, 0)[0] == []
+    assert enqueue(part, 0x10, 5, 0, eop=1)[0] == []
 
 
 def test_over_for_zero_limit_new_flow():
@@ -228,15 +237,143 @@ def test_over_for_zero_limit_new_flow():
 def test_limit_lowered_below_queue():
     part = model.Slice()
     for address in range(4):
-        enqueue(part, 0x30, address, 1)
+        enqueue(part, 0x30, address, 1, eop=1)
     assert part.step(pack_config(8 + 1, 2), None)[0][0].code == APPLIED
     assert len(part.contexts[0].cells) == 4
-    assert enqueue(part, 0x30, 10, 1)[0][0].code == OVER
+    assert enqueue(part, 0x30, 10, 1, eop=1)[0][0].code == OVER
     dequeue(part, 0, 1)
     dequeue(part, 0, 1)
-    assert enqueue(part, 0x30, 11, 1)[0][0].code == OVER
+    assert enqueue(part, 0x30, 11, 1, eop=1)[0][0].code == OVER
     dequeue(part, 0, 1)
-    assert enqueue(part, 0x30, 12, 1)[0] == []
+    assert enqueue(part, 0x30, 12, 1, eop=1)[0] == []
+
+
+# PACKETS
+
+def frames(results):
+    """Cut the CELL results into frames by the end-of-packet bit."""
+    built, current = [], []
+    for result in results:
+        if result.code == CELL:
+            current.append(result.address)
+            if result.eop:
+                built.append(current)
+                current = []
+    return built, current
+
+
+def test_frame_started_below_limit_is_queued_whole():
+    # 65-byte frames, each a 64-byte cell and a 1-byte end cell, against a limit of four
+    part = model.Slice()
+    part.step(pack_config(8 + 5, 4), None)
+    out = []
+    enqueue_packet(part, 0x11, [0, 1], 5)
+    enqueue_packet(part, 0x11, [2, 3], 5)
+    out += dequeue(part, 0, 1)[0]
+    third = enqueue_packet(part, 0x11, [4, 5], 5)
+    assert [results for results, _ in third] == [[], []]
+    assert len(part.contexts[0].cells) == 5
+    out += dequeue(part, 0, 1)[0] + dequeue(part, 0, 1)[0]
+    fourth = enqueue_packet(part, 0x11, [6, 7], 5)
+    assert [results for results, _ in fourth] == [[], []]
+    while part.contexts[0].allocated:
+        out += dequeue(part, 0, 1)[0]
+    built, partial = frames(out)
+    assert built == [[0, 1], [2, 3], [4, 5], [6, 7]] and partial == []
+
+
+def test_frame_turned_away_stays_out_when_room_appears():
+    part = model.Slice()
+    part.step(pack_config(8 + 5, 2), None)
+    enqueue(part, 0x12, 0, 5, eop=1)
+    enqueue(part, 0x12, 1, 5, eop=1)
+    assert enqueue(part, 0x12, 2, 5, 64, 0)[0] == [Result(OVER, 2, 64, 0, 0)]
+    dequeue(part, 0, 1)
+    dequeue(part, 0, 1)
+    assert not part.contexts[0].allocated
+
+    # The rest of the frame finds no queue and room, and is still turned away
+    assert enqueue(part, 0x12, 3, 5, 64, 0)[0] == [Result(OVER, 3, 64, 0, 0)]
+    assert enqueue(part, 0x12, 4, 5, 9, 1)[0] == [Result(OVER, 4, 9, 1, 0)]
+    assert all(record is None for record in part.records)
+    _, notification = enqueue(part, 0x12, 5, 5, eop=1)
+    assert first_cell(notification) == (0, 2)
+
+
+def test_continuation_over_limit_carries_queue_tag():
+    part = model.Slice()
+    part.step(pack_config(8 + 1, 1), None)
+    enqueue(part, 0x13, 0, 1, eop=1)
+    assert enqueue(part, 0x13, 1, 1, 64, 0)[0] == [Result(OVER, 1, 64, 0, 0)]
+    assert enqueue(part, 0x13, 2, 1, 64, 0)[0] == [Result(OVER, 2, 64, 0, 0)]
+    assert part.contexts[0].allocated and len(part.contexts[0].cells) == 1
+
+
+def test_packet_over_limit_by_its_own_cells():
+    part = model.Slice()
+    part.step(pack_config(8 + 4, 2), None)
+    enqueue(part, 0x14, 0, 4, eop=1)
+    outcomes = enqueue_packet(part, 0x14, [1, 2, 3, 4], 4)
+    assert all(results == [] for results, _ in outcomes)
+    assert len(part.contexts[0].cells) == 5
+    assert enqueue(part, 0x14, 5, 4, eop=1)[0][0].code == OVER
+
+
+def test_new_flow_drop_is_whole_packet():
+    part = model.Slice(stash_depth=32)
+    for key in range(model.NUM_TAGS):
+        enqueue(part, key, key, eop=1)
+    assert enqueue(part, 0x1_0000_0000, 0x3000, 0, 64, 0)[0] == [Result(DROP, 0x3000, 64, 0, 0)]
+    dequeue(part, 7, 1)
+    assert enqueue(part, 0x1_0000_0000, 0x3001, 0, 64, 0)[0] == [Result(DROP, 0x3001, 64, 0, 0)]
+    assert enqueue(part, 0x1_0000_0000, 0x3002, 0, 5, 1)[0] == [Result(DROP, 0x3002, 5, 1, 0)]
+    _, notification = enqueue(part, 0x1_0000_0000, 0x3003, 0, 64, 0)
+    assert first_cell(notification) == (7, 2)
+
+
+def test_zero_limit_new_flow_is_whole_packet():
+    part = model.Slice()
+    part.step(pack_config(8 + 6, 0), None)
+    assert enqueue(part, 0x15, 0, 6, 64, 0)[0][0].code == OVER
+    part.step(pack_config(8 + 6, 100), None)
+    assert enqueue(part, 0x15, 1, 6, 64, 1)[0] == [Result(OVER, 1, 64, 1, 0)]
+    assert first_cell(enqueue(part, 0x15, 2, 6, eop=1)[1]) == (0, 1)
+
+
+def test_mid_packet_release_starts_new_queue():
+    part = model.Slice()
+    enqueue(part, 0x16, 0, 0, 64, 0)
+    assert dequeue(part, 0, 1)[0] == [Result(CELL, 0, 64, 0, 0)]
+    assert not part.contexts[0].allocated
+    _, notification = enqueue(part, 0x16, 1, 0, 1, 1)
+    assert first_cell(notification) == (0, 2)
+
+
+def test_mid_packet_drop_follows_the_cells_that_left():
+    # The queue empties in the middle of a packet and no tag is free for the rest
+    part = model.Slice(stash_depth=32)
+    for key in range(model.NUM_TAGS):
+        enqueue(part, key, key, eop=0 if key == 3 else 1)
+    assert dequeue(part, 3, 1)[0] == [Result(CELL, 3, 64, 0, 3)]
+    enqueue(part, 0x2_0000_0000, 0x3100, eop=1)
+    assert enqueue(part, 3, 0x3101, 0, 64, 0)[0] == [Result(DROP, 0x3101, 64, 0, 0)]
+    dequeue(part, 4, 1)
+    assert enqueue(part, 3, 0x3102, 0, 2, 1)[0] == [Result(DROP, 0x3102, 2, 1, 0)]
+    assert first_cell(enqueue(part, 3, 0x3103, eop=1)[1])[0] == 4
+
+
+def test_record_set_replaces_in_turn():
+    part = model.Slice()
+    part.step(pack_config(8 + 3, 0), None)
+    keys = [0x200 + n for n in range(model.DROP_RECORDS + 1)]
+    for number, key in enumerate(keys):
+        assert enqueue(part, key, number, 3, 64, 0)[0][0].code == OVER
+    assert sorted(record[0] for record in part.records) == keys[1:]
+    part.step(pack_config(8 + 3, 10), None)
+
+    # The replaced flow's next cell is taken as the first of a packet
+    assert first_cell(enqueue(part, keys[0], 10, 3, 64, 0)[1]) == (0, 1)
+    assert enqueue(part, keys[1], 11, 3, 64, 1)[0][0].code == OVER
 
 
 # EMPTY
@@ -320,14 +457,27 @@ def test_merged_enqueue_and_dequeue_of_one_tag():
     assert decode_notification(notification)["dequeue"]["release"] == 1
 
 
-def test_merged_over_and_release():
+def test_merged_dequeue_makes_room():
+    # The enqueue sees the count that the slot's dequeue leaves
     part = model.Slice()
     part.step(pack_config(8, 1), None)
-    enqueue(part, 0x81, 7)
-    results, notification = part.step(pack_descriptor(0x81, 8, 0, 64, 0), pack_command(0, 1))
-    assert results == [Result(OVER, 8, 64, 0, 0), Result(CELL, 7, 64, 0, 0)]
+    enqueue(part, 0x81, 7, eop=1)
+    results, notification = part.step(pack_descriptor(0x81, 8, 0, 64, 1), pack_command(0, 1))
+    assert results == [Result(CELL, 7, 64, 1, 0)]
+    fields = decode_notification(notification)
+    assert fields["enqueue"]["first"] == 0 and fields["dequeue"]["release"] == 0
+
+
+def test_merged_over_and_release():
+    part = model.Slice()
+    enqueue(part, 0x82, 7, eop=1)
+    part.step(pack_config(8, 0), None)
+    results, notification = part.step(pack_descriptor(0x82, 8, 0, 64, 0), pack_command(0, 1))
+    assert results == [Result(OVER, 8, 64, 0, 0), Result(CELL, 7, 64, 1, 0)]
     fields = decode_notification(notification)
     assert fields["enqueue"] is None and fields["dequeue"]["release"] == 1
+    part.step(pack_config(8, 5), None)
+    assert enqueue(part, 0x82, 9, 0, 64, 1)[0][0].code == OVER
 
 
 # CONFIGURATION
@@ -365,14 +515,15 @@ def test_unused_selects_refused():
 def test_lost_after_uncorrectable_link_error():
     part = model.Slice()
     for address in range(10, 15):
-        enqueue(part, 0xA0, address)
+        enqueue(part, 0xA0, address, eop=1)
     part.link.arm_fault(12, 2)
-    assert dequeue(part, 0, 1)[0] == [Result(CELL, 10, 64, 0, 0)]
+    assert dequeue(part, 0, 1)[0] == [Result(CELL, 10, 64, 1, 0)]
     assert part.contexts[0].broken
 
-    # Cells joining a broken queue are counted and leave as LOST
-    assert enqueue(part, 0xA0, 15)[0] == []
-    for remaining in range(5, 0, -1):
+    # A new packet is turned away whole, with the queue's tag
+    assert enqueue(part, 0xA0, 15, 0, 64, 0)[0] == [Result(DROP, 15, 64, 0, 0)]
+    assert enqueue(part, 0xA0, 16, 0, 7, 1)[0] == [Result(DROP, 16, 7, 1, 0)]
+    for remaining in range(4, 0, -1):
         results, notification = dequeue(part, 0, 1)
         assert results == [Result(LOST, 0, 0, 0, 0)]
         report = decode_notification(notification)["dequeue"]
@@ -380,6 +531,56 @@ def test_lost_after_uncorrectable_link_error():
         assert report["release"] == (1 if remaining == 1 else 0)
     assert part.live == 0
     assert first_cell(enqueue(part, 0xA0, 20)[1]) == (0, 2)
+
+
+def test_broken_queue_drains_under_steady_traffic():
+    part = model.Slice()
+    address = 0
+    for _ in range(6):
+        enqueue(part, 0xA3, address, eop=1)
+        address += 1
+    part.link.arm_fault(3, 2)
+    codes = []
+    for _ in range(40):
+        results, _ = part.step(pack_descriptor(0xA3, address, 0, 64, 1), pack_command(0, part.contexts[0].generation))
+        address += 1
+        codes += [result.code for result in results]
+        if not part.contexts[0].allocated or part.contexts[0].generation != 1:
+            break
+    assert LOST in codes and DROP in codes
+    assert part.contexts[0].generation == 2 or not part.contexts[0].allocated
+
+
+def test_broken_queue_kept_for_rest_of_packet():
+    part = model.Slice()
+    for address in range(7):
+        enqueue(part, 0xA4, address, 0, 64, 0)
+    part.link.arm_fault(4, 2)
+    codes = [dequeue(part, 0, 1)[0][0].code for _ in range(7)]
+    assert codes.count(LOST) >= 4 and codes.count(CELL) + codes.count(LOST) == 7
+
+    # No cells, but the packet has not ended, so the queue stays
+    assert part.contexts[0].allocated and not part.contexts[0].cells
+    assert dequeue(part, 0, 1)[0] == [Result(EMPTY, 0, 0, 0, 0)]
+    assert decode_notification(enqueue(part, 0xA4, 7, 0, 64, 0)[1])["enqueue"]["first"] == 0
+    assert decode_notification(enqueue(part, 0xA4, 8, 0, 3, 1)[1])["enqueue"]["first"] == 0
+    dequeue(part, 0, 1)
+    results, notification = dequeue(part, 0, 1)
+    assert results == [Result(LOST, 0, 0, 0, 0)]
+    assert decode_notification(notification)["dequeue"]["release"] == 1
+    assert first_cell(enqueue(part, 0xA4, 9, eop=1)[1]) == (0, 2)
+
+
+def test_cell_before_first_lost():
+    # The buffer block names a broken queue's flow from the CELL it gave first
+    for fault in range(3, 9):
+        part = model.Slice()
+        for address in range(10):
+            enqueue(part, 0xA5, address, eop=1)
+        part.link.arm_fault(fault, 2)
+        codes = [dequeue(part, 0, 1)[0][0].code for _ in range(10)]
+        assert codes[0] == CELL and LOST in codes
+        assert codes.index(LOST) > 0
 
 
 def test_no_link_read_below_four_cells():
