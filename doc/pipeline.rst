@@ -27,19 +27,19 @@ Work of the next slot starts in S+3, so each row below also holds the earlier an
      - command taken into the command register
    * - S+2
      - 2
-     - table compares the four entries, the stash and the inserts and deletes in flight
+     - table compares the four entries, the stash and the inserts and deletes in flight, and the packet records are searched
      - context read for the command's tag
    * - S+3
      - 0
-     - table result, then a hit, an allocation (free pool ``alloc`` and table insert), ``DROP``, ``OVER`` of a new flow or a configuration write, the queue's class limit selected, and the context read for the hit tag or the free tag
+     - table and record results, then a hit, an allocation (free pool ``alloc`` and table insert), a cell of a packet being turned away, ``DROP`` or ``OVER`` of a new flow (recorded when the packet goes on) or a configuration write, the queue's class limit selected, and the context read for the hit tag or the free tag
      - context compute, which gives ``EMPTY``, ``LOST`` or ``CELL``, shifts the slots, starts a chase and decides the release
    * - S+4
      - 1
-     - context compute, which sets count, tail and slot, makes the link write of the old tail and registers the limit check
+     - context compute, which sets count, tail, slot and the open bit, makes the link write of the old tail and registers the first-cell test
      - context written, result on the ``deq`` port, tag released, first chase read out (``lnk_rd_valid``)
    * - S+5
      - 2
-     - context written unless the limit turned the cell away, ``lnk_wr_valid``, a ``DROP``, ``OVER``, ``APPLIED`` or ``REFUSED`` result registered, slot report pushed
+     - context written unless the first-cell test turned the cell away, ``lnk_wr_valid``, a ``DROP``, ``OVER``, ``APPLIED`` or ``REFUSED`` result registered, a packet turned away by the test recorded, slot report pushed
      - table delete of a released queue
    * - S+6
      - 0
@@ -105,7 +105,9 @@ The context layout, low half in the first register file of the pair:
      - slot 2, next-but-one
    * - 115:113
      - pending flags of slots 2, 1 and 0
-   * - 127:116
+   * - 116
+     - open: the tail cell has no end-of-packet bit
+   * - 127:117
      - zero
 
 A slot holds a cell in the format of a link entry: address in 21:8, bytes in 7:1, end of packet in 0.
@@ -128,10 +130,10 @@ Only short work is left after the SRAM data in the compute cycle.
 
 * The table keeps the queue's class with the key and tag (bits 51:49 of a way entry, and beside the tag in the stash).
   The enqueue selects its class limit from it in S+3, so the compute compares the count against a register.
-* The enqueue compute keeps its result whatever the limit check gives, and registers the check.
+* The enqueue compute keeps its result whatever the first-cell test gives, and registers the test.
   The SRAM write and the forwarding valid bit are cleared in S+5 if the cell was turned away, since no compute follows in that cycle.
 * The enqueue outcome and its slot report start from registers in S+5.
-  The link write leaves from the compute, and only its valid bit waits for the limit check.
+  The link write leaves from the compute, and only its valid bit waits for the first-cell test.
 
 Because the dequeue of a slot computes one cycle before its enqueue, an enqueue and a dequeue of one tag in one slot make one merged update.
 The dequeue takes the head as it was before the slot, and the enqueue sees its result through the newer register.
@@ -140,7 +142,12 @@ A command for a tag that is free at the start of the slot gives ``EMPTY`` even w
 The release decision is the one place where the dequeue looks ahead.
 A dequeue of a one-cell queue releases it only if no cell of the same flow joins in the slot.
 In S+3 the table's result for the slot's descriptor is already there, so the dequeue compares the hit tag with its own.
-A hit whose class limit is 0 would still be turned away, so the enqueue side leaves it out of that compare.
+The cell joins if the queue's open bit is set (the rest of a packet), or else if the queue is not broken and the class limit is not 0, since the count it will see is 0.
+A cell whose packet is being turned away never joins, so the enqueue side leaves it out of the compare.
+A broken queue with its open bit set is not released, which keeps it for the rest of the packet.
+
+The first-cell test and the open bit add one gate level after the count compare, which the limit check already had.
+Neither widens the context, since the open bit takes one of the twelve zero bits of the pair.
 
 Table loop
 ----------
@@ -154,6 +161,21 @@ Lookups are in phase 1, inserts in phase 0 and deletes in phase 2.
 
 The free pool takes its allocation in S+3 and the release in S+4.
 A released tag is free again three cycles later, so a new flow in the next slot may take another tag, and the tag at the next generation after that.
+
+Packet records
+--------------
+
+A packet that is turned away must stay out to its end, and its flow may have no queue, so the enqueue side keeps four records of flow key and code.
+Each record is made by the first turned-away cell of a packet that has no end-of-packet bit, and freed by the packet's end cell.
+
+* The records are compared with the arrival register in phase 2 (S+2), and the match and its record are registered for the decide in S+3.
+  A matched cell is turned away in S+3 with the recorded code and without a context read, and an end cell frees its record at the end of S+3.
+* A new flow turned away in S+3 is recorded at the end of S+3, before the next slot's compare.
+* A first cell turned away by the compute is known in S+4 and recorded at the end of S+5 from registers.
+  The next slot's compare, in S+5 itself, also compares its key with the key held in the decided stage, so a back-to-back cell of that packet matches.
+* A new record takes the first free place, and with none free it replaces the places in turn.
+
+The compares are 39 bits wide against registers and end in a register, so they stay off the context and table paths.
 
 Link chase
 ----------
@@ -201,7 +223,9 @@ We keep four.
 A dequeue that needs a new chain while all four are busy waits a slot, as above.
 
 An uncorrectable error on a return marks the context broken and clears its pending flags.
-The chain stops, and every later dequeue of the queue gives ``LOST`` until the count reaches zero.
+The chain stops, and every later dequeue of the queue gives ``LOST``.
+The first-cell test turns away every packet that starts on a broken queue, so the queue drains and is released once it holds no cells and its open bit is clear.
+A command for it while it is kept with no cells gives ``EMPTY``, through a zero compare on the count beside the generation compare.
 
 Returned buffers
 ----------------

@@ -92,7 +92,7 @@ Slice
      - hash seeds and class queue limits, written by reserved descriptors
    * - enqueue
      - ``dqm_enqueue``
-     - descriptor stages, hit or allocate, limit check, drop results
+     - descriptor stages, hit or allocate, the records of packets being turned away, drop results
    * - dequeue
      - ``dqm_dequeue``
      - command stage, tag and generation check, release and table delete
@@ -173,7 +173,7 @@ Memories
      - 8 at the top
      - The bank is buffer address bits 2:0 and the row is bits 13:3. Each row is a (39,32) SEC-DED word, of which the entry uses 22 data bits.
 
-A context holds the head, next and next-but-one cells (address, bytes and end of packet each), the tail address, the cell count, the class, the table location, a valid bit, a broken bit, a two-bit generation and three pending flags.
+A context holds the head, next and next-but-one cells (address, bytes and end of packet each), the tail address, the cell count, the class, the table location, a valid bit, a broken bit, a two-bit generation, three pending flags and an open bit (the tail cell has no end-of-packet bit).
 A link entry at address A holds the address, bytes and end of packet of the cell after A.
 A cell that joins a non-empty queue writes the link entry of the old tail.
 The first cell of a queue writes only its context, and the second and third also fill next and next-but-one.
@@ -232,7 +232,8 @@ Link path at the top
 Each bank has an arbiter that serves reads before writes and rotates among the slices, a SEC-DED encoder on writes and a correcting decoder on reads.
 Each slice has a write queue of four at the top with credits, two outstanding reads and an 8:1 return mux.
 A corrected error is counted in ``deq_ecc_count`` and is otherwise invisible.
-An uncorrectable error on a chase read marks the queue broken, and its cells then leave as ``LOST`` until its count reaches zero.
+An uncorrectable error on a chase read marks the queue broken, and its cells then leave as ``LOST``.
+A broken queue takes the rest of the packet in progress and turns every new packet away, so it drains and is released at a packet boundary.
 The tag is not freed early, because commands for it may still be in flight.
 
 .. include:: crossbar.rst
@@ -655,6 +656,7 @@ Verification plan
 * The Python reference model (``model/dqm_model.py``) gives the expected result of every case, and its own self-test (``python3 model/test_dqm_model.py``) holds it to the interface specification.
   The stash study runs on it.
 * The slice bench (``tb/dqm_slice_tb.sv``) and the top bench (``tb/dqm_tb.sv``) are self-checking. Each keeps its own record of every flow, cell and buffer, and checks every result and notification against it.
+  The slice bench also builds frames per flow by the end-of-packet bit, as a receiver would, and fails when a frame joins two packets, lacks its first cell, or loses a cell to a result that comes out of the flow's order.
   The top bench is written from the specification by someone other than the RTL's author.
   Unit benches cover the SEC-DED code, the table, the lanes and the bank arbiter.
 * ``signoff run`` judges both levels in both modes.
@@ -679,6 +681,10 @@ Verification plan
      - seed writes with queues live and on an empty slice
    * - ``dqm_slice_tb +test=lost``
      - uncorrectable link errors on chase reads, alone and in mixed traffic
+   * - ``dqm_slice_tb +test=packets``
+     - 65-byte frames against a limit of four, packets turned away at the limit, at a limit of 0 and for want of a table place, a queue released in the middle of a packet, and more packets turned away at once than there are records
+   * - ``dqm_slice_tb +test=broken``
+     - a broken queue fed and drained at one cell a slot, which must be released and start again, and a broken queue kept for the rest of a packet
    * - ``dqm_slice_tb +test=resets``
      - resets from a random start, core reset and scheduler side reset in mid-traffic
    * - ``dqm_tb +test=workload``

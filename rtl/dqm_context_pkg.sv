@@ -22,7 +22,8 @@ package dqm_context_pkg;
   // CONTEXT
   // Slot 0 is the head, slot 1 next and slot 2 next-but-one, in the format of a link entry.
   typedef struct packed {
-    logic [11:0]           spare;
+    logic [10:0]           spare;
+    logic                  open;         // the tail cell has no end-of-packet bit
     logic [SLOTS-1:0]      pending;
     cell_t                 slot2;
     cell_t                 slot1;

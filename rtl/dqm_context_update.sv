@@ -13,6 +13,7 @@ module dqm_context_update
   input  logic [GEN_W-1:0]                     dequeue_generation,
   input  logic                                 enqueue_hit_valid,
   input  logic [TAG_W-1:0]                     enqueue_hit_tag,
+  input  logic                                 enqueue_hit_zero,
   output logic                                 dequeue_stall,
   output logic                                 dequeue_live,
   output logic                                 dequeue_lost,
@@ -30,6 +31,7 @@ module dqm_context_update
   input  logic [LOCATION_W-1:0]                enqueue_location,
   input  logic [COUNT_W-1:0]                   enqueue_limit,
   output logic                                 enqueue_over,
+  output logic                                 enqueue_broken,
   output logic [GEN_W-1:0]                     enqueue_generation,
   output logic                                 link_write_slot,
   output logic                                 link_write_valid,
@@ -289,7 +291,9 @@ module dqm_context_update
   assign dequeue_compute = slot_cycle[0] && dequeue_valid;
   assign entries_full = &entry_active;
 
-  assign dequeue_live = context_in.valid && (context_in.generation == dequeue_generation);
+  // A broken queue kept with no cells for the rest of a packet has nothing to give.
+  assign dequeue_live = context_in.valid && (context_in.generation == dequeue_generation)
+                      && !(context_in.broken && (context_in.count == '0));
   assign dequeue_lost = dequeue_live && context_in.broken;
   assign chase_needed = dequeue_live && !context_in.broken && (context_in.count > COUNT_W'(3));
   assign head_waiting = dequeue_live && !context_in.broken && context_in.pending[0];
@@ -313,10 +317,14 @@ module dqm_context_update
                        || (chase_needed && !any_entry_hit && entries_full);
   assign dequeue_update = dequeue_compute && dequeue_live && !dequeue_stall;
 
-  // A cell of the same flow in this slot keeps a one-cell queue alive. The enqueue side has already left out a
-  // hit whose class limit of 0 would turn it away.
-  assign kept_by_enqueue = enqueue_hit_valid && (enqueue_hit_tag == dequeue_tag);
-  assign dequeue_released = dequeue_live && !dequeue_stall && (context_in.count == COUNT_W'(1)) && !kept_by_enqueue;
+  // A cell of the same flow in this slot keeps a one-cell queue alive if it will join: the rest of a packet always
+  // does, and a first cell unless the queue is broken or its class limit is 0. The enqueue side has already left out
+  // a cell whose packet is being turned away. A broken queue is kept for the rest of a packet in progress, so that
+  // its cells leave as LOST and none of them starts a new queue.
+  assign kept_by_enqueue = enqueue_hit_valid && (enqueue_hit_tag == dequeue_tag)
+                         && (context_in.open || (!context_in.broken && !enqueue_hit_zero));
+  assign dequeue_released = dequeue_live && !dequeue_stall && (context_in.count == COUNT_W'(1)) && !kept_by_enqueue
+                          && !(context_in.broken && context_in.open);
   assign dequeue_cell = context_in.slot0;
   assign dequeue_location = context_in.location;
   assign head_valid = dequeue_compute;
@@ -335,8 +343,10 @@ module dqm_context_update
   end
 
   // ENQUEUE COMPUTE
+  // Only a packet's first cell is tested, against a broken queue or the class limit. The rest of a packet joins.
   assign enqueue_compute = slot_cycle[1] && enqueue_valid;
-  assign enqueue_full = !enqueue_allocate && (context_in.count >= enqueue_limit);
+  assign enqueue_full = !enqueue_allocate && !context_in.open
+                      && (context_in.broken || (context_in.count >= enqueue_limit));
   assign enqueue_update = enqueue_compute && !enqueue_full;
 
   // A slot behind a pending one is left pending too, so the chase keeps filling the slots in order.
@@ -351,9 +361,11 @@ module dqm_context_update
       enqueued.count = COUNT_W'(1);
       enqueued.slot0 = enqueue_cell;
       enqueued.tail = enqueue_cell.address;
+      enqueued.open = !enqueue_cell.eop;
     end else begin
       enqueued.count = context_in.count + 1'b1;
       enqueued.tail = enqueue_cell.address;
+      enqueued.open = !enqueue_cell.eop;
       case (context_in.count)
         COUNT_W'(0): begin
           enqueued.slot0 = enqueue_cell;
@@ -377,6 +389,7 @@ module dqm_context_update
   always_ff @(posedge clk) begin
     if (enqueue_compute) begin
       enqueue_over <= enqueue_full;
+      enqueue_broken <= context_in.broken;
       enqueue_generation <= enqueued.generation;
     end
   end

@@ -36,6 +36,7 @@ module dqm_enqueue
 
   output logic                    enqueue_hit_valid,
   output logic [TAG_W-1:0]        enqueue_hit_tag,
+  output logic                    enqueue_hit_zero,
   output logic                    context_read_valid,
   output logic [TAG_W-1:0]        context_read_tag,
   output logic                    enqueue_valid,
@@ -46,6 +47,7 @@ module dqm_enqueue
   output logic [LOCATION_W-1:0]   enqueue_location,
   output logic [COUNT_W-1:0]      enqueue_limit,
   input  logic                    enqueue_over,
+  input  logic                    enqueue_broken,
   input  logic [GEN_W-1:0]        enqueue_generation,
 
   output logic                    result_valid,
@@ -72,6 +74,26 @@ module dqm_enqueue
   logic [15:0]           arrival_value;
   logic                  arrival_zero_limit;
 
+  localparam int DROP_RECORDS = 4;
+  localparam int RECORD_W = 2;
+
+  logic [DROP_RECORDS-1:0]            record_valid;
+  logic [KEY_W-1:0]                   record_key [DROP_RECORDS];
+  logic [DROP_RECORDS-1:0]            record_drop;      // DROP rather than OVER
+  logic [RECORD_W-1:0]                replace_index;
+  logic [DROP_RECORDS-1:0]            record_equal;
+  logic                               record_free;
+  logic [RECORD_W-1:0]                record_slot;      // where a new record goes
+  logic                               record_late;      // this slot's compute turns a packet away
+  logic                               record_late_match;
+  logic                               record_add;
+  logic                               record_add_drop;
+  logic [KEY_W-1:0]                   record_add_key;
+  logic                               record_clear;
+  logic                               matched;          // the arrival's packet is being turned away
+  logic                               matched_drop;
+  logic [RECORD_W-1:0]                matched_index;
+
   logic                  decide;
   logic                  is_cell;
   logic                  new_over;
@@ -83,8 +105,10 @@ module dqm_enqueue
   logic                  decided_compute;
   logic                  decided_allocate;
   logic                  decided_config;
+  logic                  decided_tagged;
   logic [2:0]            decided_code;
   logic [TAG_W-1:0]      decided_tag;
+  logic [KEY_W-1:0]      decided_key;
   cell_t                 decided_cell;
   logic [CLASS_W-1:0]    decided_class;
   logic [LOCATION_W-1:0] decided_location;
@@ -132,14 +156,89 @@ module dqm_enqueue
     end
   end
 
+  // PACKET RECORDS
+  // The records are searched in the third cycle, after the last slot's decide and compute have updated them. A packet
+  // that the last slot's compute turns away is recorded only at the end of this cycle, so its key is compared here too.
+  always_comb begin
+    for (int e = 0; e < DROP_RECORDS; e++) begin
+      record_equal[e] = record_valid[e] && (record_key[e] == arrival_key);
+    end
+  end
+
+  assign record_free = !(&record_valid);
+
+  always_comb begin
+    record_slot = replace_index;
+    for (int e = DROP_RECORDS - 1; e >= 0; e--) begin
+      if (!record_valid[e]) begin
+        record_slot = RECORD_W'(e);
+      end
+    end
+  end
+
+  assign record_late = outcome && decided_compute && enqueue_over && !decided_cell.eop;
+  assign record_late_match = record_late && (decided_key == arrival_key);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      matched <= 1'b0;
+    end else if (slot_cycle[2]) begin
+      matched <= arrival_valid && !arrival_config && ((|record_equal) || record_late_match);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_cycle[2]) begin
+      matched_drop <= record_late_match ? enqueue_broken : |(record_equal & record_drop);
+      matched_index <= record_slot;
+      for (int e = 0; e < DROP_RECORDS; e++) begin
+        if (record_equal[e] && !record_late_match) begin
+          matched_index <= RECORD_W'(e);
+        end
+      end
+    end
+  end
+
+  // A record is made when a packet's first cell is turned away without the end-of-packet bit, at the decide for a
+  // flow with no queue and at the outcome for a queued flow, and the packet's end cell frees it.
+  assign record_add = (decide && is_cell && !matched && !found_hit && (new_over || no_room) && !arrival_cell.eop)
+                    || record_late;
+  assign record_add_drop = slot_cycle[0] ? !new_over : enqueue_broken;
+  assign record_add_key = slot_cycle[0] ? arrival_key : decided_key;
+  assign record_clear = decide && is_cell && matched && arrival_cell.eop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= '0;
+      replace_index <= '0;
+    end else begin
+      if (record_add) begin
+        record_valid[record_slot] <= 1'b1;
+        if (!record_free) begin
+          replace_index <= replace_index + 1'b1;
+        end
+      end
+      if (record_clear) begin
+        record_valid[matched_index] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_add) begin
+      record_key[record_slot] <= record_add_key;
+      record_drop[record_slot] <= record_add_drop;
+    end
+  end
+
   // DECIDE
   // A new flow of a class with a limit of 0 is turned away before it takes a tag or a table place.
   assign decide = slot_cycle[0] && arrival_valid;
   assign is_cell = !arrival_config;
   assign new_over = !found_hit && arrival_zero_limit;
   assign no_room = !found_hit && !(room_valid && free_any);
-  assign allocate = is_cell && !found_hit && !new_over && !no_room;
-  assign compute = is_cell && (found_hit || allocate);
+  assign allocate = is_cell && !matched && !found_hit && !new_over && !no_room;
+  assign compute = is_cell && !matched && (found_hit || allocate);
 
   assign alloc = decide && allocate;
   assign insert_valid = decide && allocate;
@@ -152,9 +251,9 @@ module dqm_enqueue
   assign config_select = arrival_select;
   assign config_value = arrival_value;
 
-  // A hit of a class with a limit of 0 is left out, since it never joins.
-  assign enqueue_hit_valid = decide && is_cell && found_hit && !limit_zero[found_class];
+  assign enqueue_hit_valid = decide && is_cell && found_hit && !matched;
   assign enqueue_hit_tag = found_tag;
+  assign enqueue_hit_zero = limit_zero[found_class];
   assign context_read_valid = decide && compute;
   assign context_read_tag = found_hit ? found_tag : free_tag;
 
@@ -175,15 +274,19 @@ module dqm_enqueue
       decided_compute <= 1'b0;
       decided_allocate <= 1'b0;
       decided_config <= 1'b0;
+      decided_tagged <= 1'b0;
       decided_code <= '0;
       decided_tag <= '0;
     end else if (decide) begin
       decided_compute <= compute;
       decided_allocate <= allocate;
       decided_config <= arrival_config;
+      decided_tagged <= compute || (matched && found_hit);
       decided_tag <= context_read_tag;
       if (arrival_config) begin
         decided_code <= config_applied ? CODE_APPLIED : CODE_REFUSED;
+      end else if (matched) begin
+        decided_code <= matched_drop ? CODE_DROP : CODE_OVER;
       end else if (new_over) begin
         decided_code <= CODE_OVER;
       end else begin
@@ -196,6 +299,7 @@ module dqm_enqueue
     if (decide) begin
       decided_cell <= arrival_cell;
       decided_class <= arrival_class;
+      decided_key <= arrival_key;
       decided_location <= room_loc;
       decided_limit <= limits[found_class];
     end
@@ -216,9 +320,9 @@ module dqm_enqueue
   assign joined = decided_compute && (decided_allocate || !enqueue_over);
 
   assign result_valid = outcome && !joined;
-  assign result_code = decided_compute ? CODE_OVER : decided_code;
+  assign result_code = decided_compute ? (enqueue_broken ? CODE_DROP : CODE_OVER) : decided_code;
   assign result_cell = decided_config ? '0 : decided_cell;
-  assign result_tag = decided_compute ? decided_tag : '0;
+  assign result_tag = decided_tagged ? decided_tag : '0;
 
   assign report_valid = outcome && joined;
   assign report_first = decided_allocate;

@@ -102,6 +102,7 @@ module dqm_slice
   // ENQUEUE
   logic                                 enqueue_hit_valid;
   logic [TAG_W-1:0]                     enqueue_hit_tag;
+  logic                                 enqueue_hit_zero;
   logic                                 context_read_valid;
   logic [TAG_W-1:0]                     context_read_tag;
   logic                                 enqueue_valid;
@@ -112,6 +113,7 @@ module dqm_slice
   logic [LOCATION_W-1:0]                enqueue_location;
   logic [COUNT_W-1:0]                   enqueue_limit;
   logic                                 enqueue_over;
+  logic                                 enqueue_broken;
   logic [GEN_W-1:0]                     enqueue_generation;
   logic                                 enqueue_result_valid;
   logic [2:0]                           enqueue_result_code;
@@ -338,6 +340,7 @@ module dqm_slice
     .limit_zero         (limit_zero),
     .enqueue_hit_valid  (enqueue_hit_valid),
     .enqueue_hit_tag    (enqueue_hit_tag),
+    .enqueue_hit_zero   (enqueue_hit_zero),
     .context_read_valid (context_read_valid),
     .context_read_tag   (context_read_tag),
     .enqueue_valid      (enqueue_valid),
@@ -348,6 +351,7 @@ module dqm_slice
     .enqueue_location   (enqueue_location),
     .enqueue_limit      (enqueue_limit),
     .enqueue_over       (enqueue_over),
+    .enqueue_broken     (enqueue_broken),
     .enqueue_generation (enqueue_generation),
     .result_valid       (enqueue_result_valid),
     .result_code        (enqueue_result_code),
@@ -407,6 +411,7 @@ module dqm_slice
     .dequeue_generation (command_generation),
     .enqueue_hit_valid  (enqueue_hit_valid),
     .enqueue_hit_tag    (enqueue_hit_tag),
+    .enqueue_hit_zero   (enqueue_hit_zero),
     .dequeue_stall      (dequeue_stall),
     .dequeue_live       (dequeue_live),
     .dequeue_lost       (dequeue_lost),
@@ -423,6 +428,7 @@ module dqm_slice
     .enqueue_location   (enqueue_location),
     .enqueue_limit      (enqueue_limit),
     .enqueue_over       (enqueue_over),
+    .enqueue_broken     (enqueue_broken),
     .enqueue_generation (enqueue_generation),
     .link_write_slot    (link_write_slot),
     .link_write_valid   (link_write_valid),

@@ -40,6 +40,8 @@ module dqm_state_walk
   logic             end_push;
   logic             ending;
   logic             finish;
+  logic [BYTES_W-1:0] head_bytes;
+  logic               head_eop;
 
   // SCHEDULER STATUS
   // Only a fall seen after the core reset asks for a walk, so a reset of both sides starts without one.
@@ -116,11 +118,15 @@ module dqm_state_walk
   assign end_push = slot_cycle[2] && walking && sched_ready && tags_done && !reading && !ending && (ntf_occupancy <= 3'd3);
   assign walk_push = state_push || end_push;
 
+  // A broken queue's head is lost, so its head fields go out as 0.
+  assign head_bytes = walk_context.broken ? '0 : walk_context.slot0.bytes;
+  assign head_eop = walk_context.slot0.eop && !walk_context.broken;
+
   always_comb begin
     walk_data = {NTF_WALK_END, {(NTF_W - 2){1'b0}}};
     if (!end_push) begin
       walk_data = {NTF_STATE, reading_tag, walk_context.generation, walk_context.queue_class, walk_context.count,
-                   walk_context.slot0.bytes, walk_context.slot0.eop, 9'd0};
+                   head_bytes, head_eop, 9'd0};
     end
   end
 

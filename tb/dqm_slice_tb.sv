@@ -345,6 +345,23 @@ module dqm_slice_tb;
   int frame_packet [MAX_FLOWS];
   int frame_next [MAX_FLOWS];
   int frames_built = 0;
+  bit packet_exempt [longint];
+
+  // PACKETS TURNED AWAY
+  // Four records in the slice's order: a new one takes the first free place, else the places in turn.
+  localparam int DROP_RECORDS = 4;
+  bit record_valid [DROP_RECORDS];
+  int record_flow [DROP_RECORDS];
+  int record_packet [DROP_RECORDS];
+  int record_first [DROP_RECORDS];
+  bit record_drop [DROP_RECORDS];
+  int replace_index = 0;
+  int count_replaced = 0;
+
+  // BROKEN QUEUES
+  bit flow_error [MAX_FLOWS];
+  longint flow_error_cycle [MAX_FLOWS];
+  bit flow_held [MAX_FLOWS];
 
   // SLICE RECORDS
   int waiting_cells [MODEL_SLICES][$];
@@ -447,8 +464,14 @@ module dqm_slice_tb;
         flow_index_next[f] = 0;
         frame_packet[f] = -1;
         frame_next[f] = 0;
+        flow_error[f] = 1'b0;
+        flow_held[f] = 1'b0;
       end
     end
+    for (int r = 0; r < DROP_RECORDS; r++) begin
+      record_valid[r] = 1'b0;
+    end
+    replace_index = 0;
     waiting_cells[s].delete();
     config_select[s].delete();
     config_value[s].delete();
@@ -536,6 +559,8 @@ module dqm_slice_tb;
     flow_index_next[f] = 0;
     frame_packet[f] = -1;
     frame_next[f] = 0;
+    flow_error[f] = 1'b0;
+    flow_held[f] = 1'b0;
     return f;
   endfunction
 
@@ -588,6 +613,47 @@ module dqm_slice_tb;
     forget_writes_into(c);
   endfunction
 
+  function automatic longint packet_name(input int c);
+    return {32'(cell_flow[c]), 32'(cell_packet[c])};
+  endfunction
+
+  function automatic int record_of(input int f);
+    for (int r = 0; r < DROP_RECORDS; r++) begin
+      if (record_valid[r] && record_flow[r] == f) begin
+        return r;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A replaced record's packet is no longer known to the slice, and the rest of it may be queued without its head.
+  function automatic void add_record(input int c, input bit drop);
+    int r;
+    r = -1;
+    for (int i = DROP_RECORDS - 1; i >= 0; i--) begin
+      if (!record_valid[i]) begin
+        r = i;
+      end
+    end
+    if (r < 0) begin
+      r = replace_index;
+      replace_index = (replace_index + 1) % DROP_RECORDS;
+      packet_exempt[{32'(record_flow[r]), 32'(record_packet[r])}] = 1'b1;
+      count_replaced++;
+    end
+    record_valid[r] = 1'b1;
+    record_flow[r] = cell_flow[c];
+    record_packet[r] = cell_packet[c];
+    record_first[r] = cell_index[c];
+    record_drop[r] = drop;
+  endfunction
+
+  // The slice tests a packet at its first cell as it sees it: the packet's own first cell, or any cell of a packet
+  // whose record was replaced.
+  function automatic bit slice_first(input int c);
+    return cell_index[c] == 0 || packet_exempt.exists(packet_name(c));
+  endfunction
+
   // RECEIVER
   // Cells of a flow must reach the receiver as whole packets. A frame may be cut short only by a result that comes in
   // queue order: a LOST, or a cell turned away after every earlier cell of its packet has left.
@@ -595,12 +661,12 @@ module dqm_slice_tb;
     int f;
     f = cell_flow[c];
     if (frame_packet[f] < 0) begin
-      if (cell_index[c] != 0) begin
+      if (cell_index[c] != 0 && !packet_exempt.exists(packet_name(c))) begin
         fail($sformatf("buffer %h of flow %h starts a frame but is cell %0d of its packet", cell_addr[c], flow_key[f],
                        cell_index[c]));
       end
       frame_packet[f] = cell_packet[c];
-      frame_next[f] = 0;
+      frame_next[f] = cell_index[c];
     end
     if (cell_packet[c] != frame_packet[f] || cell_index[c] != frame_next[f]) begin
       fail($sformatf("buffer %h of flow %h (packet %0d, cell %0d) joins a frame of packet %0d after %0d cells", cell_addr[c],
@@ -700,6 +766,32 @@ module dqm_slice_tb;
     return way_taken[0] && way_taken[1] && way_taken[2] && way_taken[3] && crowded + 4 >= 4 + MIN_STASH;
   endfunction
 
+  // A packet's first cell, as the slice sees it, is turned away by its broken queue, its queue's class limit, a class
+  // limit of 0 for a flow with no queue, or a lack of tags or table room. The rest of a packet whose queue was released
+  // in its middle finds no queue either. Queue states seen here can lag or lead the slice's by a slot, so a broken
+  // queue counts until its flow has a new queue, and each test allows either side.
+  function automatic void check_turned_away(input int s, input int c, input logic [2:0] code);
+    int f;
+    bit queued;
+    bit no_queue_ok;
+    f = cell_flow[c];
+    queued = flow_live[f] && slice_first(c);
+    if (code == CODE_DROP) begin
+      no_queue_ok = live_count[s] >= NUM_TAGS || table_may_be_full(s, cell_key[c]);
+      if (!(no_queue_ok || (slice_first(c) && flow_error[f]))) begin
+        fail($sformatf("DROP for buffer %h of flow %h with %0d tags in use, table room left and no broken queue", cell_addr[c],
+                       flow_key[f], live_count[s]));
+      end
+    end else begin
+      no_queue_ok = class_limit[s][cell_class[c]] == 0;
+      if (!(no_queue_ok || (queued && flow_count[f] >= int'(class_limit[s][flow_class[f]]))
+            || (slice_first(c) && class_limit[s][flow_class[f]] == 0))) begin
+        fail($sformatf("OVER for buffer %h (packet cell %0d) with %0d cells queued against a limit of %0d", cell_addr[c],
+                       cell_index[c], flow_count[f], class_limit[s][flow_class[f]]));
+      end
+    end
+  endfunction
+
   // RESULT PORT
   function automatic void take_result(input int s, input logic [2:0] code, input logic [13:0] addr, input logic [6:0] bytes,
                                       input logic eop, input logic [8:0] tag);
@@ -707,6 +799,7 @@ module dqm_slice_tb;
     int f;
     int command;
     bit stale;
+    int r;
     logic [3:0] select;
     logic [15:0] value;
     bit expect_applied;
@@ -784,33 +877,30 @@ module dqm_slice_tb;
         f = cell_flow[c];
         if (code == CODE_DROP) begin
           count_drop[s]++;
-          if (tag != 0) begin
-            fail("DROP with a nonzero tag");
-          end
-          if (flow_live[f]) begin
-            fail($sformatf("DROP for buffer %h of flow %h whose queue is live", addr, flow_key[f]));
-          end
-          if (live_count[s] < NUM_TAGS && !table_may_be_full(s, cell_key[c])) begin
-            fail($sformatf("DROP for buffer %h with %0d tags in use and table room left", addr, live_count[s]));
-          end
         end else begin
           count_over[s]++;
-          if (flow_live[f]) begin
-            if (flow_count[f] < int'(class_limit[s][flow_class[f]])) begin
-              fail($sformatf("OVER for buffer %h with %0d cells queued against a limit of %0d", addr, flow_count[f],
-                             class_limit[s][flow_class[f]]));
-            end
-            if (int'(tag) != flow_tag[f]) begin
-              fail($sformatf("OVER with tag %0d for a queue with tag %0d", tag, flow_tag[f]));
-            end
-          end else begin
-            if (class_limit[s][cell_class[c]] != 0) begin
-              fail($sformatf("OVER for new flow buffer %h with a class limit of %0d", addr, class_limit[s][cell_class[c]]));
-            end
-            if (tag != 0) begin
-              fail("OVER for a new flow with a nonzero tag");
-            end
+        end
+        r = record_of(f);
+        if (r >= 0) begin
+          if (record_packet[r] != cell_packet[c]) begin
+            fail($sformatf("buffer %h of flow %h (packet %0d) turned away as the rest of packet %0d", addr, flow_key[f],
+                           cell_packet[c], record_packet[r]));
           end
+          if ((code == CODE_DROP) != record_drop[r]) begin
+            fail($sformatf("result %0d for buffer %h, whose packet was turned away with the other code", code, addr));
+          end
+          if (eop) begin
+            record_valid[r] = 1'b0;
+          end
+        end else begin
+          check_turned_away(s, c, code);
+          if (!eop) begin
+            add_record(c, code == CODE_DROP);
+          end
+        end
+        if (tag != 0 && int'(tag) != flow_tag[f]) begin
+          fail($sformatf("result %0d for buffer %h of flow %h with tag %0d, its queue has tag %0d", code, addr, flow_key[f],
+                         tag, flow_tag[f]));
         end
         receive_turned_away(c);
         remove_waiting(s, c);
@@ -960,6 +1050,7 @@ module dqm_slice_tb;
                                          input logic [6:0] bytes, input logic eop, input bit dequeue_same_tag);
     int c;
     int f;
+    int r;
     if (waiting_cells[s].size() == 0) begin
       fail("enqueue report with no descriptor waiting for an outcome");
     end
@@ -991,6 +1082,7 @@ module dqm_slice_tb;
       live_count[s]++;
       flow_live[f] = 1'b1;
       flow_broken[f] = 1'b0;
+      flow_error[f] = 1'b0;
       flow_class[f] = class_value;
       flow_tag[f] = tag;
       flow_gen[f] = gen;
@@ -1006,15 +1098,24 @@ module dqm_slice_tb;
         fail($sformatf("enqueue report tag %0d generation %0d for a queue with tag %0d generation %0d", tag, gen,
                        flow_tag[f], flow_gen[f]));
       end
-      if (!dequeue_same_tag && flow_count[f] >= int'(class_limit[s][flow_class[f]])) begin
-        fail($sformatf("cell queued with %0d cells against a class limit of %0d", flow_count[f],
+      if (cell_index[c] == 0 && !dequeue_same_tag && flow_count[f] >= int'(class_limit[s][flow_class[f]])) begin
+        fail($sformatf("packet started with %0d cells queued against a class limit of %0d", flow_count[f],
                        class_limit[s][flow_class[f]]));
       end
-      // When the slot's dequeue takes the old tail itself, the new cell is left alone in its queue, and the old tail's
-      // entry, whose buffer is on its way back, may go unwritten.
-      cell_pred[c] = (dequeue_same_tag && flow_queue[f].size() == 1) ? -1 : flow_last[f];
+      if (cell_index[c] == 0 && flow_error[f] && cell_accept[c] >= flow_error_cycle[f] + 2) begin
+        fail($sformatf("buffer %h started a packet on the broken queue of flow %h", cell_addr[c], flow_key[f]));
+      end
+
+      // When the slot's dequeue takes the old tail itself, or a broken queue was kept with no cells, the new cell is
+      // alone in its queue, and the old tail's entry, whose buffer is on its way back, may go unwritten.
+      cell_pred[c] = (flow_queue[f].size() == 0 || (dequeue_same_tag && flow_queue[f].size() == 1)) ? -1 : flow_last[f];
       check_link_write(c);
     end
+    r = record_of(f);
+    if (r >= 0 && record_packet[r] == cell_packet[c] && cell_index[c] > record_first[r]) begin
+      fail($sformatf("buffer %h joined a queue after cell %0d of its packet was turned away", cell_addr[c], record_first[r]));
+    end
+    flow_held[f] = 1'b0;
     flow_last[f] = c;
     flow_queue[f].push_back(c);
     flow_count[f]++;
@@ -1027,6 +1128,7 @@ module dqm_slice_tb;
                                          input logic eop, input bit lost);
     int f;
     int c;
+    bit held;
     f = tag_owner[s][tag];
     if (f < 0) begin
       fail($sformatf("dequeue report for free tag %0d", tag));
@@ -1042,9 +1144,12 @@ module dqm_slice_tb;
     if (reserved[s][tag] > 0) begin
       reserved[s][tag]--;
     end
-    if (release_flag != (flow_count[f] == 0)) begin
+    // A broken queue is kept while the packet of its last cell is unfinished.
+    held = lost && flow_count[f] == 0 && !cell_eop[flow_last[f]];
+    if (release_flag != (flow_count[f] == 0 && !held)) begin
       fail($sformatf("dequeue report for tag %0d with release %0d and %0d cells left", tag, release_flag, flow_count[f]));
     end
+    flow_held[f] = held;
     report_fifo[s][tag].push_back(c);
     report_info[s][tag].push_back({lost, bytes, eop});
     pair_reports(s, tag);
@@ -1097,7 +1202,12 @@ module dqm_slice_tb;
     // queues released unseen
     for (int i = 0; i < NUM_TAGS; i++) begin
       f = tag_owner[s][i];
-      if (f >= 0 && flow_cells[f].size() == 0) begin
+      if (f >= 0 && flow_held[f] && entry_of[i] >= 0) begin
+        if (walk_entry[s][entry_of[i]][26:12] != 0) begin
+          fail($sformatf("state walk: kept broken queue of tag %0d reported with %0d cells", i, walk_entry[s][entry_of[i]][26:12]));
+        end
+        used[i] = 1'b1;
+      end else if (f >= 0 && flow_cells[f].size() == 0) begin
         bit returned_in_walk;
         returned_in_walk = 1'b0;
         foreach (walk_returned[s][j]) begin
@@ -1319,6 +1429,11 @@ module dqm_slice_tb;
   function automatic void send_cell(input logic [38:0] key, input logic [2:0] class_value, input logic [6:0] bytes,
                                     input logic eop);
     descriptor_fifo.push_back(descriptor(key, take_buffer(-1), class_value, bytes, eop));
+  endfunction
+
+  // A packet of one cell, so that a cell turned away leaves no packet in progress behind it.
+  function automatic void send_single(input logic [38:0] key, input logic [2:0] class_value);
+    send_cell(key, class_value, random_bytes(), 1'b1);
   endfunction
 
   function automatic void send_config(input logic [3:0] select, input logic [15:0] value);
@@ -1592,6 +1707,10 @@ module dqm_slice_tb;
           if (poisoned[read_addr[i]]) begin
             poisoned[read_addr[i]] = 1'b0;
             reads_poisoned++;
+            if (buffer_cell[read_addr[i]] >= 0) begin
+              flow_error[cell_flow[buffer_cell[read_addr[i]]]] = 1'b1;
+              flow_error_cycle[cell_flow[buffer_cell[read_addr[i]]]] = cycle;
+            end
             return_data.push_back(22'($urandom));
             return_err.push_back(1'b1);
           end else begin
@@ -1697,9 +1816,15 @@ module dqm_slice_tb;
     end
   endtask
 
+  // The sender ends every packet it has started, since a broken queue is kept until the end of its last packet.
   task automatic drain(input string what);
     int waited;
     generate_traffic = 1'b0;
+    foreach (flow_index[k]) begin
+      if (flow_slice[flow_index[k]] == 0 && flow_index_next[flow_index[k]] != 0) begin
+        send_cell(flow_key[flow_index[k]], flow_class[flow_index[k]], random_bytes(), 1'b1);
+      end
+    end
     dequeue_policy = ANY;
     waited = 0;
     while (held_cells[0] > 0 || !settled(0)) begin
@@ -2076,7 +2201,7 @@ module dqm_slice_tb;
     // fill ways and stash
     dropped_before = count_drop[0];
     for (int i = 0; i < 4 + MAX_STASH + 4; i++) begin
-      send(colliding_key(base, i), 3'd1, -1);
+      send_single(colliding_key(base, i), 3'd1);
     end
     wait_sent();
     wait_settled("colliding flows");
@@ -2096,9 +2221,9 @@ module dqm_slice_tb;
 
     // hits on a full row set
     for (int i = 0; i < placed; i++) begin
-      send(colliding_key(base, i), 3'd1, -1);
+      send_single(colliding_key(base, i), 3'd1);
     end
-    send(random_key(), 3'd2, -1);
+    send_single(random_key(), 3'd2);
     wait_settled("hits with a full stash");
 
     // deletes make room
@@ -2113,7 +2238,7 @@ module dqm_slice_tb;
     end
     dropped_before = count_drop[0];
     for (int i = 0; i < freed + 2; i++) begin
-      send(colliding_key(base, 100 + i), 3'd1, -1);
+      send_single(colliding_key(base, 100 + i), 3'd1);
     end
     wait_sent();
     wait_settled("refill colliding flows");
@@ -2122,7 +2247,7 @@ module dqm_slice_tb;
                      count_drop[0] - dropped_before, freed + 2));
     end
     for (int i = 0; i < freed; i++) begin
-      send(colliding_key(base, 100 + i), 3'd1, -1);
+      send_single(colliding_key(base, 100 + i), 3'd1);
     end
     wait_settled("hits on refilled entries");
     drain("colliding flows");
@@ -2184,7 +2309,7 @@ module dqm_slice_tb;
         end
       end
       if (!near && find_flow(0, key) < 0) begin
-        send(key, 3'd6, -1);
+        send_single(key, 3'd6);
         added++;
       end
     end
@@ -2243,7 +2368,7 @@ module dqm_slice_tb;
         end
       end
       if (key[38:32] != 7'h7F) begin
-        send(key, 3'd3, -1);
+        send_single(key, 3'd3);
         members.push_back(number);
         sent++;
       end
@@ -2258,7 +2383,7 @@ module dqm_slice_tb;
             key ^= vectors[b];
           end
         end
-        send(key, 3'd3, -1);
+        send_single(key, 3'd3);
       end
       wait_settled("hits on a colliding family");
     end
@@ -2349,7 +2474,7 @@ module dqm_slice_tb;
     wait_settled("limit write");
     over_before = count_over[0];
     for (int i = 0; i < 8; i++) begin
-      send(key, 3'd3, -1);
+      send_single(key, 3'd3);
       wait_settled("cell against a limit");
     end
     f = find_flow(0, key);
@@ -2361,14 +2486,14 @@ module dqm_slice_tb;
     send_config(4'd11, 16'd2);
     wait_settled("lower limit");
     over_before = count_over[0];
-    send(key, 3'd3, -1);
+    send_single(key, 3'd3);
     wait_settled("cell over a lowered limit");
     for (int i = 0; i < 5; i++) begin
       if (i < 4) begin
         force_command(flow_tag[f], flow_gen[f], 1'b0);
         wait_settled("dequeue below limit");
       end
-      send(key, 3'd3, -1);
+      send_single(key, 3'd3);
       wait_settled("cell near a lowered limit");
     end
     if (count_over[0] - over_before != 5 || flow_count[f] != 2) begin
@@ -2377,8 +2502,8 @@ module dqm_slice_tb;
 
     // zero limit
     send_config(4'd13, 16'd0);
-    send(other, 3'd5, -1);
-    send(random_key(), 3'd6, -1);
+    send_single(other, 3'd5);
+    send_single(random_key(), 3'd6);
     wait_settled("zero limit");
     if (find_flow(0, other) >= 0 && flow_live[find_flow(0, other)]) begin
       fail("new flow placed against a zero limit");
@@ -2391,13 +2516,13 @@ module dqm_slice_tb;
     send_config(4'd13, 16'd1);
     wait_settled("refused selects");
     for (int i = 0; i < 6; i++) begin
-      send(key, 3'd3, -1);
+      send_single(key, 3'd3);
     end
     wait_settled("raised limit");
     over_before = count_over[0];
-    send(other, 3'd5, -1);
+    send_single(other, 3'd5);
     wait_settled("limit of one");
-    send(other, 3'd5, -1);
+    send_single(other, 3'd5);
     wait_settled("limit of one");
     if (count_over[0] - over_before != 1) begin
       fail("limit of one: the second cell was not dropped");
@@ -2484,6 +2609,7 @@ module dqm_slice_tb;
       dequeue_policy = FOCUS;
       wait_cycles(30);
       send_burst(victim, 3, -1);
+      send_cell(victim, key_class(victim), random_bytes(), 1'b1);
       wait_cycles(60);
       dequeue_policy = HOLD;
       wait_settled("broken queue");
@@ -2529,7 +2655,13 @@ module dqm_slice_tb;
   // limit must be queued whole, and one turned away must stay out whole even when room appears before its end.
   task automatic test_packets();
     logic [38:0] key;
+    logic [38:0] other;
+    logic [38:0] base;
+    logic [38:0] keys [$];
     int f;
+    int over_before;
+    int drop_before;
+    int placed;
     key = random_key();
     send_config(4'd13, 16'd4);
     wait_settled("limit write");
@@ -2566,6 +2698,111 @@ module dqm_slice_tb;
     send_cell(key, 3'd5, 7'd64, 1'b0);
     send_cell(key, 3'd5, 7'd9, 1'b1);
     wait_settled("rest of the turned-away frame");
+
+    // back-to-back cells of a frame turned away at the limit
+    send_cell(key, 3'd5, 7'd64, 1'b1);
+    send_cell(key, 3'd5, 7'd64, 1'b1);
+    wait_settled("refill to the limit");
+    over_before = count_over[0];
+    for (int i = 0; i < 3; i++) begin
+      send_cell(key, 3'd5, 7'd64, 1'(i == 2));
+    end
+    wait_settled("back-to-back frame at the limit");
+    if (count_over[0] - over_before != 3) begin
+      fail($sformatf("back-to-back frame at the limit: %0d of 3 cells turned away", count_over[0] - over_before));
+    end
+
+    // frame turned away whose queue empties before its end
+    send_cell(key, 3'd5, 7'd64, 1'b0);
+    wait_settled("first cell at the limit");
+    while (flow_live[f]) begin
+      force_command(flow_tag[f], flow_gen[f], 1'b0);
+      wait_settled("empty the queue");
+    end
+    over_before = count_over[0];
+    send_cell(key, 3'd5, 7'd64, 1'b0);
+    send_cell(key, 3'd5, 7'd20, 1'b1);
+    send_cell(key, 3'd5, 7'd64, 1'b1);
+    wait_settled("rest of a frame with no queue");
+    if (count_over[0] - over_before != 2 || !flow_live[f] || flow_count[f] != 1) begin
+      fail("the rest of a turned-away frame was queued after its queue was released");
+    end
+
+    // frame whose queue empties in its middle
+    other = random_key();
+    send_cell(other, 3'd1, 7'd64, 1'b0);
+    wait_settled("first cell alone");
+    force_command(flow_tag[find_flow(0, other)], flow_gen[find_flow(0, other)], 1'b0);
+    wait_settled("queue emptied in a frame");
+    send_cell(other, 3'd1, 7'd64, 1'b0);
+    send_cell(other, 3'd1, 7'd5, 1'b1);
+    wait_settled("rest in a new queue");
+
+    // zero limit, raised in the middle of a frame
+    send_config(4'd14, 16'd0);
+    other = random_key();
+    send_cell(other, 3'd6, 7'd64, 1'b0);
+    send_cell(other, 3'd6, 7'd64, 1'b0);
+    send_config(4'd14, 16'd8);
+    send_cell(other, 3'd6, 7'd64, 1'b1);
+    send_cell(other, 3'd6, 7'd64, 1'b1);
+    wait_settled("frame against a zero limit");
+    if (!flow_live[find_flow(0, other)] || flow_count[find_flow(0, other)] != 1) begin
+      fail("a frame turned away at a zero limit was not turned away whole");
+    end
+
+    // More frames turned away at once than the slice has records. The first record is replaced, so the rest of
+    // its frame is taken as a new frame once the limit allows it.
+    send_config(4'd14, 16'd0);
+    for (int i = 0; i < 5; i++) begin
+      keys.push_back(random_key());
+      send_cell(keys[i], 3'd6, 7'd64, 1'b0);
+    end
+    send_config(4'd14, 16'd8);
+    for (int i = 0; i < 5; i++) begin
+      send_cell(keys[i], 3'd6, 7'd64, 1'b1);
+    end
+    wait_settled("five frames turned away");
+    if (count_replaced == 0 || !flow_live[find_flow(0, keys[0])] || flow_live[find_flow(0, keys[1])]) begin
+      fail("a fifth frame turned away did not replace the first record");
+    end
+
+    // A full row set drops a new flow's frame whole, even when a place frees before its end. A queue emptied in the
+    // middle of a frame that then finds no place gives DROP after its cells.
+    base = base_key();
+    for (int i = 0; count_drop[0] == drop_before; i++) begin
+      send_single(colliding_key(base, i), 3'd4);
+      wait_settled("fill a row set");
+      placed = i;
+    end
+    drop_before = count_drop[0];
+    send_cell(colliding_key(base, placed), 3'd4, 7'd64, 1'b0);
+    wait_settled("first cell with no place");
+    f = find_flow(0, colliding_key(base, 0));
+    force_command(flow_tag[f], flow_gen[f], 1'b0);
+    wait_settled("free a place");
+    send_cell(colliding_key(base, placed), 3'd4, 7'd64, 1'b0);
+    send_cell(colliding_key(base, placed), 3'd4, 7'd2, 1'b1);
+    wait_settled("rest of a dropped frame");
+    if (count_drop[0] - drop_before != 3) begin
+      fail($sformatf("new flow with no place: %0d of 3 cells dropped", count_drop[0] - drop_before));
+    end
+    send_cell(colliding_key(base, 1), 3'd4, 7'd64, 1'b0);
+    wait_settled("open frame in a full row set");
+    f = find_flow(0, colliding_key(base, 1));
+    force_command(flow_tag[f], flow_gen[f], 1'b0);
+    force_command(flow_tag[f], flow_gen[f], 1'b0);
+    wait_settled("queue emptied in a frame");
+    send_single(colliding_key(base, placed + 1), 3'd4);
+    send_single(colliding_key(base, placed + 2), 3'd4);
+    wait_settled("places taken by other flows");
+    drop_before = count_drop[0];
+    send_cell(colliding_key(base, 1), 3'd4, 7'd64, 1'b0);
+    send_cell(colliding_key(base, 1), 3'd4, 7'd8, 1'b1);
+    wait_settled("rest of a frame that lost its queue");
+    if (count_drop[0] - drop_before != 2) begin
+      fail($sformatf("frame that lost its queue: %0d of 2 cells dropped", count_drop[0] - drop_before));
+    end
     drain("whole frames");
   endtask
 
@@ -2627,6 +2864,11 @@ module dqm_slice_tb;
     wait_cycles(60);
     dequeue_policy = HOLD;
     wait_settled("open frame drained");
+    if (!flow_live[f] || !flow_held[f]) begin
+      fail("a broken queue was released before the end of the frame in progress");
+    end
+    force_command(flow_tag[f], flow_gen[f], 1'b1);
+    wait_settled("command for a kept queue with no cells");
     send_cell(key, 3'd2, 7'd64, 1'b0);
     send_cell(key, 3'd2, 7'd30, 1'b1);
     send_cell(key, 3'd2, 7'd64, 1'b0);
