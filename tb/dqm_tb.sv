@@ -345,6 +345,7 @@ module dqm_tb;
   logic [2:0] flow_class [MAX_FLOWS];
   bit flow_live [MAX_FLOWS];
   bit flow_broken [MAX_FLOWS];
+  bit flow_may_break [MAX_FLOWS];
   int flow_tag [MAX_FLOWS];
   int flow_gen [MAX_FLOWS];
   int flow_count [MAX_FLOWS];
@@ -518,6 +519,7 @@ module dqm_tb;
     flow_class[f] = class_value;
     flow_live[f] = 1'b0;
     flow_broken[f] = 1'b0;
+    flow_may_break[f] = 1'b0;
     flow_tag[f] = -1;
     flow_gen[f] = 0;
     flow_count[f] = 0;
@@ -708,14 +710,18 @@ module dqm_tb;
         f = cell_flow[c];
         if (code == CODE_DROP) begin
           count_drop[s]++;
-          if (tag != 0) begin
-            fail("DROP with a nonzero tag");
-          end
-          if (flow_live[f]) begin
-            fail($sformatf("DROP for buffer %h of flow %h whose queue is live", addr, flow_key[f]));
-          end
-          if (live_count[s] < NUM_TAGS && !table_may_be_full(s, cell_key[c])) begin
-            fail($sformatf("DROP for buffer %h with %0d tags in use and table room left", addr, live_count[s]));
+
+          // A packet that starts on a broken queue is dropped with the queue's tag.
+          if (!(flow_may_break[f] && int'(tag) == flow_tag[f])) begin
+            if (tag != 0) begin
+              fail("DROP with a nonzero tag");
+            end
+            if (flow_live[f]) begin
+              fail($sformatf("DROP for buffer %h of flow %h whose queue is live", addr, flow_key[f]));
+            end
+            if (live_count[s] < NUM_TAGS && !table_may_be_full(s, cell_key[c])) begin
+              fail($sformatf("DROP for buffer %h with %0d tags in use and table room left", addr, live_count[s]));
+            end
           end
         end else begin
           count_over[s]++;
@@ -1165,6 +1171,11 @@ module dqm_tb;
 
   function automatic void send(input int s, input logic [38:0] key, input logic [2:0] class_value, input int bank);
     descriptor_fifo[s].push_back(descriptor(key, take_buffer(bank), class_value, random_bytes(), 1'(random_below(2))));
+  endfunction
+
+  // A packet of one cell, for runs that count cells against a limit or a broken queue.
+  function automatic void send_single(input int s, input logic [38:0] key, input logic [2:0] class_value, input int bank);
+    descriptor_fifo[s].push_back(descriptor(key, take_buffer(bank), class_value, random_bytes(), 1'b1));
   endfunction
 
   function automatic void send_config(input int s, input logic [3:0] select, input logic [15:0] value);
@@ -1792,7 +1803,7 @@ module dqm_tb;
       for (int s2 = 0; s2 < NS; s2++) begin
         keys[s2] = random_key();
         for (int i = 0; i < 12; i++) begin
-          send(s2, keys[s2], key_class(keys[s2]), (i == 4) ? 2 * s2 + round % 2 : -1);
+          send_single(s2, keys[s2], key_class(keys[s2]), (i == 4) ? 2 * s2 + round % 2 : -1);
         end
       end
       wait_settled("queues before the link errors");
@@ -1803,6 +1814,7 @@ module dqm_tb;
         second_bit = (first_bit + 1 + int'(random_below(38))) % 39;
         flip = 39'd1 << first_bit;
         if (round >= 4) begin
+          flow_may_break[f] = 1'b1;
           flip |= 39'd1 << second_bit;
         end
         arm_fault(cell_addr[flow_queue[f][4]], flip);
@@ -1812,8 +1824,8 @@ module dqm_tb;
       dequeue_policy = FOCUS;
       wait_cycles(30);
       for (int s2 = 0; s2 < NS; s2++) begin
-        send(s2, keys[s2], key_class(keys[s2]), -1);
-        send(s2, keys[s2], key_class(keys[s2]), -1);
+        send_single(s2, keys[s2], key_class(keys[s2]), -1);
+        send_single(s2, keys[s2], key_class(keys[s2]), -1);
       end
       wait_cycles(80);
       dequeue_policy = HOLD;
@@ -2371,7 +2383,7 @@ module dqm_tb;
     wait_settled("limit writes");
     for (int i = 0; i < 5; i++) begin
       for (int s = 0; s < NS; s++) begin
-        send(s, limited[s], 3'(s), -1);
+        send_single(s, limited[s], 3'(s), -1);
       end
       wait_settled("cells against a limit");
     end
@@ -2394,7 +2406,7 @@ module dqm_tb;
       end
       wait_settled("dequeue under a lowered limit");
       for (int s = 0; s < NS; s++) begin
-        send(s, limited[s], 3'(s), -1);
+        send_single(s, limited[s], 3'(s), -1);
       end
       wait_settled("cell under a lowered limit");
     end
@@ -2411,7 +2423,7 @@ module dqm_tb;
     wait_settled("zero limits");
     for (int s = 0; s < NS; s++) begin
       over_before[s] = count_over[s];
-      send(s, random_key(), 3'((s + 1) % 8), -1);
+      send_single(s, random_key(), 3'((s + 1) % 8), -1);
     end
     wait_settled("new flows against a zero limit");
     for (int s = 0; s < NS; s++) begin
