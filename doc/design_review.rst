@@ -114,3 +114,13 @@ Where no test or run exists yet, the row says "not yet covered".
      - minor
      - Part of row 15. The benches check ``APPLIED`` and ``REFUSED`` and correct traffic after a seed write, not the seed's effect.
      - ``dqm_slice_tb +test=config``
+   * - 21
+     - Found by a second review of the plan. The class limit is 4 and each frame is a 64-byte cell and a 1-byte end cell. A queue holding two frames gives up one cell, the next frame's first cell joins and its end cell gets ``OVER``. Two dequeues later the following frame joins whole, and a receiver that finds frames by the end-of-packet bit builds one frame from two packets. The ``OVER`` left out of queue order, so it cannot mark the place.
+     - serious
+     - The limit is tested only on a packet's first cell, and a packet is queued or turned away whole, so a queue may pass its limit by the rest of one packet. Four records of flow key and code keep the rest of a turned-away packet out even after its queue is released. A queue emptied in the middle of a packet is still released, so the rest of that packet starts a new queue, or is turned away after its earlier cells have all left, and the receiver then gives up the frame.
+     - ``dqm_slice_tb +test=packets``, which failed on the earlier RTL with the end cell turned away while its first cell was queued, and the frame check at the receiver in every slice bench run; the reference model's self-test
+   * - 22
+     - Found by a second review of the plan. A flow runs at 295 Mcells/s with a backlog of six cells when a chase read has a double-bit error. New cells keep joining the broken queue, so its count never reaches zero, every dequeue gives ``LOST``, the queue is never released, and the buffer block cannot tell the lost buffers from others.
+     - serious
+     - A broken queue takes the rest of the packet in progress and turns every new packet away with ``DROP``, so it drains, is released at a packet boundary, and the flow starts a new queue. The buffers behind the bad entry are recovered by the buffer block, one for each ``LOST``, from its own record of the buffers it gave out, since no memory of the block holds their addresses any more.
+     - ``dqm_slice_tb +test=broken``, which failed on the earlier RTL (no release after 300 slots of steady traffic, and the rest of a packet queued without its head), and ``+test=lost``; the reference model's self-test
