@@ -768,26 +768,26 @@ module dqm_slice_tb;
 
   // A packet's first cell, as the slice sees it, is turned away by its broken queue, its queue's class limit, a class
   // limit of 0 for a flow with no queue, or a lack of tags or table room. The rest of a packet whose queue was released
-  // in its middle finds no queue either. Queue states seen here can lag or lead the slice's by a slot, so a broken
-  // queue counts until its flow has a new queue, and each test allows either side.
+  // in its middle finds no queue either. A cell of the slot that releases a queue still meets that queue, and the
+  // release may reach the bench first, so a broken queue counts until its flow has a new queue.
   function automatic void check_turned_away(input int s, input int c, input logic [2:0] code);
     int f;
-    bit queued;
-    bit no_queue_ok;
+    bit broken_first;
+    bit limit_first;
     f = cell_flow[c];
-    queued = flow_live[f] && slice_first(c);
+    broken_first = slice_first(c) && flow_error[f];
     if (code == CODE_DROP) begin
-      no_queue_ok = live_count[s] >= NUM_TAGS || table_may_be_full(s, cell_key[c]);
-      if (!(no_queue_ok || (slice_first(c) && flow_error[f]))) begin
-        fail($sformatf("DROP for buffer %h of flow %h with %0d tags in use, table room left and no broken queue", cell_addr[c],
-                       flow_key[f], live_count[s]));
+      if (flow_live[f] ? !broken_first
+                       : !(broken_first || live_count[s] >= NUM_TAGS || table_may_be_full(s, cell_key[c]))) begin
+        fail($sformatf("DROP for buffer %h of flow %h (queue live %0d, broken %0d) with %0d tags in use and table room left",
+                       cell_addr[c], flow_key[f], flow_live[f], flow_error[f], live_count[s]));
       end
     end else begin
-      no_queue_ok = class_limit[s][cell_class[c]] == 0;
-      if (!(no_queue_ok || (queued && flow_count[f] >= int'(class_limit[s][flow_class[f]]))
-            || (slice_first(c) && class_limit[s][flow_class[f]] == 0))) begin
-        fail($sformatf("OVER for buffer %h (packet cell %0d) with %0d cells queued against a limit of %0d", cell_addr[c],
-                       cell_index[c], flow_count[f], class_limit[s][flow_class[f]]));
+      limit_first = slice_first(c) && (flow_count[f] >= int'(class_limit[s][flow_class[f]])
+                                       || class_limit[s][flow_class[f]] == 0);
+      if (flow_live[f] ? !limit_first : !(class_limit[s][cell_class[c]] == 0 || limit_first)) begin
+        fail($sformatf("OVER for buffer %h (packet cell %0d, queue live %0d) with %0d cells queued against a limit of %0d",
+                       cell_addr[c], cell_index[c], flow_live[f], flow_count[f], class_limit[s][flow_class[f]]));
       end
     end
   endfunction
@@ -2802,6 +2802,27 @@ module dqm_slice_tb;
     wait_settled("rest of a frame that lost its queue");
     if (count_drop[0] - drop_before != 2) begin
       fail($sformatf("frame that lost its queue: %0d of 2 cells dropped", count_drop[0] - drop_before));
+    end
+
+    // Five new flows of the full row set start frames at once, so every record holds a DROP and the first is replaced.
+    // The record due for the next replacement ends first, while all four are in use.
+    keys.delete();
+    drop_before = count_drop[0];
+    for (int i = 0; i < 5; i++) begin
+      keys.push_back(colliding_key(base, placed + 3 + i));
+      send_cell(keys[i], 3'd4, 7'd64, 1'b0);
+    end
+    wait_settled("five frames with no place");
+    keys.push_front(flow_key[record_flow[replace_index]]);
+    for (int i = 0; i < 6; i++) begin
+      send_single(colliding_key(base, 2), 3'd4);
+      if (i == 0 || keys[i] != keys[0]) begin
+        send_cell(keys[i], 3'd4, 7'd7, 1'b1);
+      end
+    end
+    wait_settled("ends of five frames with no place");
+    if (count_drop[0] - drop_before != 10) begin
+      fail($sformatf("five frames with no place: %0d of 10 cells dropped", count_drop[0] - drop_before));
     end
     drain("whole frames");
   endtask
