@@ -102,6 +102,7 @@ module dqm_context_update
   logic [CHASE_ENTRIES-1:0]   read_unissued;
   logic                       kept_by_enqueue;
   logic                       dequeue_update;
+  logic                       dequeue_sound;    // live and not broken
   context_t                   dequeued;
 
   logic                       enqueue_compute;
@@ -291,12 +292,14 @@ module dqm_context_update
   assign dequeue_compute = slot_cycle[0] && dequeue_valid;
   assign entries_full = &entry_active;
 
-  // A broken queue kept with no cells for the rest of a packet has nothing to give.
+  // A broken queue kept with no cells for the rest of a packet has nothing to give. Only the outcome waits for that
+  // count compare, and the chase and the stalls, which need a queue that is not broken, go without it.
+  assign dequeue_sound = context_in.valid && (context_in.generation == dequeue_generation) && !context_in.broken;
   assign dequeue_live = context_in.valid && (context_in.generation == dequeue_generation)
                       && !(context_in.broken && (context_in.count == '0));
   assign dequeue_lost = dequeue_live && context_in.broken;
-  assign chase_needed = dequeue_live && !context_in.broken && (context_in.count > COUNT_W'(3));
-  assign head_waiting = dequeue_live && !context_in.broken && context_in.pending[0];
+  assign chase_needed = dequeue_sound && (context_in.count > COUNT_W'(3));
+  assign head_waiting = dequeue_sound && context_in.pending[0];
 
   // A head whose own link entry is still to be read must not leave yet. Once it is back on the deq port the
   // buffer block may hand it out again, and a read issued later could find the entry of its new use. A return
@@ -308,12 +311,12 @@ module dqm_context_update
     end
   end
 
-  assign head_unread = dequeue_live && !context_in.broken && context_in.pending[1] && !context_in.pending[0]
+  assign head_unread = dequeue_sound && context_in.pending[1] && !context_in.pending[0]
                      && (|(entry_match & read_unissued));
 
   // A head whose link entry write is out and unacknowledged waits too, since that write could land after the
   // buffer block has handed the head out again. Uncontended, it is acknowledged before the head can leave.
-  assign dequeue_stall = head_waiting || head_unread || (dequeue_live && !context_in.broken && head_in_flight)
+  assign dequeue_stall = head_waiting || head_unread || (dequeue_sound && head_in_flight)
                        || (chase_needed && !any_entry_hit && entries_full);
   assign dequeue_update = dequeue_compute && dequeue_live && !dequeue_stall;
 
@@ -448,7 +451,7 @@ module dqm_context_update
     end
   end
 
-  assign allocate_select = (dequeue_update && chase_needed) ? spare_select : '0;
+  assign allocate_select = (dequeue_compute && !dequeue_stall && chase_needed) ? spare_select : '0;
 
   // CHASE ENTRY RETIREMENT
   // An entry is written back in the first cycle of a slot, from its view so that a return of that very cycle
@@ -529,7 +532,7 @@ module dqm_context_update
   // A dequeue that opens a chain hands its first address straight to the request register, which saves the
   // cycle that an entry would otherwise spend waiting. The address and entry are taken on every dequeue, and
   // only the late chain_start decides whether the request goes out.
-  assign chain_start = dequeue_update && chase_needed && (context_in.pending == '0);
+  assign chain_start = dequeue_compute && !dequeue_stall && chase_needed && (context_in.pending == '0);
   assign chain_start_address = context_in.slot2.address;
 
   always_comb begin
