@@ -657,6 +657,8 @@ Verification plan
   The stash study runs on it.
 * The slice bench (``tb/dqm_slice_tb.sv``) and the top bench (``tb/dqm_tb.sv``) are self-checking. Each keeps its own record of every flow, cell and buffer, and checks every result and notification against it.
   The slice bench also builds frames per flow by the end-of-packet bit, as a receiver would, and fails when a frame joins two packets, lacks its first cell, or loses a cell to a result that comes out of the flow's order.
+* The buffer block's recovery of the buffers behind a bad link entry is outside the block and is not tested here.
+  The slice bench checks the two things it relies on: every broken queue gives a ``CELL`` before its first ``LOST``, and its ``LOST`` results end at a packet boundary.
   The top bench is written from the specification by someone other than the RTL's author.
   Unit benches cover the SEC-DED code, the table, the lanes and the bank arbiter.
 * ``signoff run`` judges both levels in both modes.

@@ -362,6 +362,7 @@ module dqm_slice_tb;
   bit flow_error [MAX_FLOWS];
   longint flow_error_cycle [MAX_FLOWS];
   bit flow_held [MAX_FLOWS];
+  int flow_cells_left [MAX_FLOWS];
 
   // SLICE RECORDS
   int waiting_cells [MODEL_SLICES][$];
@@ -561,6 +562,7 @@ module dqm_slice_tb;
     frame_next[f] = 0;
     flow_error[f] = 1'b0;
     flow_held[f] = 1'b0;
+    flow_cells_left[f] = 0;
     return f;
   endfunction
 
@@ -971,7 +973,13 @@ module dqm_slice_tb;
         if (flow_broken[f] && flow_tag[f] == t) begin
           fail($sformatf("tag %0d: CELL after LOST in one queue", t));
         end
+        flow_cells_left[f]++;
       end else begin
+
+        // The buffer block names a broken queue's flow from the cells it gave before its first LOST.
+        if (flow_tag[f] == t && !flow_broken[f] && flow_cells_left[f] == 0) begin
+          fail($sformatf("tag %0d: first LOST of a queue that gave no CELL", t));
+        end
         if (!info[8]) begin
           fail($sformatf("tag %0d: LOST result but the dequeue report is not marked lost", t));
         end
@@ -1083,6 +1091,7 @@ module dqm_slice_tb;
       flow_live[f] = 1'b1;
       flow_broken[f] = 1'b0;
       flow_error[f] = 1'b0;
+      flow_cells_left[f] = 0;
       flow_class[f] = class_value;
       flow_tag[f] = tag;
       flow_gen[f] = gen;
