@@ -110,3 +110,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 21,781 cells
      - `ci-355eae1 <ci-355eae1.rst>`_
+   * - slice-p3
+     - ``dqm_slice``
+     - placement, with the grid's VSS check left out
+     - +2.4
+     - 0
+     - 
+     - 
+     - 
+     - 22,284 cells, 3,152 um2, 47.7% (64.9% with macros)
+     - `slice-p3 <slice-p3.rst>`_

@@ -8,7 +8,7 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`); runs `ci-*` and `place-*` come from a clean checkout of the commit named. The figures in this table come from commits b68b3dd and 355eae1 and the runs named. Nothing here is signed off yet: no level has been routed and run through `signoff` in full.
+Figures name the run that made them (records in `runs/`); runs `ci-*` and `place-*` come from a clean checkout of the commit named. The figures in this table come from commits b68b3dd, 355eae1 and 01cd691 and the runs named. Nothing here is signed off yet: no level has been routed and run through `signoff` in full.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -25,7 +25,8 @@ Figures name the run that made them (records in `runs/`); runs `ci-*` and `place
 | static IR drop | 3% (1% slice, 2% top) | not yet run | |
 | clock wire above the leaf stage on its layers | 100% | not yet measured (no routed level) | |
 | signal wire on reserved tracks | none | not yet measured (no routed level) | |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 26 of 30 and 18 of 20; top 27 of 30 and 16 of 20 | ci-b68b3dd |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 27 of 30 and 16 of 20 | slice-p3 (slice), ci-b68b3dd (top) |
+| RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | slice-p3 |
 | cells | about 26,000 a slice, 17,000 top | slice 21,781 placed (plus 3,500 taps); top 15,295 placed | place-355eae1 |
 
 ## Status
@@ -39,7 +40,8 @@ Open:
 - The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s.
 - Hash seeds cannot separate colliding keys, because the hash is linear (design review row 15).
 - The locked `cells` figures are 52,000 for the slice and 34,000 for the top, twice the specification's 26,000 and 17,000; the size check therefore allows three times the estimate.
-- Hold, skew, IR drop, the clock-layer and reserved-track figures, gate-level simulation, coverage and equivalence have not been run on a routed design.
+- Hold, skew, IR drop, the clock-layer and reserved-track figures, gate-level simulation, coverage of the top and equivalence have not been run on a routed design.
+- Since the slice keeps records of packets being turned away, its core is 0.864 um wider, and the power grid stage fails its VSS check on a strip of end caps east of the context SRAMs (run slice-p3).
 
 
 ## Using it
