@@ -89,10 +89,12 @@ set core_top [expr {$margin + $core_height}]
 # MACROS
 # The left macro of each pair is mirrored so that both pin edges face the
 # channel. Rows are spread evenly, so the leftover width falls between the
-# backs of neighbouring pairs.
-set gap [expr {($core_width - $context_pairs * $context_pair) / ($context_pairs + 1)}]
+# backs of neighbouring pairs. The context row stands against both side edges
+# of the core, because an outer gap narrower than a halo leaves row segments
+# that hold only end caps, whose supply vias pdngen then removes (PDN-0195).
+set gap [expr {($core_width - $context_pairs * $context_pair) / ($context_pairs - 1)}]
 for {set pair 0} {$pair < $context_pairs} {incr pair} {
-  set x [expr {$core_left + $gap + $pair * ($context_pair + $gap)}]
+  set x [expr {$core_left + $pair * ($context_pair + $gap)}]
   place_macro -macro_name [[lindex $contexts [expr {2 * $pair}]] getName] \
     -location [list $x $core_bottom] -orientation MY
   place_macro -macro_name [[lindex $contexts [expr {2 * $pair + 1}]] getName] \
