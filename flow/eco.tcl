@@ -92,8 +92,10 @@ detailed_route \
 
 # FILL AND OUTPUTS
 set fill_cells {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${cell}_ASAP7_75t_$synth_vt
+foreach vt $flow_vts {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_cells
 check_placement -verbose

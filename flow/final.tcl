@@ -5,10 +5,13 @@ read_db build/$level/5_route.odb
 set block [ord::get_db_block]
 
 # FILL
-# Decap goes first where it fits, plain filler closes the rest. Taps are already placed.
+# Decap goes first where it fits, plain filler closes the rest. Each gap takes the flavour of
+# its neighbours, since the placer will not join two Vt implants. Taps are already placed.
 set fill_cells {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${cell}_ASAP7_75t_$synth_vt
+foreach vt $flow_vts {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_cells
 check_placement -verbose
@@ -45,6 +48,13 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+# Extraction takes via resistance from the technology LEF, which has none. In the slice the
+# kit's values, which the platform gives only to estimates, are set first.
+if {$level eq "dqm_slice"} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max

@@ -19,6 +19,13 @@ foreach lib $libs($role) {
 }
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
+# Extraction takes via resistance from the technology LEF, which has none. In the slice the
+# kit's values, which the platform gives only to estimates, are set first.
+if {$level eq "dqm_slice"} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
 
 # SDC BY MODE
 # Each mode's constraints are written as the timer holds them, with the port delays already
