@@ -80,6 +80,211 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set tree_built [clock seconds]
 
+# LEAF BUFFERS
+# The tree builder leaves many leaf buffers beside the gate or tap that feeds them, up to 45 um
+# from their registers, which gave clock pins 230 ps of slew at TT once routed. Every buffer that
+# drives registers alone is moved to the middle of its registers, so that the long run lies on the
+# net above it, which routes on the clock layers.
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set output [$inst findITerm Y]
+  if {![string match BUF* [$master getName]] || [$output getNet] eq "NULL"
+      || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set registers 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [[$iterm getInst] getMaster]
+    if {![$load isSequential] || [$load isBlock] || [string match ICG* [$load getName]]} {
+      set registers 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr registers
+  }
+  if {$registers > 0} {
+    $inst setLocation [expr {$sum_x / $registers - [$master getWidth] / 2}] \
+      [expr {$sum_y / $registers - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved_buffers
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $moved_buffers leaf buffers moved to the middle of their registers"
+
+# TREE BALANCE
+# The tree builder balances the gated branches with delay buffers and misjudges them by up to
+# 70 ps, mostly under small gates. Register clock pins are grouped by the cell that drives them. A
+# late group moves its branch ahead of the nearest delay buffer above it, provided that no group
+# below that point then becomes the earliest. An early group gets a buffer of its driver's size between
+# the driver and its registers, unless that would make it the latest. Moving branches up is
+# preferred, since every added buffer raises the insertion delay, and with it the root gate's
+# enable path and the port paths lose time.
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+proc leaf_groups {clock} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[get_name [[$pin instance] cell]] in $::macro_masters} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![finite $arrival]} {
+      continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
+    set driver [[[$inst findITerm [get_name [$pin port]]] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict lappend groups [[$driver getInst] getName] $arrival
+    }
+  }
+  return $groups
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Input pins of the tree cells above a driver up to the root gate, nearest first.
+proc pins_above {inst} {
+  set pins {}
+  set input [clock_input $inst]
+  while {$input ne "NULL" && [$input getNet] ne "NULL"} {
+    lappend pins $input
+    set upstream [[$input getNet] getFirstOutput]
+    if {$upstream eq "NULL"} {
+      break
+    }
+    set inst [$upstream getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match u_root* [$inst getName]] || !([string match BUF* $master] || [string match ICG* $master])} {
+      break
+    }
+    set input [clock_input $inst]
+  }
+  return $pins
+}
+
+set balance_index 0
+proc balance_tree {clock target rounds} {
+  set block [ord::get_db_block]
+  set step 20
+  set moved_total 0
+  set delayed_total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set groups [leaf_groups $clock]
+    set low 1e30
+    set high -1e30
+    set earliest_below [dict create]
+    dict for {driver arrivals} $groups {
+      set first [tcl::mathfunc::min {*}$arrivals]
+      set low [expr {min($low, $first)}]
+      set high [expr {max($high, [tcl::mathfunc::max {*}$arrivals])}]
+      foreach pin [pins_above [$block findInst $driver]] {
+        if {![dict exists $earliest_below $pin] || [dict get $earliest_below $pin] > $first} {
+          dict set earliest_below $pin $first
+        }
+      }
+    }
+    if {$high - $low <= $target} {
+      break
+    }
+    set middle [expr {($low + $high) / 2}]
+    set moved {}
+    dict for {driver arrivals} $groups {
+      if {[string match u_root* $driver] || [tcl::mathfunc::max {*}$arrivals] <= $middle + $target / 2} {
+        continue
+      }
+      foreach pin [pins_above [$block findInst $driver]] {
+        set upstream [[[$pin getNet] getFirstOutput] getInst]
+        if {[string match delaybuf* [$upstream getName]]} {
+          if {[dict get $earliest_below $pin] > $low + 2 * $step && $pin ni $moved} {
+            $pin disconnect
+            $pin connect [[$upstream findITerm A] getNet]
+            lappend moved $pin
+          }
+          break
+        }
+      }
+    }
+
+    set delayed 0
+    dict for {driver arrivals} $groups {
+      if {[llength $moved] > 0 || [string match u_root* $driver]
+          || [tcl::mathfunc::min {*}$arrivals] >= $middle - $target / 2
+          || [tcl::mathfunc::max {*}$arrivals] + $step >= $high} {
+        continue
+      }
+      set inst [$block findInst $driver]
+      set master [$inst getMaster]
+      set net [[$inst findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]] getNet]
+      if {![string match BUF* [$master getName]]} {
+        set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+      }
+      incr ::balance_index
+      set buffer [odb::dbInst_create $block $master skew_delaybuf_$::balance_index]
+      set delayed_net [odb::dbNet_create $block skew_delaynet_$::balance_index]
+      $delayed_net setSigType CLOCK
+      foreach iterm [$net getITerms] {
+        set load [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$load isSequential] && ![string match ICG* [$load getName]]} {
+          $iterm disconnect
+          $iterm connect $delayed_net
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed_net
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      incr delayed
+    }
+    incr moved_total [llength $moved]
+    incr delayed_total $delayed
+    if {[llength $moved] + $delayed == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
+  # Delay buffers left without loads go.
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {[string match delaybuf* [$inst getName]] && [llength [[$output getNet] getITerms]] == 1} {
+      set net [$output getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals [concat {*}[dict values [leaf_groups $clock]]]
+  puts "cts: [get_name $clock] $moved_total branches moved ahead of a delay buffer and $delayed_total groups\
+    delayed, register arrivals at SS [format %.1f [tcl::mathfunc::min {*}$arrivals]] to\
+    [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps"
+}
+
+foreach clock [all_clocks] {
+  balance_tree $clock 40 8
+}
+
 # HANG THE SRAMS
 # Each SRAM gets a buffer of its own beside its clock pins. The buffer is fed from the tree net of
 # the SRAM's own clock gate that brings the clock at SS nearest to the registers' mean arrival
@@ -87,10 +292,6 @@ set tree_built [clock seconds]
 # more time.
 set sram_lead 40
 set sram_buffer BUFx4_ASAP7_75t_L
-
-proc finite {value} {
-  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
-}
 
 proc arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
@@ -220,138 +421,11 @@ dict for {inst sram} $srams {
 }
 estimate_parasitics -placement
 
-# TREE TRIM
-# The tree builder balances the gated branches with delay buffers and misjudges the small ones by
-# up to a buffer. While the spread of register arrivals does not grow, the branch of the latest
-# register is moved ahead of the nearest delay buffer above it, or else the leaf gate of the
-# earliest register gets a delay buffer of its own. The trim runs once the SRAMs hang on the tree
-# and again after repair.
-proc register_spread {clock} {
-  set arrivals [register_arrivals $clock]
-  lassign [lindex $arrivals 0] low earliest
-  lassign [lindex $arrivals end] high latest
-  return [list $low $high $earliest $latest]
-}
-
-# The input pin just below the nearest delay buffer above a register clock pin.
-proc below_delay_buffer {pin} {
-  set block [ord::get_db_block]
-  set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
-  set input [$inst findITerm [get_name [$pin port]]]
-  while {1} {
-    set driver [[$input getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match delaybuf* [$inst getName]]} {
-      return $input
-    }
-    if {[string match ICG* $master] && ![string match u_root* [$inst getName]]} {
-      set input [$inst findITerm CLK]
-    } elseif {[string match BUF* $master]} {
-      set input [$inst findITerm A]
-    } else {
-      return ""
-    }
-  }
-}
-
-# The leaf clock gate above a register clock pin, through tree buffers only.
-proc leaf_gate {pin} {
-  set block [ord::get_db_block]
-  set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
-  set net [[$inst findITerm [get_name [$pin port]]] getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master] && ![string match u_root* [$inst getName]]} {
-      return $inst
-    }
-    if {![string match BUF* $master]} {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
-set trim_index 0
-proc trim_tree {clock} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set moved 0
-  set added 0
-  for {set round 0} {$round < 60} {incr round} {
-    lassign [register_spread $clock] low high earliest latest
-    set improved 0
-    foreach change {moved added} {
-      if {$change eq "moved"} {
-        set input [below_delay_buffer $latest]
-        if {$input eq ""} {
-          continue
-        }
-        set old_net [$input getNet]
-        $input disconnect
-        $input connect [[[[$old_net getFirstOutput] getInst] findITerm A] getNet]
-      } else {
-        set gate [leaf_gate $earliest]
-        if {$gate eq ""} {
-          continue
-        }
-        set input [$gate findITerm CLK]
-        set old_net [$input getNet]
-        incr ::trim_index
-        set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] trim_delaybuf_$::trim_index]
-        set net [odb::dbNet_create $block trim_delaynet_$::trim_index]
-        $net setSigType CLOCK
-        $input disconnect
-        $input connect $net
-        [$buffer findITerm A] connect $old_net
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation {*}[$gate getLocation]
-        $buffer setPlacementStatus PLACED
-      }
-      estimate_parasitics -placement
-      lassign [register_spread $clock] new_low new_high
-      if {$new_high - $new_low <= $high - $low} {
-        incr $change
-        set improved 1
-        break
-      }
-      $input disconnect
-      $input connect $old_net
-      if {$change eq "added"} {
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-      }
-      estimate_parasitics -placement
-    }
-    if {!$improved} {
-      break
-    }
-  }
-  foreach inst [$block getInsts] {
-    set output [$inst findITerm Y]
-    if {[string match delaybuf* [$inst getName]] && [llength [[$output getNet] getITerms]] == 1} {
-      set net [$output getNet]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-    }
-  }
-  estimate_parasitics -placement
-  lassign [register_spread $clock] low high
-  puts "cts: [get_name $clock] $moved branches moved ahead of a delay buffer and $added gates given one,\
-    register arrivals at SS [format %.1f $low] to [format %.1f $high] ps"
-}
-
+# The SRAM buffers load the tree nets that feed them, so the balance runs once more.
 foreach clock [all_clocks] {
-  trim_tree $clock
+  balance_tree $clock 40 2
 }
+detailed_placement
 
 # TREE REPORT
 report_clock_skew
@@ -399,9 +473,6 @@ set repaired [clock seconds]
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
-foreach clock [all_clocks] {
-  trim_tree $clock
-}
 detailed_placement
 check_placement -verbose
 
