@@ -50,6 +50,13 @@ set placed [clock seconds]
 # SCAN CHAINS
 source flow/stitch.tcl
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and its logic, and repair left seven of the
+# slice's ports without one.
+if {$level eq "dqm_slice"} {
+  buffer_ports
+}
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design
