@@ -120,3 +120,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 22,284 cells, 3,152 um2, 47.7% (64.9% with macros)
      - `slice-p3 <slice-p3.rst>`_
+   * - slice-r1
+     - ``dqm_slice``
+     - final and GDS; sign-off timing and layout
+     - -45.5 (sign-off, SS)
+     - -4,485
+     - -27.4
+     - 0
+     - 0 router violations; drc not run
+     - 25,242 cells, 3,406 um2, 68.0% with macros
+     - `slice-r1 <slice-r1.rst>`_
