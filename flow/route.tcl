@@ -57,17 +57,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/$level/5_congestion.rpt
 
-# CLOCK GUIDES
-# Incremental global routing lays the nets that repair touched without regard to the clock layers,
-# which left tree nets above the leaf stage with guides on M4 in the slice. There a full global
-# route after repair lays every clock guide on M5 and M6 again.
-if {$level eq "dqm_slice"} {
-  global_route \
-    -congestion_iterations 20 \
-    -congestion_report_file build/$level/5_congestion.rpt \
-    -verbose
-}
-
 # Detailed routing starts only with setup within reach. The repaired database is saved first, so
 # that a run that stops here can be read.
 estimate_parasitics -global_routing
