@@ -41,12 +41,24 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# In the slice, slew and capacitance come first and hold last, so that hold buffers see the final
+# setup paths, and clock gates keep their cell.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-unset_dont_use $slvt_cells
-repair_timing -setup -repair_tns 100
-set_dont_use $slvt_cells
+if {$level eq "dqm_slice"} {
+  set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+  repair_design
+  unset_dont_use $slvt_cells
+  repair_timing -setup -repair_tns 100
+  set_dont_use $slvt_cells
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+  unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+} else {
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+  unset_dont_use $slvt_cells
+  repair_timing -setup -repair_tns 100
+  set_dont_use $slvt_cells
+}
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -84,7 +96,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-set_thread_count 4
+set_thread_count [expr {$level eq "dqm_slice" ? 8 : 4}]
 detailed_route \
   -droute_end_iter 64 \
   -output_drc build/$level/7_eco_drc.rpt \
