@@ -41,10 +41,13 @@ set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 
 # SLICES
-# Origins sit on a 0.192 um grid, a common multiple of the M4 to M7 pitches.
-# Slices keep their own tracks on the top's grid, the south ones mirrored
-# too, because the slice height was chosen for it. Each pair of slices is
-# centred on the core with channels of at most 12 um.
+# Origins start on a 0.192 um grid, a common multiple of the M4 to M7
+# pitches, and each pair of slices is centred on the core with channels of
+# at most 12 um. place_macro then snaps every slice so that its M4 and M5
+# pins lie on the top's tracks. A mirrored slice cannot keep both its M4
+# pins and its reserved M6 tracks on the top's grid, because the two grids
+# mirror about axes 8 nm apart, so the south slices move by up to one M4
+# pitch and their M6 tracks are matched below.
 set grid 0.192
 set middle_x [expr {($core_left + $core_right) / 2}]
 set middle_y [expr {($core_bottom + $core_top) / 2}]
@@ -61,10 +64,52 @@ if {$west < $core_left || $south < $core_bottom || $east + $slice_width > $core_
 
 foreach inst $slices x [list $west $east $west $east] y [list $north $north $south $south] \
     orientation {R0 R0 MX MX} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
+set south [expr {[lindex [[lindex $slices 2] getLocation] 1] / double($dbu)}]
 set band_bottom [expr {$south + $slice_height}]
 set band_top $north
+
+# OPEN M6 TRACKS OF THE SLICES
+# The slice leaves every fourth M6 track open for the top, and its abstract
+# shows them as gaps in the M6 obstruction. Where a slice's open tracks miss
+# the top's M6 grid, the grid gets an extra pattern over that slice, one line
+# on each open track, so that the router can use them.
+set m6 [[$db getTech] findLayer M6]
+set m6_grid [$block findTrackGrid $m6]
+set m6_lines [$m6_grid getGridY]
+set m6_origin [lindex $m6_lines 0]
+set m6_pitch [expr {[lindex $m6_lines 1] - $m6_origin}]
+set edges {}
+foreach box [$slice_master getObstructions] {
+  if {[$box getTechLayer] eq $m6} {
+    lappend edges [list [$box yMin] [$box yMax]]
+  }
+}
+set edges [lsort -integer -index 0 $edges]
+set open_tracks {}
+foreach below [lrange $edges 0 end-1] above [lrange $edges 1 end] {
+  if {[lindex $above 0] > [lindex $below 1]} {
+    lappend open_tracks [expr {([lindex $below 1] + [lindex $above 0]) / 2}]
+  }
+}
+set open_step [expr {[lindex $open_tracks 1] - [lindex $open_tracks 0]}]
+set patterns {}
+foreach inst $slices {
+  set bottom [[$inst getBBox] yMin]
+  set top [[$inst getBBox] yMax]
+  set lines [lmap track $open_tracks {
+    expr {[$inst getOrient] eq "MX" ? $top - $track : $bottom + $track}
+  }]
+  set first [tcl::mathfunc::min {*}$lines]
+  if {($first - $m6_origin) % $m6_pitch == 0 || $first in $patterns} {
+    continue
+  }
+  $m6_grid addGridPatternY $first [llength $lines] $open_step
+  lappend patterns $first
+  puts "floorplan: [llength $lines] M6 tracks added over [$inst getName] from [format %.3f [expr {$first / double($dbu)}]] um,\
+    [format %.0f [expr {1000.0 * (($first - $m6_origin) % $m6_pitch) / $dbu}]] nm off the grid"
+}
 
 # LINK BANKS
 # Four mirrored pairs stand in the band with their pins facing a channel
@@ -124,27 +169,64 @@ foreach {name width} $widths {
 }
 
 # PINS
-# Descriptors enter on the west edge and results leave on the east edge, at
-# the height of the slice row that they serve. The scheduler port sits on
-# the north edge over the channel between the north slices, where the
-# crossing lies. The clock enters on the west edge at mid-height, beside the
-# resets and scan pins.
+# Descriptors enter on the west edge and results leave on the east edge.
+# Ports of a slice that stands on the die edge face its pins across the
+# margin. The global router sees a slice as blocked on every layer that it
+# uses, M6 too, so ports of a slice on the far side enter the channel
+# between its row and the band and reach the slice through the channel
+# between the slices. The scheduler port sits on the north edge over the
+# channel between the north slices, where the crossing lies. The clock
+# enters on the west edge at mid-height, beside the resets and scan pins.
 set row_span(north) [list $north [expr {$north + $slice_height}]]
 set row_span(south) [list $south [expr {$south + $slice_height}]]
-foreach slice {0 1 2 3} row {north north south south} {
+set channel_span(north) [list [expr {$band_top - $channel}] $band_top]
+set channel_span(south) [list $band_bottom [expr {$band_bottom + $channel}]]
+foreach slice {0 1 2 3} row {north north south south} side {west east west east} {
   lassign $row_span($row) low high
-  set_io_pin_constraint -region left:$low-$high -pin_names "desc${slice}_*"
-  set_io_pin_constraint -region right:$low-$high -pin_names "deq${slice}_*"
+  lassign $channel_span($row) channel_low channel_high
+  if {$side eq "west"} {
+    set_io_pin_constraint -region left:$low-$high -pin_names "desc${slice}_*"
+    set_io_pin_constraint -region right:$channel_low-$channel_high -pin_names "deq${slice}_*"
+  } else {
+    set_io_pin_constraint -region left:$channel_low-$channel_high -pin_names "desc${slice}_*"
+    set_io_pin_constraint -region right:$low-$high -pin_names "deq${slice}_*"
+  }
 }
-set_io_pin_constraint -region right:$band_bottom-$band_top -pin_names deq_ecc_count*
+set inner_bottom [expr {$band_bottom + $channel}]
+set inner_top [expr {$band_top - $channel}]
+set_io_pin_constraint -region right:$inner_bottom-$inner_top -pin_names deq_ecc_count*
 
-set middle [expr {($west + $slice_width + $east) / 2}]
-set_io_pin_constraint -region top:[expr {$middle - 20}]-[expr {$middle + 20}] \
+# The scheduler pins stand over the channel and 1.5 um beyond it, on M5
+# tracks side by side. M5 holds no reserved track, and a pin over a slice
+# would have to reach the channel through the 1.3 um margin above it.
+set channel_west [expr {$west + $slice_width - 1.5}]
+set channel_east [expr {$east + 1.5}]
+set_io_pin_constraint -region top:$channel_west-$channel_east \
   -pin_names {sch_* sched_clk sched_rst_n}
-set_io_pin_constraint -region left:$band_bottom-$band_top \
+set_io_pin_constraint -region left:$inner_bottom-$inner_top \
   -pin_names {rst_n scan_en test_mode scan_in* scan_out*}
 
 set clock_y [expr {0.012 + [snap [expr {$die_height / 2}] 0.048]}]
 place_pin -pin_name clk -layer M4 -location [list 0.096 $clock_y] -pin_size {0.192 0.024}
 
-place_pins -hor_layers M4 -ver_layers {M5 M7} -exclude bottom:*
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks -exclude bottom:*
+
+# STRAIGHT PORT NETS
+# A port that faces its slice pin across the margin has no rows beside it,
+# so a buffer on its net would be placed in the band, far from both ends.
+# These nets are kept as they are, and their hold stays with the slice.
+set straight 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || [[[lindex $iterms 0] getInst] getMaster] ne $slice_master} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found port_x port_y
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  if {abs($port_x - $pin_x) + abs($port_y - $pin_y) < 10 * $dbu} {
+    $net setDoNotTouch 1
+    incr straight
+  }
+}
+puts "floorplan: $straight port nets run straight to a slice pin and are kept from repair"
