@@ -129,3 +129,8 @@ Where no test or run exists yet, the row says "not yet covered".
      - serious
      - A broken queue takes the rest of the packet in progress and turns every new packet away with ``DROP``, so it drains, is released at a packet boundary, and the flow starts a new queue. The buffers behind the bad entry are recovered by the buffer block, one for each ``LOST``, from its own record of the buffers it gave out, since no memory of the block holds their addresses any more.
      - ``dqm_slice_tb +test=broken``, which failed on the earlier RTL (no release after 300 slots of steady traffic, and the rest of a packet queued without its head), and ``+test=lost``; the reference model's self-test
+   * - 23
+     - Found by reasoning on the fix of row 22. A ``LOST`` result does not wait for the head's link write, because the stall of row 17 compares the head address, which a broken queue no longer has. If the write of a buffer's entry is still out at the top when that buffer's ``LOST`` leaves, and the buffer block hands the buffer to another slice, the old write can land after the new one, as in row 20.
+     - serious
+     - Open. A ``LOST`` could wait until the slice holds no link write at all, but under steady contention that may hold it back for long, and the rule needs its own model run. Until it is fixed, a buffer recovered for a ``LOST`` under bank contention can have its entry overwritten late.
+     - not yet covered (a top run with a broken queue under bank contention, after ``+test=reuse``)
