@@ -114,6 +114,11 @@ Where no test or run exists yet, the row says "not yet covered".
      - minor
      - Part of row 15. The benches check ``APPLIED`` and ``REFUSED`` and correct traffic after a seed write, not the seed's effect.
      - ``dqm_slice_tb +test=config``
+   * - 20
+     - From a second review of the plan. Slices 1 to 3 drain long queues held in bank 0, so bank 0 reads in every cycle and takes no write. In slice 0 the write of A's entry (B behind A) waits at the top, slice 0 dequeues A from its context, and the buffer block gives A to slice 1, where C joins behind it. If bank 0's write rotation then serves slice 1 first, the entry ends up holding B, and slice 1's queue runs on into slice 0's buffers. This is the fault of row 17, reached from the top's ports.
+     - serious
+     - None needed. The rule of row 17 already holds it: A leaves as ``CELL`` only after the write of its entry is acknowledged, about 90 cycles after its command in this case.
+     - ``dqm_tb +test=reuse`` (both orders of bank 0's write rotation). With the stall on a sent write taken out of ``dqm_link_write`` it fails in every one of 30 seeds, where slice 1 returns slice 0's buffer B as ``CELL``. ``make model`` (the link model, change 2 in its table of checks).
    * - 21
      - Found by a second review of the plan. The class limit is 4 and each frame is a 64-byte cell and a 1-byte end cell. A queue holding two frames gives up one cell, the next frame's first cell joins and its end cell gets ``OVER``. Two dequeues later the following frame joins whole, and a receiver that finds frames by the end-of-packet bit builds one frame from two packets. The ``OVER`` left out of queue order, so it cannot mark the place.
      - serious
@@ -124,3 +129,8 @@ Where no test or run exists yet, the row says "not yet covered".
      - serious
      - A broken queue takes the rest of the packet in progress and turns every new packet away with ``DROP``, so it drains, is released at a packet boundary, and the flow starts a new queue. The buffers behind the bad entry are recovered by the buffer block, one for each ``LOST``, from its own record of the buffers it gave out, since no memory of the block holds their addresses any more.
      - ``dqm_slice_tb +test=broken``, which failed on the earlier RTL (no release after 300 slots of steady traffic, and the rest of a packet queued without its head), and ``+test=lost``; the reference model's self-test
+   * - 23
+     - Found by reasoning on the fix of row 22. A ``LOST`` result does not wait for the head's link write, because the stall of row 17 compares the head address, which a broken queue no longer has. If the write of a buffer's entry is still out at the top when that buffer's ``LOST`` leaves, and the buffer block hands the buffer to another slice, the old write can land after the new one, as in row 20.
+     - serious
+     - Open. A ``LOST`` could wait until the slice holds no link write at all, but under steady contention that may hold it back for long, and the rule needs its own model run. Until it is fixed, a buffer recovered for a ``LOST`` under bank contention can have its entry overwritten late.
+     - not yet covered (a top run with a broken queue under bank contention, after ``+test=reuse``)

@@ -110,6 +110,16 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 21,781 cells
      - `ci-355eae1 <ci-355eae1.rst>`_
+   * - link-order
+     - ``dqm``
+     - RTL: bench, coverage, mutants and the link Murphi model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `link-order <link-order.rst>`_
    * - slice-p3
      - ``dqm_slice``
      - placement, with the grid's VSS check left out

@@ -417,6 +417,22 @@ module dqm_tb;
     buffer_in_use[take_buffer] = 1'b1;
   endfunction
 
+  // The buffer block hands out a buffer that has just come back, as it may.
+  function automatic void take_given_buffer(input logic [13:0] addr);
+    int bank;
+    bank = int'(addr[2:0]);
+    if (buffer_in_use[addr]) begin
+      fail($sformatf("bench wanted buffer %h again while it is still out", addr));
+    end
+    for (int i = 0; i < free_buffers[bank].size(); i++) begin
+      if (free_buffers[bank][i] == int'(addr)) begin
+        free_buffers[bank].delete(i);
+        break;
+      end
+    end
+    buffer_in_use[addr] = 1'b1;
+  endfunction
+
   function automatic void give_back(input logic [13:0] addr);
     if (!buffer_in_use[addr]) begin
       fail($sformatf("buffer %h came back but was not handed out", addr));
@@ -1003,6 +1019,7 @@ module dqm_tb;
     int list [$];
     bit used [NUM_TAGS];
     int entry_of [NUM_TAGS];
+    bit placed [int];
     logic [31:0] entry;
     walks_seen[s]++;
     for (int i = 0; i < NUM_TAGS; i++) begin
@@ -1016,10 +1033,10 @@ module dqm_tb;
       entry_of[walk_tag[s][i]] = i;
     end
 
-    // queues released unseen
+    // Queues released unseen. Cells taken after the walk ended do not keep the old queue alive.
     for (int i = 0; i < NUM_TAGS; i++) begin
       f = tag_owner[s][i];
-      if (f >= 0 && flow_cells[f].size() == 0) begin
+      if (f >= 0 && !holds_walked_cell(f)) begin
         bit returned_in_walk;
         returned_in_walk = 1'b0;
         foreach (walk_returned[s][j]) begin
@@ -1034,74 +1051,88 @@ module dqm_tb;
       end
     end
 
-    // one state per held flow
-    foreach (flow_index[k]) begin
-      f = flow_index[k];
-      if (flow_slice[f] != s) begin
-        continue;
-      end
-      list.delete();
-      foreach (walk_returned[s][j]) begin
-        if (cell_flow[walk_returned[s][j]] == f) begin
-          list.push_back(walk_returned[s][j]);
+    // One state per held flow. A flow whose tag is reported with its generation and class keeps it. The others, whose
+    // queue was released unseen and started again, are matched in a second pass to the tags left, by count, class and
+    // head cell.
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (flow_index[k]) begin
+        f = flow_index[k];
+        if (flow_slice[f] != s || placed.exists(f)) begin
+          continue;
         end
-      end
-      foreach (flow_cells[f][j]) begin
-        if (!cell_after_walk[flow_cells[f][j]]) begin
-          list.push_back(flow_cells[f][j]);
+        list.delete();
+        foreach (walk_returned[s][j]) begin
+          if (cell_flow[walk_returned[s][j]] == f) begin
+            list.push_back(walk_returned[s][j]);
+          end
         end
-      end
-      if (list.size() == 0) begin
-        continue;
-      end
-      t = -1;
-      if (flow_live[f] && entry_of[flow_tag[f]] >= 0 && !used[flow_tag[f]]) begin
-        t = flow_tag[f];
-      end else if (!flow_live[f]) begin
-        for (int i = 0; i < NUM_TAGS; i++) begin
-          if (entry_of[i] >= 0 && !used[i] && tag_owner[s][i] < 0) begin
-            if (int'(walk_entry[s][entry_of[i]][26:12]) == list.size() &&
-                walk_entry[s][entry_of[i]][29:27] == cell_class[list[0]]) begin
-              t = i;
-              break;
+        foreach (flow_cells[f][j]) begin
+          if (!cell_after_walk[flow_cells[f][j]]) begin
+            list.push_back(flow_cells[f][j]);
+          end
+        end
+        if (list.size() == 0) begin
+          continue;
+        end
+        t = -1;
+        if (pass == 0) begin
+          entry = (flow_live[f] && entry_of[flow_tag[f]] >= 0) ? walk_entry[s][entry_of[flow_tag[f]]] : '0;
+          if (flow_live[f] && entry_of[flow_tag[f]] >= 0 && !used[flow_tag[f]] && int'(entry[31:30]) == flow_gen[f] &&
+              entry[29:27] == flow_class[f]) begin
+            t = flow_tag[f];
+          end else begin
+            continue;
+          end
+        end else begin
+          c = list[0];
+          for (int i = 0; i < NUM_TAGS; i++) begin
+            if (entry_of[i] >= 0 && !used[i]) begin
+              entry = walk_entry[s][entry_of[i]];
+              if (int'(entry[26:12]) == list.size() && entry[29:27] == cell_class[c] && entry[11:5] == cell_bytes[c] &&
+                  entry[4] == cell_eop[c]) begin
+                t = i;
+                break;
+              end
             end
           end
         end
-      end
-      if (t < 0) begin
-        fail($sformatf("state walk gave no notification for flow %h with %0d cells", flow_key[f], list.size()));
-      end
-      entry = walk_entry[s][entry_of[t]];
-      used[t] = 1'b1;
-      expected = list.size();
-      if (int'(entry[26:12]) != expected) begin
-        fail($sformatf("state walk: tag %0d count %0d, bench holds %0d cells", t, entry[26:12], expected));
-      end
-      if (entry[29:27] != flow_class[f]) begin
-        fail($sformatf("state walk: tag %0d class %0d, flow has class %0d", t, entry[29:27], flow_class[f]));
-      end
-      c = list[0];
-      if (entry[11:5] != cell_bytes[c] || entry[4] != cell_eop[c]) begin
-        fail($sformatf("state walk: tag %0d head bytes %0d eop %0d, head cell has %0d and %0d", t, entry[11:5], entry[4],
-                       cell_bytes[c], cell_eop[c]));
-      end
-      if (flow_live[f] && int'(entry[31:30]) != flow_gen[f]) begin
-        fail($sformatf("state walk: tag %0d generation %0d, queue has %0d", t, entry[31:30], flow_gen[f]));
-      end
-      if (!flow_live[f]) begin
-        tag_owner[s][t] = f;
-        flow_live[f] = 1'b1;
-        flow_tag[f] = t;
-      end
-      flow_gen[f] = int'(entry[31:30]);
-      tag_gen[s][t] = flow_gen[f];
-      flow_broken[f] = 1'b0;
-      flow_queue[f] = list;
-      flow_count[f] = expected;
-      foreach (list[j]) begin
-        if (cell_state[list[j]] == WAITING) begin
-          cell_state[list[j]] = QUEUED;
-          remove_waiting(s, list[j]);
+        if (t < 0) begin
+          fail($sformatf("state walk gave no notification for flow %h with %0d cells", flow_key[f], list.size()));
+        end
+        placed[f] = 1'b1;
+        entry = walk_entry[s][entry_of[t]];
+        used[t] = 1'b1;
+        expected = list.size();
+        if (int'(entry[26:12]) != expected) begin
+          fail($sformatf("state walk: tag %0d count %0d, bench holds %0d cells", t, entry[26:12], expected));
+        end
+        if (entry[29:27] != ((pass == 0) ? flow_class[f] : cell_class[list[0]])) begin
+          fail($sformatf("state walk: tag %0d class %0d, flow %h expects another", t, entry[29:27], flow_key[f]));
+        end
+        c = list[0];
+        if (entry[11:5] != cell_bytes[c] || entry[4] != cell_eop[c]) begin
+          fail($sformatf("state walk: tag %0d head bytes %0d eop %0d, head cell has %0d and %0d", t, entry[11:5], entry[4],
+                         cell_bytes[c], cell_eop[c]));
+        end
+        if (pass == 1) begin
+          if (flow_live[f] && tag_owner[s][flow_tag[f]] == f) begin
+            tag_owner[s][flow_tag[f]] = -1;
+          end
+          tag_owner[s][t] = f;
+          flow_live[f] = 1'b1;
+          flow_tag[f] = t;
+          flow_class[f] = entry[29:27];
+        end
+        flow_gen[f] = int'(entry[31:30]);
+        tag_gen[s][t] = flow_gen[f];
+        flow_broken[f] = 1'b0;
+        flow_queue[f] = list;
+        flow_count[f] = expected;
+        foreach (list[j]) begin
+          if (cell_state[list[j]] == WAITING) begin
+            cell_state[list[j]] = QUEUED;
+            remove_waiting(s, list[j]);
+          end
         end
       end
     end
@@ -1143,6 +1174,15 @@ module dqm_tb;
       end
     end
     view[s] = RUNNING;
+  endfunction
+
+  function automatic bit holds_walked_cell(input int f);
+    foreach (flow_cells[f][j]) begin
+      if (!cell_after_walk[flow_cells[f][j]]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic bit cell_in_queue(input int c);
@@ -1755,22 +1795,31 @@ module dqm_tb;
     generate_traffic = 1'b0;
   endtask
 
+  // Each round draws its own settings.
   task automatic test_random();
     int flows;
-    flows = 4 + int'(random_below(24));
-    descriptor_gap_percent = int'(random_below(30));
-    command_gap_percent = int'(random_below(30));
-    onecell_percent = int'(random_below(40));
-    stale_percent = 4;
-    $display("random: %0d flows a slice, gaps %0d%% %0d%%, one-cell %0d%%", flows, descriptor_gap_percent, command_gap_percent,
-             onecell_percent);
-    start_traffic(flows);
-    for (int phase = 0; phase < 6; phase++) begin
-      dequeue_policy = (phase == 2) ? HOLD : ANY;
-      wait_cycles(700);
+    int rounds;
+    rounds = 1;
+    void'($value$plusargs("rounds=%d", rounds));
+    for (int round = 0; round < rounds; round++) begin
+      if (round > 0) begin
+        drain("random round");
+      end
+      flows = 4 + int'(random_below(24));
+      descriptor_gap_percent = int'(random_below(30));
+      command_gap_percent = int'(random_below(30));
+      onecell_percent = int'(random_below(40));
+      stale_percent = 4;
+      $display("random: %0d flows a slice, gaps %0d%% %0d%%, one-cell %0d%%", flows, descriptor_gap_percent, command_gap_percent,
+               onecell_percent);
+      start_traffic(flows);
+      for (int phase = 0; phase < 6; phase++) begin
+        dequeue_policy = (phase == 2) ? HOLD : ANY;
+        wait_cycles(700);
+      end
+      stale_percent = 0;
+      generate_traffic = 1'b0;
     end
-    stale_percent = 0;
-    generate_traffic = 1'b0;
   endtask
 
   task automatic arm_fault(input logic [13:0] addr, input logic [38:0] flip);
@@ -1890,6 +1939,44 @@ module dqm_tb;
     for (int s2 = 0; s2 < NS; s2++) begin
       if (count_lost[s2] != lost_total[s2]) begin
         fail($sformatf("slice %0d: single-bit errors during traffic gave LOST", s2));
+      end
+    end
+
+    // Every check bit in every bank. Slice s reads one corrupted entry in bank s or s+4 and its other entries in the
+    // bank across, so the corrupted word is the last that its bank returns, and the count must then stand still.
+    for (int round = 0; round < 14; round++) begin
+      for (int s2 = 0; s2 < NS; s2++) begin
+        keys[s2] = random_key();
+        lost_before_slice[s2] = count_lost[s2];
+        for (int i = 0; i < 8; i++) begin
+          send(s2, keys[s2], key_class(keys[s2]), (i == 4) ? s2 + 4 * (round / 7) : s2 + 4 * (1 - round / 7));
+        end
+      end
+      wait_settled("queues for the check-bit errors");
+      for (int s2 = 0; s2 < NS; s2++) begin
+        f = find_flow(s2, keys[s2]);
+        arm_fault(cell_addr[flow_queue[f][4]], 39'd1 << (32 + round % 7));
+        for (int i = 0; i < 8; i++) begin
+          force_command(s2, flow_tag[f], flow_gen[f], 1'b0);
+        end
+      end
+      count_before = deq_ecc_count;
+      wait_settled("check-bit errors");
+      disarm_faults();
+      if (deq_ecc_count - count_before < NS || deq_ecc_count - count_before > 2 * NS) begin
+        fail($sformatf("check bit %0d: %0d corrected errors counted for %0d corrupted entries", round % 7,
+                       deq_ecc_count - count_before, NS));
+      end
+      count_before = deq_ecc_count;
+      wait_cycles(40);
+      if (deq_ecc_count != count_before) begin
+        fail($sformatf("check bit %0d: deq_ecc_count moved from %0d to %0d with no link read", round % 7, count_before,
+                       deq_ecc_count));
+      end
+      for (int s2 = 0; s2 < NS; s2++) begin
+        if (count_lost[s2] != lost_before_slice[s2]) begin
+          fail($sformatf("slice %0d: an error in check bit %0d gave LOST", s2, round % 7));
+        end
       end
     end
   endtask
@@ -2435,6 +2522,8 @@ module dqm_tb;
 
   task automatic test_contention();
     logic [38:0] keys [NS];
+    logic [38:0] pair [NS][2];
+    int f;
 
     // Every buffer sits in banks 0 and 1, so all four slices meet at two banks.
     bank_spread = 2;
@@ -2481,6 +2570,107 @@ module dqm_tb;
     wait_cycles(900);
     stale_percent = 0;
     generate_traffic = 1'b0;
+
+    // Two chains a slice at bank 0, dequeued by turns, so each slice has both its reads waiting at the top.
+    drain("contention");
+    for (int s = 0; s < NS; s++) begin
+      for (int k = 0; k < 2; k++) begin
+        pair[s][k] = random_key();
+        for (int i = 0; i < 24; i++) begin
+          send(s, pair[s][k], key_class(pair[s][k]), 0);
+        end
+      end
+    end
+    wait_settled("two chains a slice");
+    for (int i = 0; i < 24; i++) begin
+      for (int s = 0; s < NS; s++) begin
+        for (int k = 0; k < 2; k++) begin
+          f = find_flow(s, pair[s][k]);
+          force_command(s, flow_tag[f], flow_gen[f], 1'b0);
+        end
+      end
+    end
+  endtask
+
+  // Slices 1 to 3 drain queues held in bank 0, so bank 0 reads in every cycle and takes no write. Slice 0 dequeues
+  // cell A while the write of A's entry (B behind A) is at the top, and A goes straight to slice 1 as the fourth cell
+  // of flow G, with C behind it. Round 0 puts slice 1 ahead of slice 0 in bank 0's write rotation, so a write of
+  // slice 0 that lands after A left would leave B in the entry, and G would run on into slice 0's buffers.
+  task automatic test_reuse();
+    localparam int BACKLOG = 48;
+    logic [38:0] backlog [NS];
+    logic [38:0] primer;
+    logic [38:0] flow_f;
+    logic [38:0] flow_g;
+    logic [13:0] cell_a;
+    int f;
+    int waited;
+    longint command_cycle;
+    for (int round = 0; round < 2; round++) begin
+
+      // backlogs in bank 0, and G's first three cells elsewhere
+      for (int s = 1; s < NS; s++) begin
+        backlog[s] = random_key();
+        for (int i = 0; i < BACKLOG; i++) begin
+          send(s, backlog[s], key_class(backlog[s]), 0);
+        end
+      end
+      flow_g = random_key();
+      for (int i = 0; i < 3; i++) begin
+        send(1, flow_g, key_class(flow_g), 3 + i);
+      end
+      wait_settled("backlogs in bank 0");
+
+      // A lone write to bank 0 moves its write rotation to the slice after the writer.
+      primer = random_key();
+      send(round, primer, key_class(primer), 0);
+      send(round, primer, key_class(primer), 0);
+      wait_settled("write rotation of bank 0");
+
+      // back-to-back dequeues of the backlogs
+      for (int s = 1; s < NS; s++) begin
+        f = find_flow(s, backlog[s]);
+        for (int i = 0; i < BACKLOG; i++) begin
+          force_command(s, flow_tag[f], flow_gen[f], 1'b0);
+        end
+      end
+      wait_cycles(40);
+
+      // F holds A, and B joins
+      flow_f = random_key();
+      cell_a = take_buffer(0);
+      descriptor_fifo[0].push_back(descriptor(flow_f, cell_a, key_class(flow_f), random_bytes(), 1'b0));
+      send(0, flow_f, key_class(flow_f), 7);
+      f = -1;
+      waited = 0;
+      while (f < 0 || flow_count[f] < 2) begin
+        @(posedge clk);
+        f = find_flow(0, flow_f);
+        waited++;
+        if (waited > 200) begin
+          fail("reuse: cells A and B of flow F were not both queued");
+        end
+      end
+      wait_cycles(3);
+      force_command(0, flow_tag[f], flow_gen[f], 1'b0);
+      command_cycle = cycle;
+
+      // A to slice 1 as soon as it is back
+      waited = 0;
+      while (buffer_in_use[cell_a]) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 1000) begin
+          fail($sformatf("reuse: buffer %h never left slice 0", cell_a));
+        end
+      end
+      $display("reuse round %0d: buffer %h left slice 0 %0d cycles after its command", round, cell_a, cycle - command_cycle);
+      take_given_buffer(cell_a);
+      descriptor_fifo[1].push_back(descriptor(flow_g, cell_a, key_class(flow_g), random_bytes(), 1'(random_below(2))));
+      send(1, flow_g, key_class(flow_g), 6);
+      wait_settled("reuse of A in slice 1");
+      drain("reuse");
+    end
   endtask
 
   // MAIN
@@ -2509,6 +2699,7 @@ module dqm_tb;
       "table": test_table();
       "pool": test_pool();
       "contention": test_contention();
+      "reuse": test_reuse();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
