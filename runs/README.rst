@@ -140,3 +140,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0 router violations; drc not run
      - 25,242 cells, 3,406 um2, 68.0% with macros
      - `slice-r1 <slice-r1.rst>`_
+   * - ci-7c5706f
+     - ``dqm_slice``
+     - placement; benches with mutants and coverage
+     - +9.2
+     - 0
+     - 
+     - 
+     - 
+     - 22,801 cells, 3,195 um2, 47.9% (65.3% with macros)
+     - `ci-7c5706f <ci-7c5706f.rst>`_
