@@ -88,40 +88,76 @@ module dqm_slice_tb;
   logic [21:0] lnk_ret_data = '0;
   logic lnk_ret_err = 1'b0;
 
+  // INPUTS AT THE PINS
+  // Inputs reach the slice 0.1 ns after the edge that the bench drives them on. The netlist's flops sit behind
+  // clock gates, and an input that changed on the clock edge itself would race the gated clock in a zero-delay netlist.
+  localparam real DRIVE_DELAY_NS = 0.1;
+  wire pin_rst_n;
+  wire pin_sched_ready;
+  wire pin_desc_valid;
+  wire [63:0] pin_desc_data;
+  wire pin_cmd_valid;
+  wire [10:0] pin_cmd_data;
+  wire pin_ntf_ready;
+  wire pin_lnk_wr_ack;
+  wire pin_lnk_ret_valid;
+  wire pin_lnk_ret_id;
+  wire [21:0] pin_lnk_ret_data;
+  wire pin_lnk_ret_err;
+  wire pin_scan_en;
+  wire pin_test_mode;
+  wire [7:0] pin_scan_in;
+
+  assign #(DRIVE_DELAY_NS) pin_rst_n = rst_n;
+  assign #(DRIVE_DELAY_NS) pin_sched_ready = sched_ready;
+  assign #(DRIVE_DELAY_NS) pin_desc_valid = desc_valid;
+  assign #(DRIVE_DELAY_NS) pin_desc_data = desc_data;
+  assign #(DRIVE_DELAY_NS) pin_cmd_valid = cmd_valid;
+  assign #(DRIVE_DELAY_NS) pin_cmd_data = cmd_data;
+  assign #(DRIVE_DELAY_NS) pin_ntf_ready = ntf_ready;
+  assign #(DRIVE_DELAY_NS) pin_lnk_wr_ack = lnk_wr_ack;
+  assign #(DRIVE_DELAY_NS) pin_lnk_ret_valid = lnk_ret_valid;
+  assign #(DRIVE_DELAY_NS) pin_lnk_ret_id = lnk_ret_id;
+  assign #(DRIVE_DELAY_NS) pin_lnk_ret_data = lnk_ret_data;
+  assign #(DRIVE_DELAY_NS) pin_lnk_ret_err = lnk_ret_err;
+  assign #(DRIVE_DELAY_NS) pin_scan_en = scan_en;
+  assign #(DRIVE_DELAY_NS) pin_test_mode = test_mode;
+  assign #(DRIVE_DELAY_NS) pin_scan_in = scan_in;
+
   dqm_slice dut (
     .clk          (clk),
-    .rst_n        (rst_n),
-    .sched_ready  (sched_ready),
+    .rst_n        (pin_rst_n),
+    .sched_ready  (pin_sched_ready),
     .slice_ready  (slice_ready),
-    .desc_valid   (desc_valid),
+    .desc_valid   (pin_desc_valid),
     .desc_ready   (desc_ready),
-    .desc_data    (desc_data),
+    .desc_data    (pin_desc_data),
     .deq_valid    (deq_valid),
     .deq_code     (deq_code),
     .deq_addr     (deq_addr),
     .deq_bytes    (deq_bytes),
     .deq_eop      (deq_eop),
     .deq_tag      (deq_tag),
-    .cmd_valid    (cmd_valid),
+    .cmd_valid    (pin_cmd_valid),
     .cmd_ready    (cmd_ready),
-    .cmd_data     (cmd_data),
+    .cmd_data     (pin_cmd_data),
     .ntf_valid    (ntf_valid),
-    .ntf_ready    (ntf_ready),
+    .ntf_ready    (pin_ntf_ready),
     .ntf_data     (ntf_data),
     .lnk_wr_valid (lnk_wr_valid),
     .lnk_wr_addr  (lnk_wr_addr),
     .lnk_wr_data  (lnk_wr_data),
-    .lnk_wr_ack   (lnk_wr_ack),
+    .lnk_wr_ack   (pin_lnk_wr_ack),
     .lnk_rd_valid (lnk_rd_valid),
     .lnk_rd_addr  (lnk_rd_addr),
     .lnk_rd_id    (lnk_rd_id),
-    .lnk_ret_valid(lnk_ret_valid),
-    .lnk_ret_id   (lnk_ret_id),
-    .lnk_ret_data (lnk_ret_data),
-    .lnk_ret_err  (lnk_ret_err),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .scan_in      (scan_in),
+    .lnk_ret_valid(pin_lnk_ret_valid),
+    .lnk_ret_id   (pin_lnk_ret_id),
+    .lnk_ret_data (pin_lnk_ret_data),
+    .lnk_ret_err  (pin_lnk_ret_err),
+    .scan_en      (pin_scan_en),
+    .test_mode    (pin_test_mode),
+    .scan_in      (pin_scan_in),
     .scan_out     (scan_out)
   );
 
