@@ -116,8 +116,14 @@ module dqm_free_pool
   end
 
   // REQUEST RULES
+  // Judged only once a reset has been seen, because at the top the slice's reset holds no known value before the
+  // first clock edge.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!alloc || free_any);
       assert (!release_valid || !free_map[release_tag]);
     end

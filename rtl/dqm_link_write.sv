@@ -176,8 +176,14 @@ module dqm_link_write
 
   // REQUEST RULES
   // A cell on the deq port has no live write to its entry left in the slice, sent or not.
+  // Judged only once a reset has been seen, because at the top the slice's reset holds no known value before the
+  // first clock edge.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(push_valid && (count_after == 3'(DEPTH))));
       assert (!(acked && (sent == 3'd0)));
       for (int i = 0; i < DEPTH; i++) begin

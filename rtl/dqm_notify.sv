@@ -118,8 +118,14 @@ module dqm_notify
   assign busy = (count != 3'd0) || (spacing != 2'd0);
 
   // REQUEST RULES
+  // Judged only once a reset has been seen, because at the top the slice's reset holds no known value before the
+  // first clock edge.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && sched_ready) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && sched_ready) begin
       assert (!(push && !pop && (count == 3'(DEPTH))));
     end
   end

@@ -104,8 +104,14 @@ module dqm_stash
   end
 
   // REQUEST RULES
+  // Judged only once a reset has been seen, because at the top the slice's reset holds no known value before the
+  // first clock edge.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(|(slot_inserted & slot_valid)));
       assert (!(|(slot_deleted & ~slot_valid)));
     end

@@ -245,8 +245,14 @@ module dqm_table
   end
 
   // REQUEST RULES
+  // Judged only once a reset has been seen, because at the top the slice's reset holds no known value before the
+  // first clock edge.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(lookup_valid && insert_valid) && !(lookup_valid && delete_valid) && !(insert_valid && delete_valid));
       assert (clear_done || !(lookup_valid || insert_valid || delete_valid));
       assert (!(lookup_valid && (lookup_pending || found_valid)));
