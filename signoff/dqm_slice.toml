@@ -124,3 +124,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# FAULTS
+# A slice whose chains were never stitched leaves scan_out tied low. The synthesized netlist stands
+# in for such a layout, since structure needs no placement.
+[[fault]]
+name = "unstitched_chains"
+build = "LEVEL=dqm_slice NETLIST_DB=build/dqm_slice/6_final.odb openroad -threads 3 -no_init -no_splash -exit tests/cases/netlist_db.tcl"
+fails = "structure:constant_output"
