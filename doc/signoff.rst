@@ -137,6 +137,28 @@ Each mode and corner runs in a session of its own, as sign-off does, and the scr
 ``TOP_NETLIST``, ``SLICE_NETLIST``, ``TOP_PARASITICS`` and ``SLICE_PARASITICS`` override the inputs.
 ``NO_PARASITICS=1`` runs without SPEF and with ideal clocks, for a trial on netlists that have no layout yet, and the verdict line says so.
 
+Faults
+------
+
+Each level's configuration lists one fault of its own for the ``faults`` check of ``signoff``, which plants it in a copy of the project and expects the named item to fail.
+Both faults judge a netlist check, so their build stands the synthesized netlist in for the final database.
+``tests/cases/netlist_db.tcl`` links ``build/LEVEL/1_synth.v`` and writes it to the path in ``NETLIST_DB``, since structure and crossings read no placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - fault
+     - caught by
+   * - ``dqm_slice``
+     - the netlist before scan stitching, whose ``scan_out`` pins are tied low
+     - ``structure:constant_output``
+   * - ``dqm``
+     - ``tests/cases/single_stage_sync.patch``, which leaves every ``dqm_sync`` one flop deep
+     - ``crossings:synchroniser/*u_command_fifo.write_gray*``
+
+A fault passes only where the clean copy passes the named item, so both need the level's final database.
+
 What was run
 ------------
 
