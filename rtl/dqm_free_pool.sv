@@ -121,9 +121,8 @@ module dqm_free_pool
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end else if (reset_seen) begin
+    reset_seen <= reset_seen || !rst_n;
+    if (rst_n && reset_seen) begin
       assert (!alloc || free_any);
       assert (!release_valid || !free_map[release_tag]);
     end

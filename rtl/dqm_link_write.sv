@@ -181,9 +181,8 @@ module dqm_link_write
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end else if (reset_seen) begin
+    reset_seen <= reset_seen || !rst_n;
+    if (rst_n && reset_seen) begin
       assert (!(push_valid && (count_after == 3'(DEPTH))));
       assert (!(acked && (sent == 3'd0)));
       for (int i = 0; i < DEPTH; i++) begin

@@ -123,9 +123,8 @@ module dqm_notify
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end else if (reset_seen && sched_ready) begin
+    reset_seen <= reset_seen || !rst_n;
+    if (rst_n && reset_seen && sched_ready) begin
       assert (!(push && !pop && (count == 3'(DEPTH))));
     end
   end

@@ -612,9 +612,8 @@ module dqm_slice
   bit reset_seen = 1'b0;
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end else if (reset_seen) begin
+    reset_seen <= reset_seen || !rst_n;
+    if (rst_n && reset_seen) begin
       for (int i = 0; i < 8; i++) begin
         assert (!(recent_valid[i] && lnk_wr_valid && (lnk_wr_addr == recent_address[i])));
         assert (!(recent_valid[i] && lnk_rd_valid && (lnk_rd_addr == recent_address[i])));

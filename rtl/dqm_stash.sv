@@ -109,9 +109,8 @@ module dqm_stash
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end else if (reset_seen) begin
+    reset_seen <= reset_seen || !rst_n;
+    if (rst_n && reset_seen) begin
       assert (!(|(slot_inserted & slot_valid)));
       assert (!(|(slot_deleted & ~slot_valid)));
     end

@@ -250,9 +250,8 @@ module dqm_table
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end else if (reset_seen) begin
+    reset_seen <= reset_seen || !rst_n;
+    if (rst_n && reset_seen) begin
       assert (!(lookup_valid && insert_valid) && !(lookup_valid && delete_valid) && !(insert_valid && delete_valid));
       assert (clear_done || !(lookup_valid || insert_valid || delete_valid));
       assert (!(lookup_valid && (lookup_pending || found_valid)));
