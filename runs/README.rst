@@ -120,3 +120,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 22,284 cells, 3,152 um2, 47.7% (64.9% with macros)
      - `slice-p3 <slice-p3.rst>`_
+   * - netlist-1
+     - both
+     - synthesis (sign-off netlist checks)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice 21,785 cells; top 14,130 cells
+     - `netlist-1 <netlist-1.rst>`_
