@@ -104,8 +104,13 @@ module dqm_stash
   end
 
   // REQUEST RULES
+  // Judged only once a reset has been seen, because at the top the slice's reset holds no known value before the
+  // first clock edge.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_seen <= reset_seen || !rst_n;
+    if (rst_n && reset_seen) begin
       assert (!(|(slot_inserted & slot_valid)));
       assert (!(|(slot_deleted & ~slot_valid)));
     end

@@ -150,3 +150,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 22,801 cells, 3,195 um2, 47.9% (65.3% with macros)
      - `ci-7c5706f <ci-7c5706f.rst>`_
+   * - netlist-1
+     - both
+     - synthesis (sign-off netlist checks)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice 21,785 cells; top 14,130 cells
+     - `netlist-1 <netlist-1.rst>`_
