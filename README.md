@@ -8,7 +8,7 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`); runs `ci-*` and `place-*` come from a clean checkout of the commit named. The figures in this table come from commits b68b3dd, 355eae1, 01cd691 and 92446a2 and the runs named. Nothing here is signed off yet: no level has been routed and run through `signoff` in full.
+Figures name the run that made them (records in `runs/`); runs `ci-*` and `place-*` come from a clean checkout of the commit named. The figures in this table come from commits b68b3dd, 355eae1, 7c5706f and 762dfe8 and the runs named. Nothing here is signed off yet: no level has been routed and run through `signoff` in full.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -25,33 +25,37 @@ Figures name the run that made them (records in `runs/`); runs `ci-*` and `place
 | static IR drop | 3% (1% slice, 2% top) | not yet run | |
 | clock wire above the leaf stage on its layers | 100% | not yet measured (no routed level) | |
 | signal wire on reserved tracks | none | not yet measured (no routed level) | |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20 (slice-p3); top 29 of 30 and 17 of 20 (link-order) | slice-p3, link-order |
-| RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | slice-p3 |
-| RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 99.2% of branches, slice modules included (the top's own modules 100% and 97%) | link-order |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 28 of 30 and 16 of 20 | ci-7c5706f |
+| RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | ci-7c5706f |
+| RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 98.8% of branches, slice modules included | ci-7c5706f |
+| gate-level simulation of the synthesized netlists | every run from three random starts and all ones | 12 of 12 runs at each level | netlist-1 |
 | cells | about 26,000 a slice, 17,000 top | slice 21,781 placed (plus 3,500 taps); top 15,295 placed | place-355eae1 |
 
 ## Status
 
+RTL freeze is declared at commit 762dfe8. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
 Closed (issue of the trial netlist): the specification (`doc/interface.rst`, `doc/plan.rst` with `doc/pipeline.rst` and `doc/crossbar.rst`), the design review table, the Murphi models (`make model`), the Python reference model and stash study, the full RTL of both levels, both self-checking testbenches (all runs pass), constraints by mode for both levels, synthesis with clock gates and the Vt plan, the scan swap and stitch, the floorplans, power grids, rule script and placement of both levels, and CI.
 
 Open:
-- Neither level is routed, streamed or signed off. The clock tree, route, final, GDS, view and ECO stage scripts are on main but none has yet taken a level to GDS, and `make signoff` does not yet exist.
+- Neither level is signed off. The slice has been routed to GDS once on earlier RTL (run slice-r1, setup -45.5 ps and hold -27.4 ps at SS); the top has been taken to global route (run top-g1). `make signoff` runs every level to GDS, the command and the project's scripts, and has not yet run through.
+- A `LOST` result does not wait for its buffer's link write, so a late write can land after the buffer block reuses that buffer (design review row 23).
 - `STASH_DEPTH` is 16: 32 came nearest the planned size but fails the table run on the RTL as Yosys reads it (`signoff/pending`).
 - A read that waits at the top behind its slice's older read does not hold back other slices' writes at its bank. Only a five-cycle timing margin keeps a write from the next use of its buffer behind it (`doc/crossbar.rst`), and no testbench checks that margin.
 - The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s.
 - Hash seeds cannot separate colliding keys, because the hash is linear (design review row 15).
 - The locked `cells` figures are 52,000 for the slice and 34,000 for the top, twice the specification's 26,000 and 17,000; the size check therefore allows three times the estimate.
-- Hold, skew, IR drop, the clock-layer and reserved-track figures, gate-level simulation and equivalence have not been run on a routed design.
-- Since the slice keeps records of packets being turned away, its core is 0.864 um wider, and the power grid stage fails its VSS check on a strip of end caps east of the context SRAMs (run slice-p3).
+- Hold, skew, IR drop, the clock-layer and reserved-track figures and equivalence have not been run on a routed design of the frozen RTL.
 
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: runs `make ci` (reference model, both testbenches with mutants under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
+| `bash .ci/run` | the test command: runs `make ci` (reference model, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
 | `make bench-dqm_slice`, `make bench-dqm` | the testbenches under `signoff` |
-| `make place-LEVEL`, `make groute-LEVEL` | the flow of a level (`dqm_slice` first, since the top reads its abstract) |
+| `make place-LEVEL`, `make groute-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | the flow of a level (`dqm_slice` first, since the top reads its views) |
+| `make signoff` | both levels to GDS and views, `signoff run` at each, and the project's own checks; takes hours, outside CI |
 | `make model` | the Murphi models (needs `rumur`, from Debian's package; outside CI) |
 
 Tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout's Python module, Python 3.11 and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
