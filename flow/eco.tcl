@@ -35,6 +35,118 @@ report_worst_slack -min
 source flow/clock_slack.tcl
 report_clock_slack signoff
 
+# CLOCK TRIM
+# Routing leaves some gated branches late: at 6_final the registers under two leaf gates arrived
+# 25 to 35 ps after all others, which took the spread at SS past 80 ps. In the slice a leaf gate
+# whose registers all arrive more than 40 ps after the mean takes its clock from the net above
+# its driving buffer. A register more than 20 um from its leaf buffer moves to the nearest leaf
+# buffer under the same gate, because its long leaf wire gave the clock pin over 60 ps of slew.
+set clock_nets [dict create]
+if {$level eq "dqm_slice"} {
+  proc clock_input {inst} {
+    set input [$inst findITerm A]
+    return [expr {$input eq "NULL" ? [$inst findITerm CLK] : $input}]
+  }
+
+  # The clock gate above a cell, through tree buffers.
+  proc gate_above {inst} {
+    while {1} {
+      set driver [[[clock_input $inst] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        return $inst
+      }
+      if {![string match BUF* $master]} {
+        return ""
+      }
+    }
+  }
+
+  set registers {}
+  set sum 0.0
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    set gate [expr {[string match ICG* [[$driver getMaster] getName]] ? $driver : [gate_above $driver]}]
+    lappend registers [list $iterm $driver $gate $arrival]
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / [llength $registers]}]
+
+  set earliest [dict create]
+  foreach register $registers {
+    lassign $register iterm driver gate arrival
+    if {$gate ne "" && (![dict exists $earliest $gate] || [dict get $earliest $gate] > $arrival)} {
+      dict set earliest $gate $arrival
+    }
+  }
+  set advanced 0
+  dict for {gate arrival} $earliest {
+    if {$arrival < $mean + 40 || [string match u_root* [$gate getName]]} {
+      continue
+    }
+    set input [$gate findITerm CLK]
+    set buffer [[[$input getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    dict set clock_nets [[$input getNet] getName] [$input getNet]
+    $gate setDoNotTouch 0
+    $input disconnect
+    $input connect [[$buffer findITerm A] getNet]
+    dict set clock_nets [[$input getNet] getName] [$input getNet]
+    incr advanced
+  }
+
+  set leaf_buffers [dict create]
+  foreach register $registers {
+    lassign $register iterm driver gate arrival
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      dict set leaf_buffers $driver $gate
+    }
+  }
+  set moved_registers 0
+  foreach register $registers {
+    lassign $register iterm driver gate arrival
+    if {![dict exists $leaf_buffers $driver]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 20 * [$block getDbUnitsPerMicron]} {
+      continue
+    }
+    set nearest ""
+    set best 1e30
+    dict for {candidate candidate_gate} $leaf_buffers {
+      lassign [[$candidate findITerm Y] getAvgXY] found candidate_x candidate_y
+      set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+      if {$candidate_gate eq $gate && $distance < $best} {
+        set nearest $candidate
+        set best $distance
+      }
+    }
+    if {$nearest eq "" || $nearest eq $driver || $best > 10 * [$block getDbUnitsPerMicron]} {
+      continue
+    }
+    dict set clock_nets [[$iterm getNet] getName] [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    dict set clock_nets [[$iterm getNet] getName] [$iterm getNet]
+    incr moved_registers
+  }
+  puts "eco: [format %.1f $mean] ps mean register arrival at SS, $advanced leaf gates moved up,\
+    $moved_registers registers moved to a nearer leaf buffer"
+}
+
 # REPAIR
 # Cells that exist now are locked through legalisation, so only new and resized cells move.
 set before [dict create]
@@ -90,6 +202,52 @@ foreach inst $changed {
     }
   }
 }
+
+# CLOCK LAYERS
+# The detailed router lays straight runs of tree nets above the leaf stage on M4 inside their M6
+# guides, since that saves vias, and 7% of that wire came out below M5. In the slice every such
+# net is routed again under a rule that makes its wires on M2 to M4 three tracks wide, so that M5
+# and M6 are the cheaper way between its pins.
+if {$level eq "dqm_slice"} {
+  create_ndr -name clock_upper -width {M2 0.054 M3 0.054 M4 0.072}
+  set rule [$block findNonDefaultRule clock_upper]
+  set queue [list [[$block findBTerm clk] getNet]]
+  set seen {}
+  set upper 0
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[$net getName] in $seen} {
+      continue
+    }
+    lappend seen [$net getName]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]
+          || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      $net setNonDefaultRule $rule
+      dict set touched [$net getName] $net
+      incr upper
+    }
+  }
+  puts "eco: $upper clock nets above the leaf stage routed again"
+}
+
+set touched [dict merge $touched $clock_nets]
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
