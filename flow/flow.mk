@@ -166,3 +166,29 @@ $(addprefix views-,$(LEVELS)): views-%: build/%/6_final.odb FORCE
 	  for mode in func shift; do \
 	    MODE=$$mode LEVEL=$* $(OPENROAD) -log build/views/$*/$$mode.log flow/views.tcl >/dev/null || exit 1; \
 	  done)
+
+# SIGN-OFF OF THE SLICE
+# Sign-off first extracts the final database, the ECO stage repairs on those parasitics, and the
+# whole run then judges the ECO database in both modes. The project's own checks follow, and
+# every one of them runs even when another fails.
+SLICE_SIGNOFF := signoff run signoff/dqm_slice.toml -j $(THREADS)
+ROUTED_SLICE = build/dqm_slice/$(if $(wildcard build/dqm_slice/7_eco.odb),7_eco,6_final).odb
+
+.PHONY: signoff-dqm_slice checks-dqm_slice
+signoff-dqm_slice: build/dqm_slice/6_final.odb
+	$(SLICE_SIGNOFF) --only parasitics --out build/signoff/dqm_slice-final
+	$(MAKE) eco-dqm_slice ECO_SIGNOFF=build/signoff/dqm_slice-final
+	$(MAKE) views-dqm_slice
+	$(SLICE_SIGNOFF) -D stage=7_eco --out build/signoff/dqm_slice
+	$(MAKE) checks-dqm_slice
+
+checks-dqm_slice:
+	@failed=0; \
+	openroad -no_init -no_splash -python scripts/check_routing_rules.py dqm_slice $(ROUTED_SLICE) || failed=1; \
+	DESIGN=$(ROUTED_SLICE) PARASITICS=build/signoff/dqm_slice/parasitics LEVEL=dqm_slice \
+	  openroad -no_init -no_splash -exit scripts/check_skew.tcl || failed=1; \
+	scripts/check_scan_shift.sh dqm_slice $(ROUTED_SLICE) || failed=1; \
+	scripts/check_x_after_reset.sh dqm_slice build/signoff/dqm_slice/layout/final.v || failed=1; \
+	$(PYTHON) flow/vt_share.py $(ROUTED_SLICE) || failed=1; \
+	openroad -no_init -no_splash -python scripts/check_floorplan.py dqm_slice $(ROUTED_SLICE) || failed=1; \
+	exit $$failed

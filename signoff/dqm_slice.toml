@@ -1,10 +1,15 @@
 include = "signoff/dqm_slice.limits.toml"
 design = "designs/dqm_slice.json"
 
+# The final database is judged unless -D stage=7_eco names the ECO database, whose parasitics
+# come from a run on the final one.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/dqm_slice/1_synth.v"
-odb = "build/dqm_slice/6_final.odb"
-gds = "build/dqm_slice/6_final.gds"
+odb = "build/dqm_slice/$stage.odb"
+gds = "build/dqm_slice/$stage.gds"
 
 [[mode]]
 name = "func"
