@@ -160,3 +160,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - slice 21,785 cells; top 14,130 cells
      - `netlist-1 <netlist-1.rst>`_
+   * - slice-r2
+     - ``dqm_slice``
+     - final, GDS and views; sign-off timing and layout
+     - -26.3 (sign-off, SS)
+     - -1,496
+     - -9.3 (FF)
+     - 0
+     - 0 router violations; drc not run
+     - 26,131 cells, 3,581 um2, 68.3% with macros
+     - `slice-r2 <slice-r2.rst>`_
