@@ -30,7 +30,35 @@ add_pdn_connect -grid core -layers {M5 M6}
 # straps of its rail. The cut pitches keep pdngen's via arrays inside the
 # V6 and V8 spacing rules of the deck.
 if {$level eq "dqm"} {
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.752 -offset 2.0
+  # The M7 pitch of 53 groups of four tracks leaves a gap wider than the
+  # channel between the slices, and the first pair ends just west of it. A
+  # strap pair in that channel took the M7 that the crossing's clock nets
+  # need, and the global router did not converge there.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set channel_west 0.0
+  set channel_east 1e9
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dqm_slice"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getName] in {u_slice0 u_slice2}} {
+      set channel_west [expr {max($channel_west, [$box xMax] / double($dbu))}]
+    } else {
+      set channel_east [expr {min($channel_east, [$box xMin] / double($dbu))}]
+    }
+  }
+  set m7_width 0.544
+  set m7_spacing 0.32
+  set m7_pitch 13.568
+  set m7_first [expr {$channel_west - 0.1 - 2 * $m7_width - $m7_spacing}]
+  if {$m7_first + $m7_pitch < $channel_east + 0.1} {
+    error "pdn: the channel from $channel_west to $channel_east um is too wide for the M7 pitch"
+  }
+  set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set m7_offset [expr {fmod($m7_first + $m7_width / 2 - $core_left, $m7_pitch)}]
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
