@@ -168,6 +168,19 @@ foreach {name width} $widths {
   }
 }
 
+# CHANNEL BLOCKAGES
+# Global placement keeps logic out of the channels between the slices. They
+# carry the ports of the far slices, the scheduler nets and the clock to the
+# slices, and with the crossing's command lanes and clock gates in the north
+# one the global router did not converge there. The blockages are soft, so
+# that repair buffers on the wires through a channel can still be placed.
+foreach {left right} $slices {
+  set left_box [$left getBBox]
+  set right_box [$right getBBox]
+  set blockage [odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
+  $blockage setSoft
+}
+
 # PINS
 # Descriptors enter on the west edge and results leave on the east edge.
 # Ports of a slice that stands on the die edge face its pins across the
