@@ -170,3 +170,23 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0 router violations; drc not run
      - 26,131 cells, 3,581 um2, 68.3% with macros
      - `slice-r2 <slice-r2.rst>`_
+   * - top-g1
+     - ``dqm``
+     - global route after the tree (slice's placed abstract)
+     - 
+     - 
+     - 
+     - 57,910 before, 816 after (two rounds)
+     - 
+     - 
+     - `top-g1 <top-g1.rst>`_
+   * - top-g2
+     - ``dqm``
+     - global route after the tree (views of the routed slice)
+     - -93.2 after the tree
+     - -606.2
+     - -0.4
+     - 554 before, 0 after (two rounds)
+     - 
+     - 19,103 cells after the tree, SLVT 3.13%
+     - `top-g2 <top-g2.rst>`_

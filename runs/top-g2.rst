@@ -39,7 +39,7 @@ The M7 mesh now has a pitch of 13.568 um (53 groups of four tracks) with its fir
 
 With both changes, on views of the routed slice (the merged RTL, 127.008 by 104.800 um, which makes the die 268.416 by 402.624 um), ``flow/route.tcl`` again ran its extra iterations for over ten minutes and was stopped.
 The command lanes and their gates still filled the north channel.
-The floorplan now puts a soft placement blockage over each channel between the slices (commit after bb35a55), so that global placement keeps logic out of them while repair buffers on the wires through them can still be placed.
+The floorplan now puts a soft placement blockage over each channel between the slices (commit 87d8f0a), so that global placement keeps logic out of them while repair buffers on the wires through them can still be placed.
 On that placement and tree, two rounds with the stage's own layer settings gave::
 
   M6             1381669        117639            8.51%             0 /  0 /  0
