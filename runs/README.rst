@@ -190,3 +190,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 19,103 cells after the tree, SLVT 3.13%
      - `top-g2 <top-g2.rst>`_
+   * - slice-r3
+     - ``dqm_slice``
+     - final, GDS and views; full sign-off in both modes (SIGNOFF FAIL on slack, clocks, electrical)
+     - -73.1 (sign-off, SS)
+     - -7,295
+     - -24.5 (FF)
+     - 0
+     - drc pass (deck, 258 rules); 0 router violations
+     - 26,431 cells, 3,597 um2, 68.4% with macros
+     - `slice-r3 <slice-r3.rst>`_
