@@ -54,9 +54,34 @@ On the slice-r1 database (``r1-dqm_slice``, ``r1-gatesim-dqm_slice``) structure 
 Gatesim passed 20 of 20 items there with the bench of that commit and the drive delay above.
 That database is older than the present RTL, so these verdicts do not carry over.
 
+The slice's next final database, synthesized from the RTL of f092ed7, followed.
+Its RTL differs from ours only by the request rules' flags, which synthesis removes, so we judged it with our RTL and bench and with its own ``1_synth.v`` (``f1-dqm_slice``, again through a configuration kept outside the repository).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on the slice's final database
+   * - structure
+     - 6 of 6 items
+   * - crossings
+     - 2 of 2 items, 0 crossings; ``shift`` was not searched, since it only shifts the chains
+   * - equiv
+     - 6 of 6 items in 41 s, with ``scan_en`` and ``test_mode`` at 0 and ``scan_out`` not compared
+   * - rtl
+     - 6 of 6 items in 232 s, with the same holds
+   * - gatesim
+     - 24 of 24 items, every run on ``1_synth.v`` and on the final netlist from three random starts and all ones
+   * - faults
+     - 1 of 1, ``unstitched_chains`` caught by ``structure:constant_output``
+
 A trial of the top's structure and crossings on its synthesized netlist, linked without placement (``pre-dqm``), found only what such a netlist lacks: unstitched scan pins and the slices' unconnected supplies.
 Crossings in ``func`` also listed ``u_sliceN.scan_out[1]`` as asynchronous, because the slice Liberty views that this trial read, written from an earlier placed slice, give that pin no arc.
 In ``shift`` the same trial listed 54 crossings from the resets past the bypassed reset synchronisers.
 Sign-off did not search ``shift`` in the stitched slice-r1 database, and whether it searches the top's final database in that mode is not known yet.
 
-Not run: every check on a final database of the present RTL at either level.
+With ``STASH_DEPTH`` set to 32 in a scratch edit that was not committed (``stash32-dqm_slice``), the slice bench passed on the RTL and, for the first time, on the RTL as Yosys reads it, so the table run's earlier miss at that depth was most likely the same race at the clock edge.
+The mutants then caught 25 of 30 against the 26 required, with two new survivors in ``dqm_stash`` (``match_slot_next`` bit 0 stuck at 1, ``match_class_next`` bit 2 stuck at 0), and 18 of 20 in control logic.
+Gatesim, size and the flow were not run at that depth.
+
+Not run: any check on a final database of the top, which had not been routed, and the top's fault, which needs one.
