@@ -80,7 +80,7 @@ Crossings in ``func`` also listed ``u_sliceN.scan_out[1]`` as asynchronous, beca
 In ``shift`` the same trial listed 54 crossings from the resets past the bypassed reset synchronisers.
 Sign-off did not search ``shift`` in the stitched slice-r1 database, and whether it searches the top's final database in that mode is not known yet.
 
-With ``STASH_DEPTH`` set to 32 in a scratch edit that was not committed (``stash32-dqm_slice``), every slice run passed on the RTL and on the RTL as Yosys reads it, with the bench both before and after the drive delay (``stash32-oldbench``).
+With ``STASH_DEPTH`` set to 32 in a scratch edit that was not committed (``stash32-dqm_slice``), every slice run passed on the RTL with the present bench, and on the RTL as Yosys reads it (the mutants check's runs with no mutant) with the bench both before and after the drive delay (``stash32-oldbench``).
 The table run's miss at that depth, which ``signoff/pending`` still lists, no longer appears on the present RTL, and we did not look for the change that removed it.
 The mutants then caught 25 of 30 against the 26 required, with two new survivors in ``dqm_stash`` (``match_slot_next`` bit 0 stuck at 1, ``match_class_next`` bit 2 stuck at 0), and 18 of 20 in control logic.
 Gatesim, size and the flow were not run at that depth.
