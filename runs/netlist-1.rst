@@ -78,7 +78,11 @@ Its RTL differs from ours only by the request rules' flags, which synthesis remo
 A trial of the top's structure and crossings on its synthesized netlist, linked without placement (``pre-dqm``), found only what such a netlist lacks: unstitched scan pins and the slices' unconnected supplies.
 Crossings in ``func`` also listed ``u_sliceN.scan_out[1]`` as asynchronous, because the slice Liberty views that this trial read, written from an earlier placed slice, give that pin no arc.
 In ``shift`` the same trial listed 54 crossings from the resets past the bypassed reset synchronisers.
-Sign-off did not search ``shift`` in the stitched slice-r1 database, and whether it searches the top's final database in that mode is not known yet.
+Sign-off did not search ``shift`` in the stitched slice databases, since every flop there is a scan flop, but the top keeps its reset synchronisers out of the chains.
+
+Views written by ``flow/abstract.tcl`` from the slice's final database give ``scan_out[1]`` its arc from ``clk``.
+With those views, and an entry of scheme other for the resets in ``shift`` (ae915dd), crossings passed 9 of 9 items on the linked top netlist (``pre3-dqm``).
+Its structure items still fail there for the unstitched scan pins and the slices' supplies, as a netlist without a layout must.
 
 With ``STASH_DEPTH`` set to 32 in a scratch edit that was not committed (``stash32-dqm_slice``), every slice run passed on the RTL with the present bench, and on the RTL as Yosys reads it (the mutants check's runs with no mutant) with the bench both before and after the drive delay (``stash32-oldbench``).
 The table run's miss at that depth, which ``signoff/pending`` still lists, no longer appears on the present RTL, and we did not look for the change that removed it.
