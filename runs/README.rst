@@ -110,6 +110,16 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 21,781 cells
      - `ci-355eae1 <ci-355eae1.rst>`_
+   * - link-order
+     - ``dqm``
+     - RTL: bench, coverage, mutants and the link Murphi model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `link-order <link-order.rst>`_
    * - slice-p3
      - ``dqm_slice``
      - placement, with the grid's VSS check left out
@@ -120,6 +130,26 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 22,284 cells, 3,152 um2, 47.7% (64.9% with macros)
      - `slice-p3 <slice-p3.rst>`_
+   * - slice-r1
+     - ``dqm_slice``
+     - final and GDS; sign-off timing and layout
+     - -45.5 (sign-off, SS)
+     - -4,485
+     - -27.4
+     - 0
+     - 0 router violations; drc not run
+     - 25,242 cells, 3,406 um2, 68.0% with macros
+     - `slice-r1 <slice-r1.rst>`_
+   * - ci-7c5706f
+     - ``dqm_slice``
+     - placement; benches with mutants and coverage
+     - +9.2
+     - 0
+     - 
+     - 
+     - 
+     - 22,801 cells, 3,195 um2, 47.9% (65.3% with macros)
+     - `ci-7c5706f <ci-7c5706f.rst>`_
    * - netlist-1
      - both
      - synthesis (sign-off netlist checks)
@@ -130,3 +160,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - slice 21,785 cells; top 14,130 cells
      - `netlist-1 <netlist-1.rst>`_
+   * - slice-r2
+     - ``dqm_slice``
+     - final, GDS and views; sign-off timing and layout
+     - -26.3 (sign-off, SS)
+     - -1,496
+     - -9.3 (FF)
+     - 0
+     - 0 router violations; drc not run
+     - 26,131 cells, 3,581 um2, 68.3% with macros
+     - `slice-r2 <slice-r2.rst>`_
