@@ -135,5 +135,5 @@ reason = "scan flops and chains are added by the flow after synthesis"
 # in for such a layout, since structure needs no placement.
 [[fault]]
 name = "unstitched_chains"
-build = "LEVEL=dqm_slice NETLIST_DB=build/dqm_slice/6_final.odb openroad -threads 3 -no_init -no_splash -exit tests/cases/netlist_db.tcl"
+build = "LEVEL=dqm_slice NETLIST_DB=build/dqm_slice/$stage.odb openroad -threads 3 -no_init -no_splash -exit tests/cases/netlist_db.tcl"
 fails = "structure:constant_output"
