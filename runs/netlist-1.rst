@@ -75,6 +75,9 @@ Its RTL differs from ours only by the request rules' flags, which synthesis remo
    * - faults
      - 1 of 1, ``unstitched_chains`` caught by ``structure:constant_output``
 
+The slice was then routed again from the frozen RTL of 762dfe8, whose ``1_synth.v`` is identical to ours.
+We placed copies of that final database and its GDS in our build and ran the committed configuration on them (``f2-dqm_slice``): structure 6 of 6, crossings 2 of 2, equiv 6 of 6 in 40 s, rtl 6 of 6 in 226 s, gatesim 24 of 24 and faults 1 of 1.
+
 A trial of the top's structure and crossings on its synthesized netlist, linked without placement (``pre-dqm``), found only what such a netlist lacks: unstitched scan pins and the slices' unconnected supplies.
 Crossings in ``func`` also listed ``u_sliceN.scan_out[1]`` as asynchronous, because the slice Liberty views that this trial read, written from an earlier placed slice, give that pin no arc.
 In ``shift`` the same trial listed 54 crossings from the resets past the bypassed reset synchronisers.
@@ -90,3 +93,4 @@ The mutants then caught 25 of 30 against the 26 required, with two new survivors
 Gatesim, size and the flow were not run at that depth.
 
 Not run: any check on a final database of the top, which had not been routed, and the top's fault, which needs one.
+The slice's ECO database was not judged either, since none had been written.
