@@ -152,7 +152,7 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - `ci-7c5706f <ci-7c5706f.rst>`_
    * - netlist-1
      - both
-     - synthesis (sign-off netlist checks)
+     - synthesis, and the slice's final database (netlist checks only)
      - 
      - 
      - 
