@@ -54,9 +54,43 @@ On the slice-r1 database (``r1-dqm_slice``, ``r1-gatesim-dqm_slice``) structure 
 Gatesim passed 20 of 20 items there with the bench of that commit and the drive delay above.
 That database is older than the present RTL, so these verdicts do not carry over.
 
+The slice's next final database, synthesized from the RTL of f092ed7, followed.
+Its RTL differs from ours only by the request rules' flags, which synthesis removes, so we judged it with our RTL and bench and with its own ``1_synth.v`` (``f1-dqm_slice``, again through a configuration kept outside the repository).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on the slice's final database
+   * - structure
+     - 6 of 6 items
+   * - crossings
+     - 2 of 2 items, 0 crossings; ``shift`` was not searched, since it only shifts the chains
+   * - equiv
+     - 6 of 6 items in 41 s, with ``scan_en`` and ``test_mode`` at 0 and ``scan_out`` not compared
+   * - rtl
+     - 6 of 6 items in 232 s, with the same holds
+   * - gatesim
+     - 24 of 24 items, every run on ``1_synth.v`` and on the final netlist from three random starts and all ones
+   * - faults
+     - 1 of 1, ``unstitched_chains`` caught by ``structure:constant_output``
+
+The slice was then routed again from the frozen RTL of 762dfe8, whose ``1_synth.v`` is identical to ours.
+We placed copies of that final database and its GDS in our build and ran the committed configuration on them (``f2-dqm_slice``): structure 6 of 6, crossings 2 of 2, equiv 6 of 6 in 40 s, rtl 6 of 6 in 226 s, gatesim 24 of 24 and faults 1 of 1.
+
 A trial of the top's structure and crossings on its synthesized netlist, linked without placement (``pre-dqm``), found only what such a netlist lacks: unstitched scan pins and the slices' unconnected supplies.
 Crossings in ``func`` also listed ``u_sliceN.scan_out[1]`` as asynchronous, because the slice Liberty views that this trial read, written from an earlier placed slice, give that pin no arc.
 In ``shift`` the same trial listed 54 crossings from the resets past the bypassed reset synchronisers.
-Sign-off did not search ``shift`` in the stitched slice-r1 database, and whether it searches the top's final database in that mode is not known yet.
+Sign-off did not search ``shift`` in the stitched slice databases, since every flop there is a scan flop, but the top keeps its reset synchronisers out of the chains.
 
-Not run: every check on a final database of the present RTL at either level.
+Views written by ``flow/abstract.tcl`` from the slice's final database give ``scan_out[1]`` its arc from ``clk``.
+With those views, and an entry of scheme other for the resets in ``shift`` (ae915dd), crossings passed 9 of 9 items on the linked top netlist (``pre3-dqm``).
+Its structure items still fail there for the unstitched scan pins and the slices' supplies, as a netlist without a layout must.
+
+With ``STASH_DEPTH`` set to 32 in a scratch edit that was not committed (``stash32-dqm_slice``), every slice run passed on the RTL with the present bench, and on the RTL as Yosys reads it (the mutants check's runs with no mutant) with the bench both before and after the drive delay (``stash32-oldbench``).
+The table run's miss at that depth, which ``signoff/pending`` still lists, no longer appears on the present RTL, and we did not look for the change that removed it.
+The mutants then caught 25 of 30 against the 26 required, with two new survivors in ``dqm_stash`` (``match_slot_next`` bit 0 stuck at 1, ``match_class_next`` bit 2 stuck at 0), and 18 of 20 in control logic.
+Gatesim, size and the flow were not run at that depth.
+
+Not run: any check on a final database of the top, which had not been routed, and the top's fault, which needs one.
+The slice's ECO database was not judged either, since none had been written.
