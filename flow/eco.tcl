@@ -35,12 +35,23 @@ report_worst_slack -min
 source flow/clock_slack.tcl
 report_clock_slack signoff
 
+# REPAIR
+# Cells that exist now are locked through legalisation, so only new and resized cells move.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+
 # CLOCK TRIM
 # Routing leaves some gated branches late: at 6_final the registers under two leaf gates arrived
 # 25 to 35 ps after all others, which took the spread at SS past 80 ps. In the slice a leaf gate
 # whose registers all arrive more than 40 ps after the mean takes its clock from the net above
 # its driving buffer. A register more than 20 um from its leaf buffer moves to the nearest leaf
 # buffer under the same gate, because its long leaf wire gave the clock pin over 60 ps of slew.
+# The trim follows the start of incremental global routing, which otherwise leaves the nets whose
+# pins it moves without guides (DRT-0222).
 set clock_nets [dict create]
 if {$level eq "dqm_slice"} {
   proc clock_input {inst} {
@@ -147,16 +158,8 @@ if {$level eq "dqm_slice"} {
     $moved_registers registers moved to a nearer leaf buffer"
 }
 
-# REPAIR
-# Cells that exist now are locked through legalisation, so only new and resized cells move.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
 # In the slice, slew and capacitance come first and hold last, so that hold buffers see the final
 # setup paths, and clock gates keep their cell.
-remove_fillers
-global_route -start_incremental
 if {$level eq "dqm_slice"} {
   set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
   repair_design
