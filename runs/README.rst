@@ -200,3 +200,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - drc pass (deck, 258 rules); 0 router violations
      - 26,431 cells, 3,597 um2, 68.4% with macros
      - `slice-r3 <slice-r3.rst>`_
+   * - slice-e1
+     - ``dqm_slice``
+     - ECO stage on slice-r3, stopped in detailed routing
+     - -50.7 after repair (the stage's own timer)
+     - -53.2
+     - -22.9
+     - 
+     - 3,150 after two router passes, stopped
+     - 424 cells added or resized
+     - `slice-e1 <slice-e1.rst>`_
