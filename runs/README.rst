@@ -210,3 +210,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 3,150 after two router passes, stopped
      - 424 cells added or resized
      - `slice-e1 <slice-e1.rst>`_
+   * - top-r1
+     - ``dqm``
+     - repair at global route (views of the routed slice)
+     - -97.9 at global route
+     - -1,264.1
+     - 
+     - 0
+     - not routed
+     - 19,103 cells after the tree, SLVT 3.13%, 13.6% (78.5% with macros)
+     - `top-r1 <top-r1.rst>`_
