@@ -4,49 +4,50 @@ The dynamic queue manager keeps one linked-list queue of cell buffers for every 
 Four identical slices (`dqm_slice`), one per 100GbE port, look flows up in a four-way hash table with a stash, keep 512 queue contexts each, and return buffer addresses; the top level (`dqm`) holds the eight SEC-DED link banks that all slices share, their crossbar, and the crossing to the scheduler clock.
 It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flow.
 
-<img src="runs/dqm_place.png" width="300" alt="placed top level, run place-355eae1">
+<img src="runs/dqm_slice_route.png" width="300" alt="routed slice, run slice-r3">
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`); runs `ci-*` and `place-*` come from a clean checkout of the commit named. The figures in this table come from commits b68b3dd, 355eae1, 7c5706f and 762dfe8 and the runs named. Nothing here is signed off yet: no level has been routed and run through `signoff` in full.
+Figures name the run that made them (records in `runs/`); runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commit their record names. The figures in this table come from commits 7c5706f, 87d8f0a and 762dfe8 (RTL freeze) and the runs named. Nothing here is signed off: the slice's full `signoff` run ends FAIL on slack, clocks and electrical (run slice-r3), and the top has not been routed.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows) | ci-b68b3dd, `dqm_tb +test=workload` |
-| enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (9 committed, 10 assumed) | 5 cycles | ci-b68b3dd, `dqm_slice_tb` |
-| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +2.1 ps, top +3.3 ps at placement (slice -23.4 ps after an earlier tree and repair) | place-355eae1, slice-c1 |
-| scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | +178.5 ps at placement | place-355eae1 |
-| hold at SS and FF, 8 ps | slack at least 0 | not yet measured on a routed level | |
-| partition utilisation | 52% of the area macros leave free | 51.8% at floorplan, 47.3% placed (65.1% counted with macros) | place-355eae1 |
-| top outline | 3:2, channels at most 12 um | 269.2 x 403.8 um, channels 11.87 to 12.00 um | place-355eae1 |
-| SLVT share | at most 28% at each level | 0.00% placed; 0.14% after the slice tree | ci-b68b3dd, slice-c1 |
-| skew | 80 ps in a slice, 100 ps across the block | not yet measured on a committed tree (register arrivals spread 349 to 413 ps in slice-c1) | slice-c1 |
+| throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows) | ci-7c5706f, `dqm_tb +test=workload` |
+| enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (9 committed, 10 assumed) | 5 cycles | ci-7c5706f, `dqm_slice_tb` |
+| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice -73.1 ps routed (TNS -7.3 ns, 380 endpoints); top -97.9 ps at global route | slice-r3, top-r1 |
+| scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top +156.1 ps at global route | top-r1 |
+| hold at SS and FF, 8 ps | slack at least 0 | slice -14.8 ps (SS), -24.5 ps (FF), all on link returns into `u_link_chase` | slice-r3 |
+| partition utilisation | 52% of the area macros leave free | 53.9% routed (68.4% counted with macros) | slice-r3 |
+| top outline | 3:2, channels at most 12 um | 268.4 x 402.6 um | top-r1 |
+| SLVT share | at most 28% at each level | slice 0.90% routed; top 3.13% after the tree | slice-r3, top-r1 |
+| skew | 80 ps in a slice, 100 ps across the block | slice 97.0 ps (SS), 74.1 (TT), 62.5 (FF); across the block not measured | slice-r3 |
 | idle standard-cell power | at most 15% of full load | 3.9%, an estimate on synthesized netlists without a tree or parasitics | `scripts/check_idle_power.py`, trial |
-| static IR drop | 3% (1% slice, 2% top) | not yet run | |
-| clock wire above the leaf stage on its layers | 100% | not yet measured (no routed level) | |
-| signal wire on reserved tracks | none | not yet measured (no routed level) | |
+| static IR drop | 3% (1% slice, 2% top) | slice 0.466%; top not run | slice-r3 |
+| clock wire above the leaf stage on its layers | 100% | slice 94.24% on M5 and M6 | slice-r3 |
+| signal wire on reserved tracks | none | slice none | slice-r3 |
+| DRC, LVS | no class beyond a stock block's | slice pass, pass | slice-r3 |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 28 of 30 and 16 of 20 | ci-7c5706f |
 | RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | ci-7c5706f |
 | RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 98.8% of branches, slice modules included | ci-7c5706f |
-| gate-level simulation of the synthesized netlists | every run from three random starts and all ones | 12 of 12 runs at each level | netlist-1 |
-| cells | about 26,000 a slice, 17,000 top | slice 21,781 placed (plus 3,500 taps); top 15,295 placed | place-355eae1 |
+| gate-level simulation | every run from three random starts and all ones | slice 24 of 24 (synthesized and final netlists); top 12 of 12 on the synthesized netlist | slice-r3, netlist-1 |
+| cells | about 26,000 a slice, 17,000 top | slice 26,431 routed (21,785 synthesized); top 19,103 after the tree | slice-r3, top-r1 |
 
 ## Status
 
 RTL freeze is declared at commit 762dfe8. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-Closed (issue of the trial netlist): the specification (`doc/interface.rst`, `doc/plan.rst` with `doc/pipeline.rst` and `doc/crossbar.rst`), the design review table, the Murphi models (`make model`), the Python reference model and stash study, the full RTL of both levels, both self-checking testbenches (all runs pass), constraints by mode for both levels, synthesis with clock gates and the Vt plan, the scan swap and stitch, the floorplans, power grids, rule script and placement of both levels, and CI.
+Closed: the specification, the plan with its pipeline and crossbar notes, the design review table (23 rows), the Murphi and Python models, the RTL of both levels, both self-checking testbenches (all runs pass, coverage above 98% of branches at each level), constraints by mode, synthesis, scan, floorplans, power grids and placement of both levels, CI (benches with mutants and coverage, the slice flow through placement with its gate). The slice has been taken through the clock tree, routing, GDS and its hand-off views, and through a full `signoff` run in both modes (run slice-r3), with lvs, drc, equivalence, the RTL proof, gatesim, IR drop and power passing.
 
 Open:
-- Neither level is signed off. The slice has been routed to GDS once on earlier RTL (run slice-r1, setup -45.5 ps and hold -27.4 ps at SS); the top has been taken to global route (run top-g1). `make signoff` runs every level to GDS, the command and the project's scripts, and has not yet run through.
+- The slice misses setup at SS by 73.1 ps, hold by up to 24.5 ps, skew by 17 ps, port-register skew, clock slew and signal slew; each is a row in `signoff/pending` with its cause. The ECO stage that repairs them on sign-off's parasitics did not finish detailed routing (run slice-e1).
+- The slice's root clock gate enable, from `desc_valid` through three OR gates, misses by about 100 ps, because that gate is clocked about 400 ps before the registers whose mean arrival the port budget counts from; routing cannot change that.
+- The top has no routed database, GDS, views or sign-off run. Its global route converges with no overflow, but setup at global route is -97.9 ps on the far-slice ports and the route stage stops there (run top-r1). Flat timing, skew across the block, idle power on final netlists and the top's IR drop wait for it.
 - A `LOST` result does not wait for its buffer's link write, so a late write can land after the buffer block reuses that buffer (design review row 23).
-- `STASH_DEPTH` is 16: 32 came nearest the planned size but fails the table run on the RTL as Yosys reads it (`signoff/pending`).
+- `STASH_DEPTH` is 16 (`signoff/pending`).
 - A read that waits at the top behind its slice's older read does not hold back other slices' writes at its bank. Only a five-cycle timing margin keeps a write from the next use of its buffer behind it (`doc/crossbar.rst`), and no testbench checks that margin.
 - The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s.
 - Hash seeds cannot separate colliding keys, because the hash is linear (design review row 15).
 - The locked `cells` figures are 52,000 for the slice and 34,000 for the top, twice the specification's 26,000 and 17,000; the size check therefore allows three times the estimate.
-- Hold, skew, IR drop, the clock-layer and reserved-track figures and equivalence have not been run on a routed design of the frozen RTL.
-
 
 ## Using it
 
