@@ -26,6 +26,7 @@ Tool lines::
   A run with the slice's final timing views and five passes reached -97.9 ps at global route, left 49 setup endpoints (``RSZ-0062``), and then found 862 hold endpoints to repair.
   The worst paths are the far-slice ports (``desc3_ready``, ``u_slice3/desc_valid``), which now run through the band channel and the channel between the south slices, about 150 um each way.
 * The stage stops before detailed routing when setup at global route is more than 60 ps short, which this design is now.
+  A copy of the stage with five setup passes and that limit lifted, run outside the flow to see how far the top gets, ended repair at ``repaired: clk worst setup slack -97.9 ps, TNS -305.4 ps, 10 failing endpoints`` and ``worst slack min -5.94``, found no antenna violation, and was stopped at the end of this pass in the detailed router's setup, after about 45 minutes.
 
 Figures of this run that the project's own checks gave:
 
