@@ -8,7 +8,7 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`); runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commit their record names. The figures in this table come from commits 7c5706f, 87d8f0a and 762dfe8 (RTL freeze) and the runs named. Nothing here is signed off: the slice's full `signoff` run ends FAIL on slack, clocks and electrical (run slice-r3), and the top has not been routed.
+Figures name the run that made them (records in `runs/`); runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commit their record names. The figures in this table come from commits 7c5706f, 87d8f0a and 762dfe8 (RTL freeze) and the runs named; the README itself was last brought up to date at the commit that follows c2ffc51. Nothing here is signed off: the slice's full `signoff` run ends FAIL on slack, clocks and electrical (run slice-r3), and the top has not been routed.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -18,9 +18,9 @@ Figures name the run that made them (records in `runs/`); runs `ci-*` come from 
 | scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top +156.1 ps at global route | top-r1 |
 | hold at SS and FF, 8 ps | slack at least 0 | slice -14.8 ps (SS), -24.5 ps (FF), all on link returns into `u_link_chase` | slice-r3 |
 | partition utilisation | 52% of the area macros leave free | 53.9% routed (68.4% counted with macros) | slice-r3 |
-| top outline | 3:2, channels at most 12 um | 268.4 x 402.6 um | top-r1 |
+| top outline | 3:2, channels at most 12 um | 268.4 x 402.6 um, channels 11.81 to 12.00 um | top-r1 |
 | SLVT share | at most 28% at each level | slice 0.90% routed; top 3.13% after the tree | slice-r3, top-r1 |
-| skew | 80 ps in a slice, 100 ps across the block | slice 97.0 ps (SS), 74.1 (TT), 62.5 (FF); across the block not measured | slice-r3 |
+| skew | 80 ps in a slice, 100 ps across the block | slice 97.0 ps (SS), 74.1 (TT), 62.5 (FF); across the block 215.3 ps at SS on an earlier top tree with placement parasitics, the slice trees starting up to 130 ps apart | slice-r3, top-r1 |
 | idle standard-cell power | at most 15% of full load | 3.9%, an estimate on synthesized netlists without a tree or parasitics | `scripts/check_idle_power.py`, trial |
 | static IR drop | 3% (1% slice, 2% top) | slice 0.466%; top not run | slice-r3 |
 | clock wire above the leaf stage on its layers | 100% | slice 94.24% on M5 and M6 | slice-r3 |
@@ -30,7 +30,7 @@ Figures name the run that made them (records in `runs/`); runs `ci-*` come from 
 | RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | ci-7c5706f |
 | RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 98.8% of branches, slice modules included | ci-7c5706f |
 | gate-level simulation | every run from three random starts and all ones | slice 24 of 24 (synthesized and final netlists); top 12 of 12 on the synthesized netlist | slice-r3, netlist-1 |
-| cells | about 26,000 a slice, 17,000 top | slice 26,431 routed (21,785 synthesized); top 19,103 after the tree | slice-r3, top-r1 |
+| cells | about 26,000 a slice, 17,000 top | slice 26,431 routed (21,785 synthesized); top 15,443 placed, 19,103 after the tree | slice-r3, top-r1 |
 
 ## Status
 
@@ -41,7 +41,7 @@ Closed: the specification, the plan with its pipeline and crossbar notes, the de
 Open:
 - The slice misses setup at SS by 73.1 ps, hold by up to 24.5 ps, skew by 17 ps, port-register skew, clock slew and signal slew; each is a row in `signoff/pending` with its cause. The ECO stage that repairs them on sign-off's parasitics did not finish detailed routing (run slice-e1).
 - The slice's root clock gate enable, from `desc_valid` through three OR gates, misses by about 100 ps, because that gate is clocked about 400 ps before the registers whose mean arrival the port budget counts from; routing cannot change that.
-- The top has no routed database, GDS, views or sign-off run. Its global route converges with no overflow, but setup at global route is -97.9 ps on the far-slice ports and the route stage stops there (run top-r1). Flat timing, skew across the block, idle power on final netlists and the top's IR drop wait for it.
+- The top has no routed database, GDS, views or sign-off run. Its global route converges with no overflow, but setup at global route is -97.9 ps on the far-slice ports and the route stage stops there (run top-r1). Flat timing, idle power on final netlists, the top's IR drop, DRC, LVS and routing-rule checks wait for it. The slice trees start up to 130 ps apart at the top, likely because the slice's timing view gives its clock pin a fixed insertion delay whatever the slew there.
 - A `LOST` result does not wait for its buffer's link write, so a late write can land after the buffer block reuses that buffer (design review row 23).
 - `STASH_DEPTH` is 16 (`signoff/pending`).
 - A read that waits at the top behind its slice's older read does not hold back other slices' writes at its bank. Only a five-cycle timing margin keeps a write from the next use of its buffer behind it (`doc/crossbar.rst`), and no testbench checks that margin.
