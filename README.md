@@ -8,7 +8,7 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`); runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commit their record names. The figures in this table come from commits 7c5706f, 87d8f0a and 762dfe8 (RTL freeze) and the runs named; the README itself was last brought up to date at the commit that follows c2ffc51. Nothing here is signed off: the slice's full `signoff` run ends FAIL on slack, clocks and electrical (run slice-r3), and the top has not been routed.
+Figures name the run that made them (records in `runs/`); runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commit their record names. The figures in this table come from commits 7c5706f, 87d8f0a and 762dfe8 (RTL freeze) and the runs named. Nothing here is signed off: the slice's full `signoff` run ends FAIL on slack, clocks and electrical (run slice-r3), and the top has not been routed.
 
 | target | limit | measured | run |
 |---|---|---|---|
