@@ -22,6 +22,12 @@ source $platform_dir/setRC.tcl
 source flow/rules.tcl
 set_dont_use [concat $dont_use_cells $slvt_cells]
 
+# The parasitics must come from a sign-off run on this very database. Those of an earlier final
+# database match most nets by name and would pass unnoticed.
+set judged $::env(ECO_SIGNOFF)/layout/final.odb
+if {![file exists $judged] || [catch {exec cmp -s $judged build/$level/6_final.odb}]} {
+  error "eco: $::env(ECO_SIGNOFF) did not judge build/$level/6_final.odb"
+}
 set parasitics $::env(ECO_SIGNOFF)/parasitics
 foreach {corner pattern} {slow {*[sS][sS]*.spef} fast {*[fF][fF]*.spef}} {
   set spef [lindex [glob -nocomplain -directory $parasitics $pattern] 0]
@@ -208,47 +214,10 @@ foreach inst $changed {
 
 # CLOCK LAYERS
 # The detailed router lays straight runs of tree nets above the leaf stage on M4 inside their M6
-# guides, since that saves vias, and 7% of that wire came out below M5. In the slice every such
-# net is routed again under a rule that makes its wires on M2 to M4 three tracks wide, so that M5
-# and M6 are the cheaper way between its pins.
-if {$level eq "dqm_slice"} {
-  create_ndr -name clock_upper -width {M2 0.054 M3 0.054 M4 0.072}
-  set rule [$block findNonDefaultRule clock_upper]
-  set queue [list [[$block findBTerm clk] getNet]]
-  set seen {}
-  set upper 0
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    if {[$net getName] in $seen} {
-      continue
-    }
-    lappend seen [$net getName]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match INV* $master]
-          || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      } else {
-        set leaf 1
-      }
-    }
-    if {!$leaf} {
-      $net setNonDefaultRule $rule
-      dict set touched [$net getName] $net
-      incr upper
-    }
-  }
-  puts "eco: $upper clock nets above the leaf stage routed again"
-}
+# guides, since that saves vias. A rule that made M2 to M4 three tracks wide on the 262 tree nets
+# above the leaf stage left 3,150 violations after the router's second pass, where the full route
+# had 1,466, and did not converge in the time of a session (run slice-e1), so the ECO leaves those
+# nets as they are.
 
 set touched [dict merge $touched $clock_nets]
 dict for {name net} $touched {
