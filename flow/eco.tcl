@@ -259,6 +259,9 @@ write_gds 7_eco
 # REPORT
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/$level/7_eco.spef
+read_spef -corner slow build/$level/7_eco.spef
+read_spef -corner fast build/$level/7_eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_clock_slack eco

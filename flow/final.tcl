@@ -55,8 +55,15 @@ if {$level eq "dqm_slice"} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
 }
+# abstract.tcl takes the slice's timing views from these files once the slice is routed. The
+# timer sees extracted parasitics only once they are read back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {SS TT FF} {
+  write_spef build/$level/6_final.$corner.spef
+}
+read_spef -corner slow build/$level/6_final.SS.spef
+read_spef -corner fast build/$level/6_final.FF.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
@@ -64,9 +71,4 @@ report_tns -min
 report_clock_skew
 source flow/clock_slack.tcl
 report_clock_slack final
-
-# abstract.tcl takes the slice's timing views from these files once the slice is routed.
-foreach corner {SS TT FF} {
-  write_spef build/$level/6_final.$corner.spef
-}
 puts "final: [expr {[clock seconds] - $started}] s"

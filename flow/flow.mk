@@ -139,8 +139,11 @@ build/%/5_route.odb: build/%/4_cts.odb FORCE
 	$(call stage,$@,$< $(SLICE_VIEWS) $(PNR_COMMON) flow/route.tcl flow/rules.tcl flow/clock_slack.tcl \
 	  $(LEVEL_SDC),$(PNR_RUN) -log $(@D)/5_route.log flow/route.tcl >/dev/null)
 
+# The top merges the slice's ECO GDS once there is one, as flow/gds.tcl does.
+SLICE_GDS = $(firstword $(wildcard build/dqm_slice/7_eco.gds) build/dqm_slice/6_final.gds)
+
 build/%/6_final.odb: build/%/5_route.odb FORCE
-	$(call stage,$@,$< $(SLICE_VIEWS) $(if $(filter dqm,$*),build/dqm_slice/6_final.gds) $(PNR_COMMON) \
+	$(call stage,$@,$< $(SLICE_VIEWS) $(if $(filter dqm,$*),$(SLICE_GDS)) $(PNR_COMMON) \
 	  flow/final.tcl flow/gds.tcl flow/clock_slack.tcl scripts/layout_image.py $(LEVEL_SDC),\
 	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/6_final.log flow/final.tcl >/dev/null)
 

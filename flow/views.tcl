@@ -35,8 +35,7 @@ if {[info exists ::env(MODE)]} {
   set MODE $::env(MODE)
   read_sdc constraints/$level.sdc
   set_propagated_clock [all_clocks]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_spef $views/${level}_SS.spef
   write_sdc -no_timestamp $views/${level}_$MODE.sdc
   exit
 }
@@ -53,10 +52,13 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
-# ASAP7 has one set of extraction rules, so the three SPEF files carry the same RC.
+# ASAP7 has one set of extraction rules, so the three SPEF files carry the same RC. The timer
+# sees extracted parasitics only once they are read back, and a view written without them had
+# 254 ps of clock insertion at SS where the routed slice has about 400.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views/${level}_$corner.spef
+read_spef $views/${level}_$corner.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 if {$corner ne "SS"} {

@@ -45,11 +45,13 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
+# The slice's hand-off views, which make views-dqm_slice writes from its ECO database once
+# there is one, the database that the slice's own run judges.
 [[macro]]
 name = "dqm_slice"
-lef = "build/dqm_slice/dqm_slice.lef"
-gds = "build/dqm_slice/6_final.gds"
-lib = { slow = "build/dqm_slice/dqm_slice_SS.lib", typical = "build/dqm_slice/dqm_slice_TT.lib", fast = "build/dqm_slice/dqm_slice_FF.lib" }
+lef = "build/views/dqm_slice/dqm_slice.lef"
+gds = "build/views/dqm_slice/dqm_slice.gds"
+lib = { slow = "build/views/dqm_slice/dqm_slice_SS.lib", typical = "build/views/dqm_slice/dqm_slice_TT.lib", fast = "build/views/dqm_slice/dqm_slice_FF.lib" }
 
 # CROSSINGS
 [[crossing]]
