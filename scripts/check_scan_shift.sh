@@ -21,12 +21,15 @@ esac
 for tool in iverilog vvp python3; do
   command -v $tool >/dev/null || fail "$tool is not on PATH"
 done
+# The kit's combinational models serve as they are. Its registers change with no delay, which
+# behind the routed top's tree let a register take its neighbour's new value, so the project's own
+# register models with a clock-to-output delay stand in for them.
 models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 cell_models=(
   $models/asap7sc7p5t_AO_RVT_TT_201020.v
   $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v
   $models/asap7sc7p5t_OA_RVT_TT_201020.v
-  $models/asap7sc7p5t_SEQ_RVT_TT_220101.v
+  tests/seq_models.sv
   $models/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
   $models/empty.v
 )
