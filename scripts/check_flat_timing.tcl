@@ -53,8 +53,13 @@ if {[info exists ::env(FLAT_CORNER)]} {
   }
 
   # CONSTRAINTS
-  # A trial on synthesized netlists has no clock tree, so its clocks stay ideal.
+  # A trial on synthesized netlists has no clock tree, so its clocks stay ideal. With a tree the
+  # clocks must be propagated before the SDC is read, or the port budgets count from the ideal
+  # edge instead of the registers' mean arrival.
   set MODE $mode
+  if {!$no_parasitics} {
+    set ::clock_tree_built 1
+  }
   read_sdc constraints/dqm.sdc
   if {!$no_parasitics} {
     set_propagated_clock [all_clocks]
