@@ -152,8 +152,8 @@ build/%/6_final.gds: build/%/6_final.odb ;
 build/%/7_eco.odb: build/%/6_final.odb FORCE
 	$(call stage,$@,$< $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef) $(SLICE_VIEWS) $(PNR_COMMON) \
 	  flow/eco.tcl flow/gds.tcl flow/rules.tcl flow/clock_slack.tcl scripts/layout_image.py $(LEVEL_SDC),\
-	  ECO_SIGNOFF=$(SIGNOFF_OUT) PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) \
-	  $(PNR_RUN) -log $(@D)/7_eco.log flow/eco.tcl >/dev/null)
+	  { ECO_SIGNOFF=$(SIGNOFF_OUT) PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) \
+	  $(PNR_RUN) -log $(@D)/7_eco.log flow/eco.tcl >/dev/null || { rm -f $(@D)/7_eco.*; false; }; })
 
 # HAND-OFF VIEWS
 # build/views/LEVEL/ takes the GDS, LEF, netlist, a Liberty file and a SPEF file for each corner,
@@ -171,18 +171,22 @@ $(addprefix views-,$(LEVELS)): views-%: build/%/6_final.odb FORCE
 	  done)
 
 # SIGN-OFF OF THE SLICE
-# Sign-off first extracts the final database, the ECO stage repairs on those parasitics, and the
-# whole run then judges the ECO database in both modes. The project's own checks follow, and
-# every one of them runs even when another fails.
+# Sign-off first extracts the final database and the ECO stage repairs on those parasitics. A
+# failed ECO leaves no 7_eco files, so the views and the whole run in both modes then judge the
+# final database. The project's own checks follow, and every one of them runs even when another
+# fails.
 SLICE_SIGNOFF := signoff run signoff/dqm_slice.toml -j $(THREADS)
 ROUTED_SLICE = build/dqm_slice/$(if $(wildcard build/dqm_slice/7_eco.odb),7_eco,6_final).odb
 
-.PHONY: signoff-dqm_slice checks-dqm_slice
-signoff-dqm_slice: build/dqm_slice/6_final.odb
+.PHONY: eco-signoff-dqm_slice signoff-dqm_slice checks-dqm_slice
+eco-signoff-dqm_slice: build/dqm_slice/6_final.odb
 	$(SLICE_SIGNOFF) --only parasitics --out build/signoff/dqm_slice-final
 	$(MAKE) eco-dqm_slice ECO_SIGNOFF=build/signoff/dqm_slice-final
+
+signoff-dqm_slice: build/dqm_slice/6_final.odb
 	$(MAKE) views-dqm_slice
-	$(SLICE_SIGNOFF) -D stage=7_eco --out build/signoff/dqm_slice
+	stage=$$([ -f build/dqm_slice/7_eco.odb ] && echo 7_eco || echo 6_final); \
+	  $(SLICE_SIGNOFF) -D stage=$$stage --record --out build/signoff/dqm_slice
 	$(MAKE) checks-dqm_slice
 
 checks-dqm_slice:
