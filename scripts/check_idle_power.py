@@ -138,10 +138,13 @@ lines = [f"read_lef {lef}" for lef in lefs]
 for flavour in ("LVT", "RVT", "SLVT"):
     lines += [f"read_liberty {lib}" for lib in sorted(LIB_DIR.glob(f"asap7sc7p5t_*_{flavour}_TT_nldm_*.lib*"))]
 lines += [f"read_liberty {LIB_DIR / sram}.lib" for sram in SRAMS]
-lines += [f"read_verilog {netlists['dqm_slice']}", f"read_verilog {netlists['dqm']}", "link_design dqm"]
+# With parasitics the slices must stay instances, so that each takes the slice's SPEF by its path.
+link = "link_design -hier dqm" if arguments.spef else "link_design dqm"
+lines += [f"read_verilog {netlists['dqm_slice']}", f"read_verilog {netlists['dqm']}", link]
 if arguments.spef:
     lines += [f"read_spef {ROOT / arguments.spef}"]
     lines += [f"read_spef -path u_slice{index} {ROOT / arguments.slice_spef}" for index in range(4)]
+    lines += ["set ::clock_tree_built 1"]
 lines += ["set MODE func", f"read_sdc {ROOT / 'constraints/dqm.sdc'}"]
 if arguments.spef:
     lines += ["set_propagated_clock [all_clocks]"]
