@@ -162,8 +162,9 @@ A fault passes only where the clean copy passes the named item, so both need the
 What was run
 ------------
 
-No level has been through clock tree synthesis or routing in the flow yet, and signoff has written no final netlist or SPEF.
-Each check was therefore run on the nearest input that exists, and each was seen to fail on a bad input made for it in ``build/checks/``.
+The table below is the first run of each check, made before either level had been through clock tree synthesis or routing in the flow.
+Each check was then run on the nearest input that existed, and each was seen to fail on a bad input made for it in ``build/checks/``.
+Their runs on the routed databases of both levels are recorded in runs slice-r3, slice-r4 and top-r2.
 The placed databases were taken from a trial run of the flow through scan stitching and placement.
 The clock trees were built on those with OpenROAD's stock ``clock_tree_synthesis`` for this test alone.
 
@@ -237,4 +238,5 @@ Notes on these runs:
 * Holding the root clock gates open keeps the function, which the workload run confirms, but leaves every register and SRAM behind them clocked while idle.
   Holding every gate open does not, because the leaf gates stand for register enables, so that input stops the testbench and cannot serve as a bad case.
 
-Not yet run: every check on a routed database of the flow, skew and idle power with extracted parasitics, and flat timing with signoff's final netlists and SPEF.
+The scan shift check now simulates registers that switch 10 ps after the clock edge, because with the kit's zero-delay models 3 of the routed top's 40 chains came out shifted by a bit behind its deeper tree branches (run top-r2).
+With those models the slice netlist with one ``SE`` tied low still fails, with 7 of 8 chains correct.

@@ -220,3 +220,33 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - not routed
      - 19,103 cells after the tree, SLVT 3.13%, 13.6% (78.5% with macros)
      - `top-r1 <top-r1.rst>`_
+   * - slice-r4
+     - ``dqm_slice``
+     - routed again from the tree by ``make`` (the same database as slice-r3), views with extracted parasitics, full sign-off in both modes (SIGNOFF OPEN on slack, clocks, electrical)
+     - -73.1 (sign-off, SS)
+     - -7,295
+     - -24.5 (FF)
+     - 0
+     - drc pass; 0 router violations
+     - 26,431 cells, 3,597 um2, 68.4% with macros
+     - `slice-r4 <slice-r4.rst>`_
+   * - slice-e2
+     - ``dqm_slice``
+     - ECO stage on slice-r4 without the wide clock rule, stopped in detailed routing
+     - -50.7 after repair (the stage's own timer)
+     - -53.2
+     - -22.9
+     - 
+     - 535 after two router passes, then DRT-1231
+     - 424 cells added or resized
+     - `slice-e2 <slice-e2.rst>`_
+   * - top-r2
+     - ``dqm``
+     - routed, final, GDS and views; full sign-off in both modes (SIGNOFF FAIL on ir, slack, electrical; levels open)
+     - -103.6 (sign-off, SS)
+     - -2,413
+     - -21.8 (FF, functional)
+     - 0
+     - drc pass; 0 router violations
+     - 18,809 cells, 2,899 um2, SLVT 9.48%, 13.5% (78.5% with macros)
+     - `top-r2 <top-r2.rst>`_
