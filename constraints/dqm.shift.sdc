@@ -13,14 +13,27 @@ set_clock_uncertainty -hold 8 [get_clocks sched_clk]
 set_case_analysis 1 [get_ports scan_en]
 # Shift holds test_mode high, which opens every clock gate and bypasses the reset synchronisers.
 set_case_analysis 1 [get_ports test_mode]
+# Shift holds both resets inactive, as the scan shift simulation does, so the synchronisers'
+# reset pins and the bypassed resets have no timing while the chains shift.
+set_case_analysis 1 [get_ports {rst_n sched_rst_n}]
 
 source [file dirname [info script]]/dqm.common.sdc
 
+# CLOCK CROSSINGS
+# No chain holds flops of both clocks, and with scan_en high every scan flop takes its scan input,
+# so no path between the two clocks is captured while the chains shift. Those paths are bounded
+# as in the functional mode, and have no hold relation, because the scheduler clock's registers
+# are clocked about 280 ps before the core clock's.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sched_clk]
+# The same bound applies from the scheduler side to the core side.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks sched_clk] -to [get_clocks clk]
+# A synchroniser has no hold relation to the clock that launched its input.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks sched_clk]
+# Nor does one on the core side to the scheduler clock.
+set_false_path -hold -from [get_clocks sched_clk] -to [get_clocks clk]
+
 # PORT BUDGETS
 # Every port gets 30% of the shift period each way, against the clock of its own chain or lane.
-# Both clocks come from the tester at one period and edge, so paths between them are timed as
-# synchronous here. The resets reach the logic through the test bypass, so each is an ordinary
-# input of its own clock.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set scheduler [at_mean_arrival sched_clk]

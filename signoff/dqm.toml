@@ -61,12 +61,6 @@ modes = ["func"]
 reason = "outside resets, each through its own synchroniser in every domain that it resets"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "sched_rst_n"]
-modes = ["shift"]
-reason = "test_mode passes both resets around their synchronisers. While the chains shift, every chain flop takes only its scan input, and the synchronisers' own flops are in no chain."
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["*u_command_fifo.write_gray*", "*u_command_fifo.read_gray*", "*u_notify_fifo.write_gray*", "*u_notify_fifo.read_gray*"]
 reason = "Gray-coded lane pointers, one bit changing at a time"
