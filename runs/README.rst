@@ -250,3 +250,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - drc pass; 0 router violations
      - 18,809 cells, 2,899 um2, SLVT 9.48%, 13.5% (78.5% with macros)
      - `top-r2 <top-r2.rst>`_
+   * - top-r3
+     - ``dqm``
+     - top-r2's database judged again with corrected shift constraints (SIGNOFF OPEN on ir, slack, electrical, levels)
+     - -103.6 (sign-off, SS)
+     - -2,413
+     - -21.8 (FF, both modes)
+     - 0
+     - drc pass
+     - as top-r2
+     - `top-r3 <top-r3.rst>`_

@@ -8,15 +8,15 @@ dqm,bench_slice_mcells_per_s,295.01
 dqm,cell_area_um2,2898.9
 dqm,core_area_um2,106597
 dqm,die_area_um2,108071
-dqm,excepted_endpoints,626
-dqm,exceptions,12
-dqm,hold_slack_ns,-0.31072
+dqm,excepted_endpoints,1232
+dqm,exceptions,17
+dqm,hold_slack_ns,-0.021777
 dqm,max_delays_ns,1
 dqm,period_ns,1.1299
 dqm,power_mw,295.691
 dqm,setup_slack_ns,-0.103619
 dqm,synth_cells,14130
-dqm,timed_endpoints,15476
+dqm,timed_endpoints,15465
 dqm,wire_length_um,293698
 dqm_slice,bench_enqueue_latency_cycles,5
 dqm_slice,cell_area_um2,3596.57

@@ -8,15 +8,15 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`); runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name. The figures in this table come from commits 7c5706f (CI), 762dfe8 (RTL freeze), d87a432 and 3e9e600 (runs slice-r4 and top-r2) and the runs named. Nothing is signed off: the slice's full `signoff` run ends OPEN on slack, clocks and electrical (run slice-r4), and the top's recorded run ends FAIL on IR drop, slack and electrical and OPEN on levels (run top-r2). Every miss is now a row in `signoff/pending`, and the top's run with those rows ends OPEN.
+Figures name the run that made them (records in `runs/`); runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name. The figures in this table come from commits 7c5706f (CI), 762dfe8 (RTL freeze), d87a432, 3e9e600 and 2ea5e32 (runs slice-r4, top-r2 and top-r3) and the runs named. Nothing is signed off: the slice's full `signoff` run ends OPEN on slack, clocks and electrical (run slice-r4), and the top's ends OPEN on IR drop, slack, electrical and levels (run top-r3). Every miss is a row in `signoff/pending` with its figure and cause.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows) | ci-7c5706f, top-r2 |
 | enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (9 committed, 10 assumed) | 5 cycles | ci-7c5706f, `dqm_slice_tb` |
-| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice -73.1 ps (TNS -7.3 ns, 380 endpoints); top -103.6 ps (TNS -2.41 ns, 105 endpoints) on the slice's views; flat -117.9 ps | slice-r4, top-r2 |
+| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice -73.1 ps (TNS -7.3 ns, 380 endpoints); top -103.6 ps (TNS -2.41 ns, 105 endpoints) on the slice's views; flat -117.9 ps | slice-r4, top-r3 |
 | scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top +170.0 ps (final stage on extracted parasitics) | top-r2 |
-| hold at SS and FF, 8 ps | slack at least 0 | slice -14.8 ps (SS), -24.5 ps (FF) on link returns into `u_link_chase`; top -6.3 ps (SS), -21.8 ps (FF) in the functional mode, and in shift up to -310.7 ps on the scheduler reset and -269.8 ps between the two clocks | slice-r4, top-r2 |
+| hold at SS and FF, 8 ps | slack at least 0 | slice -14.8 ps (SS), -24.5 ps (FF) on link returns into `u_link_chase`; top -6.3 ps (SS), -21.8 ps (FF) on 2 to 19 scan inputs, in both modes | slice-r4, top-r3 |
 | partition utilisation | 52% of the area macros leave free | 53.9% routed (68.4% counted with macros) | slice-r4 |
 | top outline | 3:2, channels at most 12 um | 268.4 x 402.6 um, channels 11.81 to 12.00 um | top-r2 |
 | SLVT share | at most 28% at each level | slice 0.90%; top 9.48% | slice-r4, top-r2 |
@@ -25,28 +25,27 @@ Figures name the run that made them (records in `runs/`); runs `ci-*` come from 
 | static IR drop | 3% (1% slice, 2% top) | slice 0.466%; top 6.15% on VDD, 5.89% on VSS | slice-r4, top-r2 |
 | clock wire above the leaf stage on its layers | 100% | slice 94.24% on M5 and M6; top 87.84% on M6 and M7 | slice-r3, top-r2 |
 | signal wire on reserved tracks | none | none at either level | slice-r3, top-r2 |
-| DRC, LVS | no class beyond a stock block's | pass and pass at both levels | slice-r4, top-r2 |
+| DRC, LVS | no class beyond a stock block's | pass and pass at both levels | slice-r4, top-r3 |
 | scan | chains of about 500 flops, shift passes | slice 8 chains, longest 465; top 40 chains with the slices', 18,073 flops; shift passes on every chain of both routed levels | top-r2 |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 28 of 30 and 16 of 20 | ci-7c5706f |
 | RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | ci-7c5706f |
 | RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 98.8% of branches, slice modules included | ci-7c5706f |
-| gate-level simulation | every run from three random starts and all ones | slice 24 of 24, top 24 of 24, on the final netlists | slice-r4, top-r2 |
+| gate-level simulation | every run from three random starts and all ones | slice 24 of 24, top 24 of 24, on the final netlists | slice-r4, top-r3 |
 | cells | about 26,000 a slice, 17,000 top | slice 26,431 routed (21,785 synthesized); top 18,809 routed (14,130 synthesized) | slice-r4, top-r2 |
 
 ## Status
 
 RTL freeze is declared at commit 762dfe8. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-Closed: the specification, the plan with its pipeline and crossbar notes, the design review table (23 rows), the Murphi and Python models, the RTL of both levels, both self-checking testbenches (all runs pass, coverage above 98% of branches at each level), constraints by mode, synthesis, scan, floorplans, power grids and placement of both levels, CI (benches with mutants and coverage, the slice flow through placement with its gate). Both levels have been through the clock tree, routing with no router violation, GDS, their hand-off views and a full `signoff` run in both modes (runs slice-r4 and top-r2), with lvs, drc, equivalence, the RTL proof, gatesim, coverage, mutants and power passing at both levels. The project's own checks have run on the routed databases: scan shift, X after reset and idle power pass, and the SLVT, utilisation, skew, clock-layer, reserved-track and flat timing figures are in the table.
+Closed: the specification, the plan with its pipeline and crossbar notes, the design review table (23 rows), the Murphi and Python models, the RTL of both levels, both self-checking testbenches (all runs pass, coverage above 98% of branches at each level), constraints by mode, synthesis, scan, floorplans, power grids and placement of both levels, CI (benches with mutants and coverage, the slice flow through placement with its gate). Both levels have been through the clock tree, routing with no router violation, GDS, their hand-off views and a full `signoff` run in both modes (runs slice-r4 and top-r2), with lvs, drc, equivalence, the RTL proof, gatesim, coverage, mutants and power passing at both levels; the top was judged again with corrected shift constraints (run top-r3). The project's own checks have run on the routed databases: scan shift, X after reset and idle power pass, and the SLVT, utilisation, skew, clock-layer, reserved-track and flat timing figures are in the table.
 
 Open:
 - The slice misses setup at SS by 73.1 ps, hold by up to 24.5 ps, skew by 17 ps, port-register skew, clock slew and signal slew. The ECO stage that repairs them on sign-off's parasitics converges in the detailed router now, but the router stops on a pin without an access point (run slice-e2).
 - The slice's root clock gate enable, from `desc_valid` through three OR gates, misses by about 100 ps, because that gate is clocked about 400 ps before the registers whose mean arrival the port budget counts from. At the top the same check is the setup time of each slice's `desc_valid` pin, which is the top's worst path (-103.6 ps). Routing cannot change it; the gate's enable or its place in the tree must.
 - The top misses setup on the link banks' clock gate enables, hold by 21.8 ps at FF, and the Liberty slew on 68 pins; its ECO stage has not been run. 290 ports have no buffer.
-- In shift the top's constraints time the scheduler reset as an input with a zero minimum delay and the two clocks as one, which leaves removal and hold misses of up to 310.7 ps (rows in `signoff/pending`).
 - The top's IR drop is 6.15% against 2%: sign-off draws 65.5 mW for each slice, mostly in the SRAMs' typical views, about three times the density that the top's grid was sized for.
 - Skew across the block is 147.6 ps at SS, most of it the slice's own 97.0 ps.
-- Flat timing across both netlists reads setup -117.9 ps at SS in the functional mode, with the same misses as the top's run, and hold misses in shift.
+- Flat timing across both netlists reads setup -117.9 ps at SS and hold -21.8 ps at FF in the functional mode, the same misses as the two levels' runs; shift passes.
 - `make signoff` has not yet run through from a clean checkout. Its steps were run one at a time in this pass (runs slice-r4 and top-r2), and its slice ECO step fails as run slice-e2 did.
 - A `LOST` result does not wait for its buffer's link write, so a late write can land after the buffer block reuses that buffer (design review row 23).
 - `STASH_DEPTH` is 16 (`signoff/pending`).
