@@ -226,6 +226,18 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+
+# With only those nets rerouted, the detailed router stopped on DRT-1231, a register pin without
+# an access point on a net that the ECO did not touch, and the session ended there (run
+# slice-e2). Every signal wire is therefore routed again on the guides that it keeps.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: $destroyed wires destroyed, routed again on their guides"
 set_thread_count [expr {$level eq "dqm_slice" ? 8 : 4}]
 detailed_route \
   -droute_end_iter 64 \
