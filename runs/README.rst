@@ -260,3 +260,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - drc pass
      - as top-r2
      - `top-r3 <top-r3.rst>`_
+   * - slice-e3
+     - ``dqm_slice``
+     - ECO stage routed through on kept guides; sign-off in both modes, not recorded (FAIL only on a pending row that now matches nothing; open: slack, electrical)
+     - -54.1 (sign-off, SS)
+     - -1,460
+     - -23.7 (FF)
+     - 0
+     - drc pass; 0 router violations
+     - 424 cells added or resized, 3,622 um2
+     - `slice-e3 <slice-e3.rst>`_
