@@ -40,13 +40,13 @@ RTL freeze is declared at commit 762dfe8. From then on an RTL change needs a rea
 Closed: the specification, the plan with its pipeline and crossbar notes, the design review table (23 rows), the Murphi and Python models, the RTL of both levels, both self-checking testbenches (all runs pass, coverage above 98% of branches at each level), constraints by mode, synthesis, scan, floorplans, power grids and placement of both levels, CI (benches with mutants and coverage, the slice flow through placement with its gate). Both levels have been through the clock tree, routing with no router violation, GDS, their hand-off views and a full `signoff` run in both modes (runs slice-r4 and top-r2), with lvs, drc, equivalence, the RTL proof, gatesim, coverage, mutants and power passing at both levels; the top was judged again with corrected shift constraints (run top-r3). The project's own checks have run on the routed databases: scan shift, X after reset and idle power pass, and the SLVT, utilisation, skew, clock-layer, reserved-track and flat timing figures are in the table.
 
 Open:
-- The slice misses setup at SS by 73.1 ps, hold by up to 24.5 ps, skew by 17 ps, port-register skew, clock slew and signal slew. The ECO stage that repairs them on sign-off's parasitics converges in the detailed router now, but the router stops on a pin without an access point (run slice-e2).
+- The slice misses setup at SS by 73.1 ps, hold by up to 24.5 ps, skew by 17 ps, port-register skew, clock slew and signal slew. The ECO stage, which repairs on sign-off's parasitics, now routes through and brings setup to -54.1 ps (TNS -1.46 ns), hold misses to 5 endpoints and port-register skew within its limit, with skew unchanged (run slice-e3); the top does not read the ECO database yet.
 - The slice's root clock gate enable, from `desc_valid` through three OR gates, misses by about 100 ps, because that gate is clocked about 400 ps before the registers whose mean arrival the port budget counts from. At the top the same check is the setup time of each slice's `desc_valid` pin, which is the top's worst path (-103.6 ps). Routing cannot change it; the gate's enable or its place in the tree must.
 - The top misses setup on the link banks' clock gate enables, hold by 21.8 ps at FF, and the Liberty slew on 68 pins; its ECO stage has not been run. 290 ports have no buffer.
 - The top's IR drop is 6.15% against 2%: sign-off draws 65.5 mW for each slice, mostly in the SRAMs' typical views, about three times the density that the top's grid was sized for.
 - Skew across the block is 147.6 ps at SS, most of it the slice's own 97.0 ps.
 - Flat timing across both netlists reads setup -117.9 ps at SS and hold -21.8 ps at FF in the functional mode, the same misses as the two levels' runs; shift passes.
-- `make signoff` has not yet run through from a clean checkout. Its steps were run one at a time in this pass (runs slice-r4 and top-r2), and its slice ECO step fails as run slice-e2 did.
+- `make signoff` has not yet run through from a clean checkout. Its steps were run one at a time in this pass (runs slice-r4, slice-e3, top-r2 and top-r3).
 - A `LOST` result does not wait for its buffer's link write, so a late write can land after the buffer block reuses that buffer (design review row 23).
 - `STASH_DEPTH` is 16 (`signoff/pending`).
 - A read that waits at the top behind its slice's older read does not hold back other slices' writes at its bank. Only a five-cycle timing margin keeps a write from the next use of its buffer behind it (`doc/crossbar.rst`), and no testbench checks that margin.
