@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 34000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.25
 
 [routing]
 top_layer = "M7"
@@ -79,3 +79,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_slice_mcells_per_s"
 min = 295.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 108600

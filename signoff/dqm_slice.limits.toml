@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 52000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.75
 
 [routing]
 top_layer = "M6"
@@ -28,3 +28,7 @@ uncertainty_ns = [0.008, 0.034]
 [[goal]]
 figure = "bench_enqueue_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 13380
