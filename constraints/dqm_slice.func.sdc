@@ -23,7 +23,8 @@ source [file dirname [info script]]/dqm_slice.common.sdc
 #   write ack       45 launch + 290 wire + 60 skew = 395, taken as 400
 #   lanes           150 FIFO logic + 200 wire = 350
 #   reset, status   45 launch + 200 wire = 245, taken as 250
-# Early bounds are 0 throughout.
+# Early bounds are 0, except on the link return data and error, which leave a bank SRAM: 218 SRAM
+# clock-to-output less 10% early derate = 196, less 60 skew = 136, taken as 120.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
@@ -46,7 +47,8 @@ set_output_delay {*}$core -min 0 $link_request
 
 # LINK RETURNS
 set_input_delay {*}$core -max 880 [get_ports lnk_ret_*]
-set_input_delay {*}$core -min 0 [get_ports lnk_ret_*]
+set_input_delay {*}$core -min 0 [get_ports {lnk_ret_valid lnk_ret_id}]
+set_input_delay {*}$core -min 120 [get_ports {lnk_ret_data[*] lnk_ret_err}]
 set_input_delay {*}$core -max 400 [get_ports lnk_wr_ack]
 set_input_delay {*}$core -min 0 [get_ports lnk_wr_ack]
 

@@ -592,6 +592,12 @@ The slice is hardened with the top's share of each path set as an input or outpu
      - 339 ps
      - 30% of the period
 
+The early bound of each budget is the least time that the top can spend outside the slice on that path, and it sets the slice's hold checks at its pins.
+It is 0 on every pin but the link return data and error.
+Those leave a bank SRAM, whose clock arrives at most 60 ps (the link skew budget) before the slice registers' mean.
+The SRAM's clock-to-output is 218 ps, or 196 ps with the 10% early derate of a typical-only view, and the SEC-DED decoder and the return mux are counted at nothing, so the top spends at least 196 − 60 = 136 ps outside the slice.
+We take 120 ps.
+
 Vt plan
 =======
 

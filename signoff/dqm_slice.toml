@@ -46,6 +46,20 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = "lnk_ret_data*"
+modes = ["func"]
+input_ns = [0.12, 0.88]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lnk_ret_err"
+modes = ["func"]
+input_ns = [0.12, 0.88]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = "lnk_ret*"
 modes = ["func"]
 input_ns = [0.0, 0.88]
