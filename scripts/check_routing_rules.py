@@ -11,7 +11,6 @@ RULES = {
 }
 PARTITIONS = {"dqm_slice"}
 RESERVED_EVERY = 4
-PIN_ACCESS_UM = 0.5
 failures = []
 
 
@@ -48,7 +47,8 @@ tech = database.getTech()
 dbu = block.getDbUnitsPerMicron()
 
 
-# Each wire segment gives (layer, length in dbu, box), and each via box (layer, None, box).
+# Each wire segment gives (layer, length in dbu, box, start, end), and each via box
+# (layer, None, box, None, None). A via has no length, whatever the height of its stack.
 def segments(net):
     wire = net.getWire()
     if wire is None:
@@ -69,11 +69,11 @@ def segments(net):
                     if layer is not None and layer.getType() == "ROUTING":
                         yield layer.getName(), None, odb.Rect(
                             via_box.xMin() + origin_x, via_box.yMin() + origin_y,
-                            via_box.xMax() + origin_x, via_box.yMax() + origin_y)
+                            via_box.xMax() + origin_x, via_box.yMax() + origin_y), None, None
             else:
                 point = shape.point
                 length = abs(point.x() - previous.x()) + abs(point.y() - previous.y())
-                yield box.getTechLayer().getName(), length, box
+                yield box.getTechLayer().getName(), length, box, (previous.x(), previous.y()), (point.x(), point.y())
             previous = shape.point
 
 
@@ -126,31 +126,38 @@ print(f"clock network of {' '.join(rules['clocks'])}: {len(clock_nets)} nets, {l
       f"{len(above_leaf)} above it")
 
 # CLOCK WIRE ABOVE THE LEAF STAGE
-# A cell pin lies on M1, so every clock net leaves and reaches its pins through lower layers. A
-# lower-layer segment that lies within PIN_ACCESS_UM of one pin of its own net is pin access.
-# It is reported on its own line and left out of the share.
-def pin_boxes(net):
-    boxes = []
-    for iterm in net.getITerms():
-        box = iterm.getBBox()
-        boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    for bterm in net.getBTerms():
-        for pin in bterm.getBPins():
-            box = pin.getBBox()
-            boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    return boxes
+# Wire inside the placement box of a cell that has a pin on the net is pin access, on any layer,
+# because the stack from an M1 pin up to the clock layers has to pass there. It is printed on its
+# own line and left out of the share. A segment that leaves the box counts from the box edge on.
+# Vias have no length, so a stack of them counts nothing, but every leg of wire between two vias
+# of a stack counts wherever it lies outside the box.
+def footprints(net):
+    return [(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            for box in (iterm.getInst().getBBox() for iterm in net.getITerms())]
 
 
-def at_one_pin(box, boxes, reach):
-    return any(x_min - reach <= box.xMin() and box.xMax() <= x_max + reach
-               and y_min - reach <= box.yMin() and box.yMax() <= y_max + reach
-               for x_min, y_min, x_max, y_max in boxes)
+def inside_length(start, end, boxes):
+    if start[1] == end[1]:
+        across, low, high = start[1], min(start[0], end[0]), max(start[0], end[0])
+        spans = [(max(low, x_min), min(high, x_max)) for x_min, y_min, x_max, y_max in boxes
+                 if y_min <= across <= y_max]
+    else:
+        across, low, high = start[0], min(start[1], end[1]), max(start[1], end[1])
+        spans = [(max(low, y_min), min(high, y_max)) for x_min, y_min, x_max, y_max in boxes
+                 if x_min <= across <= x_max]
+    covered = 0
+    reached = low
+    for span_low, span_high in sorted(spans):
+        span_low = max(span_low, reached)
+        if span_high > span_low:
+            covered += span_high - span_low
+            reached = span_high
+    return covered
 
 
 allowed = set(rules["clock_layers"])
-reach = round(PIN_ACCESS_UM * dbu)
 by_layer = defaultdict(int)
-pin_access = 0
+pin_access = defaultdict(int)
 unrouted = []
 outside = defaultdict(int)
 for name in above_leaf:
@@ -158,22 +165,24 @@ for name in above_leaf:
     if net.getWire() is None:
         unrouted.append(name)
         continue
-    boxes = pin_boxes(net)
-    for layer, length, box in segments(net):
-        if length is None:
+    boxes = footprints(net)
+    for layer, length, box, start, end in segments(net):
+        if not length:
             continue
-        if layer not in allowed and at_one_pin(box, boxes, reach):
-            pin_access += length
-            continue
-        by_layer[layer] += length
+        inside = inside_length(start, end, boxes)
+        pin_access[layer] += inside
+        by_layer[layer] += length - inside
         if layer not in allowed:
-            outside[name] += length
+            outside[name] += length - inside
 total = sum(by_layer.values())
 on_allowed = sum(length for layer, length in by_layer.items() if layer in allowed)
 layers = ", ".join(f"{layer} {length / dbu:.1f}" for layer, length in sorted(by_layer.items()))
 print(f"clock wire above the leaf stage by layer (um): {layers or 'none'}")
-print(f"pin access on lower layers, left out: {pin_access / dbu:.1f} um")
-for name, length in sorted(outside.items(), key=lambda item: -item[1])[:10]:
+access_layers = ", ".join(f"{layer} {length / dbu:.1f}" for layer, length in sorted(pin_access.items()) if length)
+print(f"pin access inside the footprints of the cells reached, left out: {sum(pin_access.values()) / dbu:.1f} um"
+      f"{f' ({access_layers})' if access_layers else ''}")
+worst = sorted(((length, name) for name, length in outside.items() if length), reverse=True)
+for length, name in worst[:10]:
     print(f"  {name}: {length / dbu:.2f} um off {' and '.join(rules['clock_layers'])}")
 if unrouted:
     fail(f"{len(unrouted)} clock nets above the leaf stage have no routed wire, first {unrouted[0]}")
@@ -184,7 +193,8 @@ else:
     clock_share = 100.0 * on_allowed / total
     if on_allowed < total:
         fail(f"clock wire above the leaf stage {clock_share:.2f}% on {'-'.join(rules['clock_layers'])}, "
-             f"{(total - on_allowed) / dbu:.2f} um elsewhere")
+             f"{(total - on_allowed) / dbu:.2f} um elsewhere in {len(worst)} nets, most in {worst[0][1]} "
+             f"({worst[0][0] / dbu:.2f} um)")
 
 # RESERVED TRACKS
 # The rule script reserves every fourth track of the layer's grid, from its first track. A wire or
@@ -206,7 +216,7 @@ else:
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
-        for layer_name, length, box in segments(net):
+        for layer_name, length, box, start, end in segments(net):
             if layer_name != rules["reserved_layer"]:
                 continue
             low, high = (box.yMin(), box.yMax()) if horizontal else (box.xMin(), box.xMax())
@@ -217,12 +227,14 @@ else:
                     reserved_vias += 1
                 else:
                     reserved_length += along
+                if not reserved_nets:
+                    first_shape = f"{net.getName()} at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f}) um"
                 reserved_nets[net.getName()] += 1
     for name, count in sorted(reserved_nets.items(), key=lambda item: -item[1])[:10]:
         print(f"  {name}: {count} shapes on reserved tracks")
     if reserved_length or reserved_vias:
         fail(f"signal wire on reserved {rules['reserved_layer']} tracks: {reserved_length / dbu:.2f} um and "
-             f"{reserved_vias} via boxes in {len(reserved_nets)} nets")
+             f"{reserved_vias} via boxes in {len(reserved_nets)} nets, first {first_shape}")
 
 # VERDICT
 figure = (f"clock wire above the leaf stage {clock_share:.2f}% on {'-'.join(rules['clock_layers'])} "
