@@ -159,11 +159,15 @@ allowed = set(rules["clock_layers"])
 by_layer = defaultdict(int)
 pin_access = defaultdict(int)
 unrouted = []
+unloaded = []
 outside = defaultdict(int)
 for name in above_leaf:
     net = block.findNet(name)
     if net.getWire() is None:
-        unrouted.append(name)
+        if net.getITermCount() + net.getBTermCount() < 2:
+            unloaded.append(name)
+        else:
+            unrouted.append(name)
         continue
     boxes = footprints(net)
     for layer, length, box, start, end in segments(net):
@@ -184,6 +188,8 @@ print(f"pin access inside the footprints of the cells reached, left out: {sum(pi
 worst = sorted(((length, name) for name, length in outside.items() if length), reverse=True)
 for length, name in worst[:10]:
     print(f"  {name}: {length / dbu:.2f} um off {' and '.join(rules['clock_layers'])}")
+if unloaded:
+    print(f"{len(unloaded)} clock nets with a single pin and no wire, which need none: {' '.join(unloaded)}")
 if unrouted:
     fail(f"{len(unrouted)} clock nets above the leaf stage have no routed wire, first {unrouted[0]}")
 if total == 0:
