@@ -26,9 +26,11 @@ set needed_height [expr {2 * $slice_height + 2 * $channel + $bank_height + 2 * $
 set die_width [snap [expr {max($needed_width, $needed_height / 1.5) + 0.384}] 0.384]
 set die_height [expr {1.5 * $die_width}]
 
+# The rows run to the west and east die edges, so that the strip between a
+# slice and the edge takes the buffers of the ports that face its pins.
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  -core_area [list 0 $margin $die_width [expr {$die_height - $margin}]] \
   -site [$core_site getName]
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -57,8 +59,8 @@ set west [snap [expr {$middle_x - $spare_x / 2 - $slice_width + $grid}] $grid]
 set east [snap [expr {$middle_x + $spare_x / 2}] $grid]
 set south [snap [expr {$middle_y - $bank_height / 2 - $spare_y / 2 - $slice_height + $grid}] $grid]
 set north [snap [expr {$middle_y + $bank_height / 2 + $spare_y / 2}] $grid]
-if {$west < $core_left || $south < $core_bottom || $east + $slice_width > $core_right
-    || $north + $slice_height > $core_top} {
+if {$west < $core_left + $margin || $south < $core_bottom
+    || $east + $slice_width > $core_right - $margin || $north + $slice_height > $core_top} {
   error "floorplan: the slices do not fit the core"
 }
 
@@ -224,22 +226,3 @@ place_pin -pin_name clk -layer M4 -location [list 0.096 $clock_y] -pin_size {0.1
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks -exclude bottom:*
 
-# STRAIGHT PORT NETS
-# A port that faces its slice pin across the margin has no rows beside it,
-# so a buffer on its net would be placed in the band, far from both ends.
-# These nets are kept as they are, and their hold stays with the slice.
-set straight 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 1 || [[[lindex $iterms 0] getInst] getMaster] ne $slice_master} {
-    continue
-  }
-  lassign [$bterm getFirstPinLocation] found port_x port_y
-  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
-  if {abs($port_x - $pin_x) + abs($port_y - $pin_y) < 10 * $dbu} {
-    $net setDoNotTouch 1
-    incr straight
-  }
-}
-puts "floorplan: $straight port nets run straight to a slice pin and are kept from repair"

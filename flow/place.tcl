@@ -51,11 +51,34 @@ set placed [clock seconds]
 source flow/stitch.tcl
 
 # PORT BUFFERS
-# Sign-off wants a buffer between every switching port and its logic, and repair left seven of the
-# slice's ports without one.
-if {$level eq "dqm_slice"} {
-  buffer_ports
+# Sign-off wants a buffer between every switching port and its logic. buffer_ports leaves out the
+# inputs under case analysis, which get one here.
+buffer_ports
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
 }
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0
+      || ([llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers inserted beside those of buffer_ports"
 
 # DESIGN REPAIR
 estimate_parasitics -placement
