@@ -16,9 +16,12 @@ if {$level eq "dqm_slice"} {
 } else {
   define_pdn_grid -name core -voltage_domains CORE -pins M9
 }
+# The top's rows start at the west die edge, 1.08 um left of where the
+# offsets were set, and its straps keep their places on the tracks.
+set shift [expr {$level eq "dqm" ? 1.08 : 0.0}]
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset [expr {0.3 + $shift}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.376 -offset 0.512
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -26,9 +29,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # TOP MESH
 # M7 lands on the slices' M6 straps and the top's own M6. M8 and M9 form the
-# mesh under the bumps, 8 um a pair, so every 16 um bump pad covers two
-# straps of its rail. The cut pitches keep pdngen's via arrays inside the
-# V6 and V8 spacing rules of the deck.
+# mesh under the bumps at the deck's widest strap, 2 um, and its spacing for
+# wide metal, 1 um, so every 16 um bump pad covers two or three straps of its
+# rail. The cut pitches keep pdngen's via arrays inside the V6 and V8
+# spacing rules of the deck.
 if {$level eq "dqm"} {
   # The M7 pitch of 53 groups of four tracks leaves a gap wider than the
   # channel between the slices, and the first pair ends just west of it. A
@@ -59,8 +63,8 @@ if {$level eq "dqm"} {
   set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
   set m7_offset [expr {fmod($m7_first + $m7_width / 2 - $core_left, $m7_pitch)}]
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -86,9 +90,27 @@ define_pdn_grid -name sram -macro -cells [lsort -unique $srams] -voltage_domains
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid sram -layers {M4 M5}
 
+# Over each slice a second set of M7 pairs stands halfway between the core
+# grid's, 108 tracks on, so that both sets cover the same reserved tracks.
+# The slices draw most of the top's current through their M6 straps, and a
+# drop map of the first full pass put the top's worst drop at their centres
+# (run top-r2).
 if {[llength $slices] > 0} {
-  define_pdn_grid -name slice -macro -cells [lsort -unique $slices] -voltage_domains CORE
-  add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "dqm_slice"} {
+      continue
+    }
+    set slice_left [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    set slice_offset [expr {fmod($m7_first + $m7_width / 2 + 6.912 - $slice_left, $m7_pitch)}]
+    if {$slice_offset < 0} {
+      set slice_offset [expr {$slice_offset + $m7_pitch}]
+    }
+    define_pdn_grid -name [$inst getName] -macro -instances [$inst getName] -voltage_domains CORE
+    add_pdn_stripe -grid [$inst getName] -layer M7 -width $m7_width -spacing $m7_spacing \
+      -pitch $m7_pitch -offset $slice_offset
+    add_pdn_connect -grid [$inst getName] -layers {M6 M7} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid [$inst getName] -layers {M7 M8}
+  }
 }
 
 pdngen
