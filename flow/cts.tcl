@@ -37,7 +37,9 @@ read_sdc constraints/$level.sdc
 
 # SRAM CLOCK PINS
 # The tree builder gives macro clock pins a tree of their own, whose arrival lies far from the
-# registers'. The SRAMs' clock pins are taken off before the tree and hung on it after.
+# registers'. The SRAMs' clock pins are taken off before the tree and hung on it after. Where an
+# SRAM wrapper's own clock gate drives nothing but SRAM clock pins, the gate's clock pin is taken
+# off instead, and the SRAM pin is still the one measured.
 set srams [dict create]
 set sram_pin_count 0
 foreach inst [$block getInsts] {
@@ -46,19 +48,38 @@ foreach inst [$block getInsts] {
     continue
   }
   set iterms {}
+  set measured {}
   foreach lib_pin [get_lib_pins -of_objects [get_lib_cells */[$master getName]]] {
     set iterm [$inst findITerm [get_name $lib_pin]]
     if {![get_property $lib_pin is_clock] || [$iterm getNet] eq "NULL"} {
       continue
     }
     set clock [get_property [get_pins [$inst getName]/[get_name $lib_pin]] clocks]
-    set net_name [[$iterm getNet] getName]
-    lappend iterms $iterm
-    $iterm disconnect
+    lappend measured $iterm
+    set lifted $iterm
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set sram_only 1
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          set sram_only 0
+        }
+      }
+      if {$sram_only} {
+        set lifted [[$driver getInst] findITerm CLK]
+      }
+    }
+    if {$lifted in $iterms} {
+      continue
+    }
+    set net_name [[$lifted getNet] getName]
+    lappend iterms $lifted
+    $lifted disconnect
   }
   if {[llength $iterms] > 0} {
-    dict set srams $inst [dict create clock [get_name [lindex $clock 0]] net $net_name iterms $iterms]
-    incr sram_pin_count [llength $iterms]
+    dict set srams $inst [dict create clock [get_name [lindex $clock 0]] net $net_name iterms $iterms \
+      measured $measured]
+    incr sram_pin_count [llength $measured]
   }
 }
 puts "cts: $sram_pin_count clock pins of [dict size $srams] SRAMs taken off the tree"
@@ -120,6 +141,44 @@ foreach inst [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 puts "cts: $moved_buffers leaf buffers moved to the middle of their registers"
+
+# CLOCK CELL SIZES
+# The tree builder keeps every clock gate at x1 and some of its buffers at x8 where they drive
+# long nets. On the first full pass those outputs had up to 84 ps of slew at SS where the others
+# had 20 to 30, and the registers below them came 97 ps apart. Each tree cell whose output slew
+# at SS exceeds 40 ps is upsized one step at a time, up to ICGx5 and BUFx16f.
+set clock_sizes {
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
+  ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+set upsized 0
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $clock_sizes $master]} {
+      continue
+    }
+    set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+    if {[get_property $pin slew_max_rise] > 40} {
+      replace_cell [$inst getName] [dict get $clock_sizes $master]
+      incr changed
+    }
+  }
+  incr upsized $changed
+  if {$changed == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $upsized clock cells upsized for slew"
 
 # TREE BALANCE
 # The tree builder balances the gated branches with delay buffers and misjudges them by up to
@@ -395,7 +454,7 @@ for {set step 0} {$step < 5} {incr step} {
   estimate_parasitics -placement
   dict for {inst sram} $srams {
     dict with sram {
-      set error [expr {[arrival [lindex $iterms 0]] - $target}]
+      set error [expr {[arrival [lindex $measured 0]] - $target}]
       if {abs($error) < $best_error} {
         set best $try
         set best_error [expr {abs($error)}]
@@ -438,7 +497,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $tree_cells tree cells"
 dict for {inst sram} $srams {
-  foreach iterm [dict get $sram iterms] {
+  foreach iterm [dict get $sram measured] {
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     puts "cts: [get_full_name $pin] arrives at [format %.1f [get_property $pin arrival_max_rise]] ps,\
       registers at [format %.1f [mean_register_arrival [dict get $sram clock]]] ps on average"
