@@ -1,8 +1,9 @@
 source flow/common.tcl
 
 # SOURCE STAGE
-# The newest database of the slice serves, unless ABSTRACT_SOURCE names one.
-set stages {6_final 5_route 4_cts 4_groute 3_place}
+# The newest database of the slice serves, the ECO's once there is one, unless ABSTRACT_SOURCE
+# names one.
+set stages {7_eco 6_final 5_route 4_cts 4_groute 3_place}
 if {[info exists ::env(ABSTRACT_SOURCE)]} {
   set stages [list $::env(ABSTRACT_SOURCE)]
 }

@@ -164,22 +164,19 @@ if {$level eq "dqm_slice"} {
     $moved_registers registers moved to a nearer leaf buffer"
 }
 
-# In the slice, slew and capacitance come first and hold last, so that hold buffers see the final
-# setup paths, and clock gates keep their cell.
-if {$level eq "dqm_slice"} {
-  set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
-  repair_design
-  unset_dont_use $slvt_cells
-  repair_timing -setup -repair_tns 100
-  set_dont_use $slvt_cells
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-  unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
-} else {
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-  unset_dont_use $slvt_cells
-  repair_timing -setup -repair_tns 100
-  set_dont_use $slvt_cells
+# Slew and capacitance come first and hold last, so that hold buffers see the final setup paths,
+# and clock gates keep their cell. The top holds the Liberty slew limit at every pin, as its route
+# stage does.
+if {$level eq "dqm"} {
+  set_max_transition 320 [current_design]
 }
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+repair_design
+unset_dont_use $slvt_cells
+repair_timing -setup -repair_tns 100
+set_dont_use $slvt_cells
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -271,9 +268,11 @@ write_gds 7_eco
 # REPORT
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/$level/7_eco.spef
-read_spef -corner slow build/$level/7_eco.spef
-read_spef -corner fast build/$level/7_eco.spef
+foreach corner {SS TT FF} {
+  write_spef build/$level/7_eco.$corner.spef
+}
+read_spef -corner slow build/$level/7_eco.SS.spef
+read_spef -corner fast build/$level/7_eco.FF.spef
 report_worst_slack -max
 report_worst_slack -min
 report_clock_slack eco

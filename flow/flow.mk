@@ -89,7 +89,7 @@ build/%/4_groute.odb: build/%/3_place.odb FORCE
 	  $(PNR_RUN) -log $(@D)/4_groute.log flow/groute.tcl >/dev/null)
 
 # The slice's views come from its newest database, one corner a session.
-SLICE_STAGES = $(wildcard $(addprefix build/dqm_slice/,4_groute.odb 4_cts.odb 5_route.odb 6_final.odb))
+SLICE_STAGES = $(wildcard $(addprefix build/dqm_slice/,4_groute.odb 4_cts.odb 5_route.odb 6_final.odb 7_eco.odb))
 
 build/dqm_slice/dqm_slice.lef: build/dqm_slice/3_place.odb FORCE
 	$(call stage,$@,$< $(SLICE_STAGES) $(PNR_COMMON) flow/abstract.tcl constraints/dqm_slice.sdc,\
@@ -150,7 +150,8 @@ build/%/6_final.odb: build/%/5_route.odb FORCE
 build/%/6_final.gds: build/%/6_final.odb ;
 
 build/%/7_eco.odb: build/%/6_final.odb FORCE
-	$(call stage,$@,$< $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef) $(SLICE_VIEWS) $(PNR_COMMON) \
+	$(call stage,$@,$< $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef) $(SLICE_VIEWS) \
+	  $(if $(filter dqm,$*),$(SLICE_GDS)) $(PNR_COMMON) \
 	  flow/eco.tcl flow/gds.tcl flow/rules.tcl flow/clock_slack.tcl scripts/layout_image.py $(LEVEL_SDC),\
 	  { ECO_SIGNOFF=$(SIGNOFF_OUT) PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) \
 	  $(PNR_RUN) -log $(@D)/7_eco.log flow/eco.tcl >/dev/null || { rm -f $(@D)/7_eco.odb $(@D)/7_eco.gds; false; }; })
@@ -170,24 +171,24 @@ $(addprefix views-,$(LEVELS)): views-%: build/%/6_final.odb FORCE
 	    MODE=$$mode LEVEL=$* $(OPENROAD) -log build/views/$*/$$mode.log flow/views.tcl >/dev/null || exit 1; \
 	  done)
 
-# SIGN-OFF OF THE SLICE
+# SIGN-OFF OF A LEVEL
 # Sign-off first extracts the final database and the ECO stage repairs on those parasitics. A
 # failed ECO leaves no 7_eco files, so the views and the whole run in both modes then judge the
-# final database. The project's own checks follow, and every one of them runs even when another
-# fails.
-SLICE_SIGNOFF := signoff run signoff/dqm_slice.toml -j $(THREADS)
+# final database. The slice's own checks follow, and every one of them runs even when another
+# fails; the top's are steps of their own in scripts/signoff_steps.txt.
+LEVEL_SIGNOFF = signoff run signoff/$*.toml -j $(THREADS)
 ROUTED_SLICE = build/dqm_slice/$(if $(wildcard build/dqm_slice/7_eco.odb),7_eco,6_final).odb
 
-.PHONY: eco-signoff-dqm_slice signoff-dqm_slice checks-dqm_slice
-eco-signoff-dqm_slice: build/dqm_slice/6_final.odb
-	$(SLICE_SIGNOFF) --only parasitics --out build/signoff/dqm_slice-final
-	$(MAKE) eco-dqm_slice ECO_SIGNOFF=build/signoff/dqm_slice-final
+.PHONY: $(addprefix eco-signoff-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) checks-dqm_slice
+$(addprefix eco-signoff-,$(LEVELS)): eco-signoff-%: build/%/6_final.odb
+	$(LEVEL_SIGNOFF) --only parasitics --out build/signoff/$*-final
+	$(MAKE) eco-$* ECO_SIGNOFF=build/signoff/$*-final
 
-signoff-dqm_slice: build/dqm_slice/6_final.odb
-	$(MAKE) views-dqm_slice
-	stage=$$([ -f build/dqm_slice/7_eco.odb ] && echo 7_eco || echo 6_final); \
-	  $(SLICE_SIGNOFF) -D stage=$$stage --record --out build/signoff/dqm_slice
-	$(MAKE) checks-dqm_slice
+$(addprefix signoff-,$(LEVELS)): signoff-%: build/%/6_final.odb
+	$(MAKE) views-$*
+	stage=$$([ -f build/$*/7_eco.odb ] && echo 7_eco || echo 6_final); \
+	  $(LEVEL_SIGNOFF) -D stage=$$stage --record --out build/signoff/$*
+	$(if $(filter dqm_slice,$*),$(MAKE) checks-dqm_slice)
 
 checks-dqm_slice:
 	@failed=0; \

@@ -103,35 +103,16 @@ report_clock_slack repaired
 report_worst_slack -min
 write_db build/$level/5_1_groute.odb
 
-# In the slice the root gate's enable comes from the descriptor port through three gates and
-# meets a gate that is clocked about 400 ps before the registers whose mean arrival the port
-# budget counts from. That check is a matter of the clock structure, which detailed routing
-# does not change, so there the gate judges the other endpoints and reports it apart. At the
-# top the same check is the setup time of the slice's desc_valid and cmd_valid pins.
-set root_enables [expr {$level eq "dqm_slice" ? "u_root_gate.gate/ENA" : "u_slice*/desc_valid u_slice*/cmd_valid"}]
+# Detailed routing comes out 20 to 45 ps better than global route, so it starts at up to 50 ps
+# short.
 set worst 1e30
-foreach pin [sta::endpoints] {
-  set slack 1e30
-  foreach group [expr {$level eq "dqm_slice" ? "clk" : "clk sched_clk"}] {
-    set slack [expr {min($slack, [sta::endpoint_slack $pin $group max])}]
+foreach clock [all_clocks] {
+  foreach pin [sta::endpoints] {
+    set worst [expr {min($worst, [sta::endpoint_slack $pin [get_name $clock] max])}]
   }
-  set name [get_full_name $pin]
-  set enable 0
-  foreach pattern $root_enables {
-    set enable [expr {$enable || [string match $pattern $name]}]
-  }
-  if {$enable} {
-    puts "route: root gate enable $name setup slack [format %.1f $slack] ps"
-    continue
-  }
-  set worst [expr {min($worst, $slack)}]
 }
-# The top's first pass may go on at up to 100 ps short. Its misses at global route lie in the link
-# banks' clock gate enables and bank addresses, and are left to the ECO stage, which repairs on
-# extracted parasitics.
-set limit [expr {$level eq "dqm_slice" ? -60 : -100}]
-if {$worst < $limit} {
-  error "route: setup slack [format %.1f $worst] ps at global route, more than [expr {-$limit}] ps short"
+if {$worst < -50} {
+  error "route: setup slack [format %.1f $worst] ps at global route, more than 50 ps short"
 }
 set repaired [clock seconds]
 

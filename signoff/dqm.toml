@@ -8,10 +8,13 @@ patience = 3
 committed = "signoff/dqm.feed_points.toml"
 built = "build/dqm/feed_points.toml"
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/dqm/1_synth.v"
-odb = "build/dqm/6_final.odb"
-gds = "build/dqm/6_final.gds"
+odb = "build/dqm/$stage.odb"
+gds = "build/dqm/$stage.gds"
 
 [[mode]]
 name = "func"
