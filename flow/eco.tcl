@@ -171,7 +171,7 @@ if {$level eq "dqm"} {
   set_max_transition 320 [current_design]
 }
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 unset_dont_use $slvt_cells
 repair_timing -setup -repair_tns 100
 set_dont_use $slvt_cells

@@ -82,7 +82,9 @@ set routed [clock seconds]
 if {$level eq "dqm"} {
   set_max_transition 320 [current_design]
 }
-repair_design
+# Routed wire comes out longer than the global route, and 22 to 40 pins of each level passed the
+# Liberty slew limit at sign-off (runs slice-r4, slice-e3, top-r2), so repair aims 20% below it.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/$level/5_congestion.rpt
