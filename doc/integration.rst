@@ -1,220 +1,474 @@
 Integration notes
 =================
 
-The dynamic queue manager (``dqm``) is a hard block of the chip's ingress side.
-It keeps a queue of cell buffers for every active flow of four 100GbE ports, takes descriptors from the buffer block on its west edge, returns buffers on its east edge and talks to the scheduler on its north edge.
-Its die is a 3:2 portrait rectangle of about 266 by 400 um (a planned figure), routed on M1 to M7 with its power mesh on M8 and M9.
-Port behaviour is specified in *Interface of the dynamic queue manager*, and the floorplan and budgets are derived in *Specification and plan of the dynamic queue manager*.
+The dynamic queue manager (``dqm``) is a hard block on the chip's ingress side.
+It takes descriptors from the buffer block on its west edge, returns buffers and result codes on its east edge and exchanges commands and notifications with the scheduler on its north edge.
+Inside it, four ``dqm_slice`` instances sit in the corners and the eight link banks stand in a band across the middle.
+The die is 268.4 by 402.6 um, routed on M1 to M7, with M8 and M9 for power only.
+Port behaviour is specified in *Interface of the dynamic queue manager*, and the floorplan, budgets and power grid are derived in *Specification and plan of the dynamic queue manager*.
+
+The block is not signed off.
+Unless a line names another run, the figures here come from the routed top of run top-r2 and its sign-off run top-r3, built on the slice views of run slice-r4 (records in ``runs/``, summary in the run table).
+These changes have landed since and are not yet in any recorded top run:
+
+* Every top port has a buffer at its pin, and the top's rows run to the west and east die edges.
+* The top's power grid has denser M7 over the slices and 2 um M8 and M9 straps.
+* The top reads slice views written from the slice's ECO database (run slice-e3).
+* The slice's link return data and error have an early bound of 120 ps.
+
+Figures that rest on the kit's SRAM views, which are abstract and typical only, are estimates and are marked so.
 
 Pins
 ----
 
 Signal pins are on M4 on the west and east edges and on M5 on the north edge.
 The south edge has no pins.
+Positions are measured from the south-west corner of the die on the routed database of run top-r2.
+The floorplan script of the current flow places every pin in the same region.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
+   * - edge, layer
      - pins
+     - position (um)
      - clock
      - count
-   * - west
-     - ``desc0_*`` and ``desc1_*`` level with the north slices, ``desc2_*`` and ``desc3_*`` level with the south slices
+   * - west, M4
+     - ``desc0_*``
+     - y 296.5 to 352.0, level with ``u_slice0``
      - ``clk``
-     - 264
-   * - west, mid-height
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[39:0]``
-     - ``clk``, except ``scan_in[39]`` on ``sched_clk``
-     - 44
-   * - east
-     - ``deq0_*`` and ``deq1_*`` level with the north slices, ``deq2_*`` and ``deq3_*`` level with the south slices
+     - 66
+   * - west, M4
+     - ``desc1_*``
+     - y 284.5 to 296.4, the channel above the bank band
      - ``clk``
-     - 140
-   * - east, mid-height
-     - ``deq_ecc_count[15:0]``, ``scan_out[39:0]``
-     - ``clk``, except ``scan_out[39]`` on ``sched_clk``
-     - 56
-   * - north, centre
+     - 66
+   * - west, M4
+     - ``desc2_*``
+     - y 50.7 to 106.1, level with ``u_slice2``
+     - ``clk``
+     - 66
+   * - west, M4
+     - ``desc3_*``
+     - y 106.2 to 118.1, the channel below the bank band
+     - ``clk``
+     - 66
+   * - west, M4
+     - ``clk``, ``rst_n``
+     - y 201.3 and 201.1
+     -
+     - 2
+   * - west, M4
+     - ``scan_in[39:0]``, ``scan_out[39:0]``, ``scan_en``, ``test_mode``
+     - y 118.2 to 284.4
+     - by chain
+     - 82
+   * - east, M4
+     - ``deq0_*``
+     - y 284.5 to 296.4, the channel above the bank band
+     - ``clk``
+     - 35
+   * - east, M4
+     - ``deq1_*``
+     - y 296.5 to 354.7, level with ``u_slice1``
+     - ``clk``
+     - 35
+   * - east, M4
+     - ``deq2_*``
+     - y 106.2 to 118.1, the channel below the bank band
+     - ``clk``
+     - 35
+   * - east, M4
+     - ``deq3_*``
+     - y 47.9 to 106.1, level with ``u_slice3``
+     - ``clk``
+     - 35
+   * - east, M4
+     - ``deq_ecc_count[15:0]``
+     - y 200.9 to 201.7
+     - ``clk``
+     - 16
+   * - north, M5
      - ``sch_cmd0_*`` to ``sch_cmd3_*``, ``sch_ntf0_*`` to ``sch_ntf3_*``, ``sch_core_ready``, ``sched_clk``, ``sched_rst_n``
+     - x 129.7 to 141.7, over the channel between the north slices
      - ``sched_clk``
      - 251
+   * - M9
+     - ``VDD``, ``VSS``
+     - straps over the whole height (see *Power*)
+     -
+     -
 
-Every pin is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
-The chip may use the time below outside the block, against the pin's own clock.
-
-.. list-table::
-   :header-rows: 1
-
-   * - pins
-     - outside the block
-   * - ``desc*_valid``, ``desc*_data``
-     - input delay 450 ps
-   * - ``desc*_ready``
-     - output delay 450 ps
-   * - ``deq*``
-     - output delay 565 ps
-   * - ``sch_*``
-     - 560 ps each way
-   * - ``scan_*`` in shift mode
-     - 30% of the 10 ns shift period each way
-
-``rst_n`` and ``sched_rst_n`` enter reset synchronisers only and have no timing relation to either clock.
+The ports of a slice on the far side of its row (``desc1``, ``desc3``, ``deq0`` and ``deq2``) enter at the channel between that row and the bank band, because the top reaches those slices through the channels.
 
 Clocks
 ------
 
-* ``clk`` is 885 MHz and ``sched_clk`` 800 MHz, asynchronous to each other.
-  The block synchronises every path between them.
-* ``clk`` enters at mid-height on the west edge and ``sched_clk`` at the centre of the north edge.
-* Skew inside the block is at most 100 ps.
-  Its insertion delay is given by the Liberty views.
-* In shift mode both clocks run at the 100 MHz shift rate.
+``clk`` runs at 885 MHz (1129.9 ps) and ``sched_clk`` at 800 MHz (1250 ps).
+They are asynchronous, and every path between them inside the block goes through a synchroniser or a FIFO word selected by a synchronised pointer.
+In shift mode both run at 100 MHz.
+The top tree is balanced to the slices' own insertion, because the link loop runs from the top's SRAMs to slice registers.
 
-Resets and their sequencing
----------------------------
+.. list-table:: Clock arrival at the registers, from the clock pin (ps)
+   :header-rows: 1
 
-Both resets are active low, asserted asynchronously and released through synchronisers inside the block.
-Every other register resets synchronously, so both clocks must run while either reset is asserted.
+   * - clock
+     - figure
+     - SS
+     - TT
+     - FF
+     - run
+   * - ``clk``
+     - mean, the reference of the port budgets
+     - 606.2
+     - 440.5
+     - 349.1
+     - top-r3
+   * - ``clk``
+     - earliest to latest of 17,402 registers
+     - 567.4 to 715.0
+     - 414.3 to 528.6
+     - 326.8 to 426.7
+     - top-r2
+   * - ``sched_clk``
+     - mean, the reference of the port budgets
+     - 365.3
+     - 264.6
+     - 209.3
+     - top-r3
+   * - ``sched_clk``
+     - earliest to latest of 679 registers
+     - 372.4 to 409.4
+     - 266.7 to 295.7
+     - 208.6 to 233.8
+     - top-r2
+
+The means are sign-off's figures.
+The ranges come from the project's skew check on the final netlists of both levels with sign-off's parasitics, at the late arrival with the 5% OCV derate.
+Skew across the block is 147.6 ps at SS against the specification's 100 ps, most of it inside the slices.
+
+The clock pins load the chip's tree with 9.5 fF (``clk``) and 22.7 fF (``sched_clk``) at SS, from the Liberty views of run top-r2.
+Those views also carry a minimum and maximum clock tree path, but for ``clk`` at SS they give 191 to 242 ps.
+That is close to the arrival at the slice clock pins (234 to 283 ps, read from the same views) and far below every register.
+The chip's clock balancing must use the arrivals in the table above, not the Liberty clock tree paths.
+
+Port budgets
+------------
+
+The chip may use the time below outside the block, against the pin's own clock.
+Every budget counts from the block's mean clock arrival at its registers, not from the clock pin.
+The chip's registers that talk to a port must therefore be clocked at that mean arrival, which at SS is 606 ps after ``clk`` reaches the block's pin and 365 ps after ``sched_clk`` does.
+If the chip's tree cannot bring the pins that much earlier, the difference comes out of the chip's share.
+Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driving the pin and outputs with a 10 fF load.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - outside the block, late
+     - early
+     - run top-r3 at SS
+   * - ``desc*_valid``, ``desc*_data`` (in)
+     - ``clk``
+     - 450 ps
+     - 0
+     - ``desc*_valid`` misses by up to 103.6 ps, the rest met
+   * - ``desc*_ready`` (out)
+     - ``clk``
+     - 450 ps
+     - 0
+     - met, 30.9 ps of slack at worst
+   * - ``deq*``, ``deq_ecc_count`` (out)
+     - ``clk``
+     - 565 ps
+     - 0
+     - met
+   * - ``sch_cmd*_valid``, ``sch_cmd*_data`` (in)
+     - ``sched_clk``
+     - 560 ps
+     - 0
+     - met
+   * - ``sch_cmd*_ready``, ``sch_ntf*``, ``sch_core_ready`` (out)
+     - ``sched_clk``
+     - 560 ps
+     - 0
+     - met
+   * - ``scan_in[37:0]``, ``scan_out[37:0]``
+     - ``clk``
+     - 339 ps
+     - 0
+     - met
+   * - ``scan_in[39:38]``, ``scan_out[39:38]``
+     - ``sched_clk``
+     - 375 ps
+     - 0
+     - met
+   * - ``rst_n``, ``sched_rst_n`` (in)
+     - none
+     - at most 1 ns to the reset synchronisers, no hold
+     -
+     - met
+
+The ``desc*_valid`` miss is the setup time of each slice's root clock gate enable, which is clocked about 400 ps before the slice's registers.
+A wake-up register that opens that gate is planned, and has not landed in the RTL yet.
+In shift mode every port gets 30% of the 10 ns period each way (3 ns), against the clock of its own chain, with both resets held inactive.
+Hold at the ports is met in both modes.
+
+The slices were hardened against the slice port budgets in *Specification and plan of the dynamic queue manager*, section *Timing budgets*.
+Every early bound there is 0 except on the slice's link return data and error, which carry 120 ps, a little below the shortest time that a bank SRAM and the return path can spend outside the slice.
+A chip that times the block flat sees the real paths instead, so that bound matters only to the slice's own sign-off.
+
+Resets
+------
+
+Both resets are active low.
+Each enters only reset synchronisers, which assert at once and release after two clock edges, and every other register resets synchronously.
+Both clocks must therefore run while either reset is asserted and after it is released.
+Each reset may be asserted and released at any time, with no relation to either clock.
+It must be held low for at least eight ``clk`` cycles (``rst_n``) or one ``sched_clk`` cycle (``sched_rst_n``), the shortest pulses that the top testbench applies.
+
+At power-up we expect this order:
 
 #. Start ``clk`` and ``sched_clk``.
-#. Hold ``rst_n`` and ``sched_rst_n`` low for at least 8 cycles of the slower clock, which is the rule for every later reset too.
-#. Release them in either order.
-#. About 3 cycles after ``rst_n`` rises, each slice starts to clear its table, which takes 256 cycles.
-   ``descN_ready`` rises once the clear has ended and the scheduler lanes are resynchronised.
-#. ``sch_core_ready`` rises a few ``sched_clk`` cycles after every slice is ready.
-   Commands taken earlier, while ``sch_cmdN_ready`` is high, wait in their lane.
+#. Hold ``rst_n`` and ``sched_rst_n`` low.
+#. Release them in either order. The testbench covers both.
+#. Wait for ``sch_core_ready`` and every ``sch_cmdN_ready`` to rise, which took 262 ``clk`` cycles after ``rst_n`` rose on the final netlists of run top-r2 (the project's X after reset check). Most of that is the 256-cycle clear of the table.
 
-A scheduler reset alone keeps every queue.
-While it lasts, and until the lanes are resynchronised, the block takes no descriptor and no command.
-Each slice then walks its 512 queues and sends a queue state notification for every live one, then an end-of-walk notification, and ``sch_core_ready`` rises after the walks.
+.. list-table:: One reset alone, as seen at the pins
+   :header-rows: 1
 
-A core reset loses every queue.
-Both halves of every lane are flushed by either reset.
+   * - event
+     - ``rst_n`` alone
+     - ``sched_rst_n`` alone
+   * - asserted
+     - every queue is lost. ``descN_ready``, ``sch_cmdN_ready`` and ``sch_core_ready`` fall in that cycle, and no ``deqN_valid`` or ``sch_ntfN_valid`` follows
+     - the queues stay. ``descN_ready``, ``sch_cmdN_ready`` and ``sch_core_ready`` fall, notifications in flight are lost, and slot reports made meanwhile are not sent
+   * - while held
+     - both halves of every lane are flushed
+     - both halves of every lane are flushed
+   * - released
+     - ``sch_cmdN_ready`` rises once the lanes are resynchronised, and commands wait in their lane. Each slice clears its table (256 cycles) and contexts, then raises ``descN_ready`` with every tag free at generation 0. ``sch_core_ready`` rises once all slices are ready
+     - ``sch_cmdN_ready`` rises once the lanes are resynchronised. Each slice then sends a queue state notification for every live queue and an end-of-walk notification, and after that raises ``descN_ready`` and takes commands again. ``sch_core_ready`` rises after every walk
 
-Duties of the buffer block and the scheduler
---------------------------------------------
+Both resets together act as ``rst_n``.
+The first transfer after a reset ends is handled normally, and no port accepts a transfer while the logic behind it is in reset.
+The full rules are in *Interface of the dynamic queue manager*, sections *Clocks and resets* and *Resets*.
 
-The buffer block has these duties.
+Power
+-----
 
-* It never presents a buffer address that is still queued in any slice.
-  The block does not check this, and two queues would be cross-linked.
-* It uses keys whose top seven bits are all ones (descriptor bits 63:57) for configuration writes only.
-* It takes every result on ``deqN_*`` in the cycle it is given, because the port has no back-pressure.
-* It takes back the buffer of every ``CELL``, ``DROP`` and ``OVER`` result.
-* It sends the cells of each packet in order and ends every packet with a cell whose end-of-packet bit is set.
-  A queue that breaks in the middle of a packet is kept until that packet's end cell has arrived.
-* It keeps a record of every buffer it gives out, with its slice and flow key in the order given, and rebuilds its free list from the ``LOST`` results and that record, as the interface specification describes under link errors.
-* Its receiver, which builds frames from the ``CELL`` results, gives up a flow's frame in progress on a ``LOST`` of that flow's queue, and on a ``DROP`` or ``OVER`` for a cell that does not start a packet.
-  Both come in the flow's order, after every earlier cell of the packet has left.
-* After a core reset it takes back every buffer it had given out, since all queues are lost.
+The supply pins are the ``VDD`` and ``VSS`` straps on M9, which run north to south over the whole height of the die.
+In the current grid each strap is 2 um wide, a ``VDD`` and a ``VSS`` strap stand 1 um apart, and the straps of one rail repeat every 6 um.
+Run top-r2 had the earlier grid, with 1.6 um straps repeating every 8 um on each rail.
+M8 and M9 over the block carry power only.
 
-The scheduler has these duties.
+The IR figure assumes that the chip feeds the M9 straps from bumps as follows:
 
-* It takes every notification in the ``sched_clk`` cycle it is given, because the lanes have no back-pressure at the pins.
-* Its dequeue commands carry the generation given in the queue's first-cell report, since a command with another generation returns ``EMPTY``.
-* After a scheduler reset it rebuilds its accounting from the queue state notifications, and counts a slice as rebuilt only after that slice's end-of-walk notification.
-* It can rely on the link write of an enqueued cell being committed at most 9 cycles after the descriptor was accepted, inside the 10 that its accounting assumes.
+* Each rail has bumps 50 um apart in both directions, and the ``VSS`` array sits half a pitch from the ``VDD`` array each way.
+* The arrays are centred on the die, and a bump counts only where its 16 um pad lies on the die. That gives 40 bumps a rail.
+* Every M9 strap of the rail under a pad is a feed point, which makes two or three a pad (88 a rail in run top-r2).
+
+A single feed point a bump would read about twice the drop.
+The chip's own drop up to the bumps is outside the block's budget.
+
+.. list-table:: Static IR drop a rail
+   :header-rows: 1
+
+   * - level
+     - share of the specification's 3%
+     - measured, estimate
+     - run
+   * - ``dqm_slice``
+     - 0.75%
+     - 0.466% (3.3 mV)
+     - slice-r4
+   * - ``dqm``
+     - 2.25%
+     - 6.15% on ``VDD`` (43.0 mV), 5.89% on ``VSS``
+     - top-r2
+   * - block
+     - 3%
+     - not met
+     -
+
+Sign-off takes the drop at the typical corner, as a share of its 0.70 V supply.
+It adds the specification's 2.0 mW for each link bank, 1.2 mW for each table SRAM and 1.0 mW for each context SRAM to the power of the SRAMs' typical views, so both figures are estimates.
+The top's figure is from the earlier grid, and most of the 65.5 mW that each slice drew in it is in the SRAMs' typical views, whose clocks are not yet gated by access.
+Neither the new grid nor the SRAM clock gating has been through a recorded IR run.
+
+Routing over the block
+----------------------
+
+The hand-off LEF obstructs M1 to M6, M8 and M9 over the whole die.
+On M7 it leaves one track in four open for chip buses that cross the block.
+M7 is vertical at a 0.064 um pitch, and the open tracks are every fourth one from the first track of the grid, at x = 0.016 + 0.256k um (k = 0 to 1,048), which is 1,049 of the 4,194 tracks.
+The LEF opens a corridor of 0.096 um centred on each.
+The top routes no signal wire on them (project routing-rules check, run top-r2).
+
+The top's own M7 power straps cross some of these tracks.
+In run top-r2 at least 104 of the 1,049 lie under an M7 strap (84) or within one minimum spacing of one (20 more).
+The LEF of run top-r2 does not show those straps, so a chip router that trusts it would short a bus to the grid there.
+Until the LEF is corrected, the chip must take the M7 straps from the top's GDS.
+The current grid adds M7 straps over the slices and has not been measured in a recorded run.
+
+Inside the slices, one M6 track in four is kept for the top, which uses them to carry descriptors and results across the neighbouring slice.
+The slice LEF of run slice-r4 leaves 410 of them open.
+They lie under the top's obstructions and are not open to the chip.
 
 Scan
 ----
 
-Scan is full and uses 40 chains.
-Shift holds ``scan_en`` and ``test_mode`` at 1 with both clocks at the shift rate.
-Capture holds ``test_mode`` at 1 and ``scan_en`` at 0, so root clock gates stay on, leaf gates follow their enables and the reset synchronisers pass the reset pins straight through.
-The reset synchronisers are not in any chain.
+Scan is full, in 40 chains, and no chain mixes the two clocks.
+The reset synchronisers are not in any chain, and chains hold unreset flops, so ``scan_out`` is unknown until a chain is loaded.
 
-.. list-table::
+.. list-table:: Chains, lengths from run top-r2
    :header-rows: 1
 
    * - chains
      - where
      - clock
-     - length (planned)
-   * - ``scan_in[7:0]`` to ``scan_out[7:0]``
+     - flops a chain
+   * - ``[7:0]``
      - ``u_slice0``
      - ``clk``
-     - about 430
+     - 465, 462 on the last
    * - ``[15:8]``
      - ``u_slice1``
      - ``clk``
-     - about 430
+     - 465, 462 on the last
    * - ``[23:16]``
      - ``u_slice2``
      - ``clk``
-     - about 430
+     - 465, 462 on the last
    * - ``[31:24]``
      - ``u_slice3``
      - ``clk``
-     - about 430
-   * - ``[38:32]``
+     - 465, 462 on the last
+   * - ``[37:32]``
      - top
      - ``clk``
-     - about 360
-   * - ``[39]``
+     - 422, 420 on chain 37
+   * - ``[39:38]``
      - top
      - ``sched_clk``
-     - 683
+     - 338 and 337
 
-Chain 39 is the longest and sets the shift time, about 6.8 us a load at 100 MHz.
-The final lengths come from the scan step and are reported with the hand-off views.
+The longest chain sets the shift time, 4.65 us a load at 100 MHz.
+The project's scan shift simulation passes on every chain of the routed databases of both levels (run top-r2).
 
-Power
------
+.. list-table:: Scan controls
+   :header-rows: 1
 
-* The supply pins are the VDD and VSS straps on M9.
-  M8 and M9 over the block carry power only.
-* The chip feeds the M9 straps from bumps 50 um apart on each rail, with a feed point on every M9 strap under each bump's 16 um pad.
-  The block's M9 straps of one rail are at most 8 um apart, so every pad lands on at least two of them.
-* The block's static IR drop is at most 3% of 0.63 V (18.9 mV) a rail, from the bump to the cells.
-  It is shared as 2% at the top and 1% in each slice.
-  The chip's own drop up to the bumps is outside this budget.
-* The budget assumes 2.0 mW for each of the 8 link SRAMs, 1.2 mW for each of the 16 table SRAMs and 1.0 mW for each of the 32 context SRAMs.
-* With clocks running and no traffic, standard-cell power is at most 15% of full load.
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``rst_n``, ``sched_rst_n``
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - through the synchronisers
+     - 885 and 800 MHz
+   * - shift
+     - 1
+     - 1
+     - held high
+     - both at 100 MHz
+   * - capture
+     - 0
+     - 1
+     - pass the synchronisers straight through
+     - from the tester
 
-Routing over the block
-----------------------
+``test_mode`` forces every root clock gate on and bypasses the reset synchronisers.
+``scan_en`` opens the leaf gates and selects the scan input of every flop.
 
-* One M7 track in four is left free over the whole block for chip buses that cross it.
-  M7 is vertical at a 0.064 um pitch on the kit's grid, so about 1,040 north-south tracks are free.
-  The LEF view leaves those tracks unobstructed, and the chip routes over the block on those tracks only.
-* Inside the slices, one M6 track in four is kept for the block's own top-level routing, which uses them to carry descriptors and results across the neighbouring slice.
-  These tracks are not available to the chip.
+Duties of the buffer block and the scheduler
+--------------------------------------------
+
+Every result on ``deqN_*`` tells the buffer block what to do with a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - result
+     - buffer block
+   * - 0
+     - ``CELL``
+     - takes back ``deqN_addr`` and may present it again at once, to any slice
+   * - 1
+     - ``DROP``
+     - takes back ``deqN_addr``
+   * - 2
+     - ``OVER``
+     - takes back ``deqN_addr``
+   * - 3
+     - ``EMPTY``
+     - nothing
+   * - 4
+     - ``LOST``
+     - recovers one buffer of the queue's flow from its own record (below)
+   * - 5
+     - ``REFUSED``
+     - nothing, the configuration write was not applied
+   * - 6
+     - ``APPLIED``
+     - nothing
+
+The buffer block must keep these rules.
+
+* It never presents a buffer address that is still queued in any slice. The block does not check this, and two queues would be cross-linked.
+* It takes every result in the cycle it is given, because ``deqN_*`` has no back-pressure.
+* It keeps a record of every buffer it gives out, with its slice and flow key in the order given. A ``LOST`` with tag T stands for the oldest buffer of T's flow on that slice that has not come back, as *Interface of the dynamic queue manager* describes in section *Link errors*.
+* It sends the cells of a packet in order and ends every packet with a cell whose end-of-packet bit is set.
+* It uses keys whose top seven bits are all ones only for configuration writes.
+* After a core reset it takes back every buffer it had given out, since every queue is lost.
+
+Design review row 23 is open.
+A ``LOST`` result does not yet wait for the acknowledgement of its buffer's link write, so a buffer recovered under bank contention can still have its link entry overwritten late by its old queue.
+
+The receiver that builds frames from the ``CELL`` results gives up a flow's frame in progress at a ``LOST`` of that flow's queue, and at a ``DROP`` or ``OVER`` of a cell that does not start a packet (*Interface of the dynamic queue manager*, section *Packets*).
+
+The scheduler must keep these rules.
+
+* It takes every notification in the ``sched_clk`` cycle it is given, because the lanes have no back-pressure at the pins.
+* Its dequeue commands carry the generation given in the queue's first-cell report. A command with another generation gives ``EMPTY``.
+* After a scheduler reset it rebuilds its accounting from the queue state notifications, and counts a slice as rebuilt only after that slice's end-of-walk notification.
+
+The scheduler's accounting assumes that an enqueued cell's link write is committed at most 10 cycles after the descriptor is accepted, without contention.
+The block promises at most 8 cycles to the write leaving the slice and 9 to its commit at the bank (*Interface of the dynamic queue manager*, section *Enqueue latency*).
+The slice testbench measures 5 cycles to the write leaving the slice (run ci-7c5706f), so an uncontended write is committed 6 cycles after acceptance.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed databases of both levels and writes them to ``build/views/``.
-None of them is kept in the repository, and none has been built yet, since no routed run exists.
+``make views`` writes the views of both levels to ``build/views/dqm/`` and ``build/views/dqm_slice/``.
+None is kept in the repository.
+The Liberty and LEF figures in these notes are from the views of runs top-r2 and slice-r4.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - files
-     - made by
    * - GDS
-     - ``dqm.gds``
-     - KLayout, merging the top's layout with the slice's layout and the kit's cell and SRAM GDS
+     - ``dqm.gds``, with the slices' layout merged in
    * - LEF
-     - ``dqm.lef``
-     - OpenROAD ``write_abstract_lef`` on the final top, with the free M7 tracks left out of the obstructions
+     - ``dqm.lef``, with the reserved M7 tracks open
    * - Liberty
      - ``dqm_SS.lib``, ``dqm_TT.lib``, ``dqm_FF.lib``
-     - OpenSTA ``write_timing_model`` on the extracted parasitics, one corner in each session
    * - netlist
-     - ``dqm.v``, ``dqm_slice.v``
-     - ``write_verilog`` of the final databases, with the slices as instances of ``dqm_slice``
+     - ``dqm.v``, ``dqm_slice.v``, with the slices as instances of ``dqm_slice``
    * - SPEF
-     - ``dqm.spef``, ``dqm_slice.spef``
-     - OpenROAD extraction with the kit's rules (the kit has one RC corner)
+     - ``dqm_SS.spef``, ``dqm_TT.spef``, ``dqm_FF.spef`` and the slice's, with the same RC at every corner because the kit has one set of extraction rules
    * - SDC
-     - ``dqm.func.sdc``, ``dqm.shift.sdc``
-     - the block's constraints read in each mode and written back with ``write_sdc``
+     - ``dqm_func.sdc``, ``dqm_shift.sdc``, with the port delays already placed at the registers' mean clock arrival
 
-Each Liberty view is written in a session that holds one corner only, because with several corners loaded every view gets the slow clock-to-output.
-The constraints for ``write_timing_model`` carry no driving cell on the clock pins, because the tool would otherwise count that cell (25 ps on ASAP7) into every arc.
+For flat timing the chip reads ``dqm.v`` and ``dqm_slice.v``, then ``dqm_SS.spef`` at the top and ``dqm_slice_SS.spef`` once for each instance with ``-path u_sliceN``.
 
-For flat timing the chip reads ``dqm.v`` and ``dqm_slice.v``, then ``dqm.spef`` at the top and ``dqm_slice.spef`` once for each instance with ``-path u_sliceN``.
-The SRAMs are the kit's ``fakeram7_2048x39``, ``fakeram_256x64`` and ``fakeregfile_128x64``, whose views are typical only and serve every corner.
-Timing figures that rest on them are estimates.
+The SRAMs are the kit's ``fakeram7_2048x39``, ``fakeram_256x64`` and ``fakeregfile_128x64``.
+They have a LEF and a typical Liberty view, which serves every corner, and no layout, so they are empty cells in the GDS.
+Timing and power figures that rest on them are estimates.
