@@ -93,8 +93,11 @@ The clock network is traced in the routed database from ``clk`` (and ``sched_clk
 A net that drives a clock pin of a register or an SRAM is at the leaf stage, and every other net of the network lies above it.
 At the top, a slice's clock pin ends the trace without making its net a leaf, since the slice's registers lie behind it.
 We sum the routed wire of the nets above the leaf stage by layer.
-Lower-layer wire that lies within 0.5 um of one pin of its own net is pin access, because every cell pin is on M1.
-It is printed on its own line and left out of the share.
+Wire that lies inside the placement box of a cell with a pin on the net is pin access, because every cell pin is on M1.
+It is printed on its own line, by layer, and left out of the share.
+A segment that crosses the box edge counts from the edge on.
+Vias have no length, so a via stack counts only through the wire legs between its vias that lie outside the box.
+``tests/cases/routing_rules_bad_inputs.sh LEVEL DATABASE`` copies a tree net's longest run onto M4 and a signal run onto a reserved track, and fails unless the check fails on each and names the net.
 
 The rule script (``flow/rules.tcl``) reserves every fourth track of the reserved layer (M6 in the slice, M7 at the top), counted from the first track of that layer's grid.
 The check takes the track grid from the database and counts every wire segment and via box of a non-supply net that overlaps the band of a minimum-width wire on a reserved track.
