@@ -53,6 +53,45 @@ if {$level eq "dqm"} {
   puts "route: [llength $leaf_nets] leaf clock nets routed globally as signals"
 }
 
+# TREE NETS ABOVE THE LEAF STAGE
+# The global router holds the tree's nets to the clock layers only where the tree builder gave them
+# its double-spacing rule. Nets above the leaf stage without it, those that drive only clock gates
+# or only buffers, got lower-layer guides away from their pins, 126 um of the slice's 351 um of
+# tree wire off M5 and M6 (run slice-r4). Each such net that spans more than 10 um gets the rule.
+# Given to all 104 such nets of the slice, the rule left 2 gcells of M6 overflow.
+set tree_rule [lindex [$block getNonDefaultRules] 0]
+set ruled 0
+if {$tree_rule ne ""} {
+  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set leaf 0
+    set x_min 1e12
+    set y_min 1e12
+    set x_max -1e12
+    set y_max -1e12
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master getName] ne "dqm_slice" && ![string match ICG* [$master getName]]
+          && ([$iterm isClocked] || [$master isBlock])} {
+        set leaf 1
+      }
+      lassign [$iterm getAvgXY] found x y
+      set x_min [expr {min($x_min, $x)}]
+      set y_min [expr {min($y_min, $y)}]
+      set x_max [expr {max($x_max, $x)}]
+      set y_max [expr {max($y_max, $y)}]
+    }
+    if {!$leaf && $x_max - $x_min + $y_max - $y_min > $reach} {
+      $net setNonDefaultRule $tree_rule
+      incr ruled
+    }
+  }
+}
+puts "route: $ruled tree nets above the leaf stage given the tree's rule"
+
 # GLOBAL ROUTE
 # The clock layers keep their whole capacity, because the tree above the leaf stage may use only
 # them and the reserved tracks and straps already take a share of them. With the platform's 0.25
@@ -70,6 +109,8 @@ global_route \
   -congestion_iterations 20 \
   -congestion_report_file build/$level/5_congestion.rpt \
   -verbose
+
+
 estimate_parasitics -global_routing
 source flow/clock_slack.tcl
 report_clock_slack groute
