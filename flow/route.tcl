@@ -109,8 +109,6 @@ global_route \
   -congestion_iterations 20 \
   -congestion_report_file build/$level/5_congestion.rpt \
   -verbose
-
-
 estimate_parasitics -global_routing
 source flow/clock_slack.tcl
 report_clock_slack groute
