@@ -350,12 +350,25 @@ It knows the flow and the packet of the turned-away cell from its buffer address
 Table hash
 ~~~~~~~~~~
 
-The table index of way ``w`` (0 to 3) is an 8-bit CRC of the key mixed with that way's seed.
+The table index of way ``w`` (0 to 3) is the XOR of one 8-bit row for every key bit that is 1.
+Row ``i`` of way ``w`` is the CRC of key bit ``i`` alone, with each of its bits inverted by one bit of that way's seed.
 The tests need it to build keys that collide.
 
-* ``m = key ^ {seed[6:0], seed[15:0], seed[15:0]}`` (39 bits)
-* ``crc`` starts at 0; for ``i`` from 38 down to 0, ``feedback = crc[7] ^ m[i]``, then ``crc = {crc[6:0], 1'b0} ^ (feedback ? P : 8'h00)``
+* ``C[w][0] = P``, and ``C[w][i+1] = {C[w][i][6:0], 1'b0} ^ (C[w][i][7] ? P : 8'h00)``
 * ``P`` is 8'h07, 8'h1D, 8'h2F and 8'h9B for ways 0 to 3
+* ``R[w][i][b] = C[w][i][b] ^ seed[S[w][i][b]]``, and ``index[w] = ^`` of ``R[w][i]`` over every ``i`` with ``key[i]`` set
+
+The seed bit ``S[w][i][b]`` comes from a 16-bit Galois LFSR that starts at 16'hACE1 and steps as ``state = {1'b0, state[15:1]} ^ (state[0] ? 16'hB400 : 16'h0000)``.
+The rows are filled in the order way 0 to 3, key bit 0 to 38, index bit 0 to 7.
+For each row bit the LFSR steps four times and ``state[3:0]`` names the seed bit.
+If the same row already uses that seed bit, the next higher one (modulo 16) that it does not use is taken, so the eight bits of a row use eight different seed bits.
+
+With every seed at 0 the index is the CRC-8 of the key with polynomial ``P``.
+Under fixed seeds the index is linear in the key, so the keys that share all four indexes with a given key differ from it by the members of a subspace of at least 2\ :sup:`7` key differences.
+Which differences those are depends on the seeds, because each index bit holds products of a key bit and a seed bit.
+New seeds therefore separate keys that shared their four rows before, and a set of 4 + ``STASH_DEPTH`` such keys that filled its way entries and the stash is in general spread over other rows.
+Note that under seeds of 0 the three polynomials of even weight give three index parities that all equal the key's parity, so the subspace then has 2\ :sup:`9` members.
+A row is all zero under one seed in 256 for its way, and that key bit then does not move that way's index.
 
 Throughput
 ~~~~~~~~~~

@@ -54,19 +54,59 @@ def _crc_byte_table(polynomial):
 _CRC_TABLES = [_crc_byte_table(polynomial) for polynomial in HASH_POLYNOMIALS]
 
 
-def seed_mask(seed):
+def _seed_choices():
+    # Seed bit that inverts bit b of row i in each way, from a Galois LFSR
+    # (taps 0xB400, start 0xACE1) stepped four times a draw. A draw that
+    # names a seed bit already in the row moves up to the next unused one.
+    state = 0xACE1
+    choices = []
+    for _ in range(NUM_WAYS):
+        way_choices = []
+        for _ in range(39):
+            used = 0
+            row = []
+            for _ in range(8):
+                for _ in range(4):
+                    state = (state >> 1) ^ (0xB400 if state & 1 else 0)
+                choice = state & 0xF
+                while (used >> choice) & 1:
+                    choice = (choice + 1) & 0xF
+                used |= 1 << choice
+                row.append(choice)
+            way_choices.append(row)
+        choices.append(way_choices)
+    return choices
+
+
+SEED_CHOICES = _seed_choices()
+_seed_masks = {}
+
+
+def seed_key_masks(seed, way):
+    """For each index bit, the key bits whose row bit the seed inverts."""
     seed &= 0xFFFF
-    return ((seed & 0x7F) << 32) | (seed << 16) | seed
+    masks = _seed_masks.get((seed, way))
+    if masks is None:
+        masks = [0] * 8
+        for i, row in enumerate(SEED_CHOICES[way]):
+            for b, choice in enumerate(row):
+                if (seed >> choice) & 1:
+                    masks[b] |= 1 << i
+        _seed_masks[(seed, way)] = masks
+    return masks
 
 
 def table_index(key, seed, way):
-    # Byte-wise CRC over the key padded to 40 bits. The leading zero bit
-    # leaves a zero CRC unchanged, so this equals the bit-serial form.
-    message = (key ^ seed_mask(seed)) & KEY_MASK
+    # The CRC of the key, done byte-wise over the key padded to 40 bits,
+    # then each index bit inverted by the parity of the key bits whose row
+    # bit the seed inverts.
+    key &= KEY_MASK
     table = _CRC_TABLES[way]
     crc = 0
     for shift in (32, 24, 16, 8, 0):
-        crc = table[crc ^ ((message >> shift) & 0xFF)]
+        crc = table[crc ^ ((key >> shift) & 0xFF)]
+    for b, mask in enumerate(seed_key_masks(seed, way)):
+        crc ^= (bin(key & mask).count("1") & 1) << b
     return crc
 
 

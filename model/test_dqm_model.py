@@ -14,13 +14,53 @@ from dqm_model import (APPLIED, CELL, DROP, EMPTY, LOST, OVER, REFUSED, Result,
 # HELPERS
 
 def bit_serial_index(key, seed, way):
-    message = key ^ (((seed & 0x7F) << 32) | ((seed & 0xFFFF) << 16) | (seed & 0xFFFF))
     polynomial = model.HASH_POLYNOMIALS[way]
     crc = 0
     for i in range(38, -1, -1):
-        feedback = ((crc >> 7) ^ (message >> i)) & 1
+        feedback = ((crc >> 7) ^ (key >> i)) & 1
         crc = ((crc << 1) & 0xFF) ^ (polynomial if feedback else 0)
+    for i in range(39):
+        if (key >> i) & 1:
+            for b, choice in enumerate(model.SEED_CHOICES[way][i]):
+                crc ^= ((seed >> choice) & 1) << b
     return crc
+
+
+def index_vector(key, seeds):
+    return sum(model.table_index(key, seeds[way], way) << (8 * way) for way in range(4))
+
+
+def collision_basis(seeds):
+    # Key differences that leave all four indexes alone under these seeds,
+    # found by elimination over GF(2), since a fixed seed makes the hash
+    # linear in the key.
+    pivots = {}
+    basis = []
+    for i in range(39):
+        vector = index_vector(1 << i, seeds)
+        combination = 1 << i
+        while vector:
+            top = vector.bit_length() - 1
+            if top not in pivots:
+                pivots[top] = (vector, combination)
+                break
+            vector ^= pivots[top][0]
+            combination ^= pivots[top][1]
+        if not vector:
+            basis.append(combination)
+    return basis
+
+
+def keys_sharing_rows(base, count, seeds):
+    basis = collision_basis(seeds)
+    keys = []
+    for number in range(count):
+        key = base
+        for b, difference in enumerate(basis):
+            if (number >> b) & 1:
+                key ^= difference
+        keys.append(key)
+    return keys
 
 
 def gf2_multiply(a, b):
@@ -50,7 +90,7 @@ def gf2_gcd(a, b):
 
 def collision_step():
     # Keys that differ by a multiple of every way's generator polynomial
-    # share all four indexes under any seed, because the hash is linear.
+    # share all four indexes under seed 0, where the hash is the CRC.
     common = 1
     for polynomial in model.HASH_POLYNOMIALS:
         generator = 0x100 | polynomial
@@ -97,9 +137,10 @@ def first_cell(notification):
 def test_hash_hand_values():
     assert [model.table_index(1, 0, way) for way in range(4)] == [0x07, 0x1D, 0x2F, 0x9B]
     assert [model.table_index(2, 0, way) for way in range(4)] == [0x0E, 0x3A, 0x5E, 0xAD]
+    assert [model.table_index(1, 0xFFFF, way) for way in range(4)] == [0xF8, 0xE2, 0xD0, 0x64]
     assert model.table_index(0, 0, 2) == 0
-    key = (0x34 << 32) | (0x1234 << 16) | 0x1234
-    assert [model.table_index(key, 0x1234, way) for way in range(4)] == [0, 0, 0, 0]
+    assert model.table_index(0, 0xBEEF, 3) == 0
+    assert all(len(set(row)) == 8 for way in model.SEED_CHOICES for row in way)
 
 
 def test_hash_matches_bit_serial_form():
@@ -113,10 +154,49 @@ def test_hash_matches_bit_serial_form():
 
 def test_collision_keys_share_indexes():
     keys = colliding_keys(0x12_3456_789A, 40)
-    for seed in (0, 0xBEEF):
-        for way in range(4):
-            assert len({model.table_index(key, seed, way) for key in keys}) == 1
+    for way in range(4):
+        assert len({model.table_index(key, 0, way) for key in keys}) == 1
     assert len(set(keys)) == 40
+
+
+def test_hash_not_linear_in_key_and_seed():
+    generator = random.Random(11)
+    broken = 0
+    for _ in range(200):
+        first_key, second_key = generator.getrandbits(39), generator.getrandbits(39)
+        first_seed, second_seed = generator.getrandbits(16), generator.getrandbits(16)
+        way = generator.randrange(4)
+        joint = model.table_index(first_key ^ second_key, first_seed ^ second_seed, way)
+        apart = model.table_index(first_key, first_seed, way) ^ model.table_index(second_key, second_seed, way)
+        broken += joint != apart
+    assert broken > 150
+
+
+def test_seed_changes_which_keys_collide():
+    generator = random.Random(13)
+    for _ in range(20):
+        first = [generator.getrandbits(16) for _ in range(4)]
+        second = [generator.getrandbits(16) for _ in range(4)]
+        keys = keys_sharing_rows(0x5_1234_5678, 40, first)
+        assert len({index_vector(key, first) for key in keys}) == 1
+        assert len({index_vector(key, second) for key in keys}) > 30
+
+
+def test_new_seed_separates_a_full_row_set():
+    seeds = [0x1357, 0x2468, 0x9ABC, 0xDEF0]
+    part = model.Slice()
+    for way, seed in enumerate(seeds):
+        assert part.step(pack_config(way, seed), None)[0] == [Result(APPLIED, 0, 0, 0, 0)]
+    keys = keys_sharing_rows(0x2_0000_0300, 4 + part.stash_depth + 2, seeds)
+    results = [enqueue(part, key, number, 0, 64, 1)[0] for number, key in enumerate(keys)]
+    assert results[-2:] == [[Result(DROP, len(keys) - 2, 64, 1, 0)], [Result(DROP, len(keys) - 1, 64, 1, 0)]]
+    assert results[:-2] == [[]] * (len(keys) - 2)
+    for tag in range(4 + part.stash_depth):
+        assert dequeue(part, tag, 1)[0][0].code == CELL
+    for way in range(4):
+        assert part.step(pack_config(way, seeds[way] ^ 0x0F0F), None)[0] == [Result(APPLIED, 0, 0, 0, 0)]
+    results = [enqueue(part, key, 100 + number, 0, 64, 1)[0] for number, key in enumerate(keys)]
+    assert results == [[]] * len(keys)
 
 
 # NOTIFICATION FORMAT
@@ -491,9 +571,10 @@ def test_seed_write_refused_then_applied():
     results, notification = part.step(pack_config(0, 0x1234), None)
     assert results == [Result(APPLIED, 0, 0, 0, 0)]
     assert notification is None
-    key = (0x34 << 32) | (0x1234 << 16) | 0x1234
+    key = 0x12_3456_789A
+    assert model.table_index(key, 0x1234, 0) != model.table_index(key, 0, 0)
     enqueue(part, key, 2)
-    assert part.ways[0][0] == (key, 0)
+    assert part.ways[0][model.table_index(key, 0x1234, 0)] == (key, 0)
 
 
 def test_seed_write_refused_in_releasing_slot():

@@ -99,7 +99,8 @@ module dqm_table
     logic                     deleted_here;
 
     dqm_hash #(
-      .POLYNOMIAL (HASH_POLY[8*w +: 8])
+      .POLYNOMIAL (HASH_POLY[8*w +: 8]),
+      .WAY        (w)
     ) u_hash (
       .key   (lookup_key),
       .seed  (seeds[w]),

@@ -22,6 +22,7 @@ module dqm_slice_tb;
   localparam int MAX_FLOWS = 1 << 15;
   localparam int MIN_STASH = 8;
   localparam int MAX_STASH = 32;
+  localparam int STASH_DEPTH = 16;
   localparam int CLEAR_CYCLES = 256;
   localparam int WRITE_CREDITS = 4;
 
@@ -221,31 +222,73 @@ module dqm_slice_tb;
   endfunction
 
   // TABLE HASH
-  function automatic logic [7:0] table_index(input logic [38:0] key, input logic [15:0] seed_value, input int way);
-    logic [38:0] mixed;
-    logic [7:0] crc;
+  // Row i of a way is the CRC of key bit i alone, with each of its eight bits inverted by a seed bit that an LFSR picks.
+  logic [7:0] crc_row [4][39];
+  logic [3:0] seed_choice [4][39][8];
+
+  function automatic void build_hash_rows();
     logic [7:0] polynomial;
-    logic feedback;
-    case (way)
-      0: polynomial = 8'h07;
-      1: polynomial = 8'h1D;
-      2: polynomial = 8'h2F;
-      default: polynomial = 8'h9B;
-    endcase
-    mixed = key ^ {seed_value[6:0], seed_value, seed_value};
-    crc = 8'h00;
-    for (int i = 38; i >= 0; i--) begin
-      feedback = crc[7] ^ mixed[i];
-      crc = {crc[6:0], 1'b0} ^ (feedback ? polynomial : 8'h00);
+    logic [7:0] crc;
+    logic [15:0] state;
+    logic [15:0] used;
+    logic [3:0] choice;
+    state = 16'hACE1;
+    for (int w = 0; w < 4; w++) begin
+      case (w)
+        0: polynomial = 8'h07;
+        1: polynomial = 8'h1D;
+        2: polynomial = 8'h2F;
+        default: polynomial = 8'h9B;
+      endcase
+      crc = polynomial;
+      for (int i = 0; i < 39; i++) begin
+        crc_row[w][i] = crc;
+        crc = {crc[6:0], 1'b0} ^ (crc[7] ? polynomial : 8'h00);
+        used = '0;
+        for (int b = 0; b < 8; b++) begin
+          for (int step = 0; step < 4; step++) begin
+            state = {1'b0, state[15:1]} ^ (state[0] ? 16'hB400 : 16'h0000);
+          end
+          choice = state[3:0];
+          while (used[choice]) begin
+            choice++;
+          end
+          used[choice] = 1'b1;
+          seed_choice[w][i][b] = choice;
+        end
+      end
     end
-    return crc;
   endfunction
 
-  // Keys that differ by a combination of these share all four indexes under every seed, because the hash is linear.
+  // The loop bounds are variables, because Verilator unrolls constant loops into every caller and the bench then takes
+  // about 20 minutes to build.
+  int key_bits = 39;
+  int index_bits = 8;
+
+  function automatic logic [7:0] table_index(input logic [38:0] key, input logic [15:0] seed_value, input int way);
+    logic [7:0] index;
+    logic [7:0] row;
+    index = 8'h00;
+    for (int i = 0; i < key_bits; i++) begin
+      if (key[i]) begin
+        row = crc_row[way][i];
+        for (int b = 0; b < index_bits; b++) begin
+          row[b] ^= seed_value[seed_choice[way][i][b]];
+        end
+        index ^= row;
+      end
+    end
+    return index;
+  endfunction
+
+  // Keys that differ by a combination of these share all four indexes under basis_seed, because for a fixed seed the
+  // hash is linear in the key.
+  logic [15:0] basis_seed [4] = '{default: 16'h0000};
   logic [38:0] collision_basis [$];
 
   function automatic logic [31:0] index_vector(input logic [38:0] key);
-    return {table_index(key, 16'h0, 3), table_index(key, 16'h0, 2), table_index(key, 16'h0, 1), table_index(key, 16'h0, 0)};
+    return {table_index(key, basis_seed[3], 3), table_index(key, basis_seed[2], 2), table_index(key, basis_seed[1], 1),
+            table_index(key, basis_seed[0], 0)};
   endfunction
 
   logic [31:0] pivot_vector [32];
@@ -2574,9 +2617,24 @@ module dqm_slice_tb;
     end
   endtask
 
+  task automatic apply_new_seeds();
+    int applied_before;
+    applied_before = count_applied[0];
+    for (int w = 0; w < 4; w++) begin
+      send_config(4'(w), 16'($urandom));
+    end
+    wait_settled("new seeds");
+    if (count_applied[0] - applied_before != 4) begin
+      fail("new seeds on an empty slice were not all applied");
+    end
+  endtask
+
   task automatic test_config();
     logic [38:0] base;
+    logic [38:0] table_keys [$];
     int applied_before;
+    int dropped_before;
+    int family_size;
 
     // seed writes, queues live
     for (int i = 0; i < 8; i++) begin
@@ -2612,15 +2670,69 @@ module dqm_slice_tb;
       fail("seed writes on an empty slice were not all applied");
     end
 
-    // traffic under new seeds
+    // A family that shares all four rows under the applied seeds fills the ways and the stash, and spreads out under
+    // other seeds. With a seed that only moved every index by a constant, the same two keys would be dropped again.
+    basis_seed = table_seed[0];
+    find_collision_basis();
     base = base_key();
-    for (int i = 0; i < 4 + MAX_STASH + 2; i++) begin
-      send(colliding_key(base, i), 3'd2, -1);
+    family_size = 4 + STASH_DEPTH + 2;
+    dropped_before = count_drop[0];
+    for (int i = 0; i < family_size; i++) begin
+      send_single(colliding_key(base, i), 3'd2);
     end
-    wait_settled("colliding keys under the new seed");
-    if (live_count[0] < 4 + MIN_STASH || live_count[0] > 4 + MAX_STASH) begin
-      fail($sformatf("%0d colliding flows placed under the new seed", live_count[0]));
+    wait_sent();
+    wait_settled("colliding keys under the applied seeds");
+    if (live_count[0] != 4 + STASH_DEPTH || count_drop[0] - dropped_before != 2) begin
+      fail($sformatf("%0d colliding flows placed and %0d dropped under the applied seeds, expected %0d and 2", live_count[0],
+                     count_drop[0] - dropped_before, 4 + STASH_DEPTH));
     end
+    drain("colliding keys under the applied seeds");
+    apply_new_seeds();
+    dropped_before = count_drop[0];
+    for (int i = 0; i < family_size; i++) begin
+      send_single(colliding_key(base, i), 3'd2);
+    end
+    wait_sent();
+    wait_settled("the same keys under new seeds");
+    if (live_count[0] != family_size || count_drop[0] != dropped_before) begin
+      fail($sformatf("%0d of %0d keys that collided under the old seeds placed under new ones", live_count[0], family_size));
+    end
+    drain("the same keys under new seeds");
+
+    // A table that overflows its stash under one set of seeds holds every one of its flows after new seeds.
+    basis_seed = table_seed[0];
+    find_collision_basis();
+    base = base_key();
+    table_keys.delete();
+    for (int i = 0; i < 4 + STASH_DEPTH + 8; i++) begin
+      table_keys.push_back(colliding_key(base, i));
+    end
+    while (table_keys.size() < 300) begin
+      table_keys.push_back(random_key());
+    end
+    table_keys.shuffle();
+    dropped_before = count_drop[0];
+    foreach (table_keys[i]) begin
+      send_single(table_keys[i], 3'(i));
+    end
+    wait_sent();
+    wait_settled("a table that overflows its stash");
+    if (count_drop[0] - dropped_before < 8) begin
+      fail($sformatf("only %0d flows dropped from a table that overflows its stash", count_drop[0] - dropped_before));
+    end
+    drain("a table that overflows its stash");
+    apply_new_seeds();
+    dropped_before = count_drop[0];
+    foreach (table_keys[i]) begin
+      send_single(table_keys[i], 3'(i));
+    end
+    wait_sent();
+    wait_settled("the same table under new seeds");
+    if (live_count[0] != table_keys.size() || count_drop[0] != dropped_before) begin
+      fail($sformatf("%0d of %0d flows placed under new seeds", live_count[0], table_keys.size()));
+    end
+    drain("the same table under new seeds");
+
     generate_traffic = 1'b1;
     dequeue_policy = ANY;
     wait_cycles(600);
@@ -3066,6 +3178,7 @@ module dqm_slice_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     start_model();
+    build_hash_rows();
     find_collision_basis();
     @(posedge clk);
     start_up();

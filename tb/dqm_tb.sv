@@ -207,27 +207,67 @@ module dqm_tb;
   endfunction
 
   // TABLE HASH
-  function automatic logic [7:0] table_index(input logic [38:0] key, input logic [15:0] seed_value, input int way);
-    logic [38:0] mixed;
-    logic [7:0] crc;
+  // Row i of a way is the CRC of key bit i alone, with each of its eight bits inverted by a seed bit that an LFSR picks.
+  logic [7:0] crc_row [4][39];
+  logic [3:0] seed_choice [4][39][8];
+
+  function automatic void build_hash_rows();
     logic [7:0] polynomial;
-    logic feedback;
-    case (way)
-      0: polynomial = 8'h07;
-      1: polynomial = 8'h1D;
-      2: polynomial = 8'h2F;
-      default: polynomial = 8'h9B;
-    endcase
-    mixed = key ^ {seed_value[6:0], seed_value, seed_value};
-    crc = 8'h00;
-    for (int i = 38; i >= 0; i--) begin
-      feedback = crc[7] ^ mixed[i];
-      crc = {crc[6:0], 1'b0} ^ (feedback ? polynomial : 8'h00);
+    logic [7:0] crc;
+    logic [15:0] state;
+    logic [15:0] used;
+    logic [3:0] choice;
+    state = 16'hACE1;
+    for (int w = 0; w < 4; w++) begin
+      case (w)
+        0: polynomial = 8'h07;
+        1: polynomial = 8'h1D;
+        2: polynomial = 8'h2F;
+        default: polynomial = 8'h9B;
+      endcase
+      crc = polynomial;
+      for (int i = 0; i < 39; i++) begin
+        crc_row[w][i] = crc;
+        crc = {crc[6:0], 1'b0} ^ (crc[7] ? polynomial : 8'h00);
+        used = '0;
+        for (int b = 0; b < 8; b++) begin
+          for (int step = 0; step < 4; step++) begin
+            state = {1'b0, state[15:1]} ^ (state[0] ? 16'hB400 : 16'h0000);
+          end
+          choice = state[3:0];
+          while (used[choice]) begin
+            choice++;
+          end
+          used[choice] = 1'b1;
+          seed_choice[w][i][b] = choice;
+        end
+      end
     end
-    return crc;
   endfunction
 
-  // Keys that differ by a combination of these share all four indexes under every seed, because the hash is linear.
+  // The loop bounds are variables, because Verilator unrolls constant loops into every caller and the bench then takes
+  // about 20 minutes to build.
+  int key_bits = 39;
+  int index_bits = 8;
+
+  function automatic logic [7:0] table_index(input logic [38:0] key, input logic [15:0] seed_value, input int way);
+    logic [7:0] index;
+    logic [7:0] row;
+    index = 8'h00;
+    for (int i = 0; i < key_bits; i++) begin
+      if (key[i]) begin
+        row = crc_row[way][i];
+        for (int b = 0; b < index_bits; b++) begin
+          row[b] ^= seed_value[seed_choice[way][i][b]];
+        end
+        index ^= row;
+      end
+    end
+    return index;
+  endfunction
+
+  // Keys that differ by a combination of these share all four indexes under seed 0, because for a fixed seed the hash is
+  // linear in the key.
   logic [38:0] collision_basis [$];
 
   function automatic logic [31:0] index_vector(input logic [38:0] key);
@@ -2685,6 +2725,7 @@ module dqm_tb;
     end
     disarm_faults();
     start_model();
+    build_hash_rows();
     find_collision_basis();
     start_up();
     case (test_name)

@@ -91,21 +91,57 @@ module dqm_table_tb #(
     logic [10:0] room_loc;
   } lookup_t;
 
-  function automatic logic [7:0] model_hash(logic [38:0] key, logic [15:0] seed, logic [7:0] polynomial);
-    /*verilator no_inline_task*/
-    logic [38:0] mixed;
+  // Row i of a way is the CRC of key bit i alone, with each of its eight bits inverted by a seed bit that an LFSR picks.
+  logic [7:0] crc_row [4][39];
+  logic [3:0] seed_choice [4][39][8];
+
+  function automatic void build_hash_rows();
+    logic [7:0]  polynomial;
     logic [7:0]  crc;
-    logic        feedback;
-    mixed = key ^ {seed[6:0], seed, seed};
-    crc = 8'h00;
-    for (int i = 38; i >= 0; i--) begin
-      feedback = crc[7] ^ mixed[i];
-      crc = {crc[6:0], 1'b0};
-      if (feedback) begin
-        crc = crc ^ polynomial;
+    logic [15:0] state;
+    logic [15:0] used;
+    logic [3:0]  choice;
+    state = 16'hACE1;
+    for (int w = 0; w < 4; w++) begin
+      polynomial = POLYNOMIALS[8*w +: 8];
+      crc = polynomial;
+      for (int i = 0; i < 39; i++) begin
+        crc_row[w][i] = crc;
+        crc = {crc[6:0], 1'b0} ^ (crc[7] ? polynomial : 8'h00);
+        used = '0;
+        for (int b = 0; b < 8; b++) begin
+          for (int step = 0; step < 4; step++) begin
+            state = {1'b0, state[15:1]} ^ (state[0] ? 16'hB400 : 16'h0000);
+          end
+          choice = state[3:0];
+          while (used[choice]) begin
+            choice++;
+          end
+          used[choice] = 1'b1;
+          seed_choice[w][i][b] = choice;
+        end
       end
     end
-    return crc;
+  endfunction
+
+  // The loop bounds are variables, because Verilator unrolls constant loops into every caller.
+  int key_bits = 39;
+  int index_bits = 8;
+
+  function automatic logic [7:0] model_hash(logic [38:0] key, logic [15:0] seed, int way);
+    logic [7:0] index;
+    logic [7:0] row;
+    index = 8'h00;
+    for (int i = 0; i < key_bits; i++) begin
+      if (key[i]) begin
+        row = crc_row[way][i];
+        for (int b = 0; b < index_bits; b++) begin
+          row[b] ^= seed[seed_choice[way][i][b]];
+        end
+        index ^= row;
+      end
+    end
+    return index;
   endfunction
 
   class table_model;
@@ -132,7 +168,7 @@ module dqm_table_tb #(
       int         row [4];
       result = '0;
       for (int w = 0; w < 4; w++) begin
-        row[w] = w * 256 + int'(model_hash(key, seed[w], POLYNOMIALS[8*w +: 8]));
+        row[w] = w * 256 + int'(model_hash(key, seed[w], w));
       end
       for (int s = STASH_DEPTH - 1; s >= 0; s--) begin
         if (stash_valid[s] && stash_key[s] == key) begin
@@ -250,11 +286,13 @@ module dqm_table_tb #(
     $finish;
   endfunction
 
-  // Null space of the seedless hash over GF(2), so that keys differing by a kernel vector share all four indexes
+  // Null space of the hash under the present seeds over GF(2), so that keys differing by a kernel vector share all four
+  // indexes. A fixed seed makes the hash linear in the key.
   function automatic void find_kernel();
     logic [31:0] pivot_vector [32];
     logic [38:0] pivot_combo [32];
     bit          pivot_used [32];
+    kernel_count = 0;
     for (int b = 0; b < 32; b++) begin
       pivot_used[b] = 1'b0;
     end
@@ -264,7 +302,7 @@ module dqm_table_tb #(
       bit          placed;
       combo = 39'd1 << i;
       for (int w = 0; w < 4; w++) begin
-        vector[8*w +: 8] = model_hash(combo, 16'h0000, POLYNOMIALS[8*w +: 8]);
+        vector[8*w +: 8] = model_hash(combo, seeds[w], w);
       end
       placed = 1'b0;
       for (int b = 31; b >= 0 && !placed; b--) begin
@@ -543,6 +581,7 @@ module dqm_table_tb #(
       seeds[w] = 16'($urandom);
       model.seed[w] = seeds[w];
     end
+    find_kernel();
     model.clear();
     live_count = 0;
     pending_valid = 1'b0;
@@ -590,6 +629,7 @@ module dqm_table_tb #(
     void'($urandom(seed));
 
     // Colliding key sets
+    build_hash_rows();
     find_kernel();
     collide_base[0] = random_key();
     collide_base[1] = random_key();
@@ -598,7 +638,7 @@ module dqm_table_tb #(
     end
     for (int m = 1; m < 128; m++) begin
       for (int w = 0; w < 4; w++) begin
-        if (model_hash(collide_key(0, m), 16'h1234, POLYNOMIALS[8*w +: 8]) != model_hash(collide_key(0, 0), 16'h1234, POLYNOMIALS[8*w +: 8])) begin
+        if (model_hash(collide_key(0, m), seeds[w], w) != model_hash(collide_key(0, 0), seeds[w], w)) begin
           fail("colliding keys do not collide");
         end
       end
