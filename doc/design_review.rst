@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work began by reviewers who had no part in it and were given only the requirements and the plan.
 Each finding below comes with a case worked through the plan that shows the fault.
 Rows 1 to 13 are the findings of the design review of the architecture, and the plan was fixed as shown.
-Rows 14 to 16 are faults found since, by the stash study and by the scan count of the plan.
+Rows 14 to 23 are faults found since, by the stash study, the scan count of the plan, the Murphi models and a second review of the plan.
+Rows 24 on review the changes made after the first full pass (the seeded hash rows, SRAM clock gating, the wake-up registers and a stash of 32 entries), worked through the plan, the specification and the RTL as committed.
 
 The last column names the test or run that checks each case.
 Results are kept with the runs, not here.
@@ -92,8 +93,8 @@ Where no test or run exists yet, the row says "not yet covered".
    * - 15
      - Keys that differ by a multiple of the least common multiple of the four hash polynomials share all four table rows under every seed. Three of the four polynomials share the factor x+1, so that multiple has degree 30 and every key has 511 partners. 4 + ``STASH_DEPTH`` chosen keys fill their way entries and the whole stash, and every new flow whose four entries are taken is then dropped while tags are free. In the reference model, 20 such flows held live raised first-cell drops under turnover from 0.04% to 1.9% at 448 live flows, and from 1.4% to 4.1% at 512 (one run of 20,000 arrivals for each point).
      - serious
-     - None yet. The hash is fixed by the interface specification and is linear in the key and the seed, so no seed can separate such keys. A fix needs a hash in which the seed enters non-linearly, which changes the specification and needs a review of its own. Until then it is written down as a limit of the design.
-     - ``dqm_slice_tb +test=table`` and ``+test=config`` (4 + ``STASH_DEPTH`` colliding keys placed and the rest dropped, also under new seeds), and the reference model's self-test ``test_collision_keys_share_indexes``
+     - The hash was changed after the first full pass (commit 87e6785). Each way's row for a key bit is the CRC row with its bits inverted by seed bits, so the index holds products of key and seed bits and a new seed changes which keys collide. Under seeds of 0 the families of this row remain (row 24).
+     - ``dqm_slice_tb +test=config`` (4 + ``STASH_DEPTH`` + 2 keys that share all four rows drop two under the applied seeds and are all placed under new seeds, and 300 flows that overflow the stash under one set of seeds all fit under another; both checks failed on the old hash), ``+test=table``, and the reference model's self-tests ``test_seed_changes_which_keys_collide`` and ``test_new_seed_separates_a_full_row_set``
    * - 16
      - All scheduler-clock flops go into chain 39, the only chain of that domain. The lane and reset-control RTL holds 683 of them (169 a lane and 7 in the reset control), against the plan's limit of about 500 a chain.
      - minor
@@ -112,8 +113,8 @@ Where no test or run exists yet, the row says "not yet covered".
    * - 19
      - The polynomials of ways 0, 2 and 3 have even weight, so those three index parities equal the key's parity, and a seed only XORs a constant into each index. Every collision is the same under every seed, so a new seed cannot be seen at the pins.
      - minor
-     - Part of row 15. The benches check ``APPLIED`` and ``REFUSED`` and correct traffic after a seed write, not the seed's effect.
-     - ``dqm_slice_tb +test=config``
+     - Part of row 15 and fixed with it. The three parities now depend on the seeds, except under seeds of 0.
+     - ``dqm_slice_tb +test=config`` (keys that collided are all placed under new seeds) and the reference model's self-test ``test_hash_not_linear_in_key_and_seed``
    * - 20
      - From a second review of the plan. Slices 1 to 3 drain long queues held in bank 0, so bank 0 reads in every cycle and takes no write. In slice 0 the write of A's entry (B behind A) waits at the top, slice 0 dequeues A from its context, and the buffer block gives A to slice 1, where C joins behind it. If bank 0's write rotation then serves slice 1 first, the entry ends up holding B, and slice 1's queue runs on into slice 0's buffers. This is the fault of row 17, reached from the top's ports.
      - serious
@@ -134,3 +135,8 @@ Where no test or run exists yet, the row says "not yet covered".
      - serious
      - Open. A ``LOST`` could wait until the slice holds no link write at all, but under steady contention that may hold it back for long, and the rule needs its own model run. Until it is fixed, a buffer recovered for a ``LOST`` under bank contention can have its entry overwritten late.
      - not yet covered (a top run with a broken queue under bank contention, after ``+test=reuse``)
+   * - 24
+     - The seeds reset to 0, and under seeds of 0 the new hash equals the old CRC. Until the seeds are written, every key still has the 511 partners of row 15, where almost any other seeds leave 127, and 4 + ``STASH_DEPTH`` keys of one family fill their entries and the stash after every core reset. Worked with the reference model's hash: 36 keys that share all four rows under seeds of 0 take 36 different row sets under random seeds and are all placed in ways. Of 3,000 random seed sets, 2,973 left families of 128 keys and 27 left families of 256.
+     - minor
+     - None in the hash. The integration notes must say that the chip writes random seeds to every slice after each core reset and before the first descriptor, because a seed is applied only while the slice holds no queue. Fixed seeds give families that anyone can compute.
+     - The separation is covered as in row 15. The seed write after reset is a duty of the chip and is not yet in the integration notes.
