@@ -140,3 +140,13 @@ Where no test or run exists yet, the row says "not yet covered".
      - minor
      - None in the hash. The integration notes must say that the chip writes random seeds to every slice after each core reset and before the first descriptor, because a seed is applied only while the slice holds no queue. Fixed seeds give families that anyone can compute.
      - The separation is covered as in row 15. The seed write after reset is a duty of the chip and is not yet in the integration notes.
+   * - 25
+     - The plan takes every top gate's enable from registers, the link crossbar's included, but the leaf gates that synthesis infers in the crossbar take their registers' load enable. The entries of each slice's write and read queue at the top load on a push that the bank arbiter decides from the slices' link requests in the same cycle. In run top-r3 those gates are clocked at about 435 ps, and 24 of them miss setup at SS, by up to 90.6 ps (``_23757_``, from ``u_slice0/lnk_rd_addr[2]`` at 1,053 ps, through the arbiter, to the gate at 1,555 ps). The wake-up registers change none of them. Commit 13f44ec keeps the write queue entries on enable muxes, which removes 16 of the 24, but the 8 gates on the read queue entries (``u_read_queue.entry``, 15 flops each, worst -66.8 ps) have the same enable.
+     - serious
+     - Keep the read queue entries on enable muxes as well.
+     - Gating checks at SS in the top's next sign-off run. Not yet covered.
+   * - 26
+     - With ``STASH_DEPTH`` at 32 each stash entry adds 52 flops (valid, key, tag and class), and a generic Yosys synthesis of the slice RTL counts 4,569 flops against 3,737 at 16. The slice has eight chains, fixed by its scan pins, so each would hold about 570 flops. The plan allows about 500, and the floorplan and scan check in CI fails a chain over 500. At 16 the chains hold 462 to 465 flops (run slice-r4).
+     - minor
+     - None in the RTL. Either the plan and the check allow about 600 flops in a slice chain, with the reason (a longer chain costs shift time only, 5.7 us a load at 100 MHz), or the slice gets more scan pins, which changes the top's chains.
+     - ``scripts/check_floorplan.py`` in CI on the first slice placed at depth 32. Not yet run.
