@@ -243,14 +243,20 @@ Clock gates
    * - crossbar and link banks
      - ``clk``
      - crossbar reset, any ``lnk_wr_valid`` or ``lnk_rd_valid``, a queued request, an acknowledge or return due, a corrected error to count
-   * - write half of each lane
-     - ``sched_clk`` (commands), ``clk`` (notifications)
+   * - write half of each command lane
+     - ``sched_clk``
+     - its reset, or a wake-up register set by a word offered at ``sch_cmdN_valid``
+   * - write half of each notification lane
+     - ``clk``
      - its reset, or a word offered
    * - read half of each lane
      - ``clk`` (commands), ``sched_clk`` (notifications)
      - its reset, a word waiting, or the read register full
 
-The pointer synchronisers, the reset synchronisers and the registered resets run on the free clocks.
+Every enable comes from registers, the registered resets included.
+The command lanes take ``sch_cmdN_valid`` from a pin, so that pin sets a wake-up register on the free-running ``sched_clk``, which opens the gate in the next cycle.
+``sch_cmdN_ready`` stays low until then, so an idle lane takes its first command one ``sched_clk`` cycle later than a running one.
+The pointer synchronisers, the reset synchronisers, the registered resets and the wake-up registers run on the free clocks.
 ``test_mode`` holds every gate open.
 The top's own scan pins (bits 39:32) are tied off in the RTL and the flow stitches its chains.
 

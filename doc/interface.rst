@@ -64,6 +64,8 @@ The sender must hold ``descN_valid`` and ``descN_data`` until the transfer.
 ``descN_ready`` can be high in at most one cycle of every three, because a slice takes at most one descriptor a cell slot.
 It is low while the core reset is asserted, while the tables are being cleared after it, while the scheduler side is in reset, and until the state walk after a scheduler reset has ended.
 It is also low while the slice's notification lane is full, and while four of the slice's link writes are unacknowledged.
+A slice with nothing in flight stops its clock, and its ready outputs are then low.
+A descriptor offered to such a slice is taken two cycles later, and a dequeue command three cycles later.
 
 .. list-table:: Descriptor format
    :header-rows: 1
@@ -232,6 +234,7 @@ Scheduler ports (north edge)
      - the core side is out of reset, its tables are cleared, and any state walk has ended
 
 ``sch_cmdN_ready`` is low while either reset is asserted and until the lane has been resynchronised after it.
+It is also low in the first cycle of ``sch_cmdN_valid`` after a cycle without it, while the lane's clock gate opens.
 Commands wait in the lane while the slice is busy; the lane holds at least eight.
 The slice takes at most one command a cell slot.
 

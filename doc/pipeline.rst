@@ -317,7 +317,12 @@ Clock gating
 ------------
 
 The whole slice, including the phase register, runs on the output of its root gate.
-The gate is enabled by the reset, the clears, any unit with work in flight, a due walk, a descriptor or command at the pins, a change of ``sched_ready``, and for three cycles after the last activity, which covers the free pool's search.
+The gate is enabled by the reset, the clears, any unit with work in flight, a due walk, and for three cycles after the last activity, which covers the free pool's search.
 Link returns and acknowledgements only come while a read or write is out, which keeps the gate open, so they are left out of the enable.
 The gate can close only in phase 2, so an idle slice parks there with both ready outputs low.
-A descriptor or command that arrives opens the gate at once, and the slot goes on from phase 0.
+
+The root gate is clocked about 400 ps ahead of the registers behind it, so its enable is taken from registers alone.
+A descriptor or command at the pins and a change of ``sched_ready`` set a wake-up register (``wake``) on the free-running clock, and that register holds the gate open in the next cycle.
+A request at a parked slice therefore opens the gate one cycle after it arrives, and the slot goes on from phase 0.
+The descriptor is taken two cycles after it arrives and a command three cycles after, while the latency from acceptance is unchanged.
+The reset enters the enable directly, because it is a register at the top with no logic on its way (250 ps of input budget), and every register must see the first edge of a two-cycle reset.

@@ -286,7 +286,8 @@ Gating has two levels.
 * Leaf gates (``ICGx1_ASAP7_75t_R``) inserted at synthesis for every register group of four bits or more that has an enable.
 
 Every gate's enable includes the synchronous reset and the table clear, so that every register sees its reset.
-Only the slot phase counters of the slices, the reset control, the synchronisers and the tree above the root gates run while the block is idle.
+A root gate is clocked well ahead of the registers behind it, so its enable comes from registers, and a request at the pins opens it through a wake-up register on the free-running clock.
+Only the slot phase counters of the slices, the wake-up registers, the reset control, the synchronisers and the tree above the root gates run while the block is idle.
 That tree is short, and it is what the idle limit mostly counts.
 The idle figure is taken on the idle window at the end of the top bench's workload run and compared with its load window.
 

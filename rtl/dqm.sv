@@ -354,7 +354,7 @@ module dqm
     assign command_write_valid = sch_cmd_valid[slice] & command_port_open;
     assign sch_cmd_ready[slice] = command_write_ready & command_port_open;
 
-    dqm_async_fifo #(.WIDTH(CMD_W)) u_command_fifo (
+    dqm_async_fifo #(.WIDTH(CMD_W), .WRITE_WAKE(1'b1)) u_command_fifo (
       .test_mode(test_mode),
       .write_clk(sched_clk),
       .write_reset_n(sched_lane_reset_n),

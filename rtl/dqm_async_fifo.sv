@@ -1,7 +1,8 @@
 // Dual-clock FIFO with Gray-coded pointers and a registered read port.
 module dqm_async_fifo #(
   parameter int WIDTH = 8,
-  parameter int INDEX_W = 3
+  parameter int INDEX_W = 3,
+  parameter bit WRITE_WAKE = 1'b0  // write_valid comes from a pin
 ) (
   input  logic test_mode,
 
@@ -22,6 +23,7 @@ module dqm_async_fifo #(
   localparam int POINTER_W = INDEX_W + 1;
 
   logic write_clock_enable;
+  logic write_awake;
   logic write_gated_clk;
   logic write_push;
   logic [POINTER_W-1:0] write_binary;
@@ -40,7 +42,19 @@ module dqm_async_fifo #(
   logic [POINTER_W-1:0] write_gray_synced;
 
   // WRITE HALF
-  assign write_clock_enable = !write_reset_n | write_valid;
+  // A write_valid from a pin opens the gate through a flop on the free-running clock, because the gate is clocked
+  // well ahead of the registers it feeds. write_ready stays low until that flop is set, so a parked lane takes its
+  // first word one cycle later.
+  if (WRITE_WAKE) begin : g_wake
+    always_ff @(posedge write_clk) begin
+      write_awake <= write_valid;
+    end
+
+    assign write_clock_enable = !write_reset_n | write_awake;
+  end else begin : g_direct
+    assign write_awake = 1'b1;
+    assign write_clock_enable = !write_reset_n | write_valid;
+  end
 
   dqm_clock_gate u_write_clock_gate (
     .clk(write_clk),
@@ -57,7 +71,8 @@ module dqm_async_fifo #(
   );
 
   // FULL
-  assign write_ready = write_gray != {~read_gray_synced[POINTER_W-1:POINTER_W-2], read_gray_synced[POINTER_W-3:0]};
+  assign write_ready = write_awake
+                     & (write_gray != {~read_gray_synced[POINTER_W-1:POINTER_W-2], read_gray_synced[POINTER_W-3:0]});
   assign write_push = write_valid & write_ready;
   assign write_binary_next = write_binary + 1'b1;
 

@@ -55,6 +55,7 @@ module dqm_slice
   logic                                 gate_enable;
   logic [2:0]                           slot_cycle;        // one-hot cycle of the three-cycle slot
   logic [1:0]                           linger;
+  logic                                 wake;              // on the free-running clock
 
   // ADMISSION
   logic                                 desc_open;
@@ -215,7 +216,7 @@ module dqm_slice
   // The enable holds the reset, the clears, every unit with work in flight and every request at the pins. The
   // linger keeps the clock for three more cycles, for the one-cycle pulses and the free pool search that follow.
   // Link returns and acknowledgements only come while a read or write is out, which keeps the gate open, so they
-  // are left out of the enable and stay off the pins' short paths.
+  // are left out of the enable.
   assign quiet = !enqueue_busy && !dequeue_busy && !context_busy && !chase_busy;
   assign activity = !quiet || link_write_busy || notify_busy || walk_busy || deq_valid || !all_clear;
 
@@ -229,8 +230,16 @@ module dqm_slice
     end
   end
 
-  assign gate_enable = !rst_n || !slot_cycle[2] || activity || (linger != 2'd0) || desc_valid || cmd_valid
-                     || sched_change;
+  // WAKE-UP
+  // Requests reach the gate only through this flop on the ungated clock, because the gate is clocked well ahead
+  // of the registers it feeds. A parked slice therefore opens one cycle after a request. Its ready outputs are
+  // low while parked, so no transfer is taken before the gated logic runs. The reset is a register at the top
+  // and enters the enable directly, so that every register still sees the first edge of a two-cycle reset.
+  always_ff @(posedge clk) begin
+    wake <= desc_valid || cmd_valid || sched_change;
+  end
+
+  assign gate_enable = !rst_n || wake || !slot_cycle[2] || activity || (linger != 2'd0);
 
   dqm_clock_gate u_root_gate (
     .clk         (clk),
