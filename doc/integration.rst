@@ -15,6 +15,7 @@ These changes have landed since and are not yet in any recorded top run:
 * The top's power grid has denser M7 over the slices and 2 um M8 and M9 straps.
 * The top reads slice views written from the slice's ECO database (run slice-e3).
 * The slice's link return data and error have an early bound of 120 ps.
+* The slice's root clock gate and the command lanes' write gates open from wake-up registers, not from the pins.
 
 Figures that rest on the kit's SRAM views, which are abstract and typical only, are estimates and are marked so.
 
@@ -212,7 +213,7 @@ Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driving the pin and outputs with a
      - met
 
 The ``desc*_valid`` miss is the setup time of each slice's root clock gate enable, which is clocked about 400 ps before the slice's registers.
-A wake-up register that opens that gate is planned, and has not landed in the RTL yet.
+The RTL now opens that gate from a wake-up register instead of the pin (commit 051307d), and no top run has been made with it yet.
 In shift mode every port gets 30% of the 10 ns period each way (3 ns), against the clock of its own chain, with both resets held inactive.
 Hold at the ports is met in both modes.
 
@@ -431,6 +432,10 @@ Design review row 23 is open.
 A ``LOST`` result does not yet wait for the acknowledgement of its buffer's link write, so a buffer recovered under bank contention can still have its link entry overwritten late by its old queue.
 
 The receiver that builds frames from the ``CELL`` results gives up a flow's frame in progress at a ``LOST`` of that flow's queue, and at a ``DROP`` or ``OVER`` of a cell that does not start a packet (*Interface of the dynamic queue manager*, section *Packets*).
+
+The descriptor ports and the command lanes hand over a word when valid and ready are high together, so the sender must hold a word until it is taken.
+A slice with nothing in flight stops its clock and holds its ready outputs low, and it takes a descriptor two cycles after it is offered.
+An idle command lane holds ``sch_cmdN_ready`` low for the first cycle of ``sch_cmdN_valid`` while its clock gate opens.
 
 The scheduler must keep these rules.
 
