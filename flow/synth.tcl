@@ -44,11 +44,11 @@ dfflegalize -cell {$_DFF_P_} x -cell {$_DFFE_PP_} x -cell {$_SDFF_P??_} x -cell 
 opt_merge
 opt_clean
 
-# The link write queues' entries load on a push decided from the slices' requests in the same
-# cycle, and a gate on that enable missed its setup by up to 91 ps at SS, since a gate's clock
-# arrives ahead of its registers' and it needs 77 ps of setup (run top-r3). Those entries keep an
-# enable mux.
-dffunmap -ce-only w:*u_write_queue.entry* {%ci1:+[Q]}
+# The link queues' entries load on a push decided from the slices' requests in the same cycle,
+# and a gate on that enable missed its setup by up to 91 ps at SS, since a gate's clock arrives
+# ahead of its registers' and it needs 77 ps of setup (run top-r3). Those entries keep an enable
+# mux.
+dffunmap -ce-only w:*u_write_queue.entry* w:*u_read_queue.entry* %u {%ci1:+[Q]}
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 
 # REGISTER NAMES

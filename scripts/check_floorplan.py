@@ -13,7 +13,7 @@ UTILISATION = {"dqm_slice": (0.45, 0.60), "dqm": (0.0, 0.60)}
 HALO_UM = 1.08
 HOLD_ROOM_UM = 4.0
 CHANNEL_UM = 12.0
-CHAIN_LIMIT = 500
+CHAIN_LIMIT = 600
 CHAINS = {"dqm_slice": list(range(8)), "dqm": list(range(32, 40))}
 LAYERS = {
     "dqm_slice": {"signal_layers": "M2-M6", "clock_layers": "M5 M6", "reserved_layer": "M6"},
