@@ -3,7 +3,7 @@ module dqm_slice
   import dqm_pkg::*;
   import dqm_context_pkg::*;
 #(
-  parameter int STASH_DEPTH = 16
+  parameter int STASH_DEPTH = 32
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

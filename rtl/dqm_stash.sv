@@ -2,7 +2,7 @@
 module dqm_stash
   import dqm_pkg::*;
 #(
-  parameter int STASH_DEPTH = 16
+  parameter int STASH_DEPTH = 32
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

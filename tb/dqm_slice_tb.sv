@@ -22,7 +22,7 @@ module dqm_slice_tb;
   localparam int MAX_FLOWS = 1 << 15;
   localparam int MIN_STASH = 8;
   localparam int MAX_STASH = 32;
-  localparam int STASH_DEPTH = 16;
+  localparam int STASH_DEPTH = 32;
   localparam int CLEAR_CYCLES = 256;
   localparam int WRITE_CREDITS = 4;
 
@@ -2099,6 +2099,29 @@ module dqm_slice_tb;
   endfunction
 
   // TESTS
+  task automatic release_against_new_cell(input logic [38:0] key, input logic [2:0] class_value);
+    int f;
+    int tag;
+    int gen;
+    for (int offset = 0; offset < 8; offset++) begin
+      f = find_flow(0, key);
+      if (!flow_live[f]) begin
+        send(key, class_value, -1);
+        wait_settled("one-cell queue");
+      end
+      while (flow_count[f] > 1) begin
+        force_command(flow_tag[f], flow_gen[f], 1'b0);
+        wait_settled("trim");
+      end
+      tag = flow_tag[f];
+      gen = flow_gen[f];
+      force_command(tag, gen, 1'b0);
+      wait_cycles(offset);
+      send(key, class_value, -1);
+      wait_settled("release against a new cell");
+    end
+  endtask
+
   task automatic test_hazards();
     logic [38:0] backlog;
     logic [38:0] single;
@@ -2152,23 +2175,12 @@ module dqm_slice_tb;
     dequeue_policy = HOLD;
 
     // release against a new cell
-    for (int offset = 0; offset < 8; offset++) begin
-      f = find_flow(0, single);
-      if (!flow_live[f]) begin
-        send(single, key_class(single), -1);
-        wait_settled("one-cell queue");
-      end
-      while (flow_count[f] > 1) begin
-        force_command(flow_tag[f], flow_gen[f], 1'b0);
-        wait_settled("trim");
-      end
-      tag = flow_tag[f];
-      gen = flow_gen[f];
-      force_command(tag, gen, 1'b0);
-      wait_cycles(offset);
-      send(single, key_class(single), -1);
-      wait_settled("release against a new cell");
-    end
+    release_against_new_cell(single, key_class(single));
+
+    // The keys placed fifth and seventh above sit in stash slots 0 and 2, where a wrong slot number in the lookup
+    // result would keep a deleted entry.
+    release_against_new_cell(colliding_key(base, 4), key_class(base));
+    release_against_new_cell(colliding_key(base, 6), key_class(base));
 
     // stale commands
     send_burst(backlog, 4, -1);
@@ -2295,8 +2307,8 @@ module dqm_slice_tb;
     wait_settled("colliding flows");
     placed = live_count[0];
     $display("colliding flows placed: %0d of %0d", placed, 4 + MAX_STASH + 4);
-    if (placed < 4 + MIN_STASH || placed > 4 + MAX_STASH) begin
-      fail($sformatf("%0d colliding flows placed, four ways and a stash of %0d to %0d expected", placed, MIN_STASH, MAX_STASH));
+    if (placed != 4 + STASH_DEPTH) begin
+      fail($sformatf("%0d colliding flows placed, four ways and a stash of %0d expected", placed, STASH_DEPTH));
     end
     if (count_drop[0] - dropped_before != 4 + MAX_STASH + 4 - placed) begin
       fail("colliding flows: placed and dropped do not add up");
@@ -2340,10 +2352,12 @@ module dqm_slice_tb;
     wait_settled("hits on refilled entries");
     drain("colliding flows");
 
-    // Filler flows hold the low tags, so that stash entries carry high tag numbers. Family cells are of class 3,
-    // limited to two cells, so that a stash entry that keeps the wrong class lets a third cell in.
+    // Filler flows hold the low tags, so that stash entries carry high tag numbers. Family cells are of class 3 or 5,
+    // limited to two cells, while classes 1 and 7 keep no limit. A stash entry that keeps a wrong class bit then lets a
+    // third cell in.
     add_fillers(base, 150);
     send_config(4'd11, 16'd2);
+    send_config(4'd13, 16'd2);
     wait_settled("filler flows");
 
     // Every family of keys that share all four indexes must place the same number of flows, so a
@@ -2426,6 +2440,8 @@ module dqm_slice_tb;
     int number;
     int start_count;
     int members [$];
+    logic [2:0] family_class;
+    family_class = family[0] ? 3'd5 : 3'd3;
     vectors = collision_basis;
     for (int k = 0; k < 3 && split == 0; k++) begin
       bit_index = 3 * family + k;
@@ -2456,7 +2472,7 @@ module dqm_slice_tb;
         end
       end
       if (key[38:32] != 7'h7F) begin
-        send_single(key, 3'd3);
+        send_single(key, family_class);
         members.push_back(number);
         sent++;
       end
@@ -2471,7 +2487,7 @@ module dqm_slice_tb;
             key ^= vectors[b];
           end
         end
-        send_single(key, 3'd3);
+        send_single(key, family_class);
       end
       wait_settled("hits on a colliding family");
     end

@@ -1,6 +1,6 @@
 // Unit bench of the flow table and the tag free pool against their own models.
 module dqm_table_tb #(
-  parameter int STASH_DEPTH = 16
+  parameter int STASH_DEPTH = 32
 );
 
   localparam int TIMEOUT_CYCLES = 40000;
