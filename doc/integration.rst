@@ -16,6 +16,7 @@ These changes have landed since and are not yet in any recorded top run:
 * The top reads slice views written from the slice's ECO database (run slice-e3).
 * The slice's link return data and error have an early bound of 120 ps.
 * The slice's root clock gate and the command lanes' write gates open from wake-up registers, not from the pins.
+* ``STASH_DEPTH`` is 32, where those runs had 16.
 
 Figures that rest on the kit's SRAM views, which are abstract and typical only, are estimates and are marked so.
 
@@ -357,6 +358,8 @@ The reset synchronisers are not in any chain, and chains hold unreset flops, so 
      - 338 and 337
 
 The longest chain sets the shift time, 4.65 us a load at 100 MHz.
+These lengths are at a ``STASH_DEPTH`` of 16.
+At 32 a generic synthesis puts about 570 flops in each slice chain (*Design review*, row 26), which makes a load about 5.7 us.
 The project's scan shift simulation passes on every chain of the routed databases of both levels (run top-r2).
 
 .. list-table:: Scan controls
