@@ -143,10 +143,25 @@ Where no test or run exists yet, the row says "not yet covered".
    * - 25
      - The plan takes every top gate's enable from registers, the link crossbar's included, but the leaf gates that synthesis infers in the crossbar take their registers' load enable. The entries of each slice's write and read queue at the top load on a push that the bank arbiter decides from the slices' link requests in the same cycle. In run top-r3 those gates are clocked at about 435 ps, and 24 of them miss setup at SS, by up to 90.6 ps (``_23757_``, from ``u_slice0/lnk_rd_addr[2]`` at 1,053 ps, through the arbiter, to the gate at 1,555 ps). The wake-up registers change none of them. Commit 13f44ec keeps the write queue entries on enable muxes, which removes 16 of the 24, but the 8 gates on the read queue entries (``u_read_queue.entry``, 15 flops each, worst -66.8 ps) have the same enable.
      - serious
-     - Keep the read queue entries on enable muxes as well.
+     - Commits 13f44ec and 4ffe765 keep both queues' entries on enable muxes, and a trial synthesis of the top then infers 98 gates where it inferred 122.
      - Gating checks at SS in the top's next sign-off run. Not yet covered.
    * - 26
      - With ``STASH_DEPTH`` at 32 each stash entry adds 52 flops (valid, key, tag and class), and a generic Yosys synthesis of the slice RTL counts 4,569 flops against 3,737 at 16. The slice has eight chains, fixed by its scan pins, so each would hold about 570 flops. The plan allows about 500, and the floorplan and scan check in CI fails a chain over 500. At 16 the chains hold 462 to 465 flops (run slice-r4).
      - minor
-     - None in the RTL. Either the plan and the check allow about 600 flops in a slice chain, with the reason (a longer chain costs shift time only, 5.7 us a load at 100 MHz), or the slice gets more scan pins, which changes the top's chains.
+     - None in the RTL. Commit 4ffe765 lets the check allow 600 flops a chain, because a longer chain costs shift time only (5.7 us a load at 100 MHz). The plan's scan section still gives about 500.
      - ``scripts/check_floorplan.py`` in CI on the first slice placed at depth 32. Not yet run.
+   * - 27
+     - The seeded rows cost area that the outline did not count. Each index bit is now an XOR of 39 terms, each the AND of a key bit and a row bit that a seed register can invert, so every way has 312 such terms whatever the polynomial. The slice synthesizes to 26,458 cells at depth 32 against 24,380 with the CRC (commit 03f6639), 2,078 cells or 8.5% more. The outline goal of 13,380 um² was set with the CRC, when a 32-entry stash put the standard cells near 51% of the free area, so the same outline now holds them about four points higher, against the requirements' 52%.
+     - minor
+     - None in the RTL, since a cheaper hash would give up seed bits. The plan's outline derivation must count the hash, and the slice's utilisation at placement decides whether the outline goal still holds.
+     - Utilisation at placement (``scripts/check_floorplan.py``) on the first slice placed with the seeded rows. Not yet run.
+   * - 28
+     - A parked slice woken by a descriptor and a command in one cycle. The wake-up register opens the gate one cycle later, and the slot goes on from its first cycle, so the descriptor is taken two cycles after it is offered (one before the change) and the command three cycles after (two before). Nothing is lost or taken twice, because a parked slice holds both ready outputs low, and the latency from acceptance is unchanged. The requirements count the 10 cycles of enqueue latency from the slice input, while the plan, the specification and the bench count from acceptance. A descriptor can wait two cycles for the first cycle of its slot, in a running slice as in a parked one, so the plan's bounds give 2 + 8 + 1 = 11 cycles from the input to the committed write. The measured latency gives 2 + 5 + 1 = 8.
+     - minor
+     - None in the RTL. The plan and the specification should give the bound from the first cycle of ``descN_valid``, with the wait for the slot in it, which holds the write leaving the slice to at most 7 cycles after acceptance.
+     - ``FIGURE enqueue_latency_cycles`` from ``dqm_slice_tb`` (5 cycles from acceptance). A parked slice taking a descriptor and a command offered together is not yet in a committed test, and the latency from the first cycle of ``desc_valid`` is not yet measured.
+   * - 29
+     - A scheduler reset alone, with ``sch_cmd0_valid`` held high through it. Once the lane is resynchronised, ``sch_cmd0_ready`` stays low for one more ``sched_clk`` cycle, because the lane's wake-up register samples the valid after the port gate, which was closed in the cycle before. The specification says that ready is low only in the first cycle of ``sch_cmdN_valid`` after a cycle without it, so a testbench written from it would call this a fault. A simulation of ``dqm_async_fifo`` behind the port gate of ``dqm`` shows ready rising one cycle after the port opens, with valid high throughout. Nothing is lost.
+     - minor
+     - Sample ``sch_cmdN_valid`` ahead of the port gate in the wake-up register, or add the first cycle after the lane opens to the specification's sentence.
+     - Not yet covered. The top bench does not check the cycle in which ``sch_cmdN_ready`` rises.
