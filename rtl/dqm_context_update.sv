@@ -41,6 +41,7 @@ module dqm_context_update
   output logic [ADDR_W-1:0]                    head_address,
   output logic                                 head_taken,
   input  logic                                 head_in_flight,
+  input  logic                                 tag_in_flight,
 
   input  logic                                 walk_read_valid,
   input  logic [TAG_W-1:0]                     walk_tag,
@@ -315,8 +316,10 @@ module dqm_context_update
                      && (|(entry_match & read_unissued));
 
   // A head whose link entry write is out and unacknowledged waits too, since that write could land after the
-  // buffer block has handed the head out again. Uncontended, it is acknowledged before the head can leave.
+  // buffer block has handed the head out again. Uncontended, it is acknowledged before the head can leave. A LOST
+  // has no head address and waits for every held write of its queue.
   assign dequeue_stall = head_waiting || head_unread || (dequeue_sound && head_in_flight)
+                       || (dequeue_lost && tag_in_flight)
                        || (chase_needed && !any_entry_hit && entries_full);
   assign dequeue_update = dequeue_compute && dequeue_live && !dequeue_stall;
 
@@ -330,9 +333,12 @@ module dqm_context_update
                           && !(context_in.broken && context_in.open);
   assign dequeue_cell = context_in.slot0;
   assign dequeue_location = context_in.location;
+
+  // Only a CELL cancels unsent writes to its head. The slots of a broken queue can hold a buffer that has come back
+  // and been queued again, whose new write must not be cancelled.
   assign head_valid = dequeue_compute;
   assign head_address = context_in.slot0.address;
-  assign head_taken = dequeue_update;
+  assign head_taken = dequeue_update && dequeue_sound;
 
   always_comb begin
     dequeued = context_in;

@@ -10,6 +10,7 @@ module dqm_link_write
   input  logic                   push_valid,
   input  logic [ADDR_W-1:0]      push_address,
   input  cell_t                  push_cell,
+  input  logic [TAG_W-1:0]       push_tag,
 
   output logic                   lnk_wr_valid,
   output logic [ADDR_W-1:0]      lnk_wr_addr,
@@ -20,6 +21,9 @@ module dqm_link_write
   input  logic [ADDR_W-1:0]      head_address,
   input  logic                   head_taken,
   output logic                   head_in_flight,
+
+  input  logic [TAG_W-1:0]       dequeue_tag,
+  output logic                   tag_in_flight,
 
   input  logic                   returned_valid,
   input  logic [ADDR_W-1:0]      returned_address,
@@ -38,6 +42,7 @@ module dqm_link_write
 
   logic [ADDR_W-1:0] entry_address [DEPTH];
   cell_t             entry_cell [DEPTH];
+  logic [TAG_W-1:0]  entry_tag [DEPTH];
   logic [DEPTH-1:0]  entry_void;       // cancelled before it was sent
   logic [2:0]        count;            // writes held, oldest at entry 0
   logic [2:0]        sent;             // of those, already sent
@@ -79,6 +84,20 @@ module dqm_link_write
     end
   end
 
+  // QUEUE CHECK
+  // A LOST result names no buffer, so it cannot be compared with the held writes by address. It waits instead until
+  // no write of its queue is held, sent or not, because the buffer block hands out again the buffer that the LOST
+  // stands for, and any of those writes may be to that buffer's entry.
+  always_comb begin
+    tag_in_flight = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if ((3'(i) < count) && !entry_void[i] && (entry_tag[i] == dequeue_tag) && !((i == 0) && acked)
+          && !((3'(i) < sent) && (3'(i) == 3'(acked)) && lnk_wr_ack)) begin
+        tag_in_flight = 1'b1;
+      end
+    end
+  end
+
   // CREDITS
   // A cancelled write at the head of the unsent ones is dropped in a cycle without an acknowledgement, so that
   // only one shift of the entries happens at a time.
@@ -115,9 +134,11 @@ module dqm_link_write
       if (push_slot && (count_after == 3'(i))) begin
         entry_address[i] <= push_address;
         entry_cell[i] <= push_cell;
+        entry_tag[i] <= push_tag;
       end else if (shift[i] && (i < DEPTH - 1)) begin
         entry_address[i] <= entry_address[i + 1];
         entry_cell[i] <= entry_cell[i + 1];
+        entry_tag[i] <= entry_tag[i + 1];
       end
     end
   end

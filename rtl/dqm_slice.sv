@@ -161,6 +161,7 @@ module dqm_slice
   logic [ADDR_W-1:0]                    head_address;
   logic                                 head_taken;
   logic                                 head_in_flight;
+  logic                                 tag_in_flight;
   logic [ADDR_W-1:0]                    link_write_address;
   cell_t                                link_write_cell;
   logic [2:0]                           link_occupancy;
@@ -462,6 +463,7 @@ module dqm_slice
     .head_address       (head_address),
     .head_taken         (head_taken),
     .head_in_flight     (head_in_flight),
+    .tag_in_flight      (tag_in_flight),
     .busy               (context_busy)
   );
 
@@ -475,6 +477,7 @@ module dqm_slice
     .push_valid       (link_write_valid),
     .push_address     (link_write_address),
     .push_cell        (link_write_cell),
+    .push_tag         (enqueue_tag),
     .lnk_wr_valid     (lnk_wr_valid),
     .lnk_wr_addr      (lnk_wr_addr),
     .lnk_wr_data      (lnk_wr_data),
@@ -483,6 +486,8 @@ module dqm_slice
     .head_address     (head_address),
     .head_taken       (head_taken),
     .head_in_flight   (head_in_flight),
+    .dequeue_tag      (command_tag),
+    .tag_in_flight    (tag_in_flight),
     .returned_valid   (buffer_returned),
     .returned_address (deq_addr),
     .query_address    (lnk_rd_addr),

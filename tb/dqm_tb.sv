@@ -2713,6 +2713,93 @@ module dqm_tb;
     end
   endtask
 
+  // The same race through a broken queue. Flow F on slice 0 holds F0 to F5 of one packet, with F5 in bank 0, and the
+  // read of F2's entry has a double-bit error. While slices 1 to 3 keep bank 0 reading, Y ends F's packet, so the
+  // write of F5's entry waits at bank 0. F5 goes to slice 1 as soon as its LOST is back, as the fourth cell of flow
+  // G with C behind it, and slice 1 is ahead of slice 0 in bank 0's write rotation. A write of slice 0 that lands
+  // after that LOST leaves Y in F5's entry, and G runs on into slice 0's buffers.
+  task automatic test_lost_reuse();
+    localparam int BACKLOG = 48;
+    logic [38:0] backlog [NS];
+    logic [38:0] primer;
+    logic [38:0] flow_f;
+    logic [38:0] flow_g;
+    logic [13:0] cells_f [6];
+    int f;
+    int waited;
+
+    // backlogs in bank 0, G's first three cells and F's packet elsewhere
+    for (int s = 1; s < NS; s++) begin
+      backlog[s] = random_key();
+      for (int i = 0; i < BACKLOG; i++) begin
+        send(s, backlog[s], key_class(backlog[s]), 0);
+      end
+    end
+    flow_g = random_key();
+    for (int i = 0; i < 3; i++) begin
+      send(1, flow_g, key_class(flow_g), 3 + i);
+    end
+    flow_f = random_key();
+    for (int i = 0; i < 6; i++) begin
+      cells_f[i] = take_buffer((i == 5) ? 0 : 1 + i);
+      descriptor_fifo[0].push_back(descriptor(flow_f, cells_f[i], key_class(flow_f), random_bytes(), 1'b0));
+    end
+    wait_settled("backlogs in bank 0 and flow F");
+    f = find_flow(0, flow_f);
+    flow_may_break[f] = 1'b1;
+    arm_fault(cells_f[2], 39'd3 << (2 * random_below(16)));
+
+    // A lone write to bank 0 moves its write rotation to slice 1.
+    primer = random_key();
+    send(0, primer, key_class(primer), 0);
+    send(0, primer, key_class(primer), 0);
+    wait_settled("write rotation of bank 0");
+
+    // back-to-back dequeues of the backlogs
+    for (int s = 1; s < NS; s++) begin
+      f = find_flow(s, backlog[s]);
+      for (int i = 0; i < BACKLOG; i++) begin
+        force_command(s, flow_tag[f], flow_gen[f], 1'b0);
+      end
+    end
+    wait_cycles(40);
+
+    // Y ends the packet, then F is dequeued whole
+    send_single(0, flow_f, key_class(flow_f), 6);
+    f = find_flow(0, flow_f);
+    waited = 0;
+    while (flow_count[f] < 7) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) begin
+        fail("lost reuse: cell Y of flow F was not queued");
+      end
+    end
+    for (int i = 0; i < 7; i++) begin
+      force_command(0, flow_tag[f], flow_gen[f], 1'b0);
+    end
+
+    // F5 to slice 1 as soon as it is back
+    waited = 0;
+    while (buffer_in_use[cells_f[5]]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("lost reuse: buffer %h never came back from slice 0", cells_f[5]));
+      end
+    end
+    $display("lost reuse: buffer %h came back from slice 0 at cycle %0d", cells_f[5], cycle);
+    take_given_buffer(cells_f[5]);
+    descriptor_fifo[1].push_back(descriptor(flow_g, cells_f[5], key_class(flow_g), random_bytes(), 1'b0));
+    send(1, flow_g, key_class(flow_g), 7);
+    wait_settled("reuse of F5 in slice 1");
+    disarm_faults();
+    if (count_lost[0] == 0) begin
+      fail("lost reuse: the double-bit error gave no LOST");
+    end
+    drain("lost reuse");
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2740,7 +2827,11 @@ module dqm_tb;
       "table": test_table();
       "pool": test_pool();
       "contention": test_contention();
-      "reuse": test_reuse();
+      "reuse": begin
+        test_reuse();
+        test_lost_reuse();
+      end
+      "lost_reuse": test_lost_reuse();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
