@@ -17,6 +17,7 @@ These changes have landed since and are not yet in any recorded top run:
 * The slice's link return data and error have an early bound of 120 ps.
 * The slice's root clock gate and the command lanes' write gates open from wake-up registers, not from the pins.
 * ``STASH_DEPTH`` is 32, where those runs had 16.
+* A ``LOST`` result waits until no link write of its queue is outstanding.
 
 Figures that rest on the kit's SRAM views, which are abstract and typical only, are estimates and are marked so.
 
@@ -414,7 +415,7 @@ Every result on ``deqN_*`` tells the buffer block what to do with a buffer.
      - nothing
    * - 4
      - ``LOST``
-     - recovers one buffer of the queue's flow from its own record (below)
+     - recovers one buffer of the queue's flow from its own record (below), and may present it again at once
    * - 5
      - ``REFUSED``
      - nothing, the configuration write was not applied
@@ -431,14 +432,16 @@ The buffer block must keep these rules.
 * It uses keys whose top seven bits are all ones only for configuration writes.
 * After a core reset it takes back every buffer it had given out, since every queue is lost.
 
-Design review row 23 is open.
-A ``LOST`` result does not yet wait for the acknowledgement of its buffer's link write, so a buffer recovered under bank contention can still have its link entry overwritten late by its old queue.
+A ``LOST`` leaves only once no link write of its queue is held in the slice or unacknowledged at the top (commit b559382, design review row 23).
+A buffer recovered for it can therefore be reused at once, as after a ``CELL``, and the top testbench checks this under bank contention (test ``lost_reuse``).
 
 The receiver that builds frames from the ``CELL`` results gives up a flow's frame in progress at a ``LOST`` of that flow's queue, and at a ``DROP`` or ``OVER`` of a cell that does not start a packet (*Interface of the dynamic queue manager*, section *Packets*).
 
 The descriptor ports and the command lanes hand over a word when valid and ready are high together, so the sender must hold a word until it is taken.
 A slice with nothing in flight stops its clock and holds its ready outputs low, and it takes a descriptor two cycles after it is offered.
 An idle command lane holds ``sch_cmdN_ready`` low for the first cycle of ``sch_cmdN_valid`` while its clock gate opens.
+After a scheduler reset with ``sch_cmdN_valid`` held high through it, ready also stays low for one cycle after the lane is resynchronised (*Design review*, row 29).
+A scheduler that holds a command until it is taken loses nothing in either case.
 
 The scheduler must keep these rules.
 
@@ -446,9 +449,12 @@ The scheduler must keep these rules.
 * Its dequeue commands carry the generation given in the queue's first-cell report. A command with another generation gives ``EMPTY``.
 * After a scheduler reset it rebuilds its accounting from the queue state notifications, and counts a slice as rebuilt only after that slice's end-of-walk notification.
 
-The scheduler's accounting assumes that an enqueued cell's link write is committed at most 10 cycles after the descriptor is accepted, without contention.
-The block promises at most 8 cycles to the write leaving the slice and 9 to its commit at the bank (*Interface of the dynamic queue manager*, section *Enqueue latency*).
-The slice testbench measures 5 cycles to the write leaving the slice (run ci-7c5706f), so an uncontended write is committed 6 cycles after acceptance.
+The scheduler's accounting assumes that an enqueued cell's link write is committed at most 10 cycles after the descriptor reaches the slice input, without contention.
+A descriptor can wait up to two cycles at the input for the first cycle of its slot, in a running slice as in a parked one.
+From acceptance the slice testbench measures 5 cycles to the write leaving the slice (run ci-7c5706f, unchanged by the wake-up register), and an uncontended write is committed one cycle later.
+From the input that makes at most 2 + 5 + 1 = 8 cycles.
+The specification's own bounds count from acceptance (at most 8 cycles to the write leaving the slice and 9 to its commit, *Interface of the dynamic queue manager*, section *Enqueue latency*), which would allow 11 from the input.
+*Design review* row 28 asks for a bound from the input, and the latency from the first cycle of ``descN_valid`` is not yet measured by a testbench.
 
 Hand-off views
 --------------
