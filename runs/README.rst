@@ -30,6 +30,16 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - slice 20,757 at ``STASH_DEPTH`` 16; top 15,410
      - `synth-1 <synth-1.rst>`_
+   * - synth-2
+     - ``dqm_slice``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26,658 at ``STASH_DEPTH`` 32 with the seeded-row hash (24,528 with the CRC hash)
+     - `synth-2 <synth-2.rst>`_
    * - slice-p1
      - ``dqm_slice``
      - placement
