@@ -238,6 +238,7 @@ At power-up we expect this order:
 #. Hold ``rst_n`` and ``sched_rst_n`` low.
 #. Release them in either order. The testbench covers both.
 #. Wait for ``sch_core_ready`` and every ``sch_cmdN_ready`` to rise, which took 262 ``clk`` cycles after ``rst_n`` rose on the final netlists of run top-r2 (the project's X after reset check). Most of that is the 256-cycle clear of the table.
+#. Before the first flow descriptor, write a random seed to each of the four ways (selects 0 to 3) of every slice, and again after every core reset. The seeds reset to 0, and under seeds of 0, or under any seeds that others can learn, sets of keys that share all four table rows are easy to compute. 4 + ``STASH_DEPTH`` of them fill their entries and the stash, and later flows on those rows are dropped (*Design review*, row 24).
 
 .. list-table:: One reset alone, as seen at the pins
    :header-rows: 1

@@ -34,6 +34,11 @@ Yosys reports the count as::
 
 * The seeded rows cost 2,130 cells and 225 um², 6.9% of the slice's standard-cell area. Of these 273 are buffers, because every key bit and every seed bit now fans out to about 32 AND terms. The rest are the AND terms and the longer XOR trees (39 inputs an index bit against about 20 before).
 * At depth 16 the slice routed to 26,431 cells from 21,785 synthesized (run slice-r4), about 4,650 cells of scan, hold buffers, repair and tree. With the same growth this slice would place at about 31,300 cells, 20% above the 26,000 of the specification, and its standard cells would take about 54% of the outline's free area where the plan puts a 32-entry stash near 51%, if they grow in proportion to the synthesized area.
-* The depth of the lookup path is one AND term and a 39-input XOR tree (six levels) from the key register to the table SRAM address, against one XOR and a tree of about 20 inputs (five levels) before. No timing was run on this netlist.
+* The lookup path runs from the key register through one AND term and a 39-input XOR tree (six levels) to the table SRAM address, against one XOR and a tree of about 20 inputs (five levels) before. OpenSTA on each ``1_synth.v`` at SS, with ideal clocks, no wires and the slice's SDC, puts the worst address pin at 585.0 ps against 501.1 ps with the CRC hash, a slack of 460.9 ps against 544.8 ps. About 275 ps of it is the buffers and the inverter that fan each key bit out to its AND terms::
 
-Not run: timing, placement, gatesim, equivalence and the rest of the flow on this netlist. The build folder's ``1_synth.stat`` was not touched.
+    43   95.8  323.8 ^ _28226_/Y (BUFx2_ASAP7_75t_L)
+    ...
+               585.0   data arrival time
+               460.9   slack (MET)
+
+Not run: placed timing, gatesim, equivalence and the rest of the flow on this netlist. The build folder's ``1_synth.stat`` was not touched.
