@@ -256,6 +256,8 @@ Clock gates
 Every enable comes from registers, the registered resets included.
 The command lanes take ``sch_cmdN_valid`` from a pin, so that pin sets a wake-up register on the free-running ``sched_clk``, which opens the gate in the next cycle.
 ``sch_cmdN_ready`` stays low until then, so an idle lane takes its first command one ``sched_clk`` cycle later than a running one.
+The link banks have no gate of their own, unlike the slices' SRAMs.
+A bank's enable is decided by its arbiter in the same cycle from the slices' request registers, and a gate on it would be clocked ahead of those registers, as the queue entry gates of design review row 25 are.
 The pointer synchronisers, the reset synchronisers, the registered resets and the wake-up registers run on the free clocks.
 ``test_mode`` holds every gate open.
 The top's own scan pins (bits 39:32) are tied off in the RTL and the flow stitches its chains.

@@ -326,3 +326,8 @@ A descriptor or command at the pins and a change of ``sched_ready`` set a wake-u
 A request at a parked slice therefore opens the gate one cycle after it arrives, and the slot goes on from phase 0.
 The descriptor is taken two cycles after it arrives and a command three cycles after, while the latency from acceptance is unchanged.
 The reset enters the enable directly, because it is a register at the top with no logic on its way (250 ps of input budget), and every register must see the first edge of a two-cycle reset.
+
+Each SRAM wrapper has its own gate, enabled by the access, because the SRAM views draw 1.345 pJ on every clock edge whether the macro is accessed or not.
+A context RAM has one gate for each of its two clock pins.
+The gate's enable is the macro's own enable pin, so an access is never lost, and the table clear, which enables every way in each of its 256 cycles, still writes every row.
+That enable is decided in its own cycle from the slice's registers through a few gates, with ``rst_n`` in the table's and ``sched_ready`` in the state walk's read, since moving each decision a cycle earlier would change the enqueue, dequeue and context pipelines.

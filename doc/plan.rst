@@ -279,11 +279,14 @@ We clock the SRAMs a little early and leave room for hold buffers along their pi
 Clock gating
 ------------
 
-Gating has two levels.
+Clocks are gated in three ways.
 
 * A root gate for each slice and each top unit, enabled while work is in flight or a request arrives.
   The top has 17 of them, one for the crossbar and banks and one for each half of each lane.
 * Leaf gates (``ICGx1_ASAP7_75t_R``) inserted at synthesis for every register group of four bits or more that has an enable.
+* A gate in each slice SRAM wrapper, one for each clock pin of the macro, enabled by the access.
+  A slice has 20 of them, and the top's link banks have none (see the crossbar notes).
+  The clears enable every row, and an SRAM holds no register that needs the reset.
 
 Every gate's enable includes the synchronous reset and the table clear, so that every register sees its reset.
 A root gate is clocked well ahead of the registers behind it, so its enable comes from registers, and a request at the pins opens it through a wake-up register on the free-running clock.

@@ -4,6 +4,7 @@ module dqm_context_store
   import dqm_context_pkg::*;
 (
   input  logic                            clk,
+  input  logic                            test_mode,
 
   input  logic                            read_enable,
   input  logic [TAG_W-1:0]                read_tag,
@@ -28,6 +29,7 @@ module dqm_context_store
 
     dqm_context_ram u_low (
       .clk           (clk),
+      .test_mode     (test_mode),
       .read_enable   (pair_read),
       .read_address  (read_tag[CONTEXT_ROW_W-1:0]),
       .read_data     (pair_data[p][HALF_W-1:0]),
@@ -38,6 +40,7 @@ module dqm_context_store
 
     dqm_context_ram u_high (
       .clk           (clk),
+      .test_mode     (test_mode),
       .read_enable   (pair_read),
       .read_address  (read_tag[CONTEXT_ROW_W-1:0]),
       .read_data     (pair_data[p][CONTEXT_W-1:HALF_W]),

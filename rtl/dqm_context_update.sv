@@ -5,6 +5,7 @@ module dqm_context_update
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 test_mode,
   input  logic [2:0]                           slot_cycle,
   output logic                                 clear_done,
 
@@ -199,6 +200,7 @@ module dqm_context_update
 
   dqm_context_store u_store (
     .clk              (clk),
+    .test_mode        (test_mode),
     .read_enable      (read_enable),
     .read_tag         (read_tag),
     .pair_data        (stored_pairs),

@@ -276,6 +276,7 @@ module dqm_slice
   ) u_table (
     .clk          (gated_clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .seeds        (seeds),
     .lookup_valid (lookup_valid),
     .lookup_key   (lookup_key),
@@ -414,6 +415,7 @@ module dqm_slice
   dqm_context_update u_context_update (
     .clk                (gated_clk),
     .rst_n              (rst_n),
+    .test_mode          (test_mode),
     .slot_cycle         (slot_cycle),
     .clear_done         (context_clear_done),
     .dequeue_valid      (command_pending),

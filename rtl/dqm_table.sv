@@ -6,6 +6,7 @@ module dqm_table
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            test_mode,
   input  logic [NUM_WAYS-1:0][SEED_W-1:0] seeds,
 
   input  logic                            lookup_valid,
@@ -128,6 +129,7 @@ module dqm_table
 
     dqm_table_ram u_ram (
       .clk        (clk),
+      .test_mode  (test_mode),
       .enable     (ram_enable),
       .write      (ram_write),
       .address    (ram_address),

@@ -51,6 +51,7 @@ module dqm_table_tb #(
   ) u_table (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (1'b0),
     .seeds        (seeds),
     .lookup_valid (lookup_valid),
     .lookup_key   (lookup_key),
