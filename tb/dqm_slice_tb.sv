@@ -2122,10 +2122,75 @@ module dqm_slice_tb;
     end
   endtask
 
+  // PARKED SLICE
+  // An idle slice stops with both ready outputs low, and a request wakes it through a register on the free-running
+  // clock. The first slot after the wake-up takes the descriptor in its first cycle and the command in its second.
+  task automatic wake_from_park(input logic [38:0] key, input bit with_descriptor, input bit with_command,
+                                input string what);
+    int f;
+    int waited;
+    int desc_wait;
+    int cmd_wait;
+    bit desc_pending;
+    bit cmd_pending;
+    wait_settled(what);
+    wait_cycles(12);
+    repeat (8) begin
+      @(posedge clk);
+      if (desc_ready || cmd_ready) begin
+        fail($sformatf("%s: an idle slice did not park", what));
+      end
+    end
+
+    f = find_flow(0, key);
+    if (with_command) begin
+      force_command(flow_tag[f], flow_gen[f], 1'b0);
+    end
+    if (with_descriptor) begin
+      send(key, key_class(key), -1);
+    end
+
+    desc_pending = with_descriptor;
+    cmd_pending = with_command;
+    desc_wait = 0;
+    cmd_wait = 0;
+    waited = 0;
+    while (desc_pending || cmd_pending) begin
+      @(posedge clk);
+      if (desc_pending && desc_valid) begin
+        if (desc_ready) begin
+          desc_pending = 1'b0;
+        end else begin
+          desc_wait++;
+        end
+      end
+      if (cmd_pending && cmd_valid) begin
+        if (cmd_ready) begin
+          cmd_pending = 1'b0;
+        end else begin
+          cmd_wait++;
+        end
+      end
+      waited++;
+      if (waited > 30) begin
+        fail($sformatf("%s: the parked slice did not wake", what));
+      end
+    end
+    if (desc_wait > 2) begin
+      fail($sformatf("%s: descriptor waited %0d cycles at a parked slice, more than 2", what, desc_wait));
+    end
+    if (cmd_wait > 3) begin
+      fail($sformatf("%s: command waited %0d cycles at a parked slice, more than 3", what, cmd_wait));
+    end
+    $display("%s: descriptor waited %0d cycles, command %0d", what, desc_wait, cmd_wait);
+    wait_settled(what);
+  endtask
+
   task automatic test_hazards();
     logic [38:0] backlog;
     logic [38:0] single;
     logic [38:0] base;
+    logic [38:0] parked;
     int tag;
     int gen;
     int f;
@@ -2181,6 +2246,13 @@ module dqm_slice_tb;
     // result would keep a deleted entry.
     release_against_new_cell(colliding_key(base, 4), key_class(base));
     release_against_new_cell(colliding_key(base, 6), key_class(base));
+
+    // requests at a parked slice
+    parked = random_key();
+    send_burst(parked, 4, -1);
+    wake_from_park(parked, 1'b1, 1'b0, "descriptor at a parked slice");
+    wake_from_park(parked, 1'b0, 1'b1, "command at a parked slice");
+    wake_from_park(parked, 1'b1, 1'b1, "descriptor and command at a parked slice");
 
     // stale commands
     send_burst(backlog, 4, -1);
