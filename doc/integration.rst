@@ -18,6 +18,7 @@ These changes have landed since and are not yet in any recorded top run:
 * The slice's root clock gate and the command lanes' write gates open from wake-up registers, not from the pins.
 * ``STASH_DEPTH`` is 32, where those runs had 16.
 * A ``LOST`` result waits until no link write of its queue is outstanding.
+* Each slice SRAM's clock is gated by its access.
 
 Figures that rest on the kit's SRAM views, which are abstract and typical only, are estimates and are marked so.
 
@@ -299,8 +300,9 @@ The chip's own drop up to the bumps is outside the block's budget.
 
 Sign-off takes the drop at the typical corner, as a share of its 0.70 V supply.
 It adds the specification's 2.0 mW for each link bank, 1.2 mW for each table SRAM and 1.0 mW for each context SRAM to the power of the SRAMs' typical views, so both figures are estimates.
-The top's figure is from the earlier grid, and most of the 65.5 mW that each slice drew in it is in the SRAMs' typical views, whose clocks are not yet gated by access.
-Neither the new grid nor the SRAM clock gating has been through a recorded IR run.
+The top's figure is from the earlier grid, and most of the 65.5 mW that each slice drew in it is in the SRAMs' typical views, which draw power on every clock edge.
+Each slice SRAM's clock is now gated by its access (commit 29c9c75), while the link banks keep their clock behind the crossbar's root gate.
+Neither the new grid nor that gating has been through a recorded IR run.
 
 Routing over the block
 ----------------------
