@@ -133,13 +133,13 @@ Where no test or run exists yet, the row says "not yet covered".
    * - 23
      - Found by reasoning on the fix of row 22. A ``LOST`` result does not wait for the head's link write, because the stall of row 17 compares the head address, which a broken queue no longer has. If the write of a buffer's entry is still out at the top when that buffer's ``LOST`` leaves, and the buffer block hands the buffer to another slice, the old write can land after the new one, as in row 20.
      - serious
-     - Open. A ``LOST`` could wait until the slice holds no link write at all, but under steady contention that may hold it back for long, and the rule needs its own model run. Until it is fixed, a buffer recovered for a ``LOST`` under bank contention can have its entry overwritten late.
-     - not yet covered (a top run with a broken queue under bank contention, after ``+test=reuse``)
+     - Each held link write keeps its queue's tag, and a ``LOST`` waits a slot while any write of its tag is held in the slice or unacknowledged at the top (commit b559382). A buffer recovered for a ``LOST`` can then be presented again at once, as after a ``CELL``. Neither Murphi model covers link errors, so the rule is not model-checked.
+     - ``dqm_tb +test=lost_reuse``, also run inside ``+test=reuse``, which failed on the earlier RTL for each of seeds 1 to 6. It breaks a queue on slice 0 only, so the tag compare stuck at 0 in slice 1 survives among the top's mutants.
    * - 24
      - The seeds reset to 0, and under seeds of 0 the new hash equals the old CRC. Until the seeds are written, every key still has the 511 partners of row 15, where almost any other seeds leave 127, and 4 + ``STASH_DEPTH`` keys of one family fill their entries and the stash after every core reset. Worked with the reference model's hash: 36 keys that share all four rows under seeds of 0 take 36 different row sets under random seeds and are all placed in ways. Of 3,000 random seed sets, 2,973 left families of 128 keys and 27 left families of 256.
      - minor
-     - None in the hash. The integration notes must say that the chip writes random seeds to every slice after each core reset and before the first descriptor, because a seed is applied only while the slice holds no queue. Fixed seeds give families that anyone can compute.
-     - The separation is covered as in row 15. The seed write after reset is a duty of the chip and is not yet in the integration notes.
+     - None in the hash. The chip must write random seeds to every slice after each core reset and before the first descriptor, because a seed is applied only while the slice holds no queue, and fixed seeds give families that anyone can compute. The integration notes ask for this (commit e1df6ab).
+     - The separation is covered as in row 15. The seed write after reset is a duty of the chip, which no testbench of the block can check.
    * - 25
      - The plan takes every top gate's enable from registers, the link crossbar's included, but the leaf gates that synthesis infers in the crossbar take their registers' load enable. The entries of each slice's write and read queue at the top load on a push that the bank arbiter decides from the slices' link requests in the same cycle. In run top-r3 those gates are clocked at about 435 ps, and 24 of them miss setup at SS, by up to 90.6 ps (``_23757_``, from ``u_slice0/lnk_rd_addr[2]`` at 1,053 ps, through the arbiter, to the gate at 1,555 ps). The wake-up registers change none of them. Commit 13f44ec keeps the write queue entries on enable muxes, which removes 16 of the 24, but the 8 gates on the read queue entries (``u_read_queue.entry``, 15 flops each, worst -66.8 ps) have the same enable.
      - serious
@@ -151,7 +151,7 @@ Where no test or run exists yet, the row says "not yet covered".
      - None in the RTL. Commit 4ffe765 lets the check allow 600 flops a chain, because a longer chain costs shift time only (5.7 us a load at 100 MHz). The plan's scan section still gives about 500.
      - ``scripts/check_floorplan.py`` in CI on the first slice placed at depth 32. Not yet run.
    * - 27
-     - The seeded rows cost area that the outline did not count. Each index bit is now an XOR of 39 terms, each the AND of a key bit and a row bit that a seed register can invert, so every way has 312 such terms whatever the polynomial. The slice synthesizes to 26,458 cells at depth 32 against 24,380 with the CRC (commit 03f6639), 2,078 cells or 8.5% more. The outline goal of 13,380 um² was set with the CRC, when a 32-entry stash put the standard cells near 51% of the free area, so the same outline now holds them about four points higher, against the requirements' 52%.
+     - The seeded rows cost area that the outline did not count. Each index bit is now an XOR of 39 terms, each the AND of a key bit and a row bit that a seed register can invert, so every way has 312 such terms whatever the polynomial. At depth 32 the slice synthesizes to 26,658 cells against 24,528 with the CRC, 2,130 cells and 225 um² more, 6.9% of its standard-cell area (run synth-2). The outline goal of 13,380 um² was set with the CRC, when a 32-entry stash put the standard cells near 51% of the free area. Grown as the slice of run slice-r4 grew from synthesis to routing, they would take about 54%, against the requirements' 52%.
      - minor
      - None in the RTL, since a cheaper hash would give up seed bits. The plan's outline derivation must count the hash, and the slice's utilisation at placement decides whether the outline goal still holds.
      - Utilisation at placement (``scripts/check_floorplan.py``) on the first slice placed with the seeded rows. Not yet run.
@@ -159,9 +159,14 @@ Where no test or run exists yet, the row says "not yet covered".
      - A parked slice woken by a descriptor and a command in one cycle. The wake-up register opens the gate one cycle later, and the slot goes on from its first cycle, so the descriptor is taken two cycles after it is offered (one before the change) and the command three cycles after (two before). Nothing is lost or taken twice, because a parked slice holds both ready outputs low, and the latency from acceptance is unchanged. The requirements count the 10 cycles of enqueue latency from the slice input, while the plan, the specification and the bench count from acceptance. A descriptor can wait two cycles for the first cycle of its slot, in a running slice as in a parked one, so the plan's bounds give 2 + 8 + 1 = 11 cycles from the input to the committed write. The measured latency gives 2 + 5 + 1 = 8.
      - minor
      - None in the RTL. The plan and the specification should give the bound from the first cycle of ``descN_valid``, with the wait for the slot in it, which holds the write leaving the slice to at most 7 cycles after acceptance.
-     - ``FIGURE enqueue_latency_cycles`` from ``dqm_slice_tb`` (5 cycles from acceptance). A parked slice taking a descriptor and a command offered together is not yet in a committed test, and the latency from the first cycle of ``desc_valid`` is not yet measured.
+     - ``dqm_slice_tb +test=hazards`` offers a descriptor, a command and both in one cycle to a parked slice and fails a wait over two and three cycles (commit 92371a5), and ``FIGURE enqueue_latency_cycles`` gives 5 cycles from acceptance. The integration notes give 8 cycles from the input (commit e00409f), but the specification's bound still counts from acceptance, and no testbench measures from the first cycle of ``desc_valid``.
    * - 29
      - A scheduler reset alone, with ``sch_cmd0_valid`` held high through it. Once the lane is resynchronised, ``sch_cmd0_ready`` stays low for one more ``sched_clk`` cycle, because the lane's wake-up register samples the valid after the port gate, which was closed in the cycle before. The specification says that ready is low only in the first cycle of ``sch_cmdN_valid`` after a cycle without it, so a testbench written from it would call this a fault. A simulation of ``dqm_async_fifo`` behind the port gate of ``dqm`` shows ready rising one cycle after the port opens, with valid high throughout. Nothing is lost.
      - minor
      - Sample ``sch_cmdN_valid`` ahead of the port gate in the wake-up register, or add the first cycle after the lane opens to the specification's sentence.
      - Not yet covered. The top bench does not check the cycle in which ``sch_cmdN_ready`` rises.
+   * - 30
+     - The gate in each slice SRAM wrapper takes the macro's own enable, decided in its cycle through a few gates, not a register as the plan asks (commit 29c9c75). The flow hangs the gate so that the SRAM clock pin keeps its place, 40 ps ahead of the registers' mean arrival (321 to 356 ps at SS in run slice-r4), so the gate's clock pin comes earlier by the gate's own delay. At SS an ICGx5, the largest that the flow sizes up to, drives a 25 fF clock pin in about 71 ps, and its enable needs about 69 ps of setup against the macro's 50 ps. Each enable thus loses about 90 ps against its old check at the macro pin, and about 105 ps behind an ICGx3. In run slice-r4 the context write enables (``wen_in``, from ``u_link_chase.stage_id``) met by +41 to +108 ps, so five of the eight write-port gates would miss, by up to about 50 ps. The read enables (+251 ps and more) and the table enables (+217 ps) keep their margin. These are estimates from the Liberty tables and the slacks of run slice-r4.
+     - serious
+     - Enable each write-port gate from registers with a superset of the write, known at the start of the cycle (the valid bits of the stages that can write a context), and keep ``wen_in`` as the macro's own enable. A gate enabled straight from a flop on the same tree has about 700 ps to spare, because the flop's output reaches it by about 500 ps and its window closes about 1,250 ps after the edge (1129.9 ps, plus the gate's clock at 224 to 285 ps, less 34 ps of uncertainty and 69 ps of setup). Open in the RTL as committed.
+     - Gating checks at SS on the write-port gates in the next routed slice run. Not yet covered.
