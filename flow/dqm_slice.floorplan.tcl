@@ -63,26 +63,17 @@ set tracks_file [open $platform_dir/openRoad/make_tracks.tcl]
 regexp {make_tracks M6 [^\n]*-y_offset ([0-9.]+) -y_pitch ([0-9.]+)} [read $tracks_file] -> m6_offset m6_pitch
 close $tracks_file
 
-# The outline is held to 13,380 um2, the goal set at RTL freeze, so extra
-# cells raise the utilisation instead of the outline.
-set outline_goal 13380.0
 set x_grid [expr {4 * $site_width}]
 set core_width [snap [expr {$core_width + $x_grid}] $x_grid]
+set core_height [expr {1.5 * $core_width + $offset}]
+set core_height [snap [expr {$core_height + $row_height}] [expr {2 * $row_height}]]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 set pitch_dbu [expr {round($m6_pitch * $dbu)}]
+set height_dbu [expr {round($die_height * $dbu)}]
 set wanted_dbu [expr {round(2 * $m6_offset * $dbu) % $pitch_dbu}]
-while {1} {
-  set core_height [expr {1.5 * $core_width + $offset}]
-  set core_height [snap [expr {$core_height + $row_height}] [expr {2 * $row_height}]]
-  set die_width [expr {$core_width + 2 * $margin}]
-  set die_height [expr {$core_height + 2 * $margin}]
-  set height_dbu [expr {round($die_height * $dbu)}]
-  set height_dbu [expr {$height_dbu + ($wanted_dbu - $height_dbu % $pitch_dbu + $pitch_dbu) % $pitch_dbu}]
-  set die_height [expr {$height_dbu / double($dbu)}]
-  if {$die_width * $die_height <= $outline_goal || $core_width - $x_grid < $row_width} {
-    break
-  }
-  set core_width [expr {$core_width - $x_grid}]
-}
+set height_dbu [expr {$height_dbu + ($wanted_dbu - $height_dbu % $pitch_dbu + $pitch_dbu) % $pitch_dbu}]
+set die_height [expr {$height_dbu / double($dbu)}]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
