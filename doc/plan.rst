@@ -313,8 +313,8 @@ Shift mode holds ``scan_en`` and ``test_mode`` at 1.
      - flops a chain
    * - 0 to 31, eight a slice
      - ``clk``
-     - about 3,400 a slice
-     - about 430
+     - about 4,570 a slice
+     - about 570
    * - 32 to 38, top
      - ``clk``
      - about 2,520
@@ -325,8 +325,9 @@ Shift mode holds ``scan_en`` and ``test_mode`` at 1.
      - 683
 
 Flop counts come from a generic Yosys synthesis of the RTL at the time of writing (``synth -noabc``, not the flow), and the scheduler-clock count is read from the lane RTL (169 flops a lane and 7 in the reset control).
-Chains stay under about 500 flops except chain 39, since the scheduler-clock flops have one chain only.
-A longer chain costs shift time only (6.8 us a load at 100 MHz).
+The slice's count is that of ``STASH_DEPTH`` 32, at which each stash entry adds 52 flops.
+The slice has eight chains, fixed by its scan pins, so its chains run to about 570 flops, and we hold every chain to 600.
+A longer chain costs shift time only (6.0 us a load at 100 MHz).
 
 Floorplan
 =========
