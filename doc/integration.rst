@@ -19,6 +19,7 @@ These changes have landed since and are not yet in any recorded top run:
 * ``STASH_DEPTH`` is 32, where those runs had 16.
 * A ``LOST`` result waits until no link write of its queue is outstanding.
 * Each slice SRAM's clock is gated by its access.
+* The slice outline is sized from its cells at 52% again, and the slice now has more cells than in run slice-r4, so the top's die and pin positions will move with it.
 
 Figures that rest on the kit's SRAM views, which are abstract and typical only, are estimates and are marked so.
 
