@@ -54,7 +54,6 @@ foreach inst [$block getInsts] {
     if {![get_property $lib_pin is_clock] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set clock [get_property [get_pins [$inst getName]/[get_name $lib_pin]] clocks]
     lappend measured $iterm
     set lifted $iterm
     set driver [[$iterm getNet] getFirstOutput]
@@ -72,6 +71,7 @@ foreach inst [$block getInsts] {
     if {$lifted in $iterms} {
       continue
     }
+    set clock [get_property [get_pins [[$lifted getInst] getName]/[[$lifted getMTerm] getName]] clocks]
     set net_name [[$lifted getNet] getName]
     lappend iterms $lifted
     $lifted disconnect
