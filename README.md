@@ -41,9 +41,9 @@ Closed: the specification, the plan with its pipeline and crossbar notes, the de
 
 Open:
 - The slice misses setup at SS by 73.1 ps, hold by up to 24.5 ps, skew by 17 ps, port-register skew, clock slew and signal slew. The ECO stage, which repairs on sign-off's parasitics, now routes through and brings setup to -54.1 ps (TNS -1.46 ns), hold misses to 5 endpoints and port-register skew within its limit, with skew unchanged (run slice-e3); the top does not read the ECO database yet.
-- The slice's root clock gate enable, from `desc_valid` through three OR gates, misses by about 100 ps, because that gate is clocked about 400 ps before the registers whose mean arrival the port budget counts from. At the top the same check is the setup time of each slice's `desc_valid` pin, which is the top's worst path (-103.6 ps). Routing cannot change it; the gate's enable or its place in the tree must.
+- The slice's root clock gate took `desc_valid` through three OR gates into its enable, and that gate is clocked about 400 ps before the registers whose mean arrival the port budget counts from. It missed by about 100 ps in the slice and was the top's worst path (-103.6 ps) in runs slice-r4 and top-r3. Since commit 051307d a descriptor, a command or a change of `sched_ready` opens the gate through a wake-up register on the free-running clock, and the command lanes' write gates wake the same way. No flow run has timed this RTL yet.
 - The top misses setup on the link banks' clock gate enables, hold by 21.8 ps at FF, and the Liberty slew on 68 pins; its ECO stage has not been run. 290 ports have no buffer. For this first pass the top's route stage goes on to detailed routing at up to 100 ps short, with the slices' root gate pins judged apart.
-- The top's IR drop is 6.15% against 2%: sign-off draws 65.5 mW for each slice, mostly in the SRAMs' typical views, about three times the density that the top's grid was sized for.
+- The top's IR drop is 6.15% against 2%: sign-off draws 65.5 mW for each slice, mostly in the SRAMs' typical views, about three times the density that the top's grid was sized for. Since commit 29c9c75 each slice SRAM is clocked only for an access, while the link banks stay behind the crossbar's root gate alone. Neither power nor IR drop has been judged on that RTL.
 - Skew across the block is 147.6 ps at SS, most of it the slice's own 97.0 ps.
 - Flat timing across both netlists reads setup -117.9 ps at SS and hold -21.8 ps at FF in the functional mode, the same misses as the two levels' runs; shift passes.
 - `make signoff` has not yet run through from a clean checkout. Its steps were run one at a time in this pass (runs slice-r4, slice-e3, top-r2 and top-r3).
