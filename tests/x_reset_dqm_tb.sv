@@ -31,6 +31,7 @@ module x_reset_dqm_tb;
   logic [3:0][8:0] deq_tag;
   logic [15:0] deq_ecc_count;
   logic [3:0] sch_cmd_valid = '0;
+  logic [3:0] taken;
   logic [3:0] sch_cmd_ready;
   logic [10:0] sch_cmd_data = '0;
   logic [3:0] sch_ntf_valid;
@@ -198,15 +199,35 @@ module x_reset_dqm_tb;
     ready_cycle = -1;
     for (int i = 0; i < READY_TIMEOUT_CYCLES; i++) begin
       @(negedge clk);
-      if (sch_core_ready === 1'b1 && (&sch_cmd_ready) === 1'b1) begin
+      if (sch_core_ready === 1'b1) begin
         ready_cycle = cycle;
         break;
       end
     end
+
+    // COMMAND LANES
+    // An idle lane raises sch_cmd*_ready only once a command is offered, so each lane gets one. Tag 0 is
+    // free after the reset, and the command comes back as EMPTY.
+    if (ready_cycle >= 0) begin
+      @(negedge sched_clk);
+      sch_cmd_valid = '1;
+      for (int i = 0; i < READY_TIMEOUT_CYCLES && sch_cmd_valid != '0; i++) begin
+        @(negedge sched_clk);
+        for (int lane = 0; lane < 4; lane++) begin
+          taken[lane] = sch_cmd_valid[lane] && sch_cmd_ready[lane] === 1'b1;
+        end
+        @(posedge sched_clk);
+        #0.1;
+        sch_cmd_valid = sch_cmd_valid & ~taken;
+      end
+      if (sch_cmd_valid != '0) begin
+        ready_cycle = -1;
+      end
+    end
     if (ready_cycle < 0) begin
-      $display("sch_core_ready and every sch_cmd*_ready not high %0d cycles after the reset", READY_TIMEOUT_CYCLES);
+      $display("sch_core_ready not high, or a command lane took no command, %0d cycles after the reset", READY_TIMEOUT_CYCLES);
     end else begin
-      $display("core ready at cycle %0d", ready_cycle);
+      $display("core ready at cycle %0d, and every command lane took a command by cycle %0d", ready_cycle, cycle);
     end
     repeat (AFTER_READY_CYCLES) @(negedge clk);
     checking = 1'b0;
