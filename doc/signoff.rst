@@ -62,7 +62,7 @@ From the release on, each control output is sampled on every falling edge of its
      - ``slice_ready`` and ``desc_ready`` high
    * - ``dqm``
      - ``desc*_ready``, ``deq*_valid``, ``deq*_code``, ``deq_ecc_count``, ``sch_cmd*_ready``, ``sch_ntf*_valid``, ``sch_core_ready``
-     - ``sch_core_ready`` and every ``sch_cmd*_ready`` high
+     - ``sch_core_ready`` high, and then each command lane takes one command (tag 0), because an idle lane raises ``sch_cmd*_ready`` only for an offered command
 
 Data outputs are qualified by a valid and may stay unknown.
 ``scan_out`` is left out because a chain holds unreset flops.
