@@ -165,13 +165,14 @@ if {$level eq "dqm_slice"} {
 }
 
 # Slew and capacitance come first and hold last, so that hold buffers see the final setup paths,
-# and clock gates keep their cell. The top holds the Liberty slew limit at every pin, as its route
+# and clock gates keep their cell in timing repair. Design repair may buffer a gate's enable,
+# which it refuses on a cell that is dont_touch. The top holds the Liberty slew limit at every pin, as its route
 # stage does.
 if {$level eq "dqm"} {
   set_max_transition 320 [current_design]
 }
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 repair_design -slew_margin 20 -cap_margin 10
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 unset_dont_use $slvt_cells
 repair_timing -setup -repair_tns 100
 set_dont_use $slvt_cells

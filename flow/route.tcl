@@ -123,7 +123,10 @@ if {$level eq "dqm"} {
 }
 # Routed wire comes out longer than the global route, and 22 to 40 pins of each level passed the
 # Liberty slew limit at sign-off (runs slice-r4, slice-e3, top-r2), so repair aims 20% below it.
+# Repair may buffer a clock gate's enable, which it refuses on a cell that is dont_touch.
+unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 repair_design -slew_margin 20 -cap_margin 10
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/$level/5_congestion.rpt
