@@ -166,7 +166,7 @@ Where no test or run exists yet, the row says "not yet covered".
      - Sample ``sch_cmdN_valid`` ahead of the port gate in the wake-up register, or add the first cycle after the lane opens to the specification's sentence.
      - Not yet covered. The top bench does not check the cycle in which ``sch_cmdN_ready`` rises.
    * - 30
-     - The gate in each slice SRAM wrapper takes the macro's own enable, decided in its cycle through a few gates, not a register as the plan asks (commit 29c9c75). The flow hangs the gate so that the SRAM clock pin keeps its place, 40 ps ahead of the registers' mean arrival (321 to 356 ps at SS in run slice-r4), so the gate's clock pin comes earlier by the gate's own delay. At SS an ICGx5, the largest that the flow sizes up to, drives a 25 fF clock pin in about 71 ps, and its enable needs about 69 ps of setup against the macro's 50 ps. Each enable thus loses about 90 ps against its old check at the macro pin, and about 105 ps behind an ICGx3. In run slice-r4 the context write enables (``wen_in``, from ``u_link_chase.stage_id``) met by +41 to +108 ps, so five of the eight write-port gates would miss, by up to about 50 ps. The read enables (+251 ps and more) and the table enables (+217 ps) keep their margin. These are estimates from the Liberty tables and the slacks of run slice-r4.
-     - serious
-     - Enable each write-port gate from registers with a superset of the write, known at the start of the cycle (the valid bits of the stages that can write a context), and keep ``wen_in`` as the macro's own enable. A gate enabled straight from a flop on the same tree has about 700 ps to spare, because the flop's output reaches it by about 500 ps and its window closes about 1,250 ps after the edge (1129.9 ps, plus the gate's clock at 224 to 285 ps, less 34 ps of uncertainty and 69 ps of setup). Open in the RTL as committed.
+     - The gate in each slice SRAM wrapper takes the macro's own enable, decided in its cycle through a few gates, not a register as the plan asks (commit 29c9c75). The flow hangs the gate so that the SRAM clock pin keeps its place, about 40 ps ahead of the registers' mean arrival, so the gate's clock pin comes earlier by the gate's own delay, and the gate needs about 80 ps of setup against the macro's 50 ps. The clock tree stage of commit f549bfe, on placement parasitics at SS, sizes every wrapper gate to ICGx5, which drives its 25 fF pin in about 68 ps, and clocks the gates at 276 to 304 ps against a register mean of 402 ps. After that stage's repair the write-port gates meet by only +17.9 to +40.5 ps, where the slice's worst endpoint is +0.1 ps (``u_context_update.u_store.gen_pair[2].u_high.u_write_gate``, from ``u_link_chase.displaced`` through 21 cells). The read-port gates have +227 ps or more and the table gates +143 ps or more. In run slice-r4 the macros' own write enables met by +41 to +108 ps, so the gate costs these paths about 100 ps. Between the tree and the final stage the slice lost about 50 ps in run slice-r3 (-54.1 ps to -102.0 ps), which would leave the write-port gates near the slice's worst paths once routed.
+     - minor
+     - Enable each write-port gate from registers with a superset of the write, known at the start of the cycle (the valid bits of the stages that can write a context), and keep ``wen_in`` as the macro's own enable. A gate enabled straight from a flop on the same tree has about 700 ps to spare, because the flop's output reaches it by about 500 ps and its window closes about 1,250 ps after the edge (1129.9 ps, plus the gate's clock near 280 ps, less 34 ps of uncertainty and 80 ps of setup). Open in the RTL as committed.
      - Gating checks at SS on the write-port gates in the next routed slice run. Not yet covered.
