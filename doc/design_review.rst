@@ -148,13 +148,13 @@ Where no test or run exists yet, the row says "not yet covered".
    * - 26
      - With ``STASH_DEPTH`` at 32 each stash entry adds 52 flops (valid, key, tag and class), and a generic Yosys synthesis of the slice RTL counts 4,569 flops against 3,737 at 16. The slice has eight chains, fixed by its scan pins, so each would hold about 570 flops. The plan allows about 500, and the floorplan and scan check in CI fails a chain over 500. At 16 the chains hold 462 to 465 flops (run slice-r4).
      - minor
-     - None in the RTL. Commit 4ffe765 lets the check allow 600 flops a chain, because a longer chain costs shift time only (5.7 us a load at 100 MHz). The plan's scan section still gives about 500.
+     - None in the RTL. Commit 4ffe765 lets the check allow 600 flops a chain, because a longer chain costs shift time only (5.7 us a load at 100 MHz), and the plan now gives about 570 flops a slice chain (commit 8df103d).
      - ``scripts/check_floorplan.py`` in CI on the first slice placed at depth 32. Not yet run.
    * - 27
-     - The seeded rows cost area that the outline did not count. Each index bit is now an XOR of 39 terms, each the AND of a key bit and a row bit that a seed register can invert, so every way has 312 such terms whatever the polynomial. At depth 32 the slice synthesizes to 26,658 cells against 24,528 with the CRC, 2,130 cells and 225 um² more, 6.9% of its standard-cell area (run synth-2). The outline goal of 13,380 um² was set with the CRC, when a 32-entry stash put the standard cells near 51% of the free area. Grown as the slice of run slice-r4 grew from synthesis to routing, they would take about 54%, against the requirements' 52%.
+     - The seeded rows cost area that the outline did not count. Each index bit is now an XOR of 39 terms, each the AND of a key bit and a row bit that a seed register can invert, so every way has 312 such terms whatever the polynomial. At depth 32 the slice synthesizes to 26,658 cells against 24,528 with the CRC, 2,130 cells and 225 um² more, 6.9% of its standard-cell area (run synth-2). The outline goal of 13,380 um² was set with the CRC, when a 32-entry stash put the standard cells near 51% of the free area. With the seeded rows and the scan flops they come to 4,148 um², 62.4% of the free area in that outline, against the requirements' 52%.
      - minor
-     - None in the RTL, since a cheaper hash would give up seed bits. The plan's outline derivation must count the hash, and the slice's utilisation at placement decides whether the outline goal still holds.
-     - Utilisation at placement (``scripts/check_floorplan.py``) on the first slice placed with the seeded rows. Not yet run.
+     - None in the RTL, since a cheaper hash would give up seed bits. The slice's outline now follows the 52% at 14,712 um², over its goal, and the die-area goals of both levels are listed as pending (commit 10195a6).
+     - The die-area goals in sign-off at both levels, pending. Utilisation at placement (``scripts/check_floorplan.py``) on the first slice placed at the new outline, not yet run.
    * - 28
      - A parked slice woken by a descriptor and a command in one cycle. The wake-up register opens the gate one cycle later, and the slot goes on from its first cycle, so the descriptor is taken two cycles after it is offered (one before the change) and the command three cycles after (two before). Nothing is lost or taken twice, because a parked slice holds both ready outputs low, and the latency from acceptance is unchanged. The requirements count the 10 cycles of enqueue latency from the slice input, while the plan, the specification and the bench count from acceptance. A descriptor can wait two cycles for the first cycle of its slot, in a running slice as in a parked one, so the plan's bounds give 2 + 8 + 1 = 11 cycles from the input to the committed write. The measured latency gives 2 + 5 + 1 = 8.
      - minor
