@@ -6,6 +6,7 @@ Each finding below comes with a case worked through the plan that shows the faul
 Rows 1 to 13 are the findings of the design review of the architecture, and the plan was fixed as shown.
 Rows 14 to 23 are faults found since, by the stash study, the scan count of the plan, the Murphi models and a second review of the plan.
 Rows 24 on review the changes made after the first full pass (the seeded hash rows, SRAM clock gating, the wake-up registers and a stash of 32 entries), worked through the plan, the specification and the RTL as committed.
+Three of the cases worked showed no fault and have no row: the timing of the wake-up registers and of the root gates behind them, the registers behind closed gates under each reset alone (row 6 still holds, because each reset enters its root gate's enable directly), and SRAM outputs after a reset, since a macro holds its last read whether its clock is gated or its enable is low, and the clears after a core reset write every table and context row before the first lookup.
 
 The last column names the test or run that checks each case.
 Results are kept with the runs, not here.
@@ -166,7 +167,7 @@ Where no test or run exists yet, the row says "not yet covered".
      - Sample ``sch_cmdN_valid`` ahead of the port gate in the wake-up register, or add the first cycle after the lane opens to the specification's sentence.
      - Not yet covered. The top bench does not check the cycle in which ``sch_cmdN_ready`` rises.
    * - 30
-     - The gate in each slice SRAM wrapper takes the macro's own enable, decided in its cycle through a few gates, not a register as the plan asks (commit 29c9c75). The flow hangs the gate so that the SRAM clock pin keeps its place, about 40 ps ahead of the registers' mean arrival, so the gate's clock pin comes earlier by the gate's own delay, and the gate needs about 80 ps of setup against the macro's 50 ps. The clock tree stage of commit f549bfe, on placement parasitics at SS, sizes every wrapper gate to ICGx5, which drives its 25 fF pin in about 68 ps, and clocks the gates at 276 to 304 ps against a register mean of 402 ps. After that stage's repair the write-port gates meet by only +17.9 to +40.5 ps, where the slice's worst endpoint is +0.1 ps (``u_context_update.u_store.gen_pair[2].u_high.u_write_gate``, from ``u_link_chase.displaced`` through 21 cells). The read-port gates have +227 ps or more and the table gates +143 ps or more. In run slice-r4 the macros' own write enables met by +41 to +108 ps, so the gate costs these paths about 100 ps. Between the tree and the final stage the slice lost about 50 ps in run slice-r3 (-54.1 ps to -102.0 ps), which would leave the write-port gates near the slice's worst paths once routed.
+     - The gate in each slice SRAM wrapper takes the macro's own enable, decided in its cycle through a few gates, not a register as the plan asks (commit 29c9c75). The flow hangs the gate so that the SRAM clock pin keeps its place, about 40 ps ahead of the registers' mean arrival, so the gate's clock pin comes earlier by the gate's own delay, and the gate needs about 80 ps of setup against the macro's 50 ps. The clock tree stage of commit f549bfe, on placement parasitics at SS, sizes every wrapper gate to ICGx5, which drives its 25 fF pin in about 68 ps, and clocks the gates at 276 to 304 ps against a register mean of 402 ps. After that stage's repair the write-port gates meet by only +17.9 ps (``u_context_update.u_store.gen_pair[2].u_high.u_write_gate``, from ``u_link_chase.displaced`` through 21 cells) to +40.5 ps, where the slice's worst endpoint is +0.1 ps. The read-port gates have +227 ps or more and the table gates +143 ps or more. In run slice-r4 the macros' own write enables met by +41 to +108 ps, so the gate costs these paths about 100 ps. Between the tree and the final stage the slice lost about 50 ps in run slice-r3 (-54.1 ps to -102.0 ps), which would leave the write-port gates near the slice's worst paths once routed.
      - minor
-     - Enable each write-port gate from registers with a superset of the write, known at the start of the cycle (the valid bits of the stages that can write a context), and keep ``wen_in`` as the macro's own enable. A gate enabled straight from a flop on the same tree has about 700 ps to spare, because the flop's output reaches it by about 500 ps and its window closes about 1,250 ps after the edge (1129.9 ps, plus the gate's clock near 280 ps, less 34 ps of uncertainty and 80 ps of setup). Open in the RTL as committed.
+     - Enable each write-port gate from registers with a superset of the write, known at the start of the cycle (the valid bits of the stages that can write a context), and keep ``wen_in`` as the macro's own enable. A gate enabled straight from a flop on the same tree has about 750 ps to spare, because the flop's output reaches it by about 500 ps and its window closes about 1,290 ps after the edge (1129.9 ps, plus the gate's clock near 280 ps, less 34 ps of uncertainty and 80 ps of setup). Open in the RTL as committed.
      - Gating checks at SS on the write-port gates in the next routed slice run. Not yet covered.
