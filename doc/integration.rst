@@ -239,7 +239,7 @@ At power-up we expect this order:
 #. Start ``clk`` and ``sched_clk``.
 #. Hold ``rst_n`` and ``sched_rst_n`` low.
 #. Release them in either order. The testbench covers both.
-#. Wait for ``sch_core_ready`` and every ``sch_cmdN_ready`` to rise, which took 262 ``clk`` cycles after ``rst_n`` rose on the final netlists of run top-r2 (the project's X after reset check). Most of that is the 256-cycle clear of the table.
+#. Wait for ``sch_core_ready``, which rose 262 ``clk`` cycles after ``rst_n`` on the final netlists of run top-r2 (the project's X after reset check). Most of that is the 256-cycle clear of the table. From then on ``descN_ready`` and ``sch_cmdN_ready`` rise for an offered word, since an idle slice or lane holds them low.
 #. Before the first flow descriptor, write a random seed to each of the four ways (selects 0 to 3) of every slice, and again after every core reset. The seeds reset to 0, and under seeds of 0, or under any seeds that others can learn, sets of keys that share all four table rows are easy to compute. 4 + ``STASH_DEPTH`` of them fill their entries and the stash, and later flows on those rows are dropped (*Design review*, row 24).
 
 .. list-table:: One reset alone, as seen at the pins
@@ -255,8 +255,8 @@ At power-up we expect this order:
      - both halves of every lane are flushed
      - both halves of every lane are flushed
    * - released
-     - ``sch_cmdN_ready`` rises once the lanes are resynchronised, and commands wait in their lane. Each slice clears its table (256 cycles) and contexts, then raises ``descN_ready`` with every tag free at generation 0. ``sch_core_ready`` rises once all slices are ready
-     - ``sch_cmdN_ready`` rises once the lanes are resynchronised. Each slice then sends a queue state notification for every live queue and an end-of-walk notification, and after that raises ``descN_ready`` and takes commands again. ``sch_core_ready`` rises after every walk
+     - once the lanes are resynchronised, commands can be taken and wait in their lane. Each slice clears its table (256 cycles) and contexts, leaving every tag free at generation 0, and takes descriptors after that. ``sch_core_ready`` rises once all slices are ready
+     - once the lanes are resynchronised, commands can be taken again. Each slice sends a queue state notification for every live queue and an end-of-walk notification, and takes descriptors and commands after that. ``sch_core_ready`` rises after every walk
 
 Both resets together act as ``rst_n``.
 The first transfer after a reset ends is handled normally, and no port accepts a transfer while the logic behind it is in reset.
