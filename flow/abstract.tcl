@@ -37,7 +37,7 @@ source $platform_dir/setRC.tcl
 
 if {[file exists build/$level/$stage.$corner.spef]} {
   read_spef build/$level/$stage.$corner.spef
-} elseif {$stage eq "3_place"} {
+} elseif {$stage in {3_place 4_cts}} {
   estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing
