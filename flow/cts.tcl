@@ -38,8 +38,8 @@ read_sdc constraints/$level.sdc
 # SRAM CLOCK PINS
 # The tree builder gives macro clock pins a tree of their own, whose arrival lies far from the
 # registers'. The SRAMs' clock pins are taken off before the tree and hung on it after. Where an
-# SRAM wrapper's own clock gate drives nothing but SRAM clock pins, the gate's clock pin is taken
-# off instead, and the SRAM pin is still the one measured.
+# SRAM wrapper's own clock gate drives nothing but that SRAM's clock pins, the gate's clock pin is
+# taken off instead, and the SRAM pin is still the one measured.
 set srams [dict create]
 set sram_pin_count 0
 foreach inst [$block getInsts] {
@@ -54,13 +54,16 @@ foreach inst [$block getInsts] {
     if {![get_property $lib_pin is_clock] || [$iterm getNet] eq "NULL"} {
       continue
     }
+    if {$iterm in $measured} {
+      continue
+    }
     lappend measured $iterm
     set lifted $iterm
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
       set sram_only 1
       foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+        if {[$load isInputSignal] && [$load getInst] ne $inst} {
           set sram_only 0
         }
       }
