@@ -391,8 +391,8 @@ The project's scan shift simulation passes on every chain of the routed database
      - pass the synchronisers straight through
      - from the tester
 
-``test_mode`` forces every root clock gate on and bypasses the reset synchronisers.
-``scan_en`` opens the leaf gates and selects the scan input of every flop.
+``test_mode`` holds every clock gate open, the leaf gates included, and bypasses the reset synchronisers.
+``scan_en`` selects the scan input of every flop.
 
 Duties of the buffer block and the scheduler
 --------------------------------------------
