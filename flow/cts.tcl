@@ -276,7 +276,11 @@ proc balance_tree {clock target rounds} {
         continue
       }
       foreach pin [pins_above [$block findInst $driver]] {
-        set upstream [[[$pin getNet] getFirstOutput] getInst]
+        set upstream [[$pin getNet] getFirstOutput]
+        if {$upstream eq "NULL"} {
+          break
+        }
+        set upstream [$upstream getInst]
         if {[string match delaybuf* [$upstream getName]]} {
           if {[dict get $earliest_below $pin] > $low + 2 * $step && $pin ni $moved} {
             $pin disconnect
