@@ -433,7 +433,18 @@ module dqm_tb;
   // BUFFER POOL
   int free_buffers [8][$];
 
+  // Cycles at which a buffer last came back, its entry was last read, and its entry was first written by the buffer's
+  // next use, each -1 when none
+  longint left_cycle [NUM_BUFFERS];
+  longint read_cycle [NUM_BUFFERS];
+  longint rewrite_cycle [NUM_BUFFERS];
+
   function automatic void reset_buffers();
+    for (int a = 0; a < NUM_BUFFERS; a++) begin
+      left_cycle[a] = -1;
+      read_cycle[a] = -1;
+      rewrite_cycle[a] = -1;
+    end
     for (int bank = 0; bank < 8; bank++) begin
       free_buffers[bank].delete();
       for (int row = 0; row < 2048; row++) begin
@@ -480,6 +491,8 @@ module dqm_tb;
     buffer_in_use[addr] = 1'b0;
     buffer_cell[addr] = -1;
     free_buffers[addr[2:0]].push_back(int'(addr));
+    left_cycle[addr] = cycle;
+    rewrite_cycle[addr] = -1;
   endfunction
 
   // MODEL RESET
@@ -1450,6 +1463,75 @@ module dqm_tb;
           desc_valid[s] <= 1'b1;
           desc_data[s] <= descriptor_fifo[s][0];
         end
+      end
+    end
+  end
+
+  // LINK ORDER AT THE BANKS
+  // A link write must name a later cell of the flow whose queue holds the buffer of the entry, so a write that lands
+  // after its buffer came back fails here.
+  function automatic bit names_later_cell(input logic [13:0] addr, input logic [13:0] named);
+    int c;
+    int n;
+    c = buffer_cell[addr];
+    n = buffer_cell[named];
+    if (c < 0 || n < 0 || !(cell_state[c] == WAITING || cell_state[c] == QUEUED)) begin
+      return 1'b0;
+    end
+    return n > c && cell_flow[n] == cell_flow[c] && (cell_state[n] == WAITING || cell_state[n] == QUEUED);
+  endfunction
+
+  // The queue that holds a buffer reads its entry only once a later cell of the flow has come, and only when at most
+  // two cells are ahead of the buffer, counting the one whose dequeue starts the read.
+  function automatic bit holder_may_read(input logic [13:0] addr);
+    int c;
+    int f;
+    int ahead;
+    bit later;
+    c = buffer_cell[addr];
+    if (c < 0 || !(cell_state[c] == WAITING || cell_state[c] == QUEUED)) begin
+      return 1'b0;
+    end
+    f = cell_flow[c];
+    ahead = 0;
+    later = 1'b0;
+    foreach (flow_cells[f][i]) begin
+      if (flow_cells[f][i] < c && cell_state[flow_cells[f][i]] == QUEUED) begin
+        ahead++;
+      end
+      if (flow_cells[f][i] > c) begin
+        later = 1'b1;
+      end
+    end
+    return later && ahead <= 2;
+  endfunction
+
+  // The bank model lists the accesses of each rising edge, and they are judged at the falling edge after it, once
+  // the ports of that edge are taken. A read of an entry that the buffer's next use has written since the buffer
+  // came back, and that the new holder cannot have made, is an older read that the write overtook.
+  always @(negedge clk) begin
+    bit [53:0] access;
+    logic [13:0] addr;
+    logic [13:0] named;
+    while (dqm_link_fault_pkg::accesses.size() > 0) begin
+      access = dqm_link_fault_pkg::accesses.pop_front();
+      addr = {access[50:40], access[53:51]};
+      named = access[21:8];
+      if (core_in_reset) begin
+        continue;
+      end
+      if (access[39]) begin
+        entry_write_owner: assert (names_later_cell(addr, named))
+        else fail($sformatf("link write naming %h landed on the entry of buffer %h, which no queue of that flow holds",
+                            named, addr));
+        if (left_cycle[addr] >= 0 && rewrite_cycle[addr] < 0) begin
+          rewrite_cycle[addr] = cycle;
+        end
+      end else begin
+        entry_read_order: assert (rewrite_cycle[addr] < 0 || holder_may_read(addr))
+        else fail($sformatf("a write of buffer %h's next use (cycle %0d) overtook an older read of its entry in bank %0d (buffer back at cycle %0d)",
+                            addr, rewrite_cycle[addr], access[53:51], left_cycle[addr]));
+        read_cycle[addr] = cycle;
       end
     end
   end
@@ -2713,23 +2795,116 @@ module dqm_tb;
     end
   endtask
 
-  // The same race through a broken queue. Flow F on slice 0 holds F0 to F5 of one packet, with F5 in bank 0, and the
-  // read of F2's entry has a double-bit error. While slices 1 to 3 keep bank 0 reading, Y ends F's packet, so the
-  // write of F5's entry waits at bank 0. F5 goes to slice 1 as soon as its LOST is back, as the fourth cell of flow
-  // G with C behind it, and slice 1 is ahead of slice 0 in bank 0's write rotation. A write of slice 0 that lands
-  // after that LOST leaves Y in F5's entry, and G runs on into slice 0's buffers.
-  task automatic test_lost_reuse();
+  // The same race through a broken queue. Flow F on the broken slice holds F0 to F5 of one packet, with F5 in bank 0,
+  // and the read of F2's entry has a double-bit error. While the other slices keep bank 0 reading, Y ends F's packet,
+  // so the write of F5's entry waits at bank 0. F5 goes to the next slice as soon as its LOST is back, as the fourth
+  // cell of flow G with C behind it, and that slice is ahead in bank 0's write rotation. A write of the broken slice
+  // that lands after the LOST leaves Y in F5's entry, and G runs on into the broken slice's buffers.
+  task automatic test_lost_reuse(input int broken);
     localparam int BACKLOG = 48;
     logic [38:0] backlog [NS];
     logic [38:0] primer;
     logic [38:0] flow_f;
     logic [38:0] flow_g;
     logic [13:0] cells_f [6];
+    int reuser;
+    int f;
+    int waited;
+    reuser = (broken + 1) % NS;
+
+    // backlogs in bank 0, G's first three cells and F's packet elsewhere
+    for (int s = 0; s < NS; s++) begin
+      if (s != broken) begin
+        backlog[s] = random_key();
+        for (int i = 0; i < BACKLOG; i++) begin
+          send(s, backlog[s], key_class(backlog[s]), 0);
+        end
+      end
+    end
+    flow_g = random_key();
+    for (int i = 0; i < 3; i++) begin
+      send(reuser, flow_g, key_class(flow_g), 3 + i);
+    end
+    flow_f = random_key();
+    for (int i = 0; i < 6; i++) begin
+      cells_f[i] = take_buffer((i == 5) ? 0 : 1 + i);
+      descriptor_fifo[broken].push_back(descriptor(flow_f, cells_f[i], key_class(flow_f), random_bytes(), 1'b0));
+    end
+    wait_settled("backlogs in bank 0 and flow F");
+    f = find_flow(broken, flow_f);
+    flow_may_break[f] = 1'b1;
+    arm_fault(cells_f[2], 39'd3 << (2 * random_below(16)));
+
+    // A lone write to bank 0 moves its write rotation to the slice after the writer.
+    primer = random_key();
+    send(broken, primer, key_class(primer), 0);
+    send(broken, primer, key_class(primer), 0);
+    wait_settled("write rotation of bank 0");
+
+    // back-to-back dequeues of the backlogs
+    for (int s = 0; s < NS; s++) begin
+      if (s != broken) begin
+        f = find_flow(s, backlog[s]);
+        for (int i = 0; i < BACKLOG; i++) begin
+          force_command(s, flow_tag[f], flow_gen[f], 1'b0);
+        end
+      end
+    end
+    wait_cycles(40);
+
+    // Y ends the packet, then F is dequeued whole
+    send_single(broken, flow_f, key_class(flow_f), 6);
+    f = find_flow(broken, flow_f);
+    waited = 0;
+    while (flow_count[f] < 7) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) begin
+        fail("lost reuse: cell Y of flow F was not queued");
+      end
+    end
+    for (int i = 0; i < 7; i++) begin
+      force_command(broken, flow_tag[f], flow_gen[f], 1'b0);
+    end
+
+    // F5 to the next slice as soon as it is back
+    waited = 0;
+    while (buffer_in_use[cells_f[5]]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("lost reuse: buffer %h never came back from slice %0d", cells_f[5], broken));
+      end
+    end
+    $display("lost reuse: buffer %h came back from slice %0d at cycle %0d", cells_f[5], broken, cycle);
+    take_given_buffer(cells_f[5]);
+    descriptor_fifo[reuser].push_back(descriptor(flow_g, cells_f[5], key_class(flow_g), random_bytes(), 1'b0));
+    send(reuser, flow_g, key_class(flow_g), 7);
+    wait_settled("reuse of F5 in the next slice");
+    disarm_faults();
+    if (count_lost[broken] == 0) begin
+      fail("lost reuse: the double-bit error gave no LOST");
+    end
+    drain("lost reuse");
+  endtask
+
+  // Slices 0 to 2 drain queues held in bank 0, where slice 3's read for flow P then waits, and the read of buffer A's
+  // entry for flow F waits behind it without bidding at bank 7. F is dequeued back to back, so A can leave while its
+  // entry is still to be read, and A goes at once to slice 1 as the fourth cell of flow G with C behind it. The write
+  // of A's entry from slice 1 then meets no read bid at bank 7, and only the crossbar's four-cycle bound on slice 3's
+  // older read keeps it behind the read of slice 3.
+  task automatic test_read_reuse();
+    localparam int BACKLOG = 48;
+    logic [38:0] backlog [NS];
+    logic [38:0] flow_p;
+    logic [38:0] flow_f;
+    logic [38:0] flow_g;
+    logic [13:0] cell_a;
     int f;
     int waited;
 
-    // backlogs in bank 0, G's first three cells and F's packet elsewhere
-    for (int s = 1; s < NS; s++) begin
+    // backlogs in bank 0, P in bank 0, F with A in bank 7, G elsewhere
+    for (int s = 0; s < 3; s++) begin
       backlog[s] = random_key();
       for (int i = 0; i < BACKLOG; i++) begin
         send(s, backlog[s], key_class(backlog[s]), 0);
@@ -2739,21 +2914,93 @@ module dqm_tb;
     for (int i = 0; i < 3; i++) begin
       send(1, flow_g, key_class(flow_g), 3 + i);
     end
-    flow_f = random_key();
+    flow_p = random_key();
     for (int i = 0; i < 6; i++) begin
-      cells_f[i] = take_buffer((i == 5) ? 0 : 1 + i);
-      descriptor_fifo[0].push_back(descriptor(flow_f, cells_f[i], key_class(flow_f), random_bytes(), 1'b0));
+      send(3, flow_p, key_class(flow_p), 0);
     end
-    wait_settled("backlogs in bank 0 and flow F");
-    f = find_flow(0, flow_f);
-    flow_may_break[f] = 1'b1;
-    arm_fault(cells_f[2], 39'd3 << (2 * random_below(16)));
+    flow_f = random_key();
+    cell_a = 14'h0;
+    for (int i = 0; i < 6; i++) begin
+      if (i == 2) begin
+        cell_a = take_buffer(7);
+        descriptor_fifo[3].push_back(descriptor(flow_f, cell_a, key_class(flow_f), random_bytes(), 1'(random_below(2))));
+      end else begin
+        send(3, flow_f, key_class(flow_f), 1 + i % 5);
+      end
+    end
+    wait_settled("backlogs in bank 0 and flows P and F");
 
-    // A lone write to bank 0 moves its write rotation to slice 1.
-    primer = random_key();
-    send(0, primer, key_class(primer), 0);
-    send(0, primer, key_class(primer), 0);
-    wait_settled("write rotation of bank 0");
+    // back-to-back dequeues of the backlogs
+    for (int s = 0; s < 3; s++) begin
+      f = find_flow(s, backlog[s]);
+      for (int i = 0; i < BACKLOG; i++) begin
+        force_command(s, flow_tag[f], flow_gen[f], 1'b0);
+      end
+    end
+    wait_cycles(40);
+
+    // one cell of P, then F's first three cells in three slots
+    f = find_flow(3, flow_p);
+    force_command(3, flow_tag[f], flow_gen[f], 1'b0);
+    f = find_flow(3, flow_f);
+    for (int i = 0; i < 3; i++) begin
+      force_command(3, flow_tag[f], flow_gen[f], 1'b0);
+    end
+
+    // A to slice 1 as soon as it is back
+    waited = 0;
+    while (buffer_in_use[cell_a]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("read reuse: buffer %h never left slice 3", cell_a));
+      end
+    end
+    take_given_buffer(cell_a);
+    descriptor_fifo[1].push_back(descriptor(flow_g, cell_a, key_class(flow_g), random_bytes(), 1'b0));
+    send(1, flow_g, key_class(flow_g), 6);
+    wait_settled("reuse of A in slice 1");
+    $display("read reuse: buffer %h back at cycle %0d, its entry last read at cycle %0d and written by slice 1 at cycle %0d",
+             cell_a, left_cycle[cell_a], read_cycle[cell_a], rewrite_cycle[cell_a]);
+    drain("read reuse");
+  endtask
+
+  // A LOST must cancel no link write by address. Flow T on slice 0 breaks at its first dequeue, and its slots then keep
+  // showing T2, which comes back with the second LOST and joins flow Q on slice 0 behind Q1 and Q2. The writes of K's
+  // entries and of Q2's entry wait at bank 0 while the other slices read it, so the write of T2's entry for S is held
+  // unsent for want of credits when T's next LOST is taken. If that LOST cancels the write, Q reads T2's entry from
+  // its bank and finds T3.
+  task automatic test_stale_head();
+    localparam int BACKLOG = 48;
+    logic [38:0] backlog [NS];
+    logic [38:0] flow_t;
+    logic [38:0] flow_q;
+    logic [38:0] flow_k;
+    logic [13:0] cells_t [8];
+    int f;
+    int waited;
+
+    // backlogs in bank 0; T and Q1 away from it; Q2 and K's first three cells in it
+    for (int s = 1; s < NS; s++) begin
+      backlog[s] = random_key();
+      for (int i = 0; i < BACKLOG; i++) begin
+        send(s, backlog[s], key_class(backlog[s]), 0);
+      end
+    end
+    flow_t = random_key();
+    for (int i = 0; i < 8; i++) begin
+      cells_t[i] = take_buffer(1 + i % 7);
+      descriptor_fifo[0].push_back(descriptor(flow_t, cells_t[i], key_class(flow_t), random_bytes(), 1'(i == 7)));
+    end
+    flow_q = random_key();
+    send(0, flow_q, key_class(flow_q), 1);
+    send(0, flow_q, key_class(flow_q), 0);
+    flow_k = random_key();
+    send(0, flow_k, key_class(flow_k), 0);
+    wait_settled("backlogs in bank 0 and flows T, Q and K");
+    f = find_flow(0, flow_t);
+    flow_may_break[f] = 1'b1;
+    arm_fault(cells_t[2], 39'd3 << (2 * random_below(16)));
 
     // back-to-back dequeues of the backlogs
     for (int s = 1; s < NS; s++) begin
@@ -2764,40 +3011,55 @@ module dqm_tb;
     end
     wait_cycles(40);
 
-    // Y ends the packet, then F is dequeued whole
-    send_single(0, flow_f, key_class(flow_f), 6);
-    f = find_flow(0, flow_f);
+    // T breaks, and its second LOST brings T2 back
+    f = find_flow(0, flow_t);
+    force_command(0, flow_tag[f], flow_gen[f], 1'b0);
+    wait_cycles(20);
+    force_command(0, flow_tag[f], flow_gen[f], 1'b0);
+    force_command(0, flow_tag[f], flow_gen[f], 1'b0);
     waited = 0;
-    while (flow_count[f] < 7) begin
+    while (buffer_in_use[cells_t[2]]) begin
       @(posedge clk);
       waited++;
-      if (waited > 200) begin
-        fail("lost reuse: cell Y of flow F was not queued");
+      if (waited > 300) begin
+        fail($sformatf("stale head: buffer %h never came back", cells_t[2]));
       end
-    end
-    for (int i = 0; i < 7; i++) begin
-      force_command(0, flow_tag[f], flow_gen[f], 1'b0);
     end
 
-    // F5 to slice 1 as soon as it is back
+    // three writes of K's entries wait at bank 0
+    for (int i = 0; i < 3; i++) begin
+      send(0, flow_k, key_class(flow_k), (i < 2) ? 0 : 5);
+    end
+    f = find_flow(0, flow_k);
     waited = 0;
-    while (buffer_in_use[cells_f[5]]) begin
+    while (flow_count[f] < 4) begin
       @(posedge clk);
       waited++;
-      if (waited > 1000) begin
-        fail($sformatf("lost reuse: buffer %h never came back from slice 0", cells_f[5]));
+      if (waited > 300) begin
+        fail("stale head: flow K was not queued");
       end
     end
-    $display("lost reuse: buffer %h came back from slice 0 at cycle %0d", cells_f[5], cycle);
-    take_given_buffer(cells_f[5]);
-    descriptor_fifo[1].push_back(descriptor(flow_g, cells_f[5], key_class(flow_g), random_bytes(), 1'b0));
-    send(1, flow_g, key_class(flow_g), 7);
-    wait_settled("reuse of F5 in slice 1");
-    disarm_faults();
-    if (count_lost[0] == 0) begin
-      fail("lost reuse: the double-bit error gave no LOST");
+
+    // T2 joins Q, whose write of Q2's entry waits too, and S's write of T2's entry is held unsent
+    take_given_buffer(cells_t[2]);
+    descriptor_fifo[0].push_back(descriptor(flow_q, cells_t[2], key_class(flow_q), random_bytes(), 1'b0));
+    send(0, flow_q, key_class(flow_q), 6);
+    f = find_flow(0, flow_q);
+    waited = 0;
+    while (flow_count[f] < 4) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 300) begin
+        fail("stale head: T2 and S did not join flow Q");
+      end
     end
-    drain("lost reuse");
+
+    // T's next LOST, with T2 still in its head slot
+    f = find_flow(0, flow_t);
+    force_command(0, flow_tag[f], flow_gen[f], 1'b0);
+    wait_settled("stale head");
+    disarm_faults();
+    drain("stale head");
   endtask
 
   // MAIN
@@ -2829,9 +3091,15 @@ module dqm_tb;
       "contention": test_contention();
       "reuse": begin
         test_reuse();
-        test_lost_reuse();
+        for (int s = 0; s < NS; s++) begin
+          test_lost_reuse(s);
+        end
+        test_read_reuse();
+        test_stale_head();
       end
-      "lost_reuse": test_lost_reuse();
+      "lost_reuse": test_lost_reuse(0);
+      "read_reuse": test_read_reuse();
+      "stale_head": test_stale_head();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

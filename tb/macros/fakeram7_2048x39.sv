@@ -1,4 +1,4 @@
-// Simulation model of the fakeram7_2048x39 link SRAM, with the bank read faults of the testbench.
+// Simulation model of the fakeram7_2048x39 link SRAM, with the bank read faults and access record of the testbench.
 module fakeram7_2048x39 (
   output logic [38:0] rd_out,
   input  logic [10:0] addr_in,
@@ -30,6 +30,7 @@ module fakeram7_2048x39 (
   // ACCESS
   always @(posedge clk) begin
     if (ce_in) begin
+      accesses.push_back({bank, addr_in, we_in, wd_in});
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end else if (armed[bank] && addr_in == row[bank]) begin
