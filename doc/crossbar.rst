@@ -69,7 +69,20 @@ Only timing keeps that write behind the read.
   The write therefore reaches the top at least nine cycles after the read request.
 
 The link Murphi model takes this as an assumption and fails without it (see the note on the Murphi models).
-No testbench checks the margin itself.
+
+The top bench checks the order at the banks.
+The bank model lists every access that it applies, and the bench judges each one against the buffers that it has handed out.
+
+* ``entry_read_order`` fails when a read of a buffer's entry is applied after the buffer's next use has written that entry, and the new holder cannot have made the read, because no later cell of its flow has come or more than two cells are ahead of the buffer.
+  That read is an older one that the write overtook.
+* ``entry_write_owner`` fails when a write lands on the entry of a buffer that no queue of the named cell's flow holds, which is how a late write of design review rows 17, 20 and 23 shows.
+
+The reuse run builds the race at the top's ports.
+Slices 0 to 2 keep bank 0 reading, slice 3's read for one queue waits there, and its read of buffer A's entry for another queue waits behind it while A is dequeued.
+A goes at once to slice 1, whose write of A's entry meets no read bid at bank 7.
+On the design, for seed 4, the read of A's entry is applied five cycles before A is back at the ``deq`` pins, and slice 1's write lands twelve cycles after (run link-lost).
+In a copy of the RTL whose bank arbiters hold their read pointer at slice 0, slice 3's older read waits as long as slices 0 to 2 read bank 0.
+A leaves at the same cycle, slice 1's write lands first, the read of A's entry comes 75 cycles after it, and ``entry_read_order`` fails.
 
 Returns
 -------
@@ -266,6 +279,7 @@ Bank faults in simulation
 -------------------------
 
 The bank simulation model applies the faults of the link fault package to read data only.
+It also lists every access that it applies in that package, for the order checks above.
 It takes its bank number from the last digit of its instance path (``g_bank[3].u_link_ram.u_ram`` is bank 3).
 We do not pass the number as a parameter, because the netlist reader of OpenROAD and a Yosys read against the kit's Liberty both reject a parameter on a macro instance.
 

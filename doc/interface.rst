@@ -203,7 +203,7 @@ Every accepted descriptor gives either one enqueue report on the notification la
 Every dequeue command gives exactly one ``CELL``, ``EMPTY`` or ``LOST`` result.
 A dropped cell's buffer returns on the ``deq`` port, so the buffer block never loses a buffer to a drop.
 The buffer block must never present a buffer address that is still queued in any slice; the block does not check this, and two queues would then be cross-linked.
-A buffer may be presented again, to any slice, as soon as it has left as ``CELL``.
+A buffer may be presented again, to any slice, as soon as it has left as ``CELL``, or as soon as the ``LOST`` that stands for it has left.
 
 Scheduler ports (north edge)
 ----------------------------
@@ -418,6 +418,8 @@ Requests that meet
      - one ``CELL`` a slot as long as the queue holds cells
    * - a buffer that leaves one slice as ``CELL`` and is presented at once to another slice, while the write of its link entry from its old queue still waits at a bank that other slices keep reading
      - the old write is committed before the ``CELL`` leaves, so the entry holds only what the new queue writes; the dequeue waits meanwhile, as long as the reads go on
+   * - a buffer that a ``LOST`` stands for, presented at once to another slice, while a link write of the broken queue still waits at a bank that other slices keep reading
+     - every link write of the broken queue is committed before the ``LOST`` leaves, so the entry holds only what the new queue writes; the ``LOST`` and the slice's later dequeues wait meanwhile, as long as the reads go on
    * - a seed write while any queue is allocated
      - ``REFUSED``; nothing changes
    * - a seed write with no queue allocated
@@ -453,6 +455,7 @@ The block does not look for them.
 The buffer block rebuilds its free list from its own record of the buffers it gave out: for each, the slice and the flow key, in the order given.
 Each ``LOST`` with tag T on a slice stands for the oldest buffer of T's flow on that slice that has not come back.
 T's flow is that of the ``CELL`` that T gave before its first ``LOST``, which every broken queue gives, since only a dequeue that takes a cell starts the link read that can fail.
+A ``LOST`` leaves only when no link write of its queue is held in the slice or waits at the top, so no entry of a buffer that it may stand for is written after it.
 
 Resets
 ~~~~~~

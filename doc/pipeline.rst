@@ -245,6 +245,9 @@ The top orders writes only within a slice, so such a write can land after the ne
   Uncontended, the write of a cell that joins a one-cell queue is acknowledged at the pins in S+6, the next slot's dequeue compute, so the old tail can leave then without a stall.
 * A dequeue whose head's own link entry is still to be read (slot 1 pending behind a known head, and no read out for it) waits a slot, as a head that is still pending does.
   A return in its own cycle counts as no read out unless it was reissued.
+* A ``LOST`` names no buffer, and the buffer block hands out again the oldest of the queue's buffers that has not come back.
+  Each held write therefore keeps the tag of its queue, and a ``LOST`` waits a slot while any write of its tag is held, sent or not, with the same two exceptions.
+  A ``LOST`` cancels no write, since the slots of a broken queue can hold a buffer that has come back and been queued again.
 
 Two assertions check these rules.
 

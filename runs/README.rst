@@ -280,3 +280,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - drc pass; 0 router violations
      - 424 cells added or resized, 3,622 um2
      - `slice-e3 <slice-e3.rst>`_
+   * - link-lost
+     - both
+     - RTL: bench, coverage and mutants, with failing runs on copies of the RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `link-lost <link-lost.rst>`_

@@ -47,9 +47,8 @@ Open:
 - Skew across the block is 147.6 ps at SS, most of it the slice's own 97.0 ps.
 - Flat timing across both netlists reads setup -117.9 ps at SS and hold -21.8 ps at FF in the functional mode, the same misses as the two levels' runs; shift passes.
 - `make signoff` has not yet run through from a clean checkout. Its steps were run one at a time in this pass (runs slice-r4, slice-e3, top-r2 and top-r3).
-- A `LOST` result does not wait for its buffer's link write, so a late write can land after the buffer block reuses that buffer (design review row 23).
 - `STASH_DEPTH` is 32, and the table hash now takes its seeds into products with the key bits. The slice then synthesizes to 26,658 cells (run synth-2), which would place near 31,300 against the 26,000 estimated. Gatesim, size and the flow have not yet run at that depth.
-- A read that waits at the top behind its slice's older read does not hold back other slices' writes at its bank. Only a five-cycle timing margin keeps a write from the next use of its buffer behind it (`doc/crossbar.rst`), and no testbench checks that margin.
+- A read that waits at the top behind its slice's older read does not hold back other slices' writes at its bank. Only a five-cycle timing margin keeps a write from the next use of its buffer behind it (`doc/crossbar.rst`). The top bench's `entry_read_order` assertion fails when such a write lands first, and it has been seen to fail on a copy of the RTL whose arbiters never rotate their reads (run link-lost).
 - The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s.
 - The seeds reset to 0, under which the hash is the earlier CRC and every key shares its four rows with 511 others, so the chip must write random seeds after each core reset (design review row 24).
 - The locked `cells` figures are 52,000 for the slice and 34,000 for the top, twice the specification's 26,000 and 17,000; the size check therefore allows three times the estimate.
