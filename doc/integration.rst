@@ -437,7 +437,7 @@ The buffer block must keep these rules.
 * After a core reset it takes back every buffer it had given out, since every queue is lost.
 
 A ``LOST`` leaves only once no link write of its queue is held in the slice or unacknowledged at the top (commit b559382, design review row 23).
-A buffer recovered for it can therefore be reused at once, as after a ``CELL``, and the top testbench checks this under bank contention (test ``lost_reuse``).
+A buffer recovered for it can therefore be reused at once, as after a ``CELL``, and the top testbench checks this under bank contention (test ``lost_reuse``, run link-lost).
 
 The receiver that builds frames from the ``CELL`` results gives up a flow's frame in progress at a ``LOST`` of that flow's queue, and at a ``DROP`` or ``OVER`` of a cell that does not start a packet (*Interface of the dynamic queue manager*, section *Packets*).
 
