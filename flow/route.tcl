@@ -148,15 +148,17 @@ report_worst_slack -min
 write_db build/$level/5_1_groute.odb
 
 # Detailed routing comes out 20 to 45 ps better than global route, so it starts at up to 50 ps
-# short.
+# short. ROUTE_SETUP_LIMIT_PS lets a trial go on further, to judge what detailed routing cannot
+# change, such as the power grid.
+set limit [expr {[info exists ::env(ROUTE_SETUP_LIMIT_PS)] ? $::env(ROUTE_SETUP_LIMIT_PS) : 50}]
 set worst 1e30
 foreach clock [all_clocks] {
   foreach pin [sta::endpoints] {
     set worst [expr {min($worst, [sta::endpoint_slack $pin [get_name $clock] max])}]
   }
 }
-if {$worst < -50} {
-  error "route: setup slack [format %.1f $worst] ps at global route, more than 50 ps short"
+if {$worst < -$limit} {
+  error "route: setup slack [format %.1f $worst] ps at global route, more than $limit ps short"
 }
 set repaired [clock seconds]
 
