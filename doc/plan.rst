@@ -60,7 +60,7 @@ Times are at SS, 0.63 V and 100 C with 5% OCV, and hold is also checked at FF.
    * - idle standard-cell power
      - at most 15% of full load, clocks running and no traffic
    * - static IR drop
-     - at most 3% a rail, shared as 1% in a slice and 2% at the top
+     - at most 3% a rail, shared as 0.75% in a slice and 2.25% at the top
    * - enqueue latency
      - link write committed at most 10 cycles after acceptance, without contention
    * - size
@@ -302,7 +302,7 @@ Synthesis maps every flop to ``DFFHQNx*``, and the scan step swaps each for its 
 Chains are stitched by placement, and no chain mixes clock domains.
 The reset synchronisers stay out of the chains.
 Shift mode holds ``scan_en`` and ``test_mode`` at 1.
-``test_mode`` forces the root gates on and bypasses the reset synchronisers, and ``scan_en`` opens the leaf gates.
+``test_mode`` forces every clock gate open, root and leaf gates alike, and bypasses the reset synchronisers.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +503,8 @@ Power grid and IR drop
   M9 straps of one rail are therefore at most 8 um apart, so that each pad covers at least two.
   A single feed point a bump reads about twice the drop at our density.
 
-The 3% limit is shared as 1% inside a slice and 2% at the top, because the drops add.
+The 3% limit is shared as 0.75% inside a slice and 2.25% at the top, because the drops add.
+The first full pass read 0.466% in the slice and 6.15% at the top (runs slice-r4 and top-r2), so the split moved toward the top, and the top grid was made denser over the slices.
 
 .. list-table::
    :header-rows: 1
@@ -513,12 +514,12 @@ The 3% limit is shared as 1% inside a slice and 2% at the top, because the drops
      - drop a rail at 0.63 V
      - macro power
    * - slice
-     - 1%
-     - 6.3 mV
+     - 0.75%
+     - 4.7 mV
      - 4 × 1.2 mW + 8 × 1.0 mW = 12.8 mW
    * - top
-     - 2%
-     - 12.6 mV
+     - 2.25%
+     - 14.2 mV
      - 8 × 2.0 mW = 16 mW
 
 At up to 1.6 W/mm² a slice draws about 21 mW, of which 12.8 mW are its SRAMs (an estimate).
