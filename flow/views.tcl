@@ -84,10 +84,26 @@ source flow/rules.tcl
 set lef $views/$level.lef
 write_abstract_lef -bloat_occupied_layers $lef
 
+# A reserved track that runs under or beside a supply strap of this level stays covered, since a
+# wire there would short to the strap.
 set dbu [$block getDbUnitsPerMicron]
 set layer [$tech findLayer $reserved_layer]
 set clearance [expr {[$layer getPitch] - [$layer getWidth] / 2}]
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $layer} {
+        lappend straps [expr {$horizontal ? [list [$wire yMin] [$wire yMax]] : [list [$wire xMin] [$wire xMax]]}]
+      }
+    }
+  }
+}
 set corridors {}
+set covered 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[$box getTechLayer] ne $layer} {
@@ -98,7 +114,20 @@ foreach obstruction [$block getObstructions] {
   } else {
     set middle [expr {([$box xMin] + [$box xMax]) / 2}]
   }
-  lappend corridors [list [expr {$middle - $clearance}] [expr {$middle + $clearance}]]
+  set low [expr {$middle - $clearance}]
+  set high [expr {$middle + $clearance}]
+  set under_strap 0
+  foreach strap $straps {
+    if {[lindex $strap 0] < $high && [lindex $strap 1] > $low} {
+      set under_strap 1
+      break
+    }
+  }
+  if {$under_strap} {
+    incr covered
+    continue
+  }
+  lappend corridors [list $low $high]
 }
 set corridors [lsort -integer -index 0 $corridors]
 
@@ -141,4 +170,4 @@ if {$start < 0 || ![regsub "(\n\\s*LAYER $reserved_layer ;\n)(\\s*RECT\[^\n\]*\n
 set channel [open $lef w]
 puts -nonewline $channel $head$obstructions
 close $channel
-puts "views: $reserved_layer left open along [llength $corridors] reserved tracks"
+puts "views: $reserved_layer left open along [llength $corridors] reserved tracks, $covered covered by supply straps"
