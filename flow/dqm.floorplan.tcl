@@ -21,7 +21,15 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 # link bank span its height. The die is held at 3:2, height to width.
 set channel 12.0
 set margin [expr {4 * $row_height}]
-set needed_width [expr {2 * $slice_width + $channel + 2 * $margin}]
+
+# The west and east strips beside the slices take the buffers of the ports
+# that face the slices' pins. Rows stop a halo (1.08 um) short of a slice, so
+# the strip is a halo and six rows' height wide, which leaves 1.62 um of row
+# for a buffer and its taps. With the 1.08 um margin of the first pass the
+# buffers were legalized beyond the slices' corners, and their nets crossed
+# the slices on the layers that the slices block (run top-g3).
+set side_margin [expr {$margin + 6 * $row_height}]
+set needed_width [expr {2 * $slice_width + $channel + 2 * $side_margin}]
 set needed_height [expr {2 * $slice_height + 2 * $channel + $bank_height + 2 * $margin}]
 set die_width [snap [expr {max($needed_width, $needed_height / 1.5) + 0.384}] 0.384]
 set die_height [expr {1.5 * $die_width}]
@@ -59,8 +67,8 @@ set west [snap [expr {$middle_x - $spare_x / 2 - $slice_width + $grid}] $grid]
 set east [snap [expr {$middle_x + $spare_x / 2}] $grid]
 set south [snap [expr {$middle_y - $bank_height / 2 - $spare_y / 2 - $slice_height + $grid}] $grid]
 set north [snap [expr {$middle_y + $bank_height / 2 + $spare_y / 2}] $grid]
-if {$west < $core_left + $margin || $south < $core_bottom
-    || $east + $slice_width > $core_right - $margin || $north + $slice_height > $core_top} {
+if {$west < $core_left + $side_margin || $south < $core_bottom
+    || $east + $slice_width > $core_right - $side_margin || $north + $slice_height > $core_top} {
   error "floorplan: the slices do not fit the core"
 }
 

@@ -160,6 +160,9 @@ foreach clock [all_clocks] {
 if {$worst < -$limit} {
   error "route: setup slack [format %.1f $worst] ps at global route, more than $limit ps short"
 }
+if {[info exists ::env(ROUTE_STOP_AT_GROUTE)]} {
+  error "route: stopped after global route, as ROUTE_STOP_AT_GROUTE asks"
+}
 set repaired [clock seconds]
 
 # ANTENNAS
