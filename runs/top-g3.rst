@@ -5,10 +5,9 @@ top-g3: the top on the new RTL, stopped by global routing
 The run was to judge the new power grid, the port buffers and the top's timing before the slice was routed.
 
 The die grew to 277.632 x 416.448 um (115,620 um2) with the slice outline of 131.544 x 111.840 um.
-Placement read -69.2 ps on 870 endpoints with ideal clocks, and the tree stage stopped twice before it ran through:
-
-* The wrapper-gate code lifted the crossbar's clock gate for the first bank, since that gate drives the clock pins of all eight banks, and the stage stopped on its unconnected pin for the next bank (fixed in 6a3be94: a gate is lifted only when it drives one SRAM).
-* The balance walked a late branch up to the net that the ``clk`` port drives and stopped on its missing driver cell (fixed in 4418dee).
+Placement read -69.2 ps on 870 endpoints with ideal clocks, and the tree stage stopped twice at the same place before it ran through.
+Its error output, captured on the second attempt, was ``invalid command name "NULL"`` in the balance: a late branch was walked up to the net that the ``clk`` port drives, which has no driver cell (fixed in 4418dee).
+Between the two attempts the wrapper-gate code was also tightened by reading it (6a3be94): it would have lifted the crossbar's clock gate, which drives the clock pins of all eight banks, for the first bank alone.
 
 After the tree and its repair::
 
