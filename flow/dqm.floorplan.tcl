@@ -36,9 +36,14 @@ set die_height [expr {1.5 * $die_width}]
 
 # The rows run to the west and east die edges, so that the strip between a
 # slice and the edge takes the buffers of the ports that face its pins.
+# The die's height follows its width at 3:2, and the height that the slices,
+# channels and band leave goes to the north and south margins, which take no
+# rows. A band of rows there was too thin for pdngen's M7 channel repair
+# (PDN-0179).
+set y_margin [expr {$margin + 2 * $row_height * floor(($die_height - $needed_height) / (4 * $row_height))}]
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $margin $die_width [expr {$die_height - $margin}]] \
+  -core_area [list 0 $y_margin $die_width [expr {$die_height - $y_margin}]] \
   -site [$core_site getName]
 source $platform_dir/openRoad/make_tracks.tcl
 
