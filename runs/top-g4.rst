@@ -1,7 +1,7 @@
 top-g4: the top with port buffers beside the slices, judged at global route
 ===========================================================================
 
-``ROUTE_STOP_AT_GROUTE=1 ROUTE_SETUP_LIMIT_PS=250 make THREADS=6 route-dqm`` at commit 99a3a9e, after the fixes of run top-g3: west and east strips a halo and six rows wide for the port buffers, and the height left over at 3:2 given to the north and south margins with no rows, since a thin band of rows there stopped pdngen on PDN-0179.
+``ROUTE_STOP_AT_GROUTE=1 ROUTE_SETUP_LIMIT_PS=250 make THREADS=6 route-dqm`` at commit 0169561, after the fixes of run top-g3: west and east strips a halo and six rows wide for the port buffers, and the height left over at 3:2 given to the north and south margins with no rows, since a thin band of rows there stopped pdngen on PDN-0179.
 The slice abstract is still that of the slice's tree stage (run slice-r5), so the slice's insertion delay is an estimate.
 
 The die is 280.704 x 421.056 um (118,193 um2), against 277.632 x 416.448 um in top-g3 and the goal of 108,600 um2.
