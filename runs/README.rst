@@ -290,3 +290,23 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 
      - `link-lost <link-lost.rst>`_
+   * - top-g3
+     - ``dqm``
+     - tree, then global route stopped (GRT-0116); trial on the slice's tree-stage abstract
+     - -148.7 (tree, after repair)
+     - -102,332
+     - 
+     - 46,822
+     - 
+     - die 277.632 x 416.448 um
+     - `top-g3 <top-g3.rst>`_
+   * - top-g4
+     - ``dqm``
+     - tree, then global route stopped (GRT-0116); trial on the slice's tree-stage abstract
+     - -172.8 (tree, after repair)
+     - -128,968
+     - 
+     - 152
+     - 
+     - die 280.704 x 421.056 um, SLVT 5.97%
+     - `top-g4 <top-g4.rst>`_
