@@ -17,5 +17,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -max 3000 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+# The link return data and error keep the early bound of the functional mode, since the top's
+# path from the bank SRAMs is the same in shift.
+set_input_delay {*}$core -min 120 [get_ports {lnk_ret_data[*] lnk_ret_err}]
 set_output_delay {*}$core -max 3000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

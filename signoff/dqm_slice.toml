@@ -67,6 +67,20 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = "lnk_ret_data*"
+modes = ["shift"]
+input_pct = [1.2, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lnk_ret_err"
+modes = ["shift"]
+input_pct = [1.2, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = "lnk_*"
 modes = ["func"]
 output_ns = [0.0, 0.56]
