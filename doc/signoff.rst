@@ -126,7 +126,7 @@ The check compares the idle figure with the load figure.
 
 We simulate the netlist rather than the RTL, because the netlist's names are the ones that ``read_vcd`` must find, and because clock gates and every always-on clock buffer only exist there.
 On the final netlist every clock buffer of the tree counts, as the specification requires.
-Cells are modelled from their RVT Liberty functions by Yosys, with a hand-written model of the clock gate in ``tests/ICGx1_ASAP7_75t_R.sv``.
+Cells are modelled from their RVT Liberty functions by Yosys, with hand-written models of the clock gates in ``tests/clock_gates.sv``.
 The flops start at 1.
 From 0, the netlist drives ``deq0_valid`` high in the first cycle, before the registered reset reaches the slices, and the testbench stops the run.
 Defaults are signoff's ``build/signoff/dqm/layout/final.v`` and ``build/signoff/dqm_slice/layout/final.v``, and ``--spef`` and ``--slice-spef`` add the TT parasitics.

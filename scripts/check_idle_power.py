@@ -64,7 +64,7 @@ libs = sorted(LIB_DIR.glob("asap7sc7p5t_*_RVT_TT_nldm_*.lib.gz")) + [seq_lib]
 script = "; ".join(f"read_liberty -ignore_miss_func {lib}" for lib in libs) + f"; write_verilog -noattr {work}/cells.v"
 if run(["yosys", "-q", "-p", script], work / "cells.log", 300) != 0:
     fail(f"yosys could not write the cell models, see {work / 'cells.log'}")
-sources = [work / "cells.v", ROOT / "tests/ICGx1_ASAP7_75t_R.sv"]
+sources = [work / "cells.v", ROOT / "tests/clock_gates.sv"]
 for name, path in netlists.items():
     text = re.sub(r"(_ASAP7_75t_)(L|SL)\b", r"\1R", path.read_text())
     (work / f"{name}.v").write_text(text)
