@@ -310,3 +310,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - die 280.704 x 421.056 um, SLVT 5.97%
      - `top-g4 <top-g4.rst>`_
+   * - slice-r5
+     - ``dqm_slice``
+     - routed, final, GDS; full sign-off in both modes (SIGNOFF FAIL only on pending rows that matched nothing; open: slack, goals)
+     - -23.4 (sign-off, SS)
+     - -375
+     - -35.7 (SS, functional); -46.9 (SS, shift)
+     - 0
+     - drc pass; 0 router violations
+     - 30,716 cells, 4,343 um2, 54.0%, SLVT 0.62%
+     - `slice-r5 <slice-r5.rst>`_
