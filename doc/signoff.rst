@@ -167,7 +167,7 @@ What was run
 
 The table below is the first run of each check, made before either level had been through clock tree synthesis or routing in the flow.
 Each check was then run on the nearest input that existed, and each was seen to fail on a bad input made for it in ``build/checks/``.
-Their runs on the routed databases of both levels are recorded in runs slice-r3, slice-r4 and top-r2.
+Their runs on the routed databases of both levels are recorded in runs slice-r3, slice-r4 and top-r2, and on the slice's RTL after the first full pass in run slice-r5 (routing rules, skew, scan shift, SLVT and utilisation; flat timing, idle power and the top's checks were not run on that RTL).
 The placed databases were taken from a trial run of the flow through scan stitching and placement.
 The clock trees were built on those with OpenROAD's stock ``clock_tree_synthesis`` for this test alone.
 
