@@ -320,3 +320,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - drc pass; 0 router violations
      - 30,716 cells, 4,343 um2, 54.0%, SLVT 0.62%
      - `slice-r5 <slice-r5.rst>`_
+   * - ci-ea7ab65
+     - both
+     - CI from a clean checkout: 11 of 11 steps pass
+     - +3.8 (slice, placed)
+     - 0
+     - 
+     - 
+     - 
+     - 26,999 cells, 3,898 um2, 48.5%
+     - `ci-ea7ab65 <ci-ea7ab65.rst>`_
