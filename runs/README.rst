@@ -330,3 +330,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 26,999 cells, 3,898 um2, 48.5%
      - `ci-ea7ab65 <ci-ea7ab65.rst>`_
+   * - slice-e4
+     - ``dqm_slice``
+     - ECO stage on slice-r5 routed through; sign-off in both modes, not recorded (FAIL on slack and record)
+     - -114.4 (sign-off, SS)
+     - -273
+     - +7.2
+     - 0
+     - 0 router violations
+     - 106 cells added or resized
+     - `slice-e4 <slice-e4.rst>`_

@@ -56,13 +56,13 @@ Closed since the first full pass:
 - The routing-rules check counts pin access by cell footprint and fails on a planted tree net on M4 and a signal on a reserved track (`tests/cases/routing_rules_bad_inputs.sh`).
 
 Open:
-- The slice misses setup by 23.4 ps at SS on the link chase's forwarding path into the context SRAMs, and hold by up to 35.7 ps on `lnk_ret_id`. The ECO stage, which repairs on sign-off's parasitics, has not been judged on this database yet.
+- The slice misses setup by 23.4 ps at SS on the link chase's forwarding path into the context SRAMs, and hold by up to 35.7 ps on `lnk_ret_id` (run slice-r5). The ECO stage meets every hold check and all but six setup endpoints, but its hold buffers sit on the shared part of `lnk_ret_id` and cost those six 114.4 ps of setup (run slice-e4, not recorded), so the hand-off stays open.
 - The top misses setup by 172.8 ps after the tree (trial on the slice's tree-stage views): link requests from the slices run through about 640 ps of arbitration logic to the banks, where the plan allowed 150 ps. This needs a change to the crossbar, such as registering the slices' requests at the top, which the plan's latency and throughput figures must first allow. Register arrivals at the top still spread by about 107 ps at SS.
 - The top's global route leaves 152 gcells of overflow at slice0's west pins between the port buffers and the slice (run top-g4), so the top has no routed database, sign-off run, IR figure or hand-off views on the new RTL. Its IR drop on the new grid (doubled M7 over the slices, 2 um M8 and M9) has not been measured.
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width.
 - Clock wire above the leaf stage lies 94.80% on the slice's clock layers, not 100%.
 - Flat timing, idle power and the skew across the block have not been run on the new RTL.
-- `make signoff` has not yet run through from a clean checkout. In this pass the slice's final stage, sign-off and ECO were run one at a time.
+- `make signoff` has not yet run through from a clean checkout. In this pass the slice's final stage, sign-off and ECO were run one at a time (runs slice-r5 and slice-e4).
 - The seeds reset to 0, under which the hash is the earlier CRC, so the chip must write random seeds after each core reset (design review row 24).
 - A command lane that was in reset raises `sch_cmdN_ready` a cycle later than the specification's sentence allows (design review row 29).
 - The SRAM wrappers' gates take the macro's own enable, not a register, with +17.9 ps of margin at the tree stage on the context write ports (design review row 30).
