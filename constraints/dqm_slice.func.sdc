@@ -15,10 +15,12 @@ source [file dirname [info script]]/dqm_slice.common.sdc
 # Each delay is the time that the top spends outside the slice on that path. Buffered top wire
 # costs about 0.8 ps/um (290 ps for 360 um), with 140 um from the west and east pins and up to
 # 250 um from the scheduler crossing. Link paths also carry the 60 ps of skew allowed between
-# bank and slice clocks.
+# bank and slice clocks, except the link requests, which carry what the top's tree stage showed
+# (run top-g4): the banks clocked up to 150 ps before the slice registers and the arbiter and
+# bank mux at about 300 ps once rebuilt for depth.
 #   descriptor in   450 pin budget + 115 wire = 565
 #   result out      565 pin budget + 115 wire = 680
-#   link request    290 wire + 150 arbiter and mux + 55 SRAM setup + 60 skew = 555, taken as 560
+#   link request    200 wire + 300 arbiter and mux + 55 SRAM setup + 150 skew = 705, taken as 740
 #   link return     240 SRAM + 230 SEC-DED + 60 return mux + 290 wire + 60 skew = 880
 #   write ack       45 launch + 290 wire + 60 skew = 395, taken as 400
 #   lanes           150 FIFO logic + 200 wire = 350
@@ -42,7 +44,7 @@ set_output_delay {*}$core -min 0 [get_ports deq_*]
 # LINK REQUESTS
 set link_request [get_ports {lnk_wr_valid lnk_wr_addr[*] lnk_wr_data[*]
   lnk_rd_valid lnk_rd_addr[*] lnk_rd_id}]
-set_output_delay {*}$core -max 560 $link_request
+set_output_delay {*}$core -max 740 $link_request
 set_output_delay {*}$core -min 0 $link_request
 
 # LINK RETURNS
