@@ -24,8 +24,13 @@ The arbiters see only flop outputs of the slices and the queues, through one 2:1
 Arbitration
 -----------
 
-Each bank has a read pointer and a write pointer.
-The first bidder at or after the pointer wins, and the pointer then moves to the slice after the winner.
+Each bank keeps a read rotation and a write rotation.
+The first bidder at or after the rotation's start wins, and the start then moves to the slice after the winner.
+
+A rotation is held as a registered precedence between every two slices (twelve bits), not as a pointer.
+A bidder wins when no bidder ahead of it bids, so a grant is two gate levels behind the bids, where the pointer's rotate, priority and rotate back took about ten levels at the top's tree stage (run top-g4).
+After a grant the winner goes last and the slice after it first.
+A bounded proof of 20 cycles from reset (Yosys ``sat`` on a miter of the two forms) found the grants of both forms equal, and failed on a copy whose rotation started at the winner.
 
 .. list-table:: One bank in one cycle
    :header-rows: 1
