@@ -176,6 +176,33 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 unset_dont_use $slvt_cells
 repair_timing -setup -repair_tns 100
 set_dont_use $slvt_cells
+
+# HOLD ON SHARED NETS
+# A hold miss whose data pin shares its net with a pin short of setup gets a buffer of its own
+# first. Hold repair otherwise delays the whole net at its driver: in run slice-e4 it delayed
+# lnk_ret_id to every load for stage_id, and lnk_rd_id lost 114 ps of setup.
+set hold_misses {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 10] {
+  lappend hold_misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set hold_splits 0
+foreach miss $hold_misses {
+  lassign $miss name slack
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  set beside 1e30
+  foreach other [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_full_name $other] ne $name} {
+      set beside [expr {min($beside, [get_property $other slack_max])}]
+    }
+  }
+  if {$beside < 50 - $slack} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net] -load_pins $pin \
+      -buffer_name hold_split_$hold_splits -net_name hold_split_net_$hold_splits
+    puts "eco: $name ([format %.1f $slack] ps of hold) split from a net with [format %.1f $beside] ps of setup"
+    incr hold_splits
+  }
+}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
