@@ -545,9 +545,9 @@ Buffered upper-layer wire is taken at 0.81 ps/um (290 ps for 360 um).
      - SRAM 240, SEC-DED 230 in LVT, return mux 60, 360 um of wire 290, select 60, setup 25 = 905 ps
      - 131 ps
    * - link request, slice register to bank
-     - 1036 ps
-     - launch 45, 360 um of wire 290, arbiter and mux 150, SRAM setup 55 = 540 ps
-     - 496 ps
+     - 1129.9 − 34 uncertainty = 1096 ps
+     - slice register to pin 356, 250 um of top wire 200, arbiter and mux 300, SRAM setup 55, banks clocked up to 150 ahead = 1061 ps
+     - 35 ps
    * - descriptor in, west pin to slice register
      - 1129.9 − 450 − 34 = 646 ps
      - 140 um of top wire 115 ps, leaving 531 ps for the slice's input logic
@@ -561,9 +561,13 @@ Buffered upper-layer wire is taken at 0.81 ps/um (290 ps for 360 um).
      - 110 um of wire 89 ps
      - 563 ps
 
-The link read has the least margin.
-With the decoder in RVT (340 ps) it would be 21 ps, so the decoder is mapped for speed.
+The link request and the link read share one loop of two cycles, from a slice register through a bank and back, and both have little margin.
+With the decoder in RVT (340 ps) the read's margin would be 21 ps, so the decoder is mapped for speed.
 If placed timing still falls short, the chase takes the raw data and a corrected error replays the read.
+
+The first form of the request budget gave the arbiter and mux 150 ps and left the slice 560 ps outside its pins.
+At the top's tree stage (run top-g4) the arbiter's pointer logic took about ten gate levels, the banks were clocked up to 150 ps before the slice registers, and the slice met its 560 ps with 158 ps to spare behind a register with eight loads, so the top missed setup by 172.8 ps at the banks.
+The arbiter now keeps its rotation as a precedence between slices (crossbar note) and the slice is held to 740 ps outside its pins, after which the top's tree stage read −0.2 ps (run top-g5).
 
 The slice is hardened with the top's share of each path set as an input or output delay at its pins.
 
@@ -580,8 +584,8 @@ The slice is hardened with the top's share of each path set as an input or outpu
      - 680 ps
      - pin budget 565, top wire 115
    * - link write and read requests
-     - 560 ps
-     - wire 290, arbiter and mux 150, SRAM setup 55, skew 60
+     - 740 ps
+     - wire 200, arbiter and mux 300, SRAM setup 55, banks clocked up to 150 ahead, 35 margin
    * - ``lnk_ret_*``
      - 880 ps
      - SRAM 240, SEC-DED 230, return mux 60, wire 290, skew 60

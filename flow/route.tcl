@@ -127,8 +127,13 @@ if {$level eq "dqm"} {
 unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 repair_design -slew_margin 20 -cap_margin 10
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+
+# Design repair at the top buffers nets that cross a slice where the wire runs, and the placer's
+# stock reach of 500 sites and 100 rows left two such buffers unplaced (DPL-0036). The reach is
+# raised to half a slice, so that they land at its edge.
+set reach [expr {$level eq "dqm" ? {-max_displacement {1300 220}} : {}}]
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$reach
 global_route -end_incremental -congestion_report_file build/$level/5_congestion.rpt
 
 estimate_parasitics -global_routing
@@ -137,7 +142,7 @@ repair_timing -setup -repair_tns 100 -max_passes [expr {$level eq "dqm_slice" ? 
 set_dont_use $slvt_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$reach
 global_route -end_incremental -congestion_report_file build/$level/5_congestion.rpt
 
 # Detailed routing starts only with setup within reach. The repaired database is saved first, so
