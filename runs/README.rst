@@ -310,6 +310,16 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - die 280.704 x 421.056 um, SLVT 5.97%
      - `top-g4 <top-g4.rst>`_
+   * - top-g5
+     - ``dqm``
+     - global route and its repair; trial on the slice's tree-stage abstract (run slice-r6)
+     - -10.8 (global route, after repair)
+     - -218
+     - +10.0
+     - 0
+     - 
+     - die 280.704 x 421.056 um, SLVT 2.73%
+     - `top-g5 <top-g5.rst>`_
    * - slice-r5
      - ``dqm_slice``
      - routed, final, GDS; full sign-off in both modes (SIGNOFF FAIL only on pending rows that matched nothing; open: slack, goals)
