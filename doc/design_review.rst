@@ -95,7 +95,7 @@ Where no test or run exists yet, the row says "not yet covered".
      - Keys that differ by a multiple of the least common multiple of the four hash polynomials share all four table rows under every seed. Three of the four polynomials share the factor x+1, so that multiple has degree 30 and every key has 511 partners. 4 + ``STASH_DEPTH`` chosen keys fill their way entries and the whole stash, and every new flow whose four entries are taken is then dropped while tags are free. In the reference model, 20 such flows held live raised first-cell drops under turnover from 0.04% to 1.9% at 448 live flows, and from 1.4% to 4.1% at 512 (one run of 20,000 arrivals for each point).
      - serious
      - The hash was changed after the first full pass (commit 87e6785). Each way's row for a key bit is the CRC row with its bits inverted by seed bits, so the index holds products of key and seed bits and a new seed changes which keys collide. Under seeds of 0 the families of this row remain (row 24).
-     - ``dqm_slice_tb +test=config`` (4 + ``STASH_DEPTH`` + 2 keys that share all four rows drop two under the applied seeds and are all placed under new seeds, and 300 flows that overflow the stash under one set of seeds all fit under another; both checks failed on the old hash), ``+test=table``, and the reference model's self-tests ``test_seed_changes_which_keys_collide`` and ``test_new_seed_separates_a_full_row_set``. A mutant of the hash still survives the slice's mutant run at commit 321c867 (key bit 37 inverted in one term of way 2's index bit 4), so the benches do not yet pin every term.
+     - ``dqm_slice_tb +test=config`` (4 + ``STASH_DEPTH`` + 2 keys that share all four rows drop two under the applied seeds and are all placed under new seeds, and 300 flows that overflow the stash under one set of seeds all fit under another; both checks failed on the old hash), ``+test=table``, and the reference model's self-tests ``test_seed_changes_which_keys_collide`` and ``test_new_seed_separates_a_full_row_set``. A mutant of the hash survives the slice's mutant run (key bit 37 inverted in one term of way 2's index bit 4), but no port can show it. Under any one seed it inverts that index bit for every key or for none, which only renames way 2's rows, and a seed changes only while the table holds no entry (run table-fillers).
    * - 16
      - All scheduler-clock flops go into chain 39, the only chain of that domain. The lane and reset-control RTL holds 683 of them (169 a lane and 7 in the reset control), against the plan's limit of about 500 a chain.
      - minor

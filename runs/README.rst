@@ -350,3 +350,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0 router violations
      - 106 cells added or resized
      - `slice-e4 <slice-e4.rst>`_
+   * - table-fillers
+     - ``dqm_slice``
+     - RTL: bench, coverage and mutants; ``table`` runs of both benches over many seeds
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `table-fillers <table-fillers.rst>`_
