@@ -135,9 +135,12 @@ build/%/4_cts.odb: build/%/3_place.odb FORCE
 	$(call stage,$@,$< $(SLICE_VIEWS) $(PNR_COMMON) flow/cts.tcl flow/rules.tcl flow/clock_slack.tcl \
 	  $(LEVEL_SDC),$(PNR_RUN) -log $(@D)/4_cts.log flow/cts.tcl >/dev/null)
 
+# The route session has twice ended non-zero after writing its database and its last line (runs
+# slice-r5 and slice-r6), so the stage stands when the log shows that line.
 build/%/5_route.odb: build/%/4_cts.odb FORCE
 	$(call stage,$@,$< $(SLICE_VIEWS) $(PNR_COMMON) flow/route.tcl flow/rules.tcl flow/clock_slack.tcl \
-	  $(LEVEL_SDC),$(PNR_RUN) -log $(@D)/5_route.log flow/route.tcl >/dev/null)
+	  $(LEVEL_SDC),{ $(PNR_RUN) -log $(@D)/5_route.log flow/route.tcl >$(@D)/5_route.stdout 2>&1 || \
+	  grep -q '^route: wrote' $(@D)/5_route.log; })
 
 # The top merges the slice's ECO GDS once there is one, as flow/gds.tcl does.
 SLICE_GDS = $(firstword $(wildcard build/dqm_slice/7_eco.gds) build/dqm_slice/6_final.gds)

@@ -197,3 +197,4 @@ puts "route: global route [expr {$routed - $started}] s, repair [expr {$repaired
   detailed route [expr {[clock seconds] - $repaired}] s"
 
 write_db build/$level/5_route.odb
+puts "route: wrote build/$level/5_route.odb"
