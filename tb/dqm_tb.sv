@@ -2346,22 +2346,50 @@ module dqm_tb;
     return index_difference((32'd1 << k) | (32'd1 << (16 + k)) | (32'd1 << (24 + k)));
   endfunction
 
-  // Keys whose rows are at least two bits away from the base's rows in every way.
+  // Keys whose rows are at least two bits away from the base's rows in every way, and that have a row in some way that
+  // no other live flow of the slice uses. A filler whose four entries are all taken by earlier fillers goes to the
+  // stash, and the next family then places one flow less. The slice may pick any free way, but a row of the filler's
+  // own is always free.
   function automatic void add_fillers(input int s, input logic [38:0] base, input int count);
+    logic [31:0] base_rows;
     logic [31:0] rows;
     logic [38:0] key;
     bit near;
-    for (int added = 0; added < count;) begin
-      key = random_key();
-      rows = index_vector(key) ^ index_vector(base);
-      near = 1'b0;
-      for (int w = 0; w < 4; w++) begin
-        if ($countones(rows[8*w +: 8]) < 2) begin
-          near = 1'b1;
+    bit alone;
+    int row_users [4][256];
+    base_rows = index_vector(base);
+    for (int w = 0; w < 4; w++) begin
+      for (int r = 0; r < 256; r++) begin
+        row_users[w][r] = 0;
+      end
+    end
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      if (tag_owner[s][t] >= 0) begin
+        rows = index_vector(flow_key[tag_owner[s][t]]);
+        for (int w = 0; w < 4; w++) begin
+          row_users[w][rows[8*w +: 8]]++;
         end
       end
-      if (!near && find_flow(s, key) < 0) begin
+    end
+
+    for (int added = 0; added < count;) begin
+      key = random_key();
+      rows = index_vector(key);
+      near = 1'b0;
+      alone = 1'b0;
+      for (int w = 0; w < 4; w++) begin
+        if ($countones(rows[8*w +: 8] ^ base_rows[8*w +: 8]) < 2) begin
+          near = 1'b1;
+        end
+        if (row_users[w][rows[8*w +: 8]] == 0) begin
+          alone = 1'b1;
+        end
+      end
+      if (!near && alone && find_flow(s, key) < 0) begin
         send(s, key, 3'd6, -1);
+        for (int w = 0; w < 4; w++) begin
+          row_users[w][rows[8*w +: 8]]++;
+        end
         added++;
       end
     end
