@@ -351,7 +351,7 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 106 cells added or resized
      - `slice-e4 <slice-e4.rst>`_
    * - table-fillers
-     - ``dqm_slice``
+     - both
      - RTL: bench, coverage and mutants; ``table`` runs of both benches over many seeds
      - 
      - 

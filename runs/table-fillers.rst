@@ -3,7 +3,8 @@ table-fillers: the table runs' filler flows, and the slice's two surviving mutan
 
 We ran the ``table`` run of both benches with Verilator on copies outside the repository, with the benches' own command line (``+test=table +seed=N +period_ns=1.1299``), on 640789f and on 4eae4f8.
 We then ran ``signoff run signoff/dqm_slice.toml -j 2 --only lock,design,bench,coverage,mutants`` on 640789f and again on 2ddcd8d, which has the bench change below (folder ``bench-slice-sbm`` both times).
-The top bench was not changed or run under ``signoff``, and gate-level simulation was not run.
+The top bench was changed in the same way on e21c7fd, its ``table`` run was repeated for seeds 1 to 150 before and after, and ``signoff run signoff/dqm.toml -j 2 --only lock,design,bench,coverage,mutants`` was run on it (folder ``bench-top-tbm``).
+Gate-level simulation was not run.
 
 Families and fillers
 --------------------
@@ -30,7 +31,13 @@ The top bench fails for 16 of seeds 1 to 150 (8, 13, 22, 31, 34, 57, 66, 71, 91,
 
 The slice bench now takes a filler only if one of its four rows is used by no live flow.
 The slice may place a filler in any free way, but that row is free when the filler arrives, so no filler reaches the stash.
-The top bench uses the same filler code and still has the fault.
+The top bench had the same filler code and the same fault.
+For seed 8, filler key ``4724e35989`` (tag 322) went to stash slot 0 of slice 2 at 5939 ns (about cycle 5256), its rows ``03``, ``17``, ``c6`` and ``96`` being held by other fillers, and seed 13 put key ``589b2f3cb9`` (tag 347) in slot 0 of slice 1 at about cycle 5334.
+On e21c7fd the top bench counts the rows of the slice's flows in ``tag_owner`` and takes fillers by the same rule, and seeds 1 to 150 pass.
+The changed run still fails on two copies of the RTL with a broken stash.
+With a stash that refuses flows whose key has bit 0 set, seed 10 stops at cycle 329 on a drop with table room left.
+With a stash that stores tags without bit 8, seeds 8 and 10 stop at cycles 6326 and 6336, on the family hits after the fillers.
+The top's five surviving mutants (in ``dqm_enqueue``, ``dqm_notify``, ``dqm_reset_control``, ``dqm_sync`` and ``dqm_link_queue``) were not traced.
 
 Mutants that no port shows
 --------------------------
@@ -54,18 +61,36 @@ Figures
    * - figure
      - 640789f
      - 2ddcd8d
+     - e21c7fd
    * - slice bench ``table``, seeds 1 to 400
      - 8 fail
      - 400 pass
-   * - top bench ``table``, seeds 1 to 150 (not changed)
+     - not run (bench unchanged)
+   * - top bench ``table``, seeds 1 to 150
      - 16 fail
      - 16 fail
+     - 150 pass
    * - slice mutants, all and control
      - 27 of 30, 18 of 20
      - 27 of 30, 18 of 20, the same survivors
+     - not run
    * - slice coverage, lines and branches
      - 100%, 99.7%
      - 100%, 99.7%
+     - not run
    * - slice bench runs under ``signoff``
      - 12 of 12 pass
+     - 12 of 12 pass
+     - not run
+   * - top mutants, all and control
+     - not run
+     - not run
+     - 27 of 30, 18 of 20
+   * - top coverage, lines and branches
+     - not run
+     - not run
+     - 100%, 98.8%
+   * - top bench runs under ``signoff``
+     - not run
+     - not run
      - 12 of 12 pass

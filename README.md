@@ -67,7 +67,7 @@ Open:
 - A command lane that was in reset raises `sch_cmdN_ready` a cycle later than the specification's sentence allows (design review row 29).
 - The SRAM wrappers' gates take the macro's own enable, not a register, with +17.9 ps of margin at the tree stage on the context write ports (design review row 30).
 - The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s.
-- The slice bench's `table` run fails on seeds 28, 33 and 35, outside the seeds that the bench runs. This was seen while the `LOST` change was tested and has not been traced.
+- The `table` run failed on some seeds outside those that the benches run (28, 33 and 35 were the top bench's), because a filler flow could reach the stash. Both benches now take only fillers with a row of their own, and seeds 1 to 400 of the slice bench and 1 to 150 of the top bench pass, while `signoff` still runs one seed of each (run table-fillers).
 
 ## Using it
 
