@@ -171,6 +171,7 @@ if {$level eq "dqm_slice"} {
 if {$level eq "dqm"} {
   set_max_transition 320 [current_design]
 }
+unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 repair_design -slew_margin 20 -cap_margin 10
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 unset_dont_use $slvt_cells
