@@ -39,12 +39,15 @@ read_sdc constraints/$level.sdc
 # The tree builder gives macro clock pins a tree of their own, whose arrival lies far from the
 # registers'. The SRAMs' clock pins are taken off before the tree and hung on it after. Where an
 # SRAM wrapper's own clock gate drives nothing but that SRAM's clock pins, the gate's clock pin is
-# taken off instead, and the SRAM pin is still the one measured.
+# taken off instead, and the SRAM pin is still the one measured. At the top the slices' clock
+# pins are taken off too, since the tree builder balances them to their pins and left the
+# registers inside a slice 50 to 130 ps after the top's (runs top-g4 and top-r4), which took hold
+# buffers on every descriptor pin and crowded the strips beside the slices.
 set srams [dict create]
 set sram_pin_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || ![string match fake* [$master getName]]} {
+  if {![$master isBlock] || !([string match fake* [$master getName]] || [$master getName] eq "dqm_slice")} {
     continue
   }
   set iterms {}
@@ -354,10 +357,22 @@ foreach clock [all_clocks] {
 # HANG THE SRAMS
 # Each SRAM gets a buffer of its own beside its clock pins. The buffer is fed from the tree net of
 # the SRAM's own clock gate that brings the clock at SS nearest to the registers' mean arrival
-# less the SRAM lead. The early clock gives the SRAM inputs hold margin at FF and the read path
-# more time.
-set sram_lead 40
+# less the SRAM lead. In the slice the early clock gives the SRAM inputs hold margin at FF and
+# the read path more time. At the top a link bank sits in a loop of two cycles from a slice
+# register and back, whose request and return had about equal slack with the banks clocked with
+# the registers (run top-r4), so the lead there is 0.
+set sram_lead [expr {$level eq "dqm" ? 0 : 40}]
 set sram_buffer BUFx4_ASAP7_75t_L
+
+proc view_insertion {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp {max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "cts: no clock insertion delay in $path"
+  }
+  return $value
+}
 
 proc arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
@@ -409,6 +424,9 @@ proc feed_candidates {sram} {
   set candidates {}
   foreach net [tree_nets [$block findNet [dict get $sram net]]] {
     set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
     set arrival [arrival $driver]
     if {![finite $arrival]} {
       continue
@@ -418,6 +436,64 @@ proc feed_candidates {sram} {
     lappend candidates [list $net [expr {$arrival + $distance + 20}]]
   }
   return [lsort -real -index 1 $candidates]
+}
+
+# HANG THE SLICES
+# A slice's clock pin gets a buffer of its own, fed from the net that the tree's root buffer
+# reads, the earliest in the tree. Its registers then come the insertion delay of its timing view
+# later, and the top's registers are delayed to meet them by a chain of buffers ahead of the root
+# buffer. The banks are hung after that, on the delayed tree.
+set slices [dict filter $srams script {inst sram} {expr {[[$inst getMaster] getName] eq "dqm_slice"}}]
+set srams [dict filter $srams script {inst sram} {expr {[[$inst getMaster] getName] ne "dqm_slice"}}]
+if {[dict size $slices] > 0} {
+  set insertion [view_insertion [dict get $macro_liberty dqm_slice SS]]
+  set root [$block findInst clkbuf_0_clk]
+  set root_net [[$root findITerm A] getNet]
+  set index 0
+  dict for {inst slice} $slices {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] slice_clkbuf_$index]
+    set net [odb::dbNet_create $block slice_clknet_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm [dict get $slice iterms] {
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $root_net
+    lassign [[lindex [dict get $slice iterms] 0] getAvgXY] found pin_x pin_y
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+
+  set inside {}
+  dict for {inst slice} $slices {
+    lappend inside [expr {[arrival [lindex [dict get $slice measured] 0]] + $insertion}]
+  }
+  set slice_mean [expr {[tcl::mathop::+ {*}$inside] / [llength $inside]}]
+  set top_mean [mean_register_arrival clk]
+  set steps [expr {max(0, int(round(($slice_mean - $top_mean) / 22.0)))}]
+  set input [$root findITerm A]
+  for {set i 0} {$i < $steps} {incr i} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] root_delaybuf_$i]
+    set net [odb::dbNet_create $block root_delaynet_$i]
+    $net setSigType CLOCK
+    set upstream [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $upstream
+    $buffer setLocation {*}[$root getLocation]
+    $buffer setPlacementStatus PLACED
+    set input [$buffer findITerm A]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "cts: slice registers at [format %.1f $slice_mean] ps on average at SS with a view insertion of\
+    [format %.1f $insertion] ps, the top's at [format %.1f $top_mean] ps, $steps buffers ahead of the root\
+    buffer, the top's now at [format %.1f [mean_register_arrival clk]] ps"
 }
 
 set index 0
