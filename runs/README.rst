@@ -320,6 +320,26 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - die 280.704 x 421.056 um, SLVT 2.73%
      - `top-g5 <top-g5.rst>`_
+   * - top-r4
+     - ``dqm``
+     - tree, then global route stopped (GRT-0116); on the slice's final-stage views (run slice-r6)
+     - +0.2 (tree, after repair)
+     - 0
+     - 
+     - 173
+     - 
+     - hold buffers on every descriptor pin crowd the strips beside the slices
+     - `top-r4 <top-r4.rst>`_
+   * - top-g6
+     - ``dqm``
+     - tree with the slices hung from the root net, global route and its repair
+     - -47.3 (global route, after repair)
+     - -47
+     - +10.0
+     - 0
+     - 
+     - SLVT 3.68%
+     - `top-g6 <top-g6.rst>`_
    * - slice-r5
      - ``dqm_slice``
      - routed, final, GDS; full sign-off in both modes (SIGNOFF FAIL only on pending rows that matched nothing; open: slack, goals)
