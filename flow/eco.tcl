@@ -204,7 +204,42 @@ foreach miss $hold_misses {
     incr hold_splits
   }
 }
+
+# Hold repair may still delay a shared net upstream: in run slice-e5 it put a buffer on the
+# buffered lnk_ret_id input, ahead of its three loads, and lnk_rd_valid lost 102 ps of setup.
+# Every net that an input port or its port buffer drives to more than one load is held for the
+# repair, so that hold delay goes on the branches.
+set held_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(input|port_buffer_)[0-9]+$} [$inst getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  foreach candidate $nets {
+    set loads 0
+    foreach iterm [$candidate getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads > 1} {
+      lappend held_nets [$candidate getName]
+    }
+  }
+}
+if {[llength $held_nets] > 0} {
+  set_dont_touch [get_nets $held_nets]
+}
+puts "eco: [llength $held_nets] shared input nets held through hold repair"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+if {[llength $held_nets] > 0} {
+  unset_dont_touch [get_nets $held_nets]
+}
 unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
 set changed {}
