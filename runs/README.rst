@@ -350,6 +350,26 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - drc pass; 0 router violations
      - 30,716 cells, 4,343 um2, 54.0%, SLVT 0.62%
      - `slice-r5 <slice-r5.rst>`_
+   * - slice-r6
+     - ``dqm_slice``
+     - tree, routed, final; sign-off's parasitics only
+     - -43.8 (final, SS)
+     - -325
+     - -28.1
+     - 0
+     - 0 router violations
+     - 26,999 placed cells, 3,898 um2, 48.5%
+     - `slice-r6 <slice-r6.rst>`_
+   * - slice-e5
+     - ``dqm_slice``
+     - ECO on slice-r6, rerouted
+     - -83.6 (flow extraction, SS)
+     - -219
+     - +8.7
+     - 0
+     - 0 router violations
+     - 118 cells added or resized
+     - `slice-e5 <slice-e5.rst>`_
    * - ci-ea7ab65
      - both
      - CI from a clean checkout: 11 of 11 steps pass
