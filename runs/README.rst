@@ -340,6 +340,16 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - SLVT 3.68%
      - `top-g6 <top-g6.rst>`_
+   * - top-r5
+     - ``dqm``
+     - routed, final, GDS with the slice of slice-e6; not signed off
+     - +1.4 (final stage's extraction, SS)
+     - 0
+     - +0.15
+     - 0
+     - 0 router violations
+     - 18,748 placed cells, die 280.704 x 421.056 um
+     - `top-r5 <top-r5.rst>`_
    * - slice-r5
      - ``dqm_slice``
      - routed, final, GDS; full sign-off in both modes (SIGNOFF FAIL only on pending rows that matched nothing; open: slack, goals)
@@ -370,6 +380,16 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0 router violations
      - 118 cells added or resized
      - `slice-e5 <slice-e5.rst>`_
+   * - slice-e6
+     - ``dqm_slice``
+     - ECO on slice-r6 with the shared input nets held, rerouted; the hand-off; full sign-off in both modes (SIGNOFF FAIL on slack; open: goals)
+     - -5.4 (sign-off, SS)
+     - -43
+     - -2.2 (SS, both modes)
+     - 0
+     - drc pass; 0 router violations
+     - 30,793 cells, 4,349 um2, 54.1%, SLVT 0.61%
+     - `slice-e6 <slice-e6.rst>`_
    * - ci-ea7ab65
      - both
      - CI from a clean checkout: 11 of 11 steps pass
