@@ -22,6 +22,8 @@ source [file dirname [info script]]/dqm_slice.common.sdc
 #   result out      565 pin budget + 115 wire = 680
 #   link request    200 wire + 300 arbiter and mux + 55 SRAM setup + 150 skew = 705, taken as 740
 #   link return     240 SRAM + 230 SEC-DED + 60 return mux + 290 wire + 60 skew = 880
+#   return valid, id  45 launch + 290 wire + 60 skew = 395, taken as 400: both leave registers in
+#                   the crossbar (return_valid, return_id), not a bank SRAM
 #   write ack       45 launch + 290 wire + 60 skew = 395, taken as 400
 #   lanes           150 FIFO logic + 200 wire = 350
 #   reset, status   45 launch + 200 wire = 245, taken as 250
@@ -48,7 +50,8 @@ set_output_delay {*}$core -max 740 $link_request
 set_output_delay {*}$core -min 0 $link_request
 
 # LINK RETURNS
-set_input_delay {*}$core -max 880 [get_ports lnk_ret_*]
+set_input_delay {*}$core -max 880 [get_ports {lnk_ret_data[*] lnk_ret_err}]
+set_input_delay {*}$core -max 400 [get_ports {lnk_ret_valid lnk_ret_id}]
 set_input_delay {*}$core -min 0 [get_ports {lnk_ret_valid lnk_ret_id}]
 set_input_delay {*}$core -min 120 [get_ports {lnk_ret_data[*] lnk_ret_err}]
 set_input_delay {*}$core -max 400 [get_ports lnk_wr_ack]

@@ -586,9 +586,12 @@ The slice is hardened with the top's share of each path set as an input or outpu
    * - link write and read requests
      - 740 ps
      - wire 200, arbiter and mux 300, SRAM setup 55, banks clocked up to 150 ahead, 35 margin
-   * - ``lnk_ret_*``
+   * - ``lnk_ret_data``, ``lnk_ret_err``
      - 880 ps
      - SRAM 240, SEC-DED 230, return mux 60, wire 290, skew 60
+   * - ``lnk_ret_valid``, ``lnk_ret_id``
+     - 400 ps
+     - launch 45, wire 290, skew 60
    * - ``lnk_wr_ack``
      - 400 ps
      - launch 45, wire 290, skew 60
@@ -607,6 +610,11 @@ It is 0 on every pin but the link return data and error.
 Those leave a bank SRAM, whose clock arrives at most 60 ps (the link skew budget) before the slice registers' mean.
 The SRAM's clock-to-output is 218 ps, or 196 ps with the 10% early derate of a typical-only view, and the SEC-DED decoder and the return mux are counted at nothing, so the top spends at least 196 − 60 = 136 ps outside the slice.
 We take 120 ps.
+
+The return valid and id first had the data's 880 ps.
+Both leave registers in the crossbar (``return_valid`` and ``return_id``), not a bank SRAM, so their late bound is that of the write acknowledgement, 400 ps.
+With 880 ps on ``lnk_ret_id`` the slice had to fit the setup and the hold of ``u_link_chase.lnk_rd_id`` into what was left of the period, and its ECO database read −2.2 ps of hold at SS there with its setup within 0.5 ps (run slice-e6).
+The top's own timing checks its side of both pins against the slice's views.
 
 Vt plan
 =======
