@@ -75,58 +75,11 @@ if {$stage in {3_place 4_groute}} {
 }
 
 # LEF
-# The abstract covers every used layer, except that M6 stays open along the
-# tracks that the slice reserves for the top, so the top sees exactly those.
+# The same LEF as the hand-off views', from the same code.
 if {$corner ne "SS"} {
   exit
 }
-set lef build/$level/$level.lef
-write_abstract_lef -bloat_occupied_layers $lef
-
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set layer [[[ord::get_db] getTech] findLayer M6]
-set clearance [expr {[$layer getPitch] - [$layer getWidth] / 2}]
-set corridors {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box getTechLayer] eq $layer} {
-    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend corridors [list [expr {$middle - $clearance}] [expr {$middle + $clearance}]]
-  }
-}
-set corridors [lsort -integer -index 0 $corridors]
-
-set die [$block getDieArea]
-set bottom [$die yMin]
-set rects {}
-foreach corridor $corridors {
-  lassign $corridor low high
-  if {$low > $bottom} {
-    lappend rects [format "      RECT %.3f %.3f %.3f %.3f ;" \
-      [expr {[$die xMin] / double($dbu)}] [expr {$bottom / double($dbu)}] \
-      [expr {[$die xMax] / double($dbu)}] [expr {$low / double($dbu)}]]
-  }
-  set bottom $high
-}
-if {$bottom < [$die yMax]} {
-  lappend rects [format "      RECT %.3f %.3f %.3f %.3f ;" \
-    [expr {[$die xMin] / double($dbu)}] [expr {$bottom / double($dbu)}] \
-    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-}
-
-set channel [open $lef]
-set text [read $channel]
-close $channel
-set start [string first "\n  OBS\n" $text]
-set head [string range $text 0 $start]
-set obstructions [string range $text [expr {$start + 1}] end]
-if {$start < 0 || ![regsub {(\n\s*LAYER M6 ;\n)(\s*RECT[^\n]*\n)+} $obstructions \
-      "\\1[join $rects \n]\n" obstructions]} {
-  error "abstract: no M6 obstruction in $lef"
-}
-set text $head$obstructions
-set channel [open $lef w]
-puts -nonewline $channel $text
-close $channel
-puts "abstract: M6 left open along [llength $corridors] reserved tracks"
+set lef build/$level/$level.lef
+set stage_name abstract
+source flow/lef.tcl

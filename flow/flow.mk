@@ -81,7 +81,7 @@ build/%/2_pdn.odb: build/%/2_scan.odb FORCE
 
 build/%/3_place.odb: build/%/2_pdn.odb FORCE
 	$(call stage,$@,$< $(SLICE_VIEWS) $(PNR_COMMON) flow/place.tcl flow/rules.tcl flow/stitch.tcl \
-	  flow/clock_slack.tcl constraints/$*.sdc scripts/layout_image.py,\
+	  flow/clock_slack.tcl $(LEVEL_SDC) scripts/layout_image.py,\
 	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/3_place.log flow/place.tcl >/dev/null)
 
 build/%/4_groute.odb: build/%/3_place.odb FORCE
@@ -92,7 +92,8 @@ build/%/4_groute.odb: build/%/3_place.odb FORCE
 SLICE_STAGES = $(wildcard $(addprefix build/dqm_slice/,4_groute.odb 4_cts.odb 5_route.odb 6_final.odb 7_eco.odb))
 
 build/dqm_slice/dqm_slice.lef: build/dqm_slice/3_place.odb FORCE
-	$(call stage,$@,$< $(SLICE_STAGES) $(PNR_COMMON) flow/abstract.tcl constraints/dqm_slice.sdc,\
+	$(call stage,$@,$< $(SLICE_STAGES) $(PNR_COMMON) flow/abstract.tcl flow/lef.tcl flow/rules.tcl \
+	  constraints/dqm_slice.sdc $(wildcard constraints/dqm_slice.*.sdc),\
 	  for corner in SS TT FF; do \
 	    CORNER=$$corner LEVEL=dqm_slice $(OPENROAD) -log build/dqm_slice/abstract_$$corner.log \
 	      flow/abstract.tcl >/dev/null || exit 1; \
@@ -166,7 +167,7 @@ views: $(addprefix views-,$(LEVELS))
 
 $(addprefix views-,$(LEVELS)): views-%: build/%/6_final.odb FORCE
 	$(call stage,build/views/$*/$*.lef,$< $(wildcard build/$*/7_eco.odb) $(SLICE_VIEWS) $(PNR_COMMON) \
-	  flow/views.tcl flow/rules.tcl $(LEVEL_SDC),\
+	  flow/views.tcl flow/lef.tcl flow/rules.tcl $(LEVEL_SDC),\
 	  for corner in SS TT FF; do \
 	    CORNER=$$corner LEVEL=$* $(OPENROAD) -log build/views/$*/$$corner.log flow/views.tcl >/dev/null || exit 1; \
 	  done && \
