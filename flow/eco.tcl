@@ -164,6 +164,91 @@ if {$level eq "dqm_slice"} {
     $moved_registers registers moved to a nearer leaf buffer"
 }
 
+# PORT REGISTERS
+# Sign-off holds the registers on port paths within 5% of the period of their mean arrival. At
+# the top the reset control's registers, which face rst_n, sched_rst_n and sch_core_ready, came
+# about 60 ps before the others (run top-r5: 58.7 ps against 56.5 at SS). A register on a port
+# path of clk more than 35 ps before their mean here gets a chain of delay buffers between its
+# leaf net and its clock pin, one buffer for each 25 ps that it lies more than 20 ps early, shared
+# by the early registers of one leaf net.
+if {$level eq "dqm"} {
+  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_name $port}] {^(scan_|test_mode)}]
+  set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_name $port}] {^scan_}]
+  set pins {}
+  foreach path [find_timing_paths -from [get_ports $inputs] -group_path_count 100000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    lappend pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to [get_ports $outputs] -group_path_count 100000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    lappend pins [get_property $path startpoint]
+  }
+  set port_registers [dict create]
+  foreach pin $pins {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst eq ""} {
+      continue
+    }
+    set dbinst [sta::sta_to_db_inst $inst]
+    set master [$dbinst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {$clock_pin eq "" || [get_name [get_property $clock_pin clocks]] ne "clk"} {
+      continue
+    }
+    dict set port_registers [$dbinst getName] [list [$dbinst findITerm CLK] [get_property $clock_pin arrival_max_rise]]
+  }
+  set sum 0.0
+  dict for {name entry} $port_registers {
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  set mean [expr {$sum / max(1, [dict size $port_registers])}]
+  set early [dict create]
+  dict for {name entry} $port_registers {
+    lassign $entry iterm arrival
+    if {$arrival < $mean - 35} {
+      dict lappend early [[$iterm getNet] getName] [list $iterm $arrival]
+    }
+  }
+  set port_delays 0
+  dict for {net_name entries} $early {
+    set net [$block findNet $net_name]
+    set first [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
+    set count [expr {max(1, round(($mean - $first - 20) / 25.0))}]
+    set x 0
+    set y 0
+    foreach entry $entries {
+      lassign [[lindex $entry 0] getAvgXY] found px py
+      incr x $px
+      incr y $py
+    }
+    set x [expr {$x / [llength $entries]}]
+    set y [expr {$y / [llength $entries]}]
+    set feed $net
+    for {set i 0} {$i < $count} {incr i} {
+      incr port_delays
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] port_delaybuf_$port_delays]
+      set delayed [odb::dbNet_create $block port_delaynet_$port_delays]
+      $delayed setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $delayed
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set feed $delayed
+    }
+    foreach entry $entries {
+      [lindex $entry 0] disconnect
+      [lindex $entry 0] connect $feed
+    }
+    dict set clock_nets $net_name $net
+    puts "eco: [llength $entries] port registers on $net_name, [format %.1f [expr {$mean - $first}]] ps\
+      before the port registers' mean, behind $count delay buffers"
+  }
+  puts "eco: [dict size $port_registers] port registers of clk, mean arrival [format %.1f $mean] ps at SS"
+}
+
 # Slew and capacitance come first and hold last, so that hold buffers see the final setup paths,
 # and clock gates keep their cell in timing repair. Design repair may buffer a gate's enable,
 # which it refuses on a cell that is dont_touch. The top holds the Liberty slew limit at every pin, as its route
@@ -174,8 +259,11 @@ if {$level eq "dqm"} {
 unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 repair_design -slew_margin 20 -cap_margin 10
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+# Setup is repaired to 15 ps above zero on sign-off's parasitics, since rerouting moves slack by a
+# few ps either way: repaired to zero, run slice-e6 met every endpoint before the reroute and read
+# -5.4 ps at sign-off on 23 endpoints after it.
 unset_dont_use $slvt_cells
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 set_dont_use $slvt_cells
 
 # HOLD ON SHARED NETS
@@ -288,22 +376,32 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-# With only those nets rerouted, the detailed router stopped on DRT-1231, a register pin without
-# an access point on a net that the ECO did not touch, and the session ended there (run
-# slice-e2). Every signal wire is therefore routed again on the guides that it keeps.
-set destroyed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+# The detailed router first routes only those nets. It once stopped there on DRT-1231, a register
+# pin without an access point on a net that the ECO did not touch (run slice-e2), which took a full
+# reroute (86 minutes of the slice's 89 in run slice-e6). When the router stops so, every signal
+# wire is routed again on the guides that it keeps.
+set_thread_count [expr {$level eq "dqm_slice" ? 8 : 12}]
+set rerouted touched
+if {[catch {detailed_route -droute_end_iter 64 -output_drc build/$level/7_eco_drc.rpt -verbose 1} message]} {
+  puts "eco: the router stopped on the touched nets ($message); every signal wire is routed again"
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
   }
+  puts "eco: $destroyed wires destroyed, routed again on their guides"
+  set rerouted all
+  detailed_route \
+    -droute_end_iter 64 \
+    -output_drc build/$level/7_eco_drc.rpt \
+    -verbose 1
 }
-puts "eco: $destroyed wires destroyed, routed again on their guides"
-set_thread_count [expr {$level eq "dqm_slice" ? 8 : 4}]
-detailed_route \
-  -droute_end_iter 64 \
-  -output_drc build/$level/7_eco_drc.rpt \
-  -verbose 1
+set channel [open build/$level/7_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "eco: $violations violations left by the detailed router"
 
 # FILL AND OUTPUTS
 set fill_cells {}
@@ -340,4 +438,4 @@ read_spef -corner fast build/$level/7_eco.FF.spef
 report_worst_slack -max
 report_worst_slack -min
 report_clock_slack eco
-puts "eco: [dict size $touched] nets rerouted, [expr {[clock seconds] - $started}] s"
+puts "eco: [dict size $touched] nets changed, $rerouted nets rerouted, [expr {[clock seconds] - $started}] s"

@@ -180,8 +180,8 @@ foreach net $leaf_nets {
 
 # DETAILED ROUTE
 # The router's result depends on its thread count, so the count is fixed here, at each level's
-# share of the machine.
-set_thread_count [expr {$level eq "dqm_slice" ? 8 : 6}]
+# share of the machine: the top routes alone, after the slice.
+set_thread_count [expr {$level eq "dqm_slice" ? 8 : 12}]
 detailed_route \
   -droute_end_iter 64 \
   -output_drc build/$level/5_route_drc.rpt \
