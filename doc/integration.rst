@@ -4,23 +4,20 @@ Integration notes
 The dynamic queue manager (``dqm``) is a hard block on the chip's ingress side.
 It takes descriptors from the buffer block on its west edge, returns buffers and result codes on its east edge and exchanges commands and notifications with the scheduler on its north edge.
 Inside it, four ``dqm_slice`` instances sit in the corners and the eight link banks stand in a band across the middle.
-The die is 268.4 by 402.6 um, routed on M1 to M7, with M8 and M9 for power only.
+The die is 280.704 by 421.056 um, routed on M1 to M7, with M8 and M9 for power only.
 Port behaviour is specified in *Interface of the dynamic queue manager*, and the floorplan, budgets and power grid are derived in *Specification and plan of the dynamic queue manager*.
 
 The block is not signed off.
-Unless a line names another run, the figures here come from the routed top of run top-r2 and its sign-off run top-r3, built on the slice views of run slice-r4 (records in ``runs/``, summary in the run table).
-These changes have landed since and are not yet in any recorded top run:
+Unless a line names another run, the top's figures come from the routed top of run top-r5 and its sign-off run top-s5, and the slice's from its ECO database of run slice-e6 (records in ``runs/``, summary in the run table).
+The top of run top-r5 was placed and routed on the abstract of run slice-r6's final stage, and sign-off judged it with the hand-off views of run slice-e6.
+These changes came after run top-s5 and are not yet in any recorded top run:
 
-* Every top port has a buffer at its pin, and the top's rows run to the west and east die edges.
-* The top's power grid has denser M7 over the slices and 2 um M8 and M9 straps.
-* The top reads slice views written from the slice's ECO database (run slice-e3).
-* The slice's link return data and error have an early bound of 120 ps.
-* The slice's root clock gate and the command lanes' write gates open from wake-up registers, not from the pins.
-* ``STASH_DEPTH`` is 32, where those runs had 16.
-* A ``LOST`` result waits until no link write of its queue is outstanding.
-* Each slice SRAM's clock is gated by its access.
-* The slice outline is sized from its cells at 52% again, and the slice now has more cells than in run slice-r4, so the top's die and pin positions will move with it.
+* The slice's ``lnk_ret_valid`` and ``lnk_ret_id`` are held to 400 ps outside the slice, where run slice-e6 had 880 ps (commit 85daee6).
+* The abstract that the top is built on keeps the reserved M6 tracks under the slice's supply straps covered, as the hand-off LEF does (commit 9f4a3c0).
+* The top's rows are cut wherever a rail has more than 40 um between its M2 feeds (commit 0627869).
+* The top has an ECO stage on sign-off's parasitics, which also delays port registers that are clocked early (commit 7cee5dd).
 
+The next top run keeps the outline and the pins of run top-r5.
 Figures that rest on the kit's SRAM views, which are abstract and typical only, are estimates and are marked so.
 
 Pins
@@ -28,8 +25,7 @@ Pins
 
 Signal pins are on M4 on the west and east edges and on M5 on the north edge.
 The south edge has no pins.
-Positions are measured from the south-west corner of the die on the routed database of run top-r2.
-The floorplan script of the current flow places every pin in the same region.
+Positions are the pin centres, measured from the south-west corner of the die on the final database of run top-r5.
 
 .. list-table::
    :header-rows: 1
@@ -41,62 +37,62 @@ The floorplan script of the current flow places every pin in the same region.
      - count
    * - west, M4
      - ``desc0_*``
-     - y 296.5 to 352.0, level with ``u_slice0``
+     - y 305.7 to 364.7, level with ``u_slice0``
      - ``clk``
      - 66
    * - west, M4
      - ``desc1_*``
-     - y 284.5 to 296.4, the channel above the bank band
+     - y 293.7 to 305.6, the channel above the bank band
      - ``clk``
      - 66
    * - west, M4
      - ``desc2_*``
-     - y 50.7 to 106.1, level with ``u_slice2``
+     - y 56.3 to 115.3, level with ``u_slice2``
      - ``clk``
      - 66
    * - west, M4
      - ``desc3_*``
-     - y 106.2 to 118.1, the channel below the bank band
+     - y 115.4 to 127.3, the channel below the bank band
      - ``clk``
      - 66
    * - west, M4
      - ``clk``, ``rst_n``
-     - y 201.3 and 201.1
+     - y 210.54 and 210.30
      -
      - 2
    * - west, M4
      - ``scan_in[39:0]``, ``scan_out[39:0]``, ``scan_en``, ``test_mode``
-     - y 118.2 to 284.4
+     - y 127.4 to 293.6, level with the bank band
      - by chain
      - 82
    * - east, M4
      - ``deq0_*``
-     - y 284.5 to 296.4, the channel above the bank band
+     - y 293.7 to 305.6, the channel above the bank band
      - ``clk``
      - 35
    * - east, M4
      - ``deq1_*``
-     - y 296.5 to 354.7, level with ``u_slice1``
+     - y 305.7 to 363.9, level with ``u_slice1``
      - ``clk``
      - 35
    * - east, M4
      - ``deq2_*``
-     - y 106.2 to 118.1, the channel below the bank band
+     - y 115.4 to 127.3, the channel below the bank band
      - ``clk``
      - 35
    * - east, M4
      - ``deq3_*``
-     - y 47.9 to 106.1, level with ``u_slice3``
+     - y 57.0 to 115.3, level with ``u_slice3``
      - ``clk``
      - 35
    * - east, M4
      - ``deq_ecc_count[15:0]``
-     - y 200.9 to 201.7
+     - y 210.2 to 210.9
      - ``clk``
      - 16
    * - north, M5
      - ``sch_cmd0_*`` to ``sch_cmd3_*``, ``sch_ntf0_*`` to ``sch_ntf3_*``, ``sch_core_ready``, ``sched_clk``, ``sched_rst_n``
-     - x 129.7 to 141.7, over the channel between the north slices
+     - x 135.8 to 147.8, over the channel between the north slices (x 134.4 to 146.3) and up to 1.5 um east of it
      - ``sched_clk``
      - 251
    * - M9
@@ -106,6 +102,11 @@ The floorplan script of the current flow places every pin in the same region.
      -
 
 The ports of a slice on the far side of its row (``desc1``, ``desc3``, ``deq0`` and ``deq2``) enter at the channel between that row and the bank band, because the top reaches those slices through the channels.
+The channels are 11.83 to 11.91 um high and the one between the north slices is 11.88 um wide.
+
+Besides the M9 straps, the top-r5 database marks the ends of its rails and of some M6 and M8 straps at the west die edge (x below 0.03 um) as supply pins on M1, M2, M6 and M8.
+The chip must connect the supplies only on M9.
+No top view has been written from that database yet, so it is not known whether its LEF carries those shapes.
 
 Clocks
 ------
@@ -113,117 +114,141 @@ Clocks
 ``clk`` runs at 885 MHz (1129.9 ps) and ``sched_clk`` at 800 MHz (1250 ps).
 They are asynchronous, and every path between them inside the block goes through a synchroniser or a FIFO word selected by a synchronised pointer.
 In shift mode both run at 100 MHz.
-The top tree is balanced to the slices' own insertion, because the link loop runs from the top's SRAMs to slice registers.
 
-.. list-table:: Clock arrival at the registers, from the clock pin (ps)
+The link loop runs from slice registers through the top's banks and back, so the top's tree is built to the registers inside the slices, not to the slices' clock pins.
+Each slice's clock pin hangs from the net that the root buffer reads, and a chain of buffers ahead of the root buffer delays the top's registers and the banks to meet the slices' registers, as the tree stage estimates them from the slice view's insertion (run top-g6).
+
+.. list-table:: Late clock arrival, from the block's clock pin (ps)
    :header-rows: 1
 
    * - clock
-     - figure
+     - point
      - SS
      - TT
      - FF
      - run
    * - ``clk``
-     - mean, the reference of the port budgets
-     - 606.2
-     - 440.5
-     - 349.1
-     - top-r3
+     - the top's 2,694 registers, mean, which is the reference of the port budgets
+     - 494.9
+     - 363.7
+     - 290.8
+     - top-s5
    * - ``clk``
-     - earliest to latest of 17,402 registers
-     - 567.4 to 715.0
-     - 414.3 to 528.6
-     - 326.8 to 426.7
-     - top-r2
+     - the top's registers, earliest to latest
+     - 434.8 to 526.3
+     - 317.3 to 386.2
+     - 252.1 to 308.4
+     - top-s5
+   * - ``clk``
+     - clock pins of ``u_slice0`` to ``u_slice3``
+     - 162.5 to 207.6
+     - 116.3 to 159.8
+     - 91.9 to 132.9
+     - top-s5
+   * - ``clk``
+     - clock pins of the eight link banks
+     - 503.1 to 571.9
+     - 369.9 to 423.1
+     - 295.8 to 339.6
+     - top-s5
+   * - ``clk``
+     - the 4,605 registers of a slice, from the slice's own clock pin, mean (earliest to latest)
+     - 358.8 (340.0 to 402.7)
+     - 259.7 (244.3 to 297.0)
+     - 204.7 (190.7 to 238.3)
+     - slice-e6
    * - ``sched_clk``
-     - mean, the reference of the port budgets
-     - 365.3
-     - 264.6
-     - 209.3
-     - top-r3
+     - the top's 683 registers, mean, which is the reference of the port budgets
+     - 334.3
+     - 240.9
+     - 190.5
+     - top-s5
    * - ``sched_clk``
-     - earliest to latest of 679 registers
-     - 372.4 to 409.4
-     - 266.7 to 295.7
-     - 208.6 to 233.8
-     - top-r2
+     - the top's registers, earliest to latest
+     - 314.8 to 347.6
+     - 226.6 to 252.9
+     - 178.7 to 202.0
+     - top-s5
 
-The means are sign-off's figures.
-The ranges come from the project's skew check on the final netlists of both levels with sign-off's parasitics, at the late arrival with the 5% OCV derate.
-Skew across the block is 147.6 ps at SS against the specification's 100 ps, most of it inside the slices.
+Every figure is a late arrival with sign-off's parasitics and the 5% OCV derate.
+The register figures are sign-off's own, read from its timing runs.
+The slice and bank clock pins were read in a separate OpenSTA session on the same database, parasitics and constraints.
 
-The clock pins load the chip's tree with 9.5 fF (``clk``) and 22.7 fF (``sched_clk``) at SS, from the Liberty views of run top-r2.
-Those views also carry a minimum and maximum clock tree path, but for ``clk`` at SS they give 191 to 242 ps.
-That is close to the arrival at the slice clock pins (234 to 283 ps, read from the same views) and far below every register.
-The chip's clock balancing must use the arrivals in the table above, not the Liberty clock tree paths.
+Sign-off's port-register skew check fails at SS by 2.2 ps (58.7 ps against 56.5 ps, 5% of the period) on 3 of the 32 ``clk`` registers on port paths, which belong to the reset control (``u_reset_control.sched_ready`` at 436.2 ps) and lead the mean by about 60 ps.
+It passes at TT and FF and on ``sched_clk``.
+The top's ECO stage now delays every port register that leads the mean by more than 35 ps, and no top run has used it yet.
+
+Skew across the block has not been measured on the new RTL, because it needs the top's and the slices' registers in one timing session.
+The project's skew check gives it on sign-off's parasitics of both levels once the top's views are written (147.6 ps at SS on the old RTL, run top-r2).
+The top's Liberty views, with their clock pin loads and clock tree paths, have not been written from run top-r5 either.
+Since every port budget counts from the registers' mean arrival, the chip balances its tree to that mean, not to the views' clock tree paths.
 
 Port budgets
 ------------
 
 The chip may use the time below outside the block, against the pin's own clock.
 Every budget counts from the block's mean clock arrival at its registers, not from the clock pin.
-The chip's registers that talk to a port must therefore be clocked at that mean arrival, which at SS is 606 ps after ``clk`` reaches the block's pin and 365 ps after ``sched_clk`` does.
+The chip's registers that talk to a port must therefore be clocked at that mean arrival, which at SS is 494.9 ps after ``clk`` reaches the block's pin and 334.3 ps after ``sched_clk`` does (run top-s5).
 If the chip's tree cannot bring the pins that much earlier, the difference comes out of the chip's share.
 Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driving the pin and outputs with a 10 fF load.
 
-.. list-table:: Functional mode
+.. list-table:: Functional mode, with the worst slack of run top-s5 (setup at SS, hold at FF)
    :header-rows: 1
 
    * - pins
      - clock
      - outside the block, late
      - early
-     - run top-r3 at SS
+     - setup, hold
    * - ``desc*_valid``, ``desc*_data`` (in)
      - ``clk``
      - 450 ps
      - 0
-     - ``desc*_valid`` misses by up to 103.6 ps, the rest met
+     - +21.6 ps, +18.5 ps
    * - ``desc*_ready`` (out)
      - ``clk``
      - 450 ps
      - 0
-     - met, 30.9 ps of slack at worst
+     - +59.8 ps, +98.8 ps
    * - ``deq*``, ``deq_ecc_count`` (out)
      - ``clk``
      - 565 ps
      - 0
-     - met
+     - +16.4 ps, +73.8 ps
    * - ``sch_cmd*_valid``, ``sch_cmd*_data`` (in)
      - ``sched_clk``
      - 560 ps
      - 0
-     - met
+     - +144.9 ps, +27.0 ps
    * - ``sch_cmd*_ready``, ``sch_ntf*``, ``sch_core_ready`` (out)
      - ``sched_clk``
      - 560 ps
      - 0
-     - met
+     - +54.2 ps, +106.7 ps
    * - ``scan_in[37:0]``, ``scan_out[37:0]``
      - ``clk``
      - 339 ps
      - 0
-     - met
+     - +177.4 ps, +6.7 ps
    * - ``scan_in[39:38]``, ``scan_out[39:38]``
      - ``sched_clk``
      - 375 ps
      - 0
-     - met
+     - +474.7 ps, +13.7 ps
    * - ``rst_n``, ``sched_rst_n`` (in)
      - none
      - at most 1 ns to the reset synchronisers, no hold
      -
-     - met
+     - +824.6 ps
 
-The ``desc*_valid`` miss is the setup time of each slice's root clock gate enable, which is clocked about 400 ps before the slice's registers.
-The RTL now opens that gate from a wake-up register instead of the pin (commit 051307d), and no top run has been made with it yet.
+Every port path meets its budget in both modes and at every corner (run top-s5).
 In shift mode every port gets 30% of the 10 ns period each way (3 ns), against the clock of its own chain, with both resets held inactive.
-Hold at the ports is met in both modes.
 
 The slices were hardened against the slice port budgets in *Specification and plan of the dynamic queue manager*, section *Timing budgets*.
 Every early bound there is 0 except on the slice's link return data and error, which carry 120 ps, a little below the shortest time that a bank SRAM and the return path can spend outside the slice.
-A chip that times the block flat sees the real paths instead, so that bound matters only to the slice's own sign-off.
+``lnk_ret_valid`` and ``lnk_ret_id`` now have a late bound of 400 ps, because they leave registers in the crossbar, and the slice of run slice-e6 was hardened with 880 ps on them.
+Those bounds matter only to the slice's own sign-off, since a chip that times the block flat sees the real paths.
+Flat timing has not been run on the new RTL, and the project's flat timing check will give it from the top's views and the slice's.
 
 Resets
 ------
@@ -239,7 +264,7 @@ At power-up we expect this order:
 #. Start ``clk`` and ``sched_clk``.
 #. Hold ``rst_n`` and ``sched_rst_n`` low.
 #. Release them in either order. The testbench covers both.
-#. Wait for ``sch_core_ready``, which rose 262 ``clk`` cycles after ``rst_n`` on the final netlists of run top-r2 (the project's X after reset check). Most of that is the 256-cycle clear of the table. From then on ``descN_ready`` and ``sch_cmdN_ready`` rise for an offered word, since an idle slice or lane holds them low.
+#. Wait for ``sch_core_ready``. Most of the wait is the 256-cycle clear of the table, and on the old RTL ``sch_core_ready`` rose 262 ``clk`` cycles after ``rst_n`` (the project's X after reset check on the final netlists of run top-r2). That check has not been run on the new RTL. From then on ``descN_ready`` and ``sch_cmdN_ready`` rise for an offered word, since an idle slice or lane holds them low.
 #. Before the first flow descriptor, write a random seed to each of the four ways (selects 0 to 3) of every slice, and again after every core reset. The seeds reset to 0, and under seeds of 0, or under any seeds that others can learn, sets of keys that share all four table rows are easy to compute. 4 + ``STASH_DEPTH`` of them fill their entries and the stash, and later flows on those rows are dropped (*Design review*, row 24).
 
 .. list-table:: One reset alone, as seen at the pins
@@ -266,63 +291,70 @@ Power
 -----
 
 The supply pins are the ``VDD`` and ``VSS`` straps on M9, which run north to south over the whole height of the die.
-In the current grid each strap is 2 um wide, a ``VDD`` and a ``VSS`` strap stand 1 um apart, and the straps of one rail repeat every 6 um.
-Run top-r2 had the earlier grid, with 1.6 um straps repeating every 8 um on each rail.
-M8 and M9 over the block carry power only.
+Each strap is 2 um wide, a ``VDD`` and a ``VSS`` strap stand 1 um apart, and the straps of one rail repeat every 6 um, with ``VSS`` centred at x = 2 + 6k um and ``VDD`` at x = 5 + 6k um (47 and 46 straps in run top-r5).
+M8 carries the same mesh east to west.
+Below it the top has M7 strap pairs of 0.544 um at a 13.568 um pitch over its own rows, and a second set of pairs halfway between them over each slice, because the slices draw most of the current.
 
 The IR figure assumes that the chip feeds the M9 straps from bumps as follows:
 
 * Each rail has bumps 50 um apart in both directions, and the ``VSS`` array sits half a pitch from the ``VDD`` array each way.
-* The arrays are centred on the die, and a bump counts only where its 16 um pad lies on the die. That gives 40 bumps a rail.
-* Every M9 strap of the rail under a pad is a feed point, which makes two or three a pad (88 a rail in run top-r2).
+* The arrays are centred on the die, and a bump counts only where its 16 um pad lies on the die. That gives 40 bumps a rail, in five columns and eight rows.
+* Every M9 strap of the rail under a pad is a feed point. Each pad covers three straps, which makes 120 feed points a rail.
 
+``make feed-points`` writes these points from the power grid, and the top's sign-off configuration reads the committed copy, as run top-s5 did.
 A single feed point a bump would read about twice the drop.
 The chip's own drop up to the bumps is outside the block's budget.
 
-.. list-table:: Static IR drop a rail
+.. list-table:: Static IR drop a rail, an estimate
    :header-rows: 1
 
    * - level
      - share of the specification's 3%
-     - measured, estimate
+     - measured
      - run
    * - ``dqm_slice``
      - 0.75%
-     - 0.466% (3.3 mV)
-     - slice-r4
+     - 0.435% on ``VDD`` (3.0 mV), 0.382% on ``VSS``
+     - slice-e6
    * - ``dqm``
      - 2.25%
-     - 6.15% on ``VDD`` (43.0 mV), 5.89% on ``VSS``
-     - top-r2
+     - 1.64% on ``VDD`` (11.5 mV, over ``u_slice2``), 3.26% on ``VSS`` (22.8 mV)
+     - top-s5
    * - block
      - 3%
-     - not met
-     -
+     - 2.08% on ``VDD``, not met on ``VSS``
+     - the sum of both
+
+The ``VSS`` miss is on one row, the last below the north slices.
+pdngen ended the top's M5 straps 0.27 um short of that row's ``VSS`` rail at the slices' halo, so the rail was fed only at the die edges and in the channel, 139 um apart.
+Its 427 cells read 22.8 mV, where every other row read under 12 mV.
+The power grid stage now cuts every stretch of a row whose rail has more than 40 um between its M2 feeds (commit 0627869), which here removes only that row, and the next top run will show the drop without it.
 
 Sign-off takes the drop at the typical corner, as a share of its 0.70 V supply.
 It adds the specification's 2.0 mW for each link bank, 1.2 mW for each table SRAM and 1.0 mW for each context SRAM to the power of the SRAMs' typical views, so both figures are estimates.
-The top's figure is from the earlier grid, and most of the 65.5 mW that each slice drew in it is in the SRAMs' typical views, which draw power on every clock edge.
-Each slice SRAM's clock is now gated by its access (commit 29c9c75), while the link banks keep their clock behind the crossbar's root gate.
-Neither the new grid nor that gating has been through a recorded IR run.
+At the bench's load the block draws 146.7 mW at TT, of which 142.3 mW is in the slices and the banks (run top-s5), and a slice draws 28.16 mW (run slice-e6).
+Each slice SRAM's clock is gated by its access, while the link banks keep their clock behind the crossbar's root gate.
+
+Idle standard-cell power has not been measured on the new RTL.
+The project's idle power check gives it from the top bench's idle and load windows on the next top run's netlists (3.3% of full load on the old RTL, run top-r2).
 
 Routing over the block
 ----------------------
 
 The hand-off LEF obstructs M1 to M6, M8 and M9 over the whole die.
-On M7 it leaves one track in four open for chip buses that cross the block.
-M7 is vertical at a 0.064 um pitch, and the open tracks are every fourth one from the first track of the grid, at x = 0.016 + 0.256k um (k = 0 to 1,048), which is 1,049 of the 4,194 tracks.
+On M7 it leaves open the reserved tracks, one in four, for chip buses that cross the block.
+M7 is vertical at a 0.064 um pitch, and the reserved tracks are every fourth one from the first track of the grid, at x = 0.016 + 0.256k um (k = 0 to 1,096), which is 1,097 of the 4,386 tracks of run top-r5.
 The LEF opens a corridor of 0.096 um centred on each.
-The top routes no signal wire on them (project routing-rules check, run top-r2).
 
-The top's own M7 power straps cross some of these tracks.
-In run top-r2 at least 104 of the 1,049 lie under an M7 strap (84) or within one minimum spacing of one (20 more).
-The LEF of run top-r2 does not show those straps, so a chip router that trusts it would short a bus to the grid there.
-Until the LEF is corrected, the chip must take the M7 straps from the top's GDS.
-The current grid adds M7 straps over the slices and has not been measured in a recorded run.
+The top's own M7 strap pairs cross some of these tracks, and the LEF keeps every reserved track that runs under a supply strap or within one minimum spacing of one covered, so that a chip router cannot short a bus to the grid.
+On the database of run top-r5 that covers 212 tracks and leaves 885 open.
+That count was read from the database with the LEF code's rule, since no top view has been written from it.
+The project's routing-rules check, which fails on any signal wire on a reserved track, has not been run on run top-r5 (none on run top-r2).
 
 Inside the slices, one M6 track in four is kept for the top, which uses them to carry descriptors and results across the neighbouring slice.
-The slice LEF of run slice-r4 leaves 410 of them open.
-They lie under the top's obstructions and are not open to the chip.
+These tracks lie under the top's obstructions and are not open to the chip.
+The slice LEF of run slice-e6 leaves 374 of the 437 open and keeps the 63 under the slice's supply straps covered.
+Run top-r5 was built on an abstract that left all 437 open, and sign-off's macro check failed on that difference (run top-s5).
 
 Scan
 ----
@@ -330,42 +362,49 @@ Scan
 Scan is full, in 40 chains, and no chain mixes the two clocks.
 The reset synchronisers are not in any chain, and chains hold unreset flops, so ``scan_out`` is unknown until a chain is loaded.
 
-.. list-table:: Chains, lengths from run top-r2
+.. list-table:: Chains
    :header-rows: 1
 
    * - chains
      - where
      - clock
      - flops a chain
+     - run
    * - ``[7:0]``
      - ``u_slice0``
      - ``clk``
-     - 465, 462 on the last
+     - 576, 573 on the last
+     - slice-e6
    * - ``[15:8]``
      - ``u_slice1``
      - ``clk``
-     - 465, 462 on the last
+     - 576, 573 on the last
+     - slice-e6
    * - ``[23:16]``
      - ``u_slice2``
      - ``clk``
-     - 465, 462 on the last
+     - 576, 573 on the last
+     - slice-e6
    * - ``[31:24]``
      - ``u_slice3``
      - ``clk``
-     - 465, 462 on the last
+     - 576, 573 on the last
+     - slice-e6
    * - ``[37:32]``
      - top
      - ``clk``
-     - 422, 420 on chain 37
+     - 449, 445 on chain 37
+     - top-r5
    * - ``[39:38]``
      - top
      - ``sched_clk``
-     - 338 and 337
+     - 340 and 339
+     - top-r5
 
-The longest chain sets the shift time, 4.65 us a load at 100 MHz.
-These lengths are at a ``STASH_DEPTH`` of 16.
-At 32 a generic synthesis puts about 570 flops in each slice chain (*Design review*, row 26), which makes a load about 5.7 us.
-The project's scan shift simulation passes on every chain of the routed databases of both levels (run top-r2).
+The longest chain sets the shift time, 5.76 us a load at 100 MHz.
+The slice chains are longer than the plan's 500 flops because of the 32-entry stash, and the project's floorplan check allows 600 (*Design review*, row 26).
+The project's scan shift simulation passes on every chain of the slice's ECO database (run slice-e6).
+It has not been run on the top of run top-r5, and last passed on every chain of both levels in run top-r2.
 
 .. list-table:: Scan controls
    :header-rows: 1
@@ -455,17 +494,19 @@ The scheduler must keep these rules.
 
 The scheduler's accounting assumes that an enqueued cell's link write is committed at most 10 cycles after the descriptor reaches the slice input, without contention.
 A descriptor can wait up to two cycles at the input for the first cycle of its slot, in a running slice as in a parked one.
-From acceptance the slice testbench measures 5 cycles to the write leaving the slice (run ci-7c5706f, unchanged by the wake-up register), and an uncontended write is committed one cycle later.
+From acceptance the slice testbench measures 5 cycles to the write leaving the slice (runs ci-ea7ab65 and slice-e6), and an uncontended write is committed one cycle later.
 From the input that makes at most 2 + 5 + 1 = 8 cycles.
 The specification's own bounds count from acceptance (at most 8 cycles to the write leaving the slice and 9 to its commit, *Interface of the dynamic queue manager*, section *Enqueue latency*), which would allow 11 from the input.
 *Design review* row 28 asks for a bound from the input, and the latency from the first cycle of ``descN_valid`` is not yet measured by a testbench.
+
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of both levels to ``build/views/dqm/`` and ``build/views/dqm_slice/``.
 None is kept in the repository.
-The Liberty and LEF figures in these notes are from the views of runs top-r2 and slice-r4.
+The slice's views are those of run slice-e6.
+The top's views have not been written since run top-r2, and the next ones will come from the top's ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +516,7 @@ The Liberty and LEF figures in these notes are from the views of runs top-r2 and
    * - GDS
      - ``dqm.gds``, with the slices' layout merged in
    * - LEF
-     - ``dqm.lef``, with the reserved M7 tracks open
+     - ``dqm.lef``, with the reserved M7 tracks open except under or beside the top's M7 straps
    * - Liberty
      - ``dqm_SS.lib``, ``dqm_TT.lib``, ``dqm_FF.lib``
    * - netlist
