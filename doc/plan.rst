@@ -459,11 +459,11 @@ A landscape 3:2 outline would need a central column of banks and about 19% more 
      - pins
      - count
    * - west
-     - ``desc0_*`` and ``desc1_*`` are level with the north slices and ``desc2_*`` and ``desc3_*`` with the south slices. ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and ``scan_in`` are at mid-height.
-     - 308
+     - ``desc0_*`` and ``desc1_*`` are level with the north slices and ``desc2_*`` and ``desc3_*`` with the south slices. ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are at mid-height.
+     - 348
    * - east
-     - ``deq0_*`` and ``deq1_*`` are level with the north slices and ``deq2_*`` and ``deq3_*`` with the south slices. ``deq_ecc_count`` and ``scan_out`` are at mid-height.
-     - 196
+     - ``deq0_*`` and ``deq1_*`` are level with the north slices and ``deq2_*`` and ``deq3_*`` with the south slices. ``deq_ecc_count`` is at mid-height.
+     - 156
    * - north
      - ``sch_*``, ``sched_clk`` and ``sched_rst_n``, centred on the channel between the north slices
      - 251
