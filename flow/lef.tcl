@@ -4,6 +4,30 @@
 # Every used layer is covered, except along the tracks that this level reserves for the level
 # above, which stay open so that the integrator's router sees exactly those.
 source flow/rules.tcl
+
+# SUPPLY PINS
+# pdngen also makes supply pins where the top's rails and lower straps meet the die edge (M1,
+# M2, M6 and M8 on the west edge of run top-r5). The chip connects on the top supply layer
+# alone, so only those pins go into the LEF. The session's database is not written back.
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    continue
+  }
+  set top_level 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set top_level [expr {max($top_level, [[$box getTechLayer] getRoutingLevel])}]
+    }
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] < $top_level} {
+        odb::dbBox_destroy $box
+      }
+    }
+  }
+}
 write_abstract_lef -bloat_occupied_layers $lef
 
 # A reserved track that runs under or beside a supply strap of this level stays covered, since a
