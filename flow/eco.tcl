@@ -376,28 +376,24 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-# The detailed router first routes only those nets. It once stopped there on DRT-1231, a register
-# pin without an access point on a net that the ECO did not touch (run slice-e2), which took a full
-# reroute (86 minutes of the slice's 89 in run slice-e6). When the router stops so, every signal
-# wire is routed again on the guides that it keeps.
-set_thread_count [expr {$level eq "dqm_slice" ? 8 : 12}]
-set rerouted touched
-if {[catch {detailed_route -droute_end_iter 64 -output_drc build/$level/7_eco_drc.rpt -verbose 1} message]} {
-  puts "eco: the router stopped on the touched nets ($message); every signal wire is routed again"
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
+# With only those nets rerouted, the detailed router stopped on DRT-1231, a register pin without
+# an access point on a net that the ECO did not touch (runs slice-e2 and slice-e7). A second
+# detailed_route in the same session then stopped after three passes with 704 violations and the
+# session failed (run slice-e7), so every signal wire is routed again at once on the guides that
+# it keeps.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  puts "eco: $destroyed wires destroyed, routed again on their guides"
-  set rerouted all
-  detailed_route \
-    -droute_end_iter 64 \
-    -output_drc build/$level/7_eco_drc.rpt \
-    -verbose 1
 }
+puts "eco: $destroyed wires destroyed, routed again on their guides"
+set_thread_count [expr {$level eq "dqm_slice" ? 8 : 12}]
+detailed_route \
+  -droute_end_iter 64 \
+  -output_drc build/$level/7_eco_drc.rpt \
+  -verbose 1
 set channel [open build/$level/7_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
@@ -438,4 +434,4 @@ read_spef -corner fast build/$level/7_eco.FF.spef
 report_worst_slack -max
 report_worst_slack -min
 report_clock_slack eco
-puts "eco: [dict size $touched] nets changed, $rerouted nets rerouted, [expr {[clock seconds] - $started}] s"
+puts "eco: [dict size $touched] nets changed, [expr {[clock seconds] - $started}] s"
