@@ -420,3 +420,23 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 
      - `table-fillers <table-fillers.rst>`_
+   * - top-s5
+     - ``dqm``
+     - full sign-off of top-r5 in both modes, not recorded (SIGNOFF FAIL on macros, clocks, electrical and four pending rows that now pass; open: ir, levels, goals)
+     - +7.0 (sign-off, worst of all modes and corners)
+     - 0
+     - +0.9
+     - 0
+     - drc pass, lvs pass
+     - 146.69 mW at the bench's load
+     - `top-s5 <top-s5.rst>`_
+   * - slice-e7
+     - ``dqm_slice``
+     - ECO on slice-r6 with 15 ps of setup margin; the router stopped on DRT-1231 and the full reroute in the same session failed; no database
+     - +15.6 (ECO's own, before routing)
+     - 0
+     - +10.0 (before routing)
+     - 
+     - 704 router violations when it stopped
+     - 149 cells added or resized
+     - `slice-e7 <slice-e7.rst>`_
