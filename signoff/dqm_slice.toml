@@ -60,6 +60,20 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = "lnk_ret_valid"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lnk_ret_id"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = "lnk_ret*"
 modes = ["func"]
 input_ns = [0.0, 0.88]
