@@ -399,6 +399,16 @@ set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 puts "eco: $violations violations left by the detailed router"
 
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {SS TT FF} {
+  write_spef build/$level/7_eco.$corner.spef
+}
+read_spef -corner slow build/$level/7_eco.SS.spef
+read_spef -corner fast build/$level/7_eco.FF.spef
+source flow/vt_swap.tcl
+
 # FILL AND OUTPUTS
 set fill_cells {}
 foreach vt $flow_vts {
@@ -424,13 +434,6 @@ source flow/gds.tcl
 write_gds 7_eco
 
 # REPORT
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {SS TT FF} {
-  write_spef build/$level/7_eco.$corner.spef
-}
-read_spef -corner slow build/$level/7_eco.SS.spef
-read_spef -corner fast build/$level/7_eco.FF.spef
 report_worst_slack -max
 report_worst_slack -min
 report_clock_slack eco
