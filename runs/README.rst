@@ -440,3 +440,23 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 704 router violations when it stopped
      - 149 cells added or resized
      - `slice-e7 <slice-e7.rst>`_
+   * - top-r6
+     - ``dqm``
+     - floorplan to final stage on the slice-e6 abstract with the hand-off LEF, one unfed row cut
+     - -19.2 (final stage's extraction)
+     - -30
+     - 
+     - 0
+     - 0 router violations
+     - 
+     - `top-r6 <top-r6.rst>`_
+   * - slice-e8
+     - ``dqm_slice``
+     - ECO on slice-r6 with 15 ps of setup margin, full reroute, SLVT swaps and a three-output patch; the hand-off; full sign-off, recorded (SIGNOFF OPEN on the die-area goal alone)
+     - +13.1 (sign-off, SS)
+     - 0
+     - +8.3
+     - 0
+     - drc pass; 0 router violations
+     - 30,794 cells, 4,349 um2, 54.1%, SLVT 0.83%
+     - `slice-e8 <slice-e8.rst>`_

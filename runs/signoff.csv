@@ -19,15 +19,15 @@ dqm,synth_cells,14130
 dqm,timed_endpoints,15465
 dqm,wire_length_um,293698
 dqm_slice,bench_enqueue_latency_cycles,5
-dqm_slice,cell_area_um2,4348.94
+dqm_slice,cell_area_um2,4349.36
 dqm_slice,core_area_um2,14183.1
 dqm_slice,die_area_um2,14711.9
 dqm_slice,excepted_endpoints,0
 dqm_slice,exceptions,4
-dqm_slice,hold_slack_ns,-0.002168
+dqm_slice,hold_slack_ns,0.008251
 dqm_slice,period_ns,1.1299
-dqm_slice,power_mw,28.1621
-dqm_slice,setup_slack_ns,-0.00537
+dqm_slice,power_mw,28.1676
+dqm_slice,setup_slack_ns,0.01305
 dqm_slice,synth_cells,26354
 dqm_slice,timed_endpoints,20714
-dqm_slice,wire_length_um,273368
+dqm_slice,wire_length_um,273291
