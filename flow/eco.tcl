@@ -170,19 +170,15 @@ if {$level eq "dqm_slice"} {
 # about 60 ps before the others (run top-r5: 58.7 ps against 56.5 at SS). A register on a port
 # path of clk more than 35 ps before their mean here gets a chain of delay buffers between its
 # leaf net and its clock pin, one buffer for each 25 ps that it lies more than 20 ps early, shared
-# by the early registers of one leaf net.
+# by the early registers of one leaf net. The registers are found through the netlist and the
+# slices' timing arcs: the worst path to each port alone left out u_reset_control.sched_ready,
+# which reaches desc_ready and cmd_ready through the slices, 74.8 ps early at sign-off (run top-e1).
 if {$level eq "dqm"} {
   set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_name $port}] {^(scan_|test_mode)}]
   set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_name $port}] {^scan_}]
-  set pins {}
-  foreach path [find_timing_paths -from [get_ports $inputs] -group_path_count 100000 -endpoint_path_count 1 \
-      -unique_paths_to_endpoint] {
-    lappend pins [get_property $path endpoint]
-  }
-  foreach path [find_timing_paths -to [get_ports $outputs] -group_path_count 100000 -endpoint_path_count 1 \
-      -unique_paths_to_endpoint] {
-    lappend pins [get_property $path startpoint]
-  }
+  set pins [concat \
+    [get_fanout -from [get_ports $inputs] -endpoints_only -flat -trace_arcs timing] \
+    [get_fanin -to [get_ports $outputs] -startpoints_only -flat -trace_arcs timing]]
   set port_registers [dict create]
   foreach pin $pins {
     set inst [$pin instance]
@@ -190,6 +186,9 @@ if {$level eq "dqm"} {
       continue
     }
     set dbinst [sta::sta_to_db_inst $inst]
+    if {$dbinst eq "NULL"} {
+      continue
+    }
     set master [$dbinst getMaster]
     if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
       continue
