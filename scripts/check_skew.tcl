@@ -100,7 +100,7 @@ switch $level {
 }
 
 proc latest_database {name} {
-  foreach stage {6_final 5_route 4_cts} {
+  foreach stage {7_eco 6_final 5_route 4_cts} {
     if {[file exists build/$name/$stage.odb]} {
       return build/$name/$stage.odb
     }

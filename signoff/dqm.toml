@@ -88,5 +88,5 @@ reason = "scan flops and chains are added by the flow after synthesis"
 # The synthesized netlist stands in for the layout, since crossings needs no placement.
 [[fault]]
 patch = "tests/cases/single_stage_sync.patch"
-build = "make THREADS=3 synth-dqm && LEVEL=dqm NETLIST_DB=build/dqm/6_final.odb openroad -threads 3 -no_init -no_splash -exit tests/cases/netlist_db.tcl"
+build = "make THREADS=3 synth-dqm && LEVEL=dqm NETLIST_DB=build/dqm/$stage.odb openroad -threads 3 -no_init -no_splash -exit tests/cases/netlist_db.tcl"
 fails = "crossings:synchroniser/*u_command_fifo.write_gray*"
