@@ -10,14 +10,16 @@ Port behaviour is specified in *Interface of the dynamic queue manager*, and the
 The block is not signed off.
 Unless a line names another run, the top's figures come from the routed top of run top-r5 and its sign-off run top-s5, and the slice's from its ECO database of run slice-e6 (records in ``runs/``, summary in the run table).
 The top of run top-r5 was placed and routed on the abstract of run slice-r6's final stage, and sign-off judged it with the hand-off views of run slice-e6.
-These changes came after run top-s5 and are not yet in any recorded top run:
+These changes came after run top-s5 and were run in the top's rebuild from its floorplan (run top-r6) and its ECO (run top-e1), on the slice of run slice-e8:
 
 * The slice's ``lnk_ret_valid`` and ``lnk_ret_id`` are held to 400 ps outside the slice, where run slice-e6 had 880 ps (commit 85daee6).
 * The abstract that the top is built on keeps the reserved M6 tracks under the slice's supply straps covered, as the hand-off LEF does (commit 9f4a3c0).
-* The top's rows are cut wherever a rail has more than 40 um between its M2 feeds (commit 0627869).
+* The top's rows are cut wherever a rail has more than 40 um between its M2 feeds (commit 0627869). The top's IR drop is then 1.65% on VDD and 1.62% on VSS, worst over the slices (run top-e1).
 * The top has an ECO stage on sign-off's parasitics, which also delays port registers that are clocked early (commit 7cee5dd).
 
-The next top run keeps the outline and the pins of run top-r5.
+Run top-e1 meets setup (+11.4 ps) and hold (+1.9 ps) at sign-off in every mode and corner, and misses on 5 slew pins and on the port-register skew of ``u_reset_control.sched_ready`` (74.8 ps at SS against 56.5 ps).
+Its hand-off views are in ``build/views/dqm`` once written by ``make views-dqm``.
+Run top-r6 kept the outline and the pins of run top-r5.
 Figures that rest on the kit's SRAM views, which are abstract and typical only, are estimates and are marked so.
 
 Pins

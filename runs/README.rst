@@ -460,3 +460,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - drc pass; 0 router violations
      - 30,794 cells, 4,349 um2, 54.1%, SLVT 0.83%
      - `slice-e8 <slice-e8.rst>`_
+   * - top-e1
+     - ``dqm``
+     - ECO on top-r6 with port-register delays and repair on sign-off's parasitics, full reroute, SLVT swaps; hand-off views; full sign-off, recorded (SIGNOFF FAIL on slew, port skew and the project's fault build; open: levels, goals)
+     - +11.4 (sign-off, SS)
+     - 0
+     - +1.9 (FF)
+     - 0
+     - drc pass, lvs pass; 0 router violations
+     - 21,968 cells, SLVT 1.79%, 146.78 mW at load
+     - `top-e1 <top-e1.rst>`_

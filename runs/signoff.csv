@@ -1,23 +1,23 @@
 name,figure,value
-dqm,bench_idle_end_ns,9134.7
-dqm,bench_idle_start_ns,7100.9
-dqm,bench_load_end_ns,6712.2
-dqm,bench_load_start_ns,1626.5
+dqm,bench_idle_end_ns,9136.9
+dqm,bench_idle_start_ns,7103.1
+dqm,bench_load_end_ns,6713.3
+dqm,bench_load_start_ns,1627.6
 dqm,bench_onecell_mcells_per_s,295.01
 dqm,bench_slice_mcells_per_s,295.01
-dqm,cell_area_um2,2898.9
-dqm,core_area_um2,106597
-dqm,die_area_um2,108071
+dqm,cell_area_um2,3238.52
+dqm,core_area_um2,116333
+dqm,die_area_um2,118192
 dqm,excepted_endpoints,1232
 dqm,exceptions,17
-dqm,hold_slack_ns,-0.021777
+dqm,hold_slack_ns,0.001908
 dqm,max_delays_ns,1
 dqm,period_ns,1.1299
-dqm,power_mw,295.691
-dqm,setup_slack_ns,-0.103619
-dqm,synth_cells,14130
-dqm,timed_endpoints,15465
-dqm,wire_length_um,293698
+dqm,power_mw,146.781
+dqm,setup_slack_ns,0.011369
+dqm,synth_cells,16724
+dqm,timed_endpoints,16105
+dqm,wire_length_um,308887
 dqm_slice,bench_enqueue_latency_cycles,5
 dqm_slice,cell_area_um2,4349.36
 dqm_slice,core_area_um2,14183.1
