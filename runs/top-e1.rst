@@ -67,3 +67,6 @@ The hand-off views of the top were written from this database with ``flow/views.
 The faults check failed on the project's own planted fault, a single-stage synchroniser in a command FIFO: its build wrote the synthesized netlist over ``6_final.odb`` while this run judged ``7_eco.odb``, so the crossings check in the copy never saw the fault.
 The build now writes the database of the stage that the run judges, and ``signoff run --only faults`` on this database then passes (1 of 1).
 Levels stays open because the slice's run is open on its die-area goal, and goals on the top's own.
+
+The project's own checks on this database (``scripts/ci_steps.sh`` on the check lines of ``scripts/signoff_steps.txt``): X after reset (ready at cycle 282), scan shift on 40 of 40 chains, SLVT 1.79%, floorplan and idle power (3.8% of full load) pass; clock wire above the leaf stage 91.12% on M6 and M7 and skew across the block 144.5 ps at SS (119.6 at TT, 104.4 at FF) fail, both pending rows.
+The skew check first read the slice's final-stage database with its ECO database's parasitics and was run again once it took the ECO database (922d687).

@@ -28,7 +28,7 @@ Every miss is a row in `signoff/pending` with its figure and cause.
 | SLVT share | at most 28% at each level | slice 0.83%; top 1.79% | slice-e8, top-e1 |
 | skew | 80 ps in a slice, 100 ps across the block | slice 69.5 ps (SS), 58.8 (TT), 53.3 (FF) by the project's check, 64.5 ps by `signoff`; across the block 144.5 ps (SS), 119.6 (TT), 104.4 (FF) by the project's check | slice-e8, top-e1 |
 | port-register skew | 5% of the period (56.5 ps) | slice 45.3 ps; top 74.8 ps at SS on `u_reset_control.sched_ready` alone | slice-e8, top-e1 |
-| idle standard-cell power | at most 15% of full load | not yet measured on the new RTL (3.3% on the old, run top-r2) | top-r2 |
+| idle standard-cell power | at most 15% of full load | 3.8% (1.358 of 36.159 mW of standard-cell power, SRAMs left out) | top-e1 |
 | static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.439%; top 1.65% on VDD and 1.62% on VSS, worst over the slices | slice-e8, top-e1 |
 | power at the bench's load, TT | | slice 28.17 mW; block 146.78 mW, each slice counted with its own run's figure | slice-e8, top-e1 |
 | clock wire above the leaf stage on its layers | 100% | slice 93.34% on M5 and M6, pin access inside the footprints left out; top 91.12% on M6 and M7 | slice-e8, top-e1 |
@@ -71,7 +71,7 @@ Open:
 - The recorded top run also failed `faults`: the project's planted synchroniser fault wrote its netlist over the final stage's database while the run judged the ECO's, so the crossings check never saw it. Fixed in 922d687, after which `signoff run --only faults` on the same database passes; the full run has not been repeated.
 - The top's port-register skew misses by 18.3 ps at SS on `u_reset_control.sched_ready` alone, which reaches the slices' `desc_ready` and `cmd_ready` arcs: the ECO's search by the worst path to each port left it out. The search now follows the netlist (dc31ea2) and finds it 86 ps early on the top-e1 database, but no ECO has run with it.
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. This is the slice's only open item at sign-off.
-- Idle power and the flat timing of the whole block have not been measured on the new RTL.
+- The flat timing of the whole block has not been measured on the new RTL.
 - Skew across the block is 144.5 ps at SS against 100 ps (run top-e1, the project's check): the top's registers are delayed to meet the slices' by a chain sized on placement estimates, and come about 50 ps early at sign-off, while the slices' clock pins lie about 45 ps apart (run top-s5).
 - Clock wire above the leaf stage lies 93.34% on the slice's clock layers (run slice-e8) and 91.12% on the top's (run top-e1), not 100%.
 - `make signoff` has not yet run through from a clean checkout. The stages after the slice's route and the top's floorplan ran one at a time by hand (runs slice-e8, top-r6, top-e1), and the slice's output patch is a by-hand step outside make; their records say which commit each used. From a clean checkout the whole run takes longer than a working session (about 7 hours on 8 to 12 threads, most of it in four detailed routes).
