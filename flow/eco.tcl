@@ -36,6 +36,14 @@ foreach {corner pattern} {slow {*[sS][sS]*.spef} fast {*[fF][fF]*.spef}} {
   }
   read_spef -corner $corner $spef
 }
+# Nets that the ECO makes or changes have no sign-off parasitics. Marked as placement-estimated,
+# they get their estimates from placement when changed, while every other net keeps sign-off's.
+# Left with none (EST-0027), design repair in run top-e1 buffered three nets across a slice with a
+# BUFx2 on each side about 180 um apart and left five pins over the slew limit at sign-off; marked,
+# it chose BUFx10 to BUFx16f for such nets on the same database, and the worst setup slack read the
+# same before it (-19.13 ps). estimate_parasitics -placement would replace sign-off's parasitics
+# on every net.
+est::set_parasitics_src placement
 report_worst_slack -max
 report_worst_slack -min
 source flow/clock_slack.tcl
@@ -162,6 +170,102 @@ if {$level eq "dqm_slice"} {
   }
   puts "eco: [format %.1f $mean] ps mean register arrival at SS, $advanced leaf gates moved up,\
     $moved_registers registers moved to a nearer leaf buffer"
+}
+
+# A chain of delay buffers (BUFx4 LVT, about 25 ps each at SS) between a clock net and some of its
+# sink pins, placed at the pins' centre.
+set delay_buffers 0
+proc delay_sinks {iterms count} {
+  global block db delay_buffers
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    incr x $px
+    incr y $py
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  set feed [[lindex $iterms 0] getNet]
+  for {set i 0} {$i < $count} {incr i} {
+    incr delay_buffers
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] clock_delaybuf_$delay_buffers]
+    set delayed [odb::dbNet_create $block clock_delaynet_$delay_buffers]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set feed $delayed
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+}
+
+# BLOCK SKEW
+# The block's registers at SS in run top-e1 (scripts/check_skew.tcl on sign-off's parasitics) spread
+# over 144.5 ps against 100: the slices' from 494.7 ps (u_slice0) to 601.1 ps (u_slice3), because
+# their clock pins lie up to 37 ps apart while the four slices are the same layout, and 73 of the
+# top's 2,694 registers, the command FIFOs' synchronisers and the reset control's, at 456 to 480 ps
+# against the top's mean of 540.6 ps. Each slice whose clock pin comes 20 ps or more before the
+# latest slice's gets a delay buffer for each whole 25 ps of the difference, 5 ps allowed, so that
+# none comes after the latest. Then the registers of the top
+# that come more than 25 ps before the top's mean move, by leaf net, behind delay buffers that bring
+# them to about 15 ps before it. Sign-off then judges the repairs that follow on the new clocks.
+if {$level eq "dqm"} {
+  set slice_arrivals [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dqm_slice"} {
+      dict set slice_arrivals [$inst getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $slice_arrivals]]
+  dict for {name arrival} $slice_arrivals {
+    set count [expr {int(($latest - $arrival + 5) / 25.0)}]
+    if {$count > 0} {
+      set iterm [[$block findInst $name] findITerm clk]
+      dict set clock_nets [[$iterm getNet] getName] [$iterm getNet]
+      delay_sinks [list $iterm] $count
+      dict set clock_nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    puts "eco: $name clock pin at [format %.1f $arrival] ps at SS,\
+      [format %.1f [expr {$latest - $arrival}]] ps before the latest slice's, behind $count delay buffers"
+  }
+
+  set top_registers {}
+  set sum 0.0
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    lappend top_registers [list [sta::sta_to_db_pin $pin] $arrival]
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / max(1, [llength $top_registers])}]
+  set early [dict create]
+  foreach entry $top_registers {
+    lassign $entry iterm arrival
+    if {$arrival < $mean - 25} {
+      dict lappend early [[$iterm getNet] getName] $entry
+    }
+  }
+  set moved 0
+  dict for {net_name entries} $early {
+    set first [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
+    set count [expr {max(1, round(($mean - 15 - $first) / 25.0))}]
+    delay_sinks [lmap entry $entries {lindex $entry 0}] $count
+    dict set clock_nets $net_name [$block findNet $net_name]
+    dict set clock_nets clock_delaynet_$delay_buffers [$block findNet clock_delaynet_$delay_buffers]
+    incr moved [llength $entries]
+    puts "eco: [llength $entries] registers on $net_name from [format %.1f [expr {$mean - $first}]] ps\
+      before the top's mean, behind $count delay buffers"
+  }
+  puts "eco: [llength $top_registers] registers of the top, mean arrival [format %.1f $mean] ps at SS,\
+    $moved delayed"
 }
 
 # PORT REGISTERS
