@@ -70,3 +70,18 @@ Levels stays open because the slice's run is open on its die-area goal, and goal
 
 The project's own checks on this database (``scripts/ci_steps.sh`` on the check lines of ``scripts/signoff_steps.txt``): X after reset (ready at cycle 282), scan shift on 40 of 40 chains, SLVT 1.79%, floorplan and idle power (3.8% of full load) pass; clock wire above the leaf stage 91.12% on M6 and M7 and skew across the block 144.5 ps at SS (119.6 at TT, 104.4 at FF) fail, both pending rows.
 The skew check first read the slice's final-stage database with its ECO database's parasitics and was run again once it took the ECO database (922d687).
+
+Flat timing of the whole block (``sta -exit scripts/check_flat_timing.tcl`` on sign-off's netlists and parasitics of this run and of run slice-e8, after the record, 569 s) fails at SS::
+
+  mode   corner  setup WNS    setup TNS   hold WNS     hold TNS
+  func   SS          -48.9       -240.8       19.3          0.0
+  func   TT          132.5          0.0        7.5          0.0
+  func   FF          224.8          0.0        1.9          0.0
+  shift  SS          624.3          0.0       32.3          0.0
+  shift  TT          754.7          0.0       18.1          0.0
+  shift  FF          823.8          0.0       10.6          0.0
+
+The worst path leaves the link bank ``g_bank[5].u_link_ram.u_ram`` (clocked at 544.7 ps) and reaches ``u_slice0/u_link_chase.lnk_rd_addr[5]`` (clocked at 452.4 ps, early derate) through ``wire8949``, one of the ECO's BUFx2 drivers across a slice (114.9 ps), and the slice's input buffer, which takes 173.0 ps on that slew.
+Sign-off, which reads the slice through its timing view, put the worst setup at +11.4 ps.
+Both causes are the slew of the ECO's new nets and the early clock pin of ``u_slice0`` (38.4 ps before ``u_slice3``'s).
+
