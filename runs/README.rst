@@ -470,3 +470,23 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - drc pass, lvs pass; 0 router violations
      - 21,968 cells, SLVT 1.79%, 146.78 mW at load
      - `top-e1 <top-e1.rst>`_
+   * - ci-bd61125
+     - both
+     - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,148 s of steps
+     - `ci-bd61125 <ci-bd61125.rst>`_
+   * - ci-4fe87fe
+     - both
+     - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 996 s of steps
+     - `ci-4fe87fe <ci-4fe87fe.rst>`_
