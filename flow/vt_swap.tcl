@@ -6,6 +6,10 @@
 # setup takes the SLVT cell of the same function and footprint, which needs no new wire. Hold
 # buffers and clock cells keep their cells, and a swap that breaks hold at the fast corner is
 # taken back.
+# Paths to output ports take a window of 25 ps, not 10: sign-off takes another register as the
+# reference of the output budgets than this timer does, and in run slice-e8 it found
+# lnk_rd_addr[12] 14 ps worse than this timer had (-1.8 ps), which then needed flow/vt_patch.tcl
+# by hand.
 proc slvt_twin {master} {
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base vt]} {
     return NULL
@@ -19,7 +23,10 @@ proc slvt_twin {master} {
 
 set vt_swaps {}
 for {set round 0} {$round < 4} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 10]
+  set paths [concat \
+    [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 10] \
+    [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 50 -endpoint_path_count 1 \
+       -slack_max 25]]
   if {[llength $paths] == 0} {
     break
   }
