@@ -492,7 +492,8 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $destroyed wires destroyed, routed again on their guides"
-set_thread_count [expr {$level eq "dqm_slice" ? 8 : 12}]
+# Fixed, as in flow/route.tcl: 14 threads at each level (8 and 12 up to runs slice-e8 and top-e1).
+set_thread_count 14
 detailed_route \
   -droute_end_iter 64 \
   -output_drc build/$level/7_eco_drc.rpt \

@@ -179,9 +179,10 @@ foreach net $leaf_nets {
 }
 
 # DETAILED ROUTE
-# The router's result depends on its thread count, so the count is fixed here, at each level's
-# share of the machine: the top routes alone, after the slice.
-set_thread_count [expr {$level eq "dqm_slice" ? 8 : 12}]
+# The router's result depends on its thread count, so the count is fixed here. make signoff runs
+# one level at a time, so each level routes on 14 of the machine's 15 cores (8 for the slice and
+# 12 for the top up to runs slice-r6 and top-r6, when the two levels were routed side by side).
+set_thread_count 14
 detailed_route \
   -droute_end_iter 64 \
   -output_drc build/$level/5_route_drc.rpt \
