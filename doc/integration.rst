@@ -178,7 +178,7 @@ The slice and bank clock pins were read in a separate OpenSTA session on the sam
 
 Sign-off's port-register skew check fails at SS by 2.2 ps (58.7 ps against 56.5 ps, 5% of the period) on 3 of the 32 ``clk`` registers on port paths, which belong to the reset control (``u_reset_control.sched_ready`` at 436.2 ps) and lead the mean by about 60 ps.
 It passes at TT and FF and on ``sched_clk``.
-The top's ECO stage now delays every port register that leads the mean by more than 35 ps, and no top run has used it yet.
+The top's ECO stage delays every port register that leads the mean by more than 35 ps. Run top-e1 did so on the five early registers that the worst path to each port found, and then failed on ``u_reset_control.sched_ready`` alone (74.8 ps at SS), which that search missed and which the search by netlist (commit dc31ea2) finds; no ECO has run with that search yet.
 
 Skew across the block has not been measured on the new RTL, because it needs the top's and the slices' registers in one timing session.
 The project's skew check gives it on sign-off's parasitics of both levels once the top's views are written (147.6 ps at SS on the old RTL, run top-r2).
@@ -250,7 +250,7 @@ The slices were hardened against the slice port budgets in *Specification and pl
 Every early bound there is 0 except on the slice's link return data and error, which carry 120 ps, a little below the shortest time that a bank SRAM and the return path can spend outside the slice.
 ``lnk_ret_valid`` and ``lnk_ret_id`` now have a late bound of 400 ps, because they leave registers in the crossbar, and the slice of run slice-e6 was hardened with 880 ps on them.
 Those bounds matter only to the slice's own sign-off, since a chip that times the block flat sees the real paths.
-Flat timing has not been run on the new RTL, and the project's flat timing check will give it from the top's views and the slice's.
+The project's flat timing check, on sign-off's netlists and parasitics of runs top-e1 and slice-e8, fails at SS by 48.9 ps on a path from link bank 5 into ``u_slice0``'s ``lnk_rd_addr`` registers through one of the ECO's BUFx2 drivers across a slice, and passes at TT and FF and in shift mode (run top-e1); sign-off through the slice's timing view put the same top at +11.4 ps.
 
 Resets
 ------
@@ -266,7 +266,7 @@ At power-up we expect this order:
 #. Start ``clk`` and ``sched_clk``.
 #. Hold ``rst_n`` and ``sched_rst_n`` low.
 #. Release them in either order. The testbench covers both.
-#. Wait for ``sch_core_ready``. Most of the wait is the 256-cycle clear of the table, and on the old RTL ``sch_core_ready`` rose 262 ``clk`` cycles after ``rst_n`` (the project's X after reset check on the final netlists of run top-r2). That check has not been run on the new RTL. From then on ``descN_ready`` and ``sch_cmdN_ready`` rise for an offered word, since an idle slice or lane holds them low.
+#. Wait for ``sch_core_ready``. Most of the wait is the 256-cycle clear of the table, and ``sch_core_ready`` rose 282 ``clk`` cycles after ``rst_n`` in the project's X after reset check on the netlists of run top-e1 (262 on the old RTL, run top-r2). From then on ``descN_ready`` and ``sch_cmdN_ready`` rise for an offered word, since an idle slice or lane holds them low.
 #. Before the first flow descriptor, write a random seed to each of the four ways (selects 0 to 3) of every slice, and again after every core reset. The seeds reset to 0, and under seeds of 0, or under any seeds that others can learn, sets of keys that share all four table rows are easy to compute. 4 + ``STASH_DEPTH`` of them fill their entries and the stash, and later flows on those rows are dropped (*Design review*, row 24).
 
 .. list-table:: One reset alone, as seen at the pins
