@@ -184,8 +184,12 @@ LEVEL_SIGNOFF = signoff run signoff/$*.toml -j $(THREADS)
 ROUTED_SLICE = build/dqm_slice/$(if $(wildcard build/dqm_slice/7_eco.odb),7_eco,6_final).odb
 
 .PHONY: $(addprefix eco-signoff-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) checks-dqm_slice
+# Sign-off's SPEF carries the date of its extraction, so the extraction runs only when the final
+# database differs from the one that it judged; otherwise the ECO stage would see new inputs and
+# run again on every make signoff.
 $(addprefix eco-signoff-,$(LEVELS)): eco-signoff-%: build/%/6_final.odb
-	$(LEVEL_SIGNOFF) --only parasitics --out build/signoff/$*-final
+	cmp -s build/signoff/$*-final/layout/final.odb $< || \
+	  $(LEVEL_SIGNOFF) --only parasitics --out build/signoff/$*-final
 	$(MAKE) eco-$* ECO_SIGNOFF=build/signoff/$*-final
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: build/%/6_final.odb
