@@ -22,41 +22,44 @@ proc slvt_twin {master} {
 }
 
 set vt_swaps {}
-for {set round 0} {$round < 4} {incr round} {
-  set paths [concat \
-    [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 10] \
-    [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 50 -endpoint_path_count 1 \
-       -slack_max 25]]
-  if {[llength $paths] == 0} {
-    break
-  }
-  set swapped_now 0
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set inst [$pin instance]
-      if {$inst eq "NULL" || $inst eq ""} {
-        continue
+# Each search frees the paths of the one before it, so the cells are gathered from both searches
+# first and swapped after.
+proc setup_short_cells {} {
+  set cells [dict create]
+  foreach search [list {-slack_max 10} [list -to [all_outputs] -slack_max 25]] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 {*}$search] {
+      foreach point [get_property $path points] {
+        set inst [[get_property $point pin] instance]
+        if {$inst eq "NULL" || $inst eq ""} {
+          continue
+        }
+        set dbinst [sta::sta_to_db_inst $inst]
+        if {$dbinst ne "NULL"} {
+          dict set cells [$dbinst getName] $dbinst
+        }
       }
-      set dbinst [sta::sta_to_db_inst $inst]
-      if {$dbinst eq "NULL"} {
-        continue
-      }
-      set master [$dbinst getMaster]
-      set output [$dbinst getFirstOutput]
-      if {[$master isBlock] || [$master isSequential] || [$dbinst isDoNotTouch] || $output eq "NULL"
-          || [regexp {^(hold|clkbuf|delaybuf|root_delaybuf|port_delaybuf|skew_delaybuf|slice_clkbuf)} [$dbinst getName]]
-          || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
-        continue
-      }
-      set twin [slvt_twin $master]
-      if {$twin eq "NULL"} {
-        continue
-      }
-      $dbinst swapMaster $twin
-      lappend vt_swaps [list $dbinst $master]
-      incr swapped_now
     }
+  }
+  return [dict values $cells]
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  set swapped_now 0
+  foreach dbinst [setup_short_cells] {
+    set master [$dbinst getMaster]
+    set output [$dbinst getFirstOutput]
+    if {[$master isBlock] || [$master isSequential] || [$dbinst isDoNotTouch] || $output eq "NULL"
+        || [regexp {^(hold|clkbuf|delaybuf|root_delaybuf|port_delaybuf|skew_delaybuf|slice_clkbuf)} [$dbinst getName]]
+        || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set twin [slvt_twin $master]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    $dbinst swapMaster $twin
+    lappend vt_swaps [list $dbinst $master]
+    incr swapped_now
   }
   if {$swapped_now == 0} {
     break
