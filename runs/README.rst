@@ -490,3 +490,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 996 s of steps
      - `ci-4fe87fe <ci-4fe87fe.rst>`_
+   * - ci-87163fe
+     - both
+     - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 686 s
+     - `ci-87163fe <ci-87163fe.rst>`_
