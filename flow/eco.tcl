@@ -503,17 +503,11 @@ set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 puts "eco: $violations violations left by the detailed router"
 
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {SS TT FF} {
-  write_spef build/$level/7_eco.$corner.spef
-}
-read_spef -corner slow build/$level/7_eco.SS.spef
-read_spef -corner fast build/$level/7_eco.FF.spef
-source flow/vt_swap.tcl
-
 # FILL AND OUTPUTS
+# extract_parasitics drops the detailed router's patches from the database, so the database, DEF,
+# netlist and GDS are written before it. Written after it, in the first slice ECO of run
+# clean-87163fe, they failed sign-off's routing, DRC and LVS checks on thousands of minimum-area
+# and corner-spacing faults where the patches had been.
 set fill_cells {}
 foreach vt $flow_vts {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -536,6 +530,26 @@ foreach lib [$db getLibs] {
 write_verilog -remove_cells $physical_only build/$level/7_eco.v
 source flow/gds.tcl
 write_gds 7_eco
+
+# EXTRACTION AND SLVT SWAP
+# The swap times on the extracted wires, so its cells go to build/LEVEL/7_eco_swaps.txt, and
+# flow/eco_swap.tcl gives them their SLVT cells in the written database in a session of its own.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {SS TT FF} {
+  write_spef build/$level/7_eco.$corner.spef
+}
+read_spef -corner slow build/$level/7_eco.SS.spef
+read_spef -corner fast build/$level/7_eco.FF.spef
+source flow/vt_swap.tcl
+set channel [open build/$level/7_eco_swaps.txt w]
+if {$undone == 0} {
+  foreach swap $vt_swaps {
+    lassign $swap dbinst master
+    puts $channel [list [$dbinst getName] [[$dbinst getMaster] getName]]
+  }
+}
+close $channel
 
 # REPORT
 report_worst_slack -max

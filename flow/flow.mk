@@ -156,9 +156,12 @@ build/%/6_final.gds: build/%/6_final.odb ;
 build/%/7_eco.odb: build/%/6_final.odb FORCE
 	$(call stage,$@,$< $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef) $(SLICE_VIEWS) \
 	  $(if $(filter dqm,$*),$(SLICE_GDS)) $(PNR_COMMON) \
-	  flow/eco.tcl flow/vt_swap.tcl flow/gds.tcl flow/rules.tcl flow/clock_slack.tcl scripts/layout_image.py $(LEVEL_SDC),\
+	  flow/eco.tcl flow/eco_swap.tcl flow/vt_swap.tcl flow/gds.tcl flow/rules.tcl flow/clock_slack.tcl \
+	  scripts/layout_image.py $(LEVEL_SDC),\
 	  { ECO_SIGNOFF=$(SIGNOFF_OUT) PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) \
-	  $(PNR_RUN) -log $(@D)/7_eco.log flow/eco.tcl >/dev/null || { rm -f $(@D)/7_eco.odb $(@D)/7_eco.gds; false; }; })
+	  $(PNR_RUN) -log $(@D)/7_eco.log flow/eco.tcl >/dev/null && \
+	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_swap.log flow/eco_swap.tcl >/dev/null || \
+	  { rm -f $(@D)/7_eco.odb $(@D)/7_eco.gds; false; }; })
 
 # HAND-OFF VIEWS
 # build/views/LEVEL/ takes the GDS, LEF, netlist, a Liberty file and a SPEF file for each corner,
