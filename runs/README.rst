@@ -500,3 +500,33 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 686 s
      - `ci-87163fe <ci-87163fe.rst>`_
+   * - clean-1b9c679
+     - ``dqm_slice``
+     - ECO, sign-off (make signoff from a clean checkout)
+     - +2.6 at sign-off (+14.9 by the ECO's extraction)
+     - 0
+     - +8.1 at FF
+     - 0
+     - 0
+     - 30,547 cells, 53.5% routed, SLVT 1.03%; SIGNOFF OPEN (die-area goal)
+     - `clean-1b9c679 <clean-1b9c679.rst>`_
+   * - clean-1b9c679
+     - ``dqm``
+     - ECO, sign-off (make signoff from a clean checkout)
+     - +18.2 at sign-off; flat -49.9
+     - 0; flat -698.1
+     - +5.4 at FF
+     - 0
+     - 0
+     - 21,959 cells, SLVT 1.76%; SIGNOFF OPEN (levels, die-area goal)
+     - `clean-1b9c679 <clean-1b9c679.rst>`_
+   * - ci-5b9fe03
+     - both
+     - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 695 s
+     - `ci-5b9fe03 <ci-5b9fe03.rst>`_

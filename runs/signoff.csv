@@ -5,29 +5,29 @@ dqm,bench_load_end_ns,6713.3
 dqm,bench_load_start_ns,1627.6
 dqm,bench_onecell_mcells_per_s,295.01
 dqm,bench_slice_mcells_per_s,295.01
-dqm,cell_area_um2,3238.52
+dqm,cell_area_um2,3245.57
 dqm,core_area_um2,116333
 dqm,die_area_um2,118192
 dqm,excepted_endpoints,1232
 dqm,exceptions,17
-dqm,hold_slack_ns,0.001908
+dqm,hold_slack_ns,0.005354
 dqm,max_delays_ns,1
 dqm,period_ns,1.1299
-dqm,power_mw,146.781
-dqm,setup_slack_ns,0.011369
+dqm,power_mw,146.73
+dqm,setup_slack_ns,0.018225
 dqm,synth_cells,16724
 dqm,timed_endpoints,16105
-dqm,wire_length_um,308887
+dqm,wire_length_um,308966
 dqm_slice,bench_enqueue_latency_cycles,5
-dqm_slice,cell_area_um2,4349.36
+dqm_slice,cell_area_um2,4306.03
 dqm_slice,core_area_um2,14183.1
 dqm_slice,die_area_um2,14711.9
 dqm_slice,excepted_endpoints,0
 dqm_slice,exceptions,4
-dqm_slice,hold_slack_ns,0.008251
+dqm_slice,hold_slack_ns,0.008078
 dqm_slice,period_ns,1.1299
-dqm_slice,power_mw,28.1676
-dqm_slice,setup_slack_ns,0.01305
+dqm_slice,power_mw,28.165
+dqm_slice,setup_slack_ns,0.002604
 dqm_slice,synth_cells,26354
 dqm_slice,timed_endpoints,20714
-dqm_slice,wire_length_um,273291
+dqm_slice,wire_length_um,274542
