@@ -143,3 +143,10 @@ A by-hand OpenSTA session with the check's set-up at func SS (``report_checks`` 
 * ``u_reset_control.link_reset_n`` into ``u_free_pool.free_map`` of ``u_slice0`` and ``u_slice2`` (-7 to -19 ps): the slice's reset fan-out of five buffer stages with 36 to 70 loads each and 136 to 157 ps of slew.
 
 So the top's sign-off through the views is about 68 ps more hopeful than flat timing on the slices' input paths; no change was made for it in this run.
+
+Two by-hand sessions of the abstract stage's code on the slice's ECO database at SS, each writing a view to a scratch file, then measured how the view leaves out what flat timing sees:
+
+* with ``set_input_transition 150`` on every input but the clock, the setup arc of ``desc_valid`` grows from 68.7 to 106.4 ps and that of ``rst_n`` from 401.0 to 438.7 ps (+38 ps each);
+* with the SDC's timing derates removed, both arcs are equal to the digit, so ``write_timing_model`` leaves the 5% derate of the slice's own cells and wires out of every arc, about 20 ps on these paths.
+
+Together these account for about 58 of the 68 ps between sign-off through the views and flat timing on the worst path.
