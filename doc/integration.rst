@@ -7,19 +7,20 @@ Inside it, four ``dqm_slice`` instances sit in the corners and the eight link ba
 The die is 280.704 by 421.056 um, routed on M1 to M7, with M8 and M9 for power only.
 Port behaviour is specified in *Interface of the dynamic queue manager*, and the floorplan, budgets and power grid are derived in *Specification and plan of the dynamic queue manager*.
 
-The block is not signed off.
-Unless a line names another run, the top's figures come from the routed top of run top-r5 and its sign-off run top-s5, and the slice's from its ECO database of run slice-e6 (records in ``runs/``, summary in the run table).
-The top of run top-r5 was placed and routed on the abstract of run slice-r6's final stage, and sign-off judged it with the hand-off views of run slice-e6.
-These changes came after run top-s5 and were run in the top's rebuild from its floorplan (run top-r6) and its ECO (run top-e1), on the slice of run slice-e8:
+The block is not signed off: both levels' ``signoff`` runs end SIGNOFF OPEN on their die-area goals alone (run clean-1b9c679, ``make signoff`` from a clean checkout).
+That run's top meets setup (+18.2 ps) and hold (+5.4 ps) at sign-off in every mode and corner, with no slew pin over the limit and 23.2 ps of port-register skew at SS, and its slice +2.6 ps and +8.1 ps.
+The project's flat timing of the whole block fails at SS by 49.9 ps on paths into the slices, which sign-off through the slice's timing views reads 68 ps better (see *Port budgets*), and the chip should time the block flat or keep that margin.
+Its hand-off views are in ``build/views/dqm`` and ``build/views/dqm_slice`` once written by ``make views``.
+
+Unless a line names another run, the figures below come from the routed top of run top-r5 and its sign-off run top-s5, and the slice's from its ECO database of run slice-e6 (records in ``runs/``, summary in the run table); the lines that run clean-1b9c679 changed name it.
+Runs top-r6, top-e1 and clean-1b9c679 kept the outline and the pins of run top-r5.
+These changes came after run top-s5:
 
 * The slice's ``lnk_ret_valid`` and ``lnk_ret_id`` are held to 400 ps outside the slice, where run slice-e6 had 880 ps (commit 85daee6).
 * The abstract that the top is built on keeps the reserved M6 tracks under the slice's supply straps covered, as the hand-off LEF does (commit 9f4a3c0).
-* The top's rows are cut wherever a rail has more than 40 um between its M2 feeds (commit 0627869). The top's IR drop is then 1.65% on VDD and 1.62% on VSS, worst over the slices (run top-e1).
-* The top has an ECO stage on sign-off's parasitics, which also delays port registers that are clocked early (commit 7cee5dd).
+* The top's rows are cut wherever a rail has more than 40 um between its M2 feeds (commit 0627869). The top's IR drop is then 1.64%, worst over the slices (run clean-1b9c679).
+* The top has an ECO stage on sign-off's parasitics, which delays the earliest slice's clock pin, the top's registers that lead the top's mean and port registers that are clocked early (commits 7cee5dd, dc31ea2 and 4fe87fe). Skew across the block is then 91.9 ps at SS, 82.9 at TT and 77.5 at FF (run clean-1b9c679).
 
-Run top-e1 meets setup (+11.4 ps) and hold (+1.9 ps) at sign-off in every mode and corner, and misses on 5 slew pins and on the port-register skew of ``u_reset_control.sched_ready`` (74.8 ps at SS against 56.5 ps).
-Its hand-off views are in ``build/views/dqm`` once written by ``make views-dqm``.
-Run top-r6 kept the outline and the pins of run top-r5.
 Figures that rest on the kit's SRAM views, which are abstract and typical only, are estimates and are marked so.
 
 Pins
@@ -180,9 +181,7 @@ Sign-off's port-register skew check fails at SS by 2.2 ps (58.7 ps against 56.5 
 It passes at TT and FF and on ``sched_clk``.
 The top's ECO stage delays every port register that leads the mean by more than 35 ps. Run top-e1 did so on the five early registers that the worst path to each port found, and then failed on ``u_reset_control.sched_ready`` alone (74.8 ps at SS), which that search missed and which the search by netlist (commit dc31ea2) finds; no ECO has run with that search yet.
 
-Skew across the block has not been measured on the new RTL, because it needs the top's and the slices' registers in one timing session.
-The project's skew check gives it on sign-off's parasitics of both levels once the top's views are written (147.6 ps at SS on the old RTL, run top-r2).
-The top's Liberty views, with their clock pin loads and clock tree paths, have not been written from run top-r5 either.
+Skew across the block, from the project's skew check on sign-off's parasitics of both levels in one timing session, is 91.9 ps at SS, 82.9 at TT and 77.5 at FF, with the ``clk`` registers at 500.4 to 592.2 ps at SS (run clean-1b9c679; 147.6 ps at SS on the old RTL, run top-r2).
 Since every port budget counts from the registers' mean arrival, the chip balances its tree to that mean, not to the views' clock tree paths.
 
 Port budgets
@@ -250,7 +249,7 @@ The slices were hardened against the slice port budgets in *Specification and pl
 Every early bound there is 0 except on the slice's link return data and error, which carry 120 ps, a little below the shortest time that a bank SRAM and the return path can spend outside the slice.
 ``lnk_ret_valid`` and ``lnk_ret_id`` now have a late bound of 400 ps, because they leave registers in the crossbar, and the slice of run slice-e6 was hardened with 880 ps on them.
 Those bounds matter only to the slice's own sign-off, since a chip that times the block flat sees the real paths.
-The project's flat timing check, on sign-off's netlists and parasitics of runs top-e1 and slice-e8, fails at SS by 48.9 ps on a path from link bank 5 into ``u_slice0``'s ``lnk_rd_addr`` registers through one of the ECO's BUFx2 drivers across a slice, and passes at TT and FF and in shift mode (run top-e1); sign-off through the slice's timing view put the same top at +11.4 ps.
+The project's flat timing check, on sign-off's netlists and parasitics of both levels of run clean-1b9c679, fails at SS by 49.9 ps (TNS -698.1 ps) and passes at TT and FF and in shift mode; hold passes (+5.4 ps). Every failing endpoint lies inside a slice: ``desc1_valid`` into a clock gate of ``u_slice1`` (-49.9 ps), ``desc1_data[60]`` through the slice's hold buffers (-33.6 ps), and the reset fan-out behind ``u_reset_control.link_reset_n`` (-7 to -19 ps). Sign-off through the slice's timing view put the same top at +18.2 ps: the view's setup arcs are scalars written with no input slew, which 150 ps at the pin would raise by 38 ps, and ``write_timing_model`` leaves the 5% derate of the slice's own cells and wires out of them (run clean-1b9c679). A chip that reads the slice through its views should keep about 70 ps of margin on paths into the slices, or time the block flat.
 
 Resets
 ------
@@ -507,8 +506,7 @@ Hand-off views
 
 ``make views`` writes the views of both levels to ``build/views/dqm/`` and ``build/views/dqm_slice/``.
 None is kept in the repository.
-The slice's views are those of run slice-e6.
-The top's views have not been written since run top-r2, and the next ones will come from the top's ECO database.
+The views of both levels were last written from the ECO databases of run clean-1b9c679, by ``make signoff``.
 
 .. list-table::
    :header-rows: 1
