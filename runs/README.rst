@@ -530,3 +530,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 695 s
      - `ci-5b9fe03 <ci-5b9fe03.rst>`_
+   * - top-x1
+     - ``dqm``
+     - ECO only, trial (slice views at 150 ps of input slew)
+     - +14.4 at sign-off; flat -14.2
+     - 0; flat -18.7
+     - +4.9 at FF
+     - 0
+     - 0
+     - 22,109 cells; SIGNOFF FAIL (15 slice pins over 150 ps)
+     - `top-x1 <top-x1.rst>`_

@@ -1,0 +1,45 @@
+top-x1: the top's ECO on slice views written at 150 ps of input slew
+====================================================================
+
+A trial, by hand, in a copy of run clean-1b9c679's build folder, with the change that ``flow/view_slew.tcl`` now makes: the slice's timing views (the abstract that the top's stages read, and the hand-off views that the top's sign-off reads) take their arcs at 150 ps of input slew, and give every data input of the slice, buses included, a ``max_transition`` of 150 ps.
+Only the top's ECO stage ran again (``flow/eco.tcl`` and ``flow/eco_swap.tcl`` on the final database of run clean-1b9c679, with that run's sign-off parasitics), then the top's views, ``signoff run signoff/dqm.toml -j 10 -D stage=7_eco`` without ``--record``, the flat timing check and the skew check.
+The placement, tree and route stages of the top were not run on the new views; make would run them again.
+
+On the new views the setup arc of ``desc_valid`` at SS is 106.4 ps (68.7 before) and that of ``rst_n`` 438.7 ps (401.0).
+
+The ECO's repair::
+
+  repair_design: 247 buffers on 201 nets over the slew limit (87 on 72 in run clean-1b9c679)
+  repair_timing -setup -setup_margin 15: -22.4 -> +6.2 ps, 130 cells resized (121 by Vt), 2 endpoints left under the margin
+  repair_timing -hold: 90 hold buffers
+  eco: 474 cells added or resized; 0 violations after the reroute; 14 cells swapped to SLVT; clk +14.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - clean-1b9c679
+     - top-x1
+   * - flat timing, func SS setup (WNS, TNS)
+     - -49.9 ps, -698.1 ps
+     - -14.2 ps, -18.7 ps
+   * - flat timing, hold (worst of all runs)
+     - +5.4 ps
+     - +4.9 ps
+   * - sign-off setup, hold
+     - +18.2 ps, +5.4 ps
+     - +14.4 ps, +4.9 ps
+   * - sign-off electrical
+     - pass
+     - fails: 15 slice pins over the views' 150 ps at SS, worst ``u_slice1/lnk_ret_data[11]`` at 340.5 ps
+   * - skew across the block (project's check), SS
+     - 91.9 ps
+     - 93.0 ps
+   * - IR drop, power at load, cells
+     - 1.64%, 146.73 mW, 21,959
+     - 1.64%, 146.76 mW, 22,109
+
+The remaining flat miss (-14.2 ps) runs from link bank 1 through the ECC decode and the return mux to ``u_slice1/u_link_chase.lnk_rd_addr[3]``, where a BUFx16f (``wire9093``) drives the long wire to the slice's ``lnk_ret_data`` pin and the slice's input buffer takes 238 ps with that wire, on one of the pins whose slew the ECO left over the new limit.
+The ECO's design repair sees those nets through placement estimates once it changes them, and sign-off's extraction then finds them slower.
+
+The change is in the flow from commit 33bf249, so the next full run's route stage sees the new limit from global routing on; that run has not been made, and these figures are not the block's, which stay those of run clean-1b9c679.
