@@ -42,4 +42,4 @@ The ECO's repair::
 The remaining flat miss (-14.2 ps) runs from link bank 1 through the ECC decode and the return mux to ``u_slice1/u_link_chase.lnk_rd_addr[3]``, where a BUFx16f (``wire9093``) drives the long wire to the slice's ``lnk_ret_data`` pin and the slice's input buffer takes 238 ps with that wire, on one of the pins whose slew the ECO left over the new limit.
 The ECO's design repair sees those nets through placement estimates once it changes them, and sign-off's extraction then finds them slower.
 
-The change is in the flow from commit 33bf249, so the next full run's route stage sees the new limit from global routing on; that run has not been made, and these figures are not the block's, which stay those of run clean-1b9c679.
+The change is in the flow from the commit that adds this record (a9322de), so the next full run's route stage sees the new limit from global routing on; that run has not been made, and these figures are not the block's, which stay those of run clean-1b9c679.
