@@ -71,7 +71,7 @@ Closed since the first full pass:
 - The ECO's SLVT swap takes the paths to output ports within 25 ps, which replaces the by-hand `flow/vt_patch.tcl` of run slice-e8.
 
 Open:
-- Flat timing of the whole block fails at SS: -49.9 ps, TNS -698.1 ps, on 40 or more endpoints inside the slices; TT, FF and shift mode pass, and hold passes (run clean-1b9c679). Sign-off through the slices' timing views reads those paths about 68 ps better (+18.2 ps), for three reasons read on the worst paths: the views' setup arcs are scalars written with no input slew, while the top's long wires deliver up to 154 ps at a slice pin into the slice's BUFx2 input buffers; hold buffers that the slice's own repair put on inputs whose early bound is 0 (120 ps on `desc1_data[60]`); and the slice's reset fan-out behind `u_reset_control.link_reset_n`. Two by-hand view sessions measured the first cause at +38 ps on the setup arcs of `desc_valid` and `rst_n` for 150 ps of input slew, and showed that `write_timing_model` leaves the SDC's 5% derate out of every arc (about 20 ps more on these paths). No change has been run for it yet.
+- Flat timing of the whole block fails at SS: -49.9 ps, TNS -698.1 ps, on 40 or more endpoints inside the slices; TT, FF and shift mode pass, and hold passes (run clean-1b9c679). Sign-off through the slices' timing views reads those paths about 68 ps better (+18.2 ps), for three reasons read on the worst paths: the views' setup arcs are scalars written with no input slew, while the top's long wires deliver up to 154 ps at a slice pin into the slice's BUFx2 input buffers; hold buffers that the slice's own repair put on inputs whose early bound is 0 (120 ps on `desc1_data[60]`); and the slice's reset fan-out behind `u_reset_control.link_reset_n`. Two by-hand view sessions measured the first cause at +38 ps on the setup arcs of `desc_valid` and `rst_n` for 150 ps of input slew, and showed that `write_timing_model` leaves the SDC's 5% derate out of every arc (about 20 ps more on these paths). The first cause has a change in the flow, tried on the top's ECO alone (next item); the derate has none yet.
 - The flow now writes the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit (a9322de), and no full run has used it: the figures above come from run clean-1b9c679 on the flow of 1b9c679. In trial top-x1, the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new 150 ps limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`), which the top's route stage sees only in a full run.
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff`.
 - Clock wire above the leaf stage lies 94.09% on the slice's clock layers and 91.34% on the top's (run clean-1b9c679), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
