@@ -46,15 +46,8 @@ if {$stage ni {3_place 4_groute}} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
-if {$level eq "dqm_slice"} {
-  source flow/view_slew.tcl
-  view_slew_inputs
-}
 set model build/$level/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $model
-if {$level eq "dqm_slice"} {
-  view_slew_limit $model
-}
 
 # Before the tree, write_timing_model takes the clock tree paths from the
 # unbuffered clock nets, which run to nanoseconds. Those paths are zeroed,

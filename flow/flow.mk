@@ -92,7 +92,7 @@ build/%/4_groute.odb: build/%/3_place.odb FORCE
 SLICE_STAGES = $(wildcard $(addprefix build/dqm_slice/,4_groute.odb 4_cts.odb 5_route.odb 6_final.odb 7_eco.odb))
 
 build/dqm_slice/dqm_slice.lef: build/dqm_slice/3_place.odb FORCE
-	$(call stage,$@,$< $(SLICE_STAGES) $(PNR_COMMON) flow/abstract.tcl flow/view_slew.tcl flow/lef.tcl flow/rules.tcl \
+	$(call stage,$@,$< $(SLICE_STAGES) $(PNR_COMMON) flow/abstract.tcl flow/lef.tcl flow/rules.tcl \
 	  constraints/dqm_slice.sdc $(wildcard constraints/dqm_slice.*.sdc),\
 	  for corner in SS TT FF; do \
 	    CORNER=$$corner LEVEL=dqm_slice $(OPENROAD) -log build/dqm_slice/abstract_$$corner.log \
@@ -170,7 +170,7 @@ views: $(addprefix views-,$(LEVELS))
 
 $(addprefix views-,$(LEVELS)): views-%: build/%/6_final.odb FORCE
 	$(call stage,build/views/$*/$*.lef,$< $(wildcard build/$*/7_eco.odb) $(SLICE_VIEWS) $(PNR_COMMON) \
-	  flow/views.tcl flow/view_slew.tcl flow/lef.tcl flow/rules.tcl $(LEVEL_SDC),\
+	  flow/views.tcl flow/lef.tcl flow/rules.tcl $(LEVEL_SDC),\
 	  for corner in SS TT FF; do \
 	    CORNER=$$corner LEVEL=$* $(OPENROAD) -log build/views/$*/$$corner.log flow/views.tcl >/dev/null || exit 1; \
 	  done && \

@@ -60,14 +60,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views/${level}_$corner.spef
 read_spef $views/${level}_$corner.spef
 set_clock_latency -source 0 [all_clocks]
-if {$level eq "dqm_slice"} {
-  source flow/view_slew.tcl
-  view_slew_inputs
-}
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
-if {$level eq "dqm_slice"} {
-  view_slew_limit $views/${level}_$corner.lib
-}
 if {$corner ne "SS"} {
   exit
 }

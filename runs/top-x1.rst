@@ -42,4 +42,18 @@ The ECO's repair::
 The remaining flat miss (-14.2 ps) runs from link bank 1 through the ECC decode and the return mux to ``u_slice1/u_link_chase.lnk_rd_addr[3]``, where a BUFx16f (``wire9093``) drives the long wire to the slice's ``lnk_ret_data`` pin and the slice's input buffer takes 238 ps with that wire, on one of the pins whose slew the ECO left over the new limit.
 The ECO's design repair sees those nets through placement estimates once it changes them, and sign-off's extraction then finds them slower.
 
-The change is in the flow from the commit that adds this record (a9322de), so the next full run's route stage sees the new limit from global routing on; that run has not been made, and these figures are not the block's, which stay those of run clean-1b9c679.
+The change was in the flow from the commit that added this record (a9322de); these figures are not the block's, which stay those of run clean-1b9c679.
+
+Full run on the change, stopped
+-------------------------------
+
+``make signoff`` in run clean-1b9c679's clone, brought to commit bed9a71, then ran the slice's views and the top's stages again from placement on the new views (the slice's ECO stage was up to date and took 1 s).
+The top's tree stage read -30.3 ps after repair with 3.15% SLVT (+0.0 ps and 1.27% in run clean-1b9c679), and the route stage stopped on its own guard after repair at global route::
+
+  groute: clk worst setup slack -229.1 ps, TNS -16156.4 ps, 346 failing endpoints
+  repaired: clk worst setup slack -219.7 ps, TNS -596.6 ps, 6 failing endpoints
+  Error: route.tcl, 167 route: setup slack -219.7 ps at global route, more than 50 ps short
+
+The first session's log ended during design repair without the error line; a second session of the same stage, by hand, gave the lines above.
+The paths were not read before the session ended.
+The change is therefore taken out of the flow again (the commit after this record's update), so that ``make signoff`` builds what run clean-1b9c679 built, and it stays a trial until the top's stages meet the slower arcs.

@@ -9,7 +9,7 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`); runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The layout figures come from run clean-1b9c679: `make signoff` in a clean checkout, whose stages all ran on the files of commit 1b9c679, with no by-hand step, and whose sign-off runs are recorded with `--record` in runs/signoff.csv (the top's again at 5b9fe03, once two pending rows that no longer failed were gone). These README figures were written at commit 22cb0b9 and still stand at the newest commit, whose flow change after them (a9322de) has not run through make. The bench figures come from runs ci-ea7ab65 and table-fillers, and a clean CI dry run at 5b9fe03 passed 11 of 11 (run ci-5b9fe03).
+The layout figures come from run clean-1b9c679: `make signoff` in a clean checkout, whose stages all ran on the files of commit 1b9c679, with no by-hand step, and whose sign-off runs are recorded with `--record` in runs/signoff.csv (the top's again at 5b9fe03, once two pending rows that no longer failed were gone). These README figures were written at commit 22cb0b9, and the flow files of the newest commit are those of 1b9c679, the run's own. The bench figures come from runs ci-ea7ab65 and table-fillers, and a clean CI dry run at 5b9fe03 passed 11 of 11 (run ci-5b9fe03).
 Neither level is signed off: both `signoff` runs end SIGNOFF OPEN, on the die-area goals alone (and at the top on `levels`, which follows the slice's verdict).
 Every other `signoff` check passes at both levels, setup and hold in both modes at every corner among them.
 Of the project's own checks, flat timing of the whole block (-49.9 ps at SS) and clock wire on the clock layers (94.09% and 91.34% against 100%) fail.
@@ -71,8 +71,8 @@ Closed since the first full pass:
 - The ECO's SLVT swap takes the paths to output ports within 25 ps, which replaces the by-hand `flow/vt_patch.tcl` of run slice-e8.
 
 Open:
-- Flat timing of the whole block fails at SS: -49.9 ps, TNS -698.1 ps, on 40 or more endpoints inside the slices; TT, FF and shift mode pass, and hold passes (run clean-1b9c679). Sign-off through the slices' timing views reads those paths about 68 ps better (+18.2 ps), for three reasons read on the worst paths: the views' setup arcs are scalars written with no input slew, while the top's long wires deliver up to 154 ps at a slice pin into the slice's BUFx2 input buffers; hold buffers that the slice's own repair put on inputs whose early bound is 0 (120 ps on `desc1_data[60]`); and the slice's reset fan-out behind `u_reset_control.link_reset_n`. Two by-hand view sessions measured the first cause at +38 ps on the setup arcs of `desc_valid` and `rst_n` for 150 ps of input slew, and showed that `write_timing_model` leaves the SDC's 5% derate out of every arc (about 20 ps more on these paths). The first cause has a change in the flow, tried on the top's ECO alone (next item); the derate has none yet.
-- The flow now writes the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit (a9322de), and no full run has used it: the figures above come from run clean-1b9c679 on the flow of 1b9c679. In trial top-x1, the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new 150 ps limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`), which the top's route stage sees only in a full run.
+- Flat timing of the whole block fails at SS: -49.9 ps, TNS -698.1 ps, on 40 or more endpoints inside the slices; TT, FF and shift mode pass, and hold passes (run clean-1b9c679). Sign-off through the slices' timing views reads those paths about 68 ps better (+18.2 ps), for three reasons read on the worst paths: the views' setup arcs are scalars written with no input slew, while the top's long wires deliver up to 154 ps at a slice pin into the slice's BUFx2 input buffers; hold buffers that the slice's own repair put on inputs whose early bound is 0 (120 ps on `desc1_data[60]`); and the slice's reset fan-out behind `u_reset_control.link_reset_n`. Two by-hand view sessions measured the first cause at +38 ps on the setup arcs of `desc_valid` and `rst_n` for 150 ps of input slew, and showed that `write_timing_model` leaves the SDC's 5% derate out of every arc (about 20 ps more on these paths). A change for the first cause was tried (next item) and is not in the flow; the derate has none yet.
+- Trial top-x1 wrote the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit: the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`). The full run of the top on those views then stopped at global route at -219.7 ps after repair, so the change is out of the flow again and the flow is that of run clean-1b9c679.
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff`.
 - Clock wire above the leaf stage lies 94.09% on the slice's clock layers and 91.34% on the top's (run clean-1b9c679), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
 - Release 1.0 has not been made: `make signoff` from a clean checkout of one commit, `signoff run --release` at both levels and the tag. Run clean-1b9c679 was a clean checkout brought forward through five flow fixes while it ran, each before the first stage that reads the file it changed.
