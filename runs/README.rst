@@ -540,3 +540,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0
      - 22,109 cells; SIGNOFF FAIL (15 slice pins over 150 ps)
      - `top-x1 <top-x1.rst>`_
+   * - ci-cef09a9
+     - both
+     - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 661 s
+     - `ci-cef09a9 <ci-cef09a9.rst>`_

@@ -9,7 +9,7 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`); runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The layout figures come from run clean-1b9c679: `make signoff` in a clean checkout, whose stages all ran on the files of commit 1b9c679, with no by-hand step, and whose sign-off runs are recorded with `--record` in runs/signoff.csv (the top's again at 5b9fe03, once two pending rows that no longer failed were gone). These README figures were written at commit 22cb0b9, and the flow files of the newest commit are those of 1b9c679, the run's own. The bench figures come from runs ci-ea7ab65 and table-fillers, and a clean CI dry run at 5b9fe03 passed 11 of 11 (run ci-5b9fe03).
+The layout figures come from run clean-1b9c679: `make signoff` in a clean checkout, whose stages all ran on the files of commit 1b9c679, with no by-hand step, and whose sign-off runs are recorded with `--record` in runs/signoff.csv (the top's again at 5b9fe03, once two pending rows that no longer failed were gone). These README figures were written at commit 22cb0b9, and the flow files of the newest commit are those of 1b9c679, the run's own. The bench figures come from runs ci-ea7ab65 and table-fillers, and a clean CI dry run at cef09a9 passed 11 of 11 in 661 s (run ci-cef09a9).
 Neither level is signed off: both `signoff` runs end SIGNOFF OPEN, on the die-area goals alone (and at the top on `levels`, which follows the slice's verdict).
 Every other `signoff` check passes at both levels, setup and hold in both modes at every corner among them.
 Of the project's own checks, flat timing of the whole block (-49.9 ps at SS) and clock wire on the clock layers (94.09% and 91.34% against 100%) fail.
@@ -89,7 +89,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (about 12 minutes, run ci-5b9fe03): runs `make ci` (reference model, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
+| `bash .ci/run` | the test command (about 11 minutes, run ci-cef09a9): runs `make ci` (reference model, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
 | `make bench-dqm_slice`, `make bench-dqm` | the testbenches under `signoff` |
 | `make place-LEVEL`, `make groute-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | the flow of a level (`dqm_slice` first, since the top reads its views) |
 | `make signoff` | both levels to GDS, each level's ECO on sign-off's parasitics, the hand-off views, `signoff run` at each with `--record`, and the project's own checks; about two and a half hours on 14 threads (run clean-1b9c679), outside CI; it resumes from the stages whose inputs' content is unchanged |
