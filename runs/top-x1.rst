@@ -55,5 +55,43 @@ The top's tree stage read -30.3 ps after repair with 3.15% SLVT (+0.0 ps and 1.2
   Error: route.tcl, 167 route: setup slack -219.7 ps at global route, more than 50 ps short
 
 The first session's log ended during design repair without the error line; a second session of the same stage, by hand, gave the lines above.
-The paths were not read before the session ended.
+The paths were read in a later session, by hand: an OpenROAD session read the stopped stage's saved database (``5_1_groute.odb``) with the clone's views and constraints at SS, re-estimated the wires from global route and listed the worst path to each of the 12 worst endpoints.
+Six fail, and all but one end at a slice's link-return pins, the paths from a link bank through the ECC decode and the return mux (the kind that run top-x1's ECO left at -14.2 ps in flat timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - slack
+     - slew at the pin, wire delay to it
+   * - ``u_slice0/lnk_ret_data[21]``, from bank 0
+     - -216.4 ps
+     - 941.7 ps, 313.2 ps (a BUFx10 drives 60.0 fF)
+   * - ``u_slice0/lnk_ret_err``, from bank 5
+     - -155.9 ps
+     - 826.0 ps, 274.8 ps
+   * - ``u_slice0/lnk_ret_data[16]``, from bank 1
+     - -118.9 ps
+     - 807.6 ps, 268.9 ps
+   * - ``u_slice0/lnk_ret_data[20]``, from bank 1
+     - -77.0 ps
+     - 449.0 ps, 149.1 ps
+   * - ``u_slice1/lnk_ret_data[17]``, from bank 1
+     - -15.6 ps
+     - 497.2 ps, 165.9 ps
+   * - ``u_slice1/desc_valid``, from ``desc1_valid``
+     - -6.3 ps
+     - 380.4 ps, 126.8 ps
+
+Each worst path ends in one long unbuffered wire into the slice pin, with a slew far over both the views' new 150 ps limit and the top's 320 ps.
+The stage's log shows how the wire came to be so: design repair at global route fixed 129 slew violations with 204 buffers and took the worst slack from -229.1 to -157.9 ps (on ``u_slice0/lnk_ret_data[21]``), then setup repair removed 33 buffers while its worst slack went to -219.3 ps and its TNS from -5,912.5 to -720.2 ps, and ended with ``Unable to repair all setup violations``::
+
+     Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+         0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -157.923 |     -155.4 |    -5912.5 |    327 | u_slice0/lnk_ret_data[21]
+       421* |      33 |      57 |        0 |      0 |    14 |    -0.0% | -219.297 |      -14.4 |     -720.2 |    327 | u_slice0/lnk_ret_data[21]
+      final |      33 |     325 |        0 |      0 |    16 |    -0.0% | -219.658 |       -6.3 |     -596.6 |      6 | u_slice0/lnk_ret_data[21]
+
+The tree stage had already left -30.3 ps on ``u_slice0/lnk_ret_data[14]``.
+So on these views the link-return paths to the slices, which carry the largest setup arcs after the change, are what the top cannot meet, and the route stage's setup repair, weighing total slack, trades the worst of them for the rest.
+A next attempt would need the link-return wires to the slices buffered to the pin's limit before and after setup repair (or buffer removal kept off those nets), and the return mux placed nearer the slices it feeds; neither has been tried.
 The change is therefore taken out of the flow again (the commit after this record's update), so that ``make signoff`` builds what run clean-1b9c679 built, and it stays a trial until the top's stages meet the slower arcs.
