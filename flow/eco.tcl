@@ -22,6 +22,18 @@ source $platform_dir/setRC.tcl
 source flow/rules.tcl
 set_dont_use [concat $dont_use_cells $slvt_cells]
 
+# MARGIN FOR THE SLICE VIEWS
+# The slice's timing views are scalars written with no input slew, and write_timing_model leaves
+# the SDC's 5% derate out of them, so sign-off through the views read the paths into the slices
+# 68 ps better than the project's flat timing (run clean-1b9c679: +18.2 against -49.9 ps at SS).
+# The top's ECO therefore repairs every setup check at a slice's clock pin with 60 ps more
+# uncertainty there, which took flat timing at SS to -3.1 ps (trial x2). Sign-off and the views
+# keep the SDC's own uncertainty. Paths that only pass through a slice, from a top register
+# through its ports to a top register, are not covered by it.
+if {$level eq "dqm"} {
+  set_clock_uncertainty -setup [expr {34 + 60}] [get_pins u_slice*/clk]
+}
+
 # The parasitics must come from a sign-off run on this very database. Those of an earlier final
 # database match most nets by name and would pass unnoticed.
 set judged $::env(ECO_SIGNOFF)/layout/final.odb
@@ -365,8 +377,12 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 # Setup is repaired to 15 ps above zero on sign-off's parasitics, since rerouting moves slack by a
 # few ps either way: repaired to zero, run slice-e6 met every endpoint before the reroute and read
 # -5.4 ps at sign-off on 23 endpoints after it.
+# At the top, setup repair may not remove buffers. With the slice margin and removal allowed, it
+# stopped the stage with GRT-0703 (no route segment at a pin position) in the first try of trial
+# x2, and the second try, without removal, ran through. In run top-x1's route stage, removal had
+# left 60 fF of wire into a slice pin unbuffered.
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100 {*}[expr {$level eq "dqm" ? "-skip_buffer_removal" : ""}]
 set_dont_use $slvt_cells
 
 # HOLD ON SHARED NETS
