@@ -550,3 +550,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 661 s
      - `ci-cef09a9 <ci-cef09a9.rst>`_
+   * - top-x2
+     - ``dqm``
+     - ECO only, trial (60 ps of setup margin at the slices' clock pins)
+     - +16.2 at sign-off; flat -3.1
+     - 0; flat -3.1
+     - +5.0 at FF
+     - 0
+     - 0
+     - 21,967 cells; SIGNOFF OPEN (levels, goals)
+     - `top-x2 <top-x2.rst>`_
