@@ -560,3 +560,23 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0
      - 21,967 cells; SIGNOFF OPEN (levels, goals)
      - `top-x2 <top-x2.rst>`_
+   * - ci-f608d6c
+     - both
+     - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - about 760 s, beside run release-1.0
+     - `ci-f608d6c <ci-f608d6c.rst>`_
+   * - release-1.0
+     - both
+     - ``make signoff`` from a clean checkout of 9d62f80 (tag ``v1.0``), then ``signoff run --release``
+     - slice +2.6, top +16.2 at sign-off; flat -3.1
+     - 0; flat -3.1
+     - slice +8.1, top +5.0 at FF
+     - 0
+     - 0
+     - slice 30,547, top 21,967 cells; SIGNOFF OPEN at both (goals; levels at the top); --release FAIL at both
+     - `release-1.0 <release-1.0.rst>`_

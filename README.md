@@ -4,44 +4,55 @@ The dynamic queue manager keeps one linked-list queue of cell buffers for every 
 Four identical slices (`dqm_slice`), one per 100GbE port, look flows up in a four-way hash table with a stash, keep 512 queue contexts each, and return buffer addresses; the top level (`dqm`) holds the eight SEC-DED link banks that all slices share, their crossbar, and the crossing to the scheduler clock.
 It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flow.
 
-<img src="runs/dqm_route.png" width="300" alt="routed top with its four slices and eight link banks, run clean-1b9c679"> <img src="runs/dqm_slice_route.png" width="200" alt="routed slice after its ECO, run clean-1b9c679">
+<img src="runs/dqm_route.png" width="300" alt="routed top with its four slices and eight link banks, run release-1.0"> <img src="runs/dqm_slice_route.png" width="200" alt="routed slice after its ECO, run release-1.0">
+
+## Release 1.0
+
+Release 1.0 is commit 9d62f80, tag `v1.0`. Its figures come from run release-1.0 (`runs/release-1.0.rst`): `make signoff` once, to the end, in a clean checkout of that commit, 2.5 hours on 14 threads. The commits after the tag add that run's records, pictures and documents, and change no file that make reads.
+
+Neither level is signed off. Both `signoff` runs end SIGNOFF OPEN, and `signoff run --release` ends SIGNOFF FAIL at both levels on the same items:
+- the die-area goals, which both levels miss (rows `dqm_slice:goals:die_area_um2` and `dqm:goals:die_area_um2`);
+- `levels` at the top, which follows the slice's verdict.
+
+Every other `signoff` check passes at both levels, setup and hold in both modes at every corner among them.
+Of the project's own checks, two fail:
+- flat timing of the whole block, by 3.1 ps at SS on one endpoint;
+- clock wire on the clock layers, at 94.09% and 91.15% against 100%.
+
+Every miss is a row in `signoff/pending` or a line under Open, with its figure and cause.
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`); runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The layout figures come from run clean-1b9c679: `make signoff` in a clean checkout, whose stages all ran on the files of commit 1b9c679, with no by-hand step, and whose sign-off runs are recorded with `--record` in runs/signoff.csv (the top's again at 5b9fe03, once two pending rows that no longer failed were gone). These README figures were written at commit 22cb0b9, and the flow files of the newest commit are those of 1b9c679, the run's own. The bench figures come from runs ci-ea7ab65 and table-fillers, and a clean CI dry run at cef09a9 passed 11 of 11 in 661 s (run ci-cef09a9).
-Neither level is signed off: both `signoff` runs end SIGNOFF OPEN, on the die-area goals alone (and at the top on `levels`, which follows the slice's verdict).
-Every other `signoff` check passes at both levels, setup and hold in both modes at every corner among them.
-Of the project's own checks, flat timing of the whole block (-49.9 ps at SS) and clock wire on the clock layers (94.09% and 91.34% against 100%) fail.
-Every miss is a row in `signoff/pending` or a line under Open, with its figure and cause.
+Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
+The layout figures come from run release-1.0, and the bench figures from runs ci-ea7ab65 and table-fillers. A clean CI dry run at f608d6c passed 11 of 11 (run ci-f608d6c).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows) | ci-ea7ab65 |
-| enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (10 from the slice input, committed) | 5 cycles from acceptance; 8 from the slice input by the plan's count (design review row 28) | clean-1b9c679, `dqm_slice_tb` |
-| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +2.6 ps (`lnk_ret_data[8]` to `u_link_chase.lnk_rd_addr[0]`); top +18.2 ps (`desc1_valid` to `u_slice1`) through the slice's views | clean-1b9c679 |
-| scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top met, above the block's worst of +18.2 ps | clean-1b9c679 |
-| hold at SS, TT and FF, 8 ps | slack at least 0 | slice +8.1 ps at FF; top +5.4 ps at FF (a pointer synchroniser of `g_lane[1].u_notify_fifo`) | clean-1b9c679 |
-| partition utilisation | 52% of the area macros leave free | 53.5% routed (48.5% placed) | clean-1b9c679 |
-| outlines (goals at RTL freeze) | slice at most 13,380 um2, top at most 108,600 um2 | slice 131.5 x 111.8 um, 14,712 um2; top 280.7 x 421.1 um, 118,193 um2 | clean-1b9c679 |
+| enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (10 from the slice input, committed) | 5 cycles from acceptance; 8 from the slice input by the plan's count (design review row 28) | release-1.0, `dqm_slice_tb` |
+| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +2.6 ps (`lnk_ret_data[8]` to `u_link_chase.lnk_rd_addr[0]`); top +16.2 ps (`u_slice0/lnk_wr_valid` to `u_link_xbar`) through the slice's views | release-1.0 |
+| scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top met, above the block's worst of +16.2 ps | release-1.0 |
+| hold at SS, TT and FF, 8 ps | slack at least 0 | slice +8.1 ps at FF; top +5.0 ps at FF (a pointer synchroniser of `g_lane[1].u_notify_fifo`) | release-1.0 |
+| partition utilisation | 52% of the area macros leave free | 53.5% routed (48.5% placed) | release-1.0 |
+| outlines (goals at RTL freeze) | slice at most 13,380 um2, top at most 108,600 um2 | slice 131.5 x 111.8 um, 14,712 um2; top 280.7 x 421.1 um, 118,193 um2 | release-1.0 |
 | top outline | 3:2, channels at most 12 um | 3:2, channels 11.83 to 12.00 um | top-r6 |
-| SLVT share | at most 28% at each level | slice 1.03%; top 1.76% | clean-1b9c679 |
-| skew | 80 ps in a slice, 100 ps across the block | slice 70.6 ps (SS), 60.7 (TT), 55.2 (FF) by the project's check, 65.7 ps by `signoff`; across the block 91.9 ps (SS), 82.9 (TT), 77.5 (FF) by the project's check | clean-1b9c679 |
-| port-register skew | 5% of the period (56.5 ps) | slice 37.7 ps; top 23.2 ps on `clk`, 15.5 ps on `sched_clk`, at SS | clean-1b9c679 |
-| idle standard-cell power | at most 15% of full load | 3.8% (1.369 of 35.974 mW of standard-cell power, SRAMs left out) | clean-1b9c679 |
-| static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.361%; top 1.64%, worst over the slices | clean-1b9c679 |
-| power at the bench's load, TT | | slice 28.17 mW; block 146.73 mW, each slice counted with its own run's figure | clean-1b9c679 |
-| clock wire above the leaf stage on its layers | 100% | slice 94.09% on M5 and M6, pin access inside the footprints left out; top 91.34% on M6 and M7 | clean-1b9c679 |
-| signal wire on reserved tracks | none | none at either level | clean-1b9c679 |
-| DRC, LVS | no class beyond a stock block's | pass and pass at both levels | clean-1b9c679 |
-| slew and capacitance | Liberty's limits | pass at both levels; top worst 286.1 ps at SS against 320 | clean-1b9c679 |
-| scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain; top 40 of 40 chains shift, with the slices' chains as netlists | clean-1b9c679 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | clean-1b9c679 |
+| SLVT share | at most 28% at each level | slice 1.03%; top 1.90% | release-1.0 |
+| skew | 80 ps in a slice, 100 ps across the block | slice 70.6 ps (SS), 60.7 (TT), 55.2 (FF) by the project's check, 65.7 ps by `signoff`; across the block 92.6 ps (SS), 84.0 (TT), 78.4 (FF) by the project's check | release-1.0 |
+| port-register skew | 5% of the period (56.5 ps) | slice 37.7 ps; top 22.4 ps, at SS | release-1.0 |
+| idle standard-cell power | at most 15% of full load | 3.8% (1.371 of 35.979 mW of standard-cell power, SRAMs left out) | release-1.0 |
+| static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.361%; top 1.64%, worst over the slices | release-1.0 |
+| power at the bench's load, TT | | slice 28.17 mW; block 146.73 mW, each slice counted with its own run's figure | release-1.0 |
+| clock wire above the leaf stage on its layers | 100% | slice 94.09% on M5 and M6, pin access inside the footprints left out; top 91.15% on M6 and M7 | release-1.0 |
+| signal wire on reserved tracks | none | none at either level | release-1.0 |
+| DRC, LVS | no class beyond a stock block's | pass and pass at both levels | release-1.0 |
+| slew and capacitance | Liberty's limits | pass at both levels; top worst 286.0 ps at SS against 320 | release-1.0 |
+| scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain; top 40 of 40 chains shift, with the slices' chains as netlists | release-1.0 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | release-1.0 |
 | RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | slice-r5, ci-ea7ab65 |
 | RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 98.8% of branches, slice modules included | ci-ea7ab65 |
-| gate-level simulation | every run from three random starts and all ones | slice 24 of 24 and top 24 of 24 on the ECO netlists | clean-1b9c679 |
-| cells | about 26,000 a slice, 17,000 top (the locked figures are a ceiling at twice these) | slice 30,547 routed (26,354 synthesized); top 21,959 routed (16,724 synthesized) | clean-1b9c679 |
-| flat timing of the whole block | slack at least 0 | fails: -49.9 ps at SS (TNS -698.1 ps), on paths into the slices; TT, FF and shift mode pass, hold +5.4 ps | clean-1b9c679 |
+| gate-level simulation | every run from three random starts and all ones | slice 24 of 24 and top 24 of 24 on the ECO netlists | release-1.0 |
+| cells | about 26,000 a slice, 17,000 top (the locked figures are a ceiling at twice these) | slice 30,547 routed (26,354 synthesized); top 21,967 routed (16,724 synthesized) | release-1.0 |
+| flat timing of the whole block | slack at least 0 | fails: -3.1 ps at SS on one endpoint, a path through `u_slice2` into a top clock gate (-49.9 ps in run clean-1b9c679); TT, FF and shift mode pass, hold +5.0 ps | release-1.0 |
 
 ## Status
 
@@ -69,13 +80,14 @@ Closed since the first full pass:
 - The top's slew (no pin over 320 ps; worst 286.1 ps) and port-register skew (23.2 ps at SS) pass: the ECO's design repair takes placement estimates for the nets it changes and sign-off's parasitics for the rest (4fe87fe), and its port-register search follows the netlist (dc31ea2).
 - Skew across the block passes: 91.9 ps at SS, 82.9 at TT and 77.5 at FF against 100 (144.5 ps in run top-e1), once the top's ECO delays the earliest slice's clock pin and the top's registers that lead the top's mean (4fe87fe).
 - The ECO's SLVT swap takes the paths to output ports within 25 ps, which replaces the by-hand `flow/vt_patch.tcl` of run slice-e8.
+- The top's ECO repairs every setup check at a slice's clock pin with 60 ps more uncertainty than sign-off, for what the slice's timing views leave out (input slew and the derate), and without buffer removal (9d62f80, trial top-x2). Flat timing at SS went from -49.9 ps on 40 or more endpoints (run clean-1b9c679) to -3.1 ps on one (run release-1.0), with sign-off still passing setup (+16.2 ps) and hold (+5.0 ps).
+- Release 1.0: `make signoff` from a clean checkout of 9d62f80, tagged `v1.0`, and `signoff run --release` at both levels (run release-1.0). The release bars fail at both levels on the die-area goals and, at the top, on `levels`, which follows the slice.
 
 Open:
-- Flat timing of the whole block fails at SS: -49.9 ps, TNS -698.1 ps, on 40 or more endpoints inside the slices; TT, FF and shift mode pass, and hold passes (run clean-1b9c679). Sign-off through the slices' timing views reads those paths about 68 ps better (+18.2 ps), for three reasons read on the worst paths: the views' setup arcs are scalars written with no input slew, while the top's long wires deliver up to 154 ps at a slice pin into the slice's BUFx2 input buffers; hold buffers that the slice's own repair put on inputs whose early bound is 0 (120 ps on `desc1_data[60]`); and the slice's reset fan-out behind `u_reset_control.link_reset_n`. Two by-hand view sessions measured the first cause at +38 ps on the setup arcs of `desc_valid` and `rst_n` for 150 ps of input slew, and showed that `write_timing_model` leaves the SDC's 5% derate out of every arc (about 20 ps more on these paths). A change for the first cause was tried (next item) and is not in the flow; the derate has none yet.
-- Trial top-x1 wrote the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit: the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`). The full run of the top on those views then stopped at global route at -219.7 ps after repair, so the change is out of the flow again and the flow is that of run clean-1b9c679.
+- Flat timing of the whole block fails at SS by 3.1 ps on one endpoint (run release-1.0); TT, FF and shift mode pass, and hold passes (+5.0 ps). The path runs from the top's `u_reset_control.sched_ready` through `u_slice2` (its `sched_ready` input, a 135 ps hold buffer that the slice's repair put there under an early bound of 0, and four gates to an output) back into the top, to the leaf clock gate `_28818_` of the read side of `g_lane[2].u_command_fifo`, which is clocked ahead of its registers. The top's ECO margin (previous list) acts only on setup checks at the slices' clock pins, so it does not reach paths that cross a slice. Not tried: an enable mux in place of that gate, as the link queues have, or an early bound for the slice's `sched_ready` derived from the top's shortest path, which would remove the hold buffer. Before the margin, flat timing failed by 49.9 ps (run clean-1b9c679), since the slice's views are scalars written with no input slew (+38 ps on `desc_valid` at 150 ps of slew, measured) and `write_timing_model` leaves the SDC's 5% derate out of every arc (about 20 ps).
+- Trial top-x1 wrote the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit: the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`). The full run of the top on those views then stopped at global route at -219.7 ps after repair, so that change is out of the flow again (the paths that stopped it are in the run's record).
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff`.
-- Clock wire above the leaf stage lies 94.09% on the slice's clock layers and 91.34% on the top's (run clean-1b9c679), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
-- Release 1.0 has not been made: `make signoff` from a clean checkout of one commit, `signoff run --release` at both levels and the tag. Run clean-1b9c679 was a clean checkout brought forward through five flow fixes while it ran, each before the first stage that reads the file it changed.
+- Clock wire above the leaf stage lies 94.09% on the slice's clock layers and 91.15% on the top's (run release-1.0), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
 - The overflow at the slices' west pins (runs top-g4 and top-r4) went away once the hold buffers did, but the west slices start 0.03 um into a global-route cell, whose pin cells inside the slice have no capacity, so crowding there can return.
 - The two slice mutants that survive in the hash and on `head_match` change nothing at the slice's ports by the argument in run table-fillers (the first only renames one way's rows under a seed, the second sits on a write-buffer entry that is never filled), so no test can kill them; they stay listed. The top's survivors are listed in its sign-off log.
 - The seeds reset to 0, under which the hash is the earlier CRC, so the chip must write random seeds after each core reset (design review row 24).
@@ -89,10 +101,10 @@ Open:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (about 11 minutes, run ci-cef09a9): runs `make ci` (reference model, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
+| `bash .ci/run` | the test command (about 11 minutes alone on the machine, run ci-cef09a9; 13 minutes beside a flow run, run ci-f608d6c): runs `make ci` (reference model, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
 | `make bench-dqm_slice`, `make bench-dqm` | the testbenches under `signoff` |
 | `make place-LEVEL`, `make groute-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | the flow of a level (`dqm_slice` first, since the top reads its views) |
-| `make signoff` | both levels to GDS, each level's ECO on sign-off's parasitics, the hand-off views, `signoff run` at each with `--record`, and the project's own checks; about two and a half hours on 14 threads (run clean-1b9c679), outside CI; it resumes from the stages whose inputs' content is unchanged |
+| `make signoff` | both levels to GDS, each level's ECO on sign-off's parasitics, the hand-off views, `signoff run` at each with `--record`, and the project's own checks; about two and a half hours on 14 threads (runs clean-1b9c679 and release-1.0), outside CI; it resumes from the stages whose inputs' content is unchanged |
 | `make model` | the Murphi models (needs `rumur`, from Debian's package; outside CI) |
 
 Tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout's Python module, Python 3.11 and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
