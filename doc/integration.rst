@@ -7,19 +7,12 @@ Inside it, four ``dqm_slice`` instances sit in the corners and the eight link ba
 The die is 280.704 by 421.056 um, routed on M1 to M7, with M8 and M9 for power only.
 Port behaviour is specified in *Interface of the dynamic queue manager*, and the floorplan, budgets and power grid are derived in *Specification and plan of the dynamic queue manager*.
 
-The block is not signed off: both levels' ``signoff`` runs end SIGNOFF OPEN on their die-area goals alone (run clean-1b9c679, ``make signoff`` from a clean checkout).
-That run's top meets setup (+18.2 ps) and hold (+5.4 ps) at sign-off in every mode and corner, with no slew pin over the limit and 23.2 ps of port-register skew at SS, and its slice +2.6 ps and +8.1 ps.
-The project's flat timing of the whole block fails at SS by 49.9 ps on paths into the slices, which sign-off through the slice's timing views reads 68 ps better (see *Port budgets*), and the chip should time the block flat or keep that margin.
-Its hand-off views are in ``build/views/dqm`` and ``build/views/dqm_slice`` once written by ``make views``.
+The block is not signed off. In release 1.0 (tag ``v1.0``, run release-1.0: ``make signoff`` from a clean checkout of the tagged commit) both levels' ``signoff`` runs end SIGNOFF OPEN on their die-area goals, and the top also on ``levels``, which follows the slice; ``signoff run --release`` fails both levels on the same items.
+The top meets setup (+16.2 ps) and hold (+5.0 ps) at sign-off in every mode and corner, with no slew pin over the limit and 22.4 ps of port-register skew at SS, and the slice +2.6 ps and +8.1 ps.
+The project's flat timing of the whole block fails at SS by 3.1 ps on one path that crosses a slice (see *Port budgets*), and the chip should time the block flat or keep that margin.
+Its hand-off views are in ``build/views/dqm`` and ``build/views/dqm_slice`` once written by ``make views``, as ``make signoff`` does.
 
-Unless a line names another run, the figures below come from the routed top of run top-r5 and its sign-off run top-s5, and the slice's from its ECO database of run slice-e6 (records in ``runs/``, summary in the run table); the lines that run clean-1b9c679 changed name it.
-Runs top-r6, top-e1 and clean-1b9c679 kept the outline and the pins of run top-r5.
-These changes came after run top-s5:
-
-* The slice's ``lnk_ret_valid`` and ``lnk_ret_id`` are held to 400 ps outside the slice, where run slice-e6 had 880 ps (commit 85daee6).
-* The abstract that the top is built on keeps the reserved M6 tracks under the slice's supply straps covered, as the hand-off LEF does (commit 9f4a3c0).
-* The top's rows are cut wherever a rail has more than 40 um between its M2 feeds (commit 0627869). The top's IR drop is then 1.64%, worst over the slices (run clean-1b9c679).
-* The top has an ECO stage on sign-off's parasitics, which delays the earliest slice's clock pin, the top's registers that lead the top's mean and port registers that are clocked early (commits 7cee5dd, dc31ea2 and 4fe87fe). Skew across the block is then 91.9 ps at SS, 82.9 at TT and 77.5 at FF (run clean-1b9c679).
+Unless a line names another run, the figures below come from run release-1.0 (record in ``runs/``, summary in the run table), most of them printed by ``scripts/integration_figures.tcl`` from that run's top database and both levels' sign-off runs, one corner a session.
 
 Figures that rest on the kit's SRAM views, which are abstract and typical only, are estimates and are marked so.
 
@@ -28,7 +21,7 @@ Pins
 
 Signal pins are on M4 on the west and east edges and on M5 on the north edge.
 The south edge has no pins.
-Positions are the pin centres, measured from the south-west corner of the die on the final database of run top-r5.
+Positions are the pin centres, measured from the south-west corner of the die on the ECO database of run release-1.0.
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +100,7 @@ Positions are the pin centres, measured from the south-west corner of the die on
 The ports of a slice on the far side of its row (``desc1``, ``desc3``, ``deq0`` and ``deq2``) enter at the channel between that row and the bank band, because the top reaches those slices through the channels.
 The channels are 11.83 to 11.91 um high and the one between the north slices is 11.88 um wide.
 
-Besides the M9 straps, the top-r5 database marks the ends of its rails and of some M6 and M8 straps at the west die edge (x below 0.03 um) as supply pins on M1, M2, M6 and M8.
-The chip must connect the supplies only on M9.
-No top view has been written from that database yet, so it is not known whether its LEF carries those shapes.
+The hand-off LEF of run release-1.0 gives ``VDD`` and ``VSS`` pin shapes on M9 alone, and the chip connects the supplies only there.
 
 Clocks
 ------
@@ -121,7 +112,7 @@ In shift mode both run at 100 MHz.
 The link loop runs from slice registers through the top's banks and back, so the top's tree is built to the registers inside the slices, not to the slices' clock pins.
 Each slice's clock pin hangs from the net that the root buffer reads, and a chain of buffers ahead of the root buffer delays the top's registers and the banks to meet the slices' registers, as the tree stage estimates them from the slice view's insertion (run top-g6).
 
-.. list-table:: Late clock arrival, from the block's clock pin (ps)
+.. list-table:: Late clock arrival at the block's registers and macro pins, from the block's clock pin (ps)
    :header-rows: 1
 
    * - clock
@@ -129,59 +120,63 @@ Each slice's clock pin hangs from the net that the root buffer reads, and a chai
      - SS
      - TT
      - FF
-     - run
+     - from
    * - ``clk``
      - the top's 2,694 registers, mean, which is the reference of the port budgets
-     - 494.9
-     - 363.7
-     - 290.8
-     - top-s5
+     - 493.9
+     - 360.6
+     - 287.2
+     - sign-off
    * - ``clk``
      - the top's registers, earliest to latest
-     - 434.8 to 526.3
-     - 317.3 to 386.2
-     - 252.1 to 308.4
-     - top-s5
-   * - ``clk``
-     - clock pins of ``u_slice0`` to ``u_slice3``
-     - 162.5 to 207.6
-     - 116.3 to 159.8
-     - 91.9 to 132.9
-     - top-s5
-   * - ``clk``
-     - clock pins of the eight link banks
-     - 503.1 to 571.9
-     - 369.9 to 423.1
-     - 295.8 to 339.6
-     - top-s5
+     - 468.4 to 516.3
+     - 338.1 to 377.1
+     - 266.7 to 300.6
+     - sign-off
    * - ``clk``
      - the 4,605 registers of a slice, from the slice's own clock pin, mean (earliest to latest)
-     - 358.8 (340.0 to 402.7)
-     - 259.7 (244.3 to 297.0)
-     - 204.7 (190.7 to 238.3)
-     - slice-e6
+     - 347.9 (319.9 to 385.6)
+     - 251.9 (229.8 to 286.1)
+     - 198.9 (179.6 to 230.7)
+     - the slice's sign-off
    * - ``sched_clk``
      - the top's 683 registers, mean, which is the reference of the port budgets
-     - 334.3
-     - 240.9
+     - 335.0
+     - 241.1
      - 190.5
-     - top-s5
+     - sign-off
    * - ``sched_clk``
      - the top's registers, earliest to latest
-     - 314.8 to 347.6
-     - 226.6 to 252.9
-     - 178.7 to 202.0
-     - top-s5
+     - 319.4 to 349.1
+     - 228.7 to 250.8
+     - 179.8 to 198.1
+     - sign-off
+   * - ``clk``
+     - clock pins of ``u_slice0`` to ``u_slice3``
+     - 191.4 to 204.9
+     - 140.6 to 154.0
+     - 112.4 to 125.9
+     - session
+   * - ``clk``
+     - clock pins of the eight link banks
+     - 489.8 to 558.9
+     - 355.5 to 410.3
+     - 281.6 to 328.6
+     - session
+   * - ``clk``
+     - the top's registers, mean, for comparison with the two rows above
+     - 528.2
+     - 385.0
+     - 306.3
+     - session
 
-Every figure is a late arrival with sign-off's parasitics and the 5% OCV derate.
-The register figures are sign-off's own, read from its timing runs.
-The slice and bank clock pins were read in a separate OpenSTA session on the same database, parasitics and constraints.
+The rows marked sign-off are sign-off's own clock arrival figures, which the port budgets count from.
+The rows marked session come from an OpenSTA session of ``scripts/integration_figures.tcl`` on the same database with sign-off's parasitics and the SDC, late arrivals with the SDC's 5% derate.
+That session reads every clock pin later than sign-off does: the register that sign-off takes as the ``clk`` reference arrives at 526.2 ps at SS in the session against sign-off's 493.9 ps. So compare the slice and bank clock pins with the session's own register mean, the last row, not with sign-off's.
 
-Sign-off's port-register skew check fails at SS by 2.2 ps (58.7 ps against 56.5 ps, 5% of the period) on 3 of the 32 ``clk`` registers on port paths, which belong to the reset control (``u_reset_control.sched_ready`` at 436.2 ps) and lead the mean by about 60 ps.
-It passes at TT and FF and on ``sched_clk``.
-The top's ECO stage delays every port register that leads the mean by more than 35 ps. Run top-e1 did so on the five early registers that the worst path to each port found, and then failed on ``u_reset_control.sched_ready`` alone (74.8 ps at SS), which that search missed and which the search by netlist (commit dc31ea2) finds; no ECO has run with that search yet.
+The top's port registers pass sign-off's port-register skew check at every corner (22.4 ps at SS, worst of both clocks, against 56.5 ps, 5% of the period). The top's ECO stage delays every port register that leads the mean by more than 35 ps.
 
-Skew across the block, from the project's skew check on sign-off's parasitics of both levels in one timing session, is 91.9 ps at SS, 82.9 at TT and 77.5 at FF, with the ``clk`` registers at 500.4 to 592.2 ps at SS (run clean-1b9c679; 147.6 ps at SS on the old RTL, run top-r2).
+Skew across the block, from the project's skew check on sign-off's parasitics of both levels in one timing session, is 92.6 ps at SS, 84.0 at TT and 78.4 at FF, with the ``clk`` registers at 499.4 to 592.0 ps at SS (147.6 ps at SS on the old RTL, run top-r2).
 Since every port budget counts from the registers' mean arrival, the chip balances its tree to that mean, not to the views' clock tree paths.
 
 Port budgets
@@ -189,11 +184,11 @@ Port budgets
 
 The chip may use the time below outside the block, against the pin's own clock.
 Every budget counts from the block's mean clock arrival at its registers, not from the clock pin.
-The chip's registers that talk to a port must therefore be clocked at that mean arrival, which at SS is 494.9 ps after ``clk`` reaches the block's pin and 334.3 ps after ``sched_clk`` does (run top-s5).
+The chip's registers that talk to a port must therefore be clocked at that mean arrival, which at SS is 493.9 ps after ``clk`` reaches the block's pin and 335.0 ps after ``sched_clk`` does, by sign-off's figures.
 If the chip's tree cannot bring the pins that much earlier, the difference comes out of the chip's share.
 Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driving the pin and outputs with a 10 fF load.
 
-.. list-table:: Functional mode, with the worst slack of run top-s5 (setup at SS, hold at FF)
+.. list-table:: Functional mode, with the worst slack of sign-off's timing (setup at SS, hold at FF)
    :header-rows: 1
 
    * - pins
@@ -205,51 +200,56 @@ Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driving the pin and outputs with a
      - ``clk``
      - 450 ps
      - 0
-     - +21.6 ps, +18.5 ps
+     - +67.4 ps, +25.6 ps
    * - ``desc*_ready`` (out)
      - ``clk``
      - 450 ps
      - 0
-     - +59.8 ps, +98.8 ps
+     - +66.6 ps, +137.3 ps
    * - ``deq*``, ``deq_ecc_count`` (out)
      - ``clk``
      - 565 ps
      - 0
-     - +16.4 ps, +73.8 ps
+     - +25.8 ps, +69.2 ps
    * - ``sch_cmd*_valid``, ``sch_cmd*_data`` (in)
      - ``sched_clk``
      - 560 ps
      - 0
-     - +144.9 ps, +27.0 ps
+     - +132.4 ps, +32.7 ps
    * - ``sch_cmd*_ready``, ``sch_ntf*``, ``sch_core_ready`` (out)
      - ``sched_clk``
      - 560 ps
      - 0
-     - +54.2 ps, +106.7 ps
+     - +158.2 ps, +113.7 ps
    * - ``scan_in[37:0]``, ``scan_out[37:0]``
      - ``clk``
      - 339 ps
      - 0
-     - +177.4 ps, +6.7 ps
+     - +188.2 ps, +29.5 ps
    * - ``scan_in[39:38]``, ``scan_out[39:38]``
      - ``sched_clk``
      - 375 ps
      - 0
-     - +474.7 ps, +13.7 ps
+     - +466.4 ps, +13.5 ps
    * - ``rst_n``, ``sched_rst_n`` (in)
      - none
      - at most 1 ns to the reset synchronisers, no hold
      -
-     - +824.6 ps
+     - +829.9 ps
 
-Every port path meets its budget in both modes and at every corner (run top-s5).
+The setup figure of ``desc*_valid`` and ``desc*_data`` is the one that sign-off reads through the slice's timing views; flat timing reads the same paths differently (below).
+Every port path meets its budget in both modes and at every corner.
 In shift mode every port gets 30% of the 10 ns period each way (3 ns), against the clock of its own chain, with both resets held inactive.
 
 The slices were hardened against the slice port budgets in *Specification and plan of the dynamic queue manager*, section *Timing budgets*.
 Every early bound there is 0 except on the slice's link return data and error, which carry 120 ps, a little below the shortest time that a bank SRAM and the return path can spend outside the slice.
-``lnk_ret_valid`` and ``lnk_ret_id`` now have a late bound of 400 ps, because they leave registers in the crossbar, and the slice of run slice-e6 was hardened with 880 ps on them.
+``lnk_ret_valid`` and ``lnk_ret_id`` now have a late bound of 400 ps, because they leave registers in the crossbar, and the slice was hardened with that bound since commit 85daee6 (880 ps before).
 Those bounds matter only to the slice's own sign-off, since a chip that times the block flat sees the real paths.
-The project's flat timing check, on sign-off's netlists and parasitics of both levels of run clean-1b9c679, fails at SS by 49.9 ps (TNS -698.1 ps) and passes at TT and FF and in shift mode; hold passes (+5.4 ps). Every failing endpoint lies inside a slice: ``desc1_valid`` into a clock gate of ``u_slice1`` (-49.9 ps), ``desc1_data[60]`` through the slice's hold buffers (-33.6 ps), and the reset fan-out behind ``u_reset_control.link_reset_n`` (-7 to -19 ps). Sign-off through the slice's timing view put the same top at +18.2 ps: the view's setup arcs are scalars written with no input slew, which 150 ps at the pin would raise by 38 ps, and ``write_timing_model`` leaves the 5% derate of the slice's own cells and wires out of them (run clean-1b9c679). A chip that reads the slice through its views should keep about 70 ps of margin on paths into the slices, or time the block flat.
+The project's flat timing check, on sign-off's netlists and parasitics of both levels, fails at SS by 3.1 ps on one endpoint and passes at TT and FF and in shift mode; hold passes (+5.0 ps).
+The failing path runs from the top's ``u_reset_control.sched_ready`` through ``u_slice2`` (its ``sched_ready`` input, a 135 ps hold buffer, and four gates to an output) back into the top, to a leaf clock gate of the read side of ``g_lane[2].u_command_fifo``.
+The slice's timing views are scalars written with no input slew, and ``write_timing_model`` leaves the SDC's 5% derate out of them, so sign-off through the views reads paths into the slices better than flat timing does: by 68 ps on the worst one before the top's ECO took it into account (run clean-1b9c679, +18.2 against -49.9 ps).
+The top's ECO now repairs every setup check at a slice's clock pin with 60 ps more uncertainty than sign-off, which brought every path into a slice to at least +6.0 ps in flat timing (trial top-x2); it does not reach paths that only cross a slice, such as the one that fails.
+A chip that reads the slice through its views should keep about 70 ps of margin on paths into and through the slices, or time the block flat.
 
 Resets
 ------
@@ -265,7 +265,7 @@ At power-up we expect this order:
 #. Start ``clk`` and ``sched_clk``.
 #. Hold ``rst_n`` and ``sched_rst_n`` low.
 #. Release them in either order. The testbench covers both.
-#. Wait for ``sch_core_ready``. Most of the wait is the 256-cycle clear of the table, and ``sch_core_ready`` rose 282 ``clk`` cycles after ``rst_n`` in the project's X after reset check on the netlists of run top-e1 (262 on the old RTL, run top-r2). From then on ``descN_ready`` and ``sch_cmdN_ready`` rise for an offered word, since an idle slice or lane holds them low.
+#. Wait for ``sch_core_ready``. Most of the wait is the 256-cycle clear of the table, and ``sch_core_ready`` rose 282 ``clk`` cycles after ``rst_n`` in the project's X after reset check on the sign-off netlists (262 on the old RTL, run top-r2). From then on ``descN_ready`` and ``sch_cmdN_ready`` rise for an offered word, since an idle slice or lane holds them low.
 #. Before the first flow descriptor, write a random seed to each of the four ways (selects 0 to 3) of every slice, and again after every core reset. The seeds reset to 0, and under seeds of 0, or under any seeds that others can learn, sets of keys that share all four table rows are easy to compute. 4 + ``STASH_DEPTH`` of them fill their entries and the stash, and later flows on those rows are dropped (*Design review*, row 24).
 
 .. list-table:: One reset alone, as seen at the pins
@@ -292,7 +292,7 @@ Power
 -----
 
 The supply pins are the ``VDD`` and ``VSS`` straps on M9, which run north to south over the whole height of the die.
-Each strap is 2 um wide, a ``VDD`` and a ``VSS`` strap stand 1 um apart, and the straps of one rail repeat every 6 um, with ``VSS`` centred at x = 2 + 6k um and ``VDD`` at x = 5 + 6k um (47 and 46 straps in run top-r5).
+Each strap is 2 um wide, a ``VDD`` and a ``VSS`` strap stand 1 um apart, and the straps of one rail repeat every 6 um, with ``VSS`` centred at x = 2 + 6k um and ``VDD`` at x = 5 + 6k um (47 and 46 straps).
 M8 carries the same mesh east to west.
 Below it the top has M7 strap pairs of 0.544 um at a 13.568 um pitch over its own rows, and a second set of pairs halfway between them over each slice, because the slices draw most of the current.
 
@@ -302,7 +302,7 @@ The IR figure assumes that the chip feeds the M9 straps from bumps as follows:
 * The arrays are centred on the die, and a bump counts only where its 16 um pad lies on the die. That gives 40 bumps a rail, in five columns and eight rows.
 * Every M9 strap of the rail under a pad is a feed point. Each pad covers three straps, which makes 120 feed points a rail.
 
-``make feed-points`` writes these points from the power grid, and the top's sign-off configuration reads the committed copy, as run top-s5 did.
+``make feed-points`` writes these points from the power grid, and the top's sign-off configuration reads the committed copy, which sign-off compares with the one rebuilt.
 A single feed point a bump would read about twice the drop.
 The chip's own drop up to the bumps is outside the block's budget.
 
@@ -315,47 +315,41 @@ The chip's own drop up to the bumps is outside the block's budget.
      - run
    * - ``dqm_slice``
      - 0.75%
-     - 0.435% on ``VDD`` (3.0 mV), 0.382% on ``VSS``
-     - slice-e6
+     - 0.33% on ``VDD`` (2.3 mV), 0.361% on ``VSS`` (2.5 mV)
+     - release-1.0
    * - ``dqm``
      - 2.25%
-     - 1.64% on ``VDD`` (11.5 mV, over ``u_slice2``), 3.26% on ``VSS`` (22.8 mV)
-     - top-s5
+     - 1.64% on ``VDD`` (11.5 mV), 1.62% on ``VSS`` (11.3 mV)
+     - release-1.0
    * - block
      - 3%
-     - 2.08% on ``VDD``, not met on ``VSS``
+     - 1.97% on ``VDD``, 1.98% on ``VSS``
      - the sum of both
 
-The ``VSS`` miss is on one row, the last below the north slices.
-pdngen ended the top's M5 straps 0.27 um short of that row's ``VSS`` rail at the slices' halo, so the rail was fed only at the die edges and in the channel, 139 um apart.
-Its 427 cells read 22.8 mV, where every other row read under 12 mV.
-The power grid stage now cuts every stretch of a row whose rail has more than 40 um between its M2 feeds (commit 0627869), which here removes only that row, and the next top run will show the drop without it.
+The power grid stage cuts every stretch of a row whose rail has more than 40 um between its M2 feeds (commit 0627869). Before it, one ``VSS`` rail below the north slices, which pdngen's M5 straps missed by 0.27 um at the slices' halo, read 3.26% (run top-s5).
 
 Sign-off takes the drop at the typical corner, as a share of its 0.70 V supply.
 It adds the specification's 2.0 mW for each link bank, 1.2 mW for each table SRAM and 1.0 mW for each context SRAM to the power of the SRAMs' typical views, so both figures are estimates.
-At the bench's load the block draws 146.7 mW at TT, of which 142.3 mW is in the slices and the banks (run top-s5), and a slice draws 28.16 mW (run slice-e6).
+At the bench's load the block draws 146.7 mW at TT, of which 142.4 mW is in the slices and the banks, and a slice draws 28.17 mW.
 Each slice SRAM's clock is gated by its access, while the link banks keep their clock behind the crossbar's root gate.
 
-Idle standard-cell power has not been measured on the new RTL.
-The project's idle power check gives it from the top bench's idle and load windows on the next top run's netlists (3.3% of full load on the old RTL, run top-r2).
+The project's idle power check, from the top bench's idle and load windows on the sign-off netlists with parasitics, gives idle standard-cell power as 3.8% of full load (1.371 of 35.979 mW; the SRAMs, left out, draw 7.218 mW idle and 68.525 mW at load).
 
 Routing over the block
 ----------------------
 
 The hand-off LEF obstructs M1 to M6, M8 and M9 over the whole die.
 On M7 it leaves open the reserved tracks, one in four, for chip buses that cross the block.
-M7 is vertical at a 0.064 um pitch, and the reserved tracks are every fourth one from the first track of the grid, at x = 0.016 + 0.256k um (k = 0 to 1,096), which is 1,097 of the 4,386 tracks of run top-r5.
+M7 is vertical at a 0.064 um pitch, and the reserved tracks are every fourth one from the first track of the grid, at x = 0.016 + 0.256k um (k = 0 to 1,096), which is 1,097 of the 4,386 tracks.
 The LEF opens a corridor of 0.096 um centred on each.
 
 The top's own M7 strap pairs cross some of these tracks, and the LEF keeps every reserved track that runs under a supply strap or within one minimum spacing of one covered, so that a chip router cannot short a bus to the grid.
-On the database of run top-r5 that covers 212 tracks and leaves 885 open.
-That count was read from the database with the LEF code's rule, since no top view has been written from it.
-The project's routing-rules check, which fails on any signal wire on a reserved track, has not been run on run top-r5 (none on run top-r2).
+The hand-off LEF covers 212 tracks so and leaves 885 open (the views stage's own count).
+The project's routing-rules check finds no signal wire and no via on a reserved M7 track of the top, nor on a reserved M6 track of the slice.
 
 Inside the slices, one M6 track in four is kept for the top, which uses them to carry descriptors and results across the neighbouring slice.
 These tracks lie under the top's obstructions and are not open to the chip.
-The slice LEF of run slice-e6 leaves 374 of the 437 open and keeps the 63 under the slice's supply straps covered.
-Run top-r5 was built on an abstract that left all 437 open, and sign-off's macro check failed on that difference (run top-s5).
+The slice LEF leaves 374 of the 437 open and keeps the 63 under the slice's supply straps covered, and the top is built on an abstract with the same LEF.
 
 Scan
 ----
@@ -375,37 +369,36 @@ The reset synchronisers are not in any chain, and chains hold unreset flops, so 
      - ``u_slice0``
      - ``clk``
      - 576, 573 on the last
-     - slice-e6
+     - release-1.0
    * - ``[15:8]``
      - ``u_slice1``
      - ``clk``
      - 576, 573 on the last
-     - slice-e6
+     - release-1.0
    * - ``[23:16]``
      - ``u_slice2``
      - ``clk``
      - 576, 573 on the last
-     - slice-e6
+     - release-1.0
    * - ``[31:24]``
      - ``u_slice3``
      - ``clk``
      - 576, 573 on the last
-     - slice-e6
+     - release-1.0
    * - ``[37:32]``
      - top
      - ``clk``
      - 449, 445 on chain 37
-     - top-r5
+     - release-1.0
    * - ``[39:38]``
      - top
      - ``sched_clk``
      - 340 and 339
-     - top-r5
+     - release-1.0
 
 The longest chain sets the shift time, 5.76 us a load at 100 MHz.
 The slice chains are longer than the plan's 500 flops because of the 32-entry stash, and the project's floorplan check allows 600 (*Design review*, row 26).
-The project's scan shift simulation passes on every chain of the slice's ECO database (run slice-e6).
-It has not been run on the top of run top-r5, and last passed on every chain of both levels in run top-r2.
+The project's scan shift simulation passes on every chain of the slice's ECO database (8 of 8) and of the top's, with the slices' chains as netlists (40 of 40, 21,789 flops).
 
 .. list-table:: Scan controls
    :header-rows: 1
@@ -495,7 +488,7 @@ The scheduler must keep these rules.
 
 The scheduler's accounting assumes that an enqueued cell's link write is committed at most 10 cycles after the descriptor reaches the slice input, without contention.
 A descriptor can wait up to two cycles at the input for the first cycle of its slot, in a running slice as in a parked one.
-From acceptance the slice testbench measures 5 cycles to the write leaving the slice (runs ci-ea7ab65 and slice-e6), and an uncontended write is committed one cycle later.
+From acceptance the slice testbench measures 5 cycles to the write leaving the slice (runs ci-ea7ab65, slice-e6 and release-1.0), and an uncontended write is committed one cycle later.
 From the input that makes at most 2 + 5 + 1 = 8 cycles.
 The specification's own bounds count from acceptance (at most 8 cycles to the write leaving the slice and 9 to its commit, *Interface of the dynamic queue manager*, section *Enqueue latency*), which would allow 11 from the input.
 *Design review* row 28 asks for a bound from the input, and the latency from the first cycle of ``descN_valid`` is not yet measured by a testbench.
@@ -506,7 +499,7 @@ Hand-off views
 
 ``make views`` writes the views of both levels to ``build/views/dqm/`` and ``build/views/dqm_slice/``.
 None is kept in the repository.
-The views of both levels were last written from the ECO databases of run clean-1b9c679, by ``make signoff``.
+The views of both levels were last written from the ECO databases of run release-1.0, by ``make signoff``.
 
 .. list-table::
    :header-rows: 1

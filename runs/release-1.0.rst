@@ -1,5 +1,5 @@
 release-1.0: make signoff from a clean checkout of commit 9d62f80
-================================================================
+=================================================================
 
 The release run: ``make signoff`` once, to the end, in a clean clone of commit 9d62f80 under ``/var/cache``, with an empty build folder, on 14 threads (20:44 to 23:14).
 Commit 9d62f80 is tagged ``v1.0``.
