@@ -4,7 +4,7 @@ release-1.0: make signoff from a clean checkout of commit 9d62f80
 The release run: ``make signoff`` once, to the end, in a clean clone of commit 9d62f80 under ``/var/cache``, with an empty build folder, on 14 threads (20:44 to 23:14).
 Commit 9d62f80 is tagged ``v1.0``.
 Its flow differs from that of run clean-1b9c679 in one file, ``flow/eco.tcl``: the top's ECO repairs every setup check at a slice's clock pin with 60 ps more uncertainty, and without buffer removal (trial top-x2).
-The records, pictures and documents that carry its figures came in the commits after it and change no file that make reads.
+The records, pictures and documents that carry its figures came in the commits after it, with the figures in the pending list's reasons; those commits change no RTL, constraint, flow or configuration file.
 
 Two steps were taken by hand beside the run, and one step was run again:
 

@@ -8,7 +8,7 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 
 ## Release 1.0
 
-Release 1.0 is commit 9d62f80, tag `v1.0`. Its figures come from run release-1.0 (`runs/release-1.0.rst`): `make signoff` once, to the end, in a clean checkout of that commit, 2.5 hours on 14 threads. The commits after the tag add that run's records, pictures and documents, and change no file that make reads.
+Release 1.0 is commit 9d62f80, tag `v1.0`. Its figures come from run release-1.0 (`runs/release-1.0.rst`): `make signoff` once, to the end, in a clean checkout of that commit, 2.5 hours on 14 threads. The commits after the tag add that run's records, pictures and documents and the figures in the pending list's reasons; they change no RTL, constraint, flow or configuration file, so make would rebuild the same databases.
 
 Neither level is signed off. Both `signoff` runs end SIGNOFF OPEN, and `signoff run --release` ends SIGNOFF FAIL at both levels on the same items:
 - the die-area goals, which both levels miss (rows `dqm_slice:goals:die_area_um2` and `dqm:goals:die_area_um2`);
@@ -95,6 +95,7 @@ Open:
 - The SRAM wrappers' gates take the macro's own enable, not a register, with +17.9 ps of margin at the tree stage on the context write ports (design review row 30).
 - The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s. It is the slice's worst setup path at sign-off (+2.6 ps).
 - The `table` run failed on some seeds outside those that the benches run (28, 33 and 35 were the top bench's), because a filler flow could reach the stash. Both benches now take only fillers with a row of their own, and seeds 1 to 400 of the slice bench and 1 to 150 of the top bench pass, while `signoff` still runs one seed of each (run table-fillers).
+- In run release-1.0 the top's sign-off step ran twice: a by-hand `signoff run --release` of the slice, beside the top's build, had written its report under `build/signoff`, where the top's `levels` check read it as the slice's run and failed. With that report moved out, the step was run again as the step runner runs it (`make THREADS=8 signoff-dqm`), and its record stands. `make signoff` runs no `--release` itself, so a release run is made by hand with `--out` outside `build/signoff`.
 - The ECO's own extraction has no via resistance, and the ECO's timer read the slice 12 ps better than sign-off did (+14.9 against +2.6 ps).
 
 ## Using it
