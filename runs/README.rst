@@ -580,3 +580,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0
      - slice 30,547, top 21,967 cells; SIGNOFF OPEN at both (goals; levels at the top); --release FAIL at both
      - `release-1.0 <release-1.0.rst>`_
+   * - ci-9858d4e
+     - both
+     - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - about 710 s
+     - `ci-9858d4e <ci-9858d4e.rst>`_

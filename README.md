@@ -24,7 +24,7 @@ Every miss is a row in `signoff/pending` or a line under Open, with its figure a
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The layout figures come from run release-1.0, and the bench figures from runs ci-ea7ab65 and table-fillers. A clean CI dry run at f608d6c passed 11 of 11 (run ci-f608d6c).
+The layout figures come from run release-1.0, and the bench figures from runs ci-ea7ab65 and table-fillers. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), and at 9858d4e, alone, in about 710 s (run ci-9858d4e).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -102,7 +102,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (about 11 minutes alone on the machine, run ci-cef09a9; 13 minutes beside a flow run, run ci-f608d6c): runs `make ci` (reference model, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
+| `bash .ci/run` | the test command (about 12 minutes alone on the machine, run ci-9858d4e; 13 minutes beside a flow run, run ci-f608d6c): runs `make ci` (reference model, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
 | `make bench-dqm_slice`, `make bench-dqm` | the testbenches under `signoff` |
 | `make place-LEVEL`, `make groute-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | the flow of a level (`dqm_slice` first, since the top reads its views) |
 | `make signoff` | both levels to GDS, each level's ECO on sign-off's parasitics, the hand-off views, `signoff run` at each with `--record`, and the project's own checks; about two and a half hours on 14 threads (runs clean-1b9c679 and release-1.0), outside CI; it resumes from the stages whose inputs' content is unchanged |
