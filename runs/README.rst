@@ -590,3 +590,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - about 710 s
      - `ci-9858d4e <ci-9858d4e.rst>`_
+   * - top-x3
+     - ``dqm``
+     - ECO only, trial (the slice margin and a 7% late derate on the slices' arcs)
+     - flat -3.7
+     - flat -3.7
+     - flat +4.9 at FF
+     - 0
+     - 
+     - ECO +6.9 with margin and derate; not in the flow
+     - `top-x3 <top-x3.rst>`_

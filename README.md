@@ -84,7 +84,7 @@ Closed since the first full pass:
 - Release 1.0: `make signoff` from a clean checkout of 9d62f80, tagged `v1.0`, and `signoff run --release` at both levels (run release-1.0). The release bars fail at both levels on the die-area goals and, at the top, on `levels`, which follows the slice.
 
 Open:
-- Flat timing of the whole block fails at SS by 3.1 ps on one endpoint (run release-1.0); TT, FF and shift mode pass, and hold passes (+5.0 ps). The path runs from the top's `u_reset_control.sched_ready` through `u_slice2` (its `sched_ready` input, a 135 ps hold buffer that the slice's repair put there under an early bound of 0, and four gates to an output) back into the top, to the leaf clock gate `_28818_` of the read side of `g_lane[2].u_command_fifo`, which is clocked ahead of its registers. The top's ECO margin (previous list) acts only on setup checks at the slices' clock pins, so it does not reach paths that cross a slice or leave one. A by-hand OpenSTA session with the flat check's set-up on run release-1.0 found 355 endpoints under 30 ps at SS, 330 of them on paths out through a slice's output pins, the worst after the failing one from `u_slice0`'s `lnk_wr_valid` into the crossbar's write queues (+8.1 ps flat, +16.2 ps at sign-off through the views), so the views' clock-to-output arcs miss slew and derate as their setup arcs do. Not tried: an enable mux in place of that gate, as the link queues have, or an early bound for the slice's `sched_ready` derived from the top's shortest path, which would remove the hold buffer. Before the margin, flat timing failed by 49.9 ps (run clean-1b9c679), since the slice's views are scalars written with no input slew (+38 ps on `desc_valid` at 150 ps of slew, measured) and `write_timing_model` leaves the SDC's 5% derate out of every arc (about 20 ps).
+- Flat timing of the whole block fails at SS by 3.1 ps on one endpoint (run release-1.0); TT, FF and shift mode pass, and hold passes (+5.0 ps). The path runs from the top's `u_reset_control.sched_ready` through `u_slice2` (its `sched_ready` input, a 135 ps hold buffer that the slice's repair put there under an early bound of 0, and four gates to an output) back into the top, to the leaf clock gate `_28818_` of the read side of `g_lane[2].u_command_fifo`, which is clocked ahead of its registers. The top's ECO margin (previous list) acts only on setup checks at the slices' clock pins, so it does not reach paths that cross a slice or leave one. A by-hand OpenSTA session with the flat check's set-up on run release-1.0 found 355 endpoints under 30 ps at SS, 330 of them on paths out through a slice's output pins, the worst after the failing one from `u_slice0`'s `lnk_wr_valid` into the crossbar's write queues (+8.1 ps flat, +16.2 ps at sign-off through the views), so the views' clock-to-output arcs miss slew and derate as their setup arcs do. A 7% late derate on the slices' arcs in the ECO, beside the margin, left the same endpoint at -3.7 ps (trial top-x3), since the view's arc through the slice is shorter than the flat path by more than that. Not tried: an enable mux in place of that gate, as the link queues have, or an early bound for the slice's `sched_ready` derived from the top's shortest path, which would remove the hold buffer. Before the margin, flat timing failed by 49.9 ps (run clean-1b9c679), since the slice's views are scalars written with no input slew (+38 ps on `desc_valid` at 150 ps of slew, measured) and `write_timing_model` leaves the SDC's 5% derate out of every arc (about 20 ps).
 - Trial top-x1 wrote the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit: the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`). The full run of the top on those views then stopped at global route at -219.7 ps after repair, so that change is out of the flow again (the paths that stopped it are in the run's record).
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff`.
 - Clock wire above the leaf stage lies 94.09% on the slice's clock layers and 91.15% on the top's (run release-1.0), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
