@@ -26,6 +26,11 @@ module dqm_slice_tb;
   localparam int CLEAR_CYCLES = 256;
   localparam int WRITE_CREDITS = 4;
 
+  // ENQUEUE LATENCY
+  // From the first cycle of desc_valid to the link write at the slice's pins, without contention. It holds the wait
+  // of up to two cycles for the first cycle of the descriptor's slot.
+  localparam int INPUT_LATENCY_LIMIT = 7;
+
   // CELL STATES
   localparam int WAITING = 0;
   localparam int QUEUED = 1;
@@ -389,6 +394,7 @@ module dqm_slice_tb;
   logic [2:0] cell_class [MAX_CELLS];
   logic [6:0] cell_bytes [MAX_CELLS];
   logic cell_eop [MAX_CELLS];
+  longint cell_offer [MAX_CELLS];
   longint cell_accept [MAX_CELLS];
   longint cell_write [MAX_CELLS];
   logic [13:0] cell_write_addr [MAX_CELLS];
@@ -481,6 +487,7 @@ module dqm_slice_tb;
   int count_first [MODEL_SLICES];
   int count_merged [MODEL_SLICES];
   int latency_max = -1;
+  int input_latency_max = -1;
   int latency_samples = 0;
   int awaiting_write [$];
 
@@ -799,6 +806,7 @@ module dqm_slice_tb;
     cell_class[c] = data[10:8];
     cell_bytes[c] = data[7:1];
     cell_eop[c] = data[0];
+    cell_offer[c] = desc_offered;
     cell_accept[c] = cycle;
     cell_write[c] = -1;
     cell_pred[c] = -1;
@@ -1455,6 +1463,13 @@ module dqm_slice_tb;
       if (int'(cell_write[c] - cell_accept[c]) > latency_max) begin
         latency_max = int'(cell_write[c] - cell_accept[c]);
       end
+      if (int'(cell_write[c] - cell_offer[c]) > input_latency_max) begin
+        input_latency_max = int'(cell_write[c] - cell_offer[c]);
+      end
+      if (cell_write[c] - cell_offer[c] > INPUT_LATENCY_LIMIT) begin
+        fail($sformatf("link write for buffer %h left %0d cycles after the first cycle of desc_valid (%0d waiting), more than %0d",
+                       cell_addr[c], cell_write[c] - cell_offer[c], cell_accept[c] - cell_offer[c], INPUT_LATENCY_LIMIT));
+      end
     end
   endfunction
 
@@ -1653,6 +1668,7 @@ module dqm_slice_tb;
   int walk_cycles = 0;
   bit sched_seen = 1'b0;
   longint last_desc_ready = -10;
+  longint desc_offered = -1;
 
   // MONITOR AND DRIVERS
   always @(posedge clk) begin
@@ -1687,6 +1703,7 @@ module dqm_slice_tb;
       flush_link();
       lnk_wr_ack <= 1'b0;
       lnk_ret_valid <= 1'b0;
+      desc_offered = -1;
     end else begin
       reset_cycles = 0;
       since_reset++;
@@ -1728,6 +1745,9 @@ module dqm_slice_tb;
       end
 
       // descriptor handshake
+      if (desc_valid && desc_offered < 0) begin
+        desc_offered = cycle;
+      end
       if (desc_ready) begin
         if (cycle - last_desc_ready < 3) begin
           fail("desc_ready high twice within three cycles");
@@ -1745,6 +1765,7 @@ module dqm_slice_tb;
           fail("descriptor taken before the state walk ended");
         end
         accept_descriptor(0, desc_data);
+        desc_offered = -1;
       end
 
       // command handshake
@@ -2061,6 +2082,7 @@ module dqm_slice_tb;
       print_summary();
       if (measure_latency) begin
         $display("FIGURE enqueue_latency_cycles %0d", latency_max);
+        $display("FIGURE enqueue_input_latency_cycles %0d", input_latency_max);
       end
       finished = 1'b1;
       $display("BENCH PASS");
