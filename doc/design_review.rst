@@ -159,8 +159,8 @@ Where no test or run exists yet, the row says "not yet covered".
    * - 28
      - A parked slice woken by a descriptor and a command in one cycle. The wake-up register opens the gate one cycle later, and the slot goes on from its first cycle, so the descriptor is taken two cycles after it is offered (one before the change) and the command three cycles after (two before). Nothing is lost or taken twice, because a parked slice holds both ready outputs low, and the latency from acceptance is unchanged. The requirements count the 10 cycles of enqueue latency from the slice input, while the plan, the specification and the bench count from acceptance. A descriptor can wait two cycles for the first cycle of its slot, in a running slice as in a parked one, so the plan's bounds give 2 + 8 + 1 = 11 cycles from the input to the committed write. The measured latency gives 2 + 5 + 1 = 8.
      - minor
-     - None in the RTL. The plan and the specification should give the bound from the first cycle of ``descN_valid``, with the wait for the slot in it, which holds the write leaving the slice to at most 7 cycles after acceptance.
-     - ``dqm_slice_tb +test=hazards`` offers a descriptor, a command and both in one cycle to a parked slice and fails a wait over two and three cycles (commit 92371a5), and ``FIGURE enqueue_latency_cycles`` gives 5 cycles from acceptance. The integration notes give 8 cycles from the input (commit e00409f), but the specification's bound still counts from acceptance, and no testbench measures from the first cycle of ``desc_valid``.
+     - None in the RTL. The specification and the plan now give the bound from the first cycle of ``descN_valid``, with the wait for the slot in it. Without contention the write leaves the slice at most 7 cycles after that cycle (2 of waiting and 5 from acceptance) and is committed at most 8 cycles after it.
+     - ``dqm_slice_tb +test=hazards`` measures from the first cycle of ``desc_valid`` to the link write at the slice's pins, prints ``FIGURE enqueue_input_latency_cycles`` (7) beside ``FIGURE enqueue_latency_cycles`` (5 from acceptance), and fails a write more than 7 cycles after that first cycle (commit f46d9e6). With one more register on the write path, in a copy of the RTL, it failed at 8 cycles (run bench-slice-1). The same run offers a descriptor, a command and both in one cycle to a parked slice and fails a wait over two and three cycles (commit 92371a5). The commit at the bank is outside the slice bench and is not measured.
    * - 29
      - A scheduler reset alone, with ``sch_cmd0_valid`` held high through it. Once the lane is resynchronised, ``sch_cmd0_ready`` stays low for one more ``sched_clk`` cycle, because the lane's wake-up register samples the valid after the port gate, which was closed in the cycle before. The specification says that ready is low only in the first cycle of ``sch_cmdN_valid`` after a cycle without it, so a testbench written from it would call this a fault. A simulation of ``dqm_async_fifo`` behind the port gate of ``dqm`` shows ready rising one cycle after the port opens, with valid high throughout. Nothing is lost.
      - minor

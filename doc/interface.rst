@@ -394,7 +394,8 @@ Enqueue latency
 A cell that joins a non-empty queue writes the link entry of the old tail.
 No link entry is written when the old tail leaves in the same slot, because the queue then holds only the new cell.
 A link write that has not left the slice when its old tail leaves is dropped, and no link write or read names a buffer after that buffer has left as ``CELL``.
-Without contention, that link write leaves the slice at most 8 cycles after the descriptor was accepted, and is committed in its bank at most 9 cycles after, inside the 10 that the scheduler's accounting assumes.
+Without contention, that link write leaves the slice at most 7 cycles after the first cycle of ``descN_valid``, and is committed in its bank one cycle later, at most 8 cycles after that first cycle, inside the 10 that the scheduler's accounting assumes.
+The 7 cycles are a wait of up to 2 cycles for the first cycle of the descriptor's slot, in a running slice as in a parked one, and 5 cycles from acceptance.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -62,7 +62,7 @@ Times are at SS, 0.63 V and 100 C with 5% OCV, and hold is also checked at FF.
    * - static IR drop
      - at most 3% a rail, shared as 0.75% in a slice and 2.25% at the top
    * - enqueue latency
-     - link write committed at most 10 cycles after acceptance, without contention
+     - link write committed at most 10 cycles after the first cycle of ``descN_valid``, without contention
    * - size
      - about 26,000 cells a slice and 17,000 at the top
 
@@ -223,8 +223,9 @@ Three loops set the pipeline.
   Three cycles is the worst wait when four slices read one bank.
   A link read never returns data older than the slice's own earlier write to that address, because the slice forwards from its unacknowledged writes.
 
-Enqueue latency, from acceptance at the slice's descriptor port to the link write request leaving the slice, is at most 8 cycles without contention.
-An uncontended write goes straight to its bank without entering the top's write queue, so it is committed at most 9 cycles after acceptance, one cycle inside the 10 that the scheduler's accounting assumes.
+Enqueue latency, from the first cycle of ``descN_valid`` at the slice input to the link write request leaving the slice, is at most 7 cycles without contention.
+That is up to 2 cycles of waiting for the first cycle of the descriptor's slot, in a running slice as in a parked one, and 5 cycles from acceptance.
+An uncontended write goes straight to its bank without entering the top's write queue, so it is committed at most 8 cycles after the first cycle of ``descN_valid``, two cycles inside the 10 that the scheduler's accounting assumes.
 
 Link path at the top
 ====================
@@ -693,7 +694,7 @@ Verification plan
    * - run
      - what it does
    * - ``dqm_slice_tb +test=hazards``
-     - Back-to-back cells and dequeues of one flow, same-slot enqueue and dequeue, release against a new cell at every offset, colliding inserts and stale commands. Prints ``FIGURE enqueue_latency_cycles`` (at most 8).
+     - Back-to-back cells and dequeues of one flow, same-slot enqueue and dequeue, release against a new cell at every offset, colliding inserts and stale commands. Prints ``FIGURE enqueue_latency_cycles`` from acceptance and ``FIGURE enqueue_input_latency_cycles`` from the first cycle of ``desc_valid``, and fails a link write more than 7 cycles after that first cycle.
    * - ``dqm_slice_tb +test=random``
      - random traffic with delayed link returns, acknowledgements and a busy notification lane
    * - ``dqm_slice_tb +test=table``
