@@ -488,10 +488,9 @@ The scheduler must keep these rules.
 
 The scheduler's accounting assumes that an enqueued cell's link write is committed at most 10 cycles after the descriptor reaches the slice input, without contention.
 A descriptor can wait up to two cycles at the input for the first cycle of its slot, in a running slice as in a parked one.
-From acceptance the slice testbench measures 5 cycles to the write leaving the slice (runs ci-ea7ab65, slice-e6 and release-1.0), and an uncontended write is committed one cycle later.
-From the input that makes at most 2 + 5 + 1 = 8 cycles.
-The specification's own bounds count from acceptance (at most 8 cycles to the write leaving the slice and 9 to its commit, *Interface of the dynamic queue manager*, section *Enqueue latency*), which would allow 11 from the input.
-*Design review* row 28 asks for a bound from the input, and the latency from the first cycle of ``descN_valid`` is not yet measured by a testbench.
+The specification bounds the write leaving the slice at 7 cycles from the first cycle of ``descN_valid`` and its commit at 8 (*Interface of the dynamic queue manager*, section *Enqueue latency*).
+The slice testbench measures 7 cycles from the input and 5 from acceptance (``dqm_slice_tb +test=hazards``, run bench-slice-1), and fails a write that leaves later than 7 cycles after the input.
+An uncontended write is committed one cycle after it leaves the slice.
 
 
 Hand-off views
