@@ -477,7 +477,7 @@ The receiver that builds frames from the ``CELL`` results gives up a flow's fram
 The descriptor ports and the command lanes hand over a word when valid and ready are high together, so the sender must hold a word until it is taken.
 A slice with nothing in flight stops its clock and holds its ready outputs low, and it takes a descriptor two cycles after it is offered.
 An idle command lane holds ``sch_cmdN_ready`` low for the first cycle of ``sch_cmdN_valid`` while its clock gate opens.
-After a scheduler reset with ``sch_cmdN_valid`` held high through it, ready also stays low for one cycle after the lane is resynchronised (*Design review*, row 29).
+After a reset with ``sch_cmdN_valid`` held high through it, ready also stays low for one cycle after the lane is resynchronised, so the held command is taken at the eighth rising edge of ``sched_clk`` after the release (*Interface of the dynamic queue manager*, section *Scheduler ports (north edge)*).
 A scheduler that holds a command until it is taken loses nothing in either case.
 
 The scheduler must keep these rules.

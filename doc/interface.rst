@@ -233,8 +233,9 @@ Scheduler ports (north edge)
      - out
      - the core side is out of reset, its tables are cleared, and any state walk has ended
 
-``sch_cmdN_ready`` is low while either reset is asserted and until the lane has been resynchronised after it.
-It is also low in the first cycle of ``sch_cmdN_valid`` after a cycle without it, while the lane's clock gate opens.
+``sch_cmdN_ready`` is low while either reset is asserted and until the lane has been resynchronised after it, which is at the sixth rising edge of ``sched_clk`` after the last reset is released.
+It is also low in the first cycle of ``sch_cmdN_valid`` after a cycle without it, and in the first cycle after the lane has been resynchronised, while the lane's clock gate opens.
+A command held on ``sch_cmdN_valid`` through a reset is therefore taken at the eighth rising edge of ``sched_clk`` after the release.
 Commands wait in the lane while the slice is busy; the lane holds at least eight.
 The slice takes at most one command a cell slot.
 

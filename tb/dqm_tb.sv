@@ -1373,15 +1373,65 @@ module dqm_tb;
   int window_descriptors [NS];
   int window_cells [NS];
 
+  // COMMAND LANE READY
+  // The lane is resynchronised at the sixth sched_clk edge after the last reset is released, and a command held
+  // through the reset is taken at the eighth, one cycle after the write gate opens.
+  localparam int LANE_OPEN_EDGES = 6;
+  localparam int HELD_COMMAND_EDGE = LANE_OPEN_EDGES + 2;
+  int lane_edges = 0;
+  int valid_cycles [NS];  // consecutive cycles of sch_cmdN_valid before this one
+  int held_rises_checked = 0;
+  int gap_rises_checked = 0;
+
   function automatic void begin_core_reset();
     core_in_reset = 1'b1;
     core_reset_in_sched_reset = sched_in_reset;
     core_clk_edges = 0;
     core_sched_edges = 0;
+    lane_edges = 0;
     for (int s = 0; s < NS; s++) begin
       reset_slice_model(s);
     end
     reset_buffers();
+  endfunction
+
+  function automatic int commands_in_epoch(input int s);
+    int total;
+    total = 0;
+    foreach (command_epoch[s][i]) begin
+      if (command_epoch[s][i] == epoch[s]) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  // The lane holds eight, so with at most four commands outstanding it cannot look full, whatever the pointer lag.
+  function automatic void check_command_ready(input int s);
+    if (cmd_valid[s] && cmd_ready[s]) begin
+      if (valid_cycles[s] == 0) begin
+        fail($sformatf("sch_cmd%0d_ready high in the first cycle of sch_cmd%0d_valid after a cycle without it", s, s));
+      end
+      if (lane_edges < HELD_COMMAND_EDGE) begin
+        fail($sformatf("sch_cmd%0d_ready high at sched_clk edge %0d after the reset, before edge %0d", s, lane_edges,
+                       HELD_COMMAND_EDGE));
+      end
+    end
+    if (cmd_valid[s] && valid_cycles[s] > 0 && !cmd_ready[s] && lane_edges >= HELD_COMMAND_EDGE && commands_in_epoch(s) <= 4) begin
+      if (lane_edges == HELD_COMMAND_EDGE) begin
+        fail($sformatf("sch_cmd%0d_ready low at sched_clk edge %0d after the reset, with sch_cmd%0d_valid held through it", s,
+                       lane_edges, s));
+      end
+      fail($sformatf("sch_cmd%0d_ready low in the second cycle of sch_cmd%0d_valid with %0d commands outstanding", s, s,
+                     commands_in_epoch(s)));
+    end
+    if (cmd_valid[s] && cmd_ready[s]) begin
+      if (lane_edges == HELD_COMMAND_EDGE && valid_cycles[s] >= lane_edges) begin
+        held_rises_checked++;
+      end else if (valid_cycles[s] == 1 && lane_edges > HELD_COMMAND_EDGE) begin
+        gap_rises_checked++;
+      end
+    end
   endfunction
 
   function automatic void begin_sched_reset();
@@ -1389,6 +1439,7 @@ module dqm_tb;
     core_reset_in_sched_reset = core_in_reset;
     sched_clk_edges = 0;
     sched_sched_edges = 0;
+    lane_edges = 0;
     for (int s = 0; s < NS; s++) begin
       silence(s);
     end
@@ -1546,6 +1597,9 @@ module dqm_tb;
     sched_cycle++;
     core_sched_edges++;
     sched_sched_edges++;
+    if (!core_in_reset && !sched_in_reset) begin
+      lane_edges++;
+    end
     core_quiet = core_in_reset && core_sched_edges > RESET_GRACE;
     sched_quiet = sched_in_reset && sched_sched_edges > RESET_GRACE;
     if ((core_quiet || sched_quiet) && sch_core_ready) begin
@@ -1568,6 +1622,8 @@ module dqm_tb;
       end
 
       // commands
+      check_command_ready(s);
+      valid_cycles[s] = cmd_valid[s] ? valid_cycles[s] + 1 : 0;
       if (cmd_valid[s] && cmd_ready[s]) begin
         if (core_quiet || sched_quiet) begin
           fail($sformatf("sch_cmd%0d took a command during a reset", s));
@@ -2333,6 +2389,13 @@ module dqm_tb;
         end
       end
     end
+
+    // ready timing seen
+    $display("sch_cmdN_ready rises checked: %0d with the command held through a reset, %0d after a cycle without it",
+             held_rises_checked, gap_rises_checked);
+    if (held_rises_checked == 0 || gap_rises_checked == 0) begin
+      fail("the rise of sch_cmdN_ready was not checked in both cases");
+    end
   endtask
 
   // Ways 0, 2 and 3 use polynomials of even weight, so their index parities always move together. Bit k of way 1 moves
@@ -2668,6 +2731,7 @@ module dqm_tb;
         fail($sformatf("slice %0d: a new flow was placed against a zero limit", s));
       end
     end
+
   endtask
 
   task automatic test_contention();
