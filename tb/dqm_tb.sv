@@ -2732,6 +2732,33 @@ module dqm_tb;
       end
     end
 
+    // A packet turned away at its first cell keeps its code to its end cell, which frees the record, so the flow's
+    // next packet is tested afresh once the limit is raised.
+    for (int s = 0; s < NS; s++) begin
+      limited[s] = random_key();
+      over_before[s] = count_over[s];
+      for (int i = 0; i < 3; i++) begin
+        descriptor_fifo[s].push_back(descriptor(limited[s], take_buffer(-1), 3'((s + 1) % 8), random_bytes(), 1'(i == 2)));
+      end
+    end
+    wait_settled("packets against a zero limit");
+    for (int s = 0; s < NS; s++) begin
+      if (count_over[s] - over_before[s] != 3) begin
+        fail($sformatf("slice %0d: a packet of three cells against a zero limit gave %0d OVER", s, count_over[s] - over_before[s]));
+      end
+      send_config(s, 4'(8 + (s + 1) % 8), 16'h7FFF);
+    end
+    wait_settled("raised limits");
+    for (int s = 0; s < NS; s++) begin
+      send_single(s, limited[s], 3'((s + 1) % 8), -1);
+    end
+    wait_settled("packet after one turned away");
+    for (int s = 0; s < NS; s++) begin
+      f = find_flow(s, limited[s]);
+      if (f < 0 || !flow_live[f] || flow_count[f] != 1) begin
+        fail($sformatf("slice %0d: the packet after one turned away whole was not queued", s));
+      end
+    end
   endtask
 
   task automatic test_contention();
