@@ -164,8 +164,8 @@ Where no test or run exists yet, the row says "not yet covered".
    * - 29
      - A scheduler reset alone, with ``sch_cmd0_valid`` held high through it. Once the lane is resynchronised, ``sch_cmd0_ready`` stays low for one more ``sched_clk`` cycle, because the lane's wake-up register samples the valid after the port gate, which was closed in the cycle before. The specification says that ready is low only in the first cycle of ``sch_cmdN_valid`` after a cycle without it, so a testbench written from it would call this a fault. A simulation of ``dqm_async_fifo`` behind the port gate of ``dqm`` shows ready rising one cycle after the port opens, with valid high throughout. Nothing is lost.
      - minor
-     - Sample ``sch_cmdN_valid`` ahead of the port gate in the wake-up register, or add the first cycle after the lane opens to the specification's sentence.
-     - Not yet covered. The top bench does not check the cycle in which ``sch_cmdN_ready`` rises.
+     - None in the RTL. The specification's sentence now keeps ``sch_cmdN_ready`` low in the first cycle after the lane is resynchronised, and gives that as the sixth rising edge of ``sched_clk`` after the last reset is released, so a command held through a reset is taken at the eighth (commit af89515).
+     - ``dqm_tb +test=idle_resets`` holds a command on every lane through each reset alone and fails a rise of ``sch_cmdN_ready`` before or after the eighth edge. Every run of the top bench fails ready high in the first cycle of ``sch_cmdN_valid`` after a cycle without it, and ready low in the second cycle with at most four commands outstanding (commit af89515). A copy of the RTL that opens the lane one cycle late fails at the eighth edge (run bench-top-1).
    * - 30
      - The gate in each slice SRAM wrapper takes the macro's own enable, decided in its cycle through a few gates, not a register as the plan asks (commit 29c9c75). The flow hangs the gate so that the SRAM clock pin keeps its place, about 40 ps ahead of the registers' mean arrival, so the gate's clock pin comes earlier by the gate's own delay, and the gate needs about 80 ps of setup against the macro's 50 ps. The clock tree stage of commit f549bfe, on placement parasitics at SS, sizes every wrapper gate to ICGx5, which drives its 25 fF pin in about 68 ps, and clocks the gates at 276 to 304 ps against a register mean of 402 ps. After that stage's repair the write-port gates meet by only +17.9 ps (``u_context_update.u_store.gen_pair[2].u_high.u_write_gate``, from ``u_link_chase.displaced`` through 21 cells) to +40.5 ps, where the slice's worst endpoint is +0.1 ps. The read-port gates have +227 ps or more and the table gates +143 ps or more. In run slice-r4 the macros' own write enables met by +41 to +108 ps, so the gate costs these paths about 100 ps. Between the tree and the final stage the slice lost about 50 ps in run slice-r3 (-54.1 ps to -102.0 ps), which would leave the write-port gates near the slice's worst paths once routed.
      - minor
