@@ -1,7 +1,7 @@
 bench-top-1: command lane ready timing, and the top bench's surviving mutants
 =============================================================================
 
-We ran ``signoff run signoff/dqm.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/bench-dqm`` on the tree of commit 6dbe3c0, since ``make bench-dqm`` runs the bench alone and no coverage or mutants.
+We ran ``signoff run signoff/dqm.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/bench-dqm`` on the tree of commit dced737, since ``make bench-dqm`` runs the bench alone and no coverage or mutants.
 The figures before are those of run release-1.0, whose RTL and bench match 1ddd353.
 Single tests were run by hand with Verilator and the bench's own command line (``+test=NAME +seed=N +period_ns=1.1299``), and the failing case on a copy of the RTL outside the repository.
 Gate-level simulation and the other sign-off groups were not run.
