@@ -5,7 +5,8 @@ The plan was reviewed before design work began by reviewers who had no part in i
 Each finding below comes with a case worked through the plan that shows the fault.
 Rows 1 to 13 are the findings of the design review of the architecture, and the plan was fixed as shown.
 Rows 14 to 23 are faults found since, by the stash study, the scan count of the plan, the Murphi models and a second review of the plan.
-Rows 24 on review the changes made after the first full pass (the seeded hash rows, SRAM clock gating, the wake-up registers and a stash of 32 entries), worked through the plan, the specification and the RTL as committed.
+Rows 24 to 30 review the changes made after the first full pass (the seeded hash rows, SRAM clock gating, the wake-up registers and a stash of 32 entries), worked through the plan, the specification and the RTL as committed.
+Row 31 is a fault that flat timing of the release run found in the top's synthesis.
 Three of the cases worked showed no fault and have no row: the timing of the wake-up registers and of the root gates behind them, the registers behind closed gates under each reset alone (row 6 still holds, because each reset enters its root gate's enable directly), and SRAM outputs after a reset, since a macro holds its last read whether its clock is gated or its enable is low, and the clears after a core reset write every table and context row before the first lookup.
 
 The last column names the test or run that checks each case.
@@ -145,17 +146,17 @@ Where no test or run exists yet, the row says "not yet covered".
      - The plan takes every top gate's enable from registers, the link crossbar's included, but the leaf gates that synthesis infers in the crossbar take their registers' load enable. The entries of each slice's write and read queue at the top load on a push that the bank arbiter decides from the slices' link requests in the same cycle. In run top-r3 those gates are clocked at about 435 ps, and 24 of them miss setup at SS, by up to 90.6 ps (``_23757_``, from ``u_slice0/lnk_rd_addr[2]`` at 1,053 ps, through the arbiter, to the gate at 1,555 ps). The wake-up registers change none of them. Commit 13f44ec keeps the write queue entries on enable muxes, which removes 16 of the 24, but the 8 gates on the read queue entries (``u_read_queue.entry``, 15 flops each, worst -66.8 ps) have the same enable.
      - serious
      - Commits 13f44ec and 4ffe765 keep both queues' entries on enable muxes, and a trial synthesis of the top then infers 98 gates where it inferred 122.
-     - Gating checks at SS in the top's next sign-off run. Not yet covered.
+     - Gating checks at SS in the top's sign-off and in flat timing (run release-1.0, where every crossbar gate meets). Row 31 takes the same fix further.
    * - 26
      - With ``STASH_DEPTH`` at 32 each stash entry adds 52 flops (valid, key, tag and class), and a generic Yosys synthesis of the slice RTL counts 4,569 flops against 3,737 at 16. The slice has eight chains, fixed by its scan pins, so each would hold about 570 flops. The plan allows about 500, and the floorplan and scan check in CI fails a chain over 500. At 16 the chains hold 462 to 465 flops (run slice-r4).
      - minor
      - None in the RTL. Commit 4ffe765 lets the check allow 600 flops a chain, because a longer chain costs shift time only (5.7 us a load at 100 MHz), and the plan now gives about 570 flops a slice chain (commit 8df103d).
-     - ``scripts/check_floorplan.py`` in CI on the first slice placed at depth 32. Not yet run.
+     - ``scripts/check_floorplan.py`` in CI on the slice placed at depth 32 (run ci-9858d4e), and the scan shift check on every chain (run release-1.0).
    * - 27
      - The seeded rows cost area that the outline did not count. Each index bit is now an XOR of 39 terms, each the AND of a key bit and a row bit that a seed register can invert, so every way has 312 such terms whatever the polynomial. At depth 32 the slice synthesizes to 26,658 cells against 24,528 with the CRC, 2,130 cells and 225 um² more, 6.9% of its standard-cell area (run synth-2). The outline goal of 13,380 um² was set with the CRC, when a 32-entry stash put the standard cells near 51% of the free area. With the seeded rows and the scan flops they come to 4,148 um², 62.4% of the free area in that outline, against the requirements' 52%.
      - minor
      - None in the RTL, since a cheaper hash would give up seed bits. The slice's outline now follows the 52% at 14,712 um², over its goal, and the die-area goals of both levels are listed as pending (commit 10195a6).
-     - The die-area goals in sign-off at both levels, pending. Utilisation at placement (``scripts/check_floorplan.py``) on the first slice placed at the new outline, not yet run.
+     - The die-area goals in sign-off at both levels, pending. Utilisation at placement at the new outline by ``scripts/check_floorplan.py`` (run release-1.0).
    * - 28
      - A parked slice woken by a descriptor and a command in one cycle. The wake-up register opens the gate one cycle later, and the slot goes on from its first cycle, so the descriptor is taken two cycles after it is offered (one before the change) and the command three cycles after (two before). Nothing is lost or taken twice, because a parked slice holds both ready outputs low, and the latency from acceptance is unchanged. The requirements count the 10 cycles of enqueue latency from the slice input, while the plan, the specification and the bench count from acceptance. A descriptor can wait two cycles for the first cycle of its slot, in a running slice as in a parked one, so the plan's bounds give 2 + 8 + 1 = 11 cycles from the input to the committed write. The measured latency gives 2 + 5 + 1 = 8.
      - minor
@@ -164,10 +165,15 @@ Where no test or run exists yet, the row says "not yet covered".
    * - 29
      - A scheduler reset alone, with ``sch_cmd0_valid`` held high through it. Once the lane is resynchronised, ``sch_cmd0_ready`` stays low for one more ``sched_clk`` cycle, because the lane's wake-up register samples the valid after the port gate, which was closed in the cycle before. The specification says that ready is low only in the first cycle of ``sch_cmdN_valid`` after a cycle without it, so a testbench written from it would call this a fault. A simulation of ``dqm_async_fifo`` behind the port gate of ``dqm`` shows ready rising one cycle after the port opens, with valid high throughout. Nothing is lost.
      - minor
-     - None in the RTL. The specification's sentence now keeps ``sch_cmdN_ready`` low in the first cycle after the lane is resynchronised, and gives that as the sixth rising edge of ``sched_clk`` after the last reset is released, so a command held through a reset is taken at the eighth (commit af89515).
-     - ``dqm_tb +test=idle_resets`` holds a command on every lane through each reset alone and fails a rise of ``sch_cmdN_ready`` before or after the eighth edge. Every run of the top bench fails ready high in the first cycle of ``sch_cmdN_valid`` after a cycle without it, and ready low in the second cycle with at most four commands outstanding (commit af89515). A copy of the RTL that opens the lane one cycle late fails at the eighth edge (run bench-top-1).
+     - None in the RTL. The specification's sentence now keeps ``sch_cmdN_ready`` low in the first cycle after the lane is resynchronised, and gives that as the sixth rising edge of ``sched_clk`` after the last reset is released, so a command held through a reset is taken at the eighth (commit 1c3f1b6).
+     - ``dqm_tb +test=idle_resets`` holds a command on every lane through each reset alone and fails a rise of ``sch_cmdN_ready`` before or after the eighth edge. Every run of the top bench fails ready high in the first cycle of ``sch_cmdN_valid`` after a cycle without it, and ready low in the second cycle with at most four commands outstanding (commit 1c3f1b6). A copy of the RTL that opens the lane one cycle late fails at the eighth edge (run bench-top-1).
    * - 30
      - The gate in each slice SRAM wrapper takes the macro's own enable, decided in its cycle through a few gates, not a register as the plan asks (commit 29c9c75). The flow hangs the gate so that the SRAM clock pin keeps its place, about 40 ps ahead of the registers' mean arrival, so the gate's clock pin comes earlier by the gate's own delay, and the gate needs about 80 ps of setup against the macro's 50 ps. The clock tree stage of commit f549bfe, on placement parasitics at SS, sizes every wrapper gate to ICGx5, which drives its 25 fF pin in about 68 ps, and clocks the gates at 276 to 304 ps against a register mean of 402 ps. After that stage's repair the write-port gates meet by only +17.9 ps (``u_context_update.u_store.gen_pair[2].u_high.u_write_gate``, from ``u_link_chase.displaced`` through 21 cells) to +40.5 ps, where the slice's worst endpoint is +0.1 ps. The read-port gates have +227 ps or more and the table gates +143 ps or more. In run slice-r4 the macros' own write enables met by +41 to +108 ps, so the gate costs these paths about 100 ps. Between the tree and the final stage the slice lost about 50 ps in run slice-r3 (-54.1 ps to -102.0 ps), which would leave the write-port gates near the slice's worst paths once routed.
      - minor
      - Enable each write-port gate from registers with a superset of the write, known at the start of the cycle (the valid bits of the stages that can write a context), and keep ``wen_in`` as the macro's own enable. A gate enabled straight from a flop on the same tree has about 750 ps to spare, because the flop's output reaches it by about 500 ps and its window closes about 1,290 ps after the edge (1129.9 ps, plus the gate's clock near 280 ps, less 34 ps of uncertainty and 80 ps of setup). Open in the RTL as committed.
-     - Gating checks at SS on the write-port gates in the next routed slice run. Not yet covered.
+     - Gating checks at SS in the slice's sign-off (run release-1.0, where every wrapper gate meets). The RTL is unchanged, so the row stays open against the plan.
+   * - 31
+     - The top's command FIFOs load their read side on the slice's ``cmd_ready``, which follows the slice's ``sched_ready`` input through four gates, so the leaf gate that synthesis infers on that load enable takes an enable that crosses a slice, against the plan's rule that every top gate's enable comes from registers. Flat timing at SS in run release-1.0 follows it from ``u_reset_control.sched_ready`` through ``u_slice2`` to the gate of ``g_lane[2].u_command_fifo`` and misses by 3.1 ps, while sign-off through the slice's views reads +120 ps on the same path before the top's ECO. The bank arbiters' precedence registers load on grants decided from the slices' requests in the same cycle, and their gates are the next worst there (+11.7 ps flat).
+     - serious
+     - None in the RTL. Synthesis keeps enable muxes on the command FIFOs' read-side registers and on the arbiters' precedence registers, as row 25 does for the queue entries, so no top gate takes an enable decided in its own cycle from a slice's outputs.
+     - Flat timing at SS (``scripts/check_flat_timing.tcl``) in the next top run. Not yet covered.
