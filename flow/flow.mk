@@ -188,10 +188,11 @@ ROUTED_SLICE = build/dqm_slice/$(if $(wildcard build/dqm_slice/7_eco.odb),7_eco,
 
 .PHONY: $(addprefix eco-signoff-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) checks-dqm_slice
 # Sign-off's SPEF carries the date of its extraction, so the extraction runs only when the final
-# database differs from the one that it judged; otherwise the ECO stage would see new inputs and
-# run again on every make signoff.
+# database differs from the one that it judged, or when that run left no SPEF; otherwise the ECO
+# stage would see new inputs and run again on every make signoff. An extraction that failed on a
+# missing slice view had already copied the database (trial top-x4).
 $(addprefix eco-signoff-,$(LEVELS)): eco-signoff-%: build/%/6_final.odb
-	cmp -s build/signoff/$*-final/layout/final.odb $< || \
+	cmp -s build/signoff/$*-final/layout/final.odb $< && [ -f build/signoff/$*-final/parasitics/SS.spef ] || \
 	  $(LEVEL_SIGNOFF) --only parasitics --out build/signoff/$*-final
 	$(MAKE) eco-$* ECO_SIGNOFF=build/signoff/$*-final
 
