@@ -600,3 +600,33 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - ECO +6.9 with margin and derate; not in the flow
      - `top-x3 <top-x3.rst>`_
+   * - bench-slice-1
+     - ``dqm_slice``
+     - bench, coverage and mutants under ``signoff``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - enqueue latency 7 cycles from the input, 5 from acceptance; mutants 27 of 30, 18 of 20
+     - `bench-slice-1 <bench-slice-1.rst>`_
+   * - bench-top-1
+     - ``dqm``
+     - bench, coverage and mutants under ``signoff``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - command lane ready timing checked; mutants 28 of 30, 18 of 20
+     - `bench-top-1 <bench-top-1.rst>`_
+   * - top-x4
+     - ``dqm``
+     - synthesis to sign-off, trial (enable muxes in place of the gates that the slices' outputs enable)
+     - +19.1 at sign-off; flat -11.3
+     - flat -132.6
+     - +7.2 at FF
+     - 0
+     - 0
+     - SIGNOFF OPEN (levels, goals)
+     - `top-x4 <top-x4.rst>`_
