@@ -416,19 +416,6 @@ foreach miss $hold_misses {
 # buffered lnk_ret_id input, ahead of its three loads, and lnk_rd_valid lost 102 ps of setup.
 # Every net that an input port or its port buffer drives to more than one load is held for the
 # repair, so that hold delay goes on the branches.
-# In the slice the port net of an input that reaches an output through gates is held too, even
-# with one load. A hold buffer there lengthens the arc through the slice, which the top reads from
-# the views with no input slew: in run release-1.0 the wake-up register's hold miss put 135 ps on
-# sched_ready ahead of cmd_ready and desc_ready, and flat timing at SS failed through it.
-set through_inputs {}
-if {$level eq "dqm_slice"} {
-  foreach port [all_inputs -no_clocks] {
-    if {[llength [find_timing_paths -from $port -to [all_outputs] -path_delay max -group_path_count 1]] > 0} {
-      lappend through_inputs [get_name $port]
-    }
-  }
-  puts "eco: inputs with paths to outputs: $through_inputs"
-}
 set held_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -447,7 +434,7 @@ foreach bterm [$block getBTerms] {
     foreach iterm [$candidate getITerms] {
       incr loads [$iterm isInputSignal]
     }
-    if {$loads > 1 || [$bterm getName] in $through_inputs} {
+    if {$loads > 1} {
       lappend held_nets [$candidate getName]
     }
   }

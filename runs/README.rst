@@ -630,3 +630,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0
      - SIGNOFF OPEN (levels, goals)
      - `top-x4 <top-x4.rst>`_
+   * - signoff-3025894
+     - both
+     - ``make signoff``, the slice's ECO on, the top stopped at global route
+     - slice -0.1 at sign-off; top -184.8 at global route
+     - 
+     - 
+     - 0
+     - 
+     - slice SIGNOFF FAIL (slack, goals); both changes taken out of the flow again
+     - `signoff-3025894 <signoff-3025894.rst>`_

@@ -59,5 +59,5 @@ Sign-off through the views reads the same path at +19.1 ps, 30 ps better.
 The hold buffer ``hold7730`` is the slice ECO's, put on the ``sched_ready`` port net ahead of the port buffer, so it delays both paths through the slice, to ``cmd_ready`` and to ``desc_ready``.
 Behind it the wake-up register misses hold at FF (-31 ps at the slice's final stage, by a by-hand session on placement estimates).
 The view's arc counts the buffer at the ideal input slew, and flat timing at the slew that the top's wire gives (218 ps at ``u_slice2`` in run release-1.0).
-The next change holds that port net through the slice ECO's hold repair (commit 3025894), so that the delay goes on the branch to the wake-up register alone.
-The synthesis change stays in the flow, since the gate's enable broke the plan's rule whatever the placement.
+Flat timing also fails on 24 paths into ``u_slice1``, ``u_slice2`` and ``u_slice3`` (22 registers of the free map of ``u_slice2``, by up to 11.1 ps, and one leaf gate in each of ``u_slice1`` and ``u_slice3``), which passed in run release-1.0 and which the change does not touch, so the top's placement, not the change, decided most of this run's figure.
+The next run holds that port net through the slice ECO's hold repair (commit 3025894), so that the delay goes on the branch to the wake-up register alone, and keeps the enable muxes (run signoff-3025894).
