@@ -2,8 +2,8 @@ top-x4: enable muxes in place of the top's gates that the slices' outputs enable
 ================================================================================
 
 A trial of commit 8680289, by hand, in a clone whose build folder held the slice's stage databases of run release-1.0.
-Make judged every slice stage up to date by its inputs' content, built the top from synthesis with ``make THREADS=8 eco-signoff-dqm``, and ran ``make THREADS=8 signoff-dqm`` without ``--record`` into the trial's own folder.
-Sign-off's extraction of the ECO database and the flat timing check ran beside it.
+Make judged every slice stage up to date by its inputs' content, built the top from synthesis with ``make THREADS=8 eco-signoff-dqm``, and ran ``make THREADS=8 signoff-dqm``, whose ``--record`` wrote its figures to the trial clone's ``runs/signoff.csv``, not to this one.
+Sign-off's extraction of the ECO database into a folder of its own and the flat timing check on it ran beside that. The trial clone was made before the top bench's new pool test, so its mutant figures are release 1.0's.
 
 The change is in the top's synthesis.
 In run release-1.0 the one failing endpoint of flat timing was the leaf gate that Yosys had put on the load enable of ``g_lane[2].u_command_fifo``'s read side, whose enable follows ``cmd_ready`` out of ``u_slice2``, and that follows the slice's ``sched_ready`` input through four gates (*Design review*, row 31).
