@@ -8,7 +8,7 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 
 ## Release 1.0
 
-Release 1.0 is commit 9d62f80, tag `v1.0`. Its figures come from run release-1.0 (`runs/release-1.0.rst`): `make signoff` once, to the end, in a clean checkout of that commit, 2.5 hours on 14 threads. The commits after the tag add that run's records, pictures and documents and the figures in the pending list's reasons; they change no RTL, constraint, flow or configuration file, so make would rebuild the same databases.
+Release 1.0 is commit 9d62f80, tag `v1.0`. Its figures come from run release-1.0 (`runs/release-1.0.rst`): `make signoff` once, to the end, in a clean checkout of that commit, 2.5 hours on 14 threads. The commits after the tag change no RTL, constraint or synthesis, place-and-route or ECO script (see below), so make would rebuild the same databases.
 
 Neither level is signed off. Both `signoff` runs end SIGNOFF OPEN, and `signoff run --release` ends SIGNOFF FAIL at both levels on the same items:
 - the die-area goals, which both levels miss (rows `dqm_slice:goals:die_area_um2` and `dqm:goals:die_area_um2`);
@@ -21,15 +21,29 @@ Of the project's own checks, two fail:
 
 Every miss is a row in `signoff/pending` or a line under Open, with its figure and cause.
 
+## Since release 1.0
+
+The flow, constraints and RTL at the head of `main` are those of release 1.0, apart from a fix to when `make` reruns sign-off's extraction before an ECO, which changes no database. The layout figures below are therefore still those of run release-1.0.
+The benches and documents have moved on:
+- The slice bench measures enqueue latency from the first cycle of `desc_valid` (7 cycles to the write leaving the slice) and fails a write later than that; the specification and the plan now give their bound from the input (design review row 28, run bench-slice-1).
+- The specification gives the cycle in which `sch_cmdN_ready` rises after a reset, and the top bench fails a rise one cycle early or late (design review row 29, run bench-top-1).
+- A new check in the top bench's pool test catches one more mutant, 28 of 30 at the top (run bench-top-1).
+
+Two changes aimed at flat timing were built and taken out again, because the rebuilt top came out worse:
+- enable muxes in place of the top's gates whose enables follow a slice's outputs in the same cycle (design review row 31, trial top-x4, flat -11.3 ps on 25 endpoints);
+- with those, the slice's ECO keeping hold repair off the port nets of its two inputs with paths to outputs (run signoff-3025894: the slice 0.1 ps short at sign-off, and the top stopped at global route at -184.8 ps).
+
+In both runs the top's placement and tree moved by far more than the change was worth, while the slice's views had moved by under 5 ps. That sensitivity of the top's flow is now the first item under Open.
+
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The layout figures come from run release-1.0, and the bench figures from runs ci-ea7ab65 and table-fillers. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), and at 9858d4e, alone, in about 710 s (run ci-9858d4e).
+The layout figures come from run release-1.0, and the bench figures from runs ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), and at 9858d4e, alone, in about 710 s (run ci-9858d4e).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows) | ci-ea7ab65 |
-| enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (10 from the slice input, committed) | 5 cycles from acceptance; 8 from the slice input by the plan's count (design review row 28) | release-1.0, `dqm_slice_tb` |
+| enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (10 from the slice input, committed) | 5 cycles from acceptance, 7 from the first cycle of `desc_valid` to the write leaving the slice (8 to its commit by the plan) | bench-slice-1, `dqm_slice_tb +test=hazards` |
 | core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +2.6 ps (`lnk_ret_data[8]` to `u_link_chase.lnk_rd_addr[0]`); top +16.2 ps (`u_slice0/lnk_wr_valid` to `u_link_xbar`) through the slice's views | release-1.0 |
 | scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top met, above the block's worst of +16.2 ps | release-1.0 |
 | hold at SS, TT and FF, 8 ps | slack at least 0 | slice +8.1 ps at FF; top +5.0 ps at FF (a pointer synchroniser of `g_lane[1].u_notify_fifo`) | release-1.0 |
@@ -47,12 +61,12 @@ The layout figures come from run release-1.0, and the bench figures from runs ci
 | DRC, LVS | no class beyond a stock block's | pass and pass at both levels | release-1.0 |
 | slew and capacitance | Liberty's limits | pass at both levels; top worst 286.0 ps at SS against 320 | release-1.0 |
 | scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain; top 40 of 40 chains shift, with the slices' chains as netlists | release-1.0 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | release-1.0 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20 (release-1.0, bench-slice-1); top 28 of 30 and 18 of 20 | bench-top-1 |
 | RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | slice-r5, ci-ea7ab65 |
-| RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 98.8% of branches, slice modules included | ci-ea7ab65 |
+| RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 99.0% of branches, slice modules included | bench-top-1 |
 | gate-level simulation | every run from three random starts and all ones | slice 24 of 24 and top 24 of 24 on the ECO netlists | release-1.0 |
 | cells | about 26,000 a slice, 17,000 top (the locked figures are a ceiling at twice these) | slice 30,547 routed (26,354 synthesized); top 21,967 routed (16,724 synthesized) | release-1.0 |
-| flat timing of the whole block | slack at least 0 | fails: -3.1 ps at SS on one endpoint, a path through `u_slice2` into a top clock gate (-49.9 ps in run clean-1b9c679); TT, FF and shift mode pass, hold +5.0 ps | release-1.0 |
+| flat timing of the whole block | slack at least 0 | fails: -3.1 ps at SS on one endpoint, a path through `u_slice2` into a top clock gate (-49.9 ps in run clean-1b9c679, -11.3 ps in trial top-x4); TT, FF and shift mode pass, hold +5.0 ps | release-1.0 |
 
 ## Status
 
@@ -82,16 +96,19 @@ Closed since the first full pass:
 - The ECO's SLVT swap takes the paths to output ports within 25 ps, which replaces the by-hand `flow/vt_patch.tcl` of run slice-e8.
 - The top's ECO repairs every setup check at a slice's clock pin with 60 ps more uncertainty than sign-off, for what the slice's timing views leave out (input slew and the derate), and without buffer removal (9d62f80, trial top-x2). Flat timing at SS went from -49.9 ps on 40 or more endpoints (run clean-1b9c679) to -3.1 ps on one (run release-1.0), with sign-off still passing setup (+16.2 ps) and hold (+5.0 ps).
 - Release 1.0: `make signoff` from a clean checkout of 9d62f80, tagged `v1.0`, and `signoff run --release` at both levels (run release-1.0). The release bars fail at both levels on the die-area goals and, at the top, on `levels`, which follows the slice.
+- Enqueue latency is specified and measured from the first cycle of `descN_valid`: at most 7 cycles to the write leaving the slice and 8 to its commit, inside the requirements' 10, and the slice bench fails a later write (design review row 28, run bench-slice-1; the check was seen to fail on a copy of the RTL with one more register on the write path).
+- The specification gives the `sched_clk` edge at which `sch_cmdN_ready` rises after each reset, and the top bench checks it both after a reset and after a cycle without valid (design review row 29, run bench-top-1; seen to fail on a copy that opens the lane one cycle late).
+- Design review rows 25, 26, 27 and 30 name the runs that cover them.
 
 Open:
-- Flat timing of the whole block fails at SS by 3.1 ps on one endpoint (run release-1.0); TT, FF and shift mode pass, and hold passes (+5.0 ps). The path runs from the top's `u_reset_control.sched_ready` through `u_slice2` (its `sched_ready` input, a 135 ps hold buffer that the slice's repair put there under an early bound of 0, and four gates to an output) back into the top, to the leaf clock gate `_28818_` of the read side of `g_lane[2].u_command_fifo`, which is clocked ahead of its registers. The top's ECO margin (previous list) acts only on setup checks at the slices' clock pins, so it does not reach paths that cross a slice or leave one. A by-hand OpenSTA session with the flat check's set-up on run release-1.0 found 355 endpoints under 30 ps at SS, 330 of them on paths out through a slice's output pins, the worst after the failing one from `u_slice0`'s `lnk_wr_valid` into the crossbar's write queues (+8.1 ps flat, +16.2 ps at sign-off through the views), so the views' clock-to-output arcs miss slew and derate as their setup arcs do. A 7% late derate on the slices' arcs in the ECO, beside the margin, left the same endpoint at -3.7 ps (trial top-x3), since the view's arc through the slice is shorter than the flat path by more than that. Not tried: an enable mux in place of that gate, as the link queues have, or an early bound for the slice's `sched_ready` derived from the top's shortest path, which would remove the hold buffer. Before the margin, flat timing failed by 49.9 ps (run clean-1b9c679), since the slice's views are scalars written with no input slew (+38 ps on `desc_valid` at 150 ps of slew, measured) and `write_timing_model` leaves the SDC's 5% derate out of every arc (about 20 ps).
+- The top's result moves by far more than a change is worth whenever its inputs move at all. With the slice's views moved by under 5 ps, the top's tree stage in run signoff-3025894 spread register arrivals over 497 to 715 ps at SS (509 to 622 in run release-1.0), and its route stage stopped at -184.8 ps on the link returns from bank 0 into `u_slice0`, where setup repair removed seven buffers from a 38.8 fF net with 335 ps of slew at the slice pin. Trial top-x1 showed the same buffer removal. The route stage's setup repair still allows buffer removal at the top, which the ECO no longer does.
+- Flat timing of the whole block fails at SS by 3.1 ps on one endpoint (run release-1.0, row `dqm_flat_timing`); TT, FF and shift mode pass, and hold passes (+5.0 ps). The path runs from the top's `u_reset_control.sched_ready` through `u_slice2` (its `sched_ready` input, a 135 ps hold buffer that the slice's ECO put there for a hold miss behind it, and four gates to `cmd_ready`) back into the top, to the leaf clock gate `_28818_` of the read side of `g_lane[2].u_command_fifo`, which is clocked ahead of its registers. That gate breaks the plan's rule that every top gate's enable comes from registers (design review row 31). The slice's views are scalars written with no input slew, so sign-off through them reads arcs through and out of a slice short: +120 ps on this path before the top's ECO. The top's ECO repairs setup at the slices' clock pins with 60 ps of margin (trial top-x2), which took flat timing from -49.9 to -3.1 ps but does not reach paths that cross or leave a slice. A 7% late derate on the slices' arcs left -3.7 ps (trial top-x3). Enable muxes in place of the gate removed its miss but left the rebuilt top at -11.3 ps on 25 other endpoints (trial top-x4), and adding a slice ECO that keeps hold repair off the port nets of `sched_ready` and `rst_n` stopped the top at global route (run signoff-3025894), so neither change is in the flow. An early bound on the slice's `sched_ready`, derived from the top's shortest path, which would make that hold buffer unneeded, has not been tried. A by-hand OpenSTA session on run release-1.0 found 355 endpoints under 30 ps at SS, 330 of them on paths out through a slice's output pins.
 - Trial top-x1 wrote the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit: the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`). The full run of the top on those views then stopped at global route at -219.7 ps after repair, so that change is out of the flow again (the paths that stopped it are in the run's record).
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff`.
 - Clock wire above the leaf stage lies 94.09% on the slice's clock layers and 91.15% on the top's (run release-1.0), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
 - The overflow at the slices' west pins (runs top-g4 and top-r4) went away once the hold buffers did, but the west slices start 0.03 um into a global-route cell, whose pin cells inside the slice have no capacity, so crowding there can return.
-- The two slice mutants that survive in the hash and on `head_match` change nothing at the slice's ports by the argument in run table-fillers (the first only renames one way's rows under a seed, the second sits on a write-buffer entry that is never filled), so no test can kill them; they stay listed. The top's survivors are listed in its sign-off log.
+- Five slice mutants and four top mutants survive. Runs bench-slice-1 and bench-top-1 give, for each, the reason that no input at the specified clocks shows it at the ports, or that the specification gives the signal no value there (`deq_bytes` and the link write fields while their valid is low). Mutant 9 at the top (`busy` of a notification ring stuck at 0) would show only with `sched_clk` below about 300 MHz.
 - The seeds reset to 0, under which the hash is the earlier CRC, so the chip must write random seeds after each core reset (design review row 24).
-- A command lane that was in reset raises `sch_cmdN_ready` a cycle later than the specification's sentence allows (design review row 29).
 - The SRAM wrappers' gates take the macro's own enable, not a register, with +17.9 ps of margin at the tree stage on the context write ports (design review row 30).
 - The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s. It is the slice's worst setup path at sign-off (+2.6 ps).
 - The `table` run failed on some seeds outside those that the benches run (28, 33 and 35 were the top bench's), because a filler flow could reach the stash. Both benches now take only fillers with a row of their own, and seeds 1 to 400 of the slice bench and 1 to 150 of the top bench pass, while `signoff` still runs one seed of each (run table-fillers).
