@@ -640,3 +640,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - slice SIGNOFF FAIL (slack, goals); both changes taken out of the flow again
      - `signoff-3025894 <signoff-3025894.rst>`_
+   * - top-x5
+     - ``dqm``
+     - global route, trial (the route stage's setup repair without buffer removal)
+     - -83.9 at global route
+     - -149.0
+     - 
+     - 0
+     - 
+     - -184.8 with removal in run signoff-3025894; not in the flow
+     - `top-x5 <top-x5.rst>`_

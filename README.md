@@ -101,7 +101,7 @@ Closed since the first full pass:
 - Design review rows 25, 26, 27 and 30 name the runs that cover them.
 
 Open:
-- The top's result moves by far more than a change is worth whenever its inputs move at all. With the slice's views moved by under 5 ps, the top's tree stage in run signoff-3025894 spread register arrivals over 497 to 715 ps at SS (509 to 622 in run release-1.0), and its route stage stopped at -184.8 ps on the link returns from bank 0 into `u_slice0`, where setup repair removed seven buffers from a 38.8 fF net with 335 ps of slew at the slice pin. Trial top-x1 showed the same buffer removal. The route stage's setup repair still allows buffer removal at the top, which the ECO no longer does.
+- The top's result moves by far more than a change is worth whenever its inputs move at all. With the slice's views moved by under 5 ps, the top's tree stage in run signoff-3025894 spread register arrivals over 497 to 715 ps at SS (509 to 622 in run release-1.0), and its route stage stopped at -184.8 ps on the link returns from bank 0 into `u_slice0`, where setup repair removed seven buffers from a 38.8 fF net with 335 ps of slew at the slice pin. Trial top-x1 showed the same buffer removal. Without removal the same stage reached -83.9 ps (trial top-x5, at global route), still beyond the 50 ps at which detailed routing starts, so the return paths from the banks to the slices need their own fix as well; the change is not in the flow, which stays release 1.0's.
 - Flat timing of the whole block fails at SS by 3.1 ps on one endpoint (run release-1.0, row `dqm_flat_timing`); TT, FF and shift mode pass, and hold passes (+5.0 ps). The path runs from the top's `u_reset_control.sched_ready` through `u_slice2` (its `sched_ready` input, a 135 ps hold buffer that the slice's ECO put there for a hold miss behind it, and four gates to `cmd_ready`) back into the top, to the leaf clock gate `_28818_` of the read side of `g_lane[2].u_command_fifo`, which is clocked ahead of its registers. That gate breaks the plan's rule that every top gate's enable comes from registers (design review row 31). The slice's views are scalars written with no input slew, so sign-off through them reads arcs through and out of a slice short: +120 ps on this path before the top's ECO. The top's ECO repairs setup at the slices' clock pins with 60 ps of margin (trial top-x2), which took flat timing from -49.9 to -3.1 ps but does not reach paths that cross or leave a slice. A 7% late derate on the slices' arcs left -3.7 ps (trial top-x3). Enable muxes in place of the gate removed its miss but left the rebuilt top at -11.3 ps on 25 other endpoints (trial top-x4), and adding a slice ECO that keeps hold repair off the port nets of `sched_ready` and `rst_n` stopped the top at global route (run signoff-3025894), so neither change is in the flow. An early bound on the slice's `sched_ready`, derived from the top's shortest path, which would make that hold buffer unneeded, has not been tried. A by-hand OpenSTA session on run release-1.0 found 355 endpoints under 30 ps at SS, 330 of them on paths out through a slice's output pins.
 - Trial top-x1 wrote the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit: the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`). The full run of the top on those views then stopped at global route at -219.7 ps after repair, so that change is out of the flow again (the paths that stopped it are in the run's record).
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff`.
