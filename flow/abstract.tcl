@@ -74,6 +74,28 @@ if {$stage in {3_place 4_groute}} {
   close $channel
 }
 
+# INPUT SLEW LIMIT
+# The views time every arc at an ideal input edge, but the top's long wires reached the slice pins
+# with up to 343 ps at SS (161 pins over 100 ps in run release-1.0), and a slow edge slows the
+# slice's first cells far beyond what the views show (135 ps in a BUFx2 on sched_ready). The
+# views that the top's own stages read therefore give each data input a 100 ps limit, which their
+# design repair meets with buffers at the pins. The hand-off views keep the slice's own limits.
+set channel [open $model]
+set lines [split [read $channel] \n]
+close $channel
+set limited {}
+set pin_name ""
+foreach line $lines {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name
+  lappend limited $line
+  if {[string match "*direction : input;*" $line] && $pin_name ne "clk"} {
+    lappend limited "      max_transition : 100.0;"
+  }
+}
+set channel [open $model w]
+puts -nonewline $channel [join $limited \n]
+close $channel
+
 # LEF
 # The same LEF as the hand-off views', from the same code.
 if {$corner ne "SS"} {

@@ -47,8 +47,15 @@ opt_clean
 # The link queues' entries load on a push decided from the slices' requests in the same cycle,
 # and a gate on that enable missed its setup by up to 91 ps at SS, since a gate's clock arrives
 # ahead of its registers' and it needs 77 ps of setup (run top-r3). Those entries keep an enable
-# mux.
-dffunmap -ce-only w:*u_write_queue.entry* w:*u_read_queue.entry* %u {%ci1:+[Q]}
+# mux. So do the read-side registers of the top's command FIFOs, which load on the slice's
+# cmd_ready in the same cycle: that output follows the slice's sched_ready input through gates, and
+# the path from u_reset_control.sched_ready through a slice to the gate on their enable missed
+# flat timing at SS by 3.1 ps (run release-1.0). The bank arbiters' precedence registers load on
+# the grant that the same requests decide, and their gates were the next worst in that run.
+dffunmap -ce-only w:*u_write_queue.entry* w:*u_read_queue.entry* %u \
+  w:*u_command_fifo.read_data* %u w:*u_command_fifo.read_binary* %u \
+  w:*u_command_fifo.read_gray* %u w:*u_command_fifo.read_valid %u \
+  w:*u_arbiter.read_ahead* %u w:*u_arbiter.write_ahead* %u {%ci1:+[Q]}
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 
 # REGISTER NAMES
