@@ -650,3 +650,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - -184.8 with removal in run signoff-3025894; not in the flow
      - `top-x5 <top-x5.rst>`_
+   * - top-x6
+     - ``dqm``
+     - placement to sign-off (the slice-pin slew limit and the enable muxes, then commit 6bedef7)
+     - +11.2 at sign-off; flat +3.7
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0
+     - 22,531 cells; SIGNOFF OPEN (levels, goals); flat timing passes, skew across the block 104.2 at SS
+     - `top-x6 <top-x6.rst>`_

@@ -5,19 +5,20 @@ dqm,bench_load_end_ns,6713.3
 dqm,bench_load_start_ns,1627.6
 dqm,bench_onecell_mcells_per_s,295.01
 dqm,bench_slice_mcells_per_s,295.01
-dqm,cell_area_um2,3247.27
+dqm,cell_area_um2,3274.39
 dqm,core_area_um2,116333
 dqm,die_area_um2,118192
 dqm,excepted_endpoints,1232
 dqm,exceptions,17
-dqm,hold_slack_ns,0.005003
+dqm,hold_slack_ns,0.005127
 dqm,max_delays_ns,1
 dqm,period_ns,1.1299
-dqm,power_mw,146.734
-dqm,setup_slack_ns,0.0162
-dqm,synth_cells,16724
-dqm,timed_endpoints,16105
-dqm,wire_length_um,309034
+dqm,power_mw,147.027
+dqm,setup_slack_ns,0.011226
+dqm,synth_cells,17020
+dqm,timed_endpoints,16065
+dqm,wire_length_um,309672
+dqm_slice,bench_enqueue_input_latency_cycles,7
 dqm_slice,bench_enqueue_latency_cycles,5
 dqm_slice,cell_area_um2,4306.03
 dqm_slice,core_area_um2,14183.1

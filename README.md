@@ -4,69 +4,73 @@ The dynamic queue manager keeps one linked-list queue of cell buffers for every 
 Four identical slices (`dqm_slice`), one per 100GbE port, look flows up in a four-way hash table with a stash, keep 512 queue contexts each, and return buffer addresses; the top level (`dqm`) holds the eight SEC-DED link banks that all slices share, their crossbar, and the crossing to the scheduler clock.
 It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flow.
 
-<img src="runs/dqm_route.png" width="300" alt="routed top with its four slices and eight link banks, run release-1.0"> <img src="runs/dqm_slice_route.png" width="200" alt="routed slice after its ECO, run release-1.0">
+<img src="runs/dqm_route.png" width="300" alt="routed top with its four slices and eight link banks, trial top-x6"> <img src="runs/dqm_slice_route.png" width="200" alt="routed slice after its ECO, run release-1.0">
 
 ## Release 1.0
 
-Release 1.0 is commit 9d62f80, tag `v1.0`. Its figures come from run release-1.0 (`runs/release-1.0.rst`): `make signoff` once, to the end, in a clean checkout of that commit, 2.5 hours on 14 threads. The commits after the tag change no RTL, constraint or synthesis, place-and-route or ECO script (see below), so make would rebuild the same databases.
+Release 1.0 is commit 9d62f80, tag `v1.0`. Its figures come from run release-1.0 (`runs/release-1.0.rst`): `make signoff` once, to the end, in a clean checkout of that commit, 2.5 hours on 14 threads. Commit 6bedef7 changes the top's flow after the tag, and the top's figures below come from the trial that built it (see the next section); the slice's flow and RTL are unchanged since the tag.
 
 Neither level is signed off. Both `signoff` runs end SIGNOFF OPEN, and `signoff run --release` ends SIGNOFF FAIL at both levels on the same items:
 - the die-area goals, which both levels miss (rows `dqm_slice:goals:die_area_um2` and `dqm:goals:die_area_um2`);
 - `levels` at the top, which follows the slice's verdict.
 
 Every other `signoff` check passes at both levels, setup and hold in both modes at every corner among them.
-Of the project's own checks, two fail:
-- flat timing of the whole block, by 3.1 ps at SS on one endpoint;
+Of the project's own checks, two failed in that run:
+- flat timing of the whole block, by 3.1 ps at SS on one endpoint (it passes in trial top-x6);
 - clock wire on the clock layers, at 94.09% and 91.15% against 100%.
 
 Every miss is a row in `signoff/pending` or a line under Open, with its figure and cause.
 
 ## Since release 1.0
 
-The flow, constraints and RTL at the head of `main` are those of release 1.0, apart from a fix to when `make` reruns sign-off's extraction before an ECO, which changes no database. The layout figures below are therefore still those of run release-1.0.
-The benches and documents have moved on:
+Commit 6bedef7 changes the top's flow in two ways, and trial top-x6 built the top with both, on release 1.0's slice:
+- The slice's abstract, which the top's own stages read, gives every slice data input a 100 ps slew limit, which the top's design repair meets with buffers at the slice pins. Release 1.0's top reached 161 slice pins with over 100 ps at SS, and the views, which take every arc at an ideal edge, did not show what those edges cost inside the slice.
+- The top's synthesis keeps enable muxes on the registers whose gates took enables from the slices' outputs in the same cycle (design review row 31).
+
+Flat timing of the whole block now passes (+3.7 ps at SS, hold +5.1 ps), and the top still passes every `signoff` check but `levels` and its die-area goal. Skew across the block now fails at SS (104.2 ps against 100), because the ECO's delay buffers on the slices' clock pins overshot (row `dqm_block_skew`).
+The slice's flow is unchanged, so its figures are still release 1.0's, and the top's come from trial top-x6. No clean run has been made at 6bedef7 yet.
+
+The benches and documents have moved on too:
 - The slice bench measures enqueue latency from the first cycle of `desc_valid` (7 cycles to the write leaving the slice) and fails a write later than that; the specification and the plan now give their bound from the input (design review row 28, run bench-slice-1).
 - The specification gives the cycle in which `sch_cmdN_ready` rises after a reset, and the top bench fails a rise one cycle early or late (design review row 29, run bench-top-1).
 - A new check in the top bench's pool test catches one more mutant, 28 of 30 at the top (run bench-top-1).
 
-Two changes aimed at flat timing were built and taken out again, because the rebuilt top came out worse:
-- enable muxes in place of the top's gates whose enables follow a slice's outputs in the same cycle (design review row 31, trial top-x4, flat -11.3 ps on 25 endpoints);
+Two earlier changes aimed at flat timing were built and taken out again, because the rebuilt top came out worse:
+- the enable muxes alone (trial top-x4, flat -11.3 ps on 25 endpoints, most of them behind slow edges at the slice pins);
 - with those, the slice's ECO keeping hold repair off the port nets of its two inputs with paths to outputs (run signoff-3025894: the slice 0.1 ps short at sign-off, and the top stopped at global route at -184.8 ps).
-
-In both runs the top's placement and tree moved by far more than the change was worth, while the slice's views had moved by under 5 ps. That sensitivity of the top's flow is now the first item under Open.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The layout figures come from run release-1.0, and the bench figures from runs ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), and at 9858d4e, alone, in about 710 s (run ci-9858d4e).
+The slice's layout figures come from run release-1.0 and the top's from trial top-x6, and the bench figures from runs ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), and at 9858d4e, alone, in about 710 s (run ci-9858d4e).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows) | ci-ea7ab65 |
 | enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (10 from the slice input, committed) | 5 cycles from acceptance, 7 from the first cycle of `desc_valid` to the write leaving the slice (8 to its commit by the plan) | bench-slice-1, `dqm_slice_tb +test=hazards` |
-| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +2.6 ps (`lnk_ret_data[8]` to `u_link_chase.lnk_rd_addr[0]`); top +16.2 ps (`u_slice0/lnk_wr_valid` to `u_link_xbar`) through the slice's views | release-1.0 |
-| scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top met, above the block's worst of +16.2 ps | release-1.0 |
-| hold at SS, TT and FF, 8 ps | slack at least 0 | slice +8.1 ps at FF; top +5.0 ps at FF (a pointer synchroniser of `g_lane[1].u_notify_fifo`) | release-1.0 |
+| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +2.6 ps (`lnk_ret_data[8]` to `u_link_chase.lnk_rd_addr[0]`); top +11.2 ps (`u_slice0/lnk_rd_valid` to bank 2's address) through the slice's views | release-1.0, top-x6 |
+| scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top met, above the block's worst of +11.2 ps | top-x6 |
+| hold at SS, TT and FF, 8 ps | slack at least 0 | slice +8.1 ps at FF; top +5.1 ps at FF (a pointer synchroniser of `g_lane[3].u_notify_fifo`) | release-1.0, top-x6 |
 | partition utilisation | 52% of the area macros leave free | 53.5% routed (48.5% placed) | release-1.0 |
 | outlines (goals at RTL freeze) | slice at most 13,380 um2, top at most 108,600 um2 | slice 131.5 x 111.8 um, 14,712 um2; top 280.7 x 421.1 um, 118,193 um2 | release-1.0 |
 | top outline | 3:2, channels at most 12 um | 3:2, channels 11.83 to 12.00 um | top-r6 |
-| SLVT share | at most 28% at each level | slice 1.03%; top 1.90% | release-1.0 |
-| skew | 80 ps in a slice, 100 ps across the block | slice 70.6 ps (SS), 60.7 (TT), 55.2 (FF) by the project's check, 65.7 ps by `signoff`; across the block 92.6 ps (SS), 84.0 (TT), 78.4 (FF) by the project's check | release-1.0 |
-| port-register skew | 5% of the period (56.5 ps) | slice 37.7 ps; top 22.4 ps, at SS | release-1.0 |
+| SLVT share | at most 28% at each level | slice 1.03%; top 4.76% | release-1.0, top-x6 |
+| skew | 80 ps in a slice, 100 ps across the block | slice 70.6 ps (SS), 60.7 (TT), 55.2 (FF) by the project's check, 65.7 ps by `signoff`; across the block fails at SS, 104.2 ps (SS), 78.3 (TT), 71.8 (FF) by the project's check (92.6 ps at SS in run release-1.0) | release-1.0, top-x6 |
+| port-register skew | 5% of the period (56.5 ps) | slice 37.7 ps; top 24.6 ps, at SS | release-1.0, top-x6 |
 | idle standard-cell power | at most 15% of full load | 3.8% (1.371 of 35.979 mW of standard-cell power, SRAMs left out) | release-1.0 |
-| static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.361%; top 1.64%, worst over the slices | release-1.0 |
-| power at the bench's load, TT | | slice 28.17 mW; block 146.73 mW, each slice counted with its own run's figure | release-1.0 |
-| clock wire above the leaf stage on its layers | 100% | slice 94.09% on M5 and M6, pin access inside the footprints left out; top 91.15% on M6 and M7 | release-1.0 |
-| signal wire on reserved tracks | none | none at either level | release-1.0 |
-| DRC, LVS | no class beyond a stock block's | pass and pass at both levels | release-1.0 |
-| slew and capacitance | Liberty's limits | pass at both levels; top worst 286.0 ps at SS against 320 | release-1.0 |
-| scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain; top 40 of 40 chains shift, with the slices' chains as netlists | release-1.0 |
+| static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.361%; top 1.645%, worst over the slices | release-1.0, top-x6 |
+| power at the bench's load, TT | | slice 28.17 mW; block 147.03 mW, each slice counted with its own run's figure | release-1.0, top-x6 |
+| clock wire above the leaf stage on its layers | 100% | slice 94.09% on M5 and M6, pin access inside the footprints left out; top 91.19% on M6 and M7 | release-1.0, top-x6 |
+| signal wire on reserved tracks | none | none at either level | release-1.0, top-x6 |
+| DRC, LVS | no class beyond a stock block's | pass and pass at both levels | release-1.0, top-x6 |
+| slew and capacitance | Liberty's limits | pass at both levels; top worst 289.7 ps at SS against 320 | release-1.0, top-x6 |
+| scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain; top 40 of 40 chains shift, with the slices' chains as netlists | release-1.0, top-x6 |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20 (release-1.0, bench-slice-1); top 28 of 30 and 18 of 20 | bench-top-1 |
 | RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | slice-r5, ci-ea7ab65 |
 | RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 99.0% of branches, slice modules included | bench-top-1 |
-| gate-level simulation | every run from three random starts and all ones | slice 24 of 24 and top 24 of 24 on the ECO netlists | release-1.0 |
-| cells | about 26,000 a slice, 17,000 top (the locked figures are a ceiling at twice these) | slice 30,547 routed (26,354 synthesized); top 21,967 routed (16,724 synthesized) | release-1.0 |
-| flat timing of the whole block | slack at least 0 | fails: -3.1 ps at SS on one endpoint, a path through `u_slice2` into a top clock gate (-49.9 ps in run clean-1b9c679, -11.3 ps in trial top-x4); TT, FF and shift mode pass, hold +5.0 ps | release-1.0 |
+| gate-level simulation | every run from three random starts and all ones | slice 24 of 24 and top 24 of 24 on the ECO netlists | release-1.0, top-x6 |
+| cells | about 26,000 a slice, 17,000 top (the locked figures are a ceiling at twice these) | slice 30,547 routed (26,354 synthesized); top 22,531 routed (17,020 synthesized) | release-1.0, top-x6 |
+| flat timing of the whole block | slack at least 0 | passes: +3.7 ps at SS, hold +5.1 ps, both modes at every corner (-3.1 ps in run release-1.0, -11.3 ps in trial top-x4) | top-x6 |
 
 ## Status
 
@@ -96,13 +100,16 @@ Closed since the first full pass:
 - The ECO's SLVT swap takes the paths to output ports within 25 ps, which replaces the by-hand `flow/vt_patch.tcl` of run slice-e8.
 - The top's ECO repairs every setup check at a slice's clock pin with 60 ps more uncertainty than sign-off, for what the slice's timing views leave out (input slew and the derate), and without buffer removal (9d62f80, trial top-x2). Flat timing at SS went from -49.9 ps on 40 or more endpoints (run clean-1b9c679) to -3.1 ps on one (run release-1.0), with sign-off still passing setup (+16.2 ps) and hold (+5.0 ps).
 - Release 1.0: `make signoff` from a clean checkout of 9d62f80, tagged `v1.0`, and `signoff run --release` at both levels (run release-1.0). The release bars fail at both levels on the die-area goals and, at the top, on `levels`, which follows the slice.
+- Flat timing of the whole block passes, +3.7 ps at SS with hold +5.1 ps (trial top-x6), once the top's stages keep the edges at the slice pins under 100 ps and the top's gates no longer take enables from the slices' outputs (commit 6bedef7, design review row 31). Trials top-x2 to top-x5 and run signoff-3025894 record the attempts before it.
 - Enqueue latency is specified and measured from the first cycle of `descN_valid`: at most 7 cycles to the write leaving the slice and 8 to its commit, inside the requirements' 10, and the slice bench fails a later write (design review row 28, run bench-slice-1; the check was seen to fail on a copy of the RTL with one more register on the write path).
 - The specification gives the `sched_clk` edge at which `sch_cmdN_ready` rises after each reset, and the top bench checks it both after a reset and after a cycle without valid (design review row 29, run bench-top-1; seen to fail on a copy that opens the lane one cycle late).
 - Design review rows 25, 26, 27 and 30 name the runs that cover them.
 
 Open:
 - The top's result moves by far more than a change is worth whenever its inputs move at all. With the slice's views moved by under 5 ps, the top's tree stage in run signoff-3025894 spread register arrivals over 497 to 715 ps at SS (509 to 622 in run release-1.0), and its route stage stopped at -184.8 ps on the link returns from bank 0 into `u_slice0`, where setup repair removed seven buffers from a 38.8 fF net with 335 ps of slew at the slice pin. Trial top-x1 showed the same buffer removal. Without removal the same stage reached -83.9 ps (trial top-x5, at global route), still beyond the 50 ps at which detailed routing starts, so the return paths from the banks to the slices need their own fix as well; the change is not in the flow, which stays release 1.0's.
-- Flat timing of the whole block fails at SS by 3.1 ps on one endpoint (run release-1.0, row `dqm_flat_timing`); TT, FF and shift mode pass, and hold passes (+5.0 ps). The path runs from the top's `u_reset_control.sched_ready` through `u_slice2` (its `sched_ready` input, a 135 ps hold buffer that the slice's ECO put there for a hold miss behind it, and four gates to `cmd_ready`) back into the top, to the leaf clock gate `_28818_` of the read side of `g_lane[2].u_command_fifo`, which is clocked ahead of its registers. That gate breaks the plan's rule that every top gate's enable comes from registers (design review row 31). The slice's views are scalars written with no input slew, so sign-off through them reads arcs through and out of a slice short: +120 ps on this path before the top's ECO. The top's ECO repairs setup at the slices' clock pins with 60 ps of margin (trial top-x2), which took flat timing from -49.9 to -3.1 ps but does not reach paths that cross or leave a slice. A 7% late derate on the slices' arcs left -3.7 ps (trial top-x3). Enable muxes in place of the gate removed its miss but left the rebuilt top at -11.3 ps on 25 other endpoints (trial top-x4), and adding a slice ECO that keeps hold repair off the port nets of `sched_ready` and `rst_n` stopped the top at global route (run signoff-3025894), so neither change is in the flow. An early bound on the slice's `sched_ready`, derived from the top's shortest path, which would make that hold buffer unneeded, has not been tried. A by-hand OpenSTA session on run release-1.0 found 355 endpoints under 30 ps at SS, 330 of them on paths out through a slice's output pins.
+- Skew across the block fails at SS, 104.2 ps against 100 (trial top-x6, row `dqm_block_skew`), between `u_slice1`'s registers at 501.1 ps and `u_slice0`'s at 605.3 ps. The top's ECO put two delay buffers ahead of `u_slice0`'s clock pin, found 49.3 ps early, and none ahead of `u_slice1`'s, 18.3 ps early, since its rule acts from 20 ps. The rule lives in the ECO script that the slice's ECO stage also reads, so changing it reruns the slice's ECO; it has not been tried.
+- No clean `make signoff` has been made at commit 6bedef7. Trial top-x6 ran the same flow on release 1.0's slice databases, which make judged up to date by their inputs' content.
+- The slice's views take every arc at an ideal input edge. The 100 ps limit at the slice pins keeps the top's edges near that, which brought flat timing from -3.1 to +3.7 ps, but sign-off through the views still reads paths across a slice a few picoseconds better than flat timing does.
 - Trial top-x1 wrote the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit: the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`). The full run of the top on those views then stopped at global route at -219.7 ps after repair, so that change is out of the flow again (the paths that stopped it are in the run's record).
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff`.
 - Clock wire above the leaf stage lies 94.09% on the slice's clock layers and 91.15% on the top's (run release-1.0), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
