@@ -9,7 +9,9 @@ Port behaviour is specified in *Interface of the dynamic queue manager*, and the
 
 The block is not signed off. In release 1.0 (tag ``v1.0``, run release-1.0: ``make signoff`` from a clean checkout of the tagged commit) both levels' ``signoff`` runs end SIGNOFF OPEN on their die-area goals, and the top also on ``levels``, which follows the slice; ``signoff run --release`` fails both levels on the same items.
 The top meets setup (+16.2 ps) and hold (+5.0 ps) at sign-off in every mode and corner, with no slew pin over the limit and 22.4 ps of port-register skew at SS, and the slice +2.6 ps and +8.1 ps.
-The project's flat timing of the whole block fails at SS by 3.1 ps on one path that crosses a slice (see *Port budgets*), and the chip should time the block flat or keep that margin.
+The project's flat timing of the whole block fails at SS by 3.1 ps on one path that crosses a slice in that release (see *Port budgets*).
+Since then the top's flow keeps the edges at the slice pins under 100 ps (commit 6bedef7), and trial top-x6 built the top with it: flat timing passes at +3.7 ps at SS, sign-off setup +11.2 ps and hold +5.1 ps, 24.6 ps of port-register skew, and skew across the block fails at SS (104.2 ps against 100).
+The other figures in these notes are release 1.0's unless a run is named.
 Its hand-off views are in ``build/views/dqm`` and ``build/views/dqm_slice`` once written by ``make views``, as ``make signoff`` does.
 
 Unless a line names another run, the figures below come from run release-1.0 (record in ``runs/``, summary in the run table), most of them printed by ``scripts/integration_figures.tcl`` from that run's top database and both levels' sign-off runs, one corner a session.
@@ -245,11 +247,13 @@ The slices were hardened against the slice port budgets in *Specification and pl
 Every early bound there is 0 except on the slice's link return data and error, which carry 120 ps, a little below the shortest time that a bank SRAM and the return path can spend outside the slice.
 ``lnk_ret_valid`` and ``lnk_ret_id`` now have a late bound of 400 ps, because they leave registers in the crossbar, and the slice was hardened with that bound since commit 85daee6 (880 ps before).
 Those bounds matter only to the slice's own sign-off, since a chip that times the block flat sees the real paths.
-The project's flat timing check, on sign-off's netlists and parasitics of both levels, fails at SS by 3.1 ps on one endpoint and passes at TT and FF and in shift mode; hold passes (+5.0 ps).
+The project's flat timing check, on sign-off's netlists and parasitics of both levels, failed at SS by 3.1 ps on one endpoint in run release-1.0 and passed at TT and FF and in shift mode; hold passed (+5.0 ps).
 The failing path runs from the top's ``u_reset_control.sched_ready`` through ``u_slice2`` (its ``sched_ready`` input, a 135 ps hold buffer, and four gates to an output) back into the top, to a leaf clock gate of the read side of ``g_lane[2].u_command_fifo``.
 The slice's timing views are scalars written with no input slew, and ``write_timing_model`` leaves the SDC's 5% derate out of them, so sign-off through the views reads paths into the slices better than flat timing does: by 68 ps on the worst one before the top's ECO took it into account (run clean-1b9c679, +18.2 against -49.9 ps).
 The top's ECO now repairs every setup check at a slice's clock pin with 60 ps more uncertainty than sign-off, which brought every path into a slice to at least +6.0 ps in flat timing (trial top-x2); it does not reach paths that only cross a slice, such as the one that fails.
-A chip that reads the slice through its views should keep about 70 ps of margin on paths into and through the slices, or time the block flat.
+Those views take every arc at an ideal input edge, while the top's wires reached 161 slice pins with more than 100 ps at SS in that run, and a slow edge slows the slice's first cells far beyond the views' arcs.
+The top's stages now read the slice's abstract with a 100 ps limit on every slice data input, and in trial top-x6 flat timing passes at every corner in both modes (+3.7 ps at SS).
+A chip that reads the slice through its views should keep those edges sharp and some margin on paths into and through the slices, or time the block flat.
 
 Resets
 ------

@@ -62,6 +62,7 @@ The two changes:
      - 91.19%
 
 Scan shift (40 of 40 chains), X after reset (ready at cycle 281), the floorplan and the SLVT share pass.
+The sign-off steps' ``--record`` wrote ``runs/signoff.csv`` in the trial clone, and the committed copy is that file.
 The slice's own run in this clone is release-1.0's slice again, SIGNOFF OPEN on its die-area goal, with clock wire on its layers at 94.09%.
 
 Flat timing passes for the first time.
