@@ -61,7 +61,8 @@ The two changes:
      - 91.15%
      - 91.19%
 
-Scan shift (40 of 40 chains), X after reset (ready at cycle 281), the floorplan and the SLVT share pass.
+Scan shift (40 of 40 chains), X after reset (ready at cycle 281), idle power (4.0% of full load: 1.478 of 36.508 mW of standard-cell power), the floorplan and the SLVT share pass.
+The step runner's summary: ``9 passed, 3 failed`` (``signoff-dqm_slice`` and ``routing-rules-dqm`` on clock wire off its layers, and ``skew-dqm``), in 84 minutes on 8 threads a stage.
 The sign-off steps' ``--record`` wrote ``runs/signoff.csv`` in the trial clone, and the committed copy is that file.
 The slice's own run in this clone is release-1.0's slice again, SIGNOFF OPEN on its die-area goal, with clock wire on its layers at 94.09%.
 

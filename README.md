@@ -57,7 +57,7 @@ The slice's layout figures come from run release-1.0 and the top's from trial to
 | SLVT share | at most 28% at each level | slice 1.03%; top 4.76% | release-1.0, top-x6 |
 | skew | 80 ps in a slice, 100 ps across the block | slice 70.6 ps (SS), 60.7 (TT), 55.2 (FF) by the project's check, 65.7 ps by `signoff`; across the block fails at SS, 104.2 ps (SS), 78.3 (TT), 71.8 (FF) by the project's check (92.6 ps at SS in run release-1.0) | release-1.0, top-x6 |
 | port-register skew | 5% of the period (56.5 ps) | slice 37.7 ps; top 24.6 ps, at SS | release-1.0, top-x6 |
-| idle standard-cell power | at most 15% of full load | 3.8% (1.371 of 35.979 mW of standard-cell power, SRAMs left out) | release-1.0 |
+| idle standard-cell power | at most 15% of full load | 4.0% (1.478 of 36.508 mW of standard-cell power, SRAMs left out; 3.8% in run release-1.0) | top-x6 |
 | static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.361%; top 1.645%, worst over the slices | release-1.0, top-x6 |
 | power at the bench's load, TT | | slice 28.17 mW; block 147.03 mW, each slice counted with its own run's figure | release-1.0, top-x6 |
 | clock wire above the leaf stage on its layers | 100% | slice 94.09% on M5 and M6, pin access inside the footprints left out; top 91.19% on M6 and M7 | release-1.0, top-x6 |
