@@ -660,3 +660,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0
      - 22,531 cells; SIGNOFF OPEN (levels, goals); flat timing passes, skew across the block 104.2 at SS
      - `top-x6 <top-x6.rst>`_
+   * - ci-6bedef7
+     - both
+     - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - about 650 s
+     - `ci-6bedef7 <ci-6bedef7.rst>`_

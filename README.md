@@ -35,14 +35,14 @@ The benches and documents have moved on too:
 - The specification gives the cycle in which `sch_cmdN_ready` rises after a reset, and the top bench fails a rise one cycle early or late (design review row 29, run bench-top-1).
 - A new check in the top bench's pool test catches one more mutant, 28 of 30 at the top (run bench-top-1).
 
-Two earlier changes aimed at flat timing were built and taken out again, because the rebuilt top came out worse:
-- the enable muxes alone (trial top-x4, flat -11.3 ps on 25 endpoints, most of them behind slow edges at the slice pins);
-- with those, the slice's ECO keeping hold repair off the port nets of its two inputs with paths to outputs (run signoff-3025894: the slice 0.1 ps short at sign-off, and the top stopped at global route at -184.8 ps).
+Two earlier attempts came out worse:
+- the enable muxes alone, without the slew limit (trial top-x4, flat -11.3 ps on 25 endpoints, most of them behind slow edges at the slice pins);
+- with those, the slice's ECO keeping hold repair off the port nets of its two inputs with paths to outputs (run signoff-3025894: the slice 0.1 ps short at sign-off, and the top stopped at global route at -184.8 ps). That slice change is out of the flow again.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The slice's layout figures come from run release-1.0 and the top's from trial top-x6, and the bench figures from runs ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), and at 9858d4e, alone, in about 710 s (run ci-9858d4e).
+The slice's layout figures come from run release-1.0 and the top's from trial top-x6, and the bench figures from runs ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), and at 6bedef7 in about 650 s (run ci-6bedef7).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -126,7 +126,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (about 12 minutes alone on the machine, run ci-9858d4e; 13 minutes beside a flow run, run ci-f608d6c): runs `make ci` (reference model, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
+| `bash .ci/run` | the test command (about 11 minutes alone on the machine, runs ci-9858d4e and ci-6bedef7; 13 minutes beside a flow run, run ci-f608d6c): runs `make ci` (reference model, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
 | `make bench-dqm_slice`, `make bench-dqm` | the testbenches under `signoff` |
 | `make place-LEVEL`, `make groute-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | the flow of a level (`dqm_slice` first, since the top reads its views) |
 | `make signoff` | both levels to GDS, each level's ECO on sign-off's parasitics, the hand-off views, `signoff run` at each with `--record`, and the project's own checks; about two and a half hours on 14 threads (runs clean-1b9c679 and release-1.0), outside CI; it resumes from the stages whose inputs' content is unchanged |
