@@ -106,13 +106,13 @@ Closed since the first full pass:
 - Design review rows 25, 26, 27 and 30 name the runs that cover them.
 
 Open:
-- The top's result moves by far more than a change is worth whenever its inputs move at all. With the slice's views moved by under 5 ps, the top's tree stage in run signoff-3025894 spread register arrivals over 497 to 715 ps at SS (509 to 622 in run release-1.0), and its route stage stopped at -184.8 ps on the link returns from bank 0 into `u_slice0`, where setup repair removed seven buffers from a 38.8 fF net with 335 ps of slew at the slice pin. Trial top-x1 showed the same buffer removal. Without removal the same stage reached -83.9 ps (trial top-x5, at global route), still beyond the 50 ps at which detailed routing starts, so the return paths from the banks to the slices need their own fix as well; the change is not in the flow, which stays release 1.0's.
+- The top's result moves by far more than a change is worth whenever its inputs move at all. With the slice's views moved by under 5 ps, the top's tree stage in run signoff-3025894 spread register arrivals over 497 to 715 ps at SS (509 to 622 in run release-1.0), and its route stage stopped at -184.8 ps on the link returns from bank 0 into `u_slice0`, where setup repair removed seven buffers from a 38.8 fF net with 335 ps of slew at the slice pin. Trial top-x1 showed the same buffer removal. Without removal the same stage reached -83.9 ps (trial top-x5, at global route), still beyond the 50 ps at which detailed routing starts, so the return paths from the banks to the slices need their own fix as well. That change is not in the flow; in trial top-x6 the route stage removed 22 buffers and still ended at +0.4 ps.
 - Skew across the block fails at SS, 104.2 ps against 100 (trial top-x6, row `dqm_block_skew`), between `u_slice1`'s registers at 501.1 ps and `u_slice0`'s at 605.3 ps. The top's ECO put two delay buffers ahead of `u_slice0`'s clock pin, found 49.3 ps early, and none ahead of `u_slice1`'s, 18.3 ps early, since its rule acts from 20 ps. The rule lives in the ECO script that the slice's ECO stage also reads, so changing it reruns the slice's ECO; it has not been tried.
 - No clean `make signoff` has been made at commit 6bedef7. Trial top-x6 ran the same flow on release 1.0's slice databases, which make judged up to date by their inputs' content.
 - The slice's views take every arc at an ideal input edge. The 100 ps limit at the slice pins keeps the top's edges near that, which brought flat timing from -3.1 to +3.7 ps, but sign-off through the views still reads paths across a slice a few picoseconds better than flat timing does.
 - Trial top-x1 wrote the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit: the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`). The full run of the top on those views then stopped at global route at -219.7 ps after repair, so that change is out of the flow again (the paths that stopped it are in the run's record).
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff`.
-- Clock wire above the leaf stage lies 94.09% on the slice's clock layers and 91.15% on the top's (run release-1.0), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
+- Clock wire above the leaf stage lies 94.09% on the slice's clock layers (run release-1.0) and 91.19% on the top's (trial top-x6; 91.15% in run release-1.0), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
 - The overflow at the slices' west pins (runs top-g4 and top-r4) went away once the hold buffers did, but the west slices start 0.03 um into a global-route cell, whose pin cells inside the slice have no capacity, so crowding there can return.
 - Five slice mutants and four top mutants survive. Runs bench-slice-1 and bench-top-1 give, for each, the reason that no input at the specified clocks shows it at the ports, or that the specification gives the signal no value there (`deq_bytes` and the link write fields while their valid is low). Mutant 9 at the top (`busy` of a notification ring stuck at 0) would show only with `sched_clk` below about 300 MHz.
 - The seeds reset to 0, under which the hash is the earlier CRC, so the chip must write random seeds after each core reset (design review row 24).
