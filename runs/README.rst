@@ -670,3 +670,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - about 650 s
      - `ci-6bedef7 <ci-6bedef7.rst>`_
+   * - top-x7
+     - ``dqm``
+     - ECO only, trial (slice clock pins aligned to the nearest 25 ps)
+     - flat -1.4
+     - flat -1.4
+     - flat +6.3 at FF
+     - 0
+     - 
+     - skew across the block 101.0 at SS; not in the flow
+     - `top-x7 <top-x7.rst>`_

@@ -107,7 +107,7 @@ Closed since the first full pass:
 
 Open:
 - The top's result moves by far more than a change is worth whenever its inputs move at all. With the slice's views moved by under 5 ps, the top's tree stage in run signoff-3025894 spread register arrivals over 497 to 715 ps at SS (509 to 622 in run release-1.0), and its route stage stopped at -184.8 ps on the link returns from bank 0 into `u_slice0`, where setup repair removed seven buffers from a 38.8 fF net with 335 ps of slew at the slice pin. Trial top-x1 showed the same buffer removal. Without removal the same stage reached -83.9 ps (trial top-x5, at global route), still beyond the 50 ps at which detailed routing starts, so the return paths from the banks to the slices need their own fix as well. That change is not in the flow; in trial top-x6 the route stage removed 22 buffers and still ended at +0.4 ps.
-- Skew across the block fails at SS, 104.2 ps against 100 (trial top-x6, row `dqm_block_skew`), between `u_slice1`'s registers at 501.1 ps and `u_slice0`'s at 605.3 ps. The top's ECO put two delay buffers ahead of `u_slice0`'s clock pin, found 49.3 ps early, and none ahead of `u_slice1`'s, 18.3 ps early, since its rule acts from 20 ps. The rule lives in the ECO script that the slice's ECO stage also reads, so changing it reruns the slice's ECO; it has not been tried.
+- Skew across the block fails at SS, 104.2 ps against 100 (trial top-x6, row `dqm_block_skew`), between `u_slice1`'s registers at 501.1 ps and `u_slice0`'s at 605.3 ps. The top's ECO put two delay buffers ahead of `u_slice0`'s clock pin, found 49.3 ps early, and none ahead of `u_slice1`'s, 18.3 ps early, since its rule acts from 20 ps. Rounding each slice's lead to the nearest 25 ps in place of that rule, by hand on top-x6's database, left 101.0 ps and flat timing at -1.4 ps (trial top-x7), so whole delay buffers on the slice clock pins are too coarse here. The rule lives in the ECO script that the slice's ECO stage also reads, so a change to it reruns the slice's ECO.
 - No clean `make signoff` has been made at commit 6bedef7. Trial top-x6 ran the same flow on release 1.0's slice databases, which make judged up to date by their inputs' content.
 - The slice's views take every arc at an ideal input edge. The 100 ps limit at the slice pins keeps the top's edges near that, which brought flat timing from -3.1 to +3.7 ps, but sign-off through the views still reads paths across a slice a few picoseconds better than flat timing does.
 - Trial top-x1 wrote the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit: the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`). The full run of the top on those views then stopped at global route at -219.7 ps after repair, so that change is out of the flow again (the paths that stopped it are in the run's record).
