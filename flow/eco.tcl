@@ -184,8 +184,8 @@ if {$level eq "dqm_slice"} {
     $moved_registers registers moved to a nearer leaf buffer"
 }
 
-# A chain of delay buffers (BUFx4 LVT, about 25 ps each at SS) between a clock net and some of its
-# sink pins, placed at the pins' centre.
+# A chain of delay buffers (BUFx4 LVT, about 25 ps each at SS ahead of a few registers, 37 ps ahead
+# of a slice's clock pin) between a clock net and some of its sink pins, placed at the pins' centre.
 set delay_buffers 0
 proc delay_sinks {iterms count} {
   global block db delay_buffers
@@ -221,30 +221,12 @@ proc delay_sinks {iterms count} {
 # over 144.5 ps against 100: the slices' from 494.7 ps (u_slice0) to 601.1 ps (u_slice3), because
 # their clock pins lie up to 37 ps apart while the four slices are the same layout, and 73 of the
 # top's 2,694 registers, the command FIFOs' synchronisers and the reset control's, at 456 to 480 ps
-# against the top's mean of 540.6 ps. Each slice whose clock pin comes 20 ps or more before the
-# latest slice's gets a delay buffer for each whole 25 ps of the difference, 5 ps allowed, so that
-# none comes after the latest. Then the registers of the top
+# against the top's mean of 540.6 ps. The slices' clock pins are aligned to the latest one by
+# flow/eco_block_skew.tcl, which only the top's ECO stage reads. Then the registers of the top
 # that come more than 25 ps before the top's mean move, by leaf net, behind delay buffers that bring
 # them to about 15 ps before it. Sign-off then judges the repairs that follow on the new clocks.
 if {$level eq "dqm"} {
-  set slice_arrivals [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "dqm_slice"} {
-      dict set slice_arrivals [$inst getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    }
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $slice_arrivals]]
-  dict for {name arrival} $slice_arrivals {
-    set count [expr {int(($latest - $arrival + 5) / 25.0)}]
-    if {$count > 0} {
-      set iterm [[$block findInst $name] findITerm clk]
-      dict set clock_nets [[$iterm getNet] getName] [$iterm getNet]
-      delay_sinks [list $iterm] $count
-      dict set clock_nets [[$iterm getNet] getName] [$iterm getNet]
-    }
-    puts "eco: $name clock pin at [format %.1f $arrival] ps at SS,\
-      [format %.1f [expr {$latest - $arrival}]] ps before the latest slice's, behind $count delay buffers"
-  }
+  source flow/eco_block_skew.tcl
 
   set top_registers {}
   set sum 0.0
