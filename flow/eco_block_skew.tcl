@@ -10,12 +10,19 @@
 # clock pin delays it by about 37 ps, not 25, and the cells from BUFx16f to BUFx2 by 22 to 46 ps
 # (a probe on trial top-x6's final database).
 #
-# So each slice whose pin comes 5 ps or more before the latest slice's gets a chain of delay
-# buffers whose length and last cell are chosen by timing the pin: the chain grows one buffer at a
-# time, each inner buffer a BUFx4 LVT, and at each length every cell in delay_masters is tried as
-# the last one. The chain kept is the one that brings the pin closest to the latest slice's
-# without passing it by more than 5 ps. The new nets are timed without wire, since the buffers
-# stand at the pin and the wire that feeds the chain keeps sign-off's parasitics.
+# Each slice whose pin comes 20 ps or more before the latest slice's gets a chain of delay buffers
+# whose length and last cell are chosen by timing the pin: the chain grows one buffer at a time,
+# each inner buffer a BUFx4 LVT, and at each length every cell in delay_masters is tried as the
+# last one. The chain kept is the one that brings the pin closest to the latest slice's without
+# passing it by more than 5 ps. The new nets are timed without wire, since the buffers stand at
+# the pin and the wire that feeds the chain keeps sign-off's parasitics.
+# Slices within 20 ps are left alone. With every slice aligned (trial top-x8, on top-x6's final
+# database), skew across the block fell to 75.5 ps at SS, but flat timing failed by 23.7 ps on 75
+# endpoints, the reset from u_reset_control.link_reset_n into u_slice2, whose pin had moved 17 ps
+# later: the ECO's setup repair ended 71.4 ps short there with the slice margin in, and the top's
+# part of that path came out 53.8 ps slower than in top-x6. A delay ahead of a slice's pin moves
+# the hold of every path into it and the setup of every path out of it by as much, and a slice
+# within 20 ps of the latest still leaves the block within 100 ps with the slices' own 70.6.
 
 set delay_masters [lmap cell {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
   string cat $cell _ASAP7_75t_L
@@ -49,7 +56,7 @@ dict for {name arrival} $slice_arrivals {
   set best_error [expr {$arrival - $latest}]
   set best_count 0
   set best_master ""
-  if {$best_error <= -5} {
+  if {$best_error <= -20} {
     set feed_net [$iterm getNet]
     set count 0
     while {$count < 4} {
