@@ -176,4 +176,4 @@ Where no test or run exists yet, the row says "not yet covered".
      - The top's command FIFOs load their read side on the slice's ``cmd_ready``, which follows the slice's ``sched_ready`` input through four gates, so the leaf gate that synthesis infers on that load enable takes an enable that crosses a slice, against the plan's rule that every top gate's enable comes from registers. Flat timing at SS in run release-1.0 follows it from ``u_reset_control.sched_ready`` through ``u_slice2`` to the gate of ``g_lane[2].u_command_fifo`` and misses by 3.1 ps, while sign-off through the slice's views reads +120 ps on the same path before the top's ECO. The bank arbiters' precedence registers load on grants decided from the slices' requests in the same cycle, and their gates are the next worst there (+11.7 ps flat).
      - serious
      - None in the RTL. Synthesis keeps enable muxes on the command FIFOs' read-side registers and on the arbiters' precedence registers, as row 25 does for the queue entries (commit 6bedef7). The same change alone, in trial top-x4, removed the gate's miss, but the rebuilt top failed flat timing elsewhere through slow edges at the slice pins, which the top's stages now limit to 100 ps in the same commit.
-     - Flat timing at SS (``scripts/check_flat_timing.tcl``), trial top-x6.
+     - Flat timing at SS (``scripts/check_flat_timing.tcl``), trial top-x6 and run clean-f791451 (+9.9 ps).

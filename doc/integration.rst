@@ -10,7 +10,7 @@ Port behaviour is specified in *Interface of the dynamic queue manager*, and the
 The block is not signed off. In release 1.0 (tag ``v1.0``, run release-1.0: ``make signoff`` from a clean checkout of the tagged commit) both levels' ``signoff`` runs end SIGNOFF OPEN on their die-area goals, and the top also on ``levels``, which follows the slice; ``signoff run --release`` fails both levels on the same items.
 The top meets setup (+16.2 ps) and hold (+5.0 ps) at sign-off in every mode and corner, with no slew pin over the limit and 22.4 ps of port-register skew at SS, and the slice +2.6 ps and +8.1 ps.
 The project's flat timing of the whole block fails at SS by 3.1 ps on one path that crosses a slice in that release (see *Port budgets*).
-Since then the top's flow keeps the edges at the slice pins under 100 ps (commit 6bedef7), and trial top-x6 built the top with it: flat timing passes at +3.7 ps at SS, sign-off setup +11.2 ps and hold +5.1 ps, 24.6 ps of port-register skew, and skew across the block fails at SS (104.2 ps against 100).
+Since then the top's flow keeps the edges at the slice pins under 100 ps (commit 6bedef7) and times the delay chains ahead of the slices' clock pins (commit f791451), and run clean-f791451, ``make signoff`` from a clean checkout, built both levels with them: the slice as in release 1.0, and at the top flat timing passes at +9.9 ps at SS, sign-off setup +16.1 ps and hold +5.0 ps, 23.8 ps of port-register skew, and skew across the block 89.9 ps at SS against 100.
 The other figures in these notes are release 1.0's unless a run is named.
 Its hand-off views are in ``build/views/dqm`` and ``build/views/dqm_slice`` once written by ``make views``, as ``make signoff`` does.
 
@@ -178,7 +178,7 @@ That session reads every clock pin later than sign-off does: the register that s
 
 The top's port registers pass sign-off's port-register skew check at every corner (22.4 ps at SS, worst of both clocks, against 56.5 ps, 5% of the period). The top's ECO stage delays every port register that leads the mean by more than 35 ps.
 
-Skew across the block, from the project's skew check on sign-off's parasitics of both levels in one timing session, is 92.6 ps at SS, 84.0 at TT and 78.4 at FF, with the ``clk`` registers at 499.4 to 592.0 ps at SS (147.6 ps at SS on the old RTL, run top-r2).
+Skew across the block, from the project's skew check on sign-off's parasitics of both levels in one timing session, is 92.6 ps at SS, 84.0 at TT and 78.4 at FF, with the ``clk`` registers at 499.4 to 592.0 ps at SS (147.6 ps at SS on the old RTL, run top-r2). In run clean-f791451 it is 89.9 ps at SS, 79.3 at TT and 72.7 at FF, with the ``clk`` registers at 499.8 to 589.7 ps at SS: the top's ECO puts a delay chain, timed at the pin, ahead of each slice's clock pin that comes 20 ps or more before the latest slice's (``u_slice0``'s, 49.3 ps early, lands 0.4 ps after it).
 Since every port budget counts from the registers' mean arrival, the chip balances its tree to that mean, not to the views' clock tree paths.
 
 Port budgets
@@ -252,7 +252,7 @@ The failing path runs from the top's ``u_reset_control.sched_ready`` through ``u
 The slice's timing views are scalars written with no input slew, and ``write_timing_model`` leaves the SDC's 5% derate out of them, so sign-off through the views reads paths into the slices better than flat timing does: by 68 ps on the worst one before the top's ECO took it into account (run clean-1b9c679, +18.2 against -49.9 ps).
 The top's ECO now repairs every setup check at a slice's clock pin with 60 ps more uncertainty than sign-off, which brought every path into a slice to at least +6.0 ps in flat timing (trial top-x2); it does not reach paths that only cross a slice, such as the one that fails.
 Those views take every arc at an ideal input edge, while the top's wires reached 161 slice pins with more than 100 ps at SS in that run, and a slow edge slows the slice's first cells far beyond the views' arcs.
-The top's stages now read the slice's abstract with a 100 ps limit on every slice data input, and in trial top-x6 flat timing passes at every corner in both modes (+3.7 ps at SS).
+The top's stages now read the slice's abstract with a 100 ps limit on every slice data input, and in run clean-f791451 flat timing passes at every corner in both modes (+9.9 ps at SS; +3.7 ps in trial top-x6).
 A chip that reads the slice through its views should keep those edges sharp and some margin on paths into and through the slices, or time the block flat.
 
 Resets

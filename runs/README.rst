@@ -680,3 +680,23 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - skew across the block 101.0 at SS; not in the flow
      - `top-x7 <top-x7.rst>`_
+   * - top-x8
+     - ``dqm``
+     - ECO and sign-off, trial (every slice's clock pin aligned by a timed delay chain, commit bc2615e)
+     - flat -23.7
+     - flat -681.7
+     - flat +5.8 at FF
+     - 0
+     - 1 (M3 corner spacing)
+     - skew across the block 75.5 at SS; SIGNOFF FAIL (routing, drc, electrical); replaced by f791451
+     - `top-x8 <top-x8.rst>`_
+   * - clean-f791451
+     - both
+     - ``make signoff`` from a clean checkout, to the end (slices within 20 ps of the latest left alone)
+     - slice +2.6, top +16.1 at sign-off; flat +9.9
+     - 0
+     - slice +8.1, top +5.0 at FF
+     - 0
+     - 0
+     - slice 30,547 and top 22,528 cells; both SIGNOFF OPEN (goals; levels at the top); skew across the block 89.9 at SS
+     - `clean-f791451 <clean-f791451.rst>`_

@@ -5,19 +5,19 @@ dqm,bench_load_end_ns,6713.3
 dqm,bench_load_start_ns,1627.6
 dqm,bench_onecell_mcells_per_s,295.01
 dqm,bench_slice_mcells_per_s,295.01
-dqm,cell_area_um2,3274.39
+dqm,cell_area_um2,3274.41
 dqm,core_area_um2,116333
 dqm,die_area_um2,118192
 dqm,excepted_endpoints,1232
 dqm,exceptions,17
-dqm,hold_slack_ns,0.005127
+dqm,hold_slack_ns,0.00501
 dqm,max_delays_ns,1
 dqm,period_ns,1.1299
-dqm,power_mw,147.027
-dqm,setup_slack_ns,0.011226
+dqm,power_mw,147.029
+dqm,setup_slack_ns,0.016136
 dqm,synth_cells,17020
 dqm,timed_endpoints,16065
-dqm,wire_length_um,309672
+dqm,wire_length_um,309690
 dqm_slice,bench_enqueue_input_latency_cycles,7
 dqm_slice,bench_enqueue_latency_cycles,5
 dqm_slice,cell_area_um2,4306.03

@@ -4,11 +4,11 @@ The dynamic queue manager keeps one linked-list queue of cell buffers for every 
 Four identical slices (`dqm_slice`), one per 100GbE port, look flows up in a four-way hash table with a stash, keep 512 queue contexts each, and return buffer addresses; the top level (`dqm`) holds the eight SEC-DED link banks that all slices share, their crossbar, and the crossing to the scheduler clock.
 It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flow.
 
-<img src="runs/dqm_route.png" width="300" alt="routed top with its four slices and eight link banks, trial top-x6"> <img src="runs/dqm_slice_route.png" width="200" alt="routed slice after its ECO, run release-1.0">
+<img src="runs/dqm_route.png" width="300" alt="routed top with its four slices and eight link banks, run clean-f791451"> <img src="runs/dqm_slice_route.png" width="200" alt="routed slice after its ECO, run release-1.0">
 
 ## Release 1.0
 
-Release 1.0 is commit 9d62f80, tag `v1.0`. Its figures come from run release-1.0 (`runs/release-1.0.rst`): `make signoff` once, to the end, in a clean checkout of that commit, 2.5 hours on 14 threads. Commit 6bedef7 changes the top's flow after the tag, and the top's figures below come from the trial that built it (see the next section); the slice's flow and RTL are unchanged since the tag.
+Release 1.0 is commit 9d62f80, tag `v1.0`. Its figures come from run release-1.0 (`runs/release-1.0.rst`): `make signoff` once, to the end, in a clean checkout of that commit, 2.5 hours on 14 threads. Commits 6bedef7 and f791451 change the top's flow after the tag, and every figure below comes from run clean-f791451 (`runs/clean-f791451.rst`), `make signoff` from a clean checkout with both (see the next section); the slice's flow and RTL are unchanged since the tag, and its figures came out as in run release-1.0.
 
 Neither level is signed off. Both `signoff` runs end SIGNOFF OPEN, and `signoff run --release` ends SIGNOFF FAIL at both levels on the same items:
 - the die-area goals, which both levels miss (rows `dqm_slice:goals:die_area_um2` and `dqm:goals:die_area_um2`);
@@ -16,19 +16,18 @@ Neither level is signed off. Both `signoff` runs end SIGNOFF OPEN, and `signoff 
 
 Every other `signoff` check passes at both levels, setup and hold in both modes at every corner among them.
 Of the project's own checks, two failed in that run:
-- flat timing of the whole block, by 3.1 ps at SS on one endpoint (it passes in trial top-x6);
+- flat timing of the whole block, by 3.1 ps at SS on one endpoint (it passes in run clean-f791451);
 - clock wire on the clock layers, at 94.09% and 91.15% against 100%.
 
 Every miss is a row in `signoff/pending` or a line under Open, with its figure and cause.
 
 ## Since release 1.0
 
-Commit 6bedef7 changes the top's flow in two ways, and trial top-x6 built the top with both, on release 1.0's slice:
-- The slice's abstract, which the top's own stages read, gives every slice data input a 100 ps slew limit, which the top's design repair meets with buffers at the slice pins. Release 1.0's top reached 161 slice pins with over 100 ps at SS, and the views, which take every arc at an ideal edge, did not show what those edges cost inside the slice.
-- The top's synthesis keeps enable muxes on the registers whose gates took enables from the slices' outputs in the same cycle (design review row 31).
+Two commits change the top's flow since the tag:
+- Commit 6bedef7: the slice's abstract, which the top's own stages read, gives every slice data input a 100 ps slew limit, which the top's design repair meets with buffers at the slice pins. Release 1.0's top reached 161 slice pins with over 100 ps at SS, and the views, which take every arc at an ideal edge, did not show what those edges cost inside the slice. The top's synthesis also keeps enable muxes on the registers whose gates took enables from the slices' outputs in the same cycle (design review row 31). Trial top-x6 built the top so, on release 1.0's slice: flat timing passed (+3.7 ps), but skew across the block failed at SS (104.2 ps against 100), because the ECO's whole 25 ps delay buffers on `u_slice0`'s clock pin overshot by 15.4 ps.
+- Commit f791451: the top's ECO chooses the delay chain ahead of each slice's clock pin by timing the pin, its length and its last cell (BUFx2 to BUFx16f), for each slice whose pin comes 20 ps or more before the latest slice's (`flow/eco_block_skew.tcl`, which only the top's ECO reads). Aligning all four slices so (trial top-x8) brought skew to 75.5 ps but failed flat timing by 23.7 ps on the reset into `u_slice2`, whose pin had moved 17 ps later, so slices within 20 ps are left alone.
 
-Flat timing of the whole block now passes (+3.7 ps at SS, hold +5.1 ps), and the top still passes every `signoff` check but `levels` and its die-area goal. Skew across the block now fails at SS (104.2 ps against 100), because the ECO's delay buffers on the slices' clock pins overshot (row `dqm_block_skew`).
-The slice's flow is unchanged, so its figures are still release 1.0's, and the top's come from trial top-x6. No clean run has been made at 6bedef7 yet.
+Run clean-f791451, `make signoff` from a clean checkout with both (the clone was made at bc2615e and moved to f791451 before the top's ECO stage, the only stage that reads the file the two commits differ in), passes every `signoff` check at the top but `levels` and its die-area goal, and the project's flat timing (+9.9 ps at SS, hold +5.0 ps) and skew across the block (89.9 ps at SS). The slice's figures are release 1.0's again, to the digit.
 
 The benches and documents have moved on too:
 - The slice bench measures enqueue latency from the first cycle of `desc_valid` (7 cycles to the write leaving the slice) and fails a write later than that; the specification and the plan now give their bound from the input (design review row 28, run bench-slice-1).
@@ -42,35 +41,35 @@ Two earlier attempts came out worse:
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The slice's layout figures come from run release-1.0 and the top's from trial top-x6, and the bench figures from runs ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), and at 6bedef7 in about 650 s (run ci-6bedef7).
+The layout figures of both levels come from run clean-f791451 at commit f791451 (the slice's equal run release-1.0's), and the bench figures from runs ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), and at 6bedef7 in about 650 s (run ci-6bedef7).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows) | ci-ea7ab65 |
 | enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (10 from the slice input, committed) | 5 cycles from acceptance, 7 from the first cycle of `desc_valid` to the write leaving the slice (8 to its commit by the plan) | bench-slice-1, `dqm_slice_tb +test=hazards` |
-| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +2.6 ps (`lnk_ret_data[8]` to `u_link_chase.lnk_rd_addr[0]`); top +11.2 ps (`u_slice0/lnk_rd_valid` to bank 2's address) through the slice's views | release-1.0, top-x6 |
-| scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top met, above the block's worst of +11.2 ps | top-x6 |
-| hold at SS, TT and FF, 8 ps | slack at least 0 | slice +8.1 ps at FF; top +5.1 ps at FF (a pointer synchroniser of `g_lane[3].u_notify_fifo`) | release-1.0, top-x6 |
+| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +2.6 ps (`lnk_ret_data[8]` to `u_link_chase.lnk_rd_addr[0]`); top +16.1 ps (`u_slice3/lnk_rd_addr[2]` to a write queue entry of the crossbar) through the slice's views | clean-f791451 |
+| scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top met, above the block's worst of +16.1 ps | clean-f791451 |
+| hold at SS, TT and FF, 8 ps | slack at least 0 | slice +8.1 ps at FF; top +5.0 ps at FF (a pointer synchroniser of `g_lane[3].u_notify_fifo`) | clean-f791451 |
 | partition utilisation | 52% of the area macros leave free | 53.5% routed (48.5% placed) | release-1.0 |
 | outlines (goals at RTL freeze) | slice at most 13,380 um2, top at most 108,600 um2 | slice 131.5 x 111.8 um, 14,712 um2; top 280.7 x 421.1 um, 118,193 um2 | release-1.0 |
 | top outline | 3:2, channels at most 12 um | 3:2, channels 11.83 to 12.00 um | top-r6 |
-| SLVT share | at most 28% at each level | slice 1.03%; top 4.76% | release-1.0, top-x6 |
-| skew | 80 ps in a slice, 100 ps across the block | slice 70.6 ps (SS), 60.7 (TT), 55.2 (FF) by the project's check, 65.7 ps by `signoff`; across the block fails at SS, 104.2 ps (SS), 78.3 (TT), 71.8 (FF) by the project's check (92.6 ps at SS in run release-1.0) | release-1.0, top-x6 |
-| port-register skew | 5% of the period (56.5 ps) | slice 37.7 ps; top 24.6 ps, at SS | release-1.0, top-x6 |
-| idle standard-cell power | at most 15% of full load | 4.0% (1.478 of 36.508 mW of standard-cell power, SRAMs left out; 3.8% in run release-1.0) | top-x6 |
-| static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.361%; top 1.645%, worst over the slices | release-1.0, top-x6 |
-| power at the bench's load, TT | | slice 28.17 mW; block 147.03 mW, each slice counted with its own run's figure | release-1.0, top-x6 |
-| clock wire above the leaf stage on its layers | 100% | slice 94.09% on M5 and M6, pin access inside the footprints left out; top 91.19% on M6 and M7 | release-1.0, top-x6 |
-| signal wire on reserved tracks | none | none at either level | release-1.0, top-x6 |
-| DRC, LVS | no class beyond a stock block's | pass and pass at both levels | release-1.0, top-x6 |
-| slew and capacitance | Liberty's limits | pass at both levels; top worst 289.7 ps at SS against 320 | release-1.0, top-x6 |
-| scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain; top 40 of 40 chains shift, with the slices' chains as netlists | release-1.0, top-x6 |
+| SLVT share | at most 28% at each level | slice 1.03%; top 4.52% | clean-f791451 |
+| skew | 80 ps in a slice, 100 ps across the block | slice 70.6 ps (SS), 60.7 (TT), 55.2 (FF) by the project's check, 65.7 ps by `signoff`; across the block 89.9 ps (SS), 79.3 (TT), 72.7 (FF) by the project's check (104.2 ps at SS in trial top-x6) | clean-f791451 |
+| port-register skew | 5% of the period (56.5 ps) | slice 37.7 ps; top 23.8 ps, at SS | clean-f791451 |
+| idle standard-cell power | at most 15% of full load | 4.1% (1.481 of 36.508 mW of standard-cell power, SRAMs left out; 3.8% in run release-1.0) | clean-f791451 |
+| static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.361%; top 1.645%, worst over the slices | clean-f791451 |
+| power at the bench's load, TT | | slice 28.17 mW; block 147.03 mW, each slice counted with its own run's figure | clean-f791451 |
+| clock wire above the leaf stage on its layers | 100% | slice 94.09% on M5 and M6, pin access inside the footprints left out; top 91.01% on M6 and M7 | clean-f791451 |
+| signal wire on reserved tracks | none | none at either level | clean-f791451 |
+| DRC, LVS | no class beyond a stock block's | pass and pass at both levels | clean-f791451 |
+| slew and capacitance | Liberty's limits | pass at both levels; top worst 291.3 ps at SS against 320 | clean-f791451 |
+| scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain; top 40 of 40 chains shift, with the slices' chains as netlists | clean-f791451 |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20 (release-1.0, bench-slice-1); top 28 of 30 and 18 of 20 | bench-top-1 |
 | RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | slice-r5, ci-ea7ab65 |
 | RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 99.0% of branches, slice modules included | bench-top-1 |
-| gate-level simulation | every run from three random starts and all ones | slice 24 of 24 and top 24 of 24 on the ECO netlists | release-1.0, top-x6 |
-| cells | about 26,000 a slice, 17,000 top (the locked figures are a ceiling at twice these) | slice 30,547 routed (26,354 synthesized); top 22,531 routed (17,020 synthesized) | release-1.0, top-x6 |
-| flat timing of the whole block | slack at least 0 | passes: +3.7 ps at SS, hold +5.1 ps, both modes at every corner (-3.1 ps in run release-1.0, -11.3 ps in trial top-x4) | top-x6 |
+| gate-level simulation | every run from three random starts and all ones | slice 24 of 24 and top 24 of 24 on the ECO netlists | clean-f791451 |
+| cells | about 26,000 a slice, 17,000 top (the locked figures are a ceiling at twice these) | slice 30,547 routed (26,354 synthesized); top 22,528 routed (17,020 synthesized) | clean-f791451 |
+| flat timing of the whole block | slack at least 0 | passes: +9.9 ps at SS, hold +5.0 ps, both modes at every corner (-3.1 ps in run release-1.0, +3.7 ps in trial top-x6, -23.7 ps in trial top-x8) | clean-f791451 |
 
 ## Status
 
@@ -104,15 +103,14 @@ Closed since the first full pass:
 - Enqueue latency is specified and measured from the first cycle of `descN_valid`: at most 7 cycles to the write leaving the slice and 8 to its commit, inside the requirements' 10, and the slice bench fails a later write (design review row 28, run bench-slice-1; the check was seen to fail on a copy of the RTL with one more register on the write path).
 - The specification gives the `sched_clk` edge at which `sch_cmdN_ready` rises after each reset, and the top bench checks it both after a reset and after a cycle without valid (design review row 29, run bench-top-1; seen to fail on a copy that opens the lane one cycle late).
 - Design review rows 25, 26, 27 and 30 name the runs that cover them.
+- Skew across the block passes again, 89.9 ps at SS, with flat timing at +9.9 ps, in run clean-f791451, `make signoff` from a clean checkout: the top's ECO times each delay chain ahead of a slice's clock pin (commit f791451), where whole 25 ps buffers had left `u_slice0` 15.4 ps late (trial top-x6, 104.2 ps) and rounding them had left 101.0 ps (trial top-x7).
 
 Open:
 - The top's result moves by far more than a change is worth whenever its inputs move at all. With the slice's views moved by under 5 ps, the top's tree stage in run signoff-3025894 spread register arrivals over 497 to 715 ps at SS (509 to 622 in run release-1.0), and its route stage stopped at -184.8 ps on the link returns from bank 0 into `u_slice0`, where setup repair removed seven buffers from a 38.8 fF net with 335 ps of slew at the slice pin. Trial top-x1 showed the same buffer removal. Without removal the same stage reached -83.9 ps (trial top-x5, at global route), still beyond the 50 ps at which detailed routing starts, so the return paths from the banks to the slices need their own fix as well. That change is not in the flow; in trial top-x6 the route stage removed 22 buffers and still ended at +0.4 ps.
-- Skew across the block fails at SS, 104.2 ps against 100 (trial top-x6, row `dqm_block_skew`), between `u_slice1`'s registers at 501.1 ps and `u_slice0`'s at 605.3 ps. The top's ECO put two delay buffers ahead of `u_slice0`'s clock pin, found 49.3 ps early, and none ahead of `u_slice1`'s, 18.3 ps early, since its rule acts from 20 ps. Rounding each slice's lead to the nearest 25 ps in place of that rule, by hand on top-x6's database, left 101.0 ps and flat timing at -1.4 ps (trial top-x7), so whole delay buffers on the slice clock pins are too coarse here. The rule lives in the ECO script that the slice's ECO stage also reads, so a change to it reruns the slice's ECO.
-- No clean `make signoff` has been made at commit 6bedef7. Trial top-x6 ran the same flow on release 1.0's slice databases, which make judged up to date by their inputs' content.
 - The slice's views take every arc at an ideal input edge. The 100 ps limit at the slice pins keeps the top's edges near that, which brought flat timing from -3.1 to +3.7 ps, but sign-off through the views still reads paths across a slice a few picoseconds better than flat timing does.
 - Trial top-x1 wrote the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit: the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`). The full run of the top on those views then stopped at global route at -219.7 ps after repair, so that change is out of the flow again (the paths that stopped it are in the run's record).
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff`.
-- Clock wire above the leaf stage lies 94.09% on the slice's clock layers (run release-1.0) and 91.19% on the top's (trial top-x6; 91.15% in run release-1.0), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
+- Clock wire above the leaf stage lies 94.09% on the slice's clock layers (run release-1.0) and 91.01% on the top's (run clean-f791451; 91.15% in run release-1.0), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
 - The overflow at the slices' west pins (runs top-g4 and top-r4) went away once the hold buffers did, but the west slices start 0.03 um into a global-route cell, whose pin cells inside the slice have no capacity, so crowding there can return.
 - Five slice mutants and four top mutants survive. Runs bench-slice-1 and bench-top-1 give, for each, the reason that no input at the specified clocks shows it at the ports, or that the specification gives the signal no value there (`deq_bytes` and the link write fields while their valid is low). Mutant 9 at the top (`busy` of a notification ring stuck at 0) would show only with `sched_clk` below about 300 MHz.
 - The seeds reset to 0, under which the hash is the earlier CRC, so the chip must write random seeds after each core reset (design review row 24).
@@ -129,7 +127,7 @@ Open:
 | `bash .ci/run` | the test command (about 11 minutes alone on the machine, runs ci-9858d4e and ci-6bedef7; 13 minutes beside a flow run, run ci-f608d6c): runs `make ci` (reference model, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
 | `make bench-dqm_slice`, `make bench-dqm` | the testbenches under `signoff` |
 | `make place-LEVEL`, `make groute-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | the flow of a level (`dqm_slice` first, since the top reads its views) |
-| `make signoff` | both levels to GDS, each level's ECO on sign-off's parasitics, the hand-off views, `signoff run` at each with `--record`, and the project's own checks; about two and a half hours on 14 threads (runs clean-1b9c679 and release-1.0), outside CI; it resumes from the stages whose inputs' content is unchanged |
+| `make signoff` | both levels to GDS, each level's ECO on sign-off's parasitics, the hand-off views, `signoff run` at each with `--record`, and the project's own checks; about two and a half to three hours on 14 threads (runs clean-1b9c679 and release-1.0; 177 minutes in run clean-f791451), outside CI; it resumes from the stages whose inputs' content is unchanged |
 | `make model` | the Murphi models (needs `rumur`, from Debian's package; outside CI) |
 
 Tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout's Python module, Python 3.11 and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
