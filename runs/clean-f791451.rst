@@ -96,3 +96,12 @@ The project's checks of the top (step runner summary ``10 passed, 2 failed``; th
 
 Skew across the block passes again: ``u_slice0``'s pin, 49.3 ps early, now lands 0.4 ps after the latest slice's instead of 15.4 ps, and the registers spread from ``u_slice1``'s first at 499.8 ps to ``u_slice3``'s last at 589.7 ps.
 The step runner's ``--record`` wrote ``runs/signoff.csv`` in the clone, and the committed copy is that file; the top's setup slack, hold slack, power, cell area and wire length rows changed.
+
+The release bars, run by hand once the step runner had ended, with ``--out`` outside ``build/signoff``:
+``signoff run signoff/dqm_slice.toml --release -j 6 -D stage=7_eco --out build/release/dqm_slice`` and the same for ``signoff/dqm.toml`` beside it::
+
+  SIGNOFF FAIL dqm_slice (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF FAIL dqm (not signed off): 30 passed; failed: levels, goals; not applicable: frozen, antenna
+
+Both fail on the same items as in run release-1.0: the die-area goals, and at the top ``levels``, which follows the slice.
+This run is not a release: its clone was moved from bc2615e to f791451 during the run, and no tag was made.

@@ -27,7 +27,7 @@ Two commits change the top's flow since the tag:
 - Commit 6bedef7: the slice's abstract, which the top's own stages read, gives every slice data input a 100 ps slew limit, which the top's design repair meets with buffers at the slice pins. Release 1.0's top reached 161 slice pins with over 100 ps at SS, and the views, which take every arc at an ideal edge, did not show what those edges cost inside the slice. The top's synthesis also keeps enable muxes on the registers whose gates took enables from the slices' outputs in the same cycle (design review row 31). Trial top-x6 built the top so, on release 1.0's slice: flat timing passed (+3.7 ps), but skew across the block failed at SS (104.2 ps against 100), because the ECO's whole 25 ps delay buffers on `u_slice0`'s clock pin overshot by 15.4 ps.
 - Commit f791451: the top's ECO chooses the delay chain ahead of each slice's clock pin by timing the pin, its length and its last cell (BUFx2 to BUFx16f), for each slice whose pin comes 20 ps or more before the latest slice's (`flow/eco_block_skew.tcl`, which only the top's ECO reads). Aligning all four slices so (trial top-x8) brought skew to 75.5 ps but failed flat timing by 23.7 ps on the reset into `u_slice2`, whose pin had moved 17 ps later, so slices within 20 ps are left alone.
 
-Run clean-f791451, `make signoff` from a clean checkout with both (the clone was made at bc2615e and moved to f791451 before the top's ECO stage, the only stage that reads the file the two commits differ in), passes every `signoff` check at the top but `levels` and its die-area goal, and the project's flat timing (+9.9 ps at SS, hold +5.0 ps) and skew across the block (89.9 ps at SS). The slice's figures are release 1.0's again, to the digit.
+Run clean-f791451, `make signoff` from a clean checkout with both (the clone was made at bc2615e and moved to f791451 before the top's ECO stage, the only stage that reads the file the two commits differ in), passes every `signoff` check at the top but `levels` and its die-area goal, and the project's flat timing (+9.9 ps at SS, hold +5.0 ps) and skew across the block (89.9 ps at SS). The slice's figures are release 1.0's again, to the digit. `signoff run --release` on this run's databases fails both levels on the same items as release 1.0 (the die-area goals, and `levels` at the top). The run is not a release, since its clone moved from bc2615e to f791451 during it, and no tag was made for it.
 
 The benches and documents have moved on too:
 - The slice bench measures enqueue latency from the first cycle of `desc_valid` (7 cycles to the write leaving the slice) and fails a write later than that; the specification and the plan now give their bound from the input (design review row 28, run bench-slice-1).
