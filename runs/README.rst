@@ -700,3 +700,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0
      - slice 30,547 and top 22,528 cells; both SIGNOFF OPEN (goals; levels at the top); skew across the block 89.9 at SS
      - `clean-f791451 <clean-f791451.rst>`_
+   * - ci-21ef495
+     - both
+     - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 670 s
+     - `ci-21ef495 <ci-21ef495.rst>`_

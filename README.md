@@ -41,7 +41,7 @@ Two earlier attempts came out worse:
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The layout figures of both levels come from run clean-f791451 at commit f791451 (the slice's equal run release-1.0's), and the bench figures from runs ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), and at 6bedef7 in about 650 s (run ci-6bedef7).
+The layout figures of both levels come from run clean-f791451 at commit f791451 (the slice's equal run release-1.0's), and the bench figures from runs ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), and at 21ef495 in 670 s (run ci-21ef495).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -124,7 +124,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (about 11 minutes alone on the machine, runs ci-9858d4e and ci-6bedef7; 13 minutes beside a flow run, run ci-f608d6c): runs `make ci` (reference model, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
+| `bash .ci/run` | the test command (about 11 minutes alone on the machine, runs ci-9858d4e, ci-6bedef7 and ci-21ef495; 13 minutes beside a flow run, run ci-f608d6c): runs `make ci` (reference model, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
 | `make bench-dqm_slice`, `make bench-dqm` | the testbenches under `signoff` |
 | `make place-LEVEL`, `make groute-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | the flow of a level (`dqm_slice` first, since the top reads its views) |
 | `make signoff` | both levels to GDS, each level's ECO on sign-off's parasitics, the hand-off views, `signoff run` at each with `--record`, and the project's own checks; about two and a half to three hours on 14 threads (runs clean-1b9c679 and release-1.0; 177 minutes in run clean-f791451), outside CI; it resumes from the stages whose inputs' content is unchanged |
