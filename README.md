@@ -107,7 +107,7 @@ Closed since the first full pass:
 
 Open:
 - The top's result moves by far more than a change is worth whenever its inputs move at all. With the slice's views moved by under 5 ps, the top's tree stage in run signoff-3025894 spread register arrivals over 497 to 715 ps at SS (509 to 622 in run release-1.0), and its route stage stopped at -184.8 ps on the link returns from bank 0 into `u_slice0`, where setup repair removed seven buffers from a 38.8 fF net with 335 ps of slew at the slice pin. Trial top-x1 showed the same buffer removal. Without removal the same stage reached -83.9 ps (trial top-x5, at global route), still beyond the 50 ps at which detailed routing starts, so the return paths from the banks to the slices need their own fix as well. That change is not in the flow; in trial top-x6 the route stage removed 22 buffers and still ended at +0.4 ps.
-- The slice's views take every arc at an ideal input edge. The 100 ps limit at the slice pins keeps the top's edges near that, which brought flat timing from -3.1 to +3.7 ps, but sign-off through the views still reads paths across a slice a few picoseconds better than flat timing does.
+- The slice's views take every arc at an ideal input edge. The 100 ps limit at the slice pins keeps the top's edges near that, which brought flat timing from -3.1 to +3.7 ps (+9.9 ps in run clean-f791451, with the timed delay chains), but sign-off through the views still reads paths across a slice a few picoseconds better than flat timing does.
 - Trial top-x1 wrote the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit: the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`). The full run of the top on those views then stopped at global route at -219.7 ps after repair, so that change is out of the flow again (the paths that stopped it are in the run's record).
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff`.
 - Clock wire above the leaf stage lies 94.09% on the slice's clock layers (run release-1.0) and 91.01% on the top's (run clean-f791451; 91.15% in run release-1.0), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
@@ -118,6 +118,7 @@ Open:
 - The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s. It is the slice's worst setup path at sign-off (+2.6 ps).
 - The `table` run failed on some seeds outside those that the benches run (28, 33 and 35 were the top bench's), because a filler flow could reach the stash. Both benches now take only fillers with a row of their own, and seeds 1 to 400 of the slice bench and 1 to 150 of the top bench pass, while `signoff` still runs one seed of each (run table-fillers).
 - In run release-1.0 the top's sign-off step ran twice: a by-hand `signoff run --release` of the slice, beside the top's build, had written its report under `build/signoff`, where the top's `levels` check read it as the slice's run and failed. With that report moved out, the step was run again as the step runner runs it (`make THREADS=8 signoff-dqm`), and its record stands. `make signoff` runs no `--release` itself, so a release run is made by hand with `--out` outside `build/signoff`.
+- The ECO has no stage that repairs what sign-off finds after its reroute. In trial top-x8 its detailed router reported no violation, yet sign-off found one M3 corner-to-corner spacing fault (also in the DRC deck, M3.S.6), and one port buffer's input reached 325.7 ps against the 320 ps slew limit, beyond the 20 ps margin of the ECO's design repair. Run clean-f791451 shows neither, but nothing in the flow would catch them before sign-off.
 - The ECO's own extraction has no via resistance, and the ECO's timer read the slice 12 ps better than sign-off did (+14.9 against +2.6 ps).
 
 ## Using it
