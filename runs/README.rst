@@ -700,6 +700,16 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0
      - slice 30,547 and top 22,528 cells; both SIGNOFF OPEN (goals; levels at the top); skew across the block 89.9 at SS
      - `clean-f791451 <clean-f791451.rst>`_
+   * - release-1.1
+     - both
+     - ``make signoff`` from a clean checkout of 5653a4e (tag ``v1.1``), to the end, and ``signoff run --release`` at both levels
+     - slice +2.6, top +16.1 at sign-off; flat +9.9
+     - 0
+     - slice +8.1, top +5.0 at FF
+     - 0
+     - 0
+     - equal to clean-f791451 to the digit; SIGNOFF OPEN at both levels, release bars FAIL on the die-area goals (and levels at the top)
+     - `release-1.1 <release-1.1.rst>`_
    * - ci-21ef495
      - both
      - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass

@@ -6,22 +6,20 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 
 <img src="runs/dqm_route.png" width="300" alt="routed top with its four slices and eight link banks, run clean-f791451"> <img src="runs/dqm_slice_route.png" width="200" alt="routed slice after its ECO, run release-1.0">
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 9d62f80, tag `v1.0`. Its figures come from run release-1.0 (`runs/release-1.0.rst`): `make signoff` once, to the end, in a clean checkout of that commit, 2.5 hours on 14 threads. Commits 6bedef7 and f791451 change the top's flow after the tag, and every figure below comes from run clean-f791451 (`runs/clean-f791451.rst`), `make signoff` from a clean checkout with both (see the next section); the slice's flow and RTL are unchanged since the tag, and its figures came out as in run release-1.0.
+Release 1.1 is commit 5653a4e, tag `v1.1`. Its figures come from run release-1.1 (`runs/release-1.1.rst`): `make signoff` once, to the end, in a clean checkout of that commit, 167 minutes, and `signoff run --release` at both levels. Every layout figure below is also that of run clean-f791451, which the release run repeated to the digit at both levels. Release 1.0 (commit 9d62f80, tag `v1.0`, run release-1.0) came before the two changes to the top's flow in the next section.
 
 Neither level is signed off. Both `signoff` runs end SIGNOFF OPEN, and `signoff run --release` ends SIGNOFF FAIL at both levels on the same items:
 - the die-area goals, which both levels miss (rows `dqm_slice:goals:die_area_um2` and `dqm:goals:die_area_um2`);
 - `levels` at the top, which follows the slice's verdict.
 
 Every other `signoff` check passes at both levels, setup and hold in both modes at every corner among them.
-Of the project's own checks, two failed in that run:
-- flat timing of the whole block, by 3.1 ps at SS on one endpoint (it passes in run clean-f791451);
-- clock wire on the clock layers, at 94.09% and 91.15% against 100%.
+Of the project's own checks, one failed in run release-1.1: clock wire on the clock layers, at 94.09% in the slice and 91.01% at the top against 100%. Flat timing of the whole block (+9.9 ps at SS, hold +5.0 ps) and skew across the block (89.9 ps at SS) pass; in run release-1.0 flat timing had failed by 3.1 ps.
 
 Every miss is a row in `signoff/pending` or a line under Open, with its figure and cause.
 
-## Since release 1.0
+## From release 1.0 to release 1.1
 
 Two commits change the top's flow since the tag:
 - Commit 6bedef7: the slice's abstract, which the top's own stages read, gives every slice data input a 100 ps slew limit, which the top's design repair meets with buffers at the slice pins. Release 1.0's top reached 161 slice pins with over 100 ps at SS, and the views, which take every arc at an ideal edge, did not show what those edges cost inside the slice. The top's synthesis also keeps enable muxes on the registers whose gates took enables from the slices' outputs in the same cycle (design review row 31). Trial top-x6 built the top so, on release 1.0's slice: flat timing passed (+3.7 ps), but skew across the block failed at SS (104.2 ps against 100), because the ECO's whole 25 ps delay buffers on `u_slice0`'s clock pin overshot by 15.4 ps.
@@ -110,7 +108,7 @@ Open:
 - The slice's views take every arc at an ideal input edge. The 100 ps limit at the slice pins keeps the top's edges near that, which brought flat timing from -3.1 to +3.7 ps (+9.9 ps in run clean-f791451, with the timed delay chains), but sign-off through the views still reads paths across a slice a few picoseconds better than flat timing does.
 - Trial top-x1 wrote the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit: the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`). The full run of the top on those views then stopped at global route at -219.7 ps after repair, so that change is out of the flow again (the paths that stopped it are in the run's record).
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff`.
-- Clock wire above the leaf stage lies 94.09% on the slice's clock layers (run release-1.0) and 91.01% on the top's (run clean-f791451; 91.15% in run release-1.0), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
+- Clock wire above the leaf stage lies 94.09% on the slice's clock layers (runs release-1.0 and release-1.1) and 91.01% on the top's (run clean-f791451; 91.15% in run release-1.0), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
 - The overflow at the slices' west pins (runs top-g4 and top-r4) went away once the hold buffers did, but the west slices start 0.03 um into a global-route cell, whose pin cells inside the slice have no capacity, so crowding there can return.
 - Five slice mutants and four top mutants survive. Runs bench-slice-1 and bench-top-1 give, for each, the reason that no input at the specified clocks shows it at the ports, or that the specification gives the signal no value there (`deq_bytes` and the link write fields while their valid is low). Mutant 9 at the top (`busy` of a notification ring stuck at 0) would show only with `sched_clk` below about 300 MHz.
 - The seeds reset to 0, under which the hash is the earlier CRC, so the chip must write random seeds after each core reset (design review row 24).
