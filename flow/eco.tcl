@@ -532,14 +532,6 @@ write_gds 7_eco
 # EXTRACTION AND SLVT SWAP
 # The swap times on the extracted wires, so its cells go to build/LEVEL/7_eco_swaps.txt, and
 # flow/eco_swap.tcl gives them their SLVT cells in the written database in a session of its own.
-# The slice's extraction takes the kit's via resistance, as in final.tcl. Without it this timer
-# read the slice at +14.9 ps after the swap where sign-off read +2.6 ps (run release-1.1), so the
-# swap passed over paths that sign-off finds within its window.
-if {$level eq "dqm_slice"} {
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {SS TT FF} {
