@@ -14,25 +14,9 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $lib
   }
 }
-set MODE func
-set ::clock_tree_built 1
-read_sdc constraints/$level.sdc
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 source flow/rules.tcl
 set_dont_use [concat $dont_use_cells $slvt_cells]
-
-# MARGIN FOR THE SLICE VIEWS
-# The slice's timing views are scalars written with no input slew, and write_timing_model leaves
-# the SDC's 5% derate out of them, so sign-off through the views read the paths into the slices
-# 68 ps better than the project's flat timing (run clean-1b9c679: +18.2 against -49.9 ps at SS).
-# The top's ECO therefore repairs every setup check at a slice's clock pin with 60 ps more
-# uncertainty there, which took flat timing at SS to -3.1 ps (trial x2). Sign-off and the views
-# keep the SDC's own uncertainty. Paths that only pass through a slice, from a top register
-# through its ports to a top register, are not covered by it.
-if {$level eq "dqm"} {
-  set_clock_uncertainty -setup [expr {34 + 60}] [get_pins u_slice*/clk]
-}
 
 # The parasitics must come from a sign-off run on this very database. Those of an earlier final
 # database match most nets by name and would pass unnoticed.
@@ -48,6 +32,29 @@ foreach {corner pattern} {slow {*[sS][sS]*.spef} fast {*[fF][fF]*.spef}} {
   }
   read_spef -corner $corner $spef
 }
+
+# CONSTRAINTS
+# The port delays take the register nearest the mean clock arrival as their reference, chosen
+# when the SDC is read, so the SDC follows the parasitics. Read before them, it took a register
+# 12.2 ps earlier than sign-off's, and this timer read the slice's link return paths at +14.9 ps
+# where sign-off read +2.6 ps (run release-1.1 and trial slice-x1).
+set MODE func
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
+
+# MARGIN FOR THE SLICE VIEWS
+# The slice's timing views are scalars written with no input slew, and write_timing_model leaves
+# the SDC's 5% derate out of them, so sign-off through the views read the paths into the slices
+# 68 ps better than the project's flat timing (run clean-1b9c679: +18.2 against -49.9 ps at SS).
+# The top's ECO therefore repairs every setup check at a slice's clock pin with 60 ps more
+# uncertainty there, which took flat timing at SS to -3.1 ps (trial x2). Sign-off and the views
+# keep the SDC's own uncertainty. Paths that only pass through a slice, from a top register
+# through its ports to a top register, are not covered by it.
+if {$level eq "dqm"} {
+  set_clock_uncertainty -setup [expr {34 + 60}] [get_pins u_slice*/clk]
+}
+
 # Nets that the ECO makes or changes have no sign-off parasitics. Marked as placement-estimated,
 # they get their estimates from placement when changed, while every other net keeps sign-off's.
 # Left with none (EST-0027), design repair in run top-e1 buffered three nets across a slice with a

@@ -30,12 +30,13 @@ if {$level eq "dqm_slice"} {
 # SDC BY MODE
 # Each mode's constraints are written as the timer holds them, with the port delays already
 # placed at the registers' mean arrival, so the copy needs neither the mode switch nor
-# /opt/signoff/sdc.tcl.
+# /opt/signoff/sdc.tcl. The parasitics are read first, since the SDC takes the register nearest
+# the mean arrival as it is read, and without them it chose one that sign-off does not.
 if {[info exists ::env(MODE)]} {
   set MODE $::env(MODE)
+  read_spef $views/${level}_SS.spef
   read_sdc constraints/$level.sdc
   set_propagated_clock [all_clocks]
-  read_spef $views/${level}_SS.spef
   write_sdc -no_timestamp $views/${level}_$MODE.sdc
   exit
 }

@@ -6,10 +6,10 @@
 # setup takes the SLVT cell of the same function and footprint, which needs no new wire. Hold
 # buffers and clock cells keep their cells, and a swap that breaks hold at the fast corner is
 # taken back.
-# Paths to output ports take a window of 25 ps, not 10: sign-off takes another register as the
-# reference of the output budgets than this timer does, and in run slice-e8 it found
+# Paths to output ports take a window of 25 ps, not 10. In run slice-e8 sign-off found
 # lnk_rd_addr[12] 14 ps worse than this timer had (-1.8 ps), which then needed flow/vt_patch.tcl
-# by hand.
+# by hand, because the ECO read its SDC before the parasitics and so took another register than
+# sign-off as the reference of the port budgets.
 proc slvt_twin {master} {
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base vt]} {
     return NULL
