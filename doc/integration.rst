@@ -520,7 +520,9 @@ The views of both levels were last written from the ECO databases of run release
    * - SPEF
      - ``dqm_SS.spef``, ``dqm_TT.spef``, ``dqm_FF.spef`` and the slice's, with the same RC at every corner because the kit has one set of extraction rules
    * - SDC
-     - ``dqm_func.sdc``, ``dqm_shift.sdc``, with the port delays already placed at the registers' mean clock arrival
+     - ``dqm_func.sdc``, ``dqm_shift.sdc``, with the port delays already placed at the registers' mean clock arrival, on the register that sign-off takes as reference at SS
+
+Up to release 1.1 the views' SDC chose that register before the parasitics were read, so it could name one whose clock arrives up to about 12 ps from sign-off's. In the slice of run clean-f2cc91d it named ``u_table.u_stash.slot_class[19][2]``, where sign-off names ``u_link_chase.chain_was_ready[0]`` (trial slice-x1). Views written by the flow of commit d269d56 on read the parasitics first.
 
 For flat timing the chip reads ``dqm.v`` and ``dqm_slice.v``, then ``dqm_SS.spef`` at the top and ``dqm_slice_SS.spef`` once for each instance with ``-path u_sliceN``.
 

@@ -710,6 +710,26 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0
      - equal to clean-f791451 to the digit; SIGNOFF OPEN at both levels, release bars FAIL on the die-area goals (and levels at the top)
      - `release-1.1 <release-1.1.rst>`_
+   * - clean-f2cc91d
+     - both
+     - ``make signoff`` from a clean checkout of f2cc91d, stopped in the top's detailed routing
+     - slice +2.6 at sign-off; top -104.2 at global route
+     - 
+     - slice +8.1 at FF
+     - 
+     - 0 (slice)
+     - the slice equal to release-1.1 to the digit: the via resistances that f2cc91d set were already in the database
+     - `clean-f2cc91d <clean-f2cc91d.rst>`_
+   * - slice-x1
+     - ``dqm_slice``
+     - ECO and sign-off of the slice with the SDC read after sign-off's parasitics (d269d56), on clean-f2cc91d's final database
+     - +11.9 at sign-off (ECO timer +13.6)
+     - 0
+     - +8.2 at FF
+     - 0
+     - 0
+     - 30,542 cells; SIGNOFF OPEN on the die-area goal alone; top not built on it
+     - `slice-x1 <slice-x1.rst>`_
    * - ci-21ef495
      - both
      - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass

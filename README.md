@@ -36,6 +36,14 @@ Two earlier attempts came out worse:
 - the enable muxes alone, without the slew limit (trial top-x4, flat -11.3 ps on 25 endpoints, most of them behind slow edges at the slice pins);
 - with those, the slice's ECO keeping hold repair off the port nets of its two inputs with paths to outputs (run signoff-3025894: the slice 0.1 ps short at sign-off, and the top stopped at global route at -184.8 ps). That slice change is out of the flow again.
 
+## Since release 1.1
+
+Commit d269d56 changes the ECO stage of both levels and the hand-off views: both now read the SDC after the parasitics.
+The port budgets take as their reference the register whose clock arrives nearest the mean, chosen as the SDC is read. Read before sign-off's parasitics, the SDC made the ECO choose a register 12.2 ps earlier than sign-off's, so its timer read the slice's link return paths at +14.9 ps where sign-off read +2.6 ps, and neither its repair nor its SLVT swap took them.
+In trial slice-x1 (the slice's ECO and sign-off with this change, on release 1.1's final database), sign-off reads the slice at +11.9 ps of setup at SS and +8.2 ps of hold at FF. Every other figure of the slice is within 0.2 ps or 0.2% of release 1.1's, except clock wire on the clock layers (93.94% against 94.09%).
+The top has not been built on that slice, so the top's sign-off, flat timing and skew across the block are not measured at this commit, and the table below keeps release 1.1's figures.
+Run clean-f2cc91d, started for an earlier guess at the cause (via resistances in the ECO's extraction, which the database already had), repeated release 1.1 to the digit through the slice's sign-off and was stopped in the top's route stage.
+
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
@@ -45,7 +53,7 @@ The layout figures of both levels come from run clean-f791451 at commit f791451 
 |---|---|---|---|
 | throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows) | ci-ea7ab65 |
 | enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (10 from the slice input, committed) | 5 cycles from acceptance, 7 from the first cycle of `desc_valid` to the write leaving the slice (8 to its commit by the plan) | bench-slice-1, `dqm_slice_tb +test=hazards` |
-| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +2.6 ps (`lnk_ret_data[8]` to `u_link_chase.lnk_rd_addr[0]`); top +16.1 ps (`u_slice3/lnk_rd_addr[2]` to a write queue entry of the crossbar) through the slice's views | clean-f791451 |
+| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +2.6 ps (`lnk_ret_data[8]` to `u_link_chase.lnk_rd_addr[0]`; +11.9 ps in trial slice-x1 with the ECO of d269d56, top not rebuilt on it); top +16.1 ps (`u_slice3/lnk_rd_addr[2]` to a write queue entry of the crossbar) through the slice's views | clean-f791451 |
 | scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top met, above the block's worst of +16.1 ps | clean-f791451 |
 | hold at SS, TT and FF, 8 ps | slack at least 0 | slice +8.1 ps at FF; top +5.0 ps at FF (a pointer synchroniser of `g_lane[3].u_notify_fifo`) | clean-f791451 |
 | partition utilisation | 52% of the area macros leave free | 53.5% routed (48.5% placed) | release-1.0 |
@@ -102,6 +110,7 @@ Closed since the first full pass:
 - The specification gives the `sched_clk` edge at which `sch_cmdN_ready` rises after each reset, and the top bench checks it both after a reset and after a cycle without valid (design review row 29, run bench-top-1; seen to fail on a copy that opens the lane one cycle late).
 - Design review rows 25, 26, 27 and 30 name the runs that cover them.
 - Skew across the block passes again, 89.9 ps at SS, with flat timing at +9.9 ps, in run clean-f791451, `make signoff` from a clean checkout: the top's ECO times each delay chain ahead of a slice's clock pin (commit f791451), where whole 25 ps buffers had left `u_slice0` 15.4 ps late (trial top-x6, 104.2 ps) and rounding them had left 101.0 ps (trial top-x7).
+- The ECO's timer agrees with sign-off on the slice's port paths (+13.6 against +11.9 ps in trial slice-x1, where it had read +14.9 against +2.6 ps), once the ECO reads its SDC after the parasitics (d269d56). The hand-off SDC of each mode now names sign-off's reference register.
 
 Open:
 - The top's result moves by far more than a change is worth whenever its inputs move at all. With the slice's views moved by under 5 ps, the top's tree stage in run signoff-3025894 spread register arrivals over 497 to 715 ps at SS (509 to 622 in run release-1.0), and its route stage stopped at -184.8 ps on the link returns from bank 0 into `u_slice0`, where setup repair removed seven buffers from a 38.8 fF net with 335 ps of slew at the slice pin. Trial top-x1 showed the same buffer removal. Without removal the same stage reached -83.9 ps (trial top-x5, at global route), still beyond the 50 ps at which detailed routing starts, so the return paths from the banks to the slices need their own fix as well. That change is not in the flow; in trial top-x6 the route stage removed 22 buffers and still ended at +0.4 ps.
@@ -113,11 +122,11 @@ Open:
 - Five slice mutants and four top mutants survive. Runs bench-slice-1 and bench-top-1 give, for each, the reason that no input at the specified clocks shows it at the ports, or that the specification gives the signal no value there (`deq_bytes` and the link write fields while their valid is low). Mutant 9 at the top (`busy` of a notification ring stuck at 0) would show only with `sched_clk` below about 300 MHz.
 - The seeds reset to 0, under which the hash is the earlier CRC, so the chip must write random seeds after each core reset (design review row 24).
 - The SRAM wrappers' gates take the macro's own enable, not a register, with +17.9 ps of margin at the tree stage on the context write ports (design review row 30).
-- The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s. It is the slice's worst setup path at sign-off (+2.6 ps).
+- The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s. It is the slice's worst setup path at sign-off (+2.6 ps in release 1.1, +11.9 ps in trial slice-x1).
 - The `table` run failed on some seeds outside those that the benches run (28, 33 and 35 were the top bench's), because a filler flow could reach the stash. Both benches now take only fillers with a row of their own, and seeds 1 to 400 of the slice bench and 1 to 150 of the top bench pass, while `signoff` still runs one seed of each (run table-fillers).
 - In run release-1.0 the top's sign-off step ran twice: a by-hand `signoff run --release` of the slice, beside the top's build, had written its report under `build/signoff`, where the top's `levels` check read it as the slice's run and failed. With that report moved out, the step was run again as the step runner runs it (`make THREADS=8 signoff-dqm`), and its record stands. `make signoff` runs no `--release` itself, so a release run is made by hand with `--out` outside `build/signoff`.
 - The ECO has no stage that repairs what sign-off finds after its reroute. In trial top-x8 its detailed router reported no violation, yet sign-off found one M3 corner-to-corner spacing fault (also in the DRC deck, M3.S.6), and one port buffer's input reached 325.7 ps against the 320 ps slew limit, beyond the 20 ps margin of the ECO's design repair. Run clean-f791451 shows neither, but nothing in the flow would catch them before sign-off.
-- The ECO's own extraction has no via resistance, and the ECO's timer read the slice 12 ps better than sign-off did (+14.9 against +2.6 ps).
+- The flow of commit d269d56, whose ECO reads its SDC after the parasitics, has been run on the slice alone (trial slice-x1, +11.9 ps at sign-off). The top on that slice's views, flat timing, skew across the block and the release bars wait for a full `make signoff`, and the top has moved far on small changes of its inputs before.
 
 ## Using it
 
