@@ -740,3 +740,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 670 s
      - `ci-21ef495 <ci-21ef495.rst>`_
+   * - ci-d269d56
+     - both
+     - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1067 s, beside a flow run
+     - `ci-d269d56 <ci-d269d56.rst>`_
