@@ -730,6 +730,16 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0
      - 30,542 cells; SIGNOFF OPEN on the die-area goal alone; top not built on it
      - `slice-x1 <slice-x1.rst>`_
+   * - top-x10
+     - ``dqm``
+     - the top's stages to the final database on trial slice-x1's slice views, trial
+     - +0.7 at the final stage (-192.4 at global route, +0.3 after repair)
+     - 0.0
+     - -5.7 at the final stage, before the ECO
+     - 0
+     - 0
+     - ``clk`` registers at SS spread over 130 ps after the tree (87 ps in release-1.1); ECO and sign-off not run
+     - `top-x10 <top-x10.rst>`_
    * - ci-21ef495
      - both
      - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass

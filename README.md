@@ -41,7 +41,7 @@ Two earlier attempts came out worse:
 Commit d269d56 changes the ECO stage of both levels and the hand-off views: both now read the SDC after the parasitics.
 The port budgets take as their reference the register whose clock arrives nearest the mean, chosen as the SDC is read. Read before sign-off's parasitics, the SDC made the ECO choose a register 12.2 ps earlier than sign-off's, so its timer read the slice's link return paths at +14.9 ps where sign-off read +2.6 ps, and neither its repair nor its SLVT swap took them.
 In trial slice-x1 (the slice's ECO and sign-off with this change, on release 1.1's final database), sign-off reads the slice at +11.9 ps of setup at SS and +8.2 ps of hold at FF. Every other figure of the slice is within 0.2 ps or 0.2% of release 1.1's, except clock wire on the clock layers (93.94% against 94.09%).
-The top has not been built on that slice, so the top's sign-off, flat timing and skew across the block are not measured at this commit, and the table below keeps release 1.1's figures.
+The top's stages on that slice's views ran to the final database (trial top-x10): setup at the final stage's own extraction is +0.7 ps against release 1.1's -23.3 ps, but the tree spreads the `clk` registers over 130 ps at SS against 87 ps. The top's ECO and sign-off, flat timing and skew across the block were not run at this commit, and the table below keeps release 1.1's figures.
 Run clean-f2cc91d, started for an earlier guess at the cause (via resistances in the ECO's extraction, which the database already had), repeated release 1.1 to the digit through the slice's sign-off and was stopped in the top's route stage.
 
 ## Targets and results
@@ -126,7 +126,7 @@ Open:
 - The `table` run failed on some seeds outside those that the benches run (28, 33 and 35 were the top bench's), because a filler flow could reach the stash. Both benches now take only fillers with a row of their own, and seeds 1 to 400 of the slice bench and 1 to 150 of the top bench pass, while `signoff` still runs one seed of each (run table-fillers).
 - In run release-1.0 the top's sign-off step ran twice: a by-hand `signoff run --release` of the slice, beside the top's build, had written its report under `build/signoff`, where the top's `levels` check read it as the slice's run and failed. With that report moved out, the step was run again as the step runner runs it (`make THREADS=8 signoff-dqm`), and its record stands. `make signoff` runs no `--release` itself, so a release run is made by hand with `--out` outside `build/signoff`.
 - The ECO has no stage that repairs what sign-off finds after its reroute. In trial top-x8 its detailed router reported no violation, yet sign-off found one M3 corner-to-corner spacing fault (also in the DRC deck, M3.S.6), and one port buffer's input reached 325.7 ps against the 320 ps slew limit, beyond the 20 ps margin of the ECO's design repair. Run clean-f791451 shows neither, but nothing in the flow would catch them before sign-off.
-- The flow of commit d269d56, whose ECO reads its SDC after the parasitics, has been run on the slice alone (trial slice-x1, +11.9 ps at sign-off). The top on that slice's views, flat timing, skew across the block and the release bars wait for a full `make signoff`, and the top has moved far on small changes of its inputs before.
+- The flow of commit d269d56, whose ECO reads its SDC after the parasitics, has been run on the slice (trial slice-x1, +11.9 ps at sign-off) and on the top to its final database (trial top-x10). The top's ECO and sign-off on that slice's views, flat timing, skew across the block and the release bars wait for a full `make signoff`. The top moved far again: its tree spread the `clk` registers over 130 ps at SS, against 87 ps in release 1.1.
 
 ## Using it
 
