@@ -156,11 +156,12 @@ build/%/6_final.gds: build/%/6_final.odb ;
 build/%/7_eco.odb: build/%/6_final.odb FORCE
 	$(call stage,$@,$< $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef) $(SLICE_VIEWS) \
 	  $(if $(filter dqm,$*),$(SLICE_GDS)) $(PNR_COMMON) \
-	  flow/eco.tcl $(if $(filter dqm,$*),flow/eco_block_skew.tcl) flow/eco_swap.tcl flow/vt_swap.tcl flow/gds.tcl flow/rules.tcl flow/clock_slack.tcl \
+	  flow/eco.tcl $(if $(filter dqm,$*),flow/eco_block_skew.tcl) flow/eco_swap.tcl flow/eco_fix.tcl flow/vt_swap.tcl flow/gds.tcl flow/rules.tcl flow/clock_slack.tcl \
 	  scripts/layout_image.py $(LEVEL_SDC),\
 	  { ECO_SIGNOFF=$(SIGNOFF_OUT) PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) \
 	  $(PNR_RUN) -log $(@D)/7_eco.log flow/eco.tcl >/dev/null && \
-	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_swap.log flow/eco_swap.tcl >/dev/null || \
+	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_swap.log flow/eco_swap.tcl >/dev/null && \
+	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_fix.log flow/eco_fix.tcl >/dev/null || \
 	  { rm -f $(@D)/7_eco.odb $(@D)/7_eco.gds; false; }; })
 
 # HAND-OFF VIEWS
