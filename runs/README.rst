@@ -740,6 +740,16 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0
      - ``clk`` registers at SS spread over 130 ps after the tree (87 ps in release-1.1); ECO and sign-off not run
      - `top-x10 <top-x10.rst>`_
+   * - top-x11
+     - ``dqm``
+     - the top's ECO and sign-off on trial top-x10, then the post-route repair session (``flow/eco_fix.tcl``) and sign-off again, trial
+     - +25.1 at sign-off (-27.5 by the ECO's timer with the 60 ps slice margin)
+     - 0.0
+     - +2.2 at sign-off (TT); flat +2.2
+     - 0
+     - 0
+     - ECO database: SIGNOFF FAIL on one port buffer's input slew (385 ps against 320), which the repair session mends (SIGNOFF OPEN on ``levels`` and goals); skew across the block 85.8 ps, flat setup +6.9 ps, clock layers 86.62%
+     - `top-x11 <top-x11.rst>`_
    * - ci-21ef495
      - both
      - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass

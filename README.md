@@ -41,7 +41,9 @@ Two earlier attempts came out worse:
 Commit d269d56 changes the ECO stage of both levels and the hand-off views: both now read the SDC after the parasitics.
 The port budgets take as their reference the register whose clock arrives nearest the mean, chosen as the SDC is read. Read before sign-off's parasitics, the SDC made the ECO choose a register 12.2 ps earlier than sign-off's, so its timer read the slice's link return paths at +14.9 ps where sign-off read +2.6 ps, and neither its repair nor its SLVT swap took them.
 In trial slice-x1 (the slice's ECO and sign-off with this change, on release 1.1's final database), sign-off reads the slice at +11.9 ps of setup at SS and +8.2 ps of hold at FF. Every other figure of the slice is within 0.2 ps or 0.2% of release 1.1's, except clock wire on the clock layers (93.94% against 94.09%).
-The top's stages on that slice's views ran to the final database (trial top-x10): setup at the final stage's own extraction is +0.7 ps against release 1.1's -23.3 ps, but the tree spreads the `clk` registers over 130 ps at SS against 87 ps. The top's ECO and sign-off, flat timing and skew across the block were not run at this commit, and the table below keeps release 1.1's figures.
+The top's stages on that slice's views ran to the final database (trial top-x10): setup at the final stage's own extraction is +0.7 ps against release 1.1's -23.3 ps, but the tree spreads the `clk` registers over 130 ps at SS against 87 ps. The table below keeps release 1.1's figures, since no full `make signoff` has been recorded at this flow.
+The top's ECO and sign-off on those views (trial top-x11) then failed sign-off on one pin: the input of `sch_ntf3_data[7]`'s port buffer reached 385 ps at SS against 320. The ECO routes every signal wire again, and that net, 161 um of M5 from a BUFx2, went from 24.2 to 37.3 fF as its neighbours changed, past the 20% margin of the ECO's design repair.
+The commit after c1c80eb adds a third session to the ECO stage, `flow/eco_fix.tcl`, which judges slew and capacitance on the ECO's own extraction, and where a pin is over its limit repairs it and routes again. Run by hand in trial top-x11, it buffered 4 nets, and the top's sign-off is OPEN on `levels` and its die-area goal alone: setup +25.1 ps, hold +2.2 ps, flat timing +6.9 ps and +2.2 ps, skew across the block 85.8 ps at SS. Its detailed router does not keep the other wires as they are, though, and clock wire on the top's clock layers fell to 86.62% (89.67% on the ECO's database, 91.01% in release 1.1).
 Run clean-f2cc91d, started for an earlier guess at the cause (via resistances in the ECO's extraction, which the database already had), repeated release 1.1 to the digit through the slice's sign-off and was stopped in the top's route stage.
 
 ## Targets and results
@@ -125,8 +127,9 @@ Open:
 - The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s. It is the slice's worst setup path at sign-off (+2.6 ps in release 1.1, +11.9 ps in trial slice-x1).
 - The `table` run failed on some seeds outside those that the benches run (28, 33 and 35 were the top bench's), because a filler flow could reach the stash. Both benches now take only fillers with a row of their own, and seeds 1 to 400 of the slice bench and 1 to 150 of the top bench pass, while `signoff` still runs one seed of each (run table-fillers).
 - In run release-1.0 the top's sign-off step ran twice: a by-hand `signoff run --release` of the slice, beside the top's build, had written its report under `build/signoff`, where the top's `levels` check read it as the slice's run and failed. With that report moved out, the step was run again as the step runner runs it (`make THREADS=8 signoff-dqm`), and its record stands. `make signoff` runs no `--release` itself, so a release run is made by hand with `--out` outside `build/signoff`.
-- The ECO has no stage that repairs what sign-off finds after its reroute. In trial top-x8 its detailed router reported no violation, yet sign-off found one M3 corner-to-corner spacing fault (also in the DRC deck, M3.S.6), and one port buffer's input reached 325.7 ps against the 320 ps slew limit, beyond the 20 ps margin of the ECO's design repair. Run clean-f791451 shows neither, but nothing in the flow would catch them before sign-off.
-- The flow of commit d269d56, whose ECO reads its SDC after the parasitics, has been run on the slice (trial slice-x1, +11.9 ps at sign-off) and on the top to its final database (trial top-x10). The top's ECO and sign-off on that slice's views, flat timing, skew across the block and the release bars wait for a full `make signoff`. The top moved far again: its tree spread the `clk` registers over 130 ps at SS, against 87 ps in release 1.1.
+- The ECO's repair after its reroute (`flow/eco_fix.tcl`, trial top-x11) judges only slew and capacitance, not setup or hold, and its detailed router reroutes beyond the nets it changes: clock wire on the top's clock layers fell from 89.67% to 86.62% in that trial. It has not yet run under make in a full run.
+- Before that session, the ECO had no stage that repaired what sign-off found after its reroute. In trial top-x8 its detailed router reported no violation, yet sign-off found one M3 corner-to-corner spacing fault (also in the DRC deck, M3.S.6), and one port buffer's input reached 325.7 ps against the 320 ps slew limit, beyond the 20 ps margin of the ECO's design repair. Run clean-f791451 shows neither, but nothing in the flow would catch them before sign-off.
+- The flow of commit d269d56, whose ECO reads its SDC after the parasitics, has been run on the slice (trial slice-x1, +11.9 ps at sign-off), on the top to its final database (trial top-x10), and through the top's ECO, the post-route repair session and sign-off (trial top-x11, OPEN on `levels` and the die-area goal). No full `make signoff` with the repair session has run, nor the release bars at this flow. The top moved far again: its tree spread the `clk` registers over 130 ps at SS, against 87 ps in release 1.1, and its hold margin at sign-off is +2.2 ps against +5.0 ps.
 
 ## Using it
 
