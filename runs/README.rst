@@ -750,6 +750,16 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0
      - ECO database: SIGNOFF FAIL on one port buffer's input slew (385 ps against 320), which the repair session mends (SIGNOFF OPEN on ``levels`` and goals); skew across the block 85.8 ps, flat setup +6.9 ps, clock layers 86.62%
      - `top-x11 <top-x11.rst>`_
+   * - clean-c1c80eb
+     - both
+     - ``make signoff`` from a clean checkout of c1c80eb, stopped once the top had its final database
+     - slice +11.9 at sign-off; top +0.7 at the final stage
+     - 0.0
+     - slice +8.2 at sign-off
+     - 0
+     - 0
+     - slice SIGNOFF OPEN on its die-area goal, databases equal to trial slice-x1's; top's final database equal to trial top-x10's; top's ECO and sign-off not run
+     - `clean-c1c80eb <clean-c1c80eb.rst>`_
    * - ci-21ef495
      - both
      - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass

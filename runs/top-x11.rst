@@ -97,6 +97,14 @@ Against release 1.1 (run release-1.1), on the same slice RTL and the same top RT
      - 91.01%
      - 86.62% (89.67% before the repair session)
 
-The clock-layer figure fell twice. The ECO's delay buffer ahead of the one register on ``clknet_2_1_0_g_bank[0].u_link_ram.clk_regs`` left 121.8 um of that net off the clock layers (89.67% on the ECO database, checked on the copy kept aside), and the repair session's detailed router moved another 176 um of tree wire off them.
+The clock-layer figure fell twice. On the ECO database (89.67%, checked on the copy kept aside) the net with most wire off the clock layers is ``clknet_2_1_0_g_bank[0].u_link_ram.clk_regs`` (121.8 um), the net on which the ECO put a delay buffer ahead of one register; that the buffer caused it was not checked further. After the repair session, the same net leads again (121.8 um), and 176 um more tree wire lies off the clock layers, which the session's detailed router moved.
 
-Not run: ``flow/eco_fix.tcl`` under make (the clone's make file predates it, so the session was run by hand with the same command line and its 7_eco hash was left as the ECO wrote it), the scan-shift, X-after-reset, Vt, floorplan and idle-power checks of the top on this database (results below if they came in before this record was written), and the release bars.
+The other checks of the top on this database, as ``scripts/signoff_steps.txt`` runs them::
+
+  PASS scan_shift dqm: 40 of 40 chains shift correctly, 21789 flops, longest 576, 100 s
+  PASS x_after_reset dqm: 0 of 7 control outputs unknown after reset, ready at cycle 281, 20 s, slices as netlist
+  PASS idle_power dqm: idle standard-cell power 4.3% of full load (limit 15%), final.v with parasitics, 753 s
+  SLVT share 2.80% is within the limit of 28% (22,762 standard cells: LVT 16,387, RVT 5,738, SLVT 637)
+  floorplan check passed
+
+Not run: ``flow/eco_fix.tcl`` under make (the clone's make file predates it, so the session was run by hand with the same command line, and its 7_eco hash was left as the ECO wrote it), and the release bars.
