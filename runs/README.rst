@@ -780,3 +780,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 1067 s, beside a flow run
      - `ci-d269d56 <ci-d269d56.rst>`_
+   * - ci-296f6d1
+     - both
+     - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1083 s, beside a flow run
+     - `ci-296f6d1 <ci-296f6d1.rst>`_
