@@ -1,7 +1,7 @@
 ci-296f6d1: CI after the ECO's repair session
 =============================================
 
-``bash .ci/run`` on a clean checkout of commit 296f6d1, with an empty HOME, beside the top's stages of run clean-c1c80eb and the top's checks of trial top-x11 (02:38 to 02:56).
+``bash .ci/run`` on a clean checkout of commit 296f6d1, with an empty HOME, beside the top's stages of run clean-c1c80eb and the top's checks of trial top-x11 (02:25 to 02:43).
 Since run ci-d269d56 the commits added the ECO's third session (``flow/eco_fix.tcl``, run from ``flow/flow.mk``), records and documents; CI runs no ECO, but reads ``flow/flow.mk``.
 
 ::

@@ -3,10 +3,10 @@ top-x11: the top's ECO and sign-off on trial top-x10, and the post-route repair 
 
 In the clone of trials slice-x1 and top-x10 (commit c1c80eb, whose flow is that of d269d56), from top-x10's final database and slice-x1's slice:
 
-#. ``make THREADS=8 eco-signoff-dqm`` (22:23 to 23:38): sign-off's extraction of 6_final, the top's ECO and its SLVT swap, as ``make signoff`` at c1c80eb runs them;
-#. ``make THREADS=8 signoff-dqm`` on that ECO database (to 00:40);
-#. ``flow/eco_fix.tcl``, the post-route repair session, by hand (``LEVEL=dqm openroad -threads 8 ... flow/eco_fix.tcl``, 00:59 to 01:45), on a copy of the ECO database kept aside;
-#. ``make THREADS=8 signoff-dqm`` again, with the views (01:49 to 02:22), then the top's project checks as ``scripts/signoff_steps.txt`` runs them.
+#. ``make THREADS=8 eco-signoff-dqm`` (23:13 to 00:12): sign-off's extraction of 6_final, the top's ECO and its SLVT swap, as ``make signoff`` at c1c80eb runs them;
+#. ``make THREADS=8 signoff-dqm`` on that ECO database (00:12 to 00:40);
+#. ``flow/eco_fix.tcl``, the post-route repair session, by hand (``LEVEL=dqm openroad -threads 8 ... flow/eco_fix.tcl``, 00:52 to 01:38), on a copy of the ECO database kept aside;
+#. ``make THREADS=8 signoff-dqm`` again, with the views (01:50 to 02:23), then the top's project checks as ``scripts/signoff_steps.txt`` runs them.
 
 Steps 1 and 3 ran beside the slice's stages of run clean-c1c80eb, so their times are not those of a quiet machine.
 
