@@ -97,7 +97,11 @@ Against release 1.1 (run release-1.1), on the same slice RTL and the same top RT
      - 91.01%
      - 86.62% (89.67% before the repair session)
 
-The clock-layer figure fell twice. On the ECO database (89.67%, checked on the copy kept aside) the net with most wire off the clock layers is ``clknet_2_1_0_g_bank[0].u_link_ram.clk_regs`` (121.8 um), the net on which the ECO put a delay buffer ahead of one register; that the buffer caused it was not checked further. After the repair session, the same net leads again (121.8 um), and 176 um more tree wire lies off the clock layers, which the session's detailed router moved.
+The clock-layer figure fell twice (``scripts/check_routing_rules.py`` on the final database, the ECO database kept aside, and the repaired one):
+
+* 6_final: 91.51%, 466.6 um off M6 and M7 in 264 nets, most in ``clknet_0__16000_`` (32.3 um).
+* ECO database: 89.67%, 591.6 um in 284 nets, most in ``clknet_2_1_0_g_bank[0].u_link_ram.clk_regs`` (121.8 um). That net's wire is the same as on 6_final (104.6 um of M3, 16.8 um of M2, 88.9 um of M6, read from both DEF files), but on 6_final it also clocked one register, ``u_link_xbar.return_valid[3]``, so the check counted it as a leaf net. The ECO moved that register behind a delay buffer (``eco: 1 registers on clknet_2_1_0_... behind 1 delay buffers``), the net now reaches only buffers, and its leaf-style route counts as tree wire above the leaf stage.
+* Repaired database: 86.62%, 767.6 um in 285 nets; the repair session's detailed router moved another 176 um of tree wire off the clock layers.
 
 The other checks of the top on this database, as ``scripts/signoff_steps.txt`` runs them::
 
