@@ -56,6 +56,7 @@ Post-route repair (step 3)
 
 Only 8 nets lost their wires, but the detailed router did not keep the other wires as they were: its first pass over the whole top took 19.5 minutes and left 817 violations, and three more passes took them to 0.
 So the session moves wire beyond the nets that it changes, which shows in the clock layers below.
+A second try of the session on the same ECO database (02:47 to 02:58, stopped in the router's second pass) first set every other routed net's wire type to FIXED, so that the router would keep them: the first pass again went over the whole top and again left 817 violations, so the router does not take that mark as a reason to keep a net, and the try's outputs were put back to the first try's.
 
 Sign-off and the project's checks (step 4)
 ------------------------------------------
