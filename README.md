@@ -43,7 +43,7 @@ The port budgets take as their reference the register whose clock arrives neares
 In trial slice-x1 (the slice's ECO and sign-off with this change, on release 1.1's final database), sign-off reads the slice at +11.9 ps of setup at SS and +8.2 ps of hold at FF. Every other figure of the slice is within 0.2 ps or 0.2% of release 1.1's, except clock wire on the clock layers (93.94% against 94.09%).
 The top's stages on that slice's views ran to the final database (trial top-x10): setup at the final stage's own extraction is +0.7 ps against release 1.1's -23.3 ps, but the tree spreads the `clk` registers over 130 ps at SS against 87 ps. The table below keeps release 1.1's figures, since no full `make signoff` has been recorded at this flow.
 The top's ECO and sign-off on those views (trial top-x11) then failed sign-off on one pin: the input of `sch_ntf3_data[7]`'s port buffer reached 385 ps at SS against 320. The ECO routes every signal wire again, and that net, 161 um of M5 from a BUFx2, went from 24.2 to 37.3 fF as its neighbours changed, past the 20% margin of the ECO's design repair.
-The commit after c1c80eb adds a third session to the ECO stage, `flow/eco_fix.tcl`, which judges slew and capacitance on the ECO's own extraction, and where a pin is over its limit repairs it and routes again. Run by hand in trial top-x11, it buffered 4 nets, and the top's sign-off is OPEN on `levels` and its die-area goal alone: setup +25.1 ps, hold +2.2 ps, flat timing +6.9 ps and +2.2 ps, skew across the block 85.8 ps at SS. Its detailed router does not keep the other wires as they are, though, and clock wire on the top's clock layers fell to 86.62% (91.51% on the final database, 89.67% on the ECO's, where one register's delay buffer turned a leaf net with 121.8 um of M2 and M3 into a tree net; 91.01% in release 1.1).
+Commit 837050e adds a third session to the ECO stage, `flow/eco_fix.tcl`, which judges slew and capacitance on the ECO's own extraction, and where a pin is over its limit repairs it and routes again. Run by hand in trial top-x11, it buffered 4 nets, and the top's sign-off is OPEN on `levels` and its die-area goal alone: setup +25.1 ps, hold +2.2 ps, flat timing +6.9 ps and +2.2 ps, skew across the block 85.8 ps at SS. Its detailed router does not keep the other wires as they are, though, and clock wire on the top's clock layers fell to 86.62% (91.51% on the final database, 89.67% on the ECO's, where one register's delay buffer turned a leaf net with 121.8 um of M2 and M3 into a tree net; 91.01% in release 1.1).
 Run clean-c1c80eb, `make signoff` from a clean checkout of c1c80eb, rebuilt the slice of trial slice-x1 and the top's final database of trial top-x10 byte for byte, with the slice's sign-off OPEN on its die-area goal alone, and was stopped before the top's ECO.
 Run clean-f2cc91d, started for an earlier guess at the cause (via resistances in the ECO's extraction, which the database already had), repeated release 1.1 to the digit through the slice's sign-off and was stopped in the top's route stage.
 
