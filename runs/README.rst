@@ -760,6 +760,16 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0
      - slice SIGNOFF OPEN on its die-area goal, databases equal to trial slice-x1's; top's final database equal to trial top-x10's; top's ECO and sign-off not run
      - `clean-c1c80eb <clean-c1c80eb.rst>`_
+   * - slice-x2
+     - ``dqm_slice``
+     - the ECO stage under make at e2fad0b, with the post-route repair session, on run clean-c1c80eb's final database, trial
+     - +13.6 by the ECO's timer
+     - 0.0
+     - 
+     - 0
+     - 0
+     - repair session: no pin over its limit, database left as it is; ``7_eco.odb`` equal to run clean-c1c80eb's
+     - `slice-x2 <slice-x2.rst>`_
    * - ci-21ef495
      - both
      - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass
