@@ -128,7 +128,7 @@ Open:
 - The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s. It is the slice's worst setup path at sign-off (+2.6 ps in release 1.1, +11.9 ps in trial slice-x1).
 - The `table` run failed on some seeds outside those that the benches run (28, 33 and 35 were the top bench's), because a filler flow could reach the stash. Both benches now take only fillers with a row of their own, and seeds 1 to 400 of the slice bench and 1 to 150 of the top bench pass, while `signoff` still runs one seed of each (run table-fillers).
 - In run release-1.0 the top's sign-off step ran twice: a by-hand `signoff run --release` of the slice, beside the top's build, had written its report under `build/signoff`, where the top's `levels` check read it as the slice's run and failed. With that report moved out, the step was run again as the step runner runs it (`make THREADS=8 signoff-dqm`), and its record stands. `make signoff` runs no `--release` itself, so a release run is made by hand with `--out` outside `build/signoff`.
-- The ECO's repair after its reroute (`flow/eco_fix.tcl`, trial top-x11) judges only slew and capacitance, not setup or hold, and its detailed router reroutes beyond the nets it changes: clock wire on the top's clock layers fell from 89.67% to 86.62% in that trial. Marking the other nets' wires FIXED did not stop it. It has not yet run under make in a full run.
+- The ECO's repair after its reroute (`flow/eco_fix.tcl`, trial top-x11) judges only slew and capacitance, not setup or hold, and its detailed router reroutes beyond the nets it changes: clock wire on the top's clock layers fell from 89.67% to 86.62% in that trial. Marking the other nets' wires FIXED did not stop it. Under make it has run on the slice alone (trial slice-x2, nothing to repair, database unchanged); at the top only by hand, and in no full run.
 - Before that session, the ECO had no stage that repaired what sign-off found after its reroute. In trial top-x8 its detailed router reported no violation, yet sign-off found one M3 corner-to-corner spacing fault (also in the DRC deck, M3.S.6), and one port buffer's input reached 325.7 ps against the 320 ps slew limit, beyond the 20 ps margin of the ECO's design repair. Run clean-f791451 shows neither, but nothing in the flow would catch them before sign-off.
 - The flow of commit d269d56, whose ECO reads its SDC after the parasitics, has been run on the slice (trial slice-x1, +11.9 ps at sign-off), on the top to its final database (trial top-x10), and through the top's ECO, the post-route repair session and sign-off (trial top-x11, OPEN on `levels` and the die-area goal). No full `make signoff` with the repair session has run, nor the release bars at this flow. The top moved far again: its tree spread the `clk` registers over 130 ps at SS, against 87 ps in release 1.1, and its hold margin at sign-off is +2.2 ps against +5.0 ps.
 
