@@ -20,3 +20,5 @@ Since run ci-d269d56 the commits added the ECO's third session (``flow/eco_fix.t
   11 passed, 0 failed
 
 The run took 1083 s from start to end.
+
+A second run on a clean checkout of commit 543d59f, after records, documents and the text of one pending row changed, passed 11 of 11 in 1093 s (03:52 to 04:10), beside the slice's sign-off of trial slice-x2.
