@@ -770,6 +770,16 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0
      - repair session: no pin over its limit, database left as it is; ``7_eco.odb`` equal to run clean-c1c80eb's
      - `slice-x2 <slice-x2.rst>`_
+   * - release-1.2
+     - both
+     - ``make signoff`` from a clean checkout of 3df6ec5 (tag ``v1.2``), to the end, with the ECO's post-route repair session, and ``signoff run --release`` at both levels
+     - slice +11.9, top +25.1 at sign-off; flat +6.9
+     - 0.0
+     - slice +8.2 at FF, top +2.2 at TT; flat +2.2
+     - 0
+     - 0
+     - databases equal to trials slice-x1 and top-x11 (``cmp``); SIGNOFF OPEN at both levels, release bars FAIL on the die-area goals (and levels at the top); skew across the block 85.8 ps at SS; clock layers 93.94% and 86.62%
+     - `release-1.2 <release-1.2.rst>`_
    * - ci-21ef495
      - both
      - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass

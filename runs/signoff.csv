@@ -5,30 +5,30 @@ dqm,bench_load_end_ns,6713.3
 dqm,bench_load_start_ns,1627.6
 dqm,bench_onecell_mcells_per_s,295.01
 dqm,bench_slice_mcells_per_s,295.01
-dqm,cell_area_um2,3274.41
+dqm,cell_area_um2,3287.7
 dqm,core_area_um2,116333
 dqm,die_area_um2,118192
 dqm,excepted_endpoints,1232
 dqm,exceptions,17
-dqm,hold_slack_ns,0.00501
+dqm,hold_slack_ns,0.002162
 dqm,max_delays_ns,1
 dqm,period_ns,1.1299
-dqm,power_mw,147.029
-dqm,setup_slack_ns,0.016136
+dqm,power_mw,147.063
+dqm,setup_slack_ns,0.0251
 dqm,synth_cells,17020
 dqm,timed_endpoints,16065
-dqm,wire_length_um,309690
+dqm,wire_length_um,311601
 dqm_slice,bench_enqueue_input_latency_cycles,7
 dqm_slice,bench_enqueue_latency_cycles,5
-dqm_slice,cell_area_um2,4306.03
+dqm_slice,cell_area_um2,4305.68
 dqm_slice,core_area_um2,14183.1
 dqm_slice,die_area_um2,14711.9
 dqm_slice,excepted_endpoints,0
 dqm_slice,exceptions,4
-dqm_slice,hold_slack_ns,0.008078
+dqm_slice,hold_slack_ns,0.008193
 dqm_slice,period_ns,1.1299
-dqm_slice,power_mw,28.165
-dqm_slice,setup_slack_ns,0.002604
+dqm_slice,power_mw,28.1627
+dqm_slice,setup_slack_ns,0.011873
 dqm_slice,synth_cells,26354
 dqm_slice,timed_endpoints,20714
-dqm_slice,wire_length_um,274542
+dqm_slice,wire_length_um,274490

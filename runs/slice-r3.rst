@@ -102,4 +102,4 @@ What the run shows:
 
 The power and SRAM timing figures rest on the typical-only SRAM views and are estimates.
 Not run on this database: the ECO stage, ``scripts/check_idle_power.py`` (it needs the top's final netlist) and flat timing across the hierarchy.
-The layout picture ``runs/dqm_slice_route.png`` is this run's ``6_final.png``, drawn by ``scripts/layout_image.py`` from the final DEF (M4, M5 and M6).
+The layout picture ``runs/dqm_slice_route.png`` was then this run's ``6_final.png`` (it now holds run release-1.2's ECO database), drawn by ``scripts/layout_image.py`` from the final DEF (M4, M5 and M6).

@@ -4,18 +4,18 @@ The dynamic queue manager keeps one linked-list queue of cell buffers for every 
 Four identical slices (`dqm_slice`), one per 100GbE port, look flows up in a four-way hash table with a stash, keep 512 queue contexts each, and return buffer addresses; the top level (`dqm`) holds the eight SEC-DED link banks that all slices share, their crossbar, and the crossing to the scheduler clock.
 It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flow.
 
-<img src="runs/dqm_route.png" width="300" alt="routed top with its four slices and eight link banks, run clean-f791451"> <img src="runs/dqm_slice_route.png" width="200" alt="routed slice after its ECO, run release-1.0">
+<img src="runs/dqm_route.png" width="300" alt="routed top with its four slices and eight link banks, after its ECO, run release-1.2"> <img src="runs/dqm_slice_route.png" width="200" alt="routed slice after its ECO, run release-1.2">
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 5653a4e, tag `v1.1`. Its figures come from run release-1.1 (`runs/release-1.1.rst`): `make signoff` once, to the end, in a clean checkout of that commit, 167 minutes, and `signoff run --release` at both levels. Every layout figure below is also that of run clean-f791451, which the release run repeated to the digit at both levels. Release 1.0 (commit 9d62f80, tag `v1.0`, run release-1.0) came before the two changes to the top's flow in the next section.
+Release 1.2 is commit 3df6ec5, tag `v1.2`. Its figures come from run release-1.2 (`runs/release-1.2.rst`): `make signoff` once, to the end, in a clean checkout of that commit, 286 minutes, and `signoff run --release` at both levels. It is the first full run at the flow of commits d269d56 and 837050e (next section but one), and it rebuilt trials slice-x1 and top-x11 byte for byte at both levels. Release 1.1 (commit 5653a4e, tag `v1.1`, run release-1.1) and release 1.0 (commit 9d62f80, tag `v1.0`, run release-1.0) came before.
 
-Neither level is signed off. Both `signoff` runs end SIGNOFF OPEN, and `signoff run --release` ends SIGNOFF FAIL at both levels on the same items:
+Neither level is signed off. Both `signoff` runs end SIGNOFF OPEN, and `signoff run --release` ends SIGNOFF FAIL at both levels on the same items as in releases 1.0 and 1.1:
 - the die-area goals, which both levels miss (rows `dqm_slice:goals:die_area_um2` and `dqm:goals:die_area_um2`);
 - `levels` at the top, which follows the slice's verdict.
 
 Every other `signoff` check passes at both levels, setup and hold in both modes at every corner among them.
-Of the project's own checks, one failed in run release-1.1: clock wire on the clock layers, at 94.09% in the slice and 91.01% at the top against 100%. Flat timing of the whole block (+9.9 ps at SS, hold +5.0 ps) and skew across the block (89.9 ps at SS) pass; in run release-1.0 flat timing had failed by 3.1 ps.
+Of the project's own checks, one failed in run release-1.2: clock wire on the clock layers, at 93.94% in the slice and 86.62% at the top against 100%. Flat timing of the whole block (+6.9 ps at SS, hold +2.2 ps) and skew across the block (85.8 ps at SS) pass.
 
 Every miss is a row in `signoff/pending` or a line under Open, with its figure and cause.
 
@@ -36,49 +36,53 @@ Two earlier attempts came out worse:
 - the enable muxes alone, without the slew limit (trial top-x4, flat -11.3 ps on 25 endpoints, most of them behind slow edges at the slice pins);
 - with those, the slice's ECO keeping hold repair off the port nets of its two inputs with paths to outputs (run signoff-3025894: the slice 0.1 ps short at sign-off, and the top stopped at global route at -184.8 ps). That slice change is out of the flow again.
 
-## Since release 1.1
+## From release 1.1 to release 1.2
+
+Release 1.1 (run release-1.1) failed the release bars on the same items as release 1.2; its project checks read 94.09% and 91.01% of clock wire on the clock layers, flat timing +9.9 ps at SS with hold +5.0 ps, and skew across the block 89.9 ps at SS.
+Two commits change the flow since it; the RTL, constraints and configuration are release 1.1's.
 
 Commit d269d56 changes the ECO stage of both levels and the hand-off views: both now read the SDC after the parasitics.
 The port budgets take as their reference the register whose clock arrives nearest the mean, chosen as the SDC is read. Read before sign-off's parasitics, the SDC made the ECO choose a register 12.2 ps earlier than sign-off's, so its timer read the slice's link return paths at +14.9 ps where sign-off read +2.6 ps, and neither its repair nor its SLVT swap took them.
 In trial slice-x1 (the slice's ECO and sign-off with this change, on release 1.1's final database), sign-off reads the slice at +11.9 ps of setup at SS and +8.2 ps of hold at FF. Every other figure of the slice is within 0.2 ps or 0.2% of release 1.1's, except clock wire on the clock layers (93.94% against 94.09%).
-The top's stages on that slice's views ran to the final database (trial top-x10): setup at the final stage's own extraction is +0.7 ps against release 1.1's -23.3 ps, but the tree spreads the `clk` registers over 130 ps at SS against 87 ps. The table below keeps release 1.1's figures, since no full `make signoff` has been recorded at this flow.
+The top's stages on that slice's views ran to the final database (trial top-x10): setup at the final stage's own extraction is +0.7 ps against release 1.1's -23.3 ps, but the tree spreads the `clk` registers over 130 ps at SS against 87 ps.
 The top's ECO and sign-off on those views (trial top-x11) then failed sign-off on one pin: the input of `sch_ntf3_data[7]`'s port buffer reached 385 ps at SS against 320. The ECO routes every signal wire again, and that net, 161 um of M5 from a BUFx2, went from 24.2 to 37.3 fF as its neighbours changed, past the 20% margin of the ECO's design repair.
-Commit 837050e adds a third session to the ECO stage, `flow/eco_fix.tcl`, which judges slew and capacitance on the ECO's own extraction, and where a pin is over its limit repairs it and routes again. Run by hand in trial top-x11, it buffered 4 nets, and the top's sign-off is OPEN on `levels` and its die-area goal alone: setup +25.1 ps, hold +2.2 ps, flat timing +6.9 ps and +2.2 ps, skew across the block 85.8 ps at SS. Its detailed router does not keep the other wires as they are, though, and clock wire on the top's clock layers fell to 86.62% (91.51% on the final database, 89.67% on the ECO's, where one register's delay buffer turned a leaf net with 121.8 um of M2 and M3 into a tree net; 91.01% in release 1.1).
+Commit 837050e adds a third session to the ECO stage, `flow/eco_fix.tcl`, which judges slew and capacitance on the ECO's own extraction, and where a pin is over its limit repairs it and routes again. Run by hand in trial top-x11, and under make in run release-1.2, it buffered 4 nets, and the top's sign-off is OPEN on `levels` and its die-area goal alone: setup +25.1 ps, hold +2.2 ps, flat timing +6.9 ps and +2.2 ps, skew across the block 85.8 ps at SS. Its detailed router does not keep the other wires as they are, though, and clock wire on the top's clock layers fell to 86.62% (91.51% on the final database, 89.67% on the ECO's, where one register's delay buffer turned a leaf net with 121.8 um of M2 and M3 into a tree net; 91.01% in release 1.1).
 Run clean-c1c80eb, `make signoff` from a clean checkout of c1c80eb, rebuilt the slice of trial slice-x1 and the top's final database of trial top-x10 byte for byte, with the slice's sign-off OPEN on its die-area goal alone, and was stopped before the top's ECO.
 Run clean-f2cc91d, started for an earlier guess at the cause (via resistances in the ECO's extraction, which the database already had), repeated release 1.1 to the digit through the slice's sign-off and was stopped in the top's route stage.
+Run release-1.2 then ran the whole flow at 3df6ec5, whose flow is 837050e's: every database of both levels equals that of the trials (slice-x1 and slice-x2 for the slice, top-x10 and top-x11 for the top, `cmp`), and so do the figures below.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The layout figures of both levels come from run clean-f791451 at commit f791451 (the slice's equal run release-1.0's), and the bench figures from runs ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s).
+The layout figures of both levels come from run release-1.2 at commit 3df6ec5 (equal to trials slice-x1 and top-x11), and the bench figures from runs ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows) | ci-ea7ab65 |
 | enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (10 from the slice input, committed) | 5 cycles from acceptance, 7 from the first cycle of `desc_valid` to the write leaving the slice (8 to its commit by the plan) | bench-slice-1, `dqm_slice_tb +test=hazards` |
-| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +2.6 ps (`lnk_ret_data[8]` to `u_link_chase.lnk_rd_addr[0]`; +11.9 ps in trial slice-x1 with the ECO of d269d56, top not rebuilt on it); top +16.1 ps (`u_slice3/lnk_rd_addr[2]` to a write queue entry of the crossbar) through the slice's views | clean-f791451 |
-| scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top met, above the block's worst of +16.1 ps | clean-f791451 |
-| hold at SS, TT and FF, 8 ps | slack at least 0 | slice +8.1 ps at FF; top +5.0 ps at FF (a pointer synchroniser of `g_lane[3].u_notify_fifo`) | clean-f791451 |
-| partition utilisation | 52% of the area macros leave free | 53.5% routed (48.5% placed) | release-1.0 |
-| outlines (goals at RTL freeze) | slice at most 13,380 um2, top at most 108,600 um2 | slice 131.5 x 111.8 um, 14,712 um2; top 280.7 x 421.1 um, 118,193 um2 | release-1.0 |
+| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +11.9 ps (`lnk_ret_data[17]` to `u_link_chase.lnk_rd_addr[9]`; +2.6 ps in release 1.1); top +25.1 ps (`u_slice0` to a write queue entry of the crossbar) through the slice's views | release-1.2 |
+| scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top met, above the block's worst of +25.1 ps | release-1.2 |
+| hold at SS, TT and FF, 8 ps | slack at least 0 | slice +8.2 ps at FF; top +2.2 ps at TT (the scan input of a pointer synchroniser of `g_lane[3].u_command_fifo`, whose clock the ECO delays; +5.0 ps in release 1.1) | release-1.2 |
+| partition utilisation | 52% of the area macros leave free | 53.5% routed (48.5% placed) | release-1.2 |
+| outlines (goals at RTL freeze) | slice at most 13,380 um2, top at most 108,600 um2 | slice 131.5 x 111.8 um, 14,712 um2; top 280.7 x 421.1 um, 118,193 um2 | release-1.2 |
 | top outline | 3:2, channels at most 12 um | 3:2, channels 11.83 to 12.00 um | top-r6 |
-| SLVT share | at most 28% at each level | slice 1.03%; top 4.52% | clean-f791451 |
-| skew | 80 ps in a slice, 100 ps across the block | slice 70.6 ps (SS), 60.7 (TT), 55.2 (FF) by the project's check, 65.7 ps by `signoff`; across the block 89.9 ps (SS), 79.3 (TT), 72.7 (FF) by the project's check (104.2 ps at SS in trial top-x6) | clean-f791451 |
-| port-register skew | 5% of the period (56.5 ps) | slice 37.7 ps; top 23.8 ps, at SS | clean-f791451 |
-| idle standard-cell power | at most 15% of full load | 4.1% (1.481 of 36.508 mW of standard-cell power, SRAMs left out; 3.8% in run release-1.0) | clean-f791451 |
-| static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.361%; top 1.645%, worst over the slices | clean-f791451 |
-| power at the bench's load, TT | | slice 28.17 mW; block 147.03 mW, each slice counted with its own run's figure | clean-f791451 |
-| clock wire above the leaf stage on its layers | 100% | slice 94.09% on M5 and M6, pin access inside the footprints left out; top 91.01% on M6 and M7 | clean-f791451 |
-| signal wire on reserved tracks | none | none at either level | clean-f791451 |
-| DRC, LVS | no class beyond a stock block's | pass and pass at both levels | clean-f791451 |
-| slew and capacitance | Liberty's limits | pass at both levels; top worst 291.3 ps at SS against 320 | clean-f791451 |
-| scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain; top 40 of 40 chains shift, with the slices' chains as netlists | clean-f791451 |
+| SLVT share | at most 28% at each level | slice 1.01%; top 2.80% | release-1.2 |
+| skew | 80 ps in a slice, 100 ps across the block | slice 70.7 ps (SS), 60.8 (TT), 55.2 (FF) by the project's check, 65.8 ps by `signoff`; across the block 85.8 ps (SS), 66.0 (TT), 63.6 (FF) by the project's check (89.9 ps at SS in release 1.1, 104.2 ps in trial top-x6) | release-1.2 |
+| port-register skew | 5% of the period (56.5 ps) | slice 37.8 ps; top 25.1 ps, at SS | release-1.2 |
+| idle standard-cell power | at most 15% of full load | 4.3% (1.567 of 36.523 mW of standard-cell power, SRAMs left out; 4.1% in release 1.1) | release-1.2 |
+| static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.360%; top 1.645%, worst over the slices | release-1.2 |
+| power at the bench's load, TT | | slice 28.16 mW; block 147.06 mW, each slice counted with its own run's figure | release-1.2 |
+| clock wire above the leaf stage on its layers | 100% | slice 93.94% on M5 and M6, pin access inside the footprints left out; top 86.62% on M6 and M7 (94.09% and 91.01% in release 1.1) | release-1.2 |
+| signal wire on reserved tracks | none | none at either level | release-1.2 |
+| DRC, LVS | no class beyond a stock block's | pass and pass at both levels | release-1.2 |
+| slew and capacitance | Liberty's limits | pass at both levels; top worst 284.0 ps at SS against 320, after the ECO's repair session buffered 4 nets | release-1.2 |
+| scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain; top 40 of 40 chains shift, with the slices' chains as netlists | release-1.2 |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20 (release-1.0, bench-slice-1); top 28 of 30 and 18 of 20 | bench-top-1 |
 | RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | slice-r5, ci-ea7ab65 |
 | RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 99.0% of branches, slice modules included | bench-top-1 |
-| gate-level simulation | every run from three random starts and all ones | slice 24 of 24 and top 24 of 24 on the ECO netlists | clean-f791451 |
-| cells | about 26,000 a slice, 17,000 top (the locked figures are a ceiling at twice these) | slice 30,547 routed (26,354 synthesized); top 22,528 routed (17,020 synthesized) | clean-f791451 |
-| flat timing of the whole block | slack at least 0 | passes: +9.9 ps at SS, hold +5.0 ps, both modes at every corner (-3.1 ps in run release-1.0, +3.7 ps in trial top-x6, -23.7 ps in trial top-x8) | clean-f791451 |
+| gate-level simulation | every run from three random starts and all ones | slice 24 of 24 and top 24 of 24 on the ECO netlists | release-1.2 |
+| cells | about 26,000 a slice, 17,000 top (the locked figures are a ceiling at twice these) | slice 30,542 routed (26,354 synthesized); top 22,762 routed (17,020 synthesized) | release-1.2 |
+| flat timing of the whole block | slack at least 0 | passes: +6.9 ps at SS, hold +2.2 ps, both modes at every corner (+9.9 ps and +5.0 ps in release 1.1, -3.1 ps in run release-1.0, -23.7 ps in trial top-x8) | release-1.2 |
 
 ## Status
 
@@ -114,23 +118,24 @@ Closed since the first full pass:
 - Design review rows 25, 26, 27 and 30 name the runs that cover them.
 - Skew across the block passes again, 89.9 ps at SS, with flat timing at +9.9 ps, in run clean-f791451, `make signoff` from a clean checkout: the top's ECO times each delay chain ahead of a slice's clock pin (commit f791451), where whole 25 ps buffers had left `u_slice0` 15.4 ps late (trial top-x6, 104.2 ps) and rounding them had left 101.0 ps (trial top-x7).
 - The ECO's timer agrees with sign-off on the slice's port paths (+13.6 against +11.9 ps in trial slice-x1, where it had read +14.9 against +2.6 ps), once the ECO reads its SDC after the parasitics (d269d56). The hand-off SDC of each mode now names sign-off's reference register.
+- Release 1.2: `make signoff` from a clean checkout of 3df6ec5, tagged `v1.2`, with the ECO's post-route repair session under make at both levels, and `signoff run --release` at both levels (run release-1.2). The top's sign-off passes every check but `levels` and its die-area goal with no by-hand step, where trial top-x11 had needed the session run by hand. The release bars fail at both levels on the die-area goals and, at the top, on `levels`.
 
 Open:
 - The top's result moves by far more than a change is worth whenever its inputs move at all. With the slice's views moved by under 5 ps, the top's tree stage in run signoff-3025894 spread register arrivals over 497 to 715 ps at SS (509 to 622 in run release-1.0), and its route stage stopped at -184.8 ps on the link returns from bank 0 into `u_slice0`, where setup repair removed seven buffers from a 38.8 fF net with 335 ps of slew at the slice pin. Trial top-x1 showed the same buffer removal. Without removal the same stage reached -83.9 ps (trial top-x5, at global route), still beyond the 50 ps at which detailed routing starts, so the return paths from the banks to the slices need their own fix as well. That change is not in the flow; in trial top-x6 the route stage removed 22 buffers and still ended at +0.4 ps.
-- The slice's views take every arc at an ideal input edge. The 100 ps limit at the slice pins keeps the top's edges near that, which brought flat timing from -3.1 to +3.7 ps (+9.9 ps in run clean-f791451, with the timed delay chains), but sign-off through the views still reads paths across a slice a few picoseconds better than flat timing does.
+- The slice's views take every arc at an ideal input edge. The 100 ps limit at the slice pins keeps the top's edges near that, which brought flat timing from -3.1 to +3.7 ps (+9.9 ps in run clean-f791451, with the timed delay chains; +6.9 ps in run release-1.2), but sign-off through the views still reads paths across a slice a few picoseconds better than flat timing does.
 - Trial top-x1 wrote the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit: the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`). The full run of the top on those views then stopped at global route at -219.7 ps after repair, so that change is out of the flow again (the paths that stopped it are in the run's record).
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff`.
-- Clock wire above the leaf stage lies 94.09% on the slice's clock layers (runs release-1.0 and release-1.1) and 91.01% on the top's (run clean-f791451; 91.15% in run release-1.0), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
+- Clock wire above the leaf stage lies 93.94% on the slice's clock layers and 86.62% on the top's (run release-1.2; 94.09% and 91.01% in run release-1.1), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides, and at the top a leaf-style net that the ECO's delay buffer turns into a tree net and the post-route repair session's reroute (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
 - The overflow at the slices' west pins (runs top-g4 and top-r4) went away once the hold buffers did, but the west slices start 0.03 um into a global-route cell, whose pin cells inside the slice have no capacity, so crowding there can return.
 - Five slice mutants and four top mutants survive. Runs bench-slice-1 and bench-top-1 give, for each, the reason that no input at the specified clocks shows it at the ports, or that the specification gives the signal no value there (`deq_bytes` and the link write fields while their valid is low). Mutant 9 at the top (`busy` of a notification ring stuck at 0) would show only with `sched_clk` below about 300 MHz.
 - The seeds reset to 0, under which the hash is the earlier CRC, so the chip must write random seeds after each core reset (design review row 24).
 - The SRAM wrappers' gates take the macro's own enable, not a register, with +17.9 ps of margin at the tree stage on the context write ports (design review row 30).
-- The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s. It is the slice's worst setup path at sign-off (+2.6 ps in release 1.1, +11.9 ps in trial slice-x1).
+- The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s. It is the slice's worst setup path at sign-off (+2.6 ps in release 1.1, +11.9 ps in run release-1.2).
 - The `table` run failed on some seeds outside those that the benches run (28, 33 and 35 were the top bench's), because a filler flow could reach the stash. Both benches now take only fillers with a row of their own, and seeds 1 to 400 of the slice bench and 1 to 150 of the top bench pass, while `signoff` still runs one seed of each (run table-fillers).
 - In run release-1.0 the top's sign-off step ran twice: a by-hand `signoff run --release` of the slice, beside the top's build, had written its report under `build/signoff`, where the top's `levels` check read it as the slice's run and failed. With that report moved out, the step was run again as the step runner runs it (`make THREADS=8 signoff-dqm`), and its record stands. `make signoff` runs no `--release` itself, so a release run is made by hand with `--out` outside `build/signoff`.
-- The ECO's repair after its reroute (`flow/eco_fix.tcl`, trial top-x11) judges only slew and capacitance, not setup or hold, and its detailed router reroutes beyond the nets it changes: clock wire on the top's clock layers fell from 89.67% to 86.62% in that trial. Marking the other nets' wires FIXED did not stop it. Under make it has run on the slice alone (trial slice-x2, nothing to repair, database unchanged); at the top only by hand, and in no full run.
+- The ECO's repair after its reroute (`flow/eco_fix.tcl`) judges only slew and capacitance, not setup or hold, and its detailed router reroutes beyond the nets it changes: in trial top-x11 and run release-1.2 it buffered 4 nets at the top, its router's first pass over the whole top left 817 violations, and clock wire on the top's clock layers fell from 89.67% to 86.62%. Marking the other nets' wires FIXED did not stop it (trial top-x11). In the slice it finds nothing to repair (run release-1.2).
 - Before that session, the ECO had no stage that repaired what sign-off found after its reroute. In trial top-x8 its detailed router reported no violation, yet sign-off found one M3 corner-to-corner spacing fault (also in the DRC deck, M3.S.6), and one port buffer's input reached 325.7 ps against the 320 ps slew limit, beyond the 20 ps margin of the ECO's design repair. Run clean-f791451 shows neither, but nothing in the flow would catch them before sign-off.
-- The flow of commit d269d56, whose ECO reads its SDC after the parasitics, has been run on the slice (trial slice-x1, +11.9 ps at sign-off), on the top to its final database (trial top-x10), and through the top's ECO, the post-route repair session and sign-off (trial top-x11, OPEN on `levels` and the die-area goal). No full `make signoff` with the repair session has run, nor the release bars at this flow. The top moved far again: its tree spread the `clk` registers over 130 ps at SS, against 87 ps in release 1.1, and its hold margin at sign-off is +2.2 ps against +5.0 ps.
+- At the flow of release 1.2 the top moved far again from release 1.1's, on the same RTL, with the slice's ECO alone changed beneath it: its tree spread the `clk` registers over 130 ps at SS, against 87 ps, and its hold margin at sign-off is +2.2 ps at TT against +5.0 ps, on a scan input whose capture register the ECO put behind three delay buffers (run release-1.2).
 
 ## Using it
 
@@ -139,7 +144,7 @@ Open:
 | `bash .ci/run` | the test command (about 11 minutes alone on the machine, runs ci-9858d4e, ci-6bedef7 and ci-21ef495; 13 minutes beside a flow run, run ci-f608d6c): runs `make ci` (reference model, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
 | `make bench-dqm_slice`, `make bench-dqm` | the testbenches under `signoff` |
 | `make place-LEVEL`, `make groute-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | the flow of a level (`dqm_slice` first, since the top reads its views) |
-| `make signoff` | both levels to GDS, each level's ECO on sign-off's parasitics, the hand-off views, `signoff run` at each with `--record`, and the project's own checks; about two and a half to three hours on 14 threads (runs clean-1b9c679 and release-1.0; 177 minutes in run clean-f791451), outside CI; it resumes from the stages whose inputs' content is unchanged |
+| `make signoff` | both levels to GDS, each level's ECO on sign-off's parasitics, the hand-off views, `signoff run` at each with `--record`, and the project's own checks; about three to five hours on 14 threads (177 minutes in run clean-f791451, 167 in run release-1.1, 286 in run release-1.2, whose slice detailed route took 2780 s against 1725 s in release 1.1), outside CI; it resumes from the stages whose inputs' content is unchanged |
 | `make model` | the Murphi models (needs `rumur`, from Debian's package; outside CI) |
 
 Tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout's Python module, Python 3.11 and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
