@@ -7,12 +7,39 @@ Inside it, four ``dqm_slice`` instances sit in the corners and the eight link ba
 The die is 280.704 by 421.056 um, routed on M1 to M7, with M8 and M9 for power only.
 Port behaviour is specified in *Interface of the dynamic queue manager*, and the floorplan, budgets and power grid are derived in *Specification and plan of the dynamic queue manager*.
 
-The block is not signed off. In release 1.0 (tag ``v1.0``, run release-1.0: ``make signoff`` from a clean checkout of the tagged commit) both levels' ``signoff`` runs end SIGNOFF OPEN on their die-area goals, and the top also on ``levels``, which follows the slice; ``signoff run --release`` fails both levels on the same items.
-The top meets setup (+16.2 ps) and hold (+5.0 ps) at sign-off in every mode and corner, with no slew pin over the limit and 22.4 ps of port-register skew at SS, and the slice +2.6 ps and +8.1 ps.
-The project's flat timing of the whole block fails at SS by 3.1 ps on one path that crosses a slice in that release (see *Port budgets*).
-Since then the top's flow keeps the edges at the slice pins under 100 ps (commit 6bedef7) and times the delay chains ahead of the slices' clock pins (commit f791451), and run clean-f791451, ``make signoff`` from a clean checkout, built both levels with them: the slice as in release 1.0, and at the top flat timing passes at +9.9 ps at SS, sign-off setup +16.1 ps and hold +5.0 ps, 23.8 ps of port-register skew, and skew across the block 89.9 ps at SS against 100.
-The other figures in these notes are release 1.0's unless a run is named.
+The block is not signed off. In release 1.2 (tag ``v1.2``, run release-1.2: ``make signoff`` from a clean checkout of the tagged commit), as in releases 1.0 and 1.1, both levels' ``signoff`` runs end SIGNOFF OPEN on their die-area goals, and the top also on ``levels``, which follows the slice; ``signoff run --release`` fails both levels on the same items.
+In release 1.2 the top meets setup (+25.1 ps) and hold (+2.2 ps, at TT) at sign-off in every mode and corner, with no slew pin over the limit (worst 284.0 ps against 320 at SS) and 25.1 ps of port-register skew at SS, and the slice +11.9 ps and +8.2 ps. The project's flat timing of the whole block passes (+6.9 ps at SS, hold +2.2 ps), and skew across the block is 85.8 ps at SS, 66.0 at TT and 63.6 at FF against 100.
+Release 1.0 had failed flat timing at SS by 3.1 ps on one path that crosses a slice (see *Port budgets*); the top's flow has since kept the edges at the slice pins under 100 ps (commit 6bedef7), timed the delay chains ahead of the slices' clock pins (commit f791451), read the SDC after the parasitics in the ECO and the views (commit d269d56), and repaired slew after the ECO's reroute (commit 837050e).
 Its hand-off views are in ``build/views/dqm`` and ``build/views/dqm_slice`` once written by ``make views``, as ``make signoff`` does.
+
+Clock figures of release 1.2
+----------------------------
+
+The port budgets count from the mean clock arrival at the top's registers, which moved with the top's tree since release 1.0. In run release-1.2 (``scripts/integration_figures.tcl``, one corner a session, on that run's top database and both levels' sign-off runs), sign-off's figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock arrival, late, ps
+     - SS
+     - TT
+     - FF
+   * - ``clk``, the port reference: the register nearest the mean of the top's 2,694 registers
+     - 530.9
+     - 396.6
+     - 321.1
+   * - ``sched_clk``, the port reference: the register nearest the mean of the top's 683 registers
+     - 339.2
+     - 247.6
+     - 197.5
+   * - ``clk``, the slice's registers from the slice's clock pin, mean of 4,605
+     - 347.5
+     - 251.6
+     - 198.7
+
+The same session reads the slices' clock pins at 197.0 to 208.9 ps at SS (mean 204.3) and the banks' at 478.5 to 554.7 ps, against its own register mean of 566.5 ps, which lies later than sign-off's for the reason given under *Clocks*.
+The worst port slack by group in sign-off's timing of that run, functional mode, setup at SS and hold at FF: ``desc`` inputs +32.7 and +40.2 ps, ``desc`` outputs +36.1 and +160.7 ps, ``deq`` outputs +32.8 and +52.1 ps, scheduler inputs +72.7 and +25.4 ps, scheduler outputs +127.6 and +95.9 ps.
+The tables below keep release 1.0's figures where they name no other run; the clock references above replace the 493.9 ps (``clk``) and 335.0 ps (``sched_clk``) at SS that *Port budgets* gives for release 1.0.
 
 Unless a line names another run, the figures below come from run release-1.0 (record in ``runs/``, summary in the run table), most of them printed by ``scripts/integration_figures.tcl`` from that run's top database and both levels' sign-off runs, one corner a session.
 
