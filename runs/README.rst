@@ -778,7 +778,7 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - slice +8.2 at FF, top +2.2 at TT; flat +2.2
      - 0
      - 0
-     - databases equal to trials slice-x1 and top-x11 (``cmp``); SIGNOFF OPEN at both levels, release bars FAIL on the die-area goals (and levels at the top); skew across the block 85.8 ps at SS; clock layers 93.94% and 86.62%
+     - final and ECO databases equal to trials slice-x1 and top-x11 (``cmp``); SIGNOFF OPEN at both levels, release bars FAIL on the die-area goals (and levels at the top); skew across the block 85.8 ps at SS; clock layers 93.94% and 86.62%
      - `release-1.2 <release-1.2.rst>`_
    * - ci-21ef495
      - both

@@ -19,7 +19,7 @@ The clone's parent folder held no copy of the locked limits, so ``lock`` was not
 Slice
 -----
 
-Every database of the slice equals that of trial slice-x1 and run clean-c1c80eb byte for byte (``cmp`` on ``6_final.odb`` and ``7_eco.odb``)::
+The slice's final and ECO databases equal those of trial slice-x1 and run clean-c1c80eb byte for byte (``cmp`` on ``6_final.odb`` and ``7_eco.odb``)::
 
   place: 27050 cells and 3938 taps, 3903.5 um2 of cells; utilisation of the area left free by macros and halos 48.5%
   route: 0 violations left by the detailed router; global route 116 s, repair 117 s, detailed route 2780 s

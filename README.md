@@ -8,7 +8,7 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 
 ## Release 1.2
 
-Release 1.2 is commit 3df6ec5, tag `v1.2`. Its figures come from run release-1.2 (`runs/release-1.2.rst`): `make signoff` once, to the end, in a clean checkout of that commit, 286 minutes, and `signoff run --release` at both levels. It is the first full run at the flow of commits d269d56 and 837050e (next section but one), and it rebuilt trials slice-x1 and top-x11 byte for byte at both levels. Release 1.1 (commit 5653a4e, tag `v1.1`, run release-1.1) and release 1.0 (commit 9d62f80, tag `v1.0`, run release-1.0) came before.
+Release 1.2 is commit 3df6ec5, tag `v1.2`. Its figures come from run release-1.2 (`runs/release-1.2.rst`): `make signoff` once, to the end, in a clean checkout of that commit, 286 minutes, and `signoff run --release` at both levels. It is the first full run at the flow of commits d269d56 and 837050e (next section but one), and its final and ECO databases of both levels equal those of trials slice-x1 and top-x11 byte for byte. Release 1.1 (commit 5653a4e, tag `v1.1`, run release-1.1) and release 1.0 (commit 9d62f80, tag `v1.0`, run release-1.0) came before.
 
 Neither level is signed off. Both `signoff` runs end SIGNOFF OPEN, and `signoff run --release` ends SIGNOFF FAIL at both levels on the same items as in releases 1.0 and 1.1:
 - the die-area goals, which both levels miss (rows `dqm_slice:goals:die_area_um2` and `dqm:goals:die_area_um2`);
@@ -49,7 +49,7 @@ The top's ECO and sign-off on those views (trial top-x11) then failed sign-off o
 Commit 837050e adds a third session to the ECO stage, `flow/eco_fix.tcl`, which judges slew and capacitance on the ECO's own extraction, and where a pin is over its limit repairs it and routes again. Run by hand in trial top-x11, and under make in run release-1.2, it buffered 4 nets, and the top's sign-off is OPEN on `levels` and its die-area goal alone: setup +25.1 ps, hold +2.2 ps, flat timing +6.9 ps and +2.2 ps, skew across the block 85.8 ps at SS. Its detailed router does not keep the other wires as they are, though, and clock wire on the top's clock layers fell to 86.62% (91.51% on the final database, 89.67% on the ECO's, where one register's delay buffer turned a leaf net with 121.8 um of M2 and M3 into a tree net; 91.01% in release 1.1).
 Run clean-c1c80eb, `make signoff` from a clean checkout of c1c80eb, rebuilt the slice of trial slice-x1 and the top's final database of trial top-x10 byte for byte, with the slice's sign-off OPEN on its die-area goal alone, and was stopped before the top's ECO.
 Run clean-f2cc91d, started for an earlier guess at the cause (via resistances in the ECO's extraction, which the database already had), repeated release 1.1 to the digit through the slice's sign-off and was stopped in the top's route stage.
-Run release-1.2 then ran the whole flow at 3df6ec5, whose flow is 837050e's: every database of both levels equals that of the trials (slice-x1 and slice-x2 for the slice, top-x10 and top-x11 for the top, `cmp`), and so do the figures below.
+Run release-1.2 then ran the whole flow at 3df6ec5, whose flow is 837050e's: the final and ECO databases of both levels equal those of the trials (slice-x1 and slice-x2 for the slice, top-x10 and top-x11 for the top, `cmp`), and so do the figures below.
 
 ## Targets and results
 
