@@ -162,3 +162,4 @@ Against release 1.1
 
 ``runs/signoff.csv`` is the file as make's two sign-off steps wrote it (each writes its level's figures with ``--record``); it differs from release 1.1's in the slice's and the top's setup, hold, power, cell area and wire length rows.
 The hand-off views of both levels are those that ``make views`` wrote in this run under ``build/views/``; none is committed.
+Each corner's Liberty view carries its own corner's delays, one corner a session: the first clock-to-output arc of the slice's view (``cmd_ready``, at the smallest load) reads 655.4, 468.2 and 362.0 ps at SS, TT and FF, and the top's (``deq0_eop``) 934.1, 672.2 and 524.5 ps, so the fast views do not carry the slow clock-to-output.
