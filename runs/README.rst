@@ -780,6 +780,16 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0
      - final and ECO databases equal to trials slice-x1 and top-x11 (``cmp``); SIGNOFF OPEN at both levels, release bars FAIL on the die-area goals (and levels at the top); skew across the block 85.8 ps at SS; clock layers 93.94% and 86.62%
      - `release-1.2 <release-1.2.rst>`_
+   * - ci-de6bd2e
+     - both
+     - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass, 874 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - after release 1.2's records; no flow file changed since ci-296f6d1
+     - `ci-de6bd2e <ci-de6bd2e.rst>`_
    * - ci-21ef495
      - both
      - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass
