@@ -246,8 +246,7 @@ The counts are edges of each clock after the release. They follow from the synch
 After ``sched_rst_n`` alone the slices stay out of reset.
 ``sched_ready`` falls within two ``clk`` edges, and after the release it rises again after about six.
 Each slice then walks its tags before it raises ``slice_ready``.
-A slice may still show ``slice_ready`` high from before the reset in the first cycles after ``sched_ready`` rises.
-Its ready counts toward ``sch_core_ready`` only after it has been seen low since ``sched_ready`` rose.
+A slice's ready counts toward ``sch_core_ready`` only after it has been seen low since ``sched_ready`` rose.
 
 Clock gates
 -----------

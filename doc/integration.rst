@@ -457,6 +457,7 @@ The project's scan shift simulation passes on every chain of the slice's ECO dat
 
 ``test_mode`` holds every clock gate open, the leaf gates included, and bypasses the reset synchronisers.
 ``scan_en`` selects the scan input of every flop.
+In capture mode the logic works as in functional mode with every gate open, so a slice never parks.
 
 Duties of the buffer block and the scheduler
 --------------------------------------------

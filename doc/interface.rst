@@ -63,7 +63,7 @@ A descriptor is transferred in a cycle in which both ``descN_valid`` and ``descN
 The sender must hold ``descN_valid`` and ``descN_data`` until the transfer.
 ``descN_ready`` can be high in at most one cycle of every three, because a slice takes at most one descriptor a cell slot.
 It is low while the core reset is asserted, while the tables are being cleared after it, while the scheduler side is in reset, and until the state walk after a scheduler reset has ended.
-It is also low while the slice's notification lane is full, and while four of the slice's link writes are unacknowledged.
+It is also low while the slice's notification queue ahead of the lane may lack room for the reports of its slots in flight, and while four of the slice's link writes are unacknowledged.
 A slice with nothing in flight stops its clock, and its ready outputs are then low.
 A descriptor offered to such a slice is taken two cycles later, and a dequeue command three cycles later.
 
@@ -261,7 +261,7 @@ The slice takes at most one command a cell slot.
      - enqueue generation
      - class (34:32)
    * - 32:30
-     - enqueue class
+     - enqueue class, the cell's own (the queue keeps its first cell's)
      - cell count (31:17)
    * - 29:23
      - enqueue bytes
@@ -294,6 +294,7 @@ The slice takes at most one command a cell slot.
 A slice sends at most one notification a cell slot.
 A slot report carries the slot's enqueue, its dequeue, or both; a slot with neither sends nothing.
 A dequeue report is sent for ``CELL`` and ``LOST`` results only.
+A lost cell is reported with bytes and end of packet 0.
 Bits that a kind does not use are 0.
 A queue state notification of a broken queue has head cell bytes and end of packet 0, since its head is lost.
 
@@ -341,7 +342,7 @@ The later cells of a packet that was turned away get the same code, even when ro
 
 The slice keeps a record of each packet that is being turned away, with its flow key and code, because the flow may have no queue.
 It has four records, and a packet's end cell frees its record.
-A new record takes the first free one, and with none free it replaces them in turn (record 0, then 1, 2, 3 and 0 again).
+A new record takes the first free one, and with none free it replaces them in turn (record 0 first after a core reset, then 1, 2, 3 and 0 again).
 The replaced flow's next cell is then taken as the first of a packet.
 A port sends one packet at a time, so only one record is in use in normal operation.
 
@@ -378,6 +379,7 @@ Throughput
 ~~~~~~~~~~
 
 Each slice takes one descriptor and one dequeue command every three cycles (295 M of each a second at 885 MHz) for any mix of flows and tags, including back-to-back cells of one flow and back-to-back dequeues of one queue, with buffer addresses spread over the link banks.
+Each buffer may be in any bank, as a free list hands them out.
 
 Dequeue
 ~~~~~~~
@@ -426,6 +428,8 @@ Requests that meet
      - ``REFUSED``; nothing changes
    * - a seed write with no queue allocated
      - ``APPLIED``; later lookups use the new seed
+   * - a seed write in the slot whose dequeue releases the last queue, and another in the next slot
+     - the first gives ``REFUSED`` and the second ``APPLIED``
    * - a queue limit written while queues of that class hold more cells than the limit
      - ``APPLIED``; queued cells stay, packets in progress go on as they started, and later packets of those queues are turned away with ``OVER`` until their counts fall below the limit
    * - a packet turned away whose queue is released before the packet's end
@@ -440,7 +444,8 @@ Link errors
 
 Link entries carry SEC-DED.
 A single-bit error is corrected, counted in ``deq_ecc_count``, and otherwise invisible.
-An uncorrectable error on a link read marks the queue broken.
+An uncorrectable error on a link read whose data the slice takes from the bank marks the queue broken.
+A read of an entry that one of the slice's own unacknowledged writes covers takes that write's data, and its error has no effect.
 The queue keeps its tag, because commands for it may be in flight.
 Every later dequeue of a broken queue returns ``LOST``, with a dequeue report whose lost flag is set.
 Cells that were already in the queue's head fields when the error struck may still leave as ``CELL`` before the first ``LOST``.
@@ -501,7 +506,7 @@ Its clock is ``clk``, and its ``rst_n`` is a registered synchronous reset from t
      - the scheduler side is out of reset and its lanes are resynchronised
    * - ``slice_ready``
      - out
-     - the table clear after the core reset has ended and no state walk is running
+     - high when the table clear after the core reset has ended, ``sched_ready`` is high and no state walk is due or running. It falls one cycle after ``sched_ready`` falls, or two in a parked slice, and stays low until the walk has ended
    * - ``desc_valid``, ``desc_ready``, ``desc_data[63:0]``
      -
      - descriptor link, as ``descN_*``
@@ -539,3 +544,5 @@ A read that loses arbitration waits at the top and returns later.
 A write that meets no other request at its bank is written at the end of its own cycle (committed one cycle after the request left the slice), and ``lnk_wr_ack`` is high in the next cycle.
 A write that meets another request waits in the slice's write queue at the top, which holds four.
 A read returns the data of every write to that address that was acknowledged before the read was requested; the slice forwards from its unacknowledged writes itself.
+A read request reaches its bank's arbiter at most four cycles after it leaves the slice, and from then on no write is applied at that bank ahead of it.
+Its return is at the slice's pins at most nine cycles after the request.

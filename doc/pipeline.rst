@@ -312,7 +312,7 @@ The walk takes about 1,540 cycles when the lane keeps up.
 A new fall of ``sched_ready`` during the walk abandons it, and it starts again from tag 0.
 A reset of both sides together starts without a walk, since the fall is then never seen after the core reset.
 
-``slice_ready`` is low while a walk is due or running, and also whenever ``sched_ready`` is low.
+``slice_ready`` is low while a walk is due or running, and it also follows a fall of ``sched_ready`` (*Interface of the dynamic queue manager*, section *Slice ports*).
 The top counts a slice as ready only after it has seen its ``slice_ready`` low since ``sched_ready`` last rose.
 Without the second condition, a scheduler side that comes back after the clear has ended, with no walk due, would never see it low.
 
