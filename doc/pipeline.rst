@@ -222,7 +222,8 @@ When every dequeue opens a new chain and the banks keep reads waiting up to thre
 We keep four.
 A dequeue that needs a new chain while all four are busy waits a slot, as above.
 
-An uncorrectable error on a return marks the context broken and clears its pending flags.
+An uncorrectable error on a return whose data the entry takes from the bank marks the context broken and clears its pending flags.
+The error of a forwarded return has no effect.
 The chain stops, and every later dequeue of the queue gives ``LOST``.
 The first-cell test turns away every packet that starts on a broken queue, so the queue drains and is released once it holds no cells and its open bit is clear.
 A command for it while it is kept with no cells gives ``EMPTY``, through a zero compare on the count beside the generation compare.

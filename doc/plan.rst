@@ -233,7 +233,7 @@ Link path at the top
 Each bank has an arbiter that serves reads before writes and rotates among the slices, a SEC-DED encoder on writes and a correcting decoder on reads.
 Each slice has a write queue of four at the top with credits, two outstanding reads and an 8:1 return mux.
 A corrected error is counted in ``deq_ecc_count`` and is otherwise invisible.
-An uncorrectable error on a chase read marks the queue broken, and its cells then leave as ``LOST``.
+An uncorrectable error on a chase read whose data the slice takes from the bank marks the queue broken, and its cells then leave as ``LOST``.
 A broken queue takes the rest of the packet in progress and turns every new packet away, so it drains and is released at a packet boundary.
 The tag is not freed early, because commands for it may still be in flight.
 
