@@ -86,6 +86,7 @@ module dqm_enqueue
   logic [RECORD_W-1:0]                record_slot;      // where a new record goes
   logic                               record_late;      // this slot's compute turns a packet away
   logic                               record_late_match;
+  logic [DROP_RECORDS-1:0]            record_replaced;  // overwritten by this cycle's late record
   logic                               record_add;
   logic                               record_add_drop;
   logic [KEY_W-1:0]                   record_add_key;
@@ -158,10 +159,13 @@ module dqm_enqueue
 
   // PACKET RECORDS
   // The records are searched in the third cycle, after the last slot's decide and compute have updated them. A packet
-  // that the last slot's compute turns away is recorded only at the end of this cycle, so its key is compared here too.
+  // that the last slot's compute turns away is recorded only at the end of this cycle, so its key is compared here
+  // too, and the record it replaces is masked out. The mask comes from registers alone and stays off the key compare.
+  assign record_replaced = record_late && !record_free ? DROP_RECORDS'(1) << replace_index : '0;
+
   always_comb begin
     for (int e = 0; e < DROP_RECORDS; e++) begin
-      record_equal[e] = record_valid[e] && (record_key[e] == arrival_key);
+      record_equal[e] = record_valid[e] && !record_replaced[e] && (record_key[e] == arrival_key);
     end
   end
 

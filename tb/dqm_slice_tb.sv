@@ -2687,8 +2687,11 @@ module dqm_slice_tb;
   task automatic test_limits();
     logic [38:0] key;
     logic [38:0] other;
+    logic [38:0] late;
+    logic [38:0] keys [$];
     int f;
     int over_before;
+    int first;
     key = random_key();
     other = random_key();
 
@@ -2749,6 +2752,51 @@ module dqm_slice_tb;
     wait_settled("limit of one");
     if (count_over[0] - over_before != 1) begin
       fail("limit of one: the second cell was not dropped");
+    end
+
+    // Four open packets turned away fill the records. A first cell turned away at its queue's limit then replaces
+    // record 0 in the slot just before the replaced flow's next cell, which must start a packet.
+    send_config(4'd10, 16'd1);
+    wait_settled("limit of one on class 2");
+    late = random_key();
+    send_single(late, 3'd2);
+    wait_settled("queue at a limit of one");
+    send_config(4'd9, 16'd0);
+    over_before = count_over[0];
+    for (int i = 0; i < 4; i++) begin
+      keys.push_back(random_key());
+      send_cell(keys[i], 3'd1, 7'd64, 1'b0);
+    end
+    wait_settled("four records");
+    if (count_over[0] - over_before != 4 || !(record_valid[0] && record_valid[1] && record_valid[2] && record_valid[3])) begin
+      fail("four packets against a zero limit did not fill the records");
+    end
+    send_config(4'd9, 16'h7FFF);
+    wait_settled("class 1 raised");
+    over_before = count_over[0];
+    first = next_cell;
+    send_cell(late, 3'd2, 7'd64, 1'b0);
+    send_cell(keys[0], 3'd1, 7'd64, 1'b0);
+    wait_settled("record replaced at the limit check");
+    if (cell_accept[first + 1] - cell_accept[first] != 3) begin
+      fail("the cell after a replacing first cell was not taken in the next slot");
+    end
+    f = find_flow(0, keys[0]);
+    if (count_over[0] - over_before != 1 || !flow_live[f] || flow_count[f] != 1) begin
+      fail("the cell of a flow whose record was just replaced did not start a packet");
+    end
+
+    // The replacing packet stays out whole, even once its queue is released.
+    f = find_flow(0, late);
+    force_command(flow_tag[f], flow_gen[f], 1'b0);
+    wait_settled("queue at a limit of one emptied");
+    over_before = count_over[0];
+    send_cell(keys[0], 3'd1, 7'd5, 1'b1);
+    send_cell(late, 3'd2, 7'd64, 1'b0);
+    send_cell(late, 3'd2, 7'd9, 1'b1);
+    wait_settled("ends of both packets");
+    if (count_over[0] - over_before != 2 || flow_live[f] || flow_count[find_flow(0, keys[0])] != 2) begin
+      fail("a packet turned away at the limit check was not turned away whole");
     end
   endtask
 
