@@ -173,6 +173,7 @@ Each record is made by the first turned-away cell of a packet that has no end-of
 * A new flow turned away in S+3 is recorded at the end of S+3, before the next slot's compare.
 * A first cell turned away by the compute is known in S+4 and recorded at the end of S+5 from registers.
   The next slot's compare, in S+5 itself, also compares its key with the key held in the decided stage, so a back-to-back cell of that packet matches.
+  When that record replaces another, the replaced record is masked out of the same compare, so the replaced flow's next cell starts a packet.
 * A new record takes the first free place, and with none free it replaces the places in turn.
 
 The compares are 39 bits wide against registers and end in a register, so they stay off the context and table paths.

@@ -702,7 +702,7 @@ Verification plan
    * - ``dqm_slice_tb +test=pool``
      - 512 flows, the 513th dropped, a freed tag taken at the next generation
    * - ``dqm_slice_tb +test=limits``
-     - class limits written, lowered under a live queue and set to zero, and unused selects refused
+     - class limits written, lowered under a live queue and set to zero, unused selects refused, and a full set of records in which a first cell turned away at its limit replaces a record just before the replaced flow's next cell
    * - ``dqm_slice_tb +test=config``
      - seed writes with queues live and on an empty slice
    * - ``dqm_slice_tb +test=lost``
