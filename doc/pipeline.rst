@@ -280,13 +280,16 @@ Admission
 
 Both ready outputs come from registers set one cycle ahead, gated with the phase, ``sched_ready`` and ``rst_n``.
 
-* ``desc_ready`` is high in phase 0 when the clear has ended, no state walk is due or running, at most three link writes are unacknowledged (counting one acknowledged at the pins in the cycle of the check) and at most one notification is queued.
+* ``desc_ready`` is high in phase 0 when the clear has ended, no state walk is due or running, at most three link writes are unacknowledged (counting one acknowledged at the pins in the cycle of the check) and at most one notification is queued, where a command in the command register counts as a queued notification.
 * ``cmd_ready`` is high in phase 1 on the same walk and notification conditions, and when no command is held over from an earlier slot.
 
 Link writes are pushed in S+4 and slot reports in S+5.
 When the descriptor check is made, in the cycle before S, two slots' writes and three slots' reports can still be on their way.
 The write check keeps ``desc_ready`` low while four writes are unacknowledged, as the interface specification states.
-The command check is made a cycle later, but a stalled command pushes its report one slot late, so it also leaves room for three reports.
+The command check is made a cycle later and also leaves room for three reports.
+A held command pushes its report in the slot in which it completes, however late, and that slot may have no descriptor.
+The descriptor check therefore counts the command register as a queued report, so the held command's report always has room.
+While ``ntf_ready`` stays high the queue is empty in phase 2, because each word leaves in the phase 0 after its push, so this costs no slot.
 The notification queue is a ring of four, and a transfer is followed by two idle cycles, so the lane sees at most one notification a slot.
 
 Clear after reset

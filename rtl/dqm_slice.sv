@@ -252,7 +252,8 @@ module dqm_slice
   // ADMISSION
   // The room checks are registered a cycle ahead. A descriptor is taken only while fewer than four link writes are
   // unacknowledged. Slot reports are pushed in the third cycle of the next slot, so a check leaves room for three
-  // of them, and a command check counts three as well, because a stalled command pushes its report one slot late.
+  // of them. A held command pushes its report in whatever slot it completes, which may have no descriptor, so the
+  // descriptor check counts the command register as one more queued report.
   assign all_clear = table_clear_done && context_clear_done;
 
   always_ff @(posedge gated_clk) begin
@@ -260,7 +261,8 @@ module dqm_slice
       desc_open <= 1'b0;
       cmd_open <= 1'b0;
     end else begin
-      desc_open <= all_clear && !walk_needed && (link_occupancy <= 3'd3) && (ntf_occupancy <= 3'd1);
+      desc_open <= all_clear && !walk_needed && (link_occupancy <= 3'd3)
+                   && (ntf_occupancy + 3'(command_pending) <= 3'd1);
       cmd_open <= all_clear && !walk_needed && (ntf_occupancy <= 3'd1);
     end
   end

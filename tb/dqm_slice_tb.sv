@@ -200,6 +200,7 @@ module dqm_slice_tb;
   int ntf_busy_percent = 0;
   int read_delay_percent = 0;
   int write_delay_percent = 0;
+  int write_delay_floor = 0;
   int read_delay_floor = 0;
   int read_delay_longest = 3;
   int write_delay_longest = 3;
@@ -1801,7 +1802,7 @@ module dqm_slice_tb;
         unacked_writes++;
         write_addr.push_back(int'(lnk_wr_addr));
         write_data.push_back(lnk_wr_data);
-        write_due.push_back(cycle + extra_delay(write_delay_percent, 0, write_delay_longest));
+        write_due.push_back(cycle + extra_delay(write_delay_percent, write_delay_floor, write_delay_longest));
         observe_link_write(lnk_wr_addr, lnk_wr_data);
       end
 
@@ -2216,6 +2217,11 @@ module dqm_slice_tb;
     int tag;
     int gen;
     int f;
+    logic [38:0] left_flow;
+    logic [38:0] right_flow;
+    logic [38:0] key;
+    int accepted_before;
+    longint next_stall;
     measure_latency = 1'b1;
 
     // back-to-back enqueues
@@ -2248,6 +2254,20 @@ module dqm_slice_tb;
     dequeue_policy = HOLD;
     wait_settled("back-to-back dequeue");
     check_spacing(1'b1, 2, 40, "back-to-back dequeues of one queue");
+
+    // descriptor and dequeue in every slot
+    send_burst(backlog, 24, -1);
+    wait_sent();
+    wait_settled("backlog for full-rate slots");
+    handshake_times.delete();
+    cell_times.delete();
+    dequeue_policy = FOCUS;
+    send_burst(backlog, 60, -1);
+    wait_sent();
+    dequeue_policy = HOLD;
+    wait_settled("descriptor and dequeue in every slot");
+    check_spacing(1'b0, 0, 60, "descriptors beside a dequeue in every slot");
+    check_spacing(1'b1, 2, 50, "dequeues beside a descriptor in every slot");
     record_rates = 1'b0;
 
     // same-slot enqueue and dequeue
@@ -2304,6 +2324,39 @@ module dqm_slice_tb;
     wait_cycles(3000);
     stale_percent = 0;
     generate_traffic = 1'b0;
+    drain("mixed and one-cell flows");
+
+    // held dequeues against a full lane
+    // The lane stalls for 14 to 16 cycles every 80 to 110, and every link write is acknowledged 12 cycles after it
+    // leaves, so commands are often held on their head's write while the lane fills behind them. Writes wait for
+    // credits here, so the latency figure is left out.
+    measure_latency = 1'b0;
+    left_flow = random_key();
+    right_flow = random_key();
+    write_delay_percent = 100;
+    write_delay_floor = 10;
+    write_delay_longest = 1;
+    dequeue_policy = ANY;
+    accepted_before = count_accepted[0];
+    next_stall = cycle + 40;
+    repeat (4000) begin
+      @(posedge clk);
+      if (descriptor_fifo.size() < 2) begin
+        key = chance(50) ? left_flow : right_flow;
+        send_single(key, key_class(key));
+      end
+      if (cycle >= next_stall) begin
+        ntf_hold_until = cycle + 14 + random_below(3);
+        next_stall = cycle + 80 + random_below(31);
+      end
+    end
+    $display("held dequeues against a full lane: %0d descriptors in 4000 cycles", count_accepted[0] - accepted_before);
+    dequeue_policy = HOLD;
+    drain("held dequeues against a full lane");
+    write_delay_percent = 0;
+    write_delay_floor = 0;
+    write_delay_longest = 3;
+    measure_latency = 1'b1;
   endtask
 
   task automatic test_random();
