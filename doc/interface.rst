@@ -392,7 +392,8 @@ A command for a free tag, with another generation, or for a broken queue that ho
 Enqueue latency
 ~~~~~~~~~~~~~~~
 
-A cell that joins a non-empty queue writes the link entry of the old tail.
+A cell that joins a queue of three or more cells, counted after the slot's dequeue, writes the link entry of the old tail.
+A cell that joins a queue of one or two cells goes straight into the queue's context and writes no link entry, unless the old tail itself is still to come back from a link read, in which case it writes the old tail's entry too.
 No link entry is written when the old tail leaves in the same slot, because the queue then holds only the new cell.
 A link write that has not left the slice when its old tail leaves is dropped, and no link write or read names a buffer after that buffer has left as ``CELL``.
 Without contention, that link write leaves the slice at most 7 cycles after the first cycle of ``descN_valid``, and is committed in its bank one cycle later, at most 8 cycles after that first cycle, inside the 10 that the scheduler's accounting assumes.

@@ -34,9 +34,9 @@ We use the Debian package ``rumur`` 2025.02.02, and ``make model`` is not part o
      - no error, every cover reached
    * - pipeline
      - 340 bits
-     - 394,545
-     - 12,583,554
-     - 97 s on 4 threads
+     - 396,957
+     - 12,922,866
+     - 78 s on 4 threads
      - no error, every cover reached
 
 Both models use scalarsets with rumur's default symmetry reduction, so the counts are of states up to renaming of slices, read ids, flows and buffers.
@@ -47,7 +47,7 @@ Link model
 The model has two slices, two banks and two buffers, one in each bank.
 Messages move between independent rules with no timing, so every order of arrival that a clocked design can produce is among the orders checked.
 
-* A buffer is taken by one slice at a time (the buffer block's rule), gets one link write when a successor joins it, may get one chase read, and is returned on the ``deq`` port.
+* A buffer is taken by one slice at a time (the buffer block's rule), may get one link write when a successor joins it, may get one chase read, and is returned on the ``deq`` port.
   The data of a write is the epoch of the buffer's current use, so a write left over from an earlier use shows as wrong data.
 * Each slice holds its unacknowledged writes, sends them in order within its credits, and forwards the youngest matching one to a chase read.
   It has two read ids, and the top applies its reads in request order, so a read that waits behind the slice's older read is not a bid at its bank.
@@ -120,6 +120,8 @@ The properties are these.
 The model leaves out the hash (both flows share the index by construction), class limits and ``OVER``, configuration writes, link errors and ``LOST``, the notification lane, resets and the state walk, the ``deq`` port's one result a cycle, and SRAM port counts.
 It takes context forwarding as complete, so every update and refill of a tag is seen by the next update of that tag.
 It forgets a link entry as soon as no chase can read it, so a read of such an entry fails.
+A joining cell that becomes a known cell at once writes no link entry, as in the RTL, so the same check shows that no chase reads an entry that was left unwritten.
+The model applies a slot's enqueue before its dequeue, so it still writes the entry when a cell joins three known cells and the slot's dequeue takes the head, where the RTL counts two cells and writes none.
 The generation is one bit, since commands carry only the current or the previous generation.
 Commands with an old generation come only in slots without a descriptor, which halves the run time.
 

@@ -199,6 +199,7 @@ Every compute of that tag reads the entry and writes its result back to it.
 * Two read ids allow two chains of different queues in flight.
   A waiting entry takes the first free id.
 * A cell joining a queue of one or two cells with a pending slot before its own is left pending too, and the chain reads it from its link entry.
+  Any other cell that joins a queue of one or two cells goes straight into its slot, so the old tail's entry is never read and is not written.
 
 The return is captured in the return register in the cycle it reaches the pins, and the entry patch, the id and entry bookkeeping and the forwarding all work from that register.
 The reissue is the one exception, because it loads the request register straight from the pins.
@@ -242,7 +243,9 @@ The top orders writes only within a slice, so such a write can land after the ne
   A cancelled write is dropped when it reaches the head of the unsent writes, in a cycle without an acknowledgement.
 * A write already sent and not yet acknowledged holds the dequeue back a slot, since it may still wait in the top's write queue.
   The write popped in that cycle and the one acknowledged at the pins in that cycle do not count.
-  Uncontended, the write of a cell that joins a one-cell queue is acknowledged at the pins in S+6, the next slot's dequeue compute, so the old tail can leave then without a stall.
+  Because only entries that the chase reads are written, the old tail of a written entry is in slot 2 or beyond, or is itself still pending.
+  In the first case the tail is two dequeues from the head, and its write leaves the slice at least seven cycles before the tail's dequeue compute, which covers a wait behind other slices' reads at its bank.
+  In the second case the chain is already behind, and the dequeue may wait for the write as for the chain.
 * A dequeue whose head's own link entry is still to be read (slot 1 pending behind a known head, and no read out for it) waits a slot, as a head that is still pending does.
   A return in its own cycle counts as no read out unless it was reissued.
 * A ``LOST`` names no buffer, and the buffer block hands out again the oldest of the queue's buffers that has not come back.

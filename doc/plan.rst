@@ -175,8 +175,8 @@ Memories
 
 A context holds the head, next and next-but-one cells (address, bytes and end of packet each), the tail address, the cell count, the class, the table location, a valid bit, a broken bit, a two-bit generation, three pending flags and an open bit (the tail cell has no end-of-packet bit).
 A link entry at address A holds the address, bytes and end of packet of the cell after A.
-A cell that joins a non-empty queue writes the link entry of the old tail.
 The first cell of a queue writes only its context, and the second and third also fill next and next-but-one.
+Only an entry that the chase will read is written, so a cell writes the link entry of the old tail when it joins a queue of three or more cells, or when the old tail is itself still waiting for a link read.
 
 Cell slot and pipeline
 ======================
@@ -714,7 +714,7 @@ Verification plan
    * - ``dqm_slice_tb +test=resets``
      - resets from a random start, core reset and scheduler side reset in mid-traffic
    * - ``dqm_tb +test=workload``
-     - Four slices drain backlogged queues over random banks. Prints ``FIGURE slice_mcells_per_s`` (at least 295) and gives the activity and the idle window for power.
+     - Four slices drain backlogged queues over random banks. Prints ``FIGURE slice_mcells_per_s`` (at least 295) and gives the activity and the idle window for power. Then 32 flows a slice of short packets with every buffer from any bank, a backlog of 200 cells a slice and commands for random queues, failing any slice below one cell and one descriptor a slot in each of three windows of 6,000 cycles (``FIGURE spread_mcells_per_s``).
    * - ``dqm_tb +test=onecell``
      - one-cell flows at full rate, failing below 295 Mcells/s
    * - ``dqm_tb +test=random``

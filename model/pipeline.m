@@ -430,11 +430,13 @@ begin
       assert !isundefined(flow_tag[s.flow]) & flow_tag[s.flow] = s.tag "cell joined another flow's queue";
       t := s.tag;
       assert contexts[t].valid "cell joined a free tag";
-      link_write(contexts[t].tail, s.buffer);
+      -- A cell that becomes known at once needs no link entry, so only a cell behind the known ones writes one.
       if contexts[t].known_count = contexts[t].count & contexts[t].known_count < KNOWN then
         contexts[t].known[contexts[t].known_count] := s.buffer;
         contexts[t].known_count := contexts[t].known_count + 1;
         contexts[t].last := s.buffer;
+      else
+        link_write(contexts[t].tail, s.buffer);
       end;
       contexts[t].tail := s.buffer;
       contexts[t].count := contexts[t].count + 1;

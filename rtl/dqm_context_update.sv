@@ -110,6 +110,7 @@ module dqm_context_update
   logic                       enqueue_compute;
   logic                       enqueue_full;
   logic                       enqueue_update;
+  logic                       tail_chased;      // the old tail's link entry will be read
   context_t                   enqueued;
 
   logic                       result_valid;
@@ -406,12 +407,17 @@ module dqm_context_update
   end
 
   // LINK WRITE
-  // The write is pushed in the compute cycle, so that uncontended it is acknowledged before the next dequeue can
-  // take its old tail. Only the valid bit waits for the limit check. A cell that joins a queue emptied by this
-  // slot's dequeue writes no link entry, because the old tail has gone back on the deq port already and the
-  // buffer block may hand it out again before a late write lands.
+  // Only an old tail whose entry the chase will read gets a link write, which is a tail in slot 2 or beyond or one
+  // still pending. A cell that joins behind known slots goes straight into its own slot, and a write of the tail's
+  // entry would then only hold the tail's dequeue until it was acknowledged. A queue emptied by this slot's dequeue
+  // (count 0) writes nothing, because its old tail has gone back on the deq port already. The write is pushed in the
+  // compute cycle, and only its valid bit waits for the limit check.
+  assign tail_chased = (context_in.count > COUNT_W'(2))
+                     || ((context_in.count == COUNT_W'(1)) && context_in.pending[0])
+                     || ((context_in.count == COUNT_W'(2)) && context_in.pending[1]);
+
   assign link_write_slot = enqueue_compute && !enqueue_allocate;
-  assign link_write_valid = enqueue_update && !enqueue_allocate && (context_in.count != '0);
+  assign link_write_valid = enqueue_update && !enqueue_allocate && tail_chased;
   assign link_write_address = context_in.tail;
   assign link_write_cell = enqueue_cell;
 

@@ -399,6 +399,7 @@ module dqm_slice_tb;
   longint cell_write [MAX_CELLS];
   logic [13:0] cell_write_addr [MAX_CELLS];
   int cell_pred [MAX_CELLS];
+  bit cell_write_due [MAX_CELLS];      // the old tail's entry will be read, so it must be written
   int cell_packet [MAX_CELLS];
   int cell_index [MAX_CELLS];
   bit cell_skipped [MAX_CELLS];
@@ -810,6 +811,7 @@ module dqm_slice_tb;
     cell_accept[c] = cycle;
     cell_write[c] = -1;
     cell_pred[c] = -1;
+    cell_write_due[c] = 1'b0;
     cell_skipped[c] = 1'b0;
     cell_after_walk[c] = (view[s] == WALKING);
     cell_state[c] = WAITING;
@@ -1203,8 +1205,10 @@ module dqm_slice_tb;
       end
 
       // When the slot's dequeue takes the old tail itself, or a broken queue was kept with no cells, the new cell is
-      // alone in its queue, and the old tail's entry, whose buffer is on its way back, may go unwritten.
+      // alone in its queue, and the old tail's entry, whose buffer is on its way back, may go unwritten. Behind one or
+      // two cells the new cell usually goes straight into the context, and its write is only checked if it comes.
       cell_pred[c] = (flow_queue[f].size() == 0 || (dequeue_same_tag && flow_queue[f].size() == 1)) ? -1 : flow_last[f];
+      cell_write_due[c] = flow_queue[f].size() - int'(dequeue_same_tag) >= 3;
       check_link_write(c);
     end
     r = record_of(f);
@@ -1471,6 +1475,15 @@ module dqm_slice_tb;
                        cell_addr[c], cell_write[c] - cell_offer[c], cell_accept[c] - cell_offer[c], INPUT_LATENCY_LIMIT));
       end
     end
+  endfunction
+
+  function automatic int first_due_write();
+    foreach (awaiting_write[i]) begin
+      if (cell_write_due[awaiting_write[i]]) begin
+        return awaiting_write[i];
+      end
+    end
+    return -1;
   endfunction
 
   // A write still held when its old tail leaves may be dropped, since nothing will read that entry again.
@@ -1969,8 +1982,8 @@ module dqm_slice_tb;
     if (waiting_cells[0].size() > 0) begin
       fail($sformatf("%s: buffer %h has no outcome long after traffic stopped", what, cell_addr[waiting_cells[0][0]]));
     end
-    if (awaiting_write.size() > 0) begin
-      fail($sformatf("%s: the link write for buffer %h never left after traffic stopped", what, cell_addr[awaiting_write[0]]));
+    if (first_due_write() >= 0) begin
+      fail($sformatf("%s: the link write for buffer %h never left after traffic stopped", what, cell_addr[first_due_write()]));
     end
   endtask
 
@@ -2072,8 +2085,8 @@ module dqm_slice_tb;
   task automatic finish_run();
     drain("final drain");
     idle_check(30);
-    if (awaiting_write.size() > 0) begin
-      fail($sformatf("buffer %h joined a queue but its old tail's link entry was never written", cell_addr[awaiting_write[0]]));
+    if (first_due_write() >= 0) begin
+      fail($sformatf("buffer %h joined a queue but its old tail's link entry was never written", cell_addr[first_due_write()]));
     end
     if (measure_latency && latency_samples == 0) begin
       fail("no cell joined a non-empty queue, so latency was not measured");

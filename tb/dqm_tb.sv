@@ -1903,9 +1903,15 @@ module dqm_tb;
   endtask
 
   // TESTS
+  localparam int SPREAD_WINDOW_SLOTS = 2000;  // 6,000 cycles
+
   task automatic test_workload();
     logic [38:0] backlog [NS];
     real lowest;
+    real lowest_spread;
+    int short_slice;
+    int short_cells;
+    int short_descriptors;
     real load_start;
     real load_end;
     real idle_start;
@@ -1955,6 +1961,44 @@ module dqm_tb;
     idle_check(1800);
     $display("FIGURE idle_start_ns %0.1f", idle_start);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
+
+    // Many short queues over a standing backlog, every buffer from any bank. A head's link write is then often
+    // young when the head is dequeued, which is where a held dequeue would show.
+    for (int s = 0; s < NS; s++) begin
+      focus_flow[s] = -1;
+    end
+    focus_percent = 0;
+    onecell_percent = 0;
+    start_traffic(32);
+    dequeue_policy = HOLD;
+    while (cells_held() < NS * 200) begin
+      @(posedge clk);
+    end
+    dequeue_policy = ANY;
+    wait_cycles(300);
+    lowest_spread = 1.0e9;
+    short_slice = -1;
+    for (int window = 0; window < 3; window++) begin
+      measure_window(SPREAD_WINDOW_SLOTS, "spread banks", lowest);
+      for (int s = 0; s < NS; s++) begin
+        $display("spread banks slice %0d: %0.4f cells a slot, %0d cells held", s,
+                 real'(window_cells[s]) / real'(SPREAD_WINDOW_SLOTS), held_cells[s]);
+        if (window_cells[s] < SPREAD_WINDOW_SLOTS || window_descriptors[s] < SPREAD_WINDOW_SLOTS) begin
+          short_slice = s;
+          short_cells = window_cells[s];
+          short_descriptors = window_descriptors[s];
+        end
+      end
+      if (lowest < lowest_spread) begin
+        lowest_spread = lowest;
+      end
+    end
+    $display("FIGURE spread_mcells_per_s %0.2f", lowest_spread);
+    if (short_slice >= 0) begin
+      fail($sformatf("slice %0d gave %0d cells for %0d descriptors in %0d slots with buffers in any bank", short_slice,
+                     short_cells, short_descriptors, SPREAD_WINDOW_SLOTS));
+    end
+    generate_traffic = 1'b0;
   endtask
 
   task automatic test_onecell();
@@ -2835,8 +2879,9 @@ module dqm_tb;
 
   // Slices 1 to 3 drain queues held in bank 0, so bank 0 reads in every cycle and takes no write. Slice 0 dequeues
   // cell A while the write of A's entry (B behind A) is at the top, and A goes straight to slice 1 as the fourth cell
-  // of flow G, with C behind it. Round 0 puts slice 1 ahead of slice 0 in bank 0's write rotation, so a write of
-  // slice 0 that lands after A left would leave B in the entry, and G would run on into slice 0's buffers.
+  // of flow G, with C behind it. A is the third cell of flow F, because only an entry that the chase reads is written.
+  // Round 0 puts slice 1 ahead of slice 0 in bank 0's write rotation, so a write of slice 0 that lands after A left
+  // would leave B in the entry, and G would run on into slice 0's buffers.
   task automatic test_reuse();
     localparam int BACKLOG = 48;
     logic [38:0] backlog [NS];
@@ -2877,14 +2922,16 @@ module dqm_tb;
       end
       wait_cycles(40);
 
-      // F holds A, and B joins
+      // F holds two cells and A, and B joins
       flow_f = random_key();
+      send(0, flow_f, key_class(flow_f), 1);
+      send(0, flow_f, key_class(flow_f), 2);
       cell_a = take_buffer(0);
       descriptor_fifo[0].push_back(descriptor(flow_f, cell_a, key_class(flow_f), random_bytes(), 1'b0));
       send(0, flow_f, key_class(flow_f), 7);
       f = -1;
       waited = 0;
-      while (f < 0 || flow_count[f] < 2) begin
+      while (f < 0 || flow_count[f] < 4) begin
         @(posedge clk);
         f = find_flow(0, flow_f);
         waited++;
@@ -2893,7 +2940,9 @@ module dqm_tb;
         end
       end
       wait_cycles(3);
-      force_command(0, flow_tag[f], flow_gen[f], 1'b0);
+      for (int i = 0; i < 3; i++) begin
+        force_command(0, flow_tag[f], flow_gen[f], 1'b0);
+      end
       command_cycle = cycle;
 
       // A to slice 1 as soon as it is back
@@ -2905,7 +2954,8 @@ module dqm_tb;
           fail($sformatf("reuse: buffer %h never left slice 0", cell_a));
         end
       end
-      $display("reuse round %0d: buffer %h left slice 0 %0d cycles after its command", round, cell_a, cycle - command_cycle);
+      $display("reuse round %0d: buffer %h left slice 0 %0d cycles after F's first command", round, cell_a,
+               cycle - command_cycle);
       take_given_buffer(cell_a);
       descriptor_fifo[1].push_back(descriptor(flow_g, cell_a, key_class(flow_g), random_bytes(), 1'(random_below(2))));
       send(1, flow_g, key_class(flow_g), 6);
@@ -3085,10 +3135,10 @@ module dqm_tb;
   endtask
 
   // A LOST must cancel no link write by address. Flow T on slice 0 breaks at its first dequeue, and its slots then keep
-  // showing T2, which comes back with the second LOST and joins flow Q on slice 0 behind Q1 and Q2. The writes of K's
-  // entries and of Q2's entry wait at bank 0 while the other slices read it, so the write of T2's entry for S is held
-  // unsent for want of credits when T's next LOST is taken. If that LOST cancels the write, Q reads T2's entry from
-  // its bank and finds T3.
+  // showing T2, which comes back with the second LOST and joins flow Q on slice 0 behind Q0, Q1 and Q2. The writes of
+  // K's entries and of Q2's entry wait at bank 0 while the other slices read it, so the write of T2's entry for S is
+  // held unsent for want of credits when T's next LOST is taken. If that LOST cancels the write, Q reads T2's entry
+  // from its bank and finds T3. K and Q hold three cells before the joins, so that each join writes an entry.
   task automatic test_stale_head();
     localparam int BACKLOG = 48;
     logic [38:0] backlog [NS];
@@ -3099,7 +3149,7 @@ module dqm_tb;
     int f;
     int waited;
 
-    // backlogs in bank 0; T and Q1 away from it; Q2 and K's first three cells in it
+    // backlogs in bank 0; T, Q0 and Q1 away from it; Q2 and K's first three cells in it
     for (int s = 1; s < NS; s++) begin
       backlog[s] = random_key();
       for (int i = 0; i < BACKLOG; i++) begin
@@ -3112,10 +3162,13 @@ module dqm_tb;
       descriptor_fifo[0].push_back(descriptor(flow_t, cells_t[i], key_class(flow_t), random_bytes(), 1'(i == 7)));
     end
     flow_q = random_key();
+    send(0, flow_q, key_class(flow_q), 2);
     send(0, flow_q, key_class(flow_q), 1);
     send(0, flow_q, key_class(flow_q), 0);
     flow_k = random_key();
-    send(0, flow_k, key_class(flow_k), 0);
+    for (int i = 0; i < 3; i++) begin
+      send(0, flow_k, key_class(flow_k), 0);
+    end
     wait_settled("backlogs in bank 0 and flows T, Q and K");
     f = find_flow(0, flow_t);
     flow_may_break[f] = 1'b1;
@@ -3151,7 +3204,7 @@ module dqm_tb;
     end
     f = find_flow(0, flow_k);
     waited = 0;
-    while (flow_count[f] < 4) begin
+    while (flow_count[f] < 6) begin
       @(posedge clk);
       waited++;
       if (waited > 300) begin
@@ -3165,7 +3218,7 @@ module dqm_tb;
     send(0, flow_q, key_class(flow_q), 6);
     f = find_flow(0, flow_q);
     waited = 0;
-    while (flow_count[f] < 4) begin
+    while (flow_count[f] < 5) begin
       @(posedge clk);
       waited++;
       if (waited > 300) begin
