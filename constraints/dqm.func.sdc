@@ -30,12 +30,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks sched_clk]
 set_false_path -hold -from [get_clocks sched_clk] -to [get_clocks clk]
 
 # RESETS
-# The core reset enters only reset synchronisers, which assert at once and release through two
-# flops, so its arrival is bounded rather than timed to either clock.
+# The core reset reaches only the clear pins of its reset synchronisers, one in each clock domain.
+# Their outputs are read only by registers at an edge of their own clock, and those registers reset
+# the logic and close the ports, so the arrival is bounded rather than timed to either clock.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports rst_n]
-# The scheduler reset enters only its own reset synchronisers, and is bounded the same way.
+# The scheduler reset reaches only the clear pins of its own reset synchronisers in the same way,
+# and is bounded alike.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports sched_rst_n]
 # Nor has the scheduler reset a hold relation.
 set_false_path -hold -from [get_ports sched_rst_n]

@@ -306,8 +306,8 @@ At power-up we expect this order:
      - ``rst_n`` alone
      - ``sched_rst_n`` alone
    * - asserted
-     - every queue is lost. ``descN_ready``, ``sch_cmdN_ready`` and ``sch_core_ready`` fall in that cycle, and no ``deqN_valid`` or ``sch_ntfN_valid`` follows
-     - the queues stay. ``descN_ready``, ``sch_cmdN_ready`` and ``sch_core_ready`` fall, notifications in flight are lost, and slot reports made meanwhile are not sent
+     - every queue is lost. ``descN_ready``, ``deqN_valid``, ``sch_cmdN_ready``, ``sch_ntfN_valid`` and ``sch_core_ready`` fall at the first rising edge of their own clock, and a transfer at that edge is still made
+     - the queues stay. ``descN_ready``, ``sch_cmdN_ready``, ``sch_ntfN_valid`` and ``sch_core_ready`` fall at the first rising edge of their own clock, and results go on. Notifications in flight are lost, and slot reports made meanwhile are not sent
    * - while held
      - both halves of every lane are flushed
      - both halves of every lane are flushed

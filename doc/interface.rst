@@ -468,7 +468,7 @@ Resets
    * - event
      - outcome
    * - ``rst_n`` asserted
-     - every queue is lost; both halves of every command and notification lane are flushed; ``descN_ready``, ``sch_cmdN_ready`` and ``sch_core_ready`` fall; no ``deqN_valid`` or ``sch_ntfN_valid`` is given
+     - every queue is lost; both halves of every command and notification lane are flushed; every port closes (below)
    * - ``rst_n`` released
      - each slice clears its table (256 cycles) and contexts, then raises ``descN_ready``; all tags are free with generation 0; ``sch_core_ready`` rises once all slices are ready
    * - ``sched_rst_n`` asserted
@@ -480,6 +480,31 @@ Resets
 
 The first transfer accepted after a reset ends is handled normally.
 A port never accepts a transfer while the logic behind it is in reset.
+
+A reset closes each port at a rising edge of the port's own clock, because the buffer block and the scheduler are not reset with the logic behind it.
+The table gives that edge, counted from the assertion.
+The signal is low after the edge, so a transfer can still be made at it.
+An assertion that arrives within the setup time of the edge can close the port one edge later.
+
+.. list-table:: Edge at which each port closes after a reset is asserted
+   :header-rows: 1
+
+   * - signal
+     - clock
+     - ``rst_n``
+     - ``sched_rst_n``
+   * - ``descN_ready``, and ``desc_valid`` at each slice
+     - ``clk``
+     - first
+     - first
+   * - ``deqN_valid``
+     - ``clk``
+     - first
+     - stays open
+   * - ``sch_cmdN_ready``, ``sch_ntfN_valid``, ``sch_core_ready``
+     - ``sched_clk``
+     - first
+     - first
 
 Slice ports
 -----------

@@ -64,11 +64,12 @@ module dqm_reset_control
   );
 
   // PORT GATES
-  // The synchroniser outputs fall as soon as a reset is asserted, so the pins stop taking
-  // transfers in that cycle rather than once the registered resets below have reached the logic.
-  assign core_port_open = core_reset_core_n;
-  assign descriptor_port_open = core_reset_core_n & sched_reset_core_n;
-  assign sched_port_open = core_reset_sched_n & sched_reset_sched_n;
+  // The gates take the registered resets below, not the synchroniser outputs, which fall between
+  // edges. The buffer block and the scheduler are not reset with the logic behind a port, so a port
+  // must close at an edge of its own clock for both ends to agree on the last transfer.
+  assign core_port_open = link_reset_n;
+  assign descriptor_port_open = core_lane_reset_n;
+  assign sched_port_open = sched_lane_reset_n;
 
   // REGISTERED RESETS
   always_ff @(posedge clk) begin

@@ -40,8 +40,9 @@ module dqm_tb;
   localparam int FOCUS = 2;
   localparam int OTHERS_FIRST = 3;
 
-  // Ports must be quiet from the first edge after a reset is asserted, because each reset is asserted asynchronously.
-  localparam int RESET_GRACE = 0;
+  // A port closes at the first edge of its own clock after a reset is asserted, so a transfer can still be made at that
+  // edge, and the port must be quiet from the second.
+  localparam int RESET_GRACE = 1;
 
   // CLOCKS AND CONTROLS
   real period_ns = 1.1299;
@@ -1412,7 +1413,7 @@ module dqm_tb;
       if (valid_cycles[s] == 0) begin
         fail($sformatf("sch_cmd%0d_ready high in the first cycle of sch_cmd%0d_valid after a cycle without it", s, s));
       end
-      if (lane_edges < HELD_COMMAND_EDGE) begin
+      if (lane_edges < HELD_COMMAND_EDGE && !core_in_reset && !sched_in_reset) begin
         fail($sformatf("sch_cmd%0d_ready high at sched_clk edge %0d after the reset, before edge %0d", s, lane_edges,
                        HELD_COMMAND_EDGE));
       end
@@ -1628,7 +1629,9 @@ module dqm_tb;
         if (core_quiet || sched_quiet) begin
           fail($sformatf("sch_cmd%0d took a command during a reset", s));
         end
-        if (!core_in_reset) begin
+
+        // A command taken at the first edge of a reset is flushed with the lane.
+        if (!core_in_reset && !sched_in_reset) begin
           command_tag[s].push_back(int'(cmd_data[s][8:0]));
           command_gen[s].push_back(int'(cmd_data[s][10:9]));
           command_stale[s].push_back(presented_stale[s]);
@@ -1648,6 +1651,73 @@ module dqm_tb;
         end
       end
     end
+  end
+
+  // OUTPUT EDGES
+  // Every clk output may change only in the time step of a rising edge of clk, and every sch_* output only in that of
+  // a rising edge of sched_clk. The resets are asserted between edges, so a port gate that a reset clears at once
+  // fails here.
+  realtime clk_edge_time = 0.0;
+  realtime sched_edge_time = 0.0;
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+  end
+
+  always @(posedge sched_clk) begin
+    sched_edge_time = $realtime;
+  end
+
+  function automatic void check_edge(input string port, input bit scheduler_side);
+    realtime edge_time;
+    string clock_name;
+    edge_time = clk_edge_time;
+    clock_name = "clk";
+    if (scheduler_side) begin
+      edge_time = sched_edge_time;
+      clock_name = "sched_clk";
+    end
+    if ($realtime > 0.0 && $realtime != edge_time) begin
+      fail($sformatf("%s changed %0.3f ns after a rising edge of %s", port, $realtime - edge_time, clock_name));
+    end
+  endfunction
+
+  for (genvar s = 0; s < NS; s++) begin : g_output_edges
+    always @(desc_ready[s]) begin
+      check_edge($sformatf("desc%0d_ready", s), 1'b0);
+    end
+
+    always @(deq_valid[s]) begin
+      check_edge($sformatf("deq%0d_valid", s), 1'b0);
+    end
+
+    always @(deq_code[s] or deq_addr[s] or deq_bytes[s] or deq_eop[s] or deq_tag[s]) begin
+      check_edge($sformatf("deq%0d_code, _addr, _bytes, _eop or _tag", s), 1'b0);
+    end
+
+    always @(cmd_ready[s]) begin
+      check_edge($sformatf("sch_cmd%0d_ready", s), 1'b1);
+    end
+
+    always @(ntf_valid[s]) begin
+      check_edge($sformatf("sch_ntf%0d_valid", s), 1'b1);
+    end
+
+    always @(ntf_data[s]) begin
+      check_edge($sformatf("sch_ntf%0d_data", s), 1'b1);
+    end
+  end
+
+  always @(deq_ecc_count) begin
+    check_edge("deq_ecc_count", 1'b0);
+  end
+
+  always @(scan_out) begin
+    check_edge("scan_out", 1'b0);
+  end
+
+  always @(sch_core_ready) begin
+    check_edge("sch_core_ready", 1'b1);
   end
 
   // TEST HELPERS
@@ -2233,8 +2303,15 @@ module dqm_tb;
       wait_cycles(60);
       generate_traffic = 1'b0;
 
+      // The second reset is asserted in a cycle that gives a result, so that deqN_valid is high when it comes.
+      if (round == 1) begin
+        dequeue_policy = ANY;
+        @(posedge deq_valid[0] or posedge deq_valid[1] or posedge deq_valid[2] or posedge deq_valid[3]);
+      end
+
       // transfers waiting through it
       assert_core_reset();
+      dequeue_policy = HOLD;
       for (int s = 0; s < NS; s++) begin
         held[s] = random_key();
         send(s, held[s], 3'd2, -1);
