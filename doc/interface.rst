@@ -62,7 +62,7 @@ Descriptor ports (west edge)
 A descriptor is transferred in a cycle in which both ``descN_valid`` and ``descN_ready`` are high.
 The sender must hold ``descN_valid`` and ``descN_data`` until the transfer.
 ``descN_ready`` can be high in at most one cycle of every three, because a slice takes at most one descriptor a cell slot.
-It is low while the core reset is asserted, while the tables are being cleared after it, while the scheduler side is in reset, and until the state walk after a scheduler reset has ended.
+It is low during the core reset (from the edge given in *Resets*), while the tables are being cleared after it, while the scheduler side is in reset, and until the state walk after a scheduler reset has ended.
 It is also low while the slice's notification lane is full, and while four of the slice's link writes are unacknowledged.
 A slice with nothing in flight stops its clock, and its ready outputs are then low.
 A descriptor offered to such a slice is taken two cycles later, and a dequeue command three cycles later.
@@ -233,7 +233,7 @@ Scheduler ports (north edge)
      - out
      - the core side is out of reset, its tables are cleared, and any state walk has ended
 
-``sch_cmdN_ready`` is low while either reset is asserted and until the lane has been resynchronised after it, which is at the sixth rising edge of ``sched_clk`` after the last reset is released.
+``sch_cmdN_ready`` is low during either reset (from the edge given in *Resets*) and until the lane has been resynchronised after it, which is at the sixth rising edge of ``sched_clk`` after the last reset is released.
 It is also low in the first cycle of ``sch_cmdN_valid`` after a cycle without it, and in the first cycle after the lane has been resynchronised, while the lane's clock gate opens.
 A command held on ``sch_cmdN_valid`` through a reset is therefore taken at the eighth rising edge of ``sched_clk`` after the release.
 Commands wait in the lane while the slice is busy; the lane holds at least eight.
