@@ -21,6 +21,8 @@ source [file dirname [info script]]/dqm_slice.common.sdc
 #   descriptor in   450 pin budget + 115 wire = 565
 #   result out      565 pin budget + 115 wire = 680
 #   link request    200 wire + 300 arbiter and mux + 55 SRAM setup + 150 skew = 705, taken as 740
+#   read forwarded  740 as a link request, although its path ends sooner, at the crossbar's
+#                   corrected-error register
 #   link return     240 SRAM + 230 SEC-DED + 60 return mux + 290 wire + 60 skew = 880
 #   return valid, id  45 launch + 290 wire + 60 skew = 395, taken as 400: both leave registers in
 #                   the crossbar (return_valid, return_id), not a bank SRAM
@@ -45,7 +47,7 @@ set_output_delay {*}$core -min 0 [get_ports deq_*]
 
 # LINK REQUESTS
 set link_request [get_ports {lnk_wr_valid lnk_wr_addr[*] lnk_wr_data[*]
-  lnk_rd_valid lnk_rd_addr[*] lnk_rd_id}]
+  lnk_rd_valid lnk_rd_addr[*] lnk_rd_id lnk_rd_forwarded[*]}]
 set_output_delay {*}$core -max 740 $link_request
 set_output_delay {*}$core -min 0 $link_request
 

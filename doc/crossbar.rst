@@ -159,6 +159,10 @@ The encoder then works beside the arbitration and is off the request path, and f
 
 ``deq_ecc_count`` counts corrected reads over all banks, saturates at 16'hFFFF and is cleared by the core reset.
 It moves two cycles after the return, because the per-bank corrected flags are registered before they are added.
+A return is counted only if the slice takes its data.
+The slice replaces the return of a read that it forwards from its own held write, and such a read may find a word that no write has reached since power-up.
+In the return cycle the crossbar selects the slice's ``lnk_rd_forwarded`` bit with its registered return id and drops the corrected flag when the bit is high.
+Both come from registers, so the gate stays off the decoder path.
 
 Scheduler lanes
 ---------------
@@ -310,8 +314,8 @@ Each one was also run against a copy of its unit with one fault planted, and fai
      - order, a capacity of nine, one-bit pointer steps, four flushes in mid-traffic with either side released first, at both clock ratios
      - binary pointer across the crossing, read register not flushed
    * - crossbar
-     - four slice agents within credits and two read ids against a shadow of the banks, acknowledge order, next-cycle timing of every lone write and read, single and double errors in every bank, count saturation, reset in mid-traffic
-     - fresh writes never bypassing the queue
+     - four slice agents within credits and two read ids against a shadow of the banks, acknowledge order, next-cycle timing of every lone write and read, single and double errors in every bank, forwarded returns left out of the count, count saturation, reset in mid-traffic
+     - fresh writes never bypassing the queue, forwarded returns counted
 
 We did not put an assertion for the bypass in the RTL, because Yosys keeps assertion cells and their logic in the netlist.
 The crossbar bench times every lone write instead.

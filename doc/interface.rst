@@ -523,6 +523,9 @@ Its clock is ``clk``, and its ``rst_n`` is a registered synchronous reset from t
    * - ``lnk_rd_valid``, ``lnk_rd_addr[13:0]``, ``lnk_rd_id``
      - out
      - link read request; at most two outstanding, with different ids
+   * - ``lnk_rd_forwarded[1:0]``
+     - out
+     - one bit a read id, high while that id's read will be answered from a held write instead of the bank
    * - ``lnk_ret_valid``, ``lnk_ret_id``, ``lnk_ret_data[21:0]``, ``lnk_ret_err``
      - in
      - link read return, at most one a cycle, in any order between ids; ``lnk_ret_err`` marks an uncorrectable error
@@ -539,3 +542,6 @@ A read that loses arbitration waits at the top and returns later.
 A write that meets no other request at its bank is written at the end of its own cycle (committed one cycle after the request left the slice), and ``lnk_wr_ack`` is high in the next cycle.
 A write that meets another request waits in the slice's write queue at the top, which holds four.
 A read returns the data of every write to that address that was acknowledged before the read was requested; the slice forwards from its unacknowledged writes itself.
+A forwarded read still goes to its bank.
+Each bit of ``lnk_rd_forwarded`` is set or cleared in the cycle after a request on its id and holds until the cycle after the next one.
+The top counts no corrected error on the return of such a read, since its bank word may never have been written.

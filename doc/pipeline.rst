@@ -265,6 +265,7 @@ A new write goes straight to the output register when no older one waits and few
 ``lnk_wr_ack`` is registered at the pin, so a credit comes back one cycle later than the top gives it.
 
 While a read request is out, its address is compared with every held write that was not cancelled, and the newest match is recorded for its read id.
+The per-id flags leave the slice as ``lnk_rd_forwarded``, so that the top does not count a corrected error on a return that the slice throws away.
 A matching return is replaced by the recorded data, its error flag is dropped, and it takes the slow path instead of the reissue.
 A chase address always has its successor in the queue already, so the write that a chase read needs is in the buffer before the read leaves.
 

@@ -584,7 +584,7 @@ The slice is hardened with the top's share of each path set as an input or outpu
    * - ``deq_*``
      - 680 ps
      - pin budget 565, top wire 115
-   * - link write and read requests
+   * - link write and read requests, ``lnk_rd_forwarded``
      - 740 ps
      - wire 200, arbiter and mux 300, SRAM setup 55, banks clocked up to 150 ahead, 35 margin
    * - ``lnk_ret_data``, ``lnk_ret_err``

@@ -129,6 +129,7 @@ module dqm
   logic [NUM_SLICES-1:0] link_read_valid;
   logic [NUM_SLICES-1:0][ADDR_W-1:0] link_read_addr;
   logic [NUM_SLICES-1:0] link_read_id;
+  logic [NUM_SLICES-1:0][1:0] link_read_forwarded;
   logic [NUM_SLICES-1:0] link_return_valid;
   logic [NUM_SLICES-1:0] link_return_id;
   logic [NUM_SLICES-1:0][LINK_DATA_W-1:0] link_return_data;
@@ -219,6 +220,7 @@ module dqm
     .lnk_rd_valid(link_read_valid[0]),
     .lnk_rd_addr(link_read_addr[0]),
     .lnk_rd_id(link_read_id[0]),
+    .lnk_rd_forwarded(link_read_forwarded[0]),
     .lnk_ret_valid(link_return_valid[0]),
     .lnk_ret_id(link_return_id[0]),
     .lnk_ret_data(link_return_data[0]),
@@ -256,6 +258,7 @@ module dqm
     .lnk_rd_valid(link_read_valid[1]),
     .lnk_rd_addr(link_read_addr[1]),
     .lnk_rd_id(link_read_id[1]),
+    .lnk_rd_forwarded(link_read_forwarded[1]),
     .lnk_ret_valid(link_return_valid[1]),
     .lnk_ret_id(link_return_id[1]),
     .lnk_ret_data(link_return_data[1]),
@@ -293,6 +296,7 @@ module dqm
     .lnk_rd_valid(link_read_valid[2]),
     .lnk_rd_addr(link_read_addr[2]),
     .lnk_rd_id(link_read_id[2]),
+    .lnk_rd_forwarded(link_read_forwarded[2]),
     .lnk_ret_valid(link_return_valid[2]),
     .lnk_ret_id(link_return_id[2]),
     .lnk_ret_data(link_return_data[2]),
@@ -330,6 +334,7 @@ module dqm
     .lnk_rd_valid(link_read_valid[3]),
     .lnk_rd_addr(link_read_addr[3]),
     .lnk_rd_id(link_read_id[3]),
+    .lnk_rd_forwarded(link_read_forwarded[3]),
     .lnk_ret_valid(link_return_valid[3]),
     .lnk_ret_id(link_return_id[3]),
     .lnk_ret_data(link_return_data[3]),
@@ -409,6 +414,7 @@ module dqm
     .read_valid(link_read_valid),
     .read_addr(link_read_addr),
     .read_id(link_read_id),
+    .read_forwarded(link_read_forwarded),
     .return_valid(link_return_valid),
     .return_id(link_return_id),
     .return_data(link_return_data),

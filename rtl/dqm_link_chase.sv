@@ -9,6 +9,7 @@ module dqm_link_chase
   output logic                                 lnk_rd_valid,
   output logic [ADDR_W-1:0]                    lnk_rd_addr,
   output logic                                 lnk_rd_id,
+  output logic [READ_IDS-1:0]                  lnk_rd_forwarded,
   input  logic                                 lnk_ret_valid,
   input  logic                                 lnk_ret_id,
   input  logic [LINK_DATA_W-1:0]               lnk_ret_data,
@@ -222,7 +223,8 @@ module dqm_link_chase
 
   // WRITE FORWARDING
   // The request register is compared with the unacknowledged link writes while it is out, and a hit replaces
-  // whatever the bank returns.
+  // whatever the bank returns. The flags go out to the top, which counts a corrected error only on a return
+  // that is not replaced, because the bank word of a forwarded read may never have been written.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       forwarded <= '0;
@@ -237,6 +239,7 @@ module dqm_link_chase
     end
   end
 
+  assign lnk_rd_forwarded = forwarded;
   assign busy = (|id_busy) || lnk_rd_valid || stage_valid;
 
 endmodule

@@ -15,6 +15,7 @@ module dqm_link_xbar
   input  logic [NUM_SLICES-1:0] read_valid,
   input  logic [NUM_SLICES-1:0][ADDR_W-1:0] read_addr,
   input  logic [NUM_SLICES-1:0] read_id,
+  input  logic [NUM_SLICES-1:0][1:0] read_forwarded,  // per read id, the slice replaces the return
 
   output logic [NUM_SLICES-1:0] return_valid,
   output logic [NUM_SLICES-1:0] return_id,
@@ -53,7 +54,8 @@ module dqm_link_xbar
   logic [NUM_SLICES-1:0] write_grant [LINK_BANKS];
 
   logic [LINK_BANKS-1:0] return_select [NUM_SLICES];
-  logic [LINK_BANKS-1:0] bank_returning;
+  logic [NUM_SLICES-1:0] return_taken;
+  logic [LINK_BANKS-1:0] bank_counted;
   logic [SECDED_DATA_W-1:0] decoded_data [LINK_BANKS];
   logic [LINK_BANKS*LINK_DATA_W-1:0] returned_data;
   logic [LINK_BANKS-1:0] decoded_corrected;
@@ -159,9 +161,9 @@ module dqm_link_xbar
     assign returned_data[bank*LINK_DATA_W +: LINK_DATA_W] = decoded_data[bank][LINK_DATA_W-1:0];
 
     always_comb begin
-      bank_returning[bank] = 1'b0;
+      bank_counted[bank] = 1'b0;
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
-        bank_returning[bank] = bank_returning[bank] | return_select[slice][bank];
+        bank_counted[bank] = bank_counted[bank] | (return_select[slice][bank] & return_taken[slice]);
       end
     end
   end
@@ -218,11 +220,19 @@ module dqm_link_xbar
   end
 
   // CORRECTED ERROR COUNT
+  // A return that its slice replaces from a held write is not counted. The slice's flag for the id is
+  // settled from its request until the return is registered there, so it is read here in the return cycle.
+  always_comb begin
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      return_taken[slice] = !read_forwarded[slice][return_id[slice]];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       corrected_seen <= '0;
     end else begin
-      corrected_seen <= bank_returning & decoded_corrected;
+      corrected_seen <= bank_counted & decoded_corrected;
     end
   end
 

@@ -89,6 +89,7 @@ module dqm_slice_tb;
   logic lnk_rd_valid;
   logic [13:0] lnk_rd_addr;
   logic lnk_rd_id;
+  logic [1:0] lnk_rd_forwarded;
   logic lnk_ret_valid = 1'b0;
   logic lnk_ret_id = 1'b0;
   logic [21:0] lnk_ret_data = '0;
@@ -157,6 +158,7 @@ module dqm_slice_tb;
     .lnk_rd_valid (lnk_rd_valid),
     .lnk_rd_addr  (lnk_rd_addr),
     .lnk_rd_id    (lnk_rd_id),
+    .lnk_rd_forwarded(lnk_rd_forwarded),
     .lnk_ret_valid(pin_lnk_ret_valid),
     .lnk_ret_id   (pin_lnk_ret_id),
     .lnk_ret_data (pin_lnk_ret_data),
@@ -1634,6 +1636,8 @@ module dqm_slice_tb;
   int return_id [$];
   logic [21:0] return_data [$];
   bit return_err [$];
+  bit return_written [$];
+  bit returned_written = 1'b0;  // the entry of the return at the pins had been written
   bit read_busy [2];
   int unacked_writes = 0;
   int reads_poisoned = 0;
@@ -1649,6 +1653,7 @@ module dqm_slice_tb;
     return_id.delete();
     return_data.delete();
     return_err.delete();
+    return_written.delete();
     read_busy[0] = 1'b0;
     read_busy[1] = 1'b0;
     unacked_writes = 0;
@@ -1782,6 +1787,12 @@ module dqm_slice_tb;
         command_epoch[0].push_back(epoch[0]);
       end
 
+      // The top counts corrected errors on the returns that are not flagged as forwarded, so such a return must
+      // be of an entry that has been written.
+      if (lnk_ret_valid && !lnk_rd_forwarded[lnk_ret_id] && !returned_written) begin
+        fail($sformatf("return of an entry never written, with lnk_rd_forwarded low for id %0d", lnk_ret_id));
+      end
+
       // link requests
       if (lnk_rd_valid) begin
         if (read_busy[lnk_rd_id]) begin
@@ -1813,6 +1824,7 @@ module dqm_slice_tb;
         if (read_due[i] <= cycle && !bank_busy[read_addr[i] % 8]) begin
           bank_busy[read_addr[i] % 8] = 1'b1;
           return_id.push_back(read_id[i]);
+          return_written.push_back(link_written[read_addr[i]]);
           if (poisoned[read_addr[i]]) begin
             poisoned[read_addr[i]] = 1'b0;
             reads_poisoned++;
@@ -1848,6 +1860,7 @@ module dqm_slice_tb;
         lnk_ret_id <= 1'(return_id[0]);
         lnk_ret_data <= return_data.pop_front();
         lnk_ret_err <= return_err.pop_front();
+        returned_written <= return_written.pop_front();
         read_busy[return_id.pop_front()] = 1'b0;
       end else begin
         lnk_ret_valid <= 1'b0;

@@ -2024,6 +2024,31 @@ module dqm_tb;
     int cells_after;
     logic [15:0] count_before;
 
+    // Link entries read for the first time since power-up. The chase reads entries whose write its slice still
+    // holds, and with no fault armed none of those returns may be counted.
+    for (int s2 = 0; s2 < NS; s2++) begin
+      for (int w = 0; w < 4; w++) begin
+        send_config(s2, 4'(w), 16'($urandom));
+      end
+    end
+    wait_settled("seed writes");
+    start_traffic(1);
+    for (int phase = 0; phase < 4; phase++) begin
+      bank_spread = (phase % 2 == 0) ? 1 : 8;
+      command_gap_percent = (phase < 2) ? 0 : 50;
+      wait_cycles(1500);
+      if (deq_ecc_count != 16'h0000) begin
+        fail($sformatf("deq_ecc_count is %0d after phase %0d of power-up traffic with no bank fault", deq_ecc_count,
+                       phase));
+      end
+    end
+    command_gap_percent = 0;
+    drain("power-up traffic");
+    bank_spread = 8;
+    if (deq_ecc_count != 16'h0000) begin
+      fail($sformatf("deq_ecc_count is %0d after power-up traffic with no bank fault", deq_ecc_count));
+    end
+
     // Each round arms one entry on every slice, in bank 2s or 2s+1 by turns. Rounds 0 and 1 flip a data bit, rounds 2
     // and 3 a check bit, and the last two rounds flip two bits.
     for (int round = 0; round < 6; round++) begin

@@ -27,6 +27,15 @@ module fakeram7_2048x39 (
     bank = 3'(path[last] - "0");
   end
 
+  // POWER-UP CONTENTS
+  // Every row starts as the zero word with one bit flipped, and every third row with two, so a read of an entry
+  // that no write has reached decodes as corrected or as uncorrectable, never as clean.
+  initial begin
+    for (int r = 0; r < 2048; r++) begin
+      memory[r] = (39'd1 << (r % 39)) | ((r % 3 == 2) ? 39'd1 << ((r + 17) % 39) : 39'd0);
+    end
+  end
+
   // ACCESS
   always @(posedge clk) begin
     if (ce_in) begin

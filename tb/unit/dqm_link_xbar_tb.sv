@@ -16,6 +16,7 @@ module dqm_link_xbar_tb;
   logic [NUM_SLICES-1:0] read_valid;
   logic [NUM_SLICES-1:0][ADDR_W-1:0] read_addr;
   logic [NUM_SLICES-1:0] read_id;
+  logic [NUM_SLICES-1:0][1:0] read_forwarded;
   logic [NUM_SLICES-1:0] return_valid;
   logic [NUM_SLICES-1:0] return_id;
   logic [NUM_SLICES-1:0][LINK_DATA_W-1:0] return_data;
@@ -46,6 +47,7 @@ module dqm_link_xbar_tb;
     .read_valid(read_valid),
     .read_addr(read_addr),
     .read_id(read_id),
+    .read_forwarded(read_forwarded),
     .return_valid(return_valid),
     .return_id(return_id),
     .return_data(return_data),
@@ -87,6 +89,7 @@ module dqm_link_xbar_tb;
     logic [ADDR_W-1:0] addr;
     int cycle;
     bit alone;
+    bit forwarded;
   } read_record_t;
 
   write_record_t writes [NUM_SLICES][$];
@@ -98,6 +101,7 @@ module dqm_link_xbar_tb;
   bit saturating;
   int write_chance;
   int read_chance;
+  int forward_chance;
   int failures;
   int returns_checked;
   int acks_checked;
@@ -183,7 +187,8 @@ module dqm_link_xbar_tb;
                 failures++;
               end
             end else begin
-              if (armed[bank] && row[bank] == addr[13:3] && weight(mask[bank]) == 1) begin
+              if (armed[bank] && row[bank] == addr[13:3] && weight(mask[bank]) == 1
+                  && !reads[slice][return_id[slice]].forwarded) begin
                 expected_ecc++;
               end
               if (return_error[slice] !== 1'b0 || return_data[slice] !== shadow[int'(addr)]) begin
@@ -239,6 +244,7 @@ module dqm_link_xbar_tb;
           reads[slice][read_id[slice]].busy = 1'b1;
           reads[slice][read_id[slice]].addr = read_addr[slice];
           reads[slice][read_id[slice]].cycle = cycle;
+          reads[slice][read_id[slice]].forwarded = read_forwarded[slice][read_id[slice]];
           if (reads[slice][read_id[slice]].alone) lone_reads++;
         end
       end
@@ -261,6 +267,7 @@ module dqm_link_xbar_tb;
               read_valid[slice] <= 1'b1;
               read_addr[slice] <= addr;
               read_id[slice] <= 1'(id);
+              read_forwarded[slice][id] <= $urandom_range(99) < forward_chance;
             end
             break;
           end
@@ -329,6 +336,8 @@ module dqm_link_xbar_tb;
     write_data = '0;
     read_addr = '0;
     read_id = '0;
+    read_forwarded = '0;
+    forward_chance = 0;
     rst_n = 1'b0;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
@@ -339,6 +348,8 @@ module dqm_link_xbar_tb;
     check_count(0);
 
     // SINGLE ERRORS IN DATA, UNUSED AND CHECK BITS
+    // A quarter of the reads are replaced by their slice, and their corrected errors must not be counted.
+    forward_chance = 25;
     arm(0, 39'd1 << 0);
     arm(1, 39'd1 << 21);
     arm(2, 39'd1 << 27);
@@ -361,6 +372,7 @@ module dqm_link_xbar_tb;
     check_count(expected_ecc);
 
     // SATURATION
+    forward_chance = 0;
     for (int bank = 0; bank < LINK_BANKS; bank++) begin
       arm(bank, 39'd1 << bank);
     end
