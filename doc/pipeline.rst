@@ -244,7 +244,7 @@ The top orders writes only within a slice, so such a write can land after the ne
 * A write already sent and not yet acknowledged holds the dequeue back a slot, since it may still wait in the top's write queue.
   The write popped in that cycle and the one acknowledged at the pins in that cycle do not count.
   Because only entries that the chase reads are written, the old tail of a written entry is in slot 2 or beyond, or is itself still pending.
-  In the first case the tail is two dequeues from the head, and its write leaves the slice at least seven cycles before the tail's dequeue compute, which covers a wait behind other slices' reads at its bank.
+  In the first case the tail is at least two dequeues from the head, so a write that leaves the slice at once (S+5) has seven cycles before the tail's dequeue compute (S+12 at the earliest) to wait behind other slices' reads at its bank.
   In the second case the chain is already behind, and the dequeue may wait for the write as for the chain.
 * A dequeue whose head's own link entry is still to be read (slot 1 pending behind a known head, and no read out for it) waits a slot, as a head that is still pending does.
   A return in its own cycle counts as no read out unless it was reissued.
@@ -257,7 +257,8 @@ Two assertions check these rules.
 * ``dqm_slice`` holds the last eight buffers returned as ``CELL`` and fails if ``lnk_wr_addr`` or ``lnk_rd_addr`` names one of them before a descriptor brings it back.
   It failed in the slice bench with the first rule taken out, and in the top bench's contention test without the return-cycle term of the last rule.
 * ``dqm_link_write`` fails if a ``CELL`` on the ``deq`` port has a held write to its entry that was not cancelled.
-  It failed in the slice bench's ``lost`` run with the stall on a sent write taken out.
+  With the stall on a sent write taken out, it fails in the slice bench's ``hazards`` run, whose queue of four cells has the write of its third cell's entry acknowledged up to 40 cycles late.
+  The slice bench fails there on its own too, because it checks that a ``CELL`` never leaves while a write of its entry waits unacknowledged.
 
 Forwarding from unacknowledged link writes
 ------------------------------------------

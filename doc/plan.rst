@@ -694,7 +694,7 @@ Verification plan
    * - run
      - what it does
    * - ``dqm_slice_tb +test=hazards``
-     - Back-to-back cells and dequeues of one flow, same-slot enqueue and dequeue, release against a new cell at every offset, colliding inserts and stale commands. Prints ``FIGURE enqueue_latency_cycles`` from acceptance and ``FIGURE enqueue_input_latency_cycles`` from the first cycle of ``desc_valid``, and fails a link write more than 7 cycles after that first cycle.
+     - Back-to-back cells and dequeues of one flow, same-slot enqueue and dequeue, release against a new cell at every offset, colliding inserts, stale commands, and a head dequeued while the write of its entry waits up to 40 cycles for its acknowledgement. Prints ``FIGURE enqueue_latency_cycles`` from acceptance and ``FIGURE enqueue_input_latency_cycles`` from the first cycle of ``desc_valid``, and fails a link write more than 7 cycles after that first cycle.
    * - ``dqm_slice_tb +test=random``
      - random traffic with delayed link returns, acknowledgements and a busy notification lane
    * - ``dqm_slice_tb +test=table``

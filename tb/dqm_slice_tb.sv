@@ -932,6 +932,7 @@ module dqm_slice_tb;
           f = cell_flow[c];
           leave_in_order(f, c);
           receive_cell(c);
+          check_entry_landed(addr);
           cell_state[c] = LEFT;
           left_cycle[addr] = cycle;
           give_back(addr);
@@ -1652,6 +1653,16 @@ module dqm_slice_tb;
   int reads_poisoned = 0;
   int link_reads = 0;
 
+  // The buffer block may hand a buffer to another slice as soon as it leaves as CELL, and that slice's write of the
+  // entry could overtake one still waiting at the top, so every write of the entry must have landed by then.
+  function automatic void check_entry_landed(input logic [13:0] addr);
+    foreach (write_addr[i]) begin
+      if (write_addr[i] == int'(addr)) begin
+        fail($sformatf("buffer %h left as CELL while a write of its link entry was still unacknowledged", addr));
+      end
+    end
+  endfunction
+
   function automatic void flush_link();
     read_id.delete();
     read_addr.delete();
@@ -2226,6 +2237,8 @@ module dqm_slice_tb;
     logic [38:0] single;
     logic [38:0] base;
     logic [38:0] parked;
+    logic [38:0] held;
+    int waited;
     int tag;
     int gen;
     int f;
@@ -2305,6 +2318,33 @@ module dqm_slice_tb;
     drain("hazards");
     force_command(tag, gen, 1'b1);
     wait_settled("command for a freed tag");
+
+    // head with a slow link write
+    // B joins behind X, Y and A, so A's entry is written, and A is dequeued while that write may still wait.
+    held = random_key();
+    write_delay_percent = 100;
+    write_delay_longest = 40;
+    for (int round = 0; round < 4; round++) begin
+      send_burst(held, 3, -1);
+      wait_settled("three cells ahead of a slow write");
+      f = find_flow(0, held);
+      send(held, key_class(held), -1);
+      waited = 0;
+      while (flow_count[f] < 4) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 200) begin
+          fail("slow write: the fourth cell was not queued");
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        force_command(flow_tag[f], flow_gen[f], 1'b0);
+      end
+      wait_settled("dequeues behind a slow write");
+      drain("dequeues behind a slow write");
+    end
+    write_delay_percent = 0;
+    write_delay_longest = 3;
 
     // mixed and one-cell flows
     for (int i = 0; i < 12; i++) begin
