@@ -123,98 +123,134 @@ pdngen
 # rail more than 40 um between the vias that feed it from M2 is cut out of the rows on that rail,
 # with the taps that stood there, so no cell draws current there. The first row above the link banks, fed
 # every 27 to 32 um, read under 2 mV in that run and stays open.
-if {$level eq "dqm"} {
-  set block [ord::get_db_block]
-  set feeds [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
-        if {![$wire isVia]} {
-          continue
-        }
-        set via [$wire getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$wire getTechVia]
-        }
-        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M2"} {
-          dict lappend feeds [expr {([$wire yMin] + [$wire yMax]) / 2}] [expr {([$wire xMin] + [$wire xMax]) / 2}]
-        }
+# At both levels a row whose rail no via feeds at all is cut out whole. Between two macro pairs of
+# the slice a row of 2.8 um holds only its end caps, and where a strap's via falls on the row's end
+# pdngen removes it (PDN-0195), which left the VSS rail of such rows unconnected.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set feeds [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$wire getTechVia]
+      }
+      if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M2"} {
+        dict lappend feeds [expr {([$wire yMin] + [$wire yMax]) / 2}] [expr {([$wire xMin] + [$wire xMax]) / 2}]
       }
     }
   }
-  set longest [expr {round(40 * $dbu)}]
-  set cut 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set stretches {}
-    foreach rail [list [$box yMin] [$box yMax]] {
-      set xs [lsort -integer [expr {[dict exists $feeds $rail] ? [dict get $feeds $rail] : {}}]]
-      set points [list [$box xMin]]
-      foreach x $xs {
-        if {$x > [$box xMin] && $x < [$box xMax]} {
-          lappend points $x
-        }
-      }
-      lappend points [$box xMax]
-      foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
-        if {$end - $start > $longest} {
-          lappend stretches [list $start $end]
-          puts "pdn: row [$row getName] unfed on its rail at y [format %.3f [expr {$rail / double($dbu)}]]\
-            from x [format %.1f [expr {$start / double($dbu)}]] to [format %.1f [expr {$end / double($dbu)}]] um, cut"
-        }
-      }
-    }
-    if {[llength $stretches] == 0} {
-      continue
-    }
-    # The row is rebuilt from the pieces between the stretches, on whole sites.
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    set origin_x [lindex [$row getOrigin] 0]
-    set orient [$row getOrient]
-    set name [$row getName]
-    set pieces {}
-    set from [$box xMin]
-    foreach stretch [lsort -integer -index 0 $stretches] {
-      lassign $stretch start end
-      lappend pieces [list $from $start]
-      set from [expr {max($from, $end)}]
-    }
-    lappend pieces [list $from [$box xMax]]
-    foreach inst [$block getInsts] {
-      if {![string match TAPCELL* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set inst_box [$inst getBBox]
-      if {[$inst_box yMin] < [$box yMin] || [$inst_box yMax] > [$box yMax]} {
-        continue
-      }
-      foreach stretch $stretches {
-        lassign $stretch start end
-        if {[$inst_box xMax] > $start && [$inst_box xMin] < $end} {
-          odb::dbInst_destroy $inst
-          break
-        }
-      }
-    }
-    odb::dbRow_destroy $row
-    set piece_index 0
-    foreach piece $pieces {
-      lassign $piece low high
-      set first [expr {$origin_x + $site_width * int(ceil(($low - $origin_x) / double($site_width)))}]
-      set sites [expr {($high - $first) / $site_width}]
-      if {$sites > 0} {
-        odb::dbRow_create $block ${name}_$piece_index $site $first [$box yMin] $orient HORIZONTAL $sites $site_width
-        incr piece_index
-      }
-    }
-    incr cut [llength $stretches]
-  }
-  puts "pdn: $cut unfed rail stretches cut out of the rows"
 }
+set longest [expr {round(40 * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set stretches {}
+  set dead_rails {}
+  foreach rail [list [$box yMin] [$box yMax]] {
+    set xs [lsort -integer [expr {[dict exists $feeds $rail] ? [dict get $feeds $rail] : {}}]]
+    set points [list [$box xMin]]
+    foreach x $xs {
+      if {$x > [$box xMin] && $x < [$box xMax]} {
+        lappend points $x
+      }
+    }
+    lappend points [$box xMax]
+    foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+      if {($level eq "dqm" && $end - $start > $longest) || [llength $points] == 2} {
+        lappend stretches [list $start $end]
+        if {[llength $points] == 2} {
+          lappend dead_rails $rail
+        }
+        puts "pdn: row [$row getName] unfed on its rail at y [format %.3f [expr {$rail / double($dbu)}]]\
+          from x [format %.1f [expr {$start / double($dbu)}]] to [format %.1f [expr {$end / double($dbu)}]] um, cut"
+      }
+    }
+  }
+  if {[llength $stretches] == 0} {
+    continue
+  }
+  # The row is rebuilt from the pieces between the stretches, on whole sites.
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set origin_x [lindex [$row getOrigin] 0]
+  set orient [$row getOrient]
+  set name [$row getName]
+  set pieces {}
+  set from [$box xMin]
+  foreach stretch [lsort -integer -index 0 $stretches] {
+    lassign $stretch start end
+    lappend pieces [list $from $start]
+    set from [expr {max($from, $end)}]
+  }
+  lappend pieces [list $from [$box xMax]]
+  foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set inst_box [$inst getBBox]
+    if {[$inst_box yMin] < [$box yMin] || [$inst_box yMax] > [$box yMax]} {
+      continue
+    }
+    foreach stretch $stretches {
+      lassign $stretch start end
+      if {[$inst_box xMax] > $start && [$inst_box xMin] < $end} {
+        odb::dbInst_destroy $inst
+        break
+      }
+    }
+  }
+  odb::dbRow_destroy $row
+
+  # A rail that nothing feeds along the whole row goes with the row, with its M1 to M2 vias.
+  if {[llength $dead_rails] > 0} {
+    set reach [expr {round(0.1 * $dbu)}]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia]} {
+            set via [$wire getBlockVia]
+            if {$via eq "NULL"} {
+              set via [$wire getTechVia]
+            }
+            set layer [[$via getBottomLayer] getName]
+          } else {
+            set layer [[$wire getTechLayer] getName]
+          }
+          if {$layer ne "M1" && !($layer eq "M2" && ![$wire isVia])} {
+            continue
+          }
+          if {[$wire xMin] >= [$box xMin] - $reach && [$wire xMax] <= [$box xMax] + $reach
+              && ([$wire yMin] + [$wire yMax]) / 2 in $dead_rails} {
+            odb::dbSBox_destroy $wire
+          }
+        }
+      }
+    }
+  }
+  set piece_index 0
+  foreach piece $pieces {
+    lassign $piece low high
+    set first [expr {$origin_x + $site_width * int(ceil(($low - $origin_x) / double($site_width)))}]
+    set sites [expr {($high - $first) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$piece_index $site $first [$box yMin] $orient HORIZONTAL $sites $site_width
+      incr piece_index
+    }
+  }
+  incr cut [llength $stretches]
+}
+puts "pdn: $cut unfed rail stretches cut out of the rows"
 
 # CHECKS
 check_power_grid -net VDD
