@@ -77,7 +77,7 @@ build/%/2_scan.odb: build/%/2_floorplan.odb FORCE
 	$(call stage,$@,$< $(PNR_COMMON) flow/scan.tcl,$(PNR_RUN) -log $(@D)/2_scan.log flow/scan.tcl >/dev/null)
 
 build/%/2_pdn.odb: build/%/2_scan.odb FORCE
-	$(call stage,$@,$< $(PNR_COMMON) flow/pdn.tcl,$(PNR_RUN) -log $(@D)/2_pdn.log flow/pdn.tcl >/dev/null)
+	$(call stage,$@,$< $(PNR_COMMON) flow/pdn.tcl $(wildcard flow/$*.pdn.tcl),$(PNR_RUN) -log $(@D)/2_pdn.log flow/pdn.tcl >/dev/null)
 
 build/%/3_place.odb: build/%/2_pdn.odb FORCE
 	$(call stage,$@,$< $(SLICE_VIEWS) $(PNR_COMMON) flow/place.tcl flow/rules.tcl flow/stitch.tcl \
