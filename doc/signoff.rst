@@ -23,7 +23,7 @@ Work files go to ``build/checks/``.
      - ``build/LEVEL/3_place.odb`` or later
      - ``scripts/check_scan_shift.sh LEVEL [DATABASE]``
    * - routing rules
-     - 100% of clock wire above the leaf stage on M5 and M6 (slice) or M6 and M7 (top), no signal wire on reserved tracks
+     - 100% of clock wire above the leaf stage on M5 and M6 (slice) or M6 and M7 (top), no signal wire on reserved tracks, every reserved M7 track open at the top and 66 reserved M6 tracks in the slice
      - a routed database
      - ``openroad -python scripts/check_routing_rules.py LEVEL DATABASE``
    * - skew
@@ -98,9 +98,13 @@ It is printed on its own line, by layer, and left out of the share.
 A segment that crosses the box edge counts from the edge on.
 Vias have no length, so a via stack counts only through the wire legs between its vias that lie outside the box.
 ``tests/cases/routing_rules_bad_inputs.sh LEVEL DATABASE`` copies a tree net's longest run onto M4 and a signal run onto a reserved track, and fails unless the check fails on each and names the net.
+It also copies the longest supply strap of the reserved layer at minimum width onto reserved tracks, one at the top and every one in the slice, and fails unless the check fails with fewer tracks open.
 
 The rule script (``flow/rules.tcl``) reserves every fourth track of the reserved layer (M6 in the slice, M7 at the top), counted from the first track of that layer's grid.
-The check takes the track grid from the database and counts every wire segment and via box of a non-supply net that overlaps the band of a minimum-width wire on a reserved track.
+The check takes the track grid from the database and counts every wire and via box of any net, supply included, that comes closer to a minimum-width wire on a reserved track than the layer's spacing for the wider of the two.
+Signal wire on a reserved track fails.
+Every reserved M7 track of the top must stay open, because chip buses take them.
+In the slice at least 66 reserved M6 tracks must stay open, the most that the top routes over one slice, and the slice's supply pins may take the rest.
 
 Skew
 ----

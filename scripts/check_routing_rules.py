@@ -5,9 +5,12 @@ from collections import defaultdict
 
 import odb
 
+# The slice's reserved tracks serve the top's router, which reads the slice's straps from its
+# abstract and needs 66 tracks over a west slice, so the slice's supply pins may take the rest.
+# The top's serve chip buses, and every one must stay open.
 RULES = {
-    "dqm_slice": {"clocks": ["clk"], "clock_layers": ["M5", "M6"], "reserved_layer": "M6"},
-    "dqm": {"clocks": ["clk", "sched_clk"], "clock_layers": ["M6", "M7"], "reserved_layer": "M7"},
+    "dqm_slice": {"clocks": ["clk"], "clock_layers": ["M5", "M6"], "reserved_layer": "M6", "open_tracks": 66},
+    "dqm": {"clocks": ["clk", "sched_clk"], "clock_layers": ["M6", "M7"], "reserved_layer": "M7", "open_tracks": None},
 }
 PARTITIONS = {"dqm_slice"}
 RESERVED_EVERY = 4
@@ -203,16 +206,36 @@ else:
              f"({worst[0][0] / dbu:.2f} um)")
 
 # RESERVED TRACKS
-# The rule script reserves every fourth track of the layer's grid, from its first track. A wire or
-# via box of a signal net is on a reserved track when it overlaps the band that a minimum-width
-# wire on that track would cover.
+# The rule script reserves every fourth track of the layer's grid, from its first track. Every wire
+# and via box on the layer counts, supply straps and their via landings too. A shape takes a
+# reserved track when it comes closer to a minimum-width wire on that track than the layer's
+# spacing for the wider of the two, since a wire there would then break the spacing rule.
+def shapes_on(net, layer_name):
+    if net.getWire() is not None:
+        for name, length, box, start, end in segments(net):
+            if name == layer_name:
+                yield length is None, box
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                origin_x, origin_y = box.getViaXY()
+                for via_box in via.getBoxes():
+                    if via_box.getTechLayer() is not None and via_box.getTechLayer().getName() == layer_name:
+                        yield True, odb.Rect(via_box.xMin() + origin_x, via_box.yMin() + origin_y,
+                                             via_box.xMax() + origin_x, via_box.yMax() + origin_y)
+            elif box.getTechLayer() is not None and box.getTechLayer().getName() == layer_name:
+                yield False, odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
 layer = tech.findLayer(rules["reserved_layer"])
 grid = block.findTrackGrid(layer) if layer is not None else None
-reserved_length = 0
-reserved_vias = 0
-reserved_nets = defaultdict(int)
+taken = {kind: {"length": 0, "vias": 0, "nets": defaultdict(int), "tracks": set(), "first": "none"}
+         for kind in ("signal", "supply")}
+open_tracks = 0
 if grid is None:
     fail(f"{level} has no track grid on {rules['reserved_layer']}")
+    tracks = []
 else:
     horizontal = layer.getDirection() == "HORIZONTAL"
     tracks = sorted((grid.getGridY() if horizontal else grid.getGridX())[::RESERVED_EVERY])
@@ -220,31 +243,44 @@ else:
     print(f"{len(tracks)} reserved {rules['reserved_layer']} tracks, from {tracks[0] / dbu:.3f} um "
           f"every {(tracks[1] - tracks[0]) / dbu:.3f} um" if len(tracks) > 1 else "fewer than two reserved tracks")
     for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
-            continue
-        for layer_name, length, box, start, end in segments(net):
-            if layer_name != rules["reserved_layer"]:
-                continue
+        kind = "supply" if net.getSigType() in ("POWER", "GROUND") else "signal"
+        for is_via, box in shapes_on(net, rules["reserved_layer"]):
             low, high = (box.yMin(), box.yMax()) if horizontal else (box.xMin(), box.xMax())
-            first = bisect.bisect_left(tracks, low - half_width + 1)
-            if first < len(tracks) and tracks[first] < high + half_width:
-                along = (box.xMax() - box.xMin()) if horizontal else (box.yMax() - box.yMin())
-                if length is None:
-                    reserved_vias += 1
-                else:
-                    reserved_length += along
-                if not reserved_nets:
-                    first_shape = f"{net.getName()} at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f}) um"
-                reserved_nets[net.getName()] += 1
-    for name, count in sorted(reserved_nets.items(), key=lambda item: -item[1])[:10]:
-        print(f"  {name}: {count} shapes on reserved tracks")
-    if reserved_length or reserved_vias:
-        fail(f"signal wire on reserved {rules['reserved_layer']} tracks: {reserved_length / dbu:.2f} um and "
-             f"{reserved_vias} via boxes in {len(reserved_nets)} nets, first {first_shape}")
+            clearance = half_width + layer.getSpacing(max(high - low, layer.getWidth()))
+            first = bisect.bisect_right(tracks, low - clearance)
+            last = bisect.bisect_left(tracks, high + clearance)
+            if first >= last:
+                continue
+            found = taken[kind]
+            found["tracks"].update(range(first, last))
+            if is_via:
+                found["vias"] += 1
+            else:
+                found["length"] += (box.xMax() - box.xMin()) if horizontal else (box.yMax() - box.yMin())
+            if not found["nets"]:
+                found["first"] = f"{net.getName()} at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f}) um"
+            found["nets"][net.getName()] += 1
+    for kind, found in taken.items():
+        for name, count in sorted(found["nets"].items(), key=lambda item: -item[1])[:10]:
+            print(f"  {name}: {count} {kind} shapes on reserved tracks")
+    open_tracks = len(tracks) - len(taken["signal"]["tracks"] | taken["supply"]["tracks"])
+    print(f"reserved {rules['reserved_layer']} tracks open: {open_tracks} of {len(tracks)}, "
+          f"{len(taken['supply']['tracks'])} taken by supply metal ({taken['supply']['length'] / dbu:.2f} um and "
+          f"{taken['supply']['vias']} via boxes), {len(taken['signal']['tracks'])} by signal wire")
+    signal = taken["signal"]
+    if signal["length"] or signal["vias"]:
+        fail(f"signal wire on reserved {rules['reserved_layer']} tracks: {signal['length'] / dbu:.2f} um and "
+             f"{signal['vias']} via boxes in {len(signal['nets'])} nets, first {signal['first']}")
+    needed = rules["open_tracks"] or len(tracks)
+    if open_tracks < needed:
+        supply = taken["supply"]
+        fail(f"{open_tracks} of {len(tracks)} reserved {rules['reserved_layer']} tracks open, {needed} needed; "
+             f"supply metal takes {len(supply['tracks'])} with {supply['length'] / dbu:.2f} um and "
+             f"{supply['vias']} via boxes, first {supply['first']}")
 
 # VERDICT
 figure = (f"clock wire above the leaf stage {clock_share:.2f}% on {'-'.join(rules['clock_layers'])} "
-          f"({total / dbu:.1f} um), signal wire on reserved {rules['reserved_layer']} tracks "
-          f"{reserved_length / dbu:.2f} um and {reserved_vias} via boxes")
+          f"({total / dbu:.1f} um), reserved {rules['reserved_layer']} tracks open {open_tracks} of {len(tracks)}, "
+          f"signal wire on them {taken['signal']['length'] / dbu:.2f} um and {taken['signal']['vias']} via boxes")
 print(f"{'FAIL' if failures else 'PASS'} routing_rules {level}: {figure}")
 finish(1 if failures else 0)

@@ -18,6 +18,10 @@ elsewhere() {
   echo "${figure:-0}"
 }
 
+open_tracks() {
+  sed -n 's/^reserved M[0-9] tracks open: \([0-9]*\) of .*/\1/p' "$1"
+}
+
 miss() {
   echo "FAIL routing_rules_bad_inputs $level: $*"
   failed=1
@@ -31,10 +35,14 @@ if [ -z "$verdict" ]; then
   exit 1
 fi
 echo "good: $verdict"
-if ! grep -Eq "signal wire on reserved M[0-9] tracks 0\.00 um and 0 via boxes$" <<<"$verdict"; then
+if ! grep -Eq "signal wire on them 0\.00 um and 0 via boxes$" <<<"$verdict"; then
   miss "the good database $good already has signal wire on reserved tracks"
 fi
+if grep -Eq "^FAIL [0-9]+ of [0-9]+ reserved M[0-9] tracks open" "$scratch/good.log"; then
+  miss "the good database $good already has too few reserved tracks open"
+fi
 before=$(elsewhere "$scratch/good.log")
+open_before=$(open_tracks "$scratch/good.log")
 
 # CLOCK NET ON M4
 if ! openroad -no_init -no_splash -python tests/cases/clock_net_on_m4.py "$level" "$good" \
@@ -83,7 +91,30 @@ else
   fi
 fi
 
+# SUPPLY STRAP ON A RESERVED TRACK
+# The top must leave every reserved track open, so one strap fails it. The slice may take all but
+# the tracks that the top routes on, so its case covers every reserved track.
+count=$([ "$level" = dqm ] && echo 1 || echo all)
+if ! openroad -no_init -no_splash -python tests/cases/supply_on_reserved_track.py "$level" "$good" \
+    "$scratch/supply_on_reserved_track.odb" "$count" >"$scratch/supply_on_reserved_track.make.log" 2>&1; then
+  miss "could not make the database with a supply strap on a reserved track (see $scratch/supply_on_reserved_track.make.log)"
+else
+  grep '^supply_on_reserved_track: ' "$scratch/supply_on_reserved_track.make.log"
+  check "$scratch/supply_on_reserved_track.odb" "$scratch/supply_on_reserved_track.log"
+  status=$?
+  fault=$(grep -E "^FAIL [0-9]+ of [0-9]+ reserved M[0-9] tracks open" "$scratch/supply_on_reserved_track.log")
+  open_after=$(open_tracks "$scratch/supply_on_reserved_track.log")
+  echo "$fault"
+  if [ "$status" -eq 0 ]; then
+    miss "the check passed a supply strap on a reserved track"
+  elif [ -z "$fault" ] || [ -z "$open_after" ] || [ "$open_after" -ge "${open_before:-0}" ]; then
+    miss "the check did not count the supply strap: reserved tracks open ${open_before:-?} before, ${open_after:-?} after"
+  else
+    echo "supply strap on a reserved track: open reserved tracks $open_before -> $open_after, check exit $status"
+  fi
+fi
+
 if [ "$failed" -ne 0 ]; then
   exit 1
 fi
-echo "PASS routing_rules_bad_inputs $level: both bad databases fail the check, the good one has no signal wire on reserved tracks"
+echo "PASS routing_rules_bad_inputs $level: all three bad databases fail the check, the good one has no signal wire on reserved tracks and enough of them open"
