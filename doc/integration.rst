@@ -325,7 +325,8 @@ Power
 The supply pins are the ``VDD`` and ``VSS`` straps on M9, which run north to south over the whole height of the die.
 Each strap is 2 um wide, a ``VDD`` and a ``VSS`` strap stand 1 um apart, and the straps of one rail repeat every 6 um, with ``VSS`` centred at x = 2 + 6k um and ``VDD`` at x = 5 + 6k um (47 and 46 straps).
 M8 carries the same mesh east to west.
-Below it the top has M7 strap pairs of 0.544 um at a 13.568 um pitch over its own rows, and a second set of pairs halfway between them over each slice, because the slices draw most of the current.
+Below it the top has pairs of 0.032 um M7 straps on the free tracks between the reserved ones (see *Routing over the block*), a pair every 2.048 um over its own rows and every 1.024 um over each slice, because the slices draw most of the current.
+Release 1.2 still has pairs of 0.544 um straps every 13.568 um there.
 
 The IR figure assumes that the chip feeds the M9 straps from bumps as follows:
 
@@ -357,6 +358,9 @@ The chip's own drop up to the bumps is outside the block's budget.
      - 1.97% on ``VDD``, 1.98% on ``VSS``
      - the sum of both
 
+The top's figures are those of the 0.544 um M7 straps.
+On the 0.032 um straps, an estimate on the power grid database with the slices and link banks at their load power gives 1.03% on ``VDD`` and 1.02% on ``VSS`` (trial top-m1), where the same estimate gives 1.64% and 1.62% on the wider straps.
+
 The power grid stage cuts every stretch of a row whose rail has more than 40 um between its M2 feeds (commit 0627869). Before it, one ``VSS`` rail below the north slices, which pdngen's M5 straps missed by 0.27 um at the slices' halo, read 3.26% (run top-s5).
 
 Sign-off takes the drop at the typical corner, as a share of its 0.70 V supply.
@@ -374,9 +378,11 @@ On M7 it leaves open the reserved tracks, one in four, for chip buses that cross
 M7 is vertical at a 0.064 um pitch, and the reserved tracks are every fourth one from the first track of the grid, at x = 0.016 + 0.256k um (k = 0 to 1,096), which is 1,097 of the 4,386 tracks.
 The LEF opens a corridor of 0.096 um centred on each.
 
-The top's own M7 strap pairs cross some of these tracks, and the LEF keeps every reserved track that runs under a supply strap or within one minimum spacing of one covered, so that a chip router cannot short a bus to the grid.
-The hand-off LEF covers 212 tracks so and leaves 885 open (the views stage's own count).
-The project's routing-rules check finds no signal wire and no via on a reserved M7 track of the top, nor on a reserved M6 track of the slice.
+The top's own M7 straps stand between these tracks, so no supply metal comes within a minimum spacing of any of them and the LEF leaves all 1,097 open.
+The LEF would keep covered every reserved track that runs under a supply strap or within one minimum spacing of one, so that a chip router cannot short a bus to the grid.
+The LEF of release 1.2 does so for 212 tracks under its wider straps and leaves 885 open.
+The project's routing-rules check counts every wire and via on a reserved track, supply included.
+It fails on any signal wire there, and unless all 1,097 reserved M7 tracks of the top and at least 66 reserved M6 tracks of the slice stay open.
 
 Inside the slices, one M6 track in four is kept for the top, which uses them to carry descriptors and results across the neighbouring slice.
 These tracks lie under the top's obstructions and are not open to the chip.
@@ -539,7 +545,7 @@ The views of both levels were last written from the ECO databases of run release
    * - GDS
      - ``dqm.gds``, with the slices' layout merged in
    * - LEF
-     - ``dqm.lef``, with the reserved M7 tracks open except under or beside the top's M7 straps
+     - ``dqm.lef``, with the reserved M7 tracks open (see *Routing over the block*)
    * - Liberty
      - ``dqm_SS.lib``, ``dqm_TT.lib``, ``dqm_FF.lib``
    * - netlist

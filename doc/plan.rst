@@ -483,26 +483,64 @@ Routing and manufacturability rules
 * Every cell with five or more signal pins gets one site (0.054 um) of padding on each side.
   That includes every scan flop.
 * One M6 track in four is reserved in the slices for the top's routing.
-  M6 is horizontal at a 0.064 um pitch, so a 103.7 um slice keeps about 405 tracks free.
+  M6 is horizontal at a 0.064 um pitch, so a 111.84 um slice holds 437 reserved tracks.
   The top needs 66 of them over a west slice and 35 over an east slice.
   The slice's LEF leaves those tracks unobstructed so that the top's router can use them.
 * One M7 track in four is reserved at the top for chip buses that cross the block.
-  M7 is vertical at a 0.064 um pitch, which leaves about 1,040 tracks free over the 266.4 um die.
+  M7 is vertical at a 0.064 um pitch, which gives 1,097 reserved tracks over the 280.704 um die.
+  All of them stay free of the top's own metal, supply included.
 * The link return path is routed on M6 and M7 over the banks.
 
 One rule script applies these from the installed kit and the placed design, by query.
-Two results are measured and delivered: the share of clock wire above the leaf stage on its allowed layers, which must be 100%, and the signal wire on reserved tracks, which must be none.
+Three results are measured and delivered:
+
+* the share of clock wire above the leaf stage on its allowed layers, which must be 100%,
+* the signal wire on reserved tracks, which must be none,
+* the reserved tracks that no wire or via of any net takes, which must be all 1,097 at the top and at least 66 in a slice.
 
 Power grid and IR drop
 ======================
 
 * Slices carry M1 and M2 rails on the rows and M5 and M6 straps.
   The M6 straps are the slice's supply pins.
-  With a VDD and a VSS strap of 0.288 um every 4.32 um, the kit's block pitch, the straps and their spacing cover about one track in five, so about 330 reserved M6 tracks stay free over each slice.
-* The top adds M7 straps over its own rows and an M8 and M9 mesh that lands on the slice straps and, through M7, on those rows.
+  With a VDD and a VSS strap of 0.288 um every 5.376 um, the straps and their spacing take 63 of the 437 reserved M6 tracks, and 374 stay free over each slice.
+* The top adds an M8 and M9 mesh, and M7 straps that join it to the slice straps and to the top's own M6.
 * The chip feeds the M9 straps from bumps 50 um apart on each rail, with a feed point on every M9 strap under each bump's 16 um pad.
   M9 straps of one rail are therefore at most 8 um apart, so that each pad covers at least two.
   A single feed point a bump reads about twice the drop at our density.
+
+The top's M7 straps must leave every reserved track free, so they stand in the three free tracks between two reserved ones.
+Between the edges of two reserved wires there are 0.224 um.
+A strap wider than the minimum needs 0.072 um of spacing on each side, which leaves at most 0.08 um, and the kit's width table allows nothing between 0.032 and 0.16 um.
+Every M7 strap is therefore 0.032 um wide and centred on a track:
+
+* ``VSS`` on the first free track of a gap and ``VDD`` on the third, so that the middle track stays open for signals,
+* a pair in every eighth gap (2.048 um) over the top's rows, which takes 2 of 32 M7 tracks,
+* a pair in every fourth gap (1.024 um) over the slices, which takes 2 of 16,
+* a single pair in the middle of each channel between the slices, where the crossing's clock nets need M7.
+
+A strap of 0.032 um has 17 times the resistance per length of a 0.544 um one, and its crossing with a slice strap has 4 V6 cuts against 28.
+The top's drop, though, is set more by the run of the slices' current along their M6 pins to the nearest M7 strap, which was up to 6.8 um with 0.544 um pairs every 13.568 um.
+Denser narrow straps shorten that run, and the drop falls.
+We estimate it on the power grid database with the slices and link banks drawing their power at the bench's load (28.17 and 3.71 mW), fed at the bumps' feed points, with sign-off's resistances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 pairs over rows and over slices
+     - tracks taken
+     - drop, ``VDD`` and ``VSS``
+   * - 0.544 um, every 13.568 um
+     - 212 of the 1,097 reserved, and about 11% of all
+     - 1.64% and 1.62% (sign-off read 1.645% on this grid)
+   * - 0.032 um, every 2.048 and 1.024 um
+     - none reserved, 6.25% and 12.5% of all
+     - 1.03% and 1.02%
+   * - 0.032 um, every 2.048 um
+     - none reserved, 6.25% of all
+     - 1.16% and 1.13%
+
+The top's own cells draw about 4 mW of the 147 mW, which the estimate leaves out.
 
 The 3% limit is shared as 0.75% inside a slice and 2.25% at the top, because the drops add.
 The first full pass read 0.466% in the slice and 6.15% at the top (runs slice-r4 and top-r2), so the split moved toward the top, and the top grid was made denser over the slices.

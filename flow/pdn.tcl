@@ -34,10 +34,6 @@ add_pdn_connect -grid core -layers {M5 M6}
 # rail. The cut pitches keep pdngen's via arrays inside the V6 and V8
 # spacing rules of the deck.
 if {$level eq "dqm"} {
-  # The M7 pitch of 53 groups of four tracks leaves a gap wider than the
-  # channel between the slices, and the first pair ends just west of it. A
-  # strap pair in that channel took the M7 that the crossing's clock nets
-  # need, and the global router did not converge there.
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set channel_west 0.0
@@ -53,16 +49,45 @@ if {$level eq "dqm"} {
       set channel_east [expr {min($channel_east, [$box xMin] / double($dbu))}]
     }
   }
-  set m7_width 0.544
-  set m7_spacing 0.32
-  set m7_pitch 13.568
-  set m7_first [expr {$channel_west - 0.1 - 2 * $m7_width - $m7_spacing}]
-  if {$m7_first + $m7_pitch < $channel_east + 0.1} {
-    error "pdn: the channel from $channel_west to $channel_east um is too wide for the M7 pitch"
+
+  # M7 straps stay off the reserved tracks, which the chip's buses take. Each
+  # VSS and VDD pair is two minimum-width straps on the first and third free
+  # track between two reserved ones. A wider strap needs 0.072 um of spacing
+  # and cannot fit the 0.224 um gap, and the width table has nothing between
+  # 0.032 and 0.16 um.
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set m7_tracks [[$block findTrackGrid $m7] getGridX]
+  set track_origin [expr {[lindex $m7_tracks 0] / double($dbu)}]
+  set track_pitch [expr {([lindex $m7_tracks 1] - [lindex $m7_tracks 0]) / double($dbu)}]
+  set m7_gap [expr {4 * $track_pitch}]
+  set m7_width [expr {[$m7 getWidth] / double($dbu)}]
+  set m7_spacing [expr {2 * $track_pitch - $m7_width}]
+  set m7_pair [expr {2 * $track_pitch + $m7_width}]
+
+  # Centre of the first free track of the first gap at or after x.
+  proc first_pair {x} {
+    upvar track_origin origin track_pitch pitch m7_gap gap
+    set gaps [expr {int(ceil(($x - $origin - $pitch) / $gap - 1e-6))}]
+    return [expr {$origin + $pitch + $gaps * $gap}]
   }
+
+  # Over the top's own rows a pair stands in every eighth gap. The channel
+  # between the slices gets a single pair at its middle, since more M7 there
+  # took the tracks that the crossing's clock nets need and the global router
+  # did not converge. Without that pair pdngen repairs the channel with a pair
+  # of its own, centred with no regard to the reserved tracks.
+  set core_pitch [expr {8 * $m7_gap}]
   set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-  set m7_offset [expr {fmod($m7_first + $m7_width / 2 - $core_left, $m7_pitch)}]
-  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+  set core_right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+  set west_first [first_pair [expr {$core_left + $m7_width / 2}]]
+  set west_count [expr {int(floor(($channel_west - 0.1 - $m7_pair + $m7_width / 2 - $west_first) / $core_pitch)) + 1}]
+  set east_first [first_pair [expr {$channel_east + 0.1 + $m7_width / 2}]]
+  set east_count [expr {int(floor(($core_right - $m7_pair + $m7_width / 2 - $east_first) / $core_pitch)) + 1}]
+  set channel_first [first_pair [expr {($channel_west + $channel_east - $m7_pair + $m7_width) / 2}]]
+  foreach first [list $west_first $channel_first $east_first] count [list $west_count 1 $east_count] {
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $core_pitch \
+      -offset [expr {$first - $core_left}] -number_of_straps $count
+  }
   add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
   add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
@@ -90,24 +115,25 @@ define_pdn_grid -name sram -macro -cells [lsort -unique $srams] -voltage_domains
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# Over each slice a second set of M7 pairs stands halfway between the core
-# grid's, 108 tracks on, so that both sets cover the same reserved tracks.
-# The slices draw most of the top's current through their M6 straps, and a
-# drop map of the first full pass put the top's worst drop at their centres
-# (run top-r2).
+# Over each slice the pairs stand twice as dense, in every fourth gap, and
+# halfway between the core grid's pairs of that side. A slice pair on a core
+# pair's tracks ends at the slice edge, where pdngen leaves out its last M7
+# to M8 via (PDN-0110). The slices draw most of the top's current through
+# their M6 straps, and a drop map of the first full pass put the top's worst
+# drop at their centres (run top-r2).
 if {[llength $slices] > 0} {
+  set slice_pitch [expr {4 * $m7_gap}]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "dqm_slice"} {
       continue
     }
     set slice_left [expr {[[$inst getBBox] xMin] / double($dbu)}]
-    set slice_offset [expr {fmod($m7_first + $m7_width / 2 + 6.912 - $slice_left, $m7_pitch)}]
-    if {$slice_offset < 0} {
-      set slice_offset [expr {$slice_offset + $m7_pitch}]
-    }
+    set base [expr {($slice_left < $channel_west ? $west_first : $east_first) + 2 * $m7_gap}]
+    set pairs_before [expr {int(ceil(($slice_left + $m7_width / 2 - $base) / $slice_pitch - 1e-6))}]
+    set slice_offset [expr {$base + $pairs_before * $slice_pitch - $slice_left}]
     define_pdn_grid -name [$inst getName] -macro -instances [$inst getName] -voltage_domains CORE
     add_pdn_stripe -grid [$inst getName] -layer M7 -width $m7_width -spacing $m7_spacing \
-      -pitch $m7_pitch -offset $slice_offset
+      -pitch $slice_pitch -offset $slice_offset
     add_pdn_connect -grid [$inst getName] -layers {M6 M7} -cut_pitch {0.078 0.078}
     add_pdn_connect -grid [$inst getName] -layers {M7 M8}
   }
