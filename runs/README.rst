@@ -750,6 +750,16 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0
      - ECO database: SIGNOFF FAIL on one port buffer's input slew (385 ps against 320), which the repair session mends (SIGNOFF OPEN on ``levels`` and goals); skew across the block 85.8 ps, flat setup +6.9 ps, clock layers 86.62%
      - `top-x11 <top-x11.rst>`_
+   * - top-m1
+     - ``dqm``
+     - global route; trial of the M7 straps on the slice's placed abstract
+     - -93.9 (global route)
+     - -476.7
+     - 
+     - 0
+     - 
+     - reserved M7 tracks open 1,097 of 1,097 (885 on release 1.2's grid), drop estimate 1.03%
+     - `top-m1 <top-m1.rst>`_
    * - clean-c1c80eb
      - both
      - ``make signoff`` from a clean checkout of c1c80eb, stopped once the top had its final database

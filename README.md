@@ -73,7 +73,7 @@ The layout figures of both levels come from run release-1.2 at commit 3df6ec5 (e
 | static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.360%; top 1.645%, worst over the slices | release-1.2 |
 | power at the bench's load, TT | | slice 28.16 mW; block 147.06 mW, each slice counted with its own run's figure | release-1.2 |
 | clock wire above the leaf stage on its layers | 100% | slice 93.94% on M5 and M6, pin access inside the footprints left out; top 86.62% on M6 and M7 (94.09% and 91.01% in release 1.1) | release-1.2 |
-| signal wire on reserved tracks | none | none at either level | release-1.2 |
+| reserved tracks, one in four (M6 in the slice, M7 at the top) | no signal wire on any; all 1,097 M7 tracks open at the top, at least 66 M6 tracks in the slice | no signal wire at either level; top 885 of 1,097 open, the other 212 under its 0.544 um M7 straps; slice 374 of 437 (release-1.2). The flow's 0.032 um M7 straps leave 1,097 of 1,097 open at the top's power grid and placement stages (trial top-m1) | release-1.2, top-m1 |
 | DRC, LVS | no class beyond a stock block's | pass and pass at both levels | release-1.2 |
 | slew and capacitance | Liberty's limits | pass at both levels; top worst 284.0 ps at SS against 320, after the ECO's repair session buffered 4 nets | release-1.2 |
 | scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain; top 40 of 40 chains shift, with the slices' chains as netlists | release-1.2 |
@@ -98,7 +98,7 @@ Closed since the first full pass:
 - The link return data has an early bound derived from the bank SRAM's clock-to-output (120 ps), so its hold at the slice no longer fights setup.
 - Every top port gets a buffer at its pin, in strips beside the slices (runs top-g3 and top-g4).
 - The top bench checks the order of link writes and reads at each bank entry (assertions `entry_read_order` and `entry_write_owner`), which guards the five-cycle margin, and each was seen to fail on a copy of the RTL made to break it (run link-lost).
-- The routing-rules check counts pin access by cell footprint and fails on a planted tree net on M4 and a signal on a reserved track (`tests/cases/routing_rules_bad_inputs.sh`).
+- The routing-rules check counts pin access by cell footprint and fails on a planted tree net on M4, a signal on a reserved track and a supply strap on a reserved track (`tests/cases/routing_rules_bad_inputs.sh`).
 - The top meets setup after routing on the new RTL, by its final stage's own extraction (run top-r5, +1.4 ps, from -172.8 ps after the tree in top-g4). Three changes did it: each bank arbiter keeps its rotation as a registered precedence between slices, two gate levels from bid to grant, with grants equal to the pointer form's in a bounded proof of 20 cycles from reset (94b6a82); the slice's link requests are held to 740 ps outside it, derived in the plan from the top's tree stage (67a49fd); and the top's tree clocks the registers inside the slices with its own, which also removed the hold buffers that overflowed global route beside slice2 (18279a2, runs top-r4 and top-g6).
 - The slice's ECO keeps hold repair off the nets that its input ports drive to several loads, and gives a hold miss whose net is shared with a setup-critical pin a buffer of its own (runs slice-e5 and slice-e6). Hold at the slice fell from -35.7 to -2.2 ps and setup from -23.4 to -5.4 ps.
 - The route stage stands when its session ends non-zero after writing the database, which it did after the slice's detailed route in slice-r5 and slice-r6.
@@ -126,6 +126,7 @@ Open:
 - Trial top-x1 wrote the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit: the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`). The full run of the top on those views then stopped at global route at -219.7 ps after repair, so that change is out of the flow again (the paths that stopped it are in the run's record).
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff`.
 - Clock wire above the leaf stage lies 93.94% on the slice's clock layers and 86.62% on the top's (run release-1.2; 94.09% and 91.01% in run release-1.1), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides, and at the top a leaf-style net that the ECO's delay buffer turns into a tree net and the post-route repair session's reroute (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
+- Release 1.2's hand-off LEF leaves 885 of the 1,097 reserved M7 tracks open, since its 0.544 um M7 straps cover 212, and the routing-rules check fails on its database. The power grid stage now puts 0.032 um straps between the reserved tracks, and trial top-m1 found all 1,097 open at the power grid and placement stages with an estimated top drop of 1.03%, but no routed layout, sign-off IR drop or hand-off LEF has been made with them yet.
 - The overflow at the slices' west pins (runs top-g4 and top-r4) went away once the hold buffers did, but the west slices start 0.03 um into a global-route cell, whose pin cells inside the slice have no capacity, so crowding there can return.
 - Five slice mutants and four top mutants survive. Runs bench-slice-1 and bench-top-1 give, for each, the reason that no input at the specified clocks shows it at the ports, or that the specification gives the signal no value there (`deq_bytes` and the link write fields while their valid is low). Mutant 9 at the top (`busy` of a notification ring stuck at 0) would show only with `sched_clk` below about 300 MHz.
 - The seeds reset to 0, under which the hash is the earlier CRC, so the chip must write random seeds after each core reset (design review row 24).
