@@ -444,9 +444,9 @@ Link errors
 ~~~~~~~~~~~
 
 Link entries carry SEC-DED.
-A single-bit error is corrected, counted in ``deq_ecc_count``, and otherwise invisible.
-An uncorrectable error on a link read whose data the slice takes from the bank marks the queue broken.
-A read of an entry that one of the slice's own unacknowledged writes covers takes that write's data, and its error has no effect.
+A single-bit error on a link read whose data the slice takes from the bank is corrected, counted in ``deq_ecc_count``, and otherwise invisible.
+An uncorrectable error on such a read marks the queue broken.
+A read of an entry that one of the slice's own unacknowledged writes covers takes that write's data, and its error has no effect and is not counted.
 The queue keeps its tag, because commands for it may be in flight.
 Every later dequeue of a broken queue returns ``LOST``, with a dequeue report whose lost flag is set.
 Cells that were already in the queue's head fields when the error struck may still leave as ``CELL`` before the first ``LOST``.
