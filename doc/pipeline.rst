@@ -210,6 +210,7 @@ The return budget leaves about 200 ps inside the slice, and the pins are about 5
 * The valid bit of the request comes from ``lnk_ret_valid``, ``lnk_ret_err`` and ``lnk_ret_id`` and a per-id flag settled from registers beforehand.
 * A read issued from a waiting entry or a chain start is booked in its cycle.
   If a return meets it at the pins, the issue is displaced, booked back in the next cycle, and its id and entry read as free meanwhile.
+  With no other entry waiting and no return at the pins, it issues again in that next cycle on the first free id, so the read of a displaced chain start is out in S+5 instead of S+4.
 * A forwarded read is not reissued.
   Its return takes the slow path through the entry, which issues the next read two cycles later.
 

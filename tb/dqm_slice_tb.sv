@@ -1657,6 +1657,7 @@ module dqm_slice_tb;
   int unacked_writes = 0;
   int reads_poisoned = 0;
   int link_reads = 0;
+  int slow_read_addr = -1;      // held one cycle past its due
 
   // The buffer block may hand a buffer to another slice as soon as it leaves as CELL, and that slice's write of the
   // entry could overtake one still waiting at the top, so every write of the entry must have landed by then.
@@ -1827,7 +1828,8 @@ module dqm_slice_tb;
         check_link_address(lnk_rd_addr, "read");
         read_id.push_back(int'(lnk_rd_id));
         read_addr.push_back(int'(lnk_rd_addr));
-        read_due.push_back(cycle + extra_delay(read_delay_percent, read_delay_floor, read_delay_longest));
+        read_due.push_back(cycle + extra_delay(read_delay_percent, read_delay_floor, read_delay_longest)
+                           + longint'(int'(lnk_rd_addr) == slow_read_addr));
         link_reads++;
       end
       if (lnk_wr_valid) begin
@@ -2246,6 +2248,75 @@ module dqm_slice_tb;
     wait_settled(what);
   endtask
 
+  // DISPLACED CHAIN START
+  // Three queues of four cells are dequeued in consecutive slots, so the first two chains take ids 0 and 1. The
+  // second read is held a cycle, and its return reaches the pins in the third dequeue's compute cycle (S+3), where
+  // it displaces that chain start. The entry then waits and must issue at once on id 0, the first free id, so its
+  // read leaves in S+5.
+  task automatic displaced_chain_start();
+    logic [38:0] keys [3];
+    int flows [3];
+    int take [3];
+    int takes;
+    int edges;
+    int return_edge;
+    int read_edge;
+    int read_id_seen;
+    logic [13:0] third_read;
+
+    for (int i = 0; i < 3; i++) begin
+      keys[i] = random_key();
+      send_burst(keys[i], 4, 2 * i);
+    end
+    wait_sent();
+    wait_settled("queues for a displaced chain start");
+
+    for (int i = 0; i < 3; i++) begin
+      flows[i] = find_flow(0, keys[i]);
+      force_command(flow_tag[flows[i]], flow_gen[flows[i]], 1'b0);
+    end
+    slow_read_addr = int'(cell_addr[flow_queue[flows[1]][2]]);
+    third_read = cell_addr[flow_queue[flows[2]][2]];
+
+    // watch the pins
+    takes = 0;
+    edges = 0;
+    return_edge = -1;
+    read_edge = -1;
+    read_id_seen = -1;
+    while (read_edge < 0 && edges < 100) begin
+      @(posedge clk);
+      edges++;
+      if (cmd_valid && cmd_ready && takes < 3) begin
+        take[takes] = edges;
+        takes++;
+      end
+      if (lnk_ret_valid && lnk_ret_id) begin
+        return_edge = edges;
+      end
+      if (lnk_rd_valid && lnk_rd_addr == third_read) begin
+        read_edge = edges;
+        read_id_seen = int'(lnk_rd_id);
+      end
+    end
+    slow_read_addr = -1;
+
+    // setup
+    if (takes < 3 || take[1] != take[0] + 3 || take[2] != take[1] + 3) begin
+      fail("displaced chain start: the three dequeues were not taken in consecutive slots");
+    end
+    if (return_edge != take[2] + 2) begin
+      fail("displaced chain start: the held return did not reach the pins in the third dequeue's S+3");
+    end
+
+    // cycle and id of the displaced read
+    if (read_edge != take[2] + 4 || read_id_seen != 0) begin
+      fail($sformatf("displaced chain start: read of %h left in S+%0d on id %0d, expected S+5 on id 0", third_read,
+                     read_edge - take[2] + 1, read_id_seen));
+    end
+    wait_settled("displaced chain start");
+  endtask
+
   task automatic test_hazards();
     logic [38:0] backlog;
     logic [38:0] single;
@@ -2378,6 +2449,10 @@ module dqm_slice_tb;
     end
     write_delay_percent = 0;
     write_delay_longest = 3;
+
+    // displaced chain start
+    displaced_chain_start();
+    drain("displaced chain start");
 
     // mixed and one-cell flows
     for (int i = 0; i < 12; i++) begin
