@@ -2073,6 +2073,9 @@ module dqm_slice_tb;
   task automatic finish_run();
     drain("final drain");
     idle_check(30);
+
+    // A read id or chase entry left busy keeps the clock running, which shows only as a slice that never parks.
+    park_check("end of run");
     if (awaiting_write.size() > 0) begin
       fail($sformatf("buffer %h joined a queue but its old tail's link entry was never written", cell_addr[awaiting_write[0]]));
     end
@@ -2148,6 +2151,16 @@ module dqm_slice_tb;
   // PARKED SLICE
   // An idle slice stops with both ready outputs low, and a request wakes it through a register on the free-running
   // clock. The first slot after the wake-up takes the descriptor in its first cycle and the command in its second.
+  task automatic park_check(input string what);
+    wait_cycles(12);
+    repeat (8) begin
+      @(posedge clk);
+      if (desc_ready || cmd_ready) begin
+        fail($sformatf("%s: an idle slice did not park", what));
+      end
+    end
+  endtask
+
   task automatic wake_from_park(input logic [38:0] key, input bit with_descriptor, input bit with_command,
                                 input string what);
     int f;
@@ -2157,13 +2170,7 @@ module dqm_slice_tb;
     bit desc_pending;
     bit cmd_pending;
     wait_settled(what);
-    wait_cycles(12);
-    repeat (8) begin
-      @(posedge clk);
-      if (desc_ready || cmd_ready) begin
-        fail($sformatf("%s: an idle slice did not park", what));
-      end
-    end
+    park_check(what);
 
     f = find_flow(0, key);
     if (with_command) begin
