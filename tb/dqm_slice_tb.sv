@@ -2353,7 +2353,7 @@ module dqm_slice_tb;
         send_single(key, key_class(key));
       end
       if (cycle >= next_stall) begin
-        ntf_hold_until = cycle + 14 + random_below(3);
+        ntf_hold_until = cycle + 15 + random_below(3);
         next_stall = cycle + 80 + random_below(31);
       end
     end
