@@ -19,6 +19,19 @@ Of the project's own checks, one failed in run release-1.2: clock wire on the cl
 
 Every miss is a row in `signoff/pending` or a line under Open, with its figure and cause.
 
+## After release 1.2
+
+Main carries RTL that release 1.2 does not: six faults found in release 1.2's RTL are mended, each with a case in a testbench that fails on release 1.2's RTL and passes on main's.
+- A held dequeue command's slot report counts in the slice's descriptor room check, so a slice whose notification lane is full stalls and loses no report (slice bench, `hazards` run).
+- A packet record that a late first-cell turn-away replaces is masked out of the next slot's compare, so the next cell of the replaced flow starts a packet (slice bench, `limits` run).
+- Only the link entries that the chase reads are written: a cell that joins a queue of one or two known cells goes straight into its slot. With each buffer in any bank, every slice now dequeues one cell a slot (1.0000 in every window of 6,000 cycles, against 0.9985 to 0.9995 on release 1.2's RTL; top bench, `workload` run).
+- The slice shows its per-id forwarding flags on a new output, `lnk_rd_forwarded[1:0]`, and the top counts a corrected link error only on a return whose data the slice takes from the bank (`deq_ecc_count` was 492 after power-up traffic on release 1.2's RTL and is 0 on main's; top bench, `ecc` run).
+- Every port closes at an edge of its own clock after either reset, where the reset synchronisers' outputs had closed `descN_ready`, `deqN_valid` and the `sch_*` handshakes between edges (top bench, an edge check in every run).
+- The top's M7 supply straps are 0.032 um pairs on the free tracks between the reserved ones, and the routing-rules check counts supply wire and vias on reserved tracks (trial top-m1: all 1,097 reserved M7 tracks open at the power grid and placement stages, against 885 in release 1.2).
+
+The layout figures under *Targets and results* are release 1.2's, of its RTL. A layout of main's RTL at both levels has not been finished and signed off: run clean-d42c2fb (`make signoff` from a clean checkout, `runs/clean-d42c2fb.rst`) is the first, and its record says how far it got.
+The power grid stage also cuts out a row whose rail no via feeds (commit 0d38461): main's slice is one site column wider than release 1.2's, and two 2.8 um rows of end caps between context pairs then lost their VSS vias, which failed the grid's connectivity check.
+
 ## From release 1.0 to release 1.1
 
 Two commits change the top's flow since the tag:
@@ -109,7 +122,7 @@ Closed since the first full pass:
 - `make signoff` runs through from a clean checkout with no by-hand step (run clean-1b9c679, about two and a half hours of stages on 14 threads, with the slice's sign-off beside the top's build): both levels end SIGNOFF OPEN on their die-area goals alone. On the way it showed and fixed three faults of the ECO stage: the SLVT swap's two path searches (the second freed the first's paths and crashed the stage), the database written after `extract_parasitics`, which drops the router's patches (routing, DRC and LVS then failed at sign-off), and a sign-off extraction that reran on every make and, through the date in its SPEF, forced the ECO to run again.
 - The top's slew (no pin over 320 ps; worst 286.1 ps) and port-register skew (23.2 ps at SS) pass: the ECO's design repair takes placement estimates for the nets it changes and sign-off's parasitics for the rest (4fe87fe), and its port-register search follows the netlist (dc31ea2).
 - Skew across the block passes: 91.9 ps at SS, 82.9 at TT and 77.5 at FF against 100 (144.5 ps in run top-e1), once the top's ECO delays the earliest slice's clock pin and the top's registers that lead the top's mean (4fe87fe).
-- The ECO's SLVT swap takes the paths to output ports within 25 ps, which replaces the by-hand `flow/vt_patch.tcl` of run slice-e8.
+- The ECO's SLVT swap takes the paths to output ports within 25 ps, which replaces the by-hand `flow/vt_patch.tcl` of run slice-e8. That script stays in the tree, outside the build and CI, and runs at commit 9dc7d57, on run slice-e8's ECO database.
 - The top's ECO repairs every setup check at a slice's clock pin with 60 ps more uncertainty than sign-off, for what the slice's timing views leave out (input slew and the derate), and without buffer removal (9d62f80, trial top-x2). Flat timing at SS went from -49.9 ps on 40 or more endpoints (run clean-1b9c679) to -3.1 ps on one (run release-1.0), with sign-off still passing setup (+16.2 ps) and hold (+5.0 ps).
 - Release 1.0: `make signoff` from a clean checkout of 9d62f80, tagged `v1.0`, and `signoff run --release` at both levels (run release-1.0). The release bars fail at both levels on the die-area goals and, at the top, on `levels`, which follows the slice.
 - Flat timing of the whole block passes, +3.7 ps at SS with hold +5.1 ps (trial top-x6), once the top's stages keep the edges at the slice pins under 100 ps and the top's gates no longer take enables from the slices' outputs (commit 6bedef7, design review row 31). Trials top-x2 to top-x5 and run signoff-3025894 record the attempts before it.
@@ -127,6 +140,12 @@ Open:
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff`.
 - Clock wire above the leaf stage lies 93.94% on the slice's clock layers and 86.62% on the top's (run release-1.2; 94.09% and 91.01% in run release-1.1), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides, and at the top a leaf-style net that the ECO's delay buffer turns into a tree net and the post-route repair session's reroute (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
 - Release 1.2's hand-off LEF leaves 885 of the 1,097 reserved M7 tracks open, since its 0.544 um M7 straps cover 212, and the routing-rules check fails on its database. The power grid stage now puts 0.032 um straps between the reserved tracks, and trial top-m1 found all 1,097 open at the power grid and placement stages with an estimated top drop of 1.03%, but no routed layout, sign-off IR drop or hand-off LEF has been made with them yet.
+- No layout of main's RTL has been signed off (see *After release 1.2*). Until one is, the layout figures are release 1.2's, whose RTL has the six faults that main mends.
+- Each port gate now takes a registered reset that samples a reset synchroniser's output, which falls between edges. A reset asserted close to an edge closes the port one edge later, as the interface says, and can leave that register metastable for part of the cycle, as `slice_reset_n` already could.
+- The slice's descriptor room check counts a word that leaves the notification queue in the cycle of the check. After the lane has stalled, with a command pending, this gives up a descriptor slot now and then (816 to 822 descriptors in the `hazards` run's stall case of 4,000 cycles, against 832 to 836 for a check that subtracts that cycle's pop, which would put the `ntf_ready` pin into the check's logic).
+- A queue of one or two cells whose tail is still to come back from a link read still writes the tail's entry, and its head can then leave a slot after that write. That needs the chase already behind, where the dequeue may wait anyway, and no run has shown it.
+- The slice bench catches `lnk_rd_forwarded` stuck low but not stuck high; only the top bench's `ecc` run does. A check in the slice bench would fail on correct behaviour, since a forwarded write can later be cancelled.
+- The routing-rules check asks the slice for at least 66 open reserved M6 tracks, the top's need over a west slice, not for every one: the slice's own straps take 63 of its 437.
 - The overflow at the slices' west pins (runs top-g4 and top-r4) went away once the hold buffers did, but the west slices start 0.03 um into a global-route cell, whose pin cells inside the slice have no capacity, so crowding there can return.
 - Five slice mutants and four top mutants survive. Runs bench-slice-1 and bench-top-1 give, for each, the reason that no input at the specified clocks shows it at the ports, or that the specification gives the signal no value there (`deq_bytes` and the link write fields while their valid is low). Mutant 9 at the top (`busy` of a notification ring stuck at 0) would show only with `sched_clk` below about 300 MHz.
 - The seeds reset to 0, under which the hash is the earlier CRC, so the chip must write random seeds after each core reset (design review row 24).
