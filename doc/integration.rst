@@ -4,7 +4,7 @@ Integration notes
 The dynamic queue manager (``dqm``) is a hard block on the chip's ingress side.
 It takes descriptors from the buffer block on its west edge, returns buffers and result codes on its east edge and exchanges commands and notifications with the scheduler on its north edge.
 Inside it, four ``dqm_slice`` instances sit in the corners and the eight link banks stand in a band across the middle.
-The die is 280.704 by 421.056 um, routed on M1 to M7, with M8 and M9 for power only.
+The die is 281.088 by 421.632 um, routed on M1 to M7, with M8 and M9 for power only.
 Port behaviour is specified in *Interface of the dynamic queue manager*, and the floorplan, budgets and power grid are derived in *Specification and plan of the dynamic queue manager*.
 
 The block is not signed off. In release 1.2 (tag ``v1.2``, run release-1.2: ``make signoff`` from a clean checkout of the tagged commit), as in releases 1.0 and 1.1, both levels' ``signoff`` runs end SIGNOFF OPEN on their die-area goals, and the top also on ``levels``, which follows the slice; ``signoff run --release`` fails both levels on the same items.
@@ -375,14 +375,14 @@ Routing over the block
 
 The hand-off LEF obstructs M1 to M6, M8 and M9 over the whole die.
 On M7 it leaves open the reserved tracks, one in four, for chip buses that cross the block.
-M7 is vertical at a 0.064 um pitch, and the reserved tracks are every fourth one from the first track of the grid, at x = 0.016 + 0.256k um (k = 0 to 1,096), which is 1,097 of the 4,386 tracks.
+M7 is vertical at a 0.064 um pitch, and the reserved tracks are every fourth one from the first track of the grid, at x = 0.016 + 0.256k um (k = 0 to 1,097), which is 1,098 of the 4,392 tracks.
 The LEF opens a corridor of 0.096 um centred on each.
 
-The top's own M7 straps stand between these tracks, so no supply metal comes within a minimum spacing of any of them and the LEF leaves all 1,097 open.
+The top's own M7 straps stand between these tracks, so no supply metal comes within a minimum spacing of any of them and the LEF leaves all 1,098 open.
 The LEF would keep covered every reserved track that runs under a supply strap or within one minimum spacing of one, so that a chip router cannot short a bus to the grid.
 The LEF of release 1.2 does so for 212 tracks under its wider straps and leaves 885 open.
 The project's routing-rules check counts every wire and via on a reserved track, supply included.
-It fails on any signal wire there, and unless all 1,097 reserved M7 tracks of the top and at least 66 reserved M6 tracks of the slice stay open.
+It fails on any signal wire there, and unless all 1,098 reserved M7 tracks of the top and at least 66 reserved M6 tracks of the slice stay open.
 
 Inside the slices, one M6 track in four is kept for the top, which uses them to carry descriptors and results across the neighbouring slice.
 These tracks lie under the top's obstructions and are not open to the chip.

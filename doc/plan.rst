@@ -487,7 +487,7 @@ Routing and manufacturability rules
   The top needs 66 of them over a west slice and 35 over an east slice.
   The slice's LEF leaves those tracks unobstructed so that the top's router can use them.
 * One M7 track in four is reserved at the top for chip buses that cross the block.
-  M7 is vertical at a 0.064 um pitch, which gives 1,097 reserved tracks over the 280.704 um die.
+  M7 is vertical at a 0.064 um pitch, which gives 1,098 reserved tracks over the 281.088 um die.
   All of them stay free of the top's own metal, supply included.
 * The link return path is routed on M6 and M7 over the banks.
 
@@ -496,7 +496,7 @@ Three results are measured and delivered:
 
 * the share of clock wire above the leaf stage on its allowed layers, which must be 100%,
 * the signal wire on reserved tracks, which must be none,
-* the reserved tracks that no wire or via of any net takes, which must be all 1,097 at the top and at least 66 in a slice.
+* the reserved tracks that no wire or via of any net takes, which must be all 1,098 at the top and at least 66 in a slice.
 
 Power grid and IR drop
 ======================
@@ -522,7 +522,7 @@ Every M7 strap is therefore 0.032 um wide and centred on a track:
 A strap of 0.032 um has 17 times the resistance per length of a 0.544 um one, and its crossing with a slice strap has 4 V6 cuts against 28.
 The top's drop, though, is set more by the run of the slices' current along their M6 pins to the nearest M7 strap, which was up to 6.8 um with 0.544 um pairs every 13.568 um.
 Denser narrow straps shorten that run, and the drop falls.
-We estimate it on the power grid database with the slices and link banks drawing their power at the bench's load (28.17 and 3.71 mW), fed at the bumps' feed points, with sign-off's resistances:
+We estimate it (trial top-m1, on release 1.2's die) on the power grid database with the slices and link banks drawing their power at the bench's load (28.17 and 3.71 mW), fed at the bumps' feed points, with sign-off's resistances:
 
 .. list-table::
    :header-rows: 1
