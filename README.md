@@ -86,7 +86,7 @@ The layout figures of both levels come from run release-1.2 at commit 3df6ec5 (e
 | static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.360%; top 1.645%, worst over the slices | release-1.2 |
 | power at the bench's load, TT | | slice 28.16 mW; block 147.06 mW, each slice counted with its own run's figure | release-1.2 |
 | clock wire above the leaf stage on its layers | 100% | slice 93.94% on M5 and M6, pin access inside the footprints left out; top 86.62% on M6 and M7 (94.09% and 91.01% in release 1.1) | release-1.2 |
-| reserved tracks, one in four (M6 in the slice, M7 at the top) | no signal wire on any; all 1,097 M7 tracks open at the top, at least 66 M6 tracks in the slice | no signal wire at either level; top 885 of 1,097 open, the other 212 under its 0.544 um M7 straps; slice 374 of 437 (release-1.2). The flow's 0.032 um M7 straps leave 1,097 of 1,097 open at the top's power grid and placement stages (trial top-m1) | release-1.2, top-m1 |
+| reserved tracks, one in four (M6 in the slice, M7 at the top) | no signal wire on any; every reserved M7 track open at the top (1,097 on release 1.2's die, 1,098 on main's), at least 66 M6 tracks in the slice | no signal wire at either level; top 885 of 1,097 open, the other 212 under its 0.544 um M7 straps; slice 374 of 437 (release-1.2). The flow's 0.032 um M7 straps leave 1,097 of 1,097 open at the top's power grid and placement stages (trial top-m1) | release-1.2, top-m1 |
 | DRC, LVS | no class beyond a stock block's | pass and pass at both levels | release-1.2 |
 | slew and capacitance | Liberty's limits | pass at both levels; top worst 284.0 ps at SS against 320, after the ECO's repair session buffered 4 nets | release-1.2 |
 | scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain; top 40 of 40 chains shift, with the slices' chains as netlists | release-1.2 |
