@@ -78,3 +78,12 @@ Sign-off of the ECO database (``make THREADS=4 signoff-dqm_slice``, the step run
 
 The step ends FAIL on the project's clock-layer figure alone (``FAIL clock wire above the leaf stage 94.65% on M5-M6, 314.26 um elsewhere in 262 nets, most in clknet_2_1_0_gated_clk_regs (22.49 um)``, row ``dqm_slice_clock_layers``). Scan shift (8 of 8 chains, 4,605 flops), X after reset (ready at cycle 273), the Vt share and the floorplan check pass.
 The layout picture of the slice's ECO database is ``clean-d42c2fb_dqm_slice.png``.
+
+The slice's release bars, run by hand beside the top's route (``signoff run signoff/dqm_slice.toml --release -j 4 -D stage=7_eco --out build/release/dqm_slice``, 00:18 to 00:38)::
+
+  FAIL  goals        1 of 2 items passed, 0 s
+        fail die_area_um2: 14736 (at most 13380) [open: ...]
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL dqm_slice (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels
+
+Under ``--release`` the pending die-area row counts as a failure; every other check that applies passes, ``lock``, mutants (27 of 30 and 18 of 20) and gate-level simulation (24 of 24) among them.
