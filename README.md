@@ -29,7 +29,9 @@ Main carries RTL that release 1.2 does not: six faults found in release 1.2's RT
 - Every port closes at an edge of its own clock after either reset, where the reset synchronisers' outputs had closed `descN_ready`, `deqN_valid` and the `sch_*` handshakes between edges (top bench, an edge check in every run).
 - The top's M7 supply straps are 0.032 um pairs on the free tracks between the reserved ones, and the routing-rules check counts supply wire and vias on reserved tracks (trial top-m1: all 1,097 reserved M7 tracks open at the power grid and placement stages, against 885 in release 1.2).
 
-The layout figures under *Targets and results* are release 1.2's, of its RTL. A layout of main's RTL at both levels has not been finished and signed off: run clean-d42c2fb (`make signoff` from a clean checkout, `runs/clean-d42c2fb.rst`) is the first, and its record says how far it got.
+The layout figures under *Targets and results* are release 1.2's, of its RTL. Run clean-d42c2fb (`make signoff` from a clean checkout that moved with the flow, `runs/clean-d42c2fb.rst`) is the first layout of main's RTL:
+- The slice is routed, through its ECO, and its `signoff` run is OPEN on its die-area goal alone, as release 1.2's was: setup +11.4 ps at SS, hold +8.5 ps, IR drop 0.293%, skew 62.7 ps at SS by the project's check, 1.69% SLVT, 27.35 mW at the bench's load, 14,736 um2 (one site column wider than release 1.2's). Its release bars fail on the die-area goal alone (29 passed, `lock`, mutants and gate-level simulation among them). Clock wire on its clock layers is 94.65%, still short of 100% (row `dqm_slice_clock_layers`).
+- The top's layout of main's RTL has not reached sign-off; the record says how far it got.
 The power grid stage also cuts out a row whose rail no via feeds (commit 0d38461): main's slice is one site column wider than release 1.2's, and two 2.8 um rows of end caps between context pairs then lost their VSS vias, which failed the grid's connectivity check.
 
 ## From release 1.0 to release 1.1
