@@ -21,7 +21,17 @@ if {$level eq "dqm_slice"} {
 set shift [expr {$level eq "dqm" ? 1.08 : 0.0}]
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset [expr {0.3 + $shift}]
+# The top's port pins sit on M4 at its east and west edges, where an M5 strap's via stacks would
+# land beside them, so the top's regular pairs stop 1 um short of the core's east edge.
+set m5_limit {}
+if {$level eq "dqm"} {
+  set core [[ord::get_db_block] getCoreArea]
+  set core_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set core_width [expr {([$core xMax] - [$core xMin]) / double($core_dbu)}]
+  set m5_count [expr {int(floor(($core_width - 1.0 - 0.312 - 0.3 - $shift) / 5.376)) + 1}]
+  set m5_limit [list -number_of_straps $m5_count]
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset [expr {0.3 + $shift}] {*}$m5_limit
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.376 -offset 0.512
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
