@@ -87,3 +87,31 @@ The slice's release bars, run by hand beside the top's route (``signoff run sign
   SIGNOFF FAIL dqm_slice (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels
 
 Under ``--release`` the pending die-area row counts as a failure; every other check that applies passes, ``lock``, mutants (27 of 30 and 18 of 20) and gate-level simulation (24 of 24) among them.
+
+Top
+---
+
+The top follows the slice's outline, so its die is 281.088 by 421.632 um (280.704 by 421.056 in release 1.2), and ``make feed-points`` wrote feed points that differ from the committed ones (its bump rows 0.288 um further north and one column 6 um east); they were committed (57e832c).
+Its power grid has the 0.032 um M7 pairs between the reserved tracks (``flow/dqm.pdn.tcl``), and the routing-rules check on that stage's database counts 1,098 of 1,098 reserved M7 tracks open::
+
+  floorplan: die 281.088 x 421.632 um, core 281.070 x 414.990 um
+  place: clk worst setup slack 0.0 ps, TNS 0.0 ps, 0 failing endpoints
+  place: 19431 cells and 16850 taps, 2891.4 um2 of cells
+  cts: clk 9 branches moved ahead of a delay buffer and 0 groups delayed, register arrivals at SS 493.0 to 655.3 ps
+  cts: clk worst setup slack -51.7 ps, TNS -119.1 ps, 6 failing endpoints
+  groute: clk worst setup slack -59.1 ps, TNS -460.7 ps, 24 failing endpoints
+  repaired: clk worst setup slack -13.0 ps, TNS -13.0 ps, 1 failing endpoints
+  route: 7 violations left by the detailed router
+  route: global route 57 s, repair 238 s, detailed route 2770 s
+  final: clk worst setup slack -9.3 ps, TNS -15.0 ps, 2 failing endpoints
+  final: sched_clk worst setup slack 78.3 ps, TNS 0.0 ps, 0 failing endpoints
+
+The detailed router left seven faults, all on M4 at the east die edge between port pins and ``VSS`` (four spacing, three shorts; ``deq0_*``, ``deq2_*`` and ``deq_ecc_count``)::
+
+  violation type: Metal Spacing
+        srcs: net:deq2_addr[8] net:VSS
+        bbox = (280.8800, 115.5720) - (280.9840, 115.5840) on Layer M4
+
+On the wider die a ``VSS`` M5 strap of the top's cell grid stood at x = 280.872 to 280.992 um, 0.1 um inside the east edge, and its via stacks put M4 pads beside the east pins, which sit on M4 at x = 281.004 um.
+In release 1.2's narrower die no strap came that close.
+Commit 758f320 caps the top's regular M5 pairs 1 um short of the core's east edge; run by hand on this run's scan database, the power grid stage then ends its last M5 shape at x = 280.344 um with both grids connected. That change was made after this run's top had reached its ECO, and is not in this run.
