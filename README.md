@@ -31,7 +31,7 @@ Main carries RTL that release 1.2 does not: six faults found in release 1.2's RT
 
 The layout figures under *Targets and results* are release 1.2's, of its RTL. Run clean-d42c2fb (`make signoff` from a clean checkout that moved with the flow, `runs/clean-d42c2fb.rst`) is the first layout of main's RTL:
 - The slice is routed, through its ECO, and its `signoff` run is OPEN on its die-area goal alone, as release 1.2's was: setup +11.4 ps at SS, hold +8.5 ps, IR drop 0.293%, skew 62.7 ps at SS by the project's check, 1.69% SLVT, 27.35 mW at the bench's load, 14,736 um2 (one site column wider than release 1.2's). Its release bars fail on the die-area goal alone (29 passed, `lock`, mutants and gate-level simulation among them). Clock wire on its clock layers is 94.65%, still short of 100% (row `dqm_slice_clock_layers`).
-- The top's layout of main's RTL has not reached sign-off; the record says how far it got.
+- The top's layout of main's RTL reached its final database at -9.3 ps of setup by its own extraction, with 0.032 um M7 straps that leave 1,098 of 1,098 reserved M7 tracks open at the power grid stage. Its detailed router left seven faults between east port pins and a `VSS` M5 strap's via stacks 0.1 um inside the wider die's east edge. Commit 758f320 stops the top's M5 straps short of that edge, tried on the power grid stage alone, so the top has to be laid out again from its power grid stage before it can be signed off.
 The power grid stage also cuts out a row whose rail no via feeds (commit 0d38461): main's slice is one site column wider than release 1.2's, and two 2.8 um rows of end caps between context pairs then lost their VSS vias, which failed the grid's connectivity check.
 
 ## From release 1.0 to release 1.1
@@ -142,7 +142,7 @@ Open:
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff`.
 - Clock wire above the leaf stage lies 93.94% on the slice's clock layers and 86.62% on the top's (run release-1.2; 94.09% and 91.01% in run release-1.1), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides, and at the top a leaf-style net that the ECO's delay buffer turns into a tree net and the post-route repair session's reroute (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
 - Release 1.2's hand-off LEF leaves 885 of the 1,097 reserved M7 tracks open, since its 0.544 um M7 straps cover 212, and the routing-rules check fails on its database. The power grid stage now puts 0.032 um straps between the reserved tracks, and trial top-m1 found all 1,097 open at the power grid and placement stages with an estimated top drop of 1.03%, but no routed layout, sign-off IR drop or hand-off LEF has been made with them yet.
-- No layout of main's RTL has been signed off (see *After release 1.2*). Until one is, the layout figures are release 1.2's, whose RTL has the six faults that main mends.
+- No layout of main's RTL has been signed off at the top (see *After release 1.2*). Until one is, the top's layout figures are release 1.2's, whose RTL has the six faults that main mends, and the top's hand-off views with the new M7 straps have not been written.
 - Each port gate now takes a registered reset that samples a reset synchroniser's output, which falls between edges. A reset asserted close to an edge closes the port one edge later, as the interface says, and can leave that register metastable for part of the cycle, as `slice_reset_n` already could.
 - The slice's descriptor room check counts a word that leaves the notification queue in the cycle of the check. After the lane has stalled, with a command pending, this gives up a descriptor slot now and then (816 to 822 descriptors in the `hazards` run's stall case of 4,000 cycles, against 832 to 836 for a check that subtracts that cycle's pop, which would put the `ntf_ready` pin into the check's logic).
 - A queue of one or two cells whose tail is still to come back from a link read still writes the tail's entry, and its head can then leave a slot after that write. That needs the chase already behind, where the dequeue may wait anyway, and no run has shown it.
