@@ -73,7 +73,7 @@ The layout figures of both levels come from run release-1.2 at commit 3df6ec5 (e
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows) | ci-ea7ab65 |
+| throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows); on main's RTL also with each buffer in any bank, 1.0000 cells a slot in every window of 6,000 cycles (294.57 on release 1.2's RTL) | ci-ea7ab65, ci-a581eef |
 | enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (10 from the slice input, committed) | 5 cycles from acceptance, 7 from the first cycle of `desc_valid` to the write leaving the slice (8 to its commit by the plan) | bench-slice-1, `dqm_slice_tb +test=hazards` |
 | core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +11.9 ps (`lnk_ret_data[17]` to `u_link_chase.lnk_rd_addr[9]`; +2.6 ps in release 1.1); top +25.1 ps (`u_slice0` to a write queue entry of the crossbar) through the slice's views | release-1.2 |
 | scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top met, above the block's worst of +25.1 ps | release-1.2 |
@@ -92,9 +92,9 @@ The layout figures of both levels come from run release-1.2 at commit 3df6ec5 (e
 | DRC, LVS | no class beyond a stock block's | pass and pass at both levels | release-1.2 |
 | slew and capacitance | Liberty's limits | pass at both levels; top worst 284.0 ps at SS against 320, after the ECO's repair session buffered 4 nets | release-1.2 |
 | scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain; top 40 of 40 chains shift, with the slices' chains as netlists | release-1.2 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20 (release-1.0, bench-slice-1); top 28 of 30 and 18 of 20 | bench-top-1 |
-| RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | slice-r5, ci-ea7ab65 |
-| RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 99.0% of branches, slice modules included | bench-top-1 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 28 of 30 and 18 of 20, on main's RTL and benches | ci-a581eef (bench-slice-1, bench-top-1 for release 1.2) |
+| RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | ci-a581eef |
+| RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 98.8% of branches, slice modules included (99.0% in release 1.2) | ci-a581eef |
 | gate-level simulation | every run from three random starts and all ones | slice 24 of 24 and top 24 of 24 on the ECO netlists | release-1.2 |
 | cells | about 26,000 a slice, 17,000 top (the locked figures are a ceiling at twice these) | slice 30,542 routed (26,354 synthesized); top 22,762 routed (17,020 synthesized) | release-1.2 |
 | flat timing of the whole block | slack at least 0 | passes: +6.9 ps at SS, hold +2.2 ps, both modes at every corner (+9.9 ps and +5.0 ps in release 1.1, -3.1 ps in run release-1.0, -23.7 ps in trial top-x8) | release-1.2 |
