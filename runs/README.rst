@@ -830,3 +830,23 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 1083 s, beside a flow run
      - `ci-296f6d1 <ci-296f6d1.rst>`_
+   * - clean-d42c2fb
+     - both
+     - ``make signoff`` from a clean checkout that moved with the flow, on main's mended RTL; slice through sign-off and release bars, top to its ECO
+     - slice +11.4 at sign-off; top -9.3 at the final stage
+     - 0.0
+     - slice +8.5 at sign-off
+     - 0
+     - slice 0; top 7 left by the router at the east edge
+     - slice SIGNOFF OPEN on its die-area goal, release bars FAIL on it alone; 14,736 um2; top's M7 reserved tracks 1,098 of 1,098 open at the power grid stage
+     - `clean-d42c2fb <clean-d42c2fb.rst>`_
+   * - ci-a581eef
+     - both
+     - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass, 1122 s, beside a flow run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice mutants 27 of 30 and 18 of 20, top 28 of 30 and 18 of 20
+     - `ci-a581eef <ci-a581eef.rst>`_

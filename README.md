@@ -69,11 +69,11 @@ Run release-1.2 then ran the whole flow at 3df6ec5, whose flow is 837050e's: the
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The layout figures of both levels come from run release-1.2 at commit 3df6ec5 (equal to trials slice-x1 and top-x11), and the bench figures from runs ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), and at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e).
+The layout figures of both levels come from run release-1.2 at commit 3df6ec5 (equal to trials slice-x1 and top-x11), and the bench figures from runs ci-a581eef (main's RTL), ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), and at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows); on main's RTL also with each buffer in any bank, 1.0000 cells a slot in every window of 6,000 cycles (294.57 on release 1.2's RTL) | ci-ea7ab65, ci-a581eef |
+| throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows); on main's RTL also with each buffer in any bank, 1.0000 cells a slot in every window of 6,000 cycles, 295.01 Mcells/s (0.9985 to 0.9995 cells a slot, 294.57 Mcells/s, on release 1.2's RTL) | ci-ea7ab65, ci-a581eef |
 | enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (10 from the slice input, committed) | 5 cycles from acceptance, 7 from the first cycle of `desc_valid` to the write leaving the slice (8 to its commit by the plan) | bench-slice-1, `dqm_slice_tb +test=hazards` |
 | core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +11.9 ps (`lnk_ret_data[17]` to `u_link_chase.lnk_rd_addr[9]`; +2.6 ps in release 1.1); top +25.1 ps (`u_slice0` to a write queue entry of the crossbar) through the slice's views | release-1.2 |
 | scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top met, above the block's worst of +25.1 ps | release-1.2 |
