@@ -850,3 +850,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - slice mutants 27 of 30 and 18 of 20, top 28 of 30 and 18 of 20
      - `ci-a581eef <ci-a581eef.rst>`_
+   * - ci-739001b
+     - both
+     - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass, 1314 s, beside a flow run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `ci-a581eef <ci-a581eef.rst>`_

@@ -42,3 +42,20 @@ The run took 1122 s from start to end.
      - 295.01 Mcells/s a slice in the workload, one-cell and spread-bank phases
 
 The slice's survivors are 11, 23, 26, 97 and 108 and the top's 9, 24, 97 and 103, the same lines of RTL as the survivors that runs bench-slice-1 and bench-top-1 explain.
+
+Run ci-739001b repeated it on a clean checkout of commit 739001b, which adds the top's M5 strap cap in ``flow/pdn.tcl`` (its slice branch unchanged) and records, beside the top's ECO (01:12 to 01:34)::
+
+  PASS reference-model (0 s)
+  PASS bench-dqm_slice (228 s)
+  PASS bench-dqm (659 s)
+  PASS place-dqm_slice (308 s)
+  PASS check-place-slice (16 s)
+  PASS floorplan-dqm_slice (2 s)
+  PASS vt-dqm_slice (0 s)
+  PASS early-dqm_slice (45 s)
+  PASS synth-dqm (21 s)
+  PASS early-dqm (29 s)
+  PASS x-after-reset (6 s)
+  11 passed, 0 failed
+
+It took 1314 s.
