@@ -69,7 +69,7 @@ Run release-1.2 then ran the whole flow at 3df6ec5, whose flow is 837050e's: the
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The layout figures of both levels come from run release-1.2 at commit 3df6ec5 (equal to trials slice-x1 and top-x11), and the bench figures from runs ci-a581eef (main's RTL), ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), and at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e).
+The layout figures of both levels come from run release-1.2 at commit 3df6ec5 (equal to trials slice-x1 and top-x11), and the bench figures from runs ci-a581eef (main's RTL), ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e), and at a581eef and 739001b, on main's mended RTL, in 1122 and 1314 s beside a flow run (runs ci-a581eef and ci-739001b).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -164,7 +164,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (11 to 15 minutes alone on the machine, runs ci-9858d4e, ci-6bedef7, ci-21ef495 and ci-de6bd2e; 13 to 18 minutes beside a flow run, runs ci-f608d6c and ci-296f6d1): runs `make ci` (reference model, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
+| `bash .ci/run` | the test command (11 to 15 minutes alone on the machine, runs ci-9858d4e, ci-6bedef7, ci-21ef495 and ci-de6bd2e; 13 to 22 minutes beside a flow run, runs ci-f608d6c, ci-296f6d1 and ci-739001b): runs `make ci` (reference model, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
 | `make bench-dqm_slice`, `make bench-dqm` | the testbenches under `signoff` |
 | `make place-LEVEL`, `make groute-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | the flow of a level (`dqm_slice` first, since the top reads its views) |
 | `make signoff` | both levels to GDS, each level's ECO on sign-off's parasitics, the hand-off views, `signoff run` at each with `--record`, and the project's own checks; about three to five hours on 14 threads (177 minutes in run clean-f791451, 167 in run release-1.1, 286 in run release-1.2, whose slice detailed route took 2780 s against 1725 s in release 1.1), outside CI; it resumes from the stages whose inputs' content is unchanged |
