@@ -114,4 +114,21 @@ The detailed router left seven faults, all on M4 at the east die edge between po
 
 On the wider die a ``VSS`` M5 strap of the top's cell grid stood at x = 280.872 to 280.992 um, 0.1 um inside the east edge, and its via stacks put M4 pads beside the east pins, which sit on M4 at x = 281.004 um.
 In release 1.2's narrower die no strap came that close.
+The ECO stage ran on sign-off's extraction of that final database, and its detailed router left the same seven faults::
+
+  eco: u_slice0 clock pin at 153.6 ps at SS, 43.0 ps before the latest slice's; behind 1 delay buffers (last BUFx2_ASAP7_75t_L) at +1.4 ps
+  eco: 2694 registers of the top, mean arrival 565.5 ps at SS, 132 delayed
+  eco: 510 cells added or resized
+  eco: 23007 wires destroyed, routed again on their guides
+  eco: 7 violations left by the detailed router
+  eco: 42 cells swapped to SLVT for setup, 0 taken back for hold
+  eco: clk worst setup slack 0.1 ps, TNS 0.0 ps, 0 failing endpoints   (with the 60 ps slice margin in)
+  eco: sched_clk worst setup slack 108.2 ps, TNS 0.0 ps, 0 failing endpoints
+  eco: 955 nets changed, 3070 s
+  eco fix: on the ECO's extraction: 1 pins over the slew limit, 0 over the capacitance limit
+  eco fix: 5 cells added or resized
+
+The run was stopped in the ECO's repair session, before the top's ECO database was written, so the top has no sign-off, views, flat timing or skew reading at main's RTL.
+With seven routing faults left, its sign-off would have failed on them.
+
 Commit 758f320 caps the top's regular M5 pairs 1 um short of the core's east edge; run by hand on this run's scan database, the power grid stage then ends its last M5 shape at x = 280.344 um with both grids connected. That change was made after this run's top had reached its ECO, and is not in this run.
