@@ -832,8 +832,8 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - `ci-296f6d1 <ci-296f6d1.rst>`_
    * - clean-d42c2fb
      - both
-     - ``make signoff`` from a clean checkout that moved with the flow, on main's mended RTL; slice through sign-off and release bars, top to its ECO
-     - slice +11.4 at sign-off; top -9.3 at the final stage
+     - ``make signoff`` from a clean checkout that moved with the flow, on main's mended RTL; slice through sign-off and release bars, top stopped in its ECO's repair session
+     - slice +11.4 at sign-off; top -9.3 at the final stage, +0.1 by the ECO's timer
      - 0.0
      - slice +8.5 at sign-off
      - 0

@@ -31,7 +31,7 @@ Main carries RTL that release 1.2 does not: six faults found in release 1.2's RT
 
 The layout figures under *Targets and results* are release 1.2's, of its RTL. Run clean-d42c2fb (`make signoff` from a clean checkout that moved with the flow, `runs/clean-d42c2fb.rst`) is the first layout of main's RTL:
 - The slice is routed, through its ECO, and its `signoff` run is OPEN on its die-area goal alone, as release 1.2's was: setup +11.4 ps at SS, hold +8.5 ps, IR drop 0.293%, skew 62.7 ps at SS by the project's check, 1.69% SLVT, 27.35 mW at the bench's load, 14,736 um2 (one site column wider than release 1.2's). Its release bars fail on the die-area goal alone (29 passed, `lock`, mutants and gate-level simulation among them). Clock wire on its clock layers is 94.65%, still short of 100% (row `dqm_slice_clock_layers`).
-- The top's layout of main's RTL reached its final database at -9.3 ps of setup by its own extraction, with 0.032 um M7 straps that leave 1,098 of 1,098 reserved M7 tracks open at the power grid stage. Its detailed router left seven faults between east port pins and a `VSS` M5 strap's via stacks 0.1 um inside the wider die's east edge. Commit 758f320 stops the top's M5 straps short of that edge, tried on the power grid stage alone, so the top has to be laid out again from its power grid stage before it can be signed off.
+- The top's layout of main's RTL reached its final database at -9.3 ps of setup by its own extraction, and its ECO reached +0.1 ps with the 60 ps slice margin in, with 0.032 um M7 straps that leave 1,098 of 1,098 reserved M7 tracks open at the power grid stage. The run was stopped in the ECO's repair session, with no top sign-off. Its detailed router left seven faults between east port pins and a `VSS` M5 strap's via stacks 0.1 um inside the wider die's east edge. Commit 758f320 stops the top's M5 straps short of that edge, tried on the power grid stage alone, so the top has to be laid out again from its power grid stage before it can be signed off.
 The power grid stage also cuts out a row whose rail no via feeds (commit 0d38461): main's slice is one site column wider than release 1.2's, and two 2.8 um rows of end caps between context pairs then lost their VSS vias, which failed the grid's connectivity check.
 
 ## From release 1.0 to release 1.1
