@@ -132,3 +132,7 @@ The run was stopped in the ECO's repair session, before the top's ECO database w
 With seven routing faults left, its sign-off would have failed on them.
 
 Commit 758f320 caps the top's regular M5 pairs 1 um short of the core's east edge; run by hand on this run's scan database, the power grid stage then ends its last M5 shape at x = 280.344 um with both grids connected. That change was made after this run's top had reached its ECO, and is not in this run.
+
+The layout picture of the top's final database is ``clean-d42c2fb_dqm.png``.
+
+What was not run: the top's sign-off, hand-off views, flat timing, skew across the block, idle power and the project's top checks, and ``signoff run --release`` at the top.
