@@ -105,10 +105,64 @@ dict for {name net} $touched {
 puts "eco fix: [dict size $touched] nets routed again"
 global_route -end_incremental
 set_thread_count 14
-detailed_route \
-  -droute_end_iter 64 \
-  -output_drc build/$level/7_eco_fix_drc.rpt \
-  -verbose 1
+
+# The detailed router can stop with DRT-1231 (a pin without access point) on a net that keeps
+# its wires, when a repair region beside the new cells takes it up: in run layout-ef432c7 the
+# top's router stopped so on the scan-enable pin of a notification FIFO register. The router
+# writes nothing back before it stops, so the nets of the pins that its messages name lose their
+# wires as well, and it runs again, at most three times. Their guides are the global route's.
+# The messages are read from a copy of the session's output, since the log file is written only
+# when the session ends.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -droute_end_iter 64 \
+      -output_drc build/$level/7_eco_fix_drc.rpt \
+      -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins {}
+  if {$message eq "DRT-1231" && $attempt < 3} {
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} \
+        $output] {
+      lappend pins $pin
+    }
+  }
+  # The named pin's net loses its wires, and so does every other signal net on its cell.
+  set freed 0
+  foreach pin [lsort -unique $pins] {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      puts "eco fix: no cell $inst_name in the database"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq $term_name || [$net getSigType] eq "SIGNAL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco fix: [$net getName] loses its wires for $pin"
+        incr freed
+      }
+    }
+  }
+  if {$freed == 0} {
+    error "eco fix: the detailed router stopped ($message) on attempt $attempt"
+  }
+  puts "eco fix: detailed route stopped with $message, attempt [expr {$attempt + 1}] with $freed more nets"
+}
 set channel [open build/$level/7_eco_fix_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
