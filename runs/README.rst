@@ -860,3 +860,23 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 
      - `ci-a581eef <ci-a581eef.rst>`_
+   * - layout-ef432c7
+     - both
+     - ``make signoff`` at ef432c7 and 46f7372 in run clean-d42c2fb's build folder, on main's mended RTL; slice stood and was signed off again with its release bars; top laid out again from its power grid stage, stopped in its ECO's repair session
+     - slice +11.4 at sign-off; top -22.6 at the final stage, +15.2 by the ECO's timer
+     - 0.0
+     - slice +8.5 at sign-off
+     - 0
+     - slice 0; top 0 after route and after the ECO's reroute
+     - slice SIGNOFF OPEN on its die-area goal, release bars FAIL on it alone; top 118,515 um2, no sign-off (its repair session stopped with DRT-1231 on two registers; sign-off's DRC on the final database found V7.M7.EN.1 markers at the M7 strap ends)
+     - `layout-ef432c7 <layout-ef432c7.rst>`_
+   * - ci-46f7372
+     - both
+     - ``bash .ci/run`` on a clean checkout: 11 of 11 steps pass, 2112 s, at low priority beside a flow run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `ci-46f7372 <ci-46f7372.rst>`_

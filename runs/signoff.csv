@@ -20,15 +20,15 @@ dqm,timed_endpoints,16065
 dqm,wire_length_um,311601
 dqm_slice,bench_enqueue_input_latency_cycles,7
 dqm_slice,bench_enqueue_latency_cycles,5
-dqm_slice,cell_area_um2,4305.68
-dqm_slice,core_area_um2,14183.1
-dqm_slice,die_area_um2,14711.9
+dqm_slice,cell_area_um2,4373.97
+dqm_slice,core_area_um2,14206.8
+dqm_slice,die_area_um2,14736
 dqm_slice,excepted_endpoints,0
 dqm_slice,exceptions,4
-dqm_slice,hold_slack_ns,0.008193
+dqm_slice,hold_slack_ns,0.008507
 dqm_slice,period_ns,1.1299
-dqm_slice,power_mw,28.1627
-dqm_slice,setup_slack_ns,0.011873
-dqm_slice,synth_cells,26354
-dqm_slice,timed_endpoints,20714
-dqm_slice,wire_length_um,274490
+dqm_slice,power_mw,27.3456
+dqm_slice,setup_slack_ns,0.011352
+dqm_slice,synth_cells,26475
+dqm_slice,timed_endpoints,20718
+dqm_slice,wire_length_um,270562

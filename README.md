@@ -4,7 +4,17 @@ The dynamic queue manager keeps one linked-list queue of cell buffers for every 
 Four identical slices (`dqm_slice`), one per 100GbE port, look flows up in a four-way hash table with a stash, keep 512 queue contexts each, and return buffer addresses; the top level (`dqm`) holds the eight SEC-DED link banks that all slices share, their crossbar, and the crossing to the scheduler clock.
 It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flow.
 
-<img src="runs/dqm_route.png" width="300" alt="routed top with its four slices and eight link banks, after its ECO, run release-1.2"> <img src="runs/dqm_slice_route.png" width="200" alt="routed slice after its ECO, run release-1.2">
+<img src="runs/dqm_route.png" width="300" alt="routed top with its four slices and eight link banks, after its ECO, run release-1.2"> <img src="runs/dqm_slice_route.png" width="200" alt="routed slice of main's RTL after its ECO, run layout-ef432c7 (run clean-d42c2fb's layout)">
+
+## Main's layout
+
+Run layout-ef432c7 (`runs/layout-ef432c7.rst`) lays out main's RTL with `make signoff` in the build folder of run clean-d42c2fb, at commit ef432c7 and then at 46f7372; make reran only the stages whose inputs' content had changed.
+- The slice's sign-off ends where release 1.2's did. Its stages all stood (its power grid database came out of commit 758f320 byte for byte the same, and its ECO database out of commit 46f7372), so its layout is run clean-d42c2fb's. Its `signoff` run is SIGNOFF OPEN on its die-area goal alone, and `signoff run --release` ends SIGNOFF FAIL on that goal alone (29 passed, `lock`, mutants and gate-level simulation among them): setup +11.4 ps at SS, hold +8.5 ps at FF, IR drop 0.293%.
+- The top was laid out again from its power grid stage, with its M5 straps stopped short of the east edge, and routed with no fault: setup -22.6 ps at its final stage's own extraction, then +15.2 ps by its ECO's timer with the 60 ps slice margin in, with no fault after the ECO's reroute. The ECO's repair session then buffered five nets for two slew misses at north port buffers, and its detailed router stopped with DRT-1231 (a pin without access point) on registers that the session had not changed: at ef432c7 once, which removed the ECO database; at 46f7372 it stopped so on the same register, again on another register of `g_lane[3].u_command_fifo` in the third pass of its second attempt, and its third attempt was still routing when the run was stopped to land.
+- So the top has no sign-off, hand-off views, flat timing or skew reading on main's RTL, and the top's figures under *Targets and results* are still release 1.2's. The slice's come from this run. Each row names its runs.
+- With no ECO database left, the step runner ran the top's sign-off and checks on the final database at ef432c7 (not counted as a sign-off; the database is before the ECO's setup, hold and slew repair). They showed what the new M7 straps do on a routed top: the routing-rules check reads all 1,098 reserved M7 tracks open, with no supply or signal metal on them, and 93.39% of the clock wire above the leaf stage on M6 and M7; but sign-off's DRC finds 412 `V7.M7.EN.1` markers (V7 enclosed by M7 on two opposite sides by 11 nm) in the 250 of 1,247 windows it ran. The three markers that the report names lie at y = 303.22 um (x = 116.94, 121.04 and 123.09 um); the first, read in the database, is where a `VDD` M7 strap of 0.032 um ends at 303.240 um, together with its V7 array under the last M8 strap. The V7 cut is as wide as the strap, 0.032 um, so only the strap's length can enclose it, and at the strap's end it does not by 11 nm. The straps have to run on past their last via, or end without a via there; that change is not in the flow yet, and the other 409 markers have not been read.
+
+The run is not a release and has no tag, since it reused an earlier run's build folder and its clone moved during it.
 
 ## Release 1.2
 
@@ -29,10 +39,10 @@ Main carries RTL that release 1.2 does not: six faults found in release 1.2's RT
 - Every port closes at an edge of its own clock after either reset, where the reset synchronisers' outputs had closed `descN_ready`, `deqN_valid` and the `sch_*` handshakes between edges (top bench, an edge check in every run).
 - The top's M7 supply straps are 0.032 um pairs on the free tracks between the reserved ones, and the routing-rules check counts supply wire and vias on reserved tracks (trial top-m1: all 1,097 reserved M7 tracks open at the power grid and placement stages, against 885 in release 1.2).
 
-The layout figures under *Targets and results* are release 1.2's, of its RTL. Run clean-d42c2fb (`make signoff` from a clean checkout that moved with the flow, `runs/clean-d42c2fb.rst`) is the first layout of main's RTL:
-- The slice is routed, through its ECO, and its `signoff` run is OPEN on its die-area goal alone, as release 1.2's was: setup +11.4 ps at SS, hold +8.5 ps, IR drop 0.293%, skew 62.7 ps at SS by the project's check, 1.69% SLVT, 27.35 mW at the bench's load, 14,736 um2 (one site column wider than release 1.2's). Its release bars fail on the die-area goal alone (29 passed, `lock`, mutants and gate-level simulation among them). Clock wire on its clock layers is 94.65%, still short of 100% (row `dqm_slice_clock_layers`).
-- The top's layout of main's RTL reached its final database at -9.3 ps of setup by its own extraction, and its ECO reached +0.1 ps with the 60 ps slice margin in, with 0.032 um M7 straps that leave 1,098 of 1,098 reserved M7 tracks open at the power grid stage. The run was stopped in the ECO's repair session, with no top sign-off. Its detailed router left seven faults between east port pins and a `VSS` M5 strap's via stacks 0.1 um inside the wider die's east edge. Commit 758f320 stops the top's M5 straps short of that edge, tried on the power grid stage alone, so the top has to be laid out again from its power grid stage before it can be signed off.
-The power grid stage also cuts out a row whose rail no via feeds (commit 0d38461): main's slice is one site column wider than release 1.2's, and two 2.8 um rows of end caps between context pairs then lost their VSS vias, which failed the grid's connectivity check.
+Three flow changes came with main's RTL, each found by a run of it:
+- The power grid stage cuts out a row whose rail no via feeds (commit 0d38461): main's slice is one site column wider than release 1.2's, and two 2.8 um rows of end caps between context pairs then lost their VSS vias, which failed the grid's connectivity check (run clean-d42c2fb).
+- The top's M5 straps stop 1 um short of the core's east edge (commit 758f320). On the wider die a `VSS` M5 strap stood 0.1 um inside the east edge, and its via stacks left seven M4 faults beside the east port pins after detailed routing (run clean-d42c2fb); run layout-ef432c7 routed the top with no fault.
+- The ECO's repair session routes again when its detailed router stops with DRT-1231, a pin without access point, after freeing the wires of the named pin's net and of the other signal nets on its cell (commit 46f7372). In run layout-ef432c7 at ef432c7 the top's session stopped so on the scan-enable pin of a notification FIFO register and the ECO database was removed; at 46f7372 the session freed that cell's four nets and routed again, and stopped on another register's pin in the third pass of its second attempt; its third attempt was still routing when the run was stopped (run layout-ef432c7). The retry does not mend the cause.
 
 ## From release 1.0 to release 1.1
 
@@ -69,34 +79,34 @@ Run release-1.2 then ran the whole flow at 3df6ec5, whose flow is 837050e's: the
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The layout figures of both levels come from run release-1.2 at commit 3df6ec5 (equal to trials slice-x1 and top-x11), and the bench figures from runs ci-a581eef (main's RTL), ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e), and at a581eef and 739001b, on main's mended RTL, in 1122 and 1314 s beside a flow run (runs ci-a581eef and ci-739001b).
+The slice's layout figures come from run layout-ef432c7, on main's RTL at commit 46f7372 (its slice layout is run clean-d42c2fb's), and the top's from run release-1.2 at commit 3df6ec5 (equal to trial top-x11), since main's top has no sign-off yet; each row names its runs. The bench figures come from runs ci-a581eef and ci-46f7372 (main's RTL), ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e), at a581eef and 739001b, on main's mended RTL, in 1122 and 1314 s beside a flow run (runs ci-a581eef and ci-739001b), and at 46f7372 in 2112 s at low priority beside the top's ECO (run ci-46f7372).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows); on main's RTL also with each buffer in any bank, 1.0000 cells a slot in every window of 6,000 cycles, 295.01 Mcells/s (0.9985 to 0.9995 cells a slot, 294.57 Mcells/s, on release 1.2's RTL) | ci-ea7ab65, ci-a581eef |
 | enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (10 from the slice input, committed) | 5 cycles from acceptance, 7 from the first cycle of `desc_valid` to the write leaving the slice (8 to its commit by the plan) | bench-slice-1, `dqm_slice_tb +test=hazards` |
-| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +11.9 ps (`lnk_ret_data[17]` to `u_link_chase.lnk_rd_addr[9]`; +2.6 ps in release 1.1); top +25.1 ps (`u_slice0` to a write queue entry of the crossbar) through the slice's views | release-1.2 |
+| core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +11.4 ps on main's RTL (`u_context_update.newer_over` to a context entry register; +11.9 ps in release 1.2); top +25.1 ps in release 1.2 (`u_slice0` to a write queue entry of the crossbar) through the slice's views | layout-ef432c7 (slice), release-1.2 (top) |
 | scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top met, above the block's worst of +25.1 ps | release-1.2 |
-| hold at SS, TT and FF, 8 ps | slack at least 0 | slice +8.2 ps at FF; top +2.2 ps at TT (the scan input of a pointer synchroniser of `g_lane[3].u_command_fifo`, whose clock the ECO delays; +5.0 ps in release 1.1) | release-1.2 |
-| partition utilisation | 52% of the area macros leave free | 53.5% routed (48.5% placed) | release-1.2 |
-| outlines (goals at RTL freeze) | slice at most 13,380 um2, top at most 108,600 um2 | slice 131.5 x 111.8 um, 14,712 um2; top 280.7 x 421.1 um, 118,193 um2 | release-1.2 |
-| top outline | 3:2, channels at most 12 um | 3:2, channels 11.83 to 12.00 um | top-r6 |
-| SLVT share | at most 28% at each level | slice 1.01%; top 2.80% | release-1.2 |
-| skew | 80 ps in a slice, 100 ps across the block | slice 70.7 ps (SS), 60.8 (TT), 55.2 (FF) by the project's check, 65.8 ps by `signoff`; across the block 85.8 ps (SS), 66.0 (TT), 63.6 (FF) by the project's check (89.9 ps at SS in release 1.1, 104.2 ps in trial top-x6) | release-1.2 |
-| port-register skew | 5% of the period (56.5 ps) | slice 37.8 ps; top 25.1 ps, at SS | release-1.2 |
+| hold at SS, TT and FF, 8 ps | slack at least 0 | slice +8.5 ps at FF on main's RTL (between two context entry registers; +8.2 ps in release 1.2); top +2.2 ps at TT in release 1.2 (the scan input of a pointer synchroniser of `g_lane[3].u_command_fifo`, whose clock the ECO delays) | layout-ef432c7 (slice), release-1.2 (top) |
+| partition utilisation | 52% of the area macros leave free | 55.5% routed on main's RTL (49.8% placed; 53.5% in release 1.2, whose slice kept the rows that main's cuts out) | layout-ef432c7 |
+| outlines (goals at RTL freeze) | slice at most 13,380 um2, top at most 108,600 um2 | slice 131.760 x 111.840 um, 14,736 um2; top 281.088 x 421.632 um, 118,515 um2 (one site column wider than release 1.2's, which were 14,712 and 118,193 um2) | layout-ef432c7 |
+| top outline | 3:2, channels at most 12 um | 3:2, channels 11.83 to 12.00 um | layout-ef432c7 |
+| SLVT share | at most 28% at each level | slice 1.69% on main's RTL; top 2.80% in release 1.2 | layout-ef432c7 (slice), release-1.2 (top) |
+| skew | 80 ps in a slice, 100 ps across the block | slice 62.7 ps (SS), 51.8 (TT), 46.0 (FF) by the project's check, 59.6 ps by `signoff`, on main's RTL; across the block 85.8 ps (SS), 66.0 (TT), 63.6 (FF) by the project's check in release 1.2 | layout-ef432c7 (slice), release-1.2 (block) |
+| port-register skew | 5% of the period (56.5 ps) | slice 36.6 ps on main's RTL; top 25.1 ps in release 1.2, at SS | layout-ef432c7 (slice), release-1.2 (top) |
 | idle standard-cell power | at most 15% of full load | 4.3% (1.567 of 36.523 mW of standard-cell power, SRAMs left out; 4.1% in release 1.1) | release-1.2 |
-| static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.360%; top 1.645%, worst over the slices | release-1.2 |
-| power at the bench's load, TT | | slice 28.16 mW; block 147.06 mW, each slice counted with its own run's figure | release-1.2 |
-| clock wire above the leaf stage on its layers | 100% | slice 93.94% on M5 and M6, pin access inside the footprints left out; top 86.62% on M6 and M7 (94.09% and 91.01% in release 1.1) | release-1.2 |
-| reserved tracks, one in four (M6 in the slice, M7 at the top) | no signal wire on any; every reserved M7 track open at the top (1,097 on release 1.2's die, 1,098 on main's), at least 66 M6 tracks in the slice | no signal wire at either level; top 885 of 1,097 open, the other 212 under its 0.544 um M7 straps; slice 374 of 437 (release-1.2). The flow's 0.032 um M7 straps leave 1,097 of 1,097 open at the top's power grid and placement stages (trial top-m1) | release-1.2, top-m1 |
-| DRC, LVS | no class beyond a stock block's | pass and pass at both levels | release-1.2 |
-| slew and capacitance | Liberty's limits | pass at both levels; top worst 284.0 ps at SS against 320, after the ECO's repair session buffered 4 nets | release-1.2 |
-| scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain; top 40 of 40 chains shift, with the slices' chains as netlists | release-1.2 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 28 of 30 and 18 of 20, on main's RTL and benches | ci-a581eef (bench-slice-1, bench-top-1 for release 1.2) |
-| RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | ci-a581eef |
-| RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 98.8% of branches, slice modules included (99.0% in release 1.2) | ci-a581eef |
-| gate-level simulation | every run from three random starts and all ones | slice 24 of 24 and top 24 of 24 on the ECO netlists | release-1.2 |
-| cells | about 26,000 a slice, 17,000 top (the locked figures are a ceiling at twice these) | slice 30,542 routed (26,354 synthesized); top 22,762 routed (17,020 synthesized) | release-1.2 |
+| static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.293% on main's RTL; top 1.645% in release 1.2, worst over the slices | layout-ef432c7 (slice), release-1.2 (top) |
+| power at the bench's load, TT | | slice 27.35 mW on main's RTL; block 147.06 mW in release 1.2, each slice counted with its own run's figure | layout-ef432c7 (slice), release-1.2 (block) |
+| clock wire above the leaf stage on its layers | 100% | slice 94.65% on M5 and M6 on main's RTL, pin access inside the footprints left out (93.94% in release 1.2); top 86.62% on M6 and M7 in release 1.2 | layout-ef432c7 (slice), release-1.2 (top) |
+| reserved tracks, one in four (M6 in the slice, M7 at the top) | no signal wire on any; every reserved M7 track open at the top (1,098 on main's die), at least 66 M6 tracks in the slice | slice 374 of 437 open on main's RTL, no signal wire on them; top 885 of 1,097 open in release 1.2, the other 212 under its 0.544 um M7 straps. The flow's 0.032 um M7 straps leave 1,098 of 1,098 open at the top's power grid stage on main's die (run clean-d42c2fb) | layout-ef432c7 (slice), release-1.2, clean-d42c2fb (top) |
+| DRC, LVS | no class beyond a stock block's | pass and pass at both levels; the slice on main's RTL too | release-1.2, layout-ef432c7 (slice) |
+| slew and capacitance | Liberty's limits | pass at both levels, the slice on main's RTL too; top worst 284.0 ps at SS against 320 in release 1.2, after the ECO's repair session buffered 4 nets | release-1.2, layout-ef432c7 (slice) |
+| scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain, on main's RTL; top 40 of 40 chains shift in release 1.2, with the slices' chains as netlists | layout-ef432c7 (slice), release-1.2 (top) |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 28 of 30 and 18 of 20, on main's RTL and benches | ci-a581eef, ci-46f7372, layout-ef432c7 (slice) |
+| RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | ci-a581eef, ci-46f7372 |
+| RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 98.8% of branches, slice modules included (99.0% in release 1.2) | ci-a581eef, ci-46f7372 |
+| gate-level simulation | every run from three random starts and all ones | slice 24 of 24 on main's ECO netlist; top 24 of 24 on release 1.2's | layout-ef432c7 (slice), release-1.2 (top) |
+| cells | about 26,000 a slice, 17,000 top (the locked figures are a ceiling at twice these) | slice 31,129 routed (26,475 synthesized) on main's RTL; top 22,762 routed (17,020 synthesized) in release 1.2 | layout-ef432c7 (slice), release-1.2 (top) |
 | flat timing of the whole block | slack at least 0 | passes: +6.9 ps at SS, hold +2.2 ps, both modes at every corner (+9.9 ps and +5.0 ps in release 1.1, -3.1 ps in run release-1.0, -23.7 ps in trial top-x8) | release-1.2 |
 
 ## Status
@@ -139,10 +149,10 @@ Open:
 - The top's result moves by far more than a change is worth whenever its inputs move at all. With the slice's views moved by under 5 ps, the top's tree stage in run signoff-3025894 spread register arrivals over 497 to 715 ps at SS (509 to 622 in run release-1.0), and its route stage stopped at -184.8 ps on the link returns from bank 0 into `u_slice0`, where setup repair removed seven buffers from a 38.8 fF net with 335 ps of slew at the slice pin. Trial top-x1 showed the same buffer removal. Without removal the same stage reached -83.9 ps (trial top-x5, at global route), still beyond the 50 ps at which detailed routing starts, so the return paths from the banks to the slices need their own fix as well. That change is not in the flow; in trial top-x6 the route stage removed 22 buffers and still ended at +0.4 ps.
 - The slice's views take every arc at an ideal input edge. The 100 ps limit at the slice pins keeps the top's edges near that, which brought flat timing from -3.1 to +3.7 ps (+9.9 ps in run clean-f791451, with the timed delay chains; +6.9 ps in run release-1.2), but sign-off through the views still reads paths across a slice a few picoseconds better than flat timing does.
 - Trial top-x1 wrote the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit: the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`). The full run of the top on those views then stopped at global route at -219.7 ps after repair, so that change is out of the flow again (the paths that stopped it are in the run's record).
-- The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff`.
-- Clock wire above the leaf stage lies 93.94% on the slice's clock layers and 86.62% on the top's (run release-1.2; 94.09% and 91.01% in run release-1.1), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides, and at the top a leaf-style net that the ECO's delay buffer turns into a tree net and the post-route repair session's reroute (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
-- Release 1.2's hand-off LEF leaves 885 of the 1,097 reserved M7 tracks open, since its 0.544 um M7 straps cover 212, and the routing-rules check fails on its database. The power grid stage now puts 0.032 um straps between the reserved tracks, and trial top-m1 found all 1,097 open at the power grid and placement stages with an estimated top drop of 1.03%. Run clean-d42c2fb routed the top with them (1,098 of 1,098 open at its power grid stage on main's wider die), but no signed-off layout, sign-off IR drop or hand-off LEF has been made with them yet.
-- No layout of main's RTL has been signed off at the top (see *After release 1.2*). Until one is, the top's layout figures are release 1.2's, whose RTL has the six faults that main mends, and the top's hand-off views with the new M7 straps have not been written.
+- The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff` in release 1.2 and in main's slice.
+- Clock wire above the leaf stage lies 94.65% on the slice's clock layers on main's RTL (run layout-ef432c7; 93.94% in run release-1.2) and 86.62% on the top's (run release-1.2; 94.09% and 91.01% in run release-1.1), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides, and at the top a leaf-style net that the ECO's delay buffer turns into a tree net and the post-route repair session's reroute (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
+- Release 1.2's hand-off LEF leaves 885 of the 1,097 reserved M7 tracks open, since its 0.544 um M7 straps cover 212, and the routing-rules check fails on its database. The power grid stage now puts 0.032 um straps between the reserved tracks, and trial top-m1 found all 1,097 open at the power grid and placement stages with an estimated top drop of 1.03%. Runs clean-d42c2fb and layout-ef432c7 routed the top with them (1,098 of 1,098 open at the power grid stage on main's wider die), and run layout-ef432c7 took it through its ECO's first two sessions with no routing fault and read 1,098 of 1,098 open on its routed final database. No signed-off top, sign-off IR drop or hand-off LEF has been made with them yet, and sign-off's DRC on that final database finds `V7.M7.EN.1` markers where the thin straps end at their last via (see *Main's layout*), which release 1.2's 0.544 um straps did not have.
+- Main's top has no sign-off (see *Main's layout*). Until it has, the top's layout figures are release 1.2's, whose RTL has the six faults that main mends, and the top's hand-off views with the new M7 straps have not been written.
 - Each port gate now takes a registered reset that samples a reset synchroniser's output, which falls between edges. A reset asserted close to an edge closes the port one edge later, as the interface says, and can leave that register metastable for part of the cycle, as `slice_reset_n` already could.
 - The slice's descriptor room check counts a word that leaves the notification queue in the cycle of the check. After the lane has stalled, with a command pending, this gives up a descriptor slot now and then (816 to 822 descriptors in the `hazards` run's stall case of 4,000 cycles, against 832 to 836 for a check that subtracts that cycle's pop, which would put the `ntf_ready` pin into the check's logic).
 - A queue of one or two cells whose tail is still to come back from a link read still writes the tail's entry, and its head can then leave a slot after that write. That needs the chase already behind, where the dequeue may wait anyway, and no run has shown it.
@@ -156,7 +166,7 @@ Open:
 - The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s. It is the slice's worst setup path at sign-off (+2.6 ps in release 1.1, +11.9 ps in run release-1.2).
 - The `table` run failed on some seeds outside those that the benches run (28, 33 and 35 were the top bench's), because a filler flow could reach the stash. Both benches now take only fillers with a row of their own, and seeds 1 to 400 of the slice bench and 1 to 150 of the top bench pass, while `signoff` still runs one seed of each (run table-fillers).
 - In run release-1.0 the top's sign-off step ran twice: a by-hand `signoff run --release` of the slice, beside the top's build, had written its report under `build/signoff`, where the top's `levels` check read it as the slice's run and failed. With that report moved out, the step was run again as the step runner runs it (`make THREADS=8 signoff-dqm`), and its record stands. `make signoff` runs no `--release` itself, so a release run is made by hand with `--out` outside `build/signoff`.
-- The ECO's repair after its reroute (`flow/eco_fix.tcl`) judges only slew and capacitance, not setup or hold, and its detailed router reroutes beyond the nets it changes: in trial top-x11 and run release-1.2 it buffered 4 nets at the top, its router's first pass over the whole top left 817 violations, and clock wire on the top's clock layers fell from 89.67% to 86.62%. Marking the other nets' wires FIXED did not stop it (trial top-x11). In the slice it finds nothing to repair (run release-1.2).
+- The ECO's repair after its reroute (`flow/eco_fix.tcl`) judges only slew and capacitance, not setup or hold, and its detailed router reroutes beyond the nets it changes: in trial top-x11 and run release-1.2 it buffered 4 nets at the top, its router's first pass over the whole top left 817 violations, and clock wire on the top's clock layers fell from 89.67% to 86.62%. Marking the other nets' wires FIXED did not stop it (trial top-x11). In the slice it finds nothing to repair (run release-1.2). In run layout-ef432c7 its detailed router stopped with DRT-1231 (a pin without access point) on registers far from any cell that it changed: reading the routed top back, its first pass finds about 1,200 violations, and ripping those up most likely reaches them. Freeing the named cell's nets and routing again, as commit 46f7372 does, met another register in the second attempt, so the session needs another way to route, such as every signal wire again on its guides as the ECO's first session does.
 - Before that session, the ECO had no stage that repaired what sign-off found after its reroute. In trial top-x8 its detailed router reported no violation, yet sign-off found one M3 corner-to-corner spacing fault (also in the DRC deck, M3.S.6), and one port buffer's input reached 325.7 ps against the 320 ps slew limit, beyond the 20 ps margin of the ECO's design repair. Run clean-f791451 shows neither, but nothing in the flow would catch them before sign-off.
 - At the flow of release 1.2 the top moved far again from release 1.1's, on the same RTL, with the slice's ECO alone changed beneath it: its tree spread the `clk` registers over 130 ps at SS, against 87 ps, and its hold margin at sign-off is +2.2 ps at TT against +5.0 ps, on a scan input whose capture register the ECO put behind three delay buffers (run release-1.2).
 
@@ -164,7 +174,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (11 to 15 minutes alone on the machine, runs ci-9858d4e, ci-6bedef7, ci-21ef495 and ci-de6bd2e; 13 to 22 minutes beside a flow run, runs ci-f608d6c, ci-296f6d1 and ci-739001b): runs `make ci` (reference model, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
+| `bash .ci/run` | the test command (11 to 15 minutes alone on the machine, runs ci-9858d4e, ci-6bedef7, ci-21ef495 and ci-de6bd2e; 13 to 22 minutes beside a flow run, runs ci-f608d6c, ci-296f6d1 and ci-739001b, and 35 minutes at low priority beside a detailed route, run ci-46f7372): runs `make ci` (reference model, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
 | `make bench-dqm_slice`, `make bench-dqm` | the testbenches under `signoff` |
 | `make place-LEVEL`, `make groute-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | the flow of a level (`dqm_slice` first, since the top reads its views) |
 | `make signoff` | both levels to GDS, each level's ECO on sign-off's parasitics, the hand-off views, `signoff run` at each with `--record`, and the project's own checks; about three to five hours on 14 threads (177 minutes in run clean-f791451, 167 in run release-1.1, 286 in run release-1.2, whose slice detailed route took 2780 s against 1725 s in release 1.1), outside CI; it resumes from the stages whose inputs' content is unchanged |
