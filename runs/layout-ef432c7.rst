@@ -5,7 +5,7 @@ layout-ef432c7: main's RTL at both levels; the slice OPEN on its die-area goal, 
 
 * ``make signoff`` at ef432c7 (02:18 to 04:25): the slice's power grid stage ran again, since ``flow/pdn.tcl`` had changed (commit 758f320), and wrote a database equal byte for byte to run clean-d42c2fb's (``sha256sum`` 8a5a104f...), so every later slice stage stood. The slice's sign-off step ran again. The top ran from its power grid stage through its ECO, whose repair session stopped (below); the top's sign-off step then ran on the final database and failed, and is not counted.
 * ``signoff run signoff/dqm_slice.toml --release -j 3 -D stage=7_eco --out build/release/dqm_slice``, by hand at ef432c7 (02:43 to 03:09, niced, beside the top's route).
-* ``make signoff`` at 46f7372 (from 04:46): the ECO stage of both levels ran again, since ``flow/eco_fix.tcl`` is an input of both. The slice's ECO database came out equal byte for byte to run clean-d42c2fb's (``cmp`` with the copy under the release run's folder), and its sign-off step ran again (05:27 to about 05:45). The top ran its ECO stage again (05:28 to 06:17 for its first two sessions), and its repair session (below) stopped with DRT-1231 twice and was still in its third attempt when the run was stopped at 07:50 to land; make then had not reached the top's sign-off.
+* ``make signoff`` at 46f7372 (from 04:46): the ECO stage of both levels ran again, since ``flow/eco_fix.tcl`` is an input of both. The slice's ECO database came out equal byte for byte to run clean-d42c2fb's (``cmp`` with the copy under the release run's folder), and its sign-off step ran again (05:27 to about 05:45). The top ran its ECO stage again (05:28 to 06:17 for its first two sessions), and its repair session (below) stopped with DRT-1231 twice and was still in the first pass of its third attempt when the run was stopped at 07:16 to land; make then had not reached the top's sign-off.
 
 The slice's sign-off step at 46f7372 wrote the slice's figures into ``runs/signoff.csv`` (``--record``), as committed with this record; the top's rows there are still release 1.2's.
 No RTL, constraint or configuration file changed between run clean-d42c2fb and this run; the flow files that changed are ``flow/pdn.tcl`` (commit 758f320) and ``flow/eco_fix.tcl`` (commit 46f7372).
