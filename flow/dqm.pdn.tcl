@@ -87,3 +87,76 @@ if {[llength $slices] > 0} {
     add_pdn_connect -grid [$inst getName] -layers {M7 M8}
   }
 }
+
+# M7 STRAP ENDS
+# A V7 cut is as wide as a 0.032 um M7 strap, so only the strap's length
+# encloses it, and the deck wants 11 nm on two opposite sides (V7.M7.EN.1).
+# pdngen ends a strap at a slice's edge or at the core's, and where an M8
+# strap runs along that edge its via array reaches the strap's end with 9 nm
+# to spare. Each such end is drawn on along its own track to 16 nm past the
+# last cut, after pdngen and before routing, so that the router sees it.
+proc level_pdn_finish {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set m7 [$tech findLayer M7]
+  set needed [expr {round(0.011 * $dbu)}]
+  set beyond [expr {round(0.016 * $dbu)}]
+  set extended 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set straps {}
+    set cuts {}
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          set via [$wire getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$wire getTechVia]
+          }
+          lassign [$wire getViaXY] x y
+          foreach box [$via getBoxes] {
+            if {[[$box getTechLayer] getName] eq "V7"} {
+              lappend cuts [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+            }
+          }
+        } elseif {[$wire getTechLayer] eq $m7 && [$wire getDY] > [$wire getDX]} {
+          lappend straps [list $swire $wire]
+        }
+      }
+    }
+    foreach pair $straps {
+      lassign $pair swire strap
+      set x0 [$strap xMin]
+      set x1 [$strap xMax]
+      set y0 [$strap yMin]
+      set y1 [$strap yMax]
+      set top_cut {}
+      set bottom_cut {}
+      foreach cut $cuts {
+        lassign $cut cx0 cy0 cx1 cy1
+        if {$cx0 < $x0 || $cx1 > $x1 || $cy0 < $y0 || $cy1 > $y1} {
+          continue
+        }
+        if {$y1 - $cy1 < $needed && ($top_cut eq "" || $cy1 > $top_cut)} {
+          set top_cut $cy1
+        }
+        if {$cy0 - $y0 < $needed && ($bottom_cut eq "" || $cy0 < $bottom_cut)} {
+          set bottom_cut $cy0
+        }
+      }
+      if {$top_cut ne ""} {
+        odb::dbSBox_create $swire $m7 $x0 $y1 $x1 [expr {$top_cut + $beyond}] STRIPE
+        incr extended
+      }
+      if {$bottom_cut ne ""} {
+        odb::dbSBox_create $swire $m7 $x0 [expr {$bottom_cut - $beyond}] $x1 $y0 STRIPE
+        incr extended
+      }
+    }
+  }
+  puts "pdn: $extended M7 strap ends drawn on past their last V7 cut"
+}

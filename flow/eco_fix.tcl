@@ -10,8 +10,9 @@ set started [clock seconds]
 # slew margin to 385 ps at SS against the 320 ps limit at sign-off. The ECO's own extraction
 # (build/LEVEL/7_eco.SS.spef) gave the same 37.3 fF and 385.0 ps, so this session judges slew and
 # capacitance on it. With no pin over its limit it changes nothing and writes nothing; otherwise
-# design repair buffers or resizes on those parasitics, only the nets of new and resized cells
-# lose their wires, the detailed router routes them, and the outputs are written again.
+# design repair buffers or resizes on those parasitics, every signal net is routed again on its
+# guides, and the outputs and the extraction are written again. The ECO stage runs this session
+# twice, so the second judges the first's reroute on its extraction.
 # An SLVT driver of the same footprint was not enough for that net (361 ps), so wires move.
 read_db build/$level/7_eco.odb
 set db [ord::get_db]
@@ -86,8 +87,12 @@ foreach inst [$block getInsts] {
 puts "eco fix: [llength $changed] cells added or resized"
 
 # REROUTE
-# Only the nets on new and resized cells lose their wires; every other wire, and so its
-# coupling, stays as sign-off will read it.
+# The nets on new and resized cells lose their wires and get guides from the incremental global
+# route. Then every signal wire is routed again on its guides, as flow/eco.tcl does: in run
+# layout-ef432c7 the top's router, left to route only the changed nets into the rest, found about
+# 1,200 violations in its first pass and stopped twice with DRT-1231 (a pin without access point)
+# on registers far from any changed cell. Sign-off judges the new coupling on its own extraction,
+# and the ECO stage runs this session a second time, on this session's extraction.
 set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -102,67 +107,21 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco fix: [dict size $touched] nets routed again"
 global_route -end_incremental
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco fix: [dict size $touched] nets changed, $destroyed wires destroyed, routed again on their guides"
 set_thread_count 14
 
-# The detailed router can stop with DRT-1231 (a pin without access point) on a net that keeps
-# its wires, when a repair region beside the new cells takes it up: in run layout-ef432c7 the
-# top's router stopped so on the scan-enable pin of a notification FIFO register. The router
-# writes nothing back before it stops, so the nets of the pins that its messages name lose their
-# wires as well, and it runs again, at most three times. Their guides are the global route's.
-# The messages are read from a copy of the session's output, since the log file is written only
-# when the session ends.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -droute_end_iter 64 \
-      -output_drc build/$level/7_eco_fix_drc.rpt \
-      -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins {}
-  if {$message eq "DRT-1231" && $attempt < 3} {
-    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} \
-        $output] {
-      lappend pins $pin
-    }
-  }
-  # The named pin's net loses its wires, and so does every other signal net on its cell.
-  set freed 0
-  foreach pin [lsort -unique $pins] {
-    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
-      continue
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      puts "eco fix: no cell $inst_name in the database"
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-      }
-      if {[[$iterm getMTerm] getName] eq $term_name || [$net getSigType] eq "SIGNAL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "eco fix: [$net getName] loses its wires for $pin"
-        incr freed
-      }
-    }
-  }
-  if {$freed == 0} {
-    error "eco fix: the detailed router stopped ($message) on attempt $attempt"
-  }
-  puts "eco fix: detailed route stopped with $message, attempt [expr {$attempt + 1}] with $freed more nets"
-}
+detailed_route \
+  -droute_end_iter 64 \
+  -output_drc build/$level/7_eco_fix_drc.rpt \
+  -verbose 1
 set channel [open build/$level/7_eco_fix_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel

@@ -118,7 +118,9 @@ $(addprefix check-place-,$(LEVELS)): check-place-%: build/%/3_place.odb
 # CLOCK TREE, ROUTING, FINAL DATABASE AND ECO
 # Each stage is one OpenROAD session on the database of the stage before it. The top's final
 # stage merges the slice's GDS, so the slice runs first. The ECO stage runs only when asked for,
-# on the parasitics that sign-off extracted from the final database.
+# on the parasitics that sign-off extracted from the final database. Its repair session runs twice,
+# the second time on the first one's extraction, and leaves the database alone when it finds
+# nothing.
 LEVEL_SDC = constraints/$*.sdc $(wildcard constraints/$*.*.sdc)
 SIGNOFF_OUT = $(or $(ECO_SIGNOFF),build/signoff/$*)
 
@@ -161,7 +163,8 @@ build/%/7_eco.odb: build/%/6_final.odb FORCE
 	  { ECO_SIGNOFF=$(SIGNOFF_OUT) PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) \
 	  $(PNR_RUN) -log $(@D)/7_eco.log flow/eco.tcl >/dev/null && \
 	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_swap.log flow/eco_swap.tcl >/dev/null && \
-	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_fix.log flow/eco_fix.tcl >/dev/null || \
+	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_fix.log flow/eco_fix.tcl >/dev/null && \
+	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_fix2.log flow/eco_fix.tcl >/dev/null || \
 	  { rm -f $(@D)/7_eco.odb $(@D)/7_eco.gds; false; }; })
 
 # HAND-OFF VIEWS

@@ -59,12 +59,16 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 # LEVEL GRID
 # The top's own straps above M6 come from a file of its own, so that a change
-# there leaves the slice's grid stage as it is.
+# there leaves the slice's grid stage as it is. A level_pdn_finish that it
+# defines runs right after pdngen.
 if {[file exists flow/$level.pdn.tcl]} {
   source flow/$level.pdn.tcl
 }
 
 pdngen
+if {[info procs level_pdn_finish] ne ""} {
+  level_pdn_finish
+}
 
 # UNFED RAILS
 # pdngen ends the top's M5 straps short of each macro halo, so a row rail along a halo's edge can
