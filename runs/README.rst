@@ -880,3 +880,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 
      - `ci-46f7372 <ci-46f7372.rst>`_
+   * - layout-91ed02d
+     - dqm
+     - ECO, sign-off
+     - 18.3
+     - 0
+     - 6.9
+     - 0
+     - 0 violations
+     - 22,477 cells, 3,264 um2
+     - `layout-91ed02d <layout-91ed02d.rst>`_

@@ -14,7 +14,11 @@ Run layout-ef432c7 (`runs/layout-ef432c7.rst`) lays out main's RTL with `make si
 - So the top has no sign-off, hand-off views, flat timing or skew reading on main's RTL, and the top's figures under *Targets and results* are still release 1.2's. The slice's come from this run. Each row names its runs.
 - With no ECO database left, the step runner ran the top's sign-off and checks on the final database at ef432c7 (not counted as a sign-off; the database is before the ECO's setup, hold and slew repair). They showed what the new M7 straps do on a routed top: the routing-rules check reads all 1,098 reserved M7 tracks open, with no supply or signal metal on them, and 93.39% of the clock wire above the leaf stage on M6 and M7; but sign-off's DRC finds 412 `V7.M7.EN.1` markers (V7 enclosed by M7 on two opposite sides by 11 nm) in the 250 of 1,247 windows it ran. The three markers that the report names lie at y = 303.22 um (x = 116.94, 121.04 and 123.09 um); the first, read in the database, is where a `VDD` M7 strap of 0.032 um ends at 303.240 um, together with its V7 array under the last M8 strap. The V7 cut is as wide as the strap, 0.032 um, so only the strap's length can enclose it, and at the strap's end it does not by 11 nm. The straps have to run on past their last via, or end without a via there; that change is not in the flow yet, and the other 409 markers have not been read.
 
-The run is not a release and has no tag, since it reused an earlier run's build folder and its clone moved during it.
+Run layout-91ed02d (`runs/layout-91ed02d.rst`, <img src="runs/layout-91ed02d_dqm.png" width="120" alt="routed top after its ECO, run layout-91ed02d">) laid the top out again from its power grid stage at commit 91ed02d, in the same build folder, with the M7 strap ends drawn on past their last V7 cut.
+- Its ECO reached +15.6 ps by its own timer and 0 router violations, and the repair session found nothing on either pass. Sign-off's DRC passes in the 250 windows it ran, with no `V7.M7.EN.1` marker; setup is +18.3 ps and hold +6.9 ps at every corner in both modes, and flat timing (+11.4 ps, hold +6.9 ps) and skew across the block (94.2 ps at SS) pass. The routing-rules check reads all 1,098 reserved M7 tracks open.
+- The top is still not signed off: `signoff` ends SIGNOFF FAIL on gatesim, power, ir and levels. The top bench's output-edge check fails every run on the final netlist at 0.997 ns, before reset has acted, on `scan_out`, which follows a scan chain's last register in that netlist; power and IR drop need that run's activity; and the slice's hand-off GDS was an older copy than the one the slice's sign-off judged. The four-state reset check also finds 5 of 7 control outputs unknown on the final netlist, for a reason not yet read. The top's figures under *Targets and results* therefore stay release 1.2's.
+
+Neither run is a release or has a tag, since both reused an earlier run's build folder.
 
 ## Release 1.2
 
@@ -42,7 +46,8 @@ Main carries RTL that release 1.2 does not: six faults found in release 1.2's RT
 Three flow changes came with main's RTL, each found by a run of it:
 - The power grid stage cuts out a row whose rail no via feeds (commit 0d38461): main's slice is one site column wider than release 1.2's, and two 2.8 um rows of end caps between context pairs then lost their VSS vias, which failed the grid's connectivity check (run clean-d42c2fb).
 - The top's M5 straps stop 1 um short of the core's east edge (commit 758f320). On the wider die a `VSS` M5 strap stood 0.1 um inside the east edge, and its via stacks left seven M4 faults beside the east port pins after detailed routing (run clean-d42c2fb); run layout-ef432c7 routed the top with no fault.
-- The ECO's repair session routes again when its detailed router stops with DRT-1231, a pin without access point, after freeing the wires of the named pin's net and of the other signal nets on its cell (commit 46f7372). In run layout-ef432c7 at ef432c7 the top's session stopped so on the scan-enable pin of a notification FIFO register and the ECO database was removed; at 46f7372 the session freed that cell's four nets and routed again, and stopped on another register's pin in the third pass of its second attempt; its third attempt was still routing when the run was stopped (run layout-ef432c7). The retry does not mend the cause.
+- The ECO's repair session, when it changes a cell, routes every signal wire again on its guides, as the ECO's first session does, and the ECO stage runs it twice, the second time on the first one's extraction (commit 91ed02d). Routing only the changed nets into the rest had stopped twice with DRT-1231 on registers far from any changed cell (run layout-ef432c7). In run layout-91ed02d the session found nothing to repair, so the new reroute has not run yet.
+- The top's 0.032 um M7 straps are drawn on 16 nm past their last V7 cut wherever pdngen ended them at an M8 strap's edge (commit 91ed02d, 1,934 ends); sign-off's DRC of run layout-91ed02d found no `V7.M7.EN.1` marker, where run layout-ef432c7 had 412.
 
 ## From release 1.0 to release 1.1
 
@@ -151,10 +156,14 @@ Open:
 - Trial top-x1 wrote the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit: the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`). The full run of the top on those views then stopped at global route at -219.7 ps after repair, so that change is out of the flow again (the paths that stopped it are in the run's record).
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff` in release 1.2 and in main's slice.
 - Clock wire above the leaf stage lies 94.65% on the slice's clock layers on main's RTL (run layout-ef432c7; 93.94% in run release-1.2) and 86.62% on the top's (run release-1.2; 94.09% and 91.01% in run release-1.1), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides, and at the top a leaf-style net that the ECO's delay buffer turns into a tree net and the post-route repair session's reroute (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
-- Release 1.2's hand-off LEF leaves 885 of the 1,097 reserved M7 tracks open, since its 0.544 um M7 straps cover 212, and the routing-rules check fails on its database. The power grid stage now puts 0.032 um straps between the reserved tracks, and trial top-m1 found all 1,097 open at the power grid and placement stages with an estimated top drop of 1.03%. Runs clean-d42c2fb and layout-ef432c7 routed the top with them (1,098 of 1,098 open at the power grid stage on main's wider die), and run layout-ef432c7 took it through its ECO's first two sessions with no routing fault and read 1,098 of 1,098 open on its routed final database. No signed-off top, sign-off IR drop or hand-off LEF has been made with them yet, and sign-off's DRC on that final database finds `V7.M7.EN.1` markers where the thin straps end at their last via (see *Main's layout*), which release 1.2's 0.544 um straps did not have.
+- Release 1.2's hand-off LEF leaves 885 of the 1,097 reserved M7 tracks open, since its 0.544 um M7 straps cover 212, and the routing-rules check fails on its database. The power grid stage now puts 0.032 um straps between the reserved tracks, and trial top-m1 found all 1,097 open at the power grid and placement stages with an estimated top drop of 1.03%. Runs clean-d42c2fb and layout-ef432c7 routed the top with them (1,098 of 1,098 open at the power grid stage on main's wider die), and run layout-ef432c7 took it through its ECO's first two sessions with no routing fault and read 1,098 of 1,098 open on its routed final database. No signed-off top, sign-off IR drop or hand-off LEF has been made with them yet. Sign-off's DRC of run layout-ef432c7 found `V7.M7.EN.1` markers where the thin straps ended at their last via; with the ends drawn on (commit 91ed02d) run layout-91ed02d passes DRC in the 250 windows it ran.
+- The top bench's output-edge check judges every output from time zero, `scan_out` included, so on the final netlist, whose registers start random and whose `scan_out` follows a scan chain's last register, it fails every gate-level run before reset has acted (run layout-91ed02d). The check needs to start once reset has acted and to leave `scan_out` to the scan checks; until then gatesim, power and IR drop fail at the top.
+- The four-state reset check of the top finds 5 of 7 control outputs unknown after reset on the final netlist of run layout-91ed02d; its cause has not been read.
+- A make run in which the slice's ECO stage writes its GDS again while its views stage stands leaves the hand-off GDS older than the one the slice's sign-off judged, and the top's `levels` check then fails (run layout-91ed02d). A clean `make signoff` writes both in one pass.
 - Main's top has no sign-off (see *Main's layout*). Until it has, the top's layout figures are release 1.2's, whose RTL has the six faults that main mends, and the top's hand-off views with the new M7 straps have not been written.
 - Each port gate now takes a registered reset that samples a reset synchroniser's output, which falls between edges. A reset asserted close to an edge closes the port one edge later, as the interface says, and can leave that register metastable for part of the cycle, as `slice_reset_n` already could.
 - The slice's descriptor room check counts a word that leaves the notification queue in the cycle of the check. After the lane has stalled, with a command pending, this gives up a descriptor slot now and then (816 to 822 descriptors in the `hazards` run's stall case of 4,000 cycles, against 832 to 836 for a check that subtracts that cycle's pop, which would put the `ntf_ready` pin into the check's logic).
+- A link write waits at its bank behind every read bid, with no bound, and both the slice's descriptor check (four unacknowledged writes) and its dequeue of a head whose own link write is sent and unacknowledged wait for the acknowledgement. With short queues and buffers spread at random over the banks, a slice can therefore still lose a descriptor or a dequeue slot now and then. The top bench has no case with such traffic yet, and the RTL does not mend it.
 - A queue of one or two cells whose tail is still to come back from a link read still writes the tail's entry, and its head can then leave a slot after that write. That needs the chase already behind, where the dequeue may wait anyway, and no run has shown it.
 - The slice bench catches `lnk_rd_forwarded` stuck low but not stuck high; only the top bench's `ecc` run does. A check in the slice bench would fail on correct behaviour, since a forwarded write can later be cancelled.
 - The routing-rules check asks the slice for at least 66 open reserved M6 tracks, the top's need over a west slice, not for every one: the slice's own straps take 63 of its 437.
