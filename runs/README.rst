@@ -890,3 +890,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0 violations
      - 22,477 cells, 3,264 um2
      - `layout-91ed02d <layout-91ed02d.rst>`_
+   * - ci-3793fbf
+     - both
+     - CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `ci-3793fbf <ci-3793fbf.rst>`_
