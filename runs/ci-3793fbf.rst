@@ -1,7 +1,7 @@
 ci-3793fbf: CI passes 11 of 11 at 3793fbf
 ==========================================
 
-``bash .ci/run`` on a clean clone of commit 3793fbf with an empty HOME, beside the top's power grid and placement stages of another run, which ran at the lowest priority.
+``bash .ci/run`` on a clean clone of commit 3793fbf with an empty HOME, beside the top's power grid, placement, clock tree and global-route stages of another run, which ran at the lowest priority.
 
 ::
 
