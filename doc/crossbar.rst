@@ -1,7 +1,8 @@
 The top joins the four slices to the eight link banks through one crossbar.
-Each slice has a write queue and a read queue at the top, each bank has an arbiter and a SEC-DED decoder, and each slice has an 8:1 return mux.
+Each slice has a write queue and a read queue at the top, each bank has an arbiter, room for two committed writes, a SEC-DED encoder and a decoder, and each slice has an 8:1 return mux.
 No register sits between a slice's link registers and a bank, nor between a bank's output and the slice's pins.
-A request that meets no other request at its bank is applied to the bank at the end of its own cycle, and a read's data is at the slice's pins in the next cycle.
+A read that meets no other read at its bank is applied to the bank at the end of its own cycle, and its data is at the slice's pins in the next cycle.
+A write that meets no other write at its bank is committed at the end of its own cycle, whatever the reads do, unless a read of its own entry bids there.
 
 Bids
 ----
@@ -36,19 +37,26 @@ A bounded proof of 20 cycles from reset (Yosys ``sat`` on a miter of the two for
    :header-rows: 1
 
    * - bids at the bank
-     - outcome
-   * - none
-     - the bank is idle (``ce_in`` low)
-   * - one or more reads, with or without writes
-     - one read is granted by the read rotation, and the writes wait
-   * - writes only
-     - one write is granted by the write rotation
+     - bank array
+     - held writes
+   * - no read, no write held
+     - idle (``ce_in`` low)
+     - a write bid is granted by the write rotation and committed
+   * - one or more reads
+     - one read is granted by the read rotation
+     - a write bid is granted while fewer than two are held
+   * - no read, a write held
+     - the older held write is written into the array
+     - a write bid is granted and committed in its place
 
 A read that is its slice's read bid is granted within four cycles, because at most three other slices can win its bank ahead of it.
 A slice's second read can therefore wait up to eight cycles.
-Writes have no such bound, since a bank read in every cycle takes no writes.
+A write does not bid while a read bid of its own entry is at the bank.
+Otherwise a write at the head of its slice's queue is committed within four cycles in the same way, unless its bank already holds two writes.
+That needs two writes to the bank still waiting for a cycle without a read there.
+Writes reach the array in commit order, one in each cycle in which the bank has no read, so with buffer addresses spread over the banks a write is seldom held for more than a few cycles.
 Four slices at one read a slot each ask for 4/3 of one bank, which happens only when the buffer addresses of all four sit in one bank.
-The slices then stall on their write credits until the reads stop, and nothing deadlocks, because no read waits on a write.
+Its held writes then stay, the slices stall on their write credits until the reads stop, and nothing deadlocks, because no read waits on a write.
 
 Writes, acknowledges and ordering
 ---------------------------------
@@ -61,14 +69,16 @@ With the slice's eight cycles, the committed write is then at most nine cycles a
 Acknowledges come in write order, because the queue is first in, first out and a fresh write goes straight to a bank only while its queue is empty.
 
 A read returns the data of every write to its address that was acknowledged before the read was requested.
-A write is in its bank from the clock edge before its acknowledge, and a read is applied at the end of its grant cycle, which is never earlier than its request cycle.
+A committed write is held from the clock edge before its acknowledge until the bank writes it into its array, and a read granted in a later cycle takes the newest held write to its row in place of the array's word.
+Such a return carries no error and is not counted.
+A read is applied at the end of its grant cycle, which is never earlier than its request cycle.
 The slice forwards from its own unacknowledged writes.
 
-A read that waits behind its slice's older read is not yet a bid at its bank, so a write from another slice can be applied there ahead of it.
+A read that waits behind its slice's older read is not yet a bid at its bank, so a write from another slice can be committed there ahead of it.
 The waiting read can be for a buffer that has just left on the ``deq`` port, whose next use writes the same entry.
 Only timing keeps that write behind the read.
 
-* The older read is granted within four cycles, so the waiting read becomes a bid at most four cycles after its request, and from then on no write is applied at its bank ahead of it.
+* The older read is granted within four cycles, so the waiting read becomes a bid at most four cycles after its request, and from then on no write of its entry is committed ahead of it.
 * The buffer leaves at least one cycle after its read was requested.
   A new owner takes it and a second cell at least three cycles apart, and that cell's write leaves the slice five cycles after it was taken.
   The write therefore reaches the top at least nine cycles after the read request.
@@ -94,6 +104,7 @@ Returns
 
 On a grant the crossbar registers a one-hot bank select, the id and a valid bit for the slice.
 In the next cycle the bank's output goes through its decoder and the slice's 8:1 AND-OR mux straight to ``lnk_ret_data``, ``lnk_ret_err``, ``lnk_ret_id`` and ``lnk_ret_valid``.
+A read that takes a held write registers that write's data instead and leaves the bank select clear, and the data joins the return at the mux's last OR.
 A return comes one cycle after its grant. With no contention it is usable in the slice two cycles after the request left the slice register, counting the slice's own capture.
 
 SEC-DED code
@@ -154,8 +165,7 @@ As with any SEC-DED code, three errors can look like one.
 
 A data bit is flipped when the three ones of its column are all set in the syndrome, one AND3 after the tree.
 The error flag compares the syndrome with all 39 columns in parallel.
-We encode each slice's write bid before the bank mux instead of placing an encoder at each bank.
-The encoder then works beside the arbitration and is off the request path, and four encoders serve in place of eight.
+Each bank encodes its older held write, which comes from registers, so the encoder is off the request path.
 
 ``deq_ecc_count`` counts corrected reads over all banks, saturates at 16'hFFFF and is cleared by the core reset.
 It moves two cycles after the return, because the per-bank corrected flags are registered before they are added.

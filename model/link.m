@@ -52,7 +52,7 @@ var
   write_queue: array[slice_t] of array[queue_index_t] of write_t;
   write_queue_count: array[slice_t] of 0..CREDITS;
   last_grant: array[bank_t] of slice_t;     -- one pointer for reads and writes
-  bank: array[address_t] of epoch_t;
+  bank: array[address_t] of epoch_t;       -- held writes and bank array together, as reads see them
 
   -- channels from the top to the slices
   returns: array[slice_t] of array[read_id_t] of boolean;
@@ -73,14 +73,15 @@ begin
   end;
 end;
 
+-- A write does not bid while a read bid of its entry is at the bank.
 function write_waiting_at(s: slice_t; b: bank_t): boolean;
 begin
-  return write_queue_count[s] > 0 & bank_of(write_queue[s][0].address) = b;
-end;
-
-function bank_busy(b: bank_t): boolean;
-begin
-  return exists s: slice_t do read_waiting_at(s, b) | write_waiting_at(s, b) end;
+  return write_queue_count[s] > 0 & bank_of(write_queue[s][0].address) = b &
+    !(exists t: slice_t do
+      exists i: read_id_t do
+        reads[t][i].busy & reads[t][i].waiting & !reads[t][i].behind & reads[t][i].address = write_queue[s][0].address
+      end
+    end);
 end;
 
 -- rotation among slices
@@ -241,18 +242,15 @@ ruleset s: slice_t do
     a := writes[s][i].address;
     sent_count[s] := sent_count[s] + 1;
 
-    -- uncontended bypass, taken only behind an empty queue
-    if write_queue_count[s] = 0 & !bank_busy(bank_of(a)) then
-      commit(s, a, writes[s][i].data);
-      last_grant[bank_of(a)] := s;
-    else
-      if write_queue_count[s] = CREDITS then
-        error "top write queue overflow";
-      end;
-      write_queue[s][write_queue_count[s]].address := a;
-      write_queue[s][write_queue_count[s]].data := writes[s][i].data;
-      write_queue_count[s] := write_queue_count[s] + 1;
+    -- Every write enters the queue here and waits there for any number of steps, which stands for writes to other
+    -- rows of its bank and for a bank that holds two writes. A fresh write that is committed at once is the same
+    -- write granted in the next step.
+    if write_queue_count[s] = CREDITS then
+      error "top write queue overflow";
     end;
+    write_queue[s][write_queue_count[s]].address := a;
+    write_queue[s][write_queue_count[s]].data := writes[s][i].data;
+    write_queue_count[s] := write_queue_count[s] + 1;
   end;
 
   rule "receive ack"
@@ -340,7 +338,6 @@ end;
 ruleset b: bank_t; s: slice_t do
 
   rule "grant write"
-    !(exists t: slice_t do read_waiting_at(t, b) end) &
     rotation_winner(s, b, false)
   ==>
   begin
@@ -383,9 +380,7 @@ invariant "no deadlock"
         (reads[s][r].busy & reads[s][r].waiting & !reads[s][r].behind &
          rotation_winner(s, bank_of(reads[s][r].address), true))
       end) |
-     (exists b: bank_t do
-        !(exists t: slice_t do read_waiting_at(t, b) end) & rotation_winner(s, b, false)
-      end)
+     (exists b: bank_t do rotation_winner(s, b, false) end)
    end);
 
 cover "a write waits in the top queue"

@@ -1,4 +1,4 @@
-// Arbiter of one link bank, reads ahead of writes, each in rotation among the slices.
+// Arbiter of one link bank, reads and writes each in rotation among the slices.
 module dqm_bank_arbiter
   import dqm_pkg::*;
 (
@@ -6,6 +6,7 @@ module dqm_bank_arbiter
   input  logic rst_n,
   input  logic [NUM_SLICES-1:0] read_request,
   input  logic [NUM_SLICES-1:0] write_request,
+  input  logic write_room,  // the bank can hold one more write
   output logic [NUM_SLICES-1:0] read_grant,
   output logic [NUM_SLICES-1:0] write_grant
 );
@@ -64,7 +65,7 @@ module dqm_bank_arbiter
 
   // GRANTS
   assign read_grant = first_requester(read_request, read_ahead);
-  assign write_grant = (|read_request) ? '0 : first_requester(write_request, write_ahead);
+  assign write_grant = write_room ? first_requester(write_request, write_ahead) : '0;
 
   // ROTATION
   always_ff @(posedge clk) begin

@@ -34,12 +34,12 @@ module dqm_link_xbar
   localparam int BANK_W = 3;
   localparam int WRITE_ENTRY_W = ADDR_W + LINK_DATA_W;
   localparam int READ_ENTRY_W = 1 + ADDR_W;
+  localparam int HELD_WRITES = 2;  // committed writes held at each bank
 
   logic [NUM_SLICES-1:0] write_queue_busy;
   logic [NUM_SLICES-1:0] write_bid_valid;
   logic [ADDR_W-1:0] write_bid_addr [NUM_SLICES];
   logic [LINK_DATA_W-1:0] write_bid_data [NUM_SLICES];
-  logic [SECDED_CODE_W-1:0] write_bid_code [NUM_SLICES];
   logic [NUM_SLICES-1:0] write_granted;
 
   logic [NUM_SLICES-1:0] read_queue_busy;
@@ -52,6 +52,17 @@ module dqm_link_xbar
   logic [NUM_SLICES-1:0] write_request [LINK_BANKS];
   logic [NUM_SLICES-1:0] read_grant [LINK_BANKS];
   logic [NUM_SLICES-1:0] write_grant [LINK_BANKS];
+  logic [NUM_SLICES-1:0] write_bid_clear [LINK_BANKS];
+  logic [LINK_BANKS-1:0] bank_read;
+  logic [LINK_BANKS-1:0] bank_held;
+
+  logic [HELD_WRITES-1:0] held_valid [LINK_BANKS];
+  logic [LINK_ROW_W-1:0] held_row [LINK_BANKS][HELD_WRITES];
+  logic [LINK_DATA_W-1:0] held_data [LINK_BANKS][HELD_WRITES];
+  logic [NUM_SLICES-1:0] held_hit;
+  logic [LINK_DATA_W-1:0] held_hit_data [NUM_SLICES];
+  logic [NUM_SLICES-1:0] bypass_valid;
+  logic [LINK_DATA_W-1:0] bypass_data [NUM_SLICES];
 
   logic [LINK_BANKS-1:0] return_select [NUM_SLICES];
   logic [NUM_SLICES-1:0] return_taken;
@@ -84,13 +95,6 @@ module dqm_link_xbar
 
     assign write_bid_addr[slice] = write_bid_entry[WRITE_ENTRY_W-1:LINK_DATA_W];
     assign write_bid_data[slice] = write_bid_entry[LINK_DATA_W-1:0];
-
-    // The bid is encoded before the bank mux, so the encoder works beside the arbitration
-    // rather than after it. Link entries fill data bits 21:0, and bits 31:22 are written 0.
-    dqm_secded_encoder u_encoder (
-      .data({{(SECDED_DATA_W-LINK_DATA_W){1'b0}}, write_bid_data[slice]}),
-      .code(write_bid_code[slice])
-    );
 
     dqm_link_queue #(.DEPTH(2), .WIDTH(READ_ENTRY_W)) u_read_queue (
       .clk(clk),
@@ -126,29 +130,121 @@ module dqm_link_xbar
       end
     end
 
+    // A write waits while a read bid of its entry is at the bank, so once a read bids no write
+    // reaches it from the buffer's next use.
+    always_comb begin
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        write_bid_clear[bank][slice] = 1'b1;
+        for (int other = 0; other < NUM_SLICES; other++) begin
+          if (read_request[bank][other] && read_bid_addr[other] == write_bid_addr[slice]) begin
+            write_bid_clear[bank][slice] = 1'b0;
+          end
+        end
+      end
+    end
+
+    assign bank_read[bank] = |read_request[bank];
+    assign bank_held[bank] = held_valid[bank][0];
+
     dqm_bank_arbiter u_arbiter (
       .clk(clk),
       .rst_n(rst_n),
       .read_request(read_request[bank]),
-      .write_request(write_request[bank]),
+      .write_request(write_request[bank] & write_bid_clear[bank]),
+      .write_room(!held_valid[bank][HELD_WRITES-1] | (bank_held[bank] & !bank_read[bank])),
       .read_grant(read_grant[bank]),
       .write_grant(write_grant[bank])
     );
 
-    // BANK MUX
+    // HELD WRITES
+    // A write is committed when its bank holds it, and reads take it from here until the bank has
+    // written it, so a write waits neither for the bank nor behind reads. The oldest one is written
+    // in a cycle without a read, and entry 0 is the oldest.
+    logic held_push;
+    logic held_pop;
+    logic [LINK_ROW_W-1:0] push_row;
+    logic [LINK_DATA_W-1:0] push_data;
+
+    assign held_push = |write_grant[bank];
+    assign held_pop = bank_held[bank] & !bank_read[bank];
+
     always_comb begin
-      bank_row[bank] = '0;
-      bank_write_data[bank] = '0;
+      push_row = '0;
+      push_data = '0;
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
-        bank_row[bank] = bank_row[bank] | ({LINK_ROW_W{read_grant[bank][slice]}} & read_bid_addr[slice][ADDR_W-1:BANK_W]);
-        bank_row[bank] = bank_row[bank] | ({LINK_ROW_W{write_grant[bank][slice]}} & write_bid_addr[slice][ADDR_W-1:BANK_W]);
-        bank_write_data[bank] = bank_write_data[bank] | ({SECDED_CODE_W{write_grant[bank][slice]}} & write_bid_code[slice]);
+        push_row = push_row | ({LINK_ROW_W{write_grant[bank][slice]}} & write_bid_addr[slice][ADDR_W-1:BANK_W]);
+        push_data = push_data | ({LINK_DATA_W{write_grant[bank][slice]}} & write_bid_data[slice]);
       end
     end
 
-    // Any request wins a grant, so the enable is taken from the requests to save the grant levels
-    assign bank_enable[bank] = (|read_request[bank]) | (|write_request[bank]);
-    assign bank_write[bank] = !(|read_request[bank]) & (|write_request[bank]);
+    // After a pop each entry takes the one above it, and a push fills the lowest entry left free.
+    logic [HELD_WRITES-1:0] kept;
+
+    for (genvar entry = 0; entry < HELD_WRITES; entry++) begin : g_held
+      logic fill;
+
+      if (entry == 0) begin : g_first
+        assign fill = held_push & !kept[entry];
+      end else begin : g_next
+        assign fill = held_push & !kept[entry] & kept[entry - 1];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          held_valid[bank][entry] <= 1'b0;
+        end else begin
+          held_valid[bank][entry] <= kept[entry] | fill;
+        end
+      end
+
+      if (entry < HELD_WRITES - 1) begin : g_below
+        logic shift;
+
+        assign shift = held_pop & held_valid[bank][entry + 1];
+        assign kept[entry] = held_pop ? held_valid[bank][entry + 1] : held_valid[bank][entry];
+
+        always_ff @(posedge clk) begin
+          if (fill) begin
+            held_row[bank][entry] <= push_row;
+            held_data[bank][entry] <= push_data;
+          end else if (shift) begin
+            held_row[bank][entry] <= held_row[bank][entry + 1];
+            held_data[bank][entry] <= held_data[bank][entry + 1];
+          end
+        end
+      end else begin : g_top
+        assign kept[entry] = !held_pop & held_valid[bank][entry];
+
+        always_ff @(posedge clk) begin
+          if (fill) begin
+            held_row[bank][entry] <= push_row;
+            held_data[bank][entry] <= push_data;
+          end
+        end
+      end
+    end
+
+    // BANK WRITE
+    // Link entries fill data bits 21:0, and bits 31:22 are written 0.
+    logic [SECDED_CODE_W-1:0] held_code;
+
+    dqm_secded_encoder u_encoder (
+      .data({{(SECDED_DATA_W-LINK_DATA_W){1'b0}}, held_data[bank][0]}),
+      .code(held_code)
+    );
+
+    // BANK MUX
+    always_comb begin
+      bank_row[bank] = held_pop ? held_row[bank][0] : '0;
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        bank_row[bank] = bank_row[bank] | ({LINK_ROW_W{read_grant[bank][slice]}} & read_bid_addr[slice][ADDR_W-1:BANK_W]);
+      end
+    end
+
+    // Any read request wins a grant, so the enable is taken from the requests to save the grant levels
+    assign bank_enable[bank] = bank_read[bank] | bank_held[bank];
+    assign bank_write[bank] = held_pop;
+    assign bank_write_data[bank] = held_code;
 
     // DECODE
     dqm_secded_decoder u_decoder (
@@ -174,6 +270,42 @@ module dqm_link_xbar
       write_ack <= '0;
     end else begin
       write_ack <= write_granted;
+    end
+  end
+
+  // HELD WRITE LOOKUP
+  // A read granted in a cycle sees every write that its bank held at the start of that cycle, the
+  // newest one for its row first.
+  always_comb begin
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      logic [BANK_W-1:0] bid_bank;
+      bid_bank = read_bid_addr[slice][BANK_W-1:0];
+      held_hit[slice] = 1'b0;
+      held_hit_data[slice] = '0;
+      for (int entry = 0; entry < HELD_WRITES; entry++) begin
+        if (held_valid[bid_bank][entry] && held_row[bid_bank][entry] == read_bid_addr[slice][ADDR_W-1:BANK_W]) begin
+          held_hit[slice] = 1'b1;
+          held_hit_data[slice] = held_data[bid_bank][entry];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      if (!rst_n) begin
+        bypass_valid[slice] <= 1'b0;
+      end else begin
+        bypass_valid[slice] <= read_granted[slice] & held_hit[slice];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      if (read_granted[slice]) begin
+        bypass_data[slice] <= held_hit_data[slice];
+      end
     end
   end
 
@@ -205,18 +337,23 @@ module dqm_link_xbar
         if (!rst_n) begin
           return_select[slice][bank] <= 1'b0;
         end else begin
-          return_select[slice][bank] <= read_grant[bank][slice];
+          return_select[slice][bank] <= read_grant[bank][slice] & !held_hit[slice];
         end
       end
     end
+
+    logic [LINK_DATA_W-1:0] bank_return;
 
     dqm_return_mux u_return_mux (
       .select(return_select[slice]),
       .bank_data(returned_data),
       .bank_error(decoded_error),
-      .data(return_data[slice]),
+      .data(bank_return),
       .error(return_error[slice])
     );
+
+    // A held write's data comes from a register, so it joins the return at its last gate.
+    assign return_data[slice] = bank_return | ({LINK_DATA_W{bypass_valid[slice]}} & bypass_data[slice]);
   end
 
   // CORRECTED ERROR COUNT
@@ -259,6 +396,7 @@ module dqm_link_xbar
                       | (|read_valid)
                       | (|write_queue_busy)
                       | (|read_queue_busy)
+                      | (|bank_held)
                       | (|write_ack)
                       | (|return_valid)
                       | (|corrected_seen);

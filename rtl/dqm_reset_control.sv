@@ -118,8 +118,9 @@ module dqm_reset_control
   assign command_port_open = command_lane_open & sched_port_open;
 
   // CORE READY
-  // A slice starts its state walk a few cycles after sched_ready rises, and its slice_ready may
-  // still be high from before. Its ready counts only after it has been seen low since then.
+  // A slice's slice_ready falls one or two cycles after sched_ready falls and stays low until its
+  // walk has ended. It counts only once seen low, since a fall of sched_ready shorter than that
+  // lag leaves it high from before.
   always_ff @(posedge clk) begin
     if (!core_lane_reset_n || !sched_ready) begin
       walk_pending <= '1;

@@ -4,6 +4,7 @@ module dqm_bank_arbiter_tb;
   logic rst_n;
   logic [3:0] read_request;
   logic [3:0] write_request;
+  logic write_room;
   logic [3:0] read_grant;
   logic [3:0] write_grant;
 
@@ -20,6 +21,7 @@ module dqm_bank_arbiter_tb;
     .rst_n(rst_n),
     .read_request(read_request),
     .write_request(write_request),
+    .write_room(write_room),
     .read_grant(read_grant),
     .write_grant(write_grant)
   );
@@ -49,12 +51,13 @@ module dqm_bank_arbiter_tb;
     return -1;
   endfunction
 
-  task automatic step(input logic [3:0] reads, input logic [3:0] writes);
+  task automatic step(input logic [3:0] reads, input logic [3:0] writes, input logic room);
     read_request = reads;
     write_request = writes;
+    write_room = room;
     #1;
     expected_read = pick(reads, read_pointer);
-    expected_write = (reads != 4'b0000) ? 4'b0000 : pick(writes, write_pointer);
+    expected_write = room ? pick(writes, write_pointer) : 4'b0000;
     checked++;
     if (read_grant !== expected_read || write_grant !== expected_write) begin
       $display("FAIL requests r%b w%b: grants r%b w%b, expected r%b w%b", reads, writes, read_grant, write_grant, expected_read, expected_write);
@@ -80,6 +83,7 @@ module dqm_bank_arbiter_tb;
     rst_n = 1'b0;
     read_request = '0;
     write_request = '0;
+    write_room = 1'b0;
     repeat (3) @(posedge clk);
     #1;
     rst_n = 1'b1;
@@ -87,10 +91,10 @@ module dqm_bank_arbiter_tb;
     // FULL ROTATION OF READS, THEN OF WRITES
     winners.delete();
     for (int n = 0; n < 8; n++) begin
-      step(4'b1111, 4'b1111);
+      step(4'b1111, 4'b1111, 1'b0);
     end
     for (int n = 0; n < 8; n++) begin
-      step(4'b0000, 4'b1111);
+      step(4'b0000, 4'b1111, 1'b1);
     end
     foreach (winners[n]) begin
       if (winners[n] != ((n < 8) ? n % 4 : 4 + n % 4)) begin
@@ -101,15 +105,15 @@ module dqm_bank_arbiter_tb;
 
     // A LONE REQUESTER IS SERVED EVERY CYCLE
     for (int n = 0; n < 6; n++) begin
-      step(4'b0100, 4'b0000);
+      step(4'b0100, 4'b0000, 1'b1);
     end
     for (int n = 0; n < 6; n++) begin
-      step(4'b0000, 4'b0010);
+      step(4'b0000, 4'b0010, 1'b1);
     end
 
     // RANDOM REQUESTS
     for (int n = 0; n < 5000; n++) begin
-      step(4'($urandom) & 4'($urandom), 4'($urandom));
+      step(4'($urandom) & 4'($urandom), 4'($urandom), 1'($urandom));
     end
 
     if (failures == 0) begin

@@ -108,6 +108,7 @@ module dqm_link_xbar_tb;
   int lone_writes;
   int lone_reads;
   int expected_ecc;
+  int held_returns;
   int flagged;
   int longest_write;
   int longest_read;
@@ -180,7 +181,12 @@ module dqm_link_xbar_tb;
               $display("FAIL cycle %0d slice %0d: lone read returned after %0d cycles", cycle, slice, wait_cycles);
               failures++;
             end
-            if (armed[bank] && row[bank] == addr[13:3] && weight(mask[bank]) == 2) begin
+            // A read of a write that the bank still holds never reaches the faulty word.
+            if (u_link_xbar.bypass_valid[slice]) begin
+              held_returns++;
+            end
+            if (armed[bank] && row[bank] == addr[13:3] && weight(mask[bank]) == 2
+                && !u_link_xbar.bypass_valid[slice]) begin
               flagged++;
               if (return_error[slice] !== 1'b1) begin
                 $display("FAIL cycle %0d slice %0d: double error not flagged", cycle, slice);
@@ -188,7 +194,7 @@ module dqm_link_xbar_tb;
               end
             end else begin
               if (armed[bank] && row[bank] == addr[13:3] && weight(mask[bank]) == 1
-                  && !reads[slice][return_id[slice]].forwarded) begin
+                  && !reads[slice][return_id[slice]].forwarded && !u_link_xbar.bypass_valid[slice]) begin
                 expected_ecc++;
               end
               if (return_error[slice] !== 1'b0 || return_data[slice] !== shadow[int'(addr)]) begin
@@ -413,7 +419,8 @@ module dqm_link_xbar_tb;
 
     $display("%0d returns and %0d acknowledges checked, %0d lone writes and %0d lone reads timed, %0d double errors flagged",
              returns_checked, acks_checked, lone_writes, lone_reads, flagged);
-    $display("longest wait %0d cycles for a write, %0d for a read", longest_write, longest_read);
+    $display("longest wait %0d cycles for a write, %0d for a read, %0d returns from held writes", longest_write,
+             longest_read, held_returns);
     if (failures == 0 && lone_writes > 100 && lone_reads > 100 && flagged > 100) begin
       $display("PASS dqm_link_xbar_tb");
     end else begin
