@@ -17,57 +17,54 @@ module dqm_link_queue #(
 );
 
   localparam int COUNT_W = DEPTH < 4 ? 2 : 3;  // counts 0 to DEPTH, DEPTH at most 7
+  localparam int INDEX_W = DEPTH < 3 ? 1 : DEPTH < 5 ? 2 : 3;
 
   logic [WIDTH-1:0] entry [DEPTH];
   logic [COUNT_W-1:0] count;
+  logic [INDEX_W-1:0] head;
+  logic [INDEX_W-1:0] tail;
   logic push;
   logic pop;
-  logic [COUNT_W-1:0] push_slot;
 
   // BID
-  // The entries shift on a pop to keep the head in entry 0, which lets a queued bid come
-  // straight from a register into the bank arbiters.
   assign busy = count != '0;
   assign bid_valid = busy | request_valid;
-  assign bid = busy ? entry[0] : request;
+  assign bid = busy ? entry[head] : request;
 
   // PUSH AND POP
   assign pop = busy & granted;
   assign push = request_valid & (busy | !granted);
-  assign push_slot = count - {{(COUNT_W-1){1'b0}}, pop};
 
-  // COUNT
+  function automatic logic [INDEX_W-1:0] next_index(input logic [INDEX_W-1:0] index);
+    return index == INDEX_W'(DEPTH - 1) ? '0 : index + 1'b1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-    end else if (push != pop) begin
-      count <= push ? count + 1'b1 : count - 1'b1;
+      head <= '0;
+      tail <= '0;
+    end else begin
+      if (push != pop) begin
+        count <= push ? count + 1'b1 : count - 1'b1;
+      end
+      if (pop) begin
+        head <= next_index(head);
+      end
+      if (push) begin
+        tail <= next_index(tail);
+      end
     end
   end
 
   // ENTRIES
+  // A fresh request is written at the tail whether or not it is granted at once, so that no
+  // entry waits for the bank arbiters. A request granted at once leaves the tail where it was.
+  // A full queue takes a request only in a cycle whose grant frees its head, which is the tail.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic load_request;
-
-    assign load_request = push && (push_slot == COUNT_W'(i));
-
-    if (i < DEPTH - 1) begin : g_shift
-      logic load_next;
-
-      assign load_next = pop && (count > COUNT_W'(i + 1));
-
-      always_ff @(posedge clk) begin
-        if (load_request) begin
-          entry[i] <= request;
-        end else if (load_next) begin
-          entry[i] <= entry[i + 1];
-        end
-      end
-    end else begin : g_last
-      always_ff @(posedge clk) begin
-        if (load_request) begin
-          entry[i] <= request;
-        end
+    always_ff @(posedge clk) begin
+      if (request_valid && tail == INDEX_W'(i)) begin
+        entry[i] <= request;
       end
     end
   end

@@ -52,7 +52,7 @@ module dqm_link_xbar
   logic [NUM_SLICES-1:0] write_request [LINK_BANKS];
   logic [NUM_SLICES-1:0] read_grant [LINK_BANKS];
   logic [NUM_SLICES-1:0] write_grant [LINK_BANKS];
-  logic [NUM_SLICES-1:0] write_bid_clear [LINK_BANKS];
+  logic [NUM_SLICES-1:0] write_bid_clear;
   logic [LINK_BANKS-1:0] bank_read;
   logic [LINK_BANKS-1:0] bank_held;
 
@@ -61,9 +61,11 @@ module dqm_link_xbar
   logic [LINK_DATA_W-1:0] held_data [LINK_BANKS][HELD_WRITES];
   logic [NUM_SLICES-1:0] held_hit;
   logic [LINK_DATA_W-1:0] held_hit_data [NUM_SLICES];
+  logic [NUM_SLICES-1:0] bypass_hit;
   logic [NUM_SLICES-1:0] bypass_valid;
   logic [LINK_DATA_W-1:0] bypass_data [NUM_SLICES];
 
+  logic [LINK_BANKS-1:0] grant_select [NUM_SLICES];
   logic [LINK_BANKS-1:0] return_select [NUM_SLICES];
   logic [NUM_SLICES-1:0] return_taken;
   logic [LINK_BANKS-1:0] bank_counted;
@@ -120,6 +122,21 @@ module dqm_link_xbar
     end
   end
 
+  // WRITES BEHIND READS OF THEIR ENTRY
+  // A write waits while a read bid of its entry is at the bank, so once a read bids no write
+  // reaches it from the buffer's next use. Equal addresses mean the same bank, so the compare
+  // is made once for each pair of slices and not at every bank.
+  always_comb begin
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      write_bid_clear[slice] = 1'b1;
+      for (int other = 0; other < NUM_SLICES; other++) begin
+        if (read_bid_valid[other] && read_bid_addr[other] == write_bid_addr[slice]) begin
+          write_bid_clear[slice] = 1'b0;
+        end
+      end
+    end
+  end
+
   // BANKS
   for (genvar bank = 0; bank < LINK_BANKS; bank++) begin : g_bank
     // REQUESTS AT THIS BANK
@@ -130,19 +147,6 @@ module dqm_link_xbar
       end
     end
 
-    // A write waits while a read bid of its entry is at the bank, so once a read bids no write
-    // reaches it from the buffer's next use.
-    always_comb begin
-      for (int slice = 0; slice < NUM_SLICES; slice++) begin
-        write_bid_clear[bank][slice] = 1'b1;
-        for (int other = 0; other < NUM_SLICES; other++) begin
-          if (read_request[bank][other] && read_bid_addr[other] == write_bid_addr[slice]) begin
-            write_bid_clear[bank][slice] = 1'b0;
-          end
-        end
-      end
-    end
-
     assign bank_read[bank] = |read_request[bank];
     assign bank_held[bank] = held_valid[bank][0];
 
@@ -150,7 +154,7 @@ module dqm_link_xbar
       .clk(clk),
       .rst_n(rst_n),
       .read_request(read_request[bank]),
-      .write_request(write_request[bank] & write_bid_clear[bank]),
+      .write_request(write_request[bank] & write_bid_clear),
       .write_room(!held_valid[bank][HELD_WRITES-1] | (bank_held[bank] & !bank_read[bank])),
       .read_grant(read_grant[bank]),
       .write_grant(write_grant[bank])
@@ -291,23 +295,23 @@ module dqm_link_xbar
     end
   end
 
+  // The lookup is registered in every cycle, and a return comes exactly one cycle after its
+  // grant, so the grant stays out of these registers' inputs.
   always_ff @(posedge clk) begin
-    for (int slice = 0; slice < NUM_SLICES; slice++) begin
-      if (!rst_n) begin
-        bypass_valid[slice] <= 1'b0;
-      end else begin
-        bypass_valid[slice] <= read_granted[slice] & held_hit[slice];
-      end
+    if (!rst_n) begin
+      bypass_hit <= '0;
+    end else begin
+      bypass_hit <= held_hit;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
-      if (read_granted[slice]) begin
-        bypass_data[slice] <= held_hit_data[slice];
-      end
+      bypass_data[slice] <= held_hit_data[slice];
     end
   end
+
+  assign bypass_valid = return_valid & bypass_hit;
 
   // RETURNS
   // Bank data is not registered here, because the read budget leaves room for the bank's own
@@ -335,12 +339,14 @@ module dqm_link_xbar
     always_ff @(posedge clk) begin
       for (int bank = 0; bank < LINK_BANKS; bank++) begin
         if (!rst_n) begin
-          return_select[slice][bank] <= 1'b0;
+          grant_select[slice][bank] <= 1'b0;
         end else begin
-          return_select[slice][bank] <= read_grant[bank][slice] & !held_hit[slice];
+          grant_select[slice][bank] <= read_grant[bank][slice];
         end
       end
     end
+
+    assign return_select[slice] = grant_select[slice] & {LINK_BANKS{!bypass_hit[slice]}};
 
     logic [LINK_DATA_W-1:0] bank_return;
 
