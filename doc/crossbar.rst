@@ -19,8 +19,9 @@ Its reads are applied in the order in which they were requested.
 A read also waits behind its slice's own earlier read that is still at the top, even when its bank is free.
 The slice sees this as a lost arbitration, and the return comes later with its id.
 
-The queues shift on a pop to keep the head in entry 0, and a queued bid then comes straight from a register.
-The arbiters see only flop outputs of the slices and the queues, through one 2:1 select whose control is a flop too.
+Each queue is a ring with a head and a tail pointer.
+A fresh request is written at the tail whether or not it is granted, so only the pointers and the count follow the grants.
+The arbiters see only flop outputs of the slices and the queues, through the head select and one 2:1 select, whose controls are flops too.
 
 Arbitration
 -----------
@@ -52,6 +53,7 @@ A bounded proof of 20 cycles from reset (Yosys ``sat`` on a miter of the two for
 A read that is its slice's read bid is granted within four cycles, because at most three other slices can win its bank ahead of it.
 A slice's second read can therefore wait up to eight cycles.
 A write does not bid while a read bid of its own entry is at the bank.
+Equal addresses mean the same bank, so this compare is made once for each pair of slices, not at each bank.
 Otherwise a write at the head of its slice's queue is committed within four cycles in the same way, unless its bank already holds two writes.
 That needs two writes to the bank still waiting for a cycle without a read there.
 Writes reach the array in commit order, one in each cycle in which the bank has no read, so with buffer addresses spread over the banks a write is seldom held for more than a few cycles.
@@ -104,7 +106,8 @@ Returns
 
 On a grant the crossbar registers a one-hot bank select, the id and a valid bit for the slice.
 In the next cycle the bank's output goes through its decoder and the slice's 8:1 AND-OR mux straight to ``lnk_ret_data``, ``lnk_ret_err``, ``lnk_ret_id`` and ``lnk_ret_valid``.
-A read that takes a held write registers that write's data instead and leaves the bank select clear, and the data joins the return at the mux's last OR.
+The held-write lookup of every read bid and its data are registered in every cycle, since a return comes exactly one cycle after its grant.
+In the return cycle a registered hit clears the bank select, and the held write's data joins the return at the mux's last OR.
 A return comes one cycle after its grant. With no contention it is usable in the slice two cycles after the request left the slice register, counting the slice's own capture.
 
 SEC-DED code

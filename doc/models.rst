@@ -28,9 +28,9 @@ We use the Debian package ``rumur`` 2025.02.02, and ``make model`` is not part o
      - result
    * - link
      - 136 bits
-     - 17,150,645
-     - 86,337,420
-     - 251 s on 3 threads
+     - 17,578,749
+     - 88,388,320
+     - 286 s on 3 threads
      - no error, every cover reached
    * - pipeline
      - 340 bits
@@ -51,8 +51,10 @@ Messages move between independent rules with no timing, so every order of arriva
   The data of a write is the epoch of the buffer's current use, so a write left over from an earlier use shows as wrong data.
 * Each slice holds its unacknowledged writes, sends them in order within its credits, and forwards the youngest matching one to a chase read.
   It has two read ids, and the top applies its reads in request order, so a read that waits behind the slice's older read is not a bid at its bank.
-* The top has a write queue per slice, and per bank an arbiter that grants reads before writes and rotates among slices, with one pointer per bank.
-  A fresh write goes straight to its bank only when the slice's queue is empty and no other request is at the bank.
+* The top has a write queue per slice, and per bank an arbiter that rotates among slices, with one pointer per bank.
+  Reads are granted one at a time. A write at the head of its queue is granted whenever no read bid of its own entry is at the bank, and it is committed at once.
+  The bank state stands for the crossbar's held writes and its array together, as reads see them.
+  Every write enters the queue and may wait there for any number of steps, which stands for other writes to its bank and for a bank whose two held writes are full.
 * Returns and acknowledgements are messages to the slice.
   A return for an id with no read out, an acknowledgement with no write out, a second return for one id and a write into a full top queue are errors.
 
@@ -153,9 +155,9 @@ Decisions
      - Counterexample L2.
      - As built. The slice cancels writes that are not yet sent and holds the dequeue while a sent one is unacknowledged (design review row 17).
    * - 4
-     - Reads before writes at a bank is needed for correctness, not only for speed.
+     - A write waits while a read bid of its own entry is at the bank.
      - A buffer can leave while its own chase read waits at the top, and a later write from its next owner must not pass that read (change 3 in the table of checks).
-     - As built.
+     - As built. Writes to other entries are committed into the bank's two held writes whatever the reads do.
    * - 5
      - A descriptor is taken only while the slice's link writes, held and in flight, stay within its credits.
      - Counterexample P1. The interface specification lists no such condition for ``descN_ready``.
@@ -194,7 +196,7 @@ The models found them in reduced form.
 L1, a bypass that passes a queued write
   Literal reading of the rule that a write meeting no other request at its bank is written at once.
 
-  1. In cycle t a slice sends a link write of entry A (bank 0) while bank 0 grants a read, so the write waits in the slice's top queue.
+  1. In cycle t a slice sends a link write of entry A (bank 0) while bank 0 holds two writes and grants a read, so the write waits in the slice's top queue.
   2. In cycle t+1 the slice sends a write of entry C (bank 1), which is idle, and the write goes straight in.
   3. The acknowledgement in t+2 is for C, but the slice takes it for A and stops forwarding A.
   4. A chase read of A requested in t+2 returns A's old entry.
@@ -204,10 +206,10 @@ L1, a bypass that passes a queued write
 L2, a late write from the buffer's previous slice
   Found with the release rule as the RTL now has it (unsent writes cancelled).
 
-  1. Slice 1 holds queue A, B. B's join sends the write of entry A, which waits at the top because bank(A) is granting reads (slice 1's chase read of A, or other slices' reads).
+  1. Slice 1 holds queue A, B. B's join sends the write of entry A, which waits at the top because bank(A) holds two writes and keeps granting reads (slice 1's chase read of A, or other slices' reads).
   2. Slice 1 dequeues A, and A leaves on ``deq1_*`` as ``CELL`` while the write still waits.
   3. The buffer block gives A to slice 0. A cell C joins A there, and slice 0 sends the write of entry A = C.
-  4. Bank(A) finishes its reads and the write rotation grants slice 0 first. Slice 0 gets its acknowledgement.
+  4. Bank(A) writes a held write into its array, and the write rotation grants slice 0 first. Slice 0 gets its acknowledgement.
   5. Slice 1's write then lands, and entry A holds B.
   6. Slice 0's chase read of A, requested after its acknowledgement, returns B, a buffer of slice 1's queue.
 
@@ -220,7 +222,7 @@ L3, a write that passes a read held behind its slice's older read
   1. Slice 1 holds buffers A and B in two banks, both with their successors written.
   2. It requests the chase read of B, which waits at bank(B), and then the read of A, which waits behind it.
   3. A leaves on ``deq1_*``, and the buffer block gives it to slice 0, where a cell joins behind it.
-  4. Slice 0 sends the write of entry A. No read bids at bank(A), so the write goes straight in.
+  4. Slice 0 sends the write of entry A. No read of A bids at bank(A), so the write is committed at once.
   5. The read of B is granted, then the read of A, which returns slice 0's entry.
 
   In the design step 4 comes at least nine cycles after the read of A was requested, and that read is a bid at bank(A) four cycles after its request at the latest.
@@ -253,7 +255,7 @@ Checks seen to fail
 
 Every check was seen to fail on a changed copy of its model, run the same way.
 The changed copies are not kept.
-Changes 2 and 18 were run on the link model as it now stands (change 2 failed after 49 states). The others were run before the link model applied reads in request order.
+Change 3 was run on the link model as it now stands, with held writes, and changes 2 and 18 on the model before held writes, once it applied reads in request order (change 2 failed after 49 states). The others were run before the link model applied reads in request order.
 
 .. list-table::
    :header-rows: 1
@@ -274,10 +276,10 @@ Changes 2 and 18 were run on the link model as it now stands (change 2 failed af
      - no write to another slice's buffer
      - 71
    * - 3
-     - writes granted before waiting reads
+     - writes do not wait behind a read bid of their own entry
      - link
      - read older than the slice's own acknowledged write
-     - 5,511
+     - 5,626
    * - 4
      - no forwarding from unacknowledged writes
      - link
