@@ -51,8 +51,11 @@ opt_clean
 # cmd_ready in the same cycle: that output follows the slice's sched_ready input through gates, and
 # the path from u_reset_control.sched_ready through a slice to the gate on their enable missed
 # flat timing at SS by 3.1 ps (run release-1.0). The bank arbiters' precedence registers load on
-# the grant that the same requests decide, and their gates were the next worst in that run.
+# the grant that the same requests decide, and their gates were the next worst in that run. The
+# held writes at each bank load on that grant too, and their gates missed setup by up to 72 ps at
+# the tree stage (trial top-h1).
 dffunmap -ce-only w:*u_write_queue.entry* w:*u_read_queue.entry* %u \
+  w:*u_link_xbar.held_data* %u w:*u_link_xbar.held_row* %u \
   w:*u_command_fifo.read_data* %u w:*u_command_fifo.read_binary* %u \
   w:*u_command_fifo.read_gray* %u w:*u_command_fifo.read_valid %u \
   w:*u_arbiter.read_ahead* %u w:*u_arbiter.write_ahead* %u {%ci1:+[Q]}
