@@ -89,17 +89,22 @@ The link Murphi model takes this as an assumption and fails without it (see the 
 
 The top bench checks the order at the banks.
 The bank model lists every access that it applies, and the bench judges each one against the buffers that it has handed out.
+A write reaches the array some cycles after its commit, possibly after its buffer has come back and been handed out again, but the writes to one entry reach it in commit order.
+The bench therefore keeps every cell that has held each buffer.
 
-* ``entry_read_order`` fails when a read of a buffer's entry is applied after the buffer's next use has written that entry, and the new holder cannot have made the read, because no later cell of its flow has come or more than two cells are ahead of the buffer.
+* ``entry_write_owner`` fails when a write lands on a buffer's entry and names no later cell of the flow of any holder since the one that the entry's last write served.
+  A late write of design review rows 17, 20 and 23 shows this way, and so does a held write that reaches the array after a newer write to its entry.
+* ``entry_read_order`` fails when a read of a buffer's entry is applied after the write of the buffer's next use has landed there, and the new holder cannot have made the read, because no later cell of its flow has come or more than two cells are ahead of the buffer.
   That read is an older one that the write overtook.
-* ``entry_write_owner`` fails when a write lands on the entry of a buffer that no queue of the named cell's flow holds, which is how a late write of design review rows 17, 20 and 23 shows.
+  A read granted while that write is still held is applied ahead of it and takes the held data, so this check cannot see it.
+  The crossbar's unit bench judges that order at the crossbar's ports.
 
 The reuse run builds the race at the top's ports.
 Slices 0 to 2 keep bank 0 reading, slice 3's read for one queue waits there, and its read of buffer A's entry for another queue waits behind it while A is dequeued.
 A goes at once to slice 1, whose write of A's entry meets no read bid at bank 7.
-On the design, for seed 4, the read of A's entry is applied five cycles before A is back at the ``deq`` pins, and slice 1's write lands twelve cycles after (run link-lost).
+On the design, for seed 4, the read of A's entry is applied five cycles before A is back at the ``deq`` pins, and slice 1's write lands thirteen cycles after.
 In a copy of the RTL whose bank arbiters hold their read pointer at slice 0, slice 3's older read waits as long as slices 0 to 2 read bank 0.
-A leaves at the same cycle, slice 1's write lands first, the read of A's entry comes 75 cycles after it, and ``entry_read_order`` fails.
+A leaves at the same cycle, slice 1's write lands first, the read of A's entry comes 74 cycles after it, and ``entry_read_order`` fails.
 
 Returns
 -------

@@ -440,11 +440,16 @@ module dqm_tb;
   longint read_cycle [NUM_BUFFERS];
   longint rewrite_cycle [NUM_BUFFERS];
 
+  // Holders of each buffer
+  int buffer_holders [NUM_BUFFERS][$];  // every cell that took the buffer, oldest first
+  int landed_holder [NUM_BUFFERS];      // index of the holder that the last write landing on its entry served
+
   function automatic void reset_buffers();
     for (int a = 0; a < NUM_BUFFERS; a++) begin
       left_cycle[a] = -1;
       read_cycle[a] = -1;
       rewrite_cycle[a] = -1;
+      landed_holder[a] = buffer_holders[a].size();
     end
     for (int bank = 0; bank < 8; bank++) begin
       free_buffers[bank].delete();
@@ -674,6 +679,7 @@ module dqm_tb;
     flow_cells[f].push_back(c);
     waiting_cells[s].push_back(c);
     buffer_cell[cell_addr[c]] = c;
+    buffer_holders[cell_addr[c]].push_back(c);
     held_cells[s]++;
     count_accepted[s]++;
   endfunction
@@ -1520,17 +1526,34 @@ module dqm_tb;
   end
 
   // LINK ORDER AT THE BANKS
-  // A link write must name a later cell of the flow whose queue holds the buffer of the entry, so a write that lands
-  // after its buffer came back fails here.
-  function automatic bit names_later_cell(input logic [13:0] addr, input logic [13:0] named);
-    int c;
+  // A bank holds a committed write until a cycle without a read, so a write can land after its buffer came back and
+  // was taken again. Writes to one entry land in commit order, so a landing write must name a later cell of the flow
+  // of a holder no older than the one that the last write to the entry served.
+  function automatic bit took_entry(input int c);
+    return !(cell_state[c] == DROPPED || cell_state[c] == DISCARDED);
+  endfunction
+
+  function automatic bit names_later_cell(input int holder, input logic [13:0] named);
     int n;
-    c = buffer_cell[addr];
-    n = buffer_cell[named];
-    if (c < 0 || n < 0 || !(cell_state[c] == WAITING || cell_state[c] == QUEUED)) begin
-      return 1'b0;
+    for (int j = buffer_holders[named].size() - 1; j >= 0 && buffer_holders[named][j] > holder; j--) begin
+      n = buffer_holders[named][j];
+      if (cell_flow[n] == cell_flow[holder] && took_entry(n)) begin
+        return 1'b1;
+      end
     end
-    return n > c && cell_flow[n] == cell_flow[c] && (cell_state[n] == WAITING || cell_state[n] == QUEUED);
+    return 1'b0;
+  endfunction
+
+  function automatic bit serves_holder(input logic [13:0] addr, input logic [13:0] named);
+    int h;
+    for (int i = landed_holder[addr]; i < buffer_holders[addr].size(); i++) begin
+      h = buffer_holders[addr][i];
+      if (took_entry(h) && names_later_cell(h, named)) begin
+        landed_holder[addr] = i;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // The queue that holds a buffer reads its entry only once a later cell of the flow has come, and only when at most
@@ -1560,7 +1583,9 @@ module dqm_tb;
 
   // The bank model lists the accesses of each rising edge, and they are judged at the falling edge after it, once
   // the ports of that edge are taken. A read of an entry that the buffer's next use has written since the buffer
-  // came back, and that the new holder cannot have made, is an older read that the write overtook.
+  // came back, and that the new holder cannot have made, is an older read that the write overtook. Such a read is
+  // seen here only if it reached the bank after the write landed. One granted while the write was held is applied
+  // ahead of it and takes the held data, and the crossbar's own bench judges that order.
   always @(negedge clk) begin
     bit [53:0] access;
     logic [13:0] addr;
@@ -1573,10 +1598,11 @@ module dqm_tb;
         continue;
       end
       if (access[39]) begin
-        entry_write_owner: assert (names_later_cell(addr, named))
-        else fail($sformatf("link write naming %h landed on the entry of buffer %h, which no queue of that flow holds",
+        entry_write_owner: assert (serves_holder(addr, named))
+        else fail($sformatf("link write naming %h landed on the entry of buffer %h, and names no later cell of the flow of any holder since the entry's last write",
                             named, addr));
-        if (left_cycle[addr] >= 0 && rewrite_cycle[addr] < 0) begin
+        if (left_cycle[addr] >= 0 && rewrite_cycle[addr] < 0 && buffer_cell[addr] >= 0
+            && names_later_cell(buffer_cell[addr], named)) begin
           rewrite_cycle[addr] = cycle;
         end
       end else begin
