@@ -313,6 +313,7 @@ Checks
 ------
 
 The unit testbenches in the testbench folder run under Verilator, and the SEC-DED and lane FIFO benches also under Icarus.
+CI builds and runs every one of them with ``scripts/unit_benches.sh``, which fails when a bench fails or does not build.
 Each one was also run against a copy of its unit with one fault planted, and failed.
 
 .. list-table::
@@ -331,8 +332,8 @@ Each one was also run against a copy of its unit with one fault planted, and fai
      - order, a capacity of nine, one-bit pointer steps, four flushes in mid-traffic with either side released first, at both clock ratios
      - binary pointer across the crossing, read register not flushed
    * - crossbar
-     - four slice agents within credits and two read ids against a shadow of the banks, acknowledge order, next-cycle timing of every lone write and read, single and double errors in every bank, forwarded returns left out of the count, count saturation, reset in mid-traffic
-     - fresh writes never bypassing the queue, forwarded returns counted
+     - four slice agents within credits and two read ids, every return against the newest write to its address acknowledged by the cycle in which the read first bids (its request cycle, or the return of its slice's older read), acknowledge order, next-cycle timing of every lone write and read, single and double errors in every bank, forwarded returns left out of the count, count saturation, reset in mid-traffic
+     - fresh writes never bypassing the queue, forwarded returns counted, a write committed while a read bid of its entry waits, the held write lookup blind to the second entry, returns taken from the next bank
 
 We did not put an assertion for the bypass in the RTL, because Yosys keeps assertion cells and their logic in the netlist.
 The crossbar bench times every lone write instead.

@@ -84,12 +84,17 @@ module dqm_link_xbar_tb;
     bit alone;
   } write_record_t;
 
+  // A read sees every write acknowledged up to the cycle in which it first bids at its bank, which is its request
+  // cycle, or the return cycle of its slice's older read if that was still out. No write of its entry is committed
+  // while it bids, so its data is known from then on.
   typedef struct {
     bit busy;
     logic [ADDR_W-1:0] addr;
     int cycle;
     bit alone;
     bit forwarded;
+    bit bidding;
+    logic [LINK_DATA_W-1:0] expected;
   } read_record_t;
 
   write_record_t writes [NUM_SLICES][$];
@@ -134,6 +139,18 @@ module dqm_link_xbar_tb;
     return 1'b1;
   endfunction
 
+  // Reads that bid from this cycle on take the bank contents as acknowledged so far.
+  function automatic void start_bids();
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      for (int id = 0; id < 2; id++) begin
+        if (reads[slice][id].busy && !reads[slice][id].bidding && !reads[slice][1 - id].busy) begin
+          reads[slice][id].bidding = 1'b1;
+          reads[slice][id].expected = shadow[int'(reads[slice][id].addr)];
+        end
+      end
+    end
+  endfunction
+
   function automatic int requests_at(input int bank);
     int count;
     count = 0;
@@ -166,7 +183,7 @@ module dqm_link_xbar_tb;
     cycle++;
 
     if (rst_n) begin
-      // RETURNS, AGAINST THE BANK CONTENTS BEFORE THIS CYCLE'S ACKS
+      // RETURNS
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
         if (return_valid[slice]) begin
           if (!reads[slice][return_id[slice]].busy) begin
@@ -197,8 +214,11 @@ module dqm_link_xbar_tb;
                   && !reads[slice][return_id[slice]].forwarded && !u_link_xbar.bypass_valid[slice]) begin
                 expected_ecc++;
               end
-              if (return_error[slice] !== 1'b0 || return_data[slice] !== shadow[int'(addr)]) begin
-                $display("FAIL cycle %0d slice %0d: read %h gave %h error %b, expected %h", cycle, slice, addr, return_data[slice], return_error[slice], shadow[int'(addr)]);
+              if (!reads[slice][return_id[slice]].bidding) begin
+                $display("FAIL cycle %0d slice %0d: read %h returned ahead of the slice's older read", cycle, slice, addr);
+                failures++;
+              end else if (return_error[slice] !== 1'b0 || return_data[slice] !== reads[slice][return_id[slice]].expected) begin
+                $display("FAIL cycle %0d slice %0d: read %h gave %h error %b, expected %h", cycle, slice, addr, return_data[slice], return_error[slice], reads[slice][return_id[slice]].expected);
                 failures++;
               end
             end
@@ -227,6 +247,7 @@ module dqm_link_xbar_tb;
           end
         end
       end
+      start_bids();
 
       // REQUESTS OF THIS CYCLE
       // A request is alone when nothing else is at its bank, and its slice has no earlier
@@ -251,9 +272,11 @@ module dqm_link_xbar_tb;
           reads[slice][read_id[slice]].addr = read_addr[slice];
           reads[slice][read_id[slice]].cycle = cycle;
           reads[slice][read_id[slice]].forwarded = read_forwarded[slice][read_id[slice]];
+          reads[slice][read_id[slice]].bidding = 1'b0;
           if (reads[slice][read_id[slice]].alone) lone_reads++;
         end
       end
+      start_bids();
     end
 
     // NEXT REQUESTS, WITHIN FOUR WRITE CREDITS AND TWO READ IDS
@@ -395,18 +418,16 @@ module dqm_link_xbar_tb;
     end
 
     // RESET IN MID-TRAFFIC
-    // Writes waiting when the reset hits may or may not have reached their bank, so their
-    // addresses are dropped from the shadow and read again only after a fresh write.
+    // Writes waiting when the reset hits may or may not have reached their bank, and the writes that the banks
+    // still hold are lost, so every address is read again only after a fresh write.
     write_chance = 50;
     read_chance = 60;
     issuing = 1'b1;
     repeat (500) @(posedge clk);
     rst_n <= 1'b0;
     @(posedge clk);
+    shadow.delete();
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
-      foreach (writes[slice][n]) begin
-        shadow.delete(int'(writes[slice][n].addr));
-      end
       writes[slice].delete();
       reads[slice][0].busy = 1'b0;
       reads[slice][1].busy = 1'b0;
