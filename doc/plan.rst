@@ -752,7 +752,7 @@ Verification plan
    * - ``dqm_slice_tb +test=resets``
      - resets from a random start, core reset and scheduler side reset in mid-traffic
    * - ``dqm_tb +test=workload``
-     - Four slices drain backlogged queues over random banks. Prints ``FIGURE slice_mcells_per_s`` (at least 295) and gives the activity and the idle window for power. Then 32 flows a slice of short packets with every buffer from any bank, a backlog of 200 cells a slice and commands for random queues, failing any slice below one cell and one descriptor a slot in each of three windows of 6,000 cycles (``FIGURE spread_mcells_per_s``).
+     - Four slices drain backlogged queues over random banks. Prints ``FIGURE slice_mcells_per_s`` (at least 295) and gives the activity and the idle window for power. Then 32 flows a slice of short packets with every buffer from any bank, a backlog of 200 cells a slice and commands for random queues, failing any slice below one cell and one descriptor a slot in each of three windows of 6,000 cycles (``FIGURE spread_mcells_per_s``). Last, two flows a slice of interleaved packets of one to eight cells, every buffer from any bank, over a backlog of 6 to 15 cells a slice, with the same test in each of thirty windows (``FIGURE short_mcells_per_s``).
    * - ``dqm_tb +test=onecell``
      - one-cell flows at full rate, failing below 295 Mcells/s
    * - ``dqm_tb +test=random``

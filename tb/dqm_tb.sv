@@ -15,7 +15,7 @@ module dqm_tb;
   localparam int NS = 4;
   localparam int NUM_TAGS = 512;
   localparam int NUM_BUFFERS = 16384;
-  localparam int MAX_CELLS = 1 << 16;
+  localparam int MAX_CELLS = 1 << 19;
   localparam int MAX_FLOWS = 1 << 15;
   localparam int MIN_STASH = 8;
   localparam int MAX_STASH = 32;
@@ -169,8 +169,12 @@ module dqm_tb;
   end
 
   // WATCHDOG
+  // The workload run takes about 210,000 cycles, so it gets a longer limit.
   initial begin
     #(60000.0);
+    if (test_name == "workload") begin
+      #(300000.0);
+    end
     fail("watchdog expired");
   end
 
@@ -189,7 +193,9 @@ module dqm_tb;
   int onecell_percent = 0;
   int focus_percent = 0;
   int bank_spread = 8;
+  int packet_limit = 0;  // longest packet in cells, or 0 for an end of packet drawn at random on every cell
   logic [38:0] traffic_keys [NS][$];
+  int packet_left [NS][$];
 
   function automatic void fail(input string message);
     if (!finished) begin
@@ -1291,16 +1297,30 @@ module dqm_tb;
     return key[2:0] ^ key[10:8];
   endfunction
 
+  // With a packet limit, each traffic flow runs its own packet of one to that many cells, and the packets of a port's
+  // flows interleave cell by cell.
   function automatic logic [63:0] traffic_descriptor(input int s);
     logic [38:0] key;
+    logic eop;
+    int pick;
+    pick = -1;
     if (focus_flow[s] >= 0 && chance(focus_percent)) begin
       key = flow_key[focus_flow[s]];
     end else if (chance(onecell_percent) || traffic_keys[s].size() == 0) begin
       key = random_key();
     end else begin
-      key = traffic_keys[s][random_below(traffic_keys[s].size())];
+      pick = int'(random_below(traffic_keys[s].size()));
+      key = traffic_keys[s][pick];
     end
-    return descriptor(key, take_buffer(int'(random_below(bank_spread))), key_class(key), random_bytes(), 1'(random_below(2)));
+    if (packet_limit == 0 || pick < 0) begin
+      return descriptor(key, take_buffer(int'(random_below(bank_spread))), key_class(key), random_bytes(), 1'(random_below(2)));
+    end
+    if (packet_left[s][pick] == 0) begin
+      packet_left[s][pick] = 1 + int'(random_below(packet_limit));
+    end
+    packet_left[s][pick]--;
+    eop = (packet_left[s][pick] == 0);
+    return descriptor(key, take_buffer(int'(random_below(bank_spread))), key_class(key), random_bytes(), eop);
   endfunction
 
   function automatic int available(input int s, input int t);
@@ -1955,8 +1975,10 @@ module dqm_tb;
   function automatic void start_traffic(input int flows_per_slice);
     for (int s = 0; s < NS; s++) begin
       traffic_keys[s].delete();
+      packet_left[s].delete();
       for (int i = 0; i < flows_per_slice; i++) begin
         traffic_keys[s].push_back(random_key());
+        packet_left[s].push_back(0);
       end
     end
     generate_traffic = 1'b1;
@@ -2000,6 +2022,7 @@ module dqm_tb;
 
   // TESTS
   localparam int SPREAD_WINDOW_SLOTS = 2000;  // 6,000 cycles
+  localparam int SHORT_WINDOWS = 30;
 
   task automatic test_workload();
     logic [38:0] backlog [NS];
@@ -2011,6 +2034,8 @@ module dqm_tb;
     real load_start;
     real load_end;
     real idle_start;
+    real lowest_short;
+    int backlog_cells;
 
     // backlogged flows
     for (int s = 0; s < NS; s++) begin
@@ -2094,7 +2119,50 @@ module dqm_tb;
       fail($sformatf("slice %0d gave %0d cells for %0d descriptors in %0d slots with buffers in any bank", short_slice,
                      short_cells, short_descriptors, SPREAD_WINDOW_SLOTS));
     end
+
+    // Short queues: two flows a port, interleaved packets of one to eight cells and every buffer from any bank, over a
+    // backlog of six to fifteen cells a port. A slot lost to a held dequeue or to a descriptor port closed on write
+    // credits shows as a window count below its slots. Such a loss comes in about one window of eight, so the phase
+    // runs thirty.
+    drain("spread banks");
+    packet_limit = 8;
+    start_traffic(2);
     generate_traffic = 1'b0;
+    dequeue_policy = HOLD;
+    for (int s = 0; s < NS; s++) begin
+      backlog_cells = 6 + int'(random_below(10));
+      for (int i = 0; i < backlog_cells; i++) begin
+        descriptor_fifo[s].push_back(traffic_descriptor(s));
+      end
+    end
+    wait_settled("short queue backlog");
+    for (int s = 0; s < NS; s++) begin
+      $display("short queues slice %0d: backlog of %0d cells", s, held_cells[s]);
+    end
+    resume_traffic();
+    wait_cycles(300);
+    lowest_short = 1.0e9;
+    for (int window = 0; window < SHORT_WINDOWS; window++) begin
+      measure_window(SPREAD_WINDOW_SLOTS, "short queues", lowest);
+      short_slice = -1;
+      for (int s = 0; s < NS; s++) begin
+        if (window_cells[s] < SPREAD_WINDOW_SLOTS || window_descriptors[s] < SPREAD_WINDOW_SLOTS) begin
+          $display("short queues window %0d slice %0d: %0d descriptors and %0d cells in %0d slots, %0d cells held", window, s,
+                   window_descriptors[s], window_cells[s], SPREAD_WINDOW_SLOTS, held_cells[s]);
+          short_slice = s;
+        end
+      end
+      if (lowest < lowest_short) begin
+        lowest_short = lowest;
+      end
+      if (short_slice >= 0) begin
+        fail($sformatf("short queues window %0d: slice %0d took %0d descriptors and gave %0d cells in %0d slots", window,
+                       short_slice, window_descriptors[short_slice], window_cells[short_slice], SPREAD_WINDOW_SLOTS));
+      end
+    end
+    $display("FIGURE short_mcells_per_s %0.2f", lowest_short);
+    generate_traffic = 1'b0;
+    packet_limit = 0;
   endtask
 
   task automatic test_onecell();
