@@ -37,8 +37,10 @@ Clocks and resets
      - in, out
      - scan chains; bits 31:0 are the slices' chains (eight a slice, slice N on bits 8N+7:8N), bits 39:32 the top's own
 
-All ports other than ``sched_clk``, ``sched_rst_n`` and the ``sch_*`` ports belong to ``clk``.
+All ports other than ``sched_clk``, ``sched_rst_n``, the ``sch_*`` ports and the scan ports belong to ``clk``.
 The ``sch_*`` ports belong to ``sched_clk``.
+Every output other than ``scan_out`` changes only at rising edges of its own clock, from the first edge at which a reset is asserted, and before that it is not specified.
+The scan ports are test ports, timed in shift mode against the clock of each chain: ``sched_clk`` for chains 39 and 38, ``clk`` for the others (Integration notes, *Scan*).
 
 Descriptor ports (west edge)
 ----------------------------

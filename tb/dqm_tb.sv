@@ -1701,29 +1701,37 @@ module dqm_tb;
 
   // OUTPUT EDGES
   // Every clk output may change only in the time step of a rising edge of clk, and every sch_* output only in that of
-  // a rising edge of sched_clk. The resets are asserted between edges, so a port gate that a reset clears at once
-  // fails here.
+  // a rising edge of sched_clk. A port is judged from the first edge of its clock at which a reset is asserted, since
+  // the outputs are not specified before the first reset. The resets are asserted between edges, so a port gate that
+  // a reset clears at once fails here.
   realtime clk_edge_time = 0.0;
   realtime sched_edge_time = 0.0;
+  bit clk_reset_seen = 1'b0;
+  bit sched_reset_seen = 1'b0;
 
   always @(posedge clk) begin
     clk_edge_time = $realtime;
+    clk_reset_seen = clk_reset_seen || !rst_n || !sched_rst_n;
   end
 
   always @(posedge sched_clk) begin
     sched_edge_time = $realtime;
+    sched_reset_seen = sched_reset_seen || !rst_n || !sched_rst_n;
   end
 
   function automatic void check_edge(input string port, input bit scheduler_side);
     realtime edge_time;
     string clock_name;
+    bit judged;
     edge_time = clk_edge_time;
     clock_name = "clk";
+    judged = clk_reset_seen;
     if (scheduler_side) begin
       edge_time = sched_edge_time;
       clock_name = "sched_clk";
+      judged = sched_reset_seen;
     end
-    if ($realtime > 0.0 && $realtime != edge_time) begin
+    if (judged && $realtime != edge_time) begin
       fail($sformatf("%s changed %0.3f ns after a rising edge of %s", port, $realtime - edge_time, clock_name));
     end
   endfunction
@@ -1758,9 +1766,8 @@ module dqm_tb;
     check_edge("deq_ecc_count", 1'b0);
   end
 
-  always @(scan_out) begin
-    check_edge("scan_out", 1'b0);
-  end
+  // scan_out is not judged here. It is a test port whose chains end in flops of either clock (chains 39:38 on
+  // sched_clk), and the scan checks judge its timing in shift mode.
 
   always @(sch_core_ready) begin
     check_edge("sch_core_ready", 1'b1);
