@@ -35,19 +35,25 @@ Every miss is a row in `signoff/pending` or a line under Open, with its figure a
 
 ## After release 1.2
 
-Main carries RTL that release 1.2 does not: six faults found in release 1.2's RTL are mended, each with a case in a testbench that fails on release 1.2's RTL and passes on main's.
+Main carries RTL that release 1.2 does not: seven faults found in release 1.2's RTL are mended, each with a case in a testbench that fails on the RTL before the mend and passes on main's.
 - A held dequeue command's slot report counts in the slice's descriptor room check, so a slice whose notification lane is full stalls and loses no report (slice bench, `hazards` run).
 - A packet record that a late first-cell turn-away replaces is masked out of the next slot's compare, so the next cell of the replaced flow starts a packet (slice bench, `limits` run).
 - Only the link entries that the chase reads are written: a cell that joins a queue of one or two known cells goes straight into its slot. With each buffer in any bank, every slice now dequeues one cell a slot (1.0000 in every window of 6,000 cycles, against 0.9985 to 0.9995 on release 1.2's RTL; top bench, `workload` run).
 - The slice shows its per-id forwarding flags on a new output, `lnk_rd_forwarded[1:0]`, and the top counts a corrected link error only on a return whose data the slice takes from the bank (`deq_ecc_count` was 492 after power-up traffic on release 1.2's RTL and is 0 on main's; top bench, `ecc` run).
 - Every port closes at an edge of its own clock after either reset, where the reset synchronisers' outputs had closed `descN_ready`, `deqN_valid` and the `sch_*` handshakes between edges (top bench, an edge check in every run).
+- Each link bank holds two committed writes, which reads take ahead of the bank's word until the bank writes them in a cycle without a read, so a write waits only behind another slice's write or while a read bid of its own entry is at the bank, and not behind reads. With two flows a port, packets of 1 to 8 cells interleaved and each buffer in any bank, every slice takes one descriptor and gives one cell a slot in each of 30 windows of 2,000 slots; on the RTL of commit b95c6e4 slice 2 took 1,999 descriptors in window 5 at seed 1, and seeds 1 to 8 lost 41 of 1,280 slice windows (top bench, `workload` run, short-queue phase). The crossbar's unit bench checks each return against the writes acknowledged when its read first bids at its bank, and CI now runs every unit bench.
 - The top's M7 supply straps are 0.032 um pairs on the free tracks between the reserved ones, and the routing-rules check counts supply wire and vias on reserved tracks (trial top-m1: all 1,097 reserved M7 tracks open at the power grid and placement stages, against 885 in release 1.2).
 
-Three flow changes came with main's RTL, each found by a run of it:
+Five flow changes came with main's RTL, each found by a run of it:
 - The power grid stage cuts out a row whose rail no via feeds (commit 0d38461): main's slice is one site column wider than release 1.2's, and two 2.8 um rows of end caps between context pairs then lost their VSS vias, which failed the grid's connectivity check (run clean-d42c2fb).
 - The top's M5 straps stop 1 um short of the core's east edge (commit 758f320). On the wider die a `VSS` M5 strap stood 0.1 um inside the east edge, and its via stacks left seven M4 faults beside the east port pins after detailed routing (run clean-d42c2fb); run layout-ef432c7 routed the top with no fault.
 - The ECO's repair session, when it changes a cell, routes every signal wire again on its guides, as the ECO's first session does, and the ECO stage runs it twice, the second time on the first one's extraction (commit 91ed02d). Routing only the changed nets into the rest had stopped twice with DRT-1231 on registers far from any changed cell (run layout-ef432c7). In run layout-91ed02d the session found nothing to repair, so the new reroute has not run yet.
 - The top's 0.032 um M7 straps are drawn on 16 nm past their last V7 cut wherever pdngen ended them at an M8 strap's edge (commit 91ed02d, 1,934 ends); sign-off's DRC of run layout-91ed02d found no `V7.M7.EN.1` marker, where run layout-ef432c7 had 412.
+- The held writes' registers keep an enable mux in the top's synthesis, where clock gates on their enables missed setup by up to 71.5 ps after the tree (commit 07d80ab, trial top-h1). The link queues keep their entries in a ring, so that only the pointers follow the grants (commit cfd62f9).
+
+The top bench changed with the held writes:
+- `entry_write_owner` judges a write that lands in a bank's array against every cell that has held the buffer since the entry's last write, since a held write can land after its buffer has left and come back; `entry_read_order` is unchanged, and no longer sees a read granted while the overtaking write is still held (the crossbar's unit bench checks that order).
+- The output-edge check judges each port from the first edge of its own clock at which a reset is asserted, and no longer judges `scan_out`, whose top chains end in `sched_clk` flops; on the final netlist of run layout-91ed02d the old check failed every gate-level run at the first `sched_clk` edges.
 
 ## From release 1.0 to release 1.1
 
@@ -157,17 +163,15 @@ Open:
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff` in release 1.2 and in main's slice.
 - Clock wire above the leaf stage lies 94.65% on the slice's clock layers on main's RTL (run layout-ef432c7; 93.94% in run release-1.2) and 86.62% on the top's (run release-1.2; 94.09% and 91.01% in run release-1.1), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides, and at the top a leaf-style net that the ECO's delay buffer turns into a tree net and the post-route repair session's reroute (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
 - Release 1.2's hand-off LEF leaves 885 of the 1,097 reserved M7 tracks open, since its 0.544 um M7 straps cover 212, and the routing-rules check fails on its database. The power grid stage now puts 0.032 um straps between the reserved tracks, and trial top-m1 found all 1,097 open at the power grid and placement stages with an estimated top drop of 1.03%. Runs clean-d42c2fb and layout-ef432c7 routed the top with them (1,098 of 1,098 open at the power grid stage on main's wider die), and run layout-ef432c7 took it through its ECO's first two sessions with no routing fault and read 1,098 of 1,098 open on its routed final database. No signed-off top, sign-off IR drop or hand-off LEF has been made with them yet. Sign-off's DRC of run layout-ef432c7 found `V7.M7.EN.1` markers where the thin straps ended at their last via; with the ends drawn on (commit 91ed02d) run layout-91ed02d passes DRC in the 250 windows it ran.
-- The top bench's output-edge check judges every output from time zero, `scan_out` included, so on the final netlist, whose registers start random and whose `scan_out` follows a scan chain's last register, it fails every gate-level run before reset has acted (run layout-91ed02d). The check needs to start once reset has acted and to leave `scan_out` to the scan checks; until then gatesim, power and IR drop fail at the top.
-- The four-state reset check of the top finds 5 of 7 control outputs unknown after reset on the final netlist of run layout-91ed02d; its cause has not been read.
+- The four-state reset check of the top finds 5 of 7 control outputs unknown after reset, on the synthesized netlist as on the final one of run layout-91ed02d. Synthesis turned the synchronous reset of `count[0]` in the write queues of slices 1 and 3 into logic that feeds the register's own output back, so under reset its next value is Q AND NOT Q, always 0 in a circuit but unknown in a four-state simulator. The queues then look busy, the link clock enable and `write_ack` turn unknown, and the slices spread it to `desc*_ready`, `deq*`, `deq_ecc_count` and `sch_ntf*_valid`. Forcing those two registers' inputs to 0 for four cycles of reset gives 0 of 7 unknown. The top's check is not in CI, and neither the RTL nor the synthesis script is changed for it.
+- The top bench does not see a write committed while a read bid of its own entry waits: with that wait taken out of the crossbar, all twelve runs pass. Only the crossbar's unit bench fails on it (403 wrong returns). `entry_write_owner` also passes a late write of an old holder that lands before any newer holder's write, and the unit benches run under Verilator only.
 - A make run in which the slice's ECO stage writes its GDS again while its views stage stands leaves the hand-off GDS older than the one the slice's sign-off judged, and the top's `levels` check then fails (run layout-91ed02d). A clean `make signoff` writes both in one pass.
 - Main's top has no sign-off (see *Main's layout*). Until it has, the top's layout figures are release 1.2's, whose RTL has the six faults that main mends, and the top's hand-off views with the new M7 straps have not been written.
 - Each port gate now takes a registered reset that samples a reset synchroniser's output, which falls between edges. A reset asserted close to an edge closes the port one edge later, as the interface says, and can leave that register metastable for part of the cycle, as `slice_reset_n` already could.
 - The slice's descriptor room check counts a word that leaves the notification queue in the cycle of the check. After the lane has stalled, with a command pending, this gives up a descriptor slot now and then (816 to 822 descriptors in the `hazards` run's stall case of 4,000 cycles, against 832 to 836 for a check that subtracts that cycle's pop, which would put the `ntf_ready` pin into the check's logic).
-- A link write waits at its bank behind every read bid, with no bound, and both the slice's descriptor check (four unacknowledged writes) and its dequeue of a head whose own link write is sent and unacknowledged wait for the acknowledgement. With short queues and buffers spread at random over the banks, a slice can therefore still lose a descriptor or a dequeue slot now and then. The top bench has no case with such traffic yet, and the RTL does not mend it.
 - A queue of one or two cells whose tail is still to come back from a link read still writes the tail's entry, and its head can then leave a slot after that write. That needs the chase already behind, where the dequeue may wait anyway, and no run has shown it.
 - The slice bench catches `lnk_rd_forwarded` stuck low but not stuck high; only the top bench's `ecc` run does. A check in the slice bench would fail on correct behaviour, since a forwarded write can later be cancelled.
 - The routing-rules check asks the slice for at least 66 open reserved M6 tracks, the top's need over a west slice, not for every one: the slice's own straps take 63 of its 437.
-- The comment above `walk_pending` in `rtl/dqm_reset_control.sv` says that a slice's `slice_ready` may still be high from before when `sched_ready` rises, which the interface now rules out (it falls one or two cycles after `sched_ready` falls and stays low until the walk ends). It is left as it is for now, since an edit of any RTL file makes both levels run again from synthesis.
 - The overflow at the slices' west pins (runs top-g4 and top-r4) went away once the hold buffers did, but the west slices start 0.03 um into a global-route cell, whose pin cells inside the slice have no capacity, so crowding there can return.
 - Five slice mutants and four top mutants survive. Runs bench-slice-1 and bench-top-1 give, for each, the reason that no input at the specified clocks shows it at the ports, or that the specification gives the signal no value there (`deq_bytes` and the link write fields while their valid is low). Mutant 9 at the top (`busy` of a notification ring stuck at 0) would show only with `sched_clk` below about 300 MHz.
 - The seeds reset to 0, under which the hash is the earlier CRC, so the chip must write random seeds after each core reset (design review row 24).
