@@ -890,6 +890,26 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 0 violations
      - 22,477 cells, 3,264 um2
      - `layout-91ed02d <layout-91ed02d.rst>`_
+   * - layout-07d80ab
+     - dqm
+     - ECO, sign-off
+     - -2.4
+     - -2.4
+     - 4.8
+     - 0
+     - 0 violations
+     - 28,972 cells, 4,111 um2
+     - `layout-07d80ab <layout-07d80ab.rst>`_
+   * - ci-094c0b1
+     - both
+     - CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `ci-094c0b1 <ci-094c0b1.rst>`_
    * - ci-3793fbf
      - both
      - CI

@@ -8,17 +8,16 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 
 ## Main's layout
 
-Run layout-ef432c7 (`runs/layout-ef432c7.rst`) lays out main's RTL with `make signoff` in the build folder of run clean-d42c2fb, at commit ef432c7 and then at 46f7372; make reran only the stages whose inputs' content had changed.
-- The slice's sign-off ends where release 1.2's did. Its stages all stood (its power grid database came out of commit 758f320 byte for byte the same, and its ECO database out of commit 46f7372), so its layout is run clean-d42c2fb's. Its `signoff` run is SIGNOFF OPEN on its die-area goal alone, and `signoff run --release` ends SIGNOFF FAIL on that goal alone (29 passed, `lock`, mutants and gate-level simulation among them): setup +11.4 ps at SS, hold +8.5 ps at FF, IR drop 0.293%.
-- The top was laid out again from its power grid stage, with its M5 straps stopped short of the east edge, and routed with no fault: setup -22.6 ps at its final stage's own extraction, then +15.2 ps by its ECO's timer with the 60 ps slice margin in, with no fault after the ECO's reroute. The ECO's repair session then buffered five nets for two slew misses at north port buffers, and its detailed router stopped with DRT-1231 (a pin without access point) on registers that the session had not changed: at ef432c7 once, which removed the ECO database; at 46f7372 it stopped so on the same register, again on another register of `g_lane[3].u_command_fifo` in the third pass of its second attempt, and its third attempt was still routing when the run was stopped to land.
-- So the top has no sign-off, hand-off views, flat timing or skew reading on main's RTL, and the top's figures under *Targets and results* are still release 1.2's. The slice's come from this run. Each row names its runs.
-- With no ECO database left, the step runner ran the top's sign-off and checks on the final database at ef432c7 (not counted as a sign-off; the database is before the ECO's setup, hold and slew repair). They showed what the new M7 straps do on a routed top: the routing-rules check reads all 1,098 reserved M7 tracks open, with no supply or signal metal on them, and 93.39% of the clock wire above the leaf stage on M6 and M7; but sign-off's DRC finds 412 `V7.M7.EN.1` markers (V7 enclosed by M7 on two opposite sides by 11 nm) in the 250 of 1,247 windows it ran. The three markers that the report names lie at y = 303.22 um (x = 116.94, 121.04 and 123.09 um); the first, read in the database, is where a `VDD` M7 strap of 0.032 um ends at 303.240 um, together with its V7 array under the last M8 strap. The V7 cut is as wide as the strap, 0.032 um, so only the strap's length can enclose it, and at the strap's end it does not by 11 nm. The straps have to run on past their last via, or end without a via there; that change is not in the flow yet, and the other 409 markers have not been read.
+The slice's layout is run clean-d42c2fb's, judged again in run layout-ef432c7 (`runs/layout-ef432c7.rst`) at commit 46f7372: its `signoff` run is SIGNOFF OPEN on its die-area goal alone, and `signoff run --release` ends SIGNOFF FAIL on that goal alone (29 passed, `lock`, mutants and gate-level simulation among them): setup +11.4 ps at SS, hold +8.5 ps at FF, IR drop 0.293%. The slice's RTL has not changed since; its synthesized netlist at commit 07d80ab is byte for byte the same.
 
-Run layout-91ed02d (`runs/layout-91ed02d.rst`, <img src="runs/layout-91ed02d_dqm.png" width="120" alt="routed top after its ECO, run layout-91ed02d">) laid the top out again from its power grid stage at commit 91ed02d, in the same build folder, with the M7 strap ends drawn on past their last V7 cut.
-- Its ECO reached +15.6 ps by its own timer and 0 router violations, and the repair session found nothing on either pass. Sign-off's DRC passes in the 250 windows it ran, with no `V7.M7.EN.1` marker; setup is +18.3 ps and hold +6.9 ps at every corner in both modes, and flat timing (+11.4 ps, hold +6.9 ps) and skew across the block (94.2 ps at SS) pass. The routing-rules check reads all 1,098 reserved M7 tracks open.
-- The top is still not signed off: `signoff` ends SIGNOFF FAIL on gatesim, power, ir and levels. The top bench's output-edge check fails every run on the final netlist at 0.997 ns, before reset has acted, on `scan_out`, which follows a scan chain's last register in that netlist; power and IR drop need that run's activity; and the slice's hand-off GDS was an older copy than the one the slice's sign-off judged. The four-state reset check also finds 5 of 7 control outputs unknown on the final netlist, for a reason not yet read. The top's figures under *Targets and results* therefore stay release 1.2's.
+Run layout-07d80ab (`runs/layout-07d80ab.rst`, <img src="runs/layout-07d80ab_dqm.png" width="120" alt="routed top with held link writes after its ECO, run layout-07d80ab">) lays out main's top from synthesis, with the held link writes, at commit 07d80ab in the build folder of run layout-91ed02d; the benches of commit 46194b6 served its sign-off.
+- It routed with no fault, and the ECO's repair session rerouted every signal wire on its guides with no router violation. Sign-off passes every check but one: setup at SS misses by 2.4 ps on one output path, `u_reset_control.link_reset_n` through `u_slice3`'s `desc_ready` to the port gate and `desc3_ready`. `signoff` therefore ends SIGNOFF FAIL on `slack`, with `levels` and the die-area goal open as before. Gate-level simulation passes 24 of 24, and hold (+4.8 ps), IR drop (0.952%), DRC in 250 of 1,247 windows, LVS, power and mutants pass.
+- Of the project's checks, skew across the block (89.3 ps at SS), scan shift, Vt share, floorplan and idle power (4.2%) pass. Flat timing fails at SS by 10.9 ps on the same path, the routing-rules check on clock wire alone (93.32%; all 1,098 reserved M7 tracks open), and the four-state reset check as on the synthesized netlist.
+- The top's figures under *Targets and results* stay release 1.2's, since this run is not signed off; its own figures are in its record.
 
-Neither run is a release or has a tag, since both reused an earlier run's build folder.
+Run layout-91ed02d (`runs/layout-91ed02d.rst`) laid out the top of commit 91ed02d, before the held writes, from its power grid stage: setup +18.3 ps and hold +6.9 ps at sign-off and flat timing +11.4 ps, SIGNOFF FAIL on gatesim, power and ir, which the output-edge check of that bench stopped, and on `levels`, which read a stale copy of the slice's GDS. Run layout-ef432c7 before it had 412 `V7.M7.EN.1` markers at the thin M7 straps' ends.
+
+No run on main's RTL is a release or has a tag, since each reused an earlier run's build folder.
 
 ## Release 1.2
 
@@ -90,11 +89,11 @@ Run release-1.2 then ran the whole flow at 3df6ec5, whose flow is 837050e's: the
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The slice's layout figures come from run layout-ef432c7, on main's RTL at commit 46f7372 (its slice layout is run clean-d42c2fb's), and the top's from run release-1.2 at commit 3df6ec5 (equal to trial top-x11), since main's top has no sign-off yet; each row names its runs. The bench figures come from runs ci-a581eef and ci-46f7372 (main's RTL), ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e), at a581eef and 739001b, on main's mended RTL, in 1122 and 1314 s beside a flow run (runs ci-a581eef and ci-739001b), at 46f7372 in 2112 s at low priority beside the top's ECO (run ci-46f7372), and at 3793fbf (run ci-3793fbf).
+The slice's layout figures come from run layout-ef432c7, on main's RTL at commit 46f7372 (its slice layout is run clean-d42c2fb's), and the top's from run release-1.2 at commit 3df6ec5 (equal to trial top-x11), since main's top is not signed off yet (run layout-07d80ab); each row names its runs. The bench figures come from runs ci-094c0b1 (main's RTL with the held writes), ci-a581eef and ci-46f7372, ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e), at a581eef and 739001b, on main's mended RTL, in 1122 and 1314 s beside a flow run (runs ci-a581eef and ci-739001b), at 46f7372 in 2112 s at low priority beside the top's ECO (run ci-46f7372), at 3793fbf (run ci-3793fbf), and 12 of 12, with the unit benches, at 094c0b1 in 1908 s beside the top's ECO (run ci-094c0b1).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows); on main's RTL also with each buffer in any bank, 1.0000 cells a slot in every window of 6,000 cycles, 295.01 Mcells/s (0.9985 to 0.9995 cells a slot, 294.57 Mcells/s, on release 1.2's RTL) | ci-ea7ab65, ci-a581eef |
+| throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows); on main's RTL also with each buffer in any bank, 1.0000 cells a slot in every window of 6,000 cycles, 295.01 Mcells/s (0.9985 to 0.9995 cells a slot, 294.57 Mcells/s, on release 1.2's RTL), and with short queues of two flows a port, one descriptor and one cell a slot in each of 30 windows of 2,000 slots (295.01 Mcells/s) | ci-ea7ab65, ci-a581eef, ci-094c0b1 |
 | enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (10 from the slice input, committed) | 5 cycles from acceptance, 7 from the first cycle of `desc_valid` to the write leaving the slice (8 to its commit by the plan) | bench-slice-1, `dqm_slice_tb +test=hazards` |
 | core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +11.4 ps on main's RTL (`u_context_update.newer_over` to a context entry register; +11.9 ps in release 1.2); top +25.1 ps in release 1.2 (`u_slice0` to a write queue entry of the crossbar) through the slice's views | layout-ef432c7 (slice), release-1.2 (top) |
 | scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top met, above the block's worst of +25.1 ps | release-1.2 |
@@ -109,11 +108,11 @@ The slice's layout figures come from run layout-ef432c7, on main's RTL at commit
 | static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.293% on main's RTL; top 1.645% in release 1.2, worst over the slices | layout-ef432c7 (slice), release-1.2 (top) |
 | power at the bench's load, TT | | slice 27.35 mW on main's RTL; block 147.06 mW in release 1.2, each slice counted with its own run's figure | layout-ef432c7 (slice), release-1.2 (block) |
 | clock wire above the leaf stage on its layers | 100% | slice 94.65% on M5 and M6 on main's RTL, pin access inside the footprints left out (93.94% in release 1.2); top 86.62% on M6 and M7 in release 1.2 | layout-ef432c7 (slice), release-1.2 (top) |
-| reserved tracks, one in four (M6 in the slice, M7 at the top) | no signal wire on any; every reserved M7 track open at the top (1,098 on main's die), at least 66 M6 tracks in the slice | slice 374 of 437 open on main's RTL, no signal wire on them; top 885 of 1,097 open in release 1.2, the other 212 under its 0.544 um M7 straps. The flow's 0.032 um M7 straps leave 1,098 of 1,098 open at the top's power grid stage on main's die (run clean-d42c2fb) | layout-ef432c7 (slice), release-1.2, clean-d42c2fb (top) |
+| reserved tracks, one in four (M6 in the slice, M7 at the top) | no signal wire on any; every reserved M7 track open at the top (1,098 on main's die), at least 66 M6 tracks in the slice | slice 374 of 437 open on main's RTL, no signal wire on them; top 885 of 1,097 open in release 1.2, the other 212 under its 0.544 um M7 straps. The flow's 0.032 um M7 straps leave 1,098 of 1,098 open at the top's power grid stage on main's die (run clean-d42c2fb), and on main's routed ECO database, with no supply or signal metal on them (run layout-07d80ab, not signed off) | layout-ef432c7 (slice), release-1.2, clean-d42c2fb, layout-07d80ab (top) |
 | DRC, LVS | no class beyond a stock block's | pass and pass at both levels; the slice on main's RTL too | release-1.2, layout-ef432c7 (slice) |
 | slew and capacitance | Liberty's limits | pass at both levels, the slice on main's RTL too; top worst 284.0 ps at SS against 320 in release 1.2, after the ECO's repair session buffered 4 nets | release-1.2, layout-ef432c7 (slice) |
 | scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain, on main's RTL; top 40 of 40 chains shift in release 1.2, with the slices' chains as netlists | layout-ef432c7 (slice), release-1.2 (top) |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 28 of 30 and 18 of 20, on main's RTL and benches | ci-a581eef, ci-46f7372, layout-ef432c7 (slice) |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 28 of 30 and 17 of 20, on main's RTL and benches (18 of 20 before the held writes) | ci-a581eef, ci-094c0b1, layout-ef432c7 (slice) |
 | RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | ci-a581eef, ci-46f7372 |
 | RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 98.8% of branches, slice modules included (99.0% in release 1.2) | ci-a581eef, ci-46f7372 |
 | gate-level simulation | every run from three random starts and all ones | slice 24 of 24 on main's ECO netlist; top 24 of 24 on release 1.2's | layout-ef432c7 (slice), release-1.2 (top) |
@@ -166,14 +165,14 @@ Open:
 - The four-state reset check of the top finds 5 of 7 control outputs unknown after reset, on the synthesized netlist as on the final one of run layout-91ed02d. Synthesis turned the synchronous reset of `count[0]` in the write queues of slices 1 and 3 into logic that feeds the register's own output back, so under reset its next value is Q AND NOT Q, always 0 in a circuit but unknown in a four-state simulator. The queues then look busy, the link clock enable and `write_ack` turn unknown, and the slices spread it to `desc*_ready`, `deq*`, `deq_ecc_count` and `sch_ntf*_valid`. Forcing those two registers' inputs to 0 for four cycles of reset gives 0 of 7 unknown. The top's check is not in CI, and neither the RTL nor the synthesis script is changed for it.
 - The top bench does not see a write committed while a read bid of its own entry waits: with that wait taken out of the crossbar, all twelve runs pass. Only the crossbar's unit bench fails on it (403 wrong returns). `entry_write_owner` also passes a late write of an old holder that lands before any newer holder's write, and the unit benches run under Verilator only.
 - A make run in which the slice's ECO stage writes its GDS again while its views stage stands leaves the hand-off GDS older than the one the slice's sign-off judged, and the top's `levels` check then fails (run layout-91ed02d). A clean `make signoff` writes both in one pass.
-- Main's top has no sign-off (see *Main's layout*). Until it has, the top's layout figures are release 1.2's, whose RTL has the six faults that main mends, and the top's hand-off views with the new M7 straps have not been written.
+- Main's top misses sign-off by 2.4 ps of setup at SS on `desc3_ready`, and flat timing by 10.9 ps on the same path (run layout-07d80ab). The path starts at `u_reset_control.link_reset_n`, whose hold buffers serve the link banks' registers, crosses `u_slice3` and ends at the port gate, whose AND2x4 takes 99 ps into its long wire to the output buffer; its top cells are all SLVT already, so `flow/vt_patch.tcl` cannot mend it, and the mend needs another ECO round. Until then the top's layout figures are release 1.2's, and the top's hand-off views with the new M7 straps and held writes have not been written.
 - Each port gate now takes a registered reset that samples a reset synchroniser's output, which falls between edges. A reset asserted close to an edge closes the port one edge later, as the interface says, and can leave that register metastable for part of the cycle, as `slice_reset_n` already could.
 - The slice's descriptor room check counts a word that leaves the notification queue in the cycle of the check. After the lane has stalled, with a command pending, this gives up a descriptor slot now and then (816 to 822 descriptors in the `hazards` run's stall case of 4,000 cycles, against 832 to 836 for a check that subtracts that cycle's pop, which would put the `ntf_ready` pin into the check's logic).
 - A queue of one or two cells whose tail is still to come back from a link read still writes the tail's entry, and its head can then leave a slot after that write. That needs the chase already behind, where the dequeue may wait anyway, and no run has shown it.
 - The slice bench catches `lnk_rd_forwarded` stuck low but not stuck high; only the top bench's `ecc` run does. A check in the slice bench would fail on correct behaviour, since a forwarded write can later be cancelled.
 - The routing-rules check asks the slice for at least 66 open reserved M6 tracks, the top's need over a west slice, not for every one: the slice's own straps take 63 of its 437.
 - The overflow at the slices' west pins (runs top-g4 and top-r4) went away once the hold buffers did, but the west slices start 0.03 um into a global-route cell, whose pin cells inside the slice have no capacity, so crowding there can return.
-- Five slice mutants and four top mutants survive. Runs bench-slice-1 and bench-top-1 give, for each, the reason that no input at the specified clocks shows it at the ports, or that the specification gives the signal no value there (`deq_bytes` and the link write fields while their valid is low). Mutant 9 at the top (`busy` of a notification ring stuck at 0) would show only with `sched_clk` below about 300 MHz.
+- Five slice mutants and five top mutants survive. The fifth at the top, new with the held writes' ring queues, holds bit 1 of the read queue's decremented count at 0 in slice 1 (`rtl/dqm_link_queue.sv`, mutant 104); no case has been written for it yet, and its reason has not been read. Runs bench-slice-1 and bench-top-1 give, for each, the reason that no input at the specified clocks shows it at the ports, or that the specification gives the signal no value there (`deq_bytes` and the link write fields while their valid is low). Mutant 9 at the top (`busy` of a notification ring stuck at 0) would show only with `sched_clk` below about 300 MHz.
 - The seeds reset to 0, under which the hash is the earlier CRC, so the chip must write random seeds after each core reset (design review row 24).
 - The SRAM wrappers' gates take the macro's own enable, not a register, with +17.9 ps of margin at the tree stage on the context write ports (design review row 30).
 - The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s. It is the slice's worst setup path at sign-off (+2.6 ps in release 1.1, +11.9 ps in run release-1.2).
