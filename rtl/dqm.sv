@@ -142,8 +142,8 @@ module dqm
 
   // RESET AND READY
   logic core_lane_reset_n;
-  logic core_port_open;
-  logic descriptor_port_open;
+  logic [NUM_SLICES-1:0] core_port_open;
+  logic [NUM_SLICES-1:0] descriptor_port_open;
   logic sched_ready;
   logic sched_lane_reset_n;
   logic sched_port_open;
@@ -188,9 +188,9 @@ module dqm
   );
 
   // PORT GATING
-  assign slice_desc_valid = desc_valid & {NUM_SLICES{descriptor_port_open}};
-  assign desc_ready = slice_desc_ready & {NUM_SLICES{descriptor_port_open}};
-  assign deq_valid = slice_deq_valid & {NUM_SLICES{core_port_open}};
+  assign slice_desc_valid = desc_valid & descriptor_port_open;
+  assign desc_ready = slice_desc_ready & descriptor_port_open;
+  assign deq_valid = slice_deq_valid & core_port_open;
 
   // SLICES
   dqm_slice u_slice0 (

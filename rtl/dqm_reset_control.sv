@@ -12,8 +12,8 @@ module dqm_reset_control
   output logic [NUM_SLICES-1:0] slice_reset_n,
   output logic link_reset_n,
   output logic core_lane_reset_n,
-  output logic core_port_open,
-  output logic descriptor_port_open,
+  output logic [NUM_SLICES-1:0] core_port_open,
+  output logic [NUM_SLICES-1:0] descriptor_port_open,
   output logic sched_ready,
 
   output logic sched_lane_reset_n,
@@ -64,18 +64,34 @@ module dqm_reset_control
   );
 
   // PORT GATES
-  // The gates take the registered resets below, not the synchroniser outputs, which fall between
-  // edges. The buffer block and the scheduler are not reset with the logic behind a port, so a port
-  // must close at an edge of its own clock for both ends to agree on the last transfer.
-  assign core_port_open = link_reset_n;
-  assign descriptor_port_open = core_lane_reset_n;
+  // The gates take registered resets, not the synchroniser outputs, which fall between edges. The
+  // buffer block and the scheduler are not reset with the logic behind a port, so a port must close
+  // at an edge of its own clock for both ends to agree on the last transfer. Each slice's ports have
+  // gate registers of their own, which load the same values as link_reset_n and core_lane_reset_n in
+  // the same cycles, so that each stands beside its ports; flow/synth.tcl keeps them from being
+  // merged.
   assign sched_port_open = sched_lane_reset_n;
 
   // REGISTERED RESETS
+  // Each slice's reset is a register of its own too, so that the path from it through the slice's
+  // desc_ready to the port gate carries only that slice's reset pin.
   always_ff @(posedge clk) begin
-    slice_reset_n <= {NUM_SLICES{core_reset_core_n}};
     link_reset_n <= core_reset_core_n;
     core_lane_reset_n <= core_reset_core_n & sched_reset_core_n;
+  end
+
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_slice
+    always_ff @(posedge clk) begin
+      slice_reset_n[slice] <= core_reset_core_n;
+    end
+
+    always_ff @(posedge clk) begin
+      core_port_open[slice] <= core_reset_core_n;
+    end
+
+    always_ff @(posedge clk) begin
+      descriptor_port_open[slice] <= core_reset_core_n & sched_reset_core_n;
+    end
   end
 
   always_ff @(posedge sched_clk) begin
