@@ -2,7 +2,7 @@ The top joins the four slices to the eight link banks through one crossbar.
 Each slice has a write queue and a read queue at the top, each bank has an arbiter, room for two committed writes, a SEC-DED encoder and a decoder, and each slice has an 8:1 return mux.
 No register sits between a slice's link registers and a bank, nor between a bank's output and the slice's pins.
 A read that meets no other read at its bank is applied to the bank at the end of its own cycle, and its data is at the slice's pins in the next cycle.
-A write that meets no other write at its bank is committed at the end of its own cycle, whatever the reads do, unless a read of its own entry bids there.
+A write that meets no other write and no read bid of its entry at its bank is committed at the end of its own cycle, unless the bank holds two writes and grants a read in that cycle.
 
 Bids
 ----
@@ -54,7 +54,7 @@ A read that is its slice's read bid is granted within four cycles, because at mo
 A slice's second read can therefore wait up to eight cycles.
 A write does not bid while a read bid of its own entry is at the bank.
 Equal addresses mean the same bank, so this compare is made once for each pair of slices, not at each bank.
-Otherwise a write at the head of its slice's queue is committed within four cycles in the same way, unless its bank already holds two writes.
+Otherwise a write at the head of its slice's queue is committed within four cycles in the same way, unless its bank holds two writes and grants reads.
 That needs two writes to the bank still waiting for a cycle without a read there.
 Writes reach the array in commit order, one in each cycle in which the bank has no read, so with buffer addresses spread over the banks a write is seldom held for more than a few cycles.
 Four slices at one read a slot each ask for 4/3 of one bank, which happens only when the buffer addresses of all four sit in one bank.

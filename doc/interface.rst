@@ -572,10 +572,10 @@ All link outputs of the slice come straight from registers, and the top has no r
 A read request that meets no other read at its bank is applied to the bank at the end of its own cycle, and its return is at the slice's pins in the next cycle, straight from the bank through the SEC-DED decoder and the return mux.
 The slice must capture the return in a register at once, so the data is usable in the slice two cycles after the request left the slice register.
 A read that loses arbitration waits at the top and returns later.
-A write that meets no other write at its bank is committed at the end of its own cycle (one cycle after the request left the slice), and ``lnk_wr_ack`` is high in the next cycle.
-Each bank holds up to two committed writes until it writes them in cycles without a read, and reads take them in place of the bank's word, so reads at a bank do not hold its writes back.
+A write that meets no other write and no read bid of its entry at its bank is committed at the end of its own cycle (one cycle after the request left the slice), unless the bank holds two writes and grants a read in that cycle, and ``lnk_wr_ack`` is high in the cycle after the commit.
+Each bank holds up to two committed writes until it writes them in cycles without a read, and reads take them in place of the bank's word, so reads hold a bank's writes back only while it holds two.
 A write that meets another slice's write at its bank, or a read of its own entry there, waits in the slice's write queue at the top, which holds four.
-It is committed within four cycles of reaching the head of that queue unless a read of its entry bids at its bank or the bank already holds two writes.
+It is committed within four cycles of reaching the head of that queue unless a read of its entry bids at its bank or the bank holds two writes and grants reads. A bank that holds two writes and grants a read in every cycle commits none, so a write's wait has no bound.
 A read returns the data of every write to that address that was acknowledged before the read was requested; the slice forwards from its unacknowledged writes itself.
 A read request reaches its bank's arbiter at most four cycles after it leaves the slice, and from then on no write of its entry is committed ahead of it.
 Its return is at the slice's pins at most nine cycles after the request.

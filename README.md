@@ -40,7 +40,7 @@ Main carries RTL that release 1.2 does not: seven faults found in release 1.2's 
 - Only the link entries that the chase reads are written: a cell that joins a queue of one or two known cells goes straight into its slot. With each buffer in any bank, every slice now dequeues one cell a slot (1.0000 in every window of 6,000 cycles, against 0.9985 to 0.9995 on release 1.2's RTL; top bench, `workload` run).
 - The slice shows its per-id forwarding flags on a new output, `lnk_rd_forwarded[1:0]`, and the top counts a corrected link error only on a return whose data the slice takes from the bank (`deq_ecc_count` was 492 after power-up traffic on release 1.2's RTL and is 0 on main's; top bench, `ecc` run).
 - Every port closes at an edge of its own clock after either reset, where the reset synchronisers' outputs had closed `descN_ready`, `deqN_valid` and the `sch_*` handshakes between edges (top bench, an edge check in every run).
-- Each link bank holds two committed writes, which reads take ahead of the bank's word until the bank writes them in a cycle without a read, so a write waits only behind another slice's write or while a read bid of its own entry is at the bank, and not behind reads. With two flows a port, packets of 1 to 8 cells interleaved and each buffer in any bank, every slice takes one descriptor and gives one cell a slot in each of 30 windows of 2,000 slots; on the RTL of commit b95c6e4 slice 2 took 1,999 descriptors in window 5 at seed 1, and seeds 1 to 8 lost 41 of 1,280 slice windows (top bench, `workload` run, short-queue phase). The crossbar's unit bench checks each return against the writes acknowledged when its read first bids at its bank, and CI now runs every unit bench.
+- Each link bank holds two committed writes, which reads take ahead of the bank's word until the bank writes them in a cycle without a read, so a write waits behind another slice's write, while a read bid of its own entry is at the bank, and behind reads only while the bank holds two writes. With two flows a port, packets of 1 to 8 cells interleaved and each buffer in any bank, every slice takes one descriptor and gives one cell a slot in each of 30 windows of 2,000 slots; on the RTL of commit b95c6e4 slice 2 took 1,999 descriptors in window 5 at seed 1, and seeds 1 to 8 lost 41 of 1,280 slice windows (top bench, `workload` run, short-queue phase). The crossbar's unit bench checks each return against the writes acknowledged when its read first bids at its bank, and CI now runs every unit bench.
 - The top's M7 supply straps are 0.032 um pairs on the free tracks between the reserved ones, and the routing-rules check counts supply wire and vias on reserved tracks (trial top-m1: all 1,097 reserved M7 tracks open at the power grid and placement stages, against 885 in release 1.2).
 
 Five flow changes came with main's RTL, each found by a run of it:
