@@ -161,7 +161,7 @@ Open:
 - Trial top-x1 wrote the slice's timing views at 150 ps of input slew, with that slew as each slice input's limit: the top's ECO alone on such views took flat timing at SS from -49.9 to -14.2 ps, and its sign-off failed on 15 slice pins over the new limit (worst 340.5 ps on `u_slice1/lnk_ret_data[11]`). The full run of the top on those views then stopped at global route at -219.7 ps after repair, so that change is out of the flow again (the paths that stopped it are in the run's record).
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff` in release 1.2 and in main's slice.
 - Clock wire above the leaf stage lies 94.65% on the slice's clock layers on main's RTL (run layout-ef432c7; 93.94% in run release-1.2) and 86.62% on the top's (run release-1.2; 94.09% and 91.01% in run release-1.1), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides, and at the top a leaf-style net that the ECO's delay buffer turns into a tree net and the post-route repair session's reroute (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
-- Release 1.2's hand-off LEF leaves 885 of the 1,097 reserved M7 tracks open, since its 0.544 um M7 straps cover 212, and the routing-rules check fails on its database. The power grid stage now puts 0.032 um straps between the reserved tracks, and trial top-m1 found all 1,097 open at the power grid and placement stages with an estimated top drop of 1.03%. Runs clean-d42c2fb and layout-ef432c7 routed the top with them (1,098 of 1,098 open at the power grid stage on main's wider die), and run layout-ef432c7 took it through its ECO's first two sessions with no routing fault and read 1,098 of 1,098 open on its routed final database. No signed-off top, sign-off IR drop or hand-off LEF has been made with them yet. Sign-off's DRC of run layout-ef432c7 found `V7.M7.EN.1` markers where the thin straps ended at their last via; with the ends drawn on (commit 91ed02d) run layout-91ed02d passes DRC in the 250 windows it ran.
+- Release 1.2's hand-off LEF, the delivered top's, leaves 885 of the 1,097 reserved M7 tracks open, since its 0.544 um M7 straps cover 212, and the routing-rules check fails on its database (row `dqm_reserved_tracks`). The power grid stage now puts 0.032 um straps between the reserved tracks, and trial top-m1 found all 1,097 open at the power grid and placement stages with an estimated top drop of 1.03%. Runs clean-d42c2fb and layout-ef432c7 routed the top with them (1,098 of 1,098 open at the power grid stage on main's wider die), and run layout-ef432c7 took it through its ECO's first two sessions with no routing fault and read 1,098 of 1,098 open on its routed final database. No signed-off top, sign-off IR drop or hand-off LEF has been made with them yet. Sign-off's DRC of run layout-ef432c7 found `V7.M7.EN.1` markers where the thin straps ended at their last via; with the ends drawn on (commit 91ed02d) run layout-91ed02d passes DRC in the 250 windows it ran.
 - The four-state reset check of the top finds 5 of 7 control outputs unknown after reset, on the synthesized netlist as on the final one of run layout-91ed02d. Synthesis turned the synchronous reset of `count[0]` in the write queues of slices 1 and 3 into logic that feeds the register's own output back, so under reset its next value is Q AND NOT Q, always 0 in a circuit but unknown in a four-state simulator. The queues then look busy, the link clock enable and `write_ack` turn unknown, and the slices spread it to `desc*_ready`, `deq*`, `deq_ecc_count` and `sch_ntf*_valid`. Forcing those two registers' inputs to 0 for four cycles of reset gives 0 of 7 unknown. The top's check is not in CI, and neither the RTL nor the synthesis script is changed for it.
 - The top bench does not see a write committed while a read bid of its own entry waits: with that wait taken out of the crossbar, all twelve runs pass. Only the crossbar's unit bench fails on it (403 wrong returns). `entry_write_owner` also passes a late write of an old holder that lands before any newer holder's write, and the unit benches run under Verilator only.
 - A make run in which the slice's ECO stage writes its GDS again while its views stage stands leaves the hand-off GDS older than the one the slice's sign-off judged, and the top's `levels` check then fails (run layout-91ed02d). A clean `make signoff` writes both in one pass.
