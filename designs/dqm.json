@@ -28,6 +28,7 @@
     "rtl/dqm_async_fifo.sv",
     "rtl/dqm_secded_encoder.sv",
     "rtl/dqm_secded_decoder.sv",
+    "rtl/dqm_reset_gate.sv",
     "rtl/dqm_link_queue.sv",
     "rtl/dqm_bank_arbiter.sv",
     "rtl/dqm_return_mux.sv",

@@ -29,7 +29,7 @@ endef
 FORCE:
 
 # SYNTHESIS
-SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl flow/common.tcl flow/clock_gate_map.v
+SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl flow/common.tcl flow/clock_gate_map.v flow/reset_gate_map.v
 
 .PHONY: $(addprefix synth-,$(LEVELS))
 $(addprefix synth-,$(LEVELS)): synth-%: build/%/1_synth.v

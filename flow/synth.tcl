@@ -16,9 +16,11 @@ foreach sram {fakeram_256x64 fakeregfile_128x64 fakeram7_2048x39} {
 }
 
 # RTL
-# The clock gate wrapper stays a black box until the end, so that its latch is never synthesised.
+# The clock gate wrapper stays a black box until the end, so that its latch is never synthesised,
+# and so does the reset gate, so that its AND is never merged into the logic ahead of it.
 # At the top the slice is a black box with the ports of its RTL.
-set slang_args [list --top $level --ignore-assertions --blackboxed-module dqm_clock_gate]
+set slang_args [list --top $level --ignore-assertions --blackboxed-module dqm_clock_gate \
+  --blackboxed-module dqm_reset_gate]
 if {$level eq "dqm"} {
   lappend slang_args --blackboxed-module dqm_slice
 }
@@ -141,6 +143,7 @@ insbuf -buf $buffer_cell A Y
 
 # CLOCK GATE WRAPPERS
 techmap -map flow/clock_gate_map.v
+techmap -map flow/reset_gate_map.v
 opt_clean -purge
 
 # REPORTS

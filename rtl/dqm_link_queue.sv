@@ -39,15 +39,38 @@ module dqm_link_queue #(
     return index == INDEX_W'(DEPTH - 1) ? '0 : index + 1'b1;
   endfunction
 
+  // COUNT
+  // The count's reset is a gate of its own after the count logic. Merged into that logic by
+  // synthesis, it had become Q AND NOT Q under reset, which a four-state simulation never resolves,
+  // so the queues looked busy after reset.
+  logic [COUNT_W-1:0] count_next;
+  logic [COUNT_W-1:0] count_gated;
+
+  always_comb begin
+    count_next = count;
+    if (push != pop) begin
+      count_next = push ? count + 1'b1 : count - 1'b1;
+    end
+  end
+
+  for (genvar i = 0; i < COUNT_W; i++) begin : g_count_reset
+    dqm_reset_gate u_reset (
+      .rst_n(rst_n),
+      .next(count_next[i]),
+      .gated(count_gated[i])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    count <= count_gated;
+  end
+
+  // POINTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
       head <= '0;
       tail <= '0;
     end else begin
-      if (push != pop) begin
-        count <= push ? count + 1'b1 : count - 1'b1;
-      end
       if (pop) begin
         head <= next_index(head);
       end
