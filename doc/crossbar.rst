@@ -223,7 +223,7 @@ They hold the only asynchronous-reset flops of the design.
      - either reset, registered once
    * - ``sched_ready``
      - ``clk``
-     - the ``sched_clk`` halves out of reset, seen through a synchroniser, with the ``clk`` halves out of reset
+     - the ``sched_clk`` halves out of reset, seen through a synchroniser, with the ``clk`` halves out of reset (one register a slice, and one for the notification lanes)
    * - command lanes open
      - ``sched_clk``
      - the ``clk`` halves out of reset, seen through a synchroniser, with the ``sched_clk`` halves out of reset
@@ -233,9 +233,9 @@ They hold the only asynchronous-reset flops of the design.
 
 Each side of a lane opens only after it has seen the other side out of reset, so neither half writes into a lane whose other half is still being flushed.
 
-The pins are also gated by the synchroniser outputs, which fall as soon as a reset is asserted.
-``descN_ready`` and the slice's ``desc_valid`` are gated by both resets, ``deqN_valid`` by the core reset, and ``sch_cmdN_ready``, ``sch_ntfN_valid`` and ``sch_core_ready`` by both.
-These ports close in the cycle in which a reset is asserted, ahead of the registered resets, which reach the logic at the next edge.
+The pins are gated by registered resets as well.
+``descN_ready`` and the slice's ``desc_valid`` are gated by both resets, ``deqN_valid`` by the core reset, and ``sch_cmdN_ready``, ``sch_ntfN_valid`` and ``sch_core_ready`` by both, so each port closes at the first edge of its own clock after a reset is asserted.
+Each slice has its own registers for its reset, its ``sched_ready`` and its port gates, which load the same values in the same cycles as the shared ones and stand beside the slice, since ``desc_ready`` and ``cmd_ready`` follow the slice's ``rst_n`` and ``sched_ready`` through gates.
 
 After a release the signals follow in the order below.
 The counts are edges of each clock after the release. They follow from the synchroniser depths, and a simulation of the top with stand-in slices showed the same.

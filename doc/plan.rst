@@ -252,7 +252,7 @@ Resets
 
 * Each reset is synchronised into both clocks by ``dqm_reset_sync``, with asynchronous assertion and release through two flops.
   The slices, the crossbar and the lanes receive registered synchronous resets.
-  The port gates take the same registers, so each port closes at the first edge of its own clock after the assertion.
+  The port gates take registers that load the same values, one set a slice, so each port closes at the first edge of its own clock after the assertion.
 * Either reset flushes both halves of every lane.
   Each side of a lane opens only after it has seen the other side out of reset, so neither half writes into a lane that is still being flushed.
 * After a core reset each slice clears its four table ways (256 cycles) and its contexts before it raises ``slice_ready``.

@@ -34,16 +34,17 @@ if {$level eq "dqm"} {
 }
 
 # KEPT REGISTERS
-# The reset control's per-slice registers load the same values as link_reset_n and
-# core_lane_reset_n, and synthesis would merge them all into one register whose net reaches every
-# slice, link bank and port gate. Each of them and those two keep a register of their own, so that
-# each slice's reset and port gates stand beside that slice's pins (rtl/dqm_reset_control.sv).
+# The reset control's per-slice registers load the same values as link_reset_n, core_lane_reset_n
+# and lanes_ready, and synthesis would merge each group into one register whose net reaches every
+# slice, link bank and port gate. Each keeps a register of its own, so that each slice's reset,
+# sched_ready and port gates stand beside that slice's pins (rtl/dqm_reset_control.sv).
 if {$level eq "dqm"} {
   yosys proc
   setattr -set keep 1 w:u_reset_control.slice_reset_n w:u_reset_control.core_port_open %u \
     w:u_reset_control.descriptor_port_open %u w:u_reset_control.link_reset_n %u \
-    w:u_reset_control.core_lane_reset_n %u %ci1:+\$dff t:\$dff %i
-  select -assert-count 14 t:\$dff a:keep %i
+    w:u_reset_control.core_lane_reset_n %u w:u_reset_control.sched_ready %u \
+    w:u_reset_control.lanes_ready %u %ci1:+\$dff t:\$dff %i
+  select -assert-count 19 t:\$dff a:keep %i
 }
 
 # GENERIC SYNTHESIS

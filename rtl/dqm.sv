@@ -144,7 +144,8 @@ module dqm
   logic core_lane_reset_n;
   logic [NUM_SLICES-1:0] core_port_open;
   logic [NUM_SLICES-1:0] descriptor_port_open;
-  logic sched_ready;
+  logic [NUM_SLICES-1:0] sched_ready;
+  logic lanes_ready;
   logic sched_lane_reset_n;
   logic sched_port_open;
   logic command_port_open;
@@ -181,6 +182,7 @@ module dqm
     .core_port_open(core_port_open),
     .descriptor_port_open(descriptor_port_open),
     .sched_ready(sched_ready),
+    .lanes_ready(lanes_ready),
     .sched_lane_reset_n(sched_lane_reset_n),
     .sched_port_open(sched_port_open),
     .command_port_open(command_port_open),
@@ -196,7 +198,7 @@ module dqm
   dqm_slice u_slice0 (
     .clk(clk),
     .rst_n(slice_reset_n[0]),
-    .sched_ready(sched_ready),
+    .sched_ready(sched_ready[0]),
     .slice_ready(slice_ready[0]),
     .desc_valid(slice_desc_valid[0]),
     .desc_ready(slice_desc_ready[0]),
@@ -234,7 +236,7 @@ module dqm
   dqm_slice u_slice1 (
     .clk(clk),
     .rst_n(slice_reset_n[1]),
-    .sched_ready(sched_ready),
+    .sched_ready(sched_ready[1]),
     .slice_ready(slice_ready[1]),
     .desc_valid(slice_desc_valid[1]),
     .desc_ready(slice_desc_ready[1]),
@@ -272,7 +274,7 @@ module dqm
   dqm_slice u_slice2 (
     .clk(clk),
     .rst_n(slice_reset_n[2]),
-    .sched_ready(sched_ready),
+    .sched_ready(sched_ready[2]),
     .slice_ready(slice_ready[2]),
     .desc_valid(slice_desc_valid[2]),
     .desc_ready(slice_desc_ready[2]),
@@ -310,7 +312,7 @@ module dqm
   dqm_slice u_slice3 (
     .clk(clk),
     .rst_n(slice_reset_n[3]),
-    .sched_ready(sched_ready),
+    .sched_ready(sched_ready[3]),
     .slice_ready(slice_ready[3]),
     .desc_valid(slice_desc_valid[3]),
     .desc_ready(slice_desc_ready[3]),
@@ -375,8 +377,8 @@ module dqm
 
     // A notification offered while the scheduler side is down is taken and dropped, so a slot
     // report made during a scheduler reset is never sent and the slice does not stall on it.
-    assign notify_write_valid = notify_valid[slice] & sched_ready;
-    assign notify_ready[slice] = notify_write_ready | !sched_ready;
+    assign notify_write_valid = notify_valid[slice] & lanes_ready;
+    assign notify_ready[slice] = notify_write_ready | !lanes_ready;
 
     dqm_async_fifo #(.WIDTH(NTF_W)) u_notify_fifo (
       .test_mode(test_mode),

@@ -14,7 +14,8 @@ module dqm_reset_control
   output logic core_lane_reset_n,
   output logic [NUM_SLICES-1:0] core_port_open,
   output logic [NUM_SLICES-1:0] descriptor_port_open,
-  output logic sched_ready,
+  output logic [NUM_SLICES-1:0] sched_ready,
+  output logic lanes_ready,
 
   output logic sched_lane_reset_n,
   output logic sched_port_open,
@@ -117,9 +118,21 @@ module dqm_reset_control
 
   always_ff @(posedge clk) begin
     if (!core_lane_reset_n) begin
-      sched_ready <= 1'b0;
+      lanes_ready <= 1'b0;
     end else begin
-      sched_ready <= sched_lane_running;
+      lanes_ready <= sched_lane_running;
+    end
+  end
+
+  // Each slice takes a copy of lanes_ready that stands beside its pins, since the slice's
+  // desc_ready and cmd_ready follow it through gates.
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_sched_ready
+    always_ff @(posedge clk) begin
+      if (!core_lane_reset_n) begin
+        sched_ready[slice] <= 1'b0;
+      end else begin
+        sched_ready[slice] <= sched_lane_running;
+      end
     end
   end
 
@@ -138,7 +151,7 @@ module dqm_reset_control
   // walk has ended. It counts only once seen low, since a fall of sched_ready shorter than that
   // lag leaves it high from before.
   always_ff @(posedge clk) begin
-    if (!core_lane_reset_n || !sched_ready) begin
+    if (!core_lane_reset_n || !lanes_ready) begin
       walk_pending <= '1;
     end else begin
       walk_pending <= walk_pending & slice_ready;
@@ -149,7 +162,7 @@ module dqm_reset_control
     if (!link_reset_n) begin
       core_ready <= 1'b0;
     end else begin
-      core_ready <= sched_ready & (&(slice_ready & ~walk_pending));
+      core_ready <= lanes_ready & (&(slice_ready & ~walk_pending));
     end
   end
 
