@@ -19,6 +19,11 @@ bench-dqm:
 reference-model:
 	python3 model/test_dqm_model.py
 
+# The top bench's lost-slot cases, which signoff's twelve runs leave out
+.PHONY: wait-slots
+wait-slots:
+	scripts/wait_slots.sh
+
 # SIGN-OFF
 # Every level from synthesis to GDS, the signoff command at each, then the project's own checks.
 # Each step runs even when one before it failed, and the summary lists the failures.
@@ -33,4 +38,4 @@ ci:
 
 .PHONY: help
 help:
-	@echo "make ci | signoff | bench-dqm_slice | bench-dqm | reference-model | model | synth-LEVEL | place-LEVEL | groute-LEVEL"
+	@echo "make ci | signoff | bench-dqm_slice | bench-dqm | wait-slots | reference-model | model | synth-LEVEL | place-LEVEL | groute-LEVEL"

@@ -169,11 +169,17 @@ module dqm_tb;
   end
 
   // WATCHDOG
-  // The workload run takes about 210,000 cycles, so it gets a longer limit.
+  // The workload run takes about 210,000 cycles, so it gets a longer limit, and the wait_slots run one that follows its
+  // window count.
+  int wait_windows = 50;
+
   initial begin
     #(60000.0);
     if (test_name == "workload") begin
       #(300000.0);
+    end
+    if (test_name == "wait_slots") begin
+      #(real'(wait_windows) * 6000.0 * period_ns);
     end
     fail("watchdog expired");
   end
@@ -193,6 +199,7 @@ module dqm_tb;
   int onecell_percent = 0;
   int focus_percent = 0;
   int bank_spread = 8;
+  int fixed_bank [NS] = '{default: -1};  // bank of each new traffic buffer of a port, or -1 for one drawn from the spread
   int packet_limit = 0;  // longest packet in cells, or 0 for an end of packet drawn at random on every cell
   logic [38:0] traffic_keys [NS][$];
   int packet_left [NS][$];
@@ -1297,6 +1304,10 @@ module dqm_tb;
     return key[2:0] ^ key[10:8];
   endfunction
 
+  function automatic int traffic_bank(input int s);
+    return (fixed_bank[s] >= 0) ? fixed_bank[s] : int'(random_below(bank_spread));
+  endfunction
+
   // With a packet limit, each traffic flow runs its own packet of one to that many cells, and the packets of a port's
   // flows interleave cell by cell.
   function automatic logic [63:0] traffic_descriptor(input int s);
@@ -1313,14 +1324,14 @@ module dqm_tb;
       key = traffic_keys[s][pick];
     end
     if (packet_limit == 0 || pick < 0) begin
-      return descriptor(key, take_buffer(int'(random_below(bank_spread))), key_class(key), random_bytes(), 1'(random_below(2)));
+      return descriptor(key, take_buffer(traffic_bank(s)), key_class(key), random_bytes(), 1'(random_below(2)));
     end
     if (packet_left[s][pick] == 0) begin
       packet_left[s][pick] = 1 + int'(random_below(packet_limit));
     end
     packet_left[s][pick]--;
     eop = (packet_left[s][pick] == 0);
-    return descriptor(key, take_buffer(int'(random_below(bank_spread))), key_class(key), random_bytes(), eop);
+    return descriptor(key, take_buffer(traffic_bank(s)), key_class(key), random_bytes(), eop);
   endfunction
 
   function automatic int available(input int s, input int t);
@@ -2170,6 +2181,191 @@ module dqm_tb;
     $display("FIGURE short_mcells_per_s %0.2f", lowest_short);
     generate_traffic = 1'b0;
     packet_limit = 0;
+  endtask
+
+  // Two to four flows a port, interleaved packets of one to eight cells and every buffer from any bank, over a backlog
+  // of six to fifteen cells a port, with a descriptor and a command offered in every slot. A head whose link write
+  // still waits at its bank holds its dequeue a slot, and four unacknowledged writes close the descriptor port, so
+  // either shows as a window with fewer than one descriptor and one cell a slot. Every window is counted before the
+  // run fails, so that its figures can be quoted.
+  task automatic test_wait_slots();
+    int backlog_cells;
+    int short_windows;
+    int worst_slice;
+    int worst_window;
+    int worst_descriptors;
+    int worst_cells;
+    int fewer;
+    real window_ns;
+
+    // Cell records are not reused, and each window takes 8,000 of them.
+    if (wait_windows > 60) begin
+      fail($sformatf("%0d windows asked for, and the cell table holds 60", wait_windows));
+    end
+    packet_limit = 8;
+    generate_traffic = 1'b0;
+    dequeue_policy = HOLD;
+    for (int s = 0; s < NS; s++) begin
+      traffic_keys[s].delete();
+      packet_left[s].delete();
+      repeat (2 + int'(random_below(3))) begin
+        traffic_keys[s].push_back(random_key());
+        packet_left[s].push_back(0);
+      end
+    end
+
+    // backlog
+    for (int s = 0; s < NS; s++) begin
+      backlog_cells = 6 + int'(random_below(10));
+      for (int i = 0; i < backlog_cells; i++) begin
+        descriptor_fifo[s].push_back(traffic_descriptor(s));
+      end
+    end
+    wait_settled("wait slots backlog");
+    for (int s = 0; s < NS; s++) begin
+      $display("wait slots slice %0d: %0d flows, backlog of %0d cells", s, traffic_keys[s].size(), held_cells[s]);
+    end
+
+    // windows, back to back
+    resume_traffic();
+    wait_cycles(300);
+    short_windows = 0;
+    worst_slice = -1;
+    worst_window = -1;
+    worst_descriptors = SPREAD_WINDOW_SLOTS;
+    worst_cells = SPREAD_WINDOW_SLOTS;
+    window_ns = 3.0 * real'(SPREAD_WINDOW_SLOTS) * period_ns;
+    for (int window = 0; window < wait_windows; window++) begin
+      for (int s = 0; s < NS; s++) begin
+        window_descriptors[s] = 0;
+        window_cells[s] = 0;
+      end
+      measuring = 1'b1;
+      wait_cycles(3 * SPREAD_WINDOW_SLOTS);
+      measuring = 1'b0;
+      for (int s = 0; s < NS; s++) begin
+        if (window_descriptors[s] < SPREAD_WINDOW_SLOTS || window_cells[s] < SPREAD_WINDOW_SLOTS) begin
+          short_windows++;
+          $display("wait slots window %0d slice %0d: %0d descriptors and %0d cells in %0d slots, %0d cells held", window, s,
+                   window_descriptors[s], window_cells[s], SPREAD_WINDOW_SLOTS, held_cells[s]);
+          fewer = (window_descriptors[s] < window_cells[s]) ? window_descriptors[s] : window_cells[s];
+          if (fewer < ((worst_descriptors < worst_cells) ? worst_descriptors : worst_cells)) begin
+            worst_slice = s;
+            worst_window = window;
+            worst_descriptors = window_descriptors[s];
+            worst_cells = window_cells[s];
+          end
+        end
+      end
+    end
+    generate_traffic = 1'b0;
+    packet_limit = 0;
+
+    // figures
+    $display("FIGURE wait_slots_windows %0d", NS * wait_windows);
+    $display("FIGURE wait_slots_short %0d", short_windows);
+    $display("FIGURE wait_slots_worst_descriptors %0d", worst_descriptors);
+    $display("FIGURE wait_slots_worst_cells %0d", worst_cells);
+    $display("FIGURE wait_slots_worst_mcells_per_s %0.2f",
+             1000.0 * real'((worst_descriptors < worst_cells) ? worst_descriptors : worst_cells) / window_ns);
+    if (short_windows > 0) begin
+      fail($sformatf("%0d of %0d slice windows short of one descriptor and one cell a slot, worst slice %0d window %0d: %0d descriptors and %0d cells in %0d slots",
+                     short_windows, NS * wait_windows, worst_slice, worst_window, worst_descriptors, worst_cells,
+                     SPREAD_WINDOW_SLOTS));
+    end
+  endtask
+
+  // One flow a port over a backlog of four cells, so that each head's link entry was written three slots before it
+  // leaves, and each port's buffer in a slot from a bank of its own (port N from bank 2N plus the slot). A burst of
+  // slots in which every port takes its buffer from bank 3 then puts four link writes a slot and the chase reads of
+  // those entries at one bank. The control window has no burst.
+  localparam int BURST_BANK = 3;
+  localparam int BURST_SLOT = 1000;
+
+  task automatic rotate_banks(input int slots, input int burst);
+    for (int slot = 0; slot < slots; slot++) begin
+      for (int s = 0; s < NS; s++) begin
+        fixed_bank[s] = (slot >= BURST_SLOT && slot < BURST_SLOT + burst) ? BURST_BANK : (2 * s + slot) % 8;
+      end
+      wait_cycles(3);
+    end
+  endtask
+
+  task automatic run_burst_window(input int burst, input string what, output int short_windows);
+    for (int s = 0; s < NS; s++) begin
+      window_descriptors[s] = 0;
+      window_cells[s] = 0;
+    end
+    measuring = 1'b1;
+    rotate_banks(SPREAD_WINDOW_SLOTS, burst);
+    measuring = 1'b0;
+    short_windows = 0;
+    for (int s = 0; s < NS; s++) begin
+      $display("%s slice %0d: %0d descriptors and %0d cells in %0d slots, %0d cells held", what, s, window_descriptors[s],
+               window_cells[s], SPREAD_WINDOW_SLOTS, held_cells[s]);
+      if (window_descriptors[s] < SPREAD_WINDOW_SLOTS || window_cells[s] < SPREAD_WINDOW_SLOTS) begin
+        short_windows++;
+      end
+    end
+  endtask
+
+  task automatic test_wait_burst();
+    int burst;
+    int control_short;
+    int burst_short;
+    int worst_descriptors;
+    int worst_cells;
+
+    burst = 2;
+    void'($value$plusargs("burst=%d", burst));
+    packet_limit = 8;
+    generate_traffic = 1'b0;
+    dequeue_policy = HOLD;
+    for (int s = 0; s < NS; s++) begin
+      traffic_keys[s].delete();
+      packet_left[s].delete();
+      traffic_keys[s].push_back(random_key());
+      packet_left[s].push_back(0);
+      for (int i = 0; i < 4; i++) begin
+        fixed_bank[s] = (2 * s + i) % 8;
+        descriptor_fifo[s].push_back(traffic_descriptor(s));
+      end
+    end
+    wait_settled("burst backlog");
+
+    // control window, then the burst
+    resume_traffic();
+    rotate_banks(100, 0);
+    run_burst_window(0, "bank burst control", control_short);
+    run_burst_window(burst, "bank burst", burst_short);
+    for (int s = 0; s < NS; s++) begin
+      fixed_bank[s] = -1;
+    end
+    generate_traffic = 1'b0;
+    packet_limit = 0;
+
+    worst_descriptors = SPREAD_WINDOW_SLOTS;
+    worst_cells = SPREAD_WINDOW_SLOTS;
+    for (int s = 0; s < NS; s++) begin
+      if (window_descriptors[s] + window_cells[s] < worst_descriptors + worst_cells) begin
+        worst_descriptors = window_descriptors[s];
+        worst_cells = window_cells[s];
+      end
+    end
+    $display("FIGURE wait_burst_short %0d", burst_short);
+    $display("FIGURE wait_burst_worst_descriptors %0d", worst_descriptors);
+    $display("FIGURE wait_burst_worst_cells %0d", worst_cells);
+    $display("FIGURE wait_burst_worst_mcells_per_s %0.2f",
+             1000.0 * real'((worst_descriptors < worst_cells) ? worst_descriptors : worst_cells)
+             / (3.0 * real'(SPREAD_WINDOW_SLOTS) * period_ns));
+    if (control_short > 0) begin
+      fail($sformatf("%0d slices short of one descriptor and one cell a slot in the control window, with no burst",
+                     control_short));
+    end
+    if (burst_short > 0) begin
+      fail($sformatf("%0d slices short of one descriptor and one cell a slot after %0d slots of buffers from bank %0d, worst %0d descriptors and %0d cells in %0d slots",
+                     burst_short, burst, BURST_BANK, worst_descriptors, worst_cells, SPREAD_WINDOW_SLOTS));
+    end
   endtask
 
   task automatic test_onecell();
@@ -3441,6 +3637,7 @@ module dqm_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("windows=%d", wait_windows));
     void'($urandom(seed));
     for (int s = 0; s < NS; s++) begin
       focus_flow[s] = -1;
@@ -3455,6 +3652,8 @@ module dqm_tb;
     case (test_name)
       "workload": test_workload();
       "onecell": test_onecell();
+      "wait_slots": test_wait_slots();
+      "wait_burst": test_wait_burst();
       "random": test_random();
       "ecc": test_ecc();
       "config": test_config();
