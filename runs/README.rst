@@ -920,3 +920,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 
      - `ci-3793fbf <ci-3793fbf.rst>`_
+   * - bench-wait-slots
+     - ``dqm``
+     - top bench lost-slot cases, ``scripts/wait_slots.sh``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fails: 6 of 24,000 slice windows short (worst 1,998 descriptors); a two-slot burst in one bank leaves 1,998 descriptors and 1,998 cells
+     - `bench-wait-slots <bench-wait-slots.rst>`_
