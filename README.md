@@ -93,7 +93,7 @@ The slice's layout figures come from run layout-ef432c7, on main's RTL at commit
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows); on main's RTL also with each buffer in any bank, 1.0000 cells a slot in every window of 6,000 cycles, 295.01 Mcells/s (0.9985 to 0.9995 cells a slot, 294.57 Mcells/s, on release 1.2's RTL), and with short queues of two flows a port, one descriptor and one cell a slot in each of 30 windows of 2,000 slots (295.01 Mcells/s) | ci-ea7ab65, ci-a581eef, ci-094c0b1 |
+| throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows); on main's RTL also with each buffer in any bank, 1.0000 cells a slot in every window of 6,000 cycles, 295.01 Mcells/s (0.9985 to 0.9995 cells a slot, 294.57 Mcells/s, on release 1.2's RTL), and with short queues of two flows a port, one descriptor and one cell a slot in each of 30 windows of 2,000 slots (295.01 Mcells/s). Missed now and then while link writes wait at their banks: 6 of 24,000 slice windows lost one or two descriptor slots, worst 0.9990 of one a slot (294.72 Mcells/s), row `dqm_wait_slots` | ci-ea7ab65, ci-a581eef, ci-094c0b1, bench-wait-slots |
 | enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (10 from the slice input, committed) | 5 cycles from acceptance, 7 from the first cycle of `desc_valid` to the write leaving the slice (8 to its commit by the plan) | bench-slice-1, `dqm_slice_tb +test=hazards` |
 | core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +11.4 ps on main's RTL (`u_context_update.newer_over` to a context entry register; +11.9 ps in release 1.2); top +25.1 ps in release 1.2 (`u_slice0` to a write queue entry of the crossbar) through the slice's views | layout-ef432c7 (slice), release-1.2 (top) |
 | scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top met, above the block's worst of +25.1 ps | release-1.2 |
@@ -165,6 +165,7 @@ Open:
 - The four-state reset check of the top finds 5 of 7 control outputs unknown after reset, on the synthesized netlist as on the final one of run layout-91ed02d. Synthesis turned the synchronous reset of `count[0]` in the write queues of slices 1 and 3 into logic that feeds the register's own output back, so under reset its next value is Q AND NOT Q, always 0 in a circuit but unknown in a four-state simulator. The queues then look busy, the link clock enable and `write_ack` turn unknown, and the slices spread it to `desc*_ready`, `deq*`, `deq_ecc_count` and `sch_ntf*_valid`. Forcing those two registers' inputs to 0 for four cycles of reset gives 0 of 7 unknown. The top's check is not in CI, and neither the RTL nor the synthesis script is changed for it.
 - The top bench does not see a write committed while a read bid of its own entry waits: with that wait taken out of the crossbar, all twelve runs pass. Only the crossbar's unit bench fails on it (403 wrong returns). `entry_write_owner` also passes a late write of an old holder that lands before any newer holder's write, and the unit benches run under Verilator only.
 - A make run in which the slice's ECO stage writes its GDS again while its views stage stands leaves the hand-off GDS older than the one the slice's sign-off judged, and the top's `levels` check then fails (run layout-91ed02d). A clean `make signoff` writes both in one pass.
+- A link write can wait at its bank without bound, and a slice's admission (four unacknowledged writes) and dequeue (the head's write unacknowledged) wait for write acknowledgements, so a slice still loses a slot now and then with buffers in any bank. The crossbar holds a write back while a read bid of its entry is at its bank, the writer's own forwarded chase read included, commits one write a bank a cycle, and none in a cycle with a read once the bank holds two. In run bench-wait-slots, with two to four flows a port, a backlog of 6 to 15 cells a port and a descriptor and a command every slot, 6 of 24,000 slice windows of 6,000 cycles lost one or two descriptor slots (worst 1,998 in 2,000 slots, 0.9990 of one a slot, 294.72 Mcells/s), and `wait_burst`, whose four ports take their buffers from one bank for two slots, lost two descriptor and two cell slots on three slices (row `dqm_wait_slots`). No mend is on main yet.
 - Main's top misses sign-off by 2.4 ps of setup at SS on `desc3_ready`, and flat timing by 10.9 ps on the same path (run layout-07d80ab). The path starts at `u_reset_control.link_reset_n`, whose hold buffers serve the link banks' registers, crosses `u_slice3` and ends at the port gate, whose AND2x4 takes 99 ps into its long wire to the output buffer; its top cells are all SLVT already, so `flow/vt_patch.tcl` cannot mend it, and the mend needs another ECO round. Until then the top's layout figures are release 1.2's, and the top's hand-off views with the new M7 straps and held writes have not been written.
 - Each port gate now takes a registered reset that samples a reset synchroniser's output, which falls between edges. A reset asserted close to an edge closes the port one edge later, as the interface says, and can leave that register metastable for part of the cycle, as `slice_reset_n` already could.
 - The slice's descriptor room check counts a word that leaves the notification queue in the cycle of the check. After the lane has stalled, with a command pending, this gives up a descriptor slot now and then (816 to 822 descriptors in the `hazards` run's stall case of 4,000 cycles, against 832 to 836 for a check that subtracts that cycle's pop, which would put the `ntf_ready` pin into the check's logic).
@@ -191,6 +192,7 @@ Open:
 | `make place-LEVEL`, `make groute-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | the flow of a level (`dqm_slice` first, since the top reads its views) |
 | `make signoff` | both levels to GDS, each level's ECO on sign-off's parasitics, the hand-off views, `signoff run` at each with `--record`, and the project's own checks; about three to five hours on 14 threads (177 minutes in run clean-f791451, 167 in run release-1.1, 286 in run release-1.2, whose slice detailed route took 2780 s against 1725 s in release 1.1), outside CI; it resumes from the stages whose inputs' content is unchanged |
 | `make model` | the Murphi models (needs `rumur`, from Debian's package; outside CI) |
+| `make wait-slots` | the top bench's lost-slot cases `wait_burst` and `wait_slots` at seeds 1 to 100 (about ten minutes; outside CI and `signoff`, and failing on main's RTL, row `dqm_wait_slots`) |
 
 Tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout's Python module, Python 3.11 and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 Only `SIGNOFF PASS` from `signoff` counts as signed off.
