@@ -165,7 +165,7 @@ Open:
 - The four-state reset check of the top finds 5 of 7 control outputs unknown after reset, on the synthesized netlist as on the final one of run layout-91ed02d. Synthesis turned the synchronous reset of `count[0]` in the write queues of slices 1 and 3 into logic that feeds the register's own output back, so under reset its next value is Q AND NOT Q, always 0 in a circuit but unknown in a four-state simulator. The queues then look busy, the link clock enable and `write_ack` turn unknown, and the slices spread it to `desc*_ready`, `deq*`, `deq_ecc_count` and `sch_ntf*_valid`. Forcing those two registers' inputs to 0 for four cycles of reset gives 0 of 7 unknown. The top's check is not in CI, and neither the RTL nor the synthesis script is changed for it.
 - The top bench does not see a write committed while a read bid of its own entry waits: with that wait taken out of the crossbar, all twelve runs pass. Only the crossbar's unit bench fails on it (403 wrong returns). `entry_write_owner` also passes a late write of an old holder that lands before any newer holder's write, and the unit benches run under Verilator only.
 - A make run in which the slice's ECO stage writes its GDS again while its views stage stands leaves the hand-off GDS older than the one the slice's sign-off judged, and the top's `levels` check then fails (run layout-91ed02d). A clean `make signoff` writes both in one pass.
-- A link write can wait at its bank without bound, and a slice's admission (four unacknowledged writes) and dequeue (the head's write unacknowledged) wait for write acknowledgements, so a slice still loses a slot now and then with buffers in any bank. The crossbar holds a write back while a read bid of its entry is at its bank, the writer's own forwarded chase read included, commits one write a bank a cycle, and none in a cycle with a read once the bank holds two. In run bench-wait-slots, with two to four flows a port, a backlog of 6 to 15 cells a port and a descriptor and a command every slot, 6 of 24,000 slice windows of 6,000 cycles lost one or two descriptor slots (worst 1,998 in 2,000 slots, 0.9990 of one a slot, 294.72 Mcells/s), and `wait_burst`, whose four ports take their buffers from one bank for two slots, lost two descriptor and two cell slots on three slices (row `dqm_wait_slots`). No mend is on main yet.
+- A link write can wait at its bank without bound, and a slice's admission (four unacknowledged writes) and dequeue (the head's write unacknowledged) wait for write acknowledgements, so a slice still loses a slot now and then with buffers in any bank. The crossbar holds a write back while a read bid of its entry is at its bank, the writer's own forwarded chase read included, commits one write a bank a cycle, and none in a cycle with a read once the bank holds two. In run bench-wait-slots, with two to four flows a port, a backlog of 6 to 15 cells a port and a descriptor and a command every slot, 6 of 24,000 slice windows of 6,000 cycles lost one or two descriptor slots (worst 1,998 in 2,000 slots, 0.9990 of one a slot, 294.72 Mcells/s), and `wait_burst`, whose four ports take their buffers from one bank for two slots, lost two descriptor and two cell slots on three slices (row `dqm_wait_slots`). The top bench's `workload` run, which `signoff` runs at one seed, had a window short of one descriptor and one cell a slot at 30 of seeds 1 to 120 on the RTL of commit 261b536 (run wait-bound, by hand). No mend is on main yet. A trial that answers forwarded reads without their bank and gives a full bank a drain turn (run wait-bound, kept as `runs/wait-bound.patch`, not laid out) bounds a write's wait at 20 cycles but still lost a descriptor at 8 of those seeds, and its drain turns let a read wait four cycles at its bank, which the pipeline model shows can cost a slot.
 - Main's top misses sign-off by 2.4 ps of setup at SS on `desc3_ready`, and flat timing by 10.9 ps on the same path (run layout-07d80ab). The path starts at `u_reset_control.link_reset_n`, whose hold buffers serve the link banks' registers, crosses `u_slice3` and ends at the port gate, whose AND2x4 takes 99 ps into its long wire to the output buffer; its top cells are all SLVT already, so `flow/vt_patch.tcl` cannot mend it, and the mend needs another ECO round. Until then the top's layout figures are release 1.2's, and the top's hand-off views with the new M7 straps and held writes have not been written.
 - Each port gate now takes a registered reset that samples a reset synchroniser's output, which falls between edges. A reset asserted close to an edge closes the port one edge later, as the interface says, and can leave that register metastable for part of the cycle, as `slice_reset_n` already could.
 - The slice's descriptor room check counts a word that leaves the notification queue in the cycle of the check. After the lane has stalled, with a command pending, this gives up a descriptor slot now and then (816 to 822 descriptors in the `hazards` run's stall case of 4,000 cycles, against 832 to 836 for a check that subtracts that cycle's pop, which would put the `ntf_ready` pin into the check's logic).
