@@ -41,6 +41,8 @@ Main carries RTL that release 1.2 does not: seven faults found in release 1.2's 
 - The slice shows its per-id forwarding flags on a new output, `lnk_rd_forwarded[1:0]`, and the top counts a corrected link error only on a return whose data the slice takes from the bank (`deq_ecc_count` was 492 after power-up traffic on release 1.2's RTL and is 0 on main's; top bench, `ecc` run).
 - Every port closes at an edge of its own clock after either reset, where the reset synchronisers' outputs had closed `descN_ready`, `deqN_valid` and the `sch_*` handshakes between edges (top bench, an edge check in every run).
 - Each link bank holds two committed writes, which reads take ahead of the bank's word until the bank writes them in a cycle without a read, so a write waits behind another slice's write, while a read bid of its own entry is at the bank, and behind reads only while the bank holds two writes. With two flows a port, packets of 1 to 8 cells interleaved and each buffer in any bank, every slice takes one descriptor and gives one cell a slot in each of 30 windows of 2,000 slots; on the RTL of commit b95c6e4 slice 2 took 1,999 descriptors in window 5 at seed 1, and seeds 1 to 8 lost 41 of 1,280 slice windows (top bench, `workload` run, short-queue phase). The crossbar's unit bench checks each return against the writes acknowledged when its read first bids at its bank, and CI now runs every unit bench.
+- Each slice's reset, its `sched_ready` and its port gates come from registers of their own at the top, which stand beside the slice (commits 63eeb57 and aa85b0b). Synthesis had merged each value into one register whose net reached every slice, link bank and port gate, and `desc_ready`, which follows the slice's `rst_n` and `sched_ready` through gates, missed setup on those nets (run layout-07d80ab, 2.4 ps at sign-off; trial top-t1, 141.7 ps at placement on the slice's tree-stage views, against 18.2 ps in trial top-t3).
+- The link queues' count takes its reset through a gate that synthesis keeps after the count logic (`dqm_reset_gate`, commit bed3e06). Merged into that logic, the reset had become Q AND NOT Q, which a four-state simulation never resolves, and the top's four-state reset check found 5 of 7 control outputs unknown; on the synthesized top it now finds none.
 - The top's M7 supply straps are 0.032 um pairs on the free tracks between the reserved ones, and the routing-rules check counts supply wire and vias on reserved tracks (trial top-m1: all 1,097 reserved M7 tracks open at the power grid and placement stages, against 885 in release 1.2).
 
 Five flow changes came with main's RTL, each found by a run of it:
