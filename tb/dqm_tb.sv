@@ -3633,6 +3633,115 @@ module dqm_tb;
     drain("stale head");
   endtask
 
+  // A LOST must wait for the writes of its queue that are still at the top, as well as for those in the slice. Flow F
+  // on the broken slice holds F0 to F5 of one packet, with F5 in bank 0, and the read of F2's entry has a double-bit
+  // error. While the other slices keep bank 0 reading, the writes of two of K's entries fill bank 0's held writes, so
+  // the write of F5's entry for Y, which ends F's packet, is held at the top unacknowledged. F5 goes to the next slice
+  // as soon as its LOST is back, as the fourth cell of flow G with C behind it, and K's writes leave that slice first
+  // in bank 0's write rotation. A LOST that leaves before Y's write is committed lets C's write of F5's entry land
+  // first, and Y's then lands after it.
+  task automatic test_lost_in_flight(input int broken);
+    localparam int BACKLOG = 64;
+    logic [38:0] backlog [NS];
+    logic [38:0] flow_f;
+    logic [38:0] flow_g;
+    logic [38:0] flow_k;
+    logic [13:0] cells_f [6];
+    longint command_cycle;
+    int reuser;
+    int f;
+    int waited;
+    reuser = (broken + 1) % NS;
+
+    // backlogs, K's first three cells and F5 in bank 0, G's first three cells and the rest of F elsewhere
+    for (int s = 0; s < NS; s++) begin
+      if (s != broken) begin
+        backlog[s] = random_key();
+        for (int i = 0; i < BACKLOG; i++) begin
+          send(s, backlog[s], key_class(backlog[s]), 0);
+        end
+      end
+    end
+    flow_g = random_key();
+    for (int i = 0; i < 3; i++) begin
+      send(reuser, flow_g, key_class(flow_g), 3 + i);
+    end
+    flow_f = random_key();
+    for (int i = 0; i < 6; i++) begin
+      cells_f[i] = take_buffer((i == 5) ? 0 : 1 + i);
+      descriptor_fifo[broken].push_back(descriptor(flow_f, cells_f[i], key_class(flow_f), random_bytes(), 1'b0));
+    end
+    flow_k = random_key();
+    for (int i = 0; i < 3; i++) begin
+      send(broken, flow_k, key_class(flow_k), 0);
+    end
+    wait_settled("backlogs in bank 0 and flows F, G and K");
+    f = find_flow(broken, flow_f);
+    flow_may_break[f] = 1'b1;
+    arm_fault(cells_f[2], 39'd3 << (2 * random_below(16)));
+
+    // back-to-back dequeues of the backlogs
+    for (int s = 0; s < NS; s++) begin
+      if (s != broken) begin
+        f = find_flow(s, backlog[s]);
+        for (int i = 0; i < BACKLOG; i++) begin
+          force_command(s, flow_tag[f], flow_gen[f], 1'b0);
+        end
+      end
+    end
+    wait_cycles(40);
+
+    // two writes of K's entries fill bank 0's held writes
+    send(broken, flow_k, key_class(flow_k), 0);
+    send(broken, flow_k, key_class(flow_k), 5);
+    f = find_flow(broken, flow_k);
+    waited = 0;
+    while (flow_count[f] < 5) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) begin
+        fail("lost in flight: flow K was not queued");
+      end
+    end
+
+    // Y ends the packet, then F is dequeued whole
+    send_single(broken, flow_f, key_class(flow_f), 6);
+    f = find_flow(broken, flow_f);
+    waited = 0;
+    while (flow_count[f] < 7) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) begin
+        fail("lost in flight: cell Y of flow F was not queued");
+      end
+    end
+    for (int i = 0; i < 7; i++) begin
+      force_command(broken, flow_tag[f], flow_gen[f], 1'b0);
+    end
+
+    // F5 to the next slice as soon as it is back
+    command_cycle = cycle;
+    waited = 0;
+    while (buffer_in_use[cells_f[5]]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("lost in flight: buffer %h never came back from slice %0d", cells_f[5], broken));
+      end
+    end
+    $display("lost in flight: buffer %h came back from slice %0d %0d cycles after F's commands", cells_f[5], broken,
+             cycle - command_cycle);
+    take_given_buffer(cells_f[5]);
+    descriptor_fifo[reuser].push_back(descriptor(flow_g, cells_f[5], key_class(flow_g), random_bytes(), 1'b0));
+    send(reuser, flow_g, key_class(flow_g), 7);
+    wait_settled("reuse of F5 in the next slice");
+    disarm_faults();
+    if (count_lost[broken] == 0) begin
+      fail("lost in flight: the double-bit error gave no LOST");
+    end
+    drain("lost in flight");
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3670,10 +3779,18 @@ module dqm_tb;
         end
         test_read_reuse();
         test_stale_head();
+        for (int s = 0; s < NS; s++) begin
+          test_lost_in_flight(s);
+        end
       end
       "lost_reuse": test_lost_reuse(0);
       "read_reuse": test_read_reuse();
       "stale_head": test_stale_head();
+      "lost_in_flight": begin
+        for (int s = 0; s < NS; s++) begin
+          test_lost_in_flight(s);
+        end
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
