@@ -930,3 +930,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - fails: 6 of 24,000 slice windows short (worst 1,998 descriptors); a two-slot burst in one bank leaves 1,998 descriptors and 1,998 cells
      - `bench-wait-slots <bench-wait-slots.rst>`_
+   * - bench-top-2
+     - ``dqm``
+     - bench and mutants under ``signoff``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a LOST whose queue's write waits at a full bank (``lost_in_flight``); mutants 28 of 30, 19 of 20
+     - `bench-top-2 <bench-top-2.rst>`_
