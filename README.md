@@ -114,7 +114,7 @@ The slice's layout figures come from run layout-ef432c7, on main's RTL at commit
 | DRC, LVS | no class beyond a stock block's | pass and pass at both levels; the slice on main's RTL too | release-1.2, layout-ef432c7 (slice) |
 | slew and capacitance | Liberty's limits | pass at both levels, the slice on main's RTL too; top worst 284.0 ps at SS against 320 in release 1.2, after the ECO's repair session buffered 4 nets | release-1.2, layout-ef432c7 (slice) |
 | scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain, on main's RTL; top 40 of 40 chains shift in release 1.2, with the slices' chains as netlists | layout-ef432c7 (slice), release-1.2 (top) |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 28 of 30 and 18 of 20, on main's RTL and benches | ci-a581eef, ci-f64aa30, layout-ef432c7 (slice) |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 28 of 30 and 19 of 20, on main's RTL and benches | ci-a581eef, bench-top-2, layout-ef432c7 (slice) |
 | RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | ci-a581eef, ci-46f7372 |
 | RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 98.8% of branches, slice modules included (99.0% in release 1.2) | ci-a581eef, ci-46f7372 |
 | gate-level simulation | every run from three random starts and all ones | slice 24 of 24 on main's ECO netlist; top 24 of 24 on release 1.2's | layout-ef432c7 (slice), release-1.2 (top) |
@@ -175,7 +175,7 @@ Open:
 - The slice bench catches `lnk_rd_forwarded` stuck low but not stuck high; only the top bench's `ecc` run does. A check in the slice bench would fail on correct behaviour, since a forwarded write can later be cancelled.
 - The routing-rules check asks the slice for at least 66 open reserved M6 tracks, the top's need over a west slice, not for every one: the slice's own straps take 63 of its 437.
 - The overflow at the slices' west pins (runs top-g4 and top-r4) went away once the hold buffers did, but the west slices start 0.03 um into a global-route cell, whose pin cells inside the slice have no capacity, so crowding there can return.
-- Slice mutants survive as in run layout-ef432c7 (27 of 30 and 18 of 20 caught), and four top mutants survive in run ci-f64aa30: 9, 24 and 96 of the reasons below, and 95 (`entry_tag[i] == dequeue_tag` stuck at 0 in slice 1's `tag_in_flight`), new to the top's draw with main's RTL, for which no case has been written and whose reason has not been read. Runs bench-slice-1 and bench-top-1 give, for each, the reason that no input at the specified clocks shows it at the ports, or that the specification gives the signal no value there (`deq_bytes` and the link write fields while their valid is low). Mutant 9 at the top (`busy` of a notification ring stuck at 0) would show only with `sched_clk` below about 300 MHz.
+- Slice mutants survive as in run layout-ef432c7 (27 of 30 and 18 of 20 caught), and three top mutants survive: 9, 24 and 96. Mutant 95 of run ci-f64aa30 (`entry_tag[i] == dequeue_tag` stuck at 0 in slice 1's `tag_in_flight`) is now caught by the `lost_in_flight` phase of the reuse run (run bench-top-2, 28 of 30 and 19 of 20). Runs bench-slice-1 and bench-top-1 give, for each, the reason that no input at the specified clocks shows it at the ports, or that the specification gives the signal no value there (`deq_bytes` and the link write fields while their valid is low). Mutant 9 at the top (`busy` of a notification ring stuck at 0) would show only with `sched_clk` below about 300 MHz.
 - The seeds reset to 0, under which the hash is the earlier CRC, so the chip must write random seeds after each core reset (design review row 24).
 - The SRAM wrappers' gates take the macro's own enable, not a register, with +17.9 ps of margin at the tree stage on the context write ports (design review row 30).
 - The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s. It is the slice's worst setup path at sign-off (+2.6 ps in release 1.1, +11.9 ps in run release-1.2).
