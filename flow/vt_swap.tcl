@@ -22,6 +22,7 @@ proc slvt_twin {master} {
 }
 
 set vt_swaps {}
+set hold_before [sta::worst_slack_cmd min]
 # Each search frees the paths of the one before it, so the cells are gathered from both searches
 # first and swapped after.
 proc setup_short_cells {} {
@@ -67,9 +68,11 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # HOLD CHECK
+# The swaps are taken back only when they made hold worse and left it short. A hold miss that was
+# there before them had taken back all 381 swaps of run layout-f64aa30 and left setup 37 ps short.
 set hold_after [sta::worst_slack_cmd min]
 set undone 0
-if {$hold_after < 0} {
+if {$hold_after < 0 && $hold_after < $hold_before} {
   foreach swap $vt_swaps {
     lassign $swap dbinst master
     $dbinst swapMaster $master
