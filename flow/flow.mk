@@ -120,7 +120,7 @@ $(addprefix check-place-,$(LEVELS)): check-place-%: build/%/3_place.odb
 # stage merges the slice's GDS, so the slice runs first. The ECO stage runs only when asked for,
 # on the parasitics that sign-off extracted from the final database. Its repair session runs twice,
 # the second time on the first one's extraction, and leaves the database alone when it finds
-# nothing.
+# nothing. A last session repairs hold and swaps Vt for setup on the last extraction.
 LEVEL_SDC = constraints/$*.sdc $(wildcard constraints/$*.*.sdc)
 SIGNOFF_OUT = $(or $(ECO_SIGNOFF),build/signoff/$*)
 
@@ -158,13 +158,14 @@ build/%/6_final.gds: build/%/6_final.odb ;
 build/%/7_eco.odb: build/%/6_final.odb FORCE
 	$(call stage,$@,$< $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef) $(SLICE_VIEWS) \
 	  $(if $(filter dqm,$*),$(SLICE_GDS)) $(PNR_COMMON) \
-	  flow/eco.tcl $(if $(filter dqm,$*),flow/eco_block_skew.tcl) flow/eco_swap.tcl flow/eco_fix.tcl flow/vt_swap.tcl flow/gds.tcl flow/rules.tcl flow/clock_slack.tcl \
+	  flow/eco.tcl $(if $(filter dqm,$*),flow/eco_block_skew.tcl) flow/eco_swap.tcl flow/eco_fix.tcl flow/eco_close.tcl flow/vt_swap.tcl flow/gds.tcl flow/rules.tcl flow/clock_slack.tcl \
 	  scripts/layout_image.py $(LEVEL_SDC),\
 	  { ECO_SIGNOFF=$(SIGNOFF_OUT) PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) \
 	  $(PNR_RUN) -log $(@D)/7_eco.log flow/eco.tcl >/dev/null && \
 	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_swap.log flow/eco_swap.tcl >/dev/null && \
 	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_fix.log flow/eco_fix.tcl >/dev/null && \
-	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_fix2.log flow/eco_fix.tcl >/dev/null || \
+	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_fix2.log flow/eco_fix.tcl >/dev/null && \
+	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_close.log flow/eco_close.tcl >/dev/null || \
 	  { rm -f $(@D)/7_eco.odb $(@D)/7_eco.gds; false; }; })
 
 # HAND-OFF VIEWS
