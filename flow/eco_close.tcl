@@ -5,9 +5,10 @@ set started [clock seconds]
 # The fifth session of the ECO stage, after the two repair sessions. In run layout-f64aa30 the
 # ECO's reroute left hold 22.8 ps short at SS on two scan inputs of g_lane[3]'s write pointer
 # synchroniser, which the ECO's hold repair had met on placement estimates, and the Vt swap had
-# then been taken back whole. This session repairs hold on the last extraction, routes every
-# signal wire again on its guides when it added a cell, and then swaps setup-short cells to their
-# SLVT twins, which needs no wire. With nothing short it writes nothing.
+# then been taken back whole. This session repairs slew, capacitance, setup and hold on the last extraction, without
+# the ECO's 60 ps at the slices' clock pins, routes every signal wire again on its guides when it
+# changed a cell, and then swaps setup-short cells to their SLVT twins, which needs no wire. With
+# nothing short it writes nothing.
 read_db build/$level/7_eco.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -45,7 +46,8 @@ proc electrical_report {label} {
 set hold_start [sta::worst_slack_cmd min]
 set setup_start [sta::worst_slack_cmd max]
 puts "eco close: on the last extraction hold [format %.1f [expr {$hold_start * 1e12}]] ps, setup [format %.1f [expr {$setup_start * 1e12}]] ps"
-if {$hold_start >= 0 && $setup_start >= 0} {
+set electrical_start [electrical_report "on the last extraction"]
+if {$hold_start >= 0 && $setup_start >= 0 && $electrical_start == 0} {
   puts "eco close: nothing to repair, build/$level/7_eco.odb left as it is"
   exit
 }
@@ -62,8 +64,8 @@ foreach lib [$db getLibs] {
 source flow/gds.tcl
 define_process_corner -ext_model_index 0 X
 
-# HOLD REPAIR
-if {$hold_start < 0} {
+# REPAIR
+if {$hold_start < 0 || $setup_start < 0 || $electrical_start > 0} {
   est::set_parasitics_src placement
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -71,6 +73,10 @@ if {$hold_start < 0} {
   }
   remove_fillers
   global_route -start_incremental
+  unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+  repair_timing -setup -setup_margin 5 -repair_tns 100 {*}[expr {$level eq "dqm" ? "-skip_buffer_removal" : ""}]
   repair_timing -hold -hold_margin 10 -max_buffer_percent 1
 
   set changed {}
@@ -90,7 +96,7 @@ if {$hold_start < 0} {
       $inst setPlacementStatus PLACED
     }
   }
-  puts "eco close: [llength $changed] hold cells added or resized"
+  puts "eco close: [llength $changed] cells added or resized"
 
   # REROUTE
   # Every signal wire is routed again on its guides, as in flow/eco_fix.tcl.
