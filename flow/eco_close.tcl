@@ -5,10 +5,10 @@ set started [clock seconds]
 # The fifth session of the ECO stage, after the two repair sessions. In run layout-f64aa30 the
 # ECO's reroute left hold 22.8 ps short at SS on two scan inputs of g_lane[3]'s write pointer
 # synchroniser, which the ECO's hold repair had met on placement estimates, and the Vt swap had
-# then been taken back whole. This session repairs slew, capacitance, setup and hold on the last extraction, without
-# the ECO's 60 ps at the slices' clock pins, routes every signal wire again on its guides when it
-# changed a cell, and then swaps setup-short cells to their SLVT twins, which needs no wire. With
-# nothing short it writes nothing.
+# then been taken back whole. This session repairs slew, capacitance, setup and hold on the last
+# extraction, without the ECO's 60 ps at the slices' clock pins, routes every signal wire again on
+# its guides when it changed a cell, and then lists the setup-short cells for their SLVT twins,
+# which flow/eco_swap.tcl applies after it. With nothing short it writes nothing.
 read_db build/$level/7_eco.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -49,6 +49,7 @@ puts "eco close: on the last extraction hold [format %.1f [expr {$hold_start * 1
 set electrical_start [electrical_report "on the last extraction"]
 if {$hold_start >= 0 && $setup_start >= 0 && $electrical_start == 0} {
   puts "eco close: nothing to repair, build/$level/7_eco.odb left as it is"
+  close [open build/$level/7_eco_swaps.txt w]
   exit
 }
 
@@ -160,20 +161,19 @@ if {$hold_start < 0 || $setup_start < 0 || $electrical_start > 0} {
 }
 
 # SETUP BY VT SWAP
+# As in flow/eco.tcl, the swap times on the extracted wires and its cells go to
+# build/LEVEL/7_eco_swaps.txt, which flow/eco_swap.tcl applies to the written database in a session
+# of its own, since extraction drops the detailed router's patches. A database written here after
+# the extraction lost two M2 patches in run layout-f64aa30, which sign-off's LVS found.
 source flow/vt_swap.tcl
-set kept [expr {[llength $vt_swaps] - $undone}]
-if {$kept > 0} {
-  write_db build/$level/7_eco.odb
-  write_def build/$level/7_eco.def
-  write_verilog -remove_cells $physical_only build/$level/7_eco.v
-  write_gds 7_eco
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  foreach corner {SS TT FF} {
-    write_spef build/$level/7_eco.$corner.spef
+set channel [open build/$level/7_eco_swaps.txt w]
+if {$undone == 0} {
+  foreach swap $vt_swaps {
+    lassign $swap dbinst master
+    puts $channel [list [$dbinst getName] [[$dbinst getMaster] getName]]
   }
-  read_spef -corner slow build/$level/7_eco.SS.spef
-  read_spef -corner fast build/$level/7_eco.FF.spef
 }
+close $channel
 electrical_report "after the close-out"
 report_worst_slack -max
 report_worst_slack -min

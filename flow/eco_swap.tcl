@@ -1,9 +1,9 @@
 source flow/common.tcl
 
 # SLVT SWAP ON THE ECO DATABASE
-# The second session of the ECO stage. flow/eco.tcl writes its database before extraction, which
-# drops the detailed router's patches, and lists in build/LEVEL/7_eco_swaps.txt the cells that its
-# SLVT swap chose on the extracted wires. Each listed cell takes its SLVT cell here, of the same
+# The second and sixth sessions of the ECO stage. flow/eco.tcl and flow/eco_close.tcl write their
+# database before extraction, which drops the detailed router's patches, and list in
+# build/LEVEL/7_eco_swaps.txt the cells that their SLVT swap chose on the extracted wires. Each listed cell takes its SLVT cell here, of the same
 # footprint, so no wire changes, and the database, DEF, netlist and GDS are written again.
 read_db build/$level/7_eco.odb
 set db [ord::get_db]

@@ -120,7 +120,8 @@ $(addprefix check-place-,$(LEVELS)): check-place-%: build/%/3_place.odb
 # stage merges the slice's GDS, so the slice runs first. The ECO stage runs only when asked for,
 # on the parasitics that sign-off extracted from the final database. Its repair session runs twice,
 # the second time on the first one's extraction, and leaves the database alone when it finds
-# nothing. A last session repairs hold and swaps Vt for setup on the last extraction.
+# nothing. A fifth session repairs setup and hold on the last extraction and lists Vt swaps, which
+# flow/eco_swap.tcl applies in a sixth.
 LEVEL_SDC = constraints/$*.sdc $(wildcard constraints/$*.*.sdc)
 SIGNOFF_OUT = $(or $(ECO_SIGNOFF),build/signoff/$*)
 
@@ -165,7 +166,8 @@ build/%/7_eco.odb: build/%/6_final.odb FORCE
 	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_swap.log flow/eco_swap.tcl >/dev/null && \
 	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_fix.log flow/eco_fix.tcl >/dev/null && \
 	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_fix2.log flow/eco_fix.tcl >/dev/null && \
-	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_close.log flow/eco_close.tcl >/dev/null || \
+	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_close.log flow/eco_close.tcl >/dev/null && \
+	  PYTHON_EXE=$(or $(PYTHON_EXE),$(PYTHON)) $(PNR_RUN) -log $(@D)/7_eco_swap2.log flow/eco_swap.tcl >/dev/null || \
 	  { rm -f $(@D)/7_eco.odb $(@D)/7_eco.gds; false; }; })
 
 # HAND-OFF VIEWS

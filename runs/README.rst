@@ -940,3 +940,43 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - a LOST whose queue's write waits at a full bank (``lost_in_flight``); mutants 28 of 30, 19 of 20
      - `bench-top-2 <bench-top-2.rst>`_
+   * - top-t1
+     - dqm
+     - placement
+     - -141.7
+     - -5930.9
+     - 
+     - 
+     - 
+     - 25,924 cells, 3,745 um2
+     - `layout-f64aa30 <layout-f64aa30.rst>`_
+   * - top-t2
+     - dqm
+     - placement
+     - -44.3
+     - -852.0
+     - 
+     - 
+     - 
+     - 26,169 cells, 3,746 um2
+     - `layout-f64aa30 <layout-f64aa30.rst>`_
+   * - top-t3
+     - dqm
+     - placement
+     - -59.6
+     - -9104.8
+     - 
+     - 
+     - 
+     - 
+     - `layout-f64aa30 <layout-f64aa30.rst>`_
+   * - ci-f64aa30
+     - both
+     - CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `ci-f64aa30 <ci-f64aa30.rst>`_

@@ -26,3 +26,5 @@ Mutant 95 is new to the top's draw, which changed with the RTL; its reason has n
 The read-queue count mutant of commit 094c0b1's draw is gone, since the count's reset is now a gate of its own.
 
 The CI steps do not run the lost-slot cases (``make wait-slots``), which fail on this RTL (run bench-wait-slots).
+
+A second dry run at commit 28d2ea2, with the ``lost_in_flight`` phase in the top bench, passed 12 of 12 in 30 min 19 s at priority 19 beside the top's ECO (``real 30m18.972s``).
