@@ -980,3 +980,23 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 
      - `ci-f64aa30 <ci-f64aa30.rst>`_
+   * - layout-f64aa30
+     - dqm_slice
+     - ECO, sign-off
+     - 11.4
+     - 0.0
+     - 8.5
+     - 0
+     - 0 violations
+     - as clean-d42c2fb
+     - `layout-f64aa30 <layout-f64aa30.rst>`_
+   * - layout-f64aa30
+     - dqm
+     - ECO close-out, sign-off
+     - 1.8
+     - 0.0
+     - 7.2
+     - 0
+     - 15,941 M2 min-area markers (patches dropped)
+     - 22,749 synthesized, 4,159 um2
+     - `layout-f64aa30 <layout-f64aa30.rst>`_

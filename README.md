@@ -8,16 +8,14 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 
 ## Main's layout
 
-The slice's layout is run clean-d42c2fb's, judged again in run layout-ef432c7 (`runs/layout-ef432c7.rst`) at commit 46f7372: its `signoff` run is SIGNOFF OPEN on its die-area goal alone, and `signoff run --release` ends SIGNOFF FAIL on that goal alone (29 passed, `lock`, mutants and gate-level simulation among them): setup +11.4 ps at SS, hold +8.5 ps at FF, IR drop 0.293%. The slice's RTL has not changed since; its synthesized netlist at commit 07d80ab is byte for byte the same.
+Run layout-f64aa30 (`runs/layout-f64aa30.rst`, <img src="runs/layout-f64aa30_dqm.png" width="120" alt="routed top after its ECO's first session, run layout-f64aa30">) laid out both levels from synthesis on a new machine, at commit f64aa30 up to the top's ECO, whose close-out session ran at commit 1a06b1c (below). Neither level is signed off by it.
+- The slice came out as run clean-d42c2fb's, stage by stage: `signoff` is SIGNOFF OPEN on its die-area goal alone, with setup +11.4 ps at SS, hold +8.5 ps at FF, gate-level simulation 24 of 24 and mutants passing. Its project checks pass but the clock-layer figure (94.65%, row `dqm_slice_clock_layers`).
+- The top has main's per-slice reset registers and the link queues' reset gate. At sign-off setup and hold pass in both modes at every corner (`slack` 39 of 39), where run layout-07d80ab missed `desc3_ready` by 2.4 ps, and gate-level simulation (24 of 24), IR drop and power pass. `signoff` ends SIGNOFF FAIL on four checks. `routing` and `lvs` fail because the close-out session wrote its database after extraction, which drops the detailed router's patches (15,941 M2 minimum-area markers, two M2 wires missing from the GDS); commit 6d4fab9 writes it before, as the ECO's other sessions do. `electrical` fails on the slew at the top's clock root, where the `clk` port's net reaches the four slice clock buffers and the root delay buffer directly (417.7 ps at SS against 320). `clocks` fails on one port register, `u_reset_control.core_port_open[3]`, which the ECO put behind a BUFx4 delay buffer: its clock comes 70.1 ps after the port registers' mean (56.5 allowed) with a 185 ps edge (60 allowed).
+- The top's figures under *Targets and results* therefore stay release 1.2's, and no hand-off view of main's top is delivered.
 
-Run layout-07d80ab (`runs/layout-07d80ab.rst`, <img src="runs/layout-07d80ab_dqm.png" width="120" alt="routed top with held link writes after its ECO, run layout-07d80ab">) lays out main's top from synthesis, with the held link writes, at commit 07d80ab in the build folder of run layout-91ed02d; the benches of commit 46194b6 served its sign-off.
-- It routed with no fault, and the ECO's repair session rerouted every signal wire on its guides with no router violation. Sign-off passes every check but one: setup at SS misses by 2.4 ps on one output path, `u_reset_control.link_reset_n` through `u_slice3`'s `desc_ready` to the port gate and `desc3_ready`. `signoff` therefore ends SIGNOFF FAIL on `slack`, with `levels` and the die-area goal open as before. Gate-level simulation passes 24 of 24, and hold (+4.8 ps), IR drop (0.952%), DRC in 250 of 1,247 windows, LVS, power and mutants pass.
-- Of the project's checks, skew across the block (89.3 ps at SS), scan shift, Vt share, floorplan and idle power (4.2%) pass. Flat timing fails at SS by 10.9 ps on the same path, the routing-rules check on clock wire alone (93.32%; all 1,098 reserved M7 tracks open), and the four-state reset check as on the synthesized netlist.
-- The top's figures under *Targets and results* stay release 1.2's, since this run is not signed off; its own figures are in its record.
+Run layout-07d80ab (`runs/layout-07d80ab.rst`) laid out main's top before the per-slice reset registers: SIGNOFF FAIL on `slack` alone, 2.4 ps short on `desc3_ready`. Run layout-91ed02d (`runs/layout-91ed02d.rst`) laid out the top before the held writes.
 
-Run layout-91ed02d (`runs/layout-91ed02d.rst`) laid out the top of commit 91ed02d, before the held writes, from its power grid stage: setup +18.3 ps and hold +6.9 ps at sign-off and flat timing +11.4 ps, SIGNOFF FAIL on gatesim, power and ir, which the output-edge check of that bench stopped, and on `levels`, which read a stale copy of the slice's GDS. Run layout-ef432c7 before it had 412 `V7.M7.EN.1` markers at the thin M7 straps' ends.
-
-No run on main's RTL is a release or has a tag, since each reused an earlier run's build folder.
+No run on main's RTL is a release or has a tag.
 
 ## Release 1.2
 
@@ -42,7 +40,7 @@ Main carries RTL that release 1.2 does not: seven faults found in release 1.2's 
 - Every port closes at an edge of its own clock after either reset, where the reset synchronisers' outputs had closed `descN_ready`, `deqN_valid` and the `sch_*` handshakes between edges (top bench, an edge check in every run).
 - Each link bank holds two committed writes, which reads take ahead of the bank's word until the bank writes them in a cycle without a read, so a write waits behind another slice's write, while a read bid of its own entry is at the bank, and behind reads only while the bank holds two writes. With two flows a port, packets of 1 to 8 cells interleaved and each buffer in any bank, every slice takes one descriptor and gives one cell a slot in each of 30 windows of 2,000 slots; on the RTL of commit b95c6e4 slice 2 took 1,999 descriptors in window 5 at seed 1, and seeds 1 to 8 lost 41 of 1,280 slice windows (top bench, `workload` run, short-queue phase). The crossbar's unit bench checks each return against the writes acknowledged when its read first bids at its bank, and CI now runs every unit bench.
 - Each slice's reset, its `sched_ready` and its port gates come from registers of their own at the top, which stand beside the slice (commits 63eeb57 and aa85b0b). Synthesis had merged each value into one register whose net reached every slice, link bank and port gate, and `desc_ready`, which follows the slice's `rst_n` and `sched_ready` through gates, missed setup on those nets (run layout-07d80ab, 2.4 ps at sign-off; trial top-t1, 141.7 ps at placement on the slice's tree-stage views, against 18.2 ps in trial top-t3).
-- The link queues' count takes its reset through a gate that synthesis keeps after the count logic (`dqm_reset_gate`, commit bed3e06). Merged into that logic, the reset had become Q AND NOT Q, which a four-state simulation never resolves, and the top's four-state reset check found 5 of 7 control outputs unknown; on the synthesized top it now finds none.
+- The link queues' count takes its reset through a gate that synthesis keeps after the count logic (`dqm_reset_gate`, commit bed3e06). Merged into that logic, the reset had become Q AND NOT Q, which a four-state simulation never resolves, and the top's four-state reset check found 5 of 7 control outputs unknown; it now finds none on the synthesized top and on the final netlist of run layout-f64aa30.
 - The top's M7 supply straps are 0.032 um pairs on the free tracks between the reserved ones, and the routing-rules check counts supply wire and vias on reserved tracks (trial top-m1: all 1,097 reserved M7 tracks open at the power grid and placement stages, against 885 in release 1.2).
 
 Five flow changes came with main's RTL, each found by a run of it:
@@ -91,7 +89,7 @@ Run release-1.2 then ran the whole flow at 3df6ec5, whose flow is 837050e's: the
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The slice's layout figures come from run layout-ef432c7, on main's RTL at commit 46f7372 (its slice layout is run clean-d42c2fb's), and the top's from run release-1.2 at commit 3df6ec5 (equal to trial top-x11), since main's top is not signed off yet (run layout-07d80ab); each row names its runs. The bench figures come from runs ci-094c0b1 (main's RTL with the held writes), ci-a581eef and ci-46f7372, ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e), at a581eef and 739001b, on main's mended RTL, in 1122 and 1314 s beside a flow run (runs ci-a581eef and ci-739001b), at 46f7372 in 2112 s at low priority beside the top's ECO (run ci-46f7372), at 3793fbf (run ci-3793fbf), and 12 of 12, with the unit benches, at 094c0b1 in 1908 s beside the top's ECO (run ci-094c0b1).
+The slice's layout figures come from run layout-ef432c7, on main's RTL at commit 46f7372 (its slice layout is run clean-d42c2fb's), and the top's from run release-1.2 at commit 3df6ec5 (equal to trial top-x11), since main's top is not signed off yet (run layout-f64aa30); each row names its runs. The bench figures come from runs ci-094c0b1 (main's RTL with the held writes), ci-a581eef and ci-46f7372, ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e), at a581eef and 739001b, on main's mended RTL, in 1122 and 1314 s beside a flow run (runs ci-a581eef and ci-739001b), at 46f7372 in 2112 s at low priority beside the top's ECO (run ci-46f7372), at 3793fbf (run ci-3793fbf), and 12 of 12, with the unit benches, at 094c0b1 in 1908 s beside the top's ECO (run ci-094c0b1).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -110,7 +108,7 @@ The slice's layout figures come from run layout-ef432c7, on main's RTL at commit
 | static IR drop | 3% (0.75% slice, 2.25% top) | slice 0.293% on main's RTL; top 1.645% in release 1.2, worst over the slices | layout-ef432c7 (slice), release-1.2 (top) |
 | power at the bench's load, TT | | slice 27.35 mW on main's RTL; block 147.06 mW in release 1.2, each slice counted with its own run's figure | layout-ef432c7 (slice), release-1.2 (block) |
 | clock wire above the leaf stage on its layers | 100% | slice 94.65% on M5 and M6 on main's RTL, pin access inside the footprints left out (93.94% in release 1.2); top 86.62% on M6 and M7 in release 1.2 | layout-ef432c7 (slice), release-1.2 (top) |
-| reserved tracks, one in four (M6 in the slice, M7 at the top) | no signal wire on any; every reserved M7 track open at the top (1,098 on main's die), at least 66 M6 tracks in the slice | slice 374 of 437 open on main's RTL, no signal wire on them; top 885 of 1,097 open in release 1.2, the other 212 under its 0.544 um M7 straps. The flow's 0.032 um M7 straps leave 1,098 of 1,098 open at the top's power grid stage on main's die (run clean-d42c2fb), and on main's routed ECO database, with no supply or signal metal on them (run layout-07d80ab, not signed off) | layout-ef432c7 (slice), release-1.2, clean-d42c2fb, layout-07d80ab (top) |
+| reserved tracks, one in four (M6 in the slice, M7 at the top) | no signal wire on any; every reserved M7 track open at the top (1,098 on main's die), at least 66 M6 tracks in the slice | slice 374 of 437 open on main's RTL, no signal wire on them; top 885 of 1,097 open in release 1.2, the other 212 under its 0.544 um M7 straps. The flow's 0.032 um M7 straps leave 1,098 of 1,098 open at the top's power grid stage on main's die (run clean-d42c2fb), and on main's routed ECO databases, with no supply or signal metal on them (runs layout-07d80ab and layout-f64aa30, neither signed off) | layout-ef432c7 (slice), release-1.2, clean-d42c2fb, layout-07d80ab, layout-f64aa30 (top) |
 | DRC, LVS | no class beyond a stock block's | pass and pass at both levels; the slice on main's RTL too | release-1.2, layout-ef432c7 (slice) |
 | slew and capacitance | Liberty's limits | pass at both levels, the slice on main's RTL too; top worst 284.0 ps at SS against 320 in release 1.2, after the ECO's repair session buffered 4 nets | release-1.2, layout-ef432c7 (slice) |
 | scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain, on main's RTL; top 40 of 40 chains shift in release 1.2, with the slices' chains as netlists | layout-ef432c7 (slice), release-1.2 (top) |
@@ -164,11 +162,10 @@ Open:
 - The die-area goals are missed: the seeded hash costs about 2,100 cells a slice, which the goal's outline did not count (design review row 27), and the top's west and east strips for the port buffers add width. These are the only items open at `signoff` in release 1.2 and in main's slice.
 - Clock wire above the leaf stage lies 94.65% on the slice's clock layers on main's RTL (run layout-ef432c7; 93.94% in run release-1.2) and 86.62% on the top's (run release-1.2; 94.09% and 91.01% in run release-1.1), not 100%: via-stack legs beside the cells reached and short runs of the ECO's reroute below the clock-layer guides, and at the top a leaf-style net that the ECO's delay buffer turns into a tree net and the post-route repair session's reroute (rows `dqm_slice_clock_layers` and `dqm_clock_layers`).
 - Release 1.2's hand-off LEF, the delivered top's, leaves 885 of the 1,097 reserved M7 tracks open, since its 0.544 um M7 straps cover 212, and the routing-rules check fails on its database (row `dqm_reserved_tracks`). The power grid stage now puts 0.032 um straps between the reserved tracks, and trial top-m1 found all 1,097 open at the power grid and placement stages with an estimated top drop of 1.03%. Runs clean-d42c2fb and layout-ef432c7 routed the top with them (1,098 of 1,098 open at the power grid stage on main's wider die), and run layout-ef432c7 took it through its ECO's first two sessions with no routing fault and read 1,098 of 1,098 open on its routed final database. No signed-off top, sign-off IR drop or hand-off LEF has been made with them yet. Sign-off's DRC of run layout-ef432c7 found `V7.M7.EN.1` markers where the thin straps ended at their last via; with the ends drawn on (commit 91ed02d) run layout-91ed02d passes DRC in the 250 windows it ran.
-- The four-state reset check of the top finds 5 of 7 control outputs unknown after reset, on the synthesized netlist as on the final one of run layout-91ed02d. Synthesis turned the synchronous reset of `count[0]` in the write queues of slices 1 and 3 into logic that feeds the register's own output back, so under reset its next value is Q AND NOT Q, always 0 in a circuit but unknown in a four-state simulator. The queues then look busy, the link clock enable and `write_ack` turn unknown, and the slices spread it to `desc*_ready`, `deq*`, `deq_ecc_count` and `sch_ntf*_valid`. Forcing those two registers' inputs to 0 for four cycles of reset gives 0 of 7 unknown. The top's check is not in CI, and neither the RTL nor the synthesis script is changed for it.
 - The top bench does not see a write committed while a read bid of its own entry waits: with that wait taken out of the crossbar, all twelve runs pass. Only the crossbar's unit bench fails on it (403 wrong returns). `entry_write_owner` also passes a late write of an old holder that lands before any newer holder's write, and the unit benches run under Verilator only.
 - A make run in which the slice's ECO stage writes its GDS again while its views stage stands leaves the hand-off GDS older than the one the slice's sign-off judged, and the top's `levels` check then fails (run layout-91ed02d). A clean `make signoff` writes both in one pass.
 - A link write can wait at its bank without bound, and a slice's admission (four unacknowledged writes) and dequeue (the head's write unacknowledged) wait for write acknowledgements, so a slice still loses a slot now and then with buffers in any bank. The crossbar holds a write back while a read bid of its entry is at its bank, the writer's own forwarded chase read included, commits one write a bank a cycle, and none in a cycle with a read once the bank holds two. In run bench-wait-slots, with two to four flows a port, a backlog of 6 to 15 cells a port and a descriptor and a command every slot, 6 of 24,000 slice windows of 6,000 cycles lost one or two descriptor slots (worst 1,998 in 2,000 slots, 0.9990 of one a slot, 294.72 Mcells/s), and `wait_burst`, whose four ports take their buffers from one bank for two slots, lost two descriptor and two cell slots on three slices (row `dqm_wait_slots`). The top bench's `workload` run, which `signoff` runs at one seed, had a window short of one descriptor and one cell a slot at 30 of seeds 1 to 120 on the RTL of commit 261b536 (run wait-bound, by hand). No mend is on main yet. A trial that answers forwarded reads without their bank and gives a full bank a drain turn (run wait-bound, kept as `runs/wait-bound.patch`, not laid out) bounds a write's wait at 20 cycles but still lost a descriptor at 8 of those seeds, and its drain turns let a read wait four cycles at its bank, which the pipeline model shows can cost a slot.
-- Main's top misses sign-off by 2.4 ps of setup at SS on `desc3_ready`, and flat timing by 10.9 ps on the same path (run layout-07d80ab). The path starts at `u_reset_control.link_reset_n`, whose hold buffers serve the link banks' registers, crosses `u_slice3` and ends at the port gate, whose AND2x4 takes 99 ps into its long wire to the output buffer; its top cells are all SLVT already, so `flow/vt_patch.tcl` cannot mend it, and the mend needs another ECO round. Until then the top's layout figures are release 1.2's, and the top's hand-off views with the new M7 straps and held writes have not been written.
+- Main's top is not signed off (run layout-f64aa30). Its timing passes at sign-off, but three faults of the flow remain, each seen only in that run. The ECO's close-out session wrote its database after extraction and lost every router patch (mended in commit 6d4fab9, not yet run). The tree stage hangs the four slice clock buffers and the root delay buffer on the `clk` port's own net, which at SS reaches them with a 417.7 ps edge against the 320 ps limit. The ECO's register delays put a port register, `u_reset_control.core_port_open[3]`, behind a BUFx4 on a long net, 70.1 ps after the port registers' mean and with a 185 ps edge. The last two need changes to `flow/cts.tcl` and to the ECO's register delays that have not been made. Until a run passes, the top's layout figures are release 1.2's, and the top's hand-off views with the new M7 straps, held writes and per-slice reset registers are not delivered.
 - Each port gate now takes a registered reset that samples a reset synchroniser's output, which falls between edges. A reset asserted close to an edge closes the port one edge later, as the interface says, and can leave that register metastable for part of the cycle, as `slice_reset_n` already could.
 - The slice's descriptor room check counts a word that leaves the notification queue in the cycle of the check. After the lane has stalled, with a command pending, this gives up a descriptor slot now and then (816 to 822 descriptors in the `hazards` run's stall case of 4,000 cycles, against 832 to 836 for a check that subtracts that cycle's pop, which would put the `ntf_ready` pin into the check's logic).
 - A queue of one or two cells whose tail is still to come back from a link read still writes the tail's entry, and its head can then leave a slot after that write. That needs the chase already behind, where the dequeue may wait anyway, and no run has shown it.
