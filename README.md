@@ -50,6 +50,10 @@ Five flow changes came with main's RTL, each found by a run of it:
 - The top's 0.032 um M7 straps are drawn on 16 nm past their last V7 cut wherever pdngen ended them at an M8 strap's edge (commit 91ed02d, 1,934 ends); sign-off's DRC of run layout-91ed02d found no `V7.M7.EN.1` marker, where run layout-ef432c7 had 412.
 - The held writes' registers keep an enable mux in the top's synthesis, where clock gates on their enables missed setup by up to 71.5 ps after the tree (commit 07d80ab, trial top-h1). The link queues keep their entries in a ring, so that only the pointers follow the grants (commit cfd62f9).
 
+Two ECO changes came from run layout-f64aa30:
+- The Vt swap takes its swaps back only when they made hold worse and left it short (commit 19b8bc1). A hold miss that predated them had taken back all 381 swaps, and the ECO ended 36.9 ps short of setup by its own timer.
+- A fifth session (`flow/eco_close.tcl`, commits acb1bab and 1a06b1c) repairs slew, capacitance, setup and hold on the last extraction and lists its Vt swaps, which `flow/eco_swap.tcl` applies in a sixth (commit 6d4fab9). It ran once, by hand in run layout-f64aa30, before its swaps were moved to the sixth session, and met setup and hold at sign-off there; the full six-session stage has not run.
+
 The top bench changed with the held writes:
 - `entry_write_owner` judges a write that lands in a bank's array against every cell that has held the buffer since the entry's last write, since a held write can land after its buffer has left and come back; `entry_read_order` is unchanged, and no longer sees a read granted while the overtaking write is still held (the crossbar's unit bench checks that order).
 - The output-edge check judges each port from the first edge of its own clock at which a reset is asserted, and no longer judges `scan_out`, whose top chains end in `sched_clk` flops; on the final netlist of run layout-91ed02d the old check failed every gate-level run at the first `sched_clk` edges.
