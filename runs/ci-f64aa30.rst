@@ -28,3 +28,5 @@ The read-queue count mutant of commit 094c0b1's draw is gone, since the count's 
 The CI steps do not run the lost-slot cases (``make wait-slots``), which fail on this RTL (run bench-wait-slots).
 
 A second dry run at commit 28d2ea2, with the ``lost_in_flight`` phase in the top bench, passed 12 of 12 in 30 min 19 s at priority 19 beside the top's ECO (``real 30m18.972s``).
+
+A third dry run at commit 6d4fab9, with the ECO's corrected Vt-swap check and close-out sessions in the flow, passed 12 of 12 in 20 min 31 s, nearly alone (``real 20m30.948s``); later commits change only documents and run records.
