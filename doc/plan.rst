@@ -740,7 +740,7 @@ Verification plan
    * - ``dqm_slice_tb +test=pool``
      - 512 flows, the 513th dropped, a freed tag taken at the next generation
    * - ``dqm_slice_tb +test=limits``
-     - class limits written, lowered under a live queue and set to zero, unused selects refused, and a full set of records in which a first cell turned away at its limit replaces a record just before the replaced flow's next cell
+     - class limits written, lowered under a live queue and set to zero, unused selects refused, a full set of records in which a first cell turned away at its limit replaces a record just before the replaced flow's next cell, and a packet of three cells turned away by a live queue at its limit, each of whose ``OVER`` results must carry the queue's tag, which is not 0
    * - ``dqm_slice_tb +test=config``
      - seed writes with queues live and on an empty slice
    * - ``dqm_slice_tb +test=lost``
@@ -769,3 +769,5 @@ Verification plan
      - each reset alone and both together with no traffic, and the first transfer after each
    * - ``dqm_tb +test=reuse``
      - A buffer leaves one slice while the write of its link entry waits behind other slices' reads, and is handed at once to another slice, under both orders of the bank's write rotation.
+   * - ``dqm_tb +test=pool``
+     - 512 flows a slice, the 513th dropped, a freed tag taken at the next generation, class limits written, lowered under a live queue and set to zero, packets turned away at a limit of 0, and in each slice a packet of three cells turned away by a live queue at its limit, each of whose ``OVER`` results must carry the queue's tag, which is not 0

@@ -409,6 +409,7 @@ module dqm_slice_tb;
   bit cell_after_walk [MAX_CELLS];
   int buffer_cell [NUM_BUFFERS];
   int last_cell [NUM_BUFFERS];
+  int turned_away_tag [NUM_BUFFERS];   // the tag of the last DROP or OVER result for the buffer
   longint left_cycle [NUM_BUFFERS];
   bit buffer_in_use [NUM_BUFFERS];
 
@@ -520,6 +521,7 @@ module dqm_slice_tb;
     take_buffer = 14'(free_buffers[chosen][index]);
     free_buffers[chosen].delete(index);
     buffer_in_use[take_buffer] = 1'b1;
+    turned_away_tag[take_buffer] = -1;
   endfunction
 
   function automatic void give_back(input logic [13:0] addr);
@@ -997,6 +999,7 @@ module dqm_slice_tb;
           fail($sformatf("result %0d for buffer %h of flow %h with tag %0d, its queue has tag %0d", code, addr, flow_key[f],
                          tag, flow_tag[f]));
         end
+        turned_away_tag[addr] = int'(tag);
         receive_turned_away(c);
         remove_waiting(s, c);
         remove_from_flow(f, c);
@@ -2890,6 +2893,8 @@ module dqm_slice_tb;
     logic [38:0] other;
     logic [38:0] late;
     logic [38:0] keys [$];
+    logic [38:0] queued_key;
+    logic [13:0] addrs [$];
     int f;
     int over_before;
     int first;
@@ -2999,6 +3004,38 @@ module dqm_slice_tb;
     if (count_over[0] - over_before != 2 || flow_live[f] || flow_count[find_flow(0, keys[0])] != 2) begin
       fail("a packet turned away at the limit check was not turned away whole");
     end
+
+    // A packet turned away by a live queue carries the queue's tag in every result: its first cell, which the queue's
+    // limit check turns away, and the cells after it, which the packet's record turns away while the table still finds
+    // the queue. The general result check also takes tag 0, since the queue may be released before the bench hears of
+    // it, so the tags are checked here, on a queue whose tag is not 0.
+    send_config(4'd12, 16'd1);
+    wait_settled("limit of one on class 4");
+    queued_key = random_key();
+    send_single(queued_key, 3'd4);
+    wait_settled("queue at a limit of one on class 4");
+    f = find_flow(0, queued_key);
+    if (f < 0 || !flow_live[f] || flow_tag[f] == 0) begin
+      fail("the queue for the turned-away tags was not placed, or holds tag 0");
+    end
+    over_before = count_over[0];
+    for (int i = 0; i < 3; i++) begin
+      addrs.push_back(take_buffer(-1));
+      descriptor_fifo.push_back(descriptor(queued_key, addrs[i], 3'd4, random_bytes(), 1'(i == 2)));
+    end
+    wait_settled("packet at its queue's limit");
+    if (count_over[0] - over_before != 3 || flow_count[f] != 1) begin
+      fail($sformatf("a packet of three cells at its queue's limit gave %0d OVER and %0d queued, expected 3 and 1",
+                     count_over[0] - over_before, flow_count[f]));
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (turned_away_tag[addrs[i]] != flow_tag[f]) begin
+        fail($sformatf("cell %0d of a packet turned away by its live queue has tag %0d, the queue's is %0d", i,
+                       turned_away_tag[addrs[i]], flow_tag[f]));
+      end
+    end
+    send_config(4'd12, 16'h7FFF);
+    wait_settled("class 4 raised");
   endtask
 
   task automatic apply_new_seeds();

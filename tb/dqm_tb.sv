@@ -389,6 +389,7 @@ module dqm_tb;
   bit cell_skipped [MAX_CELLS];
   bit cell_after_walk [MAX_CELLS];
   int buffer_cell [NUM_BUFFERS];
+  int turned_away_tag [NUM_BUFFERS];   // the tag of the last DROP or OVER result for the buffer
   bit buffer_in_use [NUM_BUFFERS];
 
   // FLOW RECORDS
@@ -485,6 +486,7 @@ module dqm_tb;
     take_buffer = 14'(free_buffers[chosen][index]);
     free_buffers[chosen].delete(index);
     buffer_in_use[take_buffer] = 1'b1;
+    turned_away_tag[take_buffer] = -1;
   endfunction
 
   // The buffer block hands out a buffer that has just come back, as it may.
@@ -831,6 +833,7 @@ module dqm_tb;
             end
           end
         end
+        turned_away_tag[addr] = int'(tag);
         remove_waiting(s, c);
         remove_from_flow(f, c);
         held_cells[s]--;
@@ -3066,6 +3069,7 @@ module dqm_tb;
     int over_before [NS];
     int tags [NS];
     int gens [NS];
+    logic [13:0] addrs [NS][3];
     int f;
 
     // Keys come in pairs that share every index, each pair on its own rows, so the table never fills.
@@ -3202,6 +3206,42 @@ module dqm_tb;
         fail($sformatf("slice %0d: the packet after one turned away whole was not queued", s));
       end
     end
+
+    // A packet turned away by a live queue carries the queue's tag in every result: its first cell, which the queue's
+    // limit check turns away, and the cells after it, which the packet's record turns away while the table still finds
+    // the queue. The queues here hold tags other than 0, which a result with no tag would also give.
+    for (int s = 0; s < NS; s++) begin
+      send_config(s, 4'(8 + (s + 1) % 8), 16'd1);
+    end
+    wait_settled("limits of one");
+    for (int s = 0; s < NS; s++) begin
+      f = find_flow(s, limited[s]);
+      tags[s] = flow_tag[f];
+      if (tags[s] == 0) begin
+        fail($sformatf("slice %0d: the queue for the turned-away tags holds tag 0", s));
+      end
+      over_before[s] = count_over[s];
+      for (int i = 0; i < 3; i++) begin
+        addrs[s][i] = take_buffer(-1);
+        descriptor_fifo[s].push_back(descriptor(limited[s], addrs[s][i], 3'((s + 1) % 8), random_bytes(), 1'(i == 2)));
+      end
+    end
+    wait_settled("packets at their queues' limits");
+    for (int s = 0; s < NS; s++) begin
+      f = find_flow(s, limited[s]);
+      if (count_over[s] - over_before[s] != 3 || !flow_live[f] || flow_count[f] != 1) begin
+        fail($sformatf("slice %0d: a packet of three cells at its queue's limit gave %0d OVER and %0d queued, expected 3 and 1",
+                       s, count_over[s] - over_before[s], flow_count[f]));
+      end
+      for (int i = 0; i < 3; i++) begin
+        if (turned_away_tag[addrs[s][i]] != tags[s]) begin
+          fail($sformatf("slice %0d: cell %0d of a packet turned away by its live queue has tag %0d, the queue's is %0d", s, i,
+                         turned_away_tag[addrs[s][i]], tags[s]));
+        end
+      end
+      send_config(s, 4'(8 + (s + 1) % 8), 16'h7FFF);
+    end
+    wait_settled("limits raised again");
   endtask
 
   task automatic test_contention();
