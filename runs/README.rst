@@ -940,6 +940,16 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - a LOST whose queue's write waits at a full bank (``lost_in_flight``); mutants 28 of 30, 19 of 20
      - `bench-top-2 <bench-top-2.rst>`_
+   * - bench-tags
+     - both
+     - benches, coverage and mutants under ``signoff``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a packet turned away by a live queue carries the queue's tag (slice ``limits``, top ``pool``); mutants slice 27 of 30, 18 of 20, top 28 of 30, 19 of 20
+     - `bench-tags <bench-tags.rst>`_
    * - top-t1
      - dqm
      - placement

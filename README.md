@@ -58,6 +58,8 @@ The top bench changed with the held writes:
 - `entry_write_owner` judges a write that lands in a bank's array against every cell that has held the buffer since the entry's last write, since a held write can land after its buffer has left and come back; `entry_read_order` is unchanged, and no longer sees a read granted while the overtaking write is still held (the crossbar's unit bench checks that order).
 - The output-edge check judges each port from the first edge of its own clock at which a reset is asserted, and no longer judges `scan_out`, whose top chains end in `sched_clk` flops; on the final netlist of run layout-91ed02d the old check failed every gate-level run at the first `sched_clk` edges.
 
+Both benches check the tag of a packet turned away by a live queue (run bench-tags). The slice bench's `limits` run and the top bench's `pool` run end with a packet of three cells offered to a queue at a limit of one, whose tag is not 0, and each of its `OVER` results must carry the queue's tag. A copy of the RTL whose turned-away results all carried tag 0 (`decided_tagged` of `dqm_enqueue` held at 0) had passed every run of both benches, since each queue that they turned away at its limit held tag 0 or met the slice bench's result check, which takes tag 0 for any `DROP` or `OVER`; it now fails those two runs.
+
 ## From release 1.0 to release 1.1
 
 Two commits change the top's flow since the tag:
@@ -93,7 +95,7 @@ Run release-1.2 then ran the whole flow at 3df6ec5, whose flow is 837050e's: the
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The slice's layout figures come from run layout-ef432c7, on main's RTL at commit 46f7372 (its slice layout is run clean-d42c2fb's), and the top's from run release-1.2 at commit 3df6ec5 (equal to trial top-x11), since main's top is not signed off yet (run layout-f64aa30); each row names its runs. The bench figures come from runs ci-094c0b1 (main's RTL with the held writes), ci-a581eef and ci-46f7372, ci-ea7ab65, table-fillers, bench-slice-1 and bench-top-1. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e), at a581eef and 739001b, on main's mended RTL, in 1122 and 1314 s beside a flow run (runs ci-a581eef and ci-739001b), at 46f7372 in 2112 s at low priority beside the top's ECO (run ci-46f7372), at 3793fbf (run ci-3793fbf), and 12 of 12, with the unit benches, at 094c0b1 in 1908 s beside the top's ECO (run ci-094c0b1).
+The slice's layout figures come from run layout-ef432c7, on main's RTL at commit 46f7372 (its slice layout is run clean-d42c2fb's), and the top's from run release-1.2 at commit 3df6ec5 (equal to trial top-x11), since main's top is not signed off yet (run layout-f64aa30); each row names its runs. The bench figures come from runs ci-094c0b1 (main's RTL with the held writes), ci-a581eef and ci-46f7372, ci-ea7ab65, table-fillers, bench-slice-1, bench-top-1, bench-top-2 and bench-tags. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e), at a581eef and 739001b, on main's mended RTL, in 1122 and 1314 s beside a flow run (runs ci-a581eef and ci-739001b), at 46f7372 in 2112 s at low priority beside the top's ECO (run ci-46f7372), at 3793fbf (run ci-3793fbf), and 12 of 12, with the unit benches, at 094c0b1 in 1908 s beside the top's ECO (run ci-094c0b1).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -116,9 +118,9 @@ The slice's layout figures come from run layout-ef432c7, on main's RTL at commit
 | DRC, LVS | no class beyond a stock block's | pass and pass at both levels; the slice on main's RTL too | release-1.2, layout-ef432c7 (slice) |
 | slew and capacitance | Liberty's limits | pass at both levels, the slice on main's RTL too; top worst 284.0 ps at SS against 320 in release 1.2, after the ECO's repair session buffered 4 nets | release-1.2, layout-ef432c7 (slice) |
 | scan | chains of about 500 flops, shift passes | slice 8 chains of up to 576 flops (600 allowed, design review row 26), shift passes on every chain, on main's RTL; top 40 of 40 chains shift in release 1.2, with the slices' chains as netlists | layout-ef432c7 (slice), release-1.2 (top) |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 28 of 30 and 19 of 20, on main's RTL and benches | ci-a581eef, bench-top-2, layout-ef432c7 (slice) |
-| RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | ci-a581eef, ci-46f7372 |
-| RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 98.8% of branches, slice modules included (99.0% in release 1.2) | ci-a581eef, ci-46f7372 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 28 of 30 and 19 of 20, on main's RTL and benches | ci-a581eef, bench-top-2, layout-ef432c7 (slice), bench-tags |
+| RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | ci-a581eef, ci-46f7372, bench-tags |
+| RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 99.1% of branches, slice modules included (98.8% in run ci-46f7372, 99.0% in release 1.2) | bench-tags, ci-46f7372 |
 | gate-level simulation | every run from three random starts and all ones | slice 24 of 24 on main's ECO netlist; top 24 of 24 on release 1.2's | layout-ef432c7 (slice), release-1.2 (top) |
 | cells | about 26,000 a slice, 17,000 top (the locked figures are a ceiling at twice these) | slice 31,129 routed (26,475 synthesized) on main's RTL; top 22,762 routed (17,020 synthesized) in release 1.2 | layout-ef432c7 (slice), release-1.2 (top) |
 | flat timing of the whole block | slack at least 0 | passes: +6.9 ps at SS, hold +2.2 ps, both modes at every corner (+9.9 ps and +5.0 ps in release 1.1, -3.1 ps in run release-1.0, -23.7 ps in trial top-x8) | release-1.2 |
@@ -173,6 +175,7 @@ Open:
 - Each port gate now takes a registered reset that samples a reset synchroniser's output, which falls between edges. A reset asserted close to an edge closes the port one edge later, as the interface says, and can leave that register metastable for part of the cycle, as `slice_reset_n` already could.
 - The slice's descriptor room check counts a word that leaves the notification queue in the cycle of the check. After the lane has stalled, with a command pending, this gives up a descriptor slot now and then (816 to 822 descriptors in the `hazards` run's stall case of 4,000 cycles, against 832 to 836 for a check that subtracts that cycle's pop, which would put the `ntf_ready` pin into the check's logic).
 - A queue of one or two cells whose tail is still to come back from a link read still writes the tail's entry, and its head can then leave a slot after that write. That needs the chase already behind, where the dequeue may wait anyway, and no run has shown it.
+- The slice bench's result check takes tag 0 for any `DROP` or `OVER`, since a cell that follows a turned-away first cell finds no queue once the queue is released, which the bench may hear of later; only the last case of its `limits` run checks the queue's tag. Neither bench has a case for the queue's tag on the `DROP` that a broken queue gives a packet's first cell with a tag other than 0 (run bench-tags).
 - The slice bench catches `lnk_rd_forwarded` stuck low but not stuck high; only the top bench's `ecc` run does. A check in the slice bench would fail on correct behaviour, since a forwarded write can later be cancelled.
 - The routing-rules check asks the slice for at least 66 open reserved M6 tracks, the top's need over a west slice, not for every one: the slice's own straps take 63 of its 437.
 - The overflow at the slices' west pins (runs top-g4 and top-r4) went away once the hold buffers did, but the west slices start 0.03 um into a global-route cell, whose pin cells inside the slice have no capacity, so crowding there can return.
