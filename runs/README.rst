@@ -990,6 +990,16 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 
      - `ci-f64aa30 <ci-f64aa30.rst>`_
+   * - ci-736870f
+     - both
+     - CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `ci-736870f <ci-736870f.rst>`_
    * - layout-f64aa30
      - dqm_slice
      - ECO, sign-off

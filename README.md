@@ -95,7 +95,7 @@ Run release-1.2 then ran the whole flow at 3df6ec5, whose flow is 837050e's: the
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The slice's layout figures come from run layout-ef432c7, on main's RTL at commit 46f7372 (its slice layout is run clean-d42c2fb's), and the top's from run release-1.2 at commit 3df6ec5 (equal to trial top-x11), since main's top is not signed off yet (run layout-f64aa30); each row names its runs. The bench figures come from runs ci-094c0b1 (main's RTL with the held writes), ci-a581eef and ci-46f7372, ci-ea7ab65, table-fillers, bench-slice-1, bench-top-1, bench-top-2 and bench-tags. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e), at a581eef and 739001b, on main's mended RTL, in 1122 and 1314 s beside a flow run (runs ci-a581eef and ci-739001b), at 46f7372 in 2112 s at low priority beside the top's ECO (run ci-46f7372), at 3793fbf (run ci-3793fbf), and 12 of 12, with the unit benches, at 094c0b1 in 1908 s beside the top's ECO (run ci-094c0b1).
+The slice's layout figures come from run layout-ef432c7, on main's RTL at commit 46f7372 (its slice layout is run clean-d42c2fb's), and the top's from run release-1.2 at commit 3df6ec5 (equal to trial top-x11), since main's top is not signed off yet (run layout-f64aa30); each row names its runs. The bench figures come from runs ci-094c0b1 (main's RTL with the held writes), ci-a581eef and ci-46f7372, ci-ea7ab65, table-fillers, bench-slice-1, bench-top-1, bench-top-2 and bench-tags. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e), at a581eef and 739001b, on main's mended RTL, in 1122 and 1314 s beside a flow run (runs ci-a581eef and ci-739001b), at 46f7372 in 2112 s at low priority beside the top's ECO (run ci-46f7372), at 3793fbf (run ci-3793fbf), 12 of 12, with the unit benches, at 094c0b1 in 1908 s beside the top's ECO (run ci-094c0b1), and 12 of 12 at 736870f in 1734 s alone (run ci-736870f).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -193,7 +193,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (11 to 15 minutes alone on the machine, runs ci-9858d4e, ci-6bedef7, ci-21ef495 and ci-de6bd2e; 13 to 22 minutes beside a flow run, runs ci-f608d6c, ci-296f6d1 and ci-739001b, and 35 minutes at low priority beside a detailed route, run ci-46f7372): runs `make ci` (reference model, the unit benches, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
+| `bash .ci/run` | the test command (11 to 15 minutes alone on the machine, runs ci-9858d4e, ci-6bedef7, ci-21ef495 and ci-de6bd2e, and 21 and 29 minutes alone with main's longer benches, runs ci-f64aa30 at 6d4fab9 and ci-736870f; 13 to 22 minutes beside a flow run, runs ci-f608d6c, ci-296f6d1 and ci-739001b, and 35 minutes at low priority beside a detailed route, run ci-46f7372): runs `make ci` (reference model, the unit benches, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
 | `make bench-dqm_slice`, `make bench-dqm` | the testbenches under `signoff` |
 | `make place-LEVEL`, `make groute-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | the flow of a level (`dqm_slice` first, since the top reads its views) |
 | `make signoff` | both levels to GDS, each level's ECO on sign-off's parasitics, the hand-off views, `signoff run` at each with `--record`, and the project's own checks; about three to five hours on 14 threads (177 minutes in run clean-f791451, 167 in run release-1.1, 286 in run release-1.2, whose slice detailed route took 2780 s against 1725 s in release 1.1), outside CI; it resumes from the stages whose inputs' content is unchanged |
