@@ -193,7 +193,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (11 to 15 minutes alone on the machine, runs ci-9858d4e, ci-6bedef7, ci-21ef495 and ci-de6bd2e, and 21 and 29 minutes alone with main's longer benches, runs ci-f64aa30 at 6d4fab9 and ci-736870f; 13 to 22 minutes beside a flow run, runs ci-f608d6c, ci-296f6d1 and ci-739001b, and 35 minutes at low priority beside a detailed route, run ci-46f7372): runs `make ci` (reference model, the unit benches, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
+| `bash .ci/run` | the test command (11 to 15 minutes alone on the machine, runs ci-9858d4e, ci-6bedef7, ci-21ef495 and ci-de6bd2e, and 21 and 29 minutes alone at 6d4fab9 and 736870f, runs ci-f64aa30 and ci-736870f; 13 to 22 minutes beside a flow run, runs ci-f608d6c, ci-296f6d1 and ci-739001b, and 35 minutes at low priority beside a detailed route, run ci-46f7372): runs `make ci` (reference model, the unit benches, both testbenches with mutants and coverage under `signoff`, the slice flow through placement with its CI gate, the floorplan, Vt and X checks, and `signoff --early` at both levels) |
 | `make bench-dqm_slice`, `make bench-dqm` | the testbenches under `signoff` |
 | `make place-LEVEL`, `make groute-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | the flow of a level (`dqm_slice` first, since the top reads its views) |
 | `make signoff` | both levels to GDS, each level's ECO on sign-off's parasitics, the hand-off views, `signoff run` at each with `--record`, and the project's own checks; about three to five hours on 14 threads (177 minutes in run clean-f791451, 167 in run release-1.1, 286 in run release-1.2, whose slice detailed route took 2780 s against 1725 s in release 1.1), outside CI; it resumes from the stages whose inputs' content is unchanged |
