@@ -47,6 +47,14 @@ Each copy fails the slice bench's ``limits`` run and the top bench's ``pool`` ru
 
 At the top the general check fails first, at the result itself; the case's own check would judge once the run has settled.
 
+Each new check was also seen to fail on its own, on copies of the benches in the build folder, each run alone:
+
+* the top's tag check, with the general check's ``OVER`` tag compare switched off, on the first copy of the RTL: ``BENCH FAIL slice 0: cell 0 of a packet turned away by its live queue has tag 0, the queue's is 1 (test pool, cycle 4723, 5337.083 ns)``;
+* the top's check that the queue's tag is not 0, on main's RTL, with every queue drained and the run's last flow queued again before the case: ``BENCH FAIL slice 0: the queue for the turned-away tags holds tag 0 (test pool, cycle 4784, 5406.007 ns)``;
+* the slice's check that the queue's tag is not 0, on main's RTL, with every queue drained before the case: ``BENCH FAIL the queue for the turned-away tags was not placed, or holds tag 0 (test limits, cycle 1118, 1263.793 ns)``.
+
+The count of three ``OVER`` results and one queued cell was not seen to fail on its own.
+
 Under ``signoff``
 -----------------
 
