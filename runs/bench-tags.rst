@@ -83,7 +83,7 @@ Under ``signoff``
      - 100%, 98.8% (ci-46f7372)
      - 100%, 99.1% (1,107 of 1,107, 434 of 438)
 
-``signoff``'s draw does not hold this fault; the survivors of its draw are unchanged (slice 26, 97 and 108; top 9, 24 and 96).
+``signoff``'s draw does not hold this fault; its survivors are those of runs ci-a581eef and bench-top-2 (slice 11, 23, 26, 97 and 108; top 9, 24 and 96).
 
 Commands
 --------
