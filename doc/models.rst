@@ -157,7 +157,7 @@ Decisions
    * - 4
      - A write waits while a read bid of its own entry is at the bank.
      - A buffer can leave while its own chase read waits at the top, and a later write from its next owner must not pass that read (change 3 in the table of checks).
-     - As built. Writes to other entries are committed into the bank's two held writes whatever the reads do.
+     - As built. Writes to other entries are committed into the bank's two held writes, except in a cycle in which the bank holds two and grants a read.
    * - 5
      - A descriptor is taken only while the slice's link writes, held and in flight, stay within its credits.
      - Counterexample P1. The interface specification lists no such condition for ``descN_ready``.
