@@ -139,7 +139,8 @@ They are asynchronous, and every path between them inside the block goes through
 In shift mode both run at 100 MHz.
 
 The link loop runs from slice registers through the top's banks and back, so the top's tree is built to the registers inside the slices, not to the slices' clock pins.
-Each slice's clock pin hangs from the net that the root buffer reads, and a chain of buffers ahead of the root buffer delays the top's registers and the banks to meet the slices' registers, as the tree stage estimates them from the slice view's insertion (run top-g6).
+Each slice's clock pin has a buffer of its own beside it, and a chain of buffers ahead of the root buffer delays the top's registers and the banks to meet the slices' registers, as the tree stage estimates them from the slice view's insertion (run top-g6).
+The slices' buffers and the chain hang on one BUFx16f, placed at their centre, which is the only load of the ``clk`` pin's own net.
 
 .. list-table:: Late clock arrival at the block's registers and macro pins, from the block's clock pin (ps)
    :header-rows: 1
@@ -204,6 +205,7 @@ The rows marked session come from an OpenSTA session of ``scripts/integration_fi
 That session reads every clock pin later than sign-off does: the register that sign-off takes as the ``clk`` reference arrives at 526.2 ps at SS in the session against sign-off's 493.9 ps. So compare the slice and bank clock pins with the session's own register mean, the last row, not with sign-off's.
 
 The top's port registers pass sign-off's port-register skew check at every corner (22.4 ps at SS, worst of both clocks, against 56.5 ps, 5% of the period). The top's ECO stage delays every port register that leads the mean by more than 35 ps.
+The delays that it gives the top's early registers for skew across the block leave the port registers out, and each delay chain serves at most eight registers within 20 um of each other.
 
 Skew across the block, from the project's skew check on sign-off's parasitics of both levels in one timing session, is 92.6 ps at SS, 84.0 at TT and 78.4 at FF, with the ``clk`` registers at 499.4 to 592.0 ps at SS (147.6 ps at SS on the old RTL, run top-r2). In run clean-f791451 it is 89.9 ps at SS, 79.3 at TT and 72.7 at FF, with the ``clk`` registers at 499.8 to 589.7 ps at SS: the top's ECO puts a delay chain, timed at the pin, ahead of each slice's clock pin that comes 20 ps or more before the latest slice's (``u_slice0``'s, 49.3 ps early, lands 0.4 ps after it).
 Since every port budget counts from the registers' mean arrival, the chip balances its tree to that mean, not to the views' clock tree paths.

@@ -448,7 +448,24 @@ set srams [dict filter $srams script {inst sram} {expr {[[$inst getMaster] getNa
 if {[dict size $slices] > 0} {
   set insertion [view_insertion [dict get $macro_liberty dqm_slice SS]]
   set root [$block findInst clkbuf_0_clk]
-  set root_net [[$root findITerm A] getNet]
+
+  # CLOCK PORT BUFFER
+  # The slices' clock buffers and the root delay chain stand up to 200 um apart. Hung on the clk
+  # port's own net, they took a 417.7 ps edge at SS from the port's driving cell (run
+  # layout-f64aa30, against 320). A BUFx16f drives them instead, placed at their centre, so that
+  # the port's net has one load and each branch half the length.
+  set port_net [[$root findITerm A] getNet]
+  set port_buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] clk_portbuf]
+  set root_net [odb::dbNet_create $block clk_portnet]
+  $root_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+  }
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm Y] connect $root_net
   set index 0
   dict for {inst slice} $slices {
     set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] slice_clkbuf_$index]
@@ -464,9 +481,27 @@ if {[dict size $slices] > 0} {
     $buffer setPlacementStatus PLACED
     incr index
   }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  $port_buffer setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  $port_buffer setPlacementStatus PLACED
   global_connect
   detailed_placement
   estimate_parasitics -placement
+  foreach iterm [$root_net getITerms] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    puts "cts: [get_full_name $pin] on the port buffer's net, slew at SS\
+      [format %.1f [get_property $pin slew_max_rise]] ps"
+  }
 
   set inside {}
   dict for {inst slice} $slices {

@@ -194,6 +194,32 @@ if {$level eq "dqm_slice"} {
 # A chain of delay buffers (BUFx4 LVT, about 25 ps each at SS ahead of a few registers, 37 ps ahead
 # of a slice's clock pin) between a clock net and some of its sink pins, placed at the pins' centre.
 set delay_buffers 0
+
+# Sinks of one leaf net in groups of at most eight within 20 um of each other, each for a chain of
+# its own. One chain for the ten early registers of a leaf net gave a BUFx4 a 185 ps edge at TT and
+# put the port register u_reset_control.core_port_open[3] 70.1 ps after the port registers' mean
+# (run layout-f64aa30).
+proc local_groups {entries} {
+  global block
+  set span [expr {20 * [$block getDbUnitsPerMicron]}]
+  set groups {}
+  foreach entry $entries {
+    lassign [[lindex $entry 0] getAvgXY] found x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] group_x group_y members
+      if {[llength $members] < 8 && abs($x - $group_x) <= $span && abs($y - $group_y) <= $span} {
+        lset groups $i 2 [concat $members [list $entry]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $entry]]
+    }
+  }
+  return [lmap group $groups {lindex $group 2}]
+}
 proc delay_sinks {iterms count} {
   global block db delay_buffers
   set x 0
@@ -232,6 +258,36 @@ proc delay_sinks {iterms count} {
 # flow/eco_block_skew.tcl, which only the top's ECO stage reads. Then the registers of the top
 # that come more than 25 ps before the top's mean move, by leaf net, behind delay buffers that bring
 # them to about 15 ps before it. Sign-off then judges the repairs that follow on the new clocks.
+# The registers on port paths of clk are found first, since the block skew leaves them to the
+# port register step below, which keeps them within their window of 5% of the period.
+set port_registers [dict create]
+if {$level eq "dqm"} {
+  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_name $port}] {^(scan_|test_mode)}]
+  set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_name $port}] {^scan_}]
+  set pins [concat \
+    [get_fanout -from [get_ports $inputs] -endpoints_only -flat -trace_arcs timing] \
+    [get_fanin -to [get_ports $outputs] -startpoints_only -flat -trace_arcs timing]]
+  foreach pin $pins {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst eq ""} {
+      continue
+    }
+    set dbinst [sta::sta_to_db_inst $inst]
+    if {$dbinst eq "NULL"} {
+      continue
+    }
+    set master [$dbinst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {$clock_pin eq "" || [get_name [get_property $clock_pin clocks]] ne "clk"} {
+      continue
+    }
+    dict set port_registers [$dbinst getName] $clock_pin
+  }
+}
+
 if {$level eq "dqm"} {
   source flow/eco_block_skew.tcl
 
@@ -250,20 +306,24 @@ if {$level eq "dqm"} {
   set early [dict create]
   foreach entry $top_registers {
     lassign $entry iterm arrival
-    if {$arrival < $mean - 25} {
+    if {$arrival < $mean - 25 && ![dict exists $port_registers [[$iterm getInst] getName]]} {
       dict lappend early [[$iterm getNet] getName] $entry
     }
   }
   set moved 0
   dict for {net_name entries} $early {
-    set first [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
-    set count [expr {max(1, round(($mean - 15 - $first) / 25.0))}]
-    delay_sinks [lmap entry $entries {lindex $entry 0}] $count
-    dict set clock_nets $net_name [$block findNet $net_name]
-    dict set clock_nets clock_delaynet_$delay_buffers [$block findNet clock_delaynet_$delay_buffers]
-    incr moved [llength $entries]
-    puts "eco: [llength $entries] registers on $net_name from [format %.1f [expr {$mean - $first}]] ps\
-      before the top's mean, behind $count delay buffers"
+    foreach group [local_groups $entries] {
+      set first [tcl::mathfunc::min {*}[lmap entry $group {lindex $entry 1}]]
+      set count [expr {max(1, round(($mean - 15 - $first) / 25.0))}]
+      delay_sinks [lmap entry $group {lindex $entry 0}] $count
+      dict set clock_nets $net_name [$block findNet $net_name]
+      for {set i [expr {$delay_buffers - $count + 1}]} {$i <= $delay_buffers} {incr i} {
+        dict set clock_nets clock_delaynet_$i [$block findNet clock_delaynet_$i]
+      }
+      incr moved [llength $group]
+      puts "eco: [llength $group] registers on $net_name from [format %.1f [expr {$mean - $first}]] ps\
+        before the top's mean, behind $count delay buffers"
+    }
   }
   puts "eco: [llength $top_registers] registers of the top, mean arrival [format %.1f $mean] ps at SS,\
     $moved delayed"
@@ -279,30 +339,8 @@ if {$level eq "dqm"} {
 # slices' timing arcs: the worst path to each port alone left out u_reset_control.sched_ready,
 # which reaches desc_ready and cmd_ready through the slices, 74.8 ps early at sign-off (run top-e1).
 if {$level eq "dqm"} {
-  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_name $port}] {^(scan_|test_mode)}]
-  set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_name $port}] {^scan_}]
-  set pins [concat \
-    [get_fanout -from [get_ports $inputs] -endpoints_only -flat -trace_arcs timing] \
-    [get_fanin -to [get_ports $outputs] -startpoints_only -flat -trace_arcs timing]]
-  set port_registers [dict create]
-  foreach pin $pins {
-    set inst [$pin instance]
-    if {$inst eq "NULL" || $inst eq ""} {
-      continue
-    }
-    set dbinst [sta::sta_to_db_inst $inst]
-    if {$dbinst eq "NULL"} {
-      continue
-    }
-    set master [$dbinst getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
-      continue
-    }
-    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
-    if {$clock_pin eq "" || [get_name [get_property $clock_pin clocks]] ne "clk"} {
-      continue
-    }
-    dict set port_registers [$dbinst getName] [list [$dbinst findITerm CLK] [get_property $clock_pin arrival_max_rise]]
+  dict for {name clock_pin} $port_registers {
+    dict set port_registers $name [list [[$block findInst $name] findITerm CLK] [get_property $clock_pin arrival_max_rise] $clock_pin]
   }
   set sum 0.0
   dict for {name entry} $port_registers {
@@ -319,38 +357,42 @@ if {$level eq "dqm"} {
   set port_delays 0
   dict for {net_name entries} $early {
     set net [$block findNet $net_name]
-    set first [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
-    set count [expr {max(1, round(($mean - $first - 20) / 25.0))}]
-    set x 0
-    set y 0
-    foreach entry $entries {
-      lassign [[lindex $entry 0] getAvgXY] found px py
-      incr x $px
-      incr y $py
-    }
-    set x [expr {$x / [llength $entries]}]
-    set y [expr {$y / [llength $entries]}]
-    set feed $net
-    for {set i 0} {$i < $count} {incr i} {
-      incr port_delays
-      set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] port_delaybuf_$port_delays]
-      set delayed [odb::dbNet_create $block port_delaynet_$port_delays]
-      $delayed setSigType CLOCK
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $delayed
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set feed $delayed
-    }
-    foreach entry $entries {
-      [lindex $entry 0] disconnect
-      [lindex $entry 0] connect $feed
+    foreach group [local_groups $entries] {
+      set first [tcl::mathfunc::min {*}[lmap entry $group {lindex $entry 1}]]
+      set count [expr {max(1, round(($mean - $first - 20) / 25.0))}]
+      set x 0
+      set y 0
+      foreach entry $group {
+        lassign [[lindex $entry 0] getAvgXY] found px py
+        incr x $px
+        incr y $py
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      set feed $net
+      for {set i 0} {$i < $count} {incr i} {
+        incr port_delays
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] port_delaybuf_$port_delays]
+        set delayed [odb::dbNet_create $block port_delaynet_$port_delays]
+        $delayed setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $delayed
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set feed $delayed
+      }
+      foreach entry $group {
+        [lindex $entry 0] disconnect
+        [lindex $entry 0] connect $feed
+      }
+      puts "eco: [llength $group] port registers on $net_name, [format %.1f [expr {$mean - $first}]] ps\
+        before the port registers' mean, behind $count delay buffers"
     }
     dict set clock_nets $net_name $net
-    puts "eco: [llength $entries] port registers on $net_name, [format %.1f [expr {$mean - $first}]] ps\
-      before the port registers' mean, behind $count delay buffers"
   }
-  puts "eco: [dict size $port_registers] port registers of clk, mean arrival [format %.1f $mean] ps at SS"
+  set arrivals [lmap entry [dict values $port_registers] {get_property [lindex $entry 2] arrival_max_rise}]
+  puts "eco: [dict size $port_registers] port registers of clk, mean arrival [format %.1f $mean] ps at SS,\
+    after the delays [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps"
 }
 
 # Slew and capacitance come first and hold last, so that hold buffers see the final setup paths,
