@@ -73,13 +73,14 @@ begin
   end;
 end;
 
--- A write does not bid while a read bid of its entry is at the bank.
+-- A write does not bid while a read bid of its entry is at the bank, unless its own slice forwards that read.
 function write_waiting_at(s: slice_t; b: bank_t): boolean;
 begin
   return write_queue_count[s] > 0 & bank_of(write_queue[s][0].address) = b &
     !(exists t: slice_t do
       exists i: read_id_t do
-        reads[t][i].busy & reads[t][i].waiting & !reads[t][i].behind & reads[t][i].address = write_queue[s][0].address
+        reads[t][i].busy & reads[t][i].waiting & !reads[t][i].behind & reads[t][i].address = write_queue[s][0].address &
+        !(t = s & reads[t][i].forwarded)
       end
     end);
 end;

@@ -34,7 +34,7 @@ module dqm_link_xbar
   localparam int BANK_W = 3;
   localparam int WRITE_ENTRY_W = ADDR_W + LINK_DATA_W;
   localparam int READ_ENTRY_W = 1 + ADDR_W;
-  localparam int HELD_WRITES = 2;  // committed writes held at each bank
+  localparam int HELD_WRITES = 4;  // committed writes held at each bank
 
   logic [NUM_SLICES-1:0] write_queue_busy;
   logic [NUM_SLICES-1:0] write_bid_valid;
@@ -53,6 +53,8 @@ module dqm_link_xbar
   logic [NUM_SLICES-1:0] read_grant [LINK_BANKS];
   logic [NUM_SLICES-1:0] write_grant [LINK_BANKS];
   logic [NUM_SLICES-1:0] write_bid_clear;
+  logic [NUM_SLICES-1:0] read_bid_replaced;
+  logic [NUM_SLICES-1:0] read_takes_bank;
   logic [LINK_BANKS-1:0] bank_read;
   logic [LINK_BANKS-1:0] bank_held;
 
@@ -114,7 +116,7 @@ module dqm_link_xbar
 
     always_comb begin
       write_granted[slice] = 1'b0;
-      read_granted[slice] = 1'b0;
+      read_granted[slice] = !read_takes_bank[slice];
       for (int bank = 0; bank < LINK_BANKS; bank++) begin
         write_granted[slice] = write_granted[slice] | write_grant[bank][slice];
         read_granted[slice] = read_granted[slice] | read_grant[bank][slice];
@@ -122,15 +124,29 @@ module dqm_link_xbar
     end
   end
 
+  // READS THAT THEIR SLICE REPLACES
+  // A read's forwarded flag is settled from the cycle after its request, so only a read bid from
+  // the queue is judged by it. Such a read is granted at once without its bank, and its return
+  // carries no data. A fresh read that meets its own slice's write of the entry is replaced as
+  // well, because the slice forwards from every write that it has not yet seen acknowledged.
+  always_comb begin
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      read_bid_replaced[slice] = !read_queue_busy[slice] || read_forwarded[slice][read_bid_id[slice]];
+      read_takes_bank[slice] = !(read_queue_busy[slice] && read_forwarded[slice][read_bid_id[slice]]);
+    end
+  end
+
   // WRITES BEHIND READS OF THEIR ENTRY
   // A write waits while a read bid of its entry is at the bank, so once a read bids no write
-  // reaches it from the buffer's next use. Equal addresses mean the same bank, so the compare
-  // is made once for each pair of slices and not at every bank.
+  // reaches it from the buffer's next use. A read that the writer's own slice replaces does not
+  // hold it back. Equal addresses mean the same bank, so the compare is made once for each pair
+  // of slices and not at every bank.
   always_comb begin
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       write_bid_clear[slice] = 1'b1;
       for (int other = 0; other < NUM_SLICES; other++) begin
-        if (read_bid_valid[other] && read_bid_addr[other] == write_bid_addr[slice]) begin
+        if (read_bid_valid[other] && read_bid_addr[other] == write_bid_addr[slice]
+            && !(other == slice && read_bid_replaced[slice])) begin
           write_bid_clear[slice] = 1'b0;
         end
       end
@@ -142,7 +158,8 @@ module dqm_link_xbar
     // REQUESTS AT THIS BANK
     always_comb begin
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
-        read_request[bank][slice] = read_bid_valid[slice] && (read_bid_addr[slice][BANK_W-1:0] == BANK_W'(bank));
+        read_request[bank][slice] = read_bid_valid[slice] && read_takes_bank[slice]
+                                  && (read_bid_addr[slice][BANK_W-1:0] == BANK_W'(bank));
         write_request[bank][slice] = write_bid_valid[slice] && (write_bid_addr[slice][BANK_W-1:0] == BANK_W'(bank));
       end
     end
@@ -163,7 +180,7 @@ module dqm_link_xbar
     // HELD WRITES
     // A write is committed when its bank holds it, and reads take it from here until the bank has
     // written it, so a write waits neither for the bank nor behind reads. The oldest one is written
-    // in a cycle without a read, and entry 0 is the oldest.
+    // in a cycle without a read that takes bank data, and entry 0 is the oldest.
     logic held_push;
     logic held_pop;
     logic [LINK_ROW_W-1:0] push_row;

@@ -1,7 +1,7 @@
 #!/bin/bash
-# Builds the top bench with Verilator and runs its lost-slot cases: wait_burst once, then wait_slots over a range of
-# seeds, four runs at a time. Adds up the slice windows, the short ones and the worst window, and ends with the pass
-# and fail count of the runs. Usage: scripts/wait_slots.sh [FIRST_SEED [LAST_SEED [WINDOWS]]]
+# Builds the top bench with Verilator and runs its lost-slot cases: wait_burst and wait_chase once, then wait_slots over
+# a range of seeds, four runs at a time. Adds up the slice windows, the short ones and the worst window, and ends with
+# the pass and fail count of the runs. Usage: scripts/wait_slots.sh [FIRST_SEED [LAST_SEED [WINDOWS]]]
 set -u
 cd "$(dirname "$0")/.."
 first=${1:-1}
@@ -14,7 +14,7 @@ start=$SECONDS
 
 # BUILD
 mapfile -t sources < <(python3 -c 'import json; d = json.load(open("designs/dqm.json")); print("\n".join(d["files"] + d["bench"]["files"]))')
-rm -rf "$out/obj" "$out"/runs/*.log "$out"/burst.log
+rm -rf "$out/obj" "$out"/runs/*.log "$out"/burst.log "$out"/chase.log
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
     -Wno-MODDUP -Wno-ZERODLY --x-initial unique --x-assign unique --top-module dqm_tb --Mdir "$out/obj" -o bench \
     "${sources[@]}" >"$out/build.log" 2>&1; then
@@ -35,10 +35,13 @@ verdict() {
   fi
 }
 
-# DIRECTED BURST
+# DIRECTED RUNS
 timeout 300 "$out/obj/bench" +verilator+seed+1 +test=wait_burst +seed=1 +period_ns="$period_ns" >"$out/burst.log" 2>&1
 grep -E '^(bank burst|FIGURE)' "$out/burst.log"
 verdict "$out/burst.log" "wait_burst"
+timeout 300 "$out/obj/bench" +verilator+seed+1 +test=wait_chase +seed=1 +period_ns="$period_ns" >"$out/chase.log" 2>&1
+grep -E '^(chase meet|FIGURE)' "$out/chase.log"
+verdict "$out/chase.log" "wait_chase"
 
 # RANDOM TRAFFIC
 runs_start=$SECONDS

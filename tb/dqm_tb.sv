@@ -2371,6 +2371,85 @@ module dqm_tb;
     end
   endtask
 
+  // The banks of wait_burst, but in one slot every port takes its buffer from bank 5, and port 1 again in the next.
+  // A write is of the old tail's entry, so a slot later all four slices write bank 5 in one cycle, in the order 1, 2,
+  // 3 and 0, since port 0 wrote it in the slot before, and slices 1 and 3 write it again in the next slot. The chase
+  // reads of those entries then bid there, each slice's own read forwarded from the write that it reads. A bank that
+  // held two writes and let such a read hold its own slice's write back kept slice 3's second write nine cycles, and
+  // its head's dequeue lost a slot.
+  localparam int MEET_BANK = 5;
+  localparam int MEET_SLOT = 1006;
+
+  task automatic rotate_meet(input int slots, input bit meet);
+    for (int slot = 0; slot < slots; slot++) begin
+      for (int s = 0; s < NS; s++) begin
+        fixed_bank[s] = (2 * s + slot) % 8;
+        if (meet && (slot == MEET_SLOT || (slot == MEET_SLOT + 1 && s == 1))) begin
+          fixed_bank[s] = MEET_BANK;
+        end
+      end
+      wait_cycles(3);
+    end
+  endtask
+
+  task automatic run_meet_window(input bit meet, input string what, output int short_windows);
+    for (int s = 0; s < NS; s++) begin
+      window_descriptors[s] = 0;
+      window_cells[s] = 0;
+    end
+    measuring = 1'b1;
+    rotate_meet(SPREAD_WINDOW_SLOTS, meet);
+    measuring = 1'b0;
+    short_windows = 0;
+    for (int s = 0; s < NS; s++) begin
+      $display("%s slice %0d: %0d descriptors and %0d cells in %0d slots, %0d cells held", what, s, window_descriptors[s],
+               window_cells[s], SPREAD_WINDOW_SLOTS, held_cells[s]);
+      if (window_descriptors[s] < SPREAD_WINDOW_SLOTS || window_cells[s] < SPREAD_WINDOW_SLOTS) begin
+        short_windows++;
+      end
+    end
+  endtask
+
+  task automatic test_wait_chase();
+    int control_short;
+    int meet_short;
+
+    packet_limit = 8;
+    generate_traffic = 1'b0;
+    dequeue_policy = HOLD;
+    for (int s = 0; s < NS; s++) begin
+      traffic_keys[s].delete();
+      packet_left[s].delete();
+      traffic_keys[s].push_back(random_key());
+      packet_left[s].push_back(0);
+      for (int i = 0; i < 4; i++) begin
+        fixed_bank[s] = (2 * s + i) % 8;
+        descriptor_fifo[s].push_back(traffic_descriptor(s));
+      end
+    end
+    wait_settled("chase meet backlog");
+
+    // control window, then the meeting at bank 5
+    resume_traffic();
+    rotate_meet(104, 1'b0);
+    run_meet_window(1'b0, "chase meet control", control_short);
+    run_meet_window(1'b1, "chase meet", meet_short);
+    for (int s = 0; s < NS; s++) begin
+      fixed_bank[s] = -1;
+    end
+    generate_traffic = 1'b0;
+    packet_limit = 0;
+
+    $display("FIGURE wait_chase_short %0d", meet_short);
+    if (control_short > 0) begin
+      fail($sformatf("%0d slices short of one descriptor and one cell a slot in the control window", control_short));
+    end
+    if (meet_short > 0) begin
+      fail($sformatf("%0d slices short of one descriptor and one cell a slot after four writes and their chase reads met at bank %0d",
+                     meet_short, MEET_BANK));
+    end
+  endtask
+
   task automatic test_onecell();
     real lowest;
     onecell_percent = 100;
@@ -3803,6 +3882,7 @@ module dqm_tb;
       "onecell": test_onecell();
       "wait_slots": test_wait_slots();
       "wait_burst": test_wait_burst();
+      "wait_chase": test_wait_chase();
       "random": test_random();
       "ecc": test_ecc();
       "config": test_config();

@@ -82,6 +82,7 @@ module dqm_link_xbar_tb;
     logic [LINK_DATA_W-1:0] data;
     int cycle;
     bit alone;
+    int limit;  // longest wait allowed for a scripted write, or 0
   } write_record_t;
 
   // A read sees every write acknowledged up to the cycle in which it first bids at its bank, which is its request
@@ -114,6 +115,21 @@ module dqm_link_xbar_tb;
   int lone_reads;
   int expected_ecc;
   int held_returns;
+  logic [ADDR_W-1:0] acked_recent [NUM_SLICES][$];  // acknowledged in this cycle or the one before
+  int acked_count [NUM_SLICES];
+  int scripted_limit [NUM_SLICES];
+
+  // Requests driven in given cycles, for the directed cases
+  typedef struct {
+    int at;
+    int slice;
+    bit read;
+    logic [ADDR_W-1:0] addr;
+    int limit;
+  } scripted_t;
+  scripted_t script [$];
+  int forwarded_returns;
+  bit forward_drawn [NUM_SLICES];
   int flagged;
   int longest_write;
   int longest_read;
@@ -202,7 +218,14 @@ module dqm_link_xbar_tb;
             if (u_link_xbar.bypass_valid[slice]) begin
               held_returns++;
             end
-            if (armed[bank] && row[bank] == addr[13:3] && weight(mask[bank]) == 2
+            // The slice replaces the data and error of a forwarded read, so only its order is checked.
+            if (reads[slice][return_id[slice]].forwarded) begin
+              forwarded_returns++;
+              if (!reads[slice][return_id[slice]].bidding) begin
+                $display("FAIL cycle %0d slice %0d: read %h returned ahead of the slice's older read", cycle, slice, addr);
+                failures++;
+              end
+            end else if (armed[bank] && row[bank] == addr[13:3] && weight(mask[bank]) == 2
                 && !u_link_xbar.bypass_valid[slice]) begin
               flagged++;
               if (return_error[slice] !== 1'b1) begin
@@ -211,7 +234,7 @@ module dqm_link_xbar_tb;
               end
             end else begin
               if (armed[bank] && row[bank] == addr[13:3] && weight(mask[bank]) == 1
-                  && !reads[slice][return_id[slice]].forwarded && !u_link_xbar.bypass_valid[slice]) begin
+                  && !u_link_xbar.bypass_valid[slice]) begin
                 expected_ecc++;
               end
               if (!reads[slice][return_id[slice]].bidding) begin
@@ -237,6 +260,12 @@ module dqm_link_xbar_tb;
           end else begin
             wait_cycles = cycle - writes[slice][0].cycle;
             if (wait_cycles > longest_write) longest_write = wait_cycles;
+            if (writes[slice][0].limit > 0 && wait_cycles > writes[slice][0].limit) begin
+              $display("FAIL cycle %0d slice %0d: write %h acknowledged after %0d cycles, at most %0d expected", cycle,
+                       slice, writes[slice][0].addr, wait_cycles, writes[slice][0].limit);
+              failures++;
+            end
+            acked_recent[slice].push_back(writes[slice][0].addr);
             if (writes[slice][0].alone && wait_cycles != 1) begin
               $display("FAIL cycle %0d slice %0d: lone write acknowledged after %0d cycles", cycle, slice, wait_cycles);
               failures++;
@@ -260,10 +289,13 @@ module dqm_link_xbar_tb;
           record.data = write_data[slice];
           record.cycle = cycle;
           record.alone = requests_at(bank) == 1 && bank_quiet(bank) && writes[slice].size() == 0;
+          record.limit = scripted_limit[slice];
           if (record.alone) lone_writes++;
           writes[slice].push_back(record);
         end
       end
+      // A slice forwards every read of an entry that one of its unacknowledged writes covers, and some others from
+      // writes that it has not sent yet. Its flag for the id follows one cycle after the request.
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
         if (read_valid[slice]) begin
           bank = int'(read_addr[slice][2:0]);
@@ -271,7 +303,14 @@ module dqm_link_xbar_tb;
           reads[slice][read_id[slice]].busy = 1'b1;
           reads[slice][read_id[slice]].addr = read_addr[slice];
           reads[slice][read_id[slice]].cycle = cycle;
-          reads[slice][read_id[slice]].forwarded = read_forwarded[slice][read_id[slice]];
+          reads[slice][read_id[slice]].forwarded = forward_drawn[slice];
+          foreach (writes[slice][n]) begin
+            if (writes[slice][n].addr == read_addr[slice]) reads[slice][read_id[slice]].forwarded = 1'b1;
+          end
+          foreach (acked_recent[slice][n]) begin
+            if (acked_recent[slice][n] == read_addr[slice]) reads[slice][read_id[slice]].forwarded = 1'b1;
+          end
+          read_forwarded[slice][read_id[slice]] <= reads[slice][read_id[slice]].forwarded;
           reads[slice][read_id[slice]].bidding = 1'b0;
           if (reads[slice][read_id[slice]].alone) lone_reads++;
         end
@@ -281,8 +320,27 @@ module dqm_link_xbar_tb;
 
     // NEXT REQUESTS, WITHIN FOUR WRITE CREDITS AND TWO READ IDS
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      // The slice keeps a write for forwarding until the cycle after its acknowledgement.
+      repeat (acked_count[slice]) void'(acked_recent[slice].pop_front());
+      acked_count[slice] = acked_recent[slice].size();
       write_valid[slice] <= 1'b0;
       read_valid[slice] <= 1'b0;
+      scripted_limit[slice] = 0;
+      foreach (script[n]) begin
+        if (script[n].at == cycle + 1 && script[n].slice == slice) begin
+          if (script[n].read) begin
+            read_valid[slice] <= 1'b1;
+            read_addr[slice] <= script[n].addr;
+            read_id[slice] <= 1'b0;
+            forward_drawn[slice] = 1'b0;
+          end else begin
+            write_valid[slice] <= 1'b1;
+            write_addr[slice] <= script[n].addr;
+            write_data[slice] <= LINK_DATA_W'($urandom);
+            scripted_limit[slice] = script[n].limit;
+          end
+        end
+      end
       if (issuing && rst_n) begin
         if (writes[slice].size() < WR_CREDITS && !saturating && $urandom_range(99) < write_chance) begin
           write_valid[slice] <= 1'b1;
@@ -296,7 +354,7 @@ module dqm_link_xbar_tb;
               read_valid[slice] <= 1'b1;
               read_addr[slice] <= addr;
               read_id[slice] <= 1'(id);
-              read_forwarded[slice][id] <= $urandom_range(99) < forward_chance;
+              forward_drawn[slice] = $urandom_range(99) < forward_chance;
             end
             break;
           end
@@ -338,6 +396,37 @@ module dqm_link_xbar_tb;
     end
   endtask
 
+  // Four writes meet at bank 5 in cycle c, each slice's own read of its entry bids there from c + 2, and slice 1
+  // writes bank 5 again in c + 3. Slice 0 wrote and read bank 5 last, so both rotations there take slices 1, 2, 3
+  // and 0. No write may wait for more than the three writers ahead of it, since every read that meets it is
+  // forwarded by its own slice.
+  function automatic void add_request(input int at, input int slice, input bit read, input int entry_row,
+                                      input int limit);
+    scripted_t request;
+    request.at = at;
+    request.slice = slice;
+    request.read = read;
+    request.addr = {11'(entry_row), 3'd5};
+    request.limit = limit;
+    script.push_back(request);
+  endfunction
+
+  task automatic meet_at_bank();
+    int start;
+    start = cycle + 5;
+    script.delete();
+    add_request(start, 0, 1'b0, 8, 0);
+    add_request(start + 2, 0, 1'b1, 8, 0);
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      add_request(start + 20, slice, 1'b0, 16 + slice, 4);
+      add_request(start + 22, slice, 1'b1, 16 + slice, 0);
+    end
+    add_request(start + 23, 1, 1'b0, 24, 4);
+    repeat (40) @(posedge clk);
+    script.delete();
+    quiesce();
+  endtask
+
   task automatic check_count(input int expected);
     repeat (4) @(posedge clk);
     if (int'(ecc_count) != expected) begin
@@ -370,6 +459,9 @@ module dqm_link_xbar_tb;
     rst_n = 1'b0;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
+
+    // WRITES AND THEIR OWN READS MEETING AT ONE BANK
+    meet_at_bank();
 
     // CLEAN TRAFFIC, LIGHT AND HEAVY
     traffic(5000, 20, 20);
@@ -429,6 +521,8 @@ module dqm_link_xbar_tb;
     shadow.delete();
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       writes[slice].delete();
+      acked_recent[slice].delete();
+      acked_count[slice] = 0;
       reads[slice][0].busy = 1'b0;
       reads[slice][1].busy = 1'b0;
     end
@@ -440,8 +534,8 @@ module dqm_link_xbar_tb;
 
     $display("%0d returns and %0d acknowledges checked, %0d lone writes and %0d lone reads timed, %0d double errors flagged",
              returns_checked, acks_checked, lone_writes, lone_reads, flagged);
-    $display("longest wait %0d cycles for a write, %0d for a read, %0d returns from held writes", longest_write,
-             longest_read, held_returns);
+    $display("longest wait %0d cycles for a write, %0d for a read, %0d returns from held writes, %0d forwarded returns",
+             longest_write, longest_read, held_returns, forwarded_returns);
     if (failures == 0 && lone_writes > 100 && lone_reads > 100 && flagged > 100) begin
       $display("PASS dqm_link_xbar_tb");
     end else begin
