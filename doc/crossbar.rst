@@ -1,8 +1,8 @@
 The top joins the four slices to the eight link banks through one crossbar.
-Each slice has a write queue and a read queue at the top, each bank has an arbiter, room for two committed writes, a SEC-DED encoder and a decoder, and each slice has an 8:1 return mux.
+Each slice has a write queue and a read queue at the top, each bank has an arbiter, room for four committed writes, a SEC-DED encoder and a decoder, and each slice has an 8:1 return mux.
 No register sits between a slice's link registers and a bank, nor between a bank's output and the slice's pins.
 A read that meets no other read at its bank is applied to the bank at the end of its own cycle, and its data is at the slice's pins in the next cycle.
-A write that meets no other write and no read bid of its entry at its bank is committed at the end of its own cycle, unless the bank holds two writes and grants a read in that cycle.
+A write that meets no other write and no read bid of its entry at its bank is committed at the end of its own cycle, unless the bank holds four writes and a read that takes bank data bids there in that cycle.
 
 Bids
 ----
@@ -14,6 +14,12 @@ Every cycle each slice makes at most one write bid and one read bid.
 - A fresh request that is not granted is put into its queue at the end of the cycle, behind any entries already there.
 - The bank is address bits 2:0 and the row is address bits 13:3.
 
+A read takes bank data unless its slice replaces the return.
+The slice replaces the return of a read whose ``lnk_rd_forwarded`` bit is set, and that bit is settled from the cycle after the request, when the read bids from its queue.
+A read bid from the queue with its bit set is granted at once without its bank, and its return carries no data.
+A fresh read bid is taken to need bank data and goes to its bank's read rotation, with one exception: against its own slice's write of the same entry it counts as replaced, because that write is unacknowledged and the slice forwards from every write that it has not seen acknowledged.
+A replaced read holds back none of its own slice's writes.
+
 Since a slice bids one read a cycle, it is never granted two reads in one cycle and gets at most one return a cycle.
 Its reads are applied in the order in which they were requested.
 A read also waits behind its slice's own earlier read that is still at the top, even when its bank is free.
@@ -22,6 +28,7 @@ The slice sees this as a lost arbitration, and the return comes later with its i
 Each queue is a ring with a head and a tail pointer.
 A fresh request is written at the tail whether or not it is granted, so only the pointers and the count follow the grants.
 The arbiters see only flop outputs of the slices and the queues, through the head select and one 2:1 select, whose controls are flops too.
+The read requests also take the forwarded bit of the head's id, a slice flop selected by a queue flop, beside the bank decode.
 
 Arbitration
 -----------
@@ -40,23 +47,24 @@ A bounded proof of 20 cycles from reset (Yosys ``sat`` on a miter of the two for
    * - bids at the bank
      - bank array
      - held writes
-   * - no read, no write held
+   * - no read that takes bank data, no write held
      - idle (``ce_in`` low)
      - a write bid is granted by the write rotation and committed
-   * - one or more reads
+   * - one or more reads that take bank data
      - one read is granted by the read rotation
-     - a write bid is granted while fewer than two are held
-   * - no read, a write held
-     - the older held write is written into the array
-     - a write bid is granted and committed in its place
+     - a write bid is granted while fewer than four are held
+   * - no read that takes bank data, a write held
+     - the oldest held write is written into the array
+     - a write bid is granted and committed
+
+Replaced reads from the queue are granted in every row of the table as well, without the bank.
 
 A read that is its slice's read bid is granted within four cycles, because at most three other slices can win its bank ahead of it.
 A slice's second read can therefore wait up to eight cycles.
-A write does not bid while a read bid of its own entry is at the bank.
+A write does not bid while a read bid of its own entry is at the bank, unless its own slice replaces that read.
 Equal addresses mean the same bank, so this compare is made once for each pair of slices, not at each bank.
-Otherwise a write at the head of its slice's queue is committed within four cycles in the same way, unless its bank holds two writes and grants reads.
-That needs two writes to the bank still waiting for a cycle without a read there.
-Writes reach the array in commit order, one in each cycle in which the bank has no read, so with buffer addresses spread over the banks a write is seldom held for more than a few cycles.
+Otherwise a write at the head of its slice's queue is committed within four cycles in the same way, unless its bank holds four writes and grants reads that take bank data.
+Writes reach the array in commit order, one in each cycle in which no read that takes bank data bids at the bank.
 Four slices at one read a slot each ask for 4/3 of one bank, which happens only when the buffer addresses of all four sit in one bank.
 Its held writes then stay, the slices stall on their write credits until the reads stop, and nothing deadlocks, because no read waits on a write.
 
@@ -106,10 +114,59 @@ On the design, for seed 4, the read of A's entry is applied five cycles before A
 In a copy of the RTL whose bank arbiters hold their read pointer at slice 0, slice 3's older read waits as long as slices 0 to 2 read bank 0.
 A leaves at the same cycle, slice 1's write lands first, the read of A's entry comes 74 cycles after it, and ``entry_read_order`` fails.
 
+Write wait
+----------
+
+The slice waits for a write's acknowledgement at two checks (pipeline section, *Admission* and *Returned buffers*).
+With c the cycle in which a write leaves the slice, and a write in every slot, the two deadlines are these.
+
+* The dequeue of a head whose link entry was written waits while that write is unacknowledged, and an acknowledgement at the pins in its compute cycle counts.
+  The write of an old tail in slot 2 or beyond leaves in S+5, and the tail's dequeue compute is in S+12 at the earliest, so the write must be committed by c+6.
+* A descriptor is taken only while at most three writes are unacknowledged at the check in the cycle before its slot, the pins in that cycle counted.
+  The check before slot S' sees the writes of slots S'-15 to S'-6, the oldest of which left in S'-10, so each write must be committed by c+8.
+
+A write at the head of its slice's queue is committed in the first cycle in which it wins the write rotation, finds room, and meets no read bid of its entry that holds it back.
+
+.. list-table:: Waits of one write at its bank
+   :header-rows: 1
+
+   * - wait
+     - cycles
+     - because
+   * - another slice's read of its entry, or its own slice's read that is not replaced
+     - 0
+     - such a read is from an older use of the buffer, a bid at its bank at most four cycles after its request and granted within four more, while the next use's write reaches the top at least nine cycles after that request (section *Writes, acknowledges and ordering*)
+   * - its own slice's replaced read of its entry
+     - 0
+     - a replaced read holds back none of its slice's writes, and from its queue it takes no bank cycle
+   * - other slices' writes to its bank
+     - 3 at most
+     - the rotation puts at most three writers ahead of it
+   * - its own slice's older writes
+     - 0 while none of them is refused room
+     - a slice sends at most one write a slot, and each is committed within three cycles of leaving
+   * - room
+     - 1 for each cycle in which the bank holds four writes and a read that takes bank data bids there
+     - the bank writes its oldest held write only in a cycle without such a read
+
+A write is therefore committed by c+3 unless its bank refuses it room, three cycles inside the dequeue's deadline and five inside the admission's.
+To miss c+6 with three writers ahead of it, the write must be refused room in four cycles, and in each of them the bank holds four writes and grants a read that takes bank data.
+That needs at least five writes, the four held and the waiting one, and four reads that take bank data, all at one of the eight banks within about ten cycles, in which the four slices make about 27 link requests in all.
+The admission's deadline needs six such cycles.
+The own chase read of an entry that a slice has just written, the common read in short queues, is replaced, so it never holds that write back, and once it waits it is answered without the bank.
+
+The wait has no bound for every pattern of addresses.
+Four slices can keep one bank reading in every cycle, and a single-port bank that keeps the three-cycle read wait, which the link chase needs, then writes nothing into its array.
+Only a delay of reads would bound the writes, so the crossbar instead keeps every read that needs no bank data off the bank, and we measure the rest.
+In run wait-mend, with two to four flows a port, every buffer drawn from all eight banks and a descriptor and a command in every slot, no slice took fewer than 2,000 descriptors or gave fewer than 2,000 cells in any of 48,000 windows of 2,000 slots (seeds 1 to 200 of ``wait_slots``).
+Two slots in which every port draws its buffer from one bank lose nothing (``wait_burst``).
+Three and four such slots ask that bank for more reads than it gives, and leave slices at 1,997 and 1,996 of 2,000.
+
 Returns
 -------
 
 On a grant the crossbar registers a one-hot bank select, the id and a valid bit for the slice.
+A read answered without its bank sets no bank select, so its return carries the data of a held write to its row, or zeros.
 In the next cycle the bank's output goes through its decoder and the slice's 8:1 AND-OR mux straight to ``lnk_ret_data``, ``lnk_ret_err``, ``lnk_ret_id`` and ``lnk_ret_valid``.
 The held-write lookup of every read bid and its data are registered in every cycle, since a return comes exactly one cycle after its grant.
 In the return cycle a registered hit clears the bank select, and the held write's data joins the return at the mux's last OR.
@@ -332,8 +389,8 @@ Each one was also run against a copy of its unit with one fault planted, and fai
      - order, a capacity of nine, one-bit pointer steps, four flushes in mid-traffic with either side released first, at both clock ratios
      - binary pointer across the crossing, read register not flushed
    * - crossbar
-     - four slice agents within credits and two read ids, every return against the newest write to its address acknowledged by the cycle in which the read first bids (its request cycle, or the return of its slice's older read), acknowledge order, next-cycle timing of every lone write and read, single and double errors in every bank, forwarded returns left out of the count, count saturation, reset in mid-traffic
-     - fresh writes never bypassing the queue, forwarded returns counted, a write committed while a read bid of its entry waits, the held write lookup blind to the second entry, returns taken from the next bank
+     - four slice agents within credits and two read ids, every return of a read that is not forwarded against the newest write to its address acknowledged by the cycle in which the read first bids (its request cycle, or the return of its slice's older read), only the order of forwarded returns, the forwarded bit one cycle after each request and set for every read of an entry that its slice's unacknowledged write covers, acknowledge order, next-cycle timing of every lone write and read, four writes and their own forwarded reads meeting at one bank with no write waiting past the write rotation, single and double errors in every bank, forwarded returns left out of the count, count saturation, reset in mid-traffic
+     - fresh writes never bypassing the queue, forwarded returns counted, a write committed while a read bid of its entry waits, every read of the writer's own slice let past its write, the forwarded bit judged in the request cycle, the crossbar before its own forwarded reads were let past (slice 0's write acknowledged after 8 cycles at the meeting), the held write lookup blind to the second entry, returns taken from the next bank
 
 We did not put an assertion for the bypass in the RTL, because Yosys keeps assertion cells and their logic in the netlist.
 The crossbar bench times every lone write instead.

@@ -572,13 +572,17 @@ All link outputs of the slice come straight from registers, and the top has no r
 A read request that meets no other read at its bank is applied to the bank at the end of its own cycle, and its return is at the slice's pins in the next cycle, straight from the bank through the SEC-DED decoder and the return mux.
 The slice must capture the return in a register at once, so the data is usable in the slice two cycles after the request left the slice register.
 A read that loses arbitration waits at the top and returns later.
-A write that meets no other write and no read bid of its entry at its bank is committed at the end of its own cycle (one cycle after the request left the slice), unless the bank holds two writes and grants a read in that cycle, and ``lnk_wr_ack`` is high in the cycle after the commit.
-Each bank holds up to two committed writes until it writes them in cycles without a read, and reads take them in place of the bank's word, so reads hold a bank's writes back only while it holds two.
-A write that meets another slice's write at its bank, or a read of its own entry there, waits in the slice's write queue at the top, which holds four.
-It is committed within four cycles of reaching the head of that queue unless a read of its entry bids at its bank or the bank holds two writes and grants reads. A bank that holds two writes and grants a read in every cycle commits none, so a write's wait has no bound.
-A read returns the data of every write to that address that was acknowledged before the read was requested; the slice forwards from its unacknowledged writes itself.
-A read request reaches its bank's arbiter at most four cycles after it leaves the slice, and from then on no write of its entry is committed ahead of it.
+A read whose ``lnk_rd_forwarded`` bit is set is replaced by its slice. From the cycle after its request, when that bit is settled, such a read is answered without its bank as soon as it is its slice's oldest read at the top, and it holds back none of its own slice's writes.
+Every other read takes bank data.
+In its request cycle a read holds back no write of its own slice to the same entry either, because the slice forwards it from that unacknowledged write.
+A write that meets no other write and no read bid of its entry at its bank is committed at the end of its own cycle (one cycle after the request left the slice), unless the bank holds four writes and a read that takes bank data bids there in that cycle, and ``lnk_wr_ack`` is high in the cycle after the commit.
+Each bank holds up to four committed writes until it writes them in cycles without a read that takes bank data, and reads take them in place of the bank's word, so reads hold a bank's writes back only while it holds four.
+A write that meets another slice's write at its bank, or another slice's read of its entry there, waits in the slice's write queue at the top, which holds four.
+It is committed within four cycles of reaching the head of that queue unless a read of its entry bids at its bank, other than one that its own slice replaces, or the bank holds four writes and grants reads that take bank data.
+The wait has no bound for every pattern of addresses, because a bank that holds four writes and grants such a read in every cycle commits none (plan, *Link path at the top*, section *Write wait*).
+A read that takes bank data returns the data of every write to that address that was acknowledged before the read was requested; the slice forwards from its unacknowledged writes itself.
+A read request reaches its bank's arbiter at most four cycles after it leaves the slice, and from then on no write of its entry is committed ahead of it, unless its own slice replaces it and the write is that slice's.
 Its return is at the slice's pins at most nine cycles after the request.
-A forwarded read still goes to its bank.
+The ``lnk_ret_data`` and ``lnk_ret_err`` of a forwarded read are not specified, since the slice replaces them.
 Each bit of ``lnk_rd_forwarded`` is set or cleared in the cycle after a request on its id and holds until the cycle after the next one.
 The top counts no corrected error on the return of such a read, since its bank word may never have been written.

@@ -52,9 +52,9 @@ Messages move between independent rules with no timing, so every order of arriva
 * Each slice holds its unacknowledged writes, sends them in order within its credits, and forwards the youngest matching one to a chase read.
   It has two read ids, and the top applies its reads in request order, so a read that waits behind the slice's older read is not a bid at its bank.
 * The top has a write queue per slice, and per bank an arbiter that rotates among slices, with one pointer per bank.
-  Reads are granted one at a time. A write at the head of its queue is granted whenever no read bid of its own entry is at the bank, and it is committed at once.
+  Reads are granted one at a time, forwarded ones through the rotation too, where the crossbar answers them without their bank. A write at the head of its queue is granted whenever no read bid of its own entry is at the bank, other than one that the writer's own slice forwards, and it is committed at once.
   The bank state stands for the crossbar's held writes and its array together, as reads see them.
-  Every write enters the queue and may wait there for any number of steps, which stands for other writes to its bank and for a bank whose two held writes are full.
+  Every write enters the queue and may wait there for any number of steps, which stands for other writes to its bank and for a bank whose four held writes are full.
 * Returns and acknowledgements are messages to the slice.
   A return for an id with no read out, an acknowledgement with no write out, a second return for one id and a write into a full top queue are errors.
 
@@ -157,7 +157,7 @@ Decisions
    * - 4
      - A write waits while a read bid of its own entry is at the bank.
      - A buffer can leave while its own chase read waits at the top, and a later write from its next owner must not pass that read (change 3 in the table of checks).
-     - As built. Writes to other entries are committed into the bank's two held writes whatever the reads do.
+     - Built for every read but one that the writer's own slice forwards. A read bid from the queue whose ``lnk_rd_forwarded`` bit is set, or a fresh read that meets its own slice's unacknowledged write of the entry, holds back none of that slice's writes, and from the queue it is answered without its bank. Writes to other entries are committed into the bank's four held writes unless the bank holds four and a read that takes bank data bids there.
    * - 5
      - A descriptor is taken only while the slice's link writes, held and in flight, stay within its credits.
      - Counterexample P1. The interface specification lists no such condition for ``descN_ready``.
@@ -255,7 +255,7 @@ Checks seen to fail
 
 Every check was seen to fail on a changed copy of its model, run the same way.
 The changed copies are not kept.
-Change 3 was run on the link model as it now stands, with held writes, and changes 2 and 18 on the model before held writes, once it applied reads in request order (change 2 failed after 49 states). The others were run before the link model applied reads in request order.
+Change 19 was run on the link model as it now stands, change 3 on the model with held writes before a write could pass its own slice's forwarded read, and changes 2 and 18 on the model before held writes, once it applied reads in request order (change 2 failed after 49 states). The others were run before the link model applied reads in request order.
 
 .. list-table::
    :header-rows: 1
@@ -355,6 +355,11 @@ Change 3 was run on the link model as it now stands, with held writes, and chang
      - link
      - read older than the slice's own acknowledged write
      - 19,428
+   * - 19
+     - writes wait for no read bid of their entry from their own slice, forwarded or not
+     - link
+     - read older than the slice's own acknowledged write
+     - 3,688
 
 Two changes did not fail, and we record them as limits of the pipeline model.
 

@@ -247,8 +247,8 @@ The top orders writes only within a slice, so such a write can land after the ne
 * A write already sent and not yet acknowledged holds the dequeue back a slot, since it may still wait in the top's write queue.
   The write popped in that cycle and the one acknowledged at the pins in that cycle do not count.
   Because only entries that the chase reads are written, the old tail of a written entry is in slot 2 or beyond, or is itself still pending.
-  In the first case the tail is at least two dequeues from the head, so a write that leaves the slice at once (S+5) has seven cycles before the tail's dequeue compute (S+12 at the earliest).
-  The top commits it within four cycles unless a read of its entry bids at its bank or the bank holds two writes and grants reads.
+  In the first case the tail is at least two dequeues from the head, so a write that leaves the slice at once (S+5) has seven cycles before the tail's dequeue compute (S+12 at the earliest), and the dequeue goes on if the write is committed by S+11.
+  The top commits it by S+8 unless its bank holds four writes and grants reads that take bank data (section *Write wait*).
   In the second case the chain is already behind, and the dequeue may wait for the write as for the chain.
 * A dequeue whose head's own link entry is still to be read (slot 1 pending behind a known head, and no read out for it) waits a slot, as a head that is still pending does.
   A return in its own cycle counts as no read out unless it was reissued.
@@ -295,7 +295,8 @@ Both ready outputs come from registers set one cycle ahead, gated with the phase
 Link writes are pushed in S+4 and slot reports in S+5.
 When the descriptor check is made, in the cycle before S, two slots' writes and three slots' reports can still be on their way.
 The write check keeps ``desc_ready`` low while four writes are unacknowledged, as the interface specification states.
-Since the top commits a write within four cycles of its arrival unless a read of its entry bids at its bank or the bank holds two writes and grants reads, four unacknowledged writes need such a wait.
+Four unacknowledged writes at the check need a write that waited at the top for more than eight cycles after it left the slice.
+The top commits a write within three cycles unless its bank holds four writes and grants reads that take bank data, so that needs six such cycles (section *Write wait*).
 The command check is made a cycle later and also leaves room for three reports.
 A held command pushes its report in the slot in which it completes, however late, and that slot may have no descriptor.
 The descriptor check therefore counts the command register as a queued report, so the held command's report always has room.

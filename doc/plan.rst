@@ -131,7 +131,7 @@ Top
      - ``dqm_slice`` as ``u_slice0`` to ``u_slice3``
      - one per port
    * - link crossbar
-     - ``dqm_link_xbar``, ``dqm_link_queue`` (a write queue of four and a read queue of two a slice), ``dqm_bank_arbiter`` (8), two held writes a bank, ``dqm_secded_encoder`` (8), ``dqm_secded_decoder`` (8), ``dqm_return_mux`` (4)
+     - ``dqm_link_xbar``, ``dqm_link_queue`` (a write queue of four and a read queue of two a slice), ``dqm_bank_arbiter`` (8), four held writes a bank, ``dqm_secded_encoder`` (8), ``dqm_secded_decoder`` (8), ``dqm_return_mux`` (4)
      - requests from four slices to eight banks, SEC-DED, corrected-error count
    * - link banks
      - ``dqm_link_ram`` (8)
@@ -230,7 +230,8 @@ An uncontended write is committed at its bank without entering the top's write q
 Link path at the top
 ====================
 
-Each bank has an arbiter that rotates reads and writes among the slices, room for two committed writes, which reads take ahead of the bank's word until the bank has written them in a cycle without a read, a SEC-DED encoder on writes and a correcting decoder on reads.
+Each bank has an arbiter that rotates reads and writes among the slices, room for four committed writes, which reads take ahead of the bank's word until the bank has written them in a cycle without a read that takes bank data, a SEC-DED encoder on writes and a correcting decoder on reads.
+A read that its slice replaces from its own unacknowledged write holds back none of that slice's writes, and from its queue it is answered without its bank.
 Each slice has a write queue of four at the top with credits, two outstanding reads and an 8:1 return mux.
 A corrected error is counted in ``deq_ecc_count`` and is otherwise invisible.
 An uncorrectable error on a chase read whose data the slice takes from the bank marks the queue broken, and its cells then leave as ``LOST``.

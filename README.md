@@ -32,13 +32,14 @@ Every miss is a row in `signoff/pending` or a line under Open, with its figure a
 
 ## After release 1.2
 
-Main carries RTL that release 1.2 does not: seven faults found in release 1.2's RTL are mended, each with a case in a testbench that fails on the RTL before the mend and passes on main's.
+Main carries RTL that release 1.2 does not: eight faults found in release 1.2's RTL are mended, each with a case in a testbench that fails on the RTL before the mend and passes on main's.
 - A held dequeue command's slot report counts in the slice's descriptor room check, so a slice whose notification lane is full stalls and loses no report (slice bench, `hazards` run).
 - A packet record that a late first-cell turn-away replaces is masked out of the next slot's compare, so the next cell of the replaced flow starts a packet (slice bench, `limits` run).
 - Only the link entries that the chase reads are written: a cell that joins a queue of one or two known cells goes straight into its slot. With each buffer in any bank, every slice now dequeues one cell a slot (1.0000 in every window of 6,000 cycles, against 0.9985 to 0.9995 on release 1.2's RTL; top bench, `workload` run).
 - The slice shows its per-id forwarding flags on a new output, `lnk_rd_forwarded[1:0]`, and the top counts a corrected link error only on a return whose data the slice takes from the bank (`deq_ecc_count` was 492 after power-up traffic on release 1.2's RTL and is 0 on main's; top bench, `ecc` run).
 - Every port closes at an edge of its own clock after either reset, where the reset synchronisers' outputs had closed `descN_ready`, `deqN_valid` and the `sch_*` handshakes between edges (top bench, an edge check in every run).
-- Each link bank holds two committed writes, which reads take ahead of the bank's word until the bank writes them in a cycle without a read, so a write waits behind another slice's write, while a read bid of its own entry is at the bank, and behind reads only while the bank holds two writes. With two flows a port, packets of 1 to 8 cells interleaved and each buffer in any bank, every slice takes one descriptor and gives one cell a slot in each of 30 windows of 2,000 slots; on the RTL of commit b95c6e4 slice 2 took 1,999 descriptors in window 5 at seed 1, and seeds 1 to 8 lost 41 of 1,280 slice windows (top bench, `workload` run, short-queue phase). The crossbar's unit bench checks each return against the writes acknowledged when its read first bids at its bank, and CI now runs every unit bench.
+- Each link bank holds committed writes, which reads take ahead of the bank's word until the bank writes them in a cycle without a read, so a write waits behind reads only while that room is full (four writes since run wait-mend, two before). With two flows a port, packets of 1 to 8 cells interleaved and each buffer in any bank, every slice takes one descriptor and gives one cell a slot in each of 30 windows of 2,000 slots; on the RTL of commit b95c6e4 slice 2 took 1,999 descriptors in window 5 at seed 1, and seeds 1 to 8 lost 41 of 1,280 slice windows (top bench, `workload` run, short-queue phase). The crossbar's unit bench checks each return against the writes acknowledged when its read first bids at its bank, and CI now runs every unit bench.
+- A link write no longer waits behind its own slice's chase read of its entry, which the slice replaces from that write, a read that its slice forwards is answered without its bank once it waits at the top, and each bank holds four writes (commit b439cde). A write had waited up to eleven cycles there, and with two to four flows a port and each buffer in any bank a slice lost a descriptor or a cell slot in 6 of 24,000 windows of 2,000 slots (run bench-wait-slots). Now no window of 48,000 is short at seeds 1 to 200, and `wait_burst` and the new `wait_chase`, which fail on the RTL before the mend, pass (top bench, run wait-mend). The crossbar's unit bench replays case A of the fault at its ports: the old crossbar acknowledges slice 0's write after 8 cycles, against at most 4.
 - Each slice's reset, its `sched_ready` and its port gates come from registers of their own at the top, which stand beside the slice (commits 63eeb57 and aa85b0b). Synthesis had merged each value into one register whose net reached every slice, link bank and port gate, and `desc_ready`, which follows the slice's `rst_n` and `sched_ready` through gates, missed setup on those nets (run layout-07d80ab, 2.4 ps at sign-off; trial top-t1, 141.7 ps at placement on the slice's tree-stage views, against 18.2 ps in trial top-t3).
 - The link queues' count takes its reset through a gate that synthesis keeps after the count logic (`dqm_reset_gate`, commit bed3e06). Merged into that logic, the reset had become Q AND NOT Q, which a four-state simulation never resolves, and the top's four-state reset check found 5 of 7 control outputs unknown; it now finds none on the synthesized top and on the final netlist of run layout-f64aa30.
 - The top's M7 supply straps are 0.032 um pairs on the free tracks between the reserved ones, and the routing-rules check counts supply wire and vias on reserved tracks (trial top-m1: all 1,097 reserved M7 tracks open at the power grid and placement stages, against 885 in release 1.2).
@@ -99,7 +100,7 @@ The slice's layout figures come from run layout-ef432c7, on main's RTL at commit
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows); on main's RTL also with each buffer in any bank, 1.0000 cells a slot in every window of 6,000 cycles, 295.01 Mcells/s (0.9985 to 0.9995 cells a slot, 294.57 Mcells/s, on release 1.2's RTL), and with short queues of two flows a port, one descriptor and one cell a slot in each of 30 windows of 2,000 slots (295.01 Mcells/s). Missed now and then while link writes wait at their banks: 6 of 24,000 slice windows lost one or two descriptor slots, worst 0.9990 of one a slot (294.72 Mcells/s), row `dqm_wait_slots` | ci-ea7ab65, ci-a581eef, ci-094c0b1, bench-wait-slots |
+| throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows); on main's RTL also with each buffer in any bank, 1.0000 cells a slot in every window of 6,000 cycles, 295.01 Mcells/s (0.9985 to 0.9995 cells a slot, 294.57 Mcells/s, on release 1.2's RTL), and with short queues of two flows a port, one descriptor and one cell a slot in each of 30 windows of 2,000 slots (295.01 Mcells/s). With two to four flows a port and every buffer from any bank, one descriptor and one cell a slot in each of 48,000 windows of 2,000 slots (295.01 Mcells/s; 6 of 24,000 windows short, worst 294.72 Mcells/s, before the crossbar mend, run bench-wait-slots) | ci-ea7ab65, ci-a581eef, ci-094c0b1, wait-mend |
 | enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (10 from the slice input, committed) | 5 cycles from acceptance, 7 from the first cycle of `desc_valid` to the write leaving the slice (8 to its commit by the plan) | bench-slice-1, `dqm_slice_tb +test=hazards` |
 | core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +11.4 ps on main's RTL (`u_context_update.newer_over` to a context entry register; +11.9 ps in release 1.2); top +25.1 ps in release 1.2 (`u_slice0` to a write queue entry of the crossbar) through the slice's views | layout-ef432c7 (slice), release-1.2 (top) |
 | scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top met, above the block's worst of +25.1 ps | release-1.2 |
@@ -170,7 +171,7 @@ Open:
 - Release 1.2's hand-off LEF, the delivered top's, leaves 885 of the 1,097 reserved M7 tracks open, since its 0.544 um M7 straps cover 212, and the routing-rules check fails on its database (row `dqm_reserved_tracks`). The power grid stage now puts 0.032 um straps between the reserved tracks, and trial top-m1 found all 1,097 open at the power grid and placement stages with an estimated top drop of 1.03%. Runs clean-d42c2fb and layout-ef432c7 routed the top with them (1,098 of 1,098 open at the power grid stage on main's wider die), and run layout-ef432c7 took it through its ECO's first two sessions with no routing fault and read 1,098 of 1,098 open on its routed final database. No signed-off top, sign-off IR drop or hand-off LEF has been made with them yet. Sign-off's DRC of run layout-ef432c7 found `V7.M7.EN.1` markers where the thin straps ended at their last via; with the ends drawn on (commit 91ed02d) run layout-91ed02d passes DRC in the 250 windows it ran.
 - The top bench does not see a write committed while a read bid of its own entry waits: with that wait taken out of the crossbar, all twelve runs pass. Only the crossbar's unit bench fails on it (403 wrong returns). `entry_write_owner` also passes a late write of an old holder that lands before any newer holder's write, and the unit benches run under Verilator only.
 - A make run in which the slice's ECO stage writes its GDS again while its views stage stands leaves the hand-off GDS older than the one the slice's sign-off judged, and the top's `levels` check then fails (run layout-91ed02d). A clean `make signoff` writes both in one pass.
-- A link write can wait at its bank without bound, and a slice's admission (four unacknowledged writes) and dequeue (the head's write unacknowledged) wait for write acknowledgements, so a slice still loses a slot now and then with buffers in any bank. The crossbar holds a write back while a read bid of its entry is at its bank, the writer's own forwarded chase read included, commits one write a bank a cycle, and none in a cycle with a read once the bank holds two. In run bench-wait-slots, with two to four flows a port, a backlog of 6 to 15 cells a port and a descriptor and a command every slot, 6 of 24,000 slice windows of 6,000 cycles lost one or two descriptor slots (worst 1,998 in 2,000 slots, 0.9990 of one a slot, 294.72 Mcells/s), and `wait_burst`, whose four ports take their buffers from one bank for two slots, lost two descriptor and two cell slots on three slices (row `dqm_wait_slots`). The top bench's `workload` run, which `signoff` runs at one seed, had a window short of one descriptor and one cell a slot at 30 of seeds 1 to 120 on the RTL of commit 261b536 (run wait-bound, by hand). No mend is on main yet. A trial that answers forwarded reads without their bank and gives a full bank a drain turn (run wait-bound, kept as `runs/wait-bound.patch`, not laid out) bounds a write's wait at 20 cycles but still lost a descriptor at 8 of those seeds, and its drain turns let a read wait four cycles at its bank, which the pipeline model shows can cost a slot.
+- A link write's wait at its bank still has no bound for every pattern of addresses: a bank that holds four writes commits none while reads that take bank data bid there in every cycle, and only a delay of reads, which the chase cannot take, would bound it (crossbar note, *Write wait*). With every buffer from any bank no window was short in run wait-mend, but `wait_burst` with three or four slots of every port in one bank, beyond what the requirements' spread of addresses gives, still leaves slices at 1,997 and 1,996 descriptors and cells in 2,000 slots (1,995 and 1,994 before the mend, run bench-wait-slots). The mend puts each slice's `lnk_rd_forwarded` into the crossbar's write grant, read requests and drains, and two more held writes a bank; a generic synthesis of the crossbar alone grows from 15,469 to 21,690 cells (run wait-mend), and neither the new paths nor the area have been placed or timed, so main's top has no layout with the mend.
 - Main's top is not signed off (run layout-f64aa30). Its timing passes at sign-off, but three faults of the flow remain, each seen only in that run. The ECO's close-out session wrote its database after extraction and lost every router patch (mended in commit 6d4fab9, not yet run). The tree stage hangs the four slice clock buffers and the root delay buffer on the `clk` port's own net, which at SS reaches them with a 417.7 ps edge against the 320 ps limit. The ECO's register delays put a port register, `u_reset_control.core_port_open[3]`, behind a BUFx4 on a long net, 70.1 ps after the port registers' mean and with a 185 ps edge. The last two need changes to `flow/cts.tcl` and to the ECO's register delays that have not been made. Until a run passes, the top's layout figures are release 1.2's, and the top's hand-off views with the new M7 straps, held writes and per-slice reset registers are not delivered.
 - Each port gate now takes a registered reset that samples a reset synchroniser's output, which falls between edges. A reset asserted close to an edge closes the port one edge later, as the interface says, and can leave that register metastable for part of the cycle, as `slice_reset_n` already could.
 - The slice's descriptor room check counts a word that leaves the notification queue in the cycle of the check. After the lane has stalled, with a command pending, this gives up a descriptor slot now and then (816 to 822 descriptors in the `hazards` run's stall case of 4,000 cycles, against 832 to 836 for a check that subtracts that cycle's pop, which would put the `ntf_ready` pin into the check's logic).
@@ -198,7 +199,7 @@ Open:
 | `make place-LEVEL`, `make groute-LEVEL`, `make final-LEVEL`, `make views-LEVEL` | the flow of a level (`dqm_slice` first, since the top reads its views) |
 | `make signoff` | both levels to GDS, each level's ECO on sign-off's parasitics, the hand-off views, `signoff run` at each with `--record`, and the project's own checks; about three to five hours on 14 threads (177 minutes in run clean-f791451, 167 in run release-1.1, 286 in run release-1.2, whose slice detailed route took 2780 s against 1725 s in release 1.1), outside CI; it resumes from the stages whose inputs' content is unchanged |
 | `make model` | the Murphi models (needs `rumur`, from Debian's package; outside CI) |
-| `make wait-slots` | the top bench's lost-slot cases `wait_burst` and `wait_slots` at seeds 1 to 100 (about ten minutes; outside CI and `signoff`, and failing on main's RTL, row `dqm_wait_slots`) |
+| `make wait-slots` | the top bench's lost-slot cases `wait_burst`, `wait_chase` and `wait_slots` at seeds 1 to 100 (run wait-mend took 23 minutes for seeds 1 to 200 with the build, on the shared machine; outside CI and `signoff`, whose bench has its twelve runs) |
 
 Tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout's Python module, Python 3.11 and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 Only `SIGNOFF PASS` from `signoff` counts as signed off.
