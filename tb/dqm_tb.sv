@@ -3754,9 +3754,10 @@ module dqm_tb;
 
   // A LOST must wait for the writes of its queue that are still at the top, as well as for those in the slice. Flow F
   // on the broken slice holds F0 to F5 of one packet, with F5 in bank 0, and the read of F2's entry has a double-bit
-  // error. While the other slices keep bank 0 reading, the writes of two of K's entries and one more cell on each other
-  // slice's backlog fill bank 0's four held writes, so the write of F5's entry for Y, which ends F's packet, is held
-  // at the top unacknowledged. F5 goes to the next slice
+  // error. While the other slices keep bank 0 reading, the writes of one more cell on the backlogs of the two slices
+  // other than the next one and then of two of K's entries fill bank 0's four held writes, so the write of F5's entry
+  // for Y, which ends F's packet, is held at the top unacknowledged, and it is the only write that the broken slice
+  // holds. F5 goes to the next slice
   // as soon as its LOST is back, as the fourth cell of flow G with C behind it, and K's writes leave that slice first
   // in bank 0's write rotation. A LOST that leaves before Y's write is committed lets C's write of F5's entry land
   // first, and Y's then lands after it.
@@ -3811,12 +3812,13 @@ module dqm_tb;
     end
     wait_cycles(40);
 
-    // two writes of K's entries and a write on each backlog fill bank 0's held writes
+    // a write on two of the backlogs, then two writes of K's entries, fill bank 0's held writes
     for (int s = 0; s < NS; s++) begin
-      if (s != broken) begin
+      if (s != broken && s != reuser) begin
         send(s, backlog[s], key_class(backlog[s]), 0);
       end
     end
+    wait_cycles(12);
     send(broken, flow_k, key_class(flow_k), 0);
     send(broken, flow_k, key_class(flow_k), 5);
     f = find_flow(broken, flow_k);
