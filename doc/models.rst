@@ -28,15 +28,15 @@ We use the Debian package ``rumur`` 2025.02.02, and ``make model`` is not part o
      - result
    * - link
      - 136 bits
-     - 17,578,749
-     - 88,388,320
-     - 286 s on 3 threads
+     - 22,647,945
+     - 116,066,612
+     - 264 s on 4 threads (run wait-mend)
      - no error, every cover reached
    * - pipeline
      - 340 bits
      - 396,957
      - 12,922,866
-     - 78 s on 4 threads
+     - 85 s on 4 threads (run wait-mend)
      - no error, every cover reached
 
 Both models use scalarsets with rumur's default symmetry reduction, so the counts are of states up to renaming of slices, read ids, flows and buffers.

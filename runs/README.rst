@@ -1020,3 +1020,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 15,941 M2 min-area markers (patches dropped)
      - 22,749 synthesized, 4,159 um2
      - `layout-f64aa30 <layout-f64aa30.rst>`_
+   * - wait-mend
+     - ``dqm``
+     - top bench lost-slot cases, crossbar unit bench, bench, coverage and mutants under ``signoff``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes: 48,000 slice windows of ``wait_slots`` at seeds 1 to 200, none short, and ``wait_burst`` and ``wait_chase``; crossbar 21,690 generic cells against 15,469
+     - `wait-mend <wait-mend.rst>`_

@@ -39,7 +39,7 @@ Main carries RTL that release 1.2 does not: eight faults found in release 1.2's 
 - The slice shows its per-id forwarding flags on a new output, `lnk_rd_forwarded[1:0]`, and the top counts a corrected link error only on a return whose data the slice takes from the bank (`deq_ecc_count` was 492 after power-up traffic on release 1.2's RTL and is 0 on main's; top bench, `ecc` run).
 - Every port closes at an edge of its own clock after either reset, where the reset synchronisers' outputs had closed `descN_ready`, `deqN_valid` and the `sch_*` handshakes between edges (top bench, an edge check in every run).
 - Each link bank holds committed writes, which reads take ahead of the bank's word until the bank writes them in a cycle without a read, so a write waits behind reads only while that room is full (four writes since run wait-mend, two before). With two flows a port, packets of 1 to 8 cells interleaved and each buffer in any bank, every slice takes one descriptor and gives one cell a slot in each of 30 windows of 2,000 slots; on the RTL of commit b95c6e4 slice 2 took 1,999 descriptors in window 5 at seed 1, and seeds 1 to 8 lost 41 of 1,280 slice windows (top bench, `workload` run, short-queue phase). The crossbar's unit bench checks each return against the writes acknowledged when its read first bids at its bank, and CI now runs every unit bench.
-- A link write no longer waits behind its own slice's chase read of its entry, which the slice replaces from that write, a read that its slice forwards is answered without its bank once it waits at the top, and each bank holds four writes (commit b439cde). A write had waited up to eleven cycles there, and with two to four flows a port and each buffer in any bank a slice lost a descriptor or a cell slot in 6 of 24,000 windows of 2,000 slots (run bench-wait-slots). Now no window of 48,000 is short at seeds 1 to 200, and `wait_burst` and the new `wait_chase`, which fail on the RTL before the mend, pass (top bench, run wait-mend). The crossbar's unit bench replays case A of the fault at its ports: the old crossbar acknowledges slice 0's write after 8 cycles, against at most 4.
+- A link write no longer waits behind its own slice's chase read of its entry, which the slice replaces from that write, a read that its slice forwards is answered without its bank once it waits at the top, and each bank holds four writes (commit b439cde). A write had waited nine cycles and more there (run bench-wait-slots), and with two to four flows a port and each buffer in any bank a slice lost a descriptor or a cell slot in 6 of 24,000 windows of 2,000 slots (run bench-wait-slots). Now no window of 48,000 is short at seeds 1 to 200, and `wait_burst` and the new `wait_chase`, which fail on the RTL before the mend, pass (top bench, run wait-mend). The crossbar's unit bench replays at its ports a meeting of four writes and their own chase reads at one bank that cost a slot before: the old crossbar acknowledges slice 0's write there after 8 cycles, against at most 4.
 - Each slice's reset, its `sched_ready` and its port gates come from registers of their own at the top, which stand beside the slice (commits 63eeb57 and aa85b0b). Synthesis had merged each value into one register whose net reached every slice, link bank and port gate, and `desc_ready`, which follows the slice's `rst_n` and `sched_ready` through gates, missed setup on those nets (run layout-07d80ab, 2.4 ps at sign-off; trial top-t1, 141.7 ps at placement on the slice's tree-stage views, against 18.2 ps in trial top-t3).
 - The link queues' count takes its reset through a gate that synthesis keeps after the count logic (`dqm_reset_gate`, commit bed3e06). Merged into that logic, the reset had become Q AND NOT Q, which a four-state simulation never resolves, and the top's four-state reset check found 5 of 7 control outputs unknown; it now finds none on the synthesized top and on the final netlist of run layout-f64aa30.
 - The top's M7 supply straps are 0.032 um pairs on the free tracks between the reserved ones, and the routing-rules check counts supply wire and vias on reserved tracks (trial top-m1: all 1,097 reserved M7 tracks open at the power grid and placement stages, against 885 in release 1.2).
@@ -180,7 +180,7 @@ Open:
 - The slice bench catches `lnk_rd_forwarded` stuck low but not stuck high; only the top bench's `ecc` run does. A check in the slice bench would fail on correct behaviour, since a forwarded write can later be cancelled.
 - The routing-rules check asks the slice for at least 66 open reserved M6 tracks, the top's need over a west slice, not for every one: the slice's own straps take 63 of its 437.
 - The overflow at the slices' west pins (runs top-g4 and top-r4) went away once the hold buffers did, but the west slices start 0.03 um into a global-route cell, whose pin cells inside the slice have no capacity, so crowding there can return.
-- Slice mutants survive as in run layout-ef432c7 (27 of 30 and 18 of 20 caught), and three top mutants survive: 9, 24 and 96. Mutant 95 of run ci-f64aa30 (`entry_tag[i] == dequeue_tag` stuck at 0 in slice 1's `tag_in_flight`) is now caught by the `lost_in_flight` phase of the reuse run (run bench-top-2, 28 of 30 and 19 of 20). Runs bench-slice-1 and bench-top-1 give, for each, the reason that no input at the specified clocks shows it at the ports, or that the specification gives the signal no value there (`deq_bytes` and the link write fields while their valid is low). Mutant 9 at the top (`busy` of a notification ring stuck at 0) would show only with `sched_clk` below about 300 MHz.
+- Slice mutants survive as in run layout-ef432c7 (27 of 30 and 18 of 20 caught), and three top mutants survive: 9, 24 and 96. Mutant 95 of run ci-f64aa30 (`entry_tag[i] == dequeue_tag` stuck at 0 in slice 1's `tag_in_flight`) is now caught by the `lost_in_flight` phase of the reuse run (run bench-top-2, 28 of 30 and 19 of 20; run wait-mend again, once that phase filled the four held writes of the mended crossbar). Runs bench-slice-1 and bench-top-1 give, for each, the reason that no input at the specified clocks shows it at the ports, or that the specification gives the signal no value there (`deq_bytes` and the link write fields while their valid is low). Mutant 9 at the top (`busy` of a notification ring stuck at 0) would show only with `sched_clk` below about 300 MHz.
 - The seeds reset to 0, under which the hash is the earlier CRC, so the chip must write random seeds after each core reset (design review row 24).
 - The SRAM wrappers' gates take the macro's own enable, not a register, with +17.9 ps of margin at the tree stage on the context write ports (design review row 30).
 - The slice reissues a chase read from the link return pins through one to three gates, against the rule that returns are registered at once, because reissuing from the register cost 4 Mcells/s. It is the slice's worst setup path at sign-off (+2.6 ps in release 1.1, +11.9 ps in run release-1.2).
