@@ -132,10 +132,10 @@ What failed or was not run
 - The new case in the top bench, ``wait_chase``, follows the plan of the case above but not its cycles: its four ports write bank 5 in one cycle in the order 1, 2, 3 and 0 and read their entries there, forwarded, but the bench's steady queue of about six cells puts each chase read five cycles after its write, not two, and on the old crossbar slice 3, not slice 0, loses the slot. The case's own cycles are replayed at the crossbar's ports by its unit bench, where the old crossbar commits slice 3's write in c+6 and slice 0's in c+7, as seen before.
 - The write's wait still has no bound for every pattern of addresses (crossbar note, *Write wait*), and ``wait_burst`` with three or four slots of every port in one bank fails.
 - Nothing was synthesized with the cell library, placed or timed. Each slice's ``lnk_rd_forwarded`` now reaches the write grant, the read requests, the read queue's pop and the drains, where it reached only the error count before, and the two more held writes a bank (544 flops in all) widen every read's held-write lookup. The generic synthesis above is the only area figure. Main's top has no layout with the mend.
-- Gate-level simulation, CI (``.ci/run``) and the slice's coverage and mutants were not run. The slice's RTL is unchanged.
+- Gate-level simulation and CI (``.ci/run``) were not run.
 - ``lock`` was not applicable in this working tree, which has no ``../shared/lock``.
 - The arbiter's bounded proof was not repeated, since ``dqm_bank_arbiter`` is unchanged; no formal check covers the new crossbar logic.
 - The link model still grants a forwarded read through its bank's rotation, where the crossbar answers it without its bank; both leave its data unchecked.
 - ``scripts/wait_slots.sh``, the unit benches and ``make bench-dqm`` ran at b439cde only. Commits 76f784c and a4bcd09 change only the ``lost_in_flight`` phase, whose bench runs passed under ``signoff`` at each.
-- ``make bench-dqm_slice`` and the slice's ``signoff`` runs were not made, since no slice file changed.
+- No slice file changed. ``make bench-dqm_slice`` at b410d90 passed design (14 of 14) and bench (15 of 15, enqueue latency 5 cycles from acceptance and 7 from the input) in 35 s; the slice's coverage and mutants were not run.
 - ``make model`` at a4bcd09 passed both models: the link model, whose writes no longer wait for their own slice's forwarded reads, in 264 s on 4 threads (22,647,945 states, against 17,578,749 before), 36 s inside the make file's limit of five minutes, and the pipeline model, unchanged, in 85 s.
