@@ -11,6 +11,7 @@ module dqm_link_queue #(
 
   output logic bid_valid,
   output logic [WIDTH-1:0] bid,
+  output logic [WIDTH-1:0] head_entry,  // the stored head, without the fresh request
   input  logic granted,
 
   output logic busy
@@ -30,6 +31,7 @@ module dqm_link_queue #(
   assign busy = count != '0;
   assign bid_valid = busy | request_valid;
   assign bid = busy ? entry[head] : request;
+  assign head_entry = entry[head];
 
   // PUSH AND POP
   assign pop = busy & granted;

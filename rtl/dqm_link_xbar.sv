@@ -54,6 +54,8 @@ module dqm_link_xbar
   logic [NUM_SLICES-1:0] write_grant [LINK_BANKS];
   logic [NUM_SLICES-1:0] write_bid_clear;
   logic [NUM_SLICES-1:0] read_bid_replaced;
+  logic [READ_ENTRY_W-1:0] read_head_entry [NUM_SLICES];
+  logic [NUM_SLICES-1:0] read_queued_replaced;
   logic [NUM_SLICES-1:0] read_takes_bank;
   logic [LINK_BANKS-1:0] bank_read;
   logic [LINK_BANKS-1:0] bank_held;
@@ -93,6 +95,7 @@ module dqm_link_xbar
       .request({write_addr[slice], write_data[slice]}),
       .bid_valid(write_bid_valid[slice]),
       .bid(write_bid_entry),
+      .head_entry(),
       .granted(write_granted[slice]),
       .busy(write_queue_busy[slice])
     );
@@ -107,6 +110,7 @@ module dqm_link_xbar
       .request({read_id[slice], read_addr[slice]}),
       .bid_valid(read_bid_valid[slice]),
       .bid(read_bid_entry),
+      .head_entry(read_head_entry[slice]),
       .granted(read_granted[slice]),
       .busy(read_queue_busy[slice])
     );
@@ -129,10 +133,13 @@ module dqm_link_xbar
   // the queue is judged by it. Such a read is granted at once without its bank, and its return
   // carries no data. A fresh read that meets its own slice's write of the entry is replaced as
   // well, because the slice forwards from every write that it has not yet seen acknowledged.
+  // The flag is selected by the queue's stored head, not by the bid, so that no path runs from
+  // the slice's read id pin through the flag into the grants.
   always_comb begin
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
-      read_bid_replaced[slice] = !read_queue_busy[slice] || read_forwarded[slice][read_bid_id[slice]];
-      read_takes_bank[slice] = !(read_queue_busy[slice] && read_forwarded[slice][read_bid_id[slice]]);
+      read_queued_replaced[slice] = read_queue_busy[slice] && read_forwarded[slice][read_head_entry[slice][ADDR_W]];
+      read_bid_replaced[slice] = !read_queue_busy[slice] || read_queued_replaced[slice];
+      read_takes_bank[slice] = !read_queued_replaced[slice];
     end
   end
 
