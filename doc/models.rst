@@ -196,7 +196,7 @@ The models found them in reduced form.
 L1, a bypass that passes a queued write
   Literal reading of the rule that a write meeting no other request at its bank is written at once.
 
-  1. In cycle t a slice sends a link write of entry A (bank 0) while bank 0 holds two writes and grants a read, so the write waits in the slice's top queue.
+  1. In cycle t a slice sends a link write of entry A (bank 0) while bank 0 holds four writes and grants a read that takes bank data, so the write waits in the slice's top queue.
   2. In cycle t+1 the slice sends a write of entry C (bank 1), which is idle, and the write goes straight in.
   3. The acknowledgement in t+2 is for C, but the slice takes it for A and stops forwarding A.
   4. A chase read of A requested in t+2 returns A's old entry.
@@ -206,7 +206,7 @@ L1, a bypass that passes a queued write
 L2, a late write from the buffer's previous slice
   Found with the release rule as the RTL now has it (unsent writes cancelled).
 
-  1. Slice 1 holds queue A, B. B's join sends the write of entry A, which waits at the top because bank(A) holds two writes and keeps granting reads (slice 1's chase read of A, or other slices' reads).
+  1. Slice 1 holds queue A, B. B's join sends the write of entry A, which waits at the top because bank(A) holds four writes and keeps granting other slices' reads that take bank data.
   2. Slice 1 dequeues A, and A leaves on ``deq1_*`` as ``CELL`` while the write still waits.
   3. The buffer block gives A to slice 0. A cell C joins A there, and slice 0 sends the write of entry A = C.
   4. Bank(A) writes a held write into its array, and the write rotation grants slice 0 first. Slice 0 gets its acknowledgement.

@@ -1030,3 +1030,53 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - passes: 48,000 slice windows of ``wait_slots`` at seeds 1 to 200, none short, and ``wait_burst`` and ``wait_chase``; crossbar 21,690 generic cells against 15,469
      - `wait-mend <wait-mend.rst>`_
+   * - ci-2921f57
+     - both
+     - CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `ci-2921f57 <ci-2921f57.rst>`_
+   * - layout-5fee292
+     - dqm_slice
+     - ECO, sign-off
+     - 11.4
+     - 0.0
+     - 8.5
+     - 0
+     - 0 violations
+     - as clean-d42c2fb
+     - `layout-5fee292 <layout-5fee292.rst>`_
+   * - layout-5fee292
+     - dqm
+     - final, ECO's first session not finished
+     - -48.9
+     - -4874.6
+     - 
+     - 0
+     - 0 violations after detailed route
+     - 25,773 cells placed, 3,706.7 um2
+     - `layout-5fee292 <layout-5fee292.rst>`_
+   * - layout-2921f57
+     - dqm
+     - tree stage
+     - -92.2
+     - -20959.3
+     - 
+     - 
+     - 
+     - 33,282 cells placed, 4,631.0 um2
+     - `layout-2921f57 <layout-2921f57.rst>`_
+   * - top-w2
+     - dqm
+     - placement
+     - -132.4
+     - -102172.4
+     - 
+     - 
+     - 
+     - 32,328 cells placed, 4,524.1 um2
+     - `layout-2921f57 <layout-2921f57.rst>`_

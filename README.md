@@ -8,10 +8,10 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 
 ## Main's layout
 
-Run layout-f64aa30 (`runs/layout-f64aa30.rst`, <img src="runs/layout-f64aa30_dqm.png" width="120" alt="routed top after its ECO's first session, run layout-f64aa30">) laid out both levels from synthesis on a new machine, at commit f64aa30 up to the top's ECO, whose close-out session ran at commit 1a06b1c (below). Neither level is signed off by it.
-- The slice came out as run clean-d42c2fb's, stage by stage: `signoff` is SIGNOFF OPEN on its die-area goal alone, with setup +11.4 ps at SS, hold +8.5 ps at FF, gate-level simulation 24 of 24 and mutants passing. Its project checks pass but the clock-layer figure (94.65%, row `dqm_slice_clock_layers`).
-- The top has main's per-slice reset registers and the link queues' reset gate. At sign-off setup and hold pass in both modes at every corner (`slack` 39 of 39), where run layout-07d80ab missed `desc3_ready` by 2.4 ps, and gate-level simulation (24 of 24), IR drop and power pass. `signoff` ends SIGNOFF FAIL on four checks. `routing` and `lvs` fail because the close-out session wrote its database after extraction, which drops the detailed router's patches (15,941 M2 minimum-area markers, two M2 wires missing from the GDS); commit 6d4fab9 writes it before, as the ECO's other sessions do. `electrical` fails on the slew at the top's clock root, where the `clk` port's net reaches the four slice clock buffers and the root delay buffer directly (417.7 ps at SS against 320). `clocks` fails on one port register, `u_reset_control.core_port_open[3]`, which the ECO put behind a BUFx4 delay buffer: its clock comes 70.1 ps after the port registers' mean (56.5 allowed) with a 185 ps edge (60 allowed).
-- The top's figures under *Targets and results* therefore stay release 1.2's, and no hand-off view of main's top is delivered.
+Main's top is not laid out to the end: its crossbar carries the write-wait mend (run wait-mend, commits 2921f57 and 92e3947), which no routed top holds yet. The last top that reached sign-off is run layout-f64aa30's (`runs/layout-f64aa30.rst`), on the crossbar before the mend (commit f64aa30, its ECO's close-out session at 1a06b1c), and it ends SIGNOFF FAIL. The top's figures under *Targets and results* are therefore release 1.2's (commit 3df6ec5), and no hand-off view of main's top is delivered.
+- Run layout-5fee292 (`runs/layout-5fee292.rst`, <img src="runs/layout-5fee292_dqm.png" width="120" alt="routed top before its ECO, run layout-5fee292">) laid out both levels from synthesis at commit 5fee292. The slice came out as in runs clean-d42c2fb and layout-f64aa30: `signoff` is SIGNOFF OPEN on its die-area goal alone, with setup +11.4 ps at SS, hold +8.5 ps at FF and gate-level simulation 24 of 24, and its project checks pass but the clock-layer figure (94.65%, row `dqm_slice_clock_layers`). The mend changes no slice file, so this slice is main's.
+- The same run took the top, on the crossbar before the mend, through routing (no violation left) and into its ECO, with two flow changes of commit 5fee292 for two of run layout-f64aa30's sign-off faults. A BUFx16f at the centre of the slices' clock buffers and the root delay chain is now the `clk` port's only load: on sign-off's SS parasitics of the final database the edge at those buffers is 114.7 to 161.8 ps, where run layout-f64aa30 read 417.7 ps against 320. The ECO leaves the port registers out of its block-skew delays and gives each delay chain at most eight registers within 20 um, and by its own timer the 36 port registers then lie 22.4 ps before to 35.0 ps after their mean (56.5 ps allowed). The ECO's later sessions, sign-off and the project's checks of this top did not run, so `signoff` has judged neither change, and the close-out session's database written before extraction (commit 6d4fab9) has still not run.
+- Run layout-2921f57 (`runs/layout-2921f57.rst`) laid out the mended top on that slice to the tree stage: setup -92.2 ps at SS on 963 endpoints after the stage's repair, against -44.1 ps on 13 endpoints for the top before the mend in run layout-5fee292. Synthesis gives the top 29,062 cells against 22,761, and the top's registers' clock arrivals spread over 120 ps after the tree's balance, against 69 ps. Commit 92e3947 takes the slice's read id pin out of the mend's new paths into the held writes, but its placement (trial top-w2) read -132.4 ps, on the read address and valid pins' paths into the held writes and the held-write lookup, against -114.6 ps without it, so the mended top's timing is open.
 
 Run layout-07d80ab (`runs/layout-07d80ab.rst`) laid out main's top before the per-slice reset registers: SIGNOFF FAIL on `slack` alone, 2.4 ps short on `desc3_ready`. Run layout-91ed02d (`runs/layout-91ed02d.rst`) laid out the top before the held writes.
 
@@ -51,9 +51,11 @@ Five flow changes came with main's RTL, each found by a run of it:
 - The top's 0.032 um M7 straps are drawn on 16 nm past their last V7 cut wherever pdngen ended them at an M8 strap's edge (commit 91ed02d, 1,934 ends); sign-off's DRC of run layout-91ed02d found no `V7.M7.EN.1` marker, where run layout-ef432c7 had 412.
 - The held writes' registers keep an enable mux in the top's synthesis, where clock gates on their enables missed setup by up to 71.5 ps after the tree (commit 07d80ab, trial top-h1). The link queues keep their entries in a ring, so that only the pointers follow the grants (commit cfd62f9).
 
-Two ECO changes came from run layout-f64aa30:
+Four flow changes came from run layout-f64aa30:
+- The tree stage puts a BUFx16f at the centre of the slices' clock buffers and the root delay chain, and makes it the only load of the `clk` port's net (commit 5fee292). Hung on the port's own net, they had a 417.7 ps edge at SS against 320; run layout-5fee292 reads 114.7 to 161.8 ps on its final database.
+- The top's ECO leaves the port registers out of the delays that it gives the top's early registers for skew across the block, and each delay chain serves at most eight registers within 20 um (commit 5fee292). One BUFx4 for ten registers of a leaf net had put `u_reset_control.core_port_open[3]` 70.1 ps after the port registers' mean with a 185 ps edge at TT.
 - The Vt swap takes its swaps back only when they made hold worse and left it short (commit 19b8bc1). A hold miss that predated them had taken back all 381 swaps, and the ECO ended 36.9 ps short of setup by its own timer.
-- A fifth session (`flow/eco_close.tcl`, commits acb1bab and 1a06b1c) repairs slew, capacitance, setup and hold on the last extraction and lists its Vt swaps, which `flow/eco_swap.tcl` applies in a sixth (commit 6d4fab9). It ran once, by hand in run layout-f64aa30, before its swaps were moved to the sixth session, and met setup and hold at sign-off there; the full six-session stage has not run.
+- A fifth session (`flow/eco_close.tcl`, commits acb1bab and 1a06b1c) repairs slew, capacitance, setup and hold on the last extraction and lists its Vt swaps, which `flow/eco_swap.tcl` applies in a sixth (commit 6d4fab9). It ran once, by hand in run layout-f64aa30, before its swaps were moved to the sixth session, and met setup and hold at sign-off there; the full six-session stage has not run (run layout-5fee292 stopped in its first session).
 
 The top bench changed with the held writes:
 - `entry_write_owner` judges a write that lands in a bank's array against every cell that has held the buffer since the entry's last write, since a held write can land after its buffer has left and come back; `entry_read_order` is unchanged, and no longer sees a read granted while the overtaking write is still held (the crossbar's unit bench checks that order).
@@ -96,7 +98,7 @@ Run release-1.2 then ran the whole flow at 3df6ec5, whose flow is 837050e's: the
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The slice's layout figures come from run layout-ef432c7, on main's RTL at commit 46f7372 (its slice layout is run clean-d42c2fb's), and the top's from run release-1.2 at commit 3df6ec5 (equal to trial top-x11), since main's top is not signed off yet (run layout-f64aa30); each row names its runs. The bench figures come from runs ci-094c0b1 (main's RTL with the held writes), ci-a581eef and ci-46f7372, ci-ea7ab65, table-fillers, bench-slice-1, bench-top-1, bench-top-2 and bench-tags. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e), at a581eef and 739001b, on main's mended RTL, in 1122 and 1314 s beside a flow run (runs ci-a581eef and ci-739001b), at 46f7372 in 2112 s at low priority beside the top's ECO (run ci-46f7372), at 3793fbf (run ci-3793fbf), 12 of 12, with the unit benches, at 094c0b1 in 1908 s beside the top's ECO (run ci-094c0b1), and 12 of 12 at 736870f in 1734 s alone (run ci-736870f).
+The slice's layout figures come from run layout-ef432c7, on main's RTL at commit 46f7372 (its slice layout is run clean-d42c2fb's, and run layout-5fee292 gave it again), and the top's from run release-1.2 at commit 3df6ec5 (equal to trial top-x11), since main's top is not signed off yet (runs layout-f64aa30, layout-5fee292 and layout-2921f57); each row names its runs. The bench figures come from runs ci-094c0b1 (main's RTL with the held writes), ci-a581eef and ci-46f7372, ci-ea7ab65, table-fillers, bench-slice-1, bench-top-1, bench-top-2, bench-tags and wait-mend. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e), at a581eef and 739001b, on main's mended RTL, in 1122 and 1314 s beside a flow run (runs ci-a581eef and ci-739001b), at 46f7372 in 2112 s at low priority beside the top's ECO (run ci-46f7372), at 3793fbf (run ci-3793fbf), 12 of 12, with the unit benches, at 094c0b1 in 1908 s beside the top's ECO (run ci-094c0b1), 12 of 12 at 736870f in 1734 s alone (run ci-736870f), and 12 of 12 at 2921f57, with the crossbar's write-wait mend, in 2164 s beside two layout runs (run ci-2921f57).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -123,7 +125,7 @@ The slice's layout figures come from run layout-ef432c7, on main's RTL at commit
 | RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | ci-a581eef, ci-46f7372, bench-tags |
 | RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 99.1% of branches, slice modules included (98.8% in run ci-46f7372, 99.0% in release 1.2) | bench-tags, ci-46f7372 |
 | gate-level simulation | every run from three random starts and all ones | slice 24 of 24 on main's ECO netlist; top 24 of 24 on release 1.2's | layout-ef432c7 (slice), release-1.2 (top) |
-| cells | about 26,000 a slice, 17,000 top (the locked figures are a ceiling at twice these) | slice 31,129 routed (26,475 synthesized) on main's RTL; top 22,762 routed (17,020 synthesized) in release 1.2 | layout-ef432c7 (slice), release-1.2 (top) |
+| cells | about 26,000 a slice, 17,000 top (the locked figures are a ceiling at twice these) | slice 31,129 routed (26,475 synthesized) on main's RTL; top 22,762 routed (17,020 synthesized) in release 1.2, and 29,062 synthesized and 33,282 placed on main's RTL with the write-wait mend | layout-ef432c7 (slice), release-1.2 and layout-2921f57 (top) |
 | flat timing of the whole block | slack at least 0 | passes: +6.9 ps at SS, hold +2.2 ps, both modes at every corner (+9.9 ps and +5.0 ps in release 1.1, -3.1 ps in run release-1.0, -23.7 ps in trial top-x8) | release-1.2 |
 
 ## Status
@@ -171,8 +173,8 @@ Open:
 - Release 1.2's hand-off LEF, the delivered top's, leaves 885 of the 1,097 reserved M7 tracks open, since its 0.544 um M7 straps cover 212, and the routing-rules check fails on its database (row `dqm_reserved_tracks`). The power grid stage now puts 0.032 um straps between the reserved tracks, and trial top-m1 found all 1,097 open at the power grid and placement stages with an estimated top drop of 1.03%. Runs clean-d42c2fb and layout-ef432c7 routed the top with them (1,098 of 1,098 open at the power grid stage on main's wider die), and run layout-ef432c7 took it through its ECO's first two sessions with no routing fault and read 1,098 of 1,098 open on its routed final database. No signed-off top, sign-off IR drop or hand-off LEF has been made with them yet. Sign-off's DRC of run layout-ef432c7 found `V7.M7.EN.1` markers where the thin straps ended at their last via; with the ends drawn on (commit 91ed02d) run layout-91ed02d passes DRC in the 250 windows it ran.
 - The top bench does not see a write committed while a read bid of its own entry waits: with that wait taken out of the crossbar, all twelve runs pass. Only the crossbar's unit bench fails on it (403 wrong returns). `entry_write_owner` also passes a late write of an old holder that lands before any newer holder's write, and the unit benches run under Verilator only.
 - A make run in which the slice's ECO stage writes its GDS again while its views stage stands leaves the hand-off GDS older than the one the slice's sign-off judged, and the top's `levels` check then fails (run layout-91ed02d). A clean `make signoff` writes both in one pass.
-- A link write's wait at its bank still has no bound for every pattern of addresses: a bank that holds four writes commits none while reads that take bank data bid there in every cycle, and only a delay of reads, which the chase cannot take, would bound it (crossbar note, *Write wait*). With every buffer from any bank no window was short in run wait-mend, but `wait_burst` with three or four slots of every port in one bank, beyond what the requirements' spread of addresses gives, still leaves slices at 1,997 and 1,996 descriptors and cells in 2,000 slots (1,995 and 1,994 before the mend, run bench-wait-slots). The mend puts each slice's `lnk_rd_forwarded` into the crossbar's write grant, read requests and drains, and two more held writes a bank; a generic synthesis of the crossbar alone grows from 15,469 to 21,690 cells (run wait-mend), and neither the new paths nor the area have been placed or timed, so main's top has no layout with the mend.
-- Main's top is not signed off (run layout-f64aa30). Its timing passes at sign-off, but three faults of the flow remain, each seen only in that run. The ECO's close-out session wrote its database after extraction and lost every router patch (mended in commit 6d4fab9, not yet run). The tree stage hangs the four slice clock buffers and the root delay buffer on the `clk` port's own net, which at SS reaches them with a 417.7 ps edge against the 320 ps limit. The ECO's register delays put a port register, `u_reset_control.core_port_open[3]`, behind a BUFx4 on a long net, 70.1 ps after the port registers' mean and with a 185 ps edge. The last two need changes to `flow/cts.tcl` and to the ECO's register delays that have not been made. Until a run passes, the top's layout figures are release 1.2's, and the top's hand-off views with the new M7 straps, held writes and per-slice reset registers are not delivered.
+- A link write's wait at its bank still has no bound for every pattern of addresses: a bank that holds four writes commits none while reads that take bank data bid there in every cycle, and only a delay of reads, which the chase cannot take, would bound it (crossbar note, *Write wait*). With every buffer from any bank no window was short in run wait-mend, but `wait_burst` with three or four slots of every port in one bank, beyond what the requirements' spread of addresses gives, still leaves slices at 1,997 and 1,996 descriptors and cells in 2,000 slots (1,995 and 1,994 before the mend, run bench-wait-slots). The mend puts each slice's `lnk_rd_forwarded` into the crossbar's write grant, read requests and drains, and two more held writes a bank; a generic synthesis of the crossbar alone grows from 15,469 to 21,690 cells (run wait-mend), and the top's synthesis from 22,761 to 29,062 cells (run layout-2921f57).
+- Main's top is not signed off, and no routed top holds the crossbar's write-wait mend. The mended top missed setup by 92.2 ps on 963 endpoints after its tree stage (run layout-2921f57), against 44.1 ps on 13 for the top before the mend, and no change for that has been laid out beyond commit 92e3947's. The last top to reach sign-off, run layout-f64aa30's, failed on three faults of the flow: its ECO's close-out session wrote its database after extraction (mended in commit 6d4fab9), the `clk` port's own net fed the slices' clock buffers (417.7 ps at SS against 320) and a port register sat behind a block-skew delay (70.1 ps after the port registers' mean against 56.5). Commit 5fee292 mends the last two, and run layout-5fee292 shows them within their limits on the final database and by the ECO's own timer, but that run stopped in the ECO's first session, so `signoff` has judged none of the three mends. The project's own checks on layout-f64aa30's top also failed on skew across the block (104.7 ps at SS against 100) and on flat timing (-8.5 ps at SS in func), and no run since has reached them. Until a top passes, the top's layout figures are release 1.2's, and the top's hand-off views with the new M7 straps, held writes and per-slice reset registers are not delivered.
 - Each port gate now takes a registered reset that samples a reset synchroniser's output, which falls between edges. A reset asserted close to an edge closes the port one edge later, as the interface says, and can leave that register metastable for part of the cycle, as `slice_reset_n` already could.
 - The slice's descriptor room check counts a word that leaves the notification queue in the cycle of the check. After the lane has stalled, with a command pending, this gives up a descriptor slot now and then (816 to 822 descriptors in the `hazards` run's stall case of 4,000 cycles, against 832 to 836 for a check that subtracts that cycle's pop, which would put the `ntf_ready` pin into the check's logic).
 - A queue of one or two cells whose tail is still to come back from a link read still writes the tail's entry, and its head can then leave a slot after that write. That needs the chase already behind, where the dequeue may wait anyway, and no run has shown it.
