@@ -175,6 +175,7 @@ Open:
 - A make run in which the slice's ECO stage writes its GDS again while its views stage stands leaves the hand-off GDS older than the one the slice's sign-off judged, and the top's `levels` check then fails (run layout-91ed02d). A clean `make signoff` writes both in one pass.
 - A link write's wait at its bank still has no bound for every pattern of addresses: a bank that holds four writes commits none while reads that take bank data bid there in every cycle, and only a delay of reads, which the chase cannot take, would bound it (crossbar note, *Write wait*). With every buffer from any bank no window was short in run wait-mend, but `wait_burst` with three or four slots of every port in one bank, beyond what the requirements' spread of addresses gives, still leaves slices at 1,997 and 1,996 descriptors and cells in 2,000 slots (1,995 and 1,994 before the mend, run bench-wait-slots). The mend puts each slice's `lnk_rd_forwarded` into the crossbar's write grant, read requests and drains, and two more held writes a bank; a generic synthesis of the crossbar alone grows from 15,469 to 21,690 cells (run wait-mend), and the top's synthesis from 22,761 to 29,062 cells (run layout-2921f57).
 - Main's top is not signed off, and no routed top holds the crossbar's write-wait mend. The mended top missed setup by 92.2 ps on 963 endpoints after its tree stage (run layout-2921f57), against 44.1 ps on 13 for the top before the mend, and no change for that has been laid out beyond commit 92e3947's. The last top to reach sign-off, run layout-f64aa30's, failed on three faults of the flow: its ECO's close-out session wrote its database after extraction (mended in commit 6d4fab9), the `clk` port's own net fed the slices' clock buffers (417.7 ps at SS against 320) and a port register sat behind a block-skew delay (70.1 ps after the port registers' mean against 56.5). Commit 5fee292 mends the last two, and run layout-5fee292 shows them within their limits on the final database and by the ECO's own timer, but that run stopped in the ECO's first session, so `signoff` has judged none of the three mends. The project's own checks on layout-f64aa30's top also failed on skew across the block (104.7 ps at SS against 100) and on flat timing (-8.5 ps at SS in func), and no run since has reached them. Until a top passes, the top's layout figures are release 1.2's, and the top's hand-off views with the new M7 straps, held writes and per-slice reset registers are not delivered.
+- The synthesis stage's inputs name every RTL file of both levels, so a change to the top's RTL alone runs the slice's synthesis again. In run layout-2921f57 its netlist came out the same and no later slice stage ran again, which the stages' content hashes decide.
 - Each port gate now takes a registered reset that samples a reset synchroniser's output, which falls between edges. A reset asserted close to an edge closes the port one edge later, as the interface says, and can leave that register metastable for part of the cycle, as `slice_reset_n` already could.
 - The slice's descriptor room check counts a word that leaves the notification queue in the cycle of the check. After the lane has stalled, with a command pending, this gives up a descriptor slot now and then (816 to 822 descriptors in the `hazards` run's stall case of 4,000 cycles, against 832 to 836 for a check that subtracts that cycle's pop, which would put the `ntf_ready` pin into the check's logic).
 - A queue of one or two cells whose tail is still to come back from a link read still writes the tail's entry, and its head can then leave a slot after that write. That needs the chase already behind, where the dequeue may wait anyway, and no run has shown it.
