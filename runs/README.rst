@@ -1072,11 +1072,21 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - `layout-2921f57 <layout-2921f57.rst>`_
    * - top-w2
      - dqm
-     - placement
-     - -132.4
-     - -102172.4
+     - tree stage (placement -132.4 ps)
+     - -101.7
+     - -58275.8
      - 
      - 
      - 
      - 32,328 cells placed, 4,524.1 um2
      - `layout-2921f57 <layout-2921f57.rst>`_
+   * - ci-5f4b4d3
+     - both
+     - CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `ci-5f4b4d3 <ci-5f4b4d3.rst>`_

@@ -60,7 +60,7 @@ Trial top-w2 placed the top of commit 92e3947 in the same way (``make THREADS=4 
   -124.5     6 u_slice2/lnk_rd_valid -> u_link_xbar.g_slice[*].u_write_queue.head[*]$_SDFFCE_PN0P_/D
   -122.9   174 u_slice2/lnk_rd_valid -> u_link_xbar.held_row[*][*]$_DFF_P_/D
 
-No path from ``lnk_rd_id`` is among the worst there, but the read address and valid pins' paths into the held writes and the held-write lookup came out 13 to 42 ps worse than in this run's placement, and ``sched_clk`` missed too, so the change alone does not close the gap; the trial went no further than placement.
+No path from ``lnk_rd_id`` is among the worst there, but the read address and valid pins' paths into the held writes and the held-write lookup came out 13 to 42 ps worse than in this run's placement, and ``sched_clk`` missed too, so the change alone does not close the gap. Its tree stage (``make THREADS=4 cts-dqm``) ended at -101.7 ps, TNS -58.3 ns, on 1,272 endpoints after repair, against this run's -92.2 ps on 963, and the trial went no further.
 
 After the tree the bank returns into the slices are worst, on paths whose logic the mend did not change: the crossbar is 28% larger, and its registers' arrivals spread over 120 ps where the pre-mend top's spread over 69 ps.
 

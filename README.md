@@ -11,7 +11,7 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 Main's top is not laid out to the end: its crossbar carries the write-wait mend (run wait-mend, commits 2921f57 and 92e3947), which no routed top holds yet. The last top that reached sign-off is run layout-f64aa30's (`runs/layout-f64aa30.rst`), on the crossbar before the mend (commit f64aa30, its ECO's close-out session at 1a06b1c), and it ends SIGNOFF FAIL. The top's figures under *Targets and results* are therefore release 1.2's (commit 3df6ec5), and no hand-off view of main's top is delivered.
 - Run layout-5fee292 (`runs/layout-5fee292.rst`, <img src="runs/layout-5fee292_dqm.png" width="120" alt="routed top before its ECO, run layout-5fee292">) laid out both levels from synthesis at commit 5fee292. The slice came out as in runs clean-d42c2fb and layout-f64aa30: `signoff` is SIGNOFF OPEN on its die-area goal alone, with setup +11.4 ps at SS, hold +8.5 ps at FF and gate-level simulation 24 of 24, and its project checks pass but the clock-layer figure (94.65%, row `dqm_slice_clock_layers`). The mend changes no slice file, so this slice is main's.
 - The same run took the top, on the crossbar before the mend, through routing (no violation left) and into its ECO, with two flow changes of commit 5fee292 for two of run layout-f64aa30's sign-off faults. A BUFx16f at the centre of the slices' clock buffers and the root delay chain is now the `clk` port's only load: on sign-off's SS parasitics of the final database the edge at those buffers is 114.7 to 161.8 ps, where run layout-f64aa30 read 417.7 ps against 320. The ECO leaves the port registers out of its block-skew delays and gives each delay chain at most eight registers within 20 um, and by its own timer the 36 port registers then lie 22.4 ps before to 35.0 ps after their mean (56.5 ps allowed). The ECO's later sessions, sign-off and the project's checks of this top did not run, so `signoff` has judged neither change, and the close-out session's database written before extraction (commit 6d4fab9) has still not run.
-- Run layout-2921f57 (`runs/layout-2921f57.rst`) laid out the mended top on that slice to the tree stage: setup -92.2 ps at SS on 963 endpoints after the stage's repair, against -44.1 ps on 13 endpoints for the top before the mend in run layout-5fee292. Synthesis gives the top 29,062 cells against 22,761, and the top's registers' clock arrivals spread over 120 ps after the tree's balance, against 69 ps. Commit 92e3947 takes the slice's read id pin out of the mend's new paths into the held writes, but its placement (trial top-w2) read -132.4 ps, on the read address and valid pins' paths into the held writes and the held-write lookup, against -114.6 ps without it, so the mended top's timing is open.
+- Run layout-2921f57 (`runs/layout-2921f57.rst`) laid out the mended top on that slice to the tree stage: setup -92.2 ps at SS on 963 endpoints after the stage's repair, against -44.1 ps on 13 endpoints for the top before the mend in run layout-5fee292. Synthesis gives the top 29,062 cells against 22,761, and the top's registers' clock arrivals spread over 120 ps after the tree's balance, against 69 ps. Commit 92e3947 takes the slice's read id pin out of the mend's new paths into the held writes, but its placement (trial top-w2) read -132.4 ps, on the read address and valid pins' paths into the held writes and the held-write lookup, against -114.6 ps without it, and its tree stage -101.7 ps on 1,272 endpoints, so the mended top's timing is open.
 
 Run layout-07d80ab (`runs/layout-07d80ab.rst`) laid out main's top before the per-slice reset registers: SIGNOFF FAIL on `slack` alone, 2.4 ps short on `desc3_ready`. Run layout-91ed02d (`runs/layout-91ed02d.rst`) laid out the top before the held writes.
 
@@ -98,7 +98,7 @@ Run release-1.2 then ran the whole flow at 3df6ec5, whose flow is 837050e's: the
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The slice's layout figures come from run layout-ef432c7, on main's RTL at commit 46f7372 (its slice layout is run clean-d42c2fb's, and run layout-5fee292 gave it again), and the top's from run release-1.2 at commit 3df6ec5 (equal to trial top-x11), since main's top is not signed off yet (runs layout-f64aa30, layout-5fee292 and layout-2921f57); each row names its runs. The bench figures come from runs ci-094c0b1 (main's RTL with the held writes), ci-a581eef and ci-46f7372, ci-ea7ab65, table-fillers, bench-slice-1, bench-top-1, bench-top-2, bench-tags and wait-mend. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e), at a581eef and 739001b, on main's mended RTL, in 1122 and 1314 s beside a flow run (runs ci-a581eef and ci-739001b), at 46f7372 in 2112 s at low priority beside the top's ECO (run ci-46f7372), at 3793fbf (run ci-3793fbf), 12 of 12, with the unit benches, at 094c0b1 in 1908 s beside the top's ECO (run ci-094c0b1), 12 of 12 at 736870f in 1734 s alone (run ci-736870f), and 12 of 12 at 2921f57, with the crossbar's write-wait mend, in 2164 s beside two layout runs (run ci-2921f57).
+The slice's layout figures come from run layout-ef432c7, on main's RTL at commit 46f7372 (its slice layout is run clean-d42c2fb's, and run layout-5fee292 gave it again), and the top's from run release-1.2 at commit 3df6ec5 (equal to trial top-x11), since main's top is not signed off yet (runs layout-f64aa30, layout-5fee292 and layout-2921f57); each row names its runs. The bench figures come from runs ci-094c0b1 (main's RTL with the held writes), ci-a581eef and ci-46f7372, ci-ea7ab65, table-fillers, bench-slice-1, bench-top-1, bench-top-2, bench-tags and wait-mend. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e), at a581eef and 739001b, on main's mended RTL, in 1122 and 1314 s beside a flow run (runs ci-a581eef and ci-739001b), at 46f7372 in 2112 s at low priority beside the top's ECO (run ci-46f7372), at 3793fbf (run ci-3793fbf), 12 of 12, with the unit benches, at 094c0b1 in 1908 s beside the top's ECO (run ci-094c0b1), 12 of 12 at 736870f in 1734 s alone (run ci-736870f), 12 of 12 at 2921f57, with the crossbar's write-wait mend, in 2164 s beside two layout runs (run ci-2921f57), and 12 of 12 at 5f4b4d3, whose RTL is main's, in 2175 s beside two layout runs (run ci-5f4b4d3).
 
 | target | limit | measured | run |
 |---|---|---|---|
