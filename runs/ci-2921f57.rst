@@ -21,4 +21,5 @@ ci-2921f57: CI passes 12 of 12 with the crossbar's write-wait mend
 
 Figures from ``build/signoff/ci-dqm_slice/report.json`` and ``build/signoff/ci-dqm/report.json``: slice bench lines 100%, branches 99.71%, mutants 27 of 30 and 18 of 20 in control; top bench lines 100%, branches 99.09%, mutants 28 of 30 and 19 of 20 in control, as in run wait-mend.
 
+``signoff``'s ``lock`` check reported not applicable at both levels, since the clone had no copy of the locked limits beside it.
 The CI steps do not run the lost-slot cases (``make wait-slots``); run wait-mend ran them on this crossbar.

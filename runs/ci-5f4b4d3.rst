@@ -21,4 +21,5 @@ ci-5f4b4d3: CI passes 12 of 12 with the crossbar's forwarded flag selected by th
 
 Figures from ``build/signoff/ci-dqm_slice/report.json`` and ``build/signoff/ci-dqm/report.json``: slice bench lines 100%, branches 99.71%, mutants 27 of 30 and 18 of 20 in control; top bench lines 100%, branches 99.09%, mutants 28 of 30 and 19 of 20 in control, as in run ci-2921f57.
 Later commits change only the README and run records.
+``signoff``'s ``lock`` check reported not applicable at both levels, since the clone had no copy of the locked limits beside it.
 The CI steps do not run the lost-slot cases (``make wait-slots``), which ran on the crossbar of b439cde in run wait-mend; 92e3947's crossbar is equal to it by Yosys's equivalence check (run layout-2921f57), and its unit benches pass.

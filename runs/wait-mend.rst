@@ -133,7 +133,7 @@ What failed or was not run
 - The write's wait still has no bound for every pattern of addresses (crossbar note, *Write wait*), and ``wait_burst`` with three or four slots of every port in one bank fails.
 - Nothing was synthesized with the cell library, placed or timed. Each slice's ``lnk_rd_forwarded`` now reaches the write grant, the read requests, the read queue's pop and the drains, where it reached only the error count before, and the two more held writes a bank (544 flops in all) widen every read's held-write lookup. The generic synthesis above is the only area figure. Main's top has no layout with the mend.
 - Gate-level simulation and CI (``.ci/run``) were not run.
-- ``lock`` did not apply in this working tree, which had no copy of the locked limits beside it; the CI runs ci-2921f57 and ci-5f4b4d3 ran it.
+- ``lock`` did not apply in this working tree, which had no copy of the locked limits beside it, nor in the CI dry runs ci-2921f57 and ci-5f4b4d3, whose clones had none either.
 - The arbiter's bounded proof was not repeated, since ``dqm_bank_arbiter`` is unchanged; no formal check covers the new crossbar logic.
 - The link model still grants a forwarded read through its bank's rotation, where the crossbar answers it without its bank; both leave its data unchecked.
 - ``scripts/wait_slots.sh``, the unit benches and ``make bench-dqm`` ran at b439cde only. Commits 76f784c and a4bcd09 change only the ``lost_in_flight`` phase, whose bench runs passed under ``signoff`` at each.
