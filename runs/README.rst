@@ -1052,12 +1052,12 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - `layout-5fee292 <layout-5fee292.rst>`_
    * - layout-5fee292
      - dqm
-     - final, ECO's first session not finished
-     - -48.9
-     - -4874.6
-     - 
+     - ECO's first session, swap and one repair session (final -48.9 ps)
+     - -3.2
+     - -5.9
+     - 3.95
      - 0
-     - 0 violations after detailed route
+     - 0 violations after the ECO's detailed route
      - 25,773 cells placed, 3,706.7 um2
      - `layout-5fee292 <layout-5fee292.rst>`_
    * - layout-2921f57

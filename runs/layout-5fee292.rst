@@ -5,7 +5,7 @@ layout-5fee292: both levels from synthesis with a clock port buffer and port reg
 The slice's stages ran at 795aba9 and f08a2d7, which differ from 5fee292 only in documents and in the top's tree and ECO scripts.
 The top's place and tree stages first ran at 5fee292 on the slice's placement views while the slice was routed; those runs were replaced when the slice's final views came, and only the tree stage's port-buffer figures below come from them.
 The machine ran CI dry runs, a second top (run layout-2921f57) and bench runs beside this one, so the stage times are longer than alone.
-The run had reached the ECO stage's first session when this record was written; the ECO and the top's sign-off did not finish.
+The run was stopped in the ECO stage, after its first session, its Vt swap and one repair session; the ECO and the top's sign-off did not finish.
 
 Slice
 -----
@@ -80,12 +80,21 @@ The ECO now finds the port registers first and leaves them out of the block-skew
   eco: 36 port registers of clk, mean arrival 534.0 ps at SS, after the delays 511.6 to 569.0 ps
   eco: 844 cells added or resized
   eco: 28505 wires destroyed, routed again on their guides
+  eco: 0 violations left by the detailed router
+  eco: 325 cells swapped to SLVT for setup, 0 taken back for hold
+  eco: clk worst setup slack -3.2 ps, TNS -5.9 ps, 2 failing endpoints
+  worst slack min 3.95
+  eco: 1762 nets changed, 4424 s
+  eco swap: 325 cells given their SLVT cells in build/dqm/7_eco.odb
+  eco fix: on the ECO's extraction: 0 pins over the slew limit, 0 over the capacitance limit
+  eco fix: nothing to repair, build/dqm/7_eco.odb left as it is
 
 The port registers then lie 22.4 ps before to 35.0 ps after their mean by the ECO's own timer, before its repairs and reroute; no sign-off has judged them.
+The first session ended 3.2 ps short of setup on two endpoints and with hold at +3.95 ps by its own timer (run layout-f64aa30's first session: -36.9 ps, hold -22.8 ps), and the repair session found no pin over its slew or capacitance limit on the ECO's own extraction, the clock root included.
 
 Not run or not finished
 -----------------------
 
-The ECO stage's first session was in its detailed route when this record was written, and its later sessions, the top's sign-off, its checks (skew across the block, flat timing, routing rules, scan shift, the four-state reset check) and the views did not run.
+The ECO's second repair session was running, and its close-out and last swap sessions had not run, when this record was written and the run was stopped. The top's sign-off, its checks (skew across the block, flat timing, routing rules, scan shift, the four-state reset check) and the views did not run.
 So this run shows the clock root's edge within its limit on extracted parasitics, and the port registers within their window by the ECO's estimate, but not a signed-off top.
 Its RTL is the crossbar before the write-wait mend; run layout-2921f57 laid out the mended top to the tree stage.
