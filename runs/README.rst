@@ -1052,10 +1052,10 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - `layout-5fee292 <layout-5fee292.rst>`_
    * - layout-5fee292
      - dqm
-     - ECO's first session, swap and one repair session (final -48.9 ps)
-     - -3.2
-     - -5.9
-     - 3.95
+     - ECO, four sign-off checks (clocks fails on five leaf edges at TT)
+     - 11.5
+     - 0.0
+     - 4.0
      - 0
      - 0 violations after the ECO's detailed route
      - 25,773 cells placed, 3,706.7 um2

@@ -5,7 +5,7 @@ layout-5fee292: both levels from synthesis with a clock port buffer and port reg
 The slice's stages ran at 795aba9 and f08a2d7, which differ from 5fee292 only in documents and in the top's tree and ECO scripts.
 The top's place and tree stages first ran at 5fee292 on the slice's placement views while the slice was routed; those runs were replaced when the slice's final views came, and only the tree stage's port-buffer figures below come from them.
 The machine ran CI dry runs, a second top (run layout-2921f57) and bench runs beside this one, so the stage times are longer than alone.
-The run was stopped in the ECO stage, after its first session, its Vt swap and one repair session; the ECO and the top's sign-off did not finish.
+The ECO stage ran to its end, and four of the top's sign-off checks ran on its database; the rest of the top's sign-off did not run.
 
 Slice
 -----
@@ -92,9 +92,40 @@ The ECO now finds the port registers first and leaves them out of the block-skew
 The port registers then lie 22.4 ps before to 35.0 ps after their mean by the ECO's own timer, before its repairs and reroute; no sign-off has judged them.
 The first session ended 3.2 ps short of setup on two endpoints and with hold at +3.95 ps by its own timer (run layout-f64aa30's first session: -36.9 ps, hold -22.8 ps), and the repair session found no pin over its slew or capacitance limit on the ECO's own extraction, the clock root included.
 
+Partial sign-off of the top
+---------------------------
+
+Once the ECO stage had ended (its close-out session read setup +11.5 ps and hold +4.0 ps on the last extraction and repaired nothing, and the last swap took no cell), four of ``signoff``'s checks ran on ``7_eco.odb``: ``signoff run signoff/dqm.toml -j 8 -D stage=7_eco --only parasitics,electrical,clocks,slack --out build/signoff/dqm-5fee292``::
+
+  PASS  parasitics   3 of 3 items passed, 95 s
+  PASS  electrical   13 of 13 items passed, 95 s
+  PASS  slack        39 of 39 items passed, 95 s
+  FAIL  clocks       14 of 16 items passed, 250 s
+          fail slew/func/TT: 174.11 ps (at most 60), u_reset_control.core_port_open[3]$_DFF_P_/CLK; 5 of 4065 pins over
+          fail slew/shift/TT: 174.11 ps (at most 60), u_reset_control.core_port_open[3]$_DFF_P_/CLK; 5 of 4065 pins over
+  figures: period_ns=1.1299 setup_slack_ns=0.011499 hold_slack_ns=0.003952
+
+``electrical`` passes, so the clock root is within its limit at sign-off, and ``clocks`` passes its port-register skew items, but five clock pins have slow edges at TT.
+An OpenSTA session on the same database with sign-off's TT parasitics names them: the per-slice port registers of the south slices, which stand beside ``u_slice2`` and ``u_slice3`` at y = 118 um, hang on leaf nets whose drivers stand in the bank band about 90 um north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - slew at TT
+     - net and driver
+   * - ``core_port_open[3]``, ``slice_reset_n[3]``, ``sched_ready[3]``
+     - 174.1, 174.1, 166.3 ps
+     - ``skew_delaynet_19`` (5 sinks) from ``skew_delaybuf_19``, a BUFx16f at 178.4, 205.3 um, which the tree stage's balance placed at its driver's spot
+   * - ``slice_reset_n[2]``, ``sched_ready[2]``
+     - 99.7 ps each
+     - ``net10433`` (5 sinks) from ``wire10442``, a BUFx24 at 103.6, 217.5 um
+
+The tree stage puts an early group's delay buffer where the group's driver stands, not among its registers, and nothing moves it later. That is the next change to the flow.
+
 Not run or not finished
 -----------------------
 
-The ECO's second repair session was running, and its close-out and last swap sessions had not run, when this record was written and the run was stopped. The top's sign-off, its checks (skew across the block, flat timing, routing rules, scan shift, the four-state reset check) and the views did not run.
-So this run shows the clock root's edge within its limit on extracted parasitics, and the port registers within their window by the ECO's estimate, but not a signed-off top.
+The ECO stage ran to its end, but the top's sign-off ran only the four checks above; DRC, LVS, routing, gate-level simulation and the rest, the project's checks (skew across the block, flat timing, routing rules, scan shift, the four-state reset check) and the views did not run.
+So this run shows the clock root within its limit and the port registers within their window at sign-off, with setup +11.5 ps and hold +4.0 ps, and a new ``clocks`` failure on five leaf edges, but not a signed-off top.
 Its RTL is the crossbar before the write-wait mend; run layout-2921f57 laid out the mended top to the tree stage.

@@ -10,7 +10,7 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 
 Main's top is not laid out to the end: its crossbar carries the write-wait mend (run wait-mend, commits 2921f57 and 92e3947), which no routed top holds yet. The last top that reached sign-off is run layout-f64aa30's (`runs/layout-f64aa30.rst`), on the crossbar before the mend (commit f64aa30, its ECO's close-out session at 1a06b1c), and it ends SIGNOFF FAIL. The top's figures under *Targets and results* are therefore release 1.2's (commit 3df6ec5), and no hand-off view of main's top is delivered.
 - Run layout-5fee292 (`runs/layout-5fee292.rst`, <img src="runs/layout-5fee292_dqm.png" width="120" alt="routed top after its ECO's first session, run layout-5fee292">) laid out both levels from synthesis at commit 5fee292. The slice came out as in runs clean-d42c2fb and layout-f64aa30: `signoff` is SIGNOFF OPEN on its die-area goal alone, with setup +11.4 ps at SS, hold +8.5 ps at FF and gate-level simulation 24 of 24, and its project checks pass but the clock-layer figure (94.65%, row `dqm_slice_clock_layers`). The mend changes no slice file, so this slice is main's.
-- The same run took the top, on the crossbar before the mend, through routing (no violation left) and into its ECO, with two flow changes of commit 5fee292 for two of run layout-f64aa30's sign-off faults. A BUFx16f at the centre of the slices' clock buffers and the root delay chain is now the `clk` port's only load: on sign-off's SS parasitics of the final database the edge at those buffers is 114.7 to 161.8 ps, where run layout-f64aa30 read 417.7 ps against 320. The ECO leaves the port registers out of its block-skew delays and gives each delay chain at most eight registers within 20 um, and by its own timer the 36 port registers then lie 22.4 ps before to 35.0 ps after their mean (56.5 ps allowed). The ECO's first session then ended 3.2 ps short of setup on two endpoints, with hold at +3.95 ps, by its own timer, and its repair session found no pin over the slew or capacitance limit on the ECO's own extraction. The ECO's close-out session, sign-off and the project's checks of this top did not run, so `signoff` has judged neither change, and the close-out session's database written before extraction (commit 6d4fab9) has still not run.
+- The same run took the top, on the crossbar before the mend, through routing (no violation left) and into its ECO, with two flow changes of commit 5fee292 for two of run layout-f64aa30's sign-off faults. A BUFx16f at the centre of the slices' clock buffers and the root delay chain is now the `clk` port's only load: on sign-off's SS parasitics of the final database the edge at those buffers is 114.7 to 161.8 ps, where run layout-f64aa30 read 417.7 ps against 320. The ECO leaves the port registers out of its block-skew delays and gives each delay chain at most eight registers within 20 um, and by its own timer the 36 port registers then lie 22.4 ps before to 35.0 ps after their mean (56.5 ps allowed). The whole ECO stage ran, and its close-out session found nothing to repair (setup +11.5 ps, hold +4.0 ps on the last extraction). Four of `signoff`'s checks then ran on the ECO's database: `electrical`, `slack` (39 of 39, setup +11.5 ps, hold +4.0 ps) and `parasitics` pass, and `clocks` passes its port-register skew but fails on five leaf edges at TT (up to 174.1 ps against 60), those of the south slices' port registers, whose leaf drivers the tree stage left in the bank band about 90 um away. DRC, LVS, routing, the other checks and the project's checks did not run, and the close-out session's database written before extraction (commit 6d4fab9) was not exercised, since that session changed nothing.
 - Run layout-2921f57 (`runs/layout-2921f57.rst`) laid out the mended top on that slice to the tree stage: setup -92.2 ps at SS on 963 endpoints after the stage's repair, against -44.1 ps on 13 endpoints for the top before the mend in run layout-5fee292. Synthesis gives the top 29,062 cells against 22,761, and the top's registers' clock arrivals spread over 120 ps after the tree's balance, against 69 ps. Commit 92e3947 takes the slice's read id pin out of the mend's new paths into the held writes, but its placement (trial top-w2) read -132.4 ps, on the read address and valid pins' paths into the held writes and the held-write lookup, against -114.6 ps without it, and its tree stage -101.7 ps on 1,272 endpoints, so the mended top's timing is open.
 
 Run layout-07d80ab (`runs/layout-07d80ab.rst`) laid out main's top before the per-slice reset registers: SIGNOFF FAIL on `slack` alone, 2.4 ps short on `desc3_ready`. Run layout-91ed02d (`runs/layout-91ed02d.rst`) laid out the top before the held writes.
@@ -55,7 +55,7 @@ Four flow changes came from run layout-f64aa30:
 - The tree stage puts a BUFx16f at the centre of the slices' clock buffers and the root delay chain, and makes it the only load of the `clk` port's net (commit 5fee292). Hung on the port's own net, they had a 417.7 ps edge at SS against 320; run layout-5fee292 reads 114.7 to 161.8 ps on its final database.
 - The top's ECO leaves the port registers out of the delays that it gives the top's early registers for skew across the block, and each delay chain serves at most eight registers within 20 um (commit 5fee292). One BUFx4 for ten registers of a leaf net had put `u_reset_control.core_port_open[3]` 70.1 ps after the port registers' mean with a 185 ps edge at TT.
 - The Vt swap takes its swaps back only when they made hold worse and left it short (commit 19b8bc1). A hold miss that predated them had taken back all 381 swaps, and the ECO ended 36.9 ps short of setup by its own timer.
-- A fifth session (`flow/eco_close.tcl`, commits acb1bab and 1a06b1c) repairs slew, capacitance, setup and hold on the last extraction and lists its Vt swaps, which `flow/eco_swap.tcl` applies in a sixth (commit 6d4fab9). It ran once, by hand in run layout-f64aa30, before its swaps were moved to the sixth session, and met setup and hold at sign-off there; the full six-session stage has not run (run layout-5fee292 stopped in its fourth session).
+- A fifth session (`flow/eco_close.tcl`, commits acb1bab and 1a06b1c) repairs slew, capacitance, setup and hold on the last extraction and lists its Vt swaps, which `flow/eco_swap.tcl` applies in a sixth (commit 6d4fab9). It ran once, by hand in run layout-f64aa30, before its swaps were moved to the sixth session, and met setup and hold at sign-off there; the full six-session stage ran first in run layout-5fee292, whose close-out session found nothing to repair.
 
 The top bench changed with the held writes:
 - `entry_write_owner` judges a write that lands in a bank's array against every cell that has held the buffer since the entry's last write, since a held write can land after its buffer has left and come back; `entry_read_order` is unchanged, and no longer sees a read granted while the overtaking write is still held (the crossbar's unit bench checks that order).
@@ -174,7 +174,7 @@ Open:
 - The top bench does not see a write committed while a read bid of its own entry waits: with that wait taken out of the crossbar, all twelve runs pass. Only the crossbar's unit bench fails on it (403 wrong returns). `entry_write_owner` also passes a late write of an old holder that lands before any newer holder's write, and the unit benches run under Verilator only.
 - A make run in which the slice's ECO stage writes its GDS again while its views stage stands leaves the hand-off GDS older than the one the slice's sign-off judged, and the top's `levels` check then fails (run layout-91ed02d). A clean `make signoff` writes both in one pass.
 - A link write's wait at its bank still has no bound for every pattern of addresses: a bank that holds four writes commits none while reads that take bank data bid there in every cycle, and only a delay of reads, which the chase cannot take, would bound it (crossbar note, *Write wait*). With every buffer from any bank no window was short in run wait-mend, but `wait_burst` with three or four slots of every port in one bank, beyond what the requirements' spread of addresses gives, still leaves slices at 1,997 and 1,996 descriptors and cells in 2,000 slots (1,995 and 1,994 before the mend, run bench-wait-slots). The mend puts each slice's `lnk_rd_forwarded` into the crossbar's write grant, read requests and drains, and two more held writes a bank; a generic synthesis of the crossbar alone grows from 15,469 to 21,690 cells (run wait-mend), and the top's synthesis from 22,761 to 29,062 cells (run layout-2921f57).
-- Main's top is not signed off, and no routed top holds the crossbar's write-wait mend. The mended top missed setup by 92.2 ps on 963 endpoints after its tree stage (run layout-2921f57), against 44.1 ps on 13 for the top before the mend, and no change for that has been laid out beyond commit 92e3947's. The last top to reach sign-off, run layout-f64aa30's, failed on three faults of the flow: its ECO's close-out session wrote its database after extraction (mended in commit 6d4fab9), the `clk` port's own net fed the slices' clock buffers (417.7 ps at SS against 320) and a port register sat behind a block-skew delay (70.1 ps after the port registers' mean against 56.5). Commit 5fee292 mends the last two, and run layout-5fee292 shows them within their limits on the final database and by the ECO's own timer, but that run stopped in the ECO's second repair session, so `signoff` has judged none of the three mends. The project's own checks on layout-f64aa30's top also failed on skew across the block (104.7 ps at SS against 100) and on flat timing (-8.5 ps at SS in func), and no run since has reached them. Until a top passes, the top's layout figures are release 1.2's, and the top's hand-off views with the new M7 straps, held writes and per-slice reset registers are not delivered.
+- Main's top is not signed off, and no routed top holds the crossbar's write-wait mend. The mended top missed setup by 92.2 ps on 963 endpoints after its tree stage (run layout-2921f57), against 44.1 ps on 13 for the top before the mend, and no change for that has been laid out beyond commit 92e3947's. The last top to reach sign-off, run layout-f64aa30's, failed on three faults of the flow: its ECO's close-out session wrote its database after extraction (mended in commit 6d4fab9), the `clk` port's own net fed the slices' clock buffers (417.7 ps at SS against 320) and a port register sat behind a block-skew delay (70.1 ps after the port registers' mean against 56.5). Commit 5fee292 mends the last two, and in run layout-5fee292 `signoff`'s `electrical` check and the port-register skew items of `clocks` pass, but `clocks` fails on five leaf edges of the south slices' port registers at TT (up to 174.1 ps against 60), and the rest of that top's sign-off did not run. The project's own checks on layout-f64aa30's top also failed on skew across the block (104.7 ps at SS against 100) and on flat timing (-8.5 ps at SS in func), and no run since has reached them. Until a top passes, the top's layout figures are release 1.2's, and the top's hand-off views with the new M7 straps, held writes and per-slice reset registers are not delivered.
 - The synthesis stage's inputs name every RTL file of both levels, so a change to the top's RTL alone runs the slice's synthesis again. In run layout-2921f57 its netlist came out the same and no later slice stage ran again, which the stages' content hashes decide.
 - Each port gate now takes a registered reset that samples a reset synchroniser's output, which falls between edges. A reset asserted close to an edge closes the port one edge later, as the interface says, and can leave that register metastable for part of the cycle, as `slice_reset_n` already could.
 - The slice's descriptor room check counts a word that leaves the notification queue in the cycle of the check. After the lane has stalled, with a command pending, this gives up a descriptor slot now and then (816 to 822 descriptors in the `hazards` run's stall case of 4,000 cycles, against 832 to 836 for a check that subtracts that cycle's pop, which would put the `ntf_ready` pin into the check's logic).
