@@ -28,6 +28,7 @@ The slice sees this as a lost arbitration, and the return comes later with its i
 Each queue is a ring with a head and a tail pointer.
 A fresh request is written at the tail whether or not it is granted, so only the pointers and the count follow the grants.
 The arbiters see only flop outputs of the slices and the queues, through the head select and one 2:1 select, whose controls are flops too.
+The bank decode and the compare of each read bid with each write bid are made for the stored heads and the fresh requests apart, and the queues' busy flags pick among them, so a fresh request, whose pins settle late in the cycle, passes only through its own decode and compares.
 The read requests also take the forwarded bit of the head's id, a slice flop selected by a queue flop, beside the bank decode.
 
 Arbitration
@@ -80,6 +81,8 @@ Acknowledges come in write order, because the queue is first in, first out and a
 
 A read returns the data of every write to its address that was acknowledged before the read was requested.
 A committed write is held from the clock edge before its acknowledge until the bank writes it into its array, and a read granted in a later cycle takes the newest held write to its row in place of the array's word.
+The held writes' valid flags and order follow the grants in the grant cycle, but a write's row and data reach its bank's entry registers a cycle later.
+In the cycle after its grant the bank takes them from the slice's bid register, which registers every write bid, and the lookup, the bank write and the entries' shift all read them there, so no grant drives the wide inputs of the entry registers.
 Such a return carries no error and is not counted.
 A read is applied at the end of its grant cycle, which is never earlier than its request cycle.
 The slice forwards from its own unacknowledged writes.
@@ -166,9 +169,10 @@ Returns
 -------
 
 On a grant the crossbar registers a one-hot bank select, the id and a valid bit for the slice.
-A read answered without its bank sets no bank select, so its return carries the data of a held write to its row, or zeros.
+A read answered without its bank sets no bank select, and the slice replaces its return, which carries the held write that then stands in the entry that its lookup found, or zeros.
 In the next cycle the bank's output goes through its decoder and the slice's 8:1 AND-OR mux straight to ``lnk_ret_data``, ``lnk_ret_err``, ``lnk_ret_id`` and ``lnk_ret_valid``.
-The held-write lookup of every read bid and its data are registered in every cycle, since a return comes exactly one cycle after its grant.
+The held-write lookup of every read bid is registered in every cycle, as a hit and a one-hot select of one entry of one bank, since a return comes exactly one cycle after its grant.
+A bank that grants a read that takes bank data writes none of its held writes in that cycle, so in the return cycle the selected entry still holds the write that the lookup found, and the return takes its data from the entry registers through the registered select.
 In the return cycle a registered hit clears the bank select, and the held write's data joins the return at the mux's last OR.
 A return comes one cycle after its grant. With no contention it is usable in the slice two cycles after the request left the slice register, counting the slice's own capture.
 
@@ -230,7 +234,7 @@ As with any SEC-DED code, three errors can look like one.
 
 A data bit is flipped when the three ones of its column are all set in the syndrome, one AND3 after the tree.
 The error flag compares the syndrome with all 39 columns in parallel.
-Each bank encodes its older held write, which comes from registers, so the encoder is off the request path.
+Each bank encodes its oldest held write, which comes from registers (its entry register, or in the cycle after its grant the slice's bid register), so the encoder is off the request path.
 
 ``deq_ecc_count`` counts corrected reads over all banks, saturates at 16'hFFFF and is cleared by the core reset.
 It moves two cycles after the return, because the per-bank corrected flags are registered before they are added.

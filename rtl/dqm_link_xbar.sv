@@ -41,6 +41,8 @@ module dqm_link_xbar
   logic [ADDR_W-1:0] write_bid_addr [NUM_SLICES];
   logic [LINK_DATA_W-1:0] write_bid_data [NUM_SLICES];
   logic [NUM_SLICES-1:0] write_granted;
+  logic [WRITE_ENTRY_W-1:0] write_head_entry [NUM_SLICES];
+  logic [WRITE_ENTRY_W-1:0] write_bid_entry [NUM_SLICES];
 
   logic [NUM_SLICES-1:0] read_queue_busy;
   logic [NUM_SLICES-1:0] read_bid_valid;
@@ -63,8 +65,11 @@ module dqm_link_xbar
   logic [HELD_WRITES-1:0] held_valid [LINK_BANKS];
   logic [LINK_ROW_W-1:0] held_row [LINK_BANKS][HELD_WRITES];
   logic [LINK_DATA_W-1:0] held_data [LINK_BANKS][HELD_WRITES];
-  logic [NUM_SLICES-1:0] held_hit;
-  logic [LINK_DATA_W-1:0] held_hit_data [NUM_SLICES];
+  logic [LINK_ROW_W-1:0] stored_row [LINK_BANKS][HELD_WRITES];
+  logic [LINK_DATA_W-1:0] stored_data [LINK_BANKS][HELD_WRITES];
+  logic [WRITE_ENTRY_W-1:0] bid_taken [NUM_SLICES];
+  logic [LINK_BANKS*HELD_WRITES-1:0] held_hit [NUM_SLICES];
+  logic [LINK_BANKS*HELD_WRITES-1:0] bypass_select [NUM_SLICES];
   logic [NUM_SLICES-1:0] bypass_hit;
   logic [NUM_SLICES-1:0] bypass_valid;
   logic [LINK_DATA_W-1:0] bypass_data [NUM_SLICES];
@@ -85,7 +90,6 @@ module dqm_link_xbar
   // A slice bids one write and one read a cycle at most. Its read bid is the oldest read waiting
   // here, else its fresh one, so no slice is granted two reads in a cycle or gets two returns.
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_slice
-    logic [WRITE_ENTRY_W-1:0] write_bid_entry;
     logic [READ_ENTRY_W-1:0] read_bid_entry;
 
     dqm_link_queue #(.DEPTH(WR_CREDITS), .WIDTH(WRITE_ENTRY_W)) u_write_queue (
@@ -94,14 +98,14 @@ module dqm_link_xbar
       .request_valid(write_valid[slice]),
       .request({write_addr[slice], write_data[slice]}),
       .bid_valid(write_bid_valid[slice]),
-      .bid(write_bid_entry),
-      .head_entry(),
+      .bid(write_bid_entry[slice]),
+      .head_entry(write_head_entry[slice]),
       .granted(write_granted[slice]),
       .busy(write_queue_busy[slice])
     );
 
-    assign write_bid_addr[slice] = write_bid_entry[WRITE_ENTRY_W-1:LINK_DATA_W];
-    assign write_bid_data[slice] = write_bid_entry[LINK_DATA_W-1:0];
+    assign write_bid_addr[slice] = write_bid_entry[slice][WRITE_ENTRY_W-1:LINK_DATA_W];
+    assign write_bid_data[slice] = write_bid_entry[slice][LINK_DATA_W-1:0];
 
     dqm_link_queue #(.DEPTH(2), .WIDTH(READ_ENTRY_W)) u_read_queue (
       .clk(clk),
@@ -147,13 +151,32 @@ module dqm_link_xbar
   // A write waits while a read bid of its entry is at the bank, so once a read bids no write
   // reaches it from the buffer's next use. A read that the writer's own slice replaces does not
   // hold it back. Equal addresses mean the same bank, so the compare is made once for each pair
-  // of slices and not at every bank.
+  // of slices and not at every bank. Each bid is a queue's stored head or a fresh request, so the
+  // four pairs of sources are compared apart and the queues' busy flags pick one: the fresh
+  // requests arrive late in the cycle, and only their own compares wait for them.
   always_comb begin
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      logic [ADDR_W-1:0] write_head_addr;
+      write_head_addr = write_head_entry[slice][WRITE_ENTRY_W-1:LINK_DATA_W];
       write_bid_clear[slice] = 1'b1;
       for (int other = 0; other < NUM_SLICES; other++) begin
-        if (read_bid_valid[other] && read_bid_addr[other] == write_bid_addr[slice]
-            && !(other == slice && read_bid_replaced[slice])) begin
+        logic [ADDR_W-1:0] read_head_addr;
+        logic head_head;
+        logic head_fresh;
+        logic fresh_head;
+        logic fresh_fresh;
+        logic meets;
+        read_head_addr = read_head_entry[other][ADDR_W-1:0];
+        head_head = read_head_addr == write_head_addr;
+        head_fresh = read_head_addr == write_addr[slice];
+        fresh_head = read_addr[other] == write_head_addr;
+        fresh_fresh = read_addr[other] == write_addr[slice];
+        if (read_queue_busy[other]) begin
+          meets = write_queue_busy[slice] ? head_head : head_fresh;
+        end else begin
+          meets = read_valid[other] && (write_queue_busy[slice] ? fresh_head : fresh_fresh);
+        end
+        if (meets && !(other == slice && read_bid_replaced[slice])) begin
           write_bid_clear[slice] = 1'b0;
         end
       end
@@ -163,11 +186,16 @@ module dqm_link_xbar
   // BANKS
   for (genvar bank = 0; bank < LINK_BANKS; bank++) begin : g_bank
     // REQUESTS AT THIS BANK
+    // The bank is decoded from the stored head and from the fresh request apart, and the queue's
+    // busy flag picks one. A fresh read always takes its bank.
     always_comb begin
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
-        read_request[bank][slice] = read_bid_valid[slice] && read_takes_bank[slice]
-                                  && (read_bid_addr[slice][BANK_W-1:0] == BANK_W'(bank));
-        write_request[bank][slice] = write_bid_valid[slice] && (write_bid_addr[slice][BANK_W-1:0] == BANK_W'(bank));
+        read_request[bank][slice] = read_queue_busy[slice]
+          ? read_takes_bank[slice] && (read_head_entry[slice][BANK_W-1:0] == BANK_W'(bank))
+          : read_valid[slice] && (read_addr[slice][BANK_W-1:0] == BANK_W'(bank));
+        write_request[bank][slice] = write_queue_busy[slice]
+          ? write_head_entry[slice][LINK_DATA_W+BANK_W-1:LINK_DATA_W] == BANK_W'(bank)
+          : write_valid[slice] && (write_addr[slice][BANK_W-1:0] == BANK_W'(bank));
       end
     end
 
@@ -188,24 +216,41 @@ module dqm_link_xbar
     // A write is committed when its bank holds it, and reads take it from here until the bank has
     // written it, so a write waits neither for the bank nor behind reads. The oldest one is written
     // in a cycle without a read that takes bank data, and entry 0 is the oldest.
+    // The entries' valid flags and order follow the grants in the cycle of the grant. The row and
+    // data of a granted write reach the entry registers a cycle later: in the cycle after its grant
+    // the write is taken from its slice's bid register (bid_taken), picked by the registered grant,
+    // and every use of the entries reads it there (stored_row and stored_data). So no grant drives
+    // the wide inputs of the entry registers.
     logic held_push;
     logic held_pop;
-    logic [LINK_ROW_W-1:0] push_row;
-    logic [LINK_DATA_W-1:0] push_data;
+    logic [NUM_SLICES-1:0] grant_taken;   // the write grant of the last cycle
+    logic [HELD_WRITES-1:0] taken_entry;  // the entry that the last cycle's granted write went to
+    logic [LINK_ROW_W-1:0] taken_row;
+    logic [LINK_DATA_W-1:0] taken_data;
 
     assign held_push = |write_grant[bank];
     assign held_pop = bank_held[bank] & !bank_read[bank];
 
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        grant_taken <= '0;
+      end else begin
+        grant_taken <= write_grant[bank];
+      end
+    end
+
     always_comb begin
-      push_row = '0;
-      push_data = '0;
+      taken_row = '0;
+      taken_data = '0;
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
-        push_row = push_row | ({LINK_ROW_W{write_grant[bank][slice]}} & write_bid_addr[slice][ADDR_W-1:BANK_W]);
-        push_data = push_data | ({LINK_DATA_W{write_grant[bank][slice]}} & write_bid_data[slice]);
+        taken_row = taken_row | ({LINK_ROW_W{grant_taken[slice]}} & bid_taken[slice][WRITE_ENTRY_W-1:LINK_DATA_W+BANK_W]);
+        taken_data = taken_data | ({LINK_DATA_W{grant_taken[slice]}} & bid_taken[slice][LINK_DATA_W-1:0]);
       end
     end
 
     // After a pop each entry takes the one above it, and a push fills the lowest entry left free.
+    // An entry's registers take their next value in every cycle, since a free entry's value is
+    // never read.
     logic [HELD_WRITES-1:0] kept;
 
     for (genvar entry = 0; entry < HELD_WRITES; entry++) begin : g_held
@@ -220,34 +265,29 @@ module dqm_link_xbar
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           held_valid[bank][entry] <= 1'b0;
+          taken_entry[entry] <= 1'b0;
         end else begin
           held_valid[bank][entry] <= kept[entry] | fill;
+          taken_entry[entry] <= fill;
         end
       end
 
-      if (entry < HELD_WRITES - 1) begin : g_below
-        logic shift;
+      assign stored_row[bank][entry] = taken_entry[entry] ? taken_row : held_row[bank][entry];
+      assign stored_data[bank][entry] = taken_entry[entry] ? taken_data : held_data[bank][entry];
 
-        assign shift = held_pop & held_valid[bank][entry + 1];
+      if (entry < HELD_WRITES - 1) begin : g_below
         assign kept[entry] = held_pop ? held_valid[bank][entry + 1] : held_valid[bank][entry];
 
         always_ff @(posedge clk) begin
-          if (fill) begin
-            held_row[bank][entry] <= push_row;
-            held_data[bank][entry] <= push_data;
-          end else if (shift) begin
-            held_row[bank][entry] <= held_row[bank][entry + 1];
-            held_data[bank][entry] <= held_data[bank][entry + 1];
-          end
+          held_row[bank][entry] <= held_pop ? stored_row[bank][entry + 1] : stored_row[bank][entry];
+          held_data[bank][entry] <= held_pop ? stored_data[bank][entry + 1] : stored_data[bank][entry];
         end
       end else begin : g_top
         assign kept[entry] = !held_pop & held_valid[bank][entry];
 
         always_ff @(posedge clk) begin
-          if (fill) begin
-            held_row[bank][entry] <= push_row;
-            held_data[bank][entry] <= push_data;
-          end
+          held_row[bank][entry] <= stored_row[bank][entry];
+          held_data[bank][entry] <= stored_data[bank][entry];
         end
       end
     end
@@ -257,13 +297,13 @@ module dqm_link_xbar
     logic [SECDED_CODE_W-1:0] held_code;
 
     dqm_secded_encoder u_encoder (
-      .data({{(SECDED_DATA_W-LINK_DATA_W){1'b0}}, held_data[bank][0]}),
+      .data({{(SECDED_DATA_W-LINK_DATA_W){1'b0}}, stored_data[bank][0]}),
       .code(held_code)
     );
 
     // BANK MUX
     always_comb begin
-      bank_row[bank] = held_pop ? held_row[bank][0] : '0;
+      bank_row[bank] = held_pop ? stored_row[bank][0] : '0;
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
         bank_row[bank] = bank_row[bank] | ({LINK_ROW_W{read_grant[bank][slice]}} & read_bid_addr[slice][ADDR_W-1:BANK_W]);
       end
@@ -301,20 +341,33 @@ module dqm_link_xbar
     end
   end
 
+  // BID REGISTERS
+  // Each slice's write bid is registered in every cycle, so a granted write is there in the cycle
+  // after its grant.
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      bid_taken[slice] <= write_bid_entry[slice];
+    end
+  end
+
   // HELD WRITE LOOKUP
   // A read granted in a cycle sees every write that its bank held at the start of that cycle, the
-  // newest one for its row first.
+  // newest one for its row first. The lookup registers which entry of which bank it hit, and the
+  // return takes that entry's data in the next cycle: a bank that grants a read that takes bank
+  // data writes no held write in that cycle, so the entry still holds the same write then.
   always_comb begin
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       logic [BANK_W-1:0] bid_bank;
+      logic [HELD_WRITES-1:0] newest;
       bid_bank = read_bid_addr[slice][BANK_W-1:0];
-      held_hit[slice] = 1'b0;
-      held_hit_data[slice] = '0;
+      newest = '0;
       for (int entry = 0; entry < HELD_WRITES; entry++) begin
-        if (held_valid[bid_bank][entry] && held_row[bid_bank][entry] == read_bid_addr[slice][ADDR_W-1:BANK_W]) begin
-          held_hit[slice] = 1'b1;
-          held_hit_data[slice] = held_data[bid_bank][entry];
+        if (held_valid[bid_bank][entry] && stored_row[bid_bank][entry] == read_bid_addr[slice][ADDR_W-1:BANK_W]) begin
+          newest = HELD_WRITES'(1) << entry;
         end
+      end
+      for (int bank = 0; bank < LINK_BANKS; bank++) begin
+        held_hit[slice][bank*HELD_WRITES +: HELD_WRITES] = (bid_bank == BANK_W'(bank)) ? newest : '0;
       end
     end
   end
@@ -322,16 +375,26 @@ module dqm_link_xbar
   // The lookup is registered in every cycle, and a return comes exactly one cycle after its
   // grant, so the grant stays out of these registers' inputs.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bypass_hit <= '0;
-    end else begin
-      bypass_hit <= held_hit;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      if (!rst_n) begin
+        bypass_hit[slice] <= 1'b0;
+        bypass_select[slice] <= '0;
+      end else begin
+        bypass_hit[slice] <= |held_hit[slice];
+        bypass_select[slice] <= held_hit[slice];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
-      bypass_data[slice] <= held_hit_data[slice];
+      bypass_data[slice] = '0;
+      for (int bank = 0; bank < LINK_BANKS; bank++) begin
+        for (int entry = 0; entry < HELD_WRITES; entry++) begin
+          bypass_data[slice] = bypass_data[slice]
+            | ({LINK_DATA_W{bypass_select[slice][bank*HELD_WRITES + entry]}} & held_data[bank][entry]);
+        end
+      end
     end
   end
 
@@ -382,7 +445,8 @@ module dqm_link_xbar
       .error(return_error[slice])
     );
 
-    // A held write's data comes from a register, so it joins the return at its last gate.
+    // A held write's data comes from the entry registers by the registered select, well ahead of the
+    // bank's data, so it joins the return at its last gate.
     assign return_data[slice] = bank_return | ({LINK_DATA_W{bypass_valid[slice]}} & bypass_data[slice]);
   end
 
