@@ -148,6 +148,111 @@ detailed_placement
 estimate_parasitics -placement
 puts "cts: $moved_buffers leaf buffers moved to the middle of their registers"
 
+# FAR REGISTERS
+# The tree builder hangs a few lone registers on a leaf buffer far from them: at the top the
+# port registers beside the south slices came 100 to 130 um from their leaf buffers in the bank
+# band, and their clock pins had 100 to 174 ps of slew at TT once routed (run layout-5fee292),
+# against 60. Where a register lies over 50 um from its leaf buffer, that buffer's registers are
+# grouped by place, the largest group keeps the buffer, moved to its middle, and every other group
+# gets a copy of the buffer in its middle, fed from the same net, so its registers keep the same
+# number of tree levels. In the slice no register lies that far, and nothing changes.
+proc register_groups {iterms span} {
+  set groups {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] group_x group_y members
+      if {abs($x - $group_x) <= $span && abs($y - $group_y) <= $span} {
+        lset groups $i 2 [concat $members [list $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} \
+    [lmap group $groups {lindex $group 2}]]
+}
+
+proc middle_of {iterms master} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]]
+}
+
+set far_limit [expr {50 * $dbu}]
+set leaf_copies 0
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set output [$inst findITerm Y]
+  if {[string match BUF* [$master getName]] && [$output getNet] ne "NULL"
+      && [[$output getNet] getSigType] eq "CLOCK"} {
+    lappend leaf_buffers $inst
+  }
+}
+foreach inst $leaf_buffers {
+  set master [$inst getMaster]
+  set net [[$inst findITerm Y] getNet]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [[$iterm getInst] getMaster]
+    if {![$load isSequential] || [$load isBlock] || [string match ICG* [$load getName]]} {
+      set registers {}
+      break
+    }
+    lappend registers $iterm
+  }
+  if {[llength $registers] == 0} {
+    continue
+  }
+  lassign [$inst getLocation] buffer_x buffer_y
+  set buffer_x [expr {$buffer_x + [$master getWidth] / 2}]
+  set buffer_y [expr {$buffer_y + [$master getHeight] / 2}]
+  set farthest 0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set farthest [expr {max($farthest, abs($x - $buffer_x) + abs($y - $buffer_y))}]
+  }
+  if {$farthest <= $far_limit} {
+    continue
+  }
+  set feed [[$inst findITerm A] getNet]
+  set groups [register_groups $registers [expr {25 * $dbu}]]
+  $inst setLocation {*}[middle_of [lindex $groups 0] $master]
+  foreach group [lrange $groups 1 end] {
+    incr leaf_copies
+    set copy [odb::dbInst_create $block $master leaf_copybuf_$leaf_copies]
+    set copy_net [odb::dbNet_create $block leaf_copynet_$leaf_copies]
+    $copy_net setSigType CLOCK
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    [$copy findITerm A] connect $feed
+    [$copy findITerm Y] connect $copy_net
+    $copy setLocation {*}[middle_of $group $master]
+    $copy setPlacementStatus PLACED
+  }
+}
+if {$leaf_copies > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $leaf_copies leaf buffer copies for registers over 50 um from their leaf buffers"
+
 # CLOCK CELL SIZES
 # The tree builder keeps every clock gate at x1 and some of its buffers at x8 where they drive
 # long nets. On the first full pass those outputs had up to 84 ps of slew at SS where the others
@@ -551,52 +656,87 @@ global_connect
 detailed_placement
 
 # The feed is searched by bisection over the candidates, measuring all SRAMs after each step.
-dict for {inst sram} $srams {
-  set candidates [feed_candidates $sram]
-  set target [expr {[mean_register_arrival [dict get $sram clock]] - $sram_lead}]
-  set closest 0
-  for {set i 0} {$i < [llength $candidates]} {incr i} {
-    if {abs([lindex $candidates $i 1] - $target) < abs([lindex $candidates $closest 1] - $target)} {
-      set closest $i
+# Each SRAM's clock is aimed at the registers' mean arrival less its lead.
+proc search_feeds {srams leads} {
+  dict for {inst sram} $srams {
+    set candidates [feed_candidates $sram]
+    set target [expr {[mean_register_arrival [dict get $sram clock]] - [dict get $leads $inst]}]
+    set closest 0
+    for {set i 0} {$i < [llength $candidates]} {incr i} {
+      if {abs([lindex $candidates $i 1] - $target) < abs([lindex $candidates $closest 1] - $target)} {
+        set closest $i
+      }
+    }
+    dict set srams $inst [dict merge $sram [dict create candidates $candidates target $target \
+      low 0 high [expr {[llength $candidates] - 1}] try $closest best $closest best_error 1e30]]
+  }
+  for {set step 0} {$step < 5} {incr step} {
+    dict for {inst sram} $srams {
+      set input [[dict get $sram buffer] findITerm A]
+      $input disconnect
+      $input connect [lindex [dict get $sram candidates] [dict get $sram try] 0]
+    }
+    estimate_parasitics -placement
+    dict for {inst sram} $srams {
+      dict with sram {
+        set error [expr {[arrival [lindex $measured 0]] - $target}]
+        if {abs($error) < $best_error} {
+          set best $try
+          set best_error [expr {abs($error)}]
+        }
+        if {$error > 0} {
+          set high [expr {$try - 1}]
+        } else {
+          set low [expr {$try + 1}]
+        }
+        if {$low <= $high && $best_error > 10} {
+          set try [expr {($low + $high) / 2}]
+        } else {
+          set try $best
+        }
+      }
+      dict set srams $inst $sram
     }
   }
-  dict set srams $inst [dict merge $sram [dict create candidates $candidates target $target \
-    low 0 high [expr {[llength $candidates] - 1}] try $closest best $closest best_error 1e30]]
-}
-for {set step 0} {$step < 5} {incr step} {
   dict for {inst sram} $srams {
     set input [[dict get $sram buffer] findITerm A]
     $input disconnect
-    $input connect [lindex [dict get $sram candidates] [dict get $sram try] 0]
+    $input connect [lindex [dict get $sram candidates] [dict get $sram best] 0]
   }
   estimate_parasitics -placement
-  dict for {inst sram} $srams {
-    dict with sram {
-      set error [expr {[arrival [lindex $measured 0]] - $target}]
-      if {abs($error) < $best_error} {
-        set best $try
-        set best_error [expr {abs($error)}]
-      }
-      if {$error > 0} {
-        set high [expr {$try - 1}]
-      } else {
-        set low [expr {$try + 1}]
-      }
-      if {$low <= $high && $best_error > 10} {
-        set try [expr {($low + $high) / 2}]
-      } else {
-        set try $best
-      }
-    }
-    dict set srams $inst $sram
-  }
+  return $srams
 }
+
+set leads [dict create]
 dict for {inst sram} $srams {
-  set input [[dict get $sram buffer] findITerm A]
-  $input disconnect
-  $input connect [lindex [dict get $sram candidates] [dict get $sram best] 0]
+  dict set leads $inst $sram_lead
 }
-estimate_parasitics -placement
+set srams [search_feeds $srams $leads]
+
+# BANK LEADS AT THE TOP
+# A link bank sits in a loop of two cycles, from a slice register into the bank's inputs and from
+# its output back into a slice. Once the crossbar's request paths had been shortened, the banks'
+# input paths had 50 to 155 ps more slack at SS than their returns with the banks clocked with the
+# registers (trial top-c1, on the crossbar that takes held writes' data a cycle after their grant). So each
+# bank's clock is brought ahead by half the difference of its input and return slacks here, at
+# most 60 ps, and its feed is searched again.
+if {$level eq "dqm"} {
+  dict for {inst sram} $srams {
+    set cell [get_cells [$inst getName]]
+    # A path found is freed by the next search, so each slack is read at once.
+    set input_path [lindex [find_timing_paths -path_delay max \
+      -to [get_pins -of_objects $cell -filter "direction == input"]] 0]
+    set input_slack [get_property $input_path slack]
+    set return_path [lindex [find_timing_paths -path_delay max \
+      -through [get_pins -of_objects $cell -filter "direction == output"]] 0]
+    set return_slack [get_property $return_path slack]
+    set lead [expr {max(0.0, min(60.0, ($input_slack - $return_slack) / 2.0))}]
+    dict set leads $inst $lead
+    puts "cts: [$inst getName] input slack [format %.1f $input_slack] ps, return slack\
+      [format %.1f $return_slack] ps at SS, lead [format %.1f $lead] ps"
+  }
+  set srams [search_feeds $srams $leads]
+}
 
 # The SRAM buffers load the tree nets that feed them, so the balance runs once more.
 foreach clock [all_clocks] {
