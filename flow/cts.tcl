@@ -744,6 +744,96 @@ foreach clock [all_clocks] {
 }
 detailed_placement
 
+# DELAYS TAKEN BACK AT THE TOP
+# At the top the banks' feeds are searched a second time for their leads, which loads other tree
+# nets than the first search, and groups that the first balance had delayed then came up to 713
+# ps against a mean of 670 (trial top-c2). The balance moves branches only ahead of the tree
+# builder's own delay buffers. So at the top a group behind one of the balance's delay buffers
+# that comes more than half the target after the mean loses that buffer, unless it would then
+# come before the earliest register (on trial top-c2's database: 36 buffers, 608.2 to 692.7 ps
+# where it had 608.2 to 712.8).
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc take_back_delays {clock target} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  set clocked [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[get_name [[$pin instance] cell]] in $::macro_masters} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[finite $arrival]} {
+      lappend arrivals $arrival
+      dict set clocked [get_full_name $pin] 1
+    }
+  }
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {![string match skew_delaybuf* [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    set group {}
+    set foreign 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      set name [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      if {![dict exists $clocked $name]} {
+        set foreign 1
+        break
+      }
+      lappend group [pin_arrival $iterm]
+    }
+    if {$foreign || [llength $group] == 0} {
+      continue
+    }
+    set delay [expr {[pin_arrival $output] - [pin_arrival $input]}]
+    if {[tcl::mathfunc::min {*}$group] > $mean + $target / 2
+        && [tcl::mathfunc::min {*}$group] - $delay >= $low} {
+      lappend taken $inst
+    }
+  }
+  foreach inst $taken {
+    set feed [[$inst findITerm A] getNet]
+    set delayed [[$inst findITerm Y] getNet]
+    foreach iterm [$delayed getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $feed
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $delayed
+  }
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[get_name [[$pin instance] cell]] ni $::macro_masters} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[finite $arrival]} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  puts "cts: [get_name $clock] [llength $taken] delay buffers taken back, register arrivals at SS\
+    [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps"
+}
+
+if {$level eq "dqm"} {
+  foreach clock [all_clocks] {
+    take_back_delays $clock 40
+  }
+  detailed_placement
+}
+
 # TREE REPORT
 report_clock_skew
 report_clock_latency
