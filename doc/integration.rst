@@ -141,7 +141,7 @@ In shift mode both run at 100 MHz.
 The link loop runs from slice registers through the top's banks and back, so the top's tree is built to the registers inside the slices, not to the slices' clock pins.
 Each slice's clock pin has a buffer of its own beside it, and a chain of buffers ahead of the root buffer delays the top's registers and the banks to meet the slices' registers, as the tree stage estimates them from the slice view's insertion (run top-g6).
 The slices' buffers and the chain hang on one BUFx16f, placed at their centre, which is the only load of the ``clk`` pin's own net.
-Each link bank's clock comes ahead of the top's registers' mean by half the difference of the bank's input and return slacks at the tree stage, at most 60 ps, the link skew budget that the slices' hold budgets on the link returns allow (*Specification and plan of the dynamic queue manager*, section *Timing budgets*).
+Each link bank's clock comes ahead of the slices' registers' mean by half the difference of the bank's input and return slacks at the tree stage, at most 60 ps, the link skew budget that the slices' hold budgets on the link returns allow (*Specification and plan of the dynamic queue manager*, section *Timing budgets*).
 A register that lies over 50 um from its leaf buffer gets a copy of that buffer in the middle of its group.
 
 .. list-table:: Late clock arrival at the block's registers and macro pins, from the block's clock pin (ps)

@@ -503,6 +503,16 @@ proc mean_register_arrival {clock} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# The arrival that the SRAMs' clocks are aimed at, less their lead: the registers' mean, and at
+# the top the slices' registers' mean, which the link loop starts and ends at and which the
+# later balance of the top's own registers leaves where it is.
+proc sram_reference {clock} {
+  if {[info exists ::slice_registers_mean]} {
+    return $::slice_registers_mean
+  }
+  return [mean_register_arrival $clock]
+}
+
 # Nets that a net feeds through tree buffers, so that no SRAM moves behind another gate.
 proc tree_nets {net} {
   set found [list $net]
@@ -613,6 +623,7 @@ if {[dict size $slices] > 0} {
     lappend inside [expr {[arrival [lindex [dict get $slice measured] 0]] + $insertion}]
   }
   set slice_mean [expr {[tcl::mathop::+ {*}$inside] / [llength $inside]}]
+  set ::slice_registers_mean $slice_mean
   set top_mean [mean_register_arrival clk]
   set steps [expr {max(0, int(round(($slice_mean - $top_mean) / 22.0)))}]
   set input [$root findITerm A]
@@ -660,7 +671,7 @@ detailed_placement
 proc search_feeds {srams leads} {
   dict for {inst sram} $srams {
     set candidates [feed_candidates $sram]
-    set target [expr {[mean_register_arrival [dict get $sram clock]] - [dict get $leads $inst]}]
+    set target [expr {[sram_reference [dict get $sram clock]] - [dict get $leads $inst]}]
     set closest 0
     for {set i 0} {$i < [llength $candidates]} {incr i} {
       if {abs([lindex $candidates $i 1] - $target) < abs([lindex $candidates $closest 1] - $target)} {
@@ -718,8 +729,8 @@ set srams [search_feeds $srams $leads]
 # its output back into a slice. Once the crossbar's request paths had been shortened, the banks'
 # input paths had 50 to 155 ps more slack at SS than their returns with the banks clocked with the
 # registers (trial top-c1, on the crossbar that takes held writes' data a cycle after their grant). So each
-# bank's clock is brought ahead by half the difference of its input and return slacks here, at
-# most 60 ps, and its feed is searched again.
+# bank's clock is aimed ahead of the slices' registers' mean by half the difference of its input
+# and return slacks here, at most 60 ps, and its feed is searched again.
 if {$level eq "dqm"} {
   dict for {inst sram} $srams {
     set cell [get_cells [$inst getName]]
@@ -834,6 +845,27 @@ if {$level eq "dqm"} {
   detailed_placement
 }
 
+# LEADS WITHIN THE LINK SKEW BUDGET
+# The slices' hold budgets on the link returns allow a bank's clock at most 60 ps before the
+# slices' registers' mean. Moving one bank's feed changes the load, and so the arrival, of the
+# others that share its tree nets, so each bank that ends more than 60 ps early is searched a
+# feed once more, aimed at 50 ps before that mean.
+if {$level eq "dqm"} {
+  estimate_parasitics -placement
+  set early [dict create]
+  dict for {inst sram} $srams {
+    set ahead [expr {[sram_reference [dict get $sram clock]] - [arrival [lindex [dict get $sram measured] 0]]}]
+    if {$ahead > 60} {
+      dict set early $inst 50.0
+      puts "cts: [$inst getName] [format %.1f $ahead] ps before the slices' registers' mean, searched again"
+    }
+  }
+  if {[dict size $early] > 0} {
+    set searched [search_feeds [dict filter $srams key {*}[dict keys $early]] $early]
+    set srams [dict merge $srams $searched]
+  }
+}
+
 # TREE REPORT
 report_clock_skew
 report_clock_latency
@@ -848,7 +880,8 @@ dict for {inst sram} $srams {
   foreach iterm [dict get $sram measured] {
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     puts "cts: [get_full_name $pin] arrives at [format %.1f [get_property $pin arrival_max_rise]] ps,\
-      registers at [format %.1f [mean_register_arrival [dict get $sram clock]]] ps on average"
+      registers at [format %.1f [mean_register_arrival [dict get $sram clock]]] ps on average, aimed at\
+      [format %.1f [sram_reference [dict get $sram clock]]] ps less its lead"
   }
 }
 
