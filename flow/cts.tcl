@@ -519,7 +519,7 @@ proc tree_nets {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
-        || [string match sram_clkbuf* [$inst getName]]} {
+        || [string match sram_clkbuf* [$inst getName]] || [string match sram_tapbuf* [$inst getName]]} {
       continue
     }
     foreach output [$inst getITerms] {
@@ -548,7 +548,7 @@ proc feed_candidates {sram} {
     }
     lassign [$driver getAvgXY] found x y
     set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
-    lappend candidates [list $net [expr {$arrival + $distance + 20}]]
+    lappend candidates [list $net [expr {$arrival + $distance + ([dict exists $sram tap] ? 40 : 20)}]]
   }
   return [lsort -real -index 1 $candidates]
 }
@@ -661,10 +661,39 @@ foreach inst [dict keys $srams] {
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   dict set srams $inst buffer $buffer
+  # At the top the banks lie 50 to 150 um from the tree nets that can feed them, and those wires
+  # on the tree's upper nets made the top's registers up to 75 ps later once the banks were hung
+  # with leads (trial top-c5). There each bank's buffer is fed through a tap buffer that stands
+  # at the feeding net's driver, so that the feeding net takes one pin and a short wire.
+  if {$level eq "dqm"} {
+    set tap [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] sram_tapbuf_$index]
+    set tap_net [odb::dbNet_create $block sram_tapnet_$index]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    [$buffer findITerm A] connect $tap_net
+    $tap setLocation $pin_x $pin_y
+    $tap setPlacementStatus PLACED
+    dict set srams $inst tap $tap
+  }
   incr index
 }
 global_connect
 detailed_placement
+
+# The pin that takes an SRAM's feed: its tap buffer's input at the top, else its buffer's. A tap
+# buffer moves to the feeding net's driver.
+proc connect_feed {sram net} {
+  if {[dict exists $sram tap]} {
+    set tap [dict get $sram tap]
+    set input [$tap findITerm A]
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    $tap setLocation $x $y
+  } else {
+    set input [[dict get $sram buffer] findITerm A]
+  }
+  $input disconnect
+  $input connect $net
+}
 
 # The feed is searched by bisection over the candidates, measuring all SRAMs after each step.
 # Each SRAM's clock is aimed at the registers' mean arrival less its lead.
@@ -683,9 +712,7 @@ proc search_feeds {srams leads} {
   }
   for {set step 0} {$step < 5} {incr step} {
     dict for {inst sram} $srams {
-      set input [[dict get $sram buffer] findITerm A]
-      $input disconnect
-      $input connect [lindex [dict get $sram candidates] [dict get $sram try] 0]
+      connect_feed $sram [lindex [dict get $sram candidates] [dict get $sram try] 0]
     }
     estimate_parasitics -placement
     dict for {inst sram} $srams {
@@ -710,9 +737,7 @@ proc search_feeds {srams leads} {
     }
   }
   dict for {inst sram} $srams {
-    set input [[dict get $sram buffer] findITerm A]
-    $input disconnect
-    $input connect [lindex [dict get $sram candidates] [dict get $sram best] 0]
+    connect_feed $sram [lindex [dict get $sram candidates] [dict get $sram best] 0]
   }
   estimate_parasitics -placement
   return $srams
