@@ -1090,3 +1090,43 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 
      - `ci-5f4b4d3 <ci-5f4b4d3.rst>`_
+   * - top-c1
+     - dqm
+     - tree stage (placement +1.8 ps, 0 endpoints)
+     - -63.6
+     - -107.4
+     - 
+     - 
+     - 
+     - 32,923 cells placed, 4,546.6 um2
+     - `xbar-timing <xbar-timing.rst>`_
+   * - top-c2
+     - dqm
+     - tree stage, bank leads
+     - -24.1
+     - -62.0
+     - 
+     - 
+     - 
+     - as top-c1
+     - `xbar-timing <xbar-timing.rst>`_
+   * - top-c6
+     - dqm
+     - tree stage, bank leads, take-back, tap buffers
+     - -0.7
+     - -0.7
+     - 
+     - 
+     - 
+     - as top-c1
+     - `xbar-timing <xbar-timing.rst>`_
+   * - ci-95cfe15
+     - both
+     - CI, 12 of 12, 1725 s beside a tree stage and a slice trial
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `xbar-timing <xbar-timing.rst>`_

@@ -94,3 +94,17 @@ After repair each bank's input and return slacks lay within 10 ps of each other 
 Trial top-c4 searched each bank that came over 60 ps before the top's registers' mean once more, aimed at 50 ps before it; moving those feeds moved the mean again (to 632.3 ps), banks 6 and 7 ended 134 ps early and bank 1 48 ps late, and the stage read -209.8 ps before repair. It was stopped in its repair.
 
 Commit e09546c aims the banks at the slices' registers' mean less their lead, since the link loop starts and ends at the slices' registers and the top's balance leaves their mean where it is, and searches a bank once more when it ends over 60 ps before that mean.
+
+Trial top-c5 was the first attempt of the main run at commit e09546c (``make THREADS=8 eco-signoff-dqm`` in the working tree, tree stage at THREADS=8 on a placement at THREADS=8 equal in its inputs to trial top-c1's): the banks' leads against the slices' registers' mean were 0 to 60 ps, but the banks' buffers hung 50 to 150 um of wire on the tree's upper nets, the top's registers came 584.6 to 737.7 ps before the last balance and 584.6 to 713.1 ps after the take-back (109 buffers), with their mean at 676.3 ps against the slices' 620.1 ps, and repair ended at -38.8 ps on 2 endpoints (``desc3_ready`` through its port budget, -25.5 ps in an OpenSTA session on the database). Its route stage was stopped.
+
+Trial top-c6 (``make THREADS=4 cts-dqm`` in trial top-c1's clone, at commit 6ce2f39's tree stage) feeds each bank's buffer through a BUFx8 tap buffer at the feeding net's driver::
+
+  cts: clk 9 branches moved ahead of a delay buffer and 0 groups delayed, register arrivals at SS 584.6 to 661.1 ps
+  cts: clk 0 delay buffers taken back, register arrivals at SS 584.6 to 661.1 ps
+  cts: clk worst setup slack -0.7 ps, TNS -0.7 ps, 1 failing endpoints   (after repair)
+  cts: 28063 LVT, 7391 RVT, 374 SLVT cells, SLVT share 1.04%
+
+Its registers' mean is 619.2 ps against the slices' 620.1 ps. Its banks' clock pins arrive at 519.2 to 608.0 ps, so five banks lie 72 to 101 ps before the slices' registers' mean although the last search aimed them at 50 ps: the search does not hold the 60 ps link skew budget. On that database, in an OpenSTA session with both corners, the slices' ``lnk_ret_data`` pins hold with 85.1 ps to spare at FF through the slices' timing views.
+
+The layout run of main (run layout-6ce2f39) takes trial top-c6's stages from floorplan to the tree stage, which ran at THREADS=4 in the clone (its placement equals trial top-c1's), and runs every later stage at THREADS=8 in the working tree.
+CI passed 12 of 12 at commit 95cfe15 in a clean clone (``env -i ... bash .ci/run``), 1725 s, beside the tree stages above (run ci-95cfe15).
