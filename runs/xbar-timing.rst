@@ -25,8 +25,8 @@ Checks run on it, at commit 542919d's RTL (the RTL file is unchanged since):
      - 6 of 6 pass; the crossbar's bench checks 166,331 returns and 38,066 acknowledges, 4,617 returns from held writes, 12,189 forwarded returns, longest waits 8 cycles for a write and 7 for a read
    * - ``make bench-dqm`` (signoff ``bench``)
      - 16 of 16 items pass, 295.01 Mcells/s in every throughput figure
-   * - ``scripts/wait_slots.sh 1 40``
-     - 42 of 42 runs pass (``wait_burst``, ``wait_chase`` and seeds 1 to 40 of ``wait_slots``, 60 windows of 2,000 slots each), no short window
+   * - ``scripts/wait_slots.sh 1 40`` and ``scripts/wait_slots.sh 41 200``
+     - 42 of 42 and 162 of 162 runs pass (``wait_burst`` and ``wait_chase`` in each, seeds 1 to 200 of ``wait_slots`` with 60 windows of 2,000 slots each): no short window among 48,000 slice windows, 295.01 Mcells/s in the worst
    * - signoff ``bench,mutants,coverage`` at the top (CI's step)
      - pass; the surviving mutants are 9, 24 and 96 as before (28 of 30, 19 of 20)
 

@@ -40,7 +40,7 @@ Main carries RTL that release 1.2 does not: eight faults found in release 1.2's 
 - Every port closes at an edge of its own clock after either reset, where the reset synchronisers' outputs had closed `descN_ready`, `deqN_valid` and the `sch_*` handshakes between edges (top bench, an edge check in every run).
 - Each link bank holds committed writes, which reads take ahead of the bank's word until the bank writes them in a cycle without a read, so a write waits behind reads only while that room is full (four writes since run wait-mend, two before). With two flows a port, packets of 1 to 8 cells interleaved and each buffer in any bank, every slice takes one descriptor and gives one cell a slot in each of 30 windows of 2,000 slots; on the RTL of commit b95c6e4 slice 2 took 1,999 descriptors in window 5 at seed 1, and seeds 1 to 8 lost 41 of 1,280 slice windows (top bench, `workload` run, short-queue phase). The crossbar's unit bench checks each return against the writes acknowledged when its read first bids at its bank, and CI now runs every unit bench.
 - A link write no longer waits behind its own slice's chase read of its entry, which the slice replaces from that write, a read that its slice forwards is answered without its bank once it waits at the top, and each bank holds four writes (commit b439cde). A write had waited nine cycles and more there (run bench-wait-slots), and with two to four flows a port and each buffer in any bank a slice lost a descriptor or a cell slot in 6 of 24,000 windows of 2,000 slots (run bench-wait-slots). Now no window of 48,000 is short at seeds 1 to 200, and `wait_burst` and the new `wait_chase`, which fail on the RTL before the mend, pass (top bench, run wait-mend). The crossbar's unit bench replays at its ports a meeting of four writes and their own chase reads at one bank that cost a slot before: the old crossbar acknowledges slice 0's write there after 8 cycles, against at most 4.
-- The crossbar's write-behind-read compares and bank decodes are made for stored heads and fresh requests apart, a held write's row and data reach its bank's entry registers a cycle after its grant, from a register of every slice's write bid, and the held-write lookup registers a one-hot entry select whose data the return takes in the next cycle (commit 542919d). The write-wait mend had left the top 132.4 ps short of setup at placement on the slices' read address and valid pins through the grants into the held writes (trial top-w2); the restructured top places at +1.8 ps with no failing endpoint (trial top-c1, run xbar-timing). Every port that a slice reads behaves as before; only the return of a read that its slice replaces may carry another held write, which the slice never uses. The unit benches, the top bench (16 of 16), `wait_slots` seeds 1 to 40 with `wait_burst` and `wait_chase`, mutants and coverage pass on it (run xbar-timing); no formal equivalence check was run.
+- The crossbar's write-behind-read compares and bank decodes are made for stored heads and fresh requests apart, a held write's row and data reach its bank's entry registers a cycle after its grant, from a register of every slice's write bid, and the held-write lookup registers a one-hot entry select whose data the return takes in the next cycle (commit 542919d). The write-wait mend had left the top 132.4 ps short of setup at placement on the slices' read address and valid pins through the grants into the held writes (trial top-w2); the restructured top places at +1.8 ps with no failing endpoint (trial top-c1, run xbar-timing). Every port that a slice reads behaves as before; only the return of a read that its slice replaces may carry another held write, which the slice never uses. The unit benches, the top bench (16 of 16), `wait_slots` seeds 1 to 200 (no short window among 48,000) with `wait_burst` and `wait_chase`, mutants and coverage pass on it (run xbar-timing); no formal equivalence check was run.
 - Each slice's reset, its `sched_ready` and its port gates come from registers of their own at the top, which stand beside the slice (commits 63eeb57 and aa85b0b). Synthesis had merged each value into one register whose net reached every slice, link bank and port gate, and `desc_ready`, which follows the slice's `rst_n` and `sched_ready` through gates, missed setup on those nets (run layout-07d80ab, 2.4 ps at sign-off; trial top-t1, 141.7 ps at placement on the slice's tree-stage views, against 18.2 ps in trial top-t3).
 - The link queues' count takes its reset through a gate that synthesis keeps after the count logic (`dqm_reset_gate`, commit bed3e06). Merged into that logic, the reset had become Q AND NOT Q, which a four-state simulation never resolves, and the top's four-state reset check found 5 of 7 control outputs unknown; it now finds none on the synthesized top and on the final netlist of run layout-f64aa30.
 - The top's M7 supply straps are 0.032 um pairs on the free tracks between the reserved ones, and the routing-rules check counts supply wire and vias on reserved tracks (trial top-m1: all 1,097 reserved M7 tracks open at the power grid and placement stages, against 885 in release 1.2).
