@@ -8,11 +8,12 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 
 ## Main's layout
 
-Main's top is not laid out to the end: its crossbar carries the write-wait mend (run wait-mend, commits 2921f57 and 92e3947), which no routed top holds yet. The last top that reached sign-off is run layout-f64aa30's (`runs/layout-f64aa30.rst`), on the crossbar before the mend (commit f64aa30, its ECO's close-out session at 1a06b1c), and it ends SIGNOFF FAIL. The top's figures under *Targets and results* are therefore release 1.2's (commit 3df6ec5), and no hand-off view of main's top is delivered.
-- Run layout-5fee292 (`runs/layout-5fee292.rst`, <img src="runs/layout-5fee292_dqm.png" width="120" alt="routed top after its ECO's first session, run layout-5fee292">) laid out both levels from synthesis at commit 5fee292. The slice came out as in runs clean-d42c2fb and layout-f64aa30: `signoff` is SIGNOFF OPEN on its die-area goal alone, with setup +11.4 ps at SS, hold +8.5 ps at FF and gate-level simulation 24 of 24, and its project checks pass but the clock-layer figure (94.65%, row `dqm_slice_clock_layers`). The mend changes no slice file, so this slice is main's.
-- The same run took the top, on the crossbar before the mend, through routing (no violation left) and into its ECO, with two flow changes of commit 5fee292 for two of run layout-f64aa30's sign-off faults. A BUFx16f at the centre of the slices' clock buffers and the root delay chain is now the `clk` port's only load: on sign-off's SS parasitics of the final database the edge at those buffers is 114.7 to 161.8 ps, where run layout-f64aa30 read 417.7 ps against 320. The ECO leaves the port registers out of its block-skew delays and gives each delay chain at most eight registers within 20 um, and by its own timer the 36 port registers then lie 22.4 ps before to 35.0 ps after their mean (56.5 ps allowed). The whole ECO stage ran, and its close-out session found nothing to repair (setup +11.5 ps, hold +4.0 ps on the last extraction). Four of `signoff`'s checks then ran on the ECO's database: `electrical`, `slack` (39 of 39, setup +11.5 ps, hold +4.0 ps) and `parasitics` pass, and `clocks` passes its port-register skew but fails on five leaf edges at TT (up to 174.1 ps against 60), those of the south slices' port registers, whose leaf drivers the tree stage left in the bank band about 90 um away. DRC, LVS, routing, the other checks and the project's checks did not run, and the close-out session's database written before extraction (commit 6d4fab9) was not exercised, since that session changed nothing.
-- Run layout-2921f57 (`runs/layout-2921f57.rst`) laid out the mended top on that slice to the tree stage: setup -92.2 ps at SS on 963 endpoints after the stage's repair, against -44.1 ps on 13 endpoints for the top before the mend in run layout-5fee292. Synthesis gives the top 29,062 cells against 22,761, and the top's registers' clock arrivals spread over 120 ps after the tree's balance, against 69 ps. Commit 92e3947 takes the slice's read id pin out of the mend's new paths into the held writes, but its placement (trial top-w2) read -132.4 ps, on the read address and valid pins' paths into the held writes and the held-write lookup, against -114.6 ps without it, and its tree stage -101.7 ps on 1,272 endpoints, so the mended top's timing is open.
+Main's top is laid out through its ECO but not signed off. Run layout-6ce2f39 (`runs/layout-6ce2f39.rst`, <img src="runs/layout-6ce2f39_dqm.png" width="120" alt="routed top after its ECO's first session, run layout-6ce2f39">) laid out the top of main's RTL and flow at commit 6ce2f39, the crossbar restructured for timing (commit 542919d) and the tree stage changed at the top (commits 9763835 to 6ce2f39), on main's slice. The top's figures under *Targets and results* are therefore still release 1.2's (commit 3df6ec5), and no hand-off view of main's top is delivered.
+- The slice is run layout-5fee292's (`runs/layout-5fee292.rst`): `signoff` is SIGNOFF OPEN on its die-area goal alone, with setup +11.4 ps at SS, hold +8.5 ps at FF and gate-level simulation 24 of 24, and its project checks pass but the clock-layer figure (94.65%, row `dqm_slice_clock_layers`). No slice file changed since, and its tree stage at commit 6ce2f39 gives the same database byte for byte.
+- The top placed at +1.8 ps with no failing endpoint, ended its tree stage at -0.7 ps on one endpoint, routed with no violation, and read -39.7 ps on 151 endpoints at its final stage (-40.6 ps on sign-off's extraction). Its ECO's first session ended at -40.1 ps on one endpoint by its own timer, and its close-out session read setup +11.4 ps and hold -7.4 ps on the last extraction, repaired 16 cells and routed every signal wire again.
+- `signoff` has not yet judged this top: its close-out session's reroute had not ended at this commit.
 
+Run layout-5fee292 (`runs/layout-5fee292.rst`) laid out the top before the write-wait mend through its ECO; `signoff`'s `clocks` failed there on five leaf edges of the south slices' port registers at TT, which the tree stage's leaf buffer copies of commit 9763835 address. Runs layout-2921f57 and xbar-timing (`runs/xbar-timing.rst`) record the mended top's timing before and after the crossbar restructure.
 Run layout-07d80ab (`runs/layout-07d80ab.rst`) laid out main's top before the per-slice reset registers: SIGNOFF FAIL on `slack` alone, 2.4 ps short on `desc3_ready`. Run layout-91ed02d (`runs/layout-91ed02d.rst`) laid out the top before the held writes.
 
 No run on main's RTL is a release or has a tag.
@@ -105,11 +106,11 @@ Run release-1.2 then ran the whole flow at 3df6ec5, whose flow is 837050e's: the
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Runs `ci-*` come from a clean checkout of the commit named, and the others from the working tree at the commits their records name.
-The slice's layout figures come from run layout-ef432c7, on main's RTL at commit 46f7372 (its slice layout is run clean-d42c2fb's, and run layout-5fee292 gave it again), and the top's from run release-1.2 at commit 3df6ec5 (equal to trial top-x11), since main's top is not signed off yet (runs layout-f64aa30, layout-5fee292 and layout-2921f57); each row names its runs. The bench figures come from runs ci-094c0b1 (main's RTL with the held writes), ci-a581eef and ci-46f7372, ci-ea7ab65, table-fillers, bench-slice-1, bench-top-1, bench-top-2, bench-tags and wait-mend. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e), at a581eef and 739001b, on main's mended RTL, in 1122 and 1314 s beside a flow run (runs ci-a581eef and ci-739001b), at 46f7372 in 2112 s at low priority beside the top's ECO (run ci-46f7372), at 3793fbf (run ci-3793fbf), 12 of 12, with the unit benches, at 094c0b1 in 1908 s beside the top's ECO (run ci-094c0b1), 12 of 12 at 736870f in 1734 s alone (run ci-736870f), 12 of 12 at 2921f57, with the crossbar's write-wait mend, in 2164 s beside two layout runs (run ci-2921f57), and 12 of 12 at 5f4b4d3, whose RTL is main's, in 2175 s beside two layout runs (run ci-5f4b4d3).
+The slice's layout figures come from run layout-ef432c7, on main's RTL at commit 46f7372 (its slice layout is run clean-d42c2fb's, and run layout-5fee292 gave it again), and the top's from run release-1.2 at commit 3df6ec5 (equal to trial top-x11), since main's top is not signed off yet (runs layout-f64aa30, layout-5fee292, layout-2921f57 and layout-6ce2f39); each row names its runs. The bench figures come from runs ci-094c0b1 (main's RTL with the held writes), ci-a581eef and ci-46f7372, ci-ea7ab65, table-fillers, bench-slice-1, bench-top-1, bench-top-2, bench-tags and wait-mend. Clean CI dry runs passed 11 of 11 at f608d6c, beside the release run (run ci-f608d6c), at 9858d4e, alone, in about 710 s (run ci-9858d4e), at 6bedef7 in about 650 s (run ci-6bedef7), at 21ef495 in 670 s (run ci-21ef495), at d269d56 in 1067 s beside a flow run (run ci-d269d56), and at 296f6d1, with the ECO's repair session in the make file, in 1083 s beside a flow run (run ci-296f6d1, which also records a pass at 543d59f in 1093 s), at de6bd2e, after release 1.2's records, in 874 s alone (run ci-de6bd2e), at a581eef and 739001b, on main's mended RTL, in 1122 and 1314 s beside a flow run (runs ci-a581eef and ci-739001b), at 46f7372 in 2112 s at low priority beside the top's ECO (run ci-46f7372), at 3793fbf (run ci-3793fbf), 12 of 12, with the unit benches, at 094c0b1 in 1908 s beside the top's ECO (run ci-094c0b1), 12 of 12 at 736870f in 1734 s alone (run ci-736870f), 12 of 12 at 2921f57, with the crossbar's write-wait mend, in 2164 s beside two layout runs (run ci-2921f57), 12 of 12 at 5f4b4d3 in 2175 s beside two layout runs (run ci-5f4b4d3), and 12 of 12 at 95cfe15, whose RTL is main's, in 1725 s beside tree stages of the top and the slice (run ci-95cfe15, in the record of run xbar-timing).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows); on main's RTL also with each buffer in any bank, 1.0000 cells a slot in every window of 6,000 cycles, 295.01 Mcells/s (0.9985 to 0.9995 cells a slot, 294.57 Mcells/s, on release 1.2's RTL), and with short queues of two flows a port, one descriptor and one cell a slot in each of 30 windows of 2,000 slots (295.01 Mcells/s). With two to four flows a port and every buffer from any bank, one descriptor and one cell a slot in each of 48,000 windows of 2,000 slots (295.01 Mcells/s; 6 of 24,000 windows short, worst 294.72 Mcells/s, before the crossbar mend, run bench-wait-slots) | ci-ea7ab65, ci-a581eef, ci-094c0b1, wait-mend |
+| throughput per slice | at least 295 Mcells/s | 295.01 Mcells/s (workload and one-cell flows); on main's RTL also with each buffer in any bank, 1.0000 cells a slot in every window of 6,000 cycles, 295.01 Mcells/s (0.9985 to 0.9995 cells a slot, 294.57 Mcells/s, on release 1.2's RTL), and with short queues of two flows a port, one descriptor and one cell a slot in each of 30 windows of 2,000 slots (295.01 Mcells/s). With two to four flows a port and every buffer from any bank, one descriptor and one cell a slot in each of 48,000 windows of 2,000 slots (295.01 Mcells/s; 6 of 24,000 windows short, worst 294.72 Mcells/s, before the crossbar mend, run bench-wait-slots; the same on the restructured crossbar of commit 542919d, run xbar-timing) | ci-ea7ab65, ci-a581eef, ci-094c0b1, wait-mend, xbar-timing |
 | enqueue latency, acceptance to link write leaving the slice | at most 8 cycles (10 from the slice input, committed) | 5 cycles from acceptance, 7 from the first cycle of `desc_valid` to the write leaving the slice (8 to its commit by the plan) | bench-slice-1, `dqm_slice_tb +test=hazards` |
 | core clock, 885 MHz, setup at SS with OCV and 34 ps | slack at least 0 | slice +11.4 ps on main's RTL (`u_context_update.newer_over` to a context entry register; +11.9 ps in release 1.2); top +25.1 ps in release 1.2 (`u_slice0` to a write queue entry of the crossbar) through the slice's views | layout-ef432c7 (slice), release-1.2 (top) |
 | scheduler clock, 800 MHz, setup with 38 ps | slack at least 0 | top met, above the block's worst of +25.1 ps | release-1.2 |
@@ -132,7 +133,7 @@ The slice's layout figures come from run layout-ef432c7, on main's RTL at commit
 | RTL coverage of the slice bench | 90% of lines and of branches | 100% of lines, 99.7% of branches | ci-a581eef, ci-46f7372, bench-tags |
 | RTL coverage, top bench | 90% of lines and of branches | 100% of lines, 99.1% of branches, slice modules included (98.8% in run ci-46f7372, 99.0% in release 1.2) | bench-tags, ci-46f7372 |
 | gate-level simulation | every run from three random starts and all ones | slice 24 of 24 on main's ECO netlist; top 24 of 24 on release 1.2's | layout-ef432c7 (slice), release-1.2 (top) |
-| cells | about 26,000 a slice, 17,000 top (the locked figures are a ceiling at twice these) | slice 31,129 routed (26,475 synthesized) on main's RTL; top 22,762 routed (17,020 synthesized) in release 1.2, and 29,062 synthesized and 33,282 placed on main's RTL with the write-wait mend | layout-ef432c7 (slice), release-1.2 and layout-2921f57 (top) |
+| cells | about 26,000 a slice, 17,000 top (the locked figures are a ceiling at twice these) | slice 31,129 routed (26,475 synthesized) on main's RTL; top 22,762 routed (17,020 synthesized) in release 1.2, and 29,416 synthesized and 32,923 placed on main's RTL (29,062 and 33,282 before the crossbar restructure, run layout-2921f57) | layout-ef432c7 (slice), release-1.2 and layout-6ce2f39 (top) |
 | flat timing of the whole block | slack at least 0 | passes: +6.9 ps at SS, hold +2.2 ps, both modes at every corner (+9.9 ps and +5.0 ps in release 1.1, -3.1 ps in run release-1.0, -23.7 ps in trial top-x8) | release-1.2 |
 
 ## Status
@@ -180,8 +181,10 @@ Open:
 - Release 1.2's hand-off LEF, the delivered top's, leaves 885 of the 1,097 reserved M7 tracks open, since its 0.544 um M7 straps cover 212, and the routing-rules check fails on its database (row `dqm_reserved_tracks`). The power grid stage now puts 0.032 um straps between the reserved tracks, and trial top-m1 found all 1,097 open at the power grid and placement stages with an estimated top drop of 1.03%. Runs clean-d42c2fb and layout-ef432c7 routed the top with them (1,098 of 1,098 open at the power grid stage on main's wider die), and run layout-ef432c7 took it through its ECO's first two sessions with no routing fault and read 1,098 of 1,098 open on its routed final database. No signed-off top, sign-off IR drop or hand-off LEF has been made with them yet. Sign-off's DRC of run layout-ef432c7 found `V7.M7.EN.1` markers where the thin straps ended at their last via; with the ends drawn on (commit 91ed02d) run layout-91ed02d passes DRC in the 250 windows it ran.
 - The top bench does not see a write committed while a read bid of its own entry waits: with that wait taken out of the crossbar, all twelve runs pass. Only the crossbar's unit bench fails on it (403 wrong returns). `entry_write_owner` also passes a late write of an old holder that lands before any newer holder's write, and the unit benches run under Verilator only.
 - A make run in which the slice's ECO stage writes its GDS again while its views stage stands leaves the hand-off GDS older than the one the slice's sign-off judged, and the top's `levels` check then fails (run layout-91ed02d). A clean `make signoff` writes both in one pass.
-- A link write's wait at its bank still has no bound for every pattern of addresses: a bank that holds four writes commits none while reads that take bank data bid there in every cycle, and only a delay of reads, which the chase cannot take, would bound it (crossbar note, *Write wait*). With every buffer from any bank no window was short in run wait-mend, but `wait_burst` with three or four slots of every port in one bank, beyond what the requirements' spread of addresses gives, still leaves slices at 1,997 and 1,996 descriptors and cells in 2,000 slots (1,995 and 1,994 before the mend, run bench-wait-slots). The mend puts each slice's `lnk_rd_forwarded` into the crossbar's write grant, read requests and drains, and two more held writes a bank; a generic synthesis of the crossbar alone grows from 15,469 to 21,690 cells (run wait-mend), and the top's synthesis from 22,761 to 29,062 cells (run layout-2921f57).
-- Main's top is not signed off, and no routed top holds the crossbar's write-wait mend. The mended top missed setup by 92.2 ps on 963 endpoints after its tree stage (run layout-2921f57), against 44.1 ps on 13 for the top before the mend, and no change for that has been laid out beyond commit 92e3947's. The last top to reach sign-off, run layout-f64aa30's, failed on three faults of the flow: its ECO's close-out session wrote its database after extraction (mended in commit 6d4fab9), the `clk` port's own net fed the slices' clock buffers (417.7 ps at SS against 320) and a port register sat behind a block-skew delay (70.1 ps after the port registers' mean against 56.5). Commit 5fee292 mends the last two, and in run layout-5fee292 `signoff`'s `electrical` check and the port-register skew items of `clocks` pass, but `clocks` fails on five leaf edges of the south slices' port registers at TT (up to 174.1 ps against 60), and the rest of that top's sign-off did not run. The project's own checks on layout-f64aa30's top also failed on skew across the block (104.7 ps at SS against 100) and on flat timing (-8.5 ps at SS in func), and no run since has reached them. Until a top passes, the top's layout figures are release 1.2's, and the top's hand-off views with the new M7 straps, held writes and per-slice reset registers are not delivered.
+- A link write's wait at its bank still has no bound for every pattern of addresses: a bank that holds four writes commits none while reads that take bank data bid there in every cycle, and only a delay of reads, which the chase cannot take, would bound it (crossbar note, *Write wait*). With every buffer from any bank no window was short in run wait-mend, but `wait_burst` with three or four slots of every port in one bank, beyond what the requirements' spread of addresses gives, still leaves slices at 1,997 and 1,996 descriptors and cells in 2,000 slots (1,995 and 1,994 before the mend, run bench-wait-slots). The mend puts each slice's `lnk_rd_forwarded` into the crossbar's write grant, read requests and drains, and two more held writes a bank; a generic synthesis of the crossbar alone grows from 15,469 to 21,690 cells (run wait-mend), and the top's synthesis from 22,761 to 29,062 cells (run layout-2921f57; 29,416 with the restructure of commit 542919d, run xbar-timing).
+- Main's top is not signed off. Run layout-6ce2f39 took it through routing and its ECO (`runs/layout-6ce2f39.rst`); sign-off has not judged it yet. The last top to reach a full sign-off run, run layout-f64aa30's, failed on three faults of the flow, which commits 6d4fab9 (the close-out session's database written before extraction) and 5fee292 (the `clk` port's net and the port registers' delays) mend; the leaf edges of run layout-5fee292's south port registers are addressed by commit 9763835. The project's own checks (skew across the block, flat timing, routing rules, scan shift, four-state reset) have not run on a top since run layout-f64aa30, which failed skew across the block (104.7 ps at SS against 100) and flat timing (-8.5 ps). Until a top passes, the top's layout figures are release 1.2's, and the top's hand-off views with the new M7 straps, held writes and per-slice reset registers are not delivered.
+- The tree stage at the top aims each link bank's clock at the slices' registers' mean less a lead of up to 60 ps, but its feed search does not hold that bound: in trial top-c6, the tree stage of run layout-6ce2f39, five banks end 72 to 101 ps before that mean (run xbar-timing). The plan derives the slices' 120 ps hold budget on the link returns from a bank clock at most 60 ps early; on that tree stage's estimates the slices' `lnk_ret_data` pins hold with 85.1 ps to spare at FF through the slices' timing views, and sign-off's hold check judges them on the routed top.
+- The crossbar restructure (commit 542919d) was checked by the benches and mutants, not by a formal equivalence check: the free held entries and the return of a read that its slice replaces take other values by design, and no check with those masked was written.
 - The synthesis stage's inputs name every RTL file of both levels, so a change to the top's RTL alone runs the slice's synthesis again. In run layout-2921f57 its netlist came out the same and no later slice stage ran again, which the stages' content hashes decide.
 - Each port gate now takes a registered reset that samples a reset synchroniser's output, which falls between edges. A reset asserted close to an edge closes the port one edge later, as the interface says, and can leave that register metastable for part of the cycle, as `slice_reset_n` already could.
 - The slice's descriptor room check counts a word that leaves the notification queue in the cycle of the check. After the lane has stalled, with a command pending, this gives up a descriptor slot now and then (816 to 822 descriptors in the `hazards` run's stall case of 4,000 cycles, against 832 to 836 for a check that subtracts that cycle's pop, which would put the `ntf_ready` pin into the check's logic).
