@@ -1130,3 +1130,13 @@ Runs named ``ci-COMMIT`` come from a clean checkout of that commit through ``bas
      - 
      - 
      - `xbar-timing <xbar-timing.rst>`_
+   * - layout-6ce2f39
+     - dqm
+     - ECO first session, four sign-off checks (slack fails one hold endpoint by 7.4 ps); close-out session stopped in its reroute
+     - 11.4
+     - 0.0
+     - -7.4
+     - 0
+     - 0 violations after the ECO's detailed route
+     - 29,416 cells synthesized, 32,923 placed, 4,546.6 um2
+     - `layout-6ce2f39 <layout-6ce2f39.rst>`_

@@ -40,3 +40,25 @@ Stages
 
 The ECO's first session shifted the slices' clock pins (``u_slice0`` 22.1 ps before the latest slice's, behind one delay buffer timed at +0.4 ps; ``u_slice2`` 19.5 ps early, left as it is).
 ``runs/layout-6ce2f39_dqm.png`` is the picture that the ECO's first session wrote of its database.
+
+Sign-off of the first session's database
+-----------------------------------------
+
+``signoff run signoff/dqm.toml -j 4 --only parasitics,electrical,clocks,slack -D stage=7_eco --out build/signoff/dqm-6ce2f39-eco1``, started on the ECO's database as its first session wrote it, while the close-out session ran::
+
+  PASS  electrical   13 of 13 items passed, 361 s
+  PASS  parasitics   3 of 3 items passed, 366 s
+  FAIL  slack        33 of 39 items passed, 366 s
+  PASS  clocks       16 of 16 items passed, 758 s
+  figures: period_ns=1.1299 setup_slack_ns=0.011402 hold_slack_ns=-0.007443
+
+Excerpts:
+
+- ``setup/func/SS``: 0.011402 ns, ``u_slice2/lnk_rd_addr[2]`` to ``u_link_xbar.bypass_select[2][22]$_SDFF_PN0_/D``; ``output_setup/func/SS`` 0.029304 ns, ``u_slice0/deq_addr[7]`` to ``deq0_addr[7]``.
+- ``hold/func/SS``: -0.007443 ns, ``u_reset_control.descriptor_port_open[1]$_DFF_P_/QN`` to ``g_lane[0].u_notify_fifo.storage[0][18]$_DFF_P_/SI``, 1 of 10,564 endpoints; the same endpoint misses at TT (-1.9 ps) and FF (-2.3 ps) and in shift mode. Every other slack item passes.
+- ``clocks``: ``slew/func/TT`` 39.982 ps at most 60, worst ``u_reset_control.descriptor_port_open[3]``, 0 of 4,845 pins over (run layout-5fee292: five pins over, up to 174.1 ps); ``port_skew/func/SS/clk`` 39.0 ps at most 56.5 (``slice_reset_n[3]``), 41.1 ps at FF; sign-off's clock skew figure 72.3 ps.
+- ``electrical``: worst slew ``wire14035/A`` 302.2 ps at SS at most 320, worst capacitance ``_30424_/Y`` 15.24 fF at most 23.04.
+
+The ECO's close-out session read the same hold miss (-7.4 ps) on its own extraction and repaired 16 cells, then routed every signal wire again on its guides. That reroute had not ended when the run was stopped for the landing, so its database, its Vt swap session, the rest of ``signoff`` (DRC, LVS, routing, antenna, gate-level simulation, IR drop, equivalence, crossings and the rest), the hand-off views and the project's top checks (skew across the block, flat timing, routing rules, scan shift, four-state reset) did not run on this top.
+
+``scripts/check_routing_rules.py dqm`` on the same database (sign-off's copy of it): clock wire above the leaf stage 94.52% on M6 and M7 (7,826.3 um), 429.0 um elsewhere in 320 nets, the longest 10.2 um in ``clknet_0__27886_`` (fails, 100% asked, row ``dqm_clock_layers``); reserved M7 tracks open 1,098 of 1,098, no supply metal and no signal wire on them. The top is not signed off, so row ``dqm_reserved_tracks`` stays.

@@ -11,7 +11,7 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 Main's top is laid out through its ECO but not signed off. Run layout-6ce2f39 (`runs/layout-6ce2f39.rst`, <img src="runs/layout-6ce2f39_dqm.png" width="120" alt="routed top after its ECO's first session, run layout-6ce2f39">) laid out the top of main's RTL and flow at commit 6ce2f39, the crossbar restructured for timing (commit 542919d) and the tree stage changed at the top (commits 9763835 to 6ce2f39), on main's slice. The top's figures under *Targets and results* are therefore still release 1.2's (commit 3df6ec5), and no hand-off view of main's top is delivered.
 - The slice is run layout-5fee292's (`runs/layout-5fee292.rst`): `signoff` is SIGNOFF OPEN on its die-area goal alone, with setup +11.4 ps at SS, hold +8.5 ps at FF and gate-level simulation 24 of 24, and its project checks pass but the clock-layer figure (94.65%, row `dqm_slice_clock_layers`). No slice file changed since, and its tree stage at commit 6ce2f39 gives the same database byte for byte.
 - The top placed at +1.8 ps with no failing endpoint, ended its tree stage at -0.7 ps on one endpoint, routed with no violation, and read -39.7 ps on 151 endpoints at its final stage (-40.6 ps on sign-off's extraction). Its ECO's first session ended at -40.1 ps on one endpoint by its own timer, and its close-out session read setup +11.4 ps and hold -7.4 ps on the last extraction, repaired 16 cells and routed every signal wire again.
-- `signoff` has not yet judged this top: its close-out session's reroute had not ended at this commit.
+- Four of `signoff`'s checks ran on the ECO's database as its first session wrote it (`signoff --only parasitics,electrical,clocks,slack -D stage=7_eco`): `parasitics`, `electrical` (worst slew 302.2 ps at SS against 320) and `clocks` pass, the last with the leaf edges that failed in run layout-5fee292 now at 40.0 ps at TT at worst (60 allowed), the `clk` port registers 41.1 ps from their mean at worst (56.5 allowed) and skew 72.3 ps. `slack` passes setup at every corner in both modes (+11.4 ps at SS, on `u_slice2/lnk_rd_addr[2]` into the crossbar's lookup select) and fails hold on one endpoint, by 7.4 ps at SS (`u_reset_control.descriptor_port_open[1]` into the scan input of a notification FIFO word). The ECO's close-out session found the same miss on its own extraction and repaired 16 cells; its reroute of every signal wire had not ended when this commit landed, and its database, the rest of `signoff` (DRC, LVS, routing, gate-level simulation and others), the project's top checks and the views have not run.
 
 Run layout-5fee292 (`runs/layout-5fee292.rst`) laid out the top before the write-wait mend through its ECO; `signoff`'s `clocks` failed there on five leaf edges of the south slices' port registers at TT, which the tree stage's leaf buffer copies of commit 9763835 address. Runs layout-2921f57 and xbar-timing (`runs/xbar-timing.rst`) record the mended top's timing before and after the crossbar restructure.
 Run layout-07d80ab (`runs/layout-07d80ab.rst`) laid out main's top before the per-slice reset registers: SIGNOFF FAIL on `slack` alone, 2.4 ps short on `desc3_ready`. Run layout-91ed02d (`runs/layout-91ed02d.rst`) laid out the top before the held writes.
@@ -182,7 +182,7 @@ Open:
 - The top bench does not see a write committed while a read bid of its own entry waits: with that wait taken out of the crossbar, all twelve runs pass. Only the crossbar's unit bench fails on it (403 wrong returns). `entry_write_owner` also passes a late write of an old holder that lands before any newer holder's write, and the unit benches run under Verilator only.
 - A make run in which the slice's ECO stage writes its GDS again while its views stage stands leaves the hand-off GDS older than the one the slice's sign-off judged, and the top's `levels` check then fails (run layout-91ed02d). A clean `make signoff` writes both in one pass.
 - A link write's wait at its bank still has no bound for every pattern of addresses: a bank that holds four writes commits none while reads that take bank data bid there in every cycle, and only a delay of reads, which the chase cannot take, would bound it (crossbar note, *Write wait*). With every buffer from any bank no window was short in run wait-mend, but `wait_burst` with three or four slots of every port in one bank, beyond what the requirements' spread of addresses gives, still leaves slices at 1,997 and 1,996 descriptors and cells in 2,000 slots (1,995 and 1,994 before the mend, run bench-wait-slots). The mend puts each slice's `lnk_rd_forwarded` into the crossbar's write grant, read requests and drains, and two more held writes a bank; a generic synthesis of the crossbar alone grows from 15,469 to 21,690 cells (run wait-mend), and the top's synthesis from 22,761 to 29,062 cells (run layout-2921f57; 29,416 with the restructure of commit 542919d, run xbar-timing).
-- Main's top is not signed off. Run layout-6ce2f39 took it through routing and its ECO (`runs/layout-6ce2f39.rst`); sign-off has not judged it yet. The last top to reach a full sign-off run, run layout-f64aa30's, failed on three faults of the flow, which commits 6d4fab9 (the close-out session's database written before extraction) and 5fee292 (the `clk` port's net and the port registers' delays) mend; the leaf edges of run layout-5fee292's south port registers are addressed by commit 9763835. The project's own checks (skew across the block, flat timing, routing rules, scan shift, four-state reset) have not run on a top since run layout-f64aa30, which failed skew across the block (104.7 ps at SS against 100) and flat timing (-8.5 ps). Until a top passes, the top's layout figures are release 1.2's, and the top's hand-off views with the new M7 straps, held writes and per-slice reset registers are not delivered.
+- Main's top is not signed off. Run layout-6ce2f39 took it through routing and its ECO's first session (`runs/layout-6ce2f39.rst`): four `signoff` checks on that database pass but `slack`, which misses hold on one endpoint by 7.4 ps at SS, and the close-out session that repairs it had not finished at this commit. The last top to reach a full sign-off run, run layout-f64aa30's, failed on three faults of the flow, which commits 6d4fab9 (the close-out session's database written before extraction) and 5fee292 (the `clk` port's net and the port registers' delays) mend; the leaf edges of run layout-5fee292's south port registers are addressed by commit 9763835. The project's own checks (skew across the block, flat timing, routing rules, scan shift, four-state reset) have not run on a top since run layout-f64aa30, which failed skew across the block (104.7 ps at SS against 100) and flat timing (-8.5 ps). Until a top passes, the top's layout figures are release 1.2's, and the top's hand-off views with the new M7 straps, held writes and per-slice reset registers are not delivered.
 - The tree stage at the top aims each link bank's clock at the slices' registers' mean less a lead of up to 60 ps, but its feed search does not hold that bound: in trial top-c6, the tree stage of run layout-6ce2f39, five banks end 72 to 101 ps before that mean (run xbar-timing). The plan derives the slices' 120 ps hold budget on the link returns from a bank clock at most 60 ps early; on that tree stage's estimates the slices' `lnk_ret_data` pins hold with 85.1 ps to spare at FF through the slices' timing views, and sign-off's hold check judges them on the routed top.
 - The crossbar restructure (commit 542919d) was checked by the benches and mutants, not by a formal equivalence check: the free held entries and the return of a read that its slice replaces take other values by design, and no check with those masked was written.
 - The synthesis stage's inputs name every RTL file of both levels, so a change to the top's RTL alone runs the slice's synthesis again. In run layout-2921f57 its netlist came out the same and no later slice stage ran again, which the stages' content hashes decide.
