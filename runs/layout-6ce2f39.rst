@@ -62,3 +62,8 @@ Excerpts:
 The ECO's close-out session read the same hold miss (-7.4 ps) on its own extraction and repaired 16 cells, then routed every signal wire again on its guides. That reroute had not ended when the run was stopped for the landing, so its database, its Vt swap session, the rest of ``signoff`` (DRC, LVS, routing, antenna, gate-level simulation, IR drop, equivalence, crossings and the rest), the hand-off views and the project's top checks (skew across the block, flat timing, routing rules, scan shift, four-state reset) did not run on this top.
 
 ``scripts/check_routing_rules.py dqm`` on the same database (sign-off's copy of it): clock wire above the leaf stage 94.52% on M6 and M7 (7,826.3 um), 429.0 um elsewhere in 320 nets, the longest 10.2 um in ``clknet_0__27886_`` (fails, 100% asked, row ``dqm_clock_layers``); reserved M7 tracks open 1,098 of 1,098, no supply metal and no signal wire on them. The top is not signed off, so row ``dqm_reserved_tracks`` stays.
+
+``scripts/check_x_after_reset.sh dqm`` on sign-off's netlist of the same database, slices as netlists::
+
+  RESULT 0 of 7 controls unknown, ready at cycle 281, 483 cycles
+  PASS x_after_reset dqm: 0 of 7 control outputs unknown after reset, ready at cycle 281, 37 s, slices as netlist

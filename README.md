@@ -11,7 +11,7 @@ It is built for ASAP7 at 885 MHz by the project's own Yosys and OpenROAD Tcl flo
 Main's top is laid out through its ECO's first session but not signed off. Run layout-6ce2f39 (`runs/layout-6ce2f39.rst`, <img src="runs/layout-6ce2f39_dqm.png" width="120" alt="routed top after its ECO's first session, run layout-6ce2f39">) laid out the top of main's RTL and flow at commit 6ce2f39, the crossbar restructured for timing (commit 542919d) and the tree stage changed at the top (commits 9763835 to 6ce2f39), on main's slice. The top's figures under *Targets and results* are therefore still release 1.2's (commit 3df6ec5), and no hand-off view of main's top is delivered.
 - The slice is run layout-5fee292's (`runs/layout-5fee292.rst`): `signoff` is SIGNOFF OPEN on its die-area goal alone, with setup +11.4 ps at SS, hold +8.5 ps at FF and gate-level simulation 24 of 24, and its project checks pass but the clock-layer figure (94.65%, row `dqm_slice_clock_layers`). No slice file changed since, and its tree stage at commit 6ce2f39 gives the same database byte for byte.
 - The top placed at +1.8 ps with no failing endpoint, ended its tree stage at -0.7 ps on one endpoint, routed with no violation, and read -39.7 ps on 151 endpoints at its final stage (-40.6 ps on sign-off's extraction). Its ECO's first session ended at -40.1 ps on one endpoint by its own timer, and its close-out session read setup +11.4 ps and hold -7.4 ps on the last extraction, repaired 16 cells and routed every signal wire again.
-- Four of `signoff`'s checks ran on the ECO's database as its first session wrote it (`signoff --only parasitics,electrical,clocks,slack -D stage=7_eco`): `parasitics`, `electrical` (worst slew 302.2 ps at SS against 320) and `clocks` pass, the last with the leaf edges that failed in run layout-5fee292 now at 40.0 ps at TT at worst (60 allowed), the `clk` port registers 41.1 ps from their mean at worst (56.5 allowed) and skew 72.3 ps. `slack` passes setup at every corner in both modes (+11.4 ps at SS, on `u_slice2/lnk_rd_addr[2]` into the crossbar's lookup select) and fails hold on one endpoint, by 7.4 ps at SS (`u_reset_control.descriptor_port_open[1]` into the scan input of a notification FIFO word). The ECO's close-out session found the same miss on its own extraction and repaired 16 cells; its reroute of every signal wire had not ended when this commit landed, and its database, the rest of `signoff` (DRC, LVS, routing, gate-level simulation and others), the project's top checks and the views have not run.
+- Four of `signoff`'s checks ran on the ECO's database as its first session wrote it (`signoff --only parasitics,electrical,clocks,slack -D stage=7_eco`): `parasitics`, `electrical` (worst slew 302.2 ps at SS against 320) and `clocks` pass, the last with the leaf edges that failed in run layout-5fee292 now at 40.0 ps at TT at worst (60 allowed), the `clk` port registers 41.1 ps from their mean at worst (56.5 allowed) and skew 72.3 ps. `slack` passes setup at every corner in both modes (+11.4 ps at SS, on `u_slice2/lnk_rd_addr[2]` into the crossbar's lookup select) and fails hold on one endpoint, by 7.4 ps at SS (`u_reset_control.descriptor_port_open[1]` into the scan input of a notification FIFO word). The project's four-state reset check passes on that database's netlist (0 of 7 control outputs unknown), and its routing-rules check finds all 1,098 reserved M7 tracks open and 94.52% of the clock wire above the leaf stage on M6 and M7. The ECO's close-out session found the same miss on its own extraction and repaired 16 cells; its reroute of every signal wire had not ended when this commit landed, and its database, the rest of `signoff` (DRC, LVS, routing, gate-level simulation and others), the project's other top checks (skew across the block, flat timing, scan shift) and the views have not run.
 
 
 Run layout-5fee292 (`runs/layout-5fee292.rst`) laid out the top before the write-wait mend through its ECO; `signoff`'s `clocks` failed there on five leaf edges of the south slices' port registers at TT, which the tree stage's leaf buffer copies of commit 9763835 address. Runs layout-2921f57 and xbar-timing (`runs/xbar-timing.rst`) record the mended top's timing before and after the crossbar restructure.
