@@ -183,7 +183,7 @@ Open:
 - The top bench does not see a write committed while a read bid of its own entry waits: with that wait taken out of the crossbar, all twelve runs pass. Only the crossbar's unit bench fails on it (403 wrong returns). `entry_write_owner` also passes a late write of an old holder that lands before any newer holder's write, and the unit benches run under Verilator only.
 - A make run in which the slice's ECO stage writes its GDS again while its views stage stands leaves the hand-off GDS older than the one the slice's sign-off judged, and the top's `levels` check then fails (run layout-91ed02d). A clean `make signoff` writes both in one pass.
 - A link write's wait at its bank still has no bound for every pattern of addresses: a bank that holds four writes commits none while reads that take bank data bid there in every cycle, and only a delay of reads, which the chase cannot take, would bound it (crossbar note, *Write wait*). With every buffer from any bank no window was short in run wait-mend, but `wait_burst` with three or four slots of every port in one bank, beyond what the requirements' spread of addresses gives, still leaves slices at 1,997 and 1,996 descriptors and cells in 2,000 slots (1,995 and 1,994 before the mend, run bench-wait-slots). The mend puts each slice's `lnk_rd_forwarded` into the crossbar's write grant, read requests and drains, and two more held writes a bank; a generic synthesis of the crossbar alone grows from 15,469 to 21,690 cells (run wait-mend), and the top's synthesis from 22,761 to 29,062 cells (run layout-2921f57; 29,416 with the restructure of commit 542919d, run xbar-timing).
-- Main's top is not signed off. Run layout-6ce2f39 took it through routing and its ECO's first session (`runs/layout-6ce2f39.rst`): four `signoff` checks on that database pass but `slack`, which misses hold on one endpoint by 7.4 ps at SS, and the close-out session that repairs it had not finished at this commit. The last top to reach a full sign-off run, run layout-f64aa30's, failed on three faults of the flow, which commits 6d4fab9 (the close-out session's database written before extraction) and 5fee292 (the `clk` port's net and the port registers' delays) mend; the leaf edges of run layout-5fee292's south port registers are addressed by commit 9763835. The project's own checks (skew across the block, flat timing, routing rules, scan shift, four-state reset) have not run on a top since run layout-f64aa30, which failed skew across the block (104.7 ps at SS against 100) and flat timing (-8.5 ps). Until a top passes, the top's layout figures are release 1.2's, and the top's hand-off views with the new M7 straps, held writes and per-slice reset registers are not delivered.
+- Main's top is not signed off. Run layout-6ce2f39 took it through routing and its ECO's first session (`runs/layout-6ce2f39.rst`): four `signoff` checks on that database pass but `slack`, which misses hold on one endpoint by 7.4 ps at SS, and the close-out session that repairs it had not finished at this commit. The last top to reach a full sign-off run, run layout-f64aa30's, failed on three faults of the flow, which commits 6d4fab9 (the close-out session's database written before extraction) and 5fee292 (the `clk` port's net and the port registers' delays) mend; the leaf edges of run layout-5fee292's south port registers are addressed by commit 9763835. Of the project's own top checks, only the routing rules and the four-state reset check ran on that database (all reserved M7 tracks open, clock wire 94.52% on its layers; 0 of 7 controls unknown); skew across the block, flat timing and scan shift have not run on a top since run layout-f64aa30, which failed skew across the block (104.7 ps at SS against 100) and flat timing (-8.5 ps). Until a top passes, the top's layout figures are release 1.2's, and the top's hand-off views with the new M7 straps, held writes and per-slice reset registers are not delivered.
 - The tree stage at the top aims each link bank's clock at the slices' registers' mean less a lead of up to 60 ps, but its feed search does not hold that bound: in trial top-c6, the tree stage of run layout-6ce2f39, five banks end 72 to 101 ps before that mean (run xbar-timing). The plan derives the slices' 120 ps hold budget on the link returns from a bank clock at most 60 ps early; on that tree stage's estimates the slices' `lnk_ret_data` pins hold with 85.1 ps to spare at FF through the slices' timing views, and sign-off's hold check judges them on the routed top.
 - The crossbar restructure (commit 542919d) was checked by the benches and mutants, not by a formal equivalence check: the free held entries and the return of a read that its slice replaces take other values by design, and no check with those masked was written.
 - The synthesis stage's inputs name every RTL file of both levels, so a change to the top's RTL alone runs the slice's synthesis again. In run layout-2921f57 its netlist came out the same and no later slice stage ran again, which the stages' content hashes decide.
